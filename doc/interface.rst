@@ -1,0 +1,448 @@
+.. ============================================================================
+.. interface.rst : ports, frames, registers and tables of Kowmung-CTE
+.. ============================================================================
+
+=========================
+Kowmung-CTE interface
+=========================
+
+1 Overview
+==========
+
+Kowmung-CTE (level ``cte``) is the CAPWAP data-tunnel engine of a wireless LAN
+controller. It moves one 128-bit beat per ``clk`` cycle in each direction. The
+encap direction takes 802.3 frames from the switching fabric and sends CAPWAP
+packets towards the access points. The decap direction takes CAPWAP packets,
+reassembles fragmented ones and returns 802.3 frames to the fabric. Tables,
+counters, interrupts and the memory BIST are reached over APB.
+
+This document defines everything that is visible at the ports and in the
+registers. Sizes and field positions named here are also in the package
+``cte_pkg``.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the next table. Every stream output and every
+``tready`` is driven from a register at the boundary.
+
+============================ ===== ======= ========================================
+Port                         Dir   Clock   Function
+============================ ===== ======= ========================================
+``clk``                      in            core clock, 1.1 GHz
+``rst_n``                    in            core reset, active low, asynchronous
+``encap_in_tdata[127:0]``    in    clk     802.3 frames from the fabric
+``encap_in_tkeep[15:0]``     in    clk
+``encap_in_tlast``           in    clk
+``encap_in_tuser[15:0]``     in    clk
+``encap_in_tvalid``          in    clk
+``encap_in_tready``          out   clk
+``decap_out_t*``             out   clk     802.3 frames to the fabric (as above)
+``decap_in_t*``              in    clk     CAPWAP packets from the fabric
+``encap_out_t*``             out   clk     CAPWAP packets to the fabric
+``pclk``                     in            APB clock, 200 MHz, asynchronous
+``presetn``                  in            APB reset, active low, asynchronous
+``apb_paddr[11:0]``          in    pclk    byte address, bits 1:0 ignored
+``apb_psel``                 in    pclk
+``apb_penable``              in    pclk
+``apb_pwrite``               in    pclk
+``apb_pwdata[31:0]``         in    pclk
+``apb_prdata[31:0]``         out   pclk
+``apb_pready``               out   pclk
+``apb_pslverr``              out   pclk
+``irq``                      out   pclk    level, active high
+``test_mode``                in            0 in functional use
+``scan_en``                  in            0 in functional use
+``scan_in[15:0]``            in            scan chain inputs
+``scan_out[15:0]``           out           scan chain outputs
+============================ ===== ======= ========================================
+
+2.2 Stream rules
+----------------
+
+All four stream ports are AXI4-Stream. A transfer takes place on a rising
+``clk`` edge where ``tvalid`` and ``tready`` are both 1. Frame byte ``n`` of
+beat ``k`` is carried on ``tdata[8*(n-16k)+7 : 8*(n-16k)]``, so byte 0 of a
+frame is in ``tdata[7:0]`` of its first beat. ``tkeep`` is all ones on every
+beat but the last, and on the last beat it is contiguous from bit 0. ``tlast``
+marks the last beat. ``tuser`` is defined on the first beat of a frame only and
+is 0 on the other beats of an output frame. Multi-byte protocol fields are in
+network byte order, and a MAC address ``aa:bb:cc:dd:ee:ff`` is held in
+registers and tables as the 48-bit value ``0xaabbccddeeff``.
+
+The ``tuser`` fields are given in the next table.
+
+========= ============================ =========================================
+Bits      Input ports                  Output ports
+========= ============================ =========================================
+11:0      frame length in bytes        frame length in bytes
+12        0                            ``encap_out``: fragment (CAPWAP F bit)
+13        0                            ``encap_out``: last fragment (CAPWAP L)
+14        0                            ``decap_out``: frame was reassembled
+15        0                            0
+========= ============================ =========================================
+
+The length in ``tuser`` must equal the number of bytes that the frame carries.
+An input ``tready`` can be 0 while ``tvalid`` is 0. After a period without
+traffic each direction needs one cycle to open its clock, so ``tready`` rises
+at the earliest on the cycle after ``tvalid`` rose. An output holds ``tvalid``
+and its data until the transfer takes place.
+
+3 Encap
+=======
+
+3.1 Input frames
+----------------
+
+``encap_in`` carries 802.3 frames of 60 to 1,600 bytes without the frame check
+sequence: destination MAC (DA), source MAC (SA), EtherType and payload. The
+frame is accepted only while ``CTRL.ENCAP_EN`` is 1. Clearing the bit lets the
+frame in progress finish and then holds ``encap_in_tready`` at 0.
+
+3.2 Station and tunnel lookup
+-----------------------------
+
+The DA is hashed to a set index by XOR of its six bytes. The four ways of that
+set are read from the station table. A way hits when its entry is valid and
+its MAC equals the DA. Where several ways hit, the lowest way is used. The hit
+entry gives the tunnel index, the WLAN index and the priority, and the tunnel
+index selects one record of the tunnel table. A frame that misses is dropped
+whole and counted in ``ENCAP_MISS``.
+
+3.3 Output packet
+-----------------
+
+A hit frame of ``L`` bytes becomes an 802.11 data frame of ``W = L + 18``
+bytes: the 24-byte 802.11 header, the 8-byte LLC/SNAP header and the frame's
+payload from byte 14 on. With the outer headers of 50 bytes the unfragmented
+packet is ``L + 68`` bytes long. The fields are listed in the next table, in
+the order in which they leave.
+
+======================= ====== ===================================================
+Field                   Bytes  Value
+======================= ====== ===================================================
+Outer DA                6      ``NEXTHOP[tunnel.nexthop]``
+Outer SA                6      ``SRC_MAC``
+EtherType               2      0x0800
+IPv4 version, IHL       1      0x45
+IPv4 TOS                1      ``priority << 5``
+IPv4 total length       2      ``36 + payload bytes of this packet``
+IPv4 identification     2      packet counter, +1 for every packet sent
+IPv4 flags, offset      2      0x4000 (DF)
+IPv4 TTL                1      ``TTL``
+IPv4 protocol           1      17
+IPv4 header checksum    2      ones' complement of the ones' complement sum
+IPv4 source             4      ``SRC_IP``
+IPv4 destination        4      ``tunnel.ap_ip``
+UDP source port         2      ``UDP_PORT.SOURCE``
+UDP destination port    2      ``tunnel.ap_port``
+UDP length              2      ``16 + payload bytes of this packet``
+UDP checksum            2      0
+CAPWAP preamble         1      0x00
+CAPWAP word 0           3      HLEN 2, RID ``tunnel.radio_id``, WBID 1, T 1, F, L,
+                               W, M, K and flags 0
+CAPWAP fragment ID      2      frame counter, +1 for every frame sent
+CAPWAP offset           2      ``offset / 8`` in bits 15:3, bits 2:0 zero
+802.11 frame control    2      0x08, 0x02 (data, FromDS)
+802.11 duration         2      0
+802.11 address 1        6      DA of the frame
+802.11 address 2        6      ``tunnel.bssid`` XOR ``wlan`` in its low 4 bits
+802.11 address 3        6      SA of the frame
+802.11 sequence control 2      ``seq << 4``, seq +1 for every frame sent
+LLC/SNAP                8      AA AA 03 00 00 00, then the frame's EtherType
+Payload                 L-14   bytes 14 to L-1 of the frame
+======================= ====== ===================================================
+
+The three counters (IPv4 identification, CAPWAP fragment ID, 802.11 sequence
+number) start at 0 after ``rst_n``. The sequence number counts modulo 4,096.
+
+3.4 Fragmentation
+-----------------
+
+The path MTU bounds the IPv4 packet. A frame is sent whole, with F and L 0 and
+offset 0, if ``36 + W <= tunnel.mtu``. Otherwise the 802.11 frame is cut into
+pieces of ``C = 8 * floor((tunnel.mtu - 36) / 8)`` bytes, the last one
+shorter. Each piece is one packet with all outer headers and the CAPWAP
+header, F 1, L 1 on the last piece only, the same fragment ID, and offset
+equal to the piece's byte offset in the 802.11 frame. The 802.11 header and
+LLC/SNAP lie in the first piece only. ``tunnel.mtu`` must be 576 to 9,000.
+Each piece is one frame on ``encap_out``, with ``tuser`` bits 12 and 13
+carrying F and L.
+
+3.5 Latency and order
+---------------------
+
+Packets leave in the order of their frames. For a frame that is sent whole and
+meets no back-pressure, the first output beat is transferred at most 11 cycles
+after the edge that accepted its first input beat. To keep that bound,
+``encap_in`` accepts a frame's first beat only when the output of the frames
+ahead of it ends in time.
+
+4 Decap
+=======
+
+4.1 Input packets
+-----------------
+
+``decap_in`` carries IPv4 CAPWAP data packets of at most 2,047 bytes. A packet
+is accepted only while ``CTRL.DECAP_EN`` is 1, with the same rule at frame
+ends as for encap. Each packet is checked, and one that fails any check in the
+next table is dropped whole and counted in ``DECAP_MALFORMED``.
+
+======================== ===================================================
+Field                    Required
+======================== ===================================================
+EtherType                0x0800
+IPv4 version, IHL        4, IHL 5 to 15
+IPv4 header checksum     correct over IHL words
+IPv4 protocol            17
+IPv4 flags, offset       MF 0, offset 0
+IPv4 total length        at most the frame length less 14
+UDP destination port     ``UDP_PORT.SOURCE``
+CAPWAP preamble          0x00
+CAPWAP HLEN              2 to 31, and the header lies within the packet
+CAPWAP WBID, T           1, 1
+CAPWAP payload           at least one byte
+======================== ===================================================
+
+The CAPWAP payload is the bytes after ``14 + 4*IHL + 8 + 4*HLEN`` up to the
+end given by the IPv4 total length. Bytes after that end (Ethernet padding)
+are discarded.
+
+4.2 Reassembly
+--------------
+
+A packet with F 0 is a whole 802.11 frame and is passed on directly. A packet
+with F 1 is a fragment. Its key is the outer IPv4 source address, the UDP
+source port and the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS``
+contexts (16 in this build). The rules are as follows.
+
+* A fragment whose key matches a live context joins it. Otherwise it takes a
+  free context. If there is none, the fragment is dropped and counted in
+  ``REASM_NO_CONTEXT``.
+* A frame has at most 4 fragments. The last fragment (L 1) gives the frame
+  length, ``offset + length``, which must be at most 4,095 bytes.
+* A context completes when its last fragment has arrived and the bytes stored
+  equal the frame length. It is counted in ``REASM_DONE`` and its frame is
+  queued for output. The context is free from the next cycle.
+* A fragment that overlaps a stored one, a fifth fragment, a second last
+  fragment, or one that ends past a known frame length frees the context with
+  all it holds. The fragment is dropped and ``REASM_ERROR`` counts one.
+* A context that has lived ``TIMEOUT`` ticks is freed with all it holds and
+  counted in ``REASM_TIMEOUT``. A tick occurs every ``TICK_DIV`` cycles.
+* Where a fragment matches a context in the cycle in which that context times
+  out, the timeout wins, and the fragment is treated as one with no matching
+  context.
+* Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
+  fragment starts in a block of its own. When no block is free and a
+  completed frame waits for output, ``decap_in_tready`` is held at 0 until a
+  block returns. When no block is free and no completed frame is waiting, the
+  context is freed, the rest of the fragment is dropped and
+  ``REASM_NO_BLOCK`` counts one.
+
+Completed frames are sent in completion order, each as one frame on
+``decap_out`` with ``tuser`` bit 14 at 1. The order between a reassembled
+frame and an unfragmented one is free. Unfragmented frames keep their order
+among themselves.
+
+4.3 802.11 to 802.3
+-------------------
+
+The 802.11 frame (whole or reassembled) must be a data frame from a station:
+frame control byte 0 of 0x08 (data) or 0x88 (QoS data), byte 1 with ToDS 1
+and FromDS 0. The header is 24 bytes, or 26 for QoS data. It is followed by
+the LLC/SNAP header AA AA 03 00 00 00 and an EtherType. The 802.3 frame sent
+on ``decap_out`` is address 3 as DA, address 2 as SA, the SNAP EtherType and
+the payload after the SNAP header. A frame that fails these checks, or has
+less than one payload byte, is dropped and counted in ``DECAP_MALFORMED``.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+Every register is 32 bits wide and lies in the ``clk`` domain. An APB access
+is carried to ``clk`` by a handshake, so ``apb_pready`` stays 0 for several
+``pclk`` cycles. An access while the ``clk`` domain is in reset completes
+with ``apb_pslverr`` at 1, and a read then returns 0. An access to an
+address that is not listed reads 0 and ignores writes, without error.
+
+5.2 Register map
+----------------
+
+The registers are listed in the next table.
+
+======= ================= ==== ======== =======================================
+Address Name              Type Reset    Fields
+======= ================= ==== ======== =======================================
+0x000   ID                RO   43544501
+0x004   CTRL              RW   00000002 0 ENCAP_EN, 1 DECAP_EN
+0x008   STATUS            RO   0        0 encap busy, 1 decap busy, 2 table
+                                        access pending, 3 MBIST running
+0x00C   IRQ_STATUS        W1C  0        see 5.4
+0x010   IRQ_ENABLE        RW   0        one bit for each IRQ_STATUS bit
+0x014   TIMEOUT           RW   000003E8 15:0 reassembly timeout in ticks
+0x018   TICK_DIV          RW   0000044C 15:0 cycles per tick, 0 as 65,536
+0x020   SRC_MAC_LO        RW   0        controller MAC bits 31:0
+0x024   SRC_MAC_HI        RW   0        controller MAC bits 47:32
+0x028   SRC_IP            RW   0        controller IPv4 address
+0x02C   UDP_PORT          RW   0000147F 15:0 SOURCE, the CAPWAP data port
+0x030   TTL               RW   00000040 7:0
+0x080   NEXTHOP           RW   0        16 entries of 8 bytes: +0 MAC bits
+                                        31:0, +4 MAC bits 47:32
+0x100   TABLE_ADDR        RW   0        7:0 index, 9:8 way, 16 table
+                                        (0 station, 1 tunnel)
+0x104   TABLE_DATA0..3    RW   0        entry bits 31:0 to 127:96
+0x114   TABLE_CMD         RW   0        write 1 to write, 2 to read; reads
+                                        bit 0 as busy
+0x200   COUNTER           RW   0        14 counters, see 5.3
+0x300   MBIST_CTRL        WO   0        write 1 to start
+0x304   MBIST_STATUS      RO   0        0 running, 1 done, 2 pass,
+                                        13:4 failing macro
+======= ================= ==== ======== =======================================
+
+5.3 Counters
+------------
+
+Each counter is 32 bits, stops at its maximum and is cleared by any write.
+They lie at ``0x200 + 4*n`` in the order of the next table.
+
+=== ==================== ==================================================
+n   Name                 Counts
+=== ==================== ==================================================
+0   ENCAP_FRAMES_IN      frames accepted on ``encap_in``
+1   ENCAP_FRAMES_OUT     frames sent, whole or as fragments
+2   ENCAP_FRAGS_OUT      fragments sent
+3   ENCAP_MISS           frames dropped on a station miss
+4   DECAP_FRAMES_IN      packets accepted on ``decap_in``
+5   DECAP_FRAMES_OUT     frames sent on ``decap_out``
+6   DECAP_MALFORMED      packets dropped by the checks of 4.1
+7   REASM_DONE           frames reassembled
+8   REASM_TIMEOUT        contexts freed by timeout
+9   REASM_ERROR          contexts freed by overlap or a bad fragment
+10  REASM_NO_CONTEXT     fragments that found no free context
+11  REASM_NO_BLOCK       contexts freed for want of a block
+12  REASM_FLUSH          contexts freed by an MBIST start
+13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.3
+=== ==================== ==================================================
+
+5.4 Interrupts
+--------------
+
+``IRQ_STATUS`` bits are set by the events below and cleared by writing 1.
+``irq`` is 1 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+=== ==========================================
+Bit Set by
+=== ==========================================
+0   a station miss
+1   a malformed packet or frame (4.1, 4.3)
+2   a reassembly timeout
+3   a reassembly error
+4   a fragment without a free context
+5   a context freed for want of a block
+6   MBIST done
+=== ==========================================
+
+6 Tables
+========
+
+6.1 Station table
+-----------------
+
+The station table holds 1,024 entries in 256 sets of 4 ways. Way ``w`` of set
+``s`` is ``TABLE_ADDR`` index ``s`` and way ``w``, with ``TABLE_ADDR[16]`` 0.
+An entry is 64 bits (``TABLE_DATA0`` and ``TABLE_DATA1``).
+
+====== ==========================================
+Bits   Field
+====== ==========================================
+47:0   station MAC
+55:48  tunnel index
+56     valid
+60:57  WLAN index
+63:61  priority
+====== ==========================================
+
+6.2 Tunnel table
+----------------
+
+The tunnel table holds 256 records of 128 bits (``TABLE_DATA0`` to
+``TABLE_DATA3``), with ``TABLE_ADDR[16]`` 1.
+
+======= ==========================================
+Bits    Field
+======= ==========================================
+31:0    AP IPv4 address
+47:32   AP UDP port
+61:48   path MTU
+63:62   0
+111:64  BSSID
+115:112 next-hop index
+120:116 radio ID
+127:121 0
+======= ==========================================
+
+6.3 Access
+----------
+
+Software writes ``TABLE_DATA``, then ``TABLE_ADDR``, then 1 to
+``TABLE_CMD``. ``TABLE_CMD`` bit 0 reads 1 until the entry is written. A read
+is the same with 2, and the entry is in ``TABLE_DATA`` once bit 0 is 0. A
+command written while bit 0 is 1 is ignored and completes with
+``apb_pslverr``. The macro is accessed in a cycle in which no lookup uses it,
+and a tunnel record is written to both of its macros in the same cycle, so no
+lookup sees half an entry. A frame whose first beat is accepted after bit 0
+has returned to 0 sees the new entry; a frame already in the lookup pipeline
+may see either. After ``rst_n`` and after MBIST the table contents are
+unknown or zero, so software loads both tables before it sets
+``CTRL.ENCAP_EN``.
+
+7 Memory BIST
+=============
+
+Writing 1 to ``MBIST_CTRL`` starts the memory BIST. The engine first lets
+each input finish the frame in progress (up to its ``tlast``), then holds both
+inputs' ``tready`` at 0 and lets both directions drain, including the
+completed frames waiting for output. Each live reassembly context is then
+freed and counted in ``REASM_FLUSH``. A March C- test then runs on all ten
+macros in parallel at the ``clk`` rate. ``MBIST_STATUS`` shows running, then
+done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
+station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
+``CTRL.ENCAP_EN``, so ``encap_in`` stays closed until software has reloaded
+the tables and set the bit again. ``decap_in`` opens again when the test
+ends. A start written while MBIST runs is ignored.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_n`` resets the ``clk`` domain. It must stay low for at least 40 ns,
+which is eight ``pclk`` periods and 44 ``clk`` periods. The domain is reset
+at once when ``rst_n`` falls: from then on no stream port accepts or offers a
+transfer, apart from a transfer on a ``clk`` edge less than the bounded
+reset-to-port delay after the fall. Frames in flight are lost. The
+``pclk`` side learns of the reset through a synchronizer, completes any
+access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
+only after the ``pclk`` side has seen it. Registers return to their reset
+values, so ``CTRL.ENCAP_EN`` is 0 and the tables must be loaded again.
+
+8.2 APB reset
+-------------
+
+``presetn`` resets the ``pclk`` domain and must stay low for at least four
+``pclk`` periods. An access in progress is abandoned. A register write whose
+request had already reached the ``clk`` domain takes effect, any other does
+not. Stream traffic and the ``clk`` registers are not affected.
+
+8.3 Both resets
+---------------
+
+With both resets low together the whole block is reset. The minimum length
+is that of ``rst_n``.

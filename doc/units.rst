@@ -1,0 +1,150 @@
+.. ============================================================================
+.. units.rst : unit boundaries and the signals between units
+.. ============================================================================
+
+======================
+Kowmung-CTE unit ports
+======================
+
+1 Common rules
+==============
+
+Every unit is one or more modules, one module per file in ``rtl/``, and
+imports ``cte_pkg``. The top ``cte`` holds the reset synchronizers, the two
+level 1 gates (encap, decap) and one level 2 gate for each unit. Each gate is
+driven by an enable flop on the ungated ``clk`` beside it.
+
+Every unit has the following common ports.
+
+=========== ===== ============================================================
+Port        Dir   Meaning
+=========== ===== ============================================================
+``clk``     in    the unit's gated clock (level 2)
+``rst``     in    synchronous reset, active high, held for at least 3 cycles
+``active``  in    the unit's level 2 enable flop: 1 in a cycle whose closing
+                  edge clocks the unit
+``wake``    out   request to clock the unit on the next edge but one. It is a
+                  shallow OR of the unit's own flops and of valid or request
+                  inputs, and must be 1 while any state of the unit has to
+                  change, including every output valid or event flop at 1
+=========== ===== ============================================================
+
+The top computes ``enable_q <= rst | wake`` for each unit, and the level 1
+enable as ``rst`` OR every ``wake`` of that direction. A unit takes a
+transfer only on an edge that clocks it, so each ``ready`` output of a unit is
+its registered or combinational ready ANDed with ``active``. Register groups
+are written with enables (``if (load) q <= d;``), from which synthesis infers
+the level 3 gates. Control flops (valid bits, states, counters) have a
+synchronous reset; data flops have none. There are no asynchronous resets
+outside the reset synchronizers, no latches and no initial blocks.
+
+Streams inside the block use ``*_valid``, ``*_ready``, ``*_data[127:0]``,
+``*_keep[15:0]``, ``*_last`` and ``*_first``, with the byte order of the
+ports. A transfer takes place on an edge where valid and ready are both 1.
+Metadata signals are valid with the first beat.
+
+Counter events are one-cycle pulses from flops, one bit each, in the order of
+``cte_pkg::event_e``.
+
+2 Signals between units
+=======================
+
+2.1 Encap front to encap back
+-----------------------------
+
+``cte_tunnel_read`` presents the lookup result to ``cte_encap_header``, and
+``cte_encap_ingress`` hands the frame's beats to ``cte_encap_frag``.
+
+===================== ================ ======================================
+Signal                From             Meaning
+===================== ================ ======================================
+``token_valid``       tunnel_read      one-cycle pulse, registered at edge 4
+                                       after the first beat's acceptance at
+                                       edge 0; no back-pressure
+``token``             tunnel_read      ``encap_token_t``, hit or miss
+``payload_*``         encap_ingress    every beat of every accepted frame,
+                                       first beat included, unchanged
+``payload_ready``     encap_frag
+``accept_ok``         encap_frag       1 when a new frame's first beat may be
+                                       accepted on this edge and still leave
+                                       within the latency bound
+===================== ================ ======================================
+
+Tokens arrive in frame order and at most one per 4 cycles. The header and
+fragmentation units must load the ``encap_out`` port register with the first
+beat by edge 10, so that it transfers by edge 11, and should aim for edge 7.
+
+2.2 Decap ingress to reassembly and conversion
+----------------------------------------------
+
+``cte_decap_ingress`` strips and checks the outer headers and sends the
+CAPWAP payload, realigned so that its byte 0 is in lane 0 of the first beat.
+
+===================== ================ ======================================
+Signal                From             Meaning
+===================== ================ ======================================
+``pass_*``            decap_ingress    whole 802.11 frames (F 0)
+``pass_meta``         decap_ingress    ``decap_meta_t``, length = payload bytes
+``frag_*``            decap_ingress    fragments (F 1)
+``frag_meta``         decap_ingress    ``decap_meta_t`` with key and offset
+===================== ================ ======================================
+
+2.3 Reassembly to conversion
+----------------------------
+
+``cte_reasm`` sends completed frames to ``cte_decap_convert`` as
+``reasm_*`` with ``reasm_meta`` (``decap_meta_t``, length of the whole
+802.11 frame). ``cte_frag_buffer`` is used only by ``cte_reasm``.
+
+2.4 Register file to units
+--------------------------
+
+===================== ================ ======================================
+Signal                From             Meaning
+===================== ================ ======================================
+``cfg``               regs             ``cfg_t``
+``nexthop``           regs             ``logic [15:0][47:0]``
+``events``            units            ``logic [EVENTS-1:0]``, ORed at the top
+``table_request``     regs             held until ``table_done``
+``table_write``       regs             1 write, 0 read
+``table_tunnel``      regs             0 station table, 1 tunnel table
+``table_index``       regs             ``[7:0]``, set or tunnel index
+``table_way``         regs             ``[1:0]``, station way
+``table_wdata``       regs             ``[127:0]``
+``table_done``        lookup, tunnel   one-cycle pulse, from the unit that
+                                       owns the table selected
+``table_rdata``       lookup, tunnel   ``[127:0]``, valid with ``table_done``
+``drain``             mbist            finish the frame in progress, then
+                                       hold ``tready`` at 0
+``closed``            ingress units    input closed and no frame in progress
+``busy``              top              OR of a direction's ``wake`` outputs
+                                       other than the ingress's
+``flush_request``     mbist            free every context, held until done
+``flush_done``        reasm            one-cycle pulse
+``bist``              mbist            ``bist_t``, to every SRAM wrapper
+``bist_fail``         SRAM wrappers    one sticky bit for each macro
+===================== ================ ======================================
+
+A unit that owns macros includes ``table_request`` (for its table) and
+``bist.sel`` in its ``wake``.
+
+2.5 SRAM wrappers
+-----------------
+
+``cte_sram_256x256`` and ``cte_sram_256x64`` have the ports ``clk``,
+``ce``, ``we``, ``addr[7:0]``, ``wdata``, ``rdata``, ``bist`` and
+``bist_fail``. ``rdata`` is the macro's output, valid in the cycle after a
+read and unknown after a cycle without ``ce``. With ``bist.sel`` at 1 the
+macro takes the BIST bus. With ``bist.cmp`` at 1 the wrapper compares
+``rdata`` with ``bist.ebit`` in every bit and sets ``bist_fail`` on a
+mismatch; ``bist.clear`` clears it.
+
+2.6 Clock gate and synchronizers
+--------------------------------
+
+``cte_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. ``cte_sync`` is a two-flop synchronizer with parameter
+``WIDTH`` and ports ``clk``, ``d`` and ``q``. ``cte_reset_sync`` has
+``clk``, ``reset_n`` (asynchronous), ``test_mode`` and ``reset``
+(active high, asserted at once, released after two edges; in ``test_mode``
+taken straight from ``reset_n``).

@@ -257,7 +257,7 @@ and FromDS 0. The header is 24 bytes, or 26 for QoS data. It is followed by
 the LLC/SNAP header AA AA 03 00 00 00 and an EtherType. The 802.3 frame sent
 on ``decap_out`` is address 3 as DA, address 2 as SA, the SNAP EtherType and
 the payload after the SNAP header. A frame that fails these checks, or has
-less than one payload byte, is dropped and counted in ``DECAP_MALFORMED``.
+less than one payload byte, is dropped and counted in ``DECAP_CONVERT_BAD``.
 
 5 Registers
 ===========

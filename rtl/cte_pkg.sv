@@ -49,7 +49,7 @@ package cte_pkg;
   // ---------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [2:0]  priority;
+    logic [2:0]  priority_level;
     logic [3:0]  wlan;
     logic        valid;
     logic [7:0]  tunnel;
@@ -82,7 +82,7 @@ package cte_pkg;
   // lookup result with the frame fields, registered at edge 4
   typedef struct packed {
     logic         hit;
-    logic [2:0]   priority;
+    logic [2:0]   priority_level;
     logic [3:0]   wlan;
     tunnel_t      tunnel;
     encap_frame_t frame;

@@ -1,0 +1,97 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+===========================
+Kowmung-CTE design review
+===========================
+
+1 Method
+========
+
+The plan was given with the requirements to reviewers who had no part in it.
+Each worked concrete cases through it (traffic patterns, counts against the
+floorplan, timing across boundaries, resets and mode changes) and reported
+only faults that a failing case shows. A second reading of the plan and the
+requirements added six cases (C1 to C6). Every fault and its fix is listed
+below with the test or run that covers it. All entries are of high severity:
+each one loses frames, hangs the block or breaks a stated target.
+
+2 Faults of the plan
+====================
+
+The faults of the first review are listed in the next table.
+
+==== ============================================ ============================================ ======================================
+Ref  Failing case                                 Fix                                          Covered by
+==== ============================================ ============================================ ======================================
+R1   16 access points interleave 1,518-byte       Buffer blocks of 256 bytes from a free list  bench run ``workload`` (decap phase):
+     frames cut at a 576-byte MTU. Completed      of 128. On completion the frame's            every frame whole, no drop counter
+     contexts stay occupied during their 95-beat  descriptors and blocks move to a readout     moving
+     readout, and new first fragments find no     queue and the context is free at once.
+     context.
+R2   The decap figure counts accepted beats, so   The run that prints the figure fails when    bench run ``workload``
+     dropped fragments still read as throughput,  any frame sent is not delivered whole. The
+     and a fixed 16-tunnel load passes at 12      tunnel count is ``REASM_CONTEXTS`` from the
+     contexts.                                    package.
+R3   Back-to-back 64-byte frames grow from 4 to   ``encap_in`` takes a first beat only when    bench run ``latency``
+     9 beats, so the third frame waits 18 cycles  the frames ahead leave in time for the new   (``encap_latency_cycles``)
+     for the output.                              one's 11-cycle bound.
+R4   The first beat after idle is taken while     ``tready`` is 0 while the direction's root   bench runs ``idle`` and ``partial``,
+     the root gate is still closed, and the beat  gate is closed and rises once its enable     random gaps in ``backpressure``
+     with both MAC addresses is lost.             flop has set.
+R5   Synchronous resets never reach flops behind  The synchronized reset is part of every      reset runs of the bench, four-state
+     closed gates, so contexts keep power-up      gate enable, and the minimum reset length    run ``reset_xprop``, gate simulation
+     values.                                      covers every gate level.                     from random starts
+R6   MBIST and APB table writes on an idle engine A pending table access and a running MBIST   bench runs ``tables`` and ``mbist``
+     find the macro clocks gated. MBIST during    open the owning units' gates. An MBIST
+     traffic overwrites live fragments.           start drains both directions and frees
+                                                  every context first.
+R7   ``rst_n`` falls 200 ps before an edge and    The four ``tready`` and two output           bench run ``resets`` (reset at several
+     the registered ``tready`` still retires a    ``tvalid`` ports are their flops ANDed with  offsets before an edge)
+     beat that the reset then loses.              the asynchronously asserted reset.
+R8   The tunnel record has no room for the BSSID  Controller-wide outer fields are registers;  field-by-field comparison in every
+     that a frame from the distribution system    the record holds AP address, port, MTU,      encap run
+     needs in address 2.                          BSSID, next hop and radio ID.
+R9   The first south band did not fit the core,   New outline; pin channels at least 18 um;    CI floorplan check, tap rule of
+     and 15 um channels leave rows without taps.  the six small macros in two columns of       ``signoff run --early``
+                                                  three.
+R10  Utilization counted cells over the core      Utilization counts cells and macros over     CI floorplan check (``utilization``)
+     less macros, so 45.6% by the plan read 72%   the core, 46% at the start.
+     in sign-off.
+R11  The east half of the north band sat at 77%   Each region has a cell budget, and the CI    CI floorplan check (density per region)
+     while the west half sat at 28%.              floorplan check reports placed density per
+                                                  region.
+==== ============================================ ============================================ ======================================
+
+3 Cases of the second reading
+=============================
+
+The cases of the second reading are listed in the next table. Each changed
+the specification, except C4, which is still open.
+
+==== ============================================ ============================================ ======================================
+Ref  Failing case                                 Fix                                          Covered by
+==== ============================================ ============================================ ======================================
+C1   Out-of-order fragments share a block. The    Every fragment starts in a block of its      bench run ``reasm`` (tail first, then
+     first one read returns the block while the   own, so a block is returned exactly once,    head)
+     other still holds data in it.                after its own fragment is read.
+C2   MBIST starts in mid-frame. The closed input  After a start request each input stays      bench run ``mbist`` (start at several
+     never sees ``tlast``, so the drain never     open until the frame in progress has         beats of a frame)
+     ends.                                        ended, and only then closes.
+C3   ``decap_out`` is held not ready. Completed   With no free block and a completed frame     bench run ``reasm`` (exhaustion with
+     frames keep their blocks, the free list      waiting, ``decap_in_tready`` is held at 0.   ``decap_out`` held)
+     runs out and new fragments are dropped       A context is freed for want of a block only
+     although stalling would have served.         when no readout can return one.
+C4   Unfragmented frames between fragments wait   Open. Storing such frames in the buffer as   bench run ``mixed`` prints the figure;
+     behind 96-beat readouts, and mixed traffic   one-descriptor frames is the planned fix.    listed as open
+     reaches about 59% of the beat rate.
+C5   A 3.6 ns core reset falls between two        ``rst_n`` lasts at least 40 ns (eight        bench run ``resets`` (minimum length,
+     ``pclk`` edges, so the handshake half in     ``pclk`` periods). The ``pclk`` side sees    reset in each step of an access)
+     ``pclk`` never sees it and a stale request   the core reset through a synchronizer and
+     repeats the last write.                      errors any access in flight, and the
+                                                  ``clk`` half leaves reset only after that.
+C6   After MBIST the inputs open at once and      The MBIST start clears ``CTRL.ENCAP_EN``,    bench run ``mbist``
+     frames are looked up in March data.          so ``encap_in`` stays closed until the
+                                                  tables are loaded and software sets it.
+==== ============================================ ============================================ ======================================

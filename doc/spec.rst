@@ -1,0 +1,273 @@
+.. ============================================================================
+.. spec.rst : block specification, floorplan and clocking
+.. ============================================================================
+
+================================
+Kowmung-CTE block specification
+================================
+
+1 Design
+========
+
+Kowmung-CTE is the CAPWAP data-tunnel engine of a wireless LAN controller.
+The controller carries four engines, one per 100GbE uplink. Each engine moves
+one 128-bit beat per cycle in each direction at 1.1 GHz, which is 140.8 Gb/s.
+The encap direction looks up the destination station, converts the 802.3
+frame to an 802.11 data frame with LLC/SNAP, prepends Ethernet, IPv4, UDP and
+CAPWAP headers and fragments to the tunnel's path MTU. The decap direction
+strips those headers, reassembles fragmented packets and converts 802.11 back
+to 802.3. Tables, counters, interrupts and the memory BIST are reached over
+APB.
+
+The block is one flat level, ``cte``, in ASAP7, with top module ``cte``. It
+holds about 52,000 standard cells and ten SRAM macros. The reassembly context
+count ``REASM_CONTEXTS`` (package ``cte_pkg``) sizes the block. It may lie
+between 12 and 20 and is set from the first full synthesis so that the cell
+count comes nearest 52,000.
+
+Everything seen at the ports and in the registers is defined in the
+document *Kowmung-CTE interface*. The signals between units are defined in
+*Kowmung-CTE unit ports*.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the next table. Clock names in every SDC equal the
+port names.
+
+========== =========== ===================================== ==================
+Clock      Period      Corners                               Uncertainty
+========== =========== ===================================== ==================
+``clk``    0.909 ns    SS 0.63 V 100 C for setup, SS and FF  25 ps setup,
+                       for hold                              8 ps hold
+``pclk``   5.0 ns      as ``clk``, asynchronous to ``clk``   as ``clk``
+both       10.0 ns     mode ``shift``, from the tester       as ``clk``
+========== =========== ===================================== ==================
+
+Every crossing between ``clk`` and ``pclk`` passes a two-flop synchronizer
+(``cte_sync``) or is data held stable under a synchronized request. Each such
+path is bounded by ``set_max_delay`` of 0.909 ns, with hold removed.
+
+2.2 Modes
+---------
+
+Three modes are signed off. ``func`` is normal operation with ``test_mode``
+and ``scan_en`` held at 0. ``shift`` is full-scan shift at 100 MHz with
+``test_mode`` at 1 and ``scan_en`` timed against the test clocks. ``mbist``
+runs the memory BIST at the functional ``clk`` period, with the BIST bus
+selected at the macro inputs and ``test_mode`` and ``scan_en`` at 0.
+
+2.3 Resets
+----------
+
+Each domain has its own reset. ``rst_n`` clears the ``clk`` domain and
+``presetn`` the ``pclk`` domain. Each is asserted asynchronously and
+released through a two-stage synchronizer of asynchronous-reset flops
+(``cte_reset_sync``). Every other flop has a synchronous reset or none,
+because the kit's scan flops have no asynchronous reset. In ``test_mode`` the
+synchronized reset is taken straight from its port.
+
+The synchronized reset is part of every clock-gate enable, so that flops
+behind closed gates are reset. The four ``tready`` outputs and the two output
+``tvalid`` ports are their boundary flops ANDed with the asynchronously
+asserted reset, so no port accepts or offers a transfer once ``rst_n`` has
+fallen. That path is bounded by ``set_max_delay``.
+
+The minimum ``rst_n`` length is set by the ``pclk`` side, which must see the
+core reset through its synchronizer before the ``clk`` side may leave reset.
+That takes up to three ``pclk`` periods, and the return through the ``clk``
+synchronizer two ``clk`` periods more. A reset of 40 ns (eight ``pclk``
+periods) covers this with margin, and covers the ``clk`` side's own need of
+one synchronizer release, one enable flop per gate level and one gated edge
+(five ``clk`` periods). ``presetn`` must last four ``pclk`` periods.
+
+3 Units and data flow
+=====================
+
+3.1 Units
+---------
+
+The units are listed below with their planned share of the cells. The
+memories, clock gates and synchronizers are used only through the wrappers
+``cte_sram_256x256``, ``cte_sram_256x64``, ``cte_clock_gate``, ``cte_sync``
+and ``cte_reset_sync``.
+
+======================== ===================================================== =======
+Unit                     Function                                              Cells
+======================== ===================================================== =======
+``cte_encap_ingress``    encap skid buffer, first-beat fields, admission        2,500
+``cte_station_lookup``   four-way station read, 48-bit compares, hit select     2,000
+``cte_tunnel_read``      tunnel record read and staging                         1,500
+``cte_encap_header``     outer headers, 802.11 header, IPv4 checksum            4,500
+``cte_encap_frag``       MTU split, per-fragment headers, payload delay, packer 8,000
+``cte_decap_ingress``    decap skid buffer, outer header checks, realignment    4,000
+``cte_reasm``            contexts, key match, timeout, descriptors, readout    12,000
+``cte_frag_buffer``      four banks, line assembly, bank arbitration            2,500
+``cte_decap_convert``    merge, 802.11 to 802.3, packer                         8,000
+``cte_apb``, ``cte_regs`` APB slave, handshake, registers, counters, interrupt   4,000
+``cte_mbist``            March C- controller                                    2,500
+clock gates, resets                                                               500
+======================== ===================================================== =======
+
+3.2 Encap pipeline
+------------------
+
+The encap pipeline is planned cycle by cycle in the next table. Edge 0
+accepts the first input beat, and the interface allows 11 cycles to the edge
+that transfers the first output beat. The station read, the four 48-bit
+compares and the hit select are one cycle and are never split.
+
+====== ==========================================================
+Edge   Step
+====== ==========================================================
+0      first beat in the ingress register
+1      destination MAC hash addresses the four station macros
+2      station read, compares, hit select, tunnel index registered
+3      tunnel macros addressed
+4      tunnel record registered, fixed IPv4 fields summed
+5      IPv4 checksum complete, first header beat formed
+6, 7   byte packer
+8      first beat transferred on ``encap_out``
+9-11   reserve for wire stages across the die
+====== ==========================================================
+
+The payload waits in a delay line while the header is built. Every frame
+leaves longer than it came, so ``encap_in`` accepts a frame's first beat only
+when the frames ahead of it leave early enough for the new frame to meet its
+bound. The next frame's lookup overlaps the current frame's output, so
+back-to-back short frames still keep the output busy.
+
+3.3 Decap and reassembly
+------------------------
+
+The decap ingress checks and strips the outer headers and realigns the
+CAPWAP payload to lane 0. A whole 802.11 frame passes to the conversion unit.
+A fragment goes to ``cte_reasm``, which matches its key against every live
+context in one cycle, allocates a free context for a new key and writes the
+fragment into the buffer. The buffer is managed in blocks of 8 lines (256
+bytes) from a free list of 128. Each fragment starts in a block of its own
+and is described by a descriptor (offset, length, first block). A completed
+context hands its descriptors to a readout queue and is free at once, so
+``REASM_CONTEXTS`` access points can interleave fragments at full rate.
+Readout runs in completion order, reads each frame's fragments in offset
+order, joins them at a lane offset of 0 or 8 bytes and returns each block
+after its last line is read.
+
+4 Memories
+==========
+
+The ten macros are the kit's fake SRAMs, which have typical-only views, so
+every SRAM timing and power figure is an estimate. Their use is given in the
+next table.
+
+====================== ================== ============== ==============================
+Instances              Macro              Size (um)      Use
+====================== ================== ============== ==============================
+``u_bank0``-``3``      fakeram7_256x256   33.25 x 84.0   fragment buffer, 1,024 lines
+                                                         of 32 bytes, bank = line[1:0]
+``u_station0``-``3``   fakeram_256x64     16.72 x 42.0   station table, one way each
+``u_tunnel0``-``1``    fakeram_256x64     16.72 x 42.0   tunnel table, record bits
+                                                         63:0 and 127:64
+====================== ================== ============== ==============================
+
+The macros are single-port with no write mask, and their read data is
+unknown after a cycle without ``ce_in``. Every read is therefore registered
+in the cycle after the access, and ``ce_in`` is asserted only in a cycle that
+reads or writes. At full load each fragment bank is enabled in about one
+cycle in four.
+
+5 Power and clock gating
+========================
+
+At least 92% of flops lie behind clock gates in three levels. Level 1 is one
+root gate per direction (encap, decap). Level 2 is one gate per unit. Level 3
+gates each register group from its load enable and is inferred by synthesis
+from enable-coded registers. The ungated flops are the gate enable flops, the
+synchronizers, the reset logic, the timeout tick and the registers of the
+control units, which are gated at level 3 only.
+
+Each level 1 and level 2 enable comes from a flop beside its gate, set by the
+unit's ``wake`` output (doc *Kowmung-CTE unit ports*, section 1). While a
+direction's root gate is closed its input holds ``tready`` at 0, and
+``tready`` rises once the enable flop has set, so the first beat after idle
+is taken on a running clock at the cost of one cycle.
+
+The power targets are ratios of standard-cell power at the typical corner on
+the final netlist with extracted parasitics. Full load is both directions at
+line rate with every encap frame fragmented and every decap frame
+reassembled. Idle (clocks running, no traffic) must be at most 15% of full
+load. Partial load (decap at a quarter of line rate, encap idle) must be at
+most 40%. At most 32% of standard cells are SLVT.
+
+6 Test
+======
+
+Every flop except the reset synchronizers is a scan flop (``SDFH*``). Sixteen
+chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and are stitched by
+placement. No chain mixes ``clk`` and ``pclk`` flops, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test
+enable. The memory BIST is RTL (``cte_mbist``). It runs March C- on all ten
+macros in parallel at the ``clk`` period and is started and read over APB.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is the area of the standard cells of the scan-inserted netlist
+plus the macros, over the core area, and starts at 46%. The macros take
+4 x 33.25 x 84.0 + 6 x 16.72 x 42.0 = 15,385 um2. At the planned 7,700 um2 of
+cells the core is (7,700 + 15,385) / 0.46 = 50,185 um2, which as a 2:1
+rectangle is 317 x 158 um. The outline is recomputed from the measured cell
+area and fixed at RTL freeze.
+
+7.2 Regions
+-----------
+
+The regions are listed in the next table.
+
+========================= ======================================================
+Region                    Contents
+========================= ======================================================
+West column               the six 256x64 macros in two columns of three (126 um
+                          tall), pins facing one channel that holds the hash,
+                          compares and hit select; station macros in the upper
+                          two rows
+North-west corner         encap ingress under ``encap_in``
+South row, centre         the four banks in two facing pairs, each pair around
+                          one pin channel with line assembly and read registers
+North band over the banks decap convert under ``decap_out``; decap ingress and
+                          reassembly control under ``decap_in``
+East                      encap header, fragmentation and packer under
+                          ``encap_out``; APB, registers and MBIST in the
+                          south-east
+========================= ======================================================
+
+The south row is 84 um tall, so the north band over the banks is about
+74 um. A channel where macro pins face is at least 18 um wide, because rows
+narrower than 14 um get no taps and rows keep 2 um from each macro. Macros
+keep orientations R0 and MY. The stream pins lie on M5 and M7 along the north
+edge in the order encap in, decap out, decap in, encap out, each bus
+bit-ascending. The APB, interrupt, core and test pins lie on the south edge.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is fed
+from alternating VDD and VSS bumps at 50 um pitch over the whole block,
+modelled as feed points on the top straps under each bump.
+
+8 Budgets
+=========
+
+The stream ports have 360 ps input and output delay and APB 2.5 ns, counted
+from the mean clock arrival at the port registers. The station path at SS
+spends 240 ps of SRAM clock-to-output (218 ps typical view plus 10% derate),
+20 ps of wire, 150 ps of compare, 60 ps of hit select and 55 ps of setup and
+uncertainty, which leaves 384 ps of the 909 ps period. Placed timing at SS
+with scan flops, clock gates, 5% OCV and uncertainty must come within 5% of
+the period (45 ps) before the first full pass. Static IR drop is at most 3%
+per rail at 1.25 times full-load power, which is 2.4% at the full-load power
+that sign-off computes. SRAM power for that analysis is 4 mW per 256x256 and
+1.2 mW per 256x64 at full enable, scaled by each macro's enable duty in the
+full-load workload.

@@ -1,0 +1,344 @@
+// =============================================================================
+// cte_decap_convert_tb.sv : smoke test of the decap conversion
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module cte_decap_convert_tb;
+  import cte_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and unit clock gate
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic enable_q = 1'b1;
+  logic enable_latch = 1'b1;
+  logic gated_clk;
+  logic wake;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) enable_q <= rst | wake;
+  always @(negedge clk) enable_latch <= enable_q;
+  assign gated_clk = clk & enable_latch;
+
+  // ---------------------------------------------------------------------------
+  // Unit under test
+  // ---------------------------------------------------------------------------
+
+  logic                 in_valid [2];
+  logic                 in_ready [2];
+  logic [DATA_BITS-1:0] in_data [2];
+  logic [KEEP_BITS-1:0] in_keep [2];
+  logic                 in_last [2];
+  logic                 in_first [2];
+  decap_meta_t          in_meta [2];
+
+  logic [DATA_BITS-1:0] out_data;
+  logic [KEEP_BITS-1:0] out_keep;
+  logic                 out_last;
+  logic [USER_BITS-1:0] out_user;
+  logic                 out_valid;
+  logic                 out_ready = 1'b0;
+  logic [EVENTS-1:0]    events;
+
+  cte_decap_convert dut (
+    .clk              (gated_clk),
+    .rst              (rst),
+    .active           (enable_q),
+    .wake             (wake),
+    .pass_valid       (in_valid[0]),
+    .pass_ready       (in_ready[0]),
+    .pass_data        (in_data[0]),
+    .pass_keep        (in_keep[0]),
+    .pass_last        (in_last[0]),
+    .pass_first       (in_first[0]),
+    .pass_meta        (in_meta[0]),
+    .reasm_valid      (in_valid[1]),
+    .reasm_ready      (in_ready[1]),
+    .reasm_data       (in_data[1]),
+    .reasm_keep       (in_keep[1]),
+    .reasm_last       (in_last[1]),
+    .reasm_first      (in_first[1]),
+    .reasm_meta       (in_meta[1]),
+    .decap_out_tdata  (out_data),
+    .decap_out_tkeep  (out_keep),
+    .decap_out_tlast  (out_last),
+    .decap_out_tuser  (out_user),
+    .decap_out_tvalid (out_valid),
+    .decap_out_tready (out_ready),
+    .events           (events)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Frame builder
+  // ---------------------------------------------------------------------------
+
+  typedef byte unsigned bytes_t[$];
+
+  localparam int GOOD        = 0;
+  localparam int BAD_SNAP    = 1;
+  localparam int BAD_CONTROL = 2;
+  localparam int BAD_DS      = 3;
+  localparam int BAD_EMPTY   = 4;
+  localparam int CASES       = 5;
+
+  bytes_t sent [2][$];
+  bytes_t expect_frames [2][$];
+  int     expect_bad = 0;
+  int     frames_built = 0;
+
+  function automatic void build(input int source, input bit qos, input int payload_bytes,
+                                input int corrupt);
+    bytes_t w;
+    bytes_t e;
+    bytes_t address2;
+    bytes_t address3;
+    byte unsigned ethertype [2];
+
+    if (corrupt == BAD_EMPTY) payload_bytes = 0;
+    for (int i = 0; i < 6; i++) address2.push_back(8'($urandom));
+    for (int i = 0; i < 6; i++) address3.push_back(8'($urandom));
+    ethertype[0] = 8'($urandom);
+    ethertype[1] = 8'($urandom);
+
+    w.push_back(qos ? 8'h88 : 8'h08);
+    w.push_back(8'h01);
+    w.push_back(8'($urandom));
+    w.push_back(8'($urandom));
+    for (int i = 0; i < 6; i++) w.push_back(8'($urandom));
+    w = {w, address2, address3};
+    w.push_back(8'($urandom));
+    w.push_back(8'($urandom));
+    if (qos) begin
+      w.push_back(8'($urandom));
+      w.push_back(8'($urandom));
+    end
+    w = {w, bytes_t'{8'hAA, 8'hAA, 8'h03, 8'h00, 8'h00, 8'h00}};
+    w.push_back(ethertype[0]);
+    w.push_back(ethertype[1]);
+
+    e = {address3, address2};
+    e.push_back(ethertype[0]);
+    e.push_back(ethertype[1]);
+    for (int i = 0; i < payload_bytes; i++) begin
+      w.push_back(8'($urandom));
+      e.push_back(w[w.size() - 1]);
+    end
+
+    case (corrupt)
+      BAD_SNAP:    w[qos ? 28 : 26] = 8'h04;
+      BAD_CONTROL: w[0] = 8'h48;
+      BAD_DS:      w[1] = 8'h03;
+      default: ;
+    endcase
+
+    sent[source].push_back(w);
+    frames_built++;
+    if (corrupt == GOOD) expect_frames[source].push_back(e);
+    else expect_bad++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sources
+  // ---------------------------------------------------------------------------
+
+  int gap_percent = 0;
+  int beats_in = 0;
+
+  for (genvar s = 0; s < 2; s++) begin : source
+    initial begin
+      bytes_t w;
+      int     beats;
+      int     beat;
+      in_valid[s] = 1'b0;
+      in_last[s]  = 1'b0;
+      in_first[s] = 1'b0;
+      in_data[s]  = '0;
+      in_keep[s]  = '0;
+      in_meta[s]  = '0;
+      forever begin
+        @(negedge clk);
+        in_valid[s] = 1'b0;
+        if (sent[s].size() == 0) continue;
+        w = sent[s].pop_front();
+        beats = (w.size() + 15) / 16;
+        beat = 0;
+        while (beat < beats) begin
+          if (gap_percent != 0 && ($urandom % 100) < gap_percent) begin
+            in_valid[s] = 1'b0;
+            @(negedge clk);
+            continue;
+          end
+          in_valid[s]       = 1'b1;
+          in_first[s]       = beat == 0;
+          in_last[s]        = beat == beats - 1;
+          in_meta[s]        = '0;
+          in_meta[s].length = 12'(w.size());
+          for (int i = 0; i < 16; i++) begin
+            in_data[s][8*i +: 8] = (16*beat + i < w.size()) ? w[16*beat + i] : 8'h00;
+            in_keep[s][i]        = 16*beat + i < w.size();
+          end
+          @(posedge clk);
+          if (in_valid[s] && in_ready[s]) begin
+            beat++;
+            beats_in++;
+          end
+          @(negedge clk);
+          in_valid[s] = 1'b0;
+          if (beat == beats && sent[s].size() != 0) begin
+            w = sent[s].pop_front();
+            beats = (w.size() + 15) / 16;
+            beat = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sink and checker
+  // ---------------------------------------------------------------------------
+
+  int     ready_percent = 100;
+  int     errors = 0;
+  int     frames_out = 0;
+  int     bad_seen = 0;
+  int     frames_out_seen = 0;
+  bytes_t current;
+  int     current_length;
+  int     current_source;
+  bit     in_frame = 1'b0;
+
+  always @(negedge clk) begin
+    out_ready <= ($urandom % 100) < ready_percent;
+    bad_seen <= bad_seen + int'(events[EV_DECAP_CONVERT_BAD]);
+    frames_out_seen <= frames_out_seen + int'(events[EV_DECAP_FRAMES_OUT]);
+  end
+
+  always @(posedge clk) begin
+    bytes_t want;
+    if (!rst && out_valid && out_ready) begin
+      if (!in_frame) begin
+        current_length = int'(out_user[LEN_BITS-1:0]);
+        current_source = int'(out_user[USER_REASM_BIT]);
+        if (out_user[15] || out_user[13:12] != 2'b00) begin
+          $display("ERROR tuser %h on first beat", out_user);
+          errors++;
+        end
+      end else if (out_user != 16'd0) begin
+        $display("ERROR tuser %h on a later beat", out_user);
+        errors++;
+      end
+      in_frame = !out_last;
+      for (int i = 0; i < 16; i++) if (out_keep[i]) current.push_back(out_data[8*i +: 8]);
+      if (out_last) begin
+        frames_out++;
+        if (expect_frames[current_source].size() == 0) begin
+          $display("ERROR unexpected frame of %0d bytes from source %0d", current.size(), current_source);
+          errors++;
+        end else begin
+          want = expect_frames[current_source].pop_front();
+          if (current != want || current_length != want.size()) begin
+            $display("ERROR source %0d: %0d bytes, tuser length %0d, expected %0d",
+                     current_source, current.size(), current_length, want.size());
+            errors++;
+          end
+        end
+        current.delete();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_drained();
+    int guard = 0;
+    while ((sent[0].size() != 0 || sent[1].size() != 0 || expect_frames[0].size() != 0
+            || expect_frames[1].size() != 0) && guard < 100000) begin
+      @(negedge clk);
+      guard++;
+    end
+    repeat (40) @(negedge clk);
+    if (guard >= 100000) begin
+      $display("ERROR timeout, %0d and %0d frames outstanding", expect_frames[0].size(), expect_frames[1].size());
+      errors++;
+    end
+  endtask
+
+  int size_list[10] = '{1, 2, 3, 13, 14, 15, 16, 17, 18, 600};
+  int start_beats;
+  int cycles;
+
+  initial begin
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+
+    // plain and QoS frames from both inputs
+    for (int s = 0; s < 2; s++) begin
+      foreach (size_list[k]) begin
+        build(s, 1'b0, size_list[k], GOOD);
+        build(s, 1'b1, size_list[k], GOOD);
+      end
+    end
+    wait_drained();
+    $display("phase sizes: %0d frames out", frames_out);
+
+    // each bad case from both inputs
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 1; c < CASES; c++) begin
+        build(s, c % 2, 30 + c, c);
+        build(s, (c + 1) % 2, 20 + c, GOOD);
+      end
+    end
+    wait_drained();
+    $display("phase bad: %0d bad events, %0d expected", bad_seen, expect_bad);
+
+    // random gaps and back-pressure
+    gap_percent   = 30;
+    ready_percent = 60;
+    for (int n = 0; n < 300; n++) begin
+      build($urandom % 2, $urandom % 2, 1 + $urandom % 300,
+            ($urandom % 6 == 0) ? 1 + $urandom % (CASES - 1) : GOOD);
+    end
+    wait_drained();
+
+    // back-to-back frames of both inputs, throughput at the input
+    gap_percent   = 0;
+    ready_percent = 100;
+    for (int n = 0; n < 400; n++) begin
+      build(n % 2, $urandom % 2, 1 + $urandom % 100, GOOD);
+    end
+    start_beats = beats_in;
+    cycles = 0;
+    while (sent[0].size() != 0 || sent[1].size() != 0) begin
+      @(negedge clk);
+      cycles++;
+    end
+    $display("FIGURE convert_beats_per_kcycle %0d (%0d beats in %0d cycles)",
+             1000 * (beats_in - start_beats) / cycles, beats_in - start_beats, cycles);
+    if (1000 * (beats_in - start_beats) / cycles < 990) begin
+      $display("ERROR back-to-back throughput below one beat per cycle");
+      errors++;
+    end
+    wait_drained();
+
+    if (bad_seen != expect_bad) begin
+      $display("ERROR %0d bad events, %0d expected", bad_seen, expect_bad);
+      errors++;
+    end
+    if (frames_out_seen != frames_out) begin
+      $display("ERROR %0d frames-out events, %0d frames seen", frames_out_seen, frames_out);
+      errors++;
+    end
+    $display("%0d frames, %0d out, %0d bad", frames_built, frames_out, bad_seen);
+    if (errors == 0) $display("PASS cte_decap_convert_tb");
+    else $display("FAIL cte_decap_convert_tb with %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -47,7 +47,7 @@ R6   MBIST and APB table writes on an idle engine A pending table access and a r
      find the macro clocks gated. MBIST during    open the owning units' gates. An MBIST
      traffic overwrites live fragments.           start drains both directions and frees
                                                   every context first.
-R7   ``rst_n`` falls 200 ps before an edge and    The four ``tready`` and two output           bench run ``resets`` (reset at several
+R7   ``rst_n`` falls 200 ps before an edge and    The two ``tready`` and two output            bench run ``resets`` (reset at several
      the registered ``tready`` still retires a    ``tvalid`` ports are their flops ANDed with  offsets before an edge)
      beat that the reset then loses.              the asynchronously asserted reset.
 R8   The tunnel record has no room for the BSSID  Controller-wide outer fields are registers;  field-by-field comparison in every
@@ -94,4 +94,49 @@ C5   A 3.6 ns core reset falls between two        ``rst_n`` lasts at least 40 ns
 C6   After MBIST the inputs open at once and      The MBIST start clears ``CTRL.ENCAP_EN``,    bench run ``mbist``
      frames are looked up in March data.          so ``encap_in`` stays closed until the
                                                   tables are loaded and software sets it.
+==== ============================================ ============================================ ======================================
+
+4 Review of the changed plan
+============================
+
+The fixes above changed the plan, so the changed plan was given with the
+requirements to a reviewer who had no part in it. The faults it showed are
+listed in the next table, with V1 of high severity and the others medium
+(V10 to V12 low).
+
+==== ============================================ ============================================ ======================================
+Ref  Failing case                                 Fix                                          Covered by
+==== ============================================ ============================================ ======================================
+V1   A sleeping unit receives a one-cycle pulse   Each unit's enable also takes the ``wake``   bench runs ``idle`` and ``latency``
+     without a ready (the lookup token). Its      of every unit upstream of it, so the clock   (first frame after idle), ``mbist``
+     clock opens one edge late and the token is   runs on the edge that takes the pulse. The   from idle
+     lost, so encap hangs. The first March write  MBIST selects the macros before its first
+     is lost in the same way.                     operation.
+V2   The MBIST drain waits for live contexts to   The drain waits for frames in flight and     bench run ``mbist`` with live contexts
+     time out (up to 1 ms at reset values).       completed frames only; live contexts are
+                                                  then flushed.
+V3   Short complete frames fill a readout queue   While the queue is full, a fragment that     bench run ``reasm``
+     of fixed depth with no stated outcome.       would complete a frame is held.
+V4   Four-fragment frames from 16 interleaved     The bound is stated in the interface:        not covered; stated as a limit
+     access points run out of blocks.             full rate holds while a frame's fragments
+                                                  but the last fit in 128 / contexts blocks.
+V5   A frame being read out was not counted as    Any completed frame that still holds a       bench run ``reasm``
+     holding blocks, so a context was freed       block stalls ``decap_in`` instead.
+     although a block would soon return.
+V6   A context times out while its fragment is    The rest of the fragment is dropped and its  bench run ``reasm`` (short timeout)
+     still arriving, and its blocks are reused.   blocks return after its last beat.
+V7   An APB access just after ``rst_n`` rises     The window of four ``pclk`` periods is       bench run ``resets``
+     ends in ``apb_pslverr`` without a rule.      stated.
+V8   Leaving the core reset needs ``pclk``, and   Stated. The ``pclk`` side's record of the    bench run ``resets`` (both resets)
+     ``presetn`` could hold the core in reset.    core reset is cleared by the core reset
+                                                  only.
+V9   A table command during MBIST had no          Such a command ends with ``apb_pslverr``;    bench run ``mbist``
+     outcome, and ``running`` was not defined     ``running`` covers the drain.
+     during the drain.
+V10  ``accept_ok`` applied to the same edge as    ``accept_ok`` is registered and applies to   bench run ``latency``
+     the registered ``tready``.                   the next edge.
+V11  The plan named four ``tready`` outputs and   Wording corrected; the AND is timed in the   sign-off timing of the port budgets
+     called them plain registers.                 output budget.
+V12  The timeout instant was not exact enough to  The count starts after the allocation       bench run ``reasm``
+     test.                                        cycle; ``TIMEOUT`` 0 stands for 65,536.
 ==== ============================================ ============================================ ======================================

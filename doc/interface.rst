@@ -26,8 +26,9 @@ registers. Sizes and field positions named here are also in the package
 2.1 Port list
 -------------
 
-The ports are listed in the next table. Every stream output and every
-``tready`` is driven from a register at the boundary.
+The ports are listed in the next table. Every stream output and both input
+``tready`` ports are driven from a register at the boundary, ANDed with the
+core reset (section 8.1).
 
 ============================ ===== ======= ========================================
 Port                         Dir   Clock   Function
@@ -178,8 +179,9 @@ carrying F and L.
 Packets leave in the order of their frames. For a frame that is sent whole and
 meets no back-pressure, the first output beat is transferred at most 11 cycles
 after the edge that accepted its first input beat. To keep that bound,
-``encap_in`` accepts a frame's first beat only when the output of the frames
-ahead of it ends in time.
+``encap_in`` takes a frame's first beat only when the output of the frames
+ahead of it ends in time. Between frames ``encap_in_tready`` may therefore
+stay 0 for some cycles while ``encap_in_tvalid`` is 1.
 
 4 Decap
 =======
@@ -231,17 +233,29 @@ contexts (16 in this build). The rules are as follows.
 * A fragment that overlaps a stored one, a fifth fragment, a second last
   fragment, or one that ends past a known frame length frees the context with
   all it holds. The fragment is dropped and ``REASM_ERROR`` counts one.
-* A context that has lived ``TIMEOUT`` ticks is freed with all it holds and
-  counted in ``REASM_TIMEOUT``. A tick occurs every ``TICK_DIV`` cycles.
+* A context counts the ticks that occur after the cycle in which it was
+  allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
+  context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
+  tick occurs every ``TICK_DIV`` cycles. A context that times out while one
+  of its fragments is still arriving drops the rest of that fragment and
+  returns its blocks when the fragment's last beat has been taken.
 * Where a fragment matches a context in the cycle in which that context times
   out, the timeout wins, and the fragment is treated as one with no matching
   context.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
-  fragment starts in a block of its own. When no block is free and a
-  completed frame waits for output, ``decap_in_tready`` is held at 0 until a
-  block returns. When no block is free and no completed frame is waiting, the
-  context is freed, the rest of the fragment is dropped and
-  ``REASM_NO_BLOCK`` counts one.
+  fragment starts in a block of its own. When no block is free and any
+  completed frame still holds a block (waiting or being read out),
+  ``decap_in_tready`` is held at 0 until a block returns. When no block is
+  free and no completed frame holds one, the context is freed, the rest of
+  the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
+* Completed frames wait in a readout queue of ``REASM_CONTEXTS`` entries.
+  While the queue is full, a fragment that would complete a frame is held
+  (``decap_in_tready`` at 0) until an entry is free.
+* Full rate with every context in use holds while each frame's fragments
+  other than its last fit in ``128 / REASM_CONTEXTS`` blocks together (8
+  blocks at 16 contexts). Three-fragment frames of up to 1,600 bytes at a
+  576-byte MTU meet this. Four-fragment frames at 16 interleaved access
+  points can run out of blocks and are then counted in ``REASM_NO_BLOCK``.
 
 Completed frames are sent in completion order, each as one frame on
 ``decap_out`` with ``tuser`` bit 14 at 1. The order between a reassembled
@@ -268,7 +282,9 @@ less than one payload byte, is dropped and counted in ``DECAP_CONVERT_BAD``.
 Every register is 32 bits wide and lies in the ``clk`` domain. An APB access
 is carried to ``clk`` by a handshake, so ``apb_pready`` stays 0 for several
 ``pclk`` cycles. An access while the ``clk`` domain is in reset completes
-with ``apb_pslverr`` at 1, and a read then returns 0. An access to an
+with ``apb_pslverr`` at 1, and a read then returns 0. This includes an
+access that starts within four ``pclk`` periods after ``rst_n`` rises,
+because the ``pclk`` side learns of the release through its synchronizer. An access to an
 address that is not listed reads 0 and ignores writes, without error.
 
 5.2 Register map
@@ -394,7 +410,7 @@ Software writes ``TABLE_DATA``, then ``TABLE_ADDR``, then 1 to
 ``TABLE_CMD``. ``TABLE_CMD`` bit 0 reads 1 until the entry is written. A read
 is the same with 2, and the entry is in ``TABLE_DATA`` once bit 0 is 0. A
 command written while bit 0 is 1 is ignored and completes with
-``apb_pslverr``. The macro is accessed in a cycle in which no lookup uses it,
+``apb_pslverr``, and so is a command written while MBIST runs. The macro is accessed in a cycle in which no lookup uses it,
 and a tunnel record is written to both of its macros in the same cycle, so no
 lookup sees half an entry. A frame whose first beat is accepted after bit 0
 has returned to 0 sees the new entry; a frame already in the lookup pipeline
@@ -415,7 +431,8 @@ done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
 ``CTRL.ENCAP_EN``, so ``encap_in`` stays closed until software has reloaded
 the tables and set the bit again. ``decap_in`` opens again when the test
-ends. A start written while MBIST runs is ignored.
+ends. ``MBIST_STATUS.running`` is 1 from the start write to the end of the
+test, drain included, and a start written while it is 1 is ignored.
 
 8 Resets
 ========
@@ -430,7 +447,9 @@ transfer, apart from a transfer on a ``clk`` edge less than the bounded
 reset-to-port delay after the fall. Frames in flight are lost. The
 ``pclk`` side learns of the reset through a synchronizer, completes any
 access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
-only after the ``pclk`` side has seen it. Registers return to their reset
+only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
+the ``clk`` domain to leave reset. The ``pclk`` side's record of the core
+reset is cleared only by the core reset, not by ``presetn``. Registers return to their reset
 values, so ``CTRL.ENCAP_EN`` is 0 and the tables must be loaded again.
 
 8.2 APB reset

@@ -71,7 +71,7 @@ because the kit's scan flops have no asynchronous reset. In ``test_mode`` the
 synchronized reset is taken straight from its port.
 
 The synchronized reset is part of every clock-gate enable, so that flops
-behind closed gates are reset. The four ``tready`` outputs and the two output
+behind closed gates are reset. The two ``tready`` outputs and the two output
 ``tvalid`` ports are their boundary flops ANDed with the asynchronously
 asserted reset, so no port accepts or offers a transfer once ``rst_n`` has
 fallen. That path is bounded by ``set_max_delay``.

@@ -29,8 +29,14 @@ Port        Dir   Meaning
                   change, including every output valid or event flop at 1
 =========== ===== ============================================================
 
-The top computes ``enable_q <= rst | wake`` for each unit, and the level 1
-enable as ``rst`` OR every ``wake`` of that direction. A unit takes a
+The top computes ``enable_q <= rst | wake`` for each unit, ORed with the
+``wake`` of every unit upstream of it in the same direction, and the level 1
+enable as ``rst`` OR every ``wake`` of that direction. The forward terms let
+a one-cycle pulse without a ready (``frame_valid``, ``token_valid``) reach a
+unit that was asleep: the producer's ``wake`` is 1 in the cycle before the
+pulse, so the consumer's clock runs on the edge that takes it. A unit that
+sends such a pulse must therefore have its ``wake`` at 1 in the cycle before
+the pulse is set. A unit takes a
 transfer only on an edge that clocks it, so each ``ready`` output of a unit is
 its registered or combinational ready ANDed with ``active``. Register groups
 are written with enables (``if (load) q <= d;``), from which synthesis infers
@@ -65,9 +71,10 @@ Signal                From             Meaning
 ``payload_*``         encap_ingress    every beat of every accepted frame,
                                        first beat included, unchanged
 ``payload_ready``     encap_frag
-``accept_ok``         encap_frag       1 when a new frame's first beat may be
-                                       accepted on this edge and still leave
-                                       within the latency bound
+``accept_ok``         encap_frag       registered; 1 when a new frame's first
+                                       beat may be accepted on the next edge
+                                       and still leave within the latency
+                                       bound
 ===================== ================ ======================================
 
 Tokens arrive in frame order and at most one per 4 cycles. The header and
@@ -117,8 +124,9 @@ Signal                From             Meaning
 ``drain``             mbist            finish the frame in progress, then
                                        hold ``tready`` at 0
 ``closed``            ingress units    input closed and no frame in progress
-``busy``              top              OR of a direction's ``wake`` outputs
-                                       other than the ingress's
+``busy``              top              1 while a direction holds a frame in
+                                       flight or a completed frame; live
+                                       reassembly contexts do not count
 ``flush_request``     mbist            free every context, held until done
 ``flush_done``        reasm            one-cycle pulse
 ``bist``              mbist            ``bist_t``, to every SRAM wrapper

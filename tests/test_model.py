@@ -1,0 +1,594 @@
+# =============================================================================
+# test_model.py : tests of the Kowmung-CTE reference model
+# =============================================================================
+
+import itertools
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import frames
+from model.cte_model import (COUNTER_NAMES, REGISTERS, CteModel,
+                             PortClosed, capwap_header, ipv4_checksum,
+                             main, ones_sum, package_parameter)
+
+CASES = ROOT / "tests" / "cases"
+R = REGISTERS
+PACKAGE_TEXT = (ROOT / "rtl" / "cte_pkg.sv").read_text()
+
+
+def load_case(name):
+    with open(CASES / name, "rb") as handle:
+        return tomllib.load(handle)
+
+
+def hex_bytes(text):
+    return bytes.fromhex("".join(text.split()))
+
+
+TUNNEL = load_case("tunnel.toml")
+CHECKSUM = load_case("checksum.toml")
+
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+def case_frame(name):
+    spec = TUNNEL["frames"][name]
+    return frames.ethernet_frame(spec["da"], spec["sa"], spec["ethertype"], spec["length"])
+
+
+def field_mismatches(packet, fields, frame):
+    """Compare a packet with a field list of a case file, field by field."""
+    mismatches, position = [], 0
+    for name, text in fields:
+        match = re.fullmatch(r"frame\[(\d+):(\d+)\]", text)
+        expected = frame[int(match[1]):int(match[2])] if match else hex_bytes(text)
+        actual = packet[position:position + len(expected)]
+        if actual != expected:
+            mismatches.append(f"{name} at byte {position}: {actual.hex(' ')} for {expected.hex(' ')}")
+        position += len(expected)
+    if position != len(packet):
+        mismatches.append(f"packet of {len(packet)} bytes for {position}")
+    return mismatches
+
+
+def hand_model():
+    model = CteModel()
+    model.configure(TUNNEL["setup"])
+    return model
+
+
+class Clock:
+    def __init__(self, step=200):
+        self.cycle, self.step = 0, step
+
+    def __call__(self):
+        self.cycle += self.step
+        return self.cycle
+
+
+def decap_all(model, packets, clock):
+    return [result for packet in packets for result in model.decap(packet, clock())]
+
+
+def counted(model):
+    return {name: value for name, value in model.counters.items() if value}
+
+
+UPLINK = hex_bytes(TUNNEL["uplink"]["packet"])
+
+
+def uplink_dot11(length=200, qos=False):
+    return frames.dot11_uplink("00:1b:21:aa:bb:cc", "02:00:00:00:00:07", "00:0b:86:10:20:33",
+                               0x0800, frames.counting(0, length), qos)
+
+
+def expected_frame(dot11, header=24):
+    return dot11[16:22] + dot11[10:16] + dot11[header + 6:]
+
+
+# -----------------------------------------------------------------------------
+# Package as the source of sizes and names
+# -----------------------------------------------------------------------------
+
+def test_contexts_from_package():
+    line = next(line for line in PACKAGE_TEXT.splitlines() if "REASM_CONTEXTS " in line)
+    assert CteModel().contexts_max == int(line.split("=")[1].strip(" ;"))
+    assert 12 <= CteModel().contexts_max <= 20
+
+
+def test_missing_parameter_fails(tmp_path):
+    package = tmp_path / "cte_pkg.sv"
+    package.write_text("package cte_pkg;\n  parameter int REASM_CTX = 16;\nendpackage\n")
+    with pytest.raises(RuntimeError):
+        package_parameter("REASM_CONTEXTS", package)
+
+
+def test_counter_order_matches_package():
+    events = re.findall(r"EV_(\w+)\s*=\s*(\d+)", PACKAGE_TEXT)
+    assert [name for name, _ in sorted(events, key=lambda pair: int(pair[1]))] == list(COUNTER_NAMES)
+
+
+def test_register_map_matches_package():
+    found = dict(re.findall(r"REG_(\w+)\s*=\s*12'h([0-9A-Fa-f]+)", PACKAGE_TEXT))
+    assert {name: int(value, 16) for name, value in found.items()} == REGISTERS
+
+
+# -----------------------------------------------------------------------------
+# Checksum and CAPWAP header cases
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("case", CHECKSUM["sum"], ids=lambda case: case["data"][:11])
+def test_ones_sum_case(case):
+    assert ones_sum(hex_bytes(case["data"])) == case["sum"]
+    assert ipv4_checksum(hex_bytes(case["data"])) == case["checksum"]
+
+
+@pytest.mark.parametrize("case", CHECKSUM["capwap"], ids=lambda case: case["bytes"])
+def test_capwap_header_case(case):
+    header = capwap_header(case["rid"], case["fragment"], case["last"], case["fragment_id"], case["offset"])
+    assert header == hex_bytes(case["bytes"])
+
+
+def test_checksum_agrees_with_builder():
+    header = frames.capwap_packet(b"x" * 40, options=b"\x01\x01\x01\x00")[14:38]
+    assert ones_sum(header) == 0xFFFF
+
+
+# -----------------------------------------------------------------------------
+# Hand-derived tunnel case
+# -----------------------------------------------------------------------------
+
+def hand_encap(model):
+    packets = model.encap(case_frame("short")) + model.encap(case_frame("long"))
+    assert len(packets) == len(TUNNEL["encap"])
+    return packets
+
+
+@pytest.mark.parametrize("number", range(len(TUNNEL["encap"])))
+def test_hand_encap(number):
+    packet, tuser = hand_encap(hand_model())[number]
+    case = TUNNEL["encap"][number]
+    assert field_mismatches(packet, case["fields"], case_frame(case["frame"])) == []
+    assert tuser == case["tuser"]
+
+
+def test_hand_encap_counters():
+    model = hand_model()
+    hand_encap(model)
+    assert counted(model) == {"ENCAP_FRAMES_IN": 2, "ENCAP_FRAMES_OUT": 2, "ENCAP_FRAGS_OUT": 3}
+
+
+def test_field_compare_finds_one_wrong_byte():
+    packet, _ = hand_encap(hand_model())[0]
+    bad = bytearray(packet)
+    bad[24] ^= 0x01
+    mismatches = field_mismatches(bytes(bad), TUNNEL["encap"][0]["fields"], case_frame("short"))
+    assert len(mismatches) == 1 and mismatches[0].startswith("IPv4 checksum at byte 24")
+    assert field_mismatches(packet + b"\x00", TUNNEL["encap"][0]["fields"], case_frame("short"))
+
+
+@pytest.mark.parametrize("case", TUNNEL["decap"], ids=lambda case: case["frame"])
+def test_hand_decap_of_encap(case):
+    model = hand_model()
+    packets = hand_encap(model)
+    uplink = [frames.turnaround(packets[index][0]) for index in case["packets"]]
+    assert decap_all(model, uplink, Clock()) == [(case_frame(case["frame"]), case["tuser"])]
+
+
+def test_hand_uplink_packet():
+    model = hand_model()
+    case = TUNNEL["uplink"]
+    assert model.decap(UPLINK, 0) == [(hex_bytes(case["frame"]), case["tuser"])]
+    assert counted(model) == {"DECAP_FRAMES_IN": 1, "DECAP_FRAMES_OUT": 1}
+
+
+# -----------------------------------------------------------------------------
+# Round trip
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("mtu", [576, 1500, 9000])
+def test_round_trip(mtu):
+    model = hand_model()
+    model.load_tunnel(9, 0xC0A80114, 5248, mtu, 0x000B86102030, 3, 1)
+    clock = Clock()
+    for length in range(60, 1601):
+        frame = frames.ethernet_frame("02:00:00:00:00:07", "00:1b:21:aa:bb:cc", 0x0800, length)
+        packets = model.encap(frame)
+
+        dot11_length = length + 18
+        size = 8 * ((mtu - 36) // 8)
+        whole = 36 + dot11_length <= mtu
+        count = 1 if whole else -(-dot11_length // size)
+        assert len(packets) == count
+        for number, (packet, tuser) in enumerate(packets):
+            piece = dot11_length - number * size if number == count - 1 else size
+            fragment, last = int(not whole), int(not whole and number == count - 1)
+            assert len(packet) == 50 + (dot11_length if whole else piece)
+            assert tuser == len(packet) | fragment << 12 | last << 13
+            assert packet[45] >> 6 == fragment << 1 | last
+            assert int.from_bytes(packet[48:50], "big") == (0 if whole else number * size)
+            assert len(packet) - 14 <= mtu
+
+        uplink = [frames.turnaround(packet) for packet, _ in reversed(packets)]
+        assert decap_all(model, uplink, clock) == [(frame, length | int(not whole) << 14)]
+
+    frames_sent = 1601 - 60
+    assert model.counters["ENCAP_FRAMES_OUT"] == frames_sent == model.counters["DECAP_FRAMES_OUT"]
+    assert model.counters["REASM_DONE"] == sum(1 for length in range(60, 1601) if 54 + length > mtu)
+    assert model.free_blocks == model.blocks_total and not model.contexts
+
+
+# -----------------------------------------------------------------------------
+# Encap lookup and counters
+# -----------------------------------------------------------------------------
+
+def test_station_miss():
+    model = hand_model()
+    model.write_register(R["IRQ_ENABLE"], 1)
+    assert model.encap(frames.ethernet_frame("02:00:00:00:00:08", "00:1b:21:aa:bb:cc", 0x0800, 60)) == []
+    assert counted(model) == {"ENCAP_FRAMES_IN": 1, "ENCAP_MISS": 1}
+    assert model.irq() and model.read_register(R["IRQ_STATUS"]) == 1
+    assert (model.ip_id, model.fragment_id, model.sequence) == (0, 0, 0)
+
+
+def test_lookup_every_set():
+    model = hand_model()
+    for set_index in range(256):
+        mac = 0x0A0000000000 | set_index ^ 0x0A
+        model.load_station(set_index, 3, mac, 9)
+        assert model.lookup(mac) == model.stations[set_index][3]
+        assert model.lookup(mac ^ 0x000101000000) is None
+
+
+def test_frame_counters_wrap():
+    model = hand_model()
+    model.ip_id, model.fragment_id, model.sequence = 0xFFFF, 0xFFFF, 4095
+    first = model.encap(case_frame("short"))[0][0]
+    second = model.encap(case_frame("short"))[0][0]
+    assert first[18:20] == b"\xff\xff" and second[18:20] == b"\x00\x00"
+    assert first[46:48] == b"\xff\xff" and second[46:48] == b"\x00\x00"
+    assert first[72:74] == b"\xff\xf0" and second[72:74] == b"\x00\x00"
+
+
+def test_fragment_id_per_frame():
+    model = hand_model()
+    packets = model.encap(case_frame("long")) + model.encap(case_frame("short"))
+    assert [packet[46:48] for packet, _ in packets] == [b"\x00\x00"] * 3 + [b"\x00\x01"]
+    assert [packet[18:20] for packet, _ in packets] == [bytes([0, number]) for number in range(4)]
+
+
+def test_encap_closed_and_out_of_range():
+    model = CteModel()
+    with pytest.raises(PortClosed):
+        model.encap(bytes(64))
+    model = hand_model()
+    for length in (59, 1601):
+        with pytest.raises(ValueError):
+            model.encap(bytes(length))
+    model.load_tunnel(9, 0, 0, 575, 0)
+    with pytest.raises(ValueError):
+        model.encap(case_frame("short"))
+
+
+# -----------------------------------------------------------------------------
+# Decap checks of the outer headers
+# -----------------------------------------------------------------------------
+
+def mutate(offset, value, fix=True, packet=UPLINK):
+    packet = bytearray(packet)
+    packet[offset:offset + len(value)] = value
+    return frames.fix_checksum(bytes(packet)) if fix else bytes(packet)
+
+
+# IPv4 header cut to 16 bytes (no destination, no options), so only IHL is wrong
+IHL4 = frames.fix_checksum(UPLINK[:14] + b"\x44\x00\x00\x5e" + UPLINK[18:30] + UPLINK[38:])
+
+MALFORMED = {
+    "ethertype":       mutate(12, b"\x86\xdd", fix=False),
+    "version":         mutate(14, b"\x66"),
+    "ihl 4":           IHL4,
+    "checksum":        mutate(24, b"\x9a\x94", fix=False),
+    "protocol":        mutate(23, b"\x06"),
+    "more fragments":  mutate(20, b"\x20\x00"),
+    "ip offset":       mutate(20, b"\x00\x01"),
+    "total length":    mutate(16, (len(UPLINK) - 13).to_bytes(2, "big")),
+    "udp port":        mutate(40, b"\x14\x7e"),
+    "preamble":        mutate(46, b"\x10"),
+    "hlen 1":          mutate(47, b"\x08"),
+    "hlen past end":   mutate(47, b"\xf8"),
+    "wbid":            mutate(48, b"\x45"),
+    "t bit":           mutate(48, b"\x42"),
+    "no payload":      mutate(16, b"\x00\x30"),
+    "over 2047":       UPLINK + bytes(2048 - len(UPLINK)),
+    "truncated":       UPLINK[:33],
+    "header cut":      UPLINK[:40],
+}
+
+
+@pytest.mark.parametrize("name", MALFORMED)
+def test_malformed_packet(name):
+    model = hand_model()
+    model.write_register(R["IRQ_ENABLE"], 0x7F)
+    assert model.decap(MALFORMED[name], 0) == []
+    assert counted(model) == {"DECAP_FRAMES_IN": 1, "DECAP_MALFORMED": 1}
+    assert model.read_register(R["IRQ_STATUS"]) == 1 << 1 and model.irq()
+
+
+def test_accepted_variants():
+    model = hand_model()
+    expected = hex_bytes(TUNNEL["uplink"]["frame"])
+    limit = UPLINK[:116] + bytes(2047 - 116)
+    for packet in (mutate(20, b"\x40\x00"), mutate(20, b"\x80\x00"), limit, UPLINK[:116]):
+        assert model.decap(packet, 0) == [(expected, 0x0022)]
+
+
+# -----------------------------------------------------------------------------
+# 802.11 to 802.3
+# -----------------------------------------------------------------------------
+
+CONVERT_BAD = {
+    "null data":   (0, b"\x48"),
+    "management":  (0, b"\x00"),
+    "from ds":     (1, b"\x02"),
+    "wds":         (1, b"\x03"),
+    "no ds":       (1, b"\x00"),
+    "snap":        (24, b"\xaa\xaa\x03\x00\x00\xf8"),
+}
+
+
+@pytest.mark.parametrize("fragmented", [False, True])
+@pytest.mark.parametrize("name", list(CONVERT_BAD) + ["no payload"])
+def test_convert_bad(name, fragmented):
+    dot11 = uplink_dot11(0 if name == "no payload" else 600)
+    if name != "no payload":
+        offset, value = CONVERT_BAD[name]
+        dot11 = dot11[:offset] + value + dot11[offset + len(value):]
+    model = hand_model()
+    packets = frames.uplink_fragments(dot11, 256) if fragmented else [frames.capwap_packet(dot11)]
+    assert decap_all(model, packets, Clock()) == []
+    expected = {"DECAP_FRAMES_IN": len(packets), "DECAP_CONVERT_BAD": 1}
+    if fragmented:
+        expected["REASM_DONE"] = 1
+    assert counted(model) == expected
+    assert model.read_register(R["IRQ_STATUS"]) == 1 << 1
+
+
+def test_convert_qos_and_flags():
+    model = hand_model()
+    qos = uplink_dot11(1, qos=True)
+    flagged = uplink_dot11(40)
+    flagged = flagged[:1] + b"\xf9" + flagged[2:]
+    assert model.decap(frames.capwap_packet(qos), 0) == [(expected_frame(qos, 26), 15)]
+    assert model.decap(frames.capwap_packet(flagged), 0) == [(expected_frame(flagged), 54)]
+
+
+# -----------------------------------------------------------------------------
+# Reassembly
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("pieces", [3, 4])
+def test_any_fragment_order(pieces):
+    dot11 = uplink_dot11(pieces * 400 - 100)
+    size = 8 * -(-len(dot11) // (8 * pieces))
+    model = hand_model()
+    clock = Clock()
+    for order in itertools.permutations(range(pieces)):
+        packets = frames.uplink_fragments(dot11, size, list(order))
+        assert len(packets) == pieces
+        assert decap_all(model, packets, clock) == [(expected_frame(dot11), len(dot11) - 18 | 1 << 14)]
+    assert model.counters["REASM_DONE"] == len(list(itertools.permutations(range(pieces))))
+
+
+def test_single_fragment_frame():
+    dot11 = uplink_dot11(100)
+    model = hand_model()
+    packet = frames.capwap_packet(dot11, fragment=1, last=1)
+    assert model.decap(packet, 0) == [(expected_frame(dot11), len(dot11) - 18 | 1 << 14)]
+
+
+def fragment(dot11, start, stop, last=0, **fields):
+    return frames.capwap_packet(dot11[start:stop], fragment=1, last=last, offset=start, **fields)
+
+
+def error_run(packets, clock=None):
+    model = hand_model()
+    assert decap_all(model, packets, clock or Clock()) == []
+    return model
+
+
+DOT11 = uplink_dot11(1200)
+
+
+@pytest.mark.parametrize("name, packets", [
+    ("overlap",        [fragment(DOT11, 0, 512), fragment(DOT11, 504, 800)]),
+    ("duplicate",      [fragment(DOT11, 512, 1024), fragment(DOT11, 512, 1024)]),
+    ("second last",    [fragment(DOT11, 512, 1024, last=1), fragment(DOT11, 1024, 1100, last=1)]),
+    ("past length",    [fragment(DOT11, 256, 512, last=1), fragment(DOT11, 512, 600)]),
+    ("stored past",    [fragment(DOT11, 512, 1024), fragment(DOT11, 0, 256, last=1)]),
+    ("fifth",          [fragment(DOT11, start, start + 200) for start in (0, 200, 400, 600)]
+                       + [fragment(DOT11, 800, 1000, last=1)]),
+    ("over 4095",      [fragment(bytes(4200), 3200, 4096, last=1)]),
+    ("past 4095",      [fragment(bytes(4200), 3200, 4100)]),
+])
+def test_reassembly_error(name, packets):
+    model = error_run(packets)
+    assert model.counters["REASM_ERROR"] == 1 and model.counters["REASM_DONE"] == 0
+    assert not model.contexts and model.free_blocks == model.blocks_total
+    assert model.read_register(R["IRQ_STATUS"]) == 1 << 3
+
+
+def test_error_frees_context_for_the_key():
+    clock = Clock()
+    model = error_run([fragment(DOT11, 0, 512), fragment(DOT11, 0, 512)], clock)
+    packets = [fragment(DOT11, 0, 512), fragment(DOT11, 512, len(DOT11), last=1)]
+    assert decap_all(model, packets, clock) == [(expected_frame(DOT11), len(DOT11) - 18 | 1 << 14)]
+
+
+def test_timeout_and_tie():
+    model = hand_model()
+    model.write_register(R["TICK_DIV"], 100)
+    model.write_register(R["TIMEOUT"], 3)
+    first, last = fragment(DOT11, 0, 512), fragment(DOT11, 512, len(DOT11), last=1)
+    assert model.decap(first, 250) == []
+    assert model.decap(last, 499) != []
+
+    # born in tick 12 and freed by tick 15 (cycle 1500), before the fragment
+    assert model.decap(first, 1250) == []
+    assert model.decap(last, 1500) == []
+    assert model.counters["REASM_TIMEOUT"] == 1 and len(model.contexts) == 1
+    model.advance(1799)
+    assert len(model.contexts) == 1
+    model.advance(1800)
+    assert model.counters["REASM_TIMEOUT"] == 2 and not model.contexts
+    assert model.free_blocks == model.blocks_total
+    with pytest.raises(ValueError):
+        model.advance(1799)
+
+
+def test_zero_timeout_and_divider():
+    model = hand_model()
+    model.write_register(R["TICK_DIV"], 0)
+    model.write_register(R["TIMEOUT"], 0)
+    model.decap(fragment(DOT11, 0, 512), 0)
+    model.advance(65536 * 65536 - 1)
+    assert model.contexts
+    model.advance(65536 * 65536)
+    assert not model.contexts and model.counters["REASM_TIMEOUT"] == 1
+
+
+def test_more_tunnels_than_contexts():
+    model = hand_model()
+    clock = Clock()
+    tunnels = model.contexts_max + 1
+    firsts = [fragment(DOT11, 0, 512, src_port=6000 + tunnel) for tunnel in range(tunnels)]
+    lasts = [fragment(DOT11, 512, len(DOT11), last=1, src_port=6000 + tunnel) for tunnel in range(tunnels)]
+    assert decap_all(model, firsts, clock) == []
+    assert model.counters["REASM_NO_CONTEXT"] == 1
+    assert len(decap_all(model, lasts, clock)) == tunnels - 1
+    assert model.counters["REASM_DONE"] == tunnels - 1 and len(model.contexts) == 1
+    assert model.read_register(R["IRQ_STATUS"]) == 1 << 4
+
+
+def test_key_fields_separate_contexts():
+    model = hand_model()
+    keys = [{}, {"src_ip": "192.168.1.21"}, {"src_port": 5249}, {"fragment_id": 7}]
+    clock = Clock()
+    assert decap_all(model, [fragment(DOT11, 0, 512, **key) for key in keys], clock) == []
+    assert len(model.contexts) == len(keys)
+    lasts = [fragment(DOT11, 512, len(DOT11), last=1, **key) for key in keys]
+    assert len(decap_all(model, lasts, clock)) == len(keys)
+
+
+def test_no_block():
+    model = hand_model()
+    clock = Clock()
+    big = uplink_dot11(3800)
+    fills = [(6000 + tunnel, start) for start in (0, 1904) for tunnel in range(model.contexts_max)]
+    fills = fills[:model.blocks_total // 8]
+    assert decap_all(model, [fragment(big, start, start + 1904, src_port=port) for port, start in fills], clock) == []
+    assert model.free_blocks == 0
+
+    assert model.decap(fragment(big, 3808, len(big), last=1, src_port=6000), clock()) == []
+    assert model.counters["REASM_NO_BLOCK"] == 1 and 6000 not in [key[1] for key in model.contexts]
+    assert model.free_blocks == 8 * sum(1 for port, _ in fills if port == 6000)
+    assert model.read_register(R["IRQ_STATUS"]) == 1 << 5
+
+    stored = 1904 * sum(1 for port, _ in fills if port == 6001)
+    rest = fragment(big, stored, len(big), last=1, src_port=6001)
+    assert model.decap(rest, clock()) == [(expected_frame(big), len(big) - 18 | 1 << 14)]
+
+
+def test_whole_frame_passes_live_contexts():
+    model = hand_model()
+    clock = Clock()
+    model.decap(fragment(DOT11, 0, 512), clock())
+    assert model.decap(UPLINK, clock()) == [(hex_bytes(TUNNEL["uplink"]["frame"]), 0x0022)]
+    assert len(model.contexts) == 1
+
+
+def test_mbist_flush():
+    model = hand_model()
+    model.write_register(R["IRQ_ENABLE"], 1 << 6)
+    clock = Clock()
+    decap_all(model, [fragment(DOT11, 0, 512, src_port=port) for port in (1, 2, 3)], clock)
+    model.write_register(R["MBIST_CTRL"], 1)
+    assert model.counters["REASM_FLUSH"] == 3 and not model.contexts
+    assert model.free_blocks == model.blocks_total
+    assert model.read_register(R["MBIST_STATUS"]) == 0b110 and model.irq()
+    assert model.read_register(R["CTRL"]) == 0b10
+    model.write_register(R["CTRL"], 3)
+    assert model.encap(case_frame("short")) == []
+
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+def test_register_reset_values():
+    model = CteModel()
+    expected = {0x000: 0x43544501, 0x004: 2, 0x008: 0, 0x014: 0x3E8, 0x018: 0x44C,
+                0x02C: 0x147F, 0x030: 0x40, 0x040: 0, 0x300: 0}
+    assert {address: model.read_register(address) for address in expected} == expected
+    model.write_register(0x040, 5)
+    model.write_register(0x000, 5)
+    assert model.read_register(0x040) == 0 and model.read_register(0x000) == 0x43544501
+
+
+def test_irq_status_and_counters():
+    model = hand_model()
+    model.encap(frames.ethernet_frame("02:00:00:00:00:08", "00:1b:21:aa:bb:cc", 0x0800, 60))
+    assert model.read_register(R["IRQ_STATUS"]) == 1 and not model.irq()
+    model.write_register(R["IRQ_STATUS"], 0)
+    assert model.read_register(R["IRQ_STATUS"]) == 1
+    model.write_register(R["IRQ_STATUS"], 1)
+    assert model.read_register(R["IRQ_STATUS"]) == 0
+
+    assert model.read_register(0x20C) == 1
+    model.write_register(0x20C, 0xFFFF)
+    assert model.read_register(0x20C) == 0 and model.read_register(0x200) == 1
+    model.counters["ENCAP_MISS"] = 0xFFFFFFFF
+    model.encap(frames.ethernet_frame("02:00:00:00:00:08", "00:1b:21:aa:bb:cc", 0x0800, 60))
+    assert model.read_register(0x20C) == 0xFFFFFFFF
+
+
+def test_table_read_back():
+    model = hand_model()
+    model.write_register(R["TABLE_ADDR"], 1 << 16 | 10)
+    model.write_register(R["TABLE_CMD"], 2)
+    words = [model.read_register(R["TABLE_DATA"] + 4 * position) for position in range(4)]
+    assert words == [0xC0A80114, 0x02401480, 0x86102040, 0x0023000B]
+    model.write_register(R["TABLE_ADDR"], 2 << 8 | 5)
+    model.write_register(R["TABLE_CMD"], 2)
+    words = [model.read_register(R["TABLE_DATA"] + 4 * position) for position in range(4)]
+    assert words == [0x00000007, 0xA7090200, 0, 0]
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def test_command_line(capsys):
+    setup = str(CASES / "tunnel.toml")
+    assert main(["--setup", setup, case_frame("short").hex()]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[0] == "frame 0  bytes 132  tuser 0x0084"
+    assert lines[1] == "    0  00 25 90 12 34 56 02 c0 ff ee 00 01 08 00 45 a0"
+    assert lines[-1] == "counters ENCAP_FRAMES_IN=1 ENCAP_FRAMES_OUT=1"
+
+    assert main(["--setup", setup, "--tdata", "--sequence", "1", case_frame("short").hex()]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[1] == "    0  tdata a04500080100eeffc002563412902500  tkeep ffff"
+    assert lines[5] == "    4  tdata 00000003aaaa1000ccbbaa211b003320  tkeep ffff"
+    assert lines[9] == "    8  tdata 0000000000000000000000003f3e3d3c  tkeep 000f"
+
+    assert main(["--setup", setup, "--decap", UPLINK.hex()]) == 0
+    assert capsys.readouterr().out.splitlines()[0] == "frame 0  bytes 34  tuser 0x0022"

@@ -130,6 +130,37 @@ V7   An APB access just after ``rst_n`` rises     The window of four ``pclk`` pe
 V8   Leaving the core reset needs ``pclk``, and   Stated. The ``pclk`` side's record of the    bench run ``resets`` (both resets)
      ``presetn`` could hold the core in reset.    core reset is cleared by the core reset
                                                   only.
+V9   A table command during MBIST had no          Such a command waits until the test has      bench run ``mbist``
+     outcome, and ``running`` was not defined     ended; ``running`` covers the drain.
+     during the drain.
+V10 to V12 low).
+
+==== ============================================ ============================================ ======================================
+Ref  Failing case                                 Fix                                          Covered by
+==== ============================================ ============================================ ======================================
+V1   A sleeping unit receives a one-cycle pulse   Each unit's enable also takes the ``wake``   bench runs ``idle`` and ``latency``
+     without a ready (the lookup token). Its      of every unit upstream of it, so the clock   (first frame after idle), ``mbist``
+     clock opens one edge late and the token is   runs on the edge that takes the pulse. The   from idle
+     lost, so encap hangs. The first March write  MBIST selects the macros before its first
+     is lost in the same way.                     operation.
+V2   The MBIST drain waits for live contexts to   The drain waits for frames in flight and     bench run ``mbist`` with live contexts
+     time out (up to 1 ms at reset values).       completed frames only; live contexts are
+                                                  then flushed.
+V3   Short complete frames fill a readout queue   While the queue is full, a fragment that     bench run ``reasm``
+     of fixed depth with no stated outcome.       would complete a frame is held.
+V4   Four-fragment frames from 16 interleaved     The bound is stated in the interface:        not covered; stated as a limit
+     access points run out of blocks.             full rate holds while a frame's fragments
+                                                  but the last fit in 128 / contexts blocks.
+V5   A frame being read out was not counted as    Any completed frame that still holds a       bench run ``reasm``
+     holding blocks, so a context was freed       block stalls ``decap_in`` instead.
+     although a block would soon return.
+V6   A context times out while its fragment is    The rest of the fragment is dropped and its  bench run ``reasm`` (short timeout)
+     still arriving, and its blocks are reused.   blocks return after its last beat.
+V7   An APB access just after ``rst_n`` rises     The window of four ``pclk`` periods is       bench run ``resets``
+     ends in ``apb_pslverr`` without a rule.      stated.
+V8   Leaving the core reset needs ``pclk``, and   Stated. The ``pclk`` side's record of the    bench run ``resets`` (both resets)
+     ``presetn`` could hold the core in reset.    core reset is cleared by the core reset
+                                                  only.
 V9   A table command during MBIST had no          Such a command ends with ``apb_pslverr``;    bench run ``mbist``
      outcome, and ``running`` was not defined     ``running`` covers the drain.
      during the drain.

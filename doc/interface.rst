@@ -152,13 +152,17 @@ CAPWAP offset           2      ``offset / 8`` in bits 15:3, bits 2:0 zero
 802.11 address 1        6      DA of the frame
 802.11 address 2        6      ``tunnel.bssid`` XOR ``wlan`` in its low 4 bits
 802.11 address 3        6      SA of the frame
-802.11 sequence control 2      ``seq << 4``, seq +1 for every frame sent
+802.11 sequence control 2      ``seq << 4``, low byte first, seq +1 for
+                               every frame sent
 LLC/SNAP                8      AA AA 03 00 00 00, then the frame's EtherType
 Payload                 L-14   bytes 14 to L-1 of the frame
 ======================= ====== ===================================================
 
 The three counters (IPv4 identification, CAPWAP fragment ID, 802.11 sequence
 number) start at 0 after ``rst_n``. The sequence number counts modulo 4,096.
+A frame dropped on a station miss advances none of them. The 802.11 header
+fields are in 802.11 byte order (least significant byte first); every other
+field is in network byte order.
 
 3.4 Fragmentation
 -----------------
@@ -189,7 +193,8 @@ stay 0 for some cycles while ``encap_in_tvalid`` is 1.
 4.1 Input packets
 -----------------
 
-``decap_in`` carries IPv4 CAPWAP data packets of at most 2,047 bytes. A packet
+``decap_in`` carries IPv4 CAPWAP data packets of at most 2,047 bytes.
+Longer packets must not be sent. A packet
 is accepted only while ``CTRL.DECAP_EN`` is 1, with the same rule at frame
 ends as for encap. Each packet is checked, and one that fails any check in the
 next table is dropped whole and counted in ``DECAP_MALFORMED``.
@@ -410,7 +415,12 @@ Software writes ``TABLE_DATA``, then ``TABLE_ADDR``, then 1 to
 ``TABLE_CMD``. ``TABLE_CMD`` bit 0 reads 1 until the entry is written. A read
 is the same with 2, and the entry is in ``TABLE_DATA`` once bit 0 is 0. A
 command written while bit 0 is 1 is ignored and completes with
-``apb_pslverr``, and so is a command written while MBIST runs. The macro is accessed in a cycle in which no lookup uses it,
+``apb_pslverr``. A command written while MBIST runs waits, with bit 0 at 1,
+until the test has ended. The entry and address are copied when the command
+is written, so later writes to ``TABLE_ADDR`` and ``TABLE_DATA`` do not
+change a command in flight. A station read writes 0 to ``TABLE_DATA2`` and
+``TABLE_DATA3``. Command values other than 1 and 2 are ignored. The macro
+is accessed in a cycle in which no lookup uses it,
 and a tunnel record is written to both of its macros in the same cycle, so no
 lookup sees half an entry. A frame whose first beat is accepted after bit 0
 has returned to 0 sees the new entry; a frame already in the lookup pipeline
@@ -465,3 +475,26 @@ not. Stream traffic and the ``clk`` registers are not affected.
 
 With both resets low together the whole block is reset. The minimum length
 is that of ``rst_n``.
+
+9 Requests that meet
+====================
+
+Where two requests meet on one register or resource, the outcome is as
+given in the next table.
+
+============================================ ===========================================
+Requests in the same cycle                   Outcome
+============================================ ===========================================
+counter write and counter event              the counter is cleared, then counts the
+                                             event (reads 1)
+``IRQ_STATUS`` clear and the bit's event     the bit stays set
+table write and a lookup of the same entry   the lookup that reads the macro first wins
+                                             (6.3), and never sees half an entry
+fragment match and timeout of that context   the timeout wins (4.2)
+reassembled and unfragmented frame both      order free, and each source keeps its own
+ready for ``decap_out``                      order
+MBIST start and traffic                      the frames in progress finish, then the
+                                             inputs close (7)
+MBIST start and a table command in flight    the command completes first
+table command while MBIST runs               the command waits until the test ends
+============================================ ===========================================

@@ -1,0 +1,30 @@
+// =============================================================================
+// cte_reset_sync.sv : reset synchronizer, asserted asynchronously
+// =============================================================================
+
+module cte_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic meta;
+  logic release_q;
+
+  // Both flops clear at once when reset_n falls and fill with 1 after it
+  // rises, so the output is the inverted second flop (its QN pin).
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      meta      <= 1'b0;
+      release_q <= 1'b0;
+    end else begin
+      meta      <= 1'b1;
+      release_q <= meta;
+    end
+  end
+
+  // Scan controls the reset straight from the pin
+  assign reset = test_mode ? !reset_n : !release_q;
+
+endmodule

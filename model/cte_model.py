@@ -303,7 +303,7 @@ class CteModel:
         # 802.11 data frame with LLC/SNAP
         bssid = field(tunnel, 64, 48) ^ wlan
         dot11 = (b"\x08\x02\x00\x00" + frame[0:6] + bssid.to_bytes(6, "big") + frame[6:12]
-                 + (self.sequence << 4).to_bytes(2, "big") + SNAP + frame[12:])
+                 + (self.sequence << 4).to_bytes(2, "little") + SNAP + frame[12:])
         self.sequence = (self.sequence + 1) % 4096
 
         # pieces at the path MTU

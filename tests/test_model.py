@@ -256,7 +256,7 @@ def test_frame_counters_wrap():
     second = model.encap(case_frame("short"))[0][0]
     assert first[18:20] == b"\xff\xff" and second[18:20] == b"\x00\x00"
     assert first[46:48] == b"\xff\xff" and second[46:48] == b"\x00\x00"
-    assert first[72:74] == b"\xff\xf0" and second[72:74] == b"\x00\x00"
+    assert first[72:74] == b"\xf0\xff" and second[72:74] == b"\x00\x00"
 
 
 def test_fragment_id_per_frame():
@@ -587,7 +587,7 @@ def test_command_line(capsys):
     assert main(["--setup", setup, "--tdata", "--sequence", "1", case_frame("short").hex()]) == 0
     lines = capsys.readouterr().out.splitlines()
     assert lines[1] == "    0  tdata a04500080100eeffc002563412902500  tkeep ffff"
-    assert lines[5] == "    4  tdata 00000003aaaa1000ccbbaa211b003320  tkeep ffff"
+    assert lines[5] == "    4  tdata 00000003aaaa0010ccbbaa211b003320  tkeep ffff"
     assert lines[9] == "    8  tdata 0000000000000000000000003f3e3d3c  tkeep 000f"
 
     assert main(["--setup", setup, "--decap", UPLINK.hex()]) == 0

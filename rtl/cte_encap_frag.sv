@@ -347,7 +347,7 @@ module cte_encap_frag
     beat4 = '0;
     {beat4[0], beat4[1]}                                          = frame_bssid[15:0];
     {beat4[2], beat4[3], beat4[4], beat4[5], beat4[6], beat4[7]}  = frame_sa;
-    {beat4[8], beat4[9]}                                          = {frame_id[11:0], 4'd0};
+    {beat4[9], beat4[8]}                                          = {frame_id[11:0], 4'd0};
     beat4[10]                                                     = 8'hAA;
     beat4[11]                                                     = 8'hAA;
     beat4[12]                                                     = 8'h03;

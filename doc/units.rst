@@ -30,7 +30,7 @@ Port        Dir   Meaning
 =========== ===== ============================================================
 
 The top computes ``enable_q <= rst | wake`` for each unit, ORed with the
-``wake`` of every unit upstream of it in the same direction, and the level 1
+``wake`` of each unit that feeds it directly, and the level 1
 enable as ``rst`` OR every ``wake`` of that direction. The forward terms let
 a one-cycle pulse without a ready (``frame_valid``, ``token_valid``) reach a
 unit that was asleep: the producer's ``wake`` is 1 in the cycle before the

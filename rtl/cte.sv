@@ -118,13 +118,13 @@ module cte
                                encap_header_wake || encap_frag_wake;
     decap_enable_q          <= rst || decap_ingress_wake || reasm_wake || decap_convert_wake;
     encap_ingress_enable_q  <= rst || encap_ingress_wake;
-    station_lookup_enable_q <= rst || station_lookup_wake;
-    tunnel_read_enable_q    <= rst || tunnel_read_wake;
-    encap_header_enable_q   <= rst || encap_header_wake;
-    encap_frag_enable_q     <= rst || encap_frag_wake;
+    station_lookup_enable_q <= rst || station_lookup_wake || encap_ingress_wake;
+    tunnel_read_enable_q    <= rst || tunnel_read_wake || station_lookup_wake;
+    encap_header_enable_q   <= rst || encap_header_wake || tunnel_read_wake;
+    encap_frag_enable_q     <= rst || encap_frag_wake || encap_header_wake || encap_ingress_wake;
     decap_ingress_enable_q  <= rst || decap_ingress_wake;
-    reasm_enable_q          <= rst || reasm_wake;
-    decap_convert_enable_q  <= rst || decap_convert_wake;
+    reasm_enable_q          <= rst || reasm_wake || decap_ingress_wake;
+    decap_convert_enable_q  <= rst || decap_convert_wake || decap_ingress_wake || reasm_wake;
   end
 
   logic encap_clk;

@@ -1,0 +1,191 @@
+// =============================================================================
+// cte_reasm_queue.sv : descriptor sort and readout queue
+// =============================================================================
+
+module cte_reasm_queue
+  import cte_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // Completed context, sampled on load
+  input  logic                                 load,
+  input  logic [2:0]                           load_count,
+  input  logic [LEN_BITS-1:0]                  load_frame_length,
+  input  logic [REASM_MAX_FRAGS-1:0][8:0]      load_start8,
+  input  logic [REASM_MAX_FRAGS-1:0][11:0]     load_end,
+  input  logic [REASM_MAX_FRAGS-1:0][6:0]      load_block,
+
+  output logic                                 room,
+  output logic                                 busy,
+
+  // Queue head, fragments in offset order
+  output logic                                 head_valid,
+  output logic [LEN_BITS-1:0]                  head_frame_length,
+  output logic [1:0]                           head_last_index,
+  output logic [REASM_MAX_FRAGS-1:0][9:0]      head_qwords,
+  output logic [REASM_MAX_FRAGS-1:0][6:0]      head_block,
+  input  logic                                 pop,
+
+  input  logic                                 flush
+);
+
+  localparam int FRAGS       = REASM_MAX_FRAGS;
+  localparam int DEPTH       = REASM_CONTEXTS;
+  localparam int INDEX_BITS  = $clog2(DEPTH);
+  localparam int COUNT_BITS  = $clog2(DEPTH + 1);
+
+  // ---------------------------------------------------------------------------
+  // Sort stage 1: the context as it completed
+  // ---------------------------------------------------------------------------
+
+  logic                        sample_valid;
+  logic [1:0]                  sample_last_index;
+  logic [LEN_BITS-1:0]         sample_frame_length;
+  logic [FRAGS-1:0][8:0]       sample_start8;
+  logic [FRAGS-1:0][11:0]      sample_end;
+  logic [FRAGS-1:0][6:0]       sample_block;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      sample_last_index   <= 2'(load_count - 3'd1);
+      sample_frame_length <= load_frame_length;
+      sample_start8       <= load_start8;
+      sample_end          <= load_end;
+      sample_block        <= load_block;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sort stage 2: ranks and lengths in 8-byte words
+  // ---------------------------------------------------------------------------
+
+  logic [FRAGS-1:0][1:0]  rank;
+  logic [FRAGS-1:0][9:0]  qwords;
+
+  // Fragment starts are multiples of 8, so the word count is the end rounded
+  // up to a word less the start in words.
+  always_comb begin
+    for (int i = 0; i < FRAGS; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < FRAGS; j++) begin
+        if (j != i && 2'(j) <= sample_last_index && sample_start8[j] < sample_start8[i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+      end
+      qwords[i] = 10'((13'(sample_end[i]) + 13'd7) >> 3) - 10'(sample_start8[i]);
+    end
+  end
+
+  logic                        sorted_valid;
+  logic [1:0]                  sorted_last_index;
+  logic [LEN_BITS-1:0]         sorted_frame_length;
+  logic [FRAGS-1:0][1:0]       sorted_rank;
+  logic [FRAGS-1:0][9:0]       sorted_qwords;
+  logic [FRAGS-1:0][6:0]       sorted_block;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      sorted_valid <= 1'b0;
+    end else begin
+      sorted_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      sorted_last_index   <= sample_last_index;
+      sorted_frame_length <= sample_frame_length;
+      sorted_rank         <= rank;
+      sorted_qwords       <= qwords;
+      sorted_block        <= sample_block;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Permute into offset order
+  // ---------------------------------------------------------------------------
+
+  logic [FRAGS-1:0][9:0]  ordered_qwords;
+  logic [FRAGS-1:0][6:0]  ordered_block;
+
+  always_comb begin
+    for (int k = 0; k < FRAGS; k++) begin
+      ordered_qwords[k] = '0;
+      ordered_block[k]  = '0;
+      for (int i = 0; i < FRAGS; i++) begin
+        if (2'(i) <= sorted_last_index && sorted_rank[i] == 2'(k)) begin
+          ordered_qwords[k] = ordered_qwords[k] | sorted_qwords[i];
+          ordered_block[k]  = ordered_block[k] | sorted_block[i];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue
+  // ---------------------------------------------------------------------------
+
+  logic [DEPTH-1:0][LEN_BITS-1:0]         entry_frame_length;
+  logic [DEPTH-1:0][1:0]                  entry_last_index;
+  logic [DEPTH-1:0][FRAGS-1:0][9:0]       entry_qwords;
+  logic [DEPTH-1:0][FRAGS-1:0][6:0]       entry_block;
+  logic [INDEX_BITS-1:0]                  tail;
+  logic [INDEX_BITS-1:0]                  head;
+  logic [COUNT_BITS-1:0]                  count;
+
+  always_ff @(posedge clk) begin
+    if (sorted_valid) begin
+      entry_frame_length[tail] <= sorted_frame_length;
+      entry_last_index[tail]   <= sorted_last_index;
+      entry_qwords[tail]       <= ordered_qwords;
+      entry_block[tail]        <= ordered_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      tail  <= '0;
+      head  <= '0;
+      count <= '0;
+    end else begin
+      if (sorted_valid) begin
+        tail <= (tail == INDEX_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        head <= (head == INDEX_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+      end
+      count <= count + COUNT_BITS'(sorted_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign head_valid        = count != '0;
+  assign head_frame_length = entry_frame_length[head];
+  assign head_last_index   = entry_last_index[head];
+  assign head_qwords       = entry_qwords[head];
+  assign head_block        = entry_block[head];
+
+  // Room for what the sort stages hold, a frame finishing, the next fragment
+  // and one more, because the flag is a cycle late.
+  logic [COUNT_BITS:0] held;
+
+  assign held = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(sample_valid) + (COUNT_BITS + 1)'(sorted_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      room <= 1'b1;
+    end else begin
+      room <= held + (COUNT_BITS + 1)'(3) <= (COUNT_BITS + 1)'(DEPTH);
+    end
+  end
+  assign busy = sample_valid || sorted_valid;
+
+endmodule

@@ -237,7 +237,11 @@ contexts (16 in this build). The rules are as follows.
   queued for output. The context is free from the next cycle.
 * A fragment that overlaps a stored one, a fifth fragment, a second last
   fragment, or one that ends past a known frame length frees the context with
-  all it holds. The fragment is dropped and ``REASM_ERROR`` counts one.
+  all it holds. The fragment is dropped and ``REASM_ERROR`` counts one. A
+  fragment that ends past 4,095 bytes counts the same, and frees its context
+  if it matches one.
+* A fragment that finds no free block for its first line is dropped and
+  counted in ``REASM_NO_BLOCK``, and a context that it matched is freed.
 * A context counts the ticks that occur after the cycle in which it was
   allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
   context is freed with all it holds and counted in ``REASM_TIMEOUT``. A

@@ -127,6 +127,10 @@ Signal                From             Meaning
 ``busy``              top              1 while a direction holds a frame in
                                        flight or a completed frame; live
                                        reassembly contexts do not count
+``tick``              top              timeout tick from ``cte_timeout_tick``
+                                       on the ungated clock; its level changes
+                                       once every ``TICK_DIV`` cycles, so a
+                                       sleeping unit cannot miss it
 ``flush_request``     mbist            free every context, held until done
 ``flush_done``        reasm            one-cycle pulse
 ``bist``              mbist            ``bist_t``, to every SRAM wrapper

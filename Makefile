@@ -1,0 +1,125 @@
+# =============================================================================
+# Makefile : cte synthesis, floorplan, placement and checks
+# =============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+BUILD       := build/flow
+FORCE:
+.DELETE_ON_ERROR:
+
+# The RTL list comes from design.json where it exists.
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+  echo rtl/cte_pkg.sv $(filter-out rtl/cte_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+endif
+
+FUNC_SDC    := constraints/cte_func.sdc
+ALL_SDC     := constraints/cte_common.sdc constraints/cte_func.sdc \
+               constraints/cte_shift.sdc constraints/cte_mbist.sdc
+LAYOUT_TCL  := flow/settings.tcl flow/scan.tcl
+MODES       := func mbist shift
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage reruns only when the hash of its inputs changes. The stamp file is
+# rewritten only then, so make sees a new date exactly when content moved.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: all synth floorplan place timing check-floorplan eqcheck early ci-flow clean FORCE
+all: ci-flow
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(ALL_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(TOOL_VERSIONS))
+
+$(BUILD)/synth/cte.v: $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/hints
+	SECONDS=0; $(call synth_run,$(@D),$(RTL_FILES),$(FUNC_SDC)); echo "synthesis $$SECONDS s" | tee $(@D)/time.txt
+	grep -E "FLOW-040" $(@D)/synth.log || true
+
+$(BUILD)/synth/ref.v: $(BUILD)/synth/inputs.sha
+	$(call reference_run,$@,$(RTL_FILES)) > $(@D)/ref.log 2>&1
+
+synth: $(BUILD)/synth/cte.v
+
+# -----------------------------------------------------------------------------
+# Floorplan, with the scan flop swap
+# -----------------------------------------------------------------------------
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/cte.v FORCE
+	$(call content_stamp,$@,$< $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/floorplan/cte.odb: $(BUILD)/floorplan/inputs.sha
+	mkdir -p $(@D)
+	SECONDS=0; $(call layout_run,flow/floorplan.tcl,$(@D)/floorplan.log,FLOW_OUT=$(@D) FLOW_NETLIST=$(BUILD)/synth/cte.v FLOW_SDC=$(FUNC_SDC)); \
+	  echo "floorplan $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/floorplan.txt
+
+floorplan: $(BUILD)/floorplan/cte.odb
+
+# -----------------------------------------------------------------------------
+# Placement and scan stitching
+# -----------------------------------------------------------------------------
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/place/cte.odb: $(BUILD)/place/inputs.sha
+	SECONDS=0; $(call layout_run,flow/place.tcl,$(@D)/place.log,FLOW_OUT=$(@D) FLOW_FLOORPLAN_DB=$(BUILD)/floorplan/cte.odb FLOW_SDC=$(FUNC_SDC)); \
+	  echo "placement $$SECONDS s" | tee $(@D)/time.txt
+
+place: $(BUILD)/place/cte.odb
+
+# -----------------------------------------------------------------------------
+# Placed timing by mode
+# -----------------------------------------------------------------------------
+
+$(BUILD)/timing/inputs.sha: $(BUILD)/place/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/place/cte.def $(ALL_SDC) $(LAYOUT_TCL) flow/report_timing.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/timing/timing_%.txt: $(BUILD)/timing/inputs.sha
+	$(call layout_run,flow/report_timing.tcl,$(@D)/timing_$*.log,FLOW_OUT=$(@D) FLOW_MODE=$* FLOW_PLACED_DB=$(BUILD)/place/cte.odb) \
+	  || { tail -3 $(@D)/timing_$*.log; rm -f $@; exit 1; }
+	@if grep -E "STA-0(36[0-9]|47[0-9])" $(@D)/timing_$*.log; then \
+	  echo "constraints of mode $* match nothing"; rm -f $@; exit 1; fi
+	cat $@
+
+timing: $(foreach mode,$(MODES),$(BUILD)/timing/timing_$(mode).txt)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/place/cte.odb
+	python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
+	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 \
+	  --report $(BUILD)/place/floorplan_check.txt
+
+$(BUILD)/eqcheck.sha: $(BUILD)/synth/ref.v $(BUILD)/place/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/place/cte.v $(wildcard tools/eqcheck/*) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/eqcheck/equiv.pass: $(BUILD)/eqcheck.sha
+	$(call equiv_run,$(BUILD)/eqcheck,$(BUILD)/synth/ref.v,$(BUILD)/place/cte.v,$(BUILD)/synth/hints)
+
+eqcheck: $(BUILD)/eqcheck/equiv.pass
+
+early: $(BUILD)/place/cte.odb
+	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
+
+ci-flow: timing check-floorplan
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha

@@ -1,0 +1,13 @@
+# =============================================================================
+# cte_func.sdc : functional mode constraints
+# =============================================================================
+
+set clk_period      909
+set pclk_period     5000
+set test_mode_value 0
+set tester_clocks   0
+
+source constraints/cte_common.sdc
+
+# scan_en is held low outside the shift mode.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,12 @@
+# =============================================================================
+# cte_shift.sdc : scan shift constraints
+# =============================================================================
+
+# The tester drives both clock ports at 100 MHz. scan_en is left free and is
+# timed against both clocks, so shift and capture paths are both checked.
+set clk_period      10000
+set pclk_period     10000
+set test_mode_value 1
+set tester_clocks   1
+
+source constraints/cte_common.sdc

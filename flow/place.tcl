@@ -1,0 +1,72 @@
+# =============================================================================
+# place.tcl : global placement, scan stitching and detailed placement
+# =============================================================================
+
+source flow/settings.tcl
+source flow/scan.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $thread_count
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $::env(FLOW_FLOORPLAN_DB)
+read_sdc $::env(FLOW_SDC)
+
+# scan_en is freed during placement so that repair buffers its tree and the
+# shift paths. It changes only at the 10 ns shift pace, so here it counts
+# from clk alone and gets ten clk periods. The sign-off modes hold it by case
+# analysis in func and mbist and time it at 10 ns in shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+# The kit's clock wire estimate is M2-like; the tree is built on M5.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Global placement and scan chains
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+puts "scan flops stitched: [stitch_scan_chains $scan_chains $pclk_chain $out/scan_chains.txt]"
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Every supply pin, of repair buffers too, must sit on VDD or VSS.
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating} { error "$floating supply pins are unconnected" }
+
+# -----------------------------------------------------------------------------
+# Outputs
+# -----------------------------------------------------------------------------
+
+write_db      $out/cte.odb
+write_def     $out/cte.def
+write_verilog $out/cte.v

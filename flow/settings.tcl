@@ -1,0 +1,80 @@
+# =============================================================================
+# settings.tcl : per-stage settings of the cte layout flow
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_256x256.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram7_256x256.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set thread_count   4
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set utilization     0.46
+set aspect_ratio    0.5
+set core_margin     4.32
+set site_name       asap7sc7p5t
+set bank_master     fakeram7_256x256
+set table_master    fakeram_256x64
+set pin_channel     20.0
+set macro_halo      2.0
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# -----------------------------------------------------------------------------
+# Pins and routing layers
+# -----------------------------------------------------------------------------
+
+set pin_layers      {M5 M7}
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set power_layers    {M8 M9}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set bump_pitch      50.0
+set top_strap_width 1.6
+set top_strap_pitch 25.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains     16
+set pclk_chain      15
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density   0.45
+set slack_gate_ps   -45

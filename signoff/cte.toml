@@ -1,0 +1,106 @@
+# -----------------------------------------------------------------------------
+# cte.toml : sign-off configuration of the CAPWAP tunnel engine
+# -----------------------------------------------------------------------------
+
+include = "signoff/cte.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/cte.v"
+def   = "build/flow/final/cte.def"
+gds   = "build/flow/final/cte.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cte_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/cte_mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets of the test ports and of the shift mode
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["encap_*", "decap_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = ["apb_*", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement, so scan_out has no RTL driver"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test_mode both synchronized resets are taken straight from their pins, which the tester drives on the test clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func", "mbist"]
+reason = "each reset asserts asynchronously and releases through the cte_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_p", "u_apb.reset_seen_p", "u_apb.acknowledge_c", "u_apb.busy_c", "u_apb.link_reset_c", "u_regs.irq_q"]
+reason = "APB four-phase handshake flags, reset handshake and interrupt level, each through a cte_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_addr_p*", "u_apb.hold_write_p", "u_apb.hold_wdata_p*", "u_apb.response_rdata_c*", "u_apb.response_error_c"]
+reason = "access and response words are held stable and read only after the synchronized request or acknowledge is seen"

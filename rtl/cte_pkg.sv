@@ -8,7 +8,7 @@ package cte_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  parameter int REASM_CONTEXTS   = 16;
+  parameter int REASM_CONTEXTS   = 13;
   parameter int REASM_CTX_BITS   = $clog2(REASM_CONTEXTS);
   parameter int REASM_MAX_FRAGS  = 4;
   parameter int BUFFER_BLOCKS    = 128;

@@ -411,14 +411,19 @@ module cte_regs
     endcase
   end
 
+  // Counter words past the last counter read 0
+  logic counter_mapped;
+
+  assign counter_mapped = word_q[3:0] < 4'(EVENTS);
+
   // Stage 1: one mux for each group
   always_ff @(posedge clk) begin
     if (stage1_q) begin
       misc_q            <= misc_value;
       nexthop_value_q   <= word_q[0] ? {16'd0, nexthop_q[word_q[4:1]][47:32]} : nexthop_q[word_q[4:1]][31:0];
-      count_low_sel_q   <= count_low_q[word_q[3:0]];
-      count_high_sel_q  <= count_high_q[word_q[3:0]];
-      count_carry_sel_q <= count_carry_q[word_q[3:0]];
+      count_low_sel_q   <= counter_mapped ? count_low_q[word_q[3:0]] : '0;
+      count_high_sel_q  <= counter_mapped ? count_high_q[word_q[3:0]] : '0;
+      count_carry_sel_q <= counter_mapped & count_carry_q[word_q[3:0]];
       error_q           <= table_command_error;
     end
   end

@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst : table of the runs that decided something
+.. ============================================================================
+
+================
+Kowmung-CTE runs
+================
+
+1 Run table
+===========
+
+Each run that decided something is listed in the next table. WNS and TNS are
+the worst and total setup slack at SS in mode ``func``, hold is the worst
+hold slack at FF, overflow is the global-route overflow and DRC the router's
+violation count. A dash marks a figure that the stage reached does not give.
+The record of each run is the file of that name in this folder.
+
+==== ======= ========= ======== ======== ========= ======== === =========== ===============
+Run  Commit  Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2)  Record
+==== ======= ========= ======== ======== ========= ======== === =========== ===============
+R001 3813fda synthesis n/a      n/a      n/a       n/a      n/a 24,402      trial_synthesis
+R002 380f52f placement +37.7    0        n/a       n/a      n/a 56,498 core trial_placement
+==== ======= ========= ======== ======== ========= ======== === =========== ===============

@@ -1,0 +1,2123 @@
+// =============================================================================
+// cte_tb.sv : self-checking top-level testbench of the tunnel engine
+// =============================================================================
+
+module cte_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cte_pkg::*;
+  import cte_tb_pkg::*;
+  import cte_tb_model::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real    period_ns = 0.909;
+  logic   clk       = 1'b0;
+  logic   pclk      = 1'b0;
+  logic   rst_n     = 1'b0;
+  logic   presetn   = 1'b0;
+  longint cycle     = 0;
+
+  initial begin : clock_generator
+    real high;
+    real low;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low  = period_ns - high;
+    #0.25;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(low);
+    end
+  end
+
+  // pclk starts at an odd phase, so its edges wander across clk
+  initial begin : apb_clock_generator
+    #1.337;
+    forever begin
+      pclk = 1'b1;
+      #2.5;
+      pclk = 1'b0;
+      #2.5;
+    end
+  end
+
+  always @(negedge clk)
+    cycle <= cycle + 1;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic [127:0] encap_in_tdata;
+  logic [15:0]  encap_in_tkeep;
+  logic         encap_in_tlast;
+  logic [15:0]  encap_in_tuser;
+  logic         encap_in_tvalid;
+  logic         encap_in_tready;
+  logic [127:0] decap_out_tdata;
+  logic [15:0]  decap_out_tkeep;
+  logic         decap_out_tlast;
+  logic [15:0]  decap_out_tuser;
+  logic         decap_out_tvalid;
+  logic         decap_out_tready;
+  logic [127:0] decap_in_tdata;
+  logic [15:0]  decap_in_tkeep;
+  logic         decap_in_tlast;
+  logic [15:0]  decap_in_tuser;
+  logic         decap_in_tvalid;
+  logic         decap_in_tready;
+  logic [127:0] encap_out_tdata;
+  logic [15:0]  encap_out_tkeep;
+  logic         encap_out_tlast;
+  logic [15:0]  encap_out_tuser;
+  logic         encap_out_tvalid;
+  logic         encap_out_tready;
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_select  = 1'b0;
+  logic         apb_psel;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic [15:0]  scan_out;
+
+  // the APB master is reset with presetn
+  assign apb_psel = apb_select && presetn;
+
+  cte dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .encap_in_tdata   (encap_in_tdata),
+    .encap_in_tkeep   (encap_in_tkeep),
+    .encap_in_tlast   (encap_in_tlast),
+    .encap_in_tuser   (encap_in_tuser),
+    .encap_in_tvalid  (encap_in_tvalid),
+    .encap_in_tready  (encap_in_tready),
+    .decap_out_tdata  (decap_out_tdata),
+    .decap_out_tkeep  (decap_out_tkeep),
+    .decap_out_tlast  (decap_out_tlast),
+    .decap_out_tuser  (decap_out_tuser),
+    .decap_out_tvalid (decap_out_tvalid),
+    .decap_out_tready (decap_out_tready),
+    .decap_in_tdata   (decap_in_tdata),
+    .decap_in_tkeep   (decap_in_tkeep),
+    .decap_in_tlast   (decap_in_tlast),
+    .decap_in_tuser   (decap_in_tuser),
+    .decap_in_tvalid  (decap_in_tvalid),
+    .decap_in_tready  (decap_in_tready),
+    .encap_out_tdata  (encap_out_tdata),
+    .encap_out_tkeep  (encap_out_tkeep),
+    .encap_out_tlast  (encap_out_tlast),
+    .encap_out_tuser  (encap_out_tuser),
+    .encap_out_tvalid (encap_out_tvalid),
+    .encap_out_tready (encap_out_tready),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .apb_paddr        (apb_paddr),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .irq              (irq),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out)
+  );
+
+  // ===========================================================================
+  // Stream sources and sinks
+  // ===========================================================================
+
+  cte_tb_source u_encap_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (encap_in_tdata),
+    .tkeep  (encap_in_tkeep),
+    .tlast  (encap_in_tlast),
+    .tuser  (encap_in_tuser),
+    .tvalid (encap_in_tvalid),
+    .tready (encap_in_tready)
+  );
+
+  cte_tb_source u_decap_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (decap_in_tdata),
+    .tkeep  (decap_in_tkeep),
+    .tlast  (decap_in_tlast),
+    .tuser  (decap_in_tuser),
+    .tvalid (decap_in_tvalid),
+    .tready (decap_in_tready)
+  );
+
+  cte_tb_sink u_encap_sink (
+    .clk    (clk),
+    .tready (encap_out_tready)
+  );
+
+  cte_tb_sink u_decap_sink (
+    .clk    (clk),
+    .tready (decap_out_tready)
+  );
+
+  // ===========================================================================
+  // Failures
+  // ===========================================================================
+
+  int    errors = 0;
+  string test_name;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL [%s] %0.3f ns cycle %0d: %s", test_name, $realtime, cycle, text);
+    if (errors >= 25) begin
+      $display("BENCH FAIL [%s] stopped after %0d failures", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("NOTE [%s] cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  string counter_names[EVENTS] = '{
+    "ENCAP_FRAMES_IN", "ENCAP_FRAMES_OUT", "ENCAP_FRAGS_OUT", "ENCAP_MISS",
+    "DECAP_FRAMES_IN", "DECAP_FRAMES_OUT", "DECAP_MALFORMED", "REASM_DONE",
+    "REASM_TIMEOUT", "REASM_ERROR", "REASM_NO_CONTEXT", "REASM_NO_BLOCK",
+    "REASM_FLUSH", "DECAP_CONVERT_BAD"
+  };
+
+  // ===========================================================================
+  // Scoreboard state
+  // ===========================================================================
+
+  cte_model      model;
+  bit            started       = 0;
+  bit            x_check       = 0;
+  bit            encap_enabled = 0;
+  bit            decap_enabled = 0;
+  int            model_errors_seen = 0;
+
+  frame_c        encap_in_frame;
+  encap_lookup_c encap_in_lookup;
+  frame_c        decap_in_frame;
+  frame_c        encap_out_frame;
+  frame_c        decap_out_frame;
+  frame_c        encap_out_done[$];
+  frame_c        decap_pass_done[$];
+  frame_c        decap_reasm_done[$];
+
+  // race of a table write with lookups: once a frame shows the new entry,
+  // no later frame may show the old one
+  bit            race_new_seen = 0;
+
+  // reassembly race trials bypass the model
+  bit            decap_bypass = 0;
+  frame_c        bypass_in[$];
+  frame_c        bypass_out[$];
+
+  // throughput and latency
+  longint        encap_in_beats  = 0;
+  longint        encap_out_beats = 0;
+  longint        decap_in_beats  = 0;
+  longint        decap_out_beats = 0;
+  longint        latency_start[$];
+  int            latency_worst   = 0;
+  int            latency_samples = 0;
+  int            decap_stall_run   = 0;
+  int            decap_stall_worst = 0;
+
+  function automatic void check_model();
+    if (model.bench_errors != model_errors_seen) begin
+      model_errors_seen = model.bench_errors;
+      fail({"stimulus fault: ", model.bench_message});
+    end
+  endfunction
+
+  function automatic void collect(input frame_c f, input logic [127:0] tdata,
+                                  input logic [15:0] tkeep);
+    for (int lane = 0; lane < 16; lane++)
+      if (tkeep[lane])
+        f.data.push_back(tdata[8*lane +: 8]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Encap comparison, exact order
+  // ---------------------------------------------------------------------------
+
+  function automatic void encap_compare();
+    encap_item_c item;
+    frame_c      got;
+    frame_c      want;
+    while (encap_out_done.size() > 0 && model.encap_expected.size() > 0) begin
+      item = model.encap_expected[0];
+      got  = encap_out_done.pop_front();
+      want = item.packets[item.matched];
+      if (item.has_alternative && item.choice == 0) begin
+        if (frames_equal(got, want)) begin
+          item.choice = 1;
+        end else if (frames_equal(got, item.alternative[item.matched])) begin
+          item.choice = 2;
+          if (race_new_seen)
+            fail("encap frame used the old table entry after a frame had used the new one");
+        end else begin
+          fail({"encap packet matches neither table entry: ", frame_difference(got, want)});
+          item.choice = 1;
+        end
+        if (item.choice == 1)
+          race_new_seen = 1;
+      end else begin
+        if (item.choice == 2)
+          want = item.alternative[item.matched];
+        if (!frames_equal(got, want))
+          fail($sformatf("encap packet %0d of frame: %s", item.matched,
+                         frame_difference(got, want)));
+      end
+      item.matched++;
+      if (item.matched == item.packets.size())
+        void'(model.encap_expected.pop_front());
+    end
+    if (encap_out_done.size() > 16) begin
+      fail($sformatf("%0d encap packets without a frame to match", encap_out_done.size()));
+      encap_out_done.delete();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Decap comparison, in order within each stream
+  // ---------------------------------------------------------------------------
+
+  function automatic void decap_compare();
+    frame_c got;
+    frame_c want;
+    while (decap_pass_done.size() > 0 && model.pass_expected.size() > 0) begin
+      got  = decap_pass_done.pop_front();
+      want = model.pass_expected.pop_front();
+      if (!frames_equal(got, want))
+        fail({"decap unfragmented frame: ", frame_difference(got, want)});
+    end
+    while (decap_reasm_done.size() > 0 && model.reasm_expected.size() > 0) begin
+      got  = decap_reasm_done.pop_front();
+      want = model.reasm_expected.pop_front();
+      if (!frames_equal(got, want))
+        fail({"decap reassembled frame: ", frame_difference(got, want)});
+    end
+    if (decap_pass_done.size() > 16 || decap_reasm_done.size() > 16) begin
+      fail($sformatf("decap frames without a packet to match: %0d whole, %0d reassembled",
+                     decap_pass_done.size(), decap_reasm_done.size()));
+      decap_pass_done.delete();
+      decap_reasm_done.delete();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reset of the scoreboard
+  // ---------------------------------------------------------------------------
+
+  always @(negedge rst_n) begin
+    if (started) begin
+      model.reset_core();
+      encap_in_frame  = null;
+      decap_in_frame  = null;
+      encap_out_frame = null;
+      decap_out_frame = null;
+      encap_out_done.delete();
+      decap_pass_done.delete();
+      decap_reasm_done.delete();
+      latency_start.delete();
+      encap_enabled = 0;
+      decap_enabled = 1;
+    end
+  end
+
+  // ===========================================================================
+  // Monitors
+  // ===========================================================================
+
+  // encap_in: lookup on the first beat, packets on the last
+  always @(posedge clk) begin
+    if (started && rst_n && encap_in_tvalid && encap_in_tready) begin
+      encap_in_beats++;
+      if (encap_in_frame == null) begin
+        encap_in_frame         = new();
+        encap_in_frame.user    = encap_in_tuser;
+        encap_in_frame.t_first = cycle;
+        if (!encap_enabled)
+          fail("encap_in accepted a frame while CTRL.ENCAP_EN is 0");
+        collect(encap_in_frame, encap_in_tdata, encap_in_tkeep);
+        encap_in_lookup = model.encap_first(encap_in_frame.get48(0), cycle);
+        check_model();
+        if (model.encap_whole(encap_in_lookup, int'(encap_in_tuser[11:0])))
+          latency_start.push_back(cycle);
+      end else begin
+        collect(encap_in_frame, encap_in_tdata, encap_in_tkeep);
+      end
+      if (encap_in_tlast) begin
+        model.encap_last(encap_in_frame, encap_in_lookup);
+        check_model();
+        encap_in_frame = null;
+        encap_compare();
+      end
+    end
+  end
+
+  // decap_in: the model takes each packet when its last beat is accepted
+  always @(posedge clk) begin
+    if (started && rst_n && decap_in_tvalid && decap_in_tready) begin
+      decap_in_beats++;
+      if (decap_in_frame == null) begin
+        decap_in_frame         = new();
+        decap_in_frame.user    = decap_in_tuser;
+        decap_in_frame.t_first = cycle;
+        if (!decap_enabled)
+          fail("decap_in accepted a packet while CTRL.DECAP_EN is 0");
+      end
+      collect(decap_in_frame, decap_in_tdata, decap_in_tkeep);
+      if (decap_in_tlast) begin
+        if (decap_bypass) begin
+          bypass_in.push_back(decap_in_frame);
+        end else begin
+          model.decap_packet(decap_in_frame, decap_in_frame.t_first);
+          check_model();
+        end
+        decap_in_frame = null;
+        decap_compare();
+      end
+    end
+    if (decap_in_tvalid && !decap_in_tready && rst_n) begin
+      decap_stall_run++;
+      if (decap_stall_run > decap_stall_worst)
+        decap_stall_worst = decap_stall_run;
+    end else begin
+      decap_stall_run = 0;
+    end
+  end
+
+  // encap_out
+  always @(posedge clk) begin
+    if (started && rst_n && encap_out_tvalid && encap_out_tready) begin
+      encap_out_beats++;
+      if (encap_out_frame == null) begin
+        encap_out_frame         = new();
+        encap_out_frame.user    = encap_out_tuser;
+        encap_out_frame.t_first = cycle;
+        if (!encap_out_tuser[USER_FRAG_BIT] && latency_start.size() > 0) begin
+          int latency;
+          latency = int'(cycle - latency_start.pop_front());
+          latency_samples++;
+          if (latency > latency_worst)
+            latency_worst = latency;
+        end
+      end
+      collect(encap_out_frame, encap_out_tdata, encap_out_tkeep);
+      if (encap_out_tlast) begin
+        if (encap_out_frame.size() != int'(encap_out_frame.user[11:0]))
+          fail($sformatf("encap_out frame of %0d bytes has tuser length %0d",
+                         encap_out_frame.size(), encap_out_frame.user[11:0]));
+        encap_out_done.push_back(encap_out_frame);
+        encap_out_frame = null;
+        encap_compare();
+      end
+    end
+  end
+
+  // decap_out
+  always @(posedge clk) begin
+    if (started && rst_n && decap_out_tvalid && decap_out_tready) begin
+      decap_out_beats++;
+      if (decap_out_frame == null) begin
+        decap_out_frame         = new();
+        decap_out_frame.user    = decap_out_tuser;
+        decap_out_frame.t_first = cycle;
+      end
+      collect(decap_out_frame, decap_out_tdata, decap_out_tkeep);
+      if (decap_out_tlast) begin
+        if (decap_out_frame.size() != int'(decap_out_frame.user[11:0]))
+          fail($sformatf("decap_out frame of %0d bytes has tuser length %0d",
+                         decap_out_frame.size(), decap_out_frame.user[11:0]));
+        if (decap_bypass)
+          bypass_out.push_back(decap_out_frame);
+        else if (decap_out_frame.user[USER_REASM_BIT])
+          decap_reasm_done.push_back(decap_out_frame);
+        else
+          decap_pass_done.push_back(decap_out_frame);
+        decap_out_frame = null;
+        decap_compare();
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Port assertions
+  // ===========================================================================
+
+  logic         held_valid[4];
+  logic         held_ready[4];
+  logic [160:0] held_beat[4];
+  logic         held_reset;
+  logic         in_frame[4];
+
+  function automatic void stream_rules(input int port, input string name, input bit is_output,
+                                       input logic tvalid, input logic tready,
+                                       input logic [127:0] tdata, input logic [15:0] tkeep,
+                                       input logic tlast, input logic [15:0] tuser);
+    logic [160:0] beat;
+    beat = {tdata, tkeep, tlast, tuser};
+
+    // no transfer and no offer while the core is in reset
+    if (!rst_n) begin
+      if (tvalid && tready)
+        fail({name, ": transfer while rst_n is low"});
+      if (is_output && tvalid)
+        fail({name, ": tvalid offered while rst_n is low"});
+      if (!is_output && tready)
+        fail({name, ": tready high while rst_n is low"});
+      in_frame[port] = 0;
+    end
+
+    // unknown control after reset
+    if (x_check && rst_n) begin
+      if (is_output && $isunknown(tvalid))
+        fail({name, ": tvalid unknown"});
+      if (!is_output && $isunknown(tready))
+        fail({name, ": tready unknown"});
+      if (is_output && tvalid === 1'b1 && $isunknown({tkeep, tlast, tuser}))
+        fail({name, ": tkeep, tlast or tuser unknown with tvalid"});
+    end
+
+    // tvalid held with its data until the transfer
+    if (rst_n && held_reset && held_valid[port] && !held_ready[port]) begin
+      if (tvalid !== 1'b1)
+        fail({name, ": tvalid dropped before the transfer"});
+      else if (beat !== held_beat[port])
+        fail({name, ": data changed while tvalid was waiting"});
+    end
+
+    // beat format on every transfer
+    if (rst_n && tvalid === 1'b1 && tready === 1'b1) begin
+      if (in_frame[port] && tuser !== 16'h0000)
+        fail($sformatf("%s: tuser %h after the first beat", name, tuser));
+      if (!tlast && tkeep !== 16'hffff)
+        fail($sformatf("%s: tkeep %h on a beat before the last", name, tkeep));
+      if (tlast && (tkeep === 16'h0000 || ((tkeep + 16'h0001) & tkeep) !== 16'h0000))
+        fail($sformatf("%s: last tkeep %h not contiguous from bit 0", name, tkeep));
+      in_frame[port] = !tlast;
+    end
+
+    held_valid[port] = (tvalid === 1'b1);
+    held_ready[port] = (tready === 1'b1);
+    held_beat[port]  = beat;
+  endfunction
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      held_valid[i] = 0;
+      held_ready[i] = 0;
+      held_beat[i]  = '0;
+      in_frame[i]   = 0;
+    end
+    held_reset = 0;
+  end
+
+  always @(posedge clk) begin
+    if (started) begin
+      stream_rules(0, "encap_in", 0, encap_in_tvalid, encap_in_tready, encap_in_tdata,
+                   encap_in_tkeep, encap_in_tlast, encap_in_tuser);
+      stream_rules(1, "decap_out", 1, decap_out_tvalid, decap_out_tready, decap_out_tdata,
+                   decap_out_tkeep, decap_out_tlast, decap_out_tuser);
+      stream_rules(2, "decap_in", 0, decap_in_tvalid, decap_in_tready, decap_in_tdata,
+                   decap_in_tkeep, decap_in_tlast, decap_in_tuser);
+      stream_rules(3, "encap_out", 1, encap_out_tvalid, encap_out_tready, encap_out_tdata,
+                   encap_out_tkeep, encap_out_tlast, encap_out_tuser);
+      held_reset = rst_n;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (x_check && presetn) begin
+      if (apb_psel && apb_penable && $isunknown(apb_pready))
+        fail("apb_pready unknown during an access");
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown(apb_pslverr))
+        fail("apb_pslverr unknown at the end of an access");
+      if ($isunknown(irq))
+        fail("irq unknown");
+    end
+  end
+
+  // ===========================================================================
+  // APB master
+  // ===========================================================================
+
+  int apb_last_cycles = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit error, output bit aborted);
+    int waited = 0;
+    rdata   = '0;
+    error   = 0;
+    aborted = 0;
+    @(posedge pclk);
+    while (!presetn)
+      @(posedge pclk);
+    apb_paddr   <= address;
+    apb_pwrite  <= write;
+    apb_pwdata  <= wdata;
+    apb_select  <= 1'b1;
+    apb_penable <= 1'b0;
+    @(posedge pclk);
+    if (!presetn) begin
+      aborted = 1;
+    end else begin
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        waited++;
+        if (!presetn) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          if (!write && !error && $isunknown(rdata))
+            fail($sformatf("apb_prdata unknown reading %h", address));
+          break;
+        end
+        if (waited > 400) begin
+          fail($sformatf("APB access to %h never completes", address));
+          aborted = 1;
+          break;
+        end
+      end
+    end
+    apb_last_cycles = waited + 2;
+    apb_select  <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    apb_transfer(1, address, value, unused, error, aborted);
+    if (error)
+      fail($sformatf("APB write to %h completes with pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    apb_transfer(0, address, '0, value, error, aborted);
+    if (error)
+      fail($sformatf("APB read of %h completes with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want,
+                            input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s at %h reads %h, expected %h", what, address, value, want));
+  endtask
+
+  // ===========================================================================
+  // Registers and tables
+  // ===========================================================================
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    int index;
+    if (address == REG_CTRL) begin
+      if (value[0])
+        encap_enabled = 1;
+      if (value[1])
+        decap_enabled = 1;
+    end
+    apb_write(address, value);
+    case (address)
+      REG_CTRL: begin
+        encap_enabled = value[0];
+        decap_enabled = value[1];
+      end
+      REG_SRC_MAC_LO: model.src_mac[31:0]  = value;
+      REG_SRC_MAC_HI: model.src_mac[47:32] = value[15:0];
+      REG_SRC_IP:     model.src_ip         = value;
+      REG_UDP_PORT:   model.udp_port       = value[15:0];
+      REG_TTL:        model.ttl            = value[7:0];
+      REG_TIMEOUT:    model.timeout        = int'(value[15:0]);
+      REG_TICK_DIV:   model.tick_div       = int'(value[15:0]);
+      REG_IRQ_STATUS: model.irq_status     = model.irq_status & ~value[6:0];
+      default: begin
+        if (address >= REG_NEXTHOP && address < REG_NEXTHOP + 12'h080) begin
+          index = int'(address - REG_NEXTHOP) / 8;
+          if (address[2])
+            model.nexthop[index][47:32] = value[15:0];
+          else
+            model.nexthop[index][31:0] = value;
+        end
+        if (address >= REG_COUNTER && address < REG_COUNTER + 4 * EVENTS)
+          model.count[int'(address - REG_COUNTER) / 4] = 0;
+      end
+    endcase
+  endtask
+
+  task automatic table_wait(output bit done);
+    logic [31:0] value;
+    done = 0;
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(REG_TABLE_CMD, value);
+      if (!value[0]) begin
+        done = 1;
+        return;
+      end
+    end
+    fail("TABLE_CMD stays busy");
+  endtask
+
+  task automatic table_address(input bit tunnel, input int index, input int way);
+    logic [31:0] value;
+    value        = '0;
+    value[7:0]   = 8'(index);
+    value[9:8]   = 2'(way);
+    value[16]    = tunnel;
+    apb_write(REG_TABLE_ADDR, value);
+  endtask
+
+  // Race writes keep the old entry in the model until the bench has seen the
+  // command finish, so frames in the lookup pipeline may show either entry.
+  task automatic station_write(input int set, input int way, input logic [63:0] entry,
+                               input bit race);
+    bit done;
+    apb_write(REG_TABLE_DATA, entry[31:0]);
+    apb_write(REG_TABLE_DATA + 4, entry[63:32]);
+    table_address(0, set, way);
+    if (race) begin
+      model.station_old[set][way]       = model.station[set][way];
+      model.station_old_valid[set][way] = 1;
+    end
+    model.station[set][way]       = entry;
+    model.station_known[set][way] = 1;
+    apb_write(REG_TABLE_CMD, 32'd1);
+    table_wait(done);
+    model.station_old_valid[set][way] = 0;
+  endtask
+
+  task automatic tunnel_write(input int index, input logic [127:0] record, input bit race);
+    bit done;
+    for (int i = 0; i < 4; i++)
+      apb_write(REG_TABLE_DATA + 12'(4 * i), record[32*i +: 32]);
+    table_address(1, index, 0);
+    if (race) begin
+      model.tunnel_old[index]       = model.tunnel[index];
+      model.tunnel_old_valid[index] = 1;
+    end
+    model.tunnel[index]       = record;
+    model.tunnel_known[index] = 1;
+    apb_write(REG_TABLE_CMD, 32'd1);
+    table_wait(done);
+    model.tunnel_old_valid[index] = 0;
+  endtask
+
+  task automatic table_read(input bit tunnel, input int index, input int way,
+                            output logic [127:0] data);
+    bit          done;
+    logic [31:0] value;
+    table_address(tunnel, index, way);
+    apb_write(REG_TABLE_CMD, 32'd2);
+    table_wait(done);
+    for (int i = 0; i < 4; i++) begin
+      apb_read(REG_TABLE_DATA + 12'(4 * i), value);
+      data[32*i +: 32] = value;
+    end
+  endtask
+
+  function automatic logic [63:0] station_entry(input logic [47:0] mac, input int tunnel,
+                                                input bit valid, input int wlan,
+                                                input int prio);
+    logic [63:0] entry;
+    entry        = '0;
+    entry[47:0]  = mac;
+    entry[55:48] = 8'(tunnel);
+    entry[56]    = valid;
+    entry[60:57] = 4'(wlan);
+    entry[63:61] = 3'(prio);
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] tunnel_record(input logic [31:0] ap_ip,
+                                                 input logic [15:0] ap_port, input int mtu,
+                                                 input logic [47:0] bssid, input int nexthop,
+                                                 input int radio);
+    logic [127:0] record;
+    record          = '0;
+    record[31:0]    = ap_ip;
+    record[47:32]   = ap_port;
+    record[61:48]   = 14'(mtu);
+    record[111:64]  = bssid;
+    record[115:112] = 4'(nexthop);
+    record[120:116] = 5'(radio);
+    return record;
+  endfunction
+
+  // a MAC whose six bytes fold to the given set
+  function automatic logic [47:0] mac_in_set(input logic [7:0] set);
+    logic [47:0] mac;
+    mac        = random_mac();
+    mac[7:0]   = 8'h00;
+    mac[7:0]   = set ^ station_hash(mac);
+    return mac;
+  endfunction
+
+  // ===========================================================================
+  // Standard configuration
+  // ===========================================================================
+
+  localparam logic [7:0] SET_FULL   = 8'h5a;
+  localparam logic [7:0] SET_MIXED  = 8'hc3;
+
+  logic [47:0] station_mac[4];
+  logic [47:0] duplicate_mac;
+  logic [47:0] invalid_mac;
+  logic [47:0] miss_mac[2];
+  logic [47:0] whole_da;
+  logic [47:0] fragment_da;
+  int          tunnel_mtu[4] = '{1500, 576, 9000, 1000};
+
+  task automatic setup_registers();
+    reg_write(REG_SRC_MAC_LO, 32'h3c4d_5e6f);
+    reg_write(REG_SRC_MAC_HI, 32'h0000_021a);
+    reg_write(REG_SRC_IP, 32'h0a00_0001);
+    reg_write(REG_TTL, 32'h0000_003f);
+    for (int i = 0; i < 4; i++) begin
+      logic [47:0] mac;
+      mac = {16'h0200, 8'h77, 8'(i), 16'h1000 + 16'(i)};
+      reg_write(REG_NEXTHOP + 12'(8 * i), mac[31:0]);
+      reg_write(REG_NEXTHOP + 12'(8 * i + 4), {16'h0, mac[47:32]});
+    end
+  endtask
+
+  task automatic setup_tables();
+    for (int t = 0; t < 4; t++)
+      tunnel_write(t, tunnel_record(32'h0a01_0001 + 32'(t << 8), 16'd5247 + 16'(t),
+                                    tunnel_mtu[t], 48'h0200_5eaa_0000 + 48'(t << 4), t,
+                                    7 * t + 1), 0);
+    for (int w = 0; w < 4; w++)
+      station_write(SET_FULL, w, station_entry(station_mac[w], w, 1, 3 * w + 1, w + 2), 0);
+    station_write(SET_MIXED, 0, station_entry(duplicate_mac, 1, 1, 9, 5), 0);
+    station_write(SET_MIXED, 1, station_entry(duplicate_mac, 2, 1, 2, 1), 0);
+    station_write(SET_MIXED, 2, station_entry(invalid_mac, 0, 0, 0, 0), 0);
+    station_write(SET_MIXED, 3, 64'h0, 0);
+  endtask
+
+  task automatic setup_standard();
+    setup_registers();
+    setup_tables();
+    reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  function automatic void choose_stations();
+    for (int w = 0; w < 4; w++)
+      station_mac[w] = mac_in_set(SET_FULL);
+    duplicate_mac = mac_in_set(SET_MIXED);
+    invalid_mac   = mac_in_set(SET_MIXED);
+    miss_mac[0]   = mac_in_set(SET_FULL);
+    miss_mac[1]   = mac_in_set(SET_MIXED);
+    whole_da      = station_mac[2];
+    fragment_da   = station_mac[1];
+  endfunction
+
+  // ===========================================================================
+  // Stimulus builders
+  // ===========================================================================
+
+  function automatic frame_c encap_frame(input logic [47:0] da, input int length);
+    logic [15:0] types[3] = '{16'h0800, 16'h86dd, 16'h0806};
+    return make_ethernet(da, random_mac(), types[random_range(0, 2)], length);
+  endfunction
+
+  function automatic logic [47:0] random_encap_da(input int miss_percent);
+    logic [47:0] choices[6];
+    if (random_percent(miss_percent)) begin
+      case (random_range(0, 2))
+        0:       return miss_mac[0];
+        1:       return miss_mac[1];
+        default: return invalid_mac;
+      endcase
+    end
+    choices = '{station_mac[0], station_mac[1], station_mac[2], station_mac[3],
+                duplicate_mac, station_mac[1]};
+    return choices[random_range(0, 5)];
+  endfunction
+
+  function automatic capwap_options_t ap_options(input int ap);
+    capwap_options_t o;
+    o          = capwap_default();
+    o.src_ip   = 32'h0a02_0001 + 32'(ap << 8);
+    o.src_port = 16'(40000 + ap);
+    o.dst_port = model.udp_port;
+    o.dst_ip   = model.src_ip;
+    o.radio_id = 5'(ap);
+    return o;
+  endfunction
+
+  function automatic frame_c station_frame(input int length, input bit qos);
+    dot11_options_t d;
+    frame_c         ethernet;
+    ethernet   = make_ethernet(random_mac(), random_mac(), 16'h0800, length);
+    d          = dot11_default();
+    d.control0 = qos ? 8'h88 : 8'h08;
+    d.sequence_control = 16'(random_next());
+    return make_dot11(ethernet, d);
+  endfunction
+
+  function automatic frame_c decap_piece(input int ap, input frame_c dot11, input int offset,
+                                         input int size, input bit last, input logic [15:0] id);
+    capwap_options_t o;
+    o             = ap_options(ap);
+    o.f           = 1'b1;
+    o.l           = last;
+    o.offset      = offset;
+    o.fragment_id = id;
+    return make_capwap(o, dot11, offset, size);
+  endfunction
+
+  // whole packet, or pieces cut by the path MTU rule
+  function automatic void decap_packets(input int ap, input frame_c dot11, input int mtu,
+                                        input logic [15:0] id, output frame_c packets[$]);
+    capwap_options_t o;
+    int              piece;
+    int              size;
+    packets.delete();
+    if (36 + dot11.size() <= mtu) begin
+      o             = ap_options(ap);
+      o.fragment_id = id;
+      packets.push_back(make_capwap(o, dot11, 0, dot11.size()));
+      return;
+    end
+    piece = piece_size(mtu);
+    for (int offset = 0; offset < dot11.size(); offset += piece) begin
+      size = (dot11.size() - offset < piece) ? dot11.size() - offset : piece;
+      packets.push_back(decap_piece(ap, dot11, offset, size, offset + size == dot11.size(), id));
+    end
+  endfunction
+
+  task automatic send_encap(input frame_c f);
+    u_encap_source.pending.push_back(f);
+  endtask
+
+  task automatic send_decap(input frame_c f);
+    u_decap_source.pending.push_back(f);
+  endtask
+
+  task automatic send_decap_frame(input int ap, input int length, input int mtu,
+                                  input logic [15:0] id);
+    frame_c packets[$];
+    decap_packets(ap, station_frame(length, random_percent(30)), mtu, id, packets);
+    foreach (packets[i])
+      send_decap(packets[i]);
+  endtask
+
+  // ===========================================================================
+  // Waiting, draining and end-of-run checks
+  // ===========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit traffic_pending();
+    return u_encap_source.busy() || u_decap_source.busy() ||
+           model.encap_expected.size() > 0 || model.pass_expected.size() > 0 ||
+           model.reasm_expected.size() > 0 || encap_in_frame != null ||
+           decap_in_frame != null || encap_out_frame != null || decap_out_frame != null ||
+           encap_out_done.size() > 0 || decap_pass_done.size() > 0 ||
+           decap_reasm_done.size() > 0;
+  endfunction
+
+  task automatic drain(input int limit);
+    int quiet  = 0;
+    int waited = 0;
+    while (quiet < 64) begin
+      @(posedge clk);
+      waited++;
+      if (traffic_pending() || encap_out_tvalid === 1'b1 || decap_out_tvalid === 1'b1)
+        quiet = 0;
+      else
+        quiet++;
+      if (waited > limit) begin
+        fail($sformatf({"traffic does not drain: sources %0d/%0d frames waiting, ",
+                        "expected %0d encap frames, %0d whole and %0d reassembled decap ",
+                        "frames, unmatched outputs %0d/%0d/%0d"},
+                       u_encap_source.pending.size(), u_decap_source.pending.size(),
+                       model.encap_expected.size(), model.pass_expected.size(),
+                       model.reasm_expected.size(), encap_out_done.size(),
+                       decap_pass_done.size(), decap_reasm_done.size()));
+        model.encap_expected.delete();
+        model.pass_expected.delete();
+        model.reasm_expected.delete();
+        encap_out_done.delete();
+        decap_pass_done.delete();
+        decap_reasm_done.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] want;
+    for (int n = 0; n < EVENTS; n++) begin
+      apb_read(REG_COUNTER + 12'(4 * n), value);
+      want = (model.count[n] > 64'hffff_ffff) ? 32'hffff_ffff : 32'(model.count[n]);
+      if (value !== want)
+        fail($sformatf("counter %s reads %0d, model %0d", counter_names[n], value, want));
+    end
+  endtask
+
+  task automatic check_interrupts();
+    logic [31:0] value;
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[6:0] !== model.irq_status)
+      fail($sformatf("IRQ_STATUS reads %h, model %h", value[6:0], model.irq_status));
+    reg_write(REG_IRQ_ENABLE, 32'h7f);
+    repeat (8) @(posedge pclk);
+    if (irq !== (model.irq_status != 0))
+      fail($sformatf("irq is %b with IRQ_STATUS %h enabled", irq, model.irq_status));
+    reg_write(REG_IRQ_STATUS, 32'h7f);
+    repeat (8) @(posedge pclk);
+    apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    if (irq !== 1'b0)
+      fail("irq stays high after IRQ_STATUS is cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // wait until every live context is surely past its timeout, then count it
+  task automatic settle_timeouts();
+    longint deadline;
+    if (model.contexts.size() == 0)
+      return;
+    deadline = model.youngest() + longint'(model.timeout_max()) + 16;
+    while (cycle < deadline)
+      @(posedge clk);
+    model.expire(cycle);
+    check_model();
+    wait_cycles(64);
+  endtask
+
+  task automatic final_checks();
+    drain(40000);
+    check_model();
+    check_counters();
+    check_interrupts();
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      apb_transfer(0, REG_ID, '0, value, error, aborted);
+      if (!error && !aborted) begin
+        if (value !== CTE_ID_VALUE)
+          fail($sformatf("ID reads %h", value));
+        return;
+      end
+    end
+    fail("the clk domain does not leave reset");
+  endtask
+
+  task automatic power_on();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #50.0;
+    presetn = 1'b1;
+    #3.1;
+    rst_n = 1'b1;
+    started = 1;
+    decap_enabled = 1;
+    encap_enabled = 0;
+    wait_ready();
+    x_check = 1;
+  endtask
+
+  task automatic figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  task automatic figure_time(input string name);
+    $display("FIGURE %s %0d", name, longint'($realtime));
+  endtask
+
+  // beats moved on one port over a window, per 1,000 cycles
+  longint window_start_beats;
+  longint window_start_cycle;
+
+  // ===========================================================================
+  // Run 1: workload
+  // ===========================================================================
+
+  task automatic interleaved_round(input int round, input int contexts, input bit qos);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < contexts; ap++) begin
+      decap_packets(ap, station_frame(1518, qos), 576, 16'(round), packets);
+      for (int p = 0; p < 3; p++)
+        pieces.push_back(packets[p]);
+    end
+    for (int p = 0; p < 3; p++)
+      for (int ap = 0; ap < contexts; ap++)
+        send_decap(pieces[3 * ap + p]);
+  endtask
+
+  task automatic test_workload();
+    longint beats;
+    longint done_before;
+    int     rounds;
+    int     frames_sent;
+
+    setup_standard();
+
+    // encap throughput, every frame fragmented
+    for (int i = 0; i < 60; i++)
+      send_encap(encap_frame(fragment_da, random_range(1200, 1600)));
+    while (encap_out_beats == 0)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = encap_out_beats;
+    wait_cycles(4000);
+    beats = encap_out_beats - window_start_beats;
+    figure("encap_beats_per_kcycle", beats / 4);
+    drain(20000);
+
+    // decap throughput, REASM_CONTEXTS tunnels interleaved
+    done_before = model.count[EV_REASM_DONE];
+    rounds      = (7000 + REASM_CONTEXTS * 111 - 1) / (REASM_CONTEXTS * 111);
+    for (int r = 0; r < rounds; r++)
+      interleaved_round(r, REASM_CONTEXTS, 0);
+    frames_sent = rounds * REASM_CONTEXTS;
+    while (u_decap_source.accepted_beats == 0)
+      @(posedge clk);
+    wait_cycles(500);
+    window_start_beats = decap_in_beats;
+    wait_cycles(5000);
+    beats = decap_in_beats - window_start_beats;
+    figure("decap_beats_per_kcycle", beats / 5);
+    drain(20000);
+    if (model.count[EV_REASM_DONE] - done_before != frames_sent)
+      fail($sformatf("%0d of %0d interleaved frames reassembled",
+                     model.count[EV_REASM_DONE] - done_before, frames_sent));
+    for (int n = EV_DECAP_MALFORMED; n <= EV_DECAP_CONVERT_BAD; n++)
+      if (n != EV_REASM_DONE && model.count[n] != 0)
+        fail($sformatf("drop counter %s moved in the throughput phase", counter_names[n]));
+
+    // full load, both directions near 71% of beats
+    u_encap_source.rate = 0.636;
+    u_decap_source.rate = 0.71;
+    for (int i = 0; i < 40; i++)
+      send_encap(encap_frame(fragment_da, 1518));
+    for (int r = 0; r < (6000 + REASM_CONTEXTS * 111) / (REASM_CONTEXTS * 111); r++)
+      interleaved_round(100 + r, REASM_CONTEXTS, 1);
+    wait_cycles(300);
+    figure_time("power_from_ns");
+    wait_cycles(4000);
+    figure_time("power_to_ns");
+    u_encap_source.rate = 1.0;
+    u_decap_source.rate = 1.0;
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 2: latency
+  // ===========================================================================
+
+  task automatic test_latency();
+    int lengths[10] = '{64, 64, 64, 64, 1518, 64, 1518, 1518, 64, 64};
+    setup_standard();
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int i = 0; i < 10; i++)
+        send_encap(encap_frame(whole_da, lengths[(i + 3 * batch) % 10]));
+      drain(10000);
+      wait_cycles(50 * batch);
+    end
+    if (latency_samples != 30)
+      fail($sformatf("%0d latency samples, expected 30", latency_samples));
+    figure("encap_latency_cycles", latency_worst);
+    if (latency_worst > 11)
+      fail($sformatf("encap latency %0d cycles, limit 11", latency_worst));
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 3: idle
+  // ===========================================================================
+
+  task automatic test_idle();
+    int     gaps[10] = '{1, 2, 3, 4, 7, 16, 40, 100, 300, 1000};
+    frame_c packets[$];
+    setup_standard();
+    wait_cycles(200);
+    figure_time("idle_from_ns");
+    wait_cycles(3000);
+    figure_time("idle_to_ns");
+    foreach (gaps[i]) begin
+      send_encap(encap_frame(i % 2 ? fragment_da : whole_da, random_range(60, 1000)));
+      send_decap_frame(i % 4, random_range(60, 1000), i % 2 ? 576 : 9000, 16'(i));
+      drain(5000);
+      wait_cycles(gaps[i]);
+    end
+
+    // single frames on one direction while the other stays idle
+    send_encap(encap_frame(whole_da, 64));
+    drain(5000);
+    wait_cycles(500);
+    send_decap_frame(1, 64, 9000, 16'h77);
+    drain(5000);
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 4: partial load
+  // ===========================================================================
+
+  task automatic test_partial();
+    u_decap_source.rate = 0.178;
+    for (int i = 0; i < 40; i++)
+      send_decap_frame(i % 6, random_range(200, 1518), (i % 3 == 0) ? 9000 : 576, 16'(i));
+    while (u_decap_source.accepted_beats == 0)
+      @(posedge clk);
+    wait_cycles(300);
+    figure_time("partial_from_ns");
+    wait_cycles(5000);
+    figure_time("partial_to_ns");
+    u_decap_source.rate = 1.0;
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 5: reassembly limits
+  // ===========================================================================
+
+  task automatic test_reasm();
+    frame_c dot11;
+    frame_c frames[$];
+    frame_c packets[$];
+    int     first_ap;
+    int     stall_before;
+
+    // block exhaustion with no completed frame waiting: eight contexts hold
+    // all 128 blocks, so the next piece frees its own context
+    for (int ap = 0; ap < 8; ap++)
+      frames.push_back(station_frame(4066, 0));
+    for (int ap = 0; ap < 8; ap++) begin
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h100));
+      send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h100));
+    end
+    for (int ap = 0; ap < 8; ap++)
+      send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h100));
+    drain(20000);
+    if (model.count[EV_REASM_NO_BLOCK] != 1)
+      fail("block exhaustion case did not reach the no-block rule in the model");
+
+    // block exhaustion with completed frames waiting: decap_in must stall
+    u_decap_sink.stop = 1;
+    decap_stall_worst = 0;
+    for (int i = 0; i < 24; i++) begin
+      decap_packets(8 + (i % 4), station_frame(1518, 0), 576, 16'(i), packets);
+      foreach (packets[p])
+        send_decap(packets[p]);
+    end
+    wait_cycles(6000);
+    stall_before = decap_stall_worst;
+    if (stall_before < 500)
+      fail($sformatf("decap_in never stalled with decap_out held (longest wait %0d cycles)",
+                     stall_before));
+    u_decap_sink.stop = 0;
+    drain(20000);
+
+    // short timeout for the rest
+    reg_write(REG_TICK_DIV, 32'd64);
+    reg_write(REG_TIMEOUT, 32'd40);
+
+    // more tunnels than contexts
+    frames.delete();
+    for (int ap = 0; ap < REASM_CONTEXTS + 3; ap++) begin
+      frames.push_back(station_frame(200, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 64, 0, 16'h200));
+    end
+    for (int ap = 0; ap < REASM_CONTEXTS + 3; ap++) begin
+      send_decap(decap_piece(ap, frames[ap], 64, 64, 0, 16'h200));
+      send_decap(decap_piece(ap, frames[ap], 128, frames[ap].size() - 128, 1, 16'h200));
+    end
+    drain(5000);
+    settle_timeouts();
+
+    // timeout between the pieces of one frame
+    dot11 = station_frame(200, 0);
+    send_decap(decap_piece(1, dot11, 0, 64, 0, 16'h300));
+    drain(2000);
+    wait_cycles(model.timeout_max() + 200);
+    send_decap(decap_piece(1, dot11, 64, 64, 0, 16'h300));
+    send_decap(decap_piece(1, dot11, 128, dot11.size() - 128, 1, 16'h300));
+    drain(2000);
+    settle_timeouts();
+
+    // overlap, duplicate, fifth piece, second last, past the length, too long
+    dot11 = station_frame(300, 1);
+    send_decap(decap_piece(2, dot11, 0, 64, 0, 16'h400));
+    send_decap(decap_piece(2, dot11, 56, 64, 0, 16'h400));
+    send_decap(decap_piece(3, dot11, 0, 64, 0, 16'h401));
+    send_decap(decap_piece(3, dot11, 0, 64, 0, 16'h401));
+    for (int i = 0; i < 5; i++)
+      send_decap(decap_piece(4, dot11, 16 * i, 16, i == 4, 16'h402));
+    send_decap(decap_piece(5, dot11, 64, 64, 1, 16'h403));
+    send_decap(decap_piece(5, dot11, 0, 64, 1, 16'h403));
+    send_decap(decap_piece(6, dot11, 64, 64, 1, 16'h404));
+    send_decap(decap_piece(6, dot11, 128, 64, 0, 16'h404));
+    send_decap(decap_piece(7, dot11, 4088 - 64, 64, 1, 16'h405));
+    drain(5000);
+
+    // out of order: tail first, then head, then middle
+    for (int i = 0; i < 4; i++) begin
+      dot11 = station_frame(random_range(150, 600), i % 2);
+      send_decap(decap_piece(8 + i, dot11, 128, dot11.size() - 128, 1, 16'h500));
+      send_decap(decap_piece(8 + i, dot11, 0, 64, 0, 16'h500));
+      send_decap(decap_piece(8 + i, dot11, 64, 64, 0, 16'h500));
+    end
+
+    // same fragment ID from two ports of one address are two keys
+    dot11 = station_frame(120, 0);
+    frames.delete();
+    frames.push_back(station_frame(120, 0));
+    begin
+      capwap_options_t o;
+      o             = ap_options(12);
+      o.f           = 1;
+      o.fragment_id = 16'h600;
+      send_decap(make_capwap(o, dot11, 0, 64));
+      o.src_port    = o.src_port + 1;
+      send_decap(make_capwap(o, frames[0], 0, 64));
+      o.l           = 1;
+      o.offset      = 64;
+      send_decap(make_capwap(o, frames[0], 64, frames[0].size() - 64));
+      o.src_port    = o.src_port - 1;
+      send_decap(make_capwap(o, dot11, 64, dot11.size() - 64));
+    end
+    drain(5000);
+    settle_timeouts();
+
+    reasm_race();
+
+    reg_write(REG_TIMEOUT, 32'h3e8);
+    reg_write(REG_TICK_DIV, 32'h44c);
+    final_checks();
+  endtask
+
+  // A second piece is sent at a swept distance after the first. The outcome
+  // must switch once, from reassembled to timed out, and a piece that meets
+  // its context in the timeout cycle must start a new context.
+  task automatic reasm_race();
+    localparam int DIVIDER = 4;
+    localparam int TICKS   = 4;
+    frame_c dot11;
+    frame_c first_piece;
+    frame_c second_piece;
+    frame_c expected;
+    longint distance[$];
+    bit     delivered[$];
+    longint first_time;
+    longint target;
+    int     first_lost;
+
+    drain(5000);
+    reg_write(REG_TICK_DIV, DIVIDER);
+    reg_write(REG_TIMEOUT, TICKS);
+    decap_bypass = 1;
+
+    for (int trial = 0; trial < 40; trial++) begin
+      dot11        = station_frame(110, 0);
+      first_piece  = decap_piece(13, dot11, 0, 64, 0, 16'(16'h700 + trial));
+      second_piece = decap_piece(13, dot11, 64, dot11.size() - 64, 1, 16'(16'h700 + trial));
+      expected     = model.convert(dot11);
+      expected.user[USER_REASM_BIT] = 1'b1;
+      bypass_in.delete();
+      bypass_out.delete();
+
+      while (cycle % DIVIDER != 0)
+        @(posedge clk);
+      send_decap(first_piece);
+      while (bypass_in.size() < 1)
+        @(posedge clk);
+      first_time = bypass_in[0].t_first;
+      target     = first_time + 2 + trial;
+      while (cycle < target)
+        @(posedge clk);
+      send_decap(second_piece);
+      while (bypass_in.size() < 2)
+        @(posedge clk);
+      distance.push_back(bypass_in[1].t_first - first_time);
+      wait_cycles(120);
+
+      model.event_count(EV_DECAP_FRAMES_IN, -1);
+      model.event_count(EV_DECAP_FRAMES_IN, -1);
+      if (bypass_out.size() == 1) begin
+        delivered.push_back(1);
+        if (!frames_equal(bypass_out[0], expected))
+          fail({"race trial frame: ", frame_difference(bypass_out[0], expected)});
+        model.event_count(EV_REASM_DONE, -1);
+        model.event_count(EV_DECAP_FRAMES_OUT, -1);
+      end else if (bypass_out.size() == 0) begin
+        delivered.push_back(0);
+        model.event_count(EV_REASM_TIMEOUT, 2);
+        model.event_count(EV_REASM_TIMEOUT, 2);
+      end else begin
+        delivered.push_back(0);
+        fail($sformatf("race trial %0d gives %0d frames", trial, bypass_out.size()));
+      end
+    end
+    decap_bypass = 0;
+
+    first_lost = -1;
+    foreach (delivered[i]) begin
+      if (!delivered[i] && first_lost < 0)
+        first_lost = i;
+      if (delivered[i] && first_lost >= 0)
+        fail($sformatf("race: reassembled at distance %0d after a timeout at distance %0d",
+                       distance[i], distance[first_lost]));
+    end
+    if (first_lost < 0)
+      fail("race: no trial reached the timeout");
+    else if (first_lost == 0)
+      fail("race: even the shortest distance timed out");
+    else
+      note($sformatf("race: timeout from distance %0d cycles (%0d ticks of %0d)",
+                     distance[first_lost], TICKS, DIVIDER));
+    reg_write(REG_TIMEOUT, 32'd40);
+    reg_write(REG_TICK_DIV, 32'd64);
+  endtask
+
+  // ===========================================================================
+  // Run 6: errors
+  // ===========================================================================
+
+  task automatic send_malformed(input capwap_options_t o, input frame_c dot11);
+    send_decap(make_capwap(o, dot11, 0, dot11.size()));
+  endtask
+
+  task automatic test_errors();
+    capwap_options_t o;
+    dot11_options_t  d;
+    frame_c          ethernet;
+    frame_c          dot11;
+    frame_c          packets[$];
+    longint          accepted;
+
+    setup_standard();
+    reg_write(REG_UDP_PORT, 32'h0000_2a5d);
+
+    // checks of the outer headers, then good packets at their edges
+    dot11 = station_frame(100, 0);
+    o = ap_options(0); o.ethertype    = 16'h86dd; send_malformed(o, dot11);
+    o = ap_options(0); o.version      = 4'd6;     send_malformed(o, dot11);
+    o = ap_options(0); o.ihl          = 4'd4;     send_malformed(o, dot11);
+    o = ap_options(0); o.checksum_bad = 1;        send_malformed(o, dot11);
+    o = ap_options(0); o.protocol     = 8'd6;     send_malformed(o, dot11);
+    o = ap_options(0); o.ip_flags     = 16'h2000; send_malformed(o, dot11);
+    o = ap_options(0); o.ip_flags     = 16'h0001; send_malformed(o, dot11);
+    o = ap_options(0); o.total_adjust = 1;        send_malformed(o, dot11);
+    o = ap_options(0); o.dst_port     = 16'd5247; send_malformed(o, dot11);
+    o = ap_options(0); o.preamble     = 8'h10;    send_malformed(o, dot11);
+    o = ap_options(0); o.hlen         = 5'd1;     send_malformed(o, dot11);
+    o = ap_options(0); o.hlen         = 5'd0;     send_malformed(o, dot11);
+    o = ap_options(0); o.wbid         = 5'd2;     send_malformed(o, dot11);
+    o = ap_options(0); o.t            = 1'b0;     send_malformed(o, dot11);
+    o = ap_options(0); send_decap(make_capwap(o, dot11, 0, 0));
+    o = ap_options(0); o.hlen = 5'd31; o.total_adjust = -4 * 31 + 8;
+    send_decap(make_capwap(o, dot11, 0, 40));
+    o = ap_options(0); o.f = 1; o.checksum_bad = 1;
+    send_decap(make_capwap(o, dot11, 0, 64));
+    ethernet = make_ethernet(48'h0200_0000_0001, 48'h0200_0000_0002, 16'h0800, 40);
+    send_decap(ethernet);
+    o = ap_options(1); o.ihl     = 4'd6;  send_malformed(o, dot11);
+    o = ap_options(1); o.ihl     = 4'd15; send_malformed(o, dot11);
+    o = ap_options(1); o.hlen    = 5'd3;  send_malformed(o, dot11);
+    o = ap_options(1); o.hlen    = 5'd31; send_malformed(o, dot11);
+    o = ap_options(1); o.padding = 20;    send_malformed(o, dot11);
+    o = ap_options(1); o.ip_flags = 16'h0000; send_malformed(o, dot11);
+    drain(10000);
+
+    // checks of the 802.11 frame
+    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 80);
+    begin
+      logic [7:0] control0[6] = '{8'h04, 8'h48, 8'h08, 8'h08, 8'h08, 8'h88};
+      logic [7:0] control1[6] = '{8'h01, 8'h01, 8'h02, 8'h03, 8'h00, 8'h11};
+      for (int i = 0; i < 6; i++) begin
+        d = dot11_default();
+        d.control0 = control0[i];
+        d.control1 = control1[i];
+        send_malformed(ap_options(2), make_dot11(ethernet, d));
+      end
+    end
+    for (int b = 0; b < 6; b++) begin
+      d = dot11_default();
+      d.snap_bad      = 1;
+      d.snap_bad_byte = b;
+      send_malformed(ap_options(2), make_dot11(ethernet, d));
+    end
+    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 14);
+    send_malformed(ap_options(2), make_dot11(ethernet, dot11_default()));
+    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 15);
+    send_malformed(ap_options(2), make_dot11(ethernet, dot11_default()));
+    dot11 = station_frame(20, 0);
+    dot11.data = dot11.data[0:19];
+    send_malformed(ap_options(2), dot11);
+
+    // a reassembled frame that fails conversion
+    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 200);
+    d = dot11_default();
+    d.control1 = 8'h02;
+    dot11 = make_dot11(ethernet, d);
+    send_decap(decap_piece(3, dot11, 0, 64, 0, 16'h12));
+    send_decap(decap_piece(3, dot11, 64, dot11.size() - 64, 1, 16'h12));
+    drain(10000);
+
+    // station misses, an invalid way, two ways with one MAC
+    send_encap(encap_frame(miss_mac[0], 100));
+    send_encap(encap_frame(miss_mac[1], 64));
+    send_encap(encap_frame(invalid_mac, 700));
+    send_encap(encap_frame(duplicate_mac, 300));
+    send_encap(encap_frame(station_mac[3], 1600));
+    send_encap(encap_frame(miss_mac[0], 1600));
+    send_encap(encap_frame(station_mac[0], 60));
+    drain(10000);
+
+    // encap disabled, then enabled
+    reg_write(REG_CTRL, 32'h2);
+    accepted = u_encap_source.accepted_beats;
+    send_encap(encap_frame(whole_da, 200));
+    wait_cycles(300);
+    if (u_encap_source.accepted_beats != accepted)
+      fail("encap_in accepts beats with CTRL.ENCAP_EN at 0");
+    reg_write(REG_CTRL, 32'h3);
+    drain(5000);
+
+    // clearing ENCAP_EN lets the frame in progress finish
+    u_encap_source.rate = 0.2;
+    send_encap(encap_frame(whole_da, 1000));
+    send_encap(encap_frame(whole_da, 100));
+    while (u_encap_source.accepted_beats <= accepted + 16)
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(600);
+    if (u_encap_source.pending.size() != 0 || u_encap_source.accepted_frames == 0)
+      note("second frame already taken before the clear");
+    u_encap_source.rate = 1.0;
+    reg_write(REG_CTRL, 32'h3);
+    drain(5000);
+
+    // decap disabled, then enabled, and cleared mid-packet
+    reg_write(REG_CTRL, 32'h1);
+    accepted = u_decap_source.accepted_beats;
+    send_decap_frame(4, 300, 9000, 16'h20);
+    wait_cycles(300);
+    if (u_decap_source.accepted_beats != accepted)
+      fail("decap_in accepts beats with CTRL.DECAP_EN at 0");
+    reg_write(REG_CTRL, 32'h3);
+    drain(5000);
+    u_decap_source.rate = 0.2;
+    send_decap_frame(4, 1200, 9000, 16'h21);
+    send_decap_frame(4, 100, 9000, 16'h22);
+    accepted = u_decap_source.accepted_beats;
+    while (u_decap_source.accepted_beats <= accepted + 10)
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(600);
+    u_decap_source.rate = 1.0;
+    reg_write(REG_CTRL, 32'h3);
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 7: back-pressure
+  // ===========================================================================
+
+  task automatic random_decap_frame(input int ap, input logic [15:0] id, input bit shuffle);
+    frame_c packets[$];
+    frame_c swap;
+    int     mtu;
+    mtu = random_percent(50) ? 9000 : random_range(576, 1500);
+    decap_packets(ap, station_frame(random_range(40, 1600), random_percent(30)), mtu, id,
+                  packets);
+    if (shuffle && packets.size() > 1) begin
+      for (int i = packets.size() - 1; i > 0; i--) begin
+        int j = random_range(0, i);
+        swap       = packets[i];
+        packets[i] = packets[j];
+        packets[j] = swap;
+      end
+    end
+    foreach (packets[i])
+      send_decap(packets[i]);
+  endtask
+
+  task automatic test_backpressure();
+    setup_standard();
+    u_encap_sink.ready_percent   = 60;
+    u_decap_sink.ready_percent   = 55;
+    u_encap_source.gap_percent   = 30;
+    u_decap_source.gap_percent   = 30;
+    for (int i = 0; i < 50; i++) begin
+      send_encap(encap_frame(random_encap_da(10), random_range(60, 1600)));
+      random_decap_frame(i % 7, 16'(i), random_percent(30));
+      if (i % 10 == 9) begin
+        u_encap_source.frame_gap = random_range(0, 20);
+        u_decap_source.frame_gap = random_range(0, 20);
+        u_encap_sink.ready_percent = random_range(20, 90);
+        u_decap_sink.ready_percent = random_range(20, 90);
+      end
+    end
+    drain(60000);
+    u_encap_sink.ready_percent = 100;
+    u_decap_sink.ready_percent = 100;
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 8: resets
+  // ===========================================================================
+
+  // rst_n falls the given time before a rising clk edge and stays low 40 ns
+  task automatic core_reset(input real before_edge, input bit with_apb_reset);
+    @(posedge clk);
+    #(period_ns - before_edge);
+    rst_n = 1'b0;
+    if (with_apb_reset)
+      presetn = 1'b0;
+    #40.0;
+    rst_n = 1'b1;
+    if (with_apb_reset)
+      presetn = 1'b1;
+  endtask
+
+  // an access in the first pclk cycle after a core reset: pslverr with 0, or ID
+  task automatic access_after_core_reset();
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    apb_transfer(0, REG_ID, '0, value, error, aborted);
+    if (aborted)
+      fail("access after the core reset aborted");
+    else if (error && value !== 32'h0)
+      fail($sformatf("access during core reset returns %h with pslverr", value));
+    else if (!error && value !== CTE_ID_VALUE)
+      fail($sformatf("ID reads %h after the core reset", value));
+    wait_ready();
+  endtask
+
+  task automatic keep_traffic(input int frames, input bit encap);
+    for (int i = 0; i < frames; i++) begin
+      if (encap)
+        send_encap(encap_frame(random_encap_da(10), random_range(60, 1200)));
+      random_decap_frame(i % 5, 16'(random_next()), 0);
+    end
+  endtask
+
+  task automatic test_resets();
+    real         offsets[5] = '{0.05, 0.2, 0.45, 0.7, 0.85};
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    real         step;
+    int          access_ns;
+
+    setup_standard();
+    keep_traffic(12, 1);
+    wait_cycles(600);
+
+    // rst_n alone in mid-traffic, both directions moving
+    core_reset(0.3, 0);
+    access_after_core_reset();
+    setup_standard();
+    drain(20000);
+    keep_traffic(6, 1);
+    drain(20000);
+
+    // rst_n at several offsets before an edge during decap transfers, with an
+    // encap frame held at the closed input
+    send_encap(encap_frame(whole_da, 100));
+    foreach (offsets[i]) begin
+      keep_traffic(8, 0);
+      while (decap_in_beats == 0 || u_decap_source.current == null)
+        @(posedge clk);
+      wait_cycles(40 + 13 * i);
+      core_reset(offsets[i], 0);
+      access_after_core_reset();
+      wait_cycles(200);
+    end
+    drain(20000);
+    setup_standard();
+    drain(20000);
+
+    // presetn alone in mid-traffic: streams and registers carry on
+    keep_traffic(10, 1);
+    wait_cycles(200);
+    fork
+      apb_transfer(0, REG_COUNTER, '0, value, error, aborted);
+      begin
+        repeat (2) @(posedge pclk);
+        #1.1;
+        presetn = 1'b0;
+        #20.0;
+        presetn = 1'b1;
+      end
+    join
+    apb_transfer(0, REG_ID, '0, value, error, aborted);
+    if (error || aborted || value !== CTE_ID_VALUE)
+      fail($sformatf("first access new_ttl presetn: %h error %b", value, error));
+    apb_expect(REG_TTL, {24'h0, model.ttl}, "TTL new_ttl presetn");
+    drain(20000);
+
+    // measure one access, then sweep presetn over a TTL write
+    apb_write(REG_TTL, {24'h0, model.ttl});
+    access_ns = apb_last_cycles * 5 + 10;
+    step      = 1.7;
+    for (int trial = 0; 0.3 + trial * step < access_ns; trial++) begin
+      real        at;
+      logic [7:0] old_ttl;
+      logic [7:0] new_ttl;
+      old_ttl = model.ttl;
+      new_ttl = old_ttl ^ 8'h5a;
+      at      = 0.3 + trial * step;
+      fork
+        apb_transfer(1, REG_TTL, {24'h0, new_ttl}, value, error, aborted);
+        begin
+          @(posedge pclk);
+          #(at);
+          presetn = 1'b0;
+          #20.0;
+          presetn = 1'b1;
+        end
+      join
+      apb_read(REG_TTL, value);
+      if (value[7:0] === new_ttl)
+        model.ttl = new_ttl;
+      else if (value[7:0] !== old_ttl)
+        fail($sformatf("TTL reads %h after presetn in a write of %h over %h", value[7:0],
+                       new_ttl, old_ttl));
+      else if (!aborted && !error)
+        fail("a completed TTL write was lost to presetn");
+    end
+
+    // sweep rst_n over a TTL write: the access ends, the register is reset
+    for (int trial = 0; 0.3 + trial * step < access_ns; trial++) begin
+      real at;
+      at = 0.3 + trial * step;
+      fork
+        apb_transfer(1, REG_TTL, 32'h11, value, error, aborted);
+        begin
+          @(posedge pclk);
+          #(at);
+          rst_n = 1'b0;
+          #40.0;
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted)
+        fail("APB write aborted by rst_n");
+      wait_ready();
+      apb_expect(REG_TTL, 32'h40, "TTL after rst_n");
+    end
+
+    // both resets together in mid-traffic
+    setup_standard();
+    keep_traffic(10, 1);
+    wait_cycles(400);
+    core_reset(0.6, 1);
+    access_after_core_reset();
+    setup_standard();
+    keep_traffic(8, 1);
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 9: tables and registers
+  // ===========================================================================
+
+  task automatic test_tables();
+    logic [127:0] data;
+    logic [127:0] record;
+    logic [31:0]  value;
+    logic [11:0]  unlisted[6] = '{12'h01c, 12'h034, 12'h07c, 12'h118, 12'h2fc, 12'hffc};
+    bit           error;
+    bit           aborted;
+    int           busy_seen;
+
+    // register map after reset
+    apb_expect(REG_ID, CTE_ID_VALUE, "ID");
+    apb_expect(REG_CTRL, 32'h2, "CTRL");
+    apb_expect(REG_STATUS, 32'h0, "STATUS");
+    apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    apb_expect(REG_TIMEOUT, 32'h3e8, "TIMEOUT");
+    apb_expect(REG_TICK_DIV, 32'h44c, "TICK_DIV");
+    apb_expect(REG_SRC_MAC_LO, 32'h0, "SRC_MAC_LO");
+    apb_expect(REG_SRC_MAC_HI, 32'h0, "SRC_MAC_HI");
+    apb_expect(REG_SRC_IP, 32'h0, "SRC_IP");
+    apb_expect(REG_UDP_PORT, 32'h147f, "UDP_PORT");
+    apb_expect(REG_TTL, 32'h40, "TTL");
+    for (int i = 0; i < 32; i++)
+      apb_expect(REG_NEXTHOP + 12'(4 * i), 32'h0, "NEXTHOP");
+    apb_expect(REG_TABLE_ADDR, 32'h0, "TABLE_ADDR");
+    for (int i = 0; i < 4; i++)
+      apb_expect(REG_TABLE_DATA + 12'(4 * i), 32'h0, "TABLE_DATA");
+    apb_expect(REG_TABLE_CMD, 32'h0, "TABLE_CMD");
+    for (int n = 0; n < EVENTS; n++)
+      apb_expect(REG_COUNTER + 12'(4 * n), 32'h0, counter_names[n]);
+    apb_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS");
+    foreach (unlisted[i])
+      apb_expect(unlisted[i], 32'h0, "unlisted address");
+    apb_write(12'h01c, 32'hffff_ffff);
+    apb_expect(12'h01c, 32'h0, "unlisted address after a write");
+
+    // writable fields read back
+    reg_write(REG_IRQ_ENABLE, 32'h55);
+    apb_expect(REG_IRQ_ENABLE, 32'h55, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_TIMEOUT, 32'h1234);
+    apb_expect(REG_TIMEOUT, 32'h1234, "TIMEOUT");
+    reg_write(REG_TICK_DIV, 32'h0);
+    apb_expect(REG_TICK_DIV, 32'h0, "TICK_DIV");
+    reg_write(REG_TIMEOUT, 32'h3e8);
+    reg_write(REG_TICK_DIV, 32'h44c);
+    reg_write(REG_UDP_PORT, 32'h1234);
+    apb_expect(REG_UDP_PORT, 32'h1234, "UDP_PORT");
+    reg_write(REG_UDP_PORT, 32'h147f);
+    reg_write(REG_TABLE_ADDR, 32'h1_03a5);
+    apb_expect(REG_TABLE_ADDR, 32'h1_03a5, "TABLE_ADDR");
+    setup_standard();
+    apb_expect(REG_SRC_MAC_LO, 32'h3c4d_5e6f, "SRC_MAC_LO");
+    apb_expect(REG_SRC_MAC_HI, 32'h0000_021a, "SRC_MAC_HI");
+    apb_expect(REG_SRC_IP, 32'h0a00_0001, "SRC_IP");
+    apb_expect(REG_TTL, 32'h3f, "TTL");
+    apb_expect(REG_NEXTHOP + 12'h1c, {16'h0, model.nexthop[3][47:32]}, "NEXTHOP 3 high");
+    apb_expect(REG_CTRL, 32'h3, "CTRL");
+
+    // reads back
+    for (int w = 0; w < 4; w++) begin
+      table_read(0, SET_FULL, w, data);
+      if (data[63:0] !== model.station[SET_FULL][w])
+        fail($sformatf("station %h way %0d reads %h", SET_FULL, w, data[63:0]));
+    end
+    for (int t = 0; t < 4; t++) begin
+      table_read(1, t, 0, data);
+      if (data !== model.tunnel[t])
+        fail($sformatf("tunnel %0d reads %h", t, data));
+    end
+
+    // write then lookup on an idle engine
+    wait_cycles(300);
+    station_write(SET_FULL, 3, station_entry(station_mac[3], 2, 1, 15, 7), 0);
+    send_encap(encap_frame(station_mac[3], 300));
+    drain(5000);
+    wait_cycles(300);
+    record = tunnel_record(32'hc0a8_0101, 16'd6000, 1400, 48'h0200_5ebb_0001, 2, 17);
+    tunnel_write(3, record, 0);
+    station_write(SET_FULL, 3, station_entry(station_mac[3], 3, 1, 4, 3), 0);
+    send_encap(encap_frame(station_mac[3], 1500));
+    drain(5000);
+
+    // a station write racing lookups of the same entry, then a tunnel write
+    for (int i = 0; i < 40; i++)
+      send_encap(encap_frame(station_mac[0], random_range(60, 200)));
+    while (encap_in_beats == 0 || u_encap_source.pending.size() >= 36)
+      @(posedge clk);
+    race_new_seen = 0;
+    station_write(SET_FULL, 0, station_entry(station_mac[0], 3, 1, 6, 1), 1);
+    drain(10000);
+    for (int i = 0; i < 40; i++)
+      send_encap(encap_frame(station_mac[0], random_range(60, 200)));
+    while (u_encap_source.pending.size() >= 36)
+      @(posedge clk);
+    race_new_seen = 0;
+    record = tunnel_record(32'hac10_0909, 16'd7000, 1400, 48'h0200_5ecc_0002, 1, 30);
+    tunnel_write(3, record, 1);
+    drain(10000);
+
+    // a command while the previous one is busy
+    busy_seen = 0;
+    for (int i = 0; i < 40; i++)
+      send_encap(encap_frame(station_mac[i % 4], 64));
+    for (int attempt = 0; attempt < 12 && busy_seen == 0; attempt++) begin
+      bit done;
+      table_address(0, SET_FULL, 2);
+      apb_write(REG_TABLE_CMD, 32'd2);
+      apb_transfer(0, REG_TABLE_CMD, '0, value, error, aborted);
+      if (value[0]) begin
+        apb_transfer(1, REG_TABLE_CMD, 32'd2, value, error, aborted);
+        busy_seen++;
+        if (!error)
+          fail("TABLE_CMD written while busy completes without pslverr");
+      end
+      table_wait(done);
+    end
+    if (busy_seen == 0)
+      note("TABLE_CMD was never seen busy, the command-while-busy case was not reached");
+    drain(10000);
+
+    // counters clear on a write
+    reg_write(REG_COUNTER, 32'h1234);
+    apb_expect(REG_COUNTER, 32'h0, "ENCAP_FRAMES_IN after a write");
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 10: MBIST
+  // ===========================================================================
+
+  // Packets whose first beat was accepted before the start write ended are
+  // stored before the flush, every later one after it.
+  task automatic mbist_run();
+    logic [31:0] value;
+    bit          running_seen = 0;
+    int          polls = 0;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    encap_enabled       = 0;
+    model.flush_pending = 1;
+    model.flush_time    = cycle;
+    forever begin
+      apb_read(REG_MBIST_STATUS, value);
+      if (value[0])
+        running_seen = 1;
+      if (value[1] && !value[0])
+        break;
+      if (++polls > 600) begin
+        fail("MBIST never completes");
+        return;
+      end
+      if (polls == 2 && value[0]) begin
+        apb_read(REG_STATUS, value);
+        if (!value[3])
+          fail("STATUS does not show MBIST running");
+        reg_write(REG_MBIST_CTRL, 32'h1);
+      end
+    end
+    if (!running_seen)
+      note("MBIST_STATUS was not seen running");
+    if (!value[2] || value[13:4] != 0)
+      fail($sformatf("MBIST reports %h", value));
+    if (model.flush_pending)
+      model.flush();
+    model.irq_status[6] = 1'b1;
+    model.tables_zero();
+    apb_expect(REG_CTRL, 32'h2, "CTRL after MBIST");
+  endtask
+
+  task automatic test_mbist();
+    logic [127:0] data;
+    longint       accepted;
+    int           beats[3] = '{1, 30, 70};
+    frame_c       frames[$];
+
+    setup_standard();
+    send_encap(encap_frame(whole_da, 200));
+    send_decap_frame(0, 200, 576, 16'h1);
+    drain(5000);
+
+    // from idle: pass, tables zero, encap closed, decap open
+    mbist_run();
+    table_read(0, SET_FULL, 1, data);
+    if (data[63:0] !== 64'h0)
+      fail($sformatf("station entry after MBIST reads %h", data[63:0]));
+    table_read(1, 2, 0, data);
+    if (data !== 128'h0)
+      fail($sformatf("tunnel record after MBIST reads %h", data));
+    accepted = u_encap_source.accepted_beats;
+    send_encap(encap_frame(whole_da, 120));
+    send_decap_frame(1, 300, 9000, 16'h2);
+    wait_cycles(400);
+    if (u_encap_source.accepted_beats != accepted)
+      fail("encap_in open after MBIST before CTRL.ENCAP_EN is set");
+    if (u_decap_source.busy())
+      fail("decap_in still closed after MBIST");
+    setup_tables();
+    reg_write(REG_CTRL, 32'h3);
+    drain(5000);
+
+    // during traffic, at several beats of a frame on each input, with live contexts
+    foreach (beats[i]) begin
+      frames.delete();
+      for (int ap = 0; ap < 3; ap++) begin
+        frames.push_back(station_frame(300, 0));
+        send_decap(decap_piece(ap, frames[ap], 0, 128, 0, 16'(16'h40 + i)));
+      end
+      while (u_decap_source.busy())
+        @(posedge clk);
+      u_encap_source.rate = 0.25;
+      u_decap_source.rate = 0.25;
+      send_encap(encap_frame(fragment_da, 1518));
+      send_decap_frame(5, 1400, (i == 1) ? 576 : 9000, 16'(16'h50 + i));
+      send_encap(encap_frame(whole_da, 100));
+      send_decap_frame(6, 100, 9000, 16'(16'h60 + i));
+      accepted = encap_in_beats;
+      while (encap_in_beats < accepted + beats[i])
+        @(posedge clk);
+      mbist_run();
+      u_encap_source.rate = 1.0;
+      u_decap_source.rate = 1.0;
+      setup_tables();
+      reg_write(REG_CTRL, 32'h3);
+      drain(10000);
+    end
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 11: mixed decap
+  // ===========================================================================
+
+  task automatic test_mixed();
+    frame_c fragmented[$];
+    frame_c packets[$];
+    longint beats;
+    int     half;
+
+    half = REASM_CONTEXTS / 2;
+    for (int round = 0; round < 6; round++) begin
+      fragmented.delete();
+      for (int ap = 0; ap < half; ap++) begin
+        decap_packets(ap, station_frame(1518, 0), 576, 16'(round), packets);
+        for (int p = 0; p < 3; p++)
+          fragmented.push_back(packets[p]);
+      end
+      for (int p = 0; p < 3; p++) begin
+        for (int ap = 0; ap < half; ap++) begin
+          send_decap(fragmented[3 * ap + p]);
+          decap_packets(20 + ap, station_frame(random_range(60, 1518), ap % 2), 9000,
+                        16'(round), packets);
+          send_decap(packets[0]);
+        end
+      end
+    end
+    while (u_decap_source.accepted_beats == 0)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = decap_in_beats;
+    wait_cycles(4000);
+    beats = decap_in_beats - window_start_beats;
+    figure("decap_mixed_beats_per_kcycle", beats / 4);
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 12: random
+  // ===========================================================================
+
+  task automatic test_random();
+    int phases;
+    setup_registers();
+    reg_write(REG_TTL, random_range(1, 255));
+    setup_tables();
+    reg_write(REG_CTRL, 32'h3);
+    phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
+      u_encap_sink.ready_percent   = random_percent(40) ? 100 : random_range(30, 95);
+      u_decap_sink.ready_percent   = random_percent(40) ? 100 : random_range(30, 95);
+      u_encap_source.gap_percent   = random_percent(40) ? 0 : random_range(5, 60);
+      u_decap_source.gap_percent   = random_percent(40) ? 0 : random_range(5, 60);
+      u_encap_source.frame_gap     = random_percent(70) ? 0 : random_range(1, 50);
+      u_decap_source.frame_gap     = random_percent(70) ? 0 : random_range(1, 50);
+      for (int i = 0; i < 12; i++) begin
+        if (random_percent(80))
+          send_encap(encap_frame(random_encap_da(15), random_range(60, 1600)));
+        if (random_percent(85)) begin
+          random_decap_frame(random_range(0, REASM_CONTEXTS - 1), 16'(random_next()),
+                             random_percent(25));
+        end else begin
+          capwap_options_t o;
+          o = ap_options(random_range(0, 7));
+          o.checksum_bad = random_percent(50);
+          o.hlen         = random_percent(50) ? 5'd1 : 5'd2;
+          send_malformed(o, station_frame(random_range(40, 400), 0));
+        end
+      end
+      drain(40000);
+      if (random_percent(50)) begin
+        int way = random_range(0, 3);
+        station_write(SET_FULL, way, station_entry(station_mac[way], random_range(0, 3), 1,
+                                                   random_range(0, 15), random_range(0, 7)), 0);
+      end
+      if (random_percent(30))
+        wait_cycles(random_range(100, 2000));
+    end
+    u_encap_sink.ready_percent = 100;
+    u_decap_sink.ready_percent = 100;
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  initial begin : main
+    int          seed;
+    int          limit_us;
+
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    choose_stations();
+
+    limit_us = 200;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));
+        $display("BENCH FAIL [%s] watchdog", test_name);
+        $finish;
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "idle":         test_idle();
+      "partial":      test_partial();
+      "reasm":        test_reasm();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "tables":       test_tables();
+      "mbist":        test_mbist();
+      "mixed":        test_mixed();
+      "random":       test_random();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    figure("cycles", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL [%s] %0d failures", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule

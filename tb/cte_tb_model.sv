@@ -1,0 +1,616 @@
+// =============================================================================
+// cte_tb_model.sv : frame-level reference model of the tunnel engine
+// =============================================================================
+
+package cte_tb_model;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cte_pkg::*;
+  import cte_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Records
+  // ---------------------------------------------------------------------------
+
+  // lookup taken when a frame's first beat is accepted
+  class encap_lookup_c;
+    bit           known;
+    bit           hit;
+    logic [63:0]  station;
+    logic [127:0] tunnel;
+    bit           has_alternative;
+    logic [63:0]  old_station;
+    logic [127:0] old_tunnel;
+    longint       t_first;
+  endclass
+
+  // packets expected from one encap frame, with the old-table result while a
+  // table write races the lookup
+  class encap_item_c;
+    frame_c packets[$];
+    frame_c alternative[$];
+    bit     has_alternative;
+    int     choice;
+    int     matched;
+  endclass
+
+  class context_c;
+    logic [63:0] key;
+    longint      born;
+    int          offsets[$];
+    frame_c      pieces[$];
+    bit          have_last;
+    int          length;
+    int          bytes;
+    int          blocks;
+  endclass
+
+  typedef struct {
+    bit          ok;
+    bit          f;
+    bit          l;
+    logic [31:0] src_ip;
+    logic [15:0] src_port;
+    logic [15:0] fragment_id;
+    int          offset;
+    int          first;
+    int          count;
+  } capwap_info_t;
+
+  // ---------------------------------------------------------------------------
+  // Model
+  // ---------------------------------------------------------------------------
+
+  class cte_model;
+
+    // registers
+    logic [47:0]  src_mac;
+    logic [31:0]  src_ip;
+    logic [15:0]  udp_port;
+    logic [7:0]   ttl;
+    logic [47:0]  nexthop[NEXTHOPS];
+    int           timeout;
+    int           tick_div;
+    logic [6:0]   irq_status;
+    longint       count[EVENTS];
+
+    // tables
+    logic [63:0]  station[256][4];
+    bit           station_known[256][4];
+    logic [63:0]  station_old[256][4];
+    bit           station_old_valid[256][4];
+    logic [127:0] tunnel[256];
+    bit           tunnel_known[256];
+    logic [127:0] tunnel_old[256];
+    bit           tunnel_old_valid[256];
+
+    // encap counters
+    logic [15:0]  ip_id;
+    logic [15:0]  fragment_id;
+    logic [11:0]  sequence_number;
+
+    // reassembly
+    context_c     contexts[$];
+    int           blocks_live;
+    int           timing_slack = 256;
+    bit           flush_pending;
+    longint       flush_time;
+
+    // expected output
+    encap_item_c  encap_expected[$];
+    frame_c       pass_expected[$];
+    frame_c       reasm_expected[$];
+
+    // stimulus faults found by the model
+    int           bench_errors;
+    string        bench_message;
+
+    function new();
+      reset_core();
+    endfunction
+
+    // state after rst_n, with the tables unknown
+    function void reset_core();
+      src_mac    = '0;
+      src_ip     = '0;
+      udp_port   = 16'h147f;
+      ttl        = 8'h40;
+      timeout    = 32'h3e8;
+      tick_div   = 32'h44c;
+      irq_status = '0;
+      foreach (nexthop[i])
+        nexthop[i] = '0;
+      foreach (count[i])
+        count[i] = 0;
+      for (int s = 0; s < 256; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          station_known[s][w]     = 0;
+          station_old_valid[s][w] = 0;
+        end
+        tunnel_known[s]     = 0;
+        tunnel_old_valid[s] = 0;
+      end
+      ip_id       = '0;
+      fragment_id = '0;
+      sequence_number     = '0;
+      contexts.delete();
+      blocks_live   = 0;
+      flush_pending = 0;
+      encap_expected.delete();
+      pass_expected.delete();
+      reasm_expected.delete();
+    endfunction
+
+    // state after MBIST: the March test leaves every macro at zero
+    function void tables_zero();
+      for (int s = 0; s < 256; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          station[s][w]       = '0;
+          station_known[s][w] = 1;
+        end
+        tunnel[s]       = '0;
+        tunnel_known[s] = 1;
+      end
+    endfunction
+
+    function void event_count(input int index, input int irq_bit);
+      if (count[index] < 64'hffff_ffff)
+        count[index]++;
+      if (irq_bit >= 0)
+        irq_status[irq_bit] = 1'b1;
+    endfunction
+
+    function void stimulus_error(input string text);
+      bench_errors++;
+      bench_message = text;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Encap lookup
+    // -------------------------------------------------------------------------
+
+    function void lookup(input logic [47:0] da, input bit old, output bit known,
+                         output bit hit, output logic [63:0] entry, output logic [127:0] record);
+      logic [7:0]  set;
+      logic [63:0] way_entry;
+      set    = station_hash(da);
+      known  = 1;
+      hit    = 0;
+      entry  = '0;
+      record = '0;
+      for (int w = 0; w < 4; w++) begin
+        way_entry = (old && station_old_valid[set][w]) ? station_old[set][w] : station[set][w];
+        if (!station_known[set][w])
+          known = 0;
+        if (!hit && way_entry[56] && way_entry[47:0] == da) begin
+          hit   = 1;
+          entry = way_entry;
+        end
+      end
+      if (hit) begin
+        record = (old && tunnel_old_valid[entry[55:48]]) ? tunnel_old[entry[55:48]]
+                                                          : tunnel[entry[55:48]];
+        if (!tunnel_known[entry[55:48]])
+          known = 0;
+      end
+    endfunction
+
+    function encap_lookup_c encap_first(input logic [47:0] da, input longint t);
+      encap_lookup_c result = new();
+      bit            old_known;
+      bit            old_hit;
+      result.t_first = t;
+      lookup(da, 0, result.known, result.hit, result.station, result.tunnel);
+      lookup(da, 1, old_known, old_hit, result.old_station, result.old_tunnel);
+      if (!result.known || !old_known)
+        stimulus_error($sformatf("encap frame to %h looks up an unloaded entry", da));
+      if (old_hit != result.hit)
+        stimulus_error($sformatf("table race on %h changes hit into miss", da));
+      result.has_alternative = (result.station != result.old_station) ||
+                               (result.tunnel != result.old_tunnel);
+      return result;
+    endfunction
+
+    function bit encap_whole(input encap_lookup_c look, input int length);
+      return look.hit && (36 + length + 18 <= int'(look.tunnel[61:48]));
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Encap packets
+    // -------------------------------------------------------------------------
+
+    function void encap_build(input frame_c frame, input logic [63:0] entry,
+                              input logic [127:0] record, input logic [15:0] first_ip_id,
+                              input logic [15:0] frame_id, input logic [11:0] frame_sequence,
+                              output frame_c packets[$]);
+      frame_c      dot11 = new();
+      frame_c      packet;
+      int          length;
+      int          mtu;
+      int          piece;
+      int          offset;
+      int          size;
+      bit          fragmented;
+      bit          last;
+      int          ip_start;
+      logic [15:0] packet_id;
+      logic [23:0] word0;
+      logic [47:0] bssid;
+
+      packets.delete();
+      length = frame.size();
+      mtu    = int'(record[61:48]);
+      bssid  = record[111:64];
+      bssid[3:0] = bssid[3:0] ^ entry[60:57];
+
+      // 802.11 data frame with LLC/SNAP
+      dot11.push8(8'h08);
+      dot11.push8(8'h02);
+      dot11.push16(16'h0000);
+      dot11.push48(frame.get48(0));
+      dot11.push48(bssid);
+      dot11.push48(frame.get48(6));
+      dot11.push8({frame_sequence[3:0], 4'h0});
+      dot11.push8(frame_sequence[11:4]);
+      dot11.push32(32'haaaa_0300);
+      dot11.push16(16'h0000);
+      dot11.push16(frame.get16(12));
+      dot11.append(frame, 14, length - 14);
+
+      fragmented = (36 + dot11.size() > mtu);
+      piece      = fragmented ? piece_size(mtu) : dot11.size();
+      packet_id  = first_ip_id;
+      offset     = 0;
+
+      while (offset < dot11.size()) begin
+        size   = (dot11.size() - offset < piece) ? dot11.size() - offset : piece;
+        last   = (offset + size == dot11.size());
+        packet = new();
+
+        // Ethernet
+        packet.push48(nexthop[record[115:112]]);
+        packet.push48(src_mac);
+        packet.push16(16'h0800);
+
+        // IPv4
+        ip_start = packet.size();
+        packet.push8(8'h45);
+        packet.push8({entry[63:61], 5'b00000});
+        packet.push16(16'(36 + size));
+        packet.push16(packet_id);
+        packet.push16(16'h4000);
+        packet.push8(ttl);
+        packet.push8(8'd17);
+        packet.push16(16'h0000);
+        packet.push32(src_ip);
+        packet.push32(record[31:0]);
+        packet.put16(ip_start + 10, ~ones_sum(packet, ip_start, 20));
+
+        // UDP
+        packet.push16(udp_port);
+        packet.push16(record[47:32]);
+        packet.push16(16'(16 + size));
+        packet.push16(16'h0000);
+
+        // CAPWAP
+        word0 = {5'd2, record[120:116], 5'd1, 1'b1, fragmented, fragmented && last, 6'b000000};
+        packet.push8(8'h00);
+        packet.push8(word0[23:16]);
+        packet.push8(word0[15:8]);
+        packet.push8(word0[7:0]);
+        packet.push16(frame_id);
+        packet.push16(16'((offset / 8) << 3));
+
+        packet.append(dot11, offset, size);
+        packet.user = 16'(packet.size());
+        packet.user[12] = fragmented;
+        packet.user[13] = fragmented && last;
+        packets.push_back(packet);
+
+        packet_id++;
+        offset += size;
+      end
+    endfunction
+
+    function void encap_last(input frame_c frame, input encap_lookup_c look);
+      encap_item_c item;
+      frame_c      unused[$];
+      event_count(EV_ENCAP_FRAMES_IN, -1);
+      if (!look.hit) begin
+        event_count(EV_ENCAP_MISS, 0);
+        return;
+      end
+      item = new();
+      encap_build(frame, look.station, look.tunnel, ip_id, fragment_id,
+                  sequence_number, item.packets);
+      item.has_alternative = look.has_alternative;
+      if (look.has_alternative) begin
+        encap_build(frame, look.old_station, look.old_tunnel, ip_id, fragment_id,
+                    sequence_number,
+                    item.alternative);
+        if (item.alternative.size() != item.packets.size())
+          stimulus_error("table race changes the fragment count");
+      end
+      encap_expected.push_back(item);
+      event_count(EV_ENCAP_FRAMES_OUT, -1);
+      if (item.packets.size() > 1)
+        for (int i = 0; i < item.packets.size(); i++)
+          event_count(EV_ENCAP_FRAGS_OUT, -1);
+      ip_id       += 16'(item.packets.size());
+      fragment_id += 1;
+      sequence_number += 1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Decap checks
+    // -------------------------------------------------------------------------
+
+    function capwap_info_t capwap_parse(input frame_c p);
+      capwap_info_t info;
+      int           n;
+      int           ihl;
+      int           total;
+      int           udp;
+      int           capwap;
+      int           hlen;
+      logic [23:0]  word0;
+      logic [15:0]  flags;
+
+      info.ok = 0;
+      n       = p.size();
+      if (n < 34)
+        return info;
+      if (p.get16(12) != 16'h0800)
+        return info;
+      if (p.get8(14) >> 4 != 4)
+        return info;
+      ihl = p.get8(14) & 15;
+      if (ihl < 5 || 14 + 4 * ihl > n)
+        return info;
+      if (ones_sum(p, 14, 4 * ihl) != 16'hffff)
+        return info;
+      if (p.get8(23) != 8'd17)
+        return info;
+      flags = p.get16(20);
+      if (flags[13] || flags[12:0] != 0)
+        return info;
+      total = p.get16(16);
+      if (total > n - 14)
+        return info;
+      udp    = 14 + 4 * ihl;
+      capwap = udp + 8;
+      if (capwap + 8 > 14 + total)
+        return info;
+      if (p.get16(udp + 2) != udp_port)
+        return info;
+      if (p.get8(capwap) != 8'h00)
+        return info;
+      word0 = {p.get8(capwap + 1), p.get8(capwap + 2), p.get8(capwap + 3)};
+      hlen  = word0[23:19];
+      if (hlen < 2 || capwap + 4 * hlen > 14 + total)
+        return info;
+      if (word0[13:9] != 5'd1 || word0[8] != 1'b1)
+        return info;
+      info.first = capwap + 4 * hlen;
+      info.count = 14 + total - info.first;
+      if (info.count < 1)
+        return info;
+      info.ok          = 1;
+      info.f           = word0[7];
+      info.l           = word0[6];
+      info.src_ip      = p.get32(26);
+      info.src_port    = p.get16(udp);
+      info.fragment_id = p.get16(capwap + 4);
+      info.offset      = 8 * int'(p.get16(capwap + 6) >> 3);
+      return info;
+    endfunction
+
+    // 802.11 to 802.3; returns null for a frame that fails the checks
+    function frame_c convert(input frame_c w);
+      frame_c out;
+      int     header;
+      logic [7:0] control0;
+      logic [7:0] control1;
+      control0 = w.get8(0);
+      control1 = w.get8(1);
+      if (control0 != 8'h08 && control0 != 8'h88)
+        return null;
+      if (control1[0] != 1'b1 || control1[1] != 1'b0)
+        return null;
+      header = (control0 == 8'h88) ? 26 : 24;
+      if (w.size() < header + 8 + 1)
+        return null;
+      if (w.get32(header) != 32'haaaa_0300 || w.get16(header + 4) != 16'h0000)
+        return null;
+      out = new();
+      out.push48(w.get48(16));
+      out.push48(w.get48(10));
+      out.push16(w.get16(header + 6));
+      out.append(w, header + 8, w.size() - header - 8);
+      out.user = 16'(out.size());
+      return out;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Reassembly
+    // -------------------------------------------------------------------------
+
+    function int timeout_min();
+      int divider = (tick_div == 0) ? 65536 : tick_div;
+      return (timeout - 1) * divider - timing_slack;
+    endfunction
+
+    function int timeout_max();
+      int divider = (tick_div == 0) ? 65536 : tick_div;
+      return (timeout + 1) * divider + timing_slack;
+    endfunction
+
+    function void free_context(input int index);
+      blocks_live -= contexts[index].blocks;
+      contexts.delete(index);
+    endfunction
+
+    function void expire(input longint t);
+      longint age;
+      for (int i = contexts.size() - 1; i >= 0; i--) begin
+        age = t - contexts[i].born;
+        if (age >= timeout_max()) begin
+          event_count(EV_REASM_TIMEOUT, 2);
+          free_context(i);
+        end else if (age > timeout_min()) begin
+          stimulus_error($sformatf("context of key %h is %0d cycles old, within the timeout window",
+                                   contexts[i].key, age));
+        end
+      end
+    endfunction
+
+    // the latest birth of a live context, to wait out every timeout
+    function longint youngest();
+      longint result = 0;
+      foreach (contexts[i])
+        if (contexts[i].born > result)
+          result = contexts[i].born;
+      return result;
+    endfunction
+
+    function void flush();
+      foreach (contexts[i])
+        event_count(EV_REASM_FLUSH, -1);
+      contexts.delete();
+      blocks_live   = 0;
+      flush_pending = 0;
+    endfunction
+
+    function void complete(input int index);
+      context_c ctx;
+      frame_c   whole = new();
+      frame_c   out;
+      ctx = contexts[index];
+      for (int position = 0; position < ctx.length; ) begin
+        int found = -1;
+        foreach (ctx.offsets[j])
+          if (ctx.offsets[j] == position)
+            found = j;
+        if (found < 0) begin
+          stimulus_error("reassembly model lost a piece");
+          break;
+        end
+        whole.append(ctx.pieces[found], 0, ctx.pieces[found].size());
+        position += ctx.pieces[found].size();
+      end
+      event_count(EV_REASM_DONE, -1);
+      free_context(index);
+      out = convert(whole);
+      if (out == null) begin
+        event_count(EV_DECAP_CONVERT_BAD, 1);
+      end else begin
+        out.user[USER_REASM_BIT] = 1'b1;
+        reasm_expected.push_back(out);
+        event_count(EV_DECAP_FRAMES_OUT, -1);
+      end
+    endfunction
+
+    function void fragment(input capwap_info_t info, input frame_c payload, input longint t);
+      logic [63:0] key;
+      int          index;
+      int          need;
+      int          end_byte;
+      bit          bad;
+      context_c    ctx;
+
+      expire(t);
+      key   = {info.src_ip, info.src_port, info.fragment_id};
+      index = -1;
+      foreach (contexts[i])
+        if (contexts[i].key == key)
+          index = i;
+
+      // allocation
+      if (index < 0) begin
+        if (contexts.size() >= REASM_CONTEXTS) begin
+          event_count(EV_REASM_NO_CONTEXT, 4);
+          return;
+        end
+        ctx      = new();
+        ctx.key  = key;
+        ctx.born = t;
+        contexts.push_back(ctx);
+        index = contexts.size() - 1;
+      end
+      ctx = contexts[index];
+
+      // fifth, second last, overlap, past the known length, too long
+      end_byte = info.offset + info.count;
+      bad = (ctx.offsets.size() >= REASM_MAX_FRAGS);
+      if (info.l && ctx.have_last)
+        bad = 1;
+      foreach (ctx.offsets[j])
+        if (info.offset < ctx.offsets[j] + ctx.pieces[j].size() && ctx.offsets[j] < end_byte)
+          bad = 1;
+      if (ctx.have_last && end_byte > ctx.length)
+        bad = 1;
+      if (info.l && end_byte > 4095)
+        bad = 1;
+      if (info.l)
+        foreach (ctx.offsets[j])
+          if (ctx.offsets[j] + ctx.pieces[j].size() > end_byte)
+            bad = 1;
+      if (bad) begin
+        event_count(EV_REASM_ERROR, 3);
+        free_context(index);
+        return;
+      end
+
+      // buffer blocks, each fragment from a block of its own
+      need = (info.count + 255) / 256;
+      if (blocks_live + need > BUFFER_BLOCKS) begin
+        event_count(EV_REASM_NO_BLOCK, 5);
+        free_context(index);
+        return;
+      end
+      blocks_live += need;
+      ctx.blocks  += need;
+      ctx.offsets.push_back(info.offset);
+      ctx.pieces.push_back(payload);
+      ctx.bytes += info.count;
+      if (info.l) begin
+        ctx.have_last = 1;
+        ctx.length    = end_byte;
+      end
+      if (ctx.have_last && ctx.bytes == ctx.length)
+        complete(index);
+    endfunction
+
+    // one packet accepted on decap_in, first beat at cycle t
+    function void decap_packet(input frame_c p, input longint t);
+      capwap_info_t info;
+      frame_c       payload;
+      frame_c       out;
+      if (flush_pending && t > flush_time)
+        flush();
+      event_count(EV_DECAP_FRAMES_IN, -1);
+      info = capwap_parse(p);
+      if (!info.ok) begin
+        event_count(EV_DECAP_MALFORMED, 1);
+        return;
+      end
+      payload = new();
+      payload.append(p, info.first, info.count);
+      if (!info.f) begin
+        out = convert(payload);
+        if (out == null) begin
+          event_count(EV_DECAP_CONVERT_BAD, 1);
+        end else begin
+          pass_expected.push_back(out);
+          event_count(EV_DECAP_FRAMES_OUT, -1);
+        end
+        return;
+      end
+      fragment(info, payload, t);
+    endfunction
+
+  endclass
+
+endpackage

@@ -45,3 +45,11 @@ EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
 equiv_run = env FLOW_HOME=$(FLOW_HOME) tools/eqcheck/run.sh $(1) $(2) $(3) $(4) $(THREADS)
 
 TOOL_VERSIONS := $(SYNTH_VERSION) $(LAYOUT_VERSION) $(EQUIV_VERSION)
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+SIM_TOOL      := poppy
+SIM_VERSION   := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
+SIM_RUN       := tools/simulate.sh

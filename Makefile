@@ -34,8 +34,15 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all synth floorplan place timing check-floorplan eqcheck early ci-flow clean FORCE
+.PHONY: all test synth floorplan place timing check-floorplan eqcheck early ci-flow clean FORCE
 all: ci-flow
+
+# -----------------------------------------------------------------------------
+# Tests: model, unit benches and the top bench's runs
+# -----------------------------------------------------------------------------
+
+test:
+	python3 scripts/run_tests.py --simulator $(SIM_RUN) --jobs $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,86 @@
+# =============================================================================
+# run_tests.py : model tests, unit benches and top bench runs
+# =============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+UNIT_BENCHES = [
+    "cte_reasm_tb",
+    "cte_decap_ingress_tb",
+    "cte_decap_convert_tb",
+    "cte_encap_front_tb",
+    "cte_encap_back_tb",
+    "cte_control_tb",
+    "cte_mbist_tb",
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--simulator", required=True, help="run script: FILE_LIST TOP SEED [PLUSARGS]")
+parser.add_argument("--out", default="build/tests")
+parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--period-ns", default="0.909")
+options = parser.parse_args()
+
+out = ROOT / options.out
+out.mkdir(parents=True, exist_ok=True)
+design = json.loads((ROOT / "design.json").read_text())
+
+# File lists: the RTL, the models of the kit cells and macros, then the bench
+models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
+rtl_and_models = design["files"] + models
+
+
+def file_list(name, bench_files):
+    path = out / f"{name}.f"
+    path.write_text("\n".join(rtl_and_models + bench_files) + "\n")
+    return path
+
+
+def simulate(name, top, files, plusargs):
+    log = out / f"{name}.log"
+    command = [options.simulator, str(file_list(name, files)), top, "1"] + plusargs
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    lines = [line for line in log.read_text().splitlines() if line.strip()]
+    failed = result.returncode != 0 or any("BENCH FAIL" in line for line in lines)
+    if top == design["bench"]["top"]:
+        failed = failed or not lines or lines[-1].strip() != "BENCH PASS"
+    return name, not failed, time.time() - start, log
+
+
+# Runs
+jobs = []
+for bench in UNIT_BENCHES:
+    jobs.append((f"unit_{bench}", bench, [f"tb/unit/{bench}.sv"], []))
+for entry in design["bench"]["plusargs"]:
+    plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
+    name = "bench_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
+    jobs.append((name, design["bench"]["top"], design["bench"]["files"], plusargs))
+
+passed = 0
+failed = 0
+with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+    for name, ok, seconds, log in pool.map(lambda job: simulate(*job), jobs):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:40s} {seconds:6.1f} s  {log.relative_to(ROOT)}")
+        passed += ok
+        failed += not ok
+
+# Model tests
+result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/test_model.py"],
+                        cwd=ROOT, capture_output=True, text=True)
+(out / "model.log").write_text(result.stdout + result.stderr)
+print(f"{'PASS' if result.returncode == 0 else 'FAIL'}  {'model':40s}          {(out / 'model.log').relative_to(ROOT)}")
+passed += result.returncode == 0
+failed += result.returncode != 0
+
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)

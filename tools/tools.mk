@@ -53,3 +53,6 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(LAYOUT_VERSION) $(EQUIV_VERSION)
 SIM_TOOL      := poppy
 SIM_VERSION   := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 SIM_RUN       := tools/simulate.sh
+SIM_COMMAND            := $(SIM_TOOL) sim -f {files} --top {top} --seed 1
+SIM_NETLIST_OPTIONS    := -nospecify
+SIM_ZERO_START_OPTIONS := --x-initial 0

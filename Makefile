@@ -1,8 +1,10 @@
 # =============================================================================
-# Makefile : cte synthesis, floorplan, placement and checks
+# Makefile : cte synthesis, layout, GDS and checks
 # =============================================================================
 
 include tools/tools.mk
+include mk/checks.mk
+.DEFAULT_GOAL := all
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -20,6 +22,7 @@ FUNC_SDC    := constraints/cte_func.sdc
 ALL_SDC     := constraints/cte_common.sdc constraints/cte_func.sdc \
                constraints/cte_shift.sdc constraints/cte_mbist.sdc
 LAYOUT_TCL  := flow/settings.tcl flow/scan.tcl
+LATE_TCL    := $(LAYOUT_TCL) flow/session.tcl flow/clock_report.tcl
 MODES       := func mbist shift
 
 # -----------------------------------------------------------------------------
@@ -106,6 +109,89 @@ $(BUILD)/timing/timing_%.txt: $(BUILD)/timing/inputs.sha
 timing: $(foreach mode,$(MODES),$(BUILD)/timing/timing_$(mode).txt)
 
 # -----------------------------------------------------------------------------
+# Clock tree and repair at both corners
+# -----------------------------------------------------------------------------
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/place/cte.def $(ALL_SDC) $(LATE_TCL) flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/cts/cte.odb: $(BUILD)/cts/inputs.sha
+	SECONDS=0; $(call layout_run,flow/cts.tcl,$(@D)/cts.log,FLOW_OUT=$(@D) FLOW_PLACED_DB=$(BUILD)/place/cte.odb); \
+	  echo "clock tree $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/cts.txt
+
+cts: $(BUILD)/cts/cte.odb
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/cts/cte.def $(ALL_SDC) $(LATE_TCL) flow/groute.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/groute/cte.odb: $(BUILD)/groute/inputs.sha
+	SECONDS=0; $(call layout_run,flow/groute.tcl,$(@D)/groute.log,FLOW_OUT=$(@D) FLOW_CTS_DB=$(BUILD)/cts/cte.odb); \
+	  echo "global route $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/groute.txt
+
+groute: $(BUILD)/groute/cte.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route, antenna check and filler
+# -----------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route whose overflow is within
+# ROUTE_OVERFLOW_LIMIT gcell edges, 0 unless given on the command line.
+ROUTE_OVERFLOW_LIMIT ?= 0
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/groute/cte.def $(LATE_TCL) flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/route/cte.odb: $(BUILD)/route/inputs.sha
+	@awk '$$1 == "overflow_gcells" && $$2 > $(ROUTE_OVERFLOW_LIMIT) { print "global route overflows in " $$2 " gcell edges"; bad = 1 } END { exit bad }' \
+	  $(BUILD)/groute/groute.txt
+	mkdir -p $(@D)
+	SECONDS=0; $(call layout_run,flow/route.tcl,$(@D)/route.log,FLOW_OUT=$(@D) FLOW_GROUTE_DB=$(BUILD)/groute/cte.odb); \
+	  echo "detailed route $$SECONDS s" | tee $(@D)/time.txt
+
+route: $(BUILD)/route/cte.odb
+
+# -----------------------------------------------------------------------------
+# Final database, netlist, routed timing and GDS
+# -----------------------------------------------------------------------------
+
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/route/cte.def $(LATE_TCL) flow/finish.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/final/cte.odb: $(BUILD)/final/inputs.sha
+	mkdir -p $(@D)
+	SECONDS=0; $(call layout_run,flow/finish.tcl,$(@D)/finish.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/route/cte.odb); \
+	  echo "finish $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/finish.txt
+
+$(BUILD)/final/timing_%.txt: $(BUILD)/final/cte.odb $(ALL_SDC) flow/report_routed.tcl
+	$(call layout_run,flow/report_routed.tcl,$(@D)/timing_$*.log,FLOW_OUT=$(@D) FLOW_MODE=$* FLOW_FINAL_DB=$(BUILD)/final/cte.odb) \
+	  || { tail -3 $(@D)/timing_$*.log; rm -f $@; exit 1; }
+	cat $@
+
+$(BUILD)/final/cte.gds: $(BUILD)/final/cte.odb scripts/gds_merge.py
+	SECONDS=0; python3 scripts/gds_merge.py --def $(BUILD)/final/cte.def --top cte --out $@ \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }; \
+	  echo "GDS merge $$SECONDS s" | tee $(@D)/gds_time.txt
+
+final: $(BUILD)/final/cte.odb
+gds: $(BUILD)/final/cte.gds
+routed-timing: $(foreach mode,$(MODES),$(BUILD)/final/timing_$(mode).txt)
+signoff-layout: gds routed-timing
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -129,4 +215,5 @@ early: $(BUILD)/place/cte.odb
 ci-flow: timing check-floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final

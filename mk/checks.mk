@@ -1,0 +1,76 @@
+# =============================================================================
+# checks.mk : own checks that the sign-off command does not cover
+# =============================================================================
+
+# The simulator command comes from the tool include: SIM_COMMAND holds the
+# run line with {files} and {top}, SIM_NETLIST_OPTIONS the options for gate
+# netlists and SIM_ZERO_START_OPTIONS those for a start with registers at 0.
+
+CHECKS          := build/checks
+CHECK_NETLIST   ?= build/flow/place/cte.v
+CHECK_DEF       ?= build/flow/place/cte.def
+CHECK_CHAINS    ?= build/flow/place/scan_chains.txt
+CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)' \
+                   SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
+
+.PHONY: checks check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable \
+        check-failing-runs
+
+checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable
+
+# -----------------------------------------------------------------------------
+# Netlist checks
+# -----------------------------------------------------------------------------
+
+check-gating:
+	python3 scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --platform $(CHECK_PLATFORM) \
+	  --report $(CHECKS)/clock_gating.txt
+
+check-slvt:
+	python3 scripts/check_slvt.py --input $(CHECK_NETLIST) --report $(CHECKS)/slvt_share.txt
+
+# -----------------------------------------------------------------------------
+# Simulations
+# -----------------------------------------------------------------------------
+
+check-reset-xprop:
+	$(CHECK_SIM) python3 scripts/check_reset_xprop.py --netlist $(CHECK_NETLIST) \
+	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/reset_xprop --report $(CHECKS)/reset_xprop.txt
+
+check-scan-shift:
+	$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
+
+check-sram-enable:
+	$(CHECK_SIM) python3 scripts/check_sram_enable.py --work $(CHECKS)/sram_enable \
+	  --report $(CHECKS)/sram_enable.txt
+
+# -----------------------------------------------------------------------------
+# Failing runs on faulty inputs
+# -----------------------------------------------------------------------------
+
+# Each check must fail on its faulty input. The run passes only when every
+# check does, and the shift check must also pass on the copy whose clock
+# gates take scan_en, so that its failure on the faulty chain means something.
+BAD := $(CHECKS)/bad
+
+define expect_failure
+	if $(1); then echo "check passed on a faulty input: $(2)"; exit 1; else echo "failed as expected: $(2)"; fi
+endef
+
+check-failing-runs:
+	python3 scripts/check_bad_inputs.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(BAD)
+	$(call expect_failure,python3 scripts/check_clock_gating.py --netlist $(BAD)/gate_removed.v \
+	  --platform $(CHECK_PLATFORM) --report $(BAD)/clock_gating.txt,level 1 gate removed)
+	$(call expect_failure,python3 scripts/check_slvt.py --input $(BAD)/slvt_swapped.v \
+	  --report $(BAD)/slvt_share.txt,RVT cells swapped to SLVT)
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_reset_xprop.py --netlist $(BAD)/reset_cut.v \
+	  --platform $(CHECK_PLATFORM) --work $(BAD)/reset_xprop --report $(BAD)/reset_xprop.txt,core reset synchronizer cut)
+	$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(BAD)/scan_enable_tied.v --chains $(CHECK_CHAINS) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD)/scan_tied --report $(BAD)/scan_shift_tied.txt
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(BAD)/chain_broken.v \
+	  --chains $(CHECK_CHAINS) --platform $(CHECK_PLATFORM) --work $(BAD)/scan_broken \
+	  --report $(BAD)/scan_shift.txt,chain 3 skips a flop)
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_sram_enable.py --plusargs +force_ce \
+	  --work $(BAD)/sram_enable --report $(BAD)/sram_enable.txt,station way 2 enable forced)

@@ -278,6 +278,7 @@ module cte
   cte_regs u_regs (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .access_request (access_request),
     .access_write   (access_write),
     .access_addr    (access_addr),

@@ -323,8 +323,16 @@ module cte_decap_convert
     if (main_load) begin
       main_data_q <= skid_valid_q ? skid_data_q : push_data;
       main_keep_q <= skid_valid_q ? skid_keep_q : push_keep;
-      main_last_q <= skid_valid_q ? skid_last_q : push_last;
       main_user_q <= skid_valid_q ? skid_user_q : push_user;
+    end
+  end
+
+  // tlast is a control output, so it is reset like tvalid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_last_q <= 1'b0;
+    end else if (main_load) begin
+      main_last_q <= skid_valid_q ? skid_last_q : push_last;
     end
   end
 

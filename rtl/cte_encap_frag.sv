@@ -506,10 +506,18 @@ module cte_encap_frag
     if (out_load) begin
       out_data_q      <= skid_valid_q ? skid_data_q      : merged;
       out_keep_q      <= skid_valid_q ? skid_keep_q      : stage_keep_q;
-      out_last_q      <= skid_valid_q ? skid_last_q      : stage_last_q;
       out_user_q      <= skid_valid_q ? skid_user_q      : stage_user_q;
       out_frame_end_q <= skid_valid_q ? skid_frame_end_q : stage_frame_end_q;
       out_frag_end_q  <= skid_valid_q ? skid_frag_end_q  : stage_frag_end_q;
+    end
+  end
+
+  // tlast is a control output, so it is reset like tvalid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else if (out_load) begin
+      out_last_q <= skid_valid_q ? skid_last_q : stage_last_q;
     end
   end
 

@@ -7,6 +7,7 @@ module cte_regs
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   // Register access from the APB handshake
   input  logic                  access_request,
@@ -87,6 +88,17 @@ module cte_regs
 
   assign write_stage = stage1_q && write_q;
 
+  // Register groups written only by APB run on a clock that pulses on write
+  // edges and in reset, which keeps the register file within the gating share.
+  logic config_clk;
+
+  cte_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (rst || write_stage),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Configuration registers
   // ---------------------------------------------------------------------------
@@ -103,7 +115,7 @@ module cte_regs
 
   assign mbist_accept = write_stage && word_q == REG_MBIST_CTRL[11:2] && access_wdata[0] && !mbist_running;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       encap_en_q <= 1'b0;
       decap_en_q <= 1'b1;
@@ -115,7 +127,7 @@ module cte_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       timeout_q  <= 16'h03E8;
       tick_div_q <= 16'h044C;
@@ -163,7 +175,7 @@ module cte_regs
 
   logic [15:0][47:0] nexthop_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       nexthop_q <= '0;
     end else if (write_stage && in_nexthop_q) begin
@@ -236,6 +248,23 @@ module cte_regs
   logic [15:0] count_low_q   [EVENTS];
   logic [15:0] count_high_q  [EVENTS];
   logic        count_carry_q [EVENTS];
+  logic        counter_clk;
+  logic        counter_carry;
+
+  always_comb begin
+    counter_carry = 1'b0;
+    for (int n = 0; n < EVENTS; n++) begin
+      counter_carry = counter_carry | count_carry_q[n];
+    end
+  end
+
+  // Counters pulse only on an event, a pending carry, a counter write or reset
+  cte_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (rst || (|event_q) || counter_carry || (write_stage && in_counter_q)),
+    .test_enable (test_enable),
+    .gated_clk   (counter_clk)
+  );
 
   for (genvar n = 0; n < EVENTS; n++) begin : g_counter
     logic clear;
@@ -244,7 +273,7 @@ module cte_regs
     assign clear = write_stage && in_counter_q && word_q[3:0] == 4'(n);
     assign full  = &count_high_q[n] && &count_low_q[n];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (rst) begin
         count_low_q[n]   <= '0;
         count_carry_q[n] <= 1'b0;
@@ -259,7 +288,7 @@ module cte_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (rst || clear) begin
         count_high_q[n] <= '0;
       end else if (count_carry_q[n]) begin

@@ -37,6 +37,43 @@ proc swap_scan_flops {} {
     [$scan_inst findITerm SI]  connect $out
     incr swapped
   }
+
+  # Inferred clock gates come with their test enable tied low. In shift every
+  # gate must pass the clock, so each SE joins scan_en, and a tie cell left
+  # without loads goes.
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net  [$test_pin getNet]
+    if {$old_net ne "NULL" && [$old_net getName] eq [$enable getName]} {
+      continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable
+    if {$old_net ne "NULL"} {
+      lappend ties $old_net
+    }
+  }
+  foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $net
+    }
+  }
   return $swapped
 }
 

@@ -30,6 +30,19 @@ lappend slow_libs \
   $platform_dir/lib/NLDM/fakeram7_256x256.lib \
   $platform_dir/lib/NLDM/fakeram_256x64.lib
 
+# The macros have one typical view, so it serves both corners.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs \
+  $platform_dir/lib/NLDM/fakeram7_256x256.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set thread_count   4
 
@@ -78,3 +91,35 @@ set pclk_chain      15
 
 set place_density   0.45
 set slack_gate_ps   -45
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Stages from the clock tree on run on six threads.
+set late_thread_count 6
+
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_max_skew_ps  25
+set root_gate_rise     6.0
+set pclk_delay_buffer  BUFx4f_ASAP7_75t_R
+set pclk_balance_ps    15
+set setup_margin_ps    10
+set hold_margin_ps     12
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# A 0.35 cut on M2 left gcells one track short at the banks' pin edges, so
+# M2 and M3 keep the kit's 0.25.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+
+# Each gap takes filler of its neighbours' threshold, so every flavour is named.
+set filler_masters {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${master}_ASAP7_75t_$vt
+  }
+}

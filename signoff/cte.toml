@@ -11,6 +11,36 @@ def   = "build/flow/final/cte.def"
 gds   = "build/flow/final/cte.gds"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Alternating VDD and VSS bumps at 50 um pitch, each fed on the M9 strap of its
+# net under the bump. The bumps of the top row sit over the die edge, past the
+# strap ends, so their feed points are put just inside the ends.
+#
+# SRAM power is an estimate: 4 mW per 256x256 and 1.2 mW per 256x64 at full
+# enable, scaled by an estimated enable duty at full load of 0.25 for each
+# bank and 0.02 for the station and tunnel macros, which share one master.
+# The duties are to be replaced by the bench's measured enable counts.
+[power]
+sources.VDD = [
+  ["M9", 26.000, 25.000], ["M9", 26.000, 125.000], ["M9", 76.000, 75.000],
+  ["M9", 76.000, 171.500], ["M9", 126.000, 25.000], ["M9", 126.000, 125.000],
+  ["M9", 176.000, 75.000], ["M9", 176.000, 171.500], ["M9", 226.000, 25.000],
+  ["M9", 226.000, 125.000], ["M9", 276.000, 75.000], ["M9", 276.000, 171.500],
+  ["M9", 326.000, 25.000], ["M9", 326.000, 125.000],
+]
+sources.VSS = [
+  ["M9", 22.400, 75.000], ["M9", 22.400, 171.500], ["M9", 72.400, 25.000],
+  ["M9", 72.400, 125.000], ["M9", 122.400, 75.000], ["M9", 122.400, 171.500],
+  ["M9", 172.400, 25.000], ["M9", 172.400, 125.000], ["M9", 222.400, 75.000],
+  ["M9", 222.400, 171.500], ["M9", 272.400, 25.000], ["M9", 272.400, 125.000],
+  ["M9", 322.400, 75.000], ["M9", 322.400, 171.500],
+]
+macro_mw.fakeram7_256x256 = 1.0
+macro_mw.fakeram_256x64   = 0.024
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,95 @@
+# =============================================================================
+# clock_report.tcl : clock insertion delay and skew by corner
+# =============================================================================
+
+# Arrival of the rising clk edge at every register clock pin, midway between
+# early and late, from report_arrival. Clock gates and macros are left out of
+# the register figures and listed on their own.
+proc clock_pin_arrivals {clock_name corner pins} {
+  set head "($clock_name ^) r "
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0} continue
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc port_registers {} {
+  set inputs  [get_ports {encap_in_t* decap_in_t* encap_out_tready decap_out_tready}]
+  set outputs [get_ports {encap_out_t* decap_out_t* encap_in_tready decap_in_tready}]
+  set names {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                       [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {$name ne ""} { dict set names $name 1 }
+  }
+  return [dict keys $names]
+}
+
+proc report_clock_arrivals {file_name {window_ps 30.0}} {
+  set registers {}
+  set gates {}
+  set macros {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master]} {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gates [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  set port_cells [port_registers]
+
+  set file [open $file_name w]
+  puts $file [format "%-6s %-10s %8s %8s %8s %8s %8s" corner group count min_ps mean_ps max_ps spread_ps]
+  foreach corner {slow fast} {
+    set arrivals [clock_pin_arrivals clk $corner $registers]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set min  [tcl::mathfunc::min {*}$times]
+    set max  [tcl::mathfunc::max {*}$times]
+    puts $file [format "%-6s %-10s %8d %8.1f %8.1f %8.1f %8.1f" $corner registers \
+      [llength $times] $min $mean $max [expr {$max - $min}]]
+
+    set port_times {}
+    set outside {}
+    dict for {pin time} $arrivals {
+      set cell [file dirname $pin]
+      if {$cell ni $port_cells} continue
+      lappend port_times $time
+      if {abs($time - $mean) > $window_ps} { lappend outside [format "%s %.1f" $pin [expr {$time - $mean}]] }
+    }
+    if {[llength $port_times]} {
+      puts $file [format "%-6s %-10s %8d %8.1f %8s %8.1f %8.1f" $corner port_regs [llength $port_times] \
+        [expr {[tcl::mathfunc::min {*}$port_times] - $mean}] "" \
+        [expr {[tcl::mathfunc::max {*}$port_times] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}]]
+    }
+    puts $file [format "%-6s %-10s %8d   outside +-%.0f ps of the mean" $corner port_regs [llength $outside] $window_ps]
+    foreach line [lrange $outside 0 19] { puts $file "         $line" }
+
+    foreach group {gates macros} {
+      set group_times [dict values [clock_pin_arrivals clk $corner [set $group]]]
+      if {![llength $group_times]} continue
+      puts $file [format "%-6s %-10s %8d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $group_times] \
+        [tcl::mathfunc::min {*}$group_times] \
+        [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}] \
+        [tcl::mathfunc::max {*}$group_times] \
+        [expr {[tcl::mathfunc::max {*}$group_times] - [tcl::mathfunc::min {*}$group_times]}]]
+    }
+  }
+  puts $file ""
+  foreach command {{report_clock_skew -setup} {report_clock_skew -hold} report_clock_latency} {
+    with_output_to_variable text [concat $command -digits 1]
+    puts $file $text
+  }
+  close $file
+}

@@ -1,0 +1,83 @@
+# =============================================================================
+# groute.tcl : global route, congestion and timing repair on routes
+# =============================================================================
+
+source flow/settings.tcl
+source flow/session.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $late_thread_count
+
+set ::clock_tree_built 1
+open_design $::env(FLOW_CTS_DB) func
+free_test_controls
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Capacity
+# -----------------------------------------------------------------------------
+
+foreach {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# -----------------------------------------------------------------------------
+# First route
+# -----------------------------------------------------------------------------
+
+global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
+estimate_parasitics -global_routing
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -format end -group_path_count 10 > $out/endpoints_first_$corner.rpt
+}
+set first_setup [sta::worst_slack -max]
+set first_hold  [sta::worst_slack -min]
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+proc congestion_markers {file_name} {
+  if {![file exists $file_name]} { return 0 }
+  set file [open $file_name]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -fields {fanout cap slew} -digits 1 > $out/setup_$corner.rpt
+  report_checks -path_delay min -scene $corner -fields {fanout cap slew} -digits 1 > $out/hold_$corner.rpt
+  report_checks -path_delay max -scene $corner -format end -group_path_count 20 > $out/endpoints_$corner.rpt
+}
+report_wire_length -net * -global_route -summary > $out/wire_length.rpt
+
+set summary [open $out/groute.txt w]
+puts $summary [format "first_setup_slack_ps %.1f" $first_setup]
+puts $summary [format "first_hold_slack_ps  %.1f" $first_hold]
+puts $summary [format "first_overflow_gcells %d" [congestion_markers $out/congestion_first.rpt]]
+puts $summary [format "setup_slack_ps       %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps         %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_slack_ps        %.1f" [sta::worst_slack -min]]
+puts $summary [format "overflow_gcells      %d" [congestion_markers $out/congestion.rpt]]
+close $summary
+
+connect_supplies
+
+write_db  $out/cte.odb
+write_def $out/cte.def

@@ -37,7 +37,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all test synth floorplan place timing check-floorplan eqcheck early ci-flow clean FORCE
+.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -209,6 +209,14 @@ $(BUILD)/eqcheck/equiv.pass: $(BUILD)/eqcheck.sha
 
 eqcheck: $(BUILD)/eqcheck/equiv.pass
 
+$(BUILD)/eqcheck_final.sha: $(BUILD)/synth/ref.v $(BUILD)/final/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/final/cte.v $(wildcard tools/eqcheck/*) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/eqcheck_final/equiv.pass: $(BUILD)/eqcheck_final.sha
+	$(call equiv_run,$(BUILD)/eqcheck_final,$(BUILD)/synth/ref.v,$(BUILD)/final/cte.v,$(BUILD)/synth/hints)
+
+eqcheck-final: $(BUILD)/eqcheck_final/equiv.pass
+
 early: $(BUILD)/place/cte.odb
 	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
 
@@ -216,4 +224,5 @@ ci-flow: timing check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha \
+	  $(BUILD)/eqcheck_final $(BUILD)/eqcheck_final.sha \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final

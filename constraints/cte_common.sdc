@@ -127,15 +127,19 @@ if {!$tester_clocks} {
 # -----------------------------------------------------------------------------
 
 # rst_n and presetn assert asynchronously and release through cte_reset_sync,
-# so their paths are bounded like a crossing and have no hold relation.
-set_input_delay {*}$clk_outside  0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# so their paths are bounded like a crossing and have no hold relation. Their
+# input delay counts from the clock edge at the pin, not from a register's
+# mean arrival, because -ignore_clock_latency keeps the arrival of a
+# -reference_pin and the bound would then start some 400 ps late.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # rst_n closes the stream handshakes through an AND at each tready and output
-# tvalid port. The bound counts the ports' 360 ps output delay, so the port
-# has settled for the fabric within one clk period after rst_n falls.
-set_max_delay 909 -from [get_ports rst_n] -to [get_ports {
+# tvalid port. The bound takes the ports' 360 ps output delay off one clk
+# period, so each port must close within 549 ps of rst_n falling at its pin
+# and has settled for the fabric within 909 ps.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
   encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
 }]

@@ -98,6 +98,9 @@ set bank_height  [expr {[[[ord::get_db] findMaster $bank_master] getHeight] / do
 
 # West column: tunnel macros in the lowest row, station macros above them,
 # the west column mirrored so that all six face the hash and compare channel.
+# The rows stand table_row_gap apart, because a pin at the foot of a macro is
+# reached only through the macro below when the two abut. The gap is narrower
+# than two halos, so it holds wires and no rows.
 set tunnels  [macros_of $table_master *tunnel*]
 set stations [macros_of $table_master *station*]
 if {[llength $tunnels] != 2 || [llength $stations] != 4} {
@@ -110,7 +113,7 @@ set west_column [list \
   [lindex $stations 0] [lindex $stations 1] \
   [lindex $stations 2] [lindex $stations 3]]
 foreach {west east} $west_column row {0 1 2} {
-  set y [expr {$core_y0 + $row * $table_height}]
+  set y [expr {$core_y0 + $row * ($table_height + $table_row_gap)}]
   place_macro_at $west $column_west $y MY
   place_macro_at $east $column_east $y R0
 }

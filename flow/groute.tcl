@@ -25,6 +25,10 @@ foreach {layer share} $route_adjustment {
 # First route
 # -----------------------------------------------------------------------------
 
+# The router writes a congestion report only where it leaves markers, so the
+# reports of an earlier run are removed to keep them from being counted again.
+file delete $out/congestion_first.rpt $out/congestion.rpt
+
 global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
 
@@ -42,9 +46,37 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# -----------------------------------------------------------------------------
+# Hold repair in shift
+# -----------------------------------------------------------------------------
+
+# Shift times clk and pclk together and scan_en against both, so the
+# crossings and the scan enable get their own hold repair. The func session's
+# crossing bounds and scan_en multicycles are taken out first, because reading
+# another mode file adds to the constraints and would keep them.
+unset_path_exceptions -from [get_ports scan_en]
+unset_path_exceptions -from [get_clocks clk]  -to [get_clocks pclk]
+unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+read_mode_constraints shift
+estimate_parasitics -global_routing
+set shift_first_hold_slow [sta::worst_slack -min -scene slow]
+set shift_first_hold_fast [sta::worst_slack -min -scene fast]
+repair_timing -hold -hold_margin $hold_margin_ps
+set shift_hold_slow [sta::worst_slack -min -scene slow]
+set shift_hold_fast [sta::worst_slack -min -scene fast]
+foreach corner {slow fast} {
+  report_checks -path_delay min -scene $corner -fields {fanout cap slew} -digits 1 > $out/hold_shift_$corner.rpt
+}
+read_mode_constraints func
+
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental
 check_placement -verbose
+
+# An incremental route stores no congestion markers, so the overflow that
+# gates detailed routing comes from one full route of the repaired design.
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
 
 estimate_parasitics -global_routing
 
@@ -75,6 +107,8 @@ puts $summary [format "setup_slack_ps       %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps         %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_slack_ps        %.1f" [sta::worst_slack -min]]
 puts $summary [format "overflow_gcells      %d" [congestion_markers $out/congestion.rpt]]
+puts $summary [format "shift_first_hold_ps  %.1f %.1f" $shift_first_hold_slow $shift_first_hold_fast]
+puts $summary [format "shift_hold_ps        %.1f %.1f" $shift_hold_slow $shift_hold_fast]
 close $summary
 
 connect_supplies

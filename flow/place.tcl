@@ -41,6 +41,23 @@ global_placement -timing_driven -density $place_density
 puts "scan flops stitched: [stitch_scan_chains $scan_chains $pclk_chain $out/scan_chains.txt]"
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# buffer_ports leaves out clock inputs and ports under case analysis. test_mode
+# is held by case analysis in this session but switches between modes, so it
+# gets its buffer by hand, next to its pin.
+buffer_ports
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set strap_pin [[$block findBTerm test_mode] getBBox]
+set strap_location [list [expr {[$strap_pin xMin] / double($units)}] \
+                         [expr {([$strap_pin yMax] / double($units)) + 1.0}]]
+insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $port_buffer \
+  -location $strap_location -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 

@@ -23,12 +23,13 @@ read_mode_constraints $mode
 
 report_checks -path_delay max -scene slow -fields {fanout cap slew} -digits 1 > $out/setup_$mode.rpt
 report_checks -path_delay min -scene fast -fields {fanout cap slew} -digits 1 > $out/hold_$mode.rpt
+report_checks -path_delay min -scene slow -fields {fanout cap slew} -digits 1 > $out/hold_slow_$mode.rpt
 report_checks -path_delay max -scene slow -format end -group_path_count 20 > $out/endpoints_$mode.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$mode.rpt
 report_clock_arrivals $out/clock_$mode.txt
 
 set summary [open $out/timing_$mode.txt w]
-puts $summary [format "mode %-6s setup_slow_ps %8.1f tns_slow_ps %10.1f hold_fast_ps %8.1f" $mode \
+puts $summary [format "mode %-6s setup_slow_ps %8.1f tns_slow_ps %10.1f hold_fast_ps %8.1f hold_slow_ps %8.1f" $mode \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
-  [sta::worst_slack -min -scene fast]]
+  [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 close $summary

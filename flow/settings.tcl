@@ -58,6 +58,7 @@ set bank_master     fakeram7_256x256
 set table_master    fakeram_256x64
 set pin_channel     20.0
 set macro_halo      2.0
+set table_row_gap   2.16
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 
@@ -90,6 +91,7 @@ set pclk_chain      15
 # -----------------------------------------------------------------------------
 
 set place_density   0.45
+set port_buffer     BUFx4f_ASAP7_75t_R
 set slack_gate_ps   -45
 
 # -----------------------------------------------------------------------------
@@ -113,8 +115,10 @@ set hold_margin_ps     12
 # -----------------------------------------------------------------------------
 
 # A 0.35 cut on M2 left gcells one track short at the banks' pin edges, so
-# M2 and M3 keep the kit's 0.25.
-set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# M2 and M3 keep the kit's 0.25. M6 is the only horizontal layer over the
+# banks, and at 0.20 the wires between the two bank channels overflowed at
+# the bank edges by one track, so it is cut by 0.10.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.20 M6 0.10 M7 0.20}
 
 # Each gap takes filler of its neighbours' threshold, so every flavour is named.
 set filler_masters {}

@@ -239,6 +239,17 @@ def main():
                    and box(macro)[1] < box(other)[3] for other in macros if other is not macro):
             report.check(gap < EPSILON or gap >= channel - EPSILON, f"{macro['name']} to the west core edge: {gap:.2f} um")
 
+    # Stacked macros, northward: the pins at a macro's foot need wiring room
+    for macro in macros:
+        lower = box(macro)
+        above = [(box(other)[1] - lower[3], other) for other in macros
+                 if other is not macro and box(other)[1] >= lower[3] - 1e-6
+                 and box(other)[0] < lower[2] and lower[0] < box(other)[2]]
+        if above:
+            gap, other = min(above, key=lambda item: item[0])
+            report.check(gap >= halo - EPSILON, f"row gap {macro['name']} / {other['name']}: {gap:.2f} um "
+                                                f"(at least {halo:.0f})")
+
     # Keep-outs
     intruders = [c["name"] for c in placed_cells for macro in macros
                  if overlap(box(c), (box(macro)[0] - halo, box(macro)[1] - halo,

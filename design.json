@@ -77,7 +77,8 @@
    "+test=mbist",
    "+test=mixed",
    "+test=random +seed=1"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/cte_model.py",

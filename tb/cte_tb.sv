@@ -179,20 +179,14 @@ module cte_tb;
   // Failures
   // ===========================================================================
 
-  int    errors = 0;
   string test_name;
 
   function automatic void fail(input string text);
-    errors++;
-    $display("BENCH FAIL [%s] %0.3f ns cycle %0d: %s", test_name, $realtime, cycle, text);
-    if (errors >= 25) begin
-      $display("BENCH FAIL [%s] stopped after %0d failures", test_name, errors);
-      $finish;
-    end
+    cte_tb_report::fail(text, cycle);
   endfunction
 
   function automatic void note(input string text);
-    $display("NOTE [%s] cycle %0d: %s", test_name, cycle, text);
+    cte_tb_report::note(text, cycle);
   endfunction
 
   string counter_names[EVENTS] = '{
@@ -563,52 +557,82 @@ module cte_tb;
   // APB master
   // ===========================================================================
 
-  int apb_last_cycles = 0;
+  // One process drives every access, and callers only post a request and
+  // wait, so the access code exists once in the compiled bench.
+  int          apb_last_cycles = 0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  int          apb_requests  = 0;
+  int          apb_responses = 0;
+  logic [31:0] apb_response_data;
+  bit          apb_response_error;
+  bit          apb_response_aborted;
+
+  // Requests are driven and responses sampled on the falling pclk edge, half
+  // a cycle away from the edges the engine uses, so every simulator sees the
+  // same values.
+  initial begin : apb_master
+    int waited;
+    forever begin
+      @(negedge pclk);
+      if (apb_requests != apb_responses && presetn) begin
+        waited               = 0;
+        apb_response_data    = '0;
+        apb_response_error   = 0;
+        apb_response_aborted = 0;
+        apb_paddr   = apb_request_address;
+        apb_pwrite  = apb_request_write;
+        apb_pwdata  = apb_request_data;
+        apb_select  = 1'b1;
+        apb_penable = 1'b0;
+        @(negedge pclk);
+        if (!presetn) begin
+          apb_response_aborted = 1;
+        end else begin
+          apb_penable = 1'b1;
+          forever begin
+            @(negedge pclk);
+            waited++;
+            if (!presetn) begin
+              apb_response_aborted = 1;
+              break;
+            end
+            if (apb_pready === 1'b1) begin
+              apb_response_data  = apb_prdata;
+              apb_response_error = apb_pslverr;
+              if (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata))
+                fail($sformatf("apb_prdata unknown reading %h", apb_request_address));
+              @(negedge pclk);
+              break;
+            end
+            if (waited > 400) begin
+              fail($sformatf("APB access to %h never completes", apb_request_address));
+              apb_response_aborted = 1;
+              break;
+            end
+          end
+        end
+        apb_last_cycles = waited + 1;
+        apb_select  = 1'b0;
+        apb_penable = 1'b0;
+        apb_responses++;
+      end
+    end
+  end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] wdata, output logic [31:0] rdata,
                               output bit error, output bit aborted);
-    int waited = 0;
-    rdata   = '0;
-    error   = 0;
-    aborted = 0;
-    @(posedge pclk);
-    while (!presetn)
-      @(posedge pclk);
-    apb_paddr   <= address;
-    apb_pwrite  <= write;
-    apb_pwdata  <= wdata;
-    apb_select  <= 1'b1;
-    apb_penable <= 1'b0;
-    @(posedge pclk);
-    if (!presetn) begin
-      aborted = 1;
-    end else begin
-      apb_penable <= 1'b1;
-      forever begin
-        @(posedge pclk);
-        waited++;
-        if (!presetn) begin
-          aborted = 1;
-          break;
-        end
-        if (apb_pready === 1'b1) begin
-          rdata = apb_prdata;
-          error = apb_pslverr;
-          if (!write && !error && $isunknown(rdata))
-            fail($sformatf("apb_prdata unknown reading %h", address));
-          break;
-        end
-        if (waited > 400) begin
-          fail($sformatf("APB access to %h never completes", address));
-          aborted = 1;
-          break;
-        end
-      end
-    end
-    apb_last_cycles = waited + 2;
-    apb_select  <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_data    = wdata;
+    apb_requests++;
+    while (apb_responses != apb_requests)
+      @(negedge pclk);
+    rdata   = apb_response_data;
+    error   = apb_response_error;
+    aborted = apb_response_aborted;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
@@ -641,7 +665,6 @@ module cte_tb;
   // ===========================================================================
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
-    int index;
     if (address == REG_CTRL) begin
       if (value[0])
         encap_enabled = 1;
@@ -649,31 +672,11 @@ module cte_tb;
         decap_enabled = 1;
     end
     apb_write(address, value);
-    case (address)
-      REG_CTRL: begin
-        encap_enabled = value[0];
-        decap_enabled = value[1];
-      end
-      REG_SRC_MAC_LO: model.src_mac[31:0]  = value;
-      REG_SRC_MAC_HI: model.src_mac[47:32] = value[15:0];
-      REG_SRC_IP:     model.src_ip         = value;
-      REG_UDP_PORT:   model.udp_port       = value[15:0];
-      REG_TTL:        model.ttl            = value[7:0];
-      REG_TIMEOUT:    model.timeout        = int'(value[15:0]);
-      REG_TICK_DIV:   model.tick_div       = int'(value[15:0]);
-      REG_IRQ_STATUS: model.irq_status     = model.irq_status & ~value[6:0];
-      default: begin
-        if (address >= REG_NEXTHOP && address < REG_NEXTHOP + 12'h080) begin
-          index = int'(address - REG_NEXTHOP) / 8;
-          if (address[2])
-            model.nexthop[index][47:32] = value[15:0];
-          else
-            model.nexthop[index][31:0] = value;
-        end
-        if (address >= REG_COUNTER && address < REG_COUNTER + 4 * EVENTS)
-          model.count[int'(address - REG_COUNTER) / 4] = 0;
-      end
-    endcase
+    if (address == REG_CTRL) begin
+      encap_enabled = value[0];
+      decap_enabled = value[1];
+    end
+    model.register_write(address, value);
   endtask
 
   task automatic table_wait(output bit done);
@@ -749,38 +752,19 @@ module cte_tb;
   function automatic logic [63:0] station_entry(input logic [47:0] mac, input int tunnel,
                                                 input bit valid, input int wlan,
                                                 input int prio);
-    logic [63:0] entry;
-    entry        = '0;
-    entry[47:0]  = mac;
-    entry[55:48] = 8'(tunnel);
-    entry[56]    = valid;
-    entry[60:57] = 4'(wlan);
-    entry[63:61] = 3'(prio);
-    return entry;
+    return cte_tb_stimulus::station_entry(mac, tunnel, valid, wlan, prio);
   endfunction
 
   function automatic logic [127:0] tunnel_record(input logic [31:0] ap_ip,
                                                  input logic [15:0] ap_port, input int mtu,
                                                  input logic [47:0] bssid, input int nexthop,
                                                  input int radio);
-    logic [127:0] record;
-    record          = '0;
-    record[31:0]    = ap_ip;
-    record[47:32]   = ap_port;
-    record[61:48]   = 14'(mtu);
-    record[111:64]  = bssid;
-    record[115:112] = 4'(nexthop);
-    record[120:116] = 5'(radio);
-    return record;
+    return cte_tb_stimulus::tunnel_record(ap_ip, ap_port, mtu, bssid, nexthop, radio);
   endfunction
 
   // a MAC whose six bytes fold to the given set
   function automatic logic [47:0] mac_in_set(input logic [7:0] set);
-    logic [47:0] mac;
-    mac        = random_mac();
-    mac[7:0]   = 8'h00;
-    mac[7:0]   = set ^ station_hash(mac);
-    return mac;
+    return cte_tb_stimulus::mac_in_set(set);
   endfunction
 
   // ===========================================================================
@@ -811,7 +795,7 @@ module cte_tb;
     end
   endtask
 
-  task automatic setup_tables();
+  task automatic setup_tables_body();
     for (int t = 0; t < 4; t++)
       tunnel_write(t, tunnel_record(32'h0a01_0001 + 32'(t << 8), 16'd5247 + 16'(t),
                                     tunnel_mtu[t], 48'h0200_5eaa_0000 + 48'(t << 4), t,
@@ -824,9 +808,9 @@ module cte_tb;
     station_write(SET_MIXED, 3, 64'h0, 0);
   endtask
 
-  task automatic setup_standard();
+  task automatic setup_standard_body();
     setup_registers();
-    setup_tables();
+    setup_tables_body();
     reg_write(REG_CTRL, 32'h3);
   endtask
 
@@ -846,8 +830,7 @@ module cte_tb;
   // ===========================================================================
 
   function automatic frame_c encap_frame(input logic [47:0] da, input int length);
-    logic [15:0] types[3] = '{16'h0800, 16'h86dd, 16'h0806};
-    return make_ethernet(da, random_mac(), types[random_range(0, 2)], length);
+    return cte_tb_stimulus::encap_frame(da, length);
   endfunction
 
   function automatic logic [47:0] random_encap_da(input int miss_percent);
@@ -865,59 +848,43 @@ module cte_tb;
   endfunction
 
   function automatic capwap_options_t ap_options(input int ap);
-    capwap_options_t o;
-    o          = capwap_default();
-    o.src_ip   = 32'h0a02_0001 + 32'(ap << 8);
-    o.src_port = 16'(40000 + ap);
-    o.dst_port = model.udp_port;
-    o.dst_ip   = model.src_ip;
-    o.radio_id = 5'(ap);
-    return o;
+    return cte_tb_stimulus::ap_options(model, ap);
+  endfunction
+
+  function automatic frame_c random_ethernet(input int length);
+    logic [47:0] da;
+    logic [47:0] sa;
+    da = random_mac();
+    sa = random_mac();
+    return make_ethernet(da, sa, 16'h0800, length);
   endfunction
 
   function automatic frame_c station_frame(input int length, input bit qos);
-    dot11_options_t d;
-    frame_c         ethernet;
-    ethernet   = make_ethernet(random_mac(), random_mac(), 16'h0800, length);
-    d          = dot11_default();
-    d.control0 = qos ? 8'h88 : 8'h08;
-    d.sequence_control = 16'(random_next());
-    return make_dot11(ethernet, d);
+    return cte_tb_stimulus::station_frame(length, qos);
   endfunction
 
   function automatic frame_c decap_piece(input int ap, input frame_c dot11, input int offset,
                                          input int size, input bit last, input logic [15:0] id);
-    capwap_options_t o;
-    o             = ap_options(ap);
-    o.f           = 1'b1;
-    o.l           = last;
-    o.offset      = offset;
-    o.fragment_id = id;
-    return make_capwap(o, dot11, offset, size);
+    return cte_tb_stimulus::decap_piece(model, ap, dot11, offset, size, last, id);
   endfunction
 
   // whole packet, or pieces cut by the path MTU rule
   function automatic void decap_packets(input int ap, input frame_c dot11, input int mtu,
                                         input logic [15:0] id, output frame_c packets[$]);
-    capwap_options_t o;
-    int              piece;
-    int              size;
-    packets.delete();
-    if (36 + dot11.size() <= mtu) begin
-      o             = ap_options(ap);
-      o.fragment_id = id;
-      packets.push_back(make_capwap(o, dot11, 0, dot11.size()));
-      return;
-    end
-    piece = piece_size(mtu);
-    for (int offset = 0; offset < dot11.size(); offset += piece) begin
-      size = (dot11.size() - offset < piece) ? dot11.size() - offset : piece;
-      packets.push_back(decap_piece(ap, dot11, offset, size, offset + size == dot11.size(), id));
-    end
+    cte_tb_stimulus::decap_packets(model, ap, dot11, mtu, id, packets);
   endfunction
 
   task automatic send_encap(input frame_c f);
     u_encap_source.pending.push_back(f);
+  endtask
+
+  task automatic send_random_encap(input int miss_percent, input int shortest,
+                                  input int longest);
+    logic [47:0] da;
+    int          length;
+    da     = random_encap_da(miss_percent);
+    length = random_range(shortest, longest);
+    send_encap(encap_frame(da, length));
   endtask
 
   task automatic send_decap(input frame_c f);
@@ -949,7 +916,7 @@ module cte_tb;
            decap_reasm_done.size() > 0;
   endfunction
 
-  task automatic drain(input int limit);
+  task automatic drain_body(input int limit);
     int quiet  = 0;
     int waited = 0;
     while (quiet < 64) begin
@@ -1019,14 +986,14 @@ module cte_tb;
     wait_cycles(64);
   endtask
 
-  task automatic final_checks();
-    drain(40000);
+  task automatic final_checks_body();
+    drain_body(40000);
     check_model();
     check_counters();
     check_interrupts();
   endtask
 
-  task automatic wait_ready();
+  task automatic wait_ready_body();
     logic [31:0] value;
     bit          error;
     bit          aborted;
@@ -1066,6 +1033,76 @@ module cte_tb;
   // beats moved on one port over a window, per 1,000 cycles
   longint window_start_beats;
   longint window_start_cycle;
+
+  // ===========================================================================
+  // Shared sequences
+  // ===========================================================================
+
+  // The long sequences run in one process and callers post a request, so each
+  // is compiled once rather than at every call.
+  typedef enum int {
+    SERVICE_DRAIN,
+    SERVICE_SETUP_STANDARD,
+    SERVICE_SETUP_TABLES,
+    SERVICE_FINAL_CHECKS,
+    SERVICE_WAIT_READY,
+    SERVICE_MBIST
+  } service_e;
+
+  service_e service_name;
+  int       service_argument;
+  int       service_requests = 0;
+  int       service_responses = 0;
+
+  initial begin : services
+    forever begin
+      @(posedge clk);
+      if (service_requests != service_responses) begin
+        case (service_name)
+          SERVICE_DRAIN:          drain_body(service_argument);
+          SERVICE_SETUP_STANDARD: setup_standard_body();
+          SERVICE_SETUP_TABLES:   setup_tables_body();
+          SERVICE_FINAL_CHECKS:   final_checks_body();
+          SERVICE_WAIT_READY:     wait_ready_body();
+          SERVICE_MBIST:          mbist_run_body(service_argument != 0);
+          default:                fail("unknown service");
+        endcase
+        service_responses++;
+      end
+    end
+  end
+
+  task automatic service(input service_e name, input int argument);
+    service_name     = name;
+    service_argument = argument;
+    service_requests++;
+    while (service_responses != service_requests)
+      @(negedge clk);
+  endtask
+
+  task automatic drain(input int limit);
+    service(SERVICE_DRAIN, limit);
+  endtask
+
+  task automatic setup_standard();
+    service(SERVICE_SETUP_STANDARD, 0);
+  endtask
+
+  task automatic setup_tables();
+    service(SERVICE_SETUP_TABLES, 0);
+  endtask
+
+  task automatic final_checks();
+    service(SERVICE_FINAL_CHECKS, 0);
+  endtask
+
+  task automatic wait_ready();
+    service(SERVICE_WAIT_READY, 0);
+  endtask
+
+  task automatic mbist_run(input bit table_command);
+    service(SERVICE_MBIST, table_command);
+  endtask
 
   // ===========================================================================
   // Run 1: workload
@@ -1329,7 +1366,9 @@ module cte_tb;
 
   // A second piece is sent at a swept distance after the first. The outcome
   // must switch once, from reassembled to timed out, and a piece that meets
-  // its context in the timeout cycle must start a new context.
+  // its context in the timeout cycle must start a new context. Both pieces
+  // have the same length, so the distance between their first beats equals
+  // the distance between allocation and match inside the engine.
   task automatic reasm_race();
     localparam int DIVIDER = 4;
     localparam int TICKS   = 4;
@@ -1403,6 +1442,10 @@ module cte_tb;
       fail("race: no trial reached the timeout");
     else if (first_lost == 0)
       fail("race: even the shortest distance timed out");
+    else if (distance[first_lost] <= (TICKS - 1) * DIVIDER ||
+             distance[first_lost] > TICKS * DIVIDER)
+      fail($sformatf("race: timeout from distance %0d cycles, outside %0d ticks of %0d",
+                     distance[first_lost], TICKS, DIVIDER));
     else
       note($sformatf("race: timeout from distance %0d cycles (%0d ticks of %0d)",
                      distance[first_lost], TICKS, DIVIDER));
@@ -1461,7 +1504,7 @@ module cte_tb;
     drain(10000);
 
     // checks of the 802.11 frame
-    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 80);
+    ethernet = random_ethernet(80);
     begin
       logic [7:0] control0[6] = '{8'h04, 8'h48, 8'h08, 8'h08, 8'h08, 8'h88};
       logic [7:0] control1[6] = '{8'h01, 8'h01, 8'h02, 8'h03, 8'h00, 8'h11};
@@ -1478,16 +1521,16 @@ module cte_tb;
       d.snap_bad_byte = b;
       send_malformed(ap_options(2), make_dot11(ethernet, d));
     end
-    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 14);
+    ethernet = random_ethernet(14);
     send_malformed(ap_options(2), make_dot11(ethernet, dot11_default()));
-    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 15);
+    ethernet = random_ethernet(15);
     send_malformed(ap_options(2), make_dot11(ethernet, dot11_default()));
     dot11 = station_frame(20, 0);
     dot11.data = dot11.data[0:19];
     send_malformed(ap_options(2), dot11);
 
     // a reassembled frame that fails conversion
-    ethernet = make_ethernet(random_mac(), random_mac(), 16'h0800, 200);
+    ethernet = random_ethernet(200);
     d = dot11_default();
     d.control1 = 8'h02;
     dot11 = make_dot11(ethernet, d);
@@ -1559,9 +1602,12 @@ module cte_tb;
     frame_c packets[$];
     frame_c swap;
     int     mtu;
-    mtu = random_percent(50) ? 9000 : random_range(576, 1500);
-    decap_packets(ap, station_frame(random_range(40, 1600), random_percent(30)), mtu, id,
-                  packets);
+    int     length;
+    bit     qos;
+    mtu    = random_percent(50) ? 9000 : random_range(576, 1500);
+    length = random_range(40, 1600);
+    qos    = random_percent(30);
+    decap_packets(ap, station_frame(length, qos), mtu, id, packets);
     if (shuffle && packets.size() > 1) begin
       for (int i = packets.size() - 1; i > 0; i--) begin
         int j = random_range(0, i);
@@ -1581,7 +1627,7 @@ module cte_tb;
     u_encap_source.gap_percent   = 30;
     u_decap_source.gap_percent   = 30;
     for (int i = 0; i < 50; i++) begin
-      send_encap(encap_frame(random_encap_da(10), random_range(60, 1600)));
+      send_random_encap(10, 60, 1600);
       random_decap_frame(i % 7, 16'(i), random_percent(30));
       if (i % 10 == 9) begin
         u_encap_source.frame_gap = random_range(0, 20);
@@ -1613,25 +1659,28 @@ module cte_tb;
       presetn = 1'b1;
   endtask
 
-  // an access in the first pclk cycle after a core reset: pslverr with 0, or ID
-  task automatic access_after_core_reset();
+  // an access that starts within four pclk periods after rst_n rises sees the
+  // core in reset; the delay puts its setup edge that many edges later
+  task automatic access_after_core_reset(input int delay);
     logic [31:0] value;
     bit          error;
     bit          aborted;
+    repeat (delay) @(posedge pclk);
     apb_transfer(0, REG_ID, '0, value, error, aborted);
     if (aborted)
       fail("access after the core reset aborted");
-    else if (error && value !== 32'h0)
+    else if (!error)
+      fail($sformatf("access set up %0d pclk edges after rst_n rises completes without pslverr",
+                     delay + 1));
+    else if (value !== 32'h0)
       fail($sformatf("access during core reset returns %h with pslverr", value));
-    else if (!error && value !== CTE_ID_VALUE)
-      fail($sformatf("ID reads %h after the core reset", value));
     wait_ready();
   endtask
 
   task automatic keep_traffic(input int frames, input bit encap);
     for (int i = 0; i < frames; i++) begin
       if (encap)
-        send_encap(encap_frame(random_encap_da(10), random_range(60, 1200)));
+        send_random_encap(10, 60, 1200);
       random_decap_frame(i % 5, 16'(random_next()), 0);
     end
   endtask
@@ -1650,7 +1699,7 @@ module cte_tb;
 
     // rst_n alone in mid-traffic, both directions moving
     core_reset(0.3, 0);
-    access_after_core_reset();
+    access_after_core_reset(0);
     setup_standard();
     drain(20000);
     keep_traffic(6, 1);
@@ -1665,7 +1714,7 @@ module cte_tb;
         @(posedge clk);
       wait_cycles(40 + 13 * i);
       core_reset(offsets[i], 0);
-      access_after_core_reset();
+      access_after_core_reset(i == 2 ? 2 : 0);
       wait_cycles(200);
     end
     drain(20000);
@@ -1747,7 +1796,7 @@ module cte_tb;
     keep_traffic(10, 1);
     wait_cycles(400);
     core_reset(0.6, 1);
-    access_after_core_reset();
+    access_after_core_reset(0);
     setup_standard();
     keep_traffic(8, 1);
     final_checks();
@@ -1817,16 +1866,25 @@ module cte_tb;
     apb_expect(REG_CTRL, 32'h3, "CTRL");
 
     // reads back
-    for (int w = 0; w < 4; w++) begin
-      table_read(0, SET_FULL, w, data);
-      if (data[63:0] !== model.station[SET_FULL][w])
-        fail($sformatf("station %h way %0d reads %h", SET_FULL, w, data[63:0]));
-    end
     for (int t = 0; t < 4; t++) begin
       table_read(1, t, 0, data);
       if (data !== model.tunnel[t])
         fail($sformatf("tunnel %0d reads %h", t, data));
+      table_read(0, SET_FULL, t, data);
+      if (data !== {64'h0, model.station[SET_FULL][t]})
+        fail($sformatf("station %h way %0d reads %h", SET_FULL, t, data));
     end
+
+    // command values other than 1 and 2 do nothing
+    apb_write(REG_TABLE_DATA, 32'hdead_beef);
+    apb_write(REG_TABLE_DATA + 4, 32'h01ff_ffff);
+    table_address(0, SET_FULL, 1);
+    apb_write(REG_TABLE_CMD, 32'd3);
+    apb_expect(REG_TABLE_CMD, 32'h0, "TABLE_CMD after command 3");
+    apb_write(REG_TABLE_CMD, 32'd0);
+    table_read(0, SET_FULL, 1, data);
+    if (data[63:0] !== model.station[SET_FULL][1])
+      fail($sformatf("command 3 changed station %h way 1 to %h", SET_FULL, data[63:0]));
 
     // write then lookup on an idle engine
     wait_cycles(300);
@@ -1875,7 +1933,7 @@ module cte_tb;
       table_wait(done);
     end
     if (busy_seen == 0)
-      note("TABLE_CMD was never seen busy, the command-while-busy case was not reached");
+      note("TABLE_CMD not seen busy under traffic, the refused command is checked by MBIST");
     drain(10000);
 
     // counters clear on a write
@@ -1890,14 +1948,37 @@ module cte_tb;
 
   // Packets whose first beat was accepted before the start write ended are
   // stored before the flush, every later one after it.
-  task automatic mbist_run();
+  // With a table command, a station write is issued while the test runs. It
+  // must wait for the end of the test and then land on the cleared table.
+  logic [63:0] mbist_entry = 64'h1bad_0000_c0de_2468;
+
+  task automatic mbist_run_body(input bit table_command);
     logic [31:0] value;
     bit          running_seen = 0;
     int          polls = 0;
+    bit          done;
+    bit          error;
+    bit          aborted;
     reg_write(REG_MBIST_CTRL, 32'h1);
     encap_enabled       = 0;
     model.flush_pending = 1;
     model.flush_time    = cycle;
+    if (table_command) begin
+      apb_write(REG_TABLE_DATA, mbist_entry[31:0]);
+      apb_write(REG_TABLE_DATA + 4, mbist_entry[63:32]);
+      table_address(0, SET_MIXED, 3);
+      apb_write(REG_TABLE_CMD, 32'd1);
+      apb_read(REG_TABLE_CMD, value);
+      if (!value[0])
+        fail("a table command during MBIST does not wait for the test");
+
+      // a second command while busy is refused, and the first keeps its copy
+      apb_write(REG_TABLE_DATA, 32'h5555_aaaa);
+      table_address(0, SET_MIXED, 2);
+      apb_transfer(1, REG_TABLE_CMD, 32'd1, value, error, aborted);
+      if (!error)
+        fail("TABLE_CMD written while busy completes without pslverr");
+    end
     forever begin
       apb_read(REG_MBIST_STATUS, value);
       if (value[0])
@@ -1916,13 +1997,17 @@ module cte_tb;
       end
     end
     if (!running_seen)
-      note("MBIST_STATUS was not seen running");
+      fail("MBIST_STATUS never shows running after the start");
     if (!value[2] || value[13:4] != 0)
       fail($sformatf("MBIST reports %h", value));
     if (model.flush_pending)
       model.flush();
     model.irq_status[6] = 1'b1;
     model.tables_zero();
+    if (table_command) begin
+      table_wait(done);
+      model.station[SET_MIXED][3] = mbist_entry;
+    end
     apb_expect(REG_CTRL, 32'h2, "CTRL after MBIST");
   endtask
 
@@ -1938,10 +2023,16 @@ module cte_tb;
     drain(5000);
 
     // from idle: pass, tables zero, encap closed, decap open
-    mbist_run();
+    mbist_run(1);
     table_read(0, SET_FULL, 1, data);
     if (data[63:0] !== 64'h0)
       fail($sformatf("station entry after MBIST reads %h", data[63:0]));
+    table_read(0, SET_MIXED, 3, data);
+    if (data[63:0] !== mbist_entry)
+      fail($sformatf("station write held over MBIST reads back %h", data[63:0]));
+    table_read(0, SET_MIXED, 2, data);
+    if (data[63:0] !== 64'h0)
+      fail($sformatf("refused table command wrote %h", data[63:0]));
     table_read(1, 2, 0, data);
     if (data !== 128'h0)
       fail($sformatf("tunnel record after MBIST reads %h", data));
@@ -1975,7 +2066,7 @@ module cte_tb;
       accepted = encap_in_beats;
       while (encap_in_beats < accepted + beats[i])
         @(posedge clk);
-      mbist_run();
+      mbist_run(0);
       u_encap_source.rate = 1.0;
       u_decap_source.rate = 1.0;
       setup_tables();
@@ -2042,10 +2133,15 @@ module cte_tb;
       u_decap_source.frame_gap     = random_percent(70) ? 0 : random_range(1, 50);
       for (int i = 0; i < 12; i++) begin
         if (random_percent(80))
-          send_encap(encap_frame(random_encap_da(15), random_range(60, 1600)));
+          send_random_encap(15, 60, 1600);
         if (random_percent(85)) begin
-          random_decap_frame(random_range(0, REASM_CONTEXTS - 1), 16'(random_next()),
-                             random_percent(25));
+          int          ap;
+          logic [15:0] id;
+          bit          shuffle;
+          ap      = random_range(0, REASM_CONTEXTS - 1);
+          id      = 16'(random_next());
+          shuffle = random_percent(25);
+          random_decap_frame(ap, id, shuffle);
         end else begin
           capwap_options_t o;
           o = ap_options(random_range(0, 7));
@@ -2056,9 +2152,15 @@ module cte_tb;
       end
       drain(40000);
       if (random_percent(50)) begin
-        int way = random_range(0, 3);
-        station_write(SET_FULL, way, station_entry(station_mac[way], random_range(0, 3), 1,
-                                                   random_range(0, 15), random_range(0, 7)), 0);
+        int way;
+        int tunnel;
+        int wlan;
+        int level;
+        way    = random_range(0, 3);
+        tunnel = random_range(0, 3);
+        wlan   = random_range(0, 15);
+        level  = random_range(0, 7);
+        station_write(SET_FULL, way, station_entry(station_mac[way], tunnel, 1, wlan, level), 0);
       end
       if (random_percent(30))
         wait_cycles(random_range(100, 2000));
@@ -2079,9 +2181,14 @@ module cte_tb;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    cte_tb_report::test_name = test_name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_seed(seed);
+    u_encap_source.draws = new(4 * seed);
+    u_decap_source.draws = new(4 * seed + 1);
+    u_encap_sink.draws   = new(4 * seed + 2);
+    u_decap_sink.draws   = new(4 * seed + 3);
     choose_stations();
 
     limit_us = 200;
@@ -2112,10 +2219,10 @@ module cte_tb;
     endcase
 
     figure("cycles", cycle);
-    if (errors == 0) begin
+    if (cte_tb_report::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL [%s] %0d failures", test_name, errors);
+      $error("BENCH FAIL [%s] %0d failures", test_name, cte_tb_report::errors);
     end
     $finish;
   end

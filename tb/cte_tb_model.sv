@@ -155,6 +155,31 @@ package cte_tb_model;
       end
     endfunction
 
+    function void register_write(input logic [11:0] address, input logic [31:0] value);
+      int index;
+      case (address)
+        REG_SRC_MAC_LO: src_mac[31:0]  = value;
+        REG_SRC_MAC_HI: src_mac[47:32] = value[15:0];
+        REG_SRC_IP:     src_ip         = value;
+        REG_UDP_PORT:   udp_port       = value[15:0];
+        REG_TTL:        ttl            = value[7:0];
+        REG_TIMEOUT:    timeout        = int'(value[15:0]);
+        REG_TICK_DIV:   tick_div       = int'(value[15:0]);
+        REG_IRQ_STATUS: irq_status     = irq_status & ~value[6:0];
+        default: begin
+          if (address >= REG_NEXTHOP && address < REG_NEXTHOP + 12'h080) begin
+            index = int'(address - REG_NEXTHOP) / 8;
+            if (address[2])
+              nexthop[index][47:32] = value[15:0];
+            else
+              nexthop[index][31:0] = value;
+          end
+          if (address >= REG_COUNTER && address < REG_COUNTER + 4 * EVENTS)
+            count[int'(address - REG_COUNTER) / 4] = 0;
+        end
+      endcase
+    endfunction
+
     function void event_count(input int index, input int irq_bit);
       if (count[index] < 64'hffff_ffff)
         count[index]++;
@@ -437,14 +462,18 @@ package cte_tb_model;
     // Reassembly
     // -------------------------------------------------------------------------
 
-    function int timeout_min();
-      int divider = (tick_div == 0) ? 65536 : tick_div;
-      return (timeout - 1) * divider - timing_slack;
+    // A context times out on the TIMEOUT-th tick after its allocation. The
+    // window adds the pipeline between decap_in and the reassembly unit.
+    function longint timeout_min();
+      longint divider = (tick_div == 0) ? 65536 : tick_div;
+      longint ticks   = (timeout == 0) ? 65536 : timeout;
+      return (ticks - 1) * divider - timing_slack;
     endfunction
 
-    function int timeout_max();
-      int divider = (tick_div == 0) ? 65536 : tick_div;
-      return (timeout + 1) * divider + timing_slack;
+    function longint timeout_max();
+      longint divider = (tick_div == 0) ? 65536 : tick_div;
+      longint ticks   = (timeout == 0) ? 65536 : timeout;
+      return ticks * divider + timing_slack;
     endfunction
 
     function void free_context(input int index);
@@ -527,6 +556,15 @@ package cte_tb_model;
         if (contexts[i].key == key)
           index = i;
 
+      // past 4,095 bytes, with or without a context
+      end_byte = info.offset + info.count;
+      if (end_byte > 4095) begin
+        event_count(EV_REASM_ERROR, 3);
+        if (index >= 0)
+          free_context(index);
+        return;
+      end
+
       // allocation
       if (index < 0) begin
         if (contexts.size() >= REASM_CONTEXTS) begin
@@ -541,8 +579,7 @@ package cte_tb_model;
       end
       ctx = contexts[index];
 
-      // fifth, second last, overlap, past the known length, too long
-      end_byte = info.offset + info.count;
+      // fifth, second last, overlap, past the known length
       bad = (ctx.offsets.size() >= REASM_MAX_FRAGS);
       if (info.l && ctx.have_last)
         bad = 1;
@@ -550,8 +587,6 @@ package cte_tb_model;
         if (info.offset < ctx.offsets[j] + ctx.pieces[j].size() && ctx.offsets[j] < end_byte)
           bad = 1;
       if (ctx.have_last && end_byte > ctx.length)
-        bad = 1;
-      if (info.l && end_byte > 4095)
         bad = 1;
       if (info.l)
         foreach (ctx.offsets[j])
@@ -609,6 +644,116 @@ package cte_tb_model;
         return;
       end
       fragment(info, payload, t);
+    endfunction
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Stimulus builders
+  // ---------------------------------------------------------------------------
+
+  class cte_tb_stimulus;
+
+    static function logic [63:0] station_entry(input logic [47:0] mac, input int tunnel,
+                                               input bit valid, input int wlan, input int prio);
+      logic [63:0] entry;
+      entry        = '0;
+      entry[47:0]  = mac;
+      entry[55:48] = 8'(tunnel);
+      entry[56]    = valid;
+      entry[60:57] = 4'(wlan);
+      entry[63:61] = 3'(prio);
+      return entry;
+    endfunction
+
+    static function logic [127:0] tunnel_record(input logic [31:0] ap_ip,
+                                                input logic [15:0] ap_port, input int mtu,
+                                                input logic [47:0] bssid, input int nexthop,
+                                                input int radio);
+      logic [127:0] record;
+      record          = '0;
+      record[31:0]    = ap_ip;
+      record[47:32]   = ap_port;
+      record[61:48]   = 14'(mtu);
+      record[111:64]  = bssid;
+      record[115:112] = 4'(nexthop);
+      record[120:116] = 5'(radio);
+      return record;
+    endfunction
+
+    static function logic [47:0] mac_in_set(input logic [7:0] set);
+      logic [47:0] mac;
+      mac        = random_mac();
+      mac[7:0]   = 8'h00;
+      mac[7:0]   = set ^ station_hash(mac);
+      return mac;
+    endfunction
+
+    static function frame_c encap_frame(input logic [47:0] da, input int length);
+      logic [15:0] types[3] = '{16'h0800, 16'h86dd, 16'h0806};
+      logic [47:0] sa;
+      int          kind;
+      sa   = random_mac();
+      kind = random_range(0, 2);
+      return make_ethernet(da, sa, types[kind], length);
+    endfunction
+
+    static function capwap_options_t ap_options(input cte_model model, input int ap);
+      capwap_options_t o;
+      o          = capwap_default();
+      o.src_ip   = 32'h0a02_0001 + 32'(ap << 8);
+      o.src_port = 16'(40000 + ap);
+      o.dst_port = model.udp_port;
+      o.dst_ip   = model.src_ip;
+      o.radio_id = 5'(ap);
+      return o;
+    endfunction
+
+    static function frame_c station_frame(input int length, input bit qos);
+      dot11_options_t d;
+      frame_c         ethernet;
+      logic [47:0]    da;
+      logic [47:0]    sa;
+      da                 = random_mac();
+      sa                 = random_mac();
+      ethernet           = make_ethernet(da, sa, 16'h0800, length);
+      d                  = dot11_default();
+      d.control0         = qos ? 8'h88 : 8'h08;
+      d.sequence_control = 16'(random_next());
+      return make_dot11(ethernet, d);
+    endfunction
+
+    static function frame_c decap_piece(input cte_model model, input int ap,
+                                        input frame_c dot11, input int offset, input int size,
+                                        input bit last, input logic [15:0] id);
+      capwap_options_t o;
+      o             = ap_options(model, ap);
+      o.f           = 1'b1;
+      o.l           = last;
+      o.offset      = offset;
+      o.fragment_id = id;
+      return make_capwap(o, dot11, offset, size);
+    endfunction
+
+    static function void decap_packets(input cte_model model, input int ap,
+                                       input frame_c dot11, input int mtu,
+                                       input logic [15:0] id, output frame_c packets[$]);
+      capwap_options_t o;
+      int              piece;
+      int              size;
+      packets.delete();
+      if (36 + dot11.size() <= mtu) begin
+        o             = ap_options(model, ap);
+        o.fragment_id = id;
+        packets.push_back(make_capwap(o, dot11, 0, dot11.size()));
+        return;
+      end
+      piece = piece_size(mtu);
+      for (int offset = 0; offset < dot11.size(); offset += piece) begin
+        size = (dot11.size() - offset < piece) ? dot11.size() - offset : piece;
+        packets.push_back(decap_piece(model, ap, dot11, offset, size,
+                                      offset + size == dot11.size(), id));
+      end
     endfunction
 
   endclass

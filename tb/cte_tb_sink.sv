@@ -12,12 +12,19 @@ module cte_tb_sink (
 
   import cte_tb_pkg::*;
 
-  int ready_percent = 100;
-  bit stop          = 0;
+  random_stream_c draws         = new(2);
+  int             ready_percent = 100;
+  bit             stop          = 0;
+
+  logic next_ready = 1'b0;
 
   initial tready = 1'b0;
 
+  // chosen at the rising edge, driven at the falling edge
   always @(posedge clk)
-    tready <= !stop && random_percent(ready_percent);
+    next_ready = !stop && draws.percent(ready_percent);
+
+  always @(negedge clk)
+    tready = next_ready;
 
 endmodule

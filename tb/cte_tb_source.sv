@@ -22,11 +22,12 @@ module cte_tb_source (
   // Controls
   // ---------------------------------------------------------------------------
 
-  frame_c pending[$];
-  real    rate        = 1.0;
-  int     gap_percent = 0;
-  int     frame_gap   = 0;
-  bit     hold        = 0;
+  frame_c         pending[$];
+  random_stream_c draws       = new(1);
+  real            rate        = 1.0;
+  int             gap_percent = 0;
+  int             frame_gap   = 0;
+  bit             hold        = 0;
 
   // ---------------------------------------------------------------------------
   // State
@@ -60,13 +61,25 @@ module cte_tb_source (
   // Beat driver
   // ---------------------------------------------------------------------------
 
+  // The beat is chosen at the rising edge and driven at the falling edge, so
+  // no clock derived inside the engine can see it change on its own edge.
+  logic [127:0] next_data;
+  logic [15:0]  next_keep;
+  logic         next_last;
+  logic [15:0]  next_user;
+  logic         next_valid = 1'b0;
+
+  always @(negedge clk) begin
+    tdata  = next_data;
+    tkeep  = next_keep;
+    tlast  = next_last;
+    tuser  = next_user;
+    tvalid = next_valid;
+  end
+
   always @(posedge clk) begin
-    logic [127:0] next_data;
-    logic [15:0]  next_keep;
-    logic         next_last;
-    logic [15:0]  next_user;
-    bit           fire;
-    bit           offer;
+    bit fire;
+    bit offer;
 
     fire = tvalid && tready && rst_n;
     if (fire) begin
@@ -100,24 +113,20 @@ module cte_tb_source (
     end else if (tvalid && !fire) begin
       offer = 1;
     end else begin
-      offer = (credit >= 0.999) && !random_percent(gap_percent);
+      offer = (credit >= 0.999) && !draws.percent(gap_percent);
       if (offer)
         credit -= 1.0;
     end
 
     if (offer) begin
       current.get_beat(beat, next_data, next_keep, next_last, next_user);
-      tdata  <= next_data;
-      tkeep  <= next_keep;
-      tlast  <= next_last;
-      tuser  <= next_user;
-      tvalid <= 1'b1;
+      next_valid = 1'b1;
     end else begin
-      tdata  <= '0;
-      tkeep  <= '0;
-      tlast  <= 1'b0;
-      tuser  <= '0;
-      tvalid <= 1'b0;
+      next_data  = '0;
+      next_keep  = '0;
+      next_last  = 1'b0;
+      next_user  = '0;
+      next_valid = 1'b0;
     end
   end
 

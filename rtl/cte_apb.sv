@@ -98,9 +98,28 @@ module cte_apb
   logic        launch;
   logic        refuse;
 
+  // The core counts as in reset for four more pclk edges after link_reset_p
+  // falls, so that every access starting within four pclk periods of the
+  // rst_n release ends with pslverr, as the interface states, however the
+  // synchronizers happen to fall.
+  logic [2:0] reset_tail_p;
+  logic       core_reset_p;
+
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      reset_tail_p <= '0;
+    end else if (link_reset_p) begin
+      reset_tail_p <= 3'd4;
+    end else if (reset_tail_p != 3'd0) begin
+      reset_tail_p <= reset_tail_p - 3'd1;
+    end
+  end
+
+  assign core_reset_p = link_reset_p || reset_tail_p != 3'd0;
+
   assign open_access = apb_psel && !apb_pready && !request_p;
-  assign launch      = open_access && !link_reset_p && !acknowledge_p && !busy_p;
-  assign refuse      = open_access && apb_penable && link_reset_p;
+  assign launch      = open_access && !core_reset_p && !acknowledge_p && !busy_p;
+  assign refuse      = open_access && apb_penable && core_reset_p;
 
   always_ff @(posedge pclk) begin
     if (launch) begin

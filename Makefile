@@ -37,7 +37,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow clean FORCE
+.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow signoff clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -221,6 +221,18 @@ early: $(BUILD)/place/cte.odb
 	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
 
 ci-flow: timing check-floorplan
+
+# -----------------------------------------------------------------------------
+# Sign-off: the whole command on the routed layout, then the own checks
+# -----------------------------------------------------------------------------
+
+# Both parts run to the end so that every miss is reported; the target fails
+# if either did.
+signoff: signoff-layout check-floorplan eqcheck-final
+	status=0; \
+	signoff run signoff/cte.toml || status=1; \
+	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha \

@@ -223,7 +223,9 @@ plus the macros, over the core area, and starts at 46%. The macros take
 4 x 33.25 x 84.0 + 6 x 16.72 x 42.0 = 15,385 um2. At the planned 7,700 um2 of
 cells the core is (7,700 + 15,385) / 0.46 = 50,185 um2, which as a 2:1
 rectangle is 317 x 158 um. The outline is recomputed from the measured cell
-area and fixed at RTL freeze.
+area and fixed at RTL freeze. The first full synthesis (13 contexts) gives
+10,602 um2 of cells in the scan netlist, so the core is 336.4 x 167.9 um
+and the die 345.1 x 176.6 um (run R002).
 
 7.2 Regions
 -----------
@@ -233,7 +235,7 @@ The regions are listed in the next table.
 ========================= ======================================================
 Region                    Contents
 ========================= ======================================================
-West column               the six 256x64 macros in two columns of three (126 um
+West column               the six 256x64 macros in two columns of three (130.3 um
                           tall), pins facing one channel that holds the hash,
                           compares and hit select; station macros in the upper
                           two rows
@@ -248,7 +250,9 @@ East                      encap header, fragmentation and packer under
 ========================= ======================================================
 
 The south row is 84 um tall, so the north band over the banks is about
-74 um. A channel where macro pins face is at least 18 um wide, because rows
+74 um. The macros of each west column stand 2.16 um apart, which is less
+than two row halos, so the gap carries wires to the pins at the seams and
+holds no rows; a column is therefore 130.3 um tall. A channel where macro pins face is at least 18 um wide, because rows
 narrower than 14 um get no taps and rows keep 2 um from each macro. Macros
 keep orientations R0 and MY. The stream pins lie on M5 and M7 along the north
 edge in the order encap in, decap out, decap in, encap out, each bus

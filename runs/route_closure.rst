@@ -108,3 +108,26 @@ parasitics and func setup is not watched while it adds buffers, so func was
 judged only on the final extracted timing above. DRC, LVS, antenna, IR drop
 and the remaining groups of the sign-off command were not run. The floorplan
 document still gives the west column as 126 um tall, which is now 130.3 um.
+
+4 Run R005
+==========
+
+R005 is the same flow on the RTL of commit f73f8ed, whose APB slave keeps
+refusing accesses for four pclk edges after the synchronized release of the
+core reset (``make THREADS=8 signoff-layout check-floorplan eqcheck-final``).
+Its routed timing is given in the next table, setup at SS and hold at FF and
+SS, all modes with propagated clocks on extracted wires.
+
+====== ============ ========= =========== ===========
+Mode   Setup (ps)   TNS (ps)  Hold FF     Hold SS
+====== ============ ========= =========== ===========
+func   +92.8        0         +11.2       +23.5
+mbist  +92.8        0         +11.2       +23.5
+shift  +168.5       0         +5.6        +23.5
+====== ============ ========= =========== ===========
+
+Global routing had no overflow, detailed routing left no violation, the
+floorplan check passed and the routed netlist is proved equal to the RTL
+(scan_en held at 0, clock and reset glitches not checked). The change in
+setup slack against R004 comes from a different placement of a changed
+netlist, not from a fix.

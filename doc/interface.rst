@@ -87,6 +87,8 @@ Bits      Input ports                  Output ports
 ========= ============================ =========================================
 
 The length in ``tuser`` must equal the number of bytes that the frame carries.
+The block frames its inputs by that length and ``tlast``, so it does not read
+``tkeep`` on ``encap_in`` and ``decap_in``, nor ``tuser`` bits 15:12 there.
 An input ``tready`` can be 0 while ``tvalid`` is 0. After a period without
 traffic each direction needs one cycle to open its clock, so ``tready`` rises
 at the earliest on the cycle after ``tvalid`` rose. An output holds ``tvalid``

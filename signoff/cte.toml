@@ -134,3 +134,14 @@ reason = "APB four-phase handshake flags, reset handshake and interrupt level, e
 scheme = "qualified"
 from   = ["u_apb.hold_addr_p*", "u_apb.hold_write_p", "u_apb.hold_wdata_p*", "u_apb.response_rdata_c*", "u_apb.response_error_c"]
 reason = "access and response words are held stable and read only after the synchronized request or acknowledge is seen"
+
+# -----------------------------------------------------------------------------
+# Inputs that the function leaves unread
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "encap_in_tkeep", "decap_in_tkeep",
+          "encap_in_tuser[12]", "encap_in_tuser[13]", "encap_in_tuser[14]", "encap_in_tuser[15]",
+          "decap_in_tuser[12]", "decap_in_tuser[13]", "decap_in_tuser[14]", "decap_in_tuser[15]"]
+reason = "registers are word-aligned, so the two low address bits are ignored; input frames are framed by the length in tuser and by tlast, so tkeep is not needed; tuser bits 15:12 of the inputs are defined as 0"

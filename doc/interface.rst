@@ -227,7 +227,7 @@ are discarded.
 A packet with F 0 is a whole 802.11 frame and is passed on directly. A packet
 with F 1 is a fragment. Its key is the outer IPv4 source address, the UDP
 source port and the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS``
-contexts (16 in this build). The rules are as follows.
+contexts (13 in this build). The rules are as follows.
 
 * A fragment whose key matches a live context joins it. Otherwise it takes a
   free context. If there is none, the fragment is dropped and counted in

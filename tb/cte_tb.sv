@@ -1286,9 +1286,13 @@ module cte_tb;
     u_decap_sink.stop = 0;
     drain(20000);
 
+    reasm_readout_stall();
+
     // short timeout for the rest
     reg_write(REG_TICK_DIV, 32'd64);
     reg_write(REG_TIMEOUT, 32'd40);
+
+    reasm_block_return();
 
     // more tunnels than contexts
     frames.delete();
@@ -1362,6 +1366,167 @@ module cte_tb;
     reg_write(REG_TIMEOUT, 32'h3e8);
     reg_write(REG_TICK_DIV, 32'h44c);
     final_checks();
+  endtask
+
+  task automatic expect_no_block(input string when);
+    logic [31:0] value;
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_NO_BLOCK), value);
+    if (value !== 32'(model.count[EV_REASM_NO_BLOCK]))
+      fail($sformatf("REASM_NO_BLOCK reads %0d %s, model %0d", value, when,
+                     model.count[EV_REASM_NO_BLOCK]));
+  endtask
+
+  // Seven contexts hold 112 blocks and one completed frame the other 16. Its
+  // readout is stopped a few beats in, so a piece that needs more blocks than
+  // the readout can have emptied must wait on decap_in rather than be dropped.
+  // The stalled piece takes 8 blocks because the readout runs ahead of
+  // decap_out and may already have returned the first block of the frame.
+  task automatic reasm_readout_stall();
+    frame_c  frames[$];
+    frame_c  held;
+    frame_c  late;
+    int      held_blocks;
+    longint  beats_before;
+    longint  done_before;
+    longint  no_block_before;
+    int      waited;
+
+    frames.delete();
+    for (int ap = 0; ap < 7; ap++) begin
+      frames.push_back(station_frame(4066, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h180));
+      send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h180));
+    end
+    held        = station_frame(3800, 0);
+    held_blocks = 8 + (held.size() - 1992 + 255) / 256;
+    if (held_blocks != 16)
+      fail($sformatf("stimulus fault: held frame takes %0d blocks, not 16", held_blocks));
+    done_before     = model.count[EV_REASM_DONE];
+    no_block_before = model.count[EV_REASM_NO_BLOCK];
+    beats_before    = decap_out_beats;
+    send_decap(decap_piece(7, held, 0, 1992, 0, 16'h180));
+    send_decap(decap_piece(7, held, 1992, held.size() - 1992, 1, 16'h180));
+
+    // stop decap_out inside the held frame
+    waited = 0;
+    while (decap_out_beats < beats_before + 3 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_decap_sink.stop = 1;
+    wait_cycles(8);
+    if (decap_out_frame == null || decap_out_beats - beats_before > 12)
+      fail($sformatf("readout not held inside the completed frame (%0d beats out)",
+                     decap_out_beats - beats_before));
+    if (model.blocks_live != 112 || u_decap_source.busy())
+      fail($sformatf("stimulus fault: %0d blocks live before the stall piece",
+                     model.blocks_live));
+
+    // a new context whose first piece needs 8 blocks
+    decap_stall_worst = 0;
+    late = station_frame(2100, 0);
+    send_decap(decap_piece(8, late, 0, 1992, 0, 16'h180));
+    wait_cycles(3000);
+    if (decap_stall_worst < 2500)
+      fail($sformatf("decap_in not held while the only completed frame is read out (longest wait %0d cycles)",
+                     decap_stall_worst));
+    if (model.count[EV_REASM_NO_BLOCK] != no_block_before)
+      fail("stimulus fault: model counted a no-block drop during the readout stall");
+    expect_no_block("during the readout stall");
+
+    // release and finish every frame
+    u_decap_sink.stop = 0;
+    send_decap(decap_piece(8, late, 1992, late.size() - 1992, 1, 16'h180));
+    for (int ap = 0; ap < 7; ap++)
+      send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h180));
+    drain(20000);
+    if (model.count[EV_REASM_DONE] - done_before != 9)
+      fail($sformatf("%0d of 9 frames reassembled around the readout stall",
+                     model.count[EV_REASM_DONE] - done_before));
+    if (model.count[EV_REASM_NO_BLOCK] != no_block_before)
+      fail("REASM_NO_BLOCK moved around the readout stall");
+    expect_no_block("after the readout stall");
+  endtask
+
+  // One context times out and the next but one is freed by an overlap while
+  // its neighbours live. The freed blocks are taken again at once, so a
+  // block returned from a live context corrupts its frame, and the final
+  // load fills all 128 blocks, so a leaked or doubled block moves the
+  // no-block count away from exactly one.
+  task automatic reasm_block_return();
+    frame_c  frames[$];
+    longint  victim_born;
+    longint  deadline;
+    longint  done_before;
+    longint  error_before;
+    longint  timeout_before;
+    longint  no_block_before;
+
+    reg_write(REG_TIMEOUT, 32'd80);
+    done_before     = model.count[EV_REASM_DONE];
+    error_before    = model.count[EV_REASM_ERROR];
+    timeout_before  = model.count[EV_REASM_TIMEOUT];
+    no_block_before = model.count[EV_REASM_NO_BLOCK];
+    frames.delete();
+    for (int ap = 0; ap < 6; ap++)
+      frames.push_back(station_frame(4066, 0));
+
+    // timeout victim first, then three neighbours
+    send_decap(decap_piece(20, frames[0], 0, 1992, 0, 16'h800));
+    drain(5000);
+    if (model.contexts.size() != 1 || model.blocks_live != 8)
+      fail("stimulus fault: pool not empty before the block return case");
+    victim_born = model.contexts[0].born;
+    wait_cycles(int'(model.timeout_min() / 2));
+    for (int ap = 1; ap < 4; ap++) begin
+      send_decap(decap_piece(20 + ap, frames[ap], 0, 1992, 0, 16'h800));
+      send_decap(decap_piece(20 + ap, frames[ap], 1992, 1992, 0, 16'h800));
+    end
+    send_decap(decap_piece(22, frames[2], 1000, 64, 0, 16'h800));
+    drain(5000);
+
+    deadline = victim_born + model.timeout_max() + 16;
+    while (cycle < deadline)
+      @(posedge clk);
+    model.expire(cycle);
+    check_model();
+    if (model.contexts.size() != 2 || model.blocks_live != 32)
+      fail($sformatf("stimulus fault: %0d contexts and %0d blocks after the frees",
+                     model.contexts.size(), model.blocks_live));
+
+    // reuse the freed blocks while two neighbours live
+    for (int ap = 4; ap < 6; ap++) begin
+      send_decap(decap_piece(20 + ap, frames[ap], 0, 1992, 0, 16'h800));
+      send_decap(decap_piece(20 + ap, frames[ap], 1992, 1992, 0, 16'h800));
+    end
+    foreach (frames[ap])
+      if (ap == 1 || ap >= 3)
+        send_decap(decap_piece(20 + ap, frames[ap], 3984, frames[ap].size() - 3984, 1,
+                               16'h800));
+    drain(10000);
+    if (model.count[EV_REASM_DONE] - done_before != 4 ||
+        model.count[EV_REASM_ERROR] - error_before != 1 ||
+        model.count[EV_REASM_TIMEOUT] - timeout_before != 1)
+      fail("stimulus fault: block return case did not end as planned in the model");
+
+    // final load of exactly 128 blocks, then one piece too many
+    frames.delete();
+    for (int ap = 0; ap < 8; ap++) begin
+      frames.push_back(station_frame(4066, 0));
+      send_decap(decap_piece(30 + ap, frames[ap], 0, 1992, 0, 16'h810));
+      send_decap(decap_piece(30 + ap, frames[ap], 1992, 1992, 0, 16'h810));
+    end
+    drain(10000);
+    expect_no_block("with all 128 blocks taken");
+    for (int ap = 0; ap < 8; ap++)
+      send_decap(decap_piece(30 + ap, frames[ap], 3984, frames[ap].size() - 3984, 1,
+                             16'h810));
+    drain(10000);
+    if (model.count[EV_REASM_NO_BLOCK] - no_block_before != 1 ||
+        model.count[EV_REASM_DONE] - done_before != 11)
+      fail("stimulus fault: final load did not end as planned in the model");
+    expect_no_block("after the final load");
+    reg_write(REG_TIMEOUT, 32'd40);
   endtask
 
   // A second piece is sent at a swept distance after the first. The outcome

@@ -45,6 +45,10 @@ link_design cte
 # Instantiated gates of cte_clock_gate stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The test-mode reset bypass keeps its cell, so no path joins a reset pin to
+# the synchronized reset in functional mode.
+set_dont_touch [get_cells -hierarchical *u_bypass]
+
 # -----------------------------------------------------------------------------
 # Constraints and clock gating
 # -----------------------------------------------------------------------------

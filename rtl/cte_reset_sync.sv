@@ -11,6 +11,7 @@ module cte_reset_sync (
 
   logic meta;
   logic release_q;
+  logic test_mode_n;
 
   // Both flops clear at once when reset_n falls and fill with 1 after it
   // rises, so the output is the inverted second flop (its QN pin).
@@ -24,7 +25,17 @@ module cte_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin
-  assign reset = test_mode ? !reset_n : !release_q;
+  // Scan controls the reset straight from the pin. The bypass is a kept
+  // AOI22 cell: synthesis otherwise adds a consensus term that joins reset_n
+  // to the output in functional mode, past the synchronizer.
+  assign test_mode_n = !test_mode;
+
+  AOI22x1_ASAP7_75t_R u_bypass (
+    .Y  (reset),
+    .A1 (test_mode),
+    .A2 (reset_n),
+    .B1 (test_mode_n),
+    .B2 (release_q)
+  );
 
 endmodule

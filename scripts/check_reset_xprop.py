@@ -13,9 +13,10 @@ import check_common as common
 NAME = "reset_xprop"
 BENCH = "tb/checks/reset_xprop_tb.sv"
 TOP = "reset_xprop_tb"
-MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x256.sv",
+MODELS = ["tb/models/AOI22x1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
+          "tb/models/fakeram7_256x256.sv",
           "tb/models/fakeram_256x64.sv"]
-MACRO_MODELS = MODELS[1:]
+MACRO_MODELS = MODELS[2:]
 
 
 def judge(view, code, text, log_path):

@@ -13,7 +13,8 @@ import check_common as common
 NAME = "sram_enable"
 BENCH = "tb/checks/sram_enable_tb.sv"
 TOP = "sram_enable_tb"
-MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_256x256.sv",
+MODELS = ["tb/models/AOI22x1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
+          "tb/models/fakeram7_256x256.sv",
           "tb/models/fakeram_256x64.sv"]
 MACROS = 10
 PERIODS = ("idle", "traffic", "drained")

@@ -228,9 +228,14 @@ ci-flow: timing check-floorplan
 
 # Both parts run to the end so that every miss is reported; the target fails
 # if either did.
+# The bump feed points in the configuration must match the routed straps.
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-layout check-floorplan eqcheck-final
+	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
-	signoff run signoff/cte.toml || status=1; \
+	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
 	exit $$status
 

@@ -68,7 +68,9 @@ Each domain has its own reset. ``rst_n`` clears the ``clk`` domain and
 released through a two-stage synchronizer of asynchronous-reset flops
 (``cte_reset_sync``). Every other flop has a synchronous reset or none,
 because the kit's scan flops have no asynchronous reset. In ``test_mode`` the
-synchronized reset is taken straight from its port.
+synchronized reset is taken straight from its port. That bypass is one kept
+AOI22 cell, so that no path joins the reset port to the synchronized reset
+while ``test_mode`` is 0.
 
 The synchronized reset is part of every clock-gate enable, so that flops
 behind closed gates are reset. The two ``tready`` outputs and the two output
@@ -258,8 +260,12 @@ keep orientations R0 and MY. The stream pins lie on M5 and M7 along the north
 edge in the order encap in, decap out, decap in, encap out, each bus
 bit-ascending. The APB, interrupt, core and test pins lie on the south edge.
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid is fed
-from alternating VDD and VSS bumps at 50 um pitch over the whole block,
-modelled as feed points on the top straps under each bump.
+from alternating VDD and VSS bumps at 50 um pitch over the whole block.
+Each bump is taken as a 16 um square pad that joins the M9 strap of its net
+below it, so the sign-off analysis feeds that strap every 2 um along the
+pad's length (``scripts/bump_sources.py`` writes these points into the
+sign-off configuration from the routed DEF). The bumps of the top row
+overhang the die edge, so only the part of their pad over the straps is fed.
 
 8 Budgets
 =========

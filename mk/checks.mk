@@ -73,4 +73,4 @@ check-failing-runs:
 	  --chains $(CHECK_CHAINS) --platform $(CHECK_PLATFORM) --work $(BAD)/scan_broken \
 	  --report $(BAD)/scan_shift.txt,chain 3 skips a flop)
 	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_sram_enable.py --plusargs +force_ce \
-	  --work $(BAD)/sram_enable --report $(BAD)/sram_enable.txt,station way 2 enable forced)
+	  --work $(BAD)/sram_enable --report $(BAD)/sram_enable.txt,station way 2 enable forced in every run)

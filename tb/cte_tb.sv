@@ -1126,6 +1126,10 @@ module cte_tb;
     longint done_before;
     int     rounds;
     int     frames_sent;
+    longint encap_load_start;
+    longint decap_load_start;
+    longint encap_load;
+    longint decap_load;
 
     setup_standard();
 
@@ -1171,8 +1175,17 @@ module cte_tb;
       interleaved_round(100 + r, REASM_CONTEXTS, 1);
     wait_cycles(300);
     figure_time("power_from_ns");
+    encap_load_start = encap_out_beats;
+    decap_load_start = decap_in_beats;
     wait_cycles(4000);
     figure_time("power_to_ns");
+    encap_load = (encap_out_beats - encap_load_start) / 4;
+    decap_load = (decap_in_beats - decap_load_start) / 4;
+    figure("power_encap_out_beats_per_kcycle", encap_load);
+    figure("power_decap_in_beats_per_kcycle", decap_load);
+    if (encap_load < 660 || encap_load > 760 || decap_load < 660 || decap_load > 760)
+      fail($sformatf("full-load window at %0d and %0d beats per 1,000 cycles, planned 710",
+                     encap_load, decap_load));
     u_encap_source.rate = 1.0;
     u_decap_source.rate = 1.0;
     final_checks();
@@ -1257,18 +1270,24 @@ module cte_tb;
     int     stall_before;
 
     // block exhaustion with no completed frame waiting: eight contexts hold
-    // all 128 blocks, so the next piece frees its own context
+    // all 128 blocks, so a new key is dropped and the next piece of a live
+    // context frees it
     for (int ap = 0; ap < 8; ap++)
       frames.push_back(station_frame(4066, 0));
     for (int ap = 0; ap < 8; ap++) begin
       send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h100));
       send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h100));
     end
+    dot11 = station_frame(300, 0);
+    send_decap(decap_piece(9, dot11, 0, 64, 0, 16'h100));
     for (int ap = 0; ap < 8; ap++)
       send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h100));
     drain(20000);
-    if (model.count[EV_REASM_NO_BLOCK] != 1)
+    if (model.count[EV_REASM_NO_BLOCK] != 2)
       fail("block exhaustion case did not reach the no-block rule in the model");
+    expect_no_block("after block exhaustion");
+
+    reasm_short_in_piece();
 
     // block exhaustion with completed frames waiting: decap_in must stall
     u_decap_sink.stop = 1;
@@ -1292,6 +1311,7 @@ module cte_tb;
     reg_write(REG_TICK_DIV, 32'd64);
     reg_write(REG_TIMEOUT, 32'd40);
 
+    reasm_timeout_in_piece();
     reasm_block_return();
 
     // more tunnels than contexts
@@ -1329,7 +1349,16 @@ module cte_tb;
     send_decap(decap_piece(5, dot11, 0, 64, 1, 16'h403));
     send_decap(decap_piece(6, dot11, 64, 64, 1, 16'h404));
     send_decap(decap_piece(6, dot11, 128, 64, 0, 16'h404));
+
+    // a last piece ending at 4,088 bytes, then pieces past 4,095 bytes with
+    // and without a live context
+    dot11 = station_frame(4100, 0);
     send_decap(decap_piece(7, dot11, 4088 - 64, 64, 1, 16'h405));
+    send_decap(decap_piece(7, dot11, 4040, 64, 1, 16'h406));
+    send_decap(decap_piece(7, dot11, 4096, 16, 1, 16'h407));
+    send_decap(decap_piece(7, dot11, 0, 64, 0, 16'h408));
+    send_decap(decap_piece(7, dot11, 4040, 64, 0, 16'h408));
+    send_decap(decap_piece(7, dot11, 64, 64, 0, 16'h408));
     drain(5000);
 
     // out of order: tail first, then head, then middle
@@ -1339,6 +1368,20 @@ module cte_tb;
       send_decap(decap_piece(8 + i, dot11, 0, 64, 0, 16'h500));
       send_decap(decap_piece(8 + i, dot11, 64, 64, 0, 16'h500));
     end
+
+    // last pieces joined at a lane offset of 8 bytes, read out against
+    // back-pressure
+    drain(5000);
+    settle_timeouts();
+    u_decap_sink.ready_percent = 20;
+    for (int i = 0; i < 24; i++) begin
+      dot11 = station_frame(random_range(150, 900), i % 2);
+      send_decap(decap_piece(9, dot11, 0, 72, 0, 16'(16'h520 + i)));
+      send_decap(decap_piece(9, dot11, 72, 64, 0, 16'(16'h520 + i)));
+      send_decap(decap_piece(9, dot11, 136, dot11.size() - 136, 1, 16'(16'h520 + i)));
+    end
+    drain(20000);
+    u_decap_sink.ready_percent = 100;
 
     // same fragment ID from two ports of one address are two keys
     dot11 = station_frame(120, 0);
@@ -1446,6 +1489,102 @@ module cte_tb;
     if (model.count[EV_REASM_NO_BLOCK] != no_block_before)
       fail("REASM_NO_BLOCK moved around the readout stall");
     expect_no_block("after the readout stall");
+  endtask
+
+  task automatic expect_counter(input int index, input string when);
+    logic [31:0] value;
+    apb_read(REG_COUNTER + 12'(4 * index), value);
+    if (value !== 32'(model.count[index]))
+      fail($sformatf("%s reads %0d %s, model %0d", counter_names[index], value, when,
+                     model.count[index]));
+  endtask
+
+  // Eight contexts hold 124 blocks without a completed frame. A new piece of
+  // 8 blocks gets the last 4 and runs short inside the piece, so its context
+  // is freed and the rest dropped. The other frames then complete, and the
+  // later pieces wait for the blocks that readout returns.
+  task automatic reasm_short_in_piece();
+    frame_c frames[$];
+    frame_c late;
+    longint done_before;
+    longint no_block_before;
+
+    done_before     = model.count[EV_REASM_DONE];
+    no_block_before = model.count[EV_REASM_NO_BLOCK];
+    for (int ap = 0; ap < 7; ap++) begin
+      frames.push_back(station_frame(4066, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h110));
+      send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h110));
+    end
+    frames.push_back(station_frame(3100, 0));
+    send_decap(decap_piece(7, frames[7], 0, 1992, 0, 16'h110));
+    send_decap(decap_piece(7, frames[7], 1992, 1000, 0, 16'h110));
+    drain(20000);
+    if (model.blocks_live != 124 || model.contexts.size() != 8)
+      fail($sformatf("stimulus fault: %0d blocks live before the short piece",
+                     model.blocks_live));
+
+    late = station_frame(2100, 0);
+    send_decap(decap_piece(9, late, 0, 1992, 0, 16'h110));
+    drain(20000);
+    if (model.count[EV_REASM_NO_BLOCK] - no_block_before != 1 || model.blocks_live != 124)
+      fail("stimulus fault: the short piece did not reach the no-block rule in the model");
+    expect_no_block("after a piece ran short of blocks");
+
+    for (int ap = 0; ap < 7; ap++)
+      send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h110));
+    send_decap(decap_piece(7, frames[7], 2992, frames[7].size() - 2992, 1, 16'h110));
+    drain(20000);
+    if (model.count[EV_REASM_DONE] - done_before != 8)
+      fail($sformatf("%0d of 8 frames reassembled after the short piece",
+                     model.count[EV_REASM_DONE] - done_before));
+    expect_no_block("after the frames around the short piece");
+  endtask
+
+  // A long first piece allocates its context, which times out while the
+  // piece is still arriving, so the rest of the piece is dropped. The last
+  // piece then finds no context and times out in a new one, and no frame
+  // leaves. The blocks must return, which the full load of
+  // reasm_block_return then shows. A new TICK_DIV takes effect at the next
+  // tick, so the first wait outlasts the reset divider of 1,100 cycles.
+  task automatic reasm_timeout_in_piece();
+    localparam int DIVIDER = 4;
+    localparam int TICKS   = 8;
+    frame_c dot11;
+
+    drain(5000);
+    reg_write(REG_TICK_DIV, DIVIDER);
+    reg_write(REG_TIMEOUT, TICKS);
+    wait_cycles(1200);
+    decap_bypass = 1;
+    bypass_in.delete();
+    bypass_out.delete();
+
+    dot11 = station_frame(1600, 0);
+    send_decap(decap_piece(14, dot11, 0, 1504, 0, 16'h780));
+    while (bypass_in.size() < 1)
+      @(posedge clk);
+    wait_cycles(200);
+    send_decap(decap_piece(14, dot11, 1504, dot11.size() - 1504, 1, 16'h780));
+    while (bypass_in.size() < 2)
+      @(posedge clk);
+    wait_cycles(200);
+    decap_bypass = 0;
+
+    if (bypass_in[0].beats() < 2 * TICKS * DIVIDER)
+      fail($sformatf("stimulus fault: first piece lasts %0d beats", bypass_in[0].beats()));
+    if (bypass_out.size() != 0)
+      fail($sformatf("%0d frames delivered after the context timed out inside its first piece",
+                     bypass_out.size()));
+    for (int i = 0; i < 2; i++) begin
+      model.event_count(EV_DECAP_FRAMES_IN, -1);
+      model.event_count(EV_REASM_TIMEOUT, 2);
+    end
+    expect_counter(EV_REASM_TIMEOUT, "after a timeout inside a piece");
+    expect_counter(EV_REASM_DONE, "after a timeout inside a piece");
+
+    reg_write(REG_TIMEOUT, 32'd40);
+    reg_write(REG_TICK_DIV, 32'd64);
   endtask
 
   // One context times out and the next but one is freed by an overlap while
@@ -1756,6 +1895,12 @@ module cte_tb;
     wait_cycles(600);
     u_decap_source.rate = 1.0;
     reg_write(REG_CTRL, 32'h3);
+
+    // one-beat runts carry both decap input counters into their upper half
+    ethernet = make_ethernet(48'h0200_0000_0003, 48'h0200_0000_0004, 16'h0800, 16);
+    for (int i = 0; i < 65536; i++)
+      send_decap(ethernet);
+    drain(150000);
     final_checks();
   endtask
 
@@ -1842,6 +1987,48 @@ module cte_tb;
     wait_ready();
   endtask
 
+  // presetn rises 1.1 ns after a pclk edge while an access waits, so the
+  // access is set up on the first edge after the release. The pclk side
+  // leaves reset through its two-stage synchronizer, so it answers on the
+  // third edge at the earliest and the access phase spans two edges or more.
+  // With the core held in reset, the answer is the pclk side's own refusal.
+  task automatic access_after_apb_reset(input bit core_held);
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          access_edges;
+
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b0;
+    if (core_held)
+      rst_n = 1'b0;
+    fork
+      apb_transfer(0, REG_ID, '0, value, error, aborted);
+      begin
+        repeat (4) @(posedge pclk);
+        #1.1;
+        presetn = 1'b1;
+      end
+      if (core_held) begin
+        #40.0;
+        rst_n = 1'b1;
+      end
+    join
+    access_edges = apb_last_cycles - 1;
+
+    if (aborted)
+      fail("access waiting for presetn to rise aborted");
+    else if (access_edges < 2)
+      fail($sformatf("access set up on the first pclk edge after presetn rises answered after %0d edge, before the pclk side leaves reset",
+                     access_edges));
+    else if (core_held && (!error || value !== 32'h0))
+      fail($sformatf("access after presetn with the core in reset returns %h, pslverr %b",
+                     value, error));
+    else if (!core_held && (error || value !== CTE_ID_VALUE))
+      fail($sformatf("first access after presetn returns %h, pslverr %b", value, error));
+  endtask
+
   task automatic keep_traffic(input int frames, input bit encap);
     for (int i = 0; i < frames; i++) begin
       if (encap)
@@ -1875,7 +2062,7 @@ module cte_tb;
     send_encap(encap_frame(whole_da, 100));
     foreach (offsets[i]) begin
       keep_traffic(8, 0);
-      while (decap_in_beats == 0 || u_decap_source.current == null)
+      while (decap_in_beats == 0 || !u_decap_source.sending)
         @(posedge clk);
       wait_cycles(40 + 13 * i);
       core_reset(offsets[i], 0);
@@ -1955,6 +2142,12 @@ module cte_tb;
       wait_ready();
       apb_expect(REG_TTL, 32'h40, "TTL after rst_n");
     end
+
+    // an access already waiting when presetn rises, with the core running
+    // and with the core held in reset
+    access_after_apb_reset(0);
+    access_after_apb_reset(1);
+    wait_ready();
 
     // both resets together in mid-traffic
     setup_standard();

@@ -16,15 +16,10 @@ module cte_tb_sink (
   int             ready_percent = 100;
   bit             stop          = 0;
 
-  logic next_ready = 1'b0;
-
   initial tready = 1'b0;
 
-  // chosen at the rising edge, driven at the falling edge
-  always @(posedge clk)
-    next_ready = !stop && draws.percent(ready_percent);
-
+  // changed at the falling edge only, away from the edge that samples it
   always @(negedge clk)
-    tready = next_ready;
+    tready = !stop && draws.percent(ready_percent);
 
 endmodule

@@ -27,13 +27,14 @@ module cte_tb_source (
   real            rate        = 1.0;
   int             gap_percent = 0;
   int             frame_gap   = 0;
-  bit             hold        = 0;
 
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
 
   frame_c current;
+  bit     sending;
+  bit     fire;
   int     beat;
   real    credit;
   int     idle_cycles;
@@ -46,6 +47,8 @@ module cte_tb_source (
     tlast           = 1'b0;
     tuser           = '0;
     tvalid          = 1'b0;
+    sending         = 0;
+    fire            = 0;
     beat            = 0;
     credit          = 0.0;
     idle_cycles     = 0;
@@ -54,61 +57,55 @@ module cte_tb_source (
   end
 
   function automatic bit busy();
-    return current != null || pending.size() > 0;
+    return sending || pending.size() > 0;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Handshake sample
+  // ---------------------------------------------------------------------------
+
+  // The rising edge only samples the handshake, as the engine and the
+  // monitors see it. All source state changes at the falling edge, so no
+  // process of the rising edge can see it half updated.
+  always @(posedge clk)
+    fire = tvalid && tready && rst_n;
 
   // ---------------------------------------------------------------------------
   // Beat driver
   // ---------------------------------------------------------------------------
 
-  // The beat is chosen at the rising edge and driven at the falling edge, so
-  // no clock derived inside the engine can see it change on its own edge.
-  logic [127:0] next_data;
-  logic [15:0]  next_keep;
-  logic         next_last;
-  logic [15:0]  next_user;
-  logic         next_valid = 1'b0;
-
+  // The frame in progress is tracked by the sending bit rather than by a null
+  // test of the frame handle, because the coverage build of the sign-off
+  // bench drops such a test from a condition joined to another bit by &&.
   always @(negedge clk) begin
-    tdata  = next_data;
-    tkeep  = next_keep;
-    tlast  = next_last;
-    tuser  = next_user;
-    tvalid = next_valid;
-  end
-
-  always @(posedge clk) begin
-    bit fire;
     bit offer;
 
-    fire = tvalid && tready && rst_n;
     if (fire) begin
       accepted_beats++;
       beat++;
       if (tlast) begin
         accepted_frames++;
-        current     = null;
+        sending     = 0;
         beat        = 0;
         idle_cycles = 0;
       end
     end
 
     // A frame cut by a reset is offered again from its first beat.
-    if (!rst_n && current != null)
+    if (!rst_n && sending)
       beat = 0;
 
-    if (current == null && pending.size() > 0 && !hold && idle_cycles >= frame_gap) begin
+    if (!sending && pending.size() > 0 && idle_cycles >= frame_gap) begin
       current = pending.pop_front();
+      sending = 1;
       beat    = 0;
     end
-    if (current == null)
+    if (!sending)
       idle_cycles++;
 
     credit += rate;
-    if (credit > 1.0)
-      credit = 1.0;
 
-    if (current == null) begin
+    if (!sending) begin
       offer = 0;
     end else if (tvalid && !fire) begin
       offer = 1;
@@ -118,15 +115,20 @@ module cte_tb_source (
         credit -= 1.0;
     end
 
+    // Credit is capped after the offer, not before it: a cap ahead of the
+    // offer turns every rate between 0.5 and 1 into one beat in two.
+    if (credit > 1.0)
+      credit = 1.0;
+
     if (offer) begin
-      current.get_beat(beat, next_data, next_keep, next_last, next_user);
-      next_valid = 1'b1;
+      current.get_beat(beat, tdata, tkeep, tlast, tuser);
+      tvalid = 1'b1;
     end else begin
-      next_data  = '0;
-      next_keep  = '0;
-      next_last  = 1'b0;
-      next_user  = '0;
-      next_valid = 1'b0;
+      tdata  = '0;
+      tkeep  = '0;
+      tlast  = 1'b0;
+      tuser  = '0;
+      tvalid = 1'b0;
     end
   end
 

@@ -247,9 +247,15 @@ contexts (13 in this build). The rules are as follows.
 * A context counts the ticks that occur after the cycle in which it was
   allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
   context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
-  tick occurs every ``TICK_DIV`` cycles. A context that times out while one
-  of its fragments is still arriving drops the rest of that fragment and
-  returns its blocks when the fragment's last beat has been taken.
+  tick occurs every ``TICK_DIV`` cycles. The context takes the value of
+  ``TIMEOUT`` when it is allocated, so a later write applies only to
+  contexts allocated after it.
+* A context stops counting once the fragment that brings its stored bytes to
+  the frame length has been matched to it, a few cycles after that
+  fragment's first beat is taken. It then completes however long the
+  fragment takes. A context that times out while another of its fragments is
+  still arriving drops the rest of that fragment and returns its blocks when
+  the fragment's last beat has been taken.
 * Where a fragment matches a context in the cycle in which that context times
   out, the timeout wins, and the fragment is treated as one with no matching
   context.
@@ -472,7 +478,10 @@ values, so ``CTRL.ENCAP_EN`` is 0 and the tables must be loaded again.
 -------------
 
 ``presetn`` resets the ``pclk`` domain and must stay low for at least four
-``pclk`` periods. An access in progress is abandoned. A register write whose
+``pclk`` periods. The domain leaves reset on the second rising ``pclk`` edge
+after ``presetn`` rises, through its synchronizer, so an access set up
+earlier is answered no sooner than the third edge. An access in progress is
+abandoned. A register write whose
 request had already reached the ``clk`` domain takes effect, any other does
 not. Stream traffic and the ``clk`` registers are not affected.
 

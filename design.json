@@ -75,6 +75,7 @@
    "+test=resets",
    "+test=tables",
    "+test=mbist",
+   "+test=mbist_fault +fault_256x64_bit=36",
    "+test=mixed",
    "+test=random +seed=1"
   ],

@@ -2309,6 +2309,7 @@ module cte_tb;
   // With a table command, a station write is issued while the test runs. It
   // must wait for the end of the test and then land on the cleared table.
   logic [63:0] mbist_entry = 64'h1bad_0000_c0de_2468;
+  logic [9:0]  mbist_failing = 10'h000;
 
   task automatic mbist_run_body(input bit table_command);
     logic [31:0] value;
@@ -2356,8 +2357,8 @@ module cte_tb;
     end
     if (!running_seen)
       fail("MBIST_STATUS never shows running after the start");
-    if (!value[2] || value[13:4] != 0)
-      fail($sformatf("MBIST reports %h", value));
+    if (value[2] !== (mbist_failing == 0) || value[13:4] !== mbist_failing)
+      fail($sformatf("MBIST reports %h, expected failing macros %h", value, mbist_failing));
     if (model.flush_pending)
       model.flush();
     model.irq_status[6] = 1'b1;
@@ -2367,6 +2368,16 @@ module cte_tb;
       model.station[SET_MIXED][3] = mbist_entry;
     end
     apb_expect(REG_CTRL, 32'h2, "CTRL after MBIST");
+  endtask
+
+  // Every 256x64 model holds read bit 36 at 0, which lies in the fifth
+  // compare group of each station way and tunnel macro.
+  task automatic test_mbist_fault();
+    setup_standard();
+    mbist_failing = 10'h3f0;
+    mbist_run(0);
+    mbist_failing = 10'h000;
+    final_checks();
   endtask
 
   task automatic test_mbist();
@@ -2571,6 +2582,7 @@ module cte_tb;
       "resets":       test_resets();
       "tables":       test_tables();
       "mbist":        test_mbist();
+      "mbist_fault":  test_mbist_fault();
       "mixed":        test_mixed();
       "random":       test_random();
       default:        fail({"unknown test ", test_name});

@@ -12,6 +12,16 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [256];
+  logic [63:0] stuck_low;
+  int          fault_bit;
+
+  // A bench run may plant a stuck-at-0 read bit in every instance, to show
+  // that the memory BIST compares that bit.
+  initial begin
+    stuck_low = '0;
+    if ($value$plusargs("fault_256x64_bit=%d", fault_bit))
+      stuck_low[fault_bit] = 1'b1;
+  end
 
   // Read on every enabled edge, written word replaces the old one. The read
   // data of a write is the old word, as in the kit's model.
@@ -20,7 +30,7 @@ module fakeram_256x64 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] & ~stuck_low;
     end else begin
       rd_out <= 'x;
     end

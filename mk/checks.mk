@@ -15,9 +15,9 @@ CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLI
                    SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
 
 .PHONY: checks check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable \
-        check-failing-runs
+        check-power check-failing-runs
 
-checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable
+checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power
 
 # -----------------------------------------------------------------------------
 # Netlist checks
@@ -47,6 +47,14 @@ check-sram-enable:
 	  --report $(CHECKS)/sram_enable.txt
 
 # -----------------------------------------------------------------------------
+# Power of the bench windows on the routed layout
+# -----------------------------------------------------------------------------
+
+check-power:
+	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --work $(CHECKS)/power --report $(CHECKS)/power.txt
+
+# -----------------------------------------------------------------------------
 # Failing runs on faulty inputs
 # -----------------------------------------------------------------------------
 
@@ -74,3 +82,7 @@ check-failing-runs:
 	  --report $(BAD)/scan_shift.txt,chain 3 skips a flop)
 	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_sram_enable.py --plusargs +force_ce \
 	  --work $(BAD)/sram_enable --report $(BAD)/sram_enable.txt,station way 2 enable forced in every run)
+	@test -s $(CHECKS)/power/idle.vcd || { echo "no idle dump in $(CHECKS)/power: run make check-power first"; exit 1; }
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --activity full=$(CHECKS)/power/idle.vcd \
+	  --work $(BAD)/power --report $(BAD)/power.txt,full-load dump swapped for the idle one)

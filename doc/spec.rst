@@ -204,6 +204,15 @@ reassembled. Idle (clocks running, no traffic) must be at most 15% of full
 load. Partial load (decap at a quarter of line rate, encap idle) must be at
 most 40%. At most 32% of standard cells are SLVT.
 
+Line rate is 100 Gb/s of frame bytes, about 710 beats per 1,000 cycles. An
+uplink delivers each frame at line rate, so a quarter of line rate is taken
+as frames at that rate separated by idle gaps of 4.2 times their own length,
+about 178 beats per 1,000 cycles on average. The bench's workload and partial
+runs print the load of their power windows and fail outside 660 to 760 and
+160 to 196 beats per 1,000 cycles. The same mean rate spread evenly over
+every cycle keeps the decap gates open in nearly every cycle and costs more;
+that case is not the target's and its figure is listed in the README.
+
 6 Test
 ======
 

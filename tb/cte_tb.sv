@@ -1244,17 +1244,29 @@ module cte_tb;
   // Run 4: partial load
   // ===========================================================================
 
+  // Decap at a quarter of line rate. An uplink delivers each frame at line
+  // rate (0.71 of beats), so a quarter of line rate is frames at that rate
+  // with idle gaps of 4.2 times their length between them.
   task automatic test_partial();
-    u_decap_source.rate = 0.178;
-    for (int i = 0; i < 40; i++)
+    longint load_start;
+    longint load;
+    u_decap_source.rate         = 0.71;
+    u_decap_source.gap_per_beat = 4.21;
+    for (int i = 0; i < 80; i++)
       send_decap_frame(i % 6, random_range(200, 1518), (i % 3 == 0) ? 9000 : 576, 16'(i));
     while (u_decap_source.accepted_beats == 0)
       @(posedge clk);
     wait_cycles(300);
     figure_time("partial_from_ns");
-    wait_cycles(5000);
+    load_start = decap_in_beats;
+    wait_cycles(20000);
     figure_time("partial_to_ns");
-    u_decap_source.rate = 1.0;
+    load = (decap_in_beats - load_start) / 20;
+    figure("partial_decap_in_beats_per_kcycle", load);
+    if (load < 160 || load > 196)
+      fail($sformatf("partial-load window at %0d beats per 1,000 cycles, planned 178", load));
+    u_decap_source.rate         = 1.0;
+    u_decap_source.gap_per_beat = 0.0;
     final_checks();
   endtask
 

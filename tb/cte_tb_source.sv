@@ -27,6 +27,7 @@ module cte_tb_source (
   real            rate        = 1.0;
   int             gap_percent = 0;
   int             frame_gap   = 0;
+  real            gap_per_beat = 0.0;
 
   // ---------------------------------------------------------------------------
   // State
@@ -38,6 +39,7 @@ module cte_tb_source (
   int     beat;
   real    credit;
   int     idle_cycles;
+  int     idle_target;
   longint accepted_beats;
   longint accepted_frames;
 
@@ -52,6 +54,7 @@ module cte_tb_source (
     beat            = 0;
     credit          = 0.0;
     idle_cycles     = 0;
+    idle_target     = 0;
     accepted_beats  = 0;
     accepted_frames = 0;
   end
@@ -85,6 +88,7 @@ module cte_tb_source (
       beat++;
       if (tlast) begin
         accepted_frames++;
+        idle_target = int'(gap_per_beat * beat);
         sending     = 0;
         beat        = 0;
         idle_cycles = 0;
@@ -95,7 +99,9 @@ module cte_tb_source (
     if (!rst_n && sending)
       beat = 0;
 
-    if (!sending && pending.size() > 0 && idle_cycles >= frame_gap) begin
+    // A gap in proportion to the last frame's beats spaces frames sent at
+    // line rate to a lower mean rate.
+    if (!sending && pending.size() > 0 && idle_cycles >= frame_gap + idle_target) begin
       current = pending.pop_front();
       sending = 1;
       beat    = 0;

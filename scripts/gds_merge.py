@@ -14,7 +14,7 @@ parser.add_argument("--tech", required=True, help="KLayout technology file with 
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--gds", action="append", required=True)
 parser.add_argument("--abstract", default="fakeram.*",
-                    help="cells with no layout, kept as their LEF pins")
+                    help="cells with no layout, kept as their outline")
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -30,8 +30,8 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
-# Every LEF macro is drawn from its LEF, so that the macros without a layout
-# keep their pins. The standard cells are redrawn from the GDS below.
+# Every LEF macro is drawn from its LEF. The standard cells are redrawn from
+# the GDS below.
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()
@@ -45,12 +45,21 @@ if top is None:
 # -----------------------------------------------------------------------------
 
 # Cells made from LEF are emptied and filled again from the kit's GDS. Vias
-# and the macros without a layout keep what the DEF reader drew.
+# keep what the DEF reader drew.
+#
+# The macros without a layout keep only their outline, so that sign-off takes
+# them as black boxes and draws their LEF pins itself. Drawn as metal, the
+# fake SRAMs' LEF pins counted as the macros' own layout, and each M4 supply
+# rail, 24 nm from the signal pin on its track, broke M4.S.2 (40 nm).
 abstract = re.compile(args.abstract)
+outline = options.lefdef_config.cell_outline_layer
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
         continue
     if abstract.fullmatch(cell.name):
+        for index in layout.layer_indexes():
+            if layout.get_info(index).name != outline:
+                cell.shapes(index).clear()
         continue
     cell.clear()
 
@@ -76,7 +85,7 @@ for cell in result.each_cell():
         errors += 1
 kept = sorted({cell.name for cell in result.each_cell() if abstract.fullmatch(cell.name)})
 for name in kept:
-    print(f"cell {name} has no layout in the kit and keeps its LEF pins")
+    print(f"cell {name} has no layout in the kit and keeps only its outline")
 
 result.write(args.out)
 print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")

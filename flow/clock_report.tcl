@@ -19,6 +19,18 @@ proc clock_pin_arrivals {clock_name corner pins} {
   return $found
 }
 
+# Greater of the rising and falling slew at each pin, from report_slews.
+proc clock_pin_slews {corner pins} {
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 1 $pin]
+    if {[regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+      dict set found [get_full_name $pin] [expr {max($rise, $fall)}]
+    }
+  }
+  return $found
+}
+
 proc port_registers {} {
   set inputs  [get_ports {encap_in_t* decap_in_t* encap_out_tready decap_out_tready}]
   set outputs [get_ports {encap_out_t* decap_out_t* encap_in_tready decap_in_tready}]
@@ -86,6 +98,23 @@ proc report_clock_arrivals {file_name {window_ps 30.0}} {
         [expr {[tcl::mathfunc::max {*}$group_times] - [tcl::mathfunc::min {*}$group_times]}]]
     }
   }
+
+  # Clock pin slew
+  puts $file ""
+  puts $file [format "%-6s %-10s %8s %8s" corner group count max_slew_ps]
+  foreach corner {slow fast} {
+    set all_slews {}
+    foreach group {registers gates macros} {
+      set slews [clock_pin_slews $corner [set $group]]
+      if {![dict size $slews]} continue
+      puts $file [format "%-6s %-10s %8d %8.1f" $corner $group [dict size $slews] \
+        [tcl::mathfunc::max {*}[dict values $slews]]]
+      set all_slews [dict merge $all_slews $slews]
+    }
+    set slowest [lrange [lsort -real -decreasing -stride 2 -index 1 $all_slews] 0 19]
+    foreach {pin slew} $slowest { puts $file [format "         %6.1f %s" $slew $pin] }
+  }
+
   puts $file ""
   foreach command {{report_clock_skew -setup} {report_clock_skew -hold} report_clock_latency} {
     with_output_to_variable text [concat $command -digits 1]

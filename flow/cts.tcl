@@ -99,8 +99,12 @@ clock_tree_synthesis \
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
 
-# Each macro takes the leaf net, below its own gated clock net, whose driver
-# lies nearest to the macro clock pin.
+# Each macro gets a clock buffer of its own beside its clock pin. The buffer
+# hangs on the net that feeds the leaf buffer nearest to the pin, below the
+# macro's own gated clock net, so it stands at a leaf's depth and the macro is
+# clocked with the flops around it. A macro clock pin loads 25 fF; hung
+# straight on a leaf net with up to 45 um of wire, it slowed that leaf's edge
+# to 90 ps at the typical corner, at the macro and at the flops beside it.
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -124,14 +128,25 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
 
+# The net above a leaf buffer, or the leaf net itself where a gate drives it.
+proc leaf_feed {leaf} {
+  set driver [net_driver $leaf]
+  if {![string match {BUF*} [[$driver getMaster] getName]]} { return $leaf }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+}
+
+set macro_buffer_width [expr {[[[ord::get_db] findMaster $macro_clock_buffer] getWidth] / double($units)}]
 set hung [open $out/macro_clocks.txt w]
+puts $hung [format "%-40s %-24s %-28s %-28s %s" macro gated_net leaf_net feed_net distance_um]
 dict for {name net_name} $macro_clocks {
   set inst  [$block findInst $name]
   set iterm [$inst findITerm clk]
@@ -141,16 +156,31 @@ dict for {name net_name} $macro_clocks {
   set best [$block findNet $net_name]
   set best_distance ""
   foreach leaf [clock_leaves $best] {
-    lassign [net_driver_location $leaf] x y
-    if {$x eq ""} continue
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts $hung [format "%-40s %-28s %-28s %s" $name $net_name [$best getName] \
+  set feed [leaf_feed $best]
+  $iterm connect $feed
+
+  # The buffer goes into the channel that the macro pins face.
+  set macro_box [$inst getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] / double($units) - $macro_halo - $macro_buffer_width - 0.5}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] / double($units) + $macro_halo + 0.5}]
+  }
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $macro_clock_buffer \
+    -location [list $buffer_x [expr {$pin_y / double($units)}]] \
+    -buffer_name macro_clock -net_name macro_clock
+  [$iterm getNet] setSigType CLOCK
+
+  puts $hung [format "%-40s %-24s %-28s %-28s %s" $name $net_name [$best getName] [$feed getName] \
     [expr {$best_distance eq "" ? "-" : [format %.1f [expr {$best_distance / double($units)}]]}]]
 }
 close $hung
@@ -186,6 +216,63 @@ while {[set pclk_mean [mean_arrival pclk $pclk_pins]] < $clk_mean - $pclk_balanc
 }
 puts [format "pclk delay buffers %d, pclk mean %.1f ps, clk mean %.1f ps" $delay_buffers $pclk_mean $clk_mean]
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Register group gates near their leaf
+# -----------------------------------------------------------------------------
+
+# The tree builder hung a few register group gates on leaves 70 to 80 um away,
+# among the gates of another channel. Such a long branch slowed the gate's
+# clock edge to 65 ps at the typical corner and left its flops the worst hold
+# margin. Each of these gates moves to a leaf of its own gated clock whose
+# driver lies within reach, the one whose clock arrives closest to the gate's
+# present arrival, so that its flops keep their place in the balance.
+# Direction and unit gates are placed by the flow and stay.
+proc gated_root {net} {
+  while {[set driver [net_driver $net]] ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return $net
+}
+
+proc pin_arrival {pin} {
+  dict get [clock_pin_arrivals clk slow [get_pins $pin]] $pin
+}
+
+estimate_parasitics -placement
+set reach [expr {$clock_gate_reach * $units}]
+set moved [open $out/gate_clocks.txt w]
+puts $moved [format "%-24s %-28s %-28s %12s %12s" gate old_leaf new_leaf distance_um arrival_ps]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [[net_driver $net] getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} continue
+
+  set arrival [pin_arrival [$inst getName]/CLK]
+  set best ""
+  foreach leaf [clock_leaves [gated_root $net]] {
+    set driver [net_driver $leaf]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance > $reach} continue
+    set offset [expr {[pin_arrival [$driver getName]/Y] - $arrival}]
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $leaf
+      set best_offset $offset
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  $iterm connect $best
+  puts $moved [format "%-24s %-28s %-28s %12.1f %+12.1f" [$inst getName] [$net getName] [$best getName] \
+    [expr {$best_distance / double($units)}] $best_offset]
+}
+close $moved
 
 # -----------------------------------------------------------------------------
 # Repair after the tree

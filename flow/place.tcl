@@ -67,6 +67,24 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# -----------------------------------------------------------------------------
+# Port buffers kept
+# -----------------------------------------------------------------------------
+
+# Repair after the tree once took the buffer off presetn and left the port on
+# the synchronizer flops and the bypass gate, so every buffer that an input
+# port drives is kept from later repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Every supply pin, of repair buffers too, must sit on VDD or VSS.
 global_connect
 set floating 0

@@ -31,8 +31,13 @@ reference_run = $(SYNTH_TOOL) ref --top cte --threads $(THREADS) \
 LAYOUT_TOOL    := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 
+# Options of the tree builder that only this tool has: the skew bound keeps
+# it from spending skew on timing.
+LAYOUT_CTS_OPTIONS := -max_skew 25
+
 # $(1) script, $(2) log, then variables for the script
-layout_run = env FLOW_HOME=$(FLOW_HOME) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+layout_run = env FLOW_HOME=$(FLOW_HOME) FLOW_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(3) \
+  $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
 # -----------------------------------------------------------------------------
 # Equivalence

@@ -89,11 +89,12 @@ foreach inst [$block getInsts] {
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# FLOW_CTS_OPTIONS adds the tool's own options, such as a skew bound.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_tree_buffers \
-  -max_skew $clock_max_skew_ps \
-  -apply_ndr root_only
+  -apply_ndr root_only \
+  {*}[expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 
 # -----------------------------------------------------------------------------
 # Macro clock pins on the register tree

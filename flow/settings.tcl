@@ -105,7 +105,6 @@ set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_reach   50
-set clock_max_skew_ps  25
 set root_gate_rise     6.0
 set pclk_delay_buffer  BUFx4f_ASAP7_75t_R
 set pclk_balance_ps    15

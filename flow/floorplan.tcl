@@ -26,8 +26,8 @@ read_sdc $::env(FLOW_SDC)
 # Outline
 # -----------------------------------------------------------------------------
 
-# The core holds the scan netlist's cells and the macros at 46%, as a 2:1
-# rectangle. Width and height snap to the site and row grid.
+# The outline is fixed. The utilization that the scan netlist gives in it is
+# reported here and checked by the floorplan check.
 set block       [ord::get_db_block]
 set cell_area   0.0
 set macro_area  0.0
@@ -46,15 +46,11 @@ foreach lib [[ord::get_db] getLibs] {
   if {$site ne "NULL"} break
 }
 set site_width  [expr {[$site getWidth] / 1000.0}]
-set row_height  [expr {[$site getHeight] / 1000.0}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "cell area %.1f um2, macro area %.1f um2, utilization %.2f%%" $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \

@@ -50,8 +50,12 @@ set thread_count   4
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# The outline is fixed at RTL freeze. It was sized from 10,598.3 um2 of
+# cells in the scan netlist and 15,385.4 um2 of macros at 46% utilization,
+# as a 2:1 rectangle on the site and row grid.
 set utilization     0.46
-set aspect_ratio    0.5
+set core_width      336.366
+set core_height     167.940
 set core_margin     4.32
 set site_name       asap7sc7p5t
 set bank_master     fakeram7_256x256

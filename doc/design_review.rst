@@ -76,7 +76,7 @@ Ref  Failing case                                 Fix                           
 C1   Out-of-order fragments share a block. The    Every fragment starts in a block of its      bench run ``reasm`` (tail first, then
      first one read returns the block while the   own, so a block is returned exactly once,    head)
      other still holds data in it.                after its own fragment is read.
-C2   MBIST starts in mid-frame. The closed input  After a start request each input stays      bench run ``mbist`` (start at several
+C2   MBIST starts in mid-frame. The closed input  After a start request each input stays       bench run ``mbist`` (start at several
      never sees ``tlast``, so the drain never     open until the frame in progress has         beats of a frame)
      ends.                                        ended, and only then closes.
 C3   ``decap_out`` is held not ready. Completed   With no free block and a completed frame     bench run ``reasm`` (exhaustion with
@@ -133,41 +133,10 @@ V8   Leaving the core reset needs ``pclk``, and   Stated. The ``pclk`` side's re
 V9   A table command during MBIST had no          Such a command waits until the test has      bench run ``mbist``
      outcome, and ``running`` was not defined     ended; ``running`` covers the drain.
      during the drain.
-V10 to V12 low).
-
-==== ============================================ ============================================ ======================================
-Ref  Failing case                                 Fix                                          Covered by
-==== ============================================ ============================================ ======================================
-V1   A sleeping unit receives a one-cycle pulse   Each unit's enable also takes the ``wake``   bench runs ``idle`` and ``latency``
-     without a ready (the lookup token). Its      of every unit upstream of it, so the clock   (first frame after idle), ``mbist``
-     clock opens one edge late and the token is   runs on the edge that takes the pulse. The   from idle
-     lost, so encap hangs. The first March write  MBIST selects the macros before its first
-     is lost in the same way.                     operation.
-V2   The MBIST drain waits for live contexts to   The drain waits for frames in flight and     bench run ``mbist`` with live contexts
-     time out (up to 1 ms at reset values).       completed frames only; live contexts are
-                                                  then flushed.
-V3   Short complete frames fill a readout queue   While the queue is full, a fragment that     bench run ``reasm``
-     of fixed depth with no stated outcome.       would complete a frame is held.
-V4   Four-fragment frames from 16 interleaved     The bound is stated in the interface:        not covered; stated as a limit
-     access points run out of blocks.             full rate holds while a frame's fragments
-                                                  but the last fit in 128 / contexts blocks.
-V5   A frame being read out was not counted as    Any completed frame that still holds a       bench run ``reasm``
-     holding blocks, so a context was freed       block stalls ``decap_in`` instead.
-     although a block would soon return.
-V6   A context times out while its fragment is    The rest of the fragment is dropped and its  bench run ``reasm`` (short timeout)
-     still arriving, and its blocks are reused.   blocks return after its last beat.
-V7   An APB access just after ``rst_n`` rises     The window of four ``pclk`` periods is       bench run ``resets``
-     ends in ``apb_pslverr`` without a rule.      stated.
-V8   Leaving the core reset needs ``pclk``, and   Stated. The ``pclk`` side's record of the    bench run ``resets`` (both resets)
-     ``presetn`` could hold the core in reset.    core reset is cleared by the core reset
-                                                  only.
-V9   A table command during MBIST had no          Such a command ends with ``apb_pslverr``;    bench run ``mbist``
-     outcome, and ``running`` was not defined     ``running`` covers the drain.
-     during the drain.
 V10  ``accept_ok`` applied to the same edge as    ``accept_ok`` is registered and applies to   bench run ``latency``
      the registered ``tready``.                   the next edge.
 V11  The plan named four ``tready`` outputs and   Wording corrected; the AND is timed in the   sign-off timing of the port budgets
      called them plain registers.                 output budget.
-V12  The timeout instant was not exact enough to  The count starts after the allocation       bench run ``reasm``
+V12  The timeout instant was not exact enough to  The count starts after the allocation        bench run ``reasm``
      test.                                        cycle; ``TIMEOUT`` 0 stands for 65,536.
 ==== ============================================ ============================================ ======================================

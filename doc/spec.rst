@@ -97,22 +97,22 @@ memories, clock gates and synchronizers are used only through the wrappers
 ``cte_sram_256x256``, ``cte_sram_256x64``, ``cte_clock_gate``, ``cte_sync``
 and ``cte_reset_sync``.
 
-======================== ===================================================== =======
-Unit                     Function                                              Cells
-======================== ===================================================== =======
-``cte_encap_ingress``    encap skid buffer, first-beat fields, admission        2,500
-``cte_station_lookup``   four-way station read, 48-bit compares, hit select     2,000
-``cte_tunnel_read``      tunnel record read and staging                         1,500
-``cte_encap_header``     outer headers, 802.11 header, IPv4 checksum            4,500
-``cte_encap_frag``       MTU split, per-fragment headers, payload delay, packer 8,000
-``cte_decap_ingress``    decap skid buffer, outer header checks, realignment    4,000
-``cte_reasm``            contexts, key match, timeout, descriptors, readout    12,000
-``cte_frag_buffer``      four banks, line assembly, bank arbitration            2,500
-``cte_decap_convert``    merge, 802.11 to 802.3, packer                         8,000
-``cte_apb``, ``cte_regs`` APB slave, handshake, registers, counters, interrupt   4,000
-``cte_mbist``            March C- controller                                    2,500
-clock gates, resets                                                               500
-======================== ===================================================== =======
+========================== ======================================================= =======
+Unit                       Function                                                  Cells
+========================== ======================================================= =======
+``cte_encap_ingress``      encap skid buffer, first-beat fields, admission           2,500
+``cte_station_lookup``     four-way station read, 48-bit compares, hit select        2,000
+``cte_tunnel_read``        tunnel record read and staging                            1,500
+``cte_encap_header``       outer headers, 802.11 header, IPv4 checksum               4,500
+``cte_encap_frag``         MTU split, per-fragment headers, payload delay, packer    8,000
+``cte_decap_ingress``      decap skid buffer, outer header checks, realignment       4,000
+``cte_reasm``              contexts, key match, timeout, descriptors, readout       12,000
+``cte_frag_buffer``        four banks, line assembly, bank arbitration               2,500
+``cte_decap_convert``      merge, 802.11 to 802.3, packer                            8,000
+``cte_apb``, ``cte_regs``  APB slave, handshake, registers, counters, interrupt      4,000
+``cte_mbist``              March C- controller                                       2,500
+clock gates, resets                                                                    500
+========================== ======================================================= =======
 
 3.2 Encap pipeline
 ------------------
@@ -233,10 +233,11 @@ Utilization is the area of the standard cells of the scan-inserted netlist
 plus the macros, over the core area, and starts at 46%. The macros take
 4 x 33.25 x 84.0 + 6 x 16.72 x 42.0 = 15,385 um2. At the planned 7,700 um2 of
 cells the core is (7,700 + 15,385) / 0.46 = 50,185 um2, which as a 2:1
-rectangle is 317 x 158 um. The outline is recomputed from the measured cell
-area and fixed at RTL freeze. The first full synthesis (13 contexts) gives
-10,602 um2 of cells in the scan netlist, so the core is 336.4 x 167.9 um
-and the die 345.1 x 176.6 um (run R002).
+rectangle is 317 x 158 um. The outline was recomputed from the measured cell
+area and is fixed since RTL freeze (section 9). The frozen RTL gives
+10,598.3 um2 of cells in the scan netlist, which with the macros fills a core
+of 336.366 x 167.940 um to 46.00%. The die adds a 4.32 um margin on each side
+and measures 345.006 x 176.580 um (60,921 um2).
 
 7.2 Regions
 -----------
@@ -290,3 +291,23 @@ per rail at 1.25 times full-load power, which is 2.4% at the full-load power
 that sign-off computes. SRAM power for that analysis is 4 mW per 256x256 and
 1.2 mW per 256x64 at full enable, scaled by each macro's enable duty in the
 full-load workload.
+
+9 RTL freeze
+============
+
+The RTL is frozen at the commit that carries this section. The last changes
+before the freeze, each with its reason, are listed below.
+
+=================================== ==========================================
+Change                              Reason
+=================================== ==========================================
+reset bypass of ``cte_reset_sync``  the crossing check of the first full
+as a kept AOI22 cell                sign-off traced ``rst_n`` past the
+                                    synchronizer through a consensus term
+                                    that synthesis had added to the mux
+=================================== ==========================================
+
+From the freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, and the outline of section 7.1 stays as it is.
+Mixed decap traffic (review case C4 in *Kowmung-CTE design review*) is known
+to stay below one beat per cycle at the freeze and is listed in the README.

@@ -2,9 +2,9 @@
 .. trial_placement.rst : first placement of the full netlist
 .. ============================================================================
 
-================================
+=================================
 R002 Trial placement, 13 contexts
-================================
+=================================
 
 The netlist of 52,172 cells (R001, 13 contexts) was swapped to scan flops,
 floorplanned at 46% utilization, placed, buffered and repaired at the slow

@@ -24,4 +24,5 @@ R003 8017a50 GDS       -97.0    -323     -19.1     4        8   56,498 core tria
 R004 05e638e GDS       +42.3    0        +6.5      0        0   56,489 core route_closure
 R005 f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core route_closure
 R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
+R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================

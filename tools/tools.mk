@@ -20,6 +20,7 @@ synth_run = env FLOW_HOME=$(FLOW_HOME) SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC
 # $(1) reference file, $(2) RTL files; the scan outputs have no RTL driver
 reference_run = $(SYNTH_TOOL) ref --top cte --threads $(THREADS) \
   --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
   --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   --remove-port scan_out --findings $(1).found -o $(1) $(2)

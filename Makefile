@@ -191,6 +191,9 @@ gds: $(BUILD)/final/cte.gds
 routed-timing: $(foreach mode,$(MODES),$(BUILD)/final/timing_$(mode).txt)
 signoff-layout: gds routed-timing
 
+# Hand-off views: GDS, netlist, LEF, Liberty, SPEF, constraints, pin order
+include mk/handoff.mk
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

@@ -74,8 +74,7 @@
    "+test=backpressure",
    "+test=resets",
    "+test=tables",
-   "+test=mbist",
-   "+test=mbist_fault +fault_256x64_bit=36",
+   "+test=mbist +fault_256x64_bit=36 +fault_256x64_from_ns=32000",
    "+test=mixed",
    "+test=random +seed=1"
   ],

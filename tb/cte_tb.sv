@@ -2382,17 +2382,8 @@ module cte_tb;
     apb_expect(REG_CTRL, 32'h2, "CTRL after MBIST");
   endtask
 
-  // Every 256x64 model holds read bit 36 at 0, which lies in the fifth
-  // compare group of each station way and tunnel macro.
-  task automatic test_mbist_fault();
-    setup_standard();
-    mbist_failing = 10'h3f0;
-    mbist_run(0);
-    mbist_failing = 10'h000;
-    final_checks();
-  endtask
-
   task automatic test_mbist();
+    int           fault_from_ns;
     logic [127:0] data;
     longint       accepted;
     int           beats[3] = '{1, 30, 70};
@@ -2453,6 +2444,17 @@ module cte_tb;
       setup_tables();
       reg_write(REG_CTRL, 32'h3);
       drain(10000);
+    end
+
+    // with a stuck read bit planted in every 256x64 model at the given time
+    if ($value$plusargs("fault_256x64_from_ns=%d", fault_from_ns)) begin
+      if ($realtime >= fault_from_ns * 1ns)
+        fail("the macro fault was planted before the fault-free part ended");
+      while ($realtime < fault_from_ns * 1ns + 100ns)
+        @(posedge clk);
+      mbist_failing = 10'h3f0;
+      mbist_run(0);
+      mbist_failing = 10'h000;
     end
     final_checks();
   endtask
@@ -2594,7 +2596,6 @@ module cte_tb;
       "resets":       test_resets();
       "tables":       test_tables();
       "mbist":        test_mbist();
-      "mbist_fault":  test_mbist_fault();
       "mixed":        test_mixed();
       "random":       test_random();
       default:        fail({"unknown test ", test_name});

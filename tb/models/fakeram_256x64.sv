@@ -14,13 +14,18 @@ module fakeram_256x64 (
   logic [63:0] mem [256];
   logic [63:0] stuck_low;
   int          fault_bit;
+  int          fault_from_ns;
 
-  // A bench run may plant a stuck-at-0 read bit in every instance, to show
-  // that the memory BIST compares that bit.
+  // A bench run may plant a stuck-at-0 read bit in every instance from a
+  // given time on, to show that the memory BIST compares that bit.
   initial begin
-    stuck_low = '0;
-    if ($value$plusargs("fault_256x64_bit=%d", fault_bit))
+    stuck_low     = '0;
+    fault_from_ns = 0;
+    if ($value$plusargs("fault_256x64_bit=%d", fault_bit)) begin
+      void'($value$plusargs("fault_256x64_from_ns=%d", fault_from_ns));
+      #(fault_from_ns * 1ns);
       stuck_low[fault_bit] = 1'b1;
+    end
   end
 
   // Read on every enabled edge, written word replaces the old one. The read

@@ -179,7 +179,9 @@ The macros are single-port with no write mask, and their read data is
 unknown after a cycle without ``ce_in``. Every read is therefore registered
 in the cycle after the access, and ``ce_in`` is asserted only in a cycle that
 reads or writes. At full load each fragment bank is enabled in about one
-cycle in four.
+cycle in seven (mean duty 0.149) and each table macro in 0.7% of cycles, as
+the SRAM enable check measures over the full-load window. Sign-off's IR and
+power analysis takes the macros' stated power scaled by these duties.
 
 5 Power and clock gating
 ========================

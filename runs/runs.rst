@@ -26,3 +26,18 @@ R005 f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core rout
 R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
 R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
+
+2 Sign-off runs
+===============
+
+The full sign-off runs are listed in the next table. Each is a whole ``make
+signoff`` on the layout named, with the own checks.
+
+==== ======= ====== ============= ========================================= ===============
+Run  Commit  Layout Verdict       Open or failed                            Record
+==== ======= ====== ============= ========================================= ===============
+S001 bfe63f0 R005   SIGNOFF FAIL  coverage, crossings, IR, DRC, clock slew,  first_signoff
+                                  record, pending rows out of date
+S002 20ce671 R007   SIGNOFF FAIL  design: 13 bench runs (at most 12)        second_signoff
+S003 0a4c338 R007   SIGNOFF PASS  none; own checks all pass                 second_signoff
+==== ======= ====== ============= ========================================= ===============

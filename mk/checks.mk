@@ -86,3 +86,8 @@ check-failing-runs:
 	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --activity full=$(CHECKS)/power/idle.vcd \
 	  --work $(BAD)/power --report $(BAD)/power.txt,full-load dump swapped for the idle one)
+	sed 's/^set utilization .*/set utilization     0.40/' flow/settings.tcl > $(BAD)/settings_low.tcl
+	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
+	  --settings $(BAD)/settings_low.tcl --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/floorplan_check.txt,utilization target set to 40%)

@@ -37,7 +37,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow signoff clean FORCE
+.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow signoff macro-views clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -220,7 +220,7 @@ $(BUILD)/eqcheck_final/equiv.pass: $(BUILD)/eqcheck_final.sha
 
 eqcheck-final: $(BUILD)/eqcheck_final/equiv.pass
 
-early: $(BUILD)/place/cte.odb
+early: $(BUILD)/place/cte.odb macro-views
 	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
 
 ci-flow: timing check-floorplan
@@ -231,11 +231,21 @@ ci-flow: timing check-floorplan
 
 # Both parts run to the end so that every miss is reported; the target fails
 # if either did.
+# Run-time copies of the SRAM Liberty without its placeholder power, which
+# sign-off reads (signoff/cte.toml, [[macro]] lib)
+MACRO_VIEWS := $(BUILD)/macros/fakeram7_256x256.lib $(BUILD)/macros/fakeram_256x64.lib
+
+$(BUILD)/macros/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_view.py --lib $< --out $@
+
+macro-views: $(MACRO_VIEWS)
+
 # The bump feed points in the configuration must match the routed straps.
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout check-floorplan eqcheck-final
+signoff: signoff-layout check-floorplan eqcheck-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \

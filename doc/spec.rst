@@ -292,7 +292,11 @@ the period (45 ps) before the first full pass. Static IR drop is at most 3%
 per rail at 1.25 times full-load power, which is 2.4% at the full-load power
 that sign-off computes. SRAM power for that analysis is 4 mW per 256x256 and
 1.2 mW per 256x64 at full enable, scaled by each macro's enable duty in the
-full-load workload.
+full-load workload. The kit's SRAM Liberty carries placeholder power (1.3 pJ
+on every clock edge, enabled or not, and 129 uW of leakage), so sign-off
+reads run-time copies of those views with every power value at zero, and the
+SRAM power is the scaled figure alone. Power and IR drop are taken over the
+workload run's full-load window.
 
 9 RTL freeze
 ============

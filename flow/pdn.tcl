@@ -31,6 +31,13 @@ add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
   -pitch $top_strap_pitch -offset $top_strap_offset
 
+# The top row's bumps overhang the die, so their pair of M8 straps would lie
+# outside the core. One more pair just inside the top edge joins their feed
+# points on M9 to the grid below.
+set top_pair_offset [expr {$core_height - $top_strap_width - $top_strap_spacing - 1.5 * $top_strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $core_height -offset $top_pair_offset
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

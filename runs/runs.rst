@@ -25,13 +25,16 @@ R004 05e638e GDS       +42.3    0        +6.5      0        0   56,489 core rout
 R005 f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core route_closure
 R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
 R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
+R008 253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full_load_window
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
 ===============
 
 The full sign-off runs are listed in the next table. Each is a whole ``make
-signoff`` on the layout named, with the own checks.
+signoff`` on the layout named, with the own checks. S003 took power and IR
+drop over the whole workload run; S004 and later take them over the
+full-load window.
 
 ==== ======= ====== ============= ========================================= ===============
 Run  Commit  Layout Verdict       Open or failed                            Record
@@ -40,4 +43,8 @@ S001 bfe63f0 R005   SIGNOFF FAIL  coverage, crossings, IR, DRC, clock slew,  fir
                                   record, pending rows out of date
 S002 20ce671 R007   SIGNOFF FAIL  design: 13 bench runs (at most 12)        second_signoff
 S003 0a4c338 R007   SIGNOFF PASS  none; own checks all pass                 second_signoff
+S004 0b12a63 R007   SIGNOFF FAIL  IR over the full-load window, with the     full_load_window
+                                  kit's SRAM power tables: 3.66%
+S005 a9ba738 R007   SIGNOFF OPEN  IR listed: 2.89% at the top edge          full_load_window
+S006 253a454 R008   SIGNOFF PASS  none; own checks all pass                 full_load_window
 ==== ======= ====== ============= ========================================= ===============

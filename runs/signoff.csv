@@ -13,7 +13,7 @@ cte,bench_power_decap_in_beats_per_kcycle,710
 cte,bench_power_encap_out_beats_per_kcycle,716
 cte,bench_power_from_ns,15931
 cte,bench_power_to_ns,19567
-cte,cell_area_um2,11976.8
+cte,cell_area_um2,11975.9
 cte,core_area_um2,56489.3
 cte,die_area_um2,60921.2
 cte,excepted_endpoints,4728
@@ -21,8 +21,8 @@ cte,exceptions,10
 cte,hold_slack_ns,0.010906
 cte,max_delays_ns,0.909
 cte,period_ns,0.909
-cte,power_mw,32.0518
-cte,setup_slack_ns,0.110015
+cte,power_mw,27.0951
+cte,setup_slack_ns,0.110777
 cte,synth_cells,52390
 cte,timed_endpoints,145396
-cte,wire_length_um,704549
+cte,wire_length_um,704505

@@ -78,3 +78,17 @@ min    = 990
 [[goal]]
 figure = "bench_encap_latency_cycles"
 max    = 11
+
+# One beat per cycle also with whole frames and fragments interleaved
+[[goal]]
+figure = "bench_decap_mixed_beats_per_kcycle"
+min    = 990
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: die 345.006 x 176.580 um
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 60920
+max    = 60922

@@ -47,6 +47,9 @@ layout_run = env FLOW_HOME=$(FLOW_HOME) FLOW_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)'
 EQUIV_TOOL    := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
 
+# Files of the equivalence run, so that a change to them reruns it
+EQUIV_FILES   := $(wildcard tools/eqcheck/*)
+
 # $(1) work folder, $(2) reference, $(3) netlist, $(4) synthesis hints
 equiv_run = env FLOW_HOME=$(FLOW_HOME) tools/eqcheck/run.sh $(1) $(2) $(3) $(4) $(THREADS)
 

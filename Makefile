@@ -37,7 +37,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all test synth floorplan place timing check-floorplan eqcheck eqcheck-final early ci-flow signoff macro-views clean FORCE
+.PHONY: all test synth floorplan place timing check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -204,21 +204,21 @@ check-floorplan: $(BUILD)/place/cte.odb
 	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 \
 	  --report $(BUILD)/place/floorplan_check.txt
 
-$(BUILD)/eqcheck.sha: $(BUILD)/synth/ref.v $(BUILD)/place/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/place/cte.v $(wildcard tools/eqcheck/*) tools/tools.mk,$(TOOL_VERSIONS))
+$(BUILD)/equiv.sha: $(BUILD)/synth/ref.v $(BUILD)/place/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/place/cte.v $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
 
-$(BUILD)/eqcheck/equiv.pass: $(BUILD)/eqcheck.sha
-	$(call equiv_run,$(BUILD)/eqcheck,$(BUILD)/synth/ref.v,$(BUILD)/place/cte.v,$(BUILD)/synth/hints)
+$(BUILD)/equiv/equiv.pass: $(BUILD)/equiv.sha
+	$(call equiv_run,$(BUILD)/equiv,$(BUILD)/synth/ref.v,$(BUILD)/place/cte.v,$(BUILD)/synth/hints)
 
-eqcheck: $(BUILD)/eqcheck/equiv.pass
+equiv: $(BUILD)/equiv/equiv.pass
 
-$(BUILD)/eqcheck_final.sha: $(BUILD)/synth/ref.v $(BUILD)/final/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/final/cte.v $(wildcard tools/eqcheck/*) tools/tools.mk,$(TOOL_VERSIONS))
+$(BUILD)/equiv_final.sha: $(BUILD)/synth/ref.v $(BUILD)/final/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/final/cte.v $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
 
-$(BUILD)/eqcheck_final/equiv.pass: $(BUILD)/eqcheck_final.sha
-	$(call equiv_run,$(BUILD)/eqcheck_final,$(BUILD)/synth/ref.v,$(BUILD)/final/cte.v,$(BUILD)/synth/hints)
+$(BUILD)/equiv_final/equiv.pass: $(BUILD)/equiv_final.sha
+	$(call equiv_run,$(BUILD)/equiv_final,$(BUILD)/synth/ref.v,$(BUILD)/final/cte.v,$(BUILD)/synth/hints)
 
-eqcheck-final: $(BUILD)/eqcheck_final/equiv.pass
+equiv-final: $(BUILD)/equiv_final/equiv.pass
 
 early: $(BUILD)/place/cte.odb macro-views
 	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
@@ -245,7 +245,7 @@ macro-views: $(MACRO_VIEWS)
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout check-floorplan eqcheck-final macro-views
+signoff: signoff-layout check-floorplan equiv-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -253,6 +253,6 @@ signoff: signoff-layout check-floorplan eqcheck-final macro-views
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/eqcheck $(BUILD)/eqcheck.sha \
-	  $(BUILD)/eqcheck_final $(BUILD)/eqcheck_final.sha \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/equiv $(BUILD)/equiv.sha \
+	  $(BUILD)/equiv_final $(BUILD)/equiv_final.sha \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final

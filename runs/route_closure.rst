@@ -77,7 +77,7 @@ register clock arrival, SS      347 to 406 ps         334 to 400 ps
 The stage times were 15 s for placement, 32 s for the tree, 17 s for
 global route, 10 s for detailed route, 4 s for the finish and 8 s for the
 GDS merge. The routed netlist was proved equal to the RTL (``make
-eqcheck-final``, exit 0) with ``scan_en`` held at 0, clock and reset
+equiv-final``, exit 0) with ``scan_en`` held at 0, clock and reset
 glitches unchecked, and 155,786 candidate instances without logic dropped.
 
 3 Sign-off command
@@ -114,7 +114,7 @@ document still gives the west column as 126 um tall, which is now 130.3 um.
 
 R005 is the same flow on the RTL of commit f73f8ed, whose APB slave keeps
 refusing accesses for four pclk edges after the synchronized release of the
-core reset (``make THREADS=8 signoff-layout check-floorplan eqcheck-final``).
+core reset (``make THREADS=8 signoff-layout check-floorplan equiv-final``).
 Its routed timing is given in the next table, setup at SS and hold at FF and
 SS, all modes with propagated clocks on extracted wires.
 

@@ -33,10 +33,68 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # -----------------------------------------------------------------------------
+# Stream output registers under their pins
+# -----------------------------------------------------------------------------
+
+# Each output port's register is set below its pin before global placement
+# and held there while the rest is placed, so the output paths stay short
+# and the unit that feeds them is drawn towards its port. The registers are
+# spread over six rows, two rows apart, in pin order.
+proc stream_output_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(encap|decap)_out_t} [$bterm getName]]} continue
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set box   [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set net   [$bterm getNet]
+    # through the inverter that the QN-only scan flop needs
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[string match {SDF*} $master]} {
+        lappend registers [list $driver $pin_x]
+        break
+      }
+      if {![regexp {^(INV|BUF)} $master]} break
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+  }
+  return $registers
+}
+
+set block      [ord::get_db_block]
+set core       [$block getCoreArea]
+set row_pitch  [[lindex [$block getRows] 0] getSite]
+set row_height [$row_pitch getHeight]
+set site_width [$row_pitch getWidth]
+set boundary   [stream_output_registers $block]
+set index 0
+foreach entry [lsort -integer -index 1 $boundary] {
+  lassign $entry inst pin_x
+  set row [expr {1 + 2 * ($index % 6)}]
+  set y   [expr {[$core yMax] - ($row + 1) * $row_height}]
+  set x   [expr {min(max($pin_x - [[$inst getMaster] getWidth] / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set x   [expr {($x / $site_width) * $site_width}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "stream output registers held under their pins: $index"
+
+# -----------------------------------------------------------------------------
 # Global placement and scan chains
 # -----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+foreach entry $boundary { [lindex $entry 0] setPlacementStatus PLACED }
 
 puts "scan flops stitched: [stitch_scan_chains $scan_chains $pclk_chain $out/scan_chains.txt]"
 

@@ -27,6 +27,29 @@ report_checks -path_delay max -group_path_count 5 -format end > $out/endpoints_$
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 > $out/paths_$mode.rpt
 report_tns > $out/tns_$mode.rpt
 
+# Worst setup slack of each stream's port paths, data and handshake apart
+set port_report [open $out/ports_$mode.rpt w]
+puts $port_report [format "%-10s %-9s %12s %12s" stream ports from_ps to_ps]
+foreach stream {encap_in decap_out decap_in encap_out} {
+  foreach {kind pattern} [list data "${stream}_tdata* ${stream}_tkeep* ${stream}_tlast ${stream}_tuser*" \
+                               handshake "${stream}_tvalid ${stream}_tready"] {
+    set slacks {}
+    foreach direction {-from -to} port_direction {input output} {
+      set ports [get_ports -quiet -filter "direction == $port_direction" $pattern]
+      set worst "-"
+      if {[llength $ports]} {
+        set ends [find_timing_paths $direction $ports -path_delay max -group_path_count 1]
+        if {[llength $ends]} {
+          set worst [format %.1f [get_property [lindex $ends 0] slack]]
+        }
+      }
+      lappend slacks $worst
+    }
+    puts $port_report [format "%-10s %-9s %12s %12s" $stream $kind {*}$slacks]
+  }
+}
+close $port_report
+
 set setup_slack [sta::worst_slack -max]
 set summary [open $out/timing_$mode.txt w]
 puts $summary [format "mode %s worst_setup_slack_ps %.1f gate_ps %s" $mode $setup_slack $slack_gate_ps]

@@ -25,6 +25,9 @@ report_checks -path_delay max -scene slow -fields {fanout cap slew} -digits 1 > 
 report_checks -path_delay min -scene fast -fields {fanout cap slew} -digits 1 > $out/hold_$mode.rpt
 report_checks -path_delay min -scene slow -fields {fanout cap slew} -digits 1 > $out/hold_slow_$mode.rpt
 report_checks -path_delay max -scene slow -format end -group_path_count 20 > $out/endpoints_$mode.rpt
+report_checks -path_delay max -scene slow -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out/worst_setup_$mode.rpt
+report_checks -path_delay min -scene fast -group_path_count 1 -sort_by_slack -digits 1 > $out/worst_hold_$mode.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$mode.rpt
 report_clock_arrivals $out/clock_$mode.txt
 

@@ -253,15 +253,42 @@ West column               the six 256x64 macros in two columns of three (130.3 u
                           tall), pins facing one channel that holds the hash,
                           compares and hit select; station macros in the upper
                           two rows
-North-west corner         encap ingress under ``encap_in``
+North-west                encap ingress under ``encap_in``; encap header and
+                          fragmentation with the payload delay line beside the
+                          table macros
 South row, centre         the four banks in two facing pairs, each pair around
                           one pin channel with line assembly and read registers
 North band over the banks decap convert under ``decap_out``; decap ingress and
                           reassembly control under ``decap_in``
-East                      encap header, fragmentation and packer under
-                          ``encap_out``; APB, registers and MBIST in the
-                          south-east
+North edge, east          the output registers of ``encap_out``
+East                      reassembly contexts, descriptors and readout; APB,
+                          registers and MBIST in the south-east
 ========================= ======================================================
+
+The regions other than the macros and the output registers are not fenced.
+They are where the placer puts each unit once the macros and pins are fixed,
+and the table records that layout. Every output register of ``encap_out``
+and ``decap_out`` is set under its own pin before global placement and held
+there while the rest is placed, so each output path is a register, one
+inverter and the port buffer. The encap header and fragmenter stay in the
+north-west, next to the ingress, the table macros and the registers that
+feed the header, while the reassembly contexts take the east, next to
+``decap_in`` and the banks. The encap payload therefore crosses the north
+band once, between the packer and the output registers, as a path inside
+one clock period. The effect at placement (slow corner, ideal clocks, run
+R009 against R008) is given in the next table.
+
+=================================== ============ ============
+Figure                              R008         R009
+=================================== ============ ============
+``encap_out`` data, output slack    102.7 ps     349.4 ps
+``decap_out`` data, output slack    236.6 ps     373.1 ps
+worst port path, any stream         74.9 ps      106.8 ps
+encap_out register to pin, median   149.7 um     6.9 um
+worst setup slack, func             21.5 ps      22.6 ps
+global route wire length            698,382 um   700,915 um
+global route overflow               0            0
+=================================== ============ ============
 
 The south row is 84 um tall, so the north band over the banks is about
 74 um. The macros of each west column stand 2.16 um apart, which is less

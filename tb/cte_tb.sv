@@ -236,6 +236,10 @@ module cte_tb;
   int            decap_stall_run   = 0;
   int            decap_stall_worst = 0;
 
+  // decap frames matched against the model, whole and reassembled
+  longint        decap_pass_matched  = 0;
+  longint        decap_reasm_matched = 0;
+
   function automatic void check_model();
     if (model.bench_errors != model_errors_seen) begin
       model_errors_seen = model.bench_errors;
@@ -300,14 +304,25 @@ module cte_tb;
     frame_c got;
     frame_c want;
     while (decap_pass_done.size() > 0 && model.pass_expected.size() > 0) begin
+      int ahead;
       got  = decap_pass_done.pop_front();
       want = model.pass_expected.pop_front();
-      if (!frames_equal(got, want))
-        fail({"decap unfragmented frame: ", frame_difference(got, want)});
+      decap_pass_matched++;
+      if (!frames_equal(got, want)) begin
+        ahead = -1;
+        foreach (model.pass_expected[i])
+          if (ahead < 0 && frames_equal(got, model.pass_expected[i]))
+            ahead = i + 1;
+        if (ahead > 0)
+          fail($sformatf("unfragmented frame delivered %0d frames ahead of its turn", ahead));
+        else
+          fail({"decap unfragmented frame: ", frame_difference(got, want)});
+      end
     end
     while (decap_reasm_done.size() > 0 && model.reasm_expected.size() > 0) begin
       got  = decap_reasm_done.pop_front();
       want = model.reasm_expected.pop_front();
+      decap_reasm_matched++;
       if (!frames_equal(got, want))
         fail({"decap reassembled frame: ", frame_difference(got, want)});
     end
@@ -2463,36 +2478,129 @@ module cte_tb;
   // Run 11: mixed decap
   // ===========================================================================
 
-  task automatic test_mixed();
-    frame_c fragmented[$];
-    frame_c packets[$];
-    longint beats;
-    int     half;
+  int mixed_whole_sent;
+  int mixed_reasm_sent;
 
-    half = REASM_CONTEXTS / 2;
-    for (int round = 0; round < 6; round++) begin
-      fragmented.delete();
-      for (int ap = 0; ap < half; ap++) begin
-        decap_packets(ap, station_frame(1518, 0), 576, 16'(round), packets);
-        for (int p = 0; p < 3; p++)
-          fragmented.push_back(packets[p]);
+  // whole frames come from tunnels that send no fragments
+  task automatic mixed_whole(input int source, input int shortest, input int longest);
+    frame_c packets[$];
+    decap_packets(32 + source, station_frame(random_range(shortest, longest), source % 2), 9000,
+                  16'h0, packets);
+    send_decap(packets[0]);
+    mixed_whole_sent++;
+  endtask
+
+  // Every tunnel cuts a 1,518-byte frame at a 576-byte MTU. The three fragments
+  // of all tunnels interleave, each followed by a whole frame of any length.
+  task automatic mixed_round_interleaved(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(1518, ap % 2), 576, 16'(round), packets);
+      for (int p = 0; p < 3; p++)
+        pieces.push_back(packets[p]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 3; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[3 * ap + p]);
+        mixed_whole(ap, 60, 1518);
       end
-      for (int p = 0; p < 3; p++) begin
-        for (int ap = 0; ap < half; ap++) begin
-          send_decap(fragmented[3 * ap + p]);
-          decap_packets(20 + ap, station_frame(random_range(60, 1518), ap % 2), 9000,
-                        16'(round), packets);
-          send_decap(packets[0]);
-        end
+    end
+  endtask
+
+  // Review case C4: every tunnel sends a 95-beat first fragment (1,500-byte
+  // MTU), then every tunnel its tail, each fragment followed by a short whole
+  // frame. Each tail completes a frame of about 95 beats.
+  task automatic mixed_round_long_first(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(random_range(1480, 1600), ap % 2), 1500, 16'(round),
+                    packets);
+      if (packets.size() != 2 || packets[0].beats() != 95)
+        fail($sformatf("stimulus fault: %0d pieces, first of %0d beats", packets.size(),
+                       packets[0].beats()));
+      pieces.push_back(packets[0]);
+      pieces.push_back(packets[1]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 2; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[2 * ap + p]);
+        mixed_whole(ap, 60, 128);
       end
+    end
+  endtask
+
+  // every frame sent delivered once, and no drop predicted
+  task automatic mixed_delivered(input string phase, input longint pass_before,
+                                 input longint reasm_before);
+    if (decap_pass_matched - pass_before != mixed_whole_sent)
+      fail($sformatf("%s: %0d of %0d whole frames delivered", phase,
+                     decap_pass_matched - pass_before, mixed_whole_sent));
+    if (decap_reasm_matched - reasm_before != mixed_reasm_sent)
+      fail($sformatf("%s: %0d of %0d fragmented frames delivered", phase,
+                     decap_reasm_matched - reasm_before, mixed_reasm_sent));
+    for (int n = EV_DECAP_MALFORMED; n <= EV_DECAP_CONVERT_BAD; n++)
+      if (n != EV_REASM_DONE && model.count[n] != 0)
+        fail($sformatf("%s: drop counter %s moved", phase, counter_names[n]));
+  endtask
+
+  task automatic test_mixed();
+    longint beats;
+    longint pass_before;
+    longint reasm_before;
+
+    // Throughput. Four rounds of each kind, about 20,000 beats in 520
+    // packets, are queued back to back with C4's first, so a packet waits at
+    // the source through the whole window. The window opens 300 cycles after
+    // the first beat and lasts 10,000 cycles, about two rounds of each kind at
+    // full rate. Half of its packets are fragments, which carry over half of
+    // its beats, and 13 of every 65 fragments are 95-beat first fragments.
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int round = 0; round < 4; round++) begin
+      mixed_round_long_first(2 * round);
+      mixed_round_interleaved(2 * round + 1);
     end
     while (u_decap_source.accepted_beats == 0)
       @(posedge clk);
     wait_cycles(300);
     window_start_beats = decap_in_beats;
-    wait_cycles(4000);
+    wait_cycles(10000);
     beats = decap_in_beats - window_start_beats;
-    figure("decap_mixed_beats_per_kcycle", beats / 4);
+    if (u_decap_source.pending.size() == 0)
+      fail("mixed traffic ran out inside the throughput window");
+    figure("decap_mixed_beats_per_kcycle", beats / 10);
+    drain(40000);
+    mixed_delivered("throughput", pass_before, reasm_before);
+    check_counters();
+
+    // Back-pressure on decap_out, outside the figure. The first hold is long
+    // enough to fill the buffer, so decap_in must stall and drop nothing.
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    mixed_round_long_first(100);
+    mixed_round_interleaved(101);
+    decap_stall_worst = 0;
+    for (int hold = 0; u_decap_source.busy(); hold++) begin
+      u_decap_sink.ready_percent = random_range(20, 90);
+      wait_cycles(random_range(200, 800));
+      u_decap_sink.stop = 1;
+      wait_cycles(hold == 0 ? 4000 : random_range(300, 2000));
+      u_decap_sink.stop = 0;
+    end
+    u_decap_sink.ready_percent = 100;
+    drain(40000);
+    if (decap_stall_worst < 1000)
+      fail($sformatf("decap_in stalled at most %0d cycles behind a held decap_out",
+                     decap_stall_worst));
+    mixed_delivered("back-pressure", pass_before, reasm_before);
     final_checks();
   endtask
 

@@ -9,6 +9,7 @@ import pathlib
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -65,6 +66,14 @@ for entry in design["bench"]["plusargs"]:
     plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
     name = "bench_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
     jobs.append((name, design["bench"]["top"], design["bench"]["files"], plusargs))
+
+# Extra benches of the sign-off configuration
+config = tomllib.loads((ROOT / "signoff" / "cte.toml").read_text())
+for bench in config.get("extra_bench", []):
+    for entry in bench["plusargs"]:
+        plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
+        name = "extra_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
+        jobs.append((name, bench["top"], bench["files"], plusargs))
 
 passed = 0
 failed = 0

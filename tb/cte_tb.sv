@@ -205,6 +205,7 @@ module cte_tb;
   bit            x_check       = 0;
   bit            encap_enabled = 0;
   bit            decap_enabled = 0;
+  bit            idle_window   = 0;
   int            model_errors_seen = 0;
 
   frame_c        encap_in_frame;
@@ -1237,7 +1238,9 @@ module cte_tb;
     setup_standard();
     wait_cycles(200);
     figure_time("idle_from_ns");
+    idle_window = 1;
     wait_cycles(3000);
+    idle_window = 0;
     figure_time("idle_to_ns");
     foreach (gaps[i]) begin
       send_encap(encap_frame(i % 2 ? fragment_da : whole_da, random_range(60, 1000)));

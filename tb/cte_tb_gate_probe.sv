@@ -15,18 +15,25 @@ module cte_tb_gate_probe (
   import cte_tb_pkg::*;
 
   logic enable_low = 1'b0;
+  logic idle_low   = 1'b0;
+  logic check_low  = 1'b0;
 
-  // The cell's latch passes the enable while the core clock is low. A gate
-  // behind another gate sees no falling edge of its own in an idle cycle, so
-  // the core clock is sampled here.
-  always @(negedge cte_tb.clk)
-    enable_low = ENA;
+  // The enable as the cell's latch holds it, without the test enable. The
+  // reset enters the enable at any time, so it is followed, not sampled.
+  always @(ENA or CLK)
+    if (!CLK)
+      enable_low = ENA;
+
+  always @(negedge cte_tb.clk) begin
+    idle_low  = cte_tb.idle_window;
+    check_low = cte_tb.x_check && cte_tb.rst_n;
+  end
 
   // With scan_en at 0, a gated edge needs the enable that was set before it,
   // and no gate passes an edge in the idle window.
   always @(posedge GCLK) begin
-    if (cte_tb.x_check && cte_tb.rst_n) begin
-      if (cte_tb.idle_window)
+    if (check_low) begin
+      if (idle_low)
         cte_tb_report::fail($sformatf("%m: gated clock pulses in the idle window"), cte_tb.cycle);
       else if (enable_low !== 1'b1)
         cte_tb_report::fail($sformatf("%m: gated clock pulses with its enable at 0"), cte_tb.cycle);

@@ -241,6 +241,22 @@ module cte_tb;
   longint        decap_pass_matched  = 0;
   longint        decap_reasm_matched = 0;
 
+  // frame times on the decap ports
+  longint        decap_in_started      = 0;
+  longint        decap_in_first_cycle  = 0;
+  longint        decap_in_last_cycle   = 0;
+  longint        decap_out_first_cycle = 0;
+  longint        decap_out_reasm_end   = 0;
+
+  // Idle cycles on decap_out before a frame that was already complete at
+  // decap_in, while the gap window is open. A frame counts once its last input
+  // beat is 32 cycles older than the end of the frame before it, which covers
+  // the input pipeline and conversion, so the rest is the output's own gap.
+  bit            gap_window   = 0;
+  longint        gap_last_end = -1;
+  longint        gap_worst    = 0;
+  longint        gap_cycles   = 0;
+
   function automatic void check_model();
     if (model.bench_errors != model_errors_seen) begin
       model_errors_seen = model.bench_errors;
@@ -394,16 +410,27 @@ module cte_tb;
         decap_in_frame         = new();
         decap_in_frame.user    = decap_in_tuser;
         decap_in_frame.t_first = cycle;
+        decap_in_started++;
+        decap_in_first_cycle = cycle;
         if (!decap_enabled)
           fail("decap_in accepted a packet while CTRL.DECAP_EN is 0");
       end
       collect(decap_in_frame, decap_in_tdata, decap_in_tkeep);
       if (decap_in_tlast) begin
+        decap_in_last_cycle = cycle;
         if (decap_bypass) begin
           bypass_in.push_back(decap_in_frame);
         end else begin
+          int pass_waiting;
+          int reasm_waiting;
+          pass_waiting  = model.pass_expected.size();
+          reasm_waiting = model.reasm_expected.size();
           model.decap_packet(decap_in_frame, decap_in_frame.t_first);
           check_model();
+          if (model.pass_expected.size() > pass_waiting)
+            model.pass_expected[pass_waiting].t_first = cycle;
+          if (model.reasm_expected.size() > reasm_waiting)
+            model.reasm_expected[reasm_waiting].t_first = cycle;
         end
         decap_in_frame = null;
         decap_compare();
@@ -446,6 +473,22 @@ module cte_tb;
     end
   end
 
+  function automatic void frame_gap(input bit reassembled);
+    frame_c next;
+    longint idle;
+    next = null;
+    if (reassembled && model.reasm_expected.size() > 0)
+      next = model.reasm_expected[0];
+    if (!reassembled && model.pass_expected.size() > 0)
+      next = model.pass_expected[0];
+    idle = cycle - gap_last_end - 1;
+    if (next != null && next.t_first + 32 <= gap_last_end) begin
+      gap_cycles += idle;
+      if (idle > gap_worst)
+        gap_worst = idle;
+    end
+  endfunction
+
   // decap_out
   always @(posedge clk) begin
     if (started && rst_n && decap_out_tvalid && decap_out_tready) begin
@@ -454,9 +497,15 @@ module cte_tb;
         decap_out_frame         = new();
         decap_out_frame.user    = decap_out_tuser;
         decap_out_frame.t_first = cycle;
+        decap_out_first_cycle   = cycle;
+        if (gap_window && gap_last_end >= 0)
+          frame_gap(decap_out_tuser[USER_REASM_BIT]);
       end
       collect(decap_out_frame, decap_out_tdata, decap_out_tkeep);
       if (decap_out_tlast) begin
+        gap_last_end = gap_window ? cycle : -1;
+        if (decap_out_frame.user[USER_REASM_BIT])
+          decap_out_reasm_end = cycle;
         if (decap_out_frame.size() != int'(decap_out_frame.user[11:0]))
           fail($sformatf("decap_out frame of %0d bytes has tuser length %0d",
                          decap_out_frame.size(), decap_out_frame.user[11:0]));
@@ -906,6 +955,23 @@ module cte_tb;
   task automatic send_decap(input frame_c f);
     u_decap_source.pending.push_back(f);
   endtask
+
+  // an unfragmented packet of the given 802.11 frame from a tunnel that sends
+  // no fragments
+  function automatic frame_c whole_packet(input int source, input frame_c dot11);
+    frame_c packets[$];
+    decap_packets(32 + source, dot11, 9000, 16'h0, packets);
+    return packets[0];
+  endfunction
+
+  // 83 bytes: a 33-byte 802.11 frame with one payload byte
+  function automatic frame_c short_whole(input int source);
+    frame_c packet;
+    packet = whole_packet(source, station_frame(15, 0));
+    if (packet.size() != 83)
+      fail($sformatf("stimulus fault: short whole packet of %0d bytes", packet.size()));
+    return packet;
+  endfunction
 
   task automatic send_decap_frame(input int ap, input int length, input int mtu,
                                   input logic [15:0] id);
@@ -2536,6 +2602,181 @@ module cte_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Whole frames that meet the buffer readout
+  // ---------------------------------------------------------------------------
+
+  task automatic send_whole(input frame_c packet);
+    send_decap(packet);
+    mixed_whole_sent++;
+  endtask
+
+  // a 4,095-byte 802.11 frame in three fragments
+  task automatic send_longest_reasm(input int ap, input logic [15:0] id);
+    frame_c dot11;
+    dot11 = station_frame(4077, 0);
+    if (dot11.size() != 4095)
+      fail($sformatf("stimulus fault: longest frame of %0d bytes", dot11.size()));
+    send_decap(decap_piece(ap, dot11, 0, 1992, 0, id));
+    send_decap(decap_piece(ap, dot11, 1992, 1992, 0, id));
+    send_decap(decap_piece(ap, dot11, 3984, dot11.size() - 3984, 1, id));
+    mixed_reasm_sent++;
+  endtask
+
+  // Review case S2: every tunnel cuts a 1,600-byte 802.11 frame at a 576-byte
+  // MTU (536, 536 and 528 bytes), and an 83-byte whole packet follows every
+  // fragment.
+  task automatic mixed_round_mtu576(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(1582, 0), 576, 16'(round), packets);
+      if (packets.size() != 3)
+        fail($sformatf("stimulus fault: 1,600-byte frame in %0d fragments", packets.size()));
+      for (int p = 0; p < 3; p++)
+        pieces.push_back(packets[p]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 3; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[3 * ap + p]);
+        send_whole(short_whole(ap));
+      end
+    end
+  endtask
+
+  // Review case S1: two back-to-back 83-byte whole packets meet the end of the
+  // readout of a 1,518-byte 802.11 frame. The try at offset k sends them so that a lone
+  // packet would leave k cycles before the frame's last beat, for k from 0 to
+  // 9, using latencies measured on a lone packet and a lone frame.
+  task automatic whole_order_sweep();
+    frame_c packets[$];
+    longint straight;
+    longint readout;
+    longint target;
+    longint started;
+    longint accepted;
+    longint whole_in;
+    string  offsets;
+
+    drain(5000);
+    send_whole(short_whole(0));
+    drain(5000);
+    straight = decap_out_first_cycle - decap_in_first_cycle;
+    decap_packets(0, station_frame(1500, 0), 576, 16'h900, packets);
+    foreach (packets[i])
+      send_decap(packets[i]);
+    mixed_reasm_sent++;
+    drain(5000);
+    readout = decap_out_reasm_end - decap_in_last_cycle;
+
+    offsets = "";
+    for (int k = 0; k < 10; k++) begin
+      decap_packets(1 + k % 4, station_frame(1500, 0), 576, 16'(16'h910 + k), packets);
+      accepted = u_decap_source.accepted_frames;
+      foreach (packets[i])
+        send_decap(packets[i]);
+      mixed_reasm_sent++;
+      while (u_decap_source.accepted_frames < accepted + packets.size())
+        @(posedge clk);
+      // posted two cycles ahead, the time the source takes to offer a new frame
+      target = decap_in_last_cycle + readout - straight - k;
+      while (cycle < target - 2)
+        @(posedge clk);
+      started = decap_in_started;
+      send_whole(short_whole(1));
+      send_whole(short_whole(2));
+      while (decap_in_started == started)
+        @(posedge clk);
+      whole_in = decap_in_first_cycle;
+      drain(5000);
+      offsets = {offsets, $sformatf(" %0d", decap_out_reasm_end - (whole_in + straight))};
+    end
+    note($sformatf("whole pair against readout end: straight %0d cycles, readout %0d cycles, offsets%s",
+                   straight, readout, offsets));
+  endtask
+
+  // Review case S1: 24 back-to-back 83-byte whole packets during the readout
+  // of a 4,095-byte frame, all delivered in order, with decap_in_tready
+  // falling on the way.
+  task automatic whole_during_long_readout();
+    longint accepted;
+    accepted = u_decap_source.accepted_frames;
+    send_longest_reasm(5, 16'h940);
+    for (int i = 0; i < 24; i++)
+      send_whole(short_whole(i % 8));
+    while (u_decap_source.accepted_frames < accepted + 3)
+      @(posedge clk);
+    decap_stall_worst = 0;
+    while (u_decap_source.busy())
+      @(posedge clk);
+    if (decap_stall_worst == 0)
+      fail("decap_in_tready never fell while 24 whole packets met a 4,095-byte readout");
+    drain(10000);
+  endtask
+
+  // Review case M1: 51-byte whole packets, one CAPWAP payload byte each,
+  // during a 4,095-byte readout. Every one fails conversion and is counted,
+  // and the good whole frames after them keep their order.
+  task automatic whole_runts_during_readout();
+    capwap_options_t o;
+    frame_c          dot11;
+    longint          bad_before;
+    longint          pass_before;
+
+    bad_before  = model.count[EV_DECAP_CONVERT_BAD];
+    pass_before = decap_pass_matched;
+    send_longest_reasm(6, 16'h950);
+    dot11 = station_frame(200, 0);
+    for (int i = 0; i < 24; i++) begin
+      o = ap_options(32 + i % 8);
+      send_decap(make_capwap(o, dot11, 0, 1));
+    end
+    for (int i = 0; i < 6; i++)
+      mixed_whole(i, 60, 300);
+    drain(10000);
+    if (model.count[EV_DECAP_CONVERT_BAD] - bad_before != 24)
+      fail($sformatf("stimulus fault: %0d of 24 runts fail conversion in the model",
+                     model.count[EV_DECAP_CONVERT_BAD] - bad_before));
+    if (decap_pass_matched - pass_before != 6)
+      fail($sformatf("%0d of 6 whole frames after the runts delivered",
+                     decap_pass_matched - pass_before));
+    expect_counter(EV_DECAP_CONVERT_BAD, "after whole runts during a readout");
+  endtask
+
+  // Review case M3: whole frames that fail conversion, stored behind a
+  // readout among good ones
+  task automatic whole_bad_during_readout();
+    dot11_options_t d;
+    frame_c         packets[$];
+    longint         bad_before;
+    longint         pass_before;
+    bit             bad[10] = '{1, 0, 0, 0, 1, 1, 0, 0, 0, 1};
+
+    bad_before  = model.count[EV_DECAP_CONVERT_BAD];
+    pass_before = decap_pass_matched;
+    decap_packets(7, station_frame(1500, 0), 576, 16'h960, packets);
+    foreach (packets[i])
+      send_decap(packets[i]);
+    mixed_reasm_sent++;
+    foreach (bad[i]) begin
+      if (bad[i]) begin
+        d          = dot11_default();
+        d.control1 = 8'h02;
+        send_malformed(ap_options(40 + i), make_dot11(random_ethernet(random_range(60, 200)), d));
+      end else begin
+        mixed_whole(i, 60, 200);
+      end
+    end
+    drain(10000);
+    if (model.count[EV_DECAP_CONVERT_BAD] - bad_before != 4)
+      fail("stimulus fault: the bad whole frames pass conversion in the model");
+    if (decap_pass_matched - pass_before != 6)
+      fail($sformatf("%0d of 6 good whole frames around bad ones delivered",
+                     decap_pass_matched - pass_before));
+    expect_counter(EV_DECAP_CONVERT_BAD, "after bad whole frames during a readout");
+  endtask
+
   // every frame sent delivered once, and no drop predicted
   task automatic mixed_delivered(input string phase, input longint pass_before,
                                  input longint reasm_before);
@@ -2573,13 +2814,50 @@ module cte_tb;
       @(posedge clk);
     wait_cycles(300);
     window_start_beats = decap_in_beats;
+    gap_last_end       = -1;
+    gap_worst          = 0;
+    gap_cycles         = 0;
+    gap_window         = 1;
     wait_cycles(10000);
+    gap_window = 0;
     beats = decap_in_beats - window_start_beats;
     if (u_decap_source.pending.size() == 0)
       fail("mixed traffic ran out inside the throughput window");
     figure("decap_mixed_beats_per_kcycle", beats / 10);
+    note($sformatf("idle decap_out cycles before frames already received in the mixed window: largest gap %0d, total %0d",
+                   gap_worst, gap_cycles));
     drain(40000);
     mixed_delivered("throughput", pass_before, reasm_before);
+    check_counters();
+
+    // Review case S2, for information: all tunnels at a 576-byte MTU with a
+    // short whole packet after every fragment, over 10,000 cycles
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int round = 0; round < 8; round++)
+      mixed_round_mtu576(200 + round);
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = decap_in_beats;
+    wait_cycles(10000);
+    beats = decap_in_beats - window_start_beats;
+    if (u_decap_source.pending.size() == 0)
+      fail("stimulus fault: 576-byte MTU traffic ran out inside its window");
+    figure("decap_mixed576_beats_per_kcycle", beats / 10);
+    drain(40000);
+    mixed_delivered("576-byte MTU", pass_before, reasm_before);
+
+    // review case S1
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    whole_order_sweep();
+    whole_during_long_readout();
+    mixed_delivered("whole frames at a readout", pass_before, reasm_before);
     check_counters();
 
     // Back-pressure on decap_out, outside the figure. The first hold is long
@@ -2604,6 +2882,10 @@ module cte_tb;
       fail($sformatf("decap_in stalled at most %0d cycles behind a held decap_out",
                      decap_stall_worst));
     mixed_delivered("back-pressure", pass_before, reasm_before);
+
+    // review cases M1 and M3, which move DECAP_CONVERT_BAD
+    whole_runts_during_readout();
+    whole_bad_during_readout();
     final_checks();
   endtask
 

@@ -2026,6 +2026,72 @@ module cte_tb;
       send_decap(packets[i]);
   endtask
 
+  // Review case S3: 83-byte whole packets alone, back to back, with a single
+  // cycle of decap_out_tready at 0. Each try holds a different cycle of the
+  // six-cycle packet period, counted from a cycle that offers a beat, and the
+  // rate on decap_in must then reach 990 beats in one of the next ten
+  // 1,000-cycle windows.
+  task automatic whole_stream_recovery();
+    longint start;
+    longint beats;
+    longint best;
+    longint sent;
+    longint pass_before;
+    int     back[6];
+
+    pass_before = decap_pass_matched;
+    sent        = 0;
+    for (int i = 0; i < 400; i++, sent++)
+      send_decap(short_whole(i % 8));
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(500);
+    start = decap_in_beats;
+    wait_cycles(1000);
+    beats = decap_in_beats - start;
+    if (beats < 990)
+      fail($sformatf("whole packets alone reach %0d decap_in beats per 1,000 cycles before any held cycle",
+                     beats));
+
+    for (int phase = 0; phase < 6; phase++) begin
+      // a cycle that offers a beat is read a little after the edge that sets it
+      do begin
+        @(posedge clk);
+        #(period_ns / 8);
+      end while (decap_out_tvalid !== 1'b1);
+      repeat (phase)
+        @(posedge clk);
+      u_decap_sink.stop = 1;
+      @(posedge clk);
+      u_decap_sink.stop = 0;
+      if (phase == 0 && (decap_out_tvalid !== 1'b1 || decap_out_tready !== 1'b0))
+        fail("stimulus fault: the held decap_out cycle holds no beat");
+
+      back[phase] = 0;
+      best        = 0;
+      for (int window = 1; window <= 10 && back[phase] == 0; window++) begin
+        for (int i = u_decap_source.pending.size(); i < 400; i++, sent++)
+          send_decap(short_whole(i % 8));
+        start = decap_in_beats;
+        wait_cycles(1000);
+        beats = decap_in_beats - start;
+        if (beats > best)
+          best = beats;
+        if (beats >= 990)
+          back[phase] = window;
+      end
+      if (back[phase] == 0)
+        fail($sformatf("decap_in stays below 990 beats per 1,000 cycles for 10,000 cycles after one held decap_out cycle at phase %0d, best %0d",
+                       phase, best));
+    end
+    note($sformatf("whole packets after one held decap_out cycle: first window at 990 or more for phases 0 to 5: %0d %0d %0d %0d %0d %0d",
+                   back[0], back[1], back[2], back[3], back[4], back[5]));
+    drain(20000);
+    if (decap_pass_matched - pass_before != sent)
+      fail($sformatf("%0d of %0d whole packets delivered around the held cycles",
+                     decap_pass_matched - pass_before, sent));
+  endtask
+
   task automatic test_backpressure();
     setup_standard();
     u_encap_sink.ready_percent   = 60;
@@ -2045,6 +2111,10 @@ module cte_tb;
     drain(60000);
     u_encap_sink.ready_percent = 100;
     u_decap_sink.ready_percent = 100;
+
+    u_decap_source.gap_percent = 0;
+    u_decap_source.frame_gap   = 0;
+    whole_stream_recovery();
     final_checks();
   endtask
 

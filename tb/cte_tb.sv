@@ -1403,6 +1403,14 @@ module cte_tb;
 
     reasm_readout_stall();
 
+    // large whole frame against the free blocks: too few, then a burst that
+    // leaves too few or just enough
+    reasm_whole_room(10, 0);
+    reasm_whole_room(11, 4);
+    reasm_whole_room(12, 5);
+    reasm_whole_room(14, 4);
+    reasm_whole_room(15, 4);
+
     // short timeout for the rest
     reg_write(REG_TICK_DIV, 32'd64);
     reg_write(REG_TIMEOUT, 32'd40);
@@ -1585,6 +1593,78 @@ module cte_tb;
     if (model.count[EV_REASM_NO_BLOCK] != no_block_before)
       fail("REASM_NO_BLOCK moved around the readout stall");
     expect_no_block("after the readout stall");
+  endtask
+
+  // Review cases M5 and M2: a 1,997-byte whole frame, the largest that 4.1
+  // allows, meets few free blocks while a short whole frame holds a stopped
+  // decap_out. Seven contexts hold 112 blocks and an eighth all but the given
+  // number. Before the large frame, a burst of 51-byte first fragments with
+  // new keys takes one block each. Nothing may be lost and no context freed
+  // for want of a block.
+  task automatic reasm_whole_room(input int free, input int burst);
+    frame_c frames[$];
+    frame_c packets[$];
+    frame_c runt;
+    frame_c longest;
+    int     first_piece;
+    longint no_block_before;
+    longint done_before;
+    longint pass_before;
+
+    no_block_before = model.count[EV_REASM_NO_BLOCK];
+    done_before     = model.count[EV_REASM_DONE];
+    pass_before     = decap_pass_matched;
+
+    // fill all but the free blocks
+    for (int ap = 0; ap < 7; ap++) begin
+      frames.push_back(station_frame(4066, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h1c0));
+      send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h1c0));
+    end
+    first_piece = 256 * (16 - free) - 8;
+    frames.push_back(station_frame(first_piece + 982, 0));
+    send_decap(decap_piece(7, frames[7], 0, first_piece, 0, 16'h1c0));
+    drain(20000);
+    if (model.blocks_live != BUFFER_BLOCKS - free || model.contexts.size() != 8)
+      fail($sformatf("stimulus fault: %0d blocks live before the large whole frame",
+                     model.blocks_live));
+
+    // decap_out busy with a frame of two output beats, which the conversion
+    // unit takes in whole, then the burst and the large frame back to back
+    u_decap_sink.stop = 1;
+    send_decap(whole_packet(0, station_frame(32, 0)));
+    wait_cycles(100);
+    runt = station_frame(200, 0);
+    for (int i = 0; i < burst; i++)
+      send_decap(decap_piece(40 + i, runt, 0, 1, 0, 16'h1c1));
+    longest = station_frame(1979, 0);
+    decap_packets(50, longest, 9000, 16'h0, packets);
+    if (packets.size() != 1 || packets[0].size() != 2047)
+      fail("stimulus fault: the large whole frame is not one 2,047-byte packet");
+    send_decap(packets[0]);
+    decap_stall_worst = 0;
+    wait_cycles(1500);
+    if (burst == 0 && decap_stall_worst < 500)
+      fail($sformatf("a 1,997-byte whole frame with %0d blocks free and decap_out busy waits only %0d cycles at decap_in",
+                     free, decap_stall_worst));
+    u_decap_sink.stop = 0;
+    drain(20000);
+
+    // free the burst's contexts by overlap, then complete the rest
+    for (int i = 0; i < burst; i++)
+      send_decap(decap_piece(40 + i, runt, 0, 1, 0, 16'h1c1));
+    for (int ap = 0; ap < 7; ap++)
+      send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h1c0));
+    send_decap(decap_piece(7, frames[7], first_piece, frames[7].size() - first_piece, 1,
+                           16'h1c0));
+    drain(20000);
+    if (model.count[EV_REASM_NO_BLOCK] != no_block_before ||
+        model.count[EV_REASM_DONE] - done_before != 8)
+      fail("stimulus fault: the whole-frame room case did not end as planned in the model");
+    if (decap_pass_matched - pass_before != 2)
+      fail($sformatf("%0d of 2 whole frames delivered around %0d free blocks",
+                     decap_pass_matched - pass_before, free));
+    expect_no_block($sformatf("after a large whole frame met %0d free blocks", free));
   endtask
 
   task automatic expect_counter(input int index, input string when);

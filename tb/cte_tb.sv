@@ -205,6 +205,7 @@ module cte_tb;
   bit            x_check       = 0;
   bit            encap_enabled = 0;
   bit            decap_enabled = 0;
+  bit            idle_window   = 0;
   int            model_errors_seen = 0;
 
   frame_c        encap_in_frame;
@@ -235,6 +236,26 @@ module cte_tb;
   int            latency_samples = 0;
   int            decap_stall_run   = 0;
   int            decap_stall_worst = 0;
+
+  // decap frames matched against the model, whole and reassembled
+  longint        decap_pass_matched  = 0;
+  longint        decap_reasm_matched = 0;
+
+  // frame times on the decap ports
+  longint        decap_in_started      = 0;
+  longint        decap_in_first_cycle  = 0;
+  longint        decap_in_last_cycle   = 0;
+  longint        decap_out_first_cycle = 0;
+  longint        decap_out_reasm_end   = 0;
+
+  // Idle cycles on decap_out before a frame that was already complete at
+  // decap_in, while the gap window is open. A frame counts once its last input
+  // beat is 32 cycles older than the end of the frame before it, which covers
+  // the input pipeline and conversion, so the rest is the output's own gap.
+  bit            gap_window   = 0;
+  longint        gap_last_end = -1;
+  longint        gap_worst    = 0;
+  longint        gap_cycles   = 0;
 
   function automatic void check_model();
     if (model.bench_errors != model_errors_seen) begin
@@ -300,14 +321,25 @@ module cte_tb;
     frame_c got;
     frame_c want;
     while (decap_pass_done.size() > 0 && model.pass_expected.size() > 0) begin
+      int ahead;
       got  = decap_pass_done.pop_front();
       want = model.pass_expected.pop_front();
-      if (!frames_equal(got, want))
-        fail({"decap unfragmented frame: ", frame_difference(got, want)});
+      decap_pass_matched++;
+      if (!frames_equal(got, want)) begin
+        ahead = -1;
+        foreach (model.pass_expected[i])
+          if (ahead < 0 && frames_equal(got, model.pass_expected[i]))
+            ahead = i + 1;
+        if (ahead > 0)
+          fail($sformatf("unfragmented frame delivered %0d frames ahead of its turn", ahead));
+        else
+          fail({"decap unfragmented frame: ", frame_difference(got, want)});
+      end
     end
     while (decap_reasm_done.size() > 0 && model.reasm_expected.size() > 0) begin
       got  = decap_reasm_done.pop_front();
       want = model.reasm_expected.pop_front();
+      decap_reasm_matched++;
       if (!frames_equal(got, want))
         fail({"decap reassembled frame: ", frame_difference(got, want)});
     end
@@ -378,16 +410,27 @@ module cte_tb;
         decap_in_frame         = new();
         decap_in_frame.user    = decap_in_tuser;
         decap_in_frame.t_first = cycle;
+        decap_in_started++;
+        decap_in_first_cycle = cycle;
         if (!decap_enabled)
           fail("decap_in accepted a packet while CTRL.DECAP_EN is 0");
       end
       collect(decap_in_frame, decap_in_tdata, decap_in_tkeep);
       if (decap_in_tlast) begin
+        decap_in_last_cycle = cycle;
         if (decap_bypass) begin
           bypass_in.push_back(decap_in_frame);
         end else begin
+          int pass_waiting;
+          int reasm_waiting;
+          pass_waiting  = model.pass_expected.size();
+          reasm_waiting = model.reasm_expected.size();
           model.decap_packet(decap_in_frame, decap_in_frame.t_first);
           check_model();
+          if (model.pass_expected.size() > pass_waiting)
+            model.pass_expected[pass_waiting].t_first = cycle;
+          if (model.reasm_expected.size() > reasm_waiting)
+            model.reasm_expected[reasm_waiting].t_first = cycle;
         end
         decap_in_frame = null;
         decap_compare();
@@ -430,6 +473,22 @@ module cte_tb;
     end
   end
 
+  function automatic void frame_gap(input bit reassembled);
+    frame_c next;
+    longint idle;
+    next = null;
+    if (reassembled && model.reasm_expected.size() > 0)
+      next = model.reasm_expected[0];
+    if (!reassembled && model.pass_expected.size() > 0)
+      next = model.pass_expected[0];
+    idle = cycle - gap_last_end - 1;
+    if (next != null && next.t_first + 32 <= gap_last_end) begin
+      gap_cycles += idle;
+      if (idle > gap_worst)
+        gap_worst = idle;
+    end
+  endfunction
+
   // decap_out
   always @(posedge clk) begin
     if (started && rst_n && decap_out_tvalid && decap_out_tready) begin
@@ -438,9 +497,15 @@ module cte_tb;
         decap_out_frame         = new();
         decap_out_frame.user    = decap_out_tuser;
         decap_out_frame.t_first = cycle;
+        decap_out_first_cycle   = cycle;
+        if (gap_window && gap_last_end >= 0)
+          frame_gap(decap_out_tuser[USER_REASM_BIT]);
       end
       collect(decap_out_frame, decap_out_tdata, decap_out_tkeep);
       if (decap_out_tlast) begin
+        gap_last_end = gap_window ? cycle : -1;
+        if (decap_out_frame.user[USER_REASM_BIT])
+          decap_out_reasm_end = cycle;
         if (decap_out_frame.size() != int'(decap_out_frame.user[11:0]))
           fail($sformatf("decap_out frame of %0d bytes has tuser length %0d",
                          decap_out_frame.size(), decap_out_frame.user[11:0]));
@@ -891,6 +956,23 @@ module cte_tb;
     u_decap_source.pending.push_back(f);
   endtask
 
+  // an unfragmented packet of the given 802.11 frame from a tunnel that sends
+  // no fragments
+  function automatic frame_c whole_packet(input int source, input frame_c dot11);
+    frame_c packets[$];
+    decap_packets(32 + source, dot11, 9000, 16'h0, packets);
+    return packets[0];
+  endfunction
+
+  // 83 bytes: a 33-byte 802.11 frame with one payload byte
+  function automatic frame_c short_whole(input int source);
+    frame_c packet;
+    packet = whole_packet(source, station_frame(15, 0));
+    if (packet.size() != 83)
+      fail($sformatf("stimulus fault: short whole packet of %0d bytes", packet.size()));
+    return packet;
+  endfunction
+
   task automatic send_decap_frame(input int ap, input int length, input int mtu,
                                   input logic [15:0] id);
     frame_c packets[$];
@@ -1222,7 +1304,9 @@ module cte_tb;
     setup_standard();
     wait_cycles(200);
     figure_time("idle_from_ns");
+    idle_window = 1;
     wait_cycles(3000);
+    idle_window = 0;
     figure_time("idle_to_ns");
     foreach (gaps[i]) begin
       send_encap(encap_frame(i % 2 ? fragment_da : whole_da, random_range(60, 1000)));
@@ -1318,6 +1402,14 @@ module cte_tb;
     drain(20000);
 
     reasm_readout_stall();
+
+    // large whole frame against the free blocks: too few, then a burst that
+    // leaves too few or just enough
+    reasm_whole_room(10, 0);
+    reasm_whole_room(11, 4);
+    reasm_whole_room(12, 5);
+    reasm_whole_room(14, 4);
+    reasm_whole_room(15, 4);
 
     // short timeout for the rest
     reg_write(REG_TICK_DIV, 32'd64);
@@ -1501,6 +1593,78 @@ module cte_tb;
     if (model.count[EV_REASM_NO_BLOCK] != no_block_before)
       fail("REASM_NO_BLOCK moved around the readout stall");
     expect_no_block("after the readout stall");
+  endtask
+
+  // Review cases M5 and M2: a 1,997-byte whole frame, the largest that 4.1
+  // allows, meets few free blocks while a short whole frame holds a stopped
+  // decap_out. Seven contexts hold 112 blocks and an eighth all but the given
+  // number. Before the large frame, a burst of 51-byte first fragments with
+  // new keys takes one block each. Nothing may be lost and no context freed
+  // for want of a block.
+  task automatic reasm_whole_room(input int free, input int burst);
+    frame_c frames[$];
+    frame_c packets[$];
+    frame_c runt;
+    frame_c longest;
+    int     first_piece;
+    longint no_block_before;
+    longint done_before;
+    longint pass_before;
+
+    no_block_before = model.count[EV_REASM_NO_BLOCK];
+    done_before     = model.count[EV_REASM_DONE];
+    pass_before     = decap_pass_matched;
+
+    // fill all but the free blocks
+    for (int ap = 0; ap < 7; ap++) begin
+      frames.push_back(station_frame(4066, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h1c0));
+      send_decap(decap_piece(ap, frames[ap], 1992, 1992, 0, 16'h1c0));
+    end
+    first_piece = 256 * (16 - free) - 8;
+    frames.push_back(station_frame(first_piece + 982, 0));
+    send_decap(decap_piece(7, frames[7], 0, first_piece, 0, 16'h1c0));
+    drain(20000);
+    if (model.blocks_live != BUFFER_BLOCKS - free || model.contexts.size() != 8)
+      fail($sformatf("stimulus fault: %0d blocks live before the large whole frame",
+                     model.blocks_live));
+
+    // decap_out busy with a frame of two output beats, which the conversion
+    // unit takes in whole, then the burst and the large frame back to back
+    u_decap_sink.stop = 1;
+    send_decap(whole_packet(0, station_frame(32, 0)));
+    wait_cycles(100);
+    runt = station_frame(200, 0);
+    for (int i = 0; i < burst; i++)
+      send_decap(decap_piece(40 + i, runt, 0, 1, 0, 16'h1c1));
+    longest = station_frame(1979, 0);
+    decap_packets(50, longest, 9000, 16'h0, packets);
+    if (packets.size() != 1 || packets[0].size() != 2047)
+      fail("stimulus fault: the large whole frame is not one 2,047-byte packet");
+    send_decap(packets[0]);
+    decap_stall_worst = 0;
+    wait_cycles(1500);
+    if (burst == 0 && decap_stall_worst < 500)
+      fail($sformatf("a 1,997-byte whole frame with %0d blocks free and decap_out busy waits only %0d cycles at decap_in",
+                     free, decap_stall_worst));
+    u_decap_sink.stop = 0;
+    drain(20000);
+
+    // free the burst's contexts by overlap, then complete the rest
+    for (int i = 0; i < burst; i++)
+      send_decap(decap_piece(40 + i, runt, 0, 1, 0, 16'h1c1));
+    for (int ap = 0; ap < 7; ap++)
+      send_decap(decap_piece(ap, frames[ap], 3984, frames[ap].size() - 3984, 1, 16'h1c0));
+    send_decap(decap_piece(7, frames[7], first_piece, frames[7].size() - first_piece, 1,
+                           16'h1c0));
+    drain(20000);
+    if (model.count[EV_REASM_NO_BLOCK] != no_block_before ||
+        model.count[EV_REASM_DONE] - done_before != 8)
+      fail("stimulus fault: the whole-frame room case did not end as planned in the model");
+    if (decap_pass_matched - pass_before != 2)
+      fail($sformatf("%0d of 2 whole frames delivered around %0d free blocks",
+                     decap_pass_matched - pass_before, free));
+    expect_no_block($sformatf("after a large whole frame met %0d free blocks", free));
   endtask
 
   task automatic expect_counter(input int index, input string when);
@@ -1942,6 +2106,72 @@ module cte_tb;
       send_decap(packets[i]);
   endtask
 
+  // Review case S3: 83-byte whole packets alone, back to back, with a single
+  // cycle of decap_out_tready at 0. Each try holds a different cycle of the
+  // six-cycle packet period, counted from a cycle that offers a beat, and the
+  // rate on decap_in must then reach 990 beats in one of the next ten
+  // 1,000-cycle windows.
+  task automatic whole_stream_recovery();
+    longint start;
+    longint beats;
+    longint best;
+    longint sent;
+    longint pass_before;
+    int     back[6];
+
+    pass_before = decap_pass_matched;
+    sent        = 0;
+    for (int i = 0; i < 400; i++, sent++)
+      send_decap(short_whole(i % 8));
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(500);
+    start = decap_in_beats;
+    wait_cycles(1000);
+    beats = decap_in_beats - start;
+    if (beats < 990)
+      fail($sformatf("whole packets alone reach %0d decap_in beats per 1,000 cycles before any held cycle",
+                     beats));
+
+    for (int phase = 0; phase < 6; phase++) begin
+      // a cycle that offers a beat is read a little after the edge that sets it
+      do begin
+        @(posedge clk);
+        #(period_ns / 8);
+      end while (decap_out_tvalid !== 1'b1);
+      repeat (phase)
+        @(posedge clk);
+      u_decap_sink.stop = 1;
+      @(posedge clk);
+      u_decap_sink.stop = 0;
+      if (phase == 0 && (decap_out_tvalid !== 1'b1 || decap_out_tready !== 1'b0))
+        fail("stimulus fault: the held decap_out cycle holds no beat");
+
+      back[phase] = 0;
+      best        = 0;
+      for (int window = 1; window <= 10 && back[phase] == 0; window++) begin
+        for (int i = u_decap_source.pending.size(); i < 400; i++, sent++)
+          send_decap(short_whole(i % 8));
+        start = decap_in_beats;
+        wait_cycles(1000);
+        beats = decap_in_beats - start;
+        if (beats > best)
+          best = beats;
+        if (beats >= 990)
+          back[phase] = window;
+      end
+      if (back[phase] == 0)
+        fail($sformatf("decap_in stays below 990 beats per 1,000 cycles for 10,000 cycles after one held decap_out cycle at phase %0d, best %0d",
+                       phase, best));
+    end
+    note($sformatf("whole packets after one held decap_out cycle: first window at 990 or more for phases 0 to 5: %0d %0d %0d %0d %0d %0d",
+                   back[0], back[1], back[2], back[3], back[4], back[5]));
+    drain(20000);
+    if (decap_pass_matched - pass_before != sent)
+      fail($sformatf("%0d of %0d whole packets delivered around the held cycles",
+                     decap_pass_matched - pass_before, sent));
+  endtask
+
   task automatic test_backpressure();
     setup_standard();
     u_encap_sink.ready_percent   = 60;
@@ -1961,6 +2191,10 @@ module cte_tb;
     drain(60000);
     u_encap_sink.ready_percent = 100;
     u_decap_sink.ready_percent = 100;
+
+    u_decap_source.gap_percent = 0;
+    u_decap_source.frame_gap   = 0;
+    whole_stream_recovery();
     final_checks();
   endtask
 
@@ -2463,36 +2697,345 @@ module cte_tb;
   // Run 11: mixed decap
   // ===========================================================================
 
-  task automatic test_mixed();
-    frame_c fragmented[$];
-    frame_c packets[$];
-    longint beats;
-    int     half;
+  int mixed_whole_sent;
+  int mixed_reasm_sent;
 
-    half = REASM_CONTEXTS / 2;
-    for (int round = 0; round < 6; round++) begin
-      fragmented.delete();
-      for (int ap = 0; ap < half; ap++) begin
-        decap_packets(ap, station_frame(1518, 0), 576, 16'(round), packets);
-        for (int p = 0; p < 3; p++)
-          fragmented.push_back(packets[p]);
+  // whole frames come from tunnels that send no fragments
+  task automatic mixed_whole(input int source, input int shortest, input int longest);
+    frame_c packets[$];
+    decap_packets(32 + source, station_frame(random_range(shortest, longest), source % 2), 9000,
+                  16'h0, packets);
+    send_decap(packets[0]);
+    mixed_whole_sent++;
+  endtask
+
+  // Every tunnel cuts a 1,518-byte frame at a 576-byte MTU. The three fragments
+  // of all tunnels interleave, each followed by a whole frame of any length.
+  task automatic mixed_round_interleaved(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(1518, ap % 2), 576, 16'(round), packets);
+      for (int p = 0; p < 3; p++)
+        pieces.push_back(packets[p]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 3; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[3 * ap + p]);
+        mixed_whole(ap, 60, 1518);
       end
-      for (int p = 0; p < 3; p++) begin
-        for (int ap = 0; ap < half; ap++) begin
-          send_decap(fragmented[3 * ap + p]);
-          decap_packets(20 + ap, station_frame(random_range(60, 1518), ap % 2), 9000,
-                        16'(round), packets);
-          send_decap(packets[0]);
-        end
+    end
+  endtask
+
+  // Review case C4: every tunnel sends a 95-beat first fragment (1,500-byte
+  // MTU), then every tunnel its tail, each fragment followed by a short whole
+  // frame. Each tail completes a frame of about 95 beats.
+  task automatic mixed_round_long_first(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(random_range(1480, 1600), ap % 2), 1500, 16'(round),
+                    packets);
+      if (packets.size() != 2 || packets[0].beats() != 95)
+        fail($sformatf("stimulus fault: %0d pieces, first of %0d beats", packets.size(),
+                       packets[0].beats()));
+      pieces.push_back(packets[0]);
+      pieces.push_back(packets[1]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 2; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[2 * ap + p]);
+        mixed_whole(ap, 60, 128);
       end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Whole frames that meet the buffer readout
+  // ---------------------------------------------------------------------------
+
+  task automatic send_whole(input frame_c packet);
+    send_decap(packet);
+    mixed_whole_sent++;
+  endtask
+
+  // a 4,095-byte 802.11 frame in three fragments
+  task automatic send_longest_reasm(input int ap, input logic [15:0] id);
+    frame_c dot11;
+    dot11 = station_frame(4077, 0);
+    if (dot11.size() != 4095)
+      fail($sformatf("stimulus fault: longest frame of %0d bytes", dot11.size()));
+    send_decap(decap_piece(ap, dot11, 0, 1992, 0, id));
+    send_decap(decap_piece(ap, dot11, 1992, 1992, 0, id));
+    send_decap(decap_piece(ap, dot11, 3984, dot11.size() - 3984, 1, id));
+    mixed_reasm_sent++;
+  endtask
+
+  // Review case S2: every tunnel cuts a 1,600-byte 802.11 frame at a 576-byte
+  // MTU (536, 536 and 528 bytes), and an 83-byte whole packet follows every
+  // fragment.
+  task automatic mixed_round_mtu576(input int round);
+    frame_c pieces[$];
+    frame_c packets[$];
+    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+      decap_packets(ap, station_frame(1582, 0), 576, 16'(round), packets);
+      if (packets.size() != 3)
+        fail($sformatf("stimulus fault: 1,600-byte frame in %0d fragments", packets.size()));
+      for (int p = 0; p < 3; p++)
+        pieces.push_back(packets[p]);
+    end
+    mixed_reasm_sent += REASM_CONTEXTS;
+    for (int p = 0; p < 3; p++) begin
+      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
+        send_decap(pieces[3 * ap + p]);
+        send_whole(short_whole(ap));
+      end
+    end
+  endtask
+
+  // Review case S1: two back-to-back 83-byte whole packets meet the end of the
+  // readout of a 1,518-byte 802.11 frame. The try at offset k sends them so that a lone
+  // packet would leave k cycles before the frame's last beat, for k from 0 to
+  // 9, using latencies measured on a lone packet and a lone frame.
+  task automatic whole_order_sweep();
+    frame_c packets[$];
+    longint straight;
+    longint readout;
+    longint target;
+    longint started;
+    longint accepted;
+    longint whole_in;
+    string  offsets;
+
+    drain(5000);
+    send_whole(short_whole(0));
+    drain(5000);
+    straight = decap_out_first_cycle - decap_in_first_cycle;
+    decap_packets(0, station_frame(1500, 0), 576, 16'h900, packets);
+    foreach (packets[i])
+      send_decap(packets[i]);
+    mixed_reasm_sent++;
+    drain(5000);
+    readout = decap_out_reasm_end - decap_in_last_cycle;
+
+    offsets = "";
+    for (int k = 0; k < 10; k++) begin
+      decap_packets(1 + k % 4, station_frame(1500, 0), 576, 16'(16'h910 + k), packets);
+      accepted = u_decap_source.accepted_frames;
+      foreach (packets[i])
+        send_decap(packets[i]);
+      mixed_reasm_sent++;
+      while (u_decap_source.accepted_frames < accepted + packets.size())
+        @(posedge clk);
+      // posted two cycles ahead, the time the source takes to offer a new frame
+      target = decap_in_last_cycle + readout - straight - k;
+      while (cycle < target - 2)
+        @(posedge clk);
+      started = decap_in_started;
+      send_whole(short_whole(1));
+      send_whole(short_whole(2));
+      while (decap_in_started == started)
+        @(posedge clk);
+      whole_in = decap_in_first_cycle;
+      drain(5000);
+      offsets = {offsets, $sformatf(" %0d", decap_out_reasm_end - (whole_in + straight))};
+    end
+    note($sformatf("whole pair against readout end: straight %0d cycles, readout %0d cycles, offsets%s",
+                   straight, readout, offsets));
+  endtask
+
+  // Review case S1: 24 back-to-back 83-byte whole packets during the readout
+  // of a 4,095-byte frame, all delivered in order, with decap_in_tready
+  // falling on the way.
+  task automatic whole_during_long_readout();
+    longint accepted;
+    accepted = u_decap_source.accepted_frames;
+    send_longest_reasm(5, 16'h940);
+    for (int i = 0; i < 24; i++)
+      send_whole(short_whole(i % 8));
+    while (u_decap_source.accepted_frames < accepted + 3)
+      @(posedge clk);
+    decap_stall_worst = 0;
+    while (u_decap_source.busy())
+      @(posedge clk);
+    if (decap_stall_worst == 0)
+      fail("decap_in_tready never fell while 24 whole packets met a 4,095-byte readout");
+    drain(10000);
+  endtask
+
+  // Review case M1: 51-byte whole packets, one CAPWAP payload byte each,
+  // during a 4,095-byte readout. Every one fails conversion and is counted,
+  // and the good whole frames after them keep their order.
+  task automatic whole_runts_during_readout();
+    capwap_options_t o;
+    frame_c          dot11;
+    longint          bad_before;
+    longint          pass_before;
+
+    bad_before  = model.count[EV_DECAP_CONVERT_BAD];
+    pass_before = decap_pass_matched;
+    send_longest_reasm(6, 16'h950);
+    dot11 = station_frame(200, 0);
+    for (int i = 0; i < 24; i++) begin
+      o = ap_options(32 + i % 8);
+      send_decap(make_capwap(o, dot11, 0, 1));
+    end
+    for (int i = 0; i < 6; i++)
+      mixed_whole(i, 60, 300);
+    drain(10000);
+    if (model.count[EV_DECAP_CONVERT_BAD] - bad_before != 24)
+      fail($sformatf("stimulus fault: %0d of 24 runts fail conversion in the model",
+                     model.count[EV_DECAP_CONVERT_BAD] - bad_before));
+    if (decap_pass_matched - pass_before != 6)
+      fail($sformatf("%0d of 6 whole frames after the runts delivered",
+                     decap_pass_matched - pass_before));
+    expect_counter(EV_DECAP_CONVERT_BAD, "after whole runts during a readout");
+  endtask
+
+  // Review case M3: whole frames that fail conversion, stored behind a
+  // readout among good ones
+  task automatic whole_bad_during_readout();
+    dot11_options_t d;
+    frame_c         packets[$];
+    longint         bad_before;
+    longint         pass_before;
+    bit             bad[10] = '{1, 0, 0, 0, 1, 1, 0, 0, 0, 1};
+
+    bad_before  = model.count[EV_DECAP_CONVERT_BAD];
+    pass_before = decap_pass_matched;
+    decap_packets(7, station_frame(1500, 0), 576, 16'h960, packets);
+    foreach (packets[i])
+      send_decap(packets[i]);
+    mixed_reasm_sent++;
+    foreach (bad[i]) begin
+      if (bad[i]) begin
+        d          = dot11_default();
+        d.control1 = 8'h02;
+        send_malformed(ap_options(40 + i), make_dot11(random_ethernet(random_range(60, 200)), d));
+      end else begin
+        mixed_whole(i, 60, 200);
+      end
+    end
+    drain(10000);
+    if (model.count[EV_DECAP_CONVERT_BAD] - bad_before != 4)
+      fail("stimulus fault: the bad whole frames pass conversion in the model");
+    if (decap_pass_matched - pass_before != 6)
+      fail($sformatf("%0d of 6 good whole frames around bad ones delivered",
+                     decap_pass_matched - pass_before));
+    expect_counter(EV_DECAP_CONVERT_BAD, "after bad whole frames during a readout");
+  endtask
+
+  // every frame sent delivered once, and no drop predicted
+  task automatic mixed_delivered(input string phase, input longint pass_before,
+                                 input longint reasm_before);
+    if (decap_pass_matched - pass_before != mixed_whole_sent)
+      fail($sformatf("%s: %0d of %0d whole frames delivered", phase,
+                     decap_pass_matched - pass_before, mixed_whole_sent));
+    if (decap_reasm_matched - reasm_before != mixed_reasm_sent)
+      fail($sformatf("%s: %0d of %0d fragmented frames delivered", phase,
+                     decap_reasm_matched - reasm_before, mixed_reasm_sent));
+    for (int n = EV_DECAP_MALFORMED; n <= EV_DECAP_CONVERT_BAD; n++)
+      if (n != EV_REASM_DONE && model.count[n] != 0)
+        fail($sformatf("%s: drop counter %s moved", phase, counter_names[n]));
+  endtask
+
+  task automatic test_mixed();
+    longint beats;
+    longint pass_before;
+    longint reasm_before;
+
+    // Throughput. Four rounds of each kind, about 20,000 beats in 520
+    // packets, are queued back to back with C4's first, so a packet waits at
+    // the source through the whole window. The window opens 300 cycles after
+    // the first beat and lasts 10,000 cycles, about two rounds of each kind at
+    // full rate. Half of its packets are fragments, which carry over half of
+    // its beats, and 13 of every 65 fragments are 95-beat first fragments.
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int round = 0; round < 4; round++) begin
+      mixed_round_long_first(2 * round);
+      mixed_round_interleaved(2 * round + 1);
     end
     while (u_decap_source.accepted_beats == 0)
       @(posedge clk);
     wait_cycles(300);
     window_start_beats = decap_in_beats;
-    wait_cycles(4000);
+    gap_last_end       = -1;
+    gap_worst          = 0;
+    gap_cycles         = 0;
+    gap_window         = 1;
+    wait_cycles(10000);
+    gap_window = 0;
     beats = decap_in_beats - window_start_beats;
-    figure("decap_mixed_beats_per_kcycle", beats / 4);
+    if (u_decap_source.pending.size() == 0)
+      fail("mixed traffic ran out inside the throughput window");
+    figure("decap_mixed_beats_per_kcycle", beats / 10);
+    note($sformatf("idle decap_out cycles before frames already received in the mixed window: largest gap %0d, total %0d",
+                   gap_worst, gap_cycles));
+    drain(40000);
+    mixed_delivered("throughput", pass_before, reasm_before);
+    check_counters();
+
+    // Review case S2, for information: all tunnels at a 576-byte MTU with a
+    // short whole packet after every fragment, over 10,000 cycles
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int round = 0; round < 8; round++)
+      mixed_round_mtu576(200 + round);
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = decap_in_beats;
+    wait_cycles(10000);
+    beats = decap_in_beats - window_start_beats;
+    if (u_decap_source.pending.size() == 0)
+      fail("stimulus fault: 576-byte MTU traffic ran out inside its window");
+    figure("decap_mixed576_beats_per_kcycle", beats / 10);
+    drain(40000);
+    mixed_delivered("576-byte MTU", pass_before, reasm_before);
+
+    // review case S1
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    whole_order_sweep();
+    whole_during_long_readout();
+    mixed_delivered("whole frames at a readout", pass_before, reasm_before);
+    check_counters();
+
+    // Back-pressure on decap_out, outside the figure. The first hold is long
+    // enough to fill the buffer, so decap_in must stall and drop nothing.
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    mixed_round_long_first(100);
+    mixed_round_interleaved(101);
+    decap_stall_worst = 0;
+    for (int hold = 0; u_decap_source.busy(); hold++) begin
+      u_decap_sink.ready_percent = random_range(20, 90);
+      wait_cycles(random_range(200, 800));
+      u_decap_sink.stop = 1;
+      wait_cycles(hold == 0 ? 4000 : random_range(300, 2000));
+      u_decap_sink.stop = 0;
+    end
+    u_decap_sink.ready_percent = 100;
+    drain(40000);
+    if (decap_stall_worst < 1000)
+      fail($sformatf("decap_in stalled at most %0d cycles behind a held decap_out",
+                     decap_stall_worst));
+    mixed_delivered("back-pressure", pass_before, reasm_before);
+
+    // review cases M1 and M3, which move DECAP_CONVERT_BAD
+    whole_runts_during_readout();
+    whole_bad_during_readout();
     final_checks();
   endtask
 

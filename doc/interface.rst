@@ -224,10 +224,10 @@ are discarded.
 4.2 Reassembly
 --------------
 
-A packet with F 0 is a whole 802.11 frame and is passed on directly. A packet
-with F 1 is a fragment. Its key is the outer IPv4 source address, the UDP
-source port and the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS``
-contexts (13 in this build). The rules are as follows.
+A packet with F 0 is a whole 802.11 frame (section 4.3). A packet with F 1 is
+a fragment. Its key is the outer IPv4 source address, the UDP source port and
+the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS`` contexts (13 in
+this build). The rules are as follows.
 
 * A fragment whose key matches a live context joins it. Otherwise it takes a
   free context. If there is none, the fragment is dropped and counted in
@@ -261,10 +261,10 @@ contexts (13 in this build). The rules are as follows.
   context.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
   fragment starts in a block of its own. When no block is free and any
-  completed frame still holds a block (waiting or being read out),
-  ``decap_in_tready`` is held at 0 until a block returns. When no block is
-  free and no completed frame holds one, the context is freed, the rest of
-  the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
+  completed frame or stored whole frame still holds a block (waiting or
+  being read out), ``decap_in_tready`` is held at 0 until a block returns.
+  When no block is free and no such frame holds one, the context is freed,
+  the rest of the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
 * Completed frames wait in a readout queue of ``REASM_CONTEXTS`` entries.
   While the queue is full, a fragment that would complete a frame is held
   (``decap_in_tready`` at 0) until an entry is free.
@@ -275,11 +275,55 @@ contexts (13 in this build). The rules are as follows.
   points can run out of blocks and are then counted in ``REASM_NO_BLOCK``.
 
 Completed frames are sent in completion order, each as one frame on
-``decap_out`` with ``tuser`` bit 14 at 1. The order between a reassembled
-frame and an unfragmented one is free. Unfragmented frames keep their order
-among themselves.
+``decap_out`` with ``tuser`` bit 14 at 1.
 
-4.3 802.11 to 802.3
+4.3 Whole frames
+----------------
+
+A whole frame is sent to ``decap_out`` straight from the input while the
+output is free. It is stored in the fragment buffer instead when it would
+otherwise wait, and is then queued for output as a frame of one piece. A
+stored whole frame leaves with the same bytes as a passed one and with
+``tuser`` bit 14 at 0. It takes no reassembly context, has no timeout and is
+not counted in any ``REASM_*`` counter. The rules are as follows.
+
+* The output counts as free when no reassembled or stored frame is being
+  sent or is waiting at the output, ``decap_out`` is not holding beats back,
+  and no earlier whole frame is stored whose first beat has yet to be sent.
+  The choice is made for each frame when its first payload beat reaches the
+  end of the input pipeline, and again in every cycle that this beat waits.
+* Whole frames leave in the order in which they arrived. Once one whole frame
+  is stored, every later whole frame is stored too, or waits, until the
+  first beats of all stored ones have been sent. The order between a whole
+  frame and a reassembled frame is free.
+* A stored whole 802.11 frame of ``L`` bytes starts in a block of its own
+  and takes ``ceil(L / 256)`` blocks. With packets of at most 2,047 bytes
+  (4.1) a whole frame has at most 1,997 bytes (IHL 5, HLEN 2) and takes at
+  most 8 blocks. The room test below uses the frame's own block count, so a
+  frame of up to 4,045 bytes (16 blocks), as a 4,095-byte packet would carry,
+  is handled in the same way.
+* A whole frame is stored only while the free blocks exceed its own block
+  count by at least 3 and the whole-frame queue (16 entries) has room.
+  Otherwise the frame waits at the input until the output is free or room
+  appears, and ``decap_in_tready`` falls to 0 once the input pipeline is full.
+  A whole frame is never dropped for want of room.
+* Fragments and stored whole frames share the 128 blocks, each taking a
+  block when it needs one. Completed frames wait in the readout queue of
+  ``REASM_CONTEXTS`` entries and stored whole frames in a queue of their own.
+  When both queues hold a frame, the readout takes them in turn.
+* A stored whole frame waits only for ``decap_out``. With ``decap_out`` held,
+  the buffer or the whole-frame queue fills and ``decap_in_tready`` stays at
+  0, with no context freed and no frame dropped. Once ``decap_out`` takes
+  beats again, stored frames leave and return their blocks, and the waiting
+  fragment or whole frame goes on. This holds with every context holding a
+  part of a frame, because a whole frame is only started in the buffer when
+  all its blocks are free, so it never waits half written.
+* With ``decap_out`` ready in every cycle, whole frames between the fragments
+  of ``REASM_CONTEXTS`` interleaved access points keep ``decap_in`` at one
+  beat per cycle while the frames waiting for output fit in the free blocks
+  and both queues (*Kowmung-CTE design review*, case C4).
+
+4.4 802.11 to 802.3
 -------------------
 
 The 802.11 frame (whole or reassembled) must be a data frame from a station:
@@ -360,7 +404,7 @@ n   Name                 Counts
 10  REASM_NO_CONTEXT     fragments that found no free context
 11  REASM_NO_BLOCK       contexts freed for want of a block
 12  REASM_FLUSH          contexts freed by an MBIST start
-13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.3
+13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.4
 === ==================== ==================================================
 
 5.4 Interrupts
@@ -373,7 +417,7 @@ n   Name                 Counts
 Bit Set by
 === ==========================================
 0   a station miss
-1   a malformed packet or frame (4.1, 4.3)
+1   a malformed packet or frame (4.1, 4.4)
 2   a reassembly timeout
 3   a reassembly error
 4   a fragment without a free context
@@ -446,8 +490,10 @@ unknown or zero, so software loads both tables before it sets
 Writing 1 to ``MBIST_CTRL`` starts the memory BIST. The engine first lets
 each input finish the frame in progress (up to its ``tlast``), then holds both
 inputs' ``tready`` at 0 and lets both directions drain, including the
-completed frames waiting for output. Each live reassembly context is then
-freed and counted in ``REASM_FLUSH``. A March C- test then runs on all ten
+completed frames and the stored whole frames waiting for output. These leave
+on ``decap_out`` as in normal operation, so the drain lasts as long as
+``decap_out`` holds them back. Each live reassembly context is then freed and
+counted in ``REASM_FLUSH``. A March C- test then runs on all ten
 macros in parallel at the ``clk`` rate. ``MBIST_STATUS`` shows running, then
 done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
@@ -466,7 +512,8 @@ test, drain included, and a start written while it is 1 is ignored.
 which is eight ``pclk`` periods and 44 ``clk`` periods. The domain is reset
 at once when ``rst_n`` falls: from then on no stream port accepts or offers a
 transfer, apart from a transfer on a ``clk`` edge less than the bounded
-reset-to-port delay after the fall. Frames in flight are lost. The
+reset-to-port delay after the fall. Frames in flight are lost, including
+completed frames and stored whole frames in the fragment buffer. The
 ``pclk`` side learns of the reset through a synchronizer, completes any
 access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
 only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
@@ -483,7 +530,8 @@ after ``presetn`` rises, through its synchronizer, so an access set up
 earlier is answered no sooner than the third edge. An access in progress is
 abandoned. A register write whose
 request had already reached the ``clk`` domain takes effect, any other does
-not. Stream traffic and the ``clk`` registers are not affected.
+not. Stream traffic and the ``clk`` registers are not affected, and stored
+whole frames and reassembly contexts keep their contents.
 
 8.3 Both resets
 ---------------
@@ -506,8 +554,14 @@ counter write and counter event              the counter is cleared, then counts
 table write and a lookup of the same entry   the lookup that reads the macro first wins
                                              (6.3), and never sees half an entry
 fragment match and timeout of that context   the timeout wins (4.2)
-reassembled and unfragmented frame both      order free, and each source keeps its own
-ready for ``decap_out``                      order
+reassembled and whole frame both ready for   order free; reassembled frames keep their
+``decap_out``                                completion order and whole frames their
+                                             arrival order (4.2, 4.3)
+fragment and whole frame both needing free   first come; the later one waits with
+blocks                                       ``decap_in_tready`` at 0 while a stored or
+                                             completed frame holds a block (4.2, 4.3)
+timeout of a context and a stored whole      the context is freed; the whole frame is
+frame                                        not affected (4.3)
 MBIST start and traffic                      the frames in progress finish, then the
                                              inputs close (7)
 MBIST start and a table command in flight    the command completes first

@@ -146,17 +146,74 @@ back-to-back short frames still keep the output busy.
 ------------------------
 
 The decap ingress checks and strips the outer headers and realigns the
-CAPWAP payload to lane 0. A whole 802.11 frame passes to the conversion unit.
-A fragment goes to ``cte_reasm``, which matches its key against every live
-context in one cycle, allocates a free context for a new key and writes the
-fragment into the buffer. The buffer is managed in blocks of 8 lines (256
-bytes) from a free list of 128. Each fragment starts in a block of its own
-and is described by a descriptor (offset, length, first block). A completed
-context hands its descriptors to a readout queue and is free at once, so
-``REASM_CONTEXTS`` access points can interleave fragments at full rate.
-Readout runs in completion order, reads each frame's fragments in offset
-order, joins them at a lane offset of 0 or 8 bytes and returns each block
-after its last line is read.
+CAPWAP payload to lane 0. A fragment goes to ``cte_reasm``, which matches its
+key against every live context in one cycle, allocates a free context for a
+new key and writes the fragment into the buffer. The buffer is managed in
+blocks of 8 lines (256 bytes) from a free list of 128. Each fragment starts
+in a block of its own and is described by a descriptor (offset, length,
+first block). A completed context hands its descriptors to a readout queue
+and is free at once, so ``REASM_CONTEXTS`` access points can interleave
+fragments at full rate. Readout runs in completion order, reads each frame's
+fragments in offset order, joins them at a lane offset of 0 or 8 bytes and
+returns each block after its last line is read.
+
+A whole 802.11 frame goes straight to the conversion unit while its output
+is free. Otherwise it is written into the buffer through ``cte_reasm`` as a
+frame of one descriptor, so that ``decap_in`` need not wait while a
+reassembled frame is read out (96 beats for a 1,518-byte frame). The route
+is held in a flop of the ingress output register. It is loaded on the edge
+that loads the frame's first payload beat into that register, and again on
+every edge at which that beat is still waiting, so the first beat transfers
+on the next edge at the earliest, as it did before. The choice uses only the
+flags in the next table, each registered in the unit that makes it, so it
+adds no logic to the key match or to the bank arbitration.
+
+================= ===================== ========================================
+Flag              From                  Meaning
+================= ===================== ========================================
+``pass_open``     ``cte_decap_convert`` no reassembled or stored frame is being
+                                        taken or offered, and the output skid
+                                        register is empty
+``whole_pending`` ``cte_reasm``         a stored whole frame has not yet sent
+                                        its first beat to the conversion unit
+``whole_room``    ``cte_reasm``         the whole-frame queue has room
+``free_blocks``   ``cte_reasm``         number of free blocks, up to three
+                                        cycles old
+================= ===================== ========================================
+
+A whole frame goes straight when ``pass_open`` is 1 and no whole frame is
+pending, counting one that the output register is sending to the buffer in
+that cycle. It is otherwise stored when ``whole_room`` is 1 and
+``free_blocks`` exceeds its own block count by at least 3, and otherwise it
+waits. Whole frames therefore keep their order: one that goes straight
+follows every stored one into the merge. The merge of the conversion unit
+takes a whole frame offered straight first at a frame boundary, because that
+frame was sent only after ``pass_open`` showed no other frame, so a
+reassembled frame waits behind at most one such frame.
+
+``free_blocks`` is a two-stage registered sum of the free map (eight groups
+of 16 blocks, then the eight group counts), so it lags the map by up to three
+cycles. In three cycles the writer takes at most two blocks, because first
+beats in ``cte_reasm`` are at least three cycles apart and a packet takes a
+further block only every 16 beats. A stored frame starts writing only after
+the packets before it have been written, and no other packet writes while it
+does, so the margin of three blocks makes every block that it needs free
+when it starts. A whole frame is therefore never left half written for want
+of a block, and stored whole frames wait for nothing but ``decap_out``.
+
+In ``cte_reasm`` a whole frame uses the writer but not the key pipeline. Its
+first beat sets the writer to store with the decision already made, so it
+takes no context, can never match a key and holds no later fragment back for
+a decision. Its blocks are taken like a fragment's but are bound to no
+context, so neither a timeout nor an error can free them. After its last
+beat its length and first block enter a whole-frame queue of 16 entries. A
+reassembled 1,518-byte frame leaves in 95 beats, in which ``decap_in`` can
+bring at most 16 whole frames of the smallest size (83-byte packets of six
+beats), so 16 entries cover one such readout. The readout takes the readout
+queue and the whole-frame queue in turn when both hold a frame, reads a
+whole frame as a frame of one descriptor and marks it, so that the
+conversion unit sends it with ``tuser`` bit 14 at 0. The largest whole frame
+that the interface allows has 1,997 bytes and takes 8 blocks.
 
 4 Memories
 ==========
@@ -317,3 +374,19 @@ From the freeze on, a change of the RTL needs a reason from a report, a
 review or a failing test, and the outline of section 7.1 stays as it is.
 Mixed decap traffic (review case C4 in *Kowmung-CTE design review*) is known
 to stay below one beat per cycle at the freeze and is listed in the README.
+
+9.1 Changes after the freeze
+----------------------------
+
+The changes made after the freeze are listed in the next table.
+
+=================================== ==========================================
+Change                              Reason
+=================================== ==========================================
+whole frames stored in the fragment bench run ``mixed`` reads 818 decap beats
+buffer when the output is busy      per 1,000 cycles against the goal
+(section 3.3)                       ``bench_decap_mixed_beats_per_kcycle`` of
+                                    at least 990, because a whole frame that
+                                    meets a readout waits and stalls
+                                    ``decap_in`` (review case C4)
+=================================== ==========================================

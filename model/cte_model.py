@@ -70,6 +70,11 @@ FRAME_LENGTH_MAX = 4095
 DECAP_PACKET_MAX = 2047
 COUNTER_MAX = 0xFFFFFFFF
 
+# Ethernet, IPv4 without options, UDP and a CAPWAP header of HLEN 2
+DECAP_OVERHEAD_MIN = 14 + 20 + 8 + 8
+WHOLE_FRAME_MAX = DECAP_PACKET_MAX - DECAP_OVERHEAD_MIN
+WHOLE_BLOCK_MARGIN = 3
+
 
 class PortClosed(Exception):
     pass
@@ -120,6 +125,37 @@ def mac_value(text):
 
 
 # -----------------------------------------------------------------------------
+# Whole frames in the fragment buffer
+# -----------------------------------------------------------------------------
+
+def whole_blocks(length, block_bytes=256):
+    """Blocks that a stored whole 802.11 frame of length bytes takes."""
+    return -(-length // block_bytes)
+
+
+def whole_route(output_free, pending, free_blocks, length, queue_room):
+    """Route of a whole frame: 'straight', 'store' or 'wait'."""
+    if output_free and not pending:
+        return "straight"
+    if queue_room and free_blocks >= whole_blocks(length) + WHOLE_BLOCK_MARGIN:
+        return "store"
+    return "wait"
+
+
+def decap_order_ok(sent, observed):
+    """Check an order seen on decap_out against the model's output.
+
+    sent is the model's list of (frame, tuser) in decap_in order. Reassembled
+    frames (tuser bit 14) keep their order, and so do whole frames; the two
+    kinds may interleave in any way.
+    """
+    def kind(results, reassembled):
+        return [result for result in results if bool(result[1] >> 14 & 1) == reassembled]
+    return (len(sent) == len(observed)
+            and all(kind(observed, flag) == kind(sent, flag) for flag in (False, True)))
+
+
+# -----------------------------------------------------------------------------
 # Reassembly context
 # -----------------------------------------------------------------------------
 
@@ -144,6 +180,7 @@ class CteModel:
         self.fragments_max = package_parameter("REASM_MAX_FRAGS")
         self.blocks_total = package_parameter("BUFFER_BLOCKS")
         self.block_bytes = package_parameter("BLOCK_LINES") * LINE_BYTES
+        self.whole_queue = package_parameter("WHOLE_QUEUE_DEPTH")
         self.reset()
 
     def reset(self):
@@ -376,6 +413,9 @@ class CteModel:
             self.event("DECAP_MALFORMED", IRQ_MALFORMED)
             return []
         key, fragment, last, offset, payload = parsed
+
+        # A whole frame takes no context, whether it goes straight or is
+        # stored, and leaves with the same bytes either way.
         if not fragment:
             return self.convert(payload, False)
         dot11 = self.reassemble(key, last, offset, payload)
@@ -462,7 +502,11 @@ class CteModel:
     # -------------------------------------------------------------------------
 
     def mbist_start(self):
-        """Flush and test at once; the model has no traffic in flight to drain."""
+        """Flush and test at once; the model has no traffic in flight to drain.
+
+        Completed and stored whole frames have left before the flush, so only
+        live contexts are counted.
+        """
         for key in list(self.contexts):
             self.release(key)
             self.event("REASM_FLUSH")

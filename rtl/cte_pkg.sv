@@ -13,6 +13,8 @@ package cte_pkg;
   parameter int REASM_MAX_FRAGS  = 4;
   parameter int BUFFER_BLOCKS    = 128;
   parameter int BLOCK_LINES      = 8;
+  parameter int WHOLE_QUEUE_DEPTH = 16;
+  parameter int WHOLE_BLOCK_MARGIN = 3;
   parameter int BUFFER_LINES     = 1024;
   parameter int NEXTHOPS         = 16;
 

@@ -14,9 +14,11 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import frames
-from model.cte_model import (COUNTER_NAMES, REGISTERS, CteModel,
-                             PortClosed, capwap_header, ipv4_checksum,
-                             main, ones_sum, package_parameter)
+from model.cte_model import (COUNTER_NAMES, REGISTERS, WHOLE_BLOCK_MARGIN,
+                             WHOLE_FRAME_MAX, CteModel, PortClosed,
+                             capwap_header, decap_order_ok, ipv4_checksum,
+                             main, ones_sum, package_parameter, whole_blocks,
+                             whole_route)
 
 CASES = ROOT / "tests" / "cases"
 R = REGISTERS
@@ -515,11 +517,83 @@ def test_whole_frame_passes_live_contexts():
     assert len(model.contexts) == 1
 
 
+# -----------------------------------------------------------------------------
+# Whole frames and the fragment buffer
+# -----------------------------------------------------------------------------
+
+def test_whole_frame_sizes():
+    assert CteModel().whole_queue == 16
+    assert WHOLE_BLOCK_MARGIN == package_parameter("WHOLE_BLOCK_MARGIN")
+    assert WHOLE_FRAME_MAX == 1997 and whole_blocks(WHOLE_FRAME_MAX) == 8
+    assert [whole_blocks(length) for length in (33, 256, 257, 2048, 2049, 4045)] == [1, 1, 2, 8, 9, 16]
+
+
+def test_largest_whole_frame_passes():
+    dot11 = uplink_dot11(WHOLE_FRAME_MAX - 32)
+    packet = frames.capwap_packet(dot11)
+    assert len(dot11) == WHOLE_FRAME_MAX and len(packet) == 2047
+    model = hand_model()
+    assert model.decap(packet, 0) == [(expected_frame(dot11), WHOLE_FRAME_MAX - 18)]
+    too_long = frames.capwap_packet(uplink_dot11(WHOLE_FRAME_MAX - 31))
+    assert model.decap(too_long, 1) == [] and model.counters["DECAP_MALFORMED"] == 1
+
+
+@pytest.mark.parametrize("output_free, pending, free_blocks, length, room, route", [
+    (True,  False, 0,   100,  False, "straight"),
+    (True,  True,  128, 100,  True,  "store"),
+    (False, False, 4,   100,  True,  "store"),
+    (False, False, 3,   100,  True,  "wait"),
+    (False, False, 11,  1997, True,  "store"),
+    (False, False, 10,  1997, True,  "wait"),
+    (False, False, 128, 100,  False, "wait"),
+    (True,  True,  0,   100,  True,  "wait"),
+])
+def test_whole_route(output_free, pending, free_blocks, length, room, route):
+    assert whole_route(output_free, pending, free_blocks, length, room) == route
+
+
+def test_whole_frames_take_no_context():
+    model = hand_model()
+    clock = Clock()
+    keys = range(model.contexts_max)
+    decap_all(model, [fragment(DOT11, 0, 512, src_port=port) for port in keys], clock)
+    blocks = model.free_blocks
+    whole = [frames.capwap_packet(uplink_dot11(60 + 50 * n), src_port=n, fragment_id=n)
+             for n in range(3 * model.contexts_max)]
+    results = decap_all(model, whole, clock)
+    assert len(results) == len(whole) and all(not tuser >> 14 & 1 for _, tuser in results)
+    assert len(model.contexts) == model.contexts_max and model.free_blocks == blocks
+    assert not any(value for name, value in model.counters.items() if name.startswith("REASM"))
+    lasts = [fragment(DOT11, 512, len(DOT11), last=1, src_port=port) for port in keys]
+    assert len(decap_all(model, lasts, clock)) == model.contexts_max
+
+
+def test_decap_order_check():
+    model = hand_model()
+    clock = Clock()
+    sent = []
+    for n in range(3):
+        dot11 = uplink_dot11(1000 + 8 * n)
+        sent += model.decap(fragment(dot11, 0, 512, fragment_id=n), clock())
+        sent += model.decap(frames.capwap_packet(uplink_dot11(80 + n)), clock())
+        sent += model.decap(fragment(dot11, 512, len(dot11), last=1, fragment_id=n), clock())
+    whole = [result for result in sent if not result[1] >> 14 & 1]
+    reassembled = [result for result in sent if result[1] >> 14 & 1]
+    assert len(whole) == 3 and len(reassembled) == 3
+    assert decap_order_ok(sent, sent)
+    assert decap_order_ok(sent, reassembled + whole)
+    assert decap_order_ok(sent, whole[:1] + reassembled + whole[1:])
+    assert not decap_order_ok(sent, [whole[1], whole[0], whole[2]] + reassembled)
+    assert not decap_order_ok(sent, whole + reassembled[:2])
+    assert not decap_order_ok(sent, whole + [reassembled[0], reassembled[0], reassembled[2]])
+
+
 def test_mbist_flush():
     model = hand_model()
     model.write_register(R["IRQ_ENABLE"], 1 << 6)
     clock = Clock()
     decap_all(model, [fragment(DOT11, 0, 512, src_port=port) for port in (1, 2, 3)], clock)
+    model.decap(UPLINK, clock())
     model.write_register(R["MBIST_CTRL"], 1)
     assert model.counters["REASM_FLUSH"] == 3 and not model.contexts
     assert model.free_blocks == model.blocks_total

@@ -16,7 +16,7 @@ module cte_reasm
   input  cfg_t                  cfg,
   input  logic                  tick,
 
-  // Fragments from the decap ingress
+  // Fragments and stored whole frames (frag_meta.frag 0) from the decap ingress
   input  logic                  frag_valid,
   output logic                  frag_ready,
   input  logic [DATA_BITS-1:0]  frag_data,
@@ -36,6 +36,11 @@ module cte_reasm
   output decap_meta_t           reasm_meta,
 
   output logic [EVENTS-1:0]     events,
+
+  // Route flags for whole frames, registered
+  output logic                  whole_pending,
+  output logic                  whole_room,
+  output logic [7:0]            free_blocks,
 
   input  logic                  flush_request,
   output logic                  flush_done,
@@ -100,9 +105,13 @@ module cte_reasm
   logic                   flushing;
   logic                   queue_room;
   logic                   queue_busy;
+  logic                   first_room;
+  logic                   whole_packet;
   logic                   head_valid;
   logic                   reading;
   logic                   finish_now;
+  logic                   finish_frame;
+  logic                   finish_whole;
   logic                   can_free;
 
   logic                   free_valid;
@@ -121,19 +130,24 @@ module cte_reasm
   logic                   write_decided;
   logic                   write_complete;
   logic                   write_finished;
+  logic                   write_whole;
 
   logic                   need_block;
   logic                   block_stall;
   logic                   block_short;
 
-  // A block comes back from the readout or the refill, so wait for it.
-  assign can_free    = head_valid || reading || queue_busy || finish_now;
-  assign need_block  = !in_fragment || (write_need_block && write_mode != WRITE_DROP);
-  assign block_stall = need_block && !free_valid && (free_refill || can_free);
-  assign block_short = need_block && !free_valid && !free_refill && !can_free;
+  // A block comes back from the readout or the refill, so wait for it. A
+  // whole frame always waits, since it is routed here only with its blocks
+  // free.
+  assign whole_packet = in_fragment ? write_whole : !frag_meta.frag;
+  assign can_free     = head_valid || reading || queue_busy || finish_now;
+  assign need_block   = !in_fragment || (write_need_block && write_mode != WRITE_DROP);
+  assign block_stall  = need_block && !free_valid && (free_refill || can_free || whole_packet);
+  assign block_short  = need_block && !free_valid && !free_refill && !can_free && !whole_packet;
+  assign first_room   = frag_meta.frag ? queue_room : whole_room;
 
   assign frag_ready = active && !flushing && !block_stall
-                   && (in_fragment || (!decide_busy && queue_room));
+                   && (in_fragment || (!decide_busy && first_room));
   assign accept     = frag_valid && frag_ready;
   assign first_beat = accept && !in_fragment;
 
@@ -167,7 +181,7 @@ module cte_reasm
       release_ctx = write_ctx;
     end else if (decide_release) begin
       release_ctx = decide_release_ctx;
-    end else if (finish_now) begin
+    end else if (finish_frame) begin
       release_free = 1'b0;
       release_ctx  = write_ctx;
     end else if (!timeout_fire) begin
@@ -175,7 +189,7 @@ module cte_reasm
     end
   end
 
-  assign release_hits_writer = release_valid && release_free && in_fragment
+  assign release_hits_writer = release_valid && release_free && in_fragment && !write_whole
                             && write_mode == WRITE_STORE && release_ctx == write_ctx;
 
   // ---------------------------------------------------------------------------
@@ -227,6 +241,7 @@ module cte_reasm
       write_decided    <= 1'b0;
       write_complete   <= 1'b0;
       write_finished   <= 1'b0;
+      write_whole      <= 1'b0;
       write_line       <= '0;
       write_upper      <= 1'b0;
     end else begin
@@ -236,12 +251,21 @@ module cte_reasm
         write_need_block <= beat_upper && beat_line == 3'd7;
         write_ended      <= frag_last;
       end
+      // A whole frame needs no decision: it is stored and complete at once.
       if (first_beat) begin
-        write_mode     <= free_valid ? WRITE_HOLD : WRITE_DROP;
-        write_no_block <= !free_valid;
-        write_decided  <= 1'b0;
-        write_complete <= 1'b0;
+        write_whole    <= !frag_meta.frag;
         write_finished <= 1'b0;
+        if (frag_meta.frag) begin
+          write_mode     <= free_valid ? WRITE_HOLD : WRITE_DROP;
+          write_no_block <= !free_valid;
+          write_decided  <= 1'b0;
+          write_complete <= 1'b0;
+        end else begin
+          write_mode     <= WRITE_STORE;
+          write_no_block <= 1'b0;
+          write_decided  <= 1'b1;
+          write_complete <= 1'b1;
+        end
       end else begin
         if (write_release || release_hits_writer) begin
           write_mode <= WRITE_DROP;
@@ -275,6 +299,19 @@ module cte_reasm
   assign finish_now = write_ended && write_decided && write_complete && !write_finished
                    && write_mode == WRITE_STORE;
 
+  logic [LEN_BITS-1:0]    whole_length;
+  logic [6:0]             whole_block;
+
+  assign finish_frame = finish_now && !write_whole;
+  assign finish_whole = finish_now && write_whole;
+
+  always_ff @(posedge clk) begin
+    if (first_beat && !frag_meta.frag) begin
+      whole_length <= frag_meta.length;
+      whole_block  <= free_block;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Decision stage 0: fragment header
   // ---------------------------------------------------------------------------
@@ -292,12 +329,12 @@ module cte_reasm
     if (rst || flushing) begin
       stage0_valid <= 1'b0;
     end else begin
-      stage0_valid <= first_beat;
+      stage0_valid <= first_beat && frag_meta.frag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_beat) begin
+    if (first_beat && frag_meta.frag) begin
       stage0_ip     <= frag_meta.src_ip;
       stage0_port   <= frag_meta.src_port;
       stage0_id     <= frag_meta.frag_id;
@@ -610,7 +647,7 @@ module cte_reasm
   // The registered choice is checked again, because the context may have
   // been released in the cycle it was chosen.
   assign timeout_fire = timeout_valid && !flushing && timeout_select[timeout_ctx]
-                     && !write_release && !decide_release && !finish_now;
+                     && !write_release && !decide_release && !finish_frame;
 
   // ---------------------------------------------------------------------------
   // Context updates
@@ -694,7 +731,7 @@ module cte_reasm
   logic readout_busy;
 
   assign flush_start = flush_request && !flushing && !flush_seen && !decide_busy && !in_fragment
-                    && !finish_now && !queue_busy && !head_valid && !readout_busy;
+                    && !finish_now && !queue_busy && !head_valid && !readout_busy && !whole_pending;
   assign flush_last  = flush_index == CTX_BITS'(CTX - 1);
 
   always_ff @(posedge clk) begin
@@ -729,7 +766,7 @@ module cte_reasm
       events <= '0;
     end else begin
       events                      <= '0;
-      events[EV_REASM_DONE]       <= finish_now;
+      events[EV_REASM_DONE]       <= finish_frame;
       events[EV_REASM_TIMEOUT]    <= timeout_fire;
       events[EV_REASM_ERROR]      <= event_error;
       events[EV_REASM_NO_CONTEXT] <= event_no_context;
@@ -746,6 +783,7 @@ module cte_reasm
   logic [6:0]             return_block;
   logic [6:0]             link_block;
   logic [6:0]             link_next;
+  logic                   blocks_busy;
 
   cte_reasm_blocks u_blocks (
     .clk           (clk),
@@ -754,7 +792,7 @@ module cte_reasm
     .free_block    (free_block),
     .free_refill   (free_refill),
     .take          (take),
-    .take_bound    (in_fragment && write_mode == WRITE_STORE),
+    .take_bound    (in_fragment && write_mode == WRITE_STORE && !write_whole),
     .take_owner    (write_ctx),
     .take_link     (in_fragment),
     .take_previous (write_block),
@@ -770,6 +808,8 @@ module cte_reasm
     .release_ctx   (release_ctx),
     .link_block    (link_block),
     .link_next     (link_next),
+    .free_count    (free_blocks),
+    .busy          (blocks_busy),
     .flush         (flushing && flush_last)
   );
 
@@ -777,6 +817,7 @@ module cte_reasm
   // Readout queue
   // ---------------------------------------------------------------------------
 
+  logic                           head_whole;
   logic [LEN_BITS-1:0]            head_frame_length;
   logic [1:0]                     head_last_index;
   logic [FRAGS-1:0][9:0]          head_qwords;
@@ -786,7 +827,7 @@ module cte_reasm
   cte_reasm_queue u_queue (
     .clk               (clk),
     .rst               (rst),
-    .load              (finish_now),
+    .load              (finish_frame),
     .load_count        (read_count),
     .load_frame_length (read_frame_length),
     .load_start8       (read_start8),
@@ -794,7 +835,12 @@ module cte_reasm
     .load_block        (read_block),
     .room              (queue_room),
     .busy              (queue_busy),
+    .whole_load        (finish_whole),
+    .whole_length      (whole_length),
+    .whole_block       (whole_block),
+    .whole_room        (whole_room),
     .head_valid        (head_valid),
+    .head_whole        (head_whole),
     .head_frame_length (head_frame_length),
     .head_last_index   (head_last_index),
     .head_qwords       (head_qwords),
@@ -842,6 +888,7 @@ module cte_reasm
     .clk               (clk),
     .rst               (rst),
     .head_valid        (head_valid),
+    .head_whole        (head_whole),
     .head_frame_length (head_frame_length),
     .head_last_index   (head_last_index),
     .head_qwords       (head_qwords),
@@ -869,17 +916,41 @@ module cte_reasm
   );
 
   // ---------------------------------------------------------------------------
-  // Exclusive users of the release and read ports
+  // Exclusive users of the release and read ports, whole frames never short
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(stage1_valid && finish_now));
-      assert (!(write_release && (decide_release || finish_now)));
-      assert (!(decide_release && finish_now));
+      assert (!(stage1_valid && finish_frame));
+      assert (!((in_fragment || frag_valid) && whole_packet && need_block && !free_valid && !free_refill));
+      assert (!(write_release && (decide_release || finish_frame)));
+      assert (!(decide_release && finish_frame));
       assert (!(in_fragment && write_need_block && write_mode == WRITE_HOLD));
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Stored whole frames not yet started on the output
+  // ---------------------------------------------------------------------------
+
+  localparam int PENDING_BITS = $clog2(WHOLE_QUEUE_DEPTH + 4);
+
+  logic [PENDING_BITS-1:0] pending_count;
+  logic                    whole_in;
+  logic                    whole_out;
+
+  assign whole_in  = first_beat && !frag_meta.frag;
+  assign whole_out = reasm_valid && reasm_ready && reasm_first && !reasm_meta.frag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_count <= '0;
+    end else begin
+      pending_count <= pending_count + PENDING_BITS'(whole_in) - PENDING_BITS'(whole_out);
+    end
+  end
+
+  assign whole_pending = pending_count != '0;
 
   // ---------------------------------------------------------------------------
   // Wake
@@ -890,6 +961,6 @@ module cte_reasm
   assign wake = frag_valid || flush_request || bist.sel
              || (tick_event && |ctx_open) || (|timeout_select) || (|(ctx_live & ~ctx_open))
              || in_fragment || decide_busy || queue_busy || head_valid || readout_busy
-             || buffer_busy || flushing || flush_done || (|events);
+             || buffer_busy || blocks_busy || flushing || flush_done || (|events);
 
 endmodule

@@ -38,6 +38,10 @@ module cte_reasm_blocks
   input  logic [6:0]                 link_block,
   output logic [6:0]                 link_next,
 
+  // Free blocks for the whole-frame route, up to three cycles old
+  output logic [7:0]                 free_count,
+  output logic                       busy,
+
   input  logic                       flush
 );
 
@@ -177,5 +181,36 @@ module cte_reasm_blocks
 
   assign free_any    = |group_any;
   assign free_refill = took || freed || (release_pending && release_pending_free);
+
+  // ---------------------------------------------------------------------------
+  // Free count
+  // ---------------------------------------------------------------------------
+
+  // Two registered stages keep the 128-bit sum off the take path. The count
+  // lags the map by up to three cycles, which the route margin covers.
+  logic [GROUPS-1:0][4:0] group_ones;
+  logic [GROUPS-1:0][4:0] group_count;
+  logic [7:0]             count_sum;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_ones[g] = '0;
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        group_ones[g] = group_ones[g] + 5'(free_map[g*GROUP_SIZE + j]);
+      end
+    end
+    count_sum = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      count_sum = count_sum + 8'(group_count[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_count <= group_ones;
+    free_count  <= count_sum;
+  end
+
+  // The map changed within the last two cycles, so the count still moves.
+  assign busy = took || freed || release_pending;
 
 endmodule

@@ -19,8 +19,15 @@ module cte_reasm_queue
   output logic                                 room,
   output logic                                 busy,
 
+  // Stored whole frame, sampled on whole_load
+  input  logic                                 whole_load,
+  input  logic [LEN_BITS-1:0]                  whole_length,
+  input  logic [6:0]                           whole_block,
+  output logic                                 whole_room,
+
   // Queue head, fragments in offset order
   output logic                                 head_valid,
+  output logic                                 head_whole,
   output logic [LEN_BITS-1:0]                  head_frame_length,
   output logic [1:0]                           head_last_index,
   output logic [REASM_MAX_FRAGS-1:0][9:0]      head_qwords,
@@ -141,6 +148,7 @@ module cte_reasm_queue
   logic [INDEX_BITS-1:0]                  tail;
   logic [INDEX_BITS-1:0]                  head;
   logic [COUNT_BITS-1:0]                  count;
+  logic                                   frame_pop;
 
   always_ff @(posedge clk) begin
     if (sorted_valid) begin
@@ -160,18 +168,12 @@ module cte_reasm_queue
       if (sorted_valid) begin
         tail <= (tail == INDEX_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
-      if (pop) begin
+      if (frame_pop) begin
         head <= (head == INDEX_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
-      count <= count + COUNT_BITS'(sorted_valid) - COUNT_BITS'(pop);
+      count <= count + COUNT_BITS'(sorted_valid) - COUNT_BITS'(frame_pop);
     end
   end
-
-  assign head_valid        = count != '0;
-  assign head_frame_length = entry_frame_length[head];
-  assign head_last_index   = entry_last_index[head];
-  assign head_qwords       = entry_qwords[head];
-  assign head_block        = entry_block[head];
 
   // Room for what the sort stages hold, a frame finishing, the next fragment
   // and one more, because the flag is a cycle late.
@@ -187,5 +189,102 @@ module cte_reasm_queue
     end
   end
   assign busy = sample_valid || sorted_valid;
+
+  // ---------------------------------------------------------------------------
+  // Whole-frame queue
+  // ---------------------------------------------------------------------------
+
+  localparam int WHOLE_DEPTH      = WHOLE_QUEUE_DEPTH;
+  localparam int WHOLE_INDEX_BITS = $clog2(WHOLE_DEPTH);
+  localparam int WHOLE_COUNT_BITS = $clog2(WHOLE_DEPTH + 1);
+
+  logic [WHOLE_DEPTH-1:0][LEN_BITS-1:0]   whole_entry_length;
+  logic [WHOLE_DEPTH-1:0][6:0]            whole_entry_block;
+  logic [WHOLE_INDEX_BITS-1:0]            whole_tail;
+  logic [WHOLE_INDEX_BITS-1:0]            whole_head;
+  logic [WHOLE_COUNT_BITS-1:0]            whole_count;
+  logic                                   whole_pop;
+
+  always_ff @(posedge clk) begin
+    if (whole_load) begin
+      whole_entry_length[whole_tail] <= whole_length;
+      whole_entry_block[whole_tail]  <= whole_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      whole_tail  <= '0;
+      whole_head  <= '0;
+      whole_count <= '0;
+    end else begin
+      if (whole_load) begin
+        whole_tail <= (whole_tail == WHOLE_INDEX_BITS'(WHOLE_DEPTH - 1)) ? '0 : whole_tail + 1'b1;
+      end
+      if (whole_pop) begin
+        whole_head <= (whole_head == WHOLE_INDEX_BITS'(WHOLE_DEPTH - 1)) ? '0 : whole_head + 1'b1;
+      end
+      whole_count <= whole_count + WHOLE_COUNT_BITS'(whole_load) - WHOLE_COUNT_BITS'(whole_pop);
+    end
+  end
+
+  // Room for a frame still being written and for the next one, with the flag
+  // a cycle late. Two whole first beats are at least three cycles apart.
+  logic [WHOLE_COUNT_BITS:0] whole_held;
+
+  assign whole_held = (WHOLE_COUNT_BITS + 1)'(whole_count) + (WHOLE_COUNT_BITS + 1)'(whole_load);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      whole_room <= 1'b1;
+    end else begin
+      whole_room <= whole_held + (WHOLE_COUNT_BITS + 1)'(2) <= (WHOLE_COUNT_BITS + 1)'(WHOLE_DEPTH);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head: the two queues in turn
+  // ---------------------------------------------------------------------------
+
+  logic                   frame_ready;
+  logic                   whole_ready;
+  logic                   prefer_whole;
+  logic [LEN_BITS-1:0]    whole_frame_length;
+  logic [9:0]             whole_qwords;
+
+  assign frame_ready = count != '0;
+  assign whole_ready = whole_count != '0;
+  assign head_valid  = frame_ready || whole_ready;
+  assign head_whole  = whole_ready && (!frame_ready || prefer_whole);
+  assign frame_pop   = pop && !head_whole;
+  assign whole_pop   = pop && head_whole;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      prefer_whole <= 1'b0;
+    end else if (pop) begin
+      prefer_whole <= !head_whole;
+    end
+  end
+
+  assign whole_frame_length = whole_entry_length[whole_head];
+  assign whole_qwords       = 10'((13'(whole_frame_length) + 13'd7) >> 3);
+
+  // A whole frame is one piece from offset 0.
+  always_comb begin
+    if (head_whole) begin
+      head_frame_length = whole_frame_length;
+      head_last_index   = '0;
+      head_qwords       = '0;
+      head_block        = '0;
+      head_qwords[0]    = whole_qwords;
+      head_block[0]     = whole_entry_block[whole_head];
+    end else begin
+      head_frame_length = entry_frame_length[head];
+      head_last_index   = entry_last_index[head];
+      head_qwords       = entry_qwords[head];
+      head_block        = entry_block[head];
+    end
+  end
 
 endmodule

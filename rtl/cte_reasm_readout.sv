@@ -12,6 +12,7 @@ module cte_reasm_readout
 
   // Queue head
   input  logic                              head_valid,
+  input  logic                              head_whole,
   input  logic [LEN_BITS-1:0]               head_frame_length,
   input  logic [1:0]                        head_last_index,
   input  logic [REASM_MAX_FRAGS-1:0][9:0]   head_qwords,
@@ -57,6 +58,7 @@ module cte_reasm_readout
   logic [FRAGS-1:0][6:0]   frag_block;
   logic [1:0]              frags_left;
   logic [LEN_BITS-1:0]     frame_length;
+  logic                    frame_whole;
   logic [9:0]              qwords_left;
   logic [2:0]              line;
   logic [6:0]              block;
@@ -100,6 +102,7 @@ module cte_reasm_readout
       frag_block   <= head_block;
       frags_left   <= head_last_index;
       frame_length <= head_frame_length;
+      frame_whole  <= head_whole;
       qwords_left  <= head_qwords[0];
       block        <= head_block[0];
       line         <= '0;
@@ -134,6 +137,7 @@ module cte_reasm_readout
     logic                 last;
     logic                 two_beats;
     logic                 odd;
+    logic                 whole;
     logic [LEN_BITS-1:0]  frame_length;
   } line_tag_t;
 
@@ -148,6 +152,7 @@ module cte_reasm_readout
   assign tag_in.last         = frame_end_line;
   assign tag_in.two_beats    = line_qwords > 3'd2;
   assign tag_in.odd          = line_qwords[0];
+  assign tag_in.whole        = frame_whole;
   assign tag_in.frame_length = frame_length;
 
   always_ff @(posedge clk) begin
@@ -186,6 +191,7 @@ module cte_reasm_readout
   logic                  carry_flush;
   logic                  first_pending;
   logic [LEN_BITS-1:0]   out_length;
+  logic                  out_whole;
 
   logic [DATA_BITS-1:0]  beat;
   logic                  beat_line_end;
@@ -199,6 +205,7 @@ module cte_reasm_readout
   logic                  emit_last;
   logic                  emit_first;
   logic [LEN_BITS-1:0]   emit_length;
+  logic                  emit_whole;
   logic [KEEP_BITS-1:0]  final_keep;
 
   assign beat             = beat_index ? line_data[2*DATA_BITS-1:DATA_BITS] : line_data[DATA_BITS-1:0];
@@ -217,12 +224,14 @@ module cte_reasm_readout
     emit_last   = beat_frame_end;
     emit_first  = first_pending || beat_frame_start;
     emit_length = beat_frame_start ? tag.frame_length : out_length;
+    emit_whole  = beat_frame_start ? tag.whole : out_whole;
     if (carry_flush) begin
       emit        = out_free;
       emit_data   = {64'd0, carry};
       emit_last   = 1'b1;
       emit_first  = 1'b0;
       emit_length = out_length;
+      emit_whole  = out_whole;
     end else if (consume) begin
       if (carry_valid) begin
         emit      = 1'b1;
@@ -272,6 +281,7 @@ module cte_reasm_readout
       carry <= carry_valid ? beat[127:64] : beat[63:0];
       if (beat_frame_start) begin
         out_length <= tag.frame_length;
+        out_whole  <= tag.whole;
       end
     end
   end
@@ -298,7 +308,7 @@ module cte_reasm_readout
       reasm_keep  <= emit_last ? final_keep : '1;
       if (emit_first) begin
         reasm_meta        <= '0;
-        reasm_meta.frag   <= 1'b1;
+        reasm_meta.frag   <= !emit_whole;
         reasm_meta.length <= emit_length;
       end
     end

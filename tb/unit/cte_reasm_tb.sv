@@ -53,6 +53,9 @@ module cte_reasm_tb;
   logic                  reasm_first;
   decap_meta_t           reasm_meta;
   logic [EVENTS-1:0]     events;
+  logic                  whole_pending;
+  logic                  whole_room;
+  logic [7:0]            free_count;
   logic                  flush_request = 1'b0;
   logic                  flush_done;
   bist_t                 bist;
@@ -87,6 +90,9 @@ module cte_reasm_tb;
     .reasm_first   (reasm_first),
     .reasm_meta    (reasm_meta),
     .events        (events),
+    .whole_pending (whole_pending),
+    .whole_room    (whole_room),
+    .free_blocks   (free_count),
     .flush_request (flush_request),
     .flush_done    (flush_done),
     .bist          (bist),
@@ -100,7 +106,9 @@ module cte_reasm_tb;
   typedef byte unsigned frame_t[$];
 
   frame_t frames[int];
+  bit     whole[int];
   int     expected[$];
+  int     expected_whole[$];
   int     errors = 0;
   int     delivered = 0;
   int     event_count[EVENTS];
@@ -140,8 +148,10 @@ module cte_reasm_tb;
   // ---------------------------------------------------------------------------
 
   task automatic send_fragment(input int id, input int offset, input int length,
-                               input bit last, input int gap = 0);
+                               input bit last, input int gap = 0, input bit as_whole = 1'b0,
+                               input int key = -1);
     int beats = (length + 15) / 16;
+    int key_id = (key < 0) ? id : key;
     for (int b = 0; b < beats; b++) begin
       logic [DATA_BITS-1:0] data;
       data = {DATA_BITS{1'b1}};
@@ -157,12 +167,12 @@ module cte_reasm_tb;
       frag_keep  <= (b == beats - 1 && length % 16 != 0) ? KEEP_BITS'((1 << (length % 16)) - 1) : '1;
       frag_meta  <= '0;
       if (b == 0) begin
-        frag_meta.frag      <= 1'b1;
+        frag_meta.frag      <= !as_whole;
         frag_meta.last_frag <= last;
         frag_meta.offset8   <= 13'(offset / 8);
-        frag_meta.frag_id   <= 16'(id);
+        frag_meta.frag_id   <= 16'(key_id);
         frag_meta.src_port  <= 16'h147F;
-        frag_meta.src_ip    <= 32'h0A00_0000 + 32'(id % 7);
+        frag_meta.src_ip    <= 32'h0A00_0000 + 32'(key_id % 7);
         frag_meta.length    <= LEN_BITS'(length);
       end
       step();
@@ -202,32 +212,37 @@ module cte_reasm_tb;
 
   frame_t received;
   int     received_length;
+  bit     received_whole;
+  bit     kinds[$];
 
   always @(negedge clk) begin
     if (reasm_valid && reasm_ready && !rst) begin
       if (reasm_first) begin
         received.delete();
         received_length = int'(reasm_meta.length);
-        if (!reasm_meta.frag) begin
-          $error("reassembled frame without the fragment flag");
-          errors++;
-        end
+        received_whole  = !reasm_meta.frag;
       end
       for (int i = 0; i < 16; i++) begin
         if (reasm_keep[i]) begin
           received.push_back(reasm_data[8*i +: 8]);
         end
       end
+      // Each kind keeps its order; the two kinds may interleave.
       if (reasm_last) begin
-        if (expected.size() == 0) begin
+        kinds.push_back(received_whole);
+        if ((received_whole ? expected_whole.size() : expected.size()) == 0) begin
           $error("unexpected frame of %0d bytes", received.size());
           errors++;
         end else begin
           int id;
-          id = expected.pop_front();
+          id = received_whole ? expected_whole.pop_front() : expected.pop_front();
           if (received != frames[id] || received_length != frames[id].size()) begin
             $error("frame %0d: %0d bytes received, %0d expected, or data differs",
                    id, received.size(), frames[id].size());
+            errors++;
+          end
+          if (received_whole != whole.exists(id)) begin
+            $error("frame %0d: fragment flag %0d on the output", id, !received_whole);
             errors++;
           end
           delivered++;
@@ -253,14 +268,15 @@ module cte_reasm_tb;
 
   task automatic wait_output(input int cycles = 4000);
     int n = 0;
-    while (expected.size() != 0 && n < cycles) begin
+    while (expected.size() + expected_whole.size() != 0 && n < cycles) begin
       step();
       n++;
     end
-    if (expected.size() != 0) begin
-      $error("%0d frames not delivered", expected.size());
+    if (expected.size() + expected_whole.size() != 0) begin
+      $error("%0d frames not delivered", expected.size() + expected_whole.size());
       errors++;
       expected.delete();
+      expected_whole.delete();
     end
     repeat (20) step();
   endtask
@@ -270,6 +286,25 @@ module cte_reasm_tb;
       $error("%s: %0d, expected %0d", name, got, want);
       errors++;
     end
+  endtask
+
+  // A whole frame is offered as the ingress would route it: only with room
+  // in the whole-frame queue and its blocks free with the margin.
+  task automatic send_whole(input int id, input int gap = 0, input int key = -1);
+    int need = (frames[id].size() + 255) / 256;
+    whole[id] = 1'b1;
+    while (!whole_room || int'(free_count) < need + WHOLE_BLOCK_MARGIN) begin
+      stall_cycles++;
+      step();
+    end
+    expected_whole.push_back(id);
+    send_fragment(id, 0, frames[id].size(), 1'b0, gap, 1'b1, key);
+  endtask
+
+  // The count settles three cycles after the map last moved.
+  task automatic check_free_count(input string name);
+    repeat (4) step();
+    check(name, int'(free_count), free_blocks());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -488,6 +523,198 @@ module cte_reasm_tb;
     end
     check("blocks at the end", free_blocks(), BUFFER_BLOCKS);
     check("no-context events", event_count[EV_REASM_NO_CONTEXT], 0);
+    check_free_count("free count at the end");
+
+    // Whole frames between the fragments of every context. Each whole frame
+    // carries the key of a live context, which it must not join.
+    begin
+      int done_before;
+      int starts[3];
+      int lengths[3];
+      done_before = event_count[EV_REASM_DONE];
+      starts  = '{0, 536, 1072};
+      lengths = '{536, 536, 464};
+      sink_random = 1'b1;
+      for (int t = 0; t < REASM_CONTEXTS; t++) begin
+        make_frame(200 + t, 1536);
+      end
+      for (int p = 0; p < 3; p++) begin
+        for (int t = 0; t < REASM_CONTEXTS; t++) begin
+          if (p == 2) begin
+            expected.push_back(200 + t);
+          end
+          send_fragment(200 + t, starts[p], lengths[p], p == 2);
+          make_frame(300 + 3 * t + p, 33 + $urandom_range(1964));
+          send_whole(300 + 3 * t + p, 0, 200 + t);
+        end
+      end
+      wait_output(20000);
+      sink_random = 1'b0;
+      check("done events with whole frames", event_count[EV_REASM_DONE] - done_before, REASM_CONTEXTS);
+      check("error events with whole frames", event_count[EV_REASM_ERROR], 5);
+      check("blocks after whole frames", free_blocks(), BUFFER_BLOCKS);
+      check("whole frames pending", int'(whole_pending), 0);
+      check_free_count("free count after whole frames");
+    end
+
+    // Whole frames fill the buffer with the output held while every context
+    // holds part of a frame. Nothing may be dropped, and all leave once the
+    // output runs again.
+    begin
+      int no_block_before;
+      int flush_before;
+      int released;
+      no_block_before = event_count[EV_REASM_NO_BLOCK];
+      released = 0;
+      for (int t = 0; t < REASM_CONTEXTS; t++) begin
+        make_frame(400 + t, 1536);
+        send_fragment(400 + t, 0, 1072, 1'b0);
+      end
+      repeat (20) step();
+      sink_ready = 1'b0;
+      stall_cycles = 0;
+      fork
+        begin
+          for (int n = 0; n < 40; n++) begin
+            make_frame(500 + n, 33 + $urandom_range(1964));
+            send_whole(500 + n);
+          end
+          for (int t = 0; t < REASM_CONTEXTS; t++) begin
+            expected.push_back(400 + t);
+            send_fragment(400 + t, 1072, 464, 1'b1);
+          end
+        end
+        begin
+          repeat (3000) step();
+          check("room left with the output held", int'(free_count) <= 8 || !whole_room, 1);
+          check("free count with the output held", int'(free_count), free_blocks());
+          released = 1;
+          sink_ready = 1'b1;
+        end
+      join
+      wait_output(20000);
+      if (stall_cycles < 1000) begin
+        $error("whole frames did not wait for room (%0d cycles)", stall_cycles);
+        errors++;
+      end
+      check("no-block events with whole frames", event_count[EV_REASM_NO_BLOCK] - no_block_before, 0);
+      check("blocks after the fill", free_blocks(), BUFFER_BLOCKS);
+      check("whole frames pending after the fill", int'(whole_pending), 0);
+
+      // A fragment that needs the last blocks waits while a stored whole
+      // frame holds blocks, instead of being dropped.
+      for (int t = 0; t < REASM_CONTEXTS; t++) begin
+        make_frame(600 + t, 2048);
+        send_fragment(600 + t, 0, 1024, 1'b0);
+      end
+      sink_ready = 1'b0;
+      for (int n = 0; n < 12; n++) begin
+        make_frame(700 + n, 1024 + 512 * (n % 3));
+        send_whole(700 + n);
+      end
+      repeat (10) step();
+      check("blocks left to the fragments", int'(free_blocks() < 2 * REASM_CONTEXTS), 1);
+      fork
+        begin
+          for (int t = 0; t < REASM_CONTEXTS; t++) begin
+            expected.push_back(600 + t);
+            send_fragment(600 + t, 1024, 1024, 1'b1);
+          end
+        end
+        begin
+          repeat (500) step();
+          sink_ready = 1'b1;
+        end
+      join
+      wait_output(20000);
+      check("no-block events behind whole frames", event_count[EV_REASM_NO_BLOCK] - no_block_before, 0);
+      check("blocks after the last blocks", free_blocks(), BUFFER_BLOCKS);
+      check_free_count("free count after the last blocks");
+
+      // A whole frame written while the context of the fragment before it
+      // times out keeps its blocks and its bytes.
+      begin
+        int timeouts_before;
+        timeouts_before = event_count[EV_REASM_TIMEOUT];
+        cfg.timeout  = 16'd4;
+        cfg.tick_div = 16'd10;
+        make_frame(800, 600);
+        make_frame(801, 1997);
+        sink_ready = 1'b0;
+        send_fragment(800, 0, 32, 1'b0);
+        send_whole(801);
+        repeat (200) step();
+        cfg.timeout  = 16'd1000;
+        cfg.tick_div = 16'd100;
+        make_frame(802, 1000);
+        expected.push_back(802);
+        for (int k = 0; k < 4; k++) begin
+          send_fragment(802, 256 * k, (k == 3) ? 232 : 256, k == 3);
+        end
+        repeat (100) step();
+        sink_ready = 1'b1;
+        wait_output();
+        check("timeout beside a whole frame", event_count[EV_REASM_TIMEOUT] - timeouts_before, 1);
+        check("blocks after the timeout beside a whole frame", free_blocks(), BUFFER_BLOCKS);
+      end
+
+      // Whole frames offered without regard to the room flag are held at the
+      // input once the whole-frame queue is full, and none is lost.
+      sink_ready = 1'b0;
+      stall_cycles = 0;
+      fork
+        begin
+          for (int n = 0; n < 2 * WHOLE_QUEUE_DEPTH; n++) begin
+            make_frame(900 + n, 40 + n);
+            whole[900 + n] = 1'b1;
+            expected_whole.push_back(900 + n);
+            send_fragment(900 + n, 0, 40 + n, 1'b0, 0, 1'b1);
+          end
+        end
+        begin
+          repeat (1000) step();
+          sink_ready = 1'b1;
+        end
+      join
+      wait_output();
+      if (stall_cycles < 500) begin
+        $error("whole frames not held at a full queue (%0d cycles)", stall_cycles);
+        errors++;
+      end
+
+      // With both queues holding frames the readout takes them in turn.
+      sink_ready = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        make_frame(950 + n, 300);
+        expected.push_back(950 + n);
+        send_fragment(950 + n, 0, 128, 1'b0);
+        send_fragment(950 + n, 128, 172, 1'b1);
+        make_frame(960 + n, 100);
+        send_whole(960 + n);
+      end
+      repeat (20) step();
+      kinds.delete();
+      sink_ready = 1'b1;
+      wait_output();
+      for (int k = 1; k < kinds.size(); k++) begin
+        if (kinds[k] == kinds[k - 1]) begin
+          $error("readout takes one queue twice in a row with both full");
+          errors++;
+          break;
+        end
+      end
+
+      // A flush leaves no whole frame behind.
+      flush_before = event_count[EV_REASM_FLUSH];
+      flush_request <= 1'b1;
+      step();
+      while (!flush_done) begin
+        step();
+      end
+      flush_request <= 1'b0;
+      repeat (5) step();
+      check("flush events with no context", event_count[EV_REASM_FLUSH] - flush_before, 0);
+    end
 
     $display("frames delivered %0d, errors %0d", delivered, errors);
     if (errors == 0) begin

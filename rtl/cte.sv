@@ -605,6 +605,10 @@ module cte
   logic                 frag_last;
   logic                 frag_first;
   decap_meta_t          frag_meta;
+  logic                 pass_open;
+  logic                 whole_pending;
+  logic                 whole_room;
+  logic [7:0]           free_blocks;
 
   cte_decap_ingress u_decap_ingress (
     .clk             (decap_ingress_clk),
@@ -634,6 +638,10 @@ module cte
     .frag_last       (frag_last),
     .frag_first      (frag_first),
     .frag_meta       (frag_meta),
+    .pass_open       (pass_open),
+    .whole_pending   (whole_pending),
+    .whole_room      (whole_room),
+    .free_blocks     (free_blocks),
     .events          (decap_ingress_events)
   );
 
@@ -668,6 +676,9 @@ module cte
     .reasm_first   (reasm_first),
     .reasm_meta    (reasm_meta),
     .events        (reasm_events),
+    .whole_pending (whole_pending),
+    .whole_room    (whole_room),
+    .free_blocks   (free_blocks),
     .flush_request (flush_request),
     .flush_done    (flush_done),
     .bist          (bist),
@@ -701,6 +712,7 @@ module cte
     .decap_out_tuser  (decap_out_tuser),
     .decap_out_tvalid (decap_convert_tvalid),
     .decap_out_tready (decap_out_tready),
+    .pass_open        (pass_open),
     .events           (decap_convert_events)
   );
 

@@ -36,6 +36,9 @@ module cte_decap_convert
   output logic                 decap_out_tvalid,
   input  logic                 decap_out_tready,
 
+  // no reassembled or stored frame in the way and no beat held back
+  output logic                 pass_open,
+
   output logic [EVENTS-1:0]    events
 );
 
@@ -52,9 +55,11 @@ module cte_decap_convert
   // Merge at frame boundaries
   // ---------------------------------------------------------------------------
 
+  // A whole frame is offered on pass only after pass_open showed the way
+  // clear, so it goes first at a boundary, and a reassembled frame waits
+  // for at most that one frame.
   logic                 locked_q;
   logic                 lock_reasm_q;
-  logic                 prefer_reasm_q;
   logic [1:0]           in_index_q;
 
   logic                 grant_reasm;
@@ -63,7 +68,7 @@ module cte_decap_convert
   logic                 stage_free;
   logic                 take;
 
-  assign grant_reasm  = locked_q ? lock_reasm_q : (reasm_valid & (~pass_valid | prefer_reasm_q));
+  assign grant_reasm  = locked_q ? lock_reasm_q : (reasm_valid & ~pass_valid);
   assign select_valid = grant_reasm ? reasm_valid : pass_valid;
   assign select_last  = grant_reasm ? reasm_last  : pass_last;
   assign pass_ready   = active & stage_free & ~grant_reasm;
@@ -72,16 +77,12 @@ module cte_decap_convert
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      locked_q       <= 1'b0;
-      lock_reasm_q   <= 1'b0;
-      prefer_reasm_q <= 1'b0;
-      in_index_q     <= '0;
+      locked_q     <= 1'b0;
+      lock_reasm_q <= 1'b0;
+      in_index_q   <= '0;
     end else if (take) begin
       locked_q     <= ~select_last;
       lock_reasm_q <= grant_reasm;
-      if (~locked_q) begin
-        prefer_reasm_q <= ~grant_reasm;
-      end
       if (select_last) begin
         in_index_q <= '0;
       end else if (in_index_q != 2'd3) begin
@@ -116,7 +117,7 @@ module cte_decap_convert
     if (take) begin
       stage_data_q   <= grant_reasm ? reasm_data : pass_data;
       stage_last_q   <= select_last;
-      stage_reasm_q  <= grant_reasm;
+      stage_reasm_q  <= grant_reasm & reasm_meta.frag;
       stage_index_q  <= in_index_q;
       stage_length_q <= grant_reasm ? reasm_meta.length : pass_meta.length;
     end
@@ -345,6 +346,15 @@ module cte_decap_convert
     end
   end
 
+  // Route flag for whole frames
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_open <= 1'b1;
+    end else begin
+      pass_open <= ~reasm_valid & ~(locked_q & lock_reasm_q) & ~skid_valid_q;
+    end
+  end
+
   assign decap_out_tvalid = main_valid_q;
   assign decap_out_tdata  = main_data_q;
   assign decap_out_tkeep  = main_keep_q;
@@ -378,7 +388,7 @@ module cte_decap_convert
               | main_valid_q | skid_valid_q | frames_out_q | convert_bad_q;
 
   // Frame boundaries are tracked here, keep follows from the length, and
-  // only the length is used from the metadata.
+  // only the length and the fragment flag are used from the metadata.
   logic unused;
   assign unused = ^{pass_keep, pass_first, pass_meta, reasm_keep, reasm_first, reasm_meta};
 

@@ -39,6 +39,12 @@ module cte_decap_ingress
   output logic                 frag_first,
   output decap_meta_t          frag_meta,
 
+  // Route flags for whole frames, each registered in its unit
+  input  logic                 pass_open,
+  input  logic                 whole_pending,
+  input  logic                 whole_room,
+  input  logic [7:0]           free_blocks,
+
   output logic [EVENTS-1:0]    events
 );
 
@@ -743,7 +749,8 @@ module cte_decap_ingress
   logic [KEEP_BITS-1:0] main_keep_q;
   logic                 main_last_q;
   logic                 main_first_q;
-  logic                 main_dest_q;
+  logic                 main_reasm_q;
+  logic                 main_straight_q;
   decap_meta_t          main_meta_q;
 
   logic                 skid_valid_q;
@@ -759,7 +766,7 @@ module cte_decap_ingress
   logic                 skid_load;
 
   assign out_space = ~skid_valid_q;
-  assign out_pop   = main_valid_q & (main_dest_q ? frag_ready : pass_ready);
+  assign out_pop   = main_valid_q & ((main_reasm_q & frag_ready) | (main_straight_q & pass_ready));
   assign main_load = (~main_valid_q | out_pop) & (skid_valid_q | out_push);
   assign skid_load = out_push & main_valid_q & ~out_pop;
 
@@ -786,13 +793,11 @@ module cte_decap_ingress
         main_keep_q  <= skid_keep_q;
         main_last_q  <= skid_last_q;
         main_first_q <= skid_first_q;
-        main_dest_q  <= skid_dest_q;
       end else begin
         main_data_q  <= push_data;
         main_keep_q  <= push_keep;
         main_last_q  <= push_last;
         main_first_q <= push_first_beat;
-        main_dest_q  <= push_dest;
       end
     end
   end
@@ -819,14 +824,57 @@ module cte_decap_ingress
     end
   end
 
-  assign pass_valid = main_valid_q & ~main_dest_q;
+  // ---------------------------------------------------------------------------
+  // Route of whole frames
+  // ---------------------------------------------------------------------------
+
+  // bytes rounded up to blocks of 256, plus the margin for the count's lag
+  function automatic logic [4:0] blocks_of(input logic [LEN_BITS-1:0] length);
+    return {1'b0, length[11:8]} + {4'd0, |length[7:0]};
+  endfunction
+
+  function automatic logic room_for(input logic [LEN_BITS-1:0] length);
+    return free_blocks >= 8'(blocks_of(length)) + 8'(WHOLE_BLOCK_MARGIN);
+  endfunction
+
+  // The route is set when the first beat enters the output register and
+  // again in each cycle that it waits, from registered flags only. At entry
+  // the frame leaving the register may itself be going to the buffer, which
+  // the pending flag shows only a cycle later.
+  logic                 load_first;
+  logic                 load_fragment;
+  logic [LEN_BITS-1:0]  load_length;
+  logic                 load_pending;
+  logic                 load_straight;
+  logic                 held_whole;
+  logic                 held_straight;
+
+  assign load_first    = skid_valid_q ? skid_first_q : push_first_beat;
+  assign load_fragment = skid_valid_q ? skid_dest_q : push_dest;
+  assign load_length   = skid_valid_q ? skid_meta_q.length : meta_q.length;
+  assign load_pending  = whole_pending | (main_valid_q & main_reasm_q & ~main_meta_q.frag);
+  assign load_straight = pass_open & ~load_pending;
+  assign held_whole    = main_valid_q & main_first_q & ~main_meta_q.frag & ~out_pop;
+  assign held_straight = pass_open & ~whole_pending;
+
+  always_ff @(posedge clk) begin
+    if (main_load && load_first) begin
+      main_reasm_q    <= load_fragment | (~load_straight & whole_room & room_for(load_length));
+      main_straight_q <= ~load_fragment & load_straight;
+    end else if (held_whole) begin
+      main_reasm_q    <= ~held_straight & whole_room & room_for(main_meta_q.length);
+      main_straight_q <= held_straight;
+    end
+  end
+
+  assign pass_valid = main_valid_q & main_straight_q;
   assign pass_data  = main_data_q;
   assign pass_keep  = main_keep_q;
   assign pass_last  = main_last_q;
   assign pass_first = main_first_q;
   assign pass_meta  = main_meta_q;
 
-  assign frag_valid = main_valid_q & main_dest_q;
+  assign frag_valid = main_valid_q & main_reasm_q;
   assign frag_data  = main_data_q;
   assign frag_keep  = main_keep_q;
   assign frag_last  = main_last_q;

@@ -42,6 +42,7 @@ module cte_decap_convert_tb;
   logic [USER_BITS-1:0] out_user;
   logic                 out_valid;
   logic                 out_ready = 1'b0;
+  logic                 pass_open;
   logic [EVENTS-1:0]    events;
 
   cte_decap_convert dut (
@@ -69,6 +70,7 @@ module cte_decap_convert_tb;
     .decap_out_tuser  (out_user),
     .decap_out_tvalid (out_valid),
     .decap_out_tready (out_ready),
+    .pass_open        (pass_open),
     .events           (events)
   );
 
@@ -85,13 +87,17 @@ module cte_decap_convert_tb;
   localparam int BAD_EMPTY   = 4;
   localparam int CASES       = 5;
 
+  // Source 1 carries reassembled frames and stored whole frames, which
+  // leave in one order with tuser bit 14 telling them apart.
   bytes_t sent [2][$];
+  bit     sent_whole [$];
   bytes_t expect_frames [2][$];
+  bit     expect_whole [$];
   int     expect_bad = 0;
   int     frames_built = 0;
 
   function automatic void build(input int source, input bit qos, input int payload_bytes,
-                                input int corrupt);
+                                input int corrupt, input bit stored = 1'b0);
     bytes_t w;
     bytes_t e;
     bytes_t address2;
@@ -136,9 +142,14 @@ module cte_decap_convert_tb;
     endcase
 
     sent[source].push_back(w);
+    if (source == 1) sent_whole.push_back(stored);
     frames_built++;
-    if (corrupt == GOOD) expect_frames[source].push_back(e);
-    else expect_bad++;
+    if (corrupt == GOOD) begin
+      expect_frames[source].push_back(e);
+      if (source == 1) expect_whole.push_back(stored);
+    end else begin
+      expect_bad++;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -151,6 +162,7 @@ module cte_decap_convert_tb;
   for (genvar s = 0; s < 2; s++) begin : source
     initial begin
       bytes_t w;
+      bit     stored;
       int     beats;
       int     beat;
       in_valid[s] = 1'b0;
@@ -164,6 +176,7 @@ module cte_decap_convert_tb;
         in_valid[s] = 1'b0;
         if (sent[s].size() == 0) continue;
         w = sent[s].pop_front();
+        stored = (s == 1) ? sent_whole.pop_front() : 1'b0;
         beats = (w.size() + 15) / 16;
         beat = 0;
         while (beat < beats) begin
@@ -176,6 +189,7 @@ module cte_decap_convert_tb;
           in_first[s]       = beat == 0;
           in_last[s]        = beat == beats - 1;
           in_meta[s]        = '0;
+          in_meta[s].frag   = (s == 1) && !stored;
           in_meta[s].length = 12'(w.size());
           for (int i = 0; i < 16; i++) begin
             in_data[s][8*i +: 8] = (16*beat + i < w.size()) ? w[16*beat + i] : 8'h00;
@@ -190,6 +204,7 @@ module cte_decap_convert_tb;
           in_valid[s] = 1'b0;
           if (beat == beats && sent[s].size() != 0) begin
             w = sent[s].pop_front();
+            stored = (s == 1) ? sent_whole.pop_front() : 1'b0;
             beats = (w.size() + 15) / 16;
             beat = 0;
           end
@@ -234,13 +249,23 @@ module cte_decap_convert_tb;
       end
       in_frame = !out_last;
       for (int i = 0; i < 16; i++) if (out_keep[i]) current.push_back(out_data[8*i +: 8]);
+      // A frame without bit 14 is the next pass frame or, where its bytes
+      // match, the stored whole frame at the head of source 1.
       if (out_last) begin
         frames_out++;
+        if (current_source == 0 && expect_frames[1].size() != 0 && expect_whole[0]
+            && expect_frames[1][0] == current) begin
+          current_source = 1;
+        end else if (current_source == 1 && (expect_whole.size() == 0 || expect_whole[0])) begin
+          $display("ERROR frame with bit 14 where source 1 holds a stored whole frame");
+          errors++;
+        end
         if (expect_frames[current_source].size() == 0) begin
           $display("ERROR unexpected frame of %0d bytes from source %0d", current.size(), current_source);
           errors++;
         end else begin
           want = expect_frames[current_source].pop_front();
+          if (current_source == 1) void'(expect_whole.pop_front());
           if (current != want || current_length != want.size()) begin
             $display("ERROR source %0d: %0d bytes, tuser length %0d, expected %0d",
                      current_source, current.size(), current_length, want.size());
@@ -251,6 +276,41 @@ module cte_decap_convert_tb;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Merge priority and the route flag
+  // ---------------------------------------------------------------------------
+
+  // At a frame boundary with both first beats offered, the pass frame goes
+  // first. pass_open is registered and falls after any clocked cycle with a
+  // frame offered on the reassembly input. The top wakes the unit ahead of
+  // that input, which this bench does not, so unclocked edges are skipped.
+  bit reasm_offered = 1'b0;
+  bit both_offered = 1'b0;
+  int pass_open_low = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (in_valid[0] && in_first[0] && in_valid[1] && in_first[1] && in_ready[1]) begin
+        $display("ERROR reassembly input taken before a waiting pass frame");
+        errors++;
+      end
+      if (reasm_offered && pass_open) begin
+        $display("ERROR pass_open at 1 in the cycle after a reassembly input beat");
+        errors++;
+      end
+      both_offered  <= both_offered || (in_valid[0] && in_first[0] && in_valid[1] && in_first[1]);
+      pass_open_low <= pass_open_low + int'(!pass_open);
+    end
+    reasm_offered = in_valid[1] && enable_latch;
+  end
+
+  task automatic check_open(input string when);
+    if (!pass_open) begin
+      $display("ERROR pass_open at 0 %s", when);
+      errors++;
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Test sequence
@@ -287,6 +347,28 @@ module cte_decap_convert_tb;
     end
     wait_drained();
     $display("phase sizes: %0d frames out", frames_out);
+    check_open("after the sizes");
+
+    // stored whole frames between reassembled ones on source 1
+    for (int n = 0; n < 40; n++) begin
+      build(1, $urandom % 2, 1 + $urandom % 200, GOOD, n % 3 != 0);
+      build(0, $urandom % 2, 1 + $urandom % 200, GOOD);
+    end
+    wait_drained();
+    check_open("after the stored whole frames");
+
+    // a held output closes the route
+    out_ready = 1'b0;
+    ready_percent = 0;
+    build(0, 1'b0, 100, GOOD);
+    repeat (30) @(negedge clk);
+    if (pass_open) begin
+      $display("ERROR pass_open at 1 with decap_out held");
+      errors++;
+    end
+    ready_percent = 100;
+    wait_drained();
+    check_open("after the held output");
 
     // each bad case from both inputs
     for (int s = 0; s < 2; s++) begin
@@ -303,7 +385,7 @@ module cte_decap_convert_tb;
     ready_percent = 60;
     for (int n = 0; n < 300; n++) begin
       build($urandom % 2, $urandom % 2, 1 + $urandom % 300,
-            ($urandom % 6 == 0) ? 1 + $urandom % (CASES - 1) : GOOD);
+            ($urandom % 6 == 0) ? 1 + $urandom % (CASES - 1) : GOOD, $urandom % 2);
     end
     wait_drained();
 
@@ -335,10 +417,19 @@ module cte_decap_convert_tb;
       $display("ERROR %0d frames-out events, %0d frames seen", frames_out_seen, frames_out);
       errors++;
     end
+    if (!both_offered || pass_open_low == 0) begin
+      $display("ERROR the merge priority or the route flag was never exercised");
+      errors++;
+    end
     $display("%0d frames, %0d out, %0d bad", frames_built, frames_out, bad_seen);
     if (errors == 0) $display("PASS cte_decap_convert_tb");
-    else $display("FAIL cte_decap_convert_tb with %0d errors", errors);
+    else $fatal(1, "FAIL cte_decap_convert_tb with %0d errors", errors);
     $finish;
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "cte_decap_convert_tb time-out");
   end
 
 endmodule

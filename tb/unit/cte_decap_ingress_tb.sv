@@ -52,6 +52,10 @@ module cte_decap_ingress_tb;
   logic                 frag_last;
   logic                 frag_first;
   decap_meta_t          frag_meta;
+  logic                 pass_open = 1'b1;
+  logic                 whole_pending = 1'b0;
+  logic                 whole_room = 1'b1;
+  logic [7:0]           free_blocks = 8'd128;
   logic [EVENTS-1:0]    events;
 
   cte_decap_ingress dut (
@@ -82,6 +86,10 @@ module cte_decap_ingress_tb;
     .frag_last       (frag_last),
     .frag_first      (frag_first),
     .frag_meta       (frag_meta),
+    .pass_open       (pass_open),
+    .whole_pending   (whole_pending),
+    .whole_room      (whole_room),
+    .free_blocks     (free_blocks),
     .events          (events)
   );
 
@@ -311,6 +319,7 @@ module cte_decap_ingress_tb;
   int          errors = 0;
   int          pass_frames = 0;
   int          frag_frames = 0;
+  int          stored_frames = 0;
   int          malformed_seen = 0;
   int          frames_in_seen = 0;
   bytes_t      pass_current;
@@ -346,6 +355,8 @@ module cte_decap_ingress_tb;
     end
   endtask
 
+  // Whole frames leave on either output, one frame at a time, so a single
+  // queue in arrival order serves both.
   always @(posedge clk) begin
     if (!rst && pass_valid && pass_ready) begin
       if (pass_first) pass_current_meta = pass_meta;
@@ -360,10 +371,84 @@ module cte_decap_ingress_tb;
       if (frag_first) frag_current_meta = frag_meta;
       for (int i = 0; i < 16; i++) if (frag_keep[i]) frag_current.push_back(frag_data[8*i +: 8]);
       if (frag_last) begin
-        check_frame("frag", frag_current, frag_current_meta, expect_frag, expect_frag_meta);
+        if (frag_current_meta.frag) begin
+          check_frame("frag", frag_current, frag_current_meta, expect_frag, expect_frag_meta);
+          frag_frames++;
+        end else begin
+          check_frame("stored", frag_current, frag_current_meta, expect_pass, expect_pass_meta);
+          stored_frames++;
+        end
         frag_current.delete();
-        frag_frames++;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Route flags and route checks
+  // ---------------------------------------------------------------------------
+
+  // The bench plays the reassembly and conversion units: a stored whole
+  // frame stays pending until a random cycle after its last beat, in order.
+  // The route of a first beat taken on edge E was chosen on edge E-1 from the
+  // flags before it.
+  bit         random_flags = 1'b0;
+  int         release_percent = 8;
+  int         stored_outstanding = 0;
+  int         stored_written = 0;
+  int         waited_cycles = 0;
+  bit         was_open;
+  bit         was_pending;
+  bit         was_room;
+  logic [7:0] was_free;
+
+  function automatic int blocks_of(input int length);
+    return (length + 255) / 256;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && pass_valid && pass_ready && pass_first) begin
+      if (!was_open || was_pending || stored_outstanding != 0) begin
+        $display("ERROR whole frame sent straight with pass_open %0b, pending %0b, %0d stored ahead",
+                 was_open, was_pending, stored_outstanding);
+        errors++;
+      end
+    end
+    if (!rst && frag_valid && frag_ready && frag_first && !frag_meta.frag) begin
+      if (!was_room || int'(was_free) < blocks_of(int'(frag_meta.length)) + WHOLE_BLOCK_MARGIN) begin
+        $display("ERROR whole frame of %0d bytes stored with room %0b and %0d free blocks",
+                 frag_meta.length, was_room, was_free);
+        errors++;
+      end
+      stored_outstanding++;
+    end
+    if (!rst && frag_valid && frag_ready && frag_last && !frag_meta.frag) begin
+      stored_written++;
+    end
+    if (!rst && pass_valid && pass_first && frag_valid) begin
+      $display("ERROR frame offered on both outputs");
+      errors++;
+    end
+    if (!rst && pass_valid && pass_meta.frag) begin
+      $display("ERROR fragment offered on the pass output");
+      errors++;
+    end
+    waited_cycles += int'(!rst && dut.main_valid_q && !pass_valid && !frag_valid);
+    was_open    = pass_open;
+    was_pending = whole_pending;
+    was_room    = whole_room;
+    was_free    = free_blocks;
+  end
+
+  always @(negedge clk) begin
+    if (stored_written != 0 && ($urandom % 100) < release_percent) begin
+      stored_written--;
+      stored_outstanding--;
+    end
+    whole_pending <= stored_outstanding != 0;
+    if (random_flags) begin
+      if ($urandom % 100 < 20) pass_open <= $urandom % 2;
+      if ($urandom % 100 < 10) whole_room <= $urandom % 4 != 0;
+      if ($urandom % 100 < 10) free_blocks <= 8'($urandom % (($urandom % 2) ? 129 : 16));
     end
   end
 
@@ -428,6 +513,36 @@ module cte_decap_ingress_tb;
     end
     wait_drained();
 
+    // whole frames straight, stored or waiting, under random flags
+    random_flags = 1'b1;
+    gap_percent   = 10;
+    ready_percent = 80;
+    for (int n = 0; n < 300; n++) begin
+      build(5 + $urandom % 3, 2 + $urandom % 3, 1 + $urandom % 2000, $urandom % 8,
+            $urandom % 3 == 0, $urandom % 2, GOOD);
+    end
+    wait_drained();
+
+    // one-beat whole frames back to back, so that the next route is chosen
+    // on the edge that sends the previous frame to the buffer
+    release_percent = 60;
+    for (int n = 0; n < 300; n++) begin
+      build(5, 2, 1 + $urandom % 16, 0, 1'b0, 1'b0, GOOD);
+    end
+    wait_drained();
+    release_percent = 8;
+    random_flags = 1'b0;
+    pass_open   = 1'b1;
+    whole_room  = 1'b1;
+    free_blocks = 8'd128;
+    repeat (200) @(negedge clk);
+    $display("phase route: %0d pass, %0d stored, %0d frag frames, %0d cycles waiting",
+             pass_frames, stored_frames, frag_frames, waited_cycles);
+    if (stored_frames == 0 || waited_cycles == 0) begin
+      $display("ERROR no whole frame was stored or made to wait");
+      errors++;
+    end
+
     // back-to-back throughput, worst-case headers and short payloads
     gap_percent   = 0;
     ready_percent = 100;
@@ -470,10 +585,16 @@ module cte_decap_ingress_tb;
       $display("ERROR %0d frames-in events, %0d packets sent", frames_in_seen, packets_built);
       errors++;
     end
-    $display("%0d packets, %0d pass, %0d frag, %0d malformed", packets_built, pass_frames, frag_frames, malformed_seen);
+    $display("%0d packets, %0d pass, %0d stored, %0d frag, %0d malformed", packets_built, pass_frames,
+             stored_frames, frag_frames, malformed_seen);
     if (errors == 0) $display("PASS cte_decap_ingress_tb");
-    else $display("FAIL cte_decap_ingress_tb with %0d errors", errors);
+    else $fatal(1, "FAIL cte_decap_ingress_tb with %0d errors", errors);
     $finish;
+  end
+
+  initial begin
+    #5000000;
+    $fatal(1, "cte_decap_ingress_tb time-out");
   end
 
 endmodule

@@ -68,7 +68,8 @@ R11  The east half of the north band sat at 77%   Each region has a cell budget,
 =============================
 
 The cases of the second reading are listed in the next table. Each changed
-the specification, except C4, which is still open.
+the specification. C4 was fixed after the RTL freeze (*Kowmung-CTE block
+specification*, section 9.1).
 
 ==== ============================================ ============================================ ======================================
 Ref  Failing case                                 Fix                                          Covered by
@@ -83,9 +84,11 @@ C3   ``decap_out`` is held not ready. Completed   With no free block and a compl
      frames keep their blocks, the free list      waiting, ``decap_in_tready`` is held at 0.   ``decap_out`` held)
      runs out and new fragments are dropped       A context is freed for want of a block only
      although stalling would have served.         when no readout can return one.
-C4   Unfragmented frames between fragments wait   Open. Storing such frames in the buffer as   bench run ``mixed`` prints the figure;
-     behind 96-beat readouts, and mixed traffic   one-descriptor frames is the planned fix.    listed as open
-     reaches about 59% of the beat rate.
+C4   Unfragmented frames between fragments wait   A whole frame that meets a busy output is    bench run ``mixed``
+     behind 96-beat readouts, and mixed traffic   stored in the buffer as a one-descriptor     (``decap_mixed_beats_per_kcycle``)
+     reaches about 59% of the beat rate.          frame, with no context, in a queue of its
+                                                  own; it goes straight while the output is
+                                                  free.
 C5   A 3.6 ns core reset falls between two        ``rst_n`` lasts at least 40 ns (eight        bench run ``resets`` (minimum length,
      ``pclk`` edges, so the handshake half in     ``pclk`` periods). The ``pclk`` side sees    reset in each step of an access)
      ``pclk`` never sees it and a stale request   the core reset through a synchronizer and

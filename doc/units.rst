@@ -90,18 +90,48 @@ CAPWAP payload, realigned so that its byte 0 is in lane 0 of the first beat.
 ===================== ================ ======================================
 Signal                From             Meaning
 ===================== ================ ======================================
-``pass_*``            decap_ingress    whole 802.11 frames (F 0)
+``pass_*``            decap_ingress    whole 802.11 frames (F 0) sent straight
 ``pass_meta``         decap_ingress    ``decap_meta_t``, length = payload bytes
-``frag_*``            decap_ingress    fragments (F 1)
-``frag_meta``         decap_ingress    ``decap_meta_t`` with key and offset
+``frag_*``            decap_ingress    fragments (F 1) and whole frames to be
+                                       stored (``frag_meta.frag`` 0)
+``frag_meta``         decap_ingress    ``decap_meta_t`` with key and offset;
+                                       for a whole frame only ``frag`` and
+                                       ``length`` count
+``pass_open``         decap_convert    registered; no reassembled or stored
+                                       frame is offered or in progress and the
+                                       output skid register is empty
+``whole_pending``     reasm            a whole frame taken on ``frag_*`` has
+                                       not yet had its first beat taken on
+                                       ``reasm_*``; from the cycle after its
+                                       first beat
+``whole_room``        reasm            registered; the whole-frame queue can
+                                       take one more frame
+``free_blocks``       reasm            ``[7:0]``, free blocks, registered in
+                                       two stages, at most three cycles old
 ===================== ================ ======================================
+
+The ingress holds the route of the whole frame in its output register in
+two flops (to ``cte_reasm``, straight) and sets them on the edge that loads
+the frame's first beat, and again on every edge at which that beat waits.
+The frame goes straight when ``pass_open`` is 1 and no whole frame is
+pending, where a whole frame that the output register is sending to
+``cte_reasm`` in that cycle counts as pending. It is otherwise sent to
+``cte_reasm`` when ``whole_room`` is 1 and ``free_blocks`` is at least its
+block count (length rounded up to 256 bytes) plus ``WHOLE_BLOCK_MARGIN``
+(3), and waits when neither holds. ``cte_reasm`` holds the first beat of a
+whole frame while ``whole_room`` is 0 or no block is free, and never drops
+one. ``cte_decap_convert`` takes ``pass_*`` first when both inputs offer a
+first beat at a frame boundary.
 
 2.3 Reassembly to conversion
 ----------------------------
 
-``cte_reasm`` sends completed frames to ``cte_decap_convert`` as
-``reasm_*`` with ``reasm_meta`` (``decap_meta_t``, length of the whole
-802.11 frame). ``cte_frag_buffer`` is used only by ``cte_reasm``.
+``cte_reasm`` sends completed frames and stored whole frames to
+``cte_decap_convert`` as ``reasm_*`` with ``reasm_meta`` (``decap_meta_t``,
+length of the whole 802.11 frame). ``reasm_meta.frag`` is 1 for a
+reassembled frame and 0 for a stored whole frame, and sets ``tuser`` bit 14
+on ``decap_out``. The two kinds leave in turn when both are queued.
+``cte_frag_buffer`` is used only by ``cte_reasm``.
 
 2.4 Register file to units
 --------------------------

@@ -193,12 +193,11 @@ reassembled frame waits behind at most one such frame.
 
 ``free_blocks`` is a two-stage registered sum of the free map (eight groups
 of 16 blocks, then the eight group counts), so it lags the map by up to three
-cycles. In three cycles the writer takes at most two blocks, because first
-beats in ``cte_reasm`` are at least three cycles apart and a packet takes a
-further block only every 16 beats. A stored frame starts writing only after
-the packets before it have been written, and no other packet writes while it
-does, so the margin of three blocks makes every block that it needs free
-when it starts. A whole frame is therefore never left half written for want
+cycles. The writer takes a block only with a beat that it accepts, so at
+most one a cycle and three in that time. A stored frame starts writing only
+after the packets before it have been written, and no other packet writes
+while it does, so the margin of three blocks makes every block that it needs
+free when it starts. A whole frame is therefore never left half written for want
 of a block, and stored whole frames wait for nothing but ``decap_out``.
 
 In ``cte_reasm`` a whole frame uses the writer but not the key pipeline. Its

@@ -187,7 +187,8 @@ module cte_reasm_blocks
   // ---------------------------------------------------------------------------
 
   // Two registered stages keep the 128-bit sum off the take path. The count
-  // lags the map by up to three cycles, which the route margin covers.
+  // lags the map by up to three cycles, in which at most three blocks are
+  // taken, one with each accepted beat; the route margin covers them.
   logic [GROUPS-1:0][4:0] group_ones;
   logic [GROUPS-1:0][4:0] group_count;
   logic [7:0]             count_sum;

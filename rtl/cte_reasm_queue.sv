@@ -229,7 +229,8 @@ module cte_reasm_queue
   end
 
   // Room for a frame still being written and for the next one, with the flag
-  // a cycle late. Two whole first beats are at least three cycles apart.
+  // a cycle late. A frame is loaded in the cycle after its last beat, so at
+  // most one has been taken and not yet loaded when the next one comes.
   logic [WHOLE_COUNT_BITS:0] whole_held;
 
   assign whole_held = (WHOLE_COUNT_BITS + 1)'(whole_count) + (WHOLE_COUNT_BITS + 1)'(whole_load);

@@ -665,10 +665,10 @@ module cte_reasm_tb;
       fork
         begin
           for (int n = 0; n < 2 * WHOLE_QUEUE_DEPTH; n++) begin
-            make_frame(900 + n, 40 + n);
+            make_frame(900 + n, 1 + 7 * n);
             whole[900 + n] = 1'b1;
             expected_whole.push_back(900 + n);
-            send_fragment(900 + n, 0, 40 + n, 1'b0, 0, 1'b1);
+            send_fragment(900 + n, 0, 1 + 7 * n, 1'b0, 0, 1'b1);
           end
         end
         begin
@@ -681,6 +681,40 @@ module cte_reasm_tb;
         $error("whole frames not held at a full queue (%0d cycles)", stall_cycles);
         errors++;
       end
+
+      // One-beat whole frames back to back, offered by the lagging count,
+      // with few blocks left and the output held
+      for (int n = 0; n < 2 * WHOLE_QUEUE_DEPTH; n++) begin
+        make_frame(1000 + n, 1 + n % 16);
+      end
+      for (int t = 0; t < REASM_CONTEXTS; t++) begin
+        int held_blocks;
+        held_blocks = 112 / REASM_CONTEXTS + int'(t < 112 % REASM_CONTEXTS);
+        make_frame(1100 + t, 4000);
+        send_fragment(1100 + t, 0, 256 * held_blocks, 1'b0);
+      end
+      sink_ready = 1'b0;
+      fork
+        begin
+          for (int n = 0; n < 2 * WHOLE_QUEUE_DEPTH; n++) begin
+            send_whole(1000 + n);
+          end
+        end
+        begin
+          repeat (400) step();
+          check("blocks left by one-beat whole frames", int'(free_count) <= WHOLE_BLOCK_MARGIN + 1, 1);
+          sink_ready = 1'b1;
+        end
+      join
+      wait_output();
+      flush_request <= 1'b1;
+      step();
+      while (!flush_done) begin
+        step();
+      end
+      flush_request <= 1'b0;
+      repeat (5) step();
+      check("blocks after one-beat whole frames", free_blocks(), BUFFER_BLOCKS);
 
       // With both queues holding frames the readout takes them in turn.
       sink_ready = 1'b0;

@@ -26,6 +26,7 @@ R005 f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core rout
 R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
 R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
 R008 253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full_load_window
+R009 9cd0253 routed    +83.5    0        +10.7     0        0   56,489 core whole_frames
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs

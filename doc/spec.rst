@@ -389,3 +389,6 @@ buffer when the output is busy      per 1,000 cycles against the goal
                                     meets a readout waits and stalls
                                     ``decap_in`` (review case C4)
 =================================== ==========================================
+
+The change takes the synthesized netlist from 52,390 to 53,469 cells and
+the utilization of the fixed outline from 46.00% to 46.45% (run R009).

@@ -243,28 +243,47 @@ module cte_reasm_queue
     end
   end
 
+  // Neither queue is loaded when full, because both room flags count what
+  // is on its way in.
+  always_ff @(posedge clk) begin
+    if (!rst && !flush) begin
+      assert (!(sorted_valid && count == COUNT_BITS'(DEPTH)));
+      assert (!(whole_load && whole_count == WHOLE_COUNT_BITS'(WHOLE_DEPTH)));
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Head: the two queues in turn
+  // Head: turns weighted by beats
   // ---------------------------------------------------------------------------
 
+  // After a reassembled frame of n beats, whole frames may go until their
+  // beats reach n, and the one that crosses n still goes. A turn of one frame
+  // each lets short whole frames out slower than they arrive when one
+  // follows every fragment. While the readout queue holds fragments back
+  // (room 0), reassembled frames go first, because that queue is the
+  // smaller of the two.
   logic                   frame_ready;
   logic                   whole_ready;
-  logic                   prefer_whole;
+  logic [8:0]             credit;
+  logic [8:0]             head_beats;
   logic [LEN_BITS-1:0]    whole_frame_length;
   logic [9:0]             whole_qwords;
 
   assign frame_ready = count != '0;
   assign whole_ready = whole_count != '0;
   assign head_valid  = frame_ready || whole_ready;
-  assign head_whole  = whole_ready && (!frame_ready || prefer_whole);
+  assign head_whole  = whole_ready && (!frame_ready || (credit != '0 && room));
   assign frame_pop   = pop && !head_whole;
   assign whole_pop   = pop && head_whole;
+  assign head_beats  = 9'((13'(head_frame_length) + 13'd15) >> 4);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      prefer_whole <= 1'b0;
-    end else if (pop) begin
-      prefer_whole <= !head_whole;
+      credit <= '0;
+    end else if (frame_pop) begin
+      credit <= head_beats;
+    end else if (whole_pop) begin
+      credit <= (credit > head_beats) ? credit - head_beats : '0;
     end
   end
 

@@ -251,6 +251,29 @@ module cte_reasm_tb;
     end
   end
 
+  // Idle cycles on reasm_* between two frames, counted while gap_watch is 1
+  // and the output is ready
+  bit     gap_watch = 1'b0;
+  int     gap_cycle = 0;
+  int     gap_end = -1;
+  int     gap_worst = 0;
+
+  always @(negedge clk) begin
+    gap_cycle++;
+    if (!gap_watch) begin
+      gap_end = -1;
+    end else if (reasm_valid && reasm_ready) begin
+      if (reasm_first && gap_end >= 0) begin
+        if (gap_cycle - gap_end - 1 > gap_worst) begin
+          gap_worst = gap_cycle - gap_end - 1;
+        end
+      end
+      if (reasm_last) begin
+        gap_end = gap_cycle;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     for (int e = 0; e < EVENTS; e++) begin
       if (events[e] && !rst) begin
@@ -284,6 +307,19 @@ module cte_reasm_tb;
   task automatic check(input string name, input int got, input int want);
     if (got != want) begin
       $error("%s: %0d, expected %0d", name, got, want);
+      errors++;
+    end
+  endtask
+
+  // Kinds in output order, R for reassembled and W for whole
+  task automatic check_kinds(input string name, input string want);
+    string got;
+    got = "";
+    foreach (kinds[k]) begin
+      got = {got, kinds[k] ? "W" : "R"};
+    end
+    if (got != want) begin
+      $error("%s: %s, expected %s", name, got, want);
       errors++;
     end
   endtask
@@ -716,25 +752,143 @@ module cte_reasm_tb;
       repeat (5) step();
       check("blocks after one-beat whole frames", free_blocks(), BUFFER_BLOCKS);
 
-      // With both queues holding frames the readout takes them in turn.
+      // Weighted turns. From a credit of 0, after each reassembled frame of
+      // 19 beats whole frames of 7 beats go until their beats reach 19, so
+      // three of them, and the rest go once no reassembled frame is left.
+      flush_request <= 1'b1;
+      step();
+      while (!flush_done) begin
+        step();
+      end
+      flush_request <= 1'b0;
+      repeat (5) step();
       sink_ready = 1'b0;
-      for (int n = 0; n < 4; n++) begin
+      kinds.delete();
+      for (int n = 0; n < 3; n++) begin
         make_frame(950 + n, 300);
         expected.push_back(950 + n);
         send_fragment(950 + n, 0, 128, 1'b0);
         send_fragment(950 + n, 128, 172, 1'b1);
+      end
+      for (int n = 0; n < 12; n++) begin
         make_frame(960 + n, 100);
         send_whole(960 + n);
       end
       repeat (20) step();
-      kinds.delete();
       sink_ready = 1'b1;
       wait_output();
-      for (int k = 1; k < kinds.size(); k++) begin
-        if (kinds[k] == kinds[k - 1]) begin
-          $error("readout takes one queue twice in a row with both full");
+      check_kinds("weighted turns", "RWWWRWWWRWWWWWW");
+
+      // While the readout queue holds fragments back, reassembled frames go
+      // first although whole frames have credit. The first frame is read at
+      // once and gives the credit, and the queue behind it fills to the
+      // depth at which fragments wait.
+      sink_ready = 1'b0;
+      kinds.delete();
+      for (int n = 0; n < REASM_CONTEXTS - 1; n++) begin
+        make_frame(1200 + n, 200);
+        expected.push_back(1200 + n);
+        send_fragment(1200 + n, 0, 200, 1'b1);
+      end
+      for (int n = 0; n < 2; n++) begin
+        make_frame(1220 + n, 33);
+        send_whole(1220 + n);
+      end
+      repeat (20) step();
+      check("readout queue room with the queue full", int'(dut.queue_room), 0);
+      sink_ready = 1'b1;
+      wait_output();
+      begin
+        string want;
+        want = "RRWW";
+        for (int n = 0; n < REASM_CONTEXTS - 3; n++) begin
+          want = {want, "R"};
+        end
+        check_kinds("reassembled frames first at a full readout queue", want);
+      end
+
+      // Fragments offered at a full readout queue wait, and none is lost.
+      sink_ready = 1'b0;
+      stall_cycles = 0;
+      fork
+        begin
+          for (int n = 0; n < REASM_CONTEXTS + 2; n++) begin
+            make_frame(1240 + n, 40);
+            expected.push_back(1240 + n);
+            send_fragment(1240 + n, 0, 40, 1'b1);
+          end
+        end
+        begin
+          repeat (600) step();
+          sink_ready = 1'b1;
+        end
+      join
+      wait_output();
+      if (stall_cycles < 300) begin
+        $error("fragments not held at a full readout queue (%0d cycles)", stall_cycles);
+        errors++;
+      end
+
+      // Idle cycles between two queued frames on the readout output: at most
+      // two, and at most one between two stored whole frames.
+      begin
+        int lengths[$];
+        int worst_whole;
+        int worst_any;
+        int next_id;
+        lengths = '{1, 16, 17, 32, 33, 48, 64, 65, 100, 256, 257};
+        next_id = 2000;
+        worst_whole = 0;
+        worst_any = 0;
+        foreach (lengths[a]) begin
+          foreach (lengths[b]) begin
+            for (int mix = 0; mix < 4; mix++) begin
+              int first_id;
+              int second_id;
+              first_id  = next_id;
+              second_id = next_id + 1;
+              next_id += 2;
+              sink_ready = 1'b0;
+              make_frame(first_id, lengths[a] + ((mix == 1 || mix == 2) ? 8 : 0));
+              make_frame(second_id, lengths[b] + ((mix == 3) ? 8 : 0));
+              if (mix == 1 || mix == 2) begin
+                expected.push_back(first_id);
+                send_fragment(first_id, 0, 8, 1'b0);
+                send_fragment(first_id, 8, lengths[a], 1'b1);
+              end else begin
+                send_whole(first_id);
+              end
+              if (mix == 2) begin
+                expected.push_back(second_id);
+                send_fragment(second_id, 0, lengths[b], 1'b1);
+              end else if (mix == 3) begin
+                expected.push_back(second_id);
+                send_fragment(second_id, 0, 8, 1'b0);
+                send_fragment(second_id, 8, lengths[b], 1'b1);
+              end else begin
+                send_whole(second_id);
+              end
+              repeat (30) step();
+              gap_worst = 0;
+              gap_watch = 1'b1;
+              sink_ready = 1'b1;
+              wait_output();
+              gap_watch = 1'b0;
+              if (mix == 0 && gap_worst > worst_whole) begin
+                worst_whole = gap_worst;
+              end
+              if (gap_worst > worst_any) begin
+                worst_any = gap_worst;
+              end
+            end
+          end
+        end
+        $display("FIGURE readout_gap_cycles %0d", worst_any);
+        $display("FIGURE readout_whole_gap_cycles %0d", worst_whole);
+        if (worst_any > 2 || worst_whole > 1) begin
+          $error("idle cycles between queued frames: %0d, between whole frames %0d",
+                 worst_any, worst_whole);
           errors++;
-          break;
         end
       end
 

@@ -874,6 +874,13 @@ module cte_decap_ingress
   assign pass_first = main_first_q;
   assign pass_meta  = main_meta_q;
 
+  // A frame is offered straight only with no stored whole frame ahead of it.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(pass_valid && whole_pending));
+    end
+  end
+
   assign frag_valid = main_valid_q & main_reasm_q;
   assign frag_data  = main_data_q;
   assign frag_keep  = main_keep_q;

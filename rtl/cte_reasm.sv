@@ -952,6 +952,12 @@ module cte_reasm
 
   assign whole_pending = pending_count != '0;
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(whole_out && pending_count == '0));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Wake
   // ---------------------------------------------------------------------------

@@ -91,6 +91,7 @@ module cte_decap_convert_tb;
   // leave in one order with tuser bit 14 telling them apart.
   bytes_t sent [2][$];
   bit     sent_whole [$];
+  bit     sent_good [$];
   bytes_t expect_frames [2][$];
   bit     expect_whole [$];
   int     expect_bad = 0;
@@ -143,6 +144,7 @@ module cte_decap_convert_tb;
 
     sent[source].push_back(w);
     if (source == 1) sent_whole.push_back(stored);
+    if (source == 0) sent_good.push_back(corrupt == GOOD);
     frames_built++;
     if (corrupt == GOOD) begin
       expect_frames[source].push_back(e);
@@ -158,11 +160,35 @@ module cte_decap_convert_tb;
 
   int gap_percent = 0;
   int beats_in = 0;
+  int withdraw_percent = 0;
+  int withdrawn = 0;
+  int withdrawn_locked = 0;
+
+  // A pass offer that is not taken may be withdrawn, as the ingress does
+  // when the route flags close. The frame then comes back later on source 1
+  // as a stored whole frame, after the frames already sent there.
+  function automatic void withdraw(input bytes_t w, input bit good);
+    int later;
+    int index;
+    later = 0;
+    foreach (sent_good[i]) later += int'(sent_good[i]);
+    sent[1].push_back(w);
+    sent_whole.push_back(1'b1);
+    if (good) begin
+      index = expect_frames[0].size() - 1 - later;
+      expect_frames[1].push_back(expect_frames[0][index]);
+      expect_whole.push_back(1'b1);
+      expect_frames[0].delete(index);
+    end
+    withdrawn++;
+    withdrawn_locked += int'(dut.locked_q && dut.lock_reasm_q);
+  endfunction
 
   for (genvar s = 0; s < 2; s++) begin : source
     initial begin
       bytes_t w;
       bit     stored;
+      bit     good;
       int     beats;
       int     beat;
       in_valid[s] = 1'b0;
@@ -177,6 +203,7 @@ module cte_decap_convert_tb;
         if (sent[s].size() == 0) continue;
         w = sent[s].pop_front();
         stored = (s == 1) ? sent_whole.pop_front() : 1'b0;
+        good = (s == 0) ? sent_good.pop_front() : 1'b1;
         beats = (w.size() + 15) / 16;
         beat = 0;
         while (beat < beats) begin
@@ -199,12 +226,16 @@ module cte_decap_convert_tb;
           if (in_valid[s] && in_ready[s]) begin
             beat++;
             beats_in++;
+          end else if (s == 0 && beat == 0 && ($urandom % 100) < withdraw_percent) begin
+            withdraw(w, good);
+            beat = beats;
           end
           @(negedge clk);
           in_valid[s] = 1'b0;
           if (beat == beats && sent[s].size() != 0) begin
             w = sent[s].pop_front();
             stored = (s == 1) ? sent_whole.pop_front() : 1'b0;
+            good = (s == 0) ? sent_good.pop_front() : 1'b1;
             beats = (w.size() + 15) / 16;
             beat = 0;
           end
@@ -388,6 +419,21 @@ module cte_decap_convert_tb;
             ($urandom % 6 == 0) ? 1 + $urandom % (CASES - 1) : GOOD, $urandom % 2);
     end
     wait_drained();
+
+    // pass offers withdrawn before they are taken
+    withdraw_percent = 40;
+    for (int n = 0; n < 300; n++) begin
+      build($urandom % 2, $urandom % 2, 1 + $urandom % 300,
+            ($urandom % 6 == 0) ? 1 + $urandom % (CASES - 1) : GOOD, $urandom % 2);
+    end
+    wait_drained();
+    withdraw_percent = 0;
+    $display("phase withdrawn: %0d pass offers withdrawn, %0d of them while the merge held source 1",
+             withdrawn, withdrawn_locked);
+    if (withdrawn_locked == 0) begin
+      $display("ERROR no pass offer was withdrawn while the merge held source 1");
+      errors++;
+    end
 
     // back-to-back frames of both inputs, throughput at the input
     gap_percent   = 0;

@@ -396,6 +396,10 @@ module cte_decap_ingress_tb;
   int         stored_outstanding = 0;
   int         stored_written = 0;
   int         waited_cycles = 0;
+  int         withdrawn_straight = 0;
+  int         withdrawn_stored = 0;
+  bit         straight_offered = 1'b0;
+  bit         stored_offered = 1'b0;
   bit         was_open;
   bit         was_pending;
   bit         was_room;
@@ -433,6 +437,10 @@ module cte_decap_ingress_tb;
       errors++;
     end
     waited_cycles += int'(!rst && dut.main_valid_q && !pass_valid && !frag_valid);
+    if (!rst && straight_offered && frag_valid && frag_first) withdrawn_straight++;
+    if (!rst && stored_offered && pass_valid && pass_first) withdrawn_stored++;
+    straight_offered = pass_valid && pass_first && !pass_ready;
+    stored_offered   = frag_valid && frag_first && !frag_meta.frag && !frag_ready;
     was_open    = pass_open;
     was_pending = whole_pending;
     was_room    = whole_room;
@@ -540,6 +548,15 @@ module cte_decap_ingress_tb;
              pass_frames, stored_frames, frag_frames, waited_cycles);
     if (stored_frames == 0 || waited_cycles == 0) begin
       $display("ERROR no whole frame was stored or made to wait");
+      errors++;
+    end
+
+    // A first beat offered on one output and not taken may move to the other
+    // when the flags change. Every frame must still arrive once and whole.
+    $display("phase route: %0d straight offers moved to the buffer, %0d stored offers sent straight",
+             withdrawn_straight, withdrawn_stored);
+    if (withdrawn_straight == 0 || withdrawn_stored == 0) begin
+      $display("ERROR no offer was withdrawn");
       errors++;
     end
 

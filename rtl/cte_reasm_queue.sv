@@ -265,7 +265,10 @@ module cte_reasm_queue
   logic                   frame_ready;
   logic                   whole_ready;
   logic [8:0]             credit;
-  logic [8:0]             head_beats;
+  logic [8:0]             frame_beats;
+  logic [8:0]             whole_beats;
+  logic [9:0]             whole_left;
+  logic [LEN_BITS-1:0]    frame_length;
   logic [LEN_BITS-1:0]    whole_frame_length;
   logic [9:0]             whole_qwords;
 
@@ -275,15 +278,20 @@ module cte_reasm_queue
   assign head_whole  = whole_ready && (!frame_ready || (credit != '0 && room));
   assign frame_pop   = pop && !head_whole;
   assign whole_pop   = pop && head_whole;
-  assign head_beats  = 9'((13'(head_frame_length) + 13'd15) >> 4);
+
+  // Both heads are sized apart, so the choice only selects the result.
+  assign frame_length = entry_frame_length[head];
+  assign frame_beats  = 9'(frame_length[LEN_BITS-1:4]) + 9'(|frame_length[3:0]);
+  assign whole_beats  = 9'(whole_frame_length[LEN_BITS-1:4]) + 9'(|whole_frame_length[3:0]);
+  assign whole_left   = {1'b0, credit} - {1'b0, whole_beats};
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       credit <= '0;
     end else if (frame_pop) begin
-      credit <= head_beats;
+      credit <= frame_beats;
     end else if (whole_pop) begin
-      credit <= (credit > head_beats) ? credit - head_beats : '0;
+      credit <= whole_left[9] ? '0 : whole_left[8:0];
     end
   end
 
@@ -300,7 +308,7 @@ module cte_reasm_queue
       head_qwords[0]    = whole_qwords;
       head_block[0]     = whole_entry_block[whole_head];
     end else begin
-      head_frame_length = entry_frame_length[head];
+      head_frame_length = frame_length;
       head_last_index   = entry_last_index[head];
       head_qwords       = entry_qwords[head];
       head_block        = entry_block[head];

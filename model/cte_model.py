@@ -73,7 +73,21 @@ COUNTER_MAX = 0xFFFFFFFF
 # Ethernet, IPv4 without options, UDP and a CAPWAP header of HLEN 2
 DECAP_OVERHEAD_MIN = 14 + 20 + 8 + 8
 WHOLE_FRAME_MAX = DECAP_PACKET_MAX - DECAP_OVERHEAD_MIN
-WHOLE_BLOCK_MARGIN = 3
+
+# The free count is two registered stages behind the free map and the route
+# flop one more, and the writer takes at most one block an edge.
+FREE_COUNT_STAGES = 2
+ROUTE_STAGES = 1
+WHOLE_BLOCK_MARGIN = FREE_COUNT_STAGES + ROUTE_STAGES
+
+# Shortest 802.11 frame that conversion passes (4.4), and its packet
+DOT11_GOOD_MIN = 33
+WHOLE_PACKET_GOOD_MIN = DOT11_GOOD_MIN + DECAP_OVERHEAD_MIN
+
+# Idle cycles on the readout output between two queued frames, and between
+# two stored whole frames
+READOUT_GAP_MAX = 2
+READOUT_WHOLE_GAP_MAX = 1
 
 
 class PortClosed(Exception):
@@ -134,12 +148,53 @@ def whole_blocks(length, block_bytes=256):
 
 
 def whole_route(output_free, pending, free_blocks, length, queue_room):
-    """Route of a whole frame: 'straight', 'store' or 'wait'."""
+    """Route of a whole frame: 'straight', 'store' or 'wait'.
+
+    pending is true from the edge at which a stored whole frame's first beat
+    enters the buffer writer, or while the ingress output register is sending
+    one there, until that first beat is taken by the conversion unit.
+    """
     if output_free and not pending:
         return "straight"
     if queue_room and free_blocks >= whole_blocks(length) + WHOLE_BLOCK_MARGIN:
         return "store"
     return "wait"
+
+
+def beats(length):
+    return -(-length // 16)
+
+
+def readout_order(reassembled, whole, queue_depth, credit=0):
+    """Order in which the readout takes frames that are all queued.
+
+    reassembled and whole hold 802.11 frame lengths in queue order. After a
+    reassembled frame of n beats, whole frames go until their beats reach n,
+    and the one that crosses n still goes. While the readout queue holds
+    fragments back (fewer than three entries free), reassembled frames go
+    first. Returns a string of R and W.
+    """
+    reassembled = list(reassembled)
+    whole = list(whole)
+    order = ""
+    while reassembled or whole:
+        room = len(reassembled) + 3 <= queue_depth
+        if whole and (not reassembled or (credit and room)):
+            credit = max(credit - beats(whole.pop(0)), 0)
+            order += "W"
+        else:
+            credit = beats(reassembled.pop(0))
+            order += "R"
+    return order
+
+
+def output_cycles(dot11_lengths, gap=READOUT_GAP_MAX):
+    """Cycles that decap_out needs for frames sent back to back.
+
+    Conversion takes one 802.11 beat a cycle and at most one more cycle for a
+    frame's last beat, and each frame may follow gap idle cycles.
+    """
+    return sum(beats(length) + 1 + gap for length in dot11_lengths)
 
 
 def decap_order_ok(sent, observed):

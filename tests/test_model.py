@@ -14,10 +14,12 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import frames
-from model.cte_model import (COUNTER_NAMES, REGISTERS, WHOLE_BLOCK_MARGIN,
-                             WHOLE_FRAME_MAX, CteModel, PortClosed,
-                             capwap_header, decap_order_ok, ipv4_checksum,
-                             main, ones_sum, package_parameter, whole_blocks,
+from model.cte_model import (COUNTER_NAMES, READOUT_WHOLE_GAP_MAX, REGISTERS,
+                             WHOLE_BLOCK_MARGIN, WHOLE_FRAME_MAX,
+                             WHOLE_PACKET_GOOD_MIN, CteModel, PortClosed,
+                             beats, capwap_header, decap_order_ok,
+                             ipv4_checksum, main, ones_sum, output_cycles,
+                             package_parameter, readout_order, whole_blocks,
                              whole_route)
 
 CASES = ROOT / "tests" / "cases"
@@ -523,9 +525,64 @@ def test_whole_frame_passes_live_contexts():
 
 def test_whole_frame_sizes():
     assert CteModel().whole_queue == 16
-    assert WHOLE_BLOCK_MARGIN == package_parameter("WHOLE_BLOCK_MARGIN")
+    assert WHOLE_BLOCK_MARGIN == package_parameter("WHOLE_BLOCK_MARGIN") == 3
     assert WHOLE_FRAME_MAX == 1997 and whole_blocks(WHOLE_FRAME_MAX) == 8
     assert [whole_blocks(length) for length in (33, 256, 257, 2048, 2049, 4045)] == [1, 1, 2, 8, 9, 16]
+
+
+def test_whole_queue_covers_one_readout():
+    # Whole packets that pass conversion have at least 6 beats, so 16 of them
+    # arrive in the 95 beats of a 1,518-byte readout. Runts of 4 beats can
+    # fill the queue, and decap_in then waits.
+    assert WHOLE_PACKET_GOOD_MIN == 83 and beats(WHOLE_PACKET_GOOD_MIN) == 6
+    assert -(-beats(1518) // beats(WHOLE_PACKET_GOOD_MIN)) == CteModel().whole_queue
+    assert -(-beats(1518) // beats(51)) > CteModel().whole_queue
+
+
+@pytest.mark.parametrize("reassembled, whole, credit, order", [
+    ([300] * 3, [100] * 12, 0, "RWWWRWWWRWWWWWW"),
+    ([200] * 12, [33] * 2, 0, "RRWW" + "R" * 10),
+    ([200] * 11, [33] * 2, 13, "RWWR" + "R" * 9),
+    ([20] * 3, [4000], 0, "RWRR"),
+    ([], [33] * 3, 0, "WWW"),
+    ([1518] * 2, [], 40, "RR"),
+])
+def test_readout_order(reassembled, whole, credit, order):
+    assert readout_order(reassembled, whole, 13, credit) == order
+
+
+def test_readout_order_keeps_each_kind():
+    order = readout_order([1518, 100, 600], [33, 2000, 60, 60], 13)
+    assert order.count("R") == 3 and order.count("W") == 4
+
+
+# Output cycles for each workload against its input beats, with the readout
+# gaps of the specification
+def packet_beats(packets):
+    return sum(beats(len(packet)) for packet in packets)
+
+
+def test_output_keeps_up_with_mixed_mtu576():
+    dot11 = uplink_dot11(1568)
+    pieces = frames.uplink_fragments(dot11, 536)
+    short = frames.capwap_packet(uplink_dot11(1))
+    assert len(dot11) == 1600 and len(pieces) == 3 and len(short) == 83
+    assert output_cycles([1600] + [33] * 3) <= packet_beats(pieces + [short] * 3)
+
+
+def test_output_keeps_up_with_long_first_fragments():
+    for length in (1480, 1600):
+        dot11 = uplink_dot11(length - 32)
+        pieces = frames.uplink_fragments(dot11, 1464)
+        assert len(pieces) == 2 and beats(len(pieces[0])) == 95
+        for whole_length in (60, 128):
+            whole = frames.capwap_packet(uplink_dot11(whole_length - 32))
+            assert output_cycles([length, whole_length, whole_length]) <= packet_beats(pieces + [whole] * 2)
+
+
+def test_output_keeps_up_with_short_whole_frames():
+    short = frames.capwap_packet(uplink_dot11(1))
+    assert output_cycles([33], READOUT_WHOLE_GAP_MAX) <= packet_beats([short])
 
 
 def test_largest_whole_frame_passes():

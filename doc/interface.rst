@@ -280,48 +280,28 @@ Completed frames are sent in completion order, each as one frame on
 4.3 Whole frames
 ----------------
 
-A whole frame is sent to ``decap_out`` straight from the input while the
-output is free. It is stored in the fragment buffer instead when it would
-otherwise wait, and is then queued for output as a frame of one piece. A
-stored whole frame leaves with the same bytes as a passed one and with
-``tuser`` bit 14 at 0. It takes no reassembly context, has no timeout and is
-not counted in any ``REASM_*`` counter. The rules are as follows.
+A whole frame leaves ``decap_out`` with ``tuser`` bit 14 at 0 and the same
+bytes whether it passes straight from the input or, while the output is
+busy, is stored in the fragment buffer. It takes no reassembly context, has no
+timeout and is counted in no ``REASM_*`` counter. ``DECAP_FRAMES_IN``,
+``DECAP_FRAMES_OUT`` and ``DECAP_CONVERT_BAD`` count it as any other frame.
+The rules are as follows.
 
-* The output counts as free when no reassembled or stored frame is being
-  sent or is waiting at the output, ``decap_out`` is not holding beats back,
-  and no earlier whole frame is stored whose first beat has yet to be sent.
-  The choice is made for each frame when its first payload beat reaches the
-  end of the input pipeline, and again in every cycle that this beat waits.
-* Whole frames leave in the order in which they arrived. Once one whole frame
-  is stored, every later whole frame is stored too, or waits, until the
-  first beats of all stored ones have been sent. The order between a whole
+* Whole frames leave in the order in which they arrived, and reassembled
+  frames in the order in which they completed. The order between a whole
   frame and a reassembled frame is free.
-* A stored whole 802.11 frame of ``L`` bytes starts in a block of its own
-  and takes ``ceil(L / 256)`` blocks. With packets of at most 2,047 bytes
-  (4.1) a whole frame has at most 1,997 bytes (IHL 5, HLEN 2) and takes at
-  most 8 blocks. The room test below uses the frame's own block count, so a
-  frame of up to 4,045 bytes (16 blocks), as a 4,095-byte packet would carry,
-  is handled in the same way.
-* A whole frame is stored only while the free blocks exceed its own block
-  count by at least 3 and the whole-frame queue (16 entries) has room.
-  Otherwise the frame waits at the input until the output is free or room
-  appears, and ``decap_in_tready`` falls to 0 once the input pipeline is full.
-  A whole frame is never dropped for want of room.
-* Fragments and stored whole frames share the 128 blocks, each taking a
-  block when it needs one. Completed frames wait in the readout queue of
-  ``REASM_CONTEXTS`` entries and stored whole frames in a queue of their own.
-  When both queues hold a frame, the readout takes them in turn.
-* A stored whole frame waits only for ``decap_out``. With ``decap_out`` held,
-  the buffer or the whole-frame queue fills and ``decap_in_tready`` stays at
-  0, with no context freed and no frame dropped. Once ``decap_out`` takes
-  beats again, stored frames leave and return their blocks, and the waiting
-  fragment or whole frame goes on. This holds with every context holding a
-  part of a frame, because a whole frame is only started in the buffer when
-  all its blocks are free, so it never waits half written.
-* With ``decap_out`` ready in every cycle, whole frames between the fragments
-  of ``REASM_CONTEXTS`` interleaved access points keep ``decap_in`` at one
-  beat per cycle while the frames waiting for output fit in the free blocks
-  and both queues (*Kowmung-CTE design review*, case C4).
+* A whole frame is never dropped for want of room in the buffer. It waits at
+  the input instead, and ``decap_in_tready`` falls to 0 once the input
+  pipeline is full. The *Kowmung-CTE block specification*, section 3.3,
+  gives the rule by which a frame waits.
+* With ``decap_out`` held, the buffer fills and ``decap_in_tready`` stays at
+  0, with no context freed and no frame dropped, also while every context
+  holds a part of a frame. Once ``decap_out`` takes beats again, the waiting
+  frames leave and ``decap_in`` goes on.
+* With ``decap_out`` ready in every cycle, ``decap_in`` takes one beat per
+  cycle for whole frames between the fragments of ``REASM_CONTEXTS``
+  interleaved access points, for the workloads and context counts given in
+  the *Kowmung-CTE block specification*, section 3.4.
 
 4.4 802.11 to 802.3
 -------------------
@@ -557,11 +537,11 @@ fragment match and timeout of that context   the timeout wins (4.2)
 reassembled and whole frame both ready for   order free; reassembled frames keep their
 ``decap_out``                                completion order and whole frames their
                                              arrival order (4.2, 4.3)
-fragment and whole frame both needing free   first come; the later one waits with
-blocks                                       ``decap_in_tready`` at 0 while a stored or
-                                             completed frame holds a block (4.2, 4.3)
-timeout of a context and a stored whole      the context is freed; the whole frame is
-frame                                        not affected (4.3)
+whole frame at the input while ``decap_out`` the frame waits, ``decap_in_tready`` falls
+is busy and the buffer has no room for it    to 0 once the input pipeline is full, and
+                                             nothing is dropped (4.3)
+timeout of a context and a whole frame       the context is freed; the whole frame is
+waiting in the buffer                        not affected (4.3)
 MBIST start and traffic                      the frames in progress finish, then the
                                              inputs close (7)
 MBIST start and a table command in flight    the command completes first

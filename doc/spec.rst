@@ -23,7 +23,8 @@ The block is one flat level, ``cte``, in ASAP7, with top module ``cte``. It
 holds about 52,000 standard cells and ten SRAM macros. The reassembly context
 count ``REASM_CONTEXTS`` (package ``cte_pkg``) sizes the block. It may lie
 between 12 and 20 and is set from the first full synthesis so that the cell
-count comes nearest 52,000.
+count comes nearest 52,000. The mixed decap goal holds up to 18 contexts
+(section 3.4).
 
 Everything seen at the ports and in the registers is defined in the
 document *Kowmung-CTE interface*. The signals between units are defined in
@@ -157,16 +158,19 @@ fragments at full rate. Readout runs in completion order, reads each frame's
 fragments in offset order, joins them at a lane offset of 0 or 8 bytes and
 returns each block after its last line is read.
 
-A whole 802.11 frame goes straight to the conversion unit while its output
+A whole 802.11 frame goes straight to the conversion unit while the output
 is free. Otherwise it is written into the buffer through ``cte_reasm`` as a
 frame of one descriptor, so that ``decap_in`` need not wait while a
-reassembled frame is read out (96 beats for a 1,518-byte frame). The route
-is held in a flop of the ingress output register. It is loaded on the edge
-that loads the frame's first payload beat into that register, and again on
-every edge at which that beat is still waiting, so the first beat transfers
-on the next edge at the earliest, as it did before. The choice uses only the
-flags in the next table, each registered in the unit that makes it, so it
-adds no logic to the key match or to the bank arbitration.
+reassembled frame is read out (95 beats for a 1,518-byte frame). The output
+counts as free when no reassembled or stored frame is being taken or offered
+at the merge, the output skid register of the conversion unit is empty, and
+no stored whole frame is pending. The route is held in two flops of the
+ingress output register (to ``cte_reasm``, straight). They are loaded on the
+edge that loads the frame's first payload beat into that register, and again
+on every edge at which that beat is still waiting, so the first beat
+transfers on the next edge at the earliest, as it did before. The choice
+uses only the flags in the next table, each registered in the unit that
+makes it, so it adds no logic to the key match or to the bank arbitration.
 
 ================= ===================== ========================================
 Flag              From                  Meaning
@@ -174,45 +178,152 @@ Flag              From                  Meaning
 ``pass_open``     ``cte_decap_convert`` no reassembled or stored frame is being
                                         taken or offered, and the output skid
                                         register is empty
-``whole_pending`` ``cte_reasm``         a stored whole frame has not yet sent
-                                        its first beat to the conversion unit
-``whole_room``    ``cte_reasm``         the whole-frame queue has room
-``free_blocks``   ``cte_reasm``         number of free blocks, up to three
-                                        cycles old
+``whole_pending`` ``cte_reasm``         a stored whole frame has entered the
+                                        buffer writer, and the merge has not
+                                        yet taken its first beat
+``whole_room``    ``cte_reasm``         the whole-frame queue has room for the
+                                        frame in the writer and one more
+``free_blocks``   ``cte_reasm``         number of free blocks, two registered
+                                        stages behind the free map
 ================= ===================== ========================================
 
 A whole frame goes straight when ``pass_open`` is 1 and no whole frame is
-pending, counting one that the output register is sending to the buffer in
-that cycle. It is otherwise stored when ``whole_room`` is 1 and
-``free_blocks`` exceeds its own block count by at least 3, and otherwise it
-waits. Whole frames therefore keep their order: one that goes straight
-follows every stored one into the merge. The merge of the conversion unit
-takes a whole frame offered straight first at a frame boundary, because that
-frame was sent only after ``pass_open`` showed no other frame, so a
-reassembled frame waits behind at most one such frame.
+pending, where a stored frame that the output register is still sending to
+``cte_reasm`` counts as pending. It is otherwise stored when ``whole_room``
+is 1 and ``free_blocks`` is at least its own block count plus 3
+(``WHOLE_BLOCK_MARGIN``), and otherwise it waits. A stored frame of ``L``
+bytes starts in a block of its own and takes ``ceil(L / 256)`` blocks, at
+most 8 for the 1,997 bytes that a 2,047-byte packet can carry. The rule uses
+the frame's own count, so a longer frame is handled in the same way. While a
+frame waits, ``decap_in_tready`` falls to 0 once the ingress buffer is full.
 
-``free_blocks`` is a two-stage registered sum of the free map (eight groups
-of 16 blocks, then the eight group counts), so it lags the map by up to three
-cycles. The writer takes a block only with a beat that it accepts, so at
-most one a cycle and three in that time. A stored frame starts writing only
-after the packets before it have been written, and no other packet writes
-while it does, so the margin of three blocks makes every block that it needs
-free when it starts. A whole frame is therefore never left half written for want
-of a block, and stored whole frames wait for nothing but ``decap_out``.
+Whole frames keep their order because a stored frame counts as pending from
+the edge that fixes its route. ``whole_pending`` is set from the edge at
+which ``cte_reasm`` takes the frame's first beat into the writer, not from
+the queue entry made after its last beat, and the ingress adds the frame that
+its own output register is sending to ``cte_reasm``. A later whole frame
+reaches the output register only after the last beat of that frame has left
+it, so it sees the stored frame pending in every cycle until the merge has
+taken that frame's first beat, and a frame sent straight then follows it
+into the merge. The ingress asserts that no beat is offered straight while
+``whole_pending`` is 1. The whole-frame queue cannot overflow either:
+``whole_room`` counts the entries held and the frame in the writer, with room
+for one more because the flag is a cycle late, and ``cte_reasm`` holds a
+whole frame's first beat while it is 0. The queue asserts that it is never
+loaded when full.
+
+The merge of the conversion unit chooses between its inputs at each frame
+boundary, afresh in every cycle, and takes a whole frame offered straight
+first. Because ``pass_open`` is registered, a frame can be routed straight in
+the cycle in which the readout starts to offer a frame. The merge then takes
+the readout's frame, ``pass_open`` falls, and on the next edge the ingress
+moves the waiting frame to the buffer. The straight offer is withdrawn before
+any beat of it was taken, and the merge keeps no state for an offer that it
+has not taken, so the withdrawal is harmless, and the moved frame is then the
+only pending whole frame. A frame offered to ``cte_reasm`` can likewise move
+to the straight route while its first beat waits. The route is not frozen
+once offered, because the frame would then wait for the whole readout, which
+is the stall that storing avoids.
+
+The free-block margin covers the window from the free map to the frame's own
+first block. ``free_blocks`` is the sum of the map through two registered
+stages (eight group counts of 16 blocks, then their sum), and the route flop
+samples it on the next edge. A frame whose first beat is taken on edge ``a``
+therefore rests on the map as it stood after edge ``a-4``, and blocks can be
+taken on edges ``a-3`` to ``a-1`` by the packet before it. The writer takes a
+block only with a beat that it accepts, and the free-list search withholds
+its candidate in the cycle after a take, so at most two of these three edges
+take one. The key pipeline adds nothing to the window: a whole frame's first
+beat waits while the previous fragment's three decision stages run, no beat
+is accepted meanwhile, and the route is loaded again on every edge of the
+wait. Blocks are taken only by the writer, in arrival order, so no later
+packet takes one before the frame has been written. The margin of 3 thus
+leaves one block spare, a stored frame is never left half written for want
+of a block, and stored frames wait for nothing but ``decap_out``.
+``cte_reasm`` asserts that a whole frame never finds the free list empty
+with no block on its way back.
 
 In ``cte_reasm`` a whole frame uses the writer but not the key pipeline. Its
 first beat sets the writer to store with the decision already made, so it
 takes no context, can never match a key and holds no later fragment back for
 a decision. Its blocks are taken like a fragment's but are bound to no
 context, so neither a timeout nor an error can free them. After its last
-beat its length and first block enter a whole-frame queue of 16 entries. A
-reassembled 1,518-byte frame leaves in 95 beats, in which ``decap_in`` can
-bring at most 16 whole frames of the smallest size (83-byte packets of six
-beats), so 16 entries cover one such readout. The readout takes the readout
-queue and the whole-frame queue in turn when both hold a frame, reads a
-whole frame as a frame of one descriptor and marks it, so that the
-conversion unit sends it with ``tuser`` bit 14 at 0. The largest whole frame
-that the interface allows has 1,997 bytes and takes 8 blocks.
+beat its length and first block enter the whole-frame queue, and the
+readout sends it with ``reasm_meta.frag`` at 0, so that the conversion unit
+sends it with ``tuser`` bit 14 at 0.
+
+3.4 Readout of the two queues
+-----------------------------
+
+Completed frames wait in the readout queue of ``REASM_CONTEXTS`` entries and
+stored whole frames in the whole-frame queue of 16 entries. The readout takes
+them by beats. After a reassembled frame of ``n`` beats, whole frames go until
+their beats reach ``n``, and the whole frame that crosses ``n`` still goes,
+so a long whole frame is never held back by short reassembled ones. While the
+readout queue holds fragments back (fewer than three entries free, the flag
+that holds a fragment's first beat), reassembled frames go first, because
+that queue is the smaller one and each reassembled frame read frees an
+entry. Taking the queues one frame each let only one whole frame out per
+reassembled frame, which was too few with an 83-byte whole packet after every
+fragment of 1,600-byte frames cut at a 576-byte MTU (three whole frames for
+each reassembled one).
+
+Because whole frames of at least ``n`` beats follow each reassembled frame of
+``n`` beats, the whole-frame queue has to hold what arrives during one
+readout. A 1,518-byte reassembled frame takes 95 beats, in which at most 16
+whole packets of 6 beats arrive (83 bytes, the shortest whose frame passes
+conversion), so 16 entries cover it. Shorter whole packets, down to 51 bytes
+in 4 beats, carry frames that conversion drops. A run of them, or of short
+whole frames during the 256 beats of a 4,095-byte readout, can fill the
+queue, and ``decap_in`` then waits with nothing lost.
+
+With the output ready, the readout output (``reasm_*``) is idle for at most
+2 cycles between two queued frames, and for at most 1 between two stored
+whole frames. The unit testbench of ``cte_reasm`` measures this over pairs of
+frames of 1 to 265 bytes of both kinds in both orders and fails above it.
+The gaps come from the two line slots of the buffer read, which a line holds
+from its grant for at least three cycles. The worst cases are a whole frame
+that ends on a line of one beat, and a reassembled frame whose first piece
+of 8 bytes gives no output beat of its own. Reading the next descriptor in
+the cycle of the last line's grant was tried and removed no gap, because the
+slots, not the descriptor, hold the next read back. The conversion unit
+takes one 802.11 beat a cycle and at most one more cycle for a frame's last
+beat. The next table compares, for one access point's share of each
+goal workload, the beats that ``decap_in`` brings with the cycles that the
+output needs at these gaps. The model tests compute the same figures.
+
+=============================================== ============= ==============
+Workload, per access point                      ``decap_in``  output cycles
+                                                beats
+=============================================== ============= ==============
+1,600-byte frame cut at a 576-byte MTU, an      129           121
+83-byte whole packet after each fragment
+1,480-byte frame in a 95-beat first fragment    114           110
+and a tail, a 110-byte whole packet after
+each
+83-byte whole packets alone, all stored         6 a packet    5 a packet
+=============================================== ============= ==============
+
+The bench's mixed figures reach the goal of 990 for ``REASM_CONTEXTS`` of 12
+to 18, and this build has 13. The next table gives them from the ``mixed``
+run at commit 8ae493b with ``REASM_CONTEXTS`` changed in the package, the
+bench sending one access point per context. At 19 and 20 contexts the
+1,464-byte first fragments hold 114 to 120 of the 128 blocks, and whole
+frames wait for the free-block margin.
+
+======================== ================================= ===================================
+``REASM_CONTEXTS``       ``decap_mixed_beats_per_kcycle``  ``decap_mixed576_beats_per_kcycle``
+======================== ================================= ===================================
+12                       996                               1000
+13                       999                               1000
+14                       1000                              1000
+15                       1000                              1000
+16                       1000                              1000
+17                       1000                              1000
+18                       998                               1000
+19                       989                               1000
+20                       972                               1000
+======================== ================================= ===================================
 
 4 Memories
 ==========
@@ -388,7 +499,14 @@ buffer when the output is busy      per 1,000 cycles against the goal
                                     at least 990, because a whole frame that
                                     meets a readout waits and stalls
                                     ``decap_in`` (review case C4)
+readout turns weighted by beats,    with the two queues taken one frame each,
+reassembled frames first while the  the bench's 576-byte MTU case of the mixed
+readout queue holds fragments back  run reads 904 decap beats per 1,000 cycles,
+(section 3.4)                       because whole frames arrive three times as
+                                    often as reassembled ones (review of the
+                                    whole-frame change, case S2)
 =================================== ==========================================
 
-The change takes the synthesized netlist from 52,390 to 53,469 cells and
-the utilization of the fixed outline from 46.00% to 46.45% (run R009).
+The changes take the synthesized netlist from 52,390 to 53,111 cells and
+the utilization of the fixed outline from 46.00% to 46.43% (runs R009 and
+R010).

@@ -103,11 +103,12 @@ Signal                From             Meaning
 ``whole_pending``     reasm            a whole frame taken on ``frag_*`` has
                                        not yet had its first beat taken on
                                        ``reasm_*``; from the cycle after its
-                                       first beat
+                                       first beat, from a registered count
 ``whole_room``        reasm            registered; the whole-frame queue can
-                                       take one more frame
-``free_blocks``       reasm            ``[7:0]``, free blocks, registered in
-                                       two stages, at most three cycles old
+                                       take the frame in the writer and one
+                                       more
+``free_blocks``       reasm            ``[7:0]``, free blocks, the free map
+                                       summed in two registered stages
 ===================== ================ ======================================
 
 The ingress holds the route of the whole frame in its output register in
@@ -120,8 +121,11 @@ pending, where a whole frame that the output register is sending to
 block count (length rounded up to 256 bytes) plus ``WHOLE_BLOCK_MARGIN``
 (3), and waits when neither holds. ``cte_reasm`` holds the first beat of a
 whole frame while ``whole_room`` is 0 or no block is free, and never drops
-one. ``cte_decap_convert`` takes ``pass_*`` first when both inputs offer a
-first beat at a frame boundary.
+one. ``pass_valid`` or ``frag_valid`` can fall on a first beat that was not
+taken, when the route moves to the other output. ``cte_decap_convert``
+chooses at each frame boundary from the offers of that cycle, takes
+``pass_*`` first when both inputs offer a first beat, and keeps no state
+for an offer that it did not take.
 
 2.3 Reassembly to conversion
 ----------------------------
@@ -130,7 +134,9 @@ first beat at a frame boundary.
 ``cte_decap_convert`` as ``reasm_*`` with ``reasm_meta`` (``decap_meta_t``,
 length of the whole 802.11 frame). ``reasm_meta.frag`` is 1 for a
 reassembled frame and 0 for a stored whole frame, and sets ``tuser`` bit 14
-on ``decap_out``. The two kinds leave in turn when both are queued.
+on ``decap_out``. After a reassembled frame of ``n`` beats, whole frames
+go until their beats reach ``n``; while the readout queue holds fragments
+back, reassembled frames go first.
 ``cte_frag_buffer`` is used only by ``cte_reasm``.
 
 2.4 Register file to units

@@ -546,6 +546,10 @@ def test_whole_queue_covers_one_readout():
     ([20] * 3, [4000], 0, "RWRR"),
     ([], [33] * 3, 0, "WWW"),
     ([1518] * 2, [], 40, "RR"),
+    ([100] * 2, [16] * 9, 0, "RWWWWWWWRWW"),
+    ([96] * 2, [16] * 9, 0, "RWWWWWWRWWW"),
+    ([100] * 2, [17] * 9, 0, "RWWWWRWWWWW"),
+    ([96] * 2, [17] * 9, 0, "RWWWRWWWWWW"),
 ])
 def test_readout_order(reassembled, whole, credit, order):
     assert readout_order(reassembled, whole, 13, credit) == order

@@ -779,6 +779,32 @@ module cte_reasm_tb;
       wait_output();
       check_kinds("weighted turns", "RWWWRWWWRWWWWWW");
 
+      // Beats are counted rounded up: 100 bytes are 7 beats and 17 bytes 2,
+      // 96 and 16 bytes exactly 6 and 1.
+      begin
+        int sizes[4][2];
+        string want[4];
+        sizes = '{'{100, 16}, '{96, 16}, '{100, 17}, '{96, 17}};
+        want  = '{"RWWWWWWWRWW", "RWWWWWWRWWW", "RWWWWRWWWWW", "RWWWRWWWWWW"};
+        foreach (sizes[k]) begin
+          sink_ready = 1'b0;
+          kinds.delete();
+          for (int n = 0; n < 2; n++) begin
+            make_frame(1400 + 20 * k + n, sizes[k][0]);
+            expected.push_back(1400 + 20 * k + n);
+            send_fragment(1400 + 20 * k + n, 0, sizes[k][0], 1'b1);
+          end
+          for (int n = 0; n < 9; n++) begin
+            make_frame(1402 + 20 * k + n, sizes[k][1]);
+            send_whole(1402 + 20 * k + n);
+          end
+          repeat (20) step();
+          sink_ready = 1'b1;
+          wait_output();
+          check_kinds($sformatf("turns of %0d and %0d bytes", sizes[k][0], sizes[k][1]), want[k]);
+        end
+      end
+
       // While the readout queue holds fragments back, reassembled frames go
       // first although whole frames have credit. The first frame is read at
       // once and gives the credit, and the queue behind it fills to the

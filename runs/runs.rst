@@ -27,6 +27,7 @@ R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core rese
 R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
 R008 253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full_load_window
 R009 9cd0253 routed    +83.5    0        +10.7     0        0   56,489 core whole_frames
+R010 8ae493b placement +45.2    0        n/a       n/a      n/a 56,489 core whole_frames
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs

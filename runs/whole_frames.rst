@@ -18,7 +18,7 @@ the same commit. No full sign-off was run.
 
 At the freeze bench run ``mixed`` read 818 decap beats per 1,000 cycles
 (S006) against the goal of 990. A whole frame that met the merge in the
-conversion unit while a reassembled frame was read out (96 beats for a
+conversion unit while a reassembled frame was read out (95 beats for a
 1,518-byte frame) waited there, so ``decap_in`` stalled once the ingress had
 filled. Such a frame is now written into the fragment buffer as a frame of
 one descriptor and leaves later through its own queue. The route is chosen in

@@ -135,7 +135,7 @@ for an offer that it did not take.
 length of the whole 802.11 frame). ``reasm_meta.frag`` is 1 for a
 reassembled frame and 0 for a stored whole frame, and sets ``tuser`` bit 14
 on ``decap_out``. After a reassembled frame of ``n`` beats, whole frames
-go until their beats reach ``n``; while the readout queue holds fragments
+go until their beats reach ``n``. While the readout queue holds fragments
 back, reassembled frames go first.
 ``cte_frag_buffer`` is used only by ``cte_reasm``.
 

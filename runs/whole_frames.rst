@@ -92,7 +92,7 @@ back. Weighting alone dropped the first mixed figure to 990 at 13 contexts,
 because reassembled frames then waited long enough to fill the readout
 queue after a burst of completions, which the full-queue priority removes.
 The first form of the credit update was the worst placed path (+17.0 ps)
-through the whole-frame head, the head choice and the beat count; forming
+through the whole-frame head, the head choice and the beat count. Forming
 each head's beat count apart gave +45.2 ps.
 
 The order of whole frames and the queue overflow of the review's first case

@@ -224,10 +224,10 @@ are discarded.
 4.2 Reassembly
 --------------
 
-A packet with F 0 is a whole 802.11 frame and is passed on directly. A packet
-with F 1 is a fragment. Its key is the outer IPv4 source address, the UDP
-source port and the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS``
-contexts (13 in this build). The rules are as follows.
+A packet with F 0 is a whole 802.11 frame (section 4.3). A packet with F 1 is
+a fragment. Its key is the outer IPv4 source address, the UDP source port and
+the CAPWAP fragment ID. The engine keeps ``REASM_CONTEXTS`` contexts (13 in
+this build). The rules are as follows.
 
 * A fragment whose key matches a live context joins it. Otherwise it takes a
   free context. If there is none, the fragment is dropped and counted in
@@ -261,10 +261,10 @@ contexts (13 in this build). The rules are as follows.
   context.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
   fragment starts in a block of its own. When no block is free and any
-  completed frame still holds a block (waiting or being read out),
-  ``decap_in_tready`` is held at 0 until a block returns. When no block is
-  free and no completed frame holds one, the context is freed, the rest of
-  the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
+  completed frame or stored whole frame still holds a block (waiting or
+  being read out), ``decap_in_tready`` is held at 0 until a block returns.
+  When no block is free and no such frame holds one, the context is freed,
+  the rest of the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
 * Completed frames wait in a readout queue of ``REASM_CONTEXTS`` entries.
   While the queue is full, a fragment that would complete a frame is held
   (``decap_in_tready`` at 0) until an entry is free.
@@ -275,11 +275,35 @@ contexts (13 in this build). The rules are as follows.
   points can run out of blocks and are then counted in ``REASM_NO_BLOCK``.
 
 Completed frames are sent in completion order, each as one frame on
-``decap_out`` with ``tuser`` bit 14 at 1. The order between a reassembled
-frame and an unfragmented one is free. Unfragmented frames keep their order
-among themselves.
+``decap_out`` with ``tuser`` bit 14 at 1.
 
-4.3 802.11 to 802.3
+4.3 Whole frames
+----------------
+
+A whole frame leaves ``decap_out`` with ``tuser`` bit 14 at 0 and the same
+bytes whether it passes straight from the input or, while the output is
+busy, is stored in the fragment buffer. It takes no reassembly context, has no
+timeout and is counted in no ``REASM_*`` counter. ``DECAP_FRAMES_IN``,
+``DECAP_FRAMES_OUT`` and ``DECAP_CONVERT_BAD`` count it as any other frame.
+The rules are as follows.
+
+* Whole frames leave in the order in which they arrived, and reassembled
+  frames in the order in which they completed. The order between a whole
+  frame and a reassembled frame is free.
+* A whole frame is never dropped for want of room in the buffer. It waits at
+  the input instead, and ``decap_in_tready`` falls to 0 once the input
+  pipeline is full. The *Kowmung-CTE block specification*, section 3.3,
+  gives the rule by which a frame waits.
+* With ``decap_out`` held, the buffer fills and ``decap_in_tready`` stays at
+  0, with no context freed and no frame dropped, also while every context
+  holds a part of a frame. Once ``decap_out`` takes beats again, the waiting
+  frames leave and ``decap_in`` goes on.
+* With ``decap_out`` ready in every cycle, ``decap_in`` takes one beat per
+  cycle for whole frames between the fragments of ``REASM_CONTEXTS``
+  interleaved access points, for the workloads and context counts given in
+  the *Kowmung-CTE block specification*, section 3.4.
+
+4.4 802.11 to 802.3
 -------------------
 
 The 802.11 frame (whole or reassembled) must be a data frame from a station:
@@ -360,7 +384,7 @@ n   Name                 Counts
 10  REASM_NO_CONTEXT     fragments that found no free context
 11  REASM_NO_BLOCK       contexts freed for want of a block
 12  REASM_FLUSH          contexts freed by an MBIST start
-13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.3
+13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.4
 === ==================== ==================================================
 
 5.4 Interrupts
@@ -373,7 +397,7 @@ n   Name                 Counts
 Bit Set by
 === ==========================================
 0   a station miss
-1   a malformed packet or frame (4.1, 4.3)
+1   a malformed packet or frame (4.1, 4.4)
 2   a reassembly timeout
 3   a reassembly error
 4   a fragment without a free context
@@ -446,8 +470,10 @@ unknown or zero, so software loads both tables before it sets
 Writing 1 to ``MBIST_CTRL`` starts the memory BIST. The engine first lets
 each input finish the frame in progress (up to its ``tlast``), then holds both
 inputs' ``tready`` at 0 and lets both directions drain, including the
-completed frames waiting for output. Each live reassembly context is then
-freed and counted in ``REASM_FLUSH``. A March C- test then runs on all ten
+completed frames and the stored whole frames waiting for output. These leave
+on ``decap_out`` as in normal operation, so the drain lasts as long as
+``decap_out`` holds them back. Each live reassembly context is then freed and
+counted in ``REASM_FLUSH``. A March C- test then runs on all ten
 macros in parallel at the ``clk`` rate. ``MBIST_STATUS`` shows running, then
 done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
@@ -466,7 +492,8 @@ test, drain included, and a start written while it is 1 is ignored.
 which is eight ``pclk`` periods and 44 ``clk`` periods. The domain is reset
 at once when ``rst_n`` falls: from then on no stream port accepts or offers a
 transfer, apart from a transfer on a ``clk`` edge less than the bounded
-reset-to-port delay after the fall. Frames in flight are lost. The
+reset-to-port delay after the fall. Frames in flight are lost, including
+completed frames and stored whole frames in the fragment buffer. The
 ``pclk`` side learns of the reset through a synchronizer, completes any
 access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
 only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
@@ -483,7 +510,8 @@ after ``presetn`` rises, through its synchronizer, so an access set up
 earlier is answered no sooner than the third edge. An access in progress is
 abandoned. A register write whose
 request had already reached the ``clk`` domain takes effect, any other does
-not. Stream traffic and the ``clk`` registers are not affected.
+not. Stream traffic and the ``clk`` registers are not affected, and stored
+whole frames and reassembly contexts keep their contents.
 
 8.3 Both resets
 ---------------
@@ -506,8 +534,14 @@ counter write and counter event              the counter is cleared, then counts
 table write and a lookup of the same entry   the lookup that reads the macro first wins
                                              (6.3), and never sees half an entry
 fragment match and timeout of that context   the timeout wins (4.2)
-reassembled and unfragmented frame both      order free, and each source keeps its own
-ready for ``decap_out``                      order
+reassembled and whole frame both ready for   order free; reassembled frames keep their
+``decap_out``                                completion order and whole frames their
+                                             arrival order (4.2, 4.3)
+whole frame at the input while ``decap_out`` the frame waits, ``decap_in_tready`` falls
+is busy and the buffer has no room for it    to 0 once the input pipeline is full, and
+                                             nothing is dropped (4.3)
+timeout of a context and a whole frame       the context is freed; the whole frame is
+waiting in the buffer                        not affected (4.3)
 MBIST start and traffic                      the frames in progress finish, then the
                                              inputs close (7)
 MBIST start and a table command in flight    the command completes first

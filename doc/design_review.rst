@@ -143,3 +143,52 @@ V11  The plan named four ``tready`` outputs and   Wording corrected; the AND is 
 V12  The timeout instant was not exact enough to  The count starts after the allocation        bench run ``reasm``
      test.                                        cycle; ``TIMEOUT`` 0 stands for 65,536.
 ==== ============================================ ============================================ ======================================
+
+5 Review of the whole-frame change
+==================================
+
+The fix of C4 (whole frames stored in the fragment buffer when the output is
+busy, *Kowmung-CTE block specification*, sections 3.3 and 3.4) changed the
+architecture after the RTL freeze. The requirements, the changed
+specification and a summary of the change were given to a reviewer who had
+no part in it and read no RTL. It worked the cases below through the stated
+rules and stopped after three faults of high severity (W1 to W3) and five of
+low severity (W4 to W8). The table gives each with its fix and the bench
+case that covers it.
+
+==== ============================================ ============================================ ======================================
+Ref  Failing case                                 Fix                                          Covered by
+==== ============================================ ============================================ ======================================
+W1   A whole frame still being written to the     The built design already counts a stored     bench run ``mixed``: two 83-byte
+     buffer shows in neither the pending nor the  frame from its first beat taken by the       whole packets swept over the last 10
+     room flag, so the next whole frame goes      writer, and the ingress adds the frame in    cycles of a readout; 24 whole packets
+     straight and overtakes it, or a 17th entry   its own output register. The rule is         during a 4,095-byte readout, all in
+     overflows the 16-entry queue.                stated, with assertions on order and queue   order
+                                                  overflow.
+W2   Taking the two queues one frame each lets    The readout takes the queues by beats:       bench run ``mixed``, figure
+     one whole frame out per reassembled frame.   after a reassembled frame of n beats, whole  ``decap_mixed576_beats_per_kcycle``
+     1,600-byte frames at a 576-byte MTU with an  frames go until their beats reach n;         (904 before, 1,000 after)
+     83-byte whole packet after every fragment    reassembled frames go first while the
+     stall ``decap_in`` at 922 per 1,000.         readout queue holds fragments back. The
+                                                  goal holds for 12 to 18 contexts.
+W3   No budget for idle cycles between frames     A budget of at most 2 idle cycles between    bench run ``backpressure``: one held
+     from the buffer; four or more would keep a   queued frames and 1 between stored whole     cycle under 83-byte whole packets
+     stream of short whole frames in the buffer   frames is stated and measured by the         must return to 990 per 1,000 within
+     after one held cycle.                        reassembly unit bench; the goal workloads    10,000 cycles; ``mixed`` prints the
+                                                  keep up at that budget.                      largest gap
+W4   Queue sizing assumed 16 whole frames per     Text corrected: 16 entries cover 83-byte     bench run ``mixed``: 24 packets of
+     readout, while 51-byte packets fit 24.       packets, the shortest that pass              51 bytes during a readout, all
+                                                  conversion; shorter ones fill the queue and  counted in ``DECAP_CONVERT_BAD``
+                                                  ``decap_in`` waits.
+W5   The free-block margin of 3 counted only the  Margin derived over the whole window (at     bench run ``reasm``: a 1,997-byte
+     count's lag.                                 most 2 blocks taken in 3 edges); assertion   whole frame after 51-byte fragments
+                                                  kept.                                        with 11 to 15 blocks free
+W6   The interface stated the route choice in     The interface keeps what the ports show;     bench run ``mixed``: a stored bad
+     internal terms.                              the route rule is in the specification.      frame among good whole frames
+W7   A straight offer can be withdrawn when the   The merge chooses afresh at each frame       unit benches of decap ingress and
+     merge takes a reassembled frame first.       boundary and keeps no state for an offer     decap convert (withdrawn offers)
+                                                  it did not take; stated.
+W8   A row of the interface's collision table     Row replaced by "whole frame meets a busy    bench run ``reasm``: a whole frame
+     could not occur.                             output and a full buffer: it waits".         against too few free blocks waits,
+                                                                                               then leaves
+==== ============================================ ============================================ ======================================

@@ -238,8 +238,13 @@ proc gated_root {net} {
   return $net
 }
 
+# Arrival of whichever clock reaches the pin, or an empty string
 proc pin_arrival {pin} {
-  dict get [clock_pin_arrivals clk slow [get_pins $pin]] $pin
+  foreach clock_name {clk pclk} {
+    set arrivals [clock_pin_arrivals $clock_name slow [get_pins $pin]]
+    if {[dict exists $arrivals $pin]} { return [dict get $arrivals $pin] }
+  }
+  return ""
 }
 
 estimate_parasitics -placement
@@ -255,6 +260,7 @@ foreach inst [$block getInsts] {
   if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} continue
 
   set arrival [pin_arrival [$inst getName]/CLK]
+  if {$arrival eq ""} { error "no clock arrival at [$inst getName]/CLK" }
   set best ""
   foreach leaf [clock_leaves [gated_root $net]] {
     set driver [net_driver $leaf]

@@ -23,7 +23,7 @@ def parse_paths(text):
         launch = re.search(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock network delay", block, re.M)
         steps = []
         for line in block.split("data arrival time")[0].splitlines():
-            step = re.match(r"^(?:\s+\d+\s+\S+)?\s+\S+\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\((\S+)\)", line)
+            step = re.match(r"^[\s\d.-]*?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\((\S+)\)", line)
             if step:
                 steps.append((float(step.group(1)), step.group(3), step.group(4)))
         steps.sort(reverse=True)

@@ -15,6 +15,9 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# At SS, so every tree pin keeps sign-off's 60 ps at TT (Kowmung-CTE block specification, 2.4).
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
+
 # -----------------------------------------------------------------------------
 # Mode pins
 # -----------------------------------------------------------------------------

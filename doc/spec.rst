@@ -86,6 +86,45 @@ periods) covers this with margin, and covers the ``clk`` side's own need of
 one synchronizer release, one enable flop per gate level and one gated edge
 (five ``clk`` periods). ``presetn`` must last four ``pclk`` periods.
 
+2.4 Clock-path transition
+-------------------------
+
+Every pin of both clock trees must switch in at most 60 ps, rise and fall,
+at every corner and in every mode. This covers the clock port, every buffer
+input and output, every clock-gate input and output and every register and
+SRAM clock pin. Each mode's constraints set the limit with
+``set_max_transition -clock_path`` on ``clk`` and ``pclk``.
+
+The value starts from the sign-off bar of 60 ps at register clock pins at
+the typical corner. The tree is built of SLVT buffers (BUFx6f to BUFx24) and
+of ICGx1 clock gates. For the same load and input edge, the Liberty tables
+scale their output transition from TT to the other corners as the next
+table shows, at loads that give 30 to 60 ps at TT.
+
+======================== ============ ============
+Cell                     SS / TT      FF / TT
+======================== ============ ============
+BUFx24, SLVT             1.30         0.85
+BUFx12f, BUFx8, SLVT     1.41 to 1.44 0.77 to 0.80
+BUFx6f, SLVT             1.47         0.76
+ICGx1, SLVT              1.50         0.74
+ICGx1, RVT               1.61         0.68
+======================== ============ ============
+
+The share of an edge that comes from wire resistance does not scale with
+the corner, because the kit has one set of extraction rules. A pin at the
+far end of a long unbuffered trunk therefore reads nearly the same at SS as
+at TT. A pin meets 60 ps at TT, whatever its mix of cell and wire, only if it
+meets 60 ps at SS, so the limit is 60 ps and binds at SS. Where a cell drives
+the edge, 60 ps at SS means 37 to 46 ps at TT and 25 to 39 ps at FF, so FF
+always has room.
+
+One value serves every pin of the tree. A buffer or gate input is a clock
+input like a register's, and a slow edge there adds delay and on-chip
+variation to every register below it, which the skew budget pays. The leaves
+of the tree aim at 37.5 ps at the registers, which leaves room under the
+limit for the clock-gate inputs that share those leaves.
+
 3 Units and data flow
 =====================
 
@@ -317,3 +356,25 @@ From the freeze on, a change of the RTL needs a reason from a report, a
 review or a failing test, and the outline of section 7.1 stays as it is.
 Mixed decap traffic (review case C4 in *Kowmung-CTE design review*) is known
 to stay below one beat per cycle at the freeze and is listed in the README.
+
+10 Own checks
+=============
+
+The project's own scripts check what the sign-off command does not measure.
+Each runs in ``make signoff`` and fails when it cannot run. Their keys are
+listed in the next table with the section that gives each limit.
+
+================= ============================================== =========
+Key               Check                                          Section
+================= ============================================== =========
+``utilization``   starting utilization                           7.1
+``slvt_share``    SLVT share of the standard cells               5
+``clock_gating``  gated flop share, three gate levels            5
+``power_idle``    idle power against full load                   5
+``power_partial`` partial-load power against full load           5
+``sram_enable``   no macro enabled in a cycle without an access  4
+``scan_shift``    a shift through every chain                    6
+``reset_xprop``   no control output unknown after reset          2.3
+``clock_slew``    at most 60 ps at every clock-tree pin, at SS,   2.4
+                  TT and FF in every mode, on extracted wires
+================= ============================================== =========

@@ -11,13 +11,15 @@ CHECK_NETLIST   ?= build/flow/place/cte.v
 CHECK_DEF       ?= build/flow/place/cte.def
 CHECK_CHAINS    ?= build/flow/place/scan_chains.txt
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+CHECK_ROUTED    ?= build/flow/final/cte.def
 CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)' \
                    SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
 
 .PHONY: checks check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable \
-        check-power check-failing-runs
+        check-power check-clock-slew check-failing-runs
 
-checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power
+checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power \
+        check-clock-slew
 
 # -----------------------------------------------------------------------------
 # Netlist checks
@@ -53,6 +55,14 @@ check-sram-enable:
 check-power:
 	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --work $(CHECKS)/power --report $(CHECKS)/power.txt
+
+# -----------------------------------------------------------------------------
+# Clock-tree slew of the routed layout
+# -----------------------------------------------------------------------------
+
+check-clock-slew:
+	python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --jobs $(THREADS) \
+	  --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
 
 # -----------------------------------------------------------------------------
 # Failing runs on faulty inputs
@@ -91,3 +101,8 @@ check-failing-runs:
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings $(BAD)/settings_low.tcl --platform $(CHECK_PLATFORM) \
 	  --report $(BAD)/floorplan_check.txt,utilization target set to 40%)
+	sed -E '0,/^( +- clkbuf_leaf_[0-9]+_clk )BUF\w+/s//\1BUFx2_ASAP7_75t_SL/' $(CHECK_ROUTED) > $(BAD)/clock_leaf_weak.def
+	! cmp -s $(CHECK_ROUTED) $(BAD)/clock_leaf_weak.def
+	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(BAD)/clock_leaf_weak.def --jobs $(THREADS) \
+	  --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,one clk leaf buffer swapped to BUFx2)
+	grep -q '^FAIL clock_slew: .* pins over$$' $(BAD)/clock_slew.txt

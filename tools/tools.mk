@@ -33,8 +33,11 @@ LAYOUT_TOOL    := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 
 # Options of the tree builder that only this tool has: the skew bound keeps
-# it from spending skew on timing.
-LAYOUT_CTS_OPTIONS := -max_skew 25
+# it from spending skew on timing. The leaf aim stays at the libraries'
+# 37.5 ps that the tree was built to before the SDC had a clock-path limit.
+# Taken from that limit, the aim rose to 46 ps and the register clock pins
+# read 46 ps at SS after routing, against 38 ps.
+LAYOUT_CTS_OPTIONS := -max_skew 25 -max_slew 37.5
 
 # $(1) script, $(2) log, then variables for the script
 layout_run = env FLOW_HOME=$(FLOW_HOME) FLOW_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(3) \

@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_tree_buffers \
+  -distance_between_buffers $tree_buffer_reach \
   -apply_ndr root_only \
   {*}[expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 
@@ -187,6 +188,51 @@ dict for {name net_name} $macro_clocks {
 close $hung
 
 # -----------------------------------------------------------------------------
+# pclk trunk drive
+# -----------------------------------------------------------------------------
+
+# pclk enters 150 um east of the APB registers that hold most of its flops.
+# The banks between them have no rows, so the tree bridges them with legs of
+# 70 um and more, whatever its buffer distance. Such a leg read 72.5 ps at SS
+# over 137 um from the root buffer, and 56 ps over 76 um from a BUFx12f,
+# nearly all of it wire and driver resistance. Every pclk tree buffer with a
+# load beyond pclk_leg_reach takes a larger size, so such a leg stays near
+# 45 ps at SS.
+proc far_load {net driver} {
+  lassign [$driver getLocation] driver_x driver_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $far
+}
+
+set reach [expr {$pclk_leg_reach * $units}]
+set pending [list [$block findNet pclk]]
+set upsized [open $out/pclk_legs.txt w]
+puts $upsized [format "%-28s %-22s %12s" buffer cell far_load_um]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match {BUF*} [$master getName]] && ![string match {ICG*} [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} continue
+  set far [far_load $net $driver]
+  if {$far <= $reach || [[$driver getMaster] getName] in [list $pclk_leg_buffer $clock_root_buffer]} continue
+  puts $upsized [format "%-28s %-22s %12.1f" [$driver getName] [[$driver getMaster] getName] [expr {$far / double($units)}]]
+  replace_cell [get_cells [$driver getName]] $pclk_leg_buffer
+}
+close $upsized
+
+# -----------------------------------------------------------------------------
 # pclk latency raised to clk's
 # -----------------------------------------------------------------------------
 
@@ -276,6 +322,28 @@ foreach inst [$block getInsts] {
 close $moved
 
 # -----------------------------------------------------------------------------
+# Clock gate drive
+# -----------------------------------------------------------------------------
+
+# Synthesis gives every register group gate the kit's ICGx1 in RVT. Where one
+# drives the root buffer of a gated tree (2.4 fF) over a few microns, its
+# edge at the slow corner reaches the SDC's 60 ps clock-path limit, and
+# repair leaves clock nets alone. Such a gate takes the SLVT flavour of the
+# same cell, so that every gate output keeps a tenth of the limit in hand.
+estimate_parasitics -placement
+set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "lib_pin_name == GCLK"]
+set swapped [open $out/gate_drive.txt w]
+puts $swapped [format "%-28s %-22s %12s" gate cell slow_slew_ps]
+dict for {pin slew} [clock_pin_slews slow $gate_outputs] {
+  if {$slew <= $clock_gate_slew_ps} continue
+  set cell [get_cells -of_objects [get_pins $pin]]
+  puts $swapped [format "%-28s %-22s %12.1f" [get_full_name $cell] [get_property $cell ref_name] $slew]
+  replace_cell $cell $clock_gate_fast
+}
+close $swapped
+
+# -----------------------------------------------------------------------------
 # Repair after the tree
 # -----------------------------------------------------------------------------
 
@@ -307,6 +375,14 @@ set summary [open $out/cts.txt w]
 puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "hold_slack_ps  %.1f" [sta::worst_slack -min]]
 puts $summary [format "setup_tns_ps   %.1f" [sta::total_negative_slack -max]]
+
+# Slew limits after repair, the SDC's clock-path limit among them
+foreach corner {slow fast} {
+  report_check_types -max_slew -violators -scenes $corner > $out/slew_$corner.rpt
+  set file [open $out/slew_$corner.rpt]
+  puts $summary [format "slew_violators_%s %d" $corner [regexp -all {\(VIOLATED\)} [read $file]]]
+  close $file
+}
 close $summary
 
 connect_supplies

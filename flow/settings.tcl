@@ -108,9 +108,14 @@ set late_thread_count 6
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffer_reach  60
 set clock_gate_reach   50
 set root_gate_rise     6.0
 set pclk_delay_buffer  BUFx4f_ASAP7_75t_R
+set pclk_leg_reach     50
+set pclk_leg_buffer    BUFx16f_ASAP7_75t_SL
+set clock_gate_fast    ICGx1_ASAP7_75t_SL
+set clock_gate_slew_ps 54
 set pclk_balance_ps    15
 set setup_margin_ps    10
 set hold_margin_ps     12

@@ -48,7 +48,7 @@ foreach lib [dict get [dict create slow $slow_libs fast $fast_libs typical $typi
 }
 read_def $::env(FLOW_DEF)
 read_spef $out/cte.spef
-read_sdc constraints/cte_$mode.sdc
+read_sdc $::env(FLOW_SDC_DIR)/cte_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------

@@ -101,8 +101,12 @@ check-failing-runs:
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings $(BAD)/settings_low.tcl --platform $(CHECK_PLATFORM) \
 	  --report $(BAD)/floorplan_check.txt,utilization target set to 40%)
-	sed -E '0,/^( +- clkbuf_leaf_[0-9]+_clk )BUF\w+/s//\1BUFx2_ASAP7_75t_SL/' $(CHECK_ROUTED) > $(BAD)/clock_leaf_weak.def
-	! cmp -s $(CHECK_ROUTED) $(BAD)/clock_leaf_weak.def
-	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(BAD)/clock_leaf_weak.def --jobs $(THREADS) \
-	  --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,one clk leaf buffer swapped to BUFx2)
+	mkdir -p $(BAD)/constraints
+	for mode in func shift mbist; do \
+	  sed 's|constraints/cte_common.sdc|$(BAD)/constraints/cte_common.sdc|' constraints/cte_$$mode.sdc \
+	    > $(BAD)/constraints/cte_$$mode.sdc; done
+	sed 's/-clock_path 60 /-clock_path 40 /' constraints/cte_common.sdc > $(BAD)/constraints/cte_common.sdc
+	! cmp -s constraints/cte_common.sdc $(BAD)/constraints/cte_common.sdc
+	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --constraints $(BAD)/constraints \
+	  --jobs $(THREADS) --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,clock-path limit set to 40 ps)
 	grep -q '^FAIL clock_slew: .* pins over$$' $(BAD)/clock_slew.txt

@@ -16,7 +16,7 @@ import check_common as common
 
 NAME = "clock_slew"
 SLEW_SCRIPT = "flow/clock_slew.tcl"
-SDC_PATTERN = "constraints/cte_{mode}.sdc"
+SDC_NAME = "cte_{mode}.sdc"
 MODES = ("func", "shift", "mbist")
 
 # corner of the session, label in the report
@@ -47,11 +47,11 @@ def sdc_lines(path, seen=()):
             yield path, number, line.strip()
 
 
-def clock_limits(mode):
+def clock_limits(folder, mode):
     limits = {}
     pattern = re.compile(rf"^set_max_transition\s+-clock_path\s+({NUMBER})\s+"
                          r"\[get_clocks\s+(\{[^}]*\}|[\w*]+)\]\s*(;\s*#.*)?$")
-    for path, number, line in sdc_lines(SDC_PATTERN.format(mode=mode)):
+    for path, number, line in sdc_lines(os.path.join(folder, SDC_NAME.format(mode=mode))):
         if "set_max_transition" not in line or line.startswith("#"):
             continue
         match = pattern.match(line)
@@ -70,7 +70,7 @@ def clock_limits(mode):
 
 def run_session(arguments, step, extra_env, log_name, threads):
     environment = dict(os.environ, FLOW_OUT=arguments.work, FLOW_STEP=step, FLOW_DEF=arguments.def_file,
-                       FLOW_THREADS=str(threads), **extra_env)
+                       FLOW_SDC_DIR=arguments.constraints, FLOW_THREADS=str(threads), **extra_env)
     command = shlex.split(arguments.openroad) + ["-no_init", "-exit", SLEW_SCRIPT]
     log_path = os.path.join(arguments.work, log_name)
     with open(log_path, "w") as log:
@@ -190,7 +190,7 @@ def check(arguments):
         raise common.CheckError(f"missing {SLEW_SCRIPT}")
     if routed_nets(arguments.def_file) == 0:
         raise common.CheckError(f"{arguments.def_file} has no routed nets; the check reads the final layout")
-    limits = {mode: clock_limits(mode) for mode in arguments.modes}
+    limits = {mode: clock_limits(arguments.constraints, mode) for mode in arguments.modes}
     for mode, found in limits.items():
         if not found:
             raise common.CheckError(f"mode {mode}: the constraints set no set_max_transition -clock_path")
@@ -217,6 +217,7 @@ def check(arguments):
         over.extend(found_over)
 
     lines = [f"layout         {arguments.def_file}",
+             f"constraints    {arguments.constraints}",
              "parasitics     extracted once with the kit's one set of rules, read at every corner",
              f"limits         " + ", ".join(f"{mode}: " + ", ".join(f"{clock} {limit:g} ps"
                                                                     for clock, limit in sorted(found.items()))
@@ -250,6 +251,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--def", dest="def_file", default="build/flow/final/cte.def")
+    parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--corners", nargs="+", default=[corner for corner, _ in CORNERS],
                         choices=[corner for corner, _ in CORNERS])
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)

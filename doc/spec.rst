@@ -96,19 +96,22 @@ SRAM clock pin. Each mode's constraints set the limit with
 ``set_max_transition -clock_path`` on ``clk`` and ``pclk``.
 
 The value starts from the sign-off bar of 60 ps at register clock pins at
-the typical corner. The tree is built of SLVT buffers (BUFx6f to BUFx24) and
-of ICGx1 clock gates. For the same load and input edge, the Liberty tables
-scale their output transition from TT to the other corners as the next
-table shows, at loads that give 30 to 60 ps at TT.
+the typical corner. The tree is built of SLVT buffers (BUFx6f to BUFx24), of
+ICGx1 clock gates and, at the ``pclk`` root, of RVT delay buffers (BUFx4f).
+For the same load and input edge, the Liberty tables scale their output
+transition from TT to the other corners as the next table shows, at loads
+that give 30 to 60 ps at TT.
 
 ======================== ============ ============
 Cell                     SS / TT      FF / TT
 ======================== ============ ============
 BUFx24, SLVT             1.30         0.85
+BUFx16f, SLVT            1.37         0.81
 BUFx12f, BUFx8, SLVT     1.41 to 1.44 0.77 to 0.80
 BUFx6f, SLVT             1.47         0.76
 ICGx1, SLVT              1.50         0.74
 ICGx1, RVT               1.61         0.68
+BUFx4f, RVT              1.60         0.69
 ======================== ============ ============
 
 The share of an edge that comes from wire resistance does not scale with

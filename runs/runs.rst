@@ -15,18 +15,19 @@ hold slack at FF, overflow is the global-route overflow and DRC the router's
 violation count. A dash marks a figure that the stage reached does not give.
 The record of each run is the file of that name in this folder.
 
-==== ======= ========= ======== ======== ========= ======== === =========== =======================
-Run  Commit  Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2)  Record
-==== ======= ========= ======== ======== ========= ======== === =========== =======================
-R001 3813fda synthesis n/a      n/a      n/a       n/a      n/a 24,402      trial_synthesis
-R002 380f52f placement +37.7    0        n/a       n/a      n/a 56,498 core trial_placement
-R003 8017a50 GDS       -97.0    -323     -19.1     4        8   56,498 core trial_route
-R004 05e638e GDS       +42.3    0        +6.5      0        0   56,489 core route_closure
-R005 f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core route_closure
-R006 6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
-R007 5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
-R008 253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full_load_window
-==== ======= ========= ======== ======== ========= ======== === =========== =======================
+========= ======= ========= ======== ======== ========= ======== === =========== =======================
+Run       Commit  Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2)  Record
+========= ======= ========= ======== ======== ========= ======== === =========== =======================
+R001      3813fda synthesis n/a      n/a      n/a       n/a      n/a 24,402      trial_synthesis
+R002      380f52f placement +37.7    0        n/a       n/a      n/a 56,498 core trial_placement
+R003      8017a50 GDS       -97.0    -323     -19.1     4        8   56,498 core trial_route
+R004      05e638e GDS       +42.3    0        +6.5      0        0   56,489 core route_closure
+R005      f73f8ed GDS       +92.8    0        +5.6      0        0   56,489 core route_closure
+R006      6c9ae1c GDS       +39.0    0        +10.7     0        0   56,489 core reset_bypass_and_bumps
+R007      5a0acf0 GDS       +104.2   0        +11.1     0        0   56,489 core clock_slew_and_drc
+R008      253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full_load_window
+R009-clk  fc49f31 GDS       +50.5    0        +11.4     0        0   56,489 core clock_path_transition
+========= ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
 ===============

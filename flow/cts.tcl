@@ -209,7 +209,6 @@ proc far_load {net driver} {
   return $far
 }
 
-set reach [expr {$pclk_leg_reach * $units}]
 set pending [list [$block findNet pclk]]
 set upsized [open $out/pclk_legs.txt w]
 puts $upsized [format "%-28s %-22s %12s" buffer cell far_load_um]
@@ -217,17 +216,19 @@ while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![string match {BUF*} [$master getName]] && ![string match {ICG*} [$master getName]]} continue
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $cell]} continue
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
     }
   }
   set driver [net_driver $net]
-  if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} continue
-  set far [far_load $net $driver]
-  if {$far <= $reach || [[$driver getMaster] getName] in [list $pclk_leg_buffer $clock_root_buffer]} continue
-  puts $upsized [format "%-28s %-22s %12.1f" [$driver getName] [[$driver getMaster] getName] [expr {$far / double($units)}]]
+  if {$driver eq ""} continue
+  set cell [[$driver getMaster] getName]
+  set far [expr {[far_load $net $driver] / double($units)}]
+  if {![string match {BUF*} $cell] || $far <= $pclk_leg_reach} continue
+  if {$cell in [list $pclk_leg_buffer $clock_root_buffer]} continue
+  puts $upsized [format "%-28s %-22s %12.1f" [$driver getName] $cell $far]
   replace_cell [get_cells [$driver getName]] $pclk_leg_buffer
 }
 close $upsized

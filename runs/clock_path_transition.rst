@@ -80,8 +80,8 @@ overflow, router violations         0, 0               0, 0
 
 The sign-off figures before are those of S006 on R008, but for the clock
 skew, which is R007's. On R009-clk ``signoff run --only slack,electrical``
-passed (19 of 19 electrical items, 63 of 63 slack items) and so did
-``--only clocks`` (24 of 24 items). Its electrical item reads the SDC's ``set_max_transition
+passed (19 of 19 electrical items, 63 of 63 slack items), and so did
+``--only clocks`` (24 of 24 items) and ``--only sdc`` (33 of 33 items). Its electrical item reads the SDC's ``set_max_transition
 -clock_path`` but did not judge clock pins against it: its ``max_slew``
 report names only a data pin against 320 ps, and OpenROAD's
 ``report_check_types`` gave no clock pin with a test limit of 40 ps where

@@ -2,19 +2,19 @@
 .. clock_path_transition.rst : clock-path transition limit, run R009-clk
 .. ============================================================================
 
-=========================================
+====================================
 R009-clk Clock-path transition limit
-=========================================
+====================================
 
-Run R009-clk (commit fc49f31) is the layout with a clock-path transition limit of 60 ps in
-every mode's constraints (*Kowmung-CTE block specification*, section 2.4)
-and a tree built to meet it. It was made with ``make THREADS=4
-signoff-layout`` in its own build folder and measured with the own check
-``make check-clock-slew`` and with ``signoff run --only slack,electrical``
-and ``--only clocks``. The reference is the layout scripts of R008 rebuilt
-in the same folder at commit 1e3b70f, which gave R008's routed slacks
-(+103.6 ps setup at SS, +11.2 ps hold at FF). The own check was run on that
-reference with the same limit.
+Run R009-clk (commit fc49f31) is the layout with a clock-path transition
+limit of 60 ps in every mode's constraints (*Kowmung-CTE block
+specification*, section 2.4) and a tree built to meet it. It was made with
+``make THREADS=4 signoff-layout`` in its own build folder and measured with
+the own check ``make check-clock-slew`` and with ``signoff run --only`` for
+``slack,electrical``, ``clocks`` and ``sdc``. The reference is the layout
+scripts of R008 rebuilt in the same folder at commit 1e3b70f, which gave
+R008's routed slacks (+103.6 ps setup at SS, +11.2 ps hold at FF). The own
+check was run on that reference with the same limit.
 
 1 The pclk trunk
 ================

@@ -29,6 +29,7 @@ R008 253a454 GDS       +103.6   0        +11.2     0        0   56,489 core full
 R009 13b6a95 groute    +77.3    0        +11.6     0        n/a 56,489 core output_registers
 R010 9cd0253 routed    +83.5    0        +10.7     0        0   56,489 core whole_frames
 R011 8ae493b placement +45.2    0        n/a       n/a      n/a 56,489 core whole_frames
+R012 fc49f31 GDS       +50.5    0        +11.4     0        0   56,489 core clock_path_transition
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs

@@ -31,6 +31,13 @@ HANDSHAKES = tuple(f"{port}_{signal}" for port in PORTS for signal in ("tvalid",
 WINDOWS = [("full", "workload", "power", None),
            ("idle", "idle", "idle", 0.15),
            ("partial", "partial", "partial", 0.40)]
+
+# The partial run with its mean rate spread evenly over every cycle, which
+# keeps the decap gates open far longer than frames with gaps. It is not the
+# specification's case, so it is reported beside the others and not judged.
+EVEN_WINDOW = ("even", "partial", "partial", None)
+EVEN_RATE = 0.178
+VARIANTS = {"even": ("partial_even", f"+even_rate={EVEN_RATE}")}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
@@ -65,29 +72,34 @@ def read_window(text, prefix, run):
     return tuple(edges)
 
 
-def run_bench(arguments, files, top, folder, run, prefix):
-    code, text, log_path = common.run_simulator(arguments.simulator, files, top, folder, f"bench_{run}",
-                                                extra=f"{arguments.netlist_options} +test={run}",
+def run_bench(arguments, files, top, folder, run, prefix, label=None, plusargs=""):
+    code, text, log_path = common.run_simulator(arguments.simulator, files, top, folder, f"bench_{label or run}",
+                                                extra=f"{arguments.netlist_options} +test={run} {plusargs}".rstrip(),
                                                 timeout=arguments.timeout)
     if code != 0 or not re.search(r"^BENCH PASS\s*$", text, re.M) or "BENCH FAIL" in text:
         raise common.CheckError(f"bench run {run} does not pass on the netlist (exit {code}, log {log_path})")
+    if "+even_rate" in plusargs and not re.search(r"^POWER_EVEN_RATE ", text, re.M):
+        raise common.CheckError(f"bench run {label} did not take the even rate (log {log_path})")
     return read_window(text, prefix, run), log_path
 
 
-def run_dump(arguments, files, folder, run, prefix, window):
+def run_dump(arguments, files, folder, run, prefix, window, label=None, plusargs=""):
     start, end = window
-    dump = os.path.abspath(os.path.join(folder, f"{run}.vcd"))
+    label = label or run
+    dump = os.path.abspath(os.path.join(folder, f"{label}.vcd"))
     if os.path.exists(dump):
         os.remove(dump)
     extra = (f"{arguments.netlist_options} +test={run} +window_from_ns={start} +window_to_ns={end} "
-             f"+dump_file={dump}")
-    code, text, log_path = common.run_simulator(arguments.simulator, files, HARNESS_TOP, folder, f"dump_{run}",
+             f"+dump_file={dump} {plusargs}").rstrip()
+    code, text, log_path = common.run_simulator(arguments.simulator, files, HARNESS_TOP, folder, f"dump_{label}",
                                                 extra=extra, timeout=arguments.timeout)
     opened = re.search(r"^POWER_WINDOW_START (\S+)", text, re.M)
     closed = re.search(r"^POWER_WINDOW_END (\S+) errors (\d+)", text, re.M)
     figure = re.findall(rf"^FIGURE {prefix}_from_ns (\d+)\s*$", text, re.M)
     if code != 0 or not opened or not closed or "BENCH FAIL" in text:
         raise common.CheckError(f"dump run {run} did not complete its window (exit {code}, log {log_path})")
+    if "+even_rate" in plusargs and not re.search(r"^POWER_EVEN_RATE ", text, re.M):
+        raise common.CheckError(f"dump run {label} did not take the even rate (log {log_path})")
     if float(opened.group(1)) != start or float(closed.group(1)) != end or int(closed.group(2)) != 0:
         raise common.CheckError(f"dump run {run} covered {opened.group(1)} to {closed.group(1)} ns with "
                                 f"{closed.group(2)} bench errors, not {start} to {end} ns (log {log_path})")
@@ -477,8 +489,13 @@ def check(arguments):
                                  {"FLOW_DEF": arguments.def_file}, "extract.log")
 
         # windows from the bench's own runs on the netlist
-        benches = {name: pool.submit(run_bench, arguments, cells + bench, bench_top, folder, run, prefix)
-                   for name, run, prefix, _ in WINDOWS}
+        benches = {}
+        for name, run, prefix, _ in WINDOWS:
+            if name in VARIANTS:
+                benches[name] = pool.submit(run_bench, arguments, cells + bench + [HARNESS], HARNESS_TOP, folder,
+                                            run, prefix, *VARIANTS[name])
+            else:
+                benches[name] = pool.submit(run_bench, arguments, cells + bench, bench_top, folder, run, prefix)
         outputs, sinks = connectivity(netlist, directions)
         stages = clock_tree(netlist, outputs, sinks)
         labels = unit_labels(netlist, outputs, sinks)
@@ -490,7 +507,7 @@ def check(arguments):
 
         # one dump a window
         dumps = {name: pool.submit(run_dump, arguments, cells + bench + [HARNESS], folder, run, prefix,
-                                   windows[name])
+                                   windows[name], *VARIANTS.get(name, ()))
                  for name, run, prefix, _ in WINDOWS if name not in reused}
         activity = dict(reused)
         activity.update({name: dumps[name].result()[0] for name in dumps})
@@ -543,6 +560,8 @@ def check(arguments):
     passed = all(verdicts.values())
     figure = ", ".join(f"{name} {100 * shares[name]:.1f}% of full load (limit {100 * limit:.0f}%)"
                        for name, _, _, limit in WINDOWS if limit is not None)
+    figure += "".join(f", {name} {100 * shares[name]:.1f}% of full load (not judged)"
+                      for name, _, _, limit in WINDOWS if limit is None and name != "full")
     figure += f", full {full:.2f} mW"
 
     lines = [f"command       {' '.join(shlex.quote(word) for word in sys.argv)}",
@@ -648,7 +667,11 @@ def main():
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--report", default="build/checks/power.txt")
+    parser.add_argument("--even-partial", action="store_true",
+                        help=f"also report the partial run with its mean rate spread evenly ({EVEN_RATE} of beats)")
     arguments = parser.parse_args()
+    if arguments.even_partial:
+        WINDOWS.append(EVEN_WINDOW)
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 
 

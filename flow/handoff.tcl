@@ -46,7 +46,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-puts [format "corner %-4s setup_ps %8.1f hold_ps %8.1f" $corner \
+# The inputs have no driving cell here, so the worst hold can be an input
+# path that reads lower than in the routed report, which keeps the cell. The
+# model's port arcs are compared with the layout by scripts/compare_models.py.
+puts [format "session %-4s without driving cells: worst setup %.1f ps, hold %.1f ps" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 write_timing_model -library_name cte_$corner $out/cte_$corner.lib

@@ -1,21 +1,28 @@
 # =============================================================================
-# handoff.mk : hand-off views of the routed block
+# handoff.mk : hand-off views and reports of the routed block
 # =============================================================================
 
-# The rules read BUILD, ALL_SDC and the final rules of the Makefile, so this
-# file is included after them.
+# The rules read BUILD, ALL_SDC, MODES and the final rules of the Makefile, so
+# this file is included after them.
 ifndef ALL_SDC
 $(error mk/handoff.mk must be included after BUILD and ALL_SDC are set)
 endif
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
-HANDOFF_SDC     := $(addprefix $(HANDOFF)/,$(ALL_SDC))
+HANDOFF_SDC     := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/constraints/cte_$(mode)_$(corner).sdc))
+HANDOFF_POWER   := $(HANDOFF)/cte_power.txt $(foreach window,idle partial full,$(HANDOFF)/cte_power_$(window).txt)
+HANDOFF_CHECKS  := $(HANDOFF)/cte_constraints_check.txt $(HANDOFF)/cte_timing_models.txt $(HANDOFF)/cte_abstract_check.txt
 HANDOFF_FILES   := $(HANDOFF)/cte.gds $(HANDOFF)/cte.v $(HANDOFF)/cte.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).lib $(HANDOFF)/cte_$(corner).spef) \
-                   $(HANDOFF_SDC) $(HANDOFF)/cte_pins.txt
+                   $(HANDOFF_SDC) $(HANDOFF)/cte_pins.txt $(HANDOFF_POWER) $(HANDOFF_CHECKS)
 
-.PHONY: handoff
+# The reports name the layout and sign-off run that they come from, as in
+# make handoff HANDOFF_RUN="R008, sign-off S006".
+HANDOFF_RUN     ?= layout not named
+SIGNOFF_OUT     := build/signoff/cte
+
+.PHONY: handoff handoff-failing-runs
 handoff: $(HANDOFF)/handoff.txt
 
 # $(1) files that must exist and hold data
@@ -50,6 +57,11 @@ $(HANDOFF)/cte.lef: $(BUILD)/final/cte.odb flow/handoff.tcl flow/settings.tcl
 	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb) || { tail -3 $(HANDOFF)/work/abstract.log; exit 1; }
 	$(call handoff_check,$@)
 
+made_by.cte_abstract_check.txt := python3 scripts/check_abstract.py (LEF against the DEF and the GDS)
+$(HANDOFF)/cte_abstract_check.txt: $(HANDOFF)/cte.lef $(HANDOFF)/cte.gds $(BUILD)/final/cte.odb scripts/check_abstract.py
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/cte.lef --def $(BUILD)/final/cte.def \
+	  --gds $(HANDOFF)/cte.gds --report $@
+
 # -----------------------------------------------------------------------------
 # Timing models and parasitics by corner
 # -----------------------------------------------------------------------------
@@ -67,22 +79,35 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval made_by.cte_$(corner).lib  := $(LAYOUT_TOOL) -exit flow/handoff.tcl with FLOW_VIEW=$(corner) (write_timing_model)) \
   $(eval made_by.cte_$(corner).spef := $(LAYOUT_TOOL) -exit flow/handoff.tcl with FLOW_VIEW=$(corner) (extract_parasitics, write_spef)))
 
-$(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef: $(BUILD)/final/cte.odb $(HANDOFF)/work/model_func.sdc flow/handoff.tcl flow/settings.tcl
+# Each corner is written in a session of its own, since with both corners
+# loaded the fast model takes the slow clock-to-output delays.
+$(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef &: $(BUILD)/final/cte.odb $(HANDOFF)/work/model_func.sdc flow/handoff.tcl flow/settings.tcl
 	$(call layout_run,flow/handoff.tcl,$(HANDOFF)/work/$*.log,FLOW_OUT=$(HANDOFF) FLOW_VIEW=$* \
 	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb FLOW_SDC=$(HANDOFF)/work/model_func.sdc) \
 	  || { tail -3 $(HANDOFF)/work/$*.log; exit 1; }
 	$(call handoff_check,$(HANDOFF)/cte_$*.lib $(HANDOFF)/cte_$*.spef)
-	grep -E '^corner' $(HANDOFF)/work/$*.log
+	grep -E '^session' $(HANDOFF)/work/$*.log
+
+made_by.cte_timing_models.txt := python3 scripts/compare_models.py (port arcs of each model against the layout)
+$(HANDOFF)/cte_timing_models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).lib $(HANDOFF)/cte_$(corner).spef) \
+  $(HANDOFF)/cte.lef scripts/compare_models.py scripts/standalone_sdc.py flow/handoff_timing.tcl
+	python3 scripts/compare_models.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	  --spef-dir $(HANDOFF) --models $(HANDOFF) --work $(HANDOFF)/work/models --jobs $(THREADS) --report $@
 
 # -----------------------------------------------------------------------------
 # Constraints and pin order
 # -----------------------------------------------------------------------------
 
-$(foreach sdc,$(ALL_SDC),$(eval made_by.$(notdir $(sdc)) := cp $(sdc)))
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-	$(call handoff_check,$@)
+# The committed constraints place the port budgets through the sign-off
+# installation's procedures. The hand-off gets one file for each mode and
+# corner with those references resolved, timed against the committed ones.
+$(foreach sdc,$(HANDOFF_SDC),$(eval made_by.$(notdir $(sdc)) := python3 scripts/standalone_sdc.py (references at $(word 3,$(subst _, ,$(basename $(notdir $(sdc))))) resolved)))
+made_by.cte_constraints_check.txt := python3 scripts/standalone_sdc.py (port slacks against the committed constraints)
+$(HANDOFF_SDC) $(HANDOFF)/cte_constraints_check.txt &: $(ALL_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).spef) \
+  $(BUILD)/final/cte.odb scripts/standalone_sdc.py flow/handoff_timing.tcl
+	mkdir -p $(HANDOFF)/constraints
+	python3 scripts/standalone_sdc.py --def $(BUILD)/final/cte.def --spef-dir $(HANDOFF) --out $(HANDOFF)/constraints \
+	  --work $(HANDOFF)/work/sdc --jobs $(THREADS) --report $(HANDOFF)/cte_constraints_check.txt
 
 made_by.cte_pins.txt := python3 scripts/pin_order.py --def $(BUILD)/final/cte.def
 $(HANDOFF)/cte_pins.txt: $(BUILD)/final/cte.odb scripts/pin_order.py
@@ -91,15 +116,65 @@ $(HANDOFF)/cte_pins.txt: $(BUILD)/final/cte.odb scripts/pin_order.py
 	$(call handoff_check,$@)
 
 # -----------------------------------------------------------------------------
+# Power and IR drop of the idle, partial and full workloads
+# -----------------------------------------------------------------------------
+
+# The power check on the final layout gives each window's cell power, and
+# also the partial load spread evenly over every cycle.
+$(HANDOFF)/work/power_check.txt: $(BUILD)/final/cte.odb scripts/check_power.py flow/power.tcl tb/checks/power_window_tb.sv
+	mkdir -p $(@D)
+	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --even-partial --work $(HANDOFF)/work/power --report $@
+
+$(foreach report,$(HANDOFF_POWER),$(eval made_by.$(notdir $(report)) := python3 scripts/handoff_power.py (window power, SRAM duty, IR drop)))
+$(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(BUILD)/final/cte.odb signoff/cte.toml scripts/handoff_power.py \
+  scripts/check_sram_enable.py flow/power.tcl
+	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
+	$(CHECK_SIM) python3 scripts/handoff_power.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	  --platform $(CHECK_PLATFORM) --power-report $< --power-work $(HANDOFF)/work/power \
+	  --sram-work $(HANDOFF)/work/sram --work $(HANDOFF)/work/ir --signoff-dir $(SIGNOFF_OUT) \
+	  --run-label "$(HANDOFF_RUN)" --jobs $(THREADS) --out $(HANDOFF)
+
+# -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
 
 $(HANDOFF)/handoff.txt: $(HANDOFF_FILES)
 	$(call handoff_check,$^)
-	@{ echo "# Hand-off views of cte from $(BUILD)/final, written by make handoff"; \
-	  printf '%-26s %11s  %-64s  %s\n' file bytes sha256 command; \
-	  $(foreach file,$^,printf '%-26s %11d  %s  %s\n' $(file:$(HANDOFF)/%=%) $$(stat -c %s $(file)) \
+	@{ echo "# Hand-off views and reports of cte from $(BUILD)/final ($(HANDOFF_RUN)), written by make handoff"; \
+	  printf '%-30s %11s  %-64s  %s\n' file bytes sha256 command; \
+	  $(foreach file,$^,printf '%-30s %11d  %s  %s\n' $(file:$(HANDOFF)/%=%) $$(stat -c %s $(file)) \
 	    $$(sha256sum $(file) | cut -d ' ' -f 1) "$(made_by.$(notdir $(file)))";) \
 	} > $@
 	$(call handoff_check,$@)
 	cat $@
+
+# -----------------------------------------------------------------------------
+# Failing runs on faulty inputs
+# -----------------------------------------------------------------------------
+
+# Each hand-off check must fail on its faulty input: a stream input delay
+# changed in one standalone file, a slow model written with the driving cell
+# on every input and clk, and an abstract whose first pin is on the other pin
+# layer.
+HANDOFF_BAD := $(HANDOFF)/work/bad
+
+handoff-failing-runs: $(HANDOFF)/handoff.txt
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/constraints $(HANDOFF_BAD)/models
+	cp $(HANDOFF_SDC) $(HANDOFF_BAD)/constraints/
+	sed -i -E 's/^(set_input_delay  \{\*\}\$$clk_outside -max) 360 /\1 350 /' $(HANDOFF_BAD)/constraints/cte_func_slow.sdc
+	@! cmp -s $(HANDOFF_BAD)/constraints/cte_func_slow.sdc $(HANDOFF)/constraints/cte_func_slow.sdc \
+	  || { echo "handoff: the faulty constraints equal the good ones"; exit 1; }
+	$(call expect_failure,python3 scripts/standalone_sdc.py --compare-only --modes func --def $(BUILD)/final/cte.def \
+	  --spef-dir $(HANDOFF) --out $(HANDOFF_BAD)/constraints --work $(HANDOFF_BAD)/sdc --jobs $(THREADS) \
+	  --report $(HANDOFF_BAD)/constraints_check.txt,stream input delay 350 ps in cte_func_slow.sdc)
+	$(call layout_run,flow/handoff.tcl,$(HANDOFF_BAD)/models/slow.log,FLOW_OUT=$(HANDOFF_BAD)/models FLOW_VIEW=slow \
+	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb FLOW_SDC=constraints/cte_func.sdc)
+	cp $(HANDOFF)/cte_fast.lib $(HANDOFF)/cte_fast.spef $(HANDOFF)/cte.lef $(HANDOFF_BAD)/models/
+	$(call expect_failure,python3 scripts/compare_models.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	  --spef-dir $(HANDOFF) --models $(HANDOFF_BAD)/models --work $(HANDOFF_BAD)/model_work --jobs $(THREADS) \
+	  --report $(HANDOFF_BAD)/timing_models.txt,slow model written with the driving cell)
+	sed '0,/^      LAYER M5 ;/s//      LAYER M7 ;/' $(HANDOFF)/cte.lef > $(HANDOFF_BAD)/cte.lef
+	@! cmp -s $(HANDOFF_BAD)/cte.lef $(HANDOFF)/cte.lef || { echo "handoff: the faulty abstract equals the good one"; exit 1; }
+	$(call expect_failure,python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/cte.lef --def $(BUILD)/final/cte.def \
+	  --gds $(HANDOFF)/cte.gds --report $(HANDOFF_BAD)/abstract_check.txt,first pin of the abstract on M7)

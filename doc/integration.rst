@@ -9,96 +9,376 @@ Kowmung-CTE integration notes
 1 Block
 =======
 
-The block ``cte`` is one flat hard macro in ASAP7. The controller places
-four of them, one per 100GbE uplink, each with its own APB slave window of
-4 KB. The hand-off views are made by ``make handoff``: GDS, LEF, Liberty at
-the slow and fast corners, the final netlist, SPEF, the SDC of each mode and
-the pin order (section 6).
+The block ``cte`` is one flat hard macro in ASAP7, 345.006 x 176.580 um. The
+controller places four of them, one per 100GbE uplink, each with its own APB
+slave window of 4 KB. Its ports, registers and resets are defined in
+*Kowmung-CTE interface*. The views and reports of this document are written
+by ``make handoff`` into ``build/flow/handoff/`` from the final layout in
+``build/flow/final/`` and the sign-off run's outputs in ``build/signoff/cte/``
+(section 9). Every figure below names the layout and sign-off run that it
+comes from. They are R008 and S006 for now, and will be written again from
+the final layout.
 
 2 Pins
 ======
 
-The stream ports lie on the north edge on M5 and M7, west to east in the
-order ``encap_in``, ``decap_out``, ``decap_in``, ``encap_out``, each bus
-bit-ascending. This is the fabric's port order, so the fabric's buses reach
-the block without crossing. APB, ``irq``, clocks, resets and test pins lie on
-the south edge. The pins are placed by the floorplan script, and their order
-is handed off as a list read from the routed DEF.
+The stream ports lie on the north edge and alternate between M5 and M7 bit
+by bit, about 0.5 um apart. West to east they run in the fabric's order,
+``encap_in``, ``decap_out``, ``decap_in``, ``encap_out``, each bus
+bit-ascending and followed by the port's ``tkeep``, ``tlast``, ``tuser``,
+``tvalid`` and ``tready``. The core, test and APB pins lie on the south edge
+in the same layers. ``VDD`` and ``VSS`` are M9 straps over the whole block.
 
-3 Clocks and resets
-===================
+The pin groups are given in the next table (R008).
 
-``clk`` (1.1 GHz) and ``pclk`` (200 MHz) are asynchronous. The block's port
-budgets count from the mean arrival of ``clk`` at its port registers, so the
-chip's clock tree must deliver ``clk`` to the block pin with the latency the
-block's Liberty states. ``rst_n`` must be held low for at least 40 ns and
-``presetn`` for at least four ``pclk`` periods. Either may be asserted
-without the other (document *Kowmung-CTE interface*, section 8).
+========================= ===== ======= ================= =====================
+Group                     Edge  Pins    x range (um)      Layers
+========================= ===== ======= ================= =====================
+``encap_in``              north 163     5.0 to 88.4       M5, M7 alternating
+``decap_out``             north 163     88.9 to 172.2     M5, M7 alternating
+``decap_in``              north 163     172.8 to 256.1    M5, M7 alternating
+``encap_out``             north 163     256.7 to 340.0    M5, M7 alternating
+core, test, APB, ``irq``  south 120     263.0 to 340.0    M5, M7 alternating
+``VDD``, ``VSS``          area  13 + 13 whole width       M9 straps
+========================= ===== ======= ================= =====================
 
-4 Power
+The pin order file ``cte_pins.txt`` is written by ``scripts/pin_order.py``
+from the pins of the routed DEF. It lists each signal pin with its edge,
+index along the edge (west to east), direction, layer and centre in um, and
+fails on a pin that does not lie on exactly one edge or that has more than
+one shape. The pins themselves are placed by the floorplan script from the
+port order above.
+
+3 Clocks and port budgets
+=========================
+
+The clocks are given in the next table. The latency is the mean arrival of
+the clock at the block's registers, from the block's clock pin, on R008 with
+the hand-off parasitics.
+
+========== ================= ================= ================== ==================
+Clock      Period            Relation          Mean latency, SS   Mean latency, FF
+========== ================= ================= ================== ==================
+``clk``    909 ps (1.1 GHz)                    324.7 ps           210.8 ps
+``pclk``   5,000 ps          asynchronous      334.4 ps           191.9 ps
+both       10,000 ps         mode ``shift``    as above           as above
+========== ================= ================= ================== ==================
+
+The port budgets are given in the next table. Each counts from the mean
+arrival of its clock at the block's registers, not from the clock pin,
+so the chip's tree must deliver the clock to the block pin the latency above
+earlier than to the chip's own registers of that interface. The clock tree
+path of the Liberty models gives the spread (264 to 345 ps at SS for
+``clk``, 175 to 226 ps at FF).
+
+====================================== ========== ============== ==============
+Ports                                  Clock      Input delay    Output delay
+====================================== ========== ============== ==============
+stream ports                           ``clk``    360 ps         360 ps
+APB and ``irq``                        ``pclk``   2,500 ps       2,500 ps
+``scan_in[14:0]``, ``scan_out[14:0]``  ``clk``    20% of period  20% of period
+``scan_in[15]``, ``scan_out[15]``      ``pclk``   20% of period  20% of period
+``scan_en``                            both       20% of period
+====================================== ========== ============== ==============
+
+The crossings between ``clk`` and ``pclk`` inside the block are bounded to
+one ``clk`` period and carry no hold check. ``rst_n`` and ``presetn`` are
+bounded the same way from their pins, and ``rst_n`` reaches the two input
+``tready`` and the two output ``tvalid`` ports within 549 ps of falling at
+its pin.
+
+4 Resets
+========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer. The minimum lengths and the effect of each
+reset alone are given in the next table. The full rules are in
+*Kowmung-CTE interface*, section 8.
+
+=========== ===================== ================================================
+Reset       Minimum low time      Effect when asserted alone
+=========== ===================== ================================================
+``rst_n``   40 ns (8 ``pclk`` and resets the ``clk`` domain at once. No stream port
+            44 ``clk`` periods)   accepts or offers a transfer after a bounded
+                                  delay, frames in flight are lost, registers and
+                                  ``CTRL.ENCAP_EN`` return to reset and the
+                                  tables must be loaded again. An APB access in
+                                  flight completes with ``apb_pslverr``. The
+                                  domain leaves reset only after the ``pclk`` side
+                                  has seen the reset, so ``pclk`` must run.
+``presetn`` 4 ``pclk`` periods    resets the ``pclk`` domain. An access in
+                                  progress is abandoned, and a write that had
+                                  reached the ``clk`` domain takes effect. Stream
+                                  traffic and the ``clk`` registers are not
+                                  affected.
+both        40 ns                 resets the whole block
+=========== ===================== ================================================
+
+5 Power
 =======
 
-The block's grid reaches M9, where VDD and VSS straps lie under the chip's
-bumps at 50 um pitch. M8 and M9 carry power only. The block's share of the
-static IR drop limit is 2.4% at its full-load power, which leaves the chip's
-own grid the rest of the 3% budget at 1.25 times that power.
+5.1 Rails and bumps
+-------------------
 
-5 Bring-up
-==========
+The block has one supply, ``VDD`` and ``VSS``, 0.7 V at the typical corner.
+Its grid reaches M9, where a ``VDD`` and a ``VSS`` strap, each 1.6 um wide
+and 3.6 um apart, repeat every 25 um and run from 4.3 um to 172.3 um. M8
+and M9 carry power only. The chip feeds the block from alternating ``VDD``
+and ``VSS`` bumps at 50 um pitch over the whole block, the first (``VDD``)
+at (25, 25) um from the block's origin, each a 16 um pad that joins the M9
+straps of its net below it. The sign-off analysis feeds each such strap every
+2 um along the pad's length (108 ``VDD`` and 102 ``VSS`` points).
 
-After ``rst_n`` the table contents are unknown and ``CTRL.ENCAP_EN`` is 0.
-Software loads the station and tunnel tables and the controller-wide
-registers (source MAC, source address, UDP port, TTL, next hops), then sets
-``CTRL.ENCAP_EN``. The same sequence follows every MBIST run, because the
-March test leaves the tables zero and the start clears ``CTRL.ENCAP_EN``.
+5.2 Power and IR drop by workload
+---------------------------------
 
-6 Hand-off views
-================
+The three workloads of the specification are given in the next table, from
+R008 and sign-off S006. Cell power is at the typical corner on the final
+netlist with the layout's extracted parasitics and the activity of the
+bench's run on that netlist. SRAM power is 4 mW per 256x256 and 1.2 mW per
+256x64 macro at full enable, scaled by each macro's enable duty in the same
+window, and is an estimate because the macros have typical-only abstract
+views. The IR drop is the static drop of each rail at that power, fed at the
+bump points of section 5.1.
 
-``make handoff`` writes the views of the routed block into
-``build/flow/handoff/``, from the final database in ``build/flow/final/``.
-The files are listed in the next table.
+========= ================================= ======== ======== ======== ======== ======== ============
+Workload  Bench window                      Cells    SRAMs    Total    Of full  IR VDD   IR VSS
+                                            (mW)     (mW)     (mW)     (cells)
+========= ================================= ======== ======== ======== ======== ======== ============
+idle      run ``idle``, 3,000 cycles        1.407    0.000    1.407    5.8%     0.78%    0.76%
+partial   run ``partial``, 20,000 cycles    5.823    0.402    6.224    23.9%    0.80%    0.78%
+full      run ``workload``, 4,000 cycles    24.332   2.428    26.760   100%     1.72%    1.66%
+========= ================================= ======== ======== ======== ======== ======== ============
 
-============================== =============================================
+The partial load is decap frames at line rate with gaps, 176 beats per 1,000
+cycles. Idle and partial meet their limits of 15% and 40% of full load. The
+cell power of each workload by group is given in the next table.
+
+========= ========== ============= ======= ======== =======
+Workload  Sequential Combinational Clock   Leakage  Cells
+========= ========== ============= ======= ======== =======
+idle      0.378      0.004         0.812   0.213    1.407
+partial   1.323      0.699         3.595   0.206    5.823
+full      6.018      5.167         12.957  0.190    24.332
+========= ========== ============= ======= ======== =======
+
+5.3 IR drop budget
+------------------
+
+The specification allows 3% static drop per rail at 1.25 times full-load
+power for the chip and the block together, and their drops add. 2.4% at
+full-load power is exactly 3% at 1.25 times, so a block that used 2.4% would
+leave the chip's grid nothing. The block's own share is given in the next
+table, at 1.25 times the full-load power of section 5.2.
+
+============================================ ========= =========
+Figure                                       VDD       VSS
+============================================ ========= =========
+block at full load, own analysis (R008)      1.72%     1.66%
+block at 1.25 times, own analysis (R008)     2.15%     2.08%
+block at full load, sign-off S006            1.85%     1.75%
+block at 1.25 times, from sign-off S006      2.31%     2.19%
+left for the chip at 1.25 times              0.69%     0.81%
+============================================ ========= =========
+
+The chip's budget is taken from the higher figure, sign-off's. Sign-off reads
+0.13% more on ``VDD`` and 0.09% more on ``VSS`` for three reasons, each
+measured by solving the R008 grid again with one input changed. Sign-off
+gives M8 and M9 the sheet resistance of M7 (0.401 ohm), where the own
+analysis takes the extraction rules' 0.338 and 0.356 ohm (``VDD`` 1.72% to
+1.80%, ``VSS`` 1.66% to 1.73%). Its cell powers come from its own activity
+and include 0.25 mW of switching on the SRAM read-data nets, which the own
+power check does not count (27.10 mW against 26.76 mW, ``VDD`` to 1.81%,
+``VSS`` to 1.75%). It feeds the grid through square pins at the feed points,
+where the own analysis uses voltage sources of the same size (``VDD`` to
+1.85%, ``VSS`` unchanged).
+
+6 Bring-up and memory BIST
+==========================
+
+After both resets the tables are unknown, ``CTRL.DECAP_EN`` is 1 and
+``CTRL.ENCAP_EN`` is 0. Bring-up runs in the order below.
+
+1. Release ``presetn`` and ``rst_n`` with both clocks running, each reset
+   held at least its minimum length.
+2. Write the controller-wide registers: ``SRC_MAC_LO``, ``SRC_MAC_HI``,
+   ``SRC_IP``, ``UDP_PORT``, ``TTL`` and the 16 ``NEXTHOP`` entries.
+3. Load the station and tunnel tables through ``TABLE_DATA``,
+   ``TABLE_ADDR`` and ``TABLE_CMD``, waiting for ``TABLE_CMD`` bit 0 to
+   read 0 after each command.
+4. Set ``TIMEOUT`` and ``TICK_DIV`` if the defaults do not suit, and
+   ``IRQ_ENABLE``.
+5. Set ``CTRL.ENCAP_EN``.
+
+The memory BIST runs in the order below.
+
+1. Write 1 to ``MBIST_CTRL``. The inputs finish the frames in progress and
+   close, both directions drain, every live reassembly context is freed and
+   counted, and ``CTRL.ENCAP_EN`` is cleared.
+2. Poll ``MBIST_STATUS`` until it reads done, or wait for ``IRQ_STATUS``
+   bit 6. Bit 2 is pass. Bits 4 to 13 name failing macros.
+3. Load both tables again and set ``CTRL.ENCAP_EN``, because the March test
+   leaves the macros overwritten. ``decap_in`` opens again by itself.
+
+7 Scan
+======
+
+Every flop except the reset synchronizers is a scan flop. The chains are
+given in the next table (R008). In mode ``shift`` ``test_mode`` and
+``scan_en`` are 1, and the tester drives ``clk`` and ``pclk`` at 100 MHz.
+Clock gates pass the clock while ``scan_en`` is 1. The kit's scan flops have
+only an inverted output, so a chain inverts at every flop.
+
+========== ======== ============== =================== ====================
+Chains     Clock    Length         Input               Output
+========== ======== ============== =================== ====================
+0 to 14    ``clk``  1,215 (chains  ``scan_in[0]`` to   ``scan_out[0]`` to
+                    7, 14: 1,216)  ``scan_in[14]``     ``scan_out[14]``
+15         ``pclk`` 90             ``scan_in[15]``     ``scan_out[15]``
+========== ======== ============== =================== ====================
+
+8 Timing views
+==============
+
+8.1 Models
+----------
+
+Each Liberty model is written from the func constraints in a session that
+holds only its own corner, because with both corners loaded the fast model
+takes the slow corner's clock-to-output delays. The constraints have no
+``set_driving_cell``, because a driving cell on ``clk`` would be counted into
+every arc. The models carry the block's derates inside their setup and hold
+checks and none on their delay arcs, so the chip applies its cell derate
+(5% early and late) to the model as to any cell. Exceptions given with
+``-through`` or ``-to`` do not go into a model. These are the bounds of the
+crossings inside the block and the bound from ``rst_n`` to the stream
+handshake ports, which the chip must take from the constraints of section
+8.2.
+
+Each model is compared with the routed layout at its corner by
+``scripts/compare_models.py``. Both sides are timed with zero port delays, no
+uncertainty, no driving cell, a 4 fF load and the block's derates, and the
+worst arc of each port group is given in the next table (R008, ps). A
+positive difference is pessimism of the model, except in the minimum
+clock-to-output delay, where it is optimism.
+
+=============== ===================== ====== ====== ===== ====== ====== =====
+Group           Arc                   SS     SS     Diff  FF     FF     Diff
+                                      model  layout       model  layout
+=============== ===================== ====== ====== ===== ====== ====== =====
+stream inputs   input setup             69.1   64.3  +4.8   -3.5   -5.9  +2.5
+stream inputs   input hold             244.4  244.5  -0.0  165.9  165.8  +0.1
+stream outputs  clock to output, max   677.5  677.2  +0.4  400.9  400.8  +0.0
+stream outputs  clock to output, min   414.5  414.6  -0.1  254.5  254.6  -0.1
+APB inputs      input setup            147.8  147.4  +0.4   38.7   38.5  +0.2
+APB inputs      input hold             268.1  268.2  -0.1  153.6  153.5  +0.1
+APB outputs     clock to output, max   832.0  831.6  +0.4  436.6  436.2  +0.4
+APB outputs     clock to output, min   464.3  464.4  -0.1  258.8  259.0  -0.1
+scan inputs     input setup             79.4   79.6  -0.3    2.8    2.5  +0.3
+scan inputs     input hold             221.6  221.7  -0.2  159.1  159.1  -0.0
+scan outputs    clock to output, max   769.6  769.1  +0.5  420.9  420.8  +0.1
+scan outputs    clock to output, min   452.7  452.9  -0.2  267.4  267.5  -0.1
+=============== ===================== ====== ====== ===== ====== ====== =====
+
+Every arc is within 0.5 ps of the layout except the setup of the stream
+inputs, where the model is 4.8 ps pessimistic at SS and 2.5 ps at FF. Some
+control inputs (``decap_out_tready``, ``decap_in_tvalid``, ``tlast``) reach
+registers of different clock arrival, and a model keeps the worst of them,
+so one port reads up to 9.5 ps pessimistic.
+
+The model session itself reads the worst hold 7.1 ps below the routed report
+at SS (7.8 ps on R007). That figure is not a model arc. Its worst path is an
+APB input timed without the driving cell, where the routed report keeps the
+cell and its worst path is between two registers. One corner with the
+driving cell reads the routed report's 30.8 ps, and two corners without it
+read the session's 23.7 ps, so neither the corners loaded nor the reading of
+the SPEF change it.
+
+8.2 Constraints
+---------------
+
+The committed constraints count the port budgets from the mean clock arrival
+through procedures of the sign-off installation. The hand-off has instead
+one file for each mode and corner, ``constraints/cte_MODE_CORNER.sdc``, with
+the common constraints inlined and the reference register of each clock
+named, as those procedures chose it for the routed layout at that corner.
+The register differs between SS and FF, hence one file per corner. The files
+need no other file. ``scripts/standalone_sdc.py`` times every mode and corner
+with the committed constraints and with the standalone file, each in a
+session of its own, and compares the worst setup and hold slack of each port
+group. All groups agree to 0.05 ps (R008).
+
+8.3 Abstract
+------------
+
+``scripts/check_abstract.py`` compares the LEF with the routed DEF and the
+GDS. It checks that the LEF size, the DEF die and the GDS extent are the same,
+that every pin has the DEF's direction, use, layer and shape, that each pin
+has a pin shape and a label of its name on its layer in the GDS, that the
+signal pins lie on M5 and M7 on the north and south edges and the supply
+pins on M9, and that every metal that the layout uses (M1 to M9) is
+obstructed over the whole die. On R008 all 774 pins and the size agree. The
+obstruction covers M1 to M9 over the whole block, so the chip routes nothing
+over it and reaches each pin from outside the block's edge.
+
+9 Views
+=======
+
+The files of the hand-off are given in the next table. ``handoff.txt``
+lists each with its size, SHA-256 and the command that wrote it.
+
+============================== ===============================================
 File                           Contents and source
-============================== =============================================
+============================== ===============================================
 ``cte.gds``                    merged layout, copied from the final GDS
-``cte.v``                      final netlist without supply pins, copied
-                               from the routed netlist
-``cte.lef``                    abstract with signal pins on M5 and M7, VDD
-                               and VSS as M9 strap pins, and every layer
-                               from M1 to M9 obstructed over the block
+``cte.v``                      final netlist without supply pins, copied from
+                               the routed netlist
+``cte.lef``                    abstract with signal pins on M5 and M7, supply
+                               pins on M9 and M1 to M9 obstructed, written by
+                               the router's abstract writer
 ``cte_slow.lib``               timing model at SS, 0.63 V, 100 C
 ``cte_fast.lib``               timing model at FF, 0.77 V, 0 C
-``cte_slow.spef``              extracted parasitics of the routed layout
+``cte_slow.spef``              extracted parasitics, written in the slow
+                               model's session
 ``cte_fast.spef``              the same extraction, written in the fast
-                               corner's session
-``constraints/cte_*.sdc``      the common file and the three mode files,
-                               as committed
-``cte_pins.txt``               port name, direction, layer and centre of
-                               each pin, in order along each edge
-``handoff.txt``                size, SHA-256 and command of each file
-============================== =============================================
+                               model's session
+``constraints/*.sdc``          standalone constraints of each mode and corner
+                               (section 8.2)
+``cte_pins.txt``               pin order (section 2)
+``cte_power.txt``              power and IR drop of the three workloads, with
+                               sign-off's figures beside them
+``cte_power_idle.txt``,        each workload's window, load, cell power by
+``cte_power_partial.txt``,     group, SRAM duty and power of every macro, and
+``cte_power_full.txt``         drop and worst pin of each rail
+``cte_constraints_check.txt``  standalone against committed constraints
+``cte_timing_models.txt``      models against the layout (section 8.1)
+``cte_abstract_check.txt``     LEF against DEF and GDS (section 8.3)
+``handoff.txt``                manifest
+============================== ===============================================
 
-Each timing model is written in a session that holds only its own corner's
-Liberty, because with both corners loaded the fast model can take the slow
-corner's clock-to-output delays. The models are built from the func
-constraints with the ``set_driving_cell`` line removed. A driving cell on
-``clk`` would otherwise be added to every arc of the model. Path exceptions
-given with ``-through`` or ``-to`` are not carried into a model. In func
-mode these are the bounds of the crossings between ``clk`` and ``pclk``
-inside the block, and the bound from ``rst_n`` to the stream handshake
-ports, whose path is cut by ``test_mode`` at 0. The SRAM macros have a
-typical view only, so both models time them from that view with the 10%
-derate of the constraints.
+The kit's extraction rules hold one nominal set, so both SPEF files describe
+the same wires. They can differ in the numbering of internal nodes. They come
+from the router's extractor, which reads 3.5 ps less setup slack at SS than
+sign-off's own extraction of the same layout (107.3 ps against 110.8 ps in
+S006). ``make handoff-failing-runs`` runs each of the three checks on a
+faulty input, which it must fail: a stream input delay of 350 ps in one
+standalone file, a slow model written with the driving cell, and an abstract
+whose first pin is on M7.
 
-The kit's extraction rules hold one nominal set, and no slow or fast RC
-variant exists. The two SPEF files are extracted from the same rules in
-their corners' sessions, so they describe the same wires. They can differ
-in the numbering of internal nodes and in how a few nets are split into
-pieces.
+10 Known limits
+===============
 
-The mode files source ``constraints/cte_common.sdc`` by a path relative to
-the hand-off folder, and the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for the port budgets at the mean clock arrival.
-Both must be readable where the constraints are used.
+* Every SRAM timing and power figure is an estimate, since the macros have
+  typical-only abstract views. Both models time the macros from the typical
+  view with a 10% derate.
+* The partial load with the same mean rate spread evenly over every cycle
+  (0.178 of beats on every cycle, 178 beats per 1,000 cycles) keeps the decap
+  gates open in most cycles and reads 44.8% of full load (R008), above the
+  40% target. The specification's case is frames at line rate with gaps.
+* The own power check counts no switching power on the SRAM read-data nets
+  (0.25 mW at full load in sign-off S006), so its totals are that much lower
+  than sign-off's.
+* The IR analyses are static. Dynamic drop and current density are not
+  analysed, and the kit gives no current limits.
+* A model leaves out the exceptions of section 8.1, and reads some stream
+  control inputs up to 9.5 ps pessimistic.

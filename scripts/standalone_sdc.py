@@ -83,9 +83,12 @@ def slack(word):
 def read_references(path):
     references = {}
     for line in open(path):
-        clock, pin = line.split()
-        references[clock] = pin
-    if set(references) != {"clk", "pclk"}:
+        words = line.split()
+        if len(words) != 3:
+            raise common.CheckError(f"{path}: unparsed line '{line.strip()}'")
+        references[words[0]] = words[1]
+        references[f"{words[0]} mean"] = float(words[2])
+    if set(references) != {"clk", "pclk", "clk mean", "pclk mean"}:
         raise common.CheckError(f"{path}: references for {', '.join(sorted(references))}, not clk and pclk")
     return references
 
@@ -102,13 +105,15 @@ def standalone_text(mode, corner, references):
         raise common.CheckError(f"{mode_path} does not source {COMMON} exactly once")
 
     body = strip_banner(common_text)
+    body = re.sub(r" The mode file sets clk_period,\n# pclk_period, test_mode_value and tester_clocks before sourcing this "
+                  r"file\.", "", body)
     body, count = re.subn(r"^source /opt/signoff/sdc\.tcl\n", "", body, flags=re.M)
     if count != 1:
         raise common.CheckError(f"{COMMON}: the sign-off SDC procedures are sourced {count} times, not once")
 
     def resolve(match):
         variable, clock = match.groups()
-        if clock not in references:
+        if clock not in references or clock.endswith(" mean"):
             raise common.CheckError(f"no reference register for clock {clock}")
         return (f"# Budgets count from the mean {clock} arrival at the port registers. At the\n"
                 f"# {corner} corner the register nearest that mean is the reference.\n"
@@ -116,8 +121,8 @@ def standalone_text(mode, corner, references):
                 f"if {{[llength [lindex ${variable} end]] != 1}} {{ error \"reference pin of {clock} not found\" }}")
 
     body, count = re.subn(r"^set (\w+) \[at_mean_arrival (\w+)\]$", resolve, body, flags=re.M)
-    if count != len(references):
-        raise common.CheckError(f"{COMMON}: {count} port references resolved, {len(references)} expected")
+    if count != len(references) // 2:
+        raise common.CheckError(f"{COMMON}: {count} port references resolved, {len(references) // 2} expected")
     if re.search(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\b", body, re.M):
         raise common.CheckError(f"{COMMON}: a reference to the sign-off installation is left unresolved")
 
@@ -127,9 +132,10 @@ def standalone_text(mode, corner, references):
              f"# cte_{mode}_{corner}.sdc : {mode} mode of cte at the {corner} corner, standalone",
              rule,
              "",
-             f"# Written by scripts/standalone_sdc.py from constraints/cte_{mode}.sdc and",
-             f"# {COMMON}, with the port references of the routed layout at the",
-             f"# {corner} corner resolved. It needs no other file.",
+             f"# Written by scripts/standalone_sdc.py from constraints/cte_{mode}.sdc",
+             f"# and {COMMON}, with the port references of the routed",
+             f"# layout at the {corner} corner resolved. It needs no other file.",
+             "",
              ""]
     return "\n".join(lines) + head.rstrip("\n") + "\n\n" + body.strip("\n") + "\n" + tail.rstrip("\n") + "\n"
 
@@ -246,8 +252,9 @@ def check(arguments):
     failed = 0
     for case in cases:
         mode, corner = case
-        lines += [f"mode {mode}, corner {corner}: clk from {references[case]['clk']}, "
-                  f"pclk from {references[case]['pclk']}",
+        lines += [f"mode {mode}, corner {corner}: clk from {references[case]['clk']} (mean arrival "
+                  f"{references[case]['clk mean']:.1f} ps), pclk from {references[case]['pclk']} (mean arrival "
+                  f"{references[case]['pclk mean']:.1f} ps)",
                   "",
                   "group            setup_signoff setup_standalone  hold_signoff hold_standalone  difference",
                   "---------------- ------------- ---------------- ------------- --------------- -----------"]

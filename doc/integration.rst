@@ -39,7 +39,7 @@ Group                     Edge  Pins    x range (um)      Layers
 ``decap_in``              north 163     172.8 to 256.1    M5, M7 alternating
 ``encap_out``             north 163     256.7 to 340.0    M5, M7 alternating
 core, test, APB, ``irq``  south 120     263.0 to 340.0    M5, M7 alternating
-``VDD``, ``VSS``          area  13 + 13 whole width       M9 straps
+``VDD``, ``VSS``          area  13 + 13 21.6 to 326.8     M9, full height
 ========================= ===== ======= ================= =====================
 
 The pin order file ``cte_pins.txt`` is written by ``scripts/pin_order.py``
@@ -243,11 +243,13 @@ Chains     Clock    Length         Input               Output
 8.1 Models
 ----------
 
-Each Liberty model is written from the func constraints in a session that
-holds only its own corner, because with both corners loaded the fast model
-takes the slow corner's clock-to-output delays. The constraints have no
-``set_driving_cell``, because a driving cell on ``clk`` would be counted into
-every arc. The models carry the block's derates inside their setup and hold
+Each Liberty model is written from the func constraints without
+``set_driving_cell``, in a session that holds only its own corner, because
+some writers count a driving cell on ``clk`` into every arc and give a fast
+model written beside the slow corner the slow clock-to-output delays. The
+router's writer was seen to do neither on R008. A slow model written with the
+driving cells was the same file, and a fast model written with both corners
+loaded had the same arcs. The models carry the block's derates inside their setup and hold
 checks and none on their delay arcs, so the chip applies its cell derate
 (5% early and late) to the model as to any cell. Exceptions given with
 ``-through`` or ``-to`` do not go into a model. These are the bounds of the
@@ -362,8 +364,8 @@ from the router's extractor, which reads 3.5 ps less setup slack at SS than
 sign-off's own extraction of the same layout (107.3 ps against 110.8 ps in
 S006). ``make handoff-failing-runs`` runs each of the three checks on a
 faulty input, which it must fail: a stream input delay of 350 ps in one
-standalone file, a slow model written with the driving cell, and an abstract
-whose first pin is on M7.
+standalone file, a fast model that carries the slow corner's delays, and an
+abstract whose first pin is on M7.
 
 10 Known limits
 ===============

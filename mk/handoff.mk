@@ -67,7 +67,8 @@ $(HANDOFF)/cte_abstract_check.txt: $(HANDOFF)/cte.lef $(HANDOFF)/cte.gds $(BUILD
 # -----------------------------------------------------------------------------
 
 # The models are written from the func constraints without set_driving_cell,
-# because a driving cell on clk would be counted into every arc of the model.
+# since a writer may count a driving cell on clk into every arc. This one was
+# seen to leave them out (a slow model written with them was the same file).
 $(HANDOFF)/work/model_func.sdc: constraints/cte_func.sdc constraints/cte_common.sdc
 	mkdir -p $(@D)
 	grep -v -E '^\s*set_driving_cell' constraints/cte_common.sdc > $(@D)/model_common.sdc
@@ -80,7 +81,7 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval made_by.cte_$(corner).spef := $(LAYOUT_TOOL) -exit flow/handoff.tcl with FLOW_VIEW=$(corner) (extract_parasitics, write_spef)))
 
 # Each corner is written in a session of its own, since with both corners
-# loaded the fast model takes the slow clock-to-output delays.
+# loaded a writer may give the fast model the slow clock-to-output delays.
 $(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef &: $(BUILD)/final/cte.odb $(HANDOFF)/work/model_func.sdc flow/handoff.tcl flow/settings.tcl
 	$(call layout_run,flow/handoff.tcl,$(HANDOFF)/work/$*.log,FLOW_OUT=$(HANDOFF) FLOW_VIEW=$* \
 	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb FLOW_SDC=$(HANDOFF)/work/model_func.sdc) \
@@ -154,9 +155,8 @@ $(HANDOFF)/handoff.txt: $(HANDOFF_FILES)
 # -----------------------------------------------------------------------------
 
 # Each hand-off check must fail on its faulty input: a stream input delay
-# changed in one standalone file, a slow model written with the driving cell
-# on every input and clk, and an abstract whose first pin is on the other pin
-# layer.
+# changed in one standalone file, a fast model that carries the slow corner's
+# delays, and an abstract whose first pin is on the other pin layer.
 HANDOFF_BAD := $(HANDOFF)/work/bad
 
 handoff-failing-runs: $(HANDOFF)/handoff.txt
@@ -168,12 +168,11 @@ handoff-failing-runs: $(HANDOFF)/handoff.txt
 	$(call expect_failure,python3 scripts/standalone_sdc.py --compare-only --modes func --def $(BUILD)/final/cte.def \
 	  --spef-dir $(HANDOFF) --out $(HANDOFF_BAD)/constraints --work $(HANDOFF_BAD)/sdc --jobs $(THREADS) \
 	  --report $(HANDOFF_BAD)/constraints_check.txt,stream input delay 350 ps in cte_func_slow.sdc)
-	$(call layout_run,flow/handoff.tcl,$(HANDOFF_BAD)/models/slow.log,FLOW_OUT=$(HANDOFF_BAD)/models FLOW_VIEW=slow \
-	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb FLOW_SDC=constraints/cte_func.sdc)
-	cp $(HANDOFF)/cte_fast.lib $(HANDOFF)/cte_fast.spef $(HANDOFF)/cte.lef $(HANDOFF_BAD)/models/
+	cp $(HANDOFF)/cte_slow.lib $(HANDOFF)/cte.lef $(HANDOFF_BAD)/models/
+	cp $(HANDOFF)/cte_slow.lib $(HANDOFF_BAD)/models/cte_fast.lib
 	$(call expect_failure,python3 scripts/compare_models.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
 	  --spef-dir $(HANDOFF) --models $(HANDOFF_BAD)/models --work $(HANDOFF_BAD)/model_work --jobs $(THREADS) \
-	  --report $(HANDOFF_BAD)/timing_models.txt,slow model written with the driving cell)
+	  --report $(HANDOFF_BAD)/timing_models.txt,fast model with the slow delays)
 	sed '0,/^      LAYER M5 ;/s//      LAYER M7 ;/' $(HANDOFF)/cte.lef > $(HANDOFF_BAD)/cte.lef
 	@! cmp -s $(HANDOFF_BAD)/cte.lef $(HANDOFF)/cte.lef || { echo "handoff: the faulty abstract equals the good one"; exit 1; }
 	$(call expect_failure,python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/cte.lef --def $(BUILD)/final/cte.def \

@@ -265,7 +265,8 @@ def check(arguments):
                          f"{number(hold_b):>15} {difference:>9.2f}{' FAIL' if bad else ''}")
         lines.append("")
     figure = (f"{len(cases)} mode and corner files, "
-              + ("every port group within the tolerance" if not failed else f"{failed} group slacks differ"))
+              + ("every port group within the tolerance" if not failed else
+                 f"{failed} port group slacks outside the tolerance"))
     return common.finish(NAME, failed == 0, figure, arguments.report, lines)
 
 

@@ -44,7 +44,7 @@ if {[llength [info commands at_mean_arrival]]} {
     set words [at_mean_arrival [get_name $clock]]
     set at [lsearch -exact $words -reference_pin]
     if {$at < 0} { error "no reference register for clock [get_name $clock]" }
-    puts $references "[get_name $clock] [get_full_name [lindex $words $at+1]]"
+    puts $references "[get_name $clock] [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]"
   }
   close $references
 }
@@ -55,14 +55,16 @@ if {[llength [info commands at_mean_arrival]]} {
 
 # A port without a timed path reads INF. The slack property of a port is not
 # used, because it reads a negative number for an input that reaches nothing.
-# The clock that captures the worst path is given beside its slack.
+# The clock that captures the worst path is given beside its slack, and a
+# dash where a bound without a clock ends the path.
 proc port_slack {port delay} {
   set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   set worst {INF -}
   foreach path [find_timing_paths $side $port -path_delay $delay] {
     set slack [get_property $path slack]
     if {[lindex $worst 0] eq "INF" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_name [get_property $path endpoint_clock]]]
+      set clock [get_property $path endpoint_clock]
+      set worst [list $slack [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]]
     }
   }
   return $worst

@@ -465,13 +465,15 @@ West column               the six 256x64 macros in two columns of three (130.3 u
 North-west                encap ingress under ``encap_in``; encap header and
                           fragmentation with the payload delay line beside the
                           table macros
+Centre, over the west     registers, APB and MBIST controller
+banks
 South row, centre         the four banks in two facing pairs, each pair around
                           one pin channel with line assembly and read registers
-North band over the banks decap convert under ``decap_out``; decap ingress and
+North band, centre        decap convert under ``decap_out``; decap ingress and
                           reassembly control under ``decap_in``
 North edge, east          the output registers of ``encap_out``
-East                      reassembly contexts, descriptors and readout; APB,
-                          registers and MBIST in the south-east
+East                      reassembly contexts, descriptors, queues and readout,
+                          down to the south edge
 ========================= ======================================================
 
 The regions other than the macros and the output registers are not fenced.

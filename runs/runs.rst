@@ -30,6 +30,7 @@ R009 13b6a95 groute    +77.3    0        +11.6     0        n/a 56,489 core outp
 R010 9cd0253 routed    +83.5    0        +10.7     0        0   56,489 core whole_frames
 R011 8ae493b placement +45.2    0        n/a       n/a      n/a 56,489 core whole_frames
 R012 fc49f31 GDS       +50.5    0        +11.4     0        0   56,489 core clock_path_transition
+R013 41c5d93 GDS       +46.2    0        +2.0      0        0   56,489 core closing_signoff
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -51,4 +52,5 @@ S004 0b12a63 R007   SIGNOFF FAIL  IR over the full-load window, with the     ful
                                   kit's SRAM power tables: 3.66%
 S005 a9ba738 R007   SIGNOFF OPEN  IR listed: 2.89% at the top edge          full_load_window
 S006 253a454 R008   SIGNOFF PASS  none; own checks all pass                 full_load_window
+S007 41c5d93 R013   SIGNOFF PASS  none; own checks all pass, lock judged    closing_signoff
 ==== ======= ====== ============= ========================================= ===============

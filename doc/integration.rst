@@ -16,8 +16,8 @@ slave window of 4 KB. Its ports, registers and resets are defined in
 by ``make handoff`` into ``build/flow/handoff/`` from the final layout in
 ``build/flow/final/`` and the sign-off run's outputs in ``build/signoff/cte/``
 (section 9). Every figure below names the layout and sign-off run that it
-comes from. They are R008 and S006 for now, and will be written again from
-the final layout.
+comes from: the layout R013 and its sign-off run S007 (*Kowmung-CTE runs*,
+record of R013 and S007).
 
 2 Pins
 ======
@@ -29,7 +29,7 @@ bit-ascending and followed by the port's ``tkeep``, ``tlast``, ``tuser``,
 ``tvalid`` and ``tready``. The core, test and APB pins lie on the south edge
 in the same layers. ``VDD`` and ``VSS`` are M9 straps over the whole block.
 
-The pin groups are given in the next table (R008).
+The pin groups are given in the next table (R013).
 
 ========================= ===== ======= ================= =====================
 Group                     Edge  Pins    x range (um)      Layers
@@ -53,23 +53,23 @@ port order above.
 =========================
 
 The clocks are given in the next table. The latency is the mean arrival of
-the clock at the block's registers, from the block's clock pin, on R008 with
-the hand-off parasitics.
+the clock at the block's port registers, from the block's clock pin, as
+sign-off S007 reads it on R013.
 
 ========== ================= ================= ================== ==================
 Clock      Period            Relation          Mean latency, SS   Mean latency, FF
 ========== ================= ================= ================== ==================
-``clk``    909 ps (1.1 GHz)                    324.7 ps           210.8 ps
-``pclk``   5,000 ps          asynchronous      334.4 ps           191.9 ps
+``clk``    909 ps (1.1 GHz)                    380.9 ps           245.4 ps
+``pclk``   5,000 ps          asynchronous      403.5 ps           235.5 ps
 both       10,000 ps         mode ``shift``    as above           as above
 ========== ================= ================= ================== ==================
 
 The port budgets are given in the next table. Each counts from the mean
-arrival of its clock at the block's registers, not from the clock pin,
+arrival of its clock at the block's port registers, not from the clock pin,
 so the chip's tree must deliver the clock to the block pin the latency above
-earlier than to the chip's own registers of that interface. The clock tree
-path of the Liberty models gives the spread (264 to 345 ps at SS for
-``clk``, 175 to 226 ps at FF).
+earlier than to the chip's own registers of that interface. The port
+registers of ``clk`` lie within 9.6 ps of that mean at SS, those of ``pclk``
+within 37.5 ps (S007).
 
 ====================================== ========== ============== ==============
 Ports                                  Clock      Input delay    Output delay
@@ -133,7 +133,7 @@ straps of its net below it. The sign-off analysis feeds each such strap every
 ---------------------------------
 
 The three workloads of the specification are given in the next table, from
-R008 and sign-off S006. Cell power is at the typical corner on the final
+R013 and sign-off S007. Cell power is at the typical corner on the final
 netlist with the layout's extracted parasitics and the activity of the
 bench's run on that netlist. SRAM power is 4 mW per 256x256 and 1.2 mW per
 256x64 macro at full enable, scaled by each macro's enable duty in the same
@@ -145,21 +145,21 @@ bump points of section 5.1.
 Workload  Bench window                      Cells    SRAMs    Total    Of full  IR VDD   IR VSS
                                             (mW)     (mW)     (mW)     (cells)
 ========= ================================= ======== ======== ======== ======== ======== ============
-idle      run ``idle``, 3,000 cycles        1.407    0.000    1.407    5.8%     0.78%    0.76%
-partial   run ``partial``, 20,000 cycles    5.823    0.402    6.224    23.9%    0.80%    0.78%
-full      run ``workload``, 4,000 cycles    24.332   2.428    26.760   100%     1.72%    1.66%
+idle      run ``idle``, 3,000 cycles        1.653    0.000    1.653    6.1%     0.81%    0.85%
+partial   run ``partial``, 20,000 cycles    6.777    0.504    7.281    24.9%    0.83%    0.88%
+full      run ``workload``, 4,000 cycles    27.212   2.428    29.640   100%     2.14%    2.13%
 ========= ================================= ======== ======== ======== ======== ======== ============
 
-The partial load is decap frames at line rate with gaps, 176 beats per 1,000
+The partial load is decap frames at line rate with gaps, 178 beats per 1,000
 cycles. Idle and partial meet their limits of 15% and 40% of full load. The
 cell power of each workload by group is given in the next table.
 
 ========= ========== ============= ======= ======== =======
 Workload  Sequential Combinational Clock   Leakage  Cells
 ========= ========== ============= ======= ======== =======
-idle      0.378      0.004         0.812   0.213    1.407
-partial   1.323      0.699         3.595   0.206    5.823
-full      6.018      5.167         12.957  0.190    24.332
+idle      0.381      0.005         0.910   0.357    1.653
+partial   1.427      0.772         4.232   0.347    6.777
+full      6.145      5.218         15.529  0.320    27.212
 ========= ========== ============= ======= ======== =======
 
 5.3 IR drop budget
@@ -174,24 +174,24 @@ table, at 1.25 times the full-load power of section 5.2.
 ============================================ ========= =========
 Figure                                       VDD       VSS
 ============================================ ========= =========
-block at full load, own analysis (R008)      1.72%     1.66%
-block at 1.25 times, own analysis (R008)     2.15%     2.08%
-block at full load, sign-off S006            1.85%     1.75%
-block at 1.25 times, from sign-off S006      2.31%     2.19%
-left for the chip at 1.25 times              0.69%     0.81%
+block at full load, own analysis (R013)      2.14%     2.13%
+block at 1.25 times, own analysis (R013)     2.67%     2.66%
+block at full load, sign-off S007            2.28%     2.22%
+block at 1.25 times, from sign-off S007      2.85%     2.78%
+left for the chip at 1.25 times              0.15%     0.22%
 ============================================ ========= =========
 
-The chip's budget is taken from the higher figure, sign-off's. Sign-off reads
-0.13% more on ``VDD`` and 0.09% more on ``VSS`` for three reasons, each
-measured by solving the R008 grid again with one input changed. Sign-off
-gives M8 and M9 the sheet resistance of M7 (0.401 ohm), where the own
-analysis takes the extraction rules' 0.338 and 0.356 ohm (``VDD`` 1.72% to
-1.80%, ``VSS`` 1.66% to 1.73%). Its cell powers come from its own activity
-and include 0.25 mW of switching on the SRAM read-data nets, which the own
-power check does not count (27.10 mW against 26.76 mW, ``VDD`` to 1.81%,
-``VSS`` to 1.75%). It feeds the grid through square pins at the feed points,
-where the own analysis uses voltage sources of the same size (``VDD`` to
-1.85%, ``VSS`` unchanged).
+The chip's budget is taken from the higher figure, sign-off's. Sign-off
+reads 0.14% more on ``VDD`` and 0.09% more on ``VSS``. On R008 the same gap
+(0.13% and 0.09%) was measured by solving the grid again with one input
+changed at a time, and had three causes. Sign-off gives M8 and M9 the sheet
+resistance of M7 (0.401 ohm), where the own analysis takes the extraction
+rules' 0.338 and 0.356 ohm. Its cell powers come from its own activity and
+include switching on the SRAM read-data nets, which the own power check does
+not count (29.96 mW against 29.64 mW on R013). It feeds the grid through
+square pins at the feed points, where the own analysis uses voltage sources
+of the same size. The chip has little left: its own grid may drop at most
+0.15% on ``VDD`` at 1.25 times the block's full-load power.
 
 6 Bring-up and memory BIST
 ==========================
@@ -224,7 +224,7 @@ The memory BIST runs in the order below.
 ======
 
 Every flop except the reset synchronizers is a scan flop. The chains are
-given in the next table (R008). In mode ``shift`` ``test_mode`` and
+given in the next table (R013). In mode ``shift`` ``test_mode`` and
 ``scan_en`` are 1, and the tester drives ``clk`` and ``pclk`` at 100 MHz.
 Clock gates pass the clock while ``scan_en`` is 1. The kit's scan flops have
 only an inverted output, so a chain inverts at every flop.
@@ -232,8 +232,9 @@ only an inverted output, so a chain inverts at every flop.
 ========== ======== ============== =================== ====================
 Chains     Clock    Length         Input               Output
 ========== ======== ============== =================== ====================
-0 to 14    ``clk``  1,215 (chains  ``scan_in[0]`` to   ``scan_out[0]`` to
-                    7, 14: 1,216)  ``scan_in[14]``     ``scan_out[14]``
+0 to 14    ``clk``  1,242 (odd     ``scan_in[0]`` to   ``scan_out[0]`` to
+                    chains and 14: ``scan_in[14]``     ``scan_out[14]``
+                    1,243)
 15         ``pclk`` 90             ``scan_in[15]``     ``scan_out[15]``
 ========== ======== ============== =================== ====================
 
@@ -260,7 +261,7 @@ handshake ports, which the chip must take from the constraints of section
 Each model is compared with the routed layout at its corner by
 ``scripts/compare_models.py``. Both sides are timed with zero port delays, no
 uncertainty, no driving cell, a 4 fF load and the block's derates, and the
-worst arc of each port group is given in the next table (R008, ps). A
+worst arc of each port group is given in the next table (R013, ps). A
 positive difference is pessimism of the model, except in the minimum
 clock-to-output delay, where it is optimism.
 
@@ -268,33 +269,32 @@ clock-to-output delay, where it is optimism.
 Group           Arc                   SS     SS     Diff  FF     FF     Diff
                                       model  layout       model  layout
 =============== ===================== ====== ====== ===== ====== ====== =====
-stream inputs   input setup             69.1   64.3  +4.8   -3.5   -5.9  +2.5
-stream inputs   input hold             244.4  244.5  -0.0  165.9  165.8  +0.1
-stream outputs  clock to output, max   677.5  677.2  +0.4  400.9  400.8  +0.0
-stream outputs  clock to output, min   414.5  414.6  -0.1  254.5  254.6  -0.1
-APB inputs      input setup            147.8  147.4  +0.4   38.7   38.5  +0.2
-APB inputs      input hold             268.1  268.2  -0.1  153.6  153.5  +0.1
-APB outputs     clock to output, max   832.0  831.6  +0.4  436.6  436.2  +0.4
-APB outputs     clock to output, min   464.3  464.4  -0.1  258.8  259.0  -0.1
-scan inputs     input setup             79.4   79.6  -0.3    2.8    2.5  +0.3
-scan inputs     input hold             221.6  221.7  -0.2  159.1  159.1  -0.0
-scan outputs    clock to output, max   769.6  769.1  +0.5  420.9  420.8  +0.1
-scan outputs    clock to output, min   452.7  452.9  -0.2  267.4  267.5  -0.1
+stream inputs   input setup             17.6   17.5  +0.0  -24.8  -24.8  +0.1
+stream inputs   input hold             288.1  288.3  -0.1  194.9  195.0  -0.0
+stream outputs  clock to output, max   679.0  678.9  +0.1  418.3  418.3  -0.0
+stream outputs  clock to output, min   454.6  454.9  -0.3  273.5  273.7  -0.2
+APB inputs      input setup            174.3  174.3  -0.0   44.1   44.1  +0.1
+APB inputs      input hold             349.9  350.0  -0.0  206.4  206.4  +0.0
+APB outputs     clock to output, max   797.6  797.2  +0.4  415.8  415.4  +0.4
+APB outputs     clock to output, min   570.2  570.5  -0.3  314.7  314.8  -0.2
+scan inputs     input setup             20.3   20.2  +0.0  -15.6  -15.7  +0.1
+scan inputs     input hold             269.5  269.7  -0.1  189.9  189.8  +0.1
+scan outputs    clock to output, max   809.0  808.6  +0.4  450.3  450.0  +0.3
+scan outputs    clock to output, min   533.7  534.0  -0.3  310.7  310.8  -0.1
 =============== ===================== ====== ====== ===== ====== ====== =====
 
-Every arc is within 0.5 ps of the layout except the setup of the stream
-inputs, where the model is 4.8 ps pessimistic at SS and 2.5 ps at FF. Some
-control inputs (``decap_out_tready``, ``decap_in_tvalid``, ``tlast``) reach
-registers of different clock arrival, and a model keeps the worst of them,
-so one port reads up to 9.5 ps pessimistic.
+Every arc is within 0.4 ps of the layout on R013. On R008 the setup of the
+stream inputs read up to 4.8 ps pessimistic, because some control inputs
+(``decap_out_tready``, ``decap_in_tvalid``, ``tlast``) reach registers of
+different clock arrival and a model keeps the worst of them.
 
-The model session itself reads the worst hold 7.1 ps below the routed report
-at SS (7.8 ps on R007). That figure is not a model arc. Its worst path is an
-APB input timed without the driving cell, where the routed report keeps the
-cell and its worst path is between two registers. One corner with the
-driving cell reads the routed report's 30.8 ps, and two corners without it
-read the session's 23.7 ps, so neither the corners loaded nor the reading of
-the SPEF change it.
+The model session itself reads the worst hold below the routed report at SS
+(8.1 ps against 12.5 ps on R013, and 7.8 ps below on R007). That figure is
+not a model arc. Its worst path is an APB input timed without the driving
+cell, where the routed report keeps the cell. This was traced on R008: one
+corner with the driving cell read the routed report's 30.8 ps, and two
+corners without it read the session's 23.7 ps, so neither the corners loaded
+nor the reading of the SPEF change it.
 
 8.2 Constraints
 ---------------
@@ -308,7 +308,7 @@ The register differs between SS and FF, hence one file per corner. The files
 need no other file. ``scripts/standalone_sdc.py`` times every mode and corner
 with the committed constraints and with the standalone file, each in a
 session of its own, and compares the worst setup and hold slack of each port
-group. All groups agree to 0.05 ps (R008).
+group. All groups agree to 0.05 ps (R013).
 
 8.3 Abstract
 ------------
@@ -319,7 +319,7 @@ that every pin has the DEF's direction, use, layer and shape, that each pin
 has a pin shape and a label of its name on its layer in the GDS, that the
 signal pins lie on M5 and M7 on the north and south edges and the supply
 pins on M9, and that every metal that the layout uses (M1 to M9) is
-obstructed over the whole die. On R008 all 774 pins and the size agree. The
+obstructed over the whole die. On R013 all 774 pins and the size agree. The
 obstruction covers M1 to M9 over the whole block, so the chip routes nothing
 over it and reaches each pin from outside the block's edge.
 
@@ -360,9 +360,9 @@ File                           Contents and source
 
 The kit's extraction rules hold one nominal set, so both SPEF files describe
 the same wires. They can differ in the numbering of internal nodes. They come
-from the router's extractor, which reads 3.5 ps less setup slack at SS than
-sign-off's own extraction of the same layout (107.3 ps against 110.8 ps in
-S006). ``make handoff-failing-runs`` runs each of the three checks on a
+from the router's extractor, which reads 5.2 ps less setup slack at SS than
+sign-off's own extraction of the same layout (46.2 ps against 51.4 ps in
+S007). ``make handoff-failing-runs`` runs each of the three checks on a
 faulty input, which it must fail: a stream input delay of 350 ps in one
 standalone file, a fast model that carries the slow corner's delays, and an
 abstract whose first pin is on M7.
@@ -375,12 +375,14 @@ abstract whose first pin is on M7.
   view with a 10% derate.
 * The partial load with the same mean rate spread evenly over every cycle
   (0.178 of beats on every cycle, 178 beats per 1,000 cycles) keeps the decap
-  gates open in most cycles and reads 44.8% of full load (R008), above the
+  gates open in most cycles and reads 44.4% of full load (R013), above the
   40% target. The specification's case is frames at line rate with gaps.
-* The own power check counts no switching power on the SRAM read-data nets
-  (0.25 mW at full load in sign-off S006), so its totals are that much lower
-  than sign-off's.
+* The own power check counts no switching power on the SRAM read-data nets,
+  so its totals are lower than sign-off's (29.64 mW against 29.96 mW at full
+  load, R013 and S007).
 * The IR analyses are static. Dynamic drop and current density are not
   analysed, and the kit gives no current limits.
-* A model leaves out the exceptions of section 8.1, and reads some stream
-  control inputs up to 9.5 ps pessimistic.
+* A model leaves out the exceptions of section 8.1.
+* Hold at the fast corner has 3.0 ps left on the APB write data inputs
+  (S007), and IR drop at 1.25 times full load leaves the chip 0.15% on
+  ``VDD``.

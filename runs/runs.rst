@@ -53,4 +53,6 @@ S004 0b12a63 R007   SIGNOFF FAIL  IR over the full-load window, with the     ful
 S005 a9ba738 R007   SIGNOFF OPEN  IR listed: 2.89% at the top edge          full_load_window
 S006 253a454 R008   SIGNOFF PASS  none; own checks all pass                 full_load_window
 S007 41c5d93 R013   SIGNOFF PASS  none; own checks all pass, lock judged    closing_signoff
+S008 da9e6f3 R013   SIGNOFF PASS  none at the release bars; release 1.0,     release_1_0
+                                  clean clone, own checks all pass
 ==== ======= ====== ============= ========================================= ===============

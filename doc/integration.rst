@@ -17,7 +17,8 @@ by ``make handoff`` into ``build/flow/handoff/`` from the final layout in
 ``build/flow/final/`` and the sign-off run's outputs in ``build/signoff/cte/``
 (section 9). Every figure below names the layout and sign-off run that it
 comes from: the layout R013 and its sign-off run S007 (*Kowmung-CTE runs*,
-record of R013 and S007).
+record of R013 and S007). The release run S008 of release 1.0 rebuilt the
+same layout from a clean clone and gave the same figures and views.
 
 2 Pins
 ======

@@ -8,8 +8,9 @@ R010 Whole frames through the fragment buffer (C4)
 
 The RTL change of *Kowmung-CTE block specification*, section 9.1, was
 synthesized, placed, given its clock tree and routed at commit 9cd0253
-(``make THREADS=4 synth timing routed-timing check-floorplan eqcheck
-check-gating check-sram-enable``), and the bench was run by ``signoff run
+(``make THREADS=4 synth timing routed-timing check-floorplan
+check-gating check-sram-enable`` with the equivalence target, since renamed
+``equiv``), and the bench was run by ``signoff run
 --only lock,design,bench`` and ``--only coverage`` and ``--only mutants`` at
 the same commit. No full sign-off was run.
 

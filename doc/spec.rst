@@ -554,7 +554,8 @@ as a kept AOI22 cell                sign-off traced ``rst_n`` past the
 From the freeze on, a change of the RTL needs a reason from a report, a
 review or a failing test, and the outline of section 7.1 stays as it is.
 Mixed decap traffic (review case C4 in *Kowmung-CTE design review*) is known
-to stay below one beat per cycle at the freeze and is listed in the README.
+to stay below one beat per cycle at the freeze, and was fixed after it
+(section 9.1).
 
 9.1 Changes after the freeze
 ----------------------------

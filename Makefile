@@ -194,6 +194,9 @@ signoff-layout: gds routed-timing
 # Hand-off views: GDS, netlist, LEF, Liberty, SPEF, constraints, pin order
 include mk/handoff.mk
 
+# Release 1.1: the ECO on the routed database of release 1.0
+include mk/eco.mk
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

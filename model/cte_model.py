@@ -35,7 +35,8 @@ REGISTERS = {
     "ID": 0x000, "CTRL": 0x004, "STATUS": 0x008, "IRQ_STATUS": 0x00C,
     "IRQ_ENABLE": 0x010, "TIMEOUT": 0x014, "TICK_DIV": 0x018,
     "SRC_MAC_LO": 0x020, "SRC_MAC_HI": 0x024, "SRC_IP": 0x028,
-    "UDP_PORT": 0x02C, "TTL": 0x030, "NEXTHOP": 0x080, "TABLE_ADDR": 0x100,
+    "UDP_PORT": 0x02C, "TTL": 0x030, "DSCP_MAP0": 0x034, "DSCP_MAP1": 0x038,
+    "NEXTHOP": 0x080, "TABLE_ADDR": 0x100,
     "TABLE_DATA": 0x104, "TABLE_CMD": 0x114, "COUNTER": 0x200,
     "MBIST_CTRL": 0x300, "MBIST_STATUS": 0x304,
 }
@@ -51,11 +52,14 @@ PLAIN_REGISTERS = {
     "SRC_IP":     (0x00000000, 0xFFFFFFFF),
     "UDP_PORT":   (0x0000147F, 0x0000FFFF),
     "TTL":        (0x00000040, 0x000000FF),
+    "DSCP_MAP0":  (0x18100800, 0x3F3F3F3F),
+    "DSCP_MAP1":  (0x38302820, 0x3F3F3F3F),
     "TABLE_ADDR": (0x00000000, 0x000103FF),
 }
 PLAIN_NAMES = {REGISTERS[name]: name for name in PLAIN_REGISTERS}
 
 ID_VALUE = 0x43544501
+DSCP_FIELDS = 4
 ENCAP_EN = 1 << 0
 DECAP_EN = 1 << 1
 
@@ -239,6 +243,7 @@ class CteModel:
         self.reset()
 
     def reset(self):
+        """Core reset (rst_n)."""
         self.plain = {name: value for name, (value, _) in PLAIN_REGISTERS.items()}
         self.nexthop = [0] * 16
         self.table_data = [0] * 4
@@ -253,6 +258,10 @@ class CteModel:
         self.contexts = {}
         self.free_blocks = self.blocks_total
         self.now = 0
+
+    def apb_reset(self):
+        """APB reset (presetn). The clk-domain registers and tables keep their
+        values, and the model has no access in flight to abandon."""
 
     # -------------------------------------------------------------------------
     # Registers
@@ -312,6 +321,10 @@ class CteModel:
             entry = self.tunnels[index] if tunnel else self.stations[index][way]
             self.table_data = [field(entry, 32 * position, 32) for position in range(4)]
 
+    def dscp(self, priority):
+        register = self.plain["DSCP_MAP1" if priority >= DSCP_FIELDS else "DSCP_MAP0"]
+        return field(register, 8 * (priority % DSCP_FIELDS), 6)
+
     def irq(self):
         return bool(self.irq_status & self.plain["IRQ_ENABLE"])
 
@@ -344,7 +357,8 @@ class CteModel:
             self.write_register(REGISTERS["SRC_MAC_HI"], mac >> 32)
         if "src_ip" in setup:
             self.write_register(REGISTERS["SRC_IP"], int(ipaddress.IPv4Address(setup["src_ip"])))
-        for name in ("ctrl", "irq_enable", "timeout", "tick_div", "udp_port", "ttl"):
+        for name in ("ctrl", "irq_enable", "timeout", "tick_div", "udp_port", "ttl",
+                     "dscp_map0", "dscp_map1"):
             if name in setup:
                 self.write_register(REGISTERS[name.upper()], setup[name])
         for entry, mac in setup.get("nexthop", {}).items():
@@ -387,6 +401,11 @@ class CteModel:
             self.event("ENCAP_MISS", IRQ_MISS)
             return []
         wlan, priority = field(station, 57, 4), field(station, 61, 3)
+
+        # One TOS for every packet of the frame. A DSCP_MAP write made before
+        # this call counts as completed before the frame was accepted.
+        tos = self.dscp(priority) << 2
+
         tunnel = self.tunnels[field(station, 48, 8)]
         mtu = field(tunnel, 48, 14)
         if not 576 <= mtu <= 9000:
@@ -409,7 +428,7 @@ class CteModel:
         packets = []
         for number, (offset, piece) in enumerate(pieces):
             last = fragmented and number == len(pieces) - 1
-            packet = self.outer_headers(tunnel, priority, len(piece), fragmented, last, offset) + piece
+            packet = self.outer_headers(tunnel, tos, len(piece), fragmented, last, offset) + piece
             packets.append((packet, len(packet) | fragmented << 12 | last << 13))
             self.ip_id = (self.ip_id + 1) & 0xFFFF
             if fragmented:
@@ -418,12 +437,12 @@ class CteModel:
         self.event("ENCAP_FRAMES_OUT")
         return packets
 
-    def outer_headers(self, tunnel, priority, payload, fragmented, last, offset):
+    def outer_headers(self, tunnel, tos, payload, fragmented, last, offset):
         src_mac = self.plain["SRC_MAC_HI"] << 32 | self.plain["SRC_MAC_LO"]
         ethernet = (self.nexthop[field(tunnel, 112, 4)].to_bytes(6, "big")
                     + src_mac.to_bytes(6, "big") + b"\x08\x00")
 
-        ip = bytearray([0x45, priority << 5])
+        ip = bytearray([0x45, tos])
         ip += (20 + 16 + payload).to_bytes(2, "big")
         ip += self.ip_id.to_bytes(2, "big")
         ip += b"\x40\x00"

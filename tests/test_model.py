@@ -25,6 +25,7 @@ from model.cte_model import (COUNTER_NAMES, READOUT_WHOLE_GAP_MAX, REGISTERS,
 CASES = ROOT / "tests" / "cases"
 R = REGISTERS
 PACKAGE_TEXT = (ROOT / "rtl" / "cte_pkg.sv").read_text()
+ECO_PATCH_TEXT = (ROOT / "eco" / "rtl.patch").read_text()
 
 
 def load_case(name):
@@ -38,6 +39,7 @@ def hex_bytes(text):
 
 TUNNEL = load_case("tunnel.toml")
 CHECKSUM = load_case("checksum.toml")
+DSCP = load_case("dscp.toml")
 
 
 # -----------------------------------------------------------------------------
@@ -122,7 +124,10 @@ def test_counter_order_matches_package():
 
 
 def test_register_map_matches_package():
-    found = dict(re.findall(r"REG_(\w+)\s*=\s*12'h([0-9A-Fa-f]+)", PACKAGE_TEXT))
+    # release 1.1 adds its registers through the patch in eco/
+    added = [line[1:] for line in ECO_PATCH_TEXT.splitlines() if line.startswith("+") and not line.startswith("+++")]
+    text = PACKAGE_TEXT + "\n".join(added)
+    found = dict(re.findall(r"REG_(\w+)\s*=\s*12'h([0-9A-Fa-f]+)", text))
     assert {name: int(value, 16) for name, value in found.items()} == REGISTERS
 
 
@@ -671,7 +676,8 @@ def test_mbist_flush():
 def test_register_reset_values():
     model = CteModel()
     expected = {0x000: 0x43544501, 0x004: 2, 0x008: 0, 0x014: 0x3E8, 0x018: 0x44C,
-                0x02C: 0x147F, 0x030: 0x40, 0x040: 0, 0x300: 0}
+                0x02C: 0x147F, 0x030: 0x40, 0x034: 0x18100800, 0x038: 0x38302820,
+                0x03C: 0, 0x040: 0, 0x300: 0}
     assert {address: model.read_register(address) for address in expected} == expected
     model.write_register(0x040, 5)
     model.write_register(0x000, 5)
@@ -705,6 +711,137 @@ def test_table_read_back():
     model.write_register(R["TABLE_CMD"], 2)
     words = [model.read_register(R["TABLE_DATA"] + 4 * position) for position in range(4)]
     assert words == [0x00000007, 0xA7090200, 0, 0]
+
+
+# -----------------------------------------------------------------------------
+# DSCP map
+# -----------------------------------------------------------------------------
+
+DSCP_VALUES = [0x0A, 0x3F, 0x12, 0x1A, 0x22, 0x2E, 0x01, 0x30]
+STATION_A = 0x020000000007
+STATION_B = 0x020000000107
+
+
+def with_tos(packet, tos):
+    packet = bytearray(packet)
+    packet[15] = tos
+    return frames.fix_checksum(bytes(packet))
+
+
+def load_priority(model, priority):
+    model.load_station(5, 2, STATION_A, 9, 3, priority)
+    model.load_station(4, 0, STATION_B, 10, 0, priority)
+
+
+# The short frame goes whole and the long one in three fragments.
+def priority_model(priority, setup=None):
+    model = hand_model()
+    load_priority(model, priority)
+    if setup:
+        model.configure(setup)
+    return model
+
+
+def priority_packets(model):
+    short = [packet for packet, _ in model.encap(case_frame("short"))]
+    long = [packet for packet, _ in model.encap(case_frame("long"))]
+    assert len(short) == 1 and len(long) == 3
+    return short + long
+
+
+def header_valid(packet):
+    return frames.checksum(packet[14:34]) == 0
+
+
+def without_tos(packet):
+    return packet[:15] + packet[16:24] + packet[26:]
+
+
+@pytest.mark.parametrize("priority", range(8))
+def test_dscp_reset_gives_release_1_0_packets(priority):
+    reference = priority_packets(priority_model(0))
+    packets = priority_packets(priority_model(priority))
+    assert packets == [with_tos(packet, priority << 5) for packet in reference]
+
+
+@pytest.mark.parametrize("number", range(len(DSCP["packets"])))
+def test_dscp_hand_case(number):
+    release_packet, tuser = hand_encap(hand_model())[number]
+    model = hand_model()
+    model.configure(DSCP["setup"])
+    packet, mapped_tuser = hand_encap(model)[number]
+    case = DSCP["packets"][number]
+    assert packet[15] == case["tos"]
+    assert int.from_bytes(packet[24:26], "big") == case["checksum"]
+    assert without_tos(packet) == without_tos(release_packet)
+    assert mapped_tuser == tuser
+
+
+@pytest.mark.parametrize("priority", range(8))
+def test_dscp_map_every_priority(priority):
+    reference = priority_packets(priority_model(priority))
+    packets = priority_packets(priority_model(priority, DSCP["setup"]))
+    tos = DSCP_VALUES[priority] << 2
+    assert [packet[15] for packet in packets] == [tos] * 4
+    assert all(header_valid(packet) for packet in packets)
+    assert packets == [with_tos(packet, tos) for packet in reference]
+
+
+def test_dscp_map_read_back():
+    assert len(set(DSCP_VALUES)) == 8
+    assert all(value != 8 * priority for priority, value in enumerate(DSCP_VALUES))
+    model = CteModel()
+    for address in (R["DSCP_MAP0"], R["DSCP_MAP1"]):
+        model.write_register(address, 0xFFFFFFFF)
+        assert model.read_register(address) == 0x3F3F3F3F
+        model.write_register(address, 0xC0C0C0C0)
+        assert model.read_register(address) == 0
+    model.configure(DSCP["setup"])
+    assert model.read_register(R["DSCP_MAP0"]) == 0x1A123F0A
+    assert model.read_register(R["DSCP_MAP1"]) == 0x30012E22
+    assert [model.dscp(priority) for priority in range(8)] == DSCP_VALUES
+
+
+def test_unlisted_after_dscp_map():
+    model = CteModel()
+    model.configure(DSCP["setup"])
+    for address in range(0x03C, 0x080, 4):
+        model.write_register(address, 0xFFFFFFFF)
+        assert model.read_register(address) == 0
+    assert model.read_register(R["DSCP_MAP0"]) == 0x1A123F0A
+    assert model.read_register(R["DSCP_MAP1"]) == 0x30012E22
+    assert model.read_register(R["NEXTHOP"]) == 0
+
+
+def test_dscp_write_between_frames():
+    model = priority_model(6)
+    before = priority_packets(model)
+    model.configure(DSCP["setup"])
+    after = priority_packets(model)
+    model.write_register(R["DSCP_MAP1"], 0x38302820)
+    restored = priority_packets(model)
+    assert [packet[15] for packet in before] == [6 << 5] * 4
+    assert [packet[15] for packet in after] == [0x01 << 2] * 4
+    assert [packet[15] for packet in restored] == [6 << 5] * 4
+    assert all(header_valid(packet) for packet in before + after + restored)
+
+
+def test_dscp_map_resets():
+    model = priority_model(3, DSCP["setup"])
+    model.apb_reset()
+    assert model.read_register(R["DSCP_MAP0"]) == 0x1A123F0A
+    assert [packet[15] for packet in priority_packets(model)] == [0x1A << 2] * 4
+
+    model.write_register(R["MBIST_CTRL"], 1)
+    assert model.read_register(R["DSCP_MAP0"]) == 0x1A123F0A
+    assert model.read_register(R["DSCP_MAP1"]) == 0x30012E22
+
+    model.reset()
+    assert model.read_register(R["DSCP_MAP0"]) == 0x18100800
+    assert model.read_register(R["DSCP_MAP1"]) == 0x38302820
+    model.configure(TUNNEL["setup"])
+    load_priority(model, 3)
+    assert [packet[15] for packet in priority_packets(model)] == [3 << 5] * 4
 
 
 # -----------------------------------------------------------------------------

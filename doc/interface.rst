@@ -17,8 +17,16 @@ reassembles fragmented ones and returns 802.3 frames to the fabric. Tables,
 counters, interrupts and the memory BIST are reached over APB.
 
 This document defines everything that is visible at the ports and in the
-registers. Sizes and field positions named here are also in the package
-``cte_pkg``.
+registers of release 1.1. Sizes and field positions named here are also in
+the package ``cte_pkg``.
+
+Release 1.1 adds the DSCP map (section 5.5), which sets the outer IPv4 TOS
+of each user priority. Release 1.0 sends a TOS of ``priority << 5``, and its
+addresses 0x034 and 0x038 are unused, so they read 0 and ignore writes. The
+map's reset values give the release 1.0 TOS, so a block whose map is never
+written sends the same packets in both releases. The ``ID`` register is the
+same in both, and software tells the releases apart by the reset value of
+``DSCP_MAP0``, which reads 0 in release 1.0.
 
 2 Ports
 =======
@@ -131,7 +139,7 @@ Outer DA                6      ``NEXTHOP[tunnel.nexthop]``
 Outer SA                6      ``SRC_MAC``
 EtherType               2      0x0800
 IPv4 version, IHL       1      0x45
-IPv4 TOS                1      ``priority << 5``
+IPv4 TOS                1      ``DSCP_MAP[priority] << 2``, ECN 0 (5.5)
 IPv4 total length       2      ``36 + payload bytes of this packet``
 IPv4 identification     2      packet counter, +1 for every packet sent
 IPv4 flags, offset      2      0x4000 (DF)
@@ -350,6 +358,8 @@ Address Name              Type Reset    Fields
 0x028   SRC_IP            RW   0        controller IPv4 address
 0x02C   UDP_PORT          RW   0000147F 15:0 SOURCE, the CAPWAP data port
 0x030   TTL               RW   00000040 7:0
+0x034   DSCP_MAP0         RW   18100800 DSCP of priority 0 to 3 (5.5)
+0x038   DSCP_MAP1         RW   38302820 DSCP of priority 4 to 7 (5.5)
 0x080   NEXTHOP           RW   0        16 entries of 8 bytes: +0 MAC bits
                                         31:0, +4 MAC bits 47:32
 0x100   TABLE_ADDR        RW   0        7:0 index, 9:8 way, 16 table
@@ -362,6 +372,9 @@ Address Name              Type Reset    Fields
 0x304   MBIST_STATUS      RO   0        0 running, 1 done, 2 pass,
                                         13:4 failing macro
 ======= ================= ==== ======== =======================================
+
+Addresses 0x03C to 0x07C lie between ``DSCP_MAP1`` and ``NEXTHOP`` and are not
+used. They behave as every unlisted address (5.1).
 
 5.3 Counters
 ------------
@@ -406,6 +419,43 @@ Bit Set by
 6   MBIST done
 === ==========================================
 
+5.5 DSCP map
+------------
+
+``DSCP_MAP0`` and ``DSCP_MAP1`` hold the DSCP of each user priority, the
+priority field of the station entry (6.1). Each register holds four 6-bit
+fields, listed in the next table. The other bits read 0 and are ignored on
+write.
+
+======= =============== ===============
+Bits    ``DSCP_MAP0``   ``DSCP_MAP1``
+======= =============== ===============
+5:0     priority 0      priority 4
+13:8    priority 1      priority 5
+21:16   priority 2      priority 6
+29:24   priority 3      priority 7
+======= =============== ===============
+
+The reset values set the DSCP to 8 times the priority. The outer TOS is the
+DSCP in bits 7:2 with the ECN bits 1:0 at 0, and the IPv4 header checksum is
+computed over it. A frame takes its DSCP once, and every packet of the
+frame, whole or fragment, carries the same TOS.
+
+A write to the map while frames pass takes effect as follows. The setup edge
+of the write is the ``pclk`` edge at which ``apb_psel`` is first sampled 1,
+and its completion edge is the one at which ``apb_pready`` is sampled 1.
+
+* A frame whose first beat is accepted on ``encap_in`` before the setup edge
+  carries the old value.
+* A frame whose first beat is accepted after the completion edge carries the
+  new value.
+* A frame accepted between the two edges, or at one of them, carries either
+  the old or the new value.
+
+A frame reads one field only, and the four fields of one register change
+together. Software that changes both registers must expect frames between
+the two writes to see one of them new and the other old.
+
 6 Tables
 ========
 
@@ -423,7 +473,7 @@ Bits   Field
 55:48  tunnel index
 56     valid
 60:57  WLAN index
-63:61  priority
+63:61  priority, selects the DSCP (5.5)
 ====== ==========================================
 
 6.2 Tunnel table
@@ -479,7 +529,8 @@ macros in parallel at the ``clk`` rate. ``MBIST_STATUS`` shows running, then
 done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
 ``CTRL.ENCAP_EN``, so ``encap_in`` stays closed until software has reloaded
-the tables and set the bit again. ``decap_in`` opens again when the test
+the tables and set the bit again. The test writes only the macros, so the
+DSCP map and the other configuration registers keep their values. ``decap_in`` opens again when the test
 ends. ``MBIST_STATUS.running`` is 1 from the start write to the end of the
 test, drain included, and a start written while it is 1 is ignored.
 
@@ -500,7 +551,9 @@ access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
 only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
 the ``clk`` domain to leave reset. The ``pclk`` side's record of the core
 reset is cleared only by the core reset, not by ``presetn``. Registers return to their reset
-values, so ``CTRL.ENCAP_EN`` is 0 and the tables must be loaded again.
+values, so ``CTRL.ENCAP_EN`` is 0, the DSCP map gives the release 1.0 TOS
+and the tables must be loaded again. After a scan shift every register holds
+arbitrary values until the next ``rst_n``.
 
 8.2 APB reset
 -------------
@@ -512,7 +565,9 @@ earlier is answered no sooner than the third edge. An access in progress is
 abandoned. A register write whose
 request had already reached the ``clk`` domain takes effect, any other does
 not. Stream traffic and the ``clk`` registers are not affected, and stored
-whole frames and reassembly contexts keep their contents.
+whole frames and reassembly contexts keep their contents. The DSCP map thus
+keeps its value, or takes that of a write whose request had reached the
+``clk`` domain.
 
 8.3 Both resets
 ---------------
@@ -547,4 +602,9 @@ MBIST start and traffic                      the frames in progress finish, then
                                              inputs close (7)
 MBIST start and a table command in flight    the command completes first
 table command while MBIST runs               the command waits until the test ends
+``DSCP_MAP`` write and frames entering       a frame accepted before the write's setup
+``encap_in``                                 edge keeps the old value, one accepted
+                                             after its completion edge takes the new
+                                             one, and one in between either, the same
+                                             in all its packets (5.5)
 ============================================ ===========================================

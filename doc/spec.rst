@@ -185,6 +185,25 @@ when the frames ahead of it leave early enough for the new frame to meet its
 bound. The next frame's lookup overlaps the current frame's output, so
 back-to-back short frames still keep the output busy.
 
+From release 1.1 the outer TOS comes from the DSCP map (*Kowmung-CTE
+interface*, section 5.5). ``cte_encap_header`` reads the map in the cycle
+after edge 4, when the frame's lookup result enters its frame queue, and
+stores the TOS with the header sum over it in the frame's queue entry at
+edge 5. Every packet of the frame is built from that entry.
+
+The interface's rule for a map write during traffic follows from the
+register path. The APB request is raised at the write's setup edge at the
+earliest. Counting from the first ``clk`` edge that samples the raised
+request as edge 1, the synchronizer's output is set at edge 2, the register
+access starts at edge 3, the write is decoded at edge 4 and the map is
+written at edge 5. A frame accepted before the setup edge was accepted at
+edge 0 or earlier, so it stores its queue entry at edge 5 at the latest and
+takes the old value. The rule therefore holds with no cycle to spare. A
+lookup one cycle longer or a register path one cycle shorter would break it,
+while a synchronizer that resolves one edge late only delays the write. The
+map is written before the access is answered, so every frame accepted after
+the completion edge takes the new value.
+
 3.3 Decap and reassembly
 ------------------------
 
@@ -582,6 +601,14 @@ readout queue holds fragments back  run reads 904 decap beats per 1,000 cycles,
 The changes take the synthesized netlist from 52,390 to 53,111 cells and
 the utilization of the fixed outline from 46.00% to 46.43% (runs R010 and
 R011).
+
+9.2 Release 1.1
+---------------
+
+Release 1.1 adds the DSCP map, two registers that set the outer IPv4 TOS of
+each user priority (section 3.2). It is made as an ECO on release 1.0. The
+RTL change is a patch that make applies to a copy of the frozen sources, and
+the frozen RTL, constraints and flow scripts stay as they are.
 
 10 Own checks
 =============

@@ -436,7 +436,8 @@ Bits    ``DSCP_MAP0``   ``DSCP_MAP1``
 29:24   priority 3      priority 7
 ======= =============== ===============
 
-The reset values set the DSCP to 8 times the priority. The outer TOS is the
+The reset values set the DSCP to 8 times the priority. ``DSCP_MAP[p]`` in
+section 3.3 stands for the field of priority ``p``. The outer TOS is that
 DSCP in bits 7:2 with the ECN bits 1:0 at 0, and the IPv4 header checksum is
 computed over it. A frame takes its DSCP once, and every packet of the
 frame, whole or fragment, carries the same TOS.
@@ -530,9 +531,9 @@ done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears
 ``CTRL.ENCAP_EN``, so ``encap_in`` stays closed until software has reloaded
 the tables and set the bit again. The test writes only the macros, so the
-DSCP map and the other configuration registers keep their values. ``decap_in`` opens again when the test
-ends. ``MBIST_STATUS.running`` is 1 from the start write to the end of the
-test, drain included, and a start written while it is 1 is ignored.
+DSCP map keeps its value. ``decap_in`` opens again when the test ends.
+``MBIST_STATUS.running`` is 1 from the start write to the end of the test,
+drain included, and a start written while it is 1 is ignored.
 
 8 Resets
 ========

@@ -10,7 +10,7 @@ ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-layout eco-final eco-gds eco-timing
 
 # -----------------------------------------------------------------------------
 # Patched copy of the RTL and the bench
@@ -42,3 +42,63 @@ $(ECO)/synth/ref.v: $(ECO)/synth/inputs.sha
 	$(call reference_run,$@,$(ECO_RTL)) > $(@D)/ref.log 2>&1
 
 eco-synth: $(ECO)/synth/cte.v
+
+# -----------------------------------------------------------------------------
+# Edits: fan-in cones of the new and changed registers
+# -----------------------------------------------------------------------------
+
+ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
+
+$(ECO)/patch/inputs.sha: $(ECO)/synth/cte.v $(BUILD)/final/cte.odb FORCE
+	$(call content_stamp,$@,$(ECO)/synth/cte.v $(BUILD)/final/cte.v eco/changed_registers.txt scripts/eco_patch.py,)
+
+$(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
+	python3 scripts/eco_patch.py --new $(ECO)/synth/cte.v --old $(BUILD)/final/cte.v \
+	  --changed eco/changed_registers.txt $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --tcl $@ --report $(@D)/cones.txt
+
+# -----------------------------------------------------------------------------
+# ECO stage on the routed database of release 1.0
+# -----------------------------------------------------------------------------
+
+$(ECO)/layout/inputs.sha: $(ECO)/patch/edits.tcl $(BUILD)/final/cte.odb FORCE
+	$(call content_stamp,$@,$(ECO)/patch/edits.tcl $(BUILD)/final/cte.def $(BUILD)/place/scan_chains.txt \
+	  $(ALL_SDC) $(LATE_TCL) flow/eco.tcl flow/eco_settings.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ECO)/layout/cte.odb: $(ECO)/layout/inputs.sha
+	mkdir -p $(@D)
+	SECONDS=0; $(call layout_run,flow/eco.tcl,$(@D)/eco.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/final/cte.odb \
+	  FLOW_ECO_EDITS=$(ECO)/patch/edits.tcl FLOW_CHAINS=$(BUILD)/place/scan_chains.txt); \
+	  echo "ECO $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/eco.txt
+
+eco-layout: $(ECO)/layout/cte.odb
+
+# -----------------------------------------------------------------------------
+# Final database, routed timing and GDS of release 1.1
+# -----------------------------------------------------------------------------
+
+$(ECO)/final/inputs.sha: $(ECO)/layout/cte.odb FORCE
+	$(call content_stamp,$@,$(ECO)/layout/cte.def $(LATE_TCL) flow/finish.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ECO)/final/cte.odb: $(ECO)/final/inputs.sha
+	mkdir -p $(@D)
+	$(call layout_run,flow/finish.tcl,$(@D)/finish.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(ECO)/layout/cte.odb)
+	cp $(ECO)/layout/scan_chains.txt $(@D)/scan_chains.txt
+	cat $(@D)/finish.txt
+
+$(ECO)/final/timing_%.txt: $(ECO)/final/cte.odb $(ALL_SDC) flow/report_routed.tcl
+	$(call layout_run,flow/report_routed.tcl,$(@D)/timing_$*.log,FLOW_OUT=$(@D) FLOW_MODE=$* FLOW_FINAL_DB=$(ECO)/final/cte.odb) \
+	  || { tail -3 $(@D)/timing_$*.log; rm -f $@; exit 1; }
+	cat $@
+
+$(ECO)/final/cte.gds: $(ECO)/final/cte.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(ECO)/final/cte.def --top cte --out $@ \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+
+eco-final: $(ECO)/final/cte.odb
+eco-gds: $(ECO)/final/cte.gds
+eco-timing: $(foreach mode,$(MODES),$(ECO)/final/timing_$(mode).txt)

@@ -128,7 +128,7 @@ $(HANDOFF)/work/power_check.txt: $(BUILD)/final/cte.odb scripts/check_power.py f
 	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --even-partial --work $(HANDOFF)/work/power --report $@
 
 $(foreach report,$(HANDOFF_POWER),$(eval made_by.$(notdir $(report)) := python3 scripts/handoff_power.py (window power, SRAM duty, IR drop)))
-$(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(BUILD)/final/cte.odb signoff/cte.toml scripts/handoff_power.py \
+$(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(BUILD)/final/cte.odb signoff/cte_base.toml scripts/handoff_power.py \
   scripts/check_sram_enable.py flow/power.tcl
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	$(CHECK_SIM) python3 scripts/handoff_power.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \

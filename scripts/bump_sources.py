@@ -94,7 +94,7 @@ def toml_block(points, pitch, pad, step):
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--settings", default="flow/settings.tcl")
-parser.add_argument("--config", default="signoff/cte.toml")
+parser.add_argument("--config", default="signoff/cte_base.toml")
 parser.add_argument("--layer", default="M9")
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--step", type=float, default=2.0)

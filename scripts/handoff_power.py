@@ -269,7 +269,7 @@ def window_lines(arguments, name, check_window, load, groups, srams, macros, tot
               f"Total power {total_mw:.3f} mW ({groups['Cells']:.3f} mW of cells and {sram_mw:.4f} mW of SRAMs).",
               "",
               f"Static IR drop of each rail, fed at {points['VDD']} VDD and {points['VSS']} VSS points under the",
-              f"bumps (signoff/cte.toml, [power] sources), on a supply of {volts:.2f} V. The worst pin is",
+              f"bumps (signoff/cte_base.toml, [power] sources), on a supply of {volts:.2f} V. The worst pin is",
               "named with its place in um.",
               "",
               "scale rail  power_mW worst_mV worst_% average_mV  limit verdict  worst pin",
@@ -419,7 +419,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/final/cte.v")
     parser.add_argument("--def", dest="def_file", default="build/flow/final/cte.def")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-    parser.add_argument("--config", default="signoff/cte.toml")
+    parser.add_argument("--config", default="signoff/cte_base.toml")
     parser.add_argument("--power-report", default="build/flow/handoff/work/power_check.txt")
     parser.add_argument("--power-work", default="build/flow/handoff/work/power")
     parser.add_argument("--sram-work", default="build/flow/handoff/work/sram")

@@ -1,0 +1,16 @@
+# =============================================================================
+# eco_settings.tcl : settings of the release 1.1 ECO stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+
+# Release 1.0 bars every *xp* cell, the delay cells among them. The ECO frees
+# the delay cells for hold repair, so that short paths take one cell of
+# delay where a chain of buffers would cost area and setup slack.
+set eco_hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The goal is 10 ps at FF in every mode at sign-off. Estimates on global
+# routes read up to 2 ps above the extracted timing, so repair aims at 14.
+set eco_hold_margin_ps 14

@@ -28,11 +28,14 @@ parser.add_argument("--simulator", required=True, help="run script: FILE_LIST TO
 parser.add_argument("--out", default="build/tests")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--period-ns", default="0.909")
+parser.add_argument("--design", default="design.json", help="design description, e.g. eco/design.json")
+parser.add_argument("--unit-dir", default="tb/unit", help="folder of the unit benches")
+parser.add_argument("--config", default="signoff/cte.toml", help="sign-off configuration with the extra benches")
 options = parser.parse_args()
 
 out = ROOT / options.out
 out.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads((ROOT / options.design).read_text())
 
 # File lists: the RTL, the models of the kit cells and macros, then the bench
 models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
@@ -61,14 +64,14 @@ def simulate(name, top, files, plusargs):
 # Runs
 jobs = []
 for bench in UNIT_BENCHES:
-    jobs.append((f"unit_{bench}", bench, [f"tb/unit/{bench}.sv"], []))
+    jobs.append((f"unit_{bench}", bench, [f"{options.unit_dir}/{bench}.sv"], []))
 for entry in design["bench"]["plusargs"]:
     plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
     name = "bench_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
     jobs.append((name, design["bench"]["top"], design["bench"]["files"], plusargs))
 
 # Extra benches of the sign-off configuration
-config = tomllib.loads((ROOT / "signoff" / "cte.toml").read_text())
+config = tomllib.loads((ROOT / options.config).read_text())
 for bench in config.get("extra_bench", []):
     for entry in bench["plusargs"]:
         plusargs = entry.split() + [f"+period_ns={options.period_ns}"]

@@ -10,7 +10,7 @@ ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth test-eco
 
 # -----------------------------------------------------------------------------
 # Patched copy of the RTL and the bench
@@ -26,6 +26,15 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	touch $@
 
 eco-source: $(ECO_SRC)/applied
+
+# -----------------------------------------------------------------------------
+# Tests of the patched copy
+# -----------------------------------------------------------------------------
+
+# The extra benches stay those of the release 1.0 configuration.
+test-eco: eco-source
+	python3 scripts/run_tests.py --simulator $(SIM_RUN) --jobs $(THREADS) --design eco/design.json \
+	  --unit-dir $(ECO_SRC)/tb/unit --out $(ECO)/tests
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

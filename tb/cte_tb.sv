@@ -257,6 +257,10 @@ module cte_tb;
   longint        gap_worst    = 0;
   longint        gap_cycles   = 0;
 
+  // kinds of the frames that leave decap_out while recording (R or W)
+  bit            kinds_record = 0;
+  string         kinds_seen   = "";
+
   function automatic void check_model();
     if (model.bench_errors != model_errors_seen) begin
       model_errors_seen = model.bench_errors;
@@ -498,6 +502,8 @@ module cte_tb;
         decap_out_frame.user    = decap_out_tuser;
         decap_out_frame.t_first = cycle;
         decap_out_first_cycle   = cycle;
+        if (kinds_record)
+          kinds_seen = {kinds_seen, decap_out_tuser[USER_REASM_BIT] ? "R" : "W"};
         if (gap_window && gap_last_end >= 0)
           frame_gap(decap_out_tuser[USER_REASM_BIT]);
       end
@@ -2927,6 +2933,91 @@ module cte_tb;
     expect_counter(EV_DECAP_CONVERT_BAD, "after bad whole frames during a readout");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Readout turns, seen on a held decap_out
+  // ---------------------------------------------------------------------------
+
+  // Order in which the readout takes its two queues, from the first
+  // reassembled frame, which is read at once and gives the first credit.
+  // Fragments are held while fewer than three readout queue entries are free.
+  function automatic string readout_order(input int reasm_beats[$], input int whole_beats[$]);
+    string order;
+    int    credit;
+    int    r;
+    int    w;
+    bit    room;
+    order  = "R";
+    credit = reasm_beats[0];
+    r      = 1;
+    w      = 0;
+    while (r < reasm_beats.size() || w < whole_beats.size()) begin
+      room = reasm_beats.size() - r + 3 <= REASM_CONTEXTS;
+      if (w < whole_beats.size() && (r == reasm_beats.size() || (credit != 0 && room))) begin
+        order  = {order, "W"};
+        credit = credit > whole_beats[w] ? credit - whole_beats[w] : 0;
+        w++;
+      end else begin
+        order  = {order, "R"};
+        credit = reasm_beats[r];
+        r++;
+      end
+    end
+    return order;
+  endfunction
+
+  // Every frame is queued behind a held decap_out, the reassembled ones
+  // first, and the kinds that leave after the release must follow the turns.
+  task automatic readout_turn_case(input string name, input int reasm_bytes, input int reasm_count,
+                                   input int split, input int whole_count, input logic [15:0] id);
+    frame_c dot11;
+    int     reasm_beats[$];
+    int     whole_beats[$];
+    string  want;
+
+    drain(10000);
+    u_decap_sink.stop = 1;
+    for (int n = 0; n < reasm_count; n++) begin
+      dot11 = station_frame(reasm_bytes - 18, 0);
+      if (split > 0) begin
+        send_decap(decap_piece(n, dot11, 0, split, 0, id + 16'(n)));
+        send_decap(decap_piece(n, dot11, split, dot11.size() - split, 1, id + 16'(n)));
+      end else begin
+        send_decap(decap_piece(n, dot11, 0, dot11.size(), 1, id + 16'(n)));
+      end
+      reasm_beats.push_back((dot11.size() + 15) / 16);
+      mixed_reasm_sent++;
+    end
+    while (u_decap_source.busy())
+      @(posedge clk);
+    wait_cycles(100);
+
+    for (int n = 0; n < whole_count; n++) begin
+      dot11 = station_frame(15, 0);
+      send_whole(whole_packet(n % 8, dot11));
+      whole_beats.push_back((dot11.size() + 15) / 16);
+    end
+    while (u_decap_source.busy())
+      @(posedge clk);
+    wait_cycles(100);
+
+    kinds_seen   = "";
+    kinds_record = 1;
+    u_decap_sink.stop = 0;
+    drain(20000);
+    kinds_record = 0;
+    want = readout_order(reasm_beats, whole_beats);
+    if (kinds_seen != want)
+      fail($sformatf("readout turns, %s: decap_out sends %s, the turns give %s", name, kinds_seen, want));
+  endtask
+
+  // Whole frames of 33 bytes count 3 beats, so 7 of them follow each
+  // 300-byte reassembled frame of 19 beats. A full readout queue sends
+  // reassembled frames first, although whole frames have credit.
+  task automatic readout_turns();
+    readout_turn_case("weighted by beats", 300, 3, 128, 12, 16'h980);
+    readout_turn_case("full readout queue", 300, REASM_CONTEXTS - 1, 0, 2, 16'h990);
+  endtask
+
   // every frame sent delivered once, and no drop predicted
   task automatic mixed_delivered(input string phase, input longint pass_before,
                                  input longint reasm_before);
@@ -2974,14 +3065,16 @@ module cte_tb;
     if (u_decap_source.pending.size() == 0)
       fail("mixed traffic ran out inside the throughput window");
     figure("decap_mixed_beats_per_kcycle", beats / 10);
+    if (beats / 10 < 990)
+      fail($sformatf("mixed traffic: decap_in takes %0d beats per 1,000 cycles, goal 990", beats / 10));
     note($sformatf("idle decap_out cycles before frames already received in the mixed window: largest gap %0d, total %0d",
                    gap_worst, gap_cycles));
     drain(40000);
     mixed_delivered("throughput", pass_before, reasm_before);
     check_counters();
 
-    // Review case S2, for information: all tunnels at a 576-byte MTU with a
-    // short whole packet after every fragment, over 10,000 cycles
+    // Review case S2: all tunnels at a 576-byte MTU with a short whole packet
+    // after every fragment, over 10,000 cycles
     mixed_whole_sent = 0;
     mixed_reasm_sent = 0;
     pass_before      = decap_pass_matched;
@@ -2997,6 +3090,9 @@ module cte_tb;
     if (u_decap_source.pending.size() == 0)
       fail("stimulus fault: 576-byte MTU traffic ran out inside its window");
     figure("decap_mixed576_beats_per_kcycle", beats / 10);
+    if (beats / 10 < 990)
+      fail($sformatf("576-byte MTU traffic: decap_in takes %0d beats per 1,000 cycles, goal 990",
+                     beats / 10));
     drain(40000);
     mixed_delivered("576-byte MTU", pass_before, reasm_before);
 
@@ -3032,6 +3128,13 @@ module cte_tb;
       fail($sformatf("decap_in stalled at most %0d cycles behind a held decap_out",
                      decap_stall_worst));
     mixed_delivered("back-pressure", pass_before, reasm_before);
+
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    readout_turns();
+    mixed_delivered("readout turns", pass_before, reasm_before);
 
     // review cases M1 and M3, which move DECAP_CONVERT_BAD
     whole_runts_during_readout();

@@ -1515,6 +1515,7 @@ module cte_tb;
     settle_timeouts();
 
     reasm_race();
+    reasm_pending_sweep(40, 21);
 
     reg_write(REG_TIMEOUT, 32'h3e8);
     reg_write(REG_TICK_DIV, 32'h44c);
@@ -1935,6 +1936,106 @@ module cte_tb;
     else
       note($sformatf("race: timeout from distance %0d cycles (%0d ticks of %0d)",
                      distance[first_lost], TICKS, DIVIDER));
+    reg_write(REG_TIMEOUT, 32'd40);
+    reg_write(REG_TICK_DIV, 32'd64);
+  endtask
+
+  // A one-beat whole frame waits in the ingress output register for a block
+  // while decap_out is held, with the next whole frame queued behind it. A
+  // context that times out returns the block, and decap_out is released at a
+  // swept cycle, so that in one trial the way opens on the edge at which the
+  // one-beat frame is routed to the buffer. The one-beat frame fails
+  // conversion, so a frame that passes it shows at decap_out only through
+  // the ingress assertion on straight offers. Release 50 cycles after the
+  // trial start met that edge at the freeze.
+  task automatic reasm_pending_sweep(input int first_release, input int trials);
+    localparam int DIVIDER = 32;
+    frame_c frames[$];
+    frame_c dot11;
+    frame_c runt;
+    frame_c blocker;
+    frame_c follower;
+    frame_c want_blocker;
+    frame_c want_follower;
+    longint start;
+    int     delivered;
+
+    drain(5000);
+    reg_write(REG_TICK_DIV, DIVIDER);
+    reg_write(REG_TIMEOUT, 32'd60000);
+    wait_cycles(200);
+    decap_bypass = 1;
+    bypass_in.delete();
+    bypass_out.delete();
+
+    // eight contexts hold 124 blocks, a ninth takes one more
+    for (int ap = 0; ap < 8; ap++) begin
+      frames.push_back(station_frame(ap < 7 ? 4066 : 3100, 0));
+      send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h7c0));
+      send_decap(decap_piece(ap, frames[ap], 1992, ap < 7 ? 1992 : 1016, 0, 16'h7c0));
+    end
+    while (u_decap_source.busy())
+      @(posedge clk);
+    wait_cycles(200);
+    reg_write(REG_TIMEOUT, 32'd1);
+
+    runt          = make_capwap(ap_options(33), station_frame(200, 0), 0, 1);
+    dot11         = station_frame(32, 0);
+    blocker       = whole_packet(0, dot11);
+    want_blocker  = model.convert(dot11);
+    dot11         = station_frame(15, 0);
+    follower      = whole_packet(2, dot11);
+    want_follower = model.convert(dot11);
+    delivered     = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      while (cycle % DIVIDER != 0)
+        @(posedge clk);
+      start = cycle;
+      bypass_out.delete();
+      u_decap_sink.stop = 1;
+      send_decap(blocker);
+      send_decap(decap_piece(8, station_frame(100, 0), 0, 8, 0, 16'(16'h7d0 + trial)));
+      send_decap(runt);
+      send_decap(follower);
+      while (cycle < start + first_release + trial)
+        @(posedge clk);
+      u_decap_sink.stop = 0;
+      wait_cycles(200);
+      if (bypass_out.size() != 2 || !frames_equal(bypass_out[0], want_blocker) ||
+          !frames_equal(bypass_out[1], want_follower))
+        fail($sformatf("pending sweep, release at %0d cycles: %0d whole frames, or not in order",
+                       first_release + trial, bypass_out.size()));
+      repeat (4)
+        model.event_count(EV_DECAP_FRAMES_IN, -1);
+      repeat (2)
+        model.event_count(EV_DECAP_FRAMES_OUT, -1);
+      model.event_count(EV_DECAP_CONVERT_BAD, 1);
+      model.event_count(EV_REASM_TIMEOUT, 2);
+    end
+
+    // complete the eight frames
+    reg_write(REG_TIMEOUT, 32'd60000);
+    bypass_out.delete();
+    for (int ap = 0; ap < 8; ap++) begin
+      send_decap(decap_piece(ap, frames[ap], ap < 7 ? 3984 : 3008,
+                             frames[ap].size() - (ap < 7 ? 3984 : 3008), 1, 16'h7c0));
+      repeat (3)
+        model.event_count(EV_DECAP_FRAMES_IN, -1);
+      model.event_count(EV_REASM_DONE, -1);
+      model.event_count(EV_DECAP_FRAMES_OUT, -1);
+    end
+    while (u_decap_source.busy())
+      @(posedge clk);
+    wait_cycles(2000);
+    decap_bypass = 0;
+    if (bypass_out.size() != 8)
+      fail($sformatf("pending sweep: %0d of 8 filling frames delivered", bypass_out.size()));
+    for (int i = 0; i < bypass_out.size() && i < 8; i++) begin
+      want_follower = model.convert(frames[i]);
+      want_follower.user[USER_REASM_BIT] = 1'b1;
+      if (!frames_equal(bypass_out[i], want_follower))
+        fail({"pending sweep, filling frame: ", frame_difference(bypass_out[i], want_follower)});
+    end
     reg_write(REG_TIMEOUT, 32'd40);
     reg_write(REG_TICK_DIV, 32'd64);
   endtask

@@ -1946,8 +1946,8 @@ module cte_tb;
   // swept cycle, so that in one trial the way opens on the edge at which the
   // one-beat frame is routed to the buffer. The one-beat frame fails
   // conversion, so a frame that passes it shows at decap_out only through
-  // the ingress assertion on straight offers. Release 50 cycles after the
-  // trial start met that edge at the freeze.
+  // the ingress assertion on straight offers. With the release 1.0 RTL the
+  // release 50 cycles after the trial start meets that edge.
   task automatic reasm_pending_sweep(input int first_release, input int trials);
     localparam int DIVIDER = 32;
     frame_c frames[$];
@@ -1957,8 +1957,8 @@ module cte_tb;
     frame_c follower;
     frame_c want_blocker;
     frame_c want_follower;
+    frame_c want;
     longint start;
-    int     delivered;
 
     drain(5000);
     reg_write(REG_TICK_DIV, DIVIDER);
@@ -1968,7 +1968,8 @@ module cte_tb;
     bypass_in.delete();
     bypass_out.delete();
 
-    // eight contexts hold 124 blocks, a ninth takes one more
+    // Eight contexts hold 124 blocks. The ninth context of each trial takes
+    // one more and leaves 3, one short of a one-beat frame and its margin.
     for (int ap = 0; ap < 8; ap++) begin
       frames.push_back(station_frame(ap < 7 ? 4066 : 3100, 0));
       send_decap(decap_piece(ap, frames[ap], 0, 1992, 0, 16'h7c0));
@@ -1986,7 +1987,6 @@ module cte_tb;
     dot11         = station_frame(15, 0);
     follower      = whole_packet(2, dot11);
     want_follower = model.convert(dot11);
-    delivered     = 0;
     for (int trial = 0; trial < trials; trial++) begin
       while (cycle % DIVIDER != 0)
         @(posedge clk);
@@ -2031,10 +2031,10 @@ module cte_tb;
     if (bypass_out.size() != 8)
       fail($sformatf("pending sweep: %0d of 8 filling frames delivered", bypass_out.size()));
     for (int i = 0; i < bypass_out.size() && i < 8; i++) begin
-      want_follower = model.convert(frames[i]);
-      want_follower.user[USER_REASM_BIT] = 1'b1;
-      if (!frames_equal(bypass_out[i], want_follower))
-        fail({"pending sweep, filling frame: ", frame_difference(bypass_out[i], want_follower)});
+      want = model.convert(frames[i]);
+      want.user[USER_REASM_BIT] = 1'b1;
+      if (!frames_equal(bypass_out[i], want))
+        fail({"pending sweep, filling frame: ", frame_difference(bypass_out[i], want)});
     end
     reg_write(REG_TIMEOUT, 32'd40);
     reg_write(REG_TICK_DIV, 32'd64);

@@ -26,3 +26,30 @@ files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/cte_tb_source.sv", "t
 plusargs  = ["+test=idle"]
 timescale = "1ns/1ps"
 
+
+# -----------------------------------------------------------------------------
+# Faults of the readout turns and the whole-frame route
+# -----------------------------------------------------------------------------
+
+# The mixed run catches the first four by the throughput goal and by the
+# readout turns seen on decap_out. The fifth overtakes only a one-beat frame
+# that conversion drops, so the reasm run catches it by the ingress assertion.
+[[fault]]
+patch = "tests/cases/faults/credit_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_full_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/credit_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/whole_beats_floor.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pending_no_own_term.patch"
+fails = "bench"

@@ -26,7 +26,6 @@ files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/cte_tb_source.sv", "t
 plusargs  = ["+test=idle"]
 timescale = "1ns/1ps"
 
-
 # -----------------------------------------------------------------------------
 # Faults of the readout turns and the whole-frame route
 # -----------------------------------------------------------------------------

@@ -253,6 +253,7 @@ signoff: signoff-layout check-floorplan equiv-final macro-views
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

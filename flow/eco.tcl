@@ -220,7 +220,8 @@ foreach name $eco_cells {
 
 # An old net that synthesis gave one driver may have become a buffer tree in
 # layout. A new load joins the branch whose driver lies nearest, as the
-# tree's own loads do.
+# tree's own loads do. Only the old tree's buffers count, since a copied
+# buffer that reads the net would otherwise offer its own output.
 proc buffered_copies {net} {
   set copies [list $net]
   set queue  [list $net]
@@ -229,6 +230,7 @@ proc buffered_copies {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {![dict exists $::start_place [$inst getName]]} continue
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {

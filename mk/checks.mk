@@ -6,7 +6,8 @@
 # run line with {files} and {top}, SIM_NETLIST_OPTIONS the options for gate
 # netlists and SIM_ZERO_START_OPTIONS those for a start with registers at 0.
 
-CHECKS          := build/checks
+CHECKS          ?= build/checks
+CHECK_DESIGN    ?= design.json
 CHECK_NETLIST   ?= build/flow/place/cte.v
 CHECK_DEF       ?= build/flow/place/cte.def
 CHECK_CHAINS    ?= build/flow/place/scan_chains.txt
@@ -37,7 +38,7 @@ check-slvt:
 # -----------------------------------------------------------------------------
 
 check-reset-xprop:
-	$(CHECK_SIM) python3 scripts/check_reset_xprop.py --netlist $(CHECK_NETLIST) \
+	$(CHECK_SIM) python3 scripts/check_reset_xprop.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
 	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/reset_xprop --report $(CHECKS)/reset_xprop.txt
 
 check-scan-shift:
@@ -45,7 +46,7 @@ check-scan-shift:
 	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
 
 check-sram-enable:
-	$(CHECK_SIM) python3 scripts/check_sram_enable.py --work $(CHECKS)/sram_enable \
+	$(CHECK_SIM) python3 scripts/check_sram_enable.py --design $(CHECK_DESIGN) --work $(CHECKS)/sram_enable \
 	  --report $(CHECKS)/sram_enable.txt
 
 # -----------------------------------------------------------------------------
@@ -53,7 +54,7 @@ check-sram-enable:
 # -----------------------------------------------------------------------------
 
 check-power:
-	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --design $(CHECK_DESIGN) \
 	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --work $(CHECKS)/power --report $(CHECKS)/power.txt
 
 # -----------------------------------------------------------------------------

@@ -111,3 +111,28 @@ $(ECO)/final/cte.gds: $(ECO)/final/cte.odb scripts/gds_merge.py
 eco-final: $(ECO)/final/cte.odb
 eco-gds: $(ECO)/final/cte.gds
 eco-timing: $(foreach mode,$(MODES),$(ECO)/final/timing_$(mode).txt)
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 1.1 and its own checks
+# -----------------------------------------------------------------------------
+
+ECO_NEW_FLOPS := u_regs.dscp_map_q* u_regs.settle_q*
+ECO_CHECKS    := CHECKS=$(ECO)/checks CHECK_DESIGN=eco/design.json CHECK_NETLIST=$(ECO)/final/cte.v \
+                 CHECK_DEF=$(ECO)/final/cte.def CHECK_CHAINS=$(ECO)/final/scan_chains.txt CHECK_ROUTED=$(ECO)/final/cte.def
+
+.PHONY: eco-signoff eco-checks eco-handoff
+eco-signoff: eco-gds eco-timing macro-views
+	python3 scripts/bump_sources.py --def $(ECO)/final/cte.def --check
+	python3 scripts/eco_except.py $(foreach flops,$(ECO_NEW_FLOPS),--new "$(flops)") --swept $(ECO)/layout/swept_cells.txt --check
+	status=0; \
+	signoff run signoff/cte_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+eco-checks: eco-final
+	$(MAKE) checks $(ECO_CHECKS)
+
+# Hand-off of release 1.1 through the rules of release 1.0
+eco-handoff: eco-gds
+	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
+	  SIGNOFF_OUT=build/signoff/cte-eco HANDOFF_RUN="$(HANDOFF_RUN)"

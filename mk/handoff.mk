@@ -8,7 +8,11 @@ ifndef ALL_SDC
 $(error mk/handoff.mk must be included after BUILD and ALL_SDC are set)
 endif
 
-HANDOFF         := $(BUILD)/handoff
+# Release 1.1 hands off the ECO's layout through the same rules, as in
+# make handoff HANDOFF_FINAL=build/eco/final HANDOFF=build/eco/handoff ...
+HANDOFF_FINAL   ?= $(BUILD)/final
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_DESIGN  ?= design.json
 HANDOFF_CORNERS := slow fast
 HANDOFF_SDC     := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/constraints/cte_$(mode)_$(corner).sdc))
 HANDOFF_POWER   := $(HANDOFF)/cte_power.txt $(foreach window,idle partial full,$(HANDOFF)/cte_power_$(window).txt)
@@ -20,7 +24,7 @@ HANDOFF_FILES   := $(HANDOFF)/cte.gds $(HANDOFF)/cte.v $(HANDOFF)/cte.lef \
 # The reports name the layout and sign-off run that they come from, as in
 # make handoff HANDOFF_RUN="R008, sign-off S006".
 HANDOFF_RUN     ?= layout not named
-SIGNOFF_OUT     := build/signoff/cte
+SIGNOFF_OUT     ?= build/signoff/cte
 
 .PHONY: handoff handoff-failing-runs
 handoff: $(HANDOFF)/handoff.txt
@@ -32,15 +36,15 @@ handoff_check = for file in $(1); do test -s $$file || { echo "handoff: $$file i
 # GDS and netlist
 # -----------------------------------------------------------------------------
 
-made_by.cte.gds := cp $(BUILD)/final/cte.gds
-$(HANDOFF)/cte.gds: $(BUILD)/final/cte.gds
+made_by.cte.gds := cp $(HANDOFF_FINAL)/cte.gds
+$(HANDOFF)/cte.gds: $(HANDOFF_FINAL)/cte.gds
 	mkdir -p $(@D)
 	$(made_by.cte.gds) $@
 	$(call handoff_check,$@)
 
 # The routed netlist leaves out supply pins, and the hand-off keeps it so.
-made_by.cte.v := cp $(BUILD)/final/cte.v
-$(HANDOFF)/cte.v: $(BUILD)/final/cte.odb
+made_by.cte.v := cp $(HANDOFF_FINAL)/cte.v
+$(HANDOFF)/cte.v: $(HANDOFF_FINAL)/cte.odb
 	mkdir -p $(@D)
 	$(made_by.cte.v) $@
 	$(call handoff_check,$@)
@@ -51,15 +55,15 @@ $(HANDOFF)/cte.v: $(BUILD)/final/cte.odb
 # -----------------------------------------------------------------------------
 
 made_by.cte.lef := $(LAYOUT_TOOL) -exit flow/handoff.tcl with FLOW_VIEW=abstract (write_abstract_lef -bloat_occupied_layers)
-$(HANDOFF)/cte.lef: $(BUILD)/final/cte.odb flow/handoff.tcl flow/settings.tcl
+$(HANDOFF)/cte.lef: $(HANDOFF_FINAL)/cte.odb flow/handoff.tcl flow/settings.tcl
 	mkdir -p $(HANDOFF)/work
 	$(call layout_run,flow/handoff.tcl,$(HANDOFF)/work/abstract.log,FLOW_OUT=$(HANDOFF) FLOW_VIEW=abstract \
-	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb) || { tail -3 $(HANDOFF)/work/abstract.log; exit 1; }
+	  FLOW_FINAL_DB=$(HANDOFF_FINAL)/cte.odb) || { tail -3 $(HANDOFF)/work/abstract.log; exit 1; }
 	$(call handoff_check,$@)
 
 made_by.cte_abstract_check.txt := python3 scripts/check_abstract.py (LEF against the DEF and the GDS)
-$(HANDOFF)/cte_abstract_check.txt: $(HANDOFF)/cte.lef $(HANDOFF)/cte.gds $(BUILD)/final/cte.odb scripts/check_abstract.py
-	python3 scripts/check_abstract.py --lef $(HANDOFF)/cte.lef --def $(BUILD)/final/cte.def \
+$(HANDOFF)/cte_abstract_check.txt: $(HANDOFF)/cte.lef $(HANDOFF)/cte.gds $(HANDOFF_FINAL)/cte.odb scripts/check_abstract.py
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/cte.lef --def $(HANDOFF_FINAL)/cte.def \
 	  --gds $(HANDOFF)/cte.gds --report $@
 
 # -----------------------------------------------------------------------------
@@ -82,9 +86,9 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 
 # Each corner is written in a session of its own, since with both corners
 # loaded a writer may give the fast model the slow clock-to-output delays.
-$(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef &: $(BUILD)/final/cte.odb $(HANDOFF)/work/model_func.sdc flow/handoff.tcl flow/settings.tcl
+$(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef &: $(HANDOFF_FINAL)/cte.odb $(HANDOFF)/work/model_func.sdc flow/handoff.tcl flow/settings.tcl
 	$(call layout_run,flow/handoff.tcl,$(HANDOFF)/work/$*.log,FLOW_OUT=$(HANDOFF) FLOW_VIEW=$* \
-	  FLOW_FINAL_DB=$(BUILD)/final/cte.odb FLOW_SDC=$(HANDOFF)/work/model_func.sdc) \
+	  FLOW_FINAL_DB=$(HANDOFF_FINAL)/cte.odb FLOW_SDC=$(HANDOFF)/work/model_func.sdc) \
 	  || { tail -3 $(HANDOFF)/work/$*.log; exit 1; }
 	$(call handoff_check,$(HANDOFF)/cte_$*.lib $(HANDOFF)/cte_$*.spef)
 	grep -E '^session' $(HANDOFF)/work/$*.log
@@ -92,7 +96,7 @@ $(HANDOFF)/cte_%.lib $(HANDOFF)/cte_%.spef &: $(BUILD)/final/cte.odb $(HANDOFF)/
 made_by.cte_timing_models.txt := python3 scripts/compare_models.py (port arcs of each model against the layout)
 $(HANDOFF)/cte_timing_models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).lib $(HANDOFF)/cte_$(corner).spef) \
   $(HANDOFF)/cte.lef scripts/compare_models.py scripts/standalone_sdc.py flow/handoff_timing.tcl
-	python3 scripts/compare_models.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	python3 scripts/compare_models.py --netlist $(HANDOFF_FINAL)/cte.v --def $(HANDOFF_FINAL)/cte.def \
 	  --spef-dir $(HANDOFF) --models $(HANDOFF) --work $(HANDOFF)/work/models --jobs $(THREADS) --report $@
 
 # -----------------------------------------------------------------------------
@@ -105,13 +109,13 @@ $(HANDOFF)/cte_timing_models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)
 $(foreach sdc,$(HANDOFF_SDC),$(eval made_by.$(notdir $(sdc)) := python3 scripts/standalone_sdc.py (references at $(word 3,$(subst _, ,$(basename $(notdir $(sdc))))) resolved)))
 made_by.cte_constraints_check.txt := python3 scripts/standalone_sdc.py (port slacks against the committed constraints)
 $(HANDOFF_SDC) $(HANDOFF)/cte_constraints_check.txt &: $(ALL_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).spef) \
-  $(BUILD)/final/cte.odb scripts/standalone_sdc.py flow/handoff_timing.tcl
+  $(HANDOFF_FINAL)/cte.odb scripts/standalone_sdc.py flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF)/constraints
-	python3 scripts/standalone_sdc.py --def $(BUILD)/final/cte.def --spef-dir $(HANDOFF) --out $(HANDOFF)/constraints \
+	python3 scripts/standalone_sdc.py --def $(HANDOFF_FINAL)/cte.def --spef-dir $(HANDOFF) --out $(HANDOFF)/constraints \
 	  --work $(HANDOFF)/work/sdc --jobs $(THREADS) --report $(HANDOFF)/cte_constraints_check.txt
 
-made_by.cte_pins.txt := python3 scripts/pin_order.py --def $(BUILD)/final/cte.def
-$(HANDOFF)/cte_pins.txt: $(BUILD)/final/cte.odb scripts/pin_order.py
+made_by.cte_pins.txt := python3 scripts/pin_order.py --def $(HANDOFF_FINAL)/cte.def
+$(HANDOFF)/cte_pins.txt: $(HANDOFF_FINAL)/cte.odb scripts/pin_order.py
 	mkdir -p $(@D)
 	$(made_by.cte_pins.txt) --out $@
 	$(call handoff_check,$@)
@@ -122,19 +126,20 @@ $(HANDOFF)/cte_pins.txt: $(BUILD)/final/cte.odb scripts/pin_order.py
 
 # The power check on the final layout gives each window's cell power, and
 # also the partial load spread evenly over every cycle.
-$(HANDOFF)/work/power_check.txt: $(BUILD)/final/cte.odb scripts/check_power.py flow/power.tcl tb/checks/power_window_tb.sv
+$(HANDOFF)/work/power_check.txt: $(HANDOFF_FINAL)/cte.odb scripts/check_power.py flow/power.tcl tb/checks/power_window_tb.sv
 	mkdir -p $(@D)
-	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
-	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --even-partial --work $(HANDOFF)/work/power --report $@
+	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(HANDOFF_FINAL)/cte.v --def $(HANDOFF_FINAL)/cte.def \
+	  --design $(HANDOFF_DESIGN) --platform $(CHECK_PLATFORM) --jobs $(THREADS) --even-partial \
+	  --work $(HANDOFF)/work/power --report $@
 
 $(foreach report,$(HANDOFF_POWER),$(eval made_by.$(notdir $(report)) := python3 scripts/handoff_power.py (window power, SRAM duty, IR drop)))
-$(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(BUILD)/final/cte.odb signoff/cte_base.toml scripts/handoff_power.py \
+$(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(HANDOFF_FINAL)/cte.odb signoff/cte_base.toml scripts/handoff_power.py \
   scripts/check_sram_enable.py flow/power.tcl
-	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
-	$(CHECK_SIM) python3 scripts/handoff_power.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	python3 scripts/bump_sources.py --def $(HANDOFF_FINAL)/cte.def --check
+	$(CHECK_SIM) python3 scripts/handoff_power.py --netlist $(HANDOFF_FINAL)/cte.v --def $(HANDOFF_FINAL)/cte.def \
 	  --platform $(CHECK_PLATFORM) --power-report $< --power-work $(HANDOFF)/work/power \
 	  --sram-work $(HANDOFF)/work/sram --work $(HANDOFF)/work/ir --signoff-dir $(SIGNOFF_OUT) \
-	  --run-label "$(HANDOFF_RUN)" --jobs $(THREADS) --out $(HANDOFF)
+	  --design $(HANDOFF_DESIGN) --run-label "$(HANDOFF_RUN)" --jobs $(THREADS) --out $(HANDOFF)
 
 # -----------------------------------------------------------------------------
 # Manifest
@@ -142,7 +147,7 @@ $(HANDOFF_POWER) &: $(HANDOFF)/work/power_check.txt $(BUILD)/final/cte.odb signo
 
 $(HANDOFF)/handoff.txt: $(HANDOFF_FILES)
 	$(call handoff_check,$^)
-	@{ echo "# Hand-off views and reports of cte from $(BUILD)/final ($(HANDOFF_RUN)), written by make handoff"; \
+	@{ echo "# Hand-off views and reports of cte from $(HANDOFF_FINAL) ($(HANDOFF_RUN)), written by make handoff"; \
 	  printf '%-30s %11s  %-64s  %s\n' file bytes sha256 command; \
 	  $(foreach file,$^,printf '%-30s %11d  %s  %s\n' $(file:$(HANDOFF)/%=%) $$(stat -c %s $(file)) \
 	    $$(sha256sum $(file) | cut -d ' ' -f 1) "$(made_by.$(notdir $(file)))";) \
@@ -165,15 +170,15 @@ handoff-failing-runs: $(HANDOFF)/handoff.txt
 	sed -i -E 's/^(set_input_delay  \{\*\}\$$clk_outside -max) 360 /\1 350 /' $(HANDOFF_BAD)/constraints/cte_func_slow.sdc
 	@! cmp -s $(HANDOFF_BAD)/constraints/cte_func_slow.sdc $(HANDOFF)/constraints/cte_func_slow.sdc \
 	  || { echo "handoff: the faulty constraints equal the good ones"; exit 1; }
-	$(call expect_failure,python3 scripts/standalone_sdc.py --compare-only --modes func --def $(BUILD)/final/cte.def \
+	$(call expect_failure,python3 scripts/standalone_sdc.py --compare-only --modes func --def $(HANDOFF_FINAL)/cte.def \
 	  --spef-dir $(HANDOFF) --out $(HANDOFF_BAD)/constraints --work $(HANDOFF_BAD)/sdc --jobs $(THREADS) \
 	  --report $(HANDOFF_BAD)/constraints_check.txt,stream input delay 350 ps in cte_func_slow.sdc)
 	cp $(HANDOFF)/cte_slow.lib $(HANDOFF)/cte.lef $(HANDOFF_BAD)/models/
 	cp $(HANDOFF)/cte_slow.lib $(HANDOFF_BAD)/models/cte_fast.lib
-	$(call expect_failure,python3 scripts/compare_models.py --netlist $(BUILD)/final/cte.v --def $(BUILD)/final/cte.def \
+	$(call expect_failure,python3 scripts/compare_models.py --netlist $(HANDOFF_FINAL)/cte.v --def $(HANDOFF_FINAL)/cte.def \
 	  --spef-dir $(HANDOFF) --models $(HANDOFF_BAD)/models --work $(HANDOFF_BAD)/model_work --jobs $(THREADS) \
 	  --report $(HANDOFF_BAD)/timing_models.txt,fast model with the slow delays)
 	sed '0,/^      LAYER M5 ;/s//      LAYER M7 ;/' $(HANDOFF)/cte.lef > $(HANDOFF_BAD)/cte.lef
 	@! cmp -s $(HANDOFF_BAD)/cte.lef $(HANDOFF)/cte.lef || { echo "handoff: the faulty abstract equals the good one"; exit 1; }
-	$(call expect_failure,python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/cte.lef --def $(BUILD)/final/cte.def \
+	$(call expect_failure,python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/cte.lef --def $(HANDOFF_FINAL)/cte.def \
 	  --gds $(HANDOFF)/cte.gds --report $(HANDOFF_BAD)/abstract_check.txt,first pin of the abstract on M7)

@@ -675,13 +675,26 @@ def test_mbist_flush():
 
 def test_register_reset_values():
     model = CteModel()
-    expected = {0x000: 0x43544501, 0x004: 2, 0x008: 0, 0x014: 0x3E8, 0x018: 0x44C,
+    expected = {0x000: 0x43544502, 0x004: 2, 0x008: 0, 0x014: 0x3E8, 0x018: 0x44C,
                 0x02C: 0x147F, 0x030: 0x40, 0x034: 0x18100800, 0x038: 0x38302820,
                 0x03C: 0, 0x040: 0, 0x300: 0}
     assert {address: model.read_register(address) for address in expected} == expected
     model.write_register(0x040, 5)
     model.write_register(0x000, 5)
-    assert model.read_register(0x040) == 0 and model.read_register(0x000) == 0x43544501
+    assert model.read_register(0x040) == 0 and model.read_register(0x000) == 0x43544502
+
+
+def id_value(text):
+    match = re.search(r"CTE_ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)", text)
+    return int(match[1].replace("_", ""), 16)
+
+
+def test_id_of_release_1_1():
+    added = [line[1:] for line in ECO_PATCH_TEXT.splitlines() if line.startswith("+") and not line.startswith("+++")]
+    release_1_0 = id_value(PACKAGE_TEXT)
+    release_1_1 = id_value("\n".join(added))
+    assert release_1_0 == 0x43544501 and release_1_1 == 0x43544502
+    assert CteModel().read_register(R["ID"]) == release_1_1
 
 
 def test_irq_status_and_counters():

@@ -40,6 +40,7 @@ def hex_bytes(text):
 TUNNEL = load_case("tunnel.toml")
 CHECKSUM = load_case("checksum.toml")
 DSCP = load_case("dscp.toml")
+IDLE_CHANGE = load_case("idle_change.toml")
 
 
 # -----------------------------------------------------------------------------
@@ -695,6 +696,17 @@ def test_id_of_release_1_1():
     release_1_1 = id_value("\n".join(added))
     assert release_1_0 == 0x43544501 and release_1_1 == 0x43544502
     assert CteModel().read_register(R["ID"]) == release_1_1
+
+
+def test_idle_change_next_frame_checksum():
+    model = hand_model()
+    model.encap(case_frame("short"))
+    model.configure(IDLE_CHANGE["setup"])
+    case = IDLE_CHANGE["packet"]
+    packet, _ = model.encap(case_frame(case["frame"]))[0]
+    assert packet[22] == case["ttl"] and packet[26:30] == hex_bytes(case["source"])
+    assert int.from_bytes(packet[24:26], "big") == case["checksum"] != case["stale_checksum"]
+    assert header_valid(packet)
 
 
 def test_irq_status_and_counters():

@@ -17,16 +17,26 @@ reassembles fragmented ones and returns 802.3 frames to the fabric. Tables,
 counters, interrupts and the memory BIST are reached over APB.
 
 This document defines everything that is visible at the ports and in the
-registers of release 1.1. Sizes and field positions named here are also in
-the package ``cte_pkg``.
+registers of release 1.1. The sizes, ``tuser`` bits, table entry layouts,
+register addresses and counter numbers named here are also in the package
+``cte_pkg``. The fields within a register are defined in this document only.
 
 Release 1.1 adds the DSCP map (section 5.5), which sets the outer IPv4 TOS
-of each user priority. Release 1.0 sends a TOS of ``priority << 5``, and its
-addresses 0x034 and 0x038 are unused, so they read 0 and ignore writes. The
-map's reset values give the release 1.0 TOS, so a block whose map is never
-written sends the same packets in both releases. The ``ID`` register is the
-same in both, and software tells the releases apart by the reset value of
-``DSCP_MAP0``, which reads 0 in release 1.0.
+of each user priority. Software tells the two releases apart by the ``ID``
+register, which reads 0x43544501 in release 1.0 and 0x43544502 in release
+1.1 (5.2). Release 1.0 differs from this document as follows.
+
+* It sends a TOS of ``priority << 5``. Its addresses 0x034 and 0x038 are
+  unused, so they read 0 and ignore writes.
+* It has a known defect in the IPv4 header checksum. When ``SRC_IP`` or
+  ``TTL`` is changed while encap is idle, the first frame after the change
+  carries a checksum computed from the earlier values. Later frames are
+  correct. Release 1.1 sends the checksum of the new values in that frame.
+
+The map's reset values give the release 1.0 TOS. A block whose map is never
+written therefore sends the same packets in both releases, apart from the
+checksum defect. Software written for release 1.0 that writes to 0x034 or
+0x038 changes the map in release 1.1, and its packets then differ.
 
 2 Ports
 =======
@@ -331,11 +341,21 @@ less than one payload byte, is dropped and counted in ``DECAP_CONVERT_BAD``.
 
 Every register is 32 bits wide and lies in the ``clk`` domain. An APB access
 is carried to ``clk`` by a handshake, so ``apb_pready`` stays 0 for several
-``pclk`` cycles. An access while the ``clk`` domain is in reset completes
-with ``apb_pslverr`` at 1, and a read then returns 0. This includes an
-access that starts within four ``pclk`` periods after ``rst_n`` rises,
-because the ``pclk`` side learns of the release through its synchronizer. An access to an
-address that is not listed reads 0 and ignores writes, without error.
+``pclk`` cycles. The setup edge of an access is the rising ``pclk`` edge that
+samples ``apb_psel`` at 1 and ``apb_penable`` at 0, and its completion edge is
+the one that samples ``apb_pready`` at 1. An access to an address that is not
+listed reads 0 and ignores writes, without error.
+
+An access while the ``clk`` domain is in reset completes with
+``apb_pslverr`` at 1, and a read then returns 0. The ``pclk`` side learns of
+the release of ``rst_n`` through its synchronizer, so the refusal lasts past
+the rise. An access set up within four ``pclk`` periods after ``rst_n`` rises
+ends with ``apb_pslverr``. One set up more than six periods after the rise is
+served. Between the two, either can happen.
+
+A write that completes with ``apb_pslverr`` at 1 changes nothing. Where the
+error comes from a core reset, the registers then hold their reset values
+(8.1).
 
 5.2 Register map
 ----------------
@@ -345,7 +365,7 @@ The registers are listed in the next table.
 ======= ================= ==== ======== =======================================
 Address Name              Type Reset    Fields
 ======= ================= ==== ======== =======================================
-0x000   ID                RO   43544501
+0x000   ID                RO   43544502 43544501 in release 1.0
 0x004   CTRL              RW   00000002 0 ENCAP_EN, 1 DECAP_EN
 0x008   STATUS            RO   0        0 encap busy, 1 decap busy, 2 table
                                         access pending, 3 MBIST running
@@ -375,6 +395,14 @@ Address Name              Type Reset    Fields
 
 Addresses 0x03C to 0x07C lie between ``DSCP_MAP1`` and ``NEXTHOP`` and are not
 used. They behave as every unlisted address (5.1).
+
+Software must change ``SRC_MAC_LO``, ``SRC_MAC_HI``, ``SRC_IP``,
+``UDP_PORT``, ``TTL`` and ``NEXTHOP`` only while encap is idle, with
+``CTRL.ENCAP_EN`` at 0 and ``STATUS`` bit 0 at 0. A packet in flight while
+one of them changes can carry a mix of old and new values and a wrong IPv4
+header checksum. Once ``CTRL.ENCAP_EN`` is set again, every packet carries
+the new values and a correct checksum. The DSCP map can be written during
+traffic (5.5).
 
 5.3 Counters
 ------------
@@ -442,9 +470,8 @@ DSCP in bits 7:2 with the ECN bits 1:0 at 0, and the IPv4 header checksum is
 computed over it. A frame takes its DSCP once, and every packet of the
 frame, whole or fragment, carries the same TOS.
 
-A write to the map while frames pass takes effect as follows. The setup edge
-of the write is the ``pclk`` edge at which ``apb_psel`` is first sampled 1,
-and its completion edge is the one at which ``apb_pready`` is sampled 1.
+A write to the map that completes without error takes effect for the frames
+that pass as follows, with the setup and completion edges of 5.1.
 
 * A frame whose first beat is accepted on ``encap_in`` before the setup edge
   carries the old value.
@@ -452,6 +479,13 @@ and its completion edge is the one at which ``apb_pready`` is sampled 1.
   new value.
 * A frame accepted between the two edges, or at one of them, carries either
   the old or the new value.
+
+A map write during which ``presetn`` falls has no completion edge. Section
+8.2 states whether it takes effect. Where it does, a frame accepted before
+the write's launch edge (8.2) carries the old value, and one accepted more
+than one ``clk`` period after the launch edge carries the new value, whether
+it was accepted before or after the fall. A frame accepted between the two
+carries either value.
 
 A frame reads one field only, and the four fields of one register change
 together. Software that changes both registers must expect frames between
@@ -563,12 +597,20 @@ arbitrary values until the next ``rst_n``.
 ``pclk`` periods. The domain leaves reset on the second rising ``pclk`` edge
 after ``presetn`` rises, through its synchronizer, so an access set up
 earlier is answered no sooner than the third edge. An access in progress is
-abandoned. A register write whose
-request had already reached the ``clk`` domain takes effect, any other does
-not. Stream traffic and the ``clk`` registers are not affected, and stored
-whole frames and reassembly contexts keep their contents. The DSCP map thus
-keeps its value, or takes that of a write whose request had reached the
-``clk`` domain.
+abandoned.
+
+Whether an abandoned write takes effect depends on its launch edge, the
+``pclk`` edge at which the block takes the access. The launch edge is the
+later of the write's setup edge and the second ``pclk`` edge after the
+completion edge of the access before it. An access refused because the core
+was in reset (5.1) does not count as the access before it. A write takes
+effect if ``presetn`` falls after its launch edge, and has no effect if
+``presetn`` falls before it.
+
+Stream traffic and the ``clk`` registers are not affected otherwise, and
+stored whole frames and reassembly contexts keep their contents. The DSCP
+map thus keeps its value, or takes that of a write that takes effect, and
+section 5.5 gives the frames that carry the new value.
 
 8.3 Both resets
 ---------------
@@ -603,9 +645,8 @@ MBIST start and traffic                      the frames in progress finish, then
                                              inputs close (7)
 MBIST start and a table command in flight    the command completes first
 table command while MBIST runs               the command waits until the test ends
-``DSCP_MAP`` write and frames entering       a frame accepted before the write's setup
-``encap_in``                                 edge keeps the old value, one accepted
-                                             after its completion edge takes the new
-                                             one, and one in between either, the same
-                                             in all its packets (5.5)
+``DSCP_MAP`` write and frames entering       as given in 5.5
+``encap_in``
+write to ``SRC_IP``, ``TTL`` or another      not allowed, because a packet in flight
+controller register and encap traffic        can carry mixed values (5.2)
 ============================================ ===========================================

@@ -87,6 +87,19 @@ periods) covers this with margin, and covers the ``clk`` side's own need of
 one synchronizer release, one enable flop per gate level and one gated edge
 (five ``clk`` periods). ``presetn`` must last four ``pclk`` periods.
 
+After ``rst_n`` rises, the refusal of APB accesses ends between four and six
+``pclk`` periods later (*Kowmung-CTE interface*, section 5.1). The ``clk`` synchronizer releases the
+core reset on the second ``clk`` edge after the rise, and ``cte_apb`` clears
+its record of the reset (``link_reset_c``) on the next, 1.8 to 2.7 ns after
+the rise. The ``pclk`` synchronizer samples the clearing at most 5 ns after
+it, also where its first stage resolves late, and passes it on the next
+edge. ``cte_apb`` then counts the core as in reset for four edges more
+(``reset_tail_p``). An access is refused when the edge after its setup edge
+still counts the core as in reset. That holds for every setup edge up to
+20 ns after the ``pclk`` edge that samples the clearing, so the refusals end
+between 21.8 and 27.7 ns after the rise. The margins are 1.8 ns to the four
+periods and 2.3 ns to the six.
+
 2.4 Clock-path transition
 -------------------------
 
@@ -192,17 +205,48 @@ stores the TOS with the header sum over it in the frame's queue entry at
 edge 5. Every packet of the frame is built from that entry.
 
 The interface's rule for a map write during traffic follows from the
-register path. The APB request is raised at the write's setup edge at the
-earliest. Counting from the first ``clk`` edge that samples the raised
-request as edge 1, the synchronizer's output is set at edge 2, the register
-access starts at edge 3, the write is decoded at edge 4 and the map is
-written at edge 5. A frame accepted before the setup edge was accepted at
-edge 0 or earlier, so it stores its queue entry at edge 5 at the latest and
-takes the old value. The rule therefore holds with no cycle to spare. A
-lookup one cycle longer or a register path one cycle shorter would break it,
-while a synchronizer that resolves one edge late only delays the write. The
-map is written before the access is answered, so every frame accepted after
-the completion edge takes the new value.
+register path. The APB request is raised at the write's launch edge, which is
+its setup edge, or one edge later where the access before it completed one
+``pclk`` period earlier, because the ``pclk`` half starts no request until
+the busy flag of the previous access has returned (``busy_p``). A later
+launch only delays the write. Counting from the first ``clk`` edge that
+samples the raised request as edge 1, the synchronizer's output is set at
+edge 2, the register access starts at edge 3, the write is decoded at edge 4
+and the map is written at edge 5. A frame accepted before the launch edge,
+and so every frame accepted before the setup edge, was accepted at edge 0 or
+earlier, so it stores its queue entry at edge 5 at the latest and takes the
+old value. The rule therefore holds with no cycle to spare. A lookup one
+cycle longer or a register path one cycle shorter would break it, while a
+synchronizer that resolves one edge late only delays the write. The map is
+written before the access is answered, so every frame accepted after the
+completion edge takes the new value. Bench run ``dscp`` tests the frames
+at the boundary of a map write, because the margin is zero.
+
+The same count gives the rule for a write during which ``presetn`` falls
+(*Kowmung-CTE interface*, sections 5.5 and 8.2). The APB reset clears the
+request on the first ``pclk`` edge after the fall, so a request raised at the
+launch edge lasts one ``pclk`` period, in which the ``clk`` half samples it
+five times. The ``clk`` half takes the request at edge 3 and completes the
+write whatever the ``pclk`` half does afterwards. Where ``presetn`` falls
+before the launch edge, the request is never raised. A frame accepted more
+than one ``clk`` period after the launch edge is accepted at edge 1 or later,
+also where edge 1 comes late because the synchronizer resolved late, so it
+stores its entry at edge 6 or later and takes the new value.
+
+The queue entry also holds the next-hop MAC and the IPv4 header sum, which
+contains ``SRC_IP`` and ``TTL`` as they stood at edge 5. ``SRC_MAC``,
+``SRC_IP``, ``UDP_PORT`` and ``TTL`` themselves are read as each packet's
+header beats are formed. A change of these registers while frames pass can
+therefore give a packet mixed values and a checksum that does not match
+them, and the interface allows such changes only while encap is idle. The
+sum of the controller fields passes three registered stages (``cfg_raw_q``,
+``cfg_half_q`` and ``cfg_fold_q``) on the encap header clock. In release 1.0
+that clock is gated off while encap is idle, so the stages hold the sum of
+the earlier values until the next frame opens the clock, which is too late
+for that frame's entry. From release 1.1 a register write keeps the encap
+root gate and the encap header gate open for three edges (``config_settle``
+from ``cte_regs``). The three stages take the new values on the three edges
+after the write, before the access is answered.
 
 3.3 Decap and reassembly
 ------------------------
@@ -609,6 +653,11 @@ Release 1.1 adds the DSCP map, two registers that set the outer IPv4 TOS of
 each user priority (section 3.2). It is made as an ECO on release 1.0. The
 RTL change is a patch that make applies to a copy of the frozen sources, and
 the frozen RTL, constraints and flow scripts stay as they are.
+
+The patch also sets the ``ID`` of release 1.1 to 0x43544502, and it adds the
+settle flag of the header sum (section 3.2). The flag corrects the checksum
+of the first frame after ``SRC_IP`` or ``TTL`` is changed while encap is idle,
+a defect that remains in release 1.0.
 
 10 Own checks
 =============

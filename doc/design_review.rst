@@ -192,3 +192,71 @@ W8   A row of the interface's collision table     Row replaced by "whole frame m
      could not occur.                             output and a full buffer: it waits".         against too few free blocks waits,
                                                                                                then leaves
 ==== ============================================ ============================================ ======================================
+
+6 Review of release 1.1
+=======================
+
+Release 1.1 adds the DSCP map as an ECO on release 1.0 (*Kowmung-CTE block
+specification*, section 9.2). The change was checked in a review by someone
+who had no part in the change and was given only the requirements, the
+interface specification and the RTL patch. It worked these cases through
+them: map writes in mid-traffic, the fragments of one frame, the core and
+APB resets, scan and MBIST starts, and accesses beyond 0x03C. In a
+throw-away testbench of its own, 200 random map writes into continuous
+traffic, at three ``pclk`` phases and with frames of 100 and 1,400 bytes at
+a 576-byte MTU, found no breach of the window of *Kowmung-CTE interface*,
+section 5.5. It reported five faults of high severity (S1 to S5) and five of
+low severity (m1 to m5). The table gives each with its fix and the test or
+run that covers it.
+
+==== ====================================== ======== ====================================== ==============================================
+Ref  Failing case                           Severity Fix                                    Covered by
+==== ====================================== ======== ====================================== ==============================================
+S1   The map is never written and           high     A register write keeps the encap root  model test
+     ``SRC_IP`` and ``TTL`` are set while            and header gates open for three edges, ``test_idle_change_next_frame_checksum``,
+     encap is idle. The first frame carries          so the sum settles before the next     bench run ``dscp``, case "idle SRC_IP and TTL
+     the IPv4 checksum 0x798A for 0x6F88,            frame. The interface lists the fault   change then one frame"
+     because the stages of the sum sleep             as a known defect of release 1.0 and
+     behind the closed encap header gate,            allows changes of the controller
+     as in release 1.0. A change while               registers only while encap is idle.
+     frames pass mixes old and new values.
+S2   ``presetn`` falls during a map write.  high     The rule is stated at the ports. A     bench run ``dscp``, case "presetn in a map
+     A back-to-back write with ``presetn``           write takes effect if ``presetn``      write"
+     falling 4.0 ns after its setup edge             falls after its launch edge, the later
+     has no effect, a lone write with 0.1            of its setup edge and the second edge
+     ns takes effect, and the rule named an          after the previous completion edge.
+     event that the ports do not show.               The frames with the old, the new or
+                                                     either value are given.
+S3   A map read set up 5.02 ``pclk``        high     An access set up within four periods   bench run ``dscp``, case "map read at the end
+     periods after ``rst_n`` rises ends              ends with ``apb_pslverr``, one set up  of the reset window"
+     with ``apb_pslverr``, one at 5.98               more than six periods after is served,
+     periods is served, and the interface            and either can happen between. The
+     gave no end to the window.                      specification derives the window (21.8
+                                                     to 27.7 ns).
+S4   Software told the releases apart by    high     The ``ID`` of release 1.1 is           model test ``test_id_of_release_1_1``, bench
+     ``DSCP_MAP0`` reading 0, which release          0x43544502, and software tells the     run ``dscp``, case "ID read"
+     1.1 also reads after a write of 0 and           releases apart by it.
+     in the ``apb_pslverr`` window.
+S5   A map write set up 4.5 periods after   high     A write that completes with            bench run ``dscp``, case "refused map write"
+     ``rst_n`` rises is refused and not              ``apb_pslverr`` at 1 changes nothing,
+     applied, while the rule promised the            and the rule of the map applies to
+     new value after its completion edge.            writes that complete without error.
+m1   With ``apb_psel`` held between         low      The setup edge is the edge that        no test of its own
+     back-to-back transfers, the edge at             samples ``apb_psel`` at 1 and
+     which it is first sampled 1 belongs to          ``apb_penable`` at 0.
+     the previous transfer.
+m2   Release 1.0 software may write 0x034   low      The interface says so where it lists   model test
+     and 0x038, so the releases send the             the differences of release 1.0.        ``test_dscp_reset_gives_release_1_0_packets``
+     same packets only where the map is                                                     (unwritten map)
+     never written.
+m3   The interface placed every field       low      The sentence names what ``cte_pkg``    model test
+     position in ``cte_pkg``, which holds            holds. The RTL patch stays as it is.   ``test_register_map_matches_package``
+     none of the map fields.                                                                (addresses)
+m4   The window rule of the map was stated  low      The table refers to the register       no test (text)
+     twice, in the register section and in           section.
+     the table of requests that meet.
+m5   The window rule holds with no margin   low      The derivation stays in the            bench run ``dscp``, case "boundary frames of a
+     (the frame's entry at edge 5 against            specification, completed for the       map write"
+     the map write at edge 5), so one more           launch edge and for ``presetn``, and
+     lookup stage would break it unseen.             the boundary frames are tested.
+==== ====================================== ======== ====================================== ==============================================

@@ -120,7 +120,7 @@ ECO_NEW_FLOPS := u_regs.dscp_map_q* u_regs.settle_q*
 ECO_CHECKS    := CHECKS=$(ECO)/checks CHECK_DESIGN=eco/design.json CHECK_NETLIST=$(ECO)/final/cte.v \
                  CHECK_DEF=$(ECO)/final/cte.def CHECK_CHAINS=$(ECO)/final/scan_chains.txt CHECK_ROUTED=$(ECO)/final/cte.def
 
-.PHONY: eco-signoff eco-checks eco-handoff
+.PHONY: eco-signoff eco-checks eco-handoff eco-picture
 eco-signoff: eco-gds eco-timing macro-views
 	python3 scripts/bump_sources.py --def $(ECO)/final/cte.def --check
 	python3 scripts/eco_except.py $(foreach flops,$(ECO_NEW_FLOPS),--new "$(flops)") --swept $(ECO)/layout/swept_cells.txt --check
@@ -136,3 +136,10 @@ eco-checks: eco-final
 eco-handoff: eco-gds
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
 	  SIGNOFF_OUT=build/signoff/cte-eco HANDOFF_RUN="$(HANDOFF_RUN)"
+
+# Picture of the ECO layout: copied cones and new flops red, repair cells blue
+eco-picture: eco-final
+	grep -v '^eco_repair_' $(ECO)/layout/eco_cells.txt > $(ECO)/final/picture_cones.txt
+	grep '^eco_repair_' $(ECO)/layout/eco_cells.txt > $(ECO)/final/picture_repair.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/final/cte.def $(ECO)/final/cte_eco_layout.png \
+	  $(ECO)/final/picture_cones.txt $(ECO)/final/picture_repair.txt

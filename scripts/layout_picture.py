@@ -11,11 +11,14 @@ import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
 
-# With a third argument, a file of cell names, the picture shows those cells
-# as red squares over a grey placement.
-marked = set()
-if len(sys.argv) > 3:
-    marked = {line.strip().replace("\\", "") for line in open(sys.argv[3]) if line.strip()}
+# With further arguments, files of cell names, the picture shows those cells
+# as squares over a grey placement: the first file's red, the second's blue.
+def names(path):
+    return {line.strip().replace("\\", "") for line in open(path) if line.strip()}
+
+
+marked = names(sys.argv[3]) if len(sys.argv) > 3 else set()
+second = names(sys.argv[4]) if len(sys.argv) > 4 else set()
 MARK_SIZE = 1.6
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -64,11 +67,11 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("cte")
 layers = {}
-if marked:
+if marked or second:
     UNITS = [(prefix, "#d0d0d0") for prefix, _ in UNITS]
     OTHER = "#d0d0d0"
 for index, (prefix, colour) in enumerate(UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000"),
-                                                  ("mark", "#e00000")]):
+                                                  ("second", "#1060e0"), ("mark", "#e00000")]):
     layers[prefix] = (layout.layer(index + 1, 0), colour)
 
 def box(x, y, width, height):
@@ -87,9 +90,12 @@ for name, master, x, y, orient in components:
         first = name.replace("\\", "").split(".")[0].split("/")[0]
         key = next((prefix for prefix, _ in UNITS if first == prefix), "other")
     top.shapes(layers[key][0]).insert(place)
-    if name.replace("\\", "") in marked:
-        centre = place.center()
-        top.shapes(layers["mark"][0]).insert(box(centre.x - MARK_SIZE / 2, centre.y - MARK_SIZE / 2, MARK_SIZE, MARK_SIZE))
+    plain = name.replace("\\", "")
+    for group, key in ((marked, "mark"), (second, "second")):
+        if plain in group:
+            centre = place.center()
+            top.shapes(layers[key][0]).insert(box(centre.x - MARK_SIZE / 2, centre.y - MARK_SIZE / 2,
+                                                  MARK_SIZE, MARK_SIZE))
 top.shapes(layers["die"][0]).insert(db.DPath([db.DPoint(die[0], die[1]), db.DPoint(die[2], die[1]),
                                               db.DPoint(die[2], die[3]), db.DPoint(die[0], die[3]),
                                               db.DPoint(die[0], die[1])], 0.5))

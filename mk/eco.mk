@@ -143,3 +143,11 @@ eco-picture: eco-final
 	grep '^eco_repair_' $(ECO)/layout/eco_cells.txt > $(ECO)/final/picture_repair.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/final/cte.def $(ECO)/final/cte_eco_layout.png \
 	  $(ECO)/final/picture_cones.txt $(ECO)/final/picture_repair.txt
+
+# Extracted timing of the paths through the copied cones and new flops
+$(ECO)/final/eco_timing.txt: $(ECO)/final/cte.odb flow/eco_report.tcl
+	$(call layout_run,flow/eco_report.tcl,$(@D)/eco_report.log,FLOW_OUT=$(@D) FLOW_FINAL_DB=$(ECO)/final/cte.odb) \
+	  || { tail -3 $(@D)/eco_report.log; rm -f $@; exit 1; }
+	cat $@
+
+eco-timing: $(ECO)/final/eco_timing.txt

@@ -1,5 +1,5 @@
 diff --git a/tb/cte_tb.sv b/tb/cte_tb.sv
-index a24c7c6..3ccf8c6 100644
+index 0846d16..1aaae34 100644
 --- a/tb/cte_tb.sv
 +++ b/tb/cte_tb.sv
 @@ -175,6 +175,9 @@ module cte_tb;
@@ -12,7 +12,7 @@ index a24c7c6..3ccf8c6 100644
    // ===========================================================================
    // Failures
    // ===========================================================================
-@@ -288,13 +291,13 @@ module cte_tb;
+@@ -292,13 +295,13 @@ module cte_tb;
            item.choice = 1;
          end else if (frames_equal(got, item.alternative[item.matched])) begin
            item.choice = 2;
@@ -28,7 +28,104 @@ index a24c7c6..3ccf8c6 100644
            race_new_seen = 1;
        end else begin
          if (item.choice == 2)
-@@ -2414,7 +2417,7 @@ module cte_tb;
+@@ -640,49 +643,64 @@ module cte_tb;
+   bit          apb_response_error;
+   bit          apb_response_aborted;
+ 
++  // second access of a back-to-back pair, set up while psel stays 1
++  bit          apb_request_pair = 0;
++  logic [11:0] apb_pair_address;
++  logic [31:0] apb_pair_data;
++  bit          apb_first_error;
++
+   // Requests are driven and responses sampled on the falling pclk edge, half
+   // a cycle away from the edges the engine uses, so every simulator sees the
+   // same values.
+   initial begin : apb_master
+     int waited;
++    int accesses;
+     forever begin
+       @(negedge pclk);
+       if (apb_requests != apb_responses && presetn) begin
+-        waited               = 0;
+-        apb_response_data    = '0;
+-        apb_response_error   = 0;
+-        apb_response_aborted = 0;
+-        apb_paddr   = apb_request_address;
+-        apb_pwrite  = apb_request_write;
+-        apb_pwdata  = apb_request_data;
+-        apb_select  = 1'b1;
+-        apb_penable = 1'b0;
+-        @(negedge pclk);
+-        if (!presetn) begin
+-          apb_response_aborted = 1;
+-        end else begin
+-          apb_penable = 1'b1;
+-          forever begin
+-            @(negedge pclk);
+-            waited++;
+-            if (!presetn) begin
+-              apb_response_aborted = 1;
+-              break;
+-            end
+-            if (apb_pready === 1'b1) begin
+-              apb_response_data  = apb_prdata;
+-              apb_response_error = apb_pslverr;
+-              if (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata))
+-                fail($sformatf("apb_prdata unknown reading %h", apb_request_address));
++        accesses        = apb_request_pair ? 2 : 1;
++        apb_first_error = 0;
++        for (int access = 0; access < accesses; access++) begin
++          waited               = 0;
++          apb_response_data    = '0;
++          apb_response_error   = 0;
++          apb_response_aborted = 0;
++          apb_paddr   = access ? apb_pair_address : apb_request_address;
++          apb_pwrite  = apb_request_write;
++          apb_pwdata  = access ? apb_pair_data : apb_request_data;
++          apb_select  = 1'b1;
++          apb_penable = 1'b0;
++          @(negedge pclk);
++          if (!presetn) begin
++            apb_response_aborted = 1;
++          end else begin
++            apb_penable = 1'b1;
++            forever begin
+               @(negedge pclk);
+-              break;
+-            end
+-            if (waited > 400) begin
+-              fail($sformatf("APB access to %h never completes", apb_request_address));
+-              apb_response_aborted = 1;
+-              break;
++              waited++;
++              if (!presetn) begin
++                apb_response_aborted = 1;
++                break;
++              end
++              if (apb_pready === 1'b1) begin
++                apb_response_data  = apb_prdata;
++                apb_response_error = apb_pslverr;
++                if (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata))
++                  fail($sformatf("apb_prdata unknown reading %h", apb_paddr));
++                @(negedge pclk);
++                break;
++              end
++              if (waited > 400) begin
++                fail($sformatf("APB access to %h never completes", apb_paddr));
++                apb_response_aborted = 1;
++                break;
++              end
+             end
+           end
++          if (apb_response_aborted)
++            break;
++          if (access == 0)
++            apb_first_error = apb_response_error;
+         end
+         apb_last_cycles = waited + 1;
+         apb_select  = 1'b0;
+@@ -2521,7 +2539,7 @@ module cte_tb;
      logic [127:0] data;
      logic [127:0] record;
      logic [31:0]  value;
@@ -37,7 +134,7 @@ index a24c7c6..3ccf8c6 100644
      bit           error;
      bit           aborted;
      int           busy_seen;
-@@ -3100,6 +3103,25 @@ module cte_tb;
+@@ -3304,6 +3322,25 @@ module cte_tb;
    // Run control
    // ===========================================================================
  
@@ -63,7 +160,7 @@ index a24c7c6..3ccf8c6 100644
    initial begin : main
      int          seed;
      int          limit_us;
-@@ -3128,21 +3150,11 @@ module cte_tb;
+@@ -3332,21 +3369,11 @@ module cte_tb;
      join_none
  
      power_on();
@@ -92,10 +189,10 @@ index a24c7c6..3ccf8c6 100644
      if (cte_tb_report::errors == 0) begin
 diff --git a/tb/cte_tb_dscp.sv b/tb/cte_tb_dscp.sv
 new file mode 100644
-index 0000000..fb72ccc
+index 0000000..1a0c15e
 --- /dev/null
 +++ b/tb/cte_tb_dscp.sv
-@@ -0,0 +1,496 @@
+@@ -0,0 +1,778 @@
 +// =============================================================================
 +// cte_tb_dscp.sv : DSCP map run and joined runs of the testbench
 +// =============================================================================
@@ -134,9 +231,34 @@ index 0000000..fb72ccc
 +    return address[11:2] == REG_DSCP_MAP0[11:2] || address[11:2] == REG_DSCP_MAP1[11:2];
 +  endfunction
 +
++  // edges of the latest access, and the record of a write cut by presetn
++  realtime     setup_at       = 0.0;
++  realtime     completion_at  = -100.0;
++  realtime     previous_done  = -100.0;
++  realtime     presetn_fall   = 0.0;
++  event        access_done;
++  dscp_write_c cut_write;
++
++  always @(negedge cte_tb.presetn)
++    presetn_fall = $realtime;
++
++  always @(posedge cte_tb.pclk) begin
++    if (cte_tb.presetn && cte_tb.apb_psel) begin
++      if (!cte_tb.apb_penable) begin
++        setup_at      = $realtime;
++        previous_done = completion_at;
++      end else if (cte_tb.apb_pready === 1'b1) begin
++        completion_at = $realtime;
++        if (cut_write != null && cte_tb.apb_paddr == REG_DSCP_MAP0 && $realtime < cut_write.done_at)
++          cut_write.done_at = $realtime;
++        -> access_done;
++      end
++    end
++  end
++
 +  always @(posedge cte_tb.pclk) begin
 +    if (cte_tb.started && cte_tb.presetn && cte_tb.apb_psel && cte_tb.apb_pwrite &&
-+        map_address(cte_tb.apb_paddr)) begin
++        map_address(cte_tb.apb_paddr) && cut_write == null) begin
 +      if (!cte_tb.apb_penable) begin
 +        cte_tb.model.dscp_setup({cte_tb.apb_paddr[11:2], 2'b00}, cte_tb.apb_pwdata);
 +      end else if (cte_tb.apb_pready === 1'b1) begin
@@ -153,10 +275,37 @@ index 0000000..fb72ccc
 +  // Packets seen by TOS
 +  // ===========================================================================
 +
-+  int whole_seen[64];
-+  int fragment_seen[64];
-+  int fragment_starts = 0;
-+  bit out_in_packet   = 0;
++  int         whole_seen[64];
++  int         fragment_seen[64];
++  int         fragment_starts = 0;
++  bit         out_in_packet   = 0;
++  int         out_beat        = 0;
++  int         checksum_bad    = 0;
++  logic [7:0] ip_header[20];
++
++  function automatic bit ip_sum_good();
++    int sum;
++    sum = 0;
++    for (int n = 0; n < 20; n += 2)
++      sum += {ip_header[n], ip_header[n + 1]};
++    sum = (sum & 'hffff) + (sum >> 16);
++    sum = (sum & 'hffff) + (sum >> 16);
++    return sum == 'hffff;
++  endfunction
++
++  // IPv4 header checksum of every packet, bytes 14 to 33 of its first beats
++  always @(posedge cte_tb.clk) begin
++    if (!cte_tb.rst_n) begin
++      out_beat = 0;
++    end else if (cte_tb.started && cte_tb.encap_out_tvalid && cte_tb.encap_out_tready) begin
++      for (int b = 0; b < 16; b++)
++        if (16 * out_beat + b >= 14 && 16 * out_beat + b < 34)
++          ip_header[16 * out_beat + b - 14] = cte_tb.encap_out_tdata[8*b +: 8];
++      if (out_beat == 2 && !ip_sum_good())
++        checksum_bad++;
++      out_beat = cte_tb.encap_out_tlast ? 0 : out_beat + 1;
++    end
++  end
 +
 +  always @(posedge cte_tb.clk) begin
 +    if (!cte_tb.rst_n) begin
@@ -277,17 +426,257 @@ index 0000000..fb72ccc
 +  endtask
 +
 +  // ===========================================================================
++  // Review cases
++  // ===========================================================================
++
++  task automatic announce(input string name);
++    cte_tb.note({"case: ", name});
++  endtask
++
++  // The gates of an idle encap are closed, so the header stage sees a
++  // SRC_IP or TTL write only through the settle flag of the write.
++  task automatic idle_address_change();
++    string       name         = "idle SRC_IP and TTL change then one frame";
++    logic [31:0] addresses[2] = '{32'hc0a8_4d17, 32'h0a63_00fe};
++    logic [7:0]  ttls[2]      = '{8'h11, 8'hf0};
++    logic [31:0] status;
++    int          errors;
++    int          bad;
++
++    announce(name);
++    for (int round = 0; round < 2; round++) begin
++      cte_tb.drain(20000);
++      cte_tb.wait_cycles(400);
++      cte_tb.apb_read(REG_STATUS, status);
++      if (status[0])
++        cte_tb.fail({name, ": encap still busy after 400 idle cycles"});
++      errors = cte_tb_report::errors;
++      bad    = checksum_bad;
++      cte_tb.reg_write(REG_SRC_IP, addresses[round]);
++      cte_tb.reg_write(REG_TTL, {24'h0, ttls[round]});
++      cte_tb.wait_cycles(100);
++      cte_tb.send_encap(frame_of(2 * round + 1, 0));
++      cte_tb.drain(20000);
++      if (checksum_bad != bad || cte_tb_report::errors != errors)
++        cte_tb.fail($sformatf("%s: the frame after SRC_IP %h and TTL %0d, %0d bad IPv4 checksums",
++                              name, addresses[round], ttls[round], checksum_bad - bad));
++    end
++  endtask
++
++  // One trial of presetn across a DSCP_MAP0 write, alone or set up with psel
++  // held after a DSCP_MAP1 write of its own value. presetn falls the given
++  // time after the request is posted on a pclk edge, or after the completion
++  // edge of the first write of a pair, while short frames of priorities 0 to
++  // 3 enter. The launch edge is the later of the setup edge and the second
++  // edge after the previous completion, and the write lands only when
++  // presetn falls after it.
++  task automatic presetn_trial(input bit pair, input real fall, output bit landed);
++    string           name = "presetn in a map write";
++    logic [31:0]     old_value;
++    logic [31:0]     new_value;
++    logic [31:0]     value;
++    logic [7:0][5:0] new_map;
++    realtime         fall_at;
++    realtime         launch_at;
++    bit              error;
++    bit              aborted;
++
++    old_value = map_value(0);
++    new_value = old_value ^ 32'h3f3f_3f3f;
++    new_map   = cte_tb.model.dscp_map;
++    for (int p = 0; p < 4; p++)
++      new_map[p] = new_value[8*p +: 6];
++    landed    = 0;
++    cut_write = cte_tb.model.dscp_cut();
++    repeat (4) @(posedge cte_tb.pclk);
++    fall_at = $realtime + fall;
++    fork
++      if (pair)
++        pair_transfer(REG_DSCP_MAP1, map_value(1), REG_DSCP_MAP0, new_value);
++      else
++        cte_tb.apb_transfer(1, REG_DSCP_MAP0, new_value, value, error, aborted);
++      begin
++        if (pair) begin
++          @(access_done);
++          fall_at = $realtime + fall;
++        end
++        fork
++          begin
++            #(fall);
++            cte_tb.presetn = 1'b0;
++            #20.0;
++            cte_tb.presetn = 1'b1;
++          end
++          for (int n = 0; n < 10; n++)
++            cte_tb.send_encap(cte_tb.encap_frame(priority_mac[n % 4], random_range(60, 100)));
++        join
++      end
++      begin
++        // The outcome is set at the setup edge, before any frame can see it.
++        // The monitor takes the edge in the same step, hence the delay.
++        forever begin
++          @(negedge cte_tb.presetn or posedge cte_tb.pclk);
++          if (!cte_tb.presetn ||
++              (cte_tb.apb_psel && !cte_tb.apb_penable && cte_tb.apb_paddr == REG_DSCP_MAP0))
++            break;
++        end
++        #0.001;
++        if (cte_tb.presetn) begin
++          launch_at = (previous_done + 10.0 > setup_at) ? previous_done + 10.0 : setup_at;
++          landed    = fall_at > launch_at;
++          cut_write.setup_at = launch_at;
++          if (landed) begin
++            cut_write.new_map = new_map;
++            if (fall_at < cut_write.done_at)
++              cut_write.done_at = fall_at;
++            cte_tb.model.dscp_map = new_map;
++          end
++        end
++      end
++    join
++    if (!landed) begin
++      cut_write.setup_at = fall_at;
++      cut_write.done_at  = fall_at;
++    end
++    if (presetn_fall - fall_at > 0.01 || fall_at - presetn_fall > 0.01)
++      cte_tb.fail($sformatf("%s: stimulus, presetn fell at %0.3f ns, planned %0.3f ns", name,
++                            presetn_fall, fall_at));
++    cte_tb.wait_ready();
++    cte_tb.apb_read(REG_DSCP_MAP0, value);
++    if (value !== (landed ? new_value : old_value))
++      cte_tb.fail($sformatf("%s: DSCP_MAP0 reads %h after presetn %0.1f ns after %s, expected %h",
++                            name, value, fall, pair ? "the first completion" : "the request",
++                            landed ? new_value : old_value));
++    if (pair)
++      cte_tb.apb_expect(REG_DSCP_MAP1, map_value(1), {name, ": DSCP_MAP1 of the pair"});
++    cte_tb.drain(20000);
++    cut_write = null;
++  endtask
++
++  task automatic pair_transfer(input logic [11:0] first_address, input logic [31:0] first_value,
++                               input logic [11:0] second_address, input logic [31:0] second_value);
++    logic [31:0] unused;
++    bit          error;
++    bit          aborted;
++    cte_tb.apb_request_pair = 1;
++    cte_tb.apb_pair_address = second_address;
++    cte_tb.apb_pair_data    = second_value;
++    cte_tb.apb_transfer(1, first_address, first_value, unused, error, aborted);
++    cte_tb.apb_request_pair = 0;
++    if (cte_tb.apb_first_error)
++      cte_tb.fail($sformatf("write to %h ahead of a held psel completes with pslverr", first_address));
++  endtask
++
++  task automatic presetn_sweep();
++    string name = "presetn in a map write";
++    int    landed[2];
++    int    kept[2];
++    bit    outcome;
++    int    access_ns;
++
++    announce(name);
++    access_ns = cte_tb.apb_last_cycles * 5 + 10;
++    for (int pair = 0; pair < 2; pair++) begin
++      landed[pair] = 0;
++      kept[pair]   = 0;
++      for (real fall = pair ? 0.3 : 2.6; fall < access_ns + (pair ? 15.0 : 8.0); fall += 1.7) begin
++        presetn_trial(pair, fall, outcome);
++        if (outcome)
++          landed[pair]++;
++        else
++          kept[pair]++;
++      end
++      if (landed[pair] == 0 || kept[pair] == 0)
++        cte_tb.fail($sformatf("%s: %s write landed in %0d trials and was dropped in %0d", name,
++                              pair ? "back-to-back" : "lone", landed[pair], kept[pair]));
++      cte_tb.note($sformatf("%s: %s write landed in %0d trials, dropped in %0d", name,
++                            pair ? "back-to-back" : "lone", landed[pair], kept[pair]));
++    end
++  endtask
++
++  // An access set up the given time after rst_n rises. rst_n falls so that
++  // its rise lies that time, less whole pclk periods, before a pclk edge.
++  task automatic access_after_rise(input bit write, input logic [11:0] address,
++                                   input logic [31:0] wdata, input real offset,
++                                   output logic [31:0] value, output bit error);
++    int      periods;
++    real     lead;
++    realtime rise_at;
++    bit      aborted;
++    periods = $floor(offset / 5.0);
++    lead    = offset - 5.0 * periods;
++    @(posedge cte_tb.pclk);
++    #(5.0 - lead);
++    cte_tb.rst_n = 1'b0;
++    #40.0;
++    cte_tb.rst_n = 1'b1;
++    rise_at = $realtime;
++    repeat (periods) @(posedge cte_tb.pclk);
++    cte_tb.apb_transfer(write, address, wdata, value, error, aborted);
++    if (aborted || setup_at - rise_at > offset + 0.01 || rise_at + offset - setup_at > 0.01)
++      cte_tb.fail($sformatf("stimulus: access set up %0.3f ns after rst_n rises, planned %0.3f ns",
++                            setup_at - rise_at, offset));
++  endtask
++
++  task automatic reset_window_read();
++    string       name = "map read at the end of the reset window";
++    logic [31:0] value;
++    bit          error;
++    int          refused;
++    int          served;
++    real         offset;
++
++    announce(name);
++    refused = 0;
++    served  = 0;
++    for (int step = 0; step < 16; step++) begin
++      offset = 15.2 + 1.3 * step;
++      access_after_rise(0, REG_DSCP_MAP0, '0, offset, value, error);
++      if (error && value !== 32'h0)
++        cte_tb.fail($sformatf("%s: refused read %0.1f ns after the rise returns %h", name, offset, value));
++      else if (!error && value !== MAP0_RESET)
++        cte_tb.fail($sformatf("%s: read %0.1f ns after the rise returns %h", name, offset, value));
++      else if (!error && offset <= 20.0)
++        cte_tb.fail($sformatf("%s: read set up %0.1f ns after the rise is served", name, offset));
++      else if (error && offset > 30.0)
++        cte_tb.fail($sformatf("%s: read set up %0.1f ns after the rise ends with pslverr", name, offset));
++      if (error)
++        refused++;
++      else
++        served++;
++      cte_tb.wait_ready();
++    end
++    cte_tb.note($sformatf("%s: %0d reads refused, %0d served", name, refused, served));
++  endtask
++
++  // A map write refused after rst_n leaves the reset map in place
++  task automatic refused_map_write();
++    string       name = "refused map write";
++    logic [31:0] value;
++    bit          error;
++
++    announce(name);
++    access_after_rise(1, REG_DSCP_MAP0, MAP0_A, 17.3, value, error);
++    if (!error)
++      cte_tb.fail({name, ": DSCP_MAP0 write set up 17.3 ns after the rise completes without pslverr"});
++    cte_tb.wait_ready();
++    expect_map(MAP0_RESET, MAP1_RESET, {name, ":"});
++    cte_tb.setup_standard();
++    setup_stations();
++    clear_seen();
++    send_every_priority();
++    cte_tb.drain(20000);
++    expect_seen(MAP0_RESET, MAP1_RESET, {name, ": reset map"});
++  endtask
++
++  // ===========================================================================
 +  // Run 13: DSCP map
 +  // ===========================================================================
 +
 +  task automatic test_dscp();
 +    logic [31:0] value;
-+    logic [31:0] old_value;
-+    logic [31:0] new_value;
 +    bit          error;
 +    bit          aborted;
-+    int          access_ns;
-+    bit          open;
 +    bit          use_b[2];
 +
 +    // reset values and the address above the map
@@ -300,6 +689,9 @@ index 0000000..fb72ccc
 +      cte_tb.fail("write to 0x03C completes with pslverr");
 +    cte_tb.apb_expect(12'h03c, 32'h0, "0x03C after a write");
 +    expect_map(MAP0_RESET, MAP1_RESET, "after a write to 0x03C");
++
++    announce("ID read");
++    cte_tb.apb_expect(REG_ID, 32'h4354_4502, "ID read: release 1.1 ID");
 +
 +    // reset map on the wire: the release 1.0 TOS
 +    for (int p = 0; p < 8; p++)
@@ -341,8 +733,10 @@ index 0000000..fb72ccc
 +    expect_seen(MAP0_A, MAP1_A, "A in the sweep");
 +    expect_seen(MAP0_B, MAP1_B, "B in the sweep");
 +
-+    // a first beat just before the setup edge, and one just after the
-+    // completing edge, of whole and fragmented frames of every priority
++    // A first beat just before the setup edge, and one just after the
++    // completing edge, of whole and fragmented frames of every priority. The
++    // RTL has no cycle of margin on either edge.
++    announce("boundary frames of a map write");
 +    for (int p = 0; p < 8; p++) begin
 +      @(posedge cte_tb.pclk);
 +      fork
@@ -364,7 +758,7 @@ index 0000000..fb72ccc
 +    end
 +    if (cte_tb.model.dscp_old_frames < 8 || cte_tb.model.dscp_new_frames < 8 ||
 +        cte_tb.model.dscp_either_frames < 8)
-+      cte_tb.fail($sformatf({"frames near a DSCP_MAP write: %0d within 5 ns before the setup ",
++      cte_tb.fail($sformatf({"boundary frames of a map write: %0d within 5 ns before the setup ",
 +                             "edge, %0d within 5 ns after completion, %0d in between"},
 +                            cte_tb.model.dscp_old_frames, cte_tb.model.dscp_new_frames,
 +                            cte_tb.model.dscp_either_frames));
@@ -385,8 +779,9 @@ index 0000000..fb72ccc
 +      end
 +    end
 +
-+    // presetn alone keeps the map, and a write cut by presetn lands whole or
-+    // not at all
++    idle_address_change();
++
++    // presetn alone keeps the map
 +    write_map(MAP0_A, MAP1_A);
 +    @(posedge cte_tb.pclk);
 +    #1.1;
@@ -395,33 +790,7 @@ index 0000000..fb72ccc
 +    cte_tb.presetn = 1'b1;
 +    cte_tb.wait_ready();
 +    expect_map(MAP0_A, MAP1_A, "after presetn");
-+    access_ns = cte_tb.apb_last_cycles * 5 + 10;
-+    for (int trial = 0; 0.3 + trial * 1.7 < access_ns; trial++) begin
-+      old_value = map_value(0);
-+      new_value = old_value ^ 32'h3f3f_3f3f;
-+      fork
-+        cte_tb.apb_transfer(1, REG_DSCP_MAP0, new_value, value, error, aborted);
-+        begin
-+          @(posedge cte_tb.pclk);
-+          #(0.3 + trial * 1.7);
-+          cte_tb.presetn = 1'b0;
-+          #20.0;
-+          cte_tb.presetn = 1'b1;
-+        end
-+      join
-+      open = cte_tb.model.dscp_writes.size() > 0 && !cte_tb.model.dscp_writes[$].done;
-+      cte_tb.wait_ready();
-+      cte_tb.apb_read(REG_DSCP_MAP0, value);
-+      if (open && (value === new_value || value === old_value)) begin
-+        cte_tb.model.dscp_done(value === new_value ? cte_tb.model.dscp_map
-+                                                   : cte_tb.model.dscp_writes[$].old_map);
-+      end else if (value !== map_value(0)) begin
-+        cte_tb.fail($sformatf("DSCP_MAP0 reads %h after presetn in a write of %h over %h",
-+                              value, new_value, old_value));
-+        if (open)
-+          cte_tb.model.dscp_done(cte_tb.model.dscp_map);
-+      end
-+    end
++    presetn_sweep();
 +    clear_seen();
 +    send_every_priority();
 +    cte_tb.drain(20000);
@@ -443,12 +812,9 @@ index 0000000..fb72ccc
 +    cte_tb.core_reset(0.3, 0);
 +    cte_tb.wait_ready();
 +    expect_map(MAP0_RESET, MAP1_RESET, "after rst_n");
-+    cte_tb.setup_standard();
-+    setup_stations();
-+    clear_seen();
-+    send_every_priority();
-+    cte_tb.drain(20000);
-+    expect_seen(MAP0_RESET, MAP1_RESET, "after rst_n");
++    reset_window_read();
++    write_map(MAP0_A, MAP1_A);
++    refused_map_write();
 +    cte_tb.final_checks();
 +  endtask
 +
@@ -553,6 +919,19 @@ index 0000000..fb72ccc
 +    cte_tb.window_start_cycle = 0;
 +    cte_tb.mixed_whole_sent   = 0;
 +    cte_tb.mixed_reasm_sent   = 0;
++    cte_tb.kinds_record       = 0;
++    cte_tb.kinds_seen         = "";
++    cte_tb.apb_request_pair   = 0;
++
++    // monitors of this run
++    clear_seen();
++    fragment_starts = 0;
++    out_in_packet   = 0;
++    out_beat        = 0;
++    checksum_bad    = 0;
++    cut_write       = null;
++    completion_at   = -100.0;
++    previous_done   = -100.0;
 +    cte_tb.choose_stations();
 +    cte_tb.power_on();
 +  endtask
@@ -593,7 +972,7 @@ index 0000000..fb72ccc
 +
 +endmodule
 diff --git a/tb/cte_tb_model.sv b/tb/cte_tb_model.sv
-index 93e6bef..fa36a39 100644
+index 93e6bef..079cf94 100644
 --- a/tb/cte_tb_model.sv
 +++ b/tb/cte_tb_model.sv
 @@ -24,6 +24,7 @@ package cte_tb_model;
@@ -672,7 +1051,7 @@ index 93e6bef..fa36a39 100644
        lookup(da, 0, result.known, result.hit, result.station, result.tunnel);
        lookup(da, 1, old_known, old_hit, result.old_station, result.old_tunnel);
        if (!result.known || !old_known)
-@@ -238,6 +263,73 @@ package cte_tb_model;
+@@ -238,6 +263,90 @@ package cte_tb_model;
        return result;
      endfunction
  
@@ -705,6 +1084,23 @@ index 93e6bef..fa36a39 100644
 +      dscp_writes[$].done_at = $realtime;
 +      dscp_writes[$].new_map = final_map;
 +      dscp_map               = final_map;
++    endfunction
++
++    // A write cut by presetn. The bench sets its edges and outcome once they
++    // are known, and until then every frame sees the old map.
++    function dscp_write_c dscp_cut();
++      dscp_write_c write = new();
++      write.setup_at = 1.0e12;
++      write.done_at  = 1.0e12;
++      write.done     = 1;
++      write.old_map  = dscp_map;
++      write.new_map  = dscp_map;
++      dscp_writes.push_back(write);
++      if (dscp_writes.size() > 16) begin
++        dscp_base = dscp_writes[0].new_map;
++        void'(dscp_writes.pop_front());
++      end
++      return write;
 +    endfunction
 +
 +    // Map of a frame by the time of its first beat. A frame accepted from the
@@ -746,7 +1142,7 @@ index 93e6bef..fa36a39 100644
      function bit encap_whole(input encap_lookup_c look, input int length);
        return look.hit && (36 + length + 18 <= int'(look.tunnel[61:48]));
      endfunction
-@@ -247,7 +339,8 @@ package cte_tb_model;
+@@ -247,7 +356,8 @@ package cte_tb_model;
      // -------------------------------------------------------------------------
  
      function void encap_build(input frame_c frame, input logic [63:0] entry,
@@ -756,7 +1152,7 @@ index 93e6bef..fa36a39 100644
                                input logic [15:0] frame_id, input logic [11:0] frame_sequence,
                                output frame_c packets[$]);
        frame_c      dot11 = new();
-@@ -302,7 +395,7 @@ package cte_tb_model;
+@@ -302,7 +412,7 @@ package cte_tb_model;
          // IPv4
          ip_start = packet.size();
          packet.push8(8'h45);
@@ -765,7 +1161,7 @@ index 93e6bef..fa36a39 100644
          packet.push16(16'(36 + size));
          packet.push16(packet_id);
          packet.push16(16'h4000);
-@@ -340,19 +433,26 @@ package cte_tb_model;
+@@ -340,19 +450,26 @@ package cte_tb_model;
      endfunction
  
      function void encap_last(input frame_c frame, input encap_lookup_c look);

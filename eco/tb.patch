@@ -189,10 +189,10 @@ index 0846d16..1aaae34 100644
      if (cte_tb_report::errors == 0) begin
 diff --git a/tb/cte_tb_dscp.sv b/tb/cte_tb_dscp.sv
 new file mode 100644
-index 0000000..1a0c15e
+index 0000000..bc49d02
 --- /dev/null
 +++ b/tb/cte_tb_dscp.sv
-@@ -0,0 +1,778 @@
+@@ -0,0 +1,783 @@
 +// =============================================================================
 +// cte_tb_dscp.sv : DSCP map run and joined runs of the testbench
 +// =============================================================================
@@ -239,6 +239,10 @@ index 0000000..1a0c15e
 +  event        access_done;
 +  dscp_write_c cut_write;
 +
++  // The monitors test a flag, not the handle, because Verilator 5.046 took
++  // the handle for null in the condition below while it was set.
++  bit          cut_open       = 0;
++
 +  always @(negedge cte_tb.presetn)
 +    presetn_fall = $realtime;
 +
@@ -249,7 +253,7 @@ index 0000000..1a0c15e
 +        previous_done = completion_at;
 +      end else if (cte_tb.apb_pready === 1'b1) begin
 +        completion_at = $realtime;
-+        if (cut_write != null && cte_tb.apb_paddr == REG_DSCP_MAP0 && $realtime < cut_write.done_at)
++        if (cut_open && cte_tb.apb_paddr == REG_DSCP_MAP0 && $realtime < cut_write.done_at)
 +          cut_write.done_at = $realtime;
 +        -> access_done;
 +      end
@@ -258,7 +262,7 @@ index 0000000..1a0c15e
 +
 +  always @(posedge cte_tb.pclk) begin
 +    if (cte_tb.started && cte_tb.presetn && cte_tb.apb_psel && cte_tb.apb_pwrite &&
-+        map_address(cte_tb.apb_paddr) && cut_write == null) begin
++        map_address(cte_tb.apb_paddr) && !cut_open) begin
 +      if (!cte_tb.apb_penable) begin
 +        cte_tb.model.dscp_setup({cte_tb.apb_paddr[11:2], 2'b00}, cte_tb.apb_pwdata);
 +      end else if (cte_tb.apb_pready === 1'b1) begin
@@ -488,6 +492,7 @@ index 0000000..1a0c15e
 +      new_map[p] = new_value[8*p +: 6];
 +    landed    = 0;
 +    cut_write = cte_tb.model.dscp_cut();
++    cut_open  = 1;
 +    repeat (4) @(posedge cte_tb.pclk);
 +    fall_at = $realtime + fall;
 +    fork
@@ -550,7 +555,7 @@ index 0000000..1a0c15e
 +    if (pair)
 +      cte_tb.apb_expect(REG_DSCP_MAP1, map_value(1), {name, ": DSCP_MAP1 of the pair"});
 +    cte_tb.drain(20000);
-+    cut_write = null;
++    cut_open = 0;
 +  endtask
 +
 +  task automatic pair_transfer(input logic [11:0] first_address, input logic [31:0] first_value,
@@ -929,7 +934,7 @@ index 0000000..1a0c15e
 +    out_in_packet   = 0;
 +    out_beat        = 0;
 +    checksum_bad    = 0;
-+    cut_write       = null;
++    cut_open        = 0;
 +    completion_at   = -100.0;
 +    previous_done   = -100.0;
 +    cte_tb.choose_stations();

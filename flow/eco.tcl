@@ -281,8 +281,9 @@ puts "ECO: $rejoined new loads moved to a nearer branch of their net"
 # Clock, scan enable and scan chain of the new flops
 # -----------------------------------------------------------------------------
 
-# Each new flop hangs on the leaf of its clock gate's routed tree that lies
-# nearest, as its old neighbours do.
+# Each new flop hangs on the nearest leaf of its clock gate's routed tree
+# that has taken fewer than eco_leaf_new_sinks new flops, so that no leaf
+# buffer drives a slew over the clock-path limit.
 proc clock_leaves {net} {
   set leaves {}
   foreach copy [buffered_copies $net] {
@@ -296,6 +297,7 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+set leaf_added [dict create]
 foreach name $eco_flops {
   set inst  [$block findInst $name]
   set root  [$block findInst [dict get $eco_roots $name]]
@@ -307,14 +309,19 @@ foreach name $eco_flops {
   set best  "NULL"
   set best_distance inf
   foreach leaf [clock_leaves $tree] {
+    set leaf_name [$leaf getName]
+    if {[dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= $eco_leaf_new_sinks} continue
     set span [distance [center [[net_driver $leaf] getInst]] [center $inst]]
     if {$span < $best_distance} {
       set best $leaf
       set best_distance $span
     }
   }
+  if {$best eq "NULL"} { error "no clock leaf of [dict get $eco_roots $name] can take $name" }
   [$inst findITerm CLK] connect $best
+  dict incr leaf_added [$best getName]
 }
+puts "ECO: [llength $eco_flops] new flops on [dict size $leaf_added] clock leaves"
 
 # The chains of release 1.0, in shift order
 set chains {}

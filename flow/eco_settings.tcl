@@ -14,3 +14,12 @@ set eco_hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # The goal is 10 ps at FF in every mode at sign-off. Estimates on global
 # routes read up to 2 ps above the extracted timing, so repair aims at 14.
 set eco_hold_margin_ps 14
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+
+# The first build hung all 48 map flops on the nearest leaf of the
+# configuration clock, whose buffer then drove 69.7 ps at SS against the
+# 60 ps clock-path limit. Each leaf now takes at most three new flops.
+set eco_leaf_new_sinks 3

@@ -274,7 +274,7 @@ for number, cell in enumerate(cone):
 
 # nets driven inside the cone, and by new registers
 for cell in cone:
-    for pin in outputs_of[cell.master]:
+    for pin in sorted(outputs_of[cell.master]):
         if cell.pins.get(pin):
             lines.append(f"eco_net {eco_net(cell.pins[pin])}")
 for name in added:

@@ -193,20 +193,25 @@ set place [dict create]
 foreach name $eco_cells {
   dict set place $name [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 }
-for {set round 0} {$round < 60} {incr round} {
-  foreach name $eco_cells {
-    set points [dict get $anchors $name]
-    foreach other [dict get $links $name] { lappend points [dict get $place $other] }
-    if {![llength $points]} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+
+proc relax_places {} {
+  for {set round 0} {$round < 60} {incr round} {
+    foreach name $::eco_cells {
+      set points [dict get $::anchors $name]
+      foreach other [dict get $::links $name] { lappend points [dict get $::place $other] }
+      if {![llength $points]} continue
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set ::place $name [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
     }
-    dict set place $name [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
   }
 }
+
+relax_places
 foreach name $eco_cells {
   set inst [$block findInst $name]
   lassign [dict get $place $name] x y
@@ -287,16 +292,18 @@ puts "ECO: $rejoined new loads moved to a nearer branch of their net"
 proc clock_leaves {net} {
   set leaves {}
   foreach copy [buffered_copies $net] {
+    set flops 0
+    set buffers 0
     foreach iterm [$copy getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $copy
-        break
-      }
+      if {![$iterm isInputSignal]} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master_name]} { incr flops }
+      if {[string match BUF* $master_name]} { incr buffers }
     }
+    if {$flops > 0 && $buffers == 0} { lappend leaves $copy }
   }
   return $leaves
 }
-
 set leaf_added [dict create]
 foreach name $eco_flops {
   set inst  [$block findInst $name]
@@ -322,6 +329,21 @@ foreach name $eco_flops {
   dict incr leaf_added [$best getName]
 }
 puts "ECO: [llength $eco_flops] new flops on [dict size $leaf_added] clock leaves"
+
+# The flops are placed again with their leaf buffer as a further anchor of
+# weight eco_leaf_pull, and their cones follow, so that no flop sits far
+# down a long clock wire.
+foreach name $eco_flops {
+  set leaf_driver [[net_driver [[[$block findInst $name] findITerm CLK] getNet]] getInst]
+  for {set count 0} {$count < $eco_leaf_pull} {incr count} {
+    dict lappend anchors $name [center $leaf_driver]
+  }
+}
+relax_places
+foreach name $eco_cells {
+  lassign [dict get $place $name] x y
+  [$block findInst $name] setLocation $x $y
+}
 
 # The chains of release 1.0, in shift order
 set chains {}

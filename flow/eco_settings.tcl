@@ -22,4 +22,9 @@ set eco_hold_margin_ps 14
 # The first build hung all 48 map flops on the nearest leaf of the
 # configuration clock, whose buffer then drove 69.7 ps at SS against the
 # 60 ps clock-path limit. Each leaf now takes at most three new flops.
+# Spread so, some flops hung up to 57 um from their leaf buffer, and the
+# registers' clock arrivals spread over 72 ps at SS against 32 ps. The
+# flops are then pulled to their leaf with four times the weight of one
+# data neighbour.
 set eco_leaf_new_sinks 3
+set eco_leaf_pull      4

@@ -387,3 +387,29 @@ abstract whose first pin is on M7.
 * Hold at the fast corner has 3.0 ps left on the APB write data inputs
   (S007), and IR drop at 1.25 times full load leaves the chip 0.15% on
   ``VDD``.
+
+11 Release 1.1
+==============
+
+Release 1.1 is an ECO on the layout of release 1.0, so the outline, pins,
+pin order, rails, bumps, clock tree and placement of sections 2 to 5 stand.
+Its views are written by ``make eco-handoff`` into ``build/eco/handoff/``
+with the files of section 9, from the layout R018 in ``build/eco/final/`` and
+sign-off S014 (*Kowmung-CTE runs*, record of R014 to R018). What differs for
+integration is listed below.
+
+* Software reads ``ID`` 0x43544502 and programs the DSCP map
+  (``DSCP_MAP0``, ``DSCP_MAP1``) in step 2 of the bring-up of section 6, if
+  the default of 8 times the priority does not suit. The map keeps its value
+  through ``presetn`` and MBIST.
+* Scan chain 2 holds 1,292 flops, the 50 new flops among them; the other
+  chains are those of section 7.
+* Hold at FF is +11.4 ps in every mode, against +3.0 ps in release 1.0.
+* The power and IR drop of the three workloads are given in the next table
+  (@HRUN@). SRAM power is an estimate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+@HTABLE@
+========= ========= ========= ========= ======== ======== ========

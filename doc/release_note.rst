@@ -114,3 +114,7 @@ open or thin, each with its figure and cause.
   route flag are caught by the unit benches, not by the top bench.
 * Every SRAM timing and power figure is an estimate from typical-only
   abstract views.
+
+Since this release its top bench has gained cases that catch the five
+hand-made faults, and release 1.1 mends the checksum of the first frame
+after an idle ``SRC_IP`` or ``TTL`` change (*Kowmung-CTE release 1.1*).

@@ -31,6 +31,11 @@ R010 9cd0253 routed    +83.5    0        +10.7     0        0   56,489 core whol
 R011 8ae493b placement +45.2    0        n/a       n/a      n/a 56,489 core whole_frames
 R012 fc49f31 GDS       +50.5    0        +11.4     0        0   56,489 core clock_path_transition
 R013 41c5d93 GDS       +46.2    0        +2.0      0        0   56,489 core closing_signoff
+R014 2ba4cc2 ECO, GDS  +46.2    0        +11.3     n/a      0   56,489 core eco_release_1_1
+R015 06bc4e3 ECO, GDS  +46.2    0        +11.4     n/a      0   56,489 core eco_release_1_1
+R016 bc429cd ECO, GDS  +46.2    0        +11.3     n/a      0   56,489 core eco_release_1_1
+R017 8b26d4a ECO, GDS  +46.2    0        +11.3     n/a      0   56,489 core eco_release_1_1
+R018 49b0173 ECO, GDS  +46.0    0        +11.5     n/a      0   56,489 core eco_release_1_1
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -55,4 +60,15 @@ S006 253a454 R008   SIGNOFF PASS  none; own checks all pass                 full
 S007 41c5d93 R013   SIGNOFF PASS  none; own checks all pass, lock judged    closing_signoff
 S008 da9e6f3 R013   SIGNOFF PASS  none at the release bars; release 1.0,     release_1_0
                                   clean clone, own checks all pass
+S009 bc848f3 R014   stopped       cte-eco: loops, equiv and rtl (27         eco_release_1_1
+                                  registers), workload on the netlist
+S010 b838725 R015   SIGNOFF FAIL  cte-eco: record (no row yet); own check   eco_release_1_1
+                                  clock_slew 69.8 ps at SS
+S011 bc429cd R013   SIGNOFF PASS  cte, release 1.0 again, clean clone, own   eco_release_1_1
+                                  checks all pass
+S012 bc429cd R016   SIGNOFF PASS  cte-eco, same make signoff as S011, own    eco_release_1_1
+                                  checks all pass; clock skew 70.1 ps
+S013 8b26d4a R017   stopped       cte-eco, stopped for R018                 eco_release_1_1
+S014 49b0173 R018   SIGNOFF PASS  cte-eco, release 1.1, clean clone, own     eco_release_1_1
+                                  checks all pass
 ==== ======= ====== ============= ========================================= ===============

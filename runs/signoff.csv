@@ -27,3 +27,34 @@ cte,setup_slack_ns,0.051426
 cte,synth_cells,53101
 cte,timed_endpoints,148565
 cte,wire_length_um,729498
+cte-eco,bench_cycles,27199
+cte-eco,bench_decap_beats_per_kcycle,1000
+cte-eco,bench_decap_mixed576_beats_per_kcycle,1000
+cte-eco,bench_decap_mixed_beats_per_kcycle,999
+cte-eco,bench_dscp_frames_after_completion,19
+cte-eco,bench_dscp_frames_before_setup,16
+cte-eco,bench_dscp_frames_in_window,54
+cte-eco,bench_encap_beats_per_kcycle,1000
+cte-eco,bench_encap_latency_cycles,9
+cte-eco,bench_idle_from_ns,3145
+cte-eco,bench_idle_to_ns,5872
+cte-eco,bench_partial_decap_in_beats_per_kcycle,177
+cte-eco,bench_partial_from_ns,404
+cte-eco,bench_partial_to_ns,18584
+cte-eco,bench_power_decap_in_beats_per_kcycle,710
+cte-eco,bench_power_encap_out_beats_per_kcycle,716
+cte-eco,bench_power_from_ns,15931
+cte-eco,bench_power_to_ns,19567
+cte-eco,cell_area_um2,12952.8
+cte-eco,core_area_um2,56489.3
+cte-eco,die_area_um2,60921.2
+cte-eco,excepted_endpoints,4886
+cte-eco,exceptions,10
+cte-eco,hold_slack_ns,0.011449
+cte-eco,max_delays_ns,0.909
+cte-eco,period_ns,0.909
+cte-eco,power_mw,30.0015
+cte-eco,setup_slack_ns,0.050003
+cte-eco,synth_cells,54021
+cte-eco,timed_endpoints,148924
+cte-eco,wire_length_um,741509

@@ -406,10 +406,12 @@ integration is listed below.
   chains are those of section 7.
 * Hold at FF is +11.4 ps in every mode, against +3.0 ps in release 1.0.
 * The power and IR drop of the three workloads are given in the next table
-  (@HRUN@). SRAM power is an estimate.
+  (``make eco-handoff`` on R018 after S014; full load at 1.25 times reads VDD 2.64% and VSS 2.66%). SRAM power is an estimate.
 
 ========= ========= ========= ========= ======== ======== ========
 Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
 ========= ========= ========= ========= ======== ======== ========
-@HTABLE@
+idle      1.658 mW  0.000 mW  1.658 mW  6.1%     0.83%    0.88%
+partial   6.786 mW  0.504 mW  7.290 mW  24.9%    0.85%    0.91%
+full      27.252 mW 2.428 mW  29.680 mW 100%     2.12%    2.13%
 ========= ========= ========= ========= ======== ======== ========

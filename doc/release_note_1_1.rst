@@ -53,7 +53,23 @@ The hand-off of release 1.1 is written by ``make eco-handoff`` into
 ``build/eco/final/`` and the sign-off outputs in ``build/signoff/cte-eco/``.
 The RTL and bench of release 1.1 are ``eco/rtl.patch`` and ``eco/tb.patch``
 applied to ``rtl/`` and ``tb/`` (``make eco-source``), described by
-``eco/design.json``.
+``eco/design.json``. ``make THREADS=8 eco-handoff`` ran in the clone of the
+release run after S014 and took 27 minutes. Its view checks passed: the
+stand-alone constraints of 6 mode and corner files, 24 model arcs against
+the layout and an abstract of 774 pins. The power and IR drop of the three
+workloads are given in the next table. SRAM power is an estimate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.658 mW  0.000 mW  1.658 mW  6.1%     0.83%    0.88%
+partial   6.786 mW  0.504 mW  7.290 mW  24.9%    0.85%    0.91%
+full      27.252 mW 2.428 mW  29.680 mW 100%     2.12%    2.13%
+========= ========= ========= ========= ======== ======== ========
+
+At 1.25 times full-load power the own IR analysis reads VDD 2.64% and VSS
+2.66% (limit 3%). The partial load spread evenly reads 44.4% of full load,
+as in release 1.0, which is not the specification's case.
 
 4 Figures of the release run
 ============================

@@ -229,6 +229,16 @@ The own checks of S014 printed the following lines.
    PASS power: idle 6.1% of full load (limit 15%), partial 24.9% of full load (limit 40%), full 27.25 mW
    PASS clock_slew: SS worst 56.7 ps (clk, func) of 60; FF worst 43.6 ps (clk, func) of 60; TT worst 47.6 ps (clk, func) of 60; none over
 
+The hand-off of release 1.1 (``make THREADS=8 eco-handoff``, in the clone
+after S014, 27 minutes) printed the following first lines of its reports.
+
+.. code-block:: text
+
+   PASS handoff_power: idle 6.1%, partial 24.9% of full load; full-load IR at 1.25x VDD 2.64%, VSS 2.66% (limit 3%)
+   PASS standalone_sdc: 6 mode and corner files, every port group within the tolerance
+   PASS timing_models: 24 arcs, all within the tolerance of the layout
+   PASS abstract: 774 pins, size and obstructions agree with the DEF and GDS
+
 5 Picture
 =========
 

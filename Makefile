@@ -194,8 +194,10 @@ signoff-layout: gds routed-timing
 # Hand-off views: GDS, netlist, LEF, Liberty, SPEF, constraints, pin order
 include mk/handoff.mk
 
-# Release 1.1: the ECO on the routed database of release 1.0
+# An ECO on the routed database, once eco/ holds a change
+ifneq ($(wildcard eco/design.json),)
 include mk/eco.mk
+endif
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -253,7 +255,6 @@ signoff: signoff-layout check-floorplan equiv-final macro-views
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -59,6 +59,7 @@
    "tb/cte_tb_model.sv",
    "tb/cte_tb_source.sv",
    "tb/cte_tb_sink.sv",
+   "tb/cte_tb_dscp.sv",
    "tb/cte_tb.sv"
   ],
   "inc": [],
@@ -66,8 +67,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
-   "+test=idle",
+   "+test=idle +then=latency",
    "+test=partial",
    "+test=reasm",
    "+test=errors",
@@ -76,7 +76,8 @@
    "+test=tables",
    "+test=mbist +fault_256x64_bit=36 +fault_256x64_from_ns=32000",
    "+test=mixed",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=dscp"
   ],
   "timescale": "1ns/1ps"
  },

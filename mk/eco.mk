@@ -1,10 +1,13 @@
 # =============================================================================
-# eco.mk : release 1.1, the DSCP map as an ECO on release 1.0
+# eco.mk : a change made as an ECO on the routed database
 # =============================================================================
 
-# The sources of release 1.0 stay as they are. The patches in eco/ are applied
-# to a copy, which is synthesized, and the ECO stage carries the changed logic
-# into the routed database of release 1.0.
+# The sources of the frozen release stay as they are. The patches in eco/ are
+# applied to a copy, which is synthesized, and the ECO stage carries the
+# changed logic into the routed database. eco/design.json names the patched
+# files, eco/changed_registers.txt the changed registers, eco/new_flops.txt
+# the patterns of the new flops, and signoff/cte_eco.toml signs the result
+# off.
 ECO          := build/eco
 ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
@@ -31,7 +34,7 @@ eco-source: $(ECO_SRC)/applied
 # Tests of the patched copy
 # -----------------------------------------------------------------------------
 
-# The extra benches stay those of the release 1.0 configuration.
+# The extra benches stay those of the release's configuration.
 test-eco: eco-source
 	python3 scripts/run_tests.py --simulator $(SIM_RUN) --jobs $(THREADS) --design eco/design.json \
 	  --unit-dir $(ECO_SRC)/tb/unit --config signoff/cte_eco.toml --out $(ECO)/tests
@@ -68,7 +71,7 @@ $(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
 	  --tcl $@ --report $(@D)/cones.txt
 
 # -----------------------------------------------------------------------------
-# ECO stage on the routed database of release 1.0
+# ECO stage on the routed database
 # -----------------------------------------------------------------------------
 
 $(ECO)/layout/inputs.sha: $(ECO)/patch/edits.tcl $(BUILD)/final/cte.odb FORCE
@@ -85,7 +88,7 @@ $(ECO)/layout/cte.odb: $(ECO)/layout/inputs.sha
 eco-layout: $(ECO)/layout/cte.odb
 
 # -----------------------------------------------------------------------------
-# Final database, routed timing and GDS of release 1.1
+# Final database, routed timing and GDS of the ECO
 # -----------------------------------------------------------------------------
 
 $(ECO)/final/inputs.sha: $(ECO)/layout/cte.odb FORCE
@@ -113,10 +116,10 @@ eco-gds: $(ECO)/final/cte.gds
 eco-timing: $(foreach mode,$(MODES),$(ECO)/final/timing_$(mode).txt)
 
 # -----------------------------------------------------------------------------
-# Sign-off of release 1.1 and its own checks
+# Sign-off of the ECO and its own checks
 # -----------------------------------------------------------------------------
 
-ECO_NEW_FLOPS := u_regs.dscp_map_q* u_regs.settle_q*
+ECO_NEW_FLOPS := $(shell cat eco/new_flops.txt)
 ECO_CHECKS    := CHECKS=$(ECO)/checks CHECK_DESIGN=eco/design.json CHECK_NETLIST=$(ECO)/final/cte.v \
                  CHECK_DEF=$(ECO)/final/cte.def CHECK_CHAINS=$(ECO)/final/scan_chains.txt CHECK_ROUTED=$(ECO)/final/cte.def
 
@@ -132,7 +135,7 @@ eco-signoff: eco-gds eco-timing macro-views
 eco-checks: eco-final
 	$(MAKE) checks $(ECO_CHECKS)
 
-# Hand-off of release 1.1 through the rules of release 1.0
+# Hand-off of the ECO layout through the rules of the release
 eco-handoff: eco-gds
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
 	  SIGNOFF_OUT=build/signoff/cte-eco HANDOFF_RUN="$(HANDOFF_RUN)"

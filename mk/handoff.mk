@@ -8,7 +8,7 @@ ifndef ALL_SDC
 $(error mk/handoff.mk must be included after BUILD and ALL_SDC are set)
 endif
 
-# Release 1.1 hands off the ECO's layout through the same rules, as in
+# An ECO layout is handed off through the same rules, as in
 # make handoff HANDOFF_FINAL=build/eco/final HANDOFF=build/eco/handoff ...
 HANDOFF_FINAL   ?= $(BUILD)/final
 HANDOFF         ?= $(BUILD)/handoff

@@ -100,6 +100,7 @@ module cte
   logic decap_ingress_wake;
   logic reasm_wake;
   logic decap_convert_wake;
+  logic config_settle;
 
   logic encap_enable_q;
   logic decap_enable_q;
@@ -115,12 +116,12 @@ module cte
   // Enable flops on the ungated clock, each placed beside its gate
   always_ff @(posedge clk) begin
     encap_enable_q          <= rst || encap_ingress_wake || station_lookup_wake || tunnel_read_wake ||
-                               encap_header_wake || encap_frag_wake;
+                               encap_header_wake || encap_frag_wake || config_settle;
     decap_enable_q          <= rst || decap_ingress_wake || reasm_wake || decap_convert_wake;
     encap_ingress_enable_q  <= rst || encap_ingress_wake;
     station_lookup_enable_q <= rst || station_lookup_wake || encap_ingress_wake;
     tunnel_read_enable_q    <= rst || tunnel_read_wake || station_lookup_wake;
-    encap_header_enable_q   <= rst || encap_header_wake || tunnel_read_wake;
+    encap_header_enable_q   <= rst || encap_header_wake || tunnel_read_wake || config_settle;
     encap_frag_enable_q     <= rst || encap_frag_wake || encap_header_wake || encap_ingress_wake;
     decap_ingress_enable_q  <= rst || decap_ingress_wake;
     reasm_enable_q          <= rst || reasm_wake || decap_ingress_wake;
@@ -288,6 +289,7 @@ module cte
     .access_error   (access_error),
     .cfg            (cfg),
     .nexthop        (nexthop),
+    .config_settle  (config_settle),
     .encap_busy     (encap_enable_q),
     .decap_busy     (decap_enable_q),
     .events         (events),

@@ -10,7 +10,7 @@ module cte_encap_header
   input  logic              active,
   output logic              wake,
   // verilator lint_off UNUSEDSIGNAL
-  // common port, of which the IPv4 fields are used here
+  // common port, of which the IPv4 fields and the DSCP map are used here
   input  cfg_t              cfg,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0][47:0] nexthop,
@@ -104,7 +104,7 @@ module cte_encap_header
   assign mtu    = token.tunnel.mtu;
   assign split  = (15'(length) + 15'd54) > 15'(mtu);
   assign piece  = (mtu - 14'd36) & ~14'd7;
-  assign tos    = {token.priority_level, 5'd0};
+  assign tos    = {cfg.dscp_map[token.priority_level], 2'd0};
 
   always_comb begin
     arrival              = '0;

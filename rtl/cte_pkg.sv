@@ -117,6 +117,7 @@ package cte_pkg;
     logic [7:0]  ttl;
     logic [15:0] timeout;
     logic [15:0] tick_div;
+    logic [7:0][5:0] dscp_map;
   } cfg_t;
 
   // ---------------------------------------------------------------------------
@@ -173,6 +174,8 @@ package cte_pkg;
   parameter logic [11:0] REG_SRC_IP      = 12'h028;
   parameter logic [11:0] REG_UDP_PORT    = 12'h02C;
   parameter logic [11:0] REG_TTL         = 12'h030;
+  parameter logic [11:0] REG_DSCP_MAP0   = 12'h034;
+  parameter logic [11:0] REG_DSCP_MAP1   = 12'h038;
   parameter logic [11:0] REG_NEXTHOP     = 12'h080;
   parameter logic [11:0] REG_TABLE_ADDR  = 12'h100;
   parameter logic [11:0] REG_TABLE_DATA  = 12'h104;
@@ -181,7 +184,7 @@ package cte_pkg;
   parameter logic [11:0] REG_MBIST_CTRL  = 12'h300;
   parameter logic [11:0] REG_MBIST_STATUS = 12'h304;
 
-  parameter logic [31:0] CTE_ID_VALUE    = 32'h4354_4501;
+  parameter logic [31:0] CTE_ID_VALUE    = 32'h4354_4502;
 
   // ---------------------------------------------------------------------------
   // Station hash: XOR fold of the destination MAC into a set index

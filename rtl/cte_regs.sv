@@ -21,6 +21,7 @@ module cte_regs
   // Configuration
   output cfg_t                  cfg,
   output logic [15:0][47:0]     nexthop,
+  output logic                  config_settle,
 
   // Status, events and interrupt
   input  logic                  encap_busy,
@@ -111,6 +112,7 @@ module cte_regs
   logic [31:0] src_ip_q;
   logic [15:0] udp_port_q;
   logic [7:0]  ttl_q;
+  logic [7:0][5:0] dscp_map_q;
   logic        mbist_accept;
 
   assign mbist_accept = write_stage && word_q == REG_MBIST_CTRL[11:2] && access_wdata[0] && !mbist_running;
@@ -160,6 +162,24 @@ module cte_regs
     end
   end
 
+  // DSCP of each user priority, 8 times the priority after reset
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      for (int p = 0; p < 8; p++) begin
+        dscp_map_q[p] <= 6'(8 * p);
+      end
+    end else if (write_stage) begin
+      for (int p = 0; p < 4; p++) begin
+        if (word_q == REG_DSCP_MAP0[11:2]) begin
+          dscp_map_q[p] <= access_wdata[8*p +: 6];
+        end
+        if (word_q == REG_DSCP_MAP1[11:2]) begin
+          dscp_map_q[p + 4] <= access_wdata[8*p +: 6];
+        end
+      end
+    end
+  end
+
   assign cfg.encap_en = encap_en_q;
   assign cfg.decap_en = decap_en_q;
   assign cfg.src_mac  = src_mac_q;
@@ -168,6 +188,22 @@ module cte_regs
   assign cfg.ttl      = ttl_q;
   assign cfg.timeout  = timeout_q;
   assign cfg.tick_div = tick_div_q;
+  assign cfg.dscp_map = dscp_map_q;
+
+  // A register write keeps the encap header clock running for three edges,
+  // so that its IPv4 sum of the controller fields settles while encap is
+  // idle and the next frame takes the new sum.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], write_stage};
+    end
+  end
+
+  assign config_settle = write_stage || (|settle_q);
 
   // ---------------------------------------------------------------------------
   // Next-hop MACs
@@ -429,6 +465,8 @@ module cte_regs
       REG_SRC_IP[11:2]:           misc_value = src_ip_q;
       REG_UDP_PORT[11:2]:         misc_value = {16'd0, udp_port_q};
       REG_TTL[11:2]:              misc_value = {24'd0, ttl_q};
+      REG_DSCP_MAP0[11:2]:        misc_value = {2'd0, dscp_map_q[3], 2'd0, dscp_map_q[2], 2'd0, dscp_map_q[1], 2'd0, dscp_map_q[0]};
+      REG_DSCP_MAP1[11:2]:        misc_value = {2'd0, dscp_map_q[7], 2'd0, dscp_map_q[6], 2'd0, dscp_map_q[5], 2'd0, dscp_map_q[4]};
       REG_TABLE_ADDR[11:2]:       misc_value = {15'd0, table_addr_tunnel_q, 6'd0, table_addr_way_q, table_addr_index_q};
       REG_TABLE_DATA[11:2]:       misc_value = table_data_q[0];
       REG_TABLE_DATA[11:2] + 1:   misc_value = table_data_q[1];

@@ -21,7 +21,7 @@ gds   = "build/flow/final/cte.gds"
 # while the encap root gate is open.
 [[extra_bench]]
 top       = "cte_tb"
-files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/cte_tb_source.sv", "tb/cte_tb_sink.sv", "tb/cte_tb.sv",
+files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/cte_tb_source.sv", "tb/cte_tb_sink.sv", "tb/cte_tb_dscp.sv", "tb/cte_tb.sv",
              "tb/cte_tb_gate_probe.sv"]
 plusargs  = ["+test=idle"]
 timescale = "1ns/1ps"

@@ -175,6 +175,9 @@ module cte_tb;
     .tready (decap_out_tready)
   );
 
+  // DSCP map run, its bus monitor and the joined runs
+  cte_tb_dscp u_dscp ();
+
   // ===========================================================================
   // Failures
   // ===========================================================================
@@ -292,13 +295,13 @@ module cte_tb;
           item.choice = 1;
         end else if (frames_equal(got, item.alternative[item.matched])) begin
           item.choice = 2;
-          if (race_new_seen)
+          if (race_new_seen && !item.unordered)
             fail("encap frame used the old table entry after a frame had used the new one");
         end else begin
           fail({"encap packet matches neither table entry: ", frame_difference(got, want)});
           item.choice = 1;
         end
-        if (item.choice == 1)
+        if (item.choice == 1 && !item.unordered)
           race_new_seen = 1;
       end else begin
         if (item.choice == 2)
@@ -640,49 +643,64 @@ module cte_tb;
   bit          apb_response_error;
   bit          apb_response_aborted;
 
+  // second access of a back-to-back pair, set up while psel stays 1
+  bit          apb_request_pair = 0;
+  logic [11:0] apb_pair_address;
+  logic [31:0] apb_pair_data;
+  bit          apb_first_error;
+
   // Requests are driven and responses sampled on the falling pclk edge, half
   // a cycle away from the edges the engine uses, so every simulator sees the
   // same values.
   initial begin : apb_master
     int waited;
+    int accesses;
     forever begin
       @(negedge pclk);
       if (apb_requests != apb_responses && presetn) begin
-        waited               = 0;
-        apb_response_data    = '0;
-        apb_response_error   = 0;
-        apb_response_aborted = 0;
-        apb_paddr   = apb_request_address;
-        apb_pwrite  = apb_request_write;
-        apb_pwdata  = apb_request_data;
-        apb_select  = 1'b1;
-        apb_penable = 1'b0;
-        @(negedge pclk);
-        if (!presetn) begin
-          apb_response_aborted = 1;
-        end else begin
-          apb_penable = 1'b1;
-          forever begin
-            @(negedge pclk);
-            waited++;
-            if (!presetn) begin
-              apb_response_aborted = 1;
-              break;
-            end
-            if (apb_pready === 1'b1) begin
-              apb_response_data  = apb_prdata;
-              apb_response_error = apb_pslverr;
-              if (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata))
-                fail($sformatf("apb_prdata unknown reading %h", apb_request_address));
+        accesses        = apb_request_pair ? 2 : 1;
+        apb_first_error = 0;
+        for (int access = 0; access < accesses; access++) begin
+          waited               = 0;
+          apb_response_data    = '0;
+          apb_response_error   = 0;
+          apb_response_aborted = 0;
+          apb_paddr   = access ? apb_pair_address : apb_request_address;
+          apb_pwrite  = apb_request_write;
+          apb_pwdata  = access ? apb_pair_data : apb_request_data;
+          apb_select  = 1'b1;
+          apb_penable = 1'b0;
+          @(negedge pclk);
+          if (!presetn) begin
+            apb_response_aborted = 1;
+          end else begin
+            apb_penable = 1'b1;
+            forever begin
               @(negedge pclk);
-              break;
-            end
-            if (waited > 400) begin
-              fail($sformatf("APB access to %h never completes", apb_request_address));
-              apb_response_aborted = 1;
-              break;
+              waited++;
+              if (!presetn) begin
+                apb_response_aborted = 1;
+                break;
+              end
+              if (apb_pready === 1'b1) begin
+                apb_response_data  = apb_prdata;
+                apb_response_error = apb_pslverr;
+                if (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata))
+                  fail($sformatf("apb_prdata unknown reading %h", apb_paddr));
+                @(negedge pclk);
+                break;
+              end
+              if (waited > 400) begin
+                fail($sformatf("APB access to %h never completes", apb_paddr));
+                apb_response_aborted = 1;
+                break;
+              end
             end
           end
+          if (apb_response_aborted)
+            break;
+          if (access == 0)
+            apb_first_error = apb_response_error;
         end
         apb_last_cycles = waited + 1;
         apb_select  = 1'b0;
@@ -2521,7 +2539,7 @@ module cte_tb;
     logic [127:0] data;
     logic [127:0] record;
     logic [31:0]  value;
-    logic [11:0]  unlisted[6] = '{12'h01c, 12'h034, 12'h07c, 12'h118, 12'h2fc, 12'hffc};
+    logic [11:0]  unlisted[6] = '{12'h01c, 12'h03c, 12'h07c, 12'h118, 12'h2fc, 12'hffc};
     bit           error;
     bit           aborted;
     int           busy_seen;
@@ -3304,6 +3322,25 @@ module cte_tb;
   // Run control
   // ===========================================================================
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "idle":         test_idle();
+      "partial":      test_partial();
+      "reasm":        test_reasm();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "tables":       test_tables();
+      "mbist":        test_mbist();
+      "mixed":        test_mixed();
+      "random":       test_random();
+      "dscp":         u_dscp.test_dscp();
+      default:        fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin : main
     int          seed;
     int          limit_us;
@@ -3332,21 +3369,11 @@ module cte_tb;
     join_none
 
     power_on();
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "idle":         test_idle();
-      "partial":      test_partial();
-      "reasm":        test_reasm();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "tables":       test_tables();
-      "mbist":        test_mbist();
-      "mixed":        test_mixed();
-      "random":       test_random();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", test_name)) begin
+      u_dscp.restart(test_name, seed);
+      run_test(test_name);
+    end
 
     figure("cycles", cycle);
     if (cte_tb_report::errors == 0) begin

@@ -24,6 +24,7 @@ package cte_tb_model;
     logic [63:0]  old_station;
     logic [127:0] old_tunnel;
     longint       t_first;
+    realtime      first_at;
   endclass
 
   // packets expected from one encap frame, with the old-table result while a
@@ -32,6 +33,7 @@ package cte_tb_model;
     frame_c packets[$];
     frame_c alternative[$];
     bit     has_alternative;
+    bit     unordered;
     int     choice;
     int     matched;
   endclass
@@ -45,6 +47,16 @@ package cte_tb_model;
     int          length;
     int          bytes;
     int          blocks;
+  endclass
+
+  // one DSCP_MAP write as seen on the bus, from its setup edge to the edge
+  // that completes it
+  class dscp_write_c;
+    realtime         setup_at;
+    realtime         done_at;
+    bit              done;
+    logic [7:0][5:0] old_map;
+    logic [7:0][5:0] new_map;
   endclass
 
   typedef struct {
@@ -73,6 +85,7 @@ package cte_tb_model;
     logic [47:0]  nexthop[NEXTHOPS];
     int           timeout;
     int           tick_div;
+    logic [7:0][5:0] dscp_map;
     logic [6:0]   irq_status;
     longint       count[EVENTS];
 
@@ -103,6 +116,13 @@ package cte_tb_model;
     frame_c       pass_expected[$];
     frame_c       reasm_expected[$];
 
+    // DSCP_MAP writes, the oldest first, over the map they started from
+    logic [7:0][5:0] dscp_base;
+    dscp_write_c     dscp_writes[$];
+    int              dscp_old_frames;
+    int              dscp_new_frames;
+    int              dscp_either_frames;
+
     // stimulus faults found by the model
     int           bench_errors;
     string        bench_message;
@@ -120,6 +140,10 @@ package cte_tb_model;
       timeout    = 32'h3e8;
       tick_div   = 32'h44c;
       irq_status = '0;
+      for (int p = 0; p < 8; p++)
+        dscp_map[p] = 6'(8 * p);
+      dscp_base = dscp_map;
+      dscp_writes.delete();
       foreach (nexthop[i])
         nexthop[i] = '0;
       foreach (count[i])
@@ -226,7 +250,8 @@ package cte_tb_model;
       encap_lookup_c result = new();
       bit            old_known;
       bit            old_hit;
-      result.t_first = t;
+      result.t_first  = t;
+      result.first_at = $realtime;
       lookup(da, 0, result.known, result.hit, result.station, result.tunnel);
       lookup(da, 1, old_known, old_hit, result.old_station, result.old_tunnel);
       if (!result.known || !old_known)
@@ -238,6 +263,90 @@ package cte_tb_model;
       return result;
     endfunction
 
+    // -------------------------------------------------------------------------
+    // DSCP map
+    // -------------------------------------------------------------------------
+
+    function void dscp_setup(input logic [11:0] address, input logic [31:0] value);
+      dscp_write_c write = new();
+      write.setup_at = $realtime;
+      write.old_map  = dscp_map;
+      for (int p = 0; p < 4; p++)
+        dscp_map[p + (address == REG_DSCP_MAP1 ? 4 : 0)] = value[8*p +: 6];
+      write.new_map = dscp_map;
+      dscp_writes.push_back(write);
+      if (dscp_writes.size() > 16) begin
+        dscp_base = dscp_writes[0].new_map;
+        void'(dscp_writes.pop_front());
+      end
+    endfunction
+
+    // A write refused with pslverr, or cut by presetn, ends with the map that
+    // reads back.
+    function void dscp_done(input logic [7:0][5:0] final_map);
+      if (dscp_writes.size() == 0 || dscp_writes[$].done) begin
+        stimulus_error("DSCP_MAP write ends without a setup phase");
+        return;
+      end
+      dscp_writes[$].done    = 1;
+      dscp_writes[$].done_at = $realtime;
+      dscp_writes[$].new_map = final_map;
+      dscp_map               = final_map;
+    endfunction
+
+    // A write cut by presetn. The bench sets its edges and outcome once they
+    // are known, and until then every frame sees the old map.
+    function dscp_write_c dscp_cut();
+      dscp_write_c write = new();
+      write.setup_at = 1.0e12;
+      write.done_at  = 1.0e12;
+      write.done     = 1;
+      write.old_map  = dscp_map;
+      write.new_map  = dscp_map;
+      dscp_writes.push_back(write);
+      if (dscp_writes.size() > 16) begin
+        dscp_base = dscp_writes[0].new_map;
+        void'(dscp_writes.pop_front());
+      end
+      return write;
+    endfunction
+
+    // Map of a frame by the time of its first beat. A frame accepted from the
+    // setup edge to the completing edge, both included, may see either map.
+    // Frames within 5 ns of a write that changes the map are counted, to show
+    // that a run reached both edges.
+    function void dscp_for_frame(input realtime first_at, output logic [7:0][5:0] map,
+                                 output logic [7:0][5:0] other, output bit either);
+      bit just_after;
+      map        = dscp_base;
+      other      = dscp_base;
+      either     = 0;
+      just_after = 0;
+      foreach (dscp_writes[i]) begin
+        if (first_at < dscp_writes[i].setup_at) begin
+          if (dscp_writes[i].setup_at - first_at < 5.0 &&
+              dscp_writes[i].old_map != dscp_writes[i].new_map)
+            dscp_old_frames++;
+          break;
+        end
+        if (dscp_writes[i].done && first_at > dscp_writes[i].done_at) begin
+          just_after = (first_at - dscp_writes[i].done_at < 5.0 &&
+                        dscp_writes[i].old_map != dscp_writes[i].new_map);
+          map   = dscp_writes[i].new_map;
+          other = map;
+        end else begin
+          other  = dscp_writes[i].old_map;
+          map    = dscp_writes[i].new_map;
+          either = (other != map);
+          break;
+        end
+      end
+      if (either)
+        dscp_either_frames++;
+      else if (just_after)
+        dscp_new_frames++;
+    endfunction
+
     function bit encap_whole(input encap_lookup_c look, input int length);
       return look.hit && (36 + length + 18 <= int'(look.tunnel[61:48]));
     endfunction
@@ -247,7 +356,8 @@ package cte_tb_model;
     // -------------------------------------------------------------------------
 
     function void encap_build(input frame_c frame, input logic [63:0] entry,
-                              input logic [127:0] record, input logic [15:0] first_ip_id,
+                              input logic [127:0] record, input logic [7:0][5:0] map,
+                              input logic [15:0] first_ip_id,
                               input logic [15:0] frame_id, input logic [11:0] frame_sequence,
                               output frame_c packets[$]);
       frame_c      dot11 = new();
@@ -302,7 +412,7 @@ package cte_tb_model;
         // IPv4
         ip_start = packet.size();
         packet.push8(8'h45);
-        packet.push8({entry[63:61], 5'b00000});
+        packet.push8({map[entry[63:61]], 2'b00});
         packet.push16(16'(36 + size));
         packet.push16(packet_id);
         packet.push16(16'h4000);
@@ -340,19 +450,26 @@ package cte_tb_model;
     endfunction
 
     function void encap_last(input frame_c frame, input encap_lookup_c look);
-      encap_item_c item;
-      frame_c      unused[$];
+      encap_item_c     item;
+      frame_c          unused[$];
+      logic [7:0][5:0] map;
+      logic [7:0][5:0] old_map;
+      bit              either;
       event_count(EV_ENCAP_FRAMES_IN, -1);
       if (!look.hit) begin
         event_count(EV_ENCAP_MISS, 0);
         return;
       end
+      dscp_for_frame(look.first_at, map, old_map, either);
+      if (either && look.has_alternative)
+        stimulus_error("a DSCP_MAP write and a table write race on one frame");
       item = new();
-      encap_build(frame, look.station, look.tunnel, ip_id, fragment_id,
+      encap_build(frame, look.station, look.tunnel, map, ip_id, fragment_id,
                   sequence_number, item.packets);
-      item.has_alternative = look.has_alternative;
-      if (look.has_alternative) begin
-        encap_build(frame, look.old_station, look.old_tunnel, ip_id, fragment_id,
+      item.has_alternative = look.has_alternative || either;
+      item.unordered       = either;
+      if (item.has_alternative) begin
+        encap_build(frame, look.old_station, look.old_tunnel, old_map, ip_id, fragment_id,
                     sequence_number,
                     item.alternative);
         if (item.alternative.size() != item.packets.size())

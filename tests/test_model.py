@@ -25,7 +25,6 @@ from model.cte_model import (COUNTER_NAMES, READOUT_WHOLE_GAP_MAX, REGISTERS,
 CASES = ROOT / "tests" / "cases"
 R = REGISTERS
 PACKAGE_TEXT = (ROOT / "rtl" / "cte_pkg.sv").read_text()
-ECO_PATCH_TEXT = (ROOT / "eco" / "rtl.patch").read_text()
 
 
 def load_case(name):
@@ -125,10 +124,7 @@ def test_counter_order_matches_package():
 
 
 def test_register_map_matches_package():
-    # release 1.1 adds its registers through the patch in eco/
-    added = [line[1:] for line in ECO_PATCH_TEXT.splitlines() if line.startswith("+") and not line.startswith("+++")]
-    text = PACKAGE_TEXT + "\n".join(added)
-    found = dict(re.findall(r"REG_(\w+)\s*=\s*12'h([0-9A-Fa-f]+)", text))
+    found = dict(re.findall(r"REG_(\w+)\s*=\s*12'h([0-9A-Fa-f]+)", PACKAGE_TEXT))
     assert {name: int(value, 16) for name, value in found.items()} == REGISTERS
 
 
@@ -691,11 +687,8 @@ def id_value(text):
 
 
 def test_id_of_release_1_1():
-    added = [line[1:] for line in ECO_PATCH_TEXT.splitlines() if line.startswith("+") and not line.startswith("+++")]
-    release_1_0 = id_value(PACKAGE_TEXT)
-    release_1_1 = id_value("\n".join(added))
-    assert release_1_0 == 0x43544501 and release_1_1 == 0x43544502
-    assert CteModel().read_register(R["ID"]) == release_1_1
+    assert id_value(PACKAGE_TEXT) == 0x43544502
+    assert CteModel().read_register(R["ID"]) == 0x43544502
 
 
 def test_idle_change_next_frame_checksum():

@@ -278,7 +278,7 @@ module cte_encap_back_tb;
 
       ip = {};
       ip.push_back(8'h45);
-      ip.push_back({t.priority_level, 5'd0});
+      ip.push_back({cfg.dscp_map[t.priority_level], 2'd0});
       put16(ip, 36 + size);
       put16(ip, packet_counter & 'hFFFF);
       put16(ip, 'h4000);
@@ -370,7 +370,8 @@ module cte_encap_back_tb;
     frame.token                 = make_token(frame.data, 1'b1, 9000);
     frame.token.priority_level  = 3'd0;
     frame.token.tunnel.ap_ip    = 32'hFFFF_0000;
-    raw  = 'h18502 + (int'(cfg.ttl) << 8) + int'(cfg.src_ip[31:16]) + int'(cfg.src_ip[15:0]);
+    raw  = 'h18502 + (int'(cfg.dscp_map[0]) << 2) + (int'(cfg.ttl) << 8) + int'(cfg.src_ip[31:16]) +
+           int'(cfg.src_ip[15:0]);
     raw  = (raw & 'hFFFF) + (raw >> 16);
     raw  = (raw & 'hFFFF) + (raw >> 16);
     base = raw + 'hFFFF + (length + 68) + (packet_counter & 'hFFFF);
@@ -606,6 +607,7 @@ module cte_encap_back_tb;
     cfg.src_ip   = 32'h0A_00_00_01;
     cfg.udp_port = 16'h147F;
     cfg.ttl      = 8'd64;
+    cfg.dscp_map = {6'd21, 6'd1, 6'd63, 6'd34, 6'd26, 6'd18, 6'd10, 6'd46};
     for (int i = 0; i < 16; i++) begin
       nexthop[i] = {16'h0200, $urandom};
     end

@@ -194,6 +194,9 @@ signoff-layout: gds routed-timing
 # Hand-off views: GDS, netlist, LEF, Liberty, SPEF, constraints, pin order
 include mk/handoff.mk
 
+# Earlier releases, rebuilt from their commits
+include mk/release.mk
+
 # An ECO on the routed database, once eco/ holds a change
 ifneq ($(wildcard eco/design.json),)
 include mk/eco.mk

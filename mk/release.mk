@@ -1,0 +1,32 @@
+# =============================================================================
+# release.mk : rebuild and sign off an earlier release
+# =============================================================================
+
+# Each release is a commit of this repository. Its tree is exported into
+# build/releases/NAME/cte and its own make signoff runs there, so the result
+# depends on nothing in the present sources.
+RELEASES        := 1.0=da9e6f3 1.1=2870ccc
+RELEASE         ?= 1.1
+RELEASE_COMMIT   = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
+RELEASE_DIR      = build/releases/$(RELEASE)
+RELEASE_FLAGS   ?=
+
+# Files that were locked when releases 1.0 and 1.1 were signed off. The
+# sign-off command compares them with ../shared/lock beside the project, so
+# the export puts that release's own copies there.
+RELEASE_LOCKED  := rtl constraints signoff/cte.limits.toml
+
+.PHONY: release-signoff
+release-signoff:
+	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be one of $(RELEASES)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/cte $(RELEASE_DIR)/shared/lock
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/cte
+	cd $(RELEASE_DIR)/cte && cp -r --parents $(RELEASE_LOCKED) ../shared/lock/
+	git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/commit.txt
+	SECONDS=0; status=0; \
+	$(MAKE) -C $(RELEASE_DIR)/cte THREADS=$(THREADS) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" \
+	  > $(RELEASE_DIR)/signoff.log 2>&1 || status=$$?; \
+	echo "release $(RELEASE) at $(RELEASE_COMMIT): make signoff exit $$status, $$SECONDS s" | tee $(RELEASE_DIR)/result.txt; \
+	grep -h "^SIGNOFF " $(RELEASE_DIR)/signoff.log | tee -a $(RELEASE_DIR)/result.txt; \
+	exit $$status

@@ -40,7 +40,7 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 LAYOUT_CTS_OPTIONS := -max_skew 25 -max_slew 37.5
 
 # $(1) script, $(2) log, then variables for the script
-layout_run = env FLOW_HOME=$(FLOW_HOME) FLOW_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(3) \
+layout_run = env FLOW_HOME=$(FLOW_HOME) FLOW_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' FLOW_CTS_LEAF_HOOK=tools/cts_leaf_gates.tcl $(3) \
   $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
 # -----------------------------------------------------------------------------

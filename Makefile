@@ -113,7 +113,7 @@ timing: $(foreach mode,$(MODES),$(BUILD)/timing/timing_$(mode).txt)
 # -----------------------------------------------------------------------------
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/place/cte.def $(ALL_SDC) $(LATE_TCL) flow/cts.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(BUILD)/place/cte.def $(ALL_SDC) $(LATE_TCL) flow/cts.tcl tools/tools.mk tools/cts_leaf_gates.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/cts/cte.odb: $(BUILD)/cts/inputs.sha
 	SECONDS=0; $(call layout_run,flow/cts.tcl,$(@D)/cts.log,FLOW_OUT=$(@D) FLOW_PLACED_DB=$(BUILD)/place/cte.odb); \

@@ -86,6 +86,48 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Register group gates as leaves
+# -----------------------------------------------------------------------------
+
+# A register group gate with few registers drives them itself, placed among
+# them, so no buffer below it toggles with its clock. Its size follows its
+# sink count. Direction and unit gates keep their trees.
+proc sink_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$box eq ""} { set box [list $x $y $x $y] }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+set leaf_gates {}
+set leaves [open $out/leaf_gates.txt w]
+puts $leaves [format "%-40s %6s %8s %-24s" gate sinks span_um cell]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+  lassign [sink_box $net] x0 y0 x1 y1
+  set span [expr {($x1 - $x0 + $y1 - $y0) / double($units)}]
+  if {$sinks > $leaf_gate_sinks || $span > $leaf_gate_span} continue
+  set cell [lindex $leaf_gate_cells [expr {min(($sinks - 1) / $leaf_gate_step, [llength $leaf_gate_cells] - 1)}]]
+  if {[[$inst getMaster] getName] ne $cell} { replace_cell [get_cells [$inst getName]] $cell }
+  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  lappend leaf_gates [$inst getName]
+  puts $leaves [format "%-40s %6d %8.1f %-24s" [$inst getName] $sinks $span $cell]
+}
+close $leaves
+puts "leaf gates [llength $leaf_gates]"
+detailed_placement
+
+# The tool's own way to mark them, where it has one, is a hook in tools/.
+if {[info exists ::env(FLOW_CTS_LEAF_HOOK)]} { source $::env(FLOW_CTS_LEAF_HOOK) }
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
@@ -332,11 +374,10 @@ close $moved
 # Clock gate drive
 # -----------------------------------------------------------------------------
 
-# Synthesis gives every register group gate the kit's ICGx1 in RVT. Where one
-# drives the root buffer of a gated tree (2.4 fF) over a few microns, its
-# edge at the slow corner reaches the SDC's 60 ps clock-path limit, and
-# repair leaves clock nets alone. Such a gate takes the SLVT flavour of the
-# same cell, so that every gate output keeps a tenth of the limit in hand.
+# Gates are RVT. Where one drives its tree's root buffer or its registers
+# with an edge at the slow corner near the SDC's 60 ps clock-path limit, it
+# takes the SLVT flavour of the same cell, since repair leaves clock nets
+# alone. Every gate output then keeps a tenth of the limit in hand.
 estimate_parasitics -placement
 set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
   -filter "lib_pin_name == GCLK"]
@@ -346,7 +387,7 @@ dict for {pin slew} [clock_pin_slews slow $gate_outputs] {
   if {$slew <= $clock_gate_slew_ps} continue
   set cell [get_cells -of_objects [get_pins $pin]]
   puts $swapped [format "%-28s %-22s %12.1f" [get_full_name $cell] [get_property $cell ref_name] $slew]
-  replace_cell $cell $clock_gate_fast
+  replace_cell $cell [regsub {_R$} [get_property $cell ref_name] _SL]
 }
 close $swapped
 

@@ -5,6 +5,34 @@
 include = ["signoff/cte.limits.toml", "signoff/cte_base.toml"]
 design  = "design.json"
 
+# -----------------------------------------------------------------------------
+# Targets of release 1.2
+# -----------------------------------------------------------------------------
+
+# IR drop at full load at most 2.0% per rail, so that the block takes 2.5%
+# of the 3% that block and chip share at 1.25 times full-load power
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
+# Full-load power at least 13% below release 1.1's 30.00 mW
+[[goal]]
+figure = "power_mw"
+max    = 26.0
+
+# Hold at least 10 ps at FF in every mode
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min    = 0.010
+
 [files]
 synth = "build/flow/synth/cte.v"
 def   = "build/flow/final/cte.def"

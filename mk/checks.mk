@@ -13,6 +13,7 @@ CHECK_DEF       ?= build/flow/place/cte.def
 CHECK_CHAINS    ?= build/flow/place/scan_chains.txt
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 CHECK_ROUTED    ?= build/flow/final/cte.def
+CHECK_ROUTED_NETLIST ?= $(basename $(CHECK_ROUTED)).v
 CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)' \
                    SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
 
@@ -21,6 +22,8 @@ CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLI
 
 checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power \
         check-clock-slew
+.PHONY: check-clock-sinks
+checks: check-clock-sinks
 
 # -----------------------------------------------------------------------------
 # Netlist checks
@@ -64,6 +67,14 @@ check-power:
 check-clock-slew:
 	python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --jobs $(THREADS) \
 	  --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
+
+# -----------------------------------------------------------------------------
+# Clock cells that drive no register or macro
+# -----------------------------------------------------------------------------
+
+check-clock-sinks:
+	python3 scripts/check_clock_sinks.py --netlist $(CHECK_ROUTED_NETLIST) --platform $(CHECK_PLATFORM) \
+	  --report $(CHECKS)/clock_sinks.txt
 
 # -----------------------------------------------------------------------------
 # Failing runs on faulty inputs
@@ -111,3 +122,8 @@ check-failing-runs:
 	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --constraints $(BAD)/constraints \
 	  --jobs $(THREADS) --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,clock-path limit set to 40 ps)
 	grep -q '^FAIL clock_slew: .* pins over$$' $(BAD)/clock_slew.txt
+	python3 scripts/cut_clock_leaf.py --netlist $(CHECK_ROUTED_NETLIST) --out $(BAD)/clock_leaf_cut.v \
+	  --name $(BAD)/clock_leaf_cut.txt
+	$(call expect_failure,python3 scripts/check_clock_sinks.py --netlist $(BAD)/clock_leaf_cut.v \
+	  --platform $(CHECK_PLATFORM) --report $(BAD)/clock_sinks.txt,registers of one clock leaf moved to its sibling)
+	grep -q "^problem: buffer $$(cat $(BAD)/clock_leaf_cut.txt) .* has no load$$" $(BAD)/clock_sinks.txt

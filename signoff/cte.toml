@@ -52,3 +52,54 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/pending_no_own_term.patch"
 fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Faults of the DSCP map
+# -----------------------------------------------------------------------------
+
+# Each is a wrong implementation of the map, its checksum, the ID or the APB
+# rules of a map write, and fails run dscp. The first two also fail every
+# run that sends encap frames.
+
+# TOS of priority p from the field of priority 7 - p
+[[fault]]
+patch = "tests/cases/faults/dscp_map_reversed.patch"
+fails = "bench"
+
+# IPv4 sum formed without the TOS
+[[fault]]
+patch = "tests/cases/faults/checksum_no_tos.patch"
+fails = "bench"
+
+# Map read as each packet leaves, not once per frame
+[[fault]]
+patch = "tests/cases/faults/tos_at_issue.patch"
+fails = "bench"
+
+# Fields read back packed into bits 23:0
+[[fault]]
+patch = "tests/cases/faults/readback_packed.patch"
+fails = "bench"
+
+# No settle flag, so the sum of an idle SRC_IP or TTL change is stale
+[[fault]]
+patch = "tests/cases/faults/settle_removed.patch"
+fails = "bench"
+
+# ID of release 1.0
+[[fault]]
+patch = "tests/cases/faults/id_release_1_0.patch"
+fails = "bench"
+
+# Refusal after rst_n ends two pclk periods early. The reads at the end of the
+# reset window catch it, while the refused map write at 17.3 ns is still
+# refused.
+[[fault]]
+patch = "tests/cases/faults/refusal_tail_short.patch"
+fails = "bench"
+
+# Request raised in the access phase, so the launch edge comes one pclk
+# period late and the presetn trials lose writes that must land
+[[fault]]
+patch = "tests/cases/faults/launch_in_access_phase.patch"
+fails = "bench"

@@ -139,3 +139,37 @@ below are open or thin.
   margin to the chip, the clock-tree slew of 56.7 ps of 60 at SS, partial
   load spread evenly, the mixed goal's range of contexts and the SRAM
   estimates (*Kowmung-CTE release 1.0*, section 4).
+
+6 Erratum
+=========
+
+Release 1.0's layout (R013) holds the ``pclk`` leaf buffer
+``clkbuf_leaf_0_pclk`` (``BUFx16f_ASAP7_75t_SL``), whose output net
+``clknet_leaf_0_pclk`` has no load. The sweep of the release 1.1 ECO
+removed every cell whose outputs drove nothing, so it took this buffer
+together with the dead cells of the change. It is one of the 265 cells swept
+in R018.
+
+The ``[frozen]`` reason in the sign-off configuration of release 1.1
+(``signoff/cte_eco.toml`` at commit 2870ccc) calls every swept cell the dead
+cone of release 1.0, removed once its registers took the new cone. That is
+not true of this buffer. It had no load before the ECO and lies in no cone
+of a changed register. Read against R013's final netlist, it is the only
+one of the 265 swept cells whose output had no load there. The other 264
+were not traced to the changed registers one by one. Removing the buffer
+changed no logic, and the figures of S014 were measured on R018 without it.
+
+The own check ``make check-clock-sinks`` walks both clock trees from
+``clk`` and ``pclk`` and fails on every clock buffer, inverter or gate whose
+output has no load or whose subtree reaches no register or macro clock pin.
+Its results on the two final netlists are given in the next table.
+
+====================== ============ =========================================
+Layout                 Clock cells  Result
+====================== ============ =========================================
+R013 (release 1.0)     7,518        fails: ``clkbuf_leaf_0_pclk`` has no load
+R018 (release 1.1)     7,517        passes: every clock cell reaches a sink
+====================== ============ =========================================
+
+The clean-clone build of both releases gave the same results. Release 1.0
+stays signed off with the buffer in place, and neither layout is changed.

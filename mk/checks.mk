@@ -22,8 +22,8 @@ CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLI
 
 checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power \
         check-clock-slew
-.PHONY: check-clock-sinks
-checks: check-clock-sinks
+.PHONY: check-clock-sinks check-pins
+checks: check-clock-sinks check-pins
 
 # -----------------------------------------------------------------------------
 # Netlist checks
@@ -71,6 +71,11 @@ check-clock-slew:
 # -----------------------------------------------------------------------------
 # Clock cells that drive no register or macro
 # -----------------------------------------------------------------------------
+
+# Outline, pins and pin order stay those of release 1.0
+check-pins:
+	python3 scripts/check_pins.py --def $(CHECK_ROUTED) --reference tests/cases/pins_release_1_0.txt \
+	  --report $(CHECKS)/pins.txt
 
 check-clock-sinks:
 	python3 scripts/check_clock_sinks.py --netlist $(CHECK_ROUTED_NETLIST) --platform $(CHECK_PLATFORM) \
@@ -127,3 +132,8 @@ check-failing-runs:
 	$(call expect_failure,python3 scripts/check_clock_sinks.py --netlist $(BAD)/clock_leaf_cut.v \
 	  --platform $(CHECK_PLATFORM) --report $(BAD)/clock_sinks.txt,registers of one clock leaf moved to its sibling)
 	grep -q "^problem: buffer $$(cat $(BAD)/clock_leaf_cut.txt) .* has no load$$" $(BAD)/clock_sinks.txt
+	awk '/^    - encap_in_tdata\[5\] / { moved = 1 } moved && /FIXED|PLACED/ { sub(/\( [0-9]+ /, "( 1000 "); moved = 0 } { print }' \
+	  $(CHECK_ROUTED) > $(BAD)/pin_moved.def
+	! cmp -s $(CHECK_ROUTED) $(BAD)/pin_moved.def
+	$(call expect_failure,python3 scripts/check_pins.py --def $(BAD)/pin_moved.def \
+	  --reference tests/cases/pins_release_1_0.txt --report $(BAD)/pins.txt,pin encap_in_tdata[5] moved)

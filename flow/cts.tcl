@@ -89,9 +89,10 @@ foreach inst [$block getInsts] {
 # Register group gates as leaves
 # -----------------------------------------------------------------------------
 
-# A register group gate with few registers drives them itself, placed among
-# them, so no buffer below it toggles with its clock. Its size follows its
-# sink count. Direction and unit gates keep their trees.
+# A register group gate with few registers close together drives them
+# itself, placed among them, so no buffer below it toggles with its clock.
+# Its size follows its sink count. Direction and unit gates, and register
+# group gates with more or wider spread registers, keep a tree below.
 proc sink_box {net} {
   set box {}
   foreach iterm [$net getITerms] {
@@ -113,8 +114,11 @@ foreach inst [$block getInsts] {
   set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
   lassign [sink_box $net] x0 y0 x1 y1
   set span [expr {($x1 - $x0 + $y1 - $y0) / double($units)}]
-  if {$sinks > $leaf_gate_sinks || $span > $leaf_gate_span} continue
-  set cell [lindex $leaf_gate_cells [expr {min(($sinks - 1) / $leaf_gate_step, [llength $leaf_gate_cells] - 1)}]]
+  set cell ""
+  foreach {most size} $leaf_gate_sizes {
+    if {$sinks <= $most} { set cell $size; break }
+  }
+  if {$cell eq "" || $span > $leaf_gate_span} continue
   if {[[$inst getMaster] getName] ne $cell} { replace_cell [get_cells [$inst getName]] $cell }
   $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   lappend leaf_gates [$inst getName]

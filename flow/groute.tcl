@@ -47,6 +47,19 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# Input ports are timed against the mean clock arrival at their registers,
+# and routing moves that mean. In release 1.0 the flow left an APB input at
+# 12 ps of hold and sign-off read 3.0 ps at FF, against 10.4 ps for the worst
+# register path. Input ports therefore get a second repair with their minimum
+# delay shortened by port_hold_extra_ps.
+set apb_inputs    [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set stream_inputs [get_ports -filter "direction == input" {encap_in_t* decap_in_t* decap_out_tready encap_out_tready}]
+set_input_delay {*}[at_mean_arrival pclk] -min -add_delay [expr {-$port_hold_extra_ps}] $apb_inputs
+set_input_delay {*}[at_mean_arrival clk]  -min -add_delay [expr {-$port_hold_extra_ps}] $stream_inputs
+repair_timing -hold -hold_margin $hold_margin_ps
+set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_inputs
+set_input_delay {*}[at_mean_arrival clk]  -min 0 $stream_inputs
+
 # -----------------------------------------------------------------------------
 # Hold repair in shift
 # -----------------------------------------------------------------------------

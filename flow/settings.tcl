@@ -116,12 +116,11 @@ set pclk_leg_reach     50
 set pclk_leg_buffer    BUFx16f_ASAP7_75t_SL
 set clock_gate_slew_ps 54
 set pclk_balance_ps    15
-set leaf_gate_sinks    16
-set leaf_gate_step     4
-set leaf_gate_span     20
-set leaf_gate_cells    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set leaf_gate_span     25
+set leaf_gate_sizes    {6 ICGx1_ASAP7_75t_R 12 ICGx2_ASAP7_75t_R 18 ICGx3_ASAP7_75t_R 24 ICGx4_ASAP7_75t_R 32 ICGx5_ASAP7_75t_R}
 set setup_margin_ps    10
-set hold_margin_ps     22
+set hold_margin_ps     14
+set port_hold_extra_ps 12
 
 # -----------------------------------------------------------------------------
 # Routing

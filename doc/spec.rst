@@ -111,7 +111,8 @@ SRAM clock pin. Each mode's constraints set the limit with
 
 The value starts from the sign-off bar of 60 ps at register clock pins at
 the typical corner. The tree is built of SLVT buffers (BUFx6f to BUFx24), of
-ICGx1 clock gates and, at the ``pclk`` root, of RVT delay buffers (BUFx4f).
+RVT clock gates ICGx1 to ICGx5 (SLVT where an edge is slow, section 5.2) and,
+at the ``pclk`` root, of RVT delay buffers (BUFx4f).
 For the same load and input edge, the Liberty tables scale their output
 transition from TT to the other corners as the next table shows, at loads
 that give 30 to 60 ps at TT.
@@ -140,7 +141,11 @@ One value serves every pin of the tree. A buffer or gate input is a clock
 input like a register's, and a slow edge there adds delay and on-chip
 variation to every register below it, which the skew budget pays. The leaves
 of the tree aim at 37.5 ps at the registers, which leaves room under the
-limit for the clock-gate inputs that share those leaves.
+limit for the clock-gate inputs that share those leaves. A level 3 gate that
+is a leaf of the tree (section 5.2) drives its registers itself. Its size is
+chosen for at most 32 registers within 25 um, and it takes the SLVT flavour
+where its edge at SS exceeds 54 ps after the tree is built, a tenth under the
+limit, because repair leaves clock nets as they are.
 
 3 Units and data flow
 =====================
@@ -458,18 +463,74 @@ power analysis takes the macros' stated power scaled by these duties.
 5 Power and clock gating
 ========================
 
+5.1 Gate levels
+---------------
+
 At least 92% of flops lie behind clock gates in three levels. Level 1 is one
 root gate per direction (encap, decap). Level 2 is one gate per unit. Level 3
 gates each register group from its load enable and is inferred by synthesis
-from enable-coded registers. The ungated flops are the gate enable flops, the
-synchronizers, the reset logic, the timeout tick and the registers of the
-control units, which are gated at level 3 only.
+from enable-coded registers, at most 32 registers to a gate. The ungated
+flops are the gate enable flops, the synchronizers, the reset logic, the
+timeout tick and the registers of the control units, which are gated at
+level 3 only.
 
 Each level 1 and level 2 enable comes from a flop beside its gate, set by the
 unit's ``wake`` output (doc *Kowmung-CTE unit ports*, section 1). While a
 direction's root gate is closed its input holds ``tready`` at 0, and
 ``tready`` rises once the enable flop has set, so the first beat after idle
 is taken on a running clock at the cost of one cycle.
+
+5.2 Clock network
+-----------------
+
+The tree above the level 3 gates switches in every cycle in which its level
+2 gate is open, whatever the registers do. Its load is the clock pins of the
+level 3 gates (2.2 fF each, four times a scan flop's), of the ungated flops
+and of the macro clock buffers, and the wire that reaches them. Below a level
+3 gate the clock switches only in the cycles that the gate's enable selects.
+The network is therefore built to keep the first part small.
+
+* Synthesis gives each enable one gate for up to 32 registers. Release 1.1
+  split wide registers by the drive of the ICGx1 cell, so a 128-bit register
+  took 22 gates on one enable, and 2,969 gates served 578 enables. Release
+  1.2 has 814 gates.
+* A level 3 gate whose registers lie within 25 um (half perimeter of their
+  box) is a leaf of the tree. It is placed at the middle of its registers
+  and drives them itself, so nothing below it switches while it is closed.
+  Its size follows its sink count, as the next table gives. A leaf gate
+  whose output edge at SS exceeds 54 ps takes the SLVT flavour of the same
+  size.
+* Every other level 3 gate, and each level 1 and level 2 gate, has a tree
+  below it, built with the rest of the clock so that every register is
+  balanced against every other.
+
+The leaf gate sizes are listed in the next table.
+
+============ ============ ==========================
+Sinks        Cell         Gates in release 1.2 (R020)
+============ ============ ==========================
+1 to 6       ICGx1        131 gates
+7 to 12      ICGx2        131 gates
+13 to 18     ICGx3        15 gates
+19 to 24     ICGx4        16 gates
+25 to 32     ICGx5        130 gates
+============ ============ ==========================
+
+The effect is shown in the next table, from the own power check of the final
+layouts at full load (standard cells only, typical corner).
+
+=================================== ================== ==================
+Figure                              Release 1.1 (R018) Release 1.2 (R020)
+=================================== ================== ==================
+level 3 gates                       2,969              814
+clock buffers                       4,517              2,016
+clock group, mW                     15.83              7.76
+sequential and combinational, mW    11.43              11.64
+standard cells, mW                  27.25              19.40
+=================================== ================== ==================
+
+5.3 Power targets and budget
+----------------------------
 
 The power targets are ratios of standard-cell power at the typical corner on
 the final netlist with extracted parasitics. Full load is both directions at
@@ -483,9 +544,33 @@ uplink delivers each frame at line rate, so a quarter of line rate is taken
 as frames at that rate separated by idle gaps of 4.2 times their own length,
 about 178 beats per 1,000 cycles on average. The bench's workload and partial
 runs print the load of their power windows and fail outside 660 to 760 and
-160 to 196 beats per 1,000 cycles. The same mean rate spread evenly over
-every cycle keeps the decap gates open in nearly every cycle and costs more;
-that case is not the target's and its figure is listed in the README.
+160 to 196 beats per 1,000 cycles. Many stations sending small frames give
+the same mean rate spread evenly over every cycle. That case keeps the decap
+gates of levels 1 and 2 open in nearly every cycle, and it is held to the
+same 40% of full load.
+
+Release 1.2 must bring sign-off's full-load power to at most 26.0 mW, 13%
+below release 1.1's 30.00 mW. Sign-off adds the SRAM estimate (2.65 mW in
+S014) to the standard cells, so the cells may take 23.3 mW. The evenly
+spread partial load may then take 40% of the measured full load, which is
+9.3 mW at that budget and 7.8 mW at R020's 19.40 mW. A lower full load makes
+the ratio harder to meet, so the evenly spread window is judged against the
+figure measured in the same run.
+
+Static IR drop at full load must be at most 2.0% per rail, so that the block
+takes 2.5% of the 3% that block and chip share at 1.25 times full-load power
+(section 8).
+
+5.4 Hold
+--------
+
+Hold must be met by the flow with at least 10 ps at FF in every mode. The
+flow repairs hold on global routes to 14 ps, and the input ports once more
+with 12 ps taken off their minimum input delay, because they are timed
+against the mean clock arrival at their registers, which routing moves. In
+release 1.0 the flow's 12 ps gave 10.4 ps in sign-off on register paths and
+3.0 ps on an APB input. R020 holds 8,675 hold buffers, which take 1.46 mW at
+full load.
 
 6 Test
 ======

@@ -260,3 +260,63 @@ m5   The window rule holds with no margin   low      The derivation stays in the
      the map write at edge 5), so one more           launch edge and for ``presetn``, and
      lookup stage would break it unseen.             the boundary frames are tested.
 ==== ====================================== ======== ====================================== ==============================================
+
+7 Review of the clocking and power plan of release 1.2
+=======================================================
+
+Release 1.2 lays release 1.1's function out again with a leaner clock
+network (*Kowmung-CTE block specification*, sections 2.4 and 5). The plan
+was given, with the requirements and the rest of the specification, to a
+reviewer who had no part in it. It worked cases through the clock skew and
+slew of gates that drive their registers themselves, the enables of merged
+gates, the power arithmetic, the evenly spread partial load, IR drop, scan
+and MBIST. It recomputed the budgets (13.3% below release 1.1, the cell
+budget, 40% of R020's full load, the hold margins and the quarter-rate
+window) and found them to hold. It reported three serious faults (P1, P2,
+P4) and five minor ones. The table gives each with its fix and the test or
+run that covers it.
+
+==== ====================================== ======== ====================================== ==============================================
+Ref  Failing case                           Severity Fix                                    Covered by
+==== ====================================== ======== ====================================== ==============================================
+P1   Registers behind a leaf gate are       serious  The tree balances register clock pins  sign-off items ``slack`` and ``clocks`` in
+     clocked one gate delay after their              with each gate's delay counted         every mode and corner of the release run,
+     neighbours on the same leaf, and the            (22.6 ps of skew at the registers      with the clock skew figure; hold repaired in
+     SLVT swap after the tree changes that           after the tree in R020). The swap only ``func`` and ``shift`` sessions
+     delay. A path from an ICGx5 group to            speeds gates over 54 ps. Hold is
+     an ungated register loses its gate's            repaired in the ``func`` and
+     delay, and a scan hop the reverse.              ``shift`` sessions (``mbist`` has
+                                                     ``func``'s clocks).
+P2   A merged level 3 gate with a tree      serious  Each gate's enable is timed against    sign-off item ``slack`` (the gates' setup
+     below it must see its enable earlier            the clock at the gate in the repair    checks) of the release run
+     than its registers' clock; its                  after the tree and in sign-off; the
+     enable, the synchronized reset among            specification says so.
+     others, is launched at full latency.
+P3   A leaf gate's edge has no remedy       minor    A gate still over 54 ps in SLVT takes  own check ``clock_slew`` at SS, TT and FF in
+     beyond the SLVT swap, and a routed              the next size, up to ICGx5; the own    every mode
+     61 ps fails ``clock_slew`` with no              check reads every pin on extracted
+     step in the flow to mend it.                    wires.
+P4   A lower full load shrinks the idle     serious  The evenly spread window is an own     own check ``power`` (windows idle, partial and
+     and partial allowances (partial 7.76            check window judged at 40% of the      evenly spread partial); figures of R020 and
+     mW at R020, equal to its whole clock            full load of the same run, and R020's  of the release run
+     group), and the plan gave no idle,              idle, partial and evenly spread
+     partial or evenly spread figure, nor            figures are measured before the plan
+     a check key for the evenly spread               is taken. Sign-off's goals hold 26.0
+     window.                                         mW, 2.0% and hold.
+P5   The load bounds of the power windows   minor    None. The windows and their bounds     no test (listed)
+     (160 and 760 beats per 1,000 cycles)            belong to the locked bench and are
+     can make a 43% partial ratio read               those of releases 1.0 and 1.1, and
+     40%.                                            the targets are measured as before.
+                                                     The figures print the loads.
+P6   The SRAM term of the budget does not   minor    The budget takes sign-off's SRAM and   sign-off ``power`` figures of R018 and the
+     follow from the stated duties (2.43             cell figures as measured (2.65 mW and  release run
+     against 2.65 mW).                               0.1 mW over the own check).
+P7   MBIST enables every macro in every     minor    None. The requirements set IR drop at  no test (listed as open)
+     cycle (23.2 mW of SRAM), which no IR            full load only. Listed in the README.
+     run covers.
+P8   Two wording faults: the corner         minor    Both sentences are corrected.          no test (text)
+     argument of section 2.4 stated the
+     reverse implication, and section 5.1
+     left the control units' registers
+     both gated and ungated.
+==== ====================================== ======== ====================================== ==============================================

@@ -132,7 +132,7 @@ BUFx4f, RVT              1.60         0.69
 The share of an edge that comes from wire resistance does not scale with
 the corner, because the kit has one set of extraction rules. A pin at the
 far end of a long unbuffered trunk therefore reads nearly the same at SS as
-at TT. A pin meets 60 ps at TT, whatever its mix of cell and wire, only if it
+at TT. A pin meets 60 ps at TT, whatever its mix of cell and wire, if it
 meets 60 ps at SS, so the limit is 60 ps and binds at SS. Where a cell drives
 the edge, 60 ps at SS means 37 to 46 ps at TT and 25 to 39 ps at FF, so FF
 always has room.
@@ -469,10 +469,11 @@ power analysis takes the macros' stated power scaled by these duties.
 At least 92% of flops lie behind clock gates in three levels. Level 1 is one
 root gate per direction (encap, decap). Level 2 is one gate per unit. Level 3
 gates each register group from its load enable and is inferred by synthesis
-from enable-coded registers, at most 32 registers to a gate. The ungated
-flops are the gate enable flops, the synchronizers, the reset logic, the
-timeout tick and the registers of the control units, which are gated at
-level 3 only.
+from enable-coded registers, at most 32 registers to a gate. The flops
+behind no gate are the gate enable flops, the synchronizers, the reset logic
+and the timeout tick. The registers of the control units lie behind no level
+1 or level 2 gate and have level 3 gates only. The gated share counts every
+flop behind at least one gate.
 
 Each level 1 and level 2 enable comes from a flop beside its gate, set by the
 unit's ``wake`` output (doc *Kowmung-CTE unit ports*, section 1). While a
@@ -501,8 +502,14 @@ The network is therefore built to keep the first part small.
   whose output edge at SS exceeds 54 ps takes the SLVT flavour of the same
   size.
 * Every other level 3 gate, and each level 1 and level 2 gate, has a tree
-  below it, built with the rest of the clock so that every register is
-  balanced against every other.
+  below it. The tree is built in one pass, and it balances the clock pins of
+  the registers, behind leaf gates and trees alike, with each gate's own
+  delay counted. Each gate's enable is then timed against the clock that
+  reaches the gate, earlier than its registers', in the repair after the
+  tree and in sign-off.
+* A gate whose edge stays over 54 ps in SLVT takes the next size in SLVT,
+  up to ICGx5. The own clock-slew check reads every pin of the tree at SS,
+  TT and FF in every mode on extracted wires and fails above 60 ps.
 
 The leaf gate sizes are listed in the next table.
 
@@ -551,7 +558,9 @@ same 40% of full load.
 
 Release 1.2 must bring sign-off's full-load power to at most 26.0 mW, 13%
 below release 1.1's 30.00 mW. Sign-off adds the SRAM estimate (2.65 mW in
-S014) to the standard cells, so the cells may take 23.3 mW. The evenly
+S014) to its own standard-cell figure, which read 0.1 mW above the own power
+check on R018 (27.35 against 27.25 mW), so the cells may take 23.2 mW by the
+own check. The evenly
 spread partial load may then take 40% of the measured full load, which is
 9.3 mW at that budget and 7.8 mW at R020's 19.40 mW. A lower full load makes
 the ratio harder to meet, so the evenly spread window is judged against the

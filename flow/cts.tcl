@@ -380,18 +380,30 @@ close $moved
 
 # Gates are RVT. Where one drives its tree's root buffer or its registers
 # with an edge at the slow corner near the SDC's 60 ps clock-path limit, it
-# takes the SLVT flavour of the same cell, since repair leaves clock nets
-# alone. Every gate output then keeps a tenth of the limit in hand.
-estimate_parasitics -placement
+# takes the SLVT flavour of the same cell, and where that is still too slow,
+# the next size in SLVT, since repair leaves clock nets alone. Every gate
+# output then keeps a tenth of the limit in hand.
+proc faster_gate {cell} {
+  if {[regexp {^(ICGx\d)_ASAP7_75t_R$} $cell -> size]} { return ${size}_ASAP7_75t_SL }
+  set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set next [lindex $sizes [expr {[lsearch $sizes [lindex [split $cell _] 0]] + 1}]]
+  return [expr {$next eq "" ? "" : "${next}_ASAP7_75t_SL"}]
+}
+
 set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
   -filter "lib_pin_name == GCLK"]
 set swapped [open $out/gate_drive.txt w]
-puts $swapped [format "%-28s %-22s %12s" gate cell slow_slew_ps]
-dict for {pin slew} [clock_pin_slews slow $gate_outputs] {
-  if {$slew <= $clock_gate_slew_ps} continue
-  set cell [get_cells -of_objects [get_pins $pin]]
-  puts $swapped [format "%-28s %-22s %12.1f" [get_full_name $cell] [get_property $cell ref_name] $slew]
-  replace_cell $cell [regsub {_R$} [get_property $cell ref_name] _SL]
+puts $swapped [format "%-28s %-22s %-22s %12s" gate cell new_cell slow_slew_ps]
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  dict for {pin slew} [clock_pin_slews slow $gate_outputs] {
+    if {$slew <= $clock_gate_slew_ps} continue
+    set cell [get_cells -of_objects [get_pins $pin]]
+    set faster [faster_gate [get_property $cell ref_name]]
+    puts $swapped [format "%-28s %-22s %-22s %12.1f" [get_full_name $cell] [get_property $cell ref_name] \
+      [expr {$faster eq "" ? "-" : $faster}] $slew]
+    if {$faster ne ""} { replace_cell $cell $faster }
+  }
 }
 close $swapped
 

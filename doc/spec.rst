@@ -758,7 +758,8 @@ Key               Check                                          Section
 ``slvt_share``    SLVT share of the standard cells               5
 ``clock_gating``  gated flop share, three gate levels            5
 ``power_idle``    idle power against full load                   5
-``power_partial`` partial-load power against full load           5
+``power_partial`` partial-load power against full load, with     5
+                  gaps and spread evenly
 ``sram_enable``   no macro enabled in a cycle without an access  4
 ``scan_shift``    a shift through every chain                    6
 ``reset_xprop``   no control output unknown after reset          2.3

@@ -124,12 +124,11 @@ $(HANDOFF)/cte_pins.txt: $(HANDOFF_FINAL)/cte.odb scripts/pin_order.py
 # Power and IR drop of the idle, partial and full workloads
 # -----------------------------------------------------------------------------
 
-# The power check on the final layout gives each window's cell power, and
-# also the partial load spread evenly over every cycle.
+# The power check on the final layout gives each window's cell power.
 $(HANDOFF)/work/power_check.txt: $(HANDOFF_FINAL)/cte.odb scripts/check_power.py flow/power.tcl tb/checks/power_window_tb.sv
 	mkdir -p $(@D)
 	$(CHECK_SIM) python3 scripts/check_power.py --netlist $(HANDOFF_FINAL)/cte.v --def $(HANDOFF_FINAL)/cte.def \
-	  --design $(HANDOFF_DESIGN) --platform $(CHECK_PLATFORM) --jobs $(THREADS) --even-partial \
+	  --design $(HANDOFF_DESIGN) --platform $(CHECK_PLATFORM) --jobs $(THREADS) \
 	  --work $(HANDOFF)/work/power --report $@
 
 $(foreach report,$(HANDOFF_POWER),$(eval made_by.$(notdir $(report)) := python3 scripts/handoff_power.py (window power, SRAM duty, IR drop)))

@@ -30,12 +30,12 @@ HANDSHAKES = tuple(f"{port}_{signal}" for port in PORTS for signal in ("tvalid",
 # window, bench run, figure prefix, limit as a share of full load
 WINDOWS = [("full", "workload", "power", None),
            ("idle", "idle", "idle", 0.15),
-           ("partial", "partial", "partial", 0.40)]
+           ("partial", "partial", "partial", 0.40),
+           ("even", "partial", "partial", 0.40)]
 
-# The partial run with its mean rate spread evenly over every cycle, which
-# keeps the decap gates open far longer than frames with gaps. It is not the
-# specification's case, so it is reported beside the others and not judged.
-EVEN_WINDOW = ("even", "partial", "partial", None)
+# The even window is the partial run with its mean rate spread evenly over
+# every cycle, which keeps the decap gates open far longer than frames with
+# gaps. It is held to the partial limit.
 EVEN_RATE = 0.178
 VARIANTS = {"even": ("partial_even", f"+even_rate={EVEN_RATE}")}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -591,6 +591,10 @@ def check(arguments):
                      f"{groups['Combinational'][3]:>9.3f} {groups['Clock'][3]:>9.3f} {groups['Macro'][3]:>9.3f} "
                      f"{100 * shares[name]:>8.1f}% {'-' if limit is None else f'{100 * limit:.0f}%':>6} "
                      f"{verdict:>8}")
+    over = [f"{name} window: {100 * shares[name]:.1f}% of full load, above its limit of {100 * limit:.0f}%"
+            for name, _, _, limit in WINDOWS if not verdicts[name]]
+    if over:
+        lines += [""] + over
 
     lines += ["",
               "Activity of the one-bit nets of the netlist's top module in each dump. Changes to or from an",
@@ -667,11 +671,7 @@ def main():
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--report", default="build/checks/power.txt")
-    parser.add_argument("--even-partial", action="store_true",
-                        help=f"also report the partial run with its mean rate spread evenly ({EVEN_RATE} of beats)")
     arguments = parser.parse_args()
-    if arguments.even_partial:
-        WINDOWS.append(EVEN_WINDOW)
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 
 

@@ -52,7 +52,7 @@ def read_power_check(path):
         windows.setdefault(name, (run, int(start), int(end), int(cycles)))
     for name in [window[0] for window in WINDOWS] + ["even"]:
         if name not in windows:
-            raise common.CheckError(f"{path}: no window {name}; run the check with --even-partial")
+            raise common.CheckError(f"{path}: no window {name}")
     loads = {}
     block = text[text.index("Load in each window"):]
     for name, *beats in re.findall(r"^(\w+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$", block, re.M):
@@ -369,13 +369,12 @@ def check(arguments):
             even_cells = cell_groups(even)["Cells"]
             figures["even"] = even_cells / full_cells
             lines += ["",
-                      "Known weakness: the same mean rate spread evenly over every cycle keeps the decap",
-                      f"gates open in most cycles (bench run partial with a rate of {check_power.EVEN_RATE} of beats "
-                      "and no gaps,",
-                      f"{loads['even'][2]} beats per 1,000 cycles on decap_in). Its standard-cell power is "
-                      f"{even_cells:.3f} mW, {100 * figures['even']:.1f}%",
-                      "of full load, which would miss the 40% target. It is not the specification's case,",
-                      "which is frames at line rate with gaps."]
+                      f"The same mean rate spread evenly over every cycle (bench run partial with a rate of "
+                      f"{check_power.EVEN_RATE} of beats",
+                      f"and no gaps, {loads['even'][2]} beats per 1,000 cycles on decap_in) gives "
+                      f"{even_cells:.3f} mW of standard cells,",
+                      f"{100 * figures['even']:.1f}% of full load, against at most {100 * LIMITS['partial']:.0f}% "
+                      f"({'pass' if figures['even'] <= LIMITS['partial'] else 'FAIL'})."]
         with open(os.path.join(arguments.out, f"cte_power_{name}.txt"), "w") as out:
             out.write("\n".join(lines) + "\n")
         summary.append((name, groups[name], share, ir))
@@ -397,7 +396,8 @@ def check(arguments):
     lines += ["",
               f"full load at {IR_SCALE} times its power: VDD {full_ir['VDD']['percent']:.2f}%, "
               f"VSS {full_ir['VSS']['percent']:.2f}% (limit {IR_LIMIT_PCT:.0f}% each)",
-              f"partial load spread evenly: {100 * figures['even']:.1f}% of full load (not judged)"]
+              f"partial load spread evenly: {100 * figures['even']:.1f}% of full load (limit "
+              f"{100 * LIMITS['partial']:.0f}%)"]
     signoff = signoff_figures(arguments.signoff_dir, arguments.def_file) if arguments.signoff_dir else None
     if signoff:
         layout = "the same layout" if signoff["same_layout"] else "another layout"

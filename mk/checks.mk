@@ -113,6 +113,13 @@ check-failing-runs:
 	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	  --platform $(CHECK_PLATFORM) --jobs $(THREADS) --activity full=$(CHECKS)/power/idle.vcd \
 	  --work $(BAD)/power --report $(BAD)/power.txt,full-load dump swapped for the idle one)
+	sed -E '/u_gate_(decap|decap_ingress|reasm|decap_convert)\.u_icg /s/\.ENA\([^)]*\)/.ENA(1'\''b1)/' \
+	  $(CHECK_NETLIST) > $(BAD)/decap_gates_open.v
+	test $$(grep -c "ENA(1'b1)" $(BAD)/decap_gates_open.v) -eq 4
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_power.py --netlist $(BAD)/decap_gates_open.v \
+	  --def $(CHECK_DEF) --platform $(CHECK_PLATFORM) --jobs $(THREADS) --work $(BAD)/power_even \
+	  --report $(BAD)/power_even.txt,decap level 1 and 2 gates held open)
+	grep -q '^even window: .* above its limit' $(BAD)/power_even.txt
 	sed 's/^set utilization .*/set utilization     0.40/' flow/settings.tcl > $(BAD)/settings_low.tcl
 	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \

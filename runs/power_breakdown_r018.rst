@@ -83,7 +83,7 @@ all                      21.017  1.293   5.543   10.644
 
 At full load the clock splits by direction as given in the next table, in
 mW. The ``clk`` column holds the trunk and everything on ``clk`` that no
-level 1 gate passes.
+level 1 gate passes. Places of less than 0.11 mW are left out.
 
 ======================== ======= ======= ======= =======
 Place                    encap   decap   clk     pclk

@@ -267,6 +267,12 @@ power-breakdown-failing-runs`` runs the first two:
   the netlist``);
 - a dump with one gate net renamed (``1 nets are not in the dump``).
 
+A lever that cannot be estimated is listed with its reason and named on
+the first line of the report: with the idle window alone, (a) and (c) read
+``not estimated`` because no clock buffer below level 3 toggles. The
+breakdown's own check that its parts add to the cells' power was not seen
+to fail, nor were its checks of the clock tree's structure.
+
 For the power check, the even window judged on the gapped partial dump
 passed at 24.9%, and on its own dump failed at 44.4%, as shown above. The
 new failing run of ``make check-failing-runs`` ties the enables of the four

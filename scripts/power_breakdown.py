@@ -438,10 +438,13 @@ def breakdown(arguments):
     lines += place_tables(names, tables)
     lines += buffer_tables(tree, netlist, names, powers)
     lines += gate_tables(tree, netlist, names, powers, activity, clock_nets)
-    lines += lever_estimates(tree, netlist, placement, arguments.platform, names, powers, activity, clock_nets,
-                             flop_outputs, tables)
+    lever_lines, missed = lever_estimates(tree, netlist, placement, arguments.platform, names, powers, activity,
+                                          clock_nets, flop_outputs, tables)
+    lines += lever_lines
     figure = ", ".join(f"{name} {tables[name]['cells']:.2f} mW of cells, "
                        f"{sum(tables[name]['places'].values()):.2f} of clock" for name in names)
+    if missed:
+        figure += f"; levers {' '.join(missed)} not estimated"
     return common.finish(NAME, True, figure, arguments.report, lines)
 
 
@@ -606,17 +609,62 @@ def gate_tables(tree, netlist, names, powers, activity, clock_nets):
 # Levers
 # -----------------------------------------------------------------------------
 
+class Lever:
+    def __init__(self, label):
+        self.label = label
+        self.saved = {}
+        self.notes = []
+        self.reason = None
+
+
 def lever_estimates(tree, netlist, placement, platform, names, powers, activity, clock_nets, flop_outputs,
                     tables):
-    lines = ["Estimated savings of four changes to the clock tree, in mW of standard-cell power.", ""]
-    result = {}
-
-    # (a) small gates drive their sinks straight
+    # A lever that cannot be estimated on this layout is listed with its reason.
+    window_ns = {name: activity[name]["cycles"] * CLOCK_PERIOD_NS for name in names}
     small = [gate for gate in tree.gates if tree.level[gate] == 3 and tree.sink_count[gate] <= DIRECT_SINKS
              and tree.below(gate)[0]]
+    levers = []
+    steps = [(f"(a) no buffers below level 3 gates of <= {DIRECT_SINKS} sinks ({len(small)} gates)",
+              lambda lever: lever_direct(lever, tree, placement, names, powers, activity, clock_nets, window_ns,
+                                         small))]
+    steps += [(label, lambda lever, kind=kind: lever_shut(lever, kind, tree, netlist, names, powers, activity,
+                                                          clock_nets, flop_outputs, tables))
+              for kind, label in (("gates", "(b) decap level 1, 2 gates shut when no level 3 gate opens"),
+                                  ("state", "(b) decap level 1, 2 gates shut when no register changes"))]
+    steps += [(f"(c) BUFx24 roots to {cell_size(SMALL_ROOT)}",
+               lambda lever: lever_roots(lever, tree, netlist, platform, names, powers, activity, clock_nets,
+                                         window_ns, set(small))),
+              ("(d) clock buffers that drive no sink",
+               lambda lever: lever_idle(lever, tree, names, powers, clock_nets))]
+    for label, step in steps:
+        lever = Lever(label)
+        try:
+            step(lever)
+        except common.CheckError as error:
+            lever.reason = str(error)
+        levers.append(lever)
+
+    lines = ["Estimated savings of four changes to the clock tree, in mW of standard-cell power.", "",
+             f"{'lever':<58}" + "".join(f"{name:>9}" for name in names)]
+    for lever in levers:
+        if lever.reason:
+            lines.append(f"{lever.label:<58} not estimated: {lever.reason}")
+        else:
+            lines.append(f"{lever.label:<58}" + "".join(mw(lever.saved[name]) for name in names))
+    for lever in levers:
+        if lever.notes:
+            lines += [""] + lever.notes
+    return lines + [""], [lever.label.split()[0] for lever in levers if lever.reason]
+
+
+def lever_direct(lever, tree, placement, names, powers, activity, clock_nets, window_ns, small):
+    if not small:
+        lever.saved = dict.fromkeys(names, 0.0)
+        return
+
+    # switching energy of a leaf net per cycle, by sinks and wire
     rows = []
     for name in names:
-        window_ns = activity[name]["cycles"] * CLOCK_PERIOD_NS
         for buffer in tree.buffers:
             if tree.place(buffer) != BELOW3:
                 continue
@@ -625,7 +673,7 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
             if not sinks or edges == 0 or any(sink in tree.buffers for sink in sinks):
                 continue
             length = spanning_length([placement[buffer]] + [placement[sink] for sink in sinks])
-            rows.append((len(sinks), length, powers[name][buffer][1] / edges * window_ns * 1e3))
+            rows.append((len(sinks), length, powers[name][buffer][1] / edges * window_ns[name] * 1e3))
     per_pin, per_um = fit_two(rows)
 
     # Internal energy of a level 3 gate, fitted as a share for each cycle
@@ -633,40 +681,48 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
     # for gates that drive flops straight and for those that drive a buffer.
     gate_rows = {True: [], False: []}
     for name in names:
-        window_ns = activity[name]["cycles"] * CLOCK_PERIOD_NS
         for gate in tree.gates:
             parent = tree.gate_above[gate]
             parent_edges = activity[name]["rises"][clock_nets[parent]] if parent else activity[name]["cycles"]
             if tree.level[gate] == 3 and parent_edges:
                 straight = not tree.below(gate)[0]
                 gate_rows[straight].append((parent_edges, activity[name]["rises"][clock_nets[gate]],
-                                            powers[name][gate][0] * window_ns * 1e3))
+                                            powers[name][gate][0] * window_ns[name] * 1e3))
     gate_fit = {straight: fit_two(rows) for straight, rows in gate_rows.items()}
     gate_extra_fj = gate_fit[True][1] - gate_fit[False][1]
 
-    saved_a = {}
-    parts_a = {}
+    removed = dict.fromkeys(names, 0.0)
+    added = dict.fromkeys(names, 0.0)
     for name in names:
-        window_ns = activity[name]["cycles"] * CLOCK_PERIOD_NS
-        total = 0.0
-        parts_a[name] = [0.0, 0.0]
         for gate in small:
             buffers, sinks = tree.below(gate)
             edges = activity[name]["rises"][clock_nets[gate]]
             length = spanning_length([placement[gate]] + [placement[sink] for sink in sinks])
-            added = (per_pin * len(sinks) + per_um * length + gate_extra_fj) * edges / window_ns * 1e-3 \
+            added[name] += (per_pin * len(sinks) + per_um * length + gate_extra_fj) * edges / window_ns[name] * 1e-3 \
                 - powers[name][gate][1]
-            removed = sum(sum(powers[name][buffer]) for buffer in buffers)
-            total += removed - added
-            parts_a[name][0] += removed
-            parts_a[name][1] += added
-        saved_a[name] = total
-    result["a"] = saved_a
+            removed[name] += sum(sum(powers[name][buffer]) for buffer in buffers)
+    lever.saved = {name: removed[name] - added[name] for name in names}
+    lever.notes = [
+        f"Lever (a) removes {' / '.join(f'{removed[name]:.3f}' for name in names)} mW of buffers and adds "
+        f"{' / '.join(f'{added[name]:.3f}' for name in names)} mW",
+        "on the gate nets (windows in the order above). The added part holds the wire and pins of the new",
+        f"nets and {gate_extra_fj:.3f} fJ a cycle more in the gate. That is the difference of the internal "
+        "energy of an open",
+        f"cycle of level 3 gates that drive flops straight ({gate_fit[True][1]:.3f} fJ, "
+        f"{len(gate_rows[True])} gates and windows) and of",
+        f"those that drive a buffer ({gate_fit[False][1]:.3f} fJ, {len(gate_rows[False])}), fitted beside "
+        f"the energy of a cycle that only the parent",
+        f"passes ({gate_fit[True][0]:.3f} and {gate_fit[False][0]:.3f} fJ). The switching energy of a clock "
+        f"net per cycle, fitted",
+        f"over {len(rows)} leaf nets below level 3 gates in all windows, is {per_pin:.3f} fJ per sink and "
+        f"{per_um:.4f} fJ per um of",
+        "spanning tree."]
 
-    # (b) decap gates closed in cycles that nothing below uses
+
+def lever_shut(lever, kind, tree, netlist, names, powers, activity, clock_nets, flop_outputs, tables):
     upper = sorted((gate for gate in tree.gates if tree.level[gate] < 3), key=lambda gate: (tree.level[gate], gate))
-    saved_b = {"gates": {}, "state": {}}
-    detail_b = []
+    by_net = {clock_nets[gate]: gate for gate in tree.gates}
+    rows = []
     for name in names:
         window = activity[name]
         table = tables[name]
@@ -683,38 +739,46 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
             stage = sum(powers[name][gate][:2]) + sum(sum(powers[name][buffer][:2]) for buffer in buffers)
             return stage / rises - gate_energy + sum(edge_energy(sink) for sink in sinks)
 
-        by_net = {clock_nets[gate]: gate for gate in tree.gates}
-        for kind in ("gates", "state"):
-            total = 0.0
-            for gate in upper:
-                opened = window["open"][(gate, kind)]
-                used = window["used"][(gate, kind)]
-                if opened == 0:
-                    continue
-                buffers, sinks = tree.below(gate)
-                stage = sum(powers[name][gate][:2]) + sum(sum(powers[name][buffer][:2]) for buffer in buffers)
-                per_cycle = stage / opened - gate_energy
-                per_cycle += sum(gate_energy if sink in tree.gates else edge_energy(sink) for sink in sinks)
-                saving = (opened - used) * per_cycle
-                saving += sum(count * opened_energy(by_net[net])
-                              for net, count in window["wasted"].get((gate, kind), {}).items())
-                if tree.direction[gate] == "decap":
-                    total += saving
-                detail_b.append((name, kind, gate, opened, used, saving))
-            saved_b[kind][name] = total
-    result["b"] = saved_b["gates"]
-    result["b2"] = saved_b["state"]
+        total = 0.0
+        for gate in upper:
+            opened = window["open"][(gate, kind)]
+            used = window["used"][(gate, kind)]
+            if opened == 0:
+                continue
+            buffers, sinks = tree.below(gate)
+            stage = sum(powers[name][gate][:2]) + sum(sum(powers[name][buffer][:2]) for buffer in buffers)
+            per_cycle = stage / opened - gate_energy
+            per_cycle += sum(gate_energy if sink in tree.gates else edge_energy(sink) for sink in sinks)
+            saving = (opened - used) * per_cycle
+            saving += sum(count * opened_energy(by_net[net])
+                          for net, count in window["wasted"].get((gate, kind), {}).items())
+            if tree.direction[gate] == "decap":
+                total += saving
+            rows.append(f"{name:<9}{gate:<30}{opened:>7}{used:>7}{mw(saving)}")
+        lever.saved[name] = total
+    if kind == "gates":
+        lever.notes = ["Level 1 and 2 gates, used when a level 3 gate below opens or a flop directly below",
+                       "changes or a macro is enabled: clk cycles in which the gate passed the clock, cycles used,",
+                       "and the saving of closing it in the others in mW. Lever (b) adds the decap rows."]
+    else:
+        lever.notes = ["Level 1 and 2 gates, used when a flop anywhere below changes or a macro is enabled, the",
+                       "saving counting the level 3 gates that opened in the other cycles."]
+    lever.notes += ["", f"{'window':<9}{'gate':<30}{'open':>7}{'used':>7}{'saving':>9}"] + rows
 
-    # (c) smaller roots on the gated nets
+
+def lever_roots(lever, tree, netlist, platform, names, powers, activity, clock_nets, window_ns, flattened):
     roots = [buffer for buffer in tree.buffers if netlist.instances[buffer][0].startswith("BUFx24")
              and tree.gate_above[buffer]
              and netlist.instances[buffer][1].get("A") == clock_nets[tree.gate_above[buffer]]]
+    lever.label = f"(c) {len(roots)} BUFx24 roots to {cell_size(SMALL_ROOT)}"
+    if not roots:
+        lever.saved = dict.fromkeys(names, 0.0)
+        return
     capacitance, volts = buffer_library(platform)
     pin_saving_fj = (capacitance["BUFx24_ASAP7_75t_SL"] - capacitance[SMALL_ROOT]) * volts * volts
     small_energies = []
     small_leakage = {}
     for name in names:
-        window_ns = activity[name]["cycles"] * CLOCK_PERIOD_NS
         leakages = []
         for buffer in tree.buffers:
             if netlist.instances[buffer][0] != SMALL_ROOT:
@@ -722,66 +786,37 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
             leakages.append(powers[name][buffer][2])
             edges = activity[name]["rises"][clock_nets[buffer]]
             if edges and tree.place(buffer) == BELOW3:
-                small_energies.append(powers[name][buffer][0] / edges * window_ns * 1e3)
-        small_leakage[name] = statistics.median(leakages) if leakages else 0.0
-    if not small_energies or not roots:
-        raise common.CheckError(f"no clocked {SMALL_ROOT} below level 3 or no BUFx24 root to compare")
+                small_energies.append(powers[name][buffer][0] / edges * window_ns[name] * 1e3)
+        if not leakages:
+            raise common.CheckError(f"no {SMALL_ROOT} in the tree")
+        small_leakage[name] = statistics.median(leakages)
+    if not small_energies:
+        raise common.CheckError(f"no clocked {SMALL_ROOT} below level 3")
     small_fj = statistics.median(small_energies)
-    saved_c = {}
-    after_a = {}
-    flattened = set(small)
+    after_a = dict.fromkeys(names, 0.0)
     for name in names:
-        window_ns = activity[name]["cycles"] * CLOCK_PERIOD_NS
         total = 0.0
-        after_a[name] = 0.0
         for buffer in roots:
-            before = total
             edges = activity[name]["rises"][clock_nets[buffer]]
-            total += powers[name][buffer][0] - small_fj * edges / window_ns * 1e-3
-            total += powers[name][buffer][2] - small_leakage[name]
-            total += pin_saving_fj * edges / window_ns * 1e-3
+            saving = powers[name][buffer][0] - small_fj * edges / window_ns[name] * 1e-3
+            saving += powers[name][buffer][2] - small_leakage[name]
+            saving += pin_saving_fj * edges / window_ns[name] * 1e-3
+            total += saving
             if tree.gate_above[buffer] not in flattened:
-                after_a[name] += total - before
-        saved_c[name] = total
-    result["c"] = saved_c
+                after_a[name] += saving
+        lever.saved[name] = total
+    lever.notes = [
+        f"Lever (c) after (a), on the roots under the other gates: "
+        + ", ".join(f"{name} {after_a[name]:.3f}" for name in names) + " mW.",
+        f"Internal energy of a {cell_size(SMALL_ROOT)} below level 3 per cycle (median of "
+        f"{len(small_energies)}): {small_fj:.3f} fJ.",
+        f"Input pin energy saved per cycle on each gate net: {pin_saving_fj:.3f} fJ."]
 
-    # (d) buffers that drive no sink
+
+def lever_idle(lever, tree, names, powers, clock_nets):
     idle = [buffer for buffer in tree.buffers if not tree.sinks.get(clock_nets[buffer])]
-    result["d"] = {name: sum(sum(powers[name][buffer]) for buffer in idle) for name in names}
-
-    lines += [f"{'lever':<58}" + "".join(f"{name:>9}" for name in names)]
-    labels = {"a": f"(a) no buffers below level 3 gates of <= {DIRECT_SINKS} sinks ({len(small)} gates)",
-              "b": "(b) decap level 1, 2 gates shut when no level 3 gate opens",
-              "b2": "(b) decap level 1, 2 gates shut when no register changes",
-              "c": f"(c) {len(roots)} BUFx24 roots to {cell_size(SMALL_ROOT)}",
-              "d": f"(d) clock buffers that drive no sink ({len(idle)})"}
-    for key in ("a", "b", "b2", "c", "d"):
-        lines.append(f"{labels[key]:<58}" + "".join(mw(result[key][name]) for name in names))
-    lines += [f"{'(c) after (a), roots under the other gates':<58}" + "".join(mw(after_a[name]) for name in names),
-              "",
-              f"Lever (a) removes {' / '.join(f'{parts_a[name][0]:.3f}' for name in names)} mW of buffers and adds "
-              f"{' / '.join(f'{parts_a[name][1]:.3f}' for name in names)} mW",
-              "on the gate nets (windows in the order above). The added part holds the wire and pins of the new",
-              f"nets and {gate_extra_fj:.3f} fJ a cycle more in the gate. That is the difference of the internal "
-              "energy of an open",
-              f"cycle of level 3 gates that drive flops straight ({gate_fit[True][1]:.3f} fJ, "
-              f"{len(gate_rows[True])} gates and windows) and of",
-              f"those that drive a buffer ({gate_fit[False][1]:.3f} fJ, {len(gate_rows[False])}), fitted beside "
-              f"the energy of a cycle that only the parent",
-              f"passes ({gate_fit[True][0]:.3f} and {gate_fit[False][0]:.3f} fJ)."]
-    lines += ["", f"Internal energy of a {cell_size(SMALL_ROOT)} below level 3 per cycle (median of "
-              f"{len(small_energies)}): {small_fj:.3f} fJ.",
-              f"Input pin energy saved per cycle on each gate net: {pin_saving_fj:.3f} fJ."]
-    lines += ["", f"Switching energy of a clock net per cycle, fitted over {len(rows)} leaf nets below level 3 gates",
-              f"in all windows: {per_pin:.3f} fJ per sink and {per_um:.4f} fJ per um of spanning tree."]
-    lines += ["", "Level 1 and 2 gates: clk cycles in which the gate passed the clock, cycles in which something",
-              "below used it, and the saving of closing it in the others (mW). Used means a level 3 gate below",
-              "opened (gates), or a flop below changed or a macro was enabled (state). Lever (b) adds the",
-              "decap rows.", "",
-              f"{'window':<9}{'use':<7}{'gate':<30}{'open':>7}{'used':>7}{'saving':>9}"]
-    for name, kind, gate, opened, used, saving in detail_b:
-        lines.append(f"{name:<9}{kind:<7}{gate:<30}{opened:>7}{used:>7}{mw(saving)}")
-    return lines + [""]
+    lever.label = f"(d) clock buffers that drive no sink ({len(idle)})"
+    lever.saved = {name: sum(sum(powers[name][buffer]) for buffer in idle) for name in names}
 
 
 def buffer_library(platform):

@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include mk/checks.mk
+include mk/power.mk
 .DEFAULT_GOAL := all
 
 SHELL       := /bin/bash

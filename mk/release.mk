@@ -16,17 +16,25 @@ RELEASE_FLAGS   ?=
 # the export puts that release's own copies there.
 RELEASE_LOCKED  := rtl constraints signoff/cte.limits.toml
 
-.PHONY: release-signoff
-release-signoff:
+.PHONY: release-export release-signoff
+release-export:
 	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be one of $(RELEASES)"; exit 1; }
-	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)/cte $(RELEASE_DIR)/shared/lock
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/cte
-	cd $(RELEASE_DIR)/cte && cp -r --parents $(RELEASE_LOCKED) ../shared/lock/
-	git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/commit.txt
+	@if [ "$$(cat $(RELEASE_DIR)/commit.txt 2>/dev/null)" = "$$(git rev-parse $(RELEASE_COMMIT))" ]; then \
+	  echo "release $(RELEASE) is exported in $(RELEASE_DIR)"; \
+	else \
+	  rm -rf $(RELEASE_DIR); \
+	  mkdir -p $(RELEASE_DIR)/cte $(RELEASE_DIR)/shared/lock; \
+	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/cte; \
+	  (cd $(RELEASE_DIR)/cte && cp -r --parents $(RELEASE_LOCKED) ../shared/lock/); \
+	  git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/commit.txt; \
+	fi
+
+# The release's make reads FLOW_HOME from its environment in some steps, so
+# it is passed on. A second call reuses the export and its build.
+release-signoff: release-export
 	SECONDS=0; status=0; \
-	$(MAKE) -C $(RELEASE_DIR)/cte THREADS=$(THREADS) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" \
+	env FLOW_HOME=$(FLOW_HOME) $(MAKE) -C $(RELEASE_DIR)/cte THREADS=$(THREADS) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" \
 	  > $(RELEASE_DIR)/signoff.log 2>&1 || status=$$?; \
-	echo "release $(RELEASE) at $(RELEASE_COMMIT): make signoff exit $$status, $$SECONDS s" | tee $(RELEASE_DIR)/result.txt; \
-	grep -h "^SIGNOFF " $(RELEASE_DIR)/signoff.log | tee -a $(RELEASE_DIR)/result.txt; \
+	echo "release $(RELEASE) at $(RELEASE_COMMIT): make signoff exit $$status, $$SECONDS s" | tee -a $(RELEASE_DIR)/result.txt; \
+	grep -h "^SIGNOFF \|^PASS [a-z_]*:\|^FAIL [a-z_]*:" $(RELEASE_DIR)/signoff.log | tee -a $(RELEASE_DIR)/result.txt; \
 	exit $$status

@@ -210,7 +210,7 @@ check-floorplan: $(BUILD)/place/cte.odb
 	python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 \
-	  --report $(BUILD)/place/floorplan_check.txt
+	  --report $(BUILD)/place/floorplan_check.txt --excluded $(BUILD)/place/excluded_spares.txt
 
 $(BUILD)/equiv.sha: $(BUILD)/synth/ref.v $(BUILD)/place/cte.odb FORCE
 	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/place/cte.v $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))

@@ -59,16 +59,37 @@ close $summary
 # Gate
 # -----------------------------------------------------------------------------
 
+# Spare flops have their clock pin tied low, so check_setup lists them as
+# unclocked. Items that name an instance with the prefix spare_ are taken out,
+# a heading left without items goes with them, and every other line counts.
+set file [open $out/check_setup_$mode.rpt]
+set lines [split [string trimright [read $file]] "\n"]
+close $file
+set kept {}
+set spares {}
+foreach line $lines {
+  if {[regexp {^\s+(spare_[^/\s]+)} $line -> inst]} {
+    dict set spares $inst 1
+  } else {
+    lappend kept $line
+  }
+}
+set remaining {}
+foreach line $kept next [lrange $kept 1 end] {
+  if {[regexp {^Warning: There (are|is) \d+ } $line] && ![regexp {^\s+\S} $next]} continue
+  if {[string trim $line] ne ""} { lappend remaining $line }
+}
+set file [open $out/excluded_spares_$mode.txt w]
+puts $file "# spare instances left out of check_setup by flow/report_timing.tcl, mode $mode"
+foreach inst [lsort [dict keys $spares]] { puts $file $inst }
+close $file
+puts "check_setup: [dict size $spares] spare instances left out in mode $mode"
+
 # Unconstrained endpoints and constraints that match nothing stop the flow.
 set problems 0
-foreach name [list check_setup_$mode.rpt] {
-  set file [open $out/$name]
-  set text [read $file]
-  close $file
-  if {[string trim $text] ne ""} {
-    puts "check_setup is not clean in mode $mode, see $out/$name"
-    incr problems
-  }
+if {[llength $remaining]} {
+  puts "check_setup is not clean in mode $mode, see $out/check_setup_$mode.rpt"
+  incr problems
 }
 if {$mode in {func mbist} && $setup_slack < $slack_gate_ps} {
   puts [format "worst setup slack %.1f ps in mode %s is below the gate of %s ps" \

@@ -28,7 +28,7 @@ checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-en
 
 check-gating:
 	python3 scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --platform $(CHECK_PLATFORM) \
-	  --report $(CHECKS)/clock_gating.txt
+	  --report $(CHECKS)/clock_gating.txt --excluded $(CHECKS)/excluded_spares_gating.txt
 
 check-slvt:
 	python3 scripts/check_slvt.py --input $(CHECK_NETLIST) --report $(CHECKS)/slvt_share.txt
@@ -43,7 +43,8 @@ check-reset-xprop:
 
 check-scan-shift:
 	$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
+	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt \
+	  --excluded $(CHECKS)/excluded_spares_scan.txt
 
 check-sram-enable:
 	$(CHECK_SIM) python3 scripts/check_sram_enable.py --design $(CHECK_DESIGN) --work $(CHECKS)/sram_enable \

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -18,6 +19,10 @@ DIRECTIONS = {
     "encap": ["encap_ingress", "station_lookup", "tunnel_read", "encap_header", "encap_frag"],
     "decap": ["decap_ingress", "reasm", "decap_convert"],
 }
+
+# Spare flops have their clock pin tied low for a later metal-only change, so
+# the check leaves out every flop named with this prefix, and only those.
+SPARE_PREFIX = "spare_"
 
 GATE_CELL = re.compile(r"ICGx\w*_ASAP7_75t_\w+$")
 PASS_CELL = re.compile(r"(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
@@ -94,13 +99,21 @@ def check(arguments):
     tracer = Tracer(netlist, netlist.output_pins(directions))
 
     flops = {}
+    spares = []
     for name, (master, pins) in netlist.instances.items():
-        if common.flop_masters(master):
+        if common.flop_masters(master) and name.startswith(SPARE_PREFIX):
+            spares.append(name)
+        elif common.flop_masters(master):
             if "CLK" not in pins:
                 raise common.CheckError(f"flop {name} ({master}) has no CLK pin")
             flops[name] = tracer.trace(pins["CLK"])
     if not flops:
         raise common.CheckError("no flops found")
+    if arguments.excluded:
+        os.makedirs(os.path.dirname(arguments.excluded) or ".", exist_ok=True)
+        with open(arguments.excluded, "w") as out:
+            out.write(f"# spare flops left out by scripts/check_clock_gating.py, {arguments.netlist}\n")
+            out.writelines(name + "\n" for name in sorted(spares))
 
     gate_paths = {}
     for name, (master, pins) in netlist.instances.items():
@@ -118,6 +131,7 @@ def check(arguments):
     lines = ["Flops and gates", "---------------",
              f"netlist              {arguments.netlist}",
              f"flops                {len(flops)}",
+             f"spare flops left out {len(spares)}",
              f"clock gates          {len(gate_paths)}",
              f"gated flops          {len(gated)} ({100 * share:.2f}%, limit at least {100 * LIMIT:.0f}%)"]
     for root, count in sorted(roots.items()):
@@ -181,7 +195,7 @@ def check(arguments):
 
     lines = [f"problem: {problem}" for problem in problems] + ([""] if problems else []) + lines
     figure = (f"{100 * share:.2f}% of {len(flops)} flops gated (limit at least {100 * LIMIT:.0f}%), "
-              f"depth {dict(sorted(depth.items()))}, {len(problems)} problems")
+              f"depth {dict(sorted(depth.items()))}, {len(spares)} spare flops left out, {len(problems)} problems")
     return common.finish(NAME, not problems, figure, arguments.report, lines)
 
 
@@ -190,6 +204,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

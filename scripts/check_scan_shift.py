@@ -17,6 +17,10 @@ CHAINS = 16
 MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv"]
 SCAN_CELL = re.compile(r"SDFHx\w*_ASAP7_75t_\w+$")
 
+# Spare flops have their clock pin tied low and join no chain, so every scan
+# flop outside a chain must carry this prefix, and no chain may hold one.
+SPARE_PREFIX = "spare_"
+
 
 def read_chains(path):
     if not os.path.isfile(path):
@@ -62,6 +66,25 @@ def check(arguments):
             inverting += 1
         chain["inversion"] = inverting % 2
 
+    # Every scan flop but the spares is in a chain
+    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_CELL.match(master)}
+    spares = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+    chained = {member for chain in chains for member in chain["members"]}
+    if arguments.excluded:
+        os.makedirs(os.path.dirname(arguments.excluded) or ".", exist_ok=True)
+        with open(arguments.excluded, "w") as out:
+            out.write(f"# spare flops left out by scripts/check_scan_shift.py, {arguments.netlist}\n")
+            out.writelines(name + "\n" for name in spares)
+    unchained = sorted(scan_flops - chained - set(spares))
+    chained_spares = sorted(chained & set(spares))
+    if unchained or chained_spares:
+        lines = [f"netlist     {arguments.netlist}", f"chain list  {arguments.chains}", ""]
+        lines += [f"outside every chain: {name}" for name in unchained[:40]]
+        lines += [f"spare in a chain: {name}" for name in chained_spares[:40]]
+        figure = (f"{len(unchained)} scan flops outside every chain, {len(chained_spares)} spare flops "
+                  f"in a chain, {len(spares)} spare flops left out, no simulation")
+        return common.finish(NAME, False, figure, arguments.report, lines)
+
     folder = arguments.work
     os.makedirs(folder, exist_ok=True)
     table = os.path.join(folder, "chains.txt")
@@ -86,6 +109,7 @@ def check(arguments):
 
     lines = [f"netlist     {arguments.netlist}",
              f"chain list  {arguments.chains}",
+             f"spares      {len(spares)} spare flops left out",
              f"log         {log_path}, exit {code if code is not None else 'time-out'}",
              "mode        test_mode 1, scan_en 1, clk and pclk at 10 ns, 96 pattern bits a chain",
              "",
@@ -102,7 +126,7 @@ def check(arguments):
         lines.append("no result line, so the simulation did not complete")
     passed = summary is not None and code == 0 and failed == 0
     total = sum(chain["length"] for chain in chains)
-    figure = f"{CHAINS - failed} of {CHAINS} chains shift ({total} flops)"
+    figure = f"{CHAINS - failed} of {CHAINS} chains shift ({total} flops, {len(spares)} spare flops left out)"
     if summary is None:
         figure += ", simulation did not complete"
     return common.finish(NAME, passed, figure, arguments.report, lines)
@@ -118,6 +142,7 @@ def main():
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

@@ -17,6 +17,10 @@ STREAM_PORTS = ["encap_in", "decap_out", "decap_in", "encap_out"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
+# Spare flops have their clock pin tied low and join no chain, so the scan
+# checks leave out every instance named with this prefix, and only those.
+SPARE_PREFIX = "spare_"
+
 
 # -----------------------------------------------------------------------------
 # Readers
@@ -158,6 +162,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -322,9 +327,18 @@ def main():
                          f"region {name}: placed density {100 * density:.1f}% of {free:.0f} um2")
 
     # Scan
-    plain = [c["name"] for c in placed["components"] if c["master"].startswith(("DFFHQN", "DFFHQx", "DFFL"))]
-    scan = {c["name"].replace("\\", "") for c in placed["components"] if c["master"].startswith("SDFH")}
-    synchronizers = [c for c in placed["components"] if c["master"].startswith("DFFASRHQN")]
+    flops = [c for c in placed["components"] if c["master"].startswith(("DFF", "SDF"))]
+    spares = sorted(c["name"] for c in flops if c["name"].startswith(SPARE_PREFIX))
+    flops = [c for c in flops if not c["name"].startswith(SPARE_PREFIX)]
+    report.note(f"{len(spares)} spare flops left out of the scan checks")
+    if args.excluded:
+        os.makedirs(os.path.dirname(args.excluded) or ".", exist_ok=True)
+        with open(args.excluded, "w") as file:
+            file.write(f"# spare flops left out by scripts/floorplan_check.py, {args.placed}\n")
+            file.writelines(name + "\n" for name in spares)
+    plain = [c["name"] for c in flops if c["master"].startswith(("DFFHQN", "DFFHQx", "DFFL"))]
+    scan = {c["name"].replace("\\", "") for c in flops if c["master"].startswith("SDFH")}
+    synchronizers = [c for c in flops if c["master"].startswith("DFFASRHQN")]
     report.check(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops, "
                                      f"{len(synchronizers)} reset synchronizer flops")
     chains = {}
@@ -348,6 +362,9 @@ def main():
                  f"chain {pclk_chain} holds the pclk flops and the others the clk flops")
     report.check(len(members) == len(set(members)) and set(members) == scan,
                  f"each of the {len(scan)} scan flops is in exactly one chain")
+    chained_spares = [name for name in members if name.startswith(SPARE_PREFIX)]
+    report.check(not chained_spares, f"{len(chained_spares)} spare flops in a chain"
+                 + (f", first {chained_spares[0]}" if chained_spares else ""))
 
     # Output
     text = "\n".join(report.lines) + f"\n{report.failures} failed\n"

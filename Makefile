@@ -84,7 +84,7 @@ floorplan: $(BUILD)/floorplan/cte.odb
 # -----------------------------------------------------------------------------
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl flow/spares.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/place/cte.odb: $(BUILD)/place/inputs.sha
 	SECONDS=0; $(call layout_run,flow/place.tcl,$(@D)/place.log,FLOW_OUT=$(@D) FLOW_FLOORPLAN_DB=$(BUILD)/floorplan/cte.odb FLOW_SDC=$(FUNC_SDC)); \

@@ -115,6 +115,8 @@ set strap_location [list [expr {[$strap_pin xMin] / double($units)}] \
 insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $port_buffer \
   -location $strap_location -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+source flow/spares.tcl
+
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------

@@ -99,6 +99,27 @@ set port_buffer     BUFx4f_ASAP7_75t_R
 set slack_gate_ps   -45
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# A grid point that falls on a macro or its halo moves to the nearest row
+# area where a whole cluster fits.
+set spare_columns       8
+set spare_rows          4
+set spare_reach         40.0
+set spare_cluster_width 2.2
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_kinds {
+  sdfh   SDFHx1_ASAP7_75t_R   2
+  nand2  NAND2x1_ASAP7_75t_R  2
+  nor2   NOR2x1_ASAP7_75t_R   2
+  inv    INVx1_ASAP7_75t_R    2
+  buf    BUFx2_ASAP7_75t_R    2
+  aoi22  AOI22x1_ASAP7_75t_R  1
+  oai22  OAI22x1_ASAP7_75t_R  1
+}
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 

@@ -67,6 +67,29 @@ check-clock-slew:
 	  --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
 
 # -----------------------------------------------------------------------------
+# Spare cells of the final layout
+# -----------------------------------------------------------------------------
+
+# The floorplan, placed timing, clock-gating and scan shift checks each leave
+# out the spare flops and list them, so those runs come first. The timing
+# lists are those of the placed design.
+SPARES_DEF      ?= build/flow/final/cte.def
+SPARES_NETLIST  ?= build/flow/final/cte.v
+SPARES_PLAN     ?= build/flow/place/spare_cells.txt
+SPARES_TIMING   := $(foreach mode,func shift mbist,build/flow/timing/timing_$(mode).txt)
+SPARES_EXCLUDED  = floorplan=build/flow/place/excluded_spares.txt \
+                   $(foreach mode,func shift mbist,timing_$(mode)=build/flow/timing/excluded_spares_$(mode).txt) \
+                   gating=$(CHECKS)/excluded_spares_gating.txt scan_shift=$(CHECKS)/excluded_spares_scan.txt
+SPARES_CHECK     = python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
+                   --plan $(SPARES_PLAN) --settings flow/settings.tcl --platform $(CHECK_PLATFORM)
+
+.PHONY: check-spares
+checks: check-spares
+
+check-spares: check-floorplan check-gating check-scan-shift $(SPARES_TIMING)
+	$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) --report $(CHECKS)/spares.txt
+
+# -----------------------------------------------------------------------------
 # Failing runs on faulty inputs
 # -----------------------------------------------------------------------------
 

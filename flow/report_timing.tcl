@@ -10,7 +10,11 @@ set_thread_count $thread_count
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $::env(FLOW_PLACED_DB)
+if {[info exists ::env(FLOW_PLACED_DEF)]} {
+  read_def $::env(FLOW_PLACED_DEF)
+} else {
+  read_db $::env(FLOW_PLACED_DB)
+}
 read_sdc constraints/cte_$mode.sdc
 
 source $platform_dir/setRC.tcl

@@ -135,3 +135,41 @@ check-failing-runs:
 	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --constraints $(BAD)/constraints \
 	  --jobs $(THREADS) --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,clock-path limit set to 40 ps)
 	grep -q '^FAIL clock_slew: .* pins over$$' $(BAD)/clock_slew.txt
+	@test -s $(CHECKS)/spares.txt || { echo "no spare report in $(CHECKS): run make check-spares first"; exit 1; }
+	sed 's/\bspare_r0c0_sdfh_1\b/lost_r0c0_sdfh_1/g' $(BUILD)/place/cte.def > $(BAD)/spare_renamed.def
+	sed 's/\bspare_r0c0_sdfh_1\b/lost_r0c0_sdfh_1/g' $(CHECK_NETLIST) > $(BAD)/spare_renamed.v
+	grep -q lost_r0c0_sdfh_1 $(BAD)/spare_renamed.def && grep -q lost_r0c0_sdfh_1 $(BAD)/spare_renamed.v
+	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BAD)/spare_renamed.def \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
+	  --settings flow/settings.tcl --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/floorplan_spare.txt,spare flop without its prefix in the placed DEF)
+	grep -q '^FAIL each of the .* scan flops is in exactly one chain' $(BAD)/floorplan_spare.txt
+	mkdir -p $(BAD)/timing
+	$(call expect_failure,$(call layout_run,flow/report_timing.tcl,$(BAD)/timing/timing_func.log,FLOW_OUT=$(BAD)/timing \
+	  FLOW_MODE=func FLOW_PLACED_DEF=$(BAD)/spare_renamed.def),spare flop without its prefix in placed timing)
+	grep -q '^  lost_r0c0_sdfh_1/CLK' $(BAD)/timing/check_setup_func.rpt
+	grep -q '^check_setup is not clean' $(BAD)/timing/timing_func.log
+	$(call expect_failure,python3 scripts/check_clock_gating.py --netlist $(BAD)/spare_renamed.v \
+	  --platform $(CHECK_PLATFORM) --report $(BAD)/clock_gating_spare.txt,spare flop without its prefix in clock gating)
+	grep -q 'TIELO' $(BAD)/clock_gating_spare.txt
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(BAD)/spare_renamed.v \
+	  --chains $(CHECK_CHAINS) --platform $(CHECK_PLATFORM) --work $(BAD)/scan_spare \
+	  --report $(BAD)/scan_shift_spare.txt,spare flop without its prefix in scan shift)
+	grep -q '^FAIL scan_shift: 1 scan flops outside every chain' $(BAD)/scan_shift_spare.txt
+	$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) --report $(BAD)/spares_good.txt
+	{ cat $(CHECKS)/excluded_spares_gating.txt; awk 'NR == 2 { print $$1 }' $(CHECK_CHAINS); } > $(BAD)/excluded_extra.txt
+	$(call expect_failure,$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	  --excluded gating_extra=$(BAD)/excluded_extra.txt --report $(BAD)/spares_excluded.txt,a functional flop left out)
+	grep -q '^problem: gating_extra left out 65 instances' $(BAD)/spares_excluded.txt
+	sed '/ spare_r0c0_nand2_1 (/s/\.A(tie_spare_r0c0_low)/.A(scan_en)/' $(SPARES_NETLIST) > $(BAD)/spare_untied.v
+	$(call expect_failure,$(SPARES_CHECK) --netlist $(BAD)/spare_untied.v $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	  --report $(BAD)/spares_untied.txt,spare NAND2 input on scan_en)
+	grep -q '^problem: 1 spare inputs are not on a tie cell, first spare_r0c0_nand2_1/A' $(BAD)/spares_untied.txt
+	sed -E 's/^(    - spare_r0c0_nand2_1 \S+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 60542 24840 )/' $(SPARES_DEF) > $(BAD)/spare_moved.def
+	$(call expect_failure,$(SPARES_CHECK) --def $(BAD)/spare_moved.def $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	  --report $(BAD)/spares_moved.txt,spare NAND2 moved 35 um east)
+	grep -q '^problem: spare_r0c0_nand2_1 lies .* um from its cluster point' $(BAD)/spares_moved.txt
+	sed 's/^set spare_reach .*/set spare_reach         20.0/' flow/settings.tcl > $(BAD)/settings_reach.tcl
+	$(call expect_failure,$(SPARES_CHECK) --settings $(BAD)/settings_reach.tcl $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	  --report $(BAD)/spares_reach.txt,reach of a cluster set to 20 um)
+	grep -q '^problem: .* from the farthest cell of its nearest cluster (at most 20)' $(BAD)/spares_reach.txt

@@ -20,6 +20,7 @@ HANDOFF_CHECKS  := $(HANDOFF)/cte_constraints_check.txt $(HANDOFF)/cte_timing_mo
 HANDOFF_FILES   := $(HANDOFF)/cte.gds $(HANDOFF)/cte.v $(HANDOFF)/cte.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).lib $(HANDOFF)/cte_$(corner).spef) \
                    $(HANDOFF_SDC) $(HANDOFF)/cte_pins.txt $(HANDOFF_POWER) $(HANDOFF_CHECKS)
+HANDOFF_FILES   += $(HANDOFF)/cte_spare_cells.txt
 
 # The reports name the layout and sign-off run that they come from, as in
 # make handoff HANDOFF_RUN="R008, sign-off S006".
@@ -118,6 +119,16 @@ made_by.cte_pins.txt := python3 scripts/pin_order.py --def $(HANDOFF_FINAL)/cte.
 $(HANDOFF)/cte_pins.txt: $(HANDOFF_FINAL)/cte.odb scripts/pin_order.py
 	mkdir -p $(@D)
 	$(made_by.cte_pins.txt) --out $@
+	$(call handoff_check,$@)
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+made_by.cte_spare_cells.txt := python3 scripts/check_spares.py --write-list (spare cells of the final DEF)
+$(HANDOFF)/cte_spare_cells.txt: $(HANDOFF_FINAL)/cte.odb scripts/check_spares.py
+	mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $(HANDOFF_FINAL)/cte.def --platform $(CHECK_PLATFORM) --write-list $@
 	$(call handoff_check,$@)
 
 # -----------------------------------------------------------------------------

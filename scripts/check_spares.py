@@ -152,7 +152,7 @@ def write_list(arguments):
     if lacking:
         raise common.CheckError(f"no tie cell tie_spare_{lacking[0]} in {arguments.def_path}")
     with open(arguments.write_list, "w") as out:
-        out.write(f"# spare cells of cte from {arguments.def_path}, written by scripts/check_spares.py\n")
+        out.write(f"# spare cells of cte from {arguments.def_path}, written by scripts/check_spares.py --write-list\n")
         out.write("# cluster centre and lower left corner of each cell in um, tie cell of the cluster\n")
         for name in sorted(clusters, key=lambda key: [int(part) for part in re.findall(r"\d+", key)]):
             members = sorted(clusters[name], key=lambda component: component["name"])

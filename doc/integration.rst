@@ -356,6 +356,8 @@ File                           Contents and source
 ``cte_constraints_check.txt``  standalone against committed constraints
 ``cte_timing_models.txt``      models against the layout (section 8.1)
 ``cte_abstract_check.txt``     LEF against DEF and GDS (section 8.3)
+``cte_spare_cells.txt``        spare cells by cluster with master and
+                               location, from the final DEF (section 12)
 ``handoff.txt``                manifest
 ============================== ===============================================
 
@@ -415,3 +417,61 @@ idle      1.658 mW  0.000 mW  1.658 mW  6.1%     0.83%    0.88%
 partial   6.786 mW  0.504 mW  7.290 mW  24.9%    0.85%    0.91%
 full      27.252 mW 2.428 mW  29.680 mW 100%     2.12%    2.13%
 ========= ========= ========= ========= ======== ======== ========
+
+12 Spare cells
+==============
+
+The block carries spare cells so that a later change can be made in metal
+only. They stand in 32 clusters on a grid of 8 columns by 4 rows over the
+core, 42.046 um apart from west to east and 41.985 um from south to north,
+with the outer points half a pitch inside the core edge. A cell therefore
+lies at most 29.7 um, half the diagonal of one grid step, from a grid point.
+Eight grid points fall on the fragment buffer banks and move to the nearest
+row area where a whole cluster fits, which is the pin channel beside the
+bank, 13.0 to 15.4 um away. The cells are placed after global placement and
+legalized with the rest of the design.
+
+Each cluster holds the cells in the next table, 12 spares and one tie cell.
+
+======================== ===== ============================================
+Cell                     Count Kind in the instance name
+======================== ===== ============================================
+``SDFHx1_ASAP7_75t_R``   2     ``sdfh``, scan flop with ``QN`` only
+``NAND2x1_ASAP7_75t_R``  2     ``nand2``
+``NOR2x1_ASAP7_75t_R``   2     ``nor2``
+``INVx1_ASAP7_75t_R``    2     ``inv``
+``BUFx2_ASAP7_75t_R``    2     ``buf``
+``AOI22x1_ASAP7_75t_R``  1     ``aoi22``
+``OAI22x1_ASAP7_75t_R``  1     ``oai22``
+``TIELOx1_ASAP7_75t_R``  1     tie cell ``tie_spare_<cluster>``
+======================== ===== ============================================
+
+The kit has no multiplexer cell, so a change builds one from the AOI22 and
+an inverter. A spare is named ``spare_<cluster>_<kind>_<number>``, where the
+cluster is ``r<row>c<column>`` counted from the south-west corner, as in
+``spare_r2c3_nand2_1``. A script finds every spare by the prefix
+``spare_`` and a cluster by ``spare_r2c3_``. Every input of a spare, the
+clock, scan input and scan enable of the flops among them, is on the net
+``tie_spare_<cluster>_low`` of the cluster's tie cell, and every output is
+open. The gates, tie cells and tie nets are kept from repair. The flops are
+not, because the clock tree builder stops at a kept flop. A change takes the
+inputs of a spare off the tie net before it wires them.
+
+The spare check (``make check-spares``) reads the final DEF and netlist and
+holds the spares to the rules below:
+
+* the cluster points are the grid points above, or the nearest row area
+  where a cluster fits, within 0.6 um;
+* every spare lies within 3 um of its cluster point;
+* every placed standard cell other than filler and decap lies within 40 um
+  of every spare of some cluster;
+* the spares are 0.4% to 0.7% of the placed cells other than spares, filler
+  and decap;
+* every spare input is driven by a tie cell and every output is open;
+* the spare flops are exactly the instances that the scan and timing checks
+  leave out (*Kowmung-CTE block specification*, section 6).
+
+On a trial layout of this change, routed through the final stage but not
+signed off, it read 384 spares, 0.50% of 77,231 cells, a worst distance of
+30.5 um (an end cap at the east core edge) and a worst move of 1.33 um from
+a cluster point.

@@ -497,6 +497,18 @@ synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable. The memory BIST is RTL (``cte_mbist``). It runs March C- on all ten
 macros in parallel at the ``clk`` period and is started and read over APB.
 
+The spare cells placed for metal-only changes include two scan flops in each
+cluster (*Kowmung-CTE integration notes*, section 12). Their clock, data,
+scan input and scan enable are tied low and their output is open, so they
+are in no chain, behind no clock gate and on no timed path. They are left out
+of the flop counts of this section and of section 5. The floorplan check, the
+placed timing check, the clock-gating check and the scan shift check leave
+out exactly the instances whose names begin with ``spare_``, print their
+number and write their names to a list. The spare check
+(``scripts/check_spares.py``) fails unless each of these lists equals the
+spare flops of the placement. A spare flop that a change puts to use must be
+given a clock from its tree and a place in a chain by the same change.
+
 7 Floorplan
 ===========
 

@@ -85,7 +85,7 @@ floorplan: $(BUILD)/floorplan/cte.odb
 # -----------------------------------------------------------------------------
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl flow/spares.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/place/cte.odb: $(BUILD)/place/inputs.sha
 	SECONDS=0; $(call layout_run,flow/place.tcl,$(@D)/place.log,FLOW_OUT=$(@D) FLOW_FLOORPLAN_DB=$(BUILD)/floorplan/cte.odb FLOW_SDC=$(FUNC_SDC)); \
@@ -211,7 +211,7 @@ check-floorplan: $(BUILD)/place/cte.odb
 	python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 \
-	  --report $(BUILD)/place/floorplan_check.txt
+	  --report $(BUILD)/place/floorplan_check.txt --excluded $(BUILD)/place/excluded_spares.txt
 
 $(BUILD)/equiv.sha: $(BUILD)/synth/ref.v $(BUILD)/place/cte.odb FORCE
 	$(call content_stamp,$@,$(BUILD)/synth/ref.v $(BUILD)/place/cte.v $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))

@@ -97,11 +97,20 @@ estimate_parasitics -global_routing
 # Reports
 # -----------------------------------------------------------------------------
 
-proc congestion_markers {file_name} {
+# The router marks gcells that are full as well as those over capacity. Only
+# the second kind is an overflow; full gcells are counted apart.
+proc congestion_markers {file_name kind} {
   if {![file exists $file_name]} { return 0 }
   set file [open $file_name]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
   close $file
+  if {[regexp -all -line {^violation type:} $text] != [regexp -all -line {capacity:\d+ usage:\d+} $text]} {
+    error "$file_name: a congestion marker without capacity and usage"
+  }
+  set count 0
+  foreach {- capacity usage} [regexp -all -inline -line {capacity:(\d+) usage:(\d+)} $text] {
+    if {($kind eq "over" && $usage > $capacity) || ($kind eq "full" && $usage == $capacity)} { incr count }
+  }
   return $count
 }
 
@@ -115,11 +124,12 @@ report_wire_length -net * -global_route -summary > $out/wire_length.rpt
 set summary [open $out/groute.txt w]
 puts $summary [format "first_setup_slack_ps %.1f" $first_setup]
 puts $summary [format "first_hold_slack_ps  %.1f" $first_hold]
-puts $summary [format "first_overflow_gcells %d" [congestion_markers $out/congestion_first.rpt]]
+puts $summary [format "first_overflow_gcells %d" [congestion_markers $out/congestion_first.rpt over]]
 puts $summary [format "setup_slack_ps       %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps         %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_slack_ps        %.1f" [sta::worst_slack -min]]
-puts $summary [format "overflow_gcells      %d" [congestion_markers $out/congestion.rpt]]
+puts $summary [format "overflow_gcells      %d" [congestion_markers $out/congestion.rpt over]]
+puts $summary [format "full_gcells          %d" [congestion_markers $out/congestion.rpt full]]
 puts $summary [format "shift_first_hold_ps  %.1f %.1f" $shift_first_hold_slow $shift_first_hold_fast]
 puts $summary [format "shift_hold_ps        %.1f %.1f" $shift_hold_slow $shift_hold_fast]
 close $summary

@@ -56,10 +56,10 @@ set_dont_touch [get_cells -hierarchical *u_bypass]
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Register groups with a common enable get a level 3 gate of the wrapper's
-# cell. Each gate takes up to 32 registers, where the cell's drive alone
+# cell. Each gate takes up to 64 registers, where the cell's drive alone
 # split a 128-bit register into 22 gates on one enable, each clock pin
 # loading the tree above in every cycle.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 32
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 64
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -38,7 +38,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all test synth floorplan place timing check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
+.PHONY: all picture test synth floorplan place timing check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -186,6 +186,13 @@ $(BUILD)/final/cte.gds: $(BUILD)/final/cte.odb scripts/gds_merge.py
 	  $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(@D)/gds.log 2>&1 \
 	  || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }; \
 	  echo "GDS merge $$SECONDS s" | tee $(@D)/gds_time.txt
+
+# Picture of the final layout: spare cells red, leaf clock gates blue
+picture: $(BUILD)/final/cte.odb scripts/layout_picture.py
+	sed -n 's/^ *- \(spare_[^ ]*\) .*/\1/p' $(BUILD)/final/cte.def > $(BUILD)/final/picture_spares.txt
+	awk 'NR > 1 { print $$1 }' $(BUILD)/cts/leaf_gates.txt > $(BUILD)/final/picture_leaf_gates.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/cte.def $(BUILD)/final/cte_layout.png \
+	  $(BUILD)/final/picture_spares.txt $(BUILD)/final/picture_leaf_gates.txt
 
 final: $(BUILD)/final/cte.odb
 gds: $(BUILD)/final/cte.gds

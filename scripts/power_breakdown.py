@@ -20,6 +20,7 @@ NAME = "power_breakdown"
 CLOCK_PERIOD_NS = 0.909
 DIRECTIONS = ("encap", "decap", "clk", "pclk")
 ROOT_GATES = {"u_gate_encap.u_icg": "encap", "u_gate_decap.u_icg": "decap"}
+SPARE_PREFIX = "spare_"
 UNIT_GATE = re.compile(r"u_gate_\w+\.u_icg$")
 GATE_CELL = re.compile(r"ICGx\w*_ASAP7_75t_\w+$")
 BUFFER_CELL = re.compile(r"(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
@@ -149,7 +150,9 @@ class ClockTree:
         for name, (master, pins) in netlist.instances.items():
             if GATE_CELL.match(master) and name not in self.gates:
                 raise common.CheckError(f"clock gate {name} is not reached from a clock port")
-            if common.flop_masters(master) and name not in self.registers:
+            # Spare flops have their clock pin tied low until a metal change
+            # uses them, so they are no part of the tree.
+            if common.flop_masters(master) and name not in self.registers and not name.startswith(SPARE_PREFIX):
                 raise common.CheckError(f"register {name} is not reached from a clock port")
 
         # children of each gate and sink counts

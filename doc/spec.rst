@@ -469,7 +469,7 @@ power analysis takes the macros' stated power scaled by these duties.
 At least 92% of flops lie behind clock gates in three levels. Level 1 is one
 root gate per direction (encap, decap). Level 2 is one gate per unit. Level 3
 gates each register group from its load enable and is inferred by synthesis
-from enable-coded registers, at most 32 registers to a gate. The flops
+from enable-coded registers, at most 64 registers to a gate. The flops
 behind no gate are the gate enable flops, the synchronizers, the reset logic
 and the timeout tick. The registers of the control units lie behind no level
 1 or level 2 gate and have level 3 gates only. The gated share counts every
@@ -491,10 +491,13 @@ and of the macro clock buffers, and the wire that reaches them. Below a level
 3 gate the clock switches only in the cycles that the gate's enable selects.
 The network is therefore built to keep the first part small.
 
-* Synthesis gives each enable one gate for up to 32 registers. Release 1.1
+* Synthesis gives each enable one gate for up to 64 registers. Release 1.1
   split wide registers by the drive of the ICGx1 cell, so a 128-bit register
   took 22 gates on one enable, and 2,969 gates served 578 enables. Release
-  1.2 has 814 gates.
+  1.2 has 638 gates. A limit of 32 registers gave 814 gates (R020), and the
+  evenly spread partial load then read 40.1% of full load against 38.5% at
+  64 (R021), because the gate clock pins load the tree above them in every
+  cycle.
 * A level 3 gate whose registers lie within 25 um (half perimeter of their
   box) is a leaf of the tree. It is placed at the middle of its registers
   and drives them itself, so nothing below it switches while it is closed.
@@ -514,26 +517,30 @@ The network is therefore built to keep the first part small.
 The leaf gate sizes are listed in the next table.
 
 ============ ============ ==========================
-Sinks        Cell         Gates in release 1.2 (R020)
+Sinks        Cell         Gates in release 1.2 (R021)
 ============ ============ ==========================
 1 to 6       ICGx1        131 gates
-7 to 12      ICGx2        131 gates
-13 to 18     ICGx3        15 gates
-19 to 24     ICGx4        16 gates
-25 to 32     ICGx5        130 gates
+7 to 12      ICGx2        132 gates
+13 to 18     ICGx3        19 gates
+19 to 24     ICGx4        13 gates
+25 to 32     ICGx5        4 gates
 ============ ============ ==========================
 
-The effect is shown in the next table, from the own power check of the final
-layouts at full load (standard cells only, typical corner).
+The effect is shown in the next table, from the own power check and its
+breakdown on the final layouts (standard cells only, typical corner, mW).
 
 =================================== ================== ==================
-Figure                              Release 1.1 (R018) Release 1.2 (R020)
+Figure                              Release 1.1 (R018) Release 1.2 (R021)
 =================================== ================== ==================
-level 3 gates                       2,969              814
-clock buffers                       4,517              2,016
-clock group, mW                     15.83              7.76
-sequential and combinational, mW    11.43              11.64
-standard cells, mW                  27.25              19.40
+level 3 gates                       2,971              638
+clock buffers                       4,536              2,539
+full load: between level 2 and 3    8.85               3.79
+full load: level 3 gates            2.43               0.46
+full load: below level 3            3.26               2.15
+full load: clock, all places        21.02              12.91
+full load: standard cells           27.25              18.71
+evenly spread: between level 2, 3   6.05               2.59
+evenly spread: standard cells       12.09 (44.4%)      7.20 (38.5%)
 =================================== ================== ==================
 
 5.3 Power targets and budget
@@ -562,7 +569,7 @@ S014) to its own standard-cell figure, which read 0.1 mW above the own power
 check on R018 (27.35 against 27.25 mW), so the cells may take 23.2 mW by the
 own check. The evenly
 spread partial load may then take 40% of the measured full load, which is
-9.3 mW at that budget and 7.8 mW at R020's 19.40 mW. A lower full load makes
+9.3 mW at that budget and 7.5 mW at R021's 18.71 mW. A lower full load makes
 the ratio harder to meet, so the evenly spread window is judged against the
 figure measured in the same run.
 
@@ -578,8 +585,8 @@ flow repairs hold on global routes to 14 ps, and the input ports once more
 with 12 ps taken off their minimum input delay, because they are timed
 against the mean clock arrival at their registers, which routing moves. In
 release 1.0 the flow's 12 ps gave 10.4 ps in sign-off on register paths and
-3.0 ps on an APB input. R020 holds 8,675 hold buffers, which take 1.46 mW at
-full load.
+3.0 ps on an APB input. R021 holds 7,946 hold buffers, which take 1.04 mW at
+full load and 0.16 mW in the evenly spread window.
 
 6 Test
 ======
@@ -765,6 +772,17 @@ settle flag of the header sum (section 3.2). The flag corrects the checksum
 of the first frame after ``SRC_IP`` or ``TTL`` is changed while encap is idle,
 a defect that remains in release 1.0.
 
+9.3 Release 1.2
+---------------
+
+Release 1.2 has the function, registers and ``ID`` (0x43544502) of release
+1.1, whose patch is now part of the sources. It is laid out again from the
+RTL with the clock network of section 5.2, the hold repair of section 5.4
+and spare cells (section 6), within release 1.0's outline, pins and pin
+order. Software cannot tell releases 1.1 and 1.2 apart. Their layouts differ:
+R018 is release 1.1's, made by the ECO stage on release 1.0's routed
+database, and release 1.2's is named in the README.
+
 10 Own checks
 =============
 
@@ -776,14 +794,21 @@ listed in the next table with the section that gives each limit.
 Key               Check                                          Section
 ================= ============================================== =========
 ``utilization``   starting utilization                           7.1
-``slvt_share``    SLVT share of the standard cells               5
-``clock_gating``  gated flop share, three gate levels            5
-``power_idle``    idle power against full load                   5
-``power_partial`` partial-load power against full load, with     5
+``slvt_share``    SLVT share of the standard cells               5.3
+``clock_gating``  gated flop share, three gate levels            5.1
+``power_idle``    idle power against full load                   5.3
+``power_partial`` partial-load power against full load, with     5.3
                   gaps and spread evenly
 ``sram_enable``   no macro enabled in a cycle without an access  4
 ``scan_shift``    a shift through every chain                    6
 ``reset_xprop``   no control output unknown after reset          2.3
 ``clock_slew``    at most 60 ps at every clock-tree pin, at SS,   2.4
                   TT and FF in every mode, on extracted wires
+``clock_sinks``   no clock buffer or gate without a register or  5.2
+                  macro below it
+``pins``          outline, pins and pin order of release 1.0     7.1
+``spares``        spare clusters on their grid, every cell       6
+                  within 40 um of one, inputs tied, outputs
+                  open, the exclusions of other checks equal to
+                  the spares
 ================= ============================================== =========

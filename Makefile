@@ -265,7 +265,7 @@ signoff: signoff-layout check-floorplan equiv-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
+	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
 	exit $$status
 
 clean:

@@ -408,6 +408,49 @@ for {set pass 0} {$pass < 3} {incr pass} {
 close $swapped
 
 # -----------------------------------------------------------------------------
+# Clock buffer drive
+# -----------------------------------------------------------------------------
+
+# The builder aims its slew at the registers. A buffer that drives level 3
+# gate clock pins (2.2 fF each) over a long wire leaves those inputs slower,
+# and routing added the rest: R021 read 69.8 ps at SS on a tree buffer input
+# and 65.9 ps on gate clock pins. Each tree input over clock_input_slew_ps at
+# SS on placement wires gets the next size of the buffer or gate driving it.
+proc faster_buffer {cell} {
+  set sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  set index [lsearch $sizes [lindex [split $cell _] 0]]
+  set next [lindex $sizes [expr {$index + 1}]]
+  if {$index < 0 || $next eq ""} { return "" }
+  return [regsub {^[^_]+} $cell $next]
+}
+
+set tree_inputs [concat \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] \
+  [get_pins -of_objects [get_cells -hierarchical clkbuf_*] -filter "direction == input"]]
+set upsized [open $out/buffer_drive.txt w]
+puts $upsized [format "%-36s %-22s %-22s %12s" driver cell new_cell slow_slew_ps]
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set slow {}
+  dict for {pin slew} [clock_pin_slews slow $tree_inputs] {
+    if {$slew <= $clock_input_slew_ps} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $slow $name] || [dict get $slow $name] < $slew} { dict set slow $name $slew }
+  }
+  dict for {name slew} $slow {
+    set cell [get_cells $name]
+    set ref [get_property $cell ref_name]
+    set faster [expr {[string match ICG* $ref] ? [faster_gate $ref] : [faster_buffer $ref]}]
+    puts $upsized [format "%-36s %-22s %-22s %12.1f" $name $ref [expr {$faster eq "" ? "-" : $faster}] $slew]
+    if {$faster ne ""} { replace_cell $cell $faster }
+  }
+}
+close $upsized
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Repair after the tree
 # -----------------------------------------------------------------------------
 

@@ -136,6 +136,7 @@ set pclk_delay_buffer  BUFx4f_ASAP7_75t_R
 set pclk_leg_reach     50
 set pclk_leg_buffer    BUFx16f_ASAP7_75t_SL
 set clock_gate_slew_ps 54
+set clock_input_slew_ps 45
 set pclk_balance_ps    15
 set leaf_gate_span     25
 set leaf_gate_sizes    {6 ICGx1_ASAP7_75t_R 12 ICGx2_ASAP7_75t_R 18 ICGx3_ASAP7_75t_R 24 ICGx4_ASAP7_75t_R 32 ICGx5_ASAP7_75t_R}

@@ -78,7 +78,7 @@ check-pins:
 
 check-clock-sinks:
 	python3 scripts/check_clock_sinks.py --netlist $(CHECK_ROUTED_NETLIST) --platform $(CHECK_PLATFORM) \
-	  --report $(CHECKS)/clock_sinks.txt
+	  --report $(CHECKS)/clock_sinks.txt --excluded $(CHECKS)/excluded_spares_sinks.txt
 
 # -----------------------------------------------------------------------------
 # Spare cells of the final layout
@@ -93,14 +93,15 @@ SPARES_PLAN     ?= build/flow/place/spare_cells.txt
 SPARES_TIMING   := $(foreach mode,func shift mbist,build/flow/timing/timing_$(mode).txt)
 SPARES_EXCLUDED  = floorplan=build/flow/place/excluded_spares.txt \
                    $(foreach mode,func shift mbist,timing_$(mode)=build/flow/timing/excluded_spares_$(mode).txt) \
-                   gating=$(CHECKS)/excluded_spares_gating.txt scan_shift=$(CHECKS)/excluded_spares_scan.txt
+                   gating=$(CHECKS)/excluded_spares_gating.txt scan_shift=$(CHECKS)/excluded_spares_scan.txt \
+                   clock_sinks=$(CHECKS)/excluded_spares_sinks.txt
 SPARES_CHECK     = python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
                    --plan $(SPARES_PLAN) --settings flow/settings.tcl --platform $(CHECK_PLATFORM)
 
 .PHONY: check-spares
 checks: check-spares
 
-check-spares: check-floorplan check-gating check-scan-shift $(SPARES_TIMING)
+check-spares: check-floorplan check-gating check-scan-shift check-clock-sinks $(SPARES_TIMING)
 	$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) --report $(CHECKS)/spares.txt
 
 # -----------------------------------------------------------------------------

@@ -5,12 +5,14 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
 import check_common as common
 
 NAME = "clock_sinks"
+SPARE_PREFIX = "spare_"
 ROOTS = ("clk", "pclk")
 
 GATE_CELL = re.compile(r"ICGx\w*_ASAP7_75t_\w+$")
@@ -185,7 +187,15 @@ def check(arguments):
     off_tree = sorted(name for name, (master, _) in netlist.instances.items()
                       if name not in tree.cells
                       and (GATE_CELL.match(master) or (PASS_CELL.match(master) and name.startswith("clkbuf_"))))
-    unclocked = sorted((registers | macros) - set(tree.registers) - set(tree.macros))
+    # Spare flops have their clock pin tied low until a metal change uses
+    # them, so they are left out by their fixed prefix and listed.
+    spares = sorted(name for name in registers if name.startswith(SPARE_PREFIX))
+    unclocked = sorted((registers | macros) - set(tree.registers) - set(tree.macros) - set(spares))
+    if arguments.excluded:
+        os.makedirs(os.path.dirname(arguments.excluded) or ".", exist_ok=True)
+        with open(arguments.excluded, "w") as out:
+            out.write(f"# spare flops left out by scripts/check_clock_sinks.py, {arguments.netlist}\n")
+            out.writelines(name + "\n" for name in spares)
 
     problems = []
     for name in no_load:
@@ -229,7 +239,7 @@ def check(arguments):
 
     lines = [f"problem: {problem}" for problem in problems] + ([""] if problems else []) + lines
     figure = (f"{len(tree.cells)} clock cells, {len(no_load)} without load, {len(no_sink)} without a sink below, "
-              f"{len(off_tree)} off the tree, {len(unclocked)} clock pins unreached")
+              f"{len(off_tree)} off the tree, {len(unclocked)} clock pins unreached, {len(spares)} spare flops left out")
     return common.finish(NAME, not problems, figure, arguments.report, lines)
 
 
@@ -238,6 +248,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

@@ -93,6 +93,10 @@ puts "stream output registers held under their pins: $index"
 # Global placement and scan chains
 # -----------------------------------------------------------------------------
 
+# The register readback multiplexer (about 70 AO32 cells) packs beside the
+# APB pins and left one gcell there over capacity after hold repair (R022),
+# so its cells keep a site free on each side.
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_placement -timing_driven -density $place_density
 foreach entry $boundary { [lindex $entry 0] setPlacementStatus PLACED }
 

@@ -95,6 +95,7 @@ set pclk_chain      15
 # -----------------------------------------------------------------------------
 
 set place_density   0.45
+set padded_masters  {AO32x1_ASAP7_75t_R}
 set port_buffer     BUFx4f_ASAP7_75t_R
 set slack_gate_ps   -45
 

@@ -18,7 +18,9 @@ by ``make handoff`` into ``build/flow/handoff/`` from the final layout in
 (section 9). Every figure below names the layout and sign-off run that it
 comes from: the layout R013 and its sign-off run S007 (*Kowmung-CTE runs*,
 record of R013 and S007). The release run S008 of release 1.0 rebuilt the
-same layout from a clean clone and gave the same figures and views.
+same layout from a clean clone and gave the same figures and views. Release
+1.2 is laid out again; section 13 gives what differs for it, from its
+release run S019 on the layout R023.
 
 2 Pins
 ======
@@ -475,3 +477,38 @@ On a trial layout of this change, routed through the final stage but not
 signed off, it read 384 spares, 0.50% of 77,231 cells, a worst distance of
 30.5 um (an end cap at the east core edge) and a worst move of 1.33 um from
 a cluster point.
+
+13 Release 1.2
+==============
+
+Release 1.2 has release 1.1's function and registers, laid out again from
+the RTL within release 1.0's outline, pins and pin order, so sections 1 to
+4, 5.1 and 6 stand. Its views are written by ``make handoff`` into
+``build/flow/handoff/`` from the layout R023 and sign-off S019
+(*Kowmung-CTE runs*, record of R019 to R023). What differs from the
+figures above is listed below.
+
+* Scan chains 0 to 14 hold 1,245 or 1,246 ``clk`` flops and chain 15 the
+  90 ``pclk`` flops. The 64 spare flops are in no chain (section 12).
+* The clock tree has one register group gate for up to 64 registers of one
+  enable, and gates whose registers lie within 25 um drive them without a
+  tree below (*Kowmung-CTE block specification*, section 5.2). Sign-off
+  reads 121.4 ps of clock skew and 37.3 ps of clock-pin slew at
+  TT; the own clock-tree check reads 52.5 ps at SS over every tree pin.
+* Hold at FF is +9.5 ps in every mode, setup at SS +57.5 ps.
+* The power and IR drop of the three workloads are given in the next table
+  (``make handoff`` on R023 after S019). SRAM power is an estimate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.363 mW  0.000 mW  1.363 mW  6.9%     0.74%    0.80%
+partial   4.873 mW  0.504 mW  5.377 mW  24.8%    0.79%    0.82%
+full      19.688 mW 2.428 mW  22.116 mW 100%     1.78%    1.83%
+========= ========= ========= ========= ======== ======== ========
+
+At full load sign-off reads 22.40 mW with 2.66 mW of SRAM estimate and
+an IR drop of 1.88% on ``VDD`` and 1.91% on ``VSS``, so the block
+takes 2.35% of the 3% at 1.25 times full-load power and leaves the
+chip 0.62%. The partial load spread evenly over every cycle reads
+39.8% of full load.

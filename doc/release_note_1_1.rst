@@ -129,7 +129,9 @@ below are open or thin.
 * Hold at FF is +11.4 ps, 1.4 ps above the ECO's goal.
 * The mutant draw has mutants in the two changed modules but none in the
   changed lines; the bench's run ``dscp`` failed on each of eight wrong
-  copies of the patched RTL, which are not kept.
+  copies of the patched RTL, which were not kept then. They were written
+  again as sign-off faults (eight patches in ``tests/cases/faults/``) after the
+  release, and each fails the bench.
 * Software must change ``SRC_MAC``, ``SRC_IP``, ``UDP_PORT``, ``TTL`` and
   ``NEXTHOP`` only while encap is idle (*Kowmung-CTE interface*, section
   5.2). The DSCP map may change at any time.

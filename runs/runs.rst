@@ -36,6 +36,11 @@ R015 06bc4e3 ECO, GDS  +46.2    0        +11.4     n/a      0   56,489 core eco_
 R016 bc429cd ECO, GDS  +46.2    0        +11.3     n/a      0   56,489 core eco_release_1_1
 R017 8b26d4a ECO, GDS  +46.2    0        +11.3     n/a      0   56,489 core eco_release_1_1
 R018 49b0173 ECO, GDS  +46.0    0        +11.5     n/a      0   56,489 core eco_release_1_1
+R019 4d185eb GDS       +36.6    0        +20.2     1        0   56,489 core release_1_2
+R020 c78f267 GDS       +105.6   0        +12.1     0        0   56,489 core release_1_2
+R021 87c92dc GDS       +43.0    0        +12.4     0        0   56,489 core release_1_2
+R022 8e359ff groute    +56.5    0        +13.3     1        n/a 56,489 core release_1_2
+R023 a145653 GDS       +57.5    0        +9.5      0        0   56,489 core release_1_2
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -71,4 +76,17 @@ S012 bc429cd R016   SIGNOFF PASS  cte-eco, same make signoff as S011, own    eco
 S013 8b26d4a R017   stopped       cte-eco, stopped for R018                 eco_release_1_1
 S014 49b0173 R018   SIGNOFF PASS  cte-eco, release 1.1, clean clone, own     eco_release_1_1
                                   checks all pass
+S015 9b40070 R013,  stopped       export of release 1.1 (2870ccc): cte      release_1_2
+             R018                 passed; own power check without
+                                  FLOW_HOME; cte-eco gate simulation timed
+                                  out at 40 jobs on 15 cores
+S016 c2924d1 R013   SIGNOFF PASS  cte of the export of release 1.1, as      release_1_2
+                                  S011; own checks all pass
+S017 c2924d1 R018   SIGNOFF PASS  cte-eco of the same export, as S014; own  release_1_2
+                                  checks all pass
+S018 6521993 R021   SIGNOFF PASS  own check clock_slew 69.8 ps at SS (21    release_1_2
+                                  pins); clock sink check on spare flops
+S019 a145653 R023   SIGNOFF FAIL  goals: hold at FF +9.5 ps against the     release_1_2
+                                  release's 10 ps (now listed); own checks
+                                  all pass
 ==== ======= ====== ============= ========================================= ===============

@@ -38,7 +38,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all picture test synth floorplan place timing check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
+.PHONY: all picture test synth floorplan place timing route hold final check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -157,6 +157,21 @@ $(BUILD)/route/cte.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/cte.odb
 
 # -----------------------------------------------------------------------------
+# Hold ECO on the extracted routed database
+# -----------------------------------------------------------------------------
+
+$(BUILD)/hold/inputs.sha: $(BUILD)/route/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/route/cte.def $(ALL_SDC) $(LATE_TCL) flow/hold_eco.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/hold/cte.odb: $(BUILD)/hold/inputs.sha
+	mkdir -p $(@D)
+	SECONDS=0; $(call layout_run,flow/hold_eco.tcl,$(@D)/hold_eco.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/route/cte.odb); \
+	  echo "hold ECO $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/hold_eco.txt
+
+hold: $(BUILD)/hold/cte.odb
+
+# -----------------------------------------------------------------------------
 # Final database, netlist, routed timing and GDS
 # -----------------------------------------------------------------------------
 
@@ -166,12 +181,12 @@ GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/route/cte.def $(LATE_TCL) flow/finish.tcl tools/tools.mk,$(TOOL_VERSIONS))
+$(BUILD)/final/inputs.sha: $(BUILD)/hold/cte.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/hold/cte.def $(LATE_TCL) flow/finish.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/final/cte.odb: $(BUILD)/final/inputs.sha
 	mkdir -p $(@D)
-	SECONDS=0; $(call layout_run,flow/finish.tcl,$(@D)/finish.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/route/cte.odb); \
+	SECONDS=0; $(call layout_run,flow/finish.tcl,$(@D)/finish.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/hold/cte.odb); \
 	  echo "finish $$SECONDS s" | tee $(@D)/time.txt
 	cat $(@D)/finish.txt
 
@@ -271,4 +286,4 @@ signoff: signoff-layout check-floorplan equiv-final macro-views
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/timing $(BUILD)/equiv $(BUILD)/equiv.sha \
 	  $(BUILD)/equiv_final $(BUILD)/equiv_final.sha \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/hold $(BUILD)/final

@@ -145,6 +145,14 @@ set setup_margin_ps    10
 set hold_margin_ps     14
 set port_hold_extra_ps 12
 
+# Hold on the routed database's extracted wires (flow/hold_eco.tcl): sign-off
+# read up to 3.4 ps below the flow's extraction at the bank pins in S019, so
+# each endpoint below 15 ps gets a buffer in front of it, as long as its
+# setup slack at SS keeps 40 ps after that.
+set hold_eco_margin_ps     15
+set hold_eco_setup_floor_ps 40
+set hold_eco_buffer        BUFx2_ASAP7_75t_R
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

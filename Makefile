@@ -202,12 +202,17 @@ $(BUILD)/final/cte.gds: $(BUILD)/final/cte.odb scripts/gds_merge.py
 	  || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }; \
 	  echo "GDS merge $$SECONDS s" | tee $(@D)/gds_time.txt
 
-# Picture of the final layout: spare cells red, leaf clock gates blue
+# Pictures of the final layout: by unit; spare cells red and leaf clock
+# gates blue; the hold ECO's buffers red
 picture: $(BUILD)/final/cte.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/cte.def $(BUILD)/final/cte_layout_units.png
 	sed -n 's/^ *- \(spare_[^ ]*\) .*/\1/p' $(BUILD)/final/cte.def > $(BUILD)/final/picture_spares.txt
 	awk 'NR > 1 { print $$1 }' $(BUILD)/cts/leaf_gates.txt > $(BUILD)/final/picture_leaf_gates.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/cte.def $(BUILD)/final/cte_layout.png \
 	  $(BUILD)/final/picture_spares.txt $(BUILD)/final/picture_leaf_gates.txt
+	awk '{ print $$1 }' $(BUILD)/hold/hold_eco_cells.txt > $(BUILD)/final/picture_hold_eco.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/cte.def $(BUILD)/final/cte_layout_hold_eco.png \
+	  $(BUILD)/final/picture_hold_eco.txt
 
 final: $(BUILD)/final/cte.odb
 gds: $(BUILD)/final/cte.gds

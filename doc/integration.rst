@@ -484,8 +484,8 @@ a cluster point.
 Release 1.2 has release 1.1's function and registers, laid out again from
 the RTL within release 1.0's outline, pins and pin order, so sections 1 to
 4, 5.1 and 6 stand. Its views are written by ``make handoff`` into
-``build/flow/handoff/`` from the layout R023 and sign-off S019
-(*Kowmung-CTE runs*, record of R019 to R023). What differs from the
+``build/flow/handoff/`` from the layout R024 and sign-off S020
+(*Kowmung-CTE runs*, record of R019 to R024). What differs from the
 figures above is listed below.
 
 * Scan chains 0 to 14 hold 1,245 or 1,246 ``clk`` flops and chain 15 the
@@ -494,8 +494,11 @@ figures above is listed below.
   enable, and gates whose registers lie within 25 um drive them without a
   tree below (*Kowmung-CTE block specification*, section 5.2). Sign-off
   reads 121.4 ps of clock skew and 37.3 ps of clock-pin slew at
-  TT; the own clock-tree check reads 52.5 ps at SS over every tree pin.
-* Hold at FF is +9.5 ps in every mode, setup at SS +57.5 ps.
+  TT (S020); the own clock-tree check reads 52.5 ps at SS over every tree pin.
+* Hold at FF is +13.0 ps in every mode, setup at SS +57.5 ps (S020). A
+  hold ECO stage on the routed database put 226 ``BUFx2`` cells, named
+  ``hold_eco_*``, in front of short endpoints; the spare cells are not
+  among them.
 * The power and IR drop of the three workloads are given in the next table
   (``make handoff`` on R023 after S019). SRAM power is an estimate.
 

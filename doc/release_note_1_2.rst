@@ -11,16 +11,16 @@ Kowmung-CTE release 1.2
 
 Release 1.2 of ``cte`` has the function, registers and ``ID`` of release
 1.1 (0x43544502), laid out again from the RTL with a leaner clock network,
-a hold repair that meets 10 ps at FF in the flow itself, and spare cells for
-later metal-only changes. Software cannot tell it from release 1.1. Its
-release run S019 was one ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``
-at commit a145653 in a clean clone with an empty ``build/`` and the locked
-files beside it (20:40 to 21:17 UTC on 2026-12-26). Every own check
-passed, and sign-off passed every item but its goals: hold at FF reads +9.5
-ps against the release's goal of 10 ps in each mode. The release is
-therefore not signed off; the three hold goals stand in ``signoff/pending``
-(section 6), and with them the same run ends in ``SIGNOFF OPEN``. The
-layout is R023 (*Kowmung-CTE runs*, record of R019 to R023).
+hold met at FF by the flow itself, and spare cells for later metal-only
+changes. Software cannot tell it from release 1.1. Its release run S020 was
+``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` at commit 3000f34 in a
+clean clone with the locked files beside it (22:37 to 23:08 UTC on
+2026-12-26, after a first call in the same clone had built the layout from
+an empty ``build/``). It ended in ``SIGNOFF PASS`` with every goal met, and
+every own check passed. The layout is R024: R023 with a hold ECO stage on
+the extracted routed database (*Kowmung-CTE runs*, record of R019 to R024,
+section 6). The earlier release run S019 on R023 had failed only the hold
+goals, at +9.5 ps.
 
 2 Changes from release 1.1
 ==========================
@@ -29,7 +29,7 @@ The changes are given in the next table. *Kowmung-CTE block
 specification*, sections 5 and 6, gives each in full.
 
 =================================== ======================== ========================
-Item                                Release 1.1 (R018, S014) Release 1.2 (R023, S019)
+Item                                Release 1.1 (R018, S014) Release 1.2 (R024, S020)
 =================================== ======================== ========================
 sources                             release 1.0 with the     ``rtl/``, ``tb/`` hold the
                                     patches of ``eco/``      change
@@ -41,7 +41,7 @@ full-load power (sign-off)          30.00 mW                 22.40 mW
 clock power (sign-off)              15.91 mW                 8.18 mW
 IR drop at full load, VDD / VSS     2.25% / 2.22%            1.88% / 1.91%
 partial load spread evenly          44.4% of full load       39.8% of full load
-hold at FF, every mode              +11.4 ps (ECO repair)    +9.5 ps (flow, open)
+hold at FF, every mode              +11.4 ps (ECO repair)    +13.0 ps (flow)
 spare cells                         none                     384 in 32 clusters
 =================================== ======================== ========================
 
@@ -69,10 +69,10 @@ full      19.688 mW 2.428 mW  22.116 mW 100%     1.78%    1.83%
 4 Figures of the release run
 ============================
 
-The figures of S019 and its own checks are given in the next table.
+The figures of S020 and its own checks are given in the next table.
 
 ============================== ================ ===============================
-Target                         Limit            Release run S019
+Target                         Limit            Release run S020
 ============================== ================ ===============================
 full-load power                <= 26.0 mW       22.40 mW, SRAMs 2.66 est.
 IR drop at full, VDD / VSS     <= 2.0%          1.88% / 1.91%
@@ -80,14 +80,14 @@ clock power                    reported         8.18 mW (15.91 in S014)
 idle, partial power            <= 15%, <= 40%   6.9% / 24.8% (own check)
 partial spread evenly          <= 40%           39.8% (own check)
 setup at SS, all modes         no miss          +57.5 ps
-hold at FF, every mode         >= +10 ps        +9.5 ps (open, section 6)
+hold at FF, every mode         >= +10 ps        +13.0 ps
 clock skew, port skew          within limits    121.4 ps, 96.9 ps
 clock-pin slew at TT           60 ps            37.3 ps
 clock-tree slew, every pin     60 ps            52.5 ps at SS (own check)
 encap, decap throughput        >= 990 / 1,000   1,000 and 1,000 beats
 mixed decap throughput         >= 990 / 1,000   999 beats
 encap latency                  <= 11 cycles     9 cycles
-SLVT share                     <= 32%           6.10%
+SLVT share                     <= 32%           6.08%
 flops behind clock gates       >= 92%           98.30%, three levels
 SRAM enables                   on access only   0 faults
 DRC, LVS                       stock classes    pass, 0 router violations
@@ -96,7 +96,7 @@ mutants                        85%, 70%         30 of 30, 20 of 20
 faults of the project          each caught      13 of 13
 MBIST on the final netlist     passes           passes (gate simulation)
 scan shift                     every chain      16 of 16 chains
-spare cells                    0.4% to 0.7%,    384, 0.53%, 30.7 um
+spare cells                    0.4% to 0.7%,    384, 0.52%, 30.7 um
                                within 40 um
 outline, pins, pin order       release 1.0's    same (own check)
 die area                       60,920 to 60,922 60,921 um2
@@ -112,25 +112,22 @@ signoff``, which builds release 1.0 and then release 1.1 by the ECO stage.
 It ran once from a clean clone of commit c2924d1 (runs S016 and S017) and
 ended in ``SIGNOFF PASS`` for ``cte`` (30 items, faults 5 of 5) and for
 ``cte-eco`` (30 items), every own check passed, with the figures of S011
-and S014 (*Kowmung-CTE runs*, record of R019 to R023, section 4).
+and S014 (*Kowmung-CTE runs*, record of R019 to R024, section 4).
 
 6 Open items
 ============
 
 The items below are open or thin in release 1.2.
 
-* Hold at FF reads +9.5 ps in every mode (S019), 0.5 ps under the
-  release's goal of 10 ps, on two write-data paths into the fragment bank
-  ``u_bank3`` (``signoff/pending``). The flow read +11.3 ps on routed
-  wires. R021, before the clock tree's inputs were upsized, read +12.4 ps
-  in S018 but failed the own clock-slew check at 69.8 ps. The next step is
-  to repair hold on extracted wires in the flow, or to keep the macro clock
-  buffers out of the upsizing.
 * The upsizing of nine tree drivers raised sign-off's clock skew from 60.6
-  ps (S018) to 121.4 ps and the port skew to 96.9 ps (S019). Both pass
+  ps (S018) to 121.4 ps and the port skew to 96.9 ps (S019, S020). Both pass
   their limits. It also raised the full-load power from 21.66 to 22.40 mW
   and put the worst IR drop (1.91% on ``VSS``) at an upsized root buffer,
   ``clkbuf_0__020700_``.
+* Hold at FF keeps 3.0 ps over the goal (S020). The hold ECO stage's
+  margin of 15 ps rests on the gap between the flow's extraction and
+  sign-off seen on R023 (up to 3.4 ps at the bank pins); a larger gap
+  elsewhere would not be seen before sign-off.
 * The partial load spread evenly reads 39.8% of full load, 0.2 points under
   the limit. Closing the decap unit gates in cycles in which no register
   below changes would save up to 2.4 mW in that window (breakdown of R020)

@@ -588,6 +588,20 @@ release 1.0 the flow's 12 ps gave 10.4 ps in sign-off on register paths and
 3.0 ps on an APB input. R021 holds 7,946 hold buffers, which take 1.04 mW at
 full load and 0.16 mW in the evenly spread window.
 
+Repair on global routes does not reach the goal alone. In R023 it left
++9.3 ps, the flow's extraction of the routed database read +11.3 ps, and
+sign-off read +9.5 ps at FF on two write-data paths into a fragment bank,
+whose pins the flow's extraction read 2.9 to 3.4 ps too high. A hold ECO
+stage on the routed database (``flow/hold_eco.tcl``) therefore reads hold on
+extracted wires in ``func`` and ``shift`` and puts one buffer
+(``BUFx2``) in front of each endpoint pin below 15 ps whose setup slack at
+SS is at least 40 ps, so that the goal keeps 1.6 ps over the largest gap
+seen. Every other cell keeps its place and size, and only the nets whose
+pins changed are routed again. In R024 it buffered 226 endpoints, all with
+at least 363 ps of setup slack, and routed 454 nets again. R024 holds
+8,530 hold buffers, which take 1.25 mW at full load (S020's own power
+check), and sign-off reads +13.0 ps at FF in every mode (S020).
+
 6 Test
 ======
 

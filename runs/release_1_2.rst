@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_1_2.rst : R019 to R021 and the release runs of release 1.2
+.. release_1_2.rst : R019 to R024 and the release runs of release 1.2
 .. ============================================================================
 
-=====================================================
-R019 to R021: the clock network of release 1.2
-=====================================================
+==============================================================
+R019 to R024: the clock network and hold of release 1.2
+==============================================================
 
 1 Cause
 =======
@@ -127,8 +127,8 @@ hold buffers take 1.04 mW at full load.
 .. image:: cte_layout_1_2.png
    :width: 700
 
-The picture shows the release layout R023 (``make picture``, section 3.2),
-which has the same gates and spares: spare cells in red, leaf gates in
+The picture shows the release layout R024 (``make picture``, section 3.2),
+which has R021's gates and spares: spare cells in red, leaf gates in
 blue, everything else grey and the macros black. The leaf gates gather in
 the north-east among the reassembly context registers, which hold 1,955 of
 the 2,140 flops behind leaf gates in R023; the registers of one enable in the
@@ -311,7 +311,96 @@ its checks passed. It reads 19.69 mW of cells and 2.43 mW of SRAM estimate
 at full load, idle 6.9% and partial 24.8% of full load, and an IR drop at
 1.25 times full load of 2.23% on VDD and 2.28% on VSS in the own analysis.
 
-6 Not checked
+6 Hold ECO and the release run S020
+===================================
+
+6.1 R024: hold on extracted wires
+---------------------------------
+
+Cause. S019 read +9.5 ps at FF on ``u_reasm.u_buffer.write_line_data[150]``
+and ``[242]`` into the data inputs of ``u_bank3``. On R023's routed
+database the flow's extraction read 12.4 and 13.3 ps on the same two
+endpoints, so sign-off read 2.9 to 3.4 ps lower at the bank pins. At
+register pins the gap was under 1 ps: ``u_reasm.ctx_block[12]`` 12.5
+against 12.2 ps, ``u_reasm.u_queue.sorted_qwords[29]`` 13.6 against 12.6
+ps, ``u_reasm.ctx_end[15]`` 13.5 against 12.6 ps. Global-route repair had
+left +9.3 ps, which routing lifted to +11.3 ps in the flow's report.
+
+Fix. A stage between detailed routing and the final database
+(``flow/hold_eco.tcl``, ``make hold``) reads hold on extracted wires in
+``func`` and then in ``shift``, and puts one ``BUFx2`` in front of each
+endpoint pin below 15 ps whose setup slack at SS is at least 40 ps. Every
+other cell is locked, legalization places only the new buffers, and only
+the nets whose pins changed are routed again. 15 ps is the goal of 10 ps
+with the largest gap seen (3.4 ps) and 1.6 ps more. The layout tool's own
+hold repair was tried first on extracted wires of R023: it added 2,296
+buffers for 34 endpoints below a 14 ps margin, nearly all on scan inputs
+that were not short, and a trial stage built on it added 4,567 buffers in
+``func`` and ``shift``. It was not kept.
+
+Result. The stages before the new one gave R023 again, with the same
+figures at global route (setup +39.6 ps, hold +9.3 ps, no overflow). The
+stage took 12 to 15 s. It buffered 226 endpoints: 222 scan inputs, the data
+inputs ``u_regs.misc_2q[6]`` and ``u_regs.nexthop_2q[22]``, and the two
+bank inputs above; the least setup slack among them was 363.9 ps (bank
+input ``wd_in[242]``). It routed 454 nets again with no router violation,
+and every row stayed full. The flow's routed report then read +15.0 ps at FF
+in every mode, setup unchanged at +49.9 ps in ``func``. R024 holds 8,530
+hold buffers: 8,304 from global-route repair, which take 1.25 mW at full load
+and 0.21 mW in the evenly spread window, and the stage's 226, which take
+0.004 and 0.001 mW (instance power of S020's own power check).
+
+.. image:: cte_layout_hold_eco.png
+   :width: 700
+
+The picture shows R024 with the stage's 226 buffers in red (``make
+picture``). They follow the scan chains through the register areas; the
+two at the edge of ``u_bank3`` in the pin channel between ``u_bank2`` and
+``u_bank3`` feed its data inputs.
+
+6.2 S020: release run
+---------------------
+
+The release run was made in a clean clone of commit 3000f34 with an empty
+``build/`` and the locked files beside it. The first call, ``make THREADS=8
+signoff SIGNOFF_FLAGS="--release --record"`` (22:25 UTC on 2026-12-26),
+built R024 from the RTL and then stopped at the sign-off command, which
+refuses the two options together ("CI and releases compare figures with the
+record; write it in a run of your own"); its own checks were stopped by
+hand. The second call in the same clone, ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` (22:37 UTC), found the layout up to date and ran
+the whole sign-off (22:37 to 23:08 UTC) and every own check:
+
+.. code-block:: text
+
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 292 s
+   SIGNOFF PASS cte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The figures of S019 and S020 are compared in the next table.
+
+============================ ============ ============
+Figure                       R023 (S019)  R024 (S020)
+============================ ============ ============
+sign-off power, mW           22.40        22.40
+  clock group, mW            8.18         8.18
+IR drop, VDD / VSS           1.88 / 1.91% 1.88 / 1.91%
+setup at SS, ps              +57.5        +57.5
+hold at FF, every mode, ps   +9.5         +13.0
+clock skew, port skew, ps    121.4, 96.9  121.4, 96.9
+clock-pin slew at TT, ps     37.3         37.3
+placed cells                 66,951       67,177
+SLVT share                   6.10%        6.08%
+cell area, um2               11,921.9     11,938.3
+============================ ============ ============
+
+The worst hold path at FF is now ``u_reasm.u_buffer.write_line_data[234]``
+into the data input of ``u_bank3`` (+13.0 ps, every mode), followed by two
+paths into ``u_bank2`` (+13.4 and +13.6 ps); the stage did not buffer them,
+because the flow's extraction read them above 15 ps. The worst setup paths
+are those of S019.
+
+7 Not checked
 =============
 
 * The evenly spread window has 0.2 points of margin in R023 (1.5 in R021). The lever that the R020

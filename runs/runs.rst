@@ -41,6 +41,7 @@ R020 c78f267 GDS       +105.6   0        +12.1     0        0   56,489 core rele
 R021 87c92dc GDS       +43.0    0        +12.4     0        0   56,489 core release_1_2
 R022 8e359ff groute    +56.5    0        +13.3     1        n/a 56,489 core release_1_2
 R023 a145653 GDS       +57.5    0        +9.5      0        0   56,489 core release_1_2
+R024 2a73edd hold ECO  +57.5    0        +13.0     0        0   56,489 core release_1_2
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -89,4 +90,8 @@ S018 6521993 R021   SIGNOFF PASS  own check clock_slew 69.8 ps at SS (21    rele
 S019 a145653 R023   SIGNOFF FAIL  goals: hold at FF +9.5 ps against the     release_1_2
                                   release's 10 ps (now listed); own checks
                                   all pass
+S020 3000f34 R024   SIGNOFF PASS  none; release 1.2, clean clone, own       release_1_2
+                                  checks all pass; a first call with
+                                  --release and --record together was
+                                  refused
 ==== ======= ====== ============= ========================================= ===============

@@ -17,19 +17,19 @@ cte,bench_power_decap_in_beats_per_kcycle,710
 cte,bench_power_encap_out_beats_per_kcycle,716
 cte,bench_power_from_ns,15931
 cte,bench_power_to_ns,19567
-cte,cell_area_um2,11921.9
+cte,cell_area_um2,11938.3
 cte,core_area_um2,56489.3
 cte,die_area_um2,60921.2
 cte,excepted_endpoints,4886
 cte,exceptions,10
-cte,hold_slack_ns,0.009492
+cte,hold_slack_ns,0.012989
 cte,max_delays_ns,0.909
 cte,period_ns,0.909
-cte,power_mw,22.4006
+cte,power_mw,22.4042
 cte,setup_slack_ns,0.057504
 cte,synth_cells,50849
 cte,timed_endpoints,139552
-cte,wire_length_um,722212
+cte,wire_length_um,722328
 cte-eco,bench_cycles,27199
 cte-eco,bench_decap_beats_per_kcycle,1000
 cte-eco,bench_decap_mixed576_beats_per_kcycle,1000

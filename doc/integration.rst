@@ -20,7 +20,7 @@ comes from: the layout R013 and its sign-off run S007 (*Kowmung-CTE runs*,
 record of R013 and S007). The release run S008 of release 1.0 rebuilt the
 same layout from a clean clone and gave the same figures and views. Release
 1.2 is laid out again; section 13 gives what differs for it, from its
-release run S019 on the layout R023.
+release run S020 on the layout R024.
 
 2 Pins
 ======
@@ -500,14 +500,14 @@ figures above is listed below.
   ``hold_eco_*``, in front of short endpoints; the spare cells are not
   among them.
 * The power and IR drop of the three workloads are given in the next table
-  (``make handoff`` on R023 after S019). SRAM power is an estimate.
+  (``make handoff`` on R024 after S020). SRAM power is an estimate.
 
 ========= ========= ========= ========= ======== ======== ========
 Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
 ========= ========= ========= ========= ======== ======== ========
 idle      1.363 mW  0.000 mW  1.363 mW  6.9%     0.74%    0.80%
-partial   4.873 mW  0.504 mW  5.377 mW  24.8%    0.79%    0.82%
-full      19.688 mW 2.428 mW  22.116 mW 100%     1.78%    1.83%
+partial   4.874 mW  0.504 mW  5.378 mW  24.8%    0.79%    0.82%
+full      19.692 mW 2.428 mW  22.120 mW 100%     1.78%    1.83%
 ========= ========= ========= ========= ======== ======== ========
 
 At full load sign-off reads 22.40 mW with 2.66 mW of SRAM estimate and

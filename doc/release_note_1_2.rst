@@ -20,7 +20,9 @@ an empty ``build/``). It ended in ``SIGNOFF PASS`` with every goal met, and
 every own check passed. The layout is R024: R023 with a hold ECO stage on
 the extracted routed database (*Kowmung-CTE runs*, record of R019 to R024,
 section 6). The earlier release run S019 on R023 had failed only the hold
-goals, at +9.5 ps.
+goals, at +9.5 ps. S021, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release``
+in a second clean clone of commit 5349d81, rebuilt the same layout and
+passed at the release bars with S020's figures.
 
 2 Changes from release 1.1
 ==========================
@@ -51,8 +53,8 @@ spare cells                         none                     384 in 32 clusters
 The hand-off is written by ``make handoff`` into ``build/flow/handoff/``
 with the files of release 1.0 (*Kowmung-CTE release 1.0*, section 2) and
 the list of spare cells, ``cte_spare_cells.txt`` (*Kowmung-CTE integration
-notes*, section 12). ``make THREADS=6 handoff`` ran in the clone of the release run after S019
-and took 23 minutes. Its view checks passed: the stand-alone constraints of
+notes*, section 12). ``make THREADS=6 handoff`` ran in the clone of the release run after S020
+(23:22 to 23:59 UTC, beside another sign-off run). Its view checks passed: the stand-alone constraints of
 6 mode and corner files, 24 model arcs against the layout and an abstract of
 774 pins. At 1.25 times full-load power the own IR analysis reads VDD 2.23%
 and VSS 2.28% (limit 3%). The power and IR drop of the three
@@ -62,8 +64,8 @@ workloads are given in the next table. SRAM power is an estimate.
 Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
 ========= ========= ========= ========= ======== ======== ========
 idle      1.363 mW  0.000 mW  1.363 mW  6.9%     0.74%    0.80%
-partial   4.873 mW  0.504 mW  5.377 mW  24.8%    0.79%    0.82%
-full      19.688 mW 2.428 mW  22.116 mW 100%     1.78%    1.83%
+partial   4.874 mW  0.504 mW  5.378 mW  24.8%    0.79%    0.82%
+full      19.692 mW 2.428 mW  22.120 mW 100%     1.78%    1.83%
 ========= ========= ========= ========= ======== ======== ========
 
 4 Figures of the release run

@@ -400,6 +400,34 @@ paths into ``u_bank2`` (+13.4 and +13.6 ps); the stage did not buffer them,
 because the flow's extraction read them above 15 ps. The worst setup paths
 are those of S019.
 
+``make THREADS=6 handoff`` ran in the same clone after S020 (23:22 to 23:59
+UTC, while the next sign-off run used 8 more threads) and its checks passed:
+6 stand-alone constraint files, 24 model arcs and an abstract of 774 pins.
+It reads 19.69 mW of cells and 2.43 mW of SRAM estimate at full load, idle
+6.9% and partial 24.8% of full load, and an IR drop at 1.25 times full load
+of 2.23% on VDD and 2.28% on VSS in the own analysis, as after S019.
+
+6.3 S021: the release bars from a second clean clone
+----------------------------------------------------
+
+S021 was one ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a second
+clean clone, of commit 5349d81, which adds S020's row to
+``runs/signoff.csv`` and changes nothing that the flow reads, with an empty
+``build/`` and the locked files beside it (23:29 UTC on 2026-12-26 to
+00:19 UTC on 2026-12-27, own checks included). It rebuilt R024 from the RTL,
+with the same 226 buffers from the hold ECO stage, and ended:
+
+.. code-block:: text
+
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 162 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS cte: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure equals S020's (power 22.40 mW, IR drop 1.91%, setup +57.5 ps,
+hold +13.0 ps, clock skew 121.4 ps, 67,177 placed cells), and every own
+check passed with S020's figures.
+
 7 Not checked
 =============
 

@@ -94,4 +94,7 @@ S020 3000f34 R024   SIGNOFF PASS  none; release 1.2, clean clone, own       rele
                                   checks all pass; a first call with
                                   --release and --record together was
                                   refused
+S021 5349d81 R024   SIGNOFF PASS  none at the release bars, record item     release_1_2
+                                  passed; second clean clone, empty
+                                  build, own checks all pass
 ==== ======= ====== ============= ========================================= ===============

@@ -5,6 +5,7 @@
 include tools/tools.mk
 include mk/checks.mk
 include mk/power.mk
+include mk/reports.mk
 .DEFAULT_GOAL := all
 
 SHELL       := /bin/bash

@@ -346,9 +346,12 @@ bank inputs above; the least setup slack among them was 363.9 ps (bank
 input ``wd_in[242]``). It routed 454 nets again with no router violation,
 and every row stayed full. The flow's routed report then read +15.0 ps at FF
 in every mode, setup unchanged at +49.9 ps in ``func``. R024 holds 8,530
-hold buffers: 8,304 from global-route repair, which take 1.25 mW at full load
-and 0.21 mW in the evenly spread window, and the stage's 226, which take
-0.004 and 0.001 mW (instance power of S020's own power check).
+hold buffers: 8,304 from the hold repair of the clock-tree stage (4,720) and
+of the global-route stage (3,584), which take 1.25 mW at full load and 0.21
+mW in the evenly spread window, and the stage's 226, which take 0.004 and
+0.001 mW (instance power of S020's own power check). An earlier version of
+this record gave all 8,304 to the global-route repair; the split is read
+from the two stages' netlists (*R024 hold buffers*, section 2).
 
 .. image:: cte_layout_hold_eco.png
    :width: 700

@@ -1,0 +1,24 @@
+# =============================================================================
+# reports.mk : measurement reports of the routed block
+# =============================================================================
+
+# The reports read the layout flow's outputs and the own checks' reports and
+# change nothing in the build. The hold cell report reads the power check's
+# per-instance reports, so make check-power must have run on the same final
+# layout.
+REPORTS          ?= build/reports
+REPORT_FLOW      ?= build/flow
+REPORT_POWER     ?= build/checks/power
+REPORT_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+REPORT_WINDOWS   := full idle partial even
+
+.PHONY: hold-cell-report
+
+# Hold buffers of the final layout by endpoint class, clock gate pair and scan
+# link, with their power in each window of the power check
+hold-cell-report:
+	python3 scripts/hold_cell_report.py --netlist $(REPORT_FLOW)/final/cte.v --platform $(REPORT_PLATFORM) \
+	  $(foreach window,$(REPORT_WINDOWS),--power $(window)=$(REPORT_POWER)/instances_$(window).rpt) \
+	  --hold-eco-cells $(REPORT_FLOW)/hold/hold_eco_cells.txt --cts-netlist $(REPORT_FLOW)/cts/cte.v \
+	  --leaf-gates $(REPORT_FLOW)/cts/leaf_gates.txt --scan-chains $(REPORT_FLOW)/place/scan_chains.txt \
+	  --report $(REPORTS)/hold_cells.txt

@@ -22,7 +22,10 @@ the extracted routed database (*Kowmung-CTE runs*, record of R019 to R024,
 section 6). The earlier release run S019 on R023 had failed only the hold
 goals, at +9.5 ps. S021, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release``
 in a second clean clone of commit 5349d81, rebuilt the same layout and
-passed at the release bars with S020's figures.
+passed at the release bars with S020's figures apart from the mutant score.
+At the release bars the clock gate probes of the extra bench do not count,
+so 29 of 30 mutants are killed and ``u_regs.u_config_gate.test_enable``
+stuck at 1 survives, as in release 1.0.
 
 2 Changes from release 1.1
 ==========================

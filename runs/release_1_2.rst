@@ -427,9 +427,13 @@ with the same 226 buffers from the hold ECO stage, and ended:
    PASS  record       33 of 33 items passed, 0 s
    SIGNOFF PASS cte: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every figure equals S020's (power 22.40 mW, IR drop 1.91%, setup +57.5 ps,
-hold +13.0 ps, clock skew 121.4 ps, 67,177 placed cells), and every own
-check passed with S020's figures.
+Every figure but one equals S020's (power 22.40 mW, IR drop 1.91%, setup
++57.5 ps, hold +13.0 ps, clock skew 121.4 ps, 67,177 placed cells), and
+every own check passed with S020's figures. The mutant score differs. At the release bars the clock gate probes of
+the extra bench do not count, so 29 of 30 mutants are killed and
+``u_regs.u_config_gate.test_enable`` stuck at 1 survives, as in release 1.0.
+That mutant changes only when the configuration registers are clocked, and
+only the gate probes see it.
 
 7 Not checked
 =============

@@ -320,3 +320,72 @@ P8   Two wording faults: the corner         minor    Both sentences are correcte
      left the control units' registers
      both gated and ungated.
 ==== ====================================== ======== ====================================== ==============================================
+
+8 Review of release 1.3
+=======================
+
+Release 1.3 adds clear-on-read counters as a metal-only change on release
+1.2's routed database (*Kowmung-CTE block specification*, sections 6.1 and
+9.4, and *Kowmung-CTE interface*, sections 5.3, 8.2 and 9). The change was
+reviewed twice. The plan as it was first stated had four serious faults,
+M1 to M4, which were fixed before the project's own plan was written. That
+plan was then given, with the requirements, to a reviewer who had no part
+in it and read no RTL or script. It worked cases through the counter timing,
+the gate functions and polarities of the planned spares, the reach rule,
+scan, the clock tree and the frozen layers, and reported two serious faults
+(Q1, Q2) and eight minor ones. The table gives each with its fix and the
+test or run that covers it.
+
+==== ====================================== ======== ====================================== ==============================================
+Ref  Failing case                           Severity Fix                                    Covered by
+==== ====================================== ======== ====================================== ==============================================
+M1   A clear-on-read read that ``presetn``  serious  Such a read follows the launch-edge    bench run ``clear_on_read`` (the ``presetn``
+     abandons has cleared its counter, and           rule of writes: it clears its counter  trial with the bit at 1); the reference model
+     its value is lost without a rule that           if ``presetn`` falls after its launch  clears at the launch edge
+     says so.                                        edge (interface 5.3, 8.2, 9).
+M2   A ``[frozen]`` table that holds the    serious  The change may use M1 to M7 (pins on   sign-off item ``frozen`` of ``cte-metal``
+     signal layers cannot pass, because the          M1, signals M2 to M7, clocks M4 to
+     spare pins are on M1 and the router             M7); ``[frozen]`` holds V7, M8, V8, M9
+     moves neighbouring wires.                       and V9 (specification 9.4).
+M3   The own checks leave every ``spare_``  serious  The scan, gating, clock-sink and       own checks ``scan_shift``, ``clock_gating``,
+     flop out by its prefix, so a used               spare checks read                      ``clock_sinks`` and ``spares`` on the changed
+     flop is never checked, and the scan             ``eco/used_spares.txt``                layout, each seen failing on a wrong list
+     check fails on a spare in a chain.              (specification 6.1).
+M4   The top bench cannot count 2^32        serious  The register unit bench forces a full  unit bench ``cte_control_tb`` of the patched
+     events, so a full counter and a carry           counter and a carry at the full value. copy (``make test-eco``)
+     at the full value are never read.
+Q1   The frozen clock tree fails on the     serious  ``[frozen]`` lists the used flop as    sign-off item ``frozen`` of ``cte-metal``
+     new sink.                                       its one exception, with the reason.
+Q2   A flop in cluster ``r2c1`` on the leaf serious  The flop uses cluster ``r2c2`` and the own check ``clock_slew`` on the changed layout
+     of ``CTRL`` bits 0 and 1 hangs about            ``config_clk`` leaf whose ``NEXTHOP``
+     35 um of branch on one leaf buffer and          registers surround it, with a branch
+     can break the 60 ps clock slew limit,           of about 2 um (specification 9.4).
+     with no allowed repair.
+Q3   An OAI22 with an input pair tied low   minor    The text names the tied pins: B1 and   sign-off item ``equiv`` of ``cte-metal``
+     has a constant output.                          B2 of an AOI22, A2 and B2 of an
+                                                     OAI22.
+Q4   The reach rule asked every cell to lie minor    Corrected to "some serving cluster".   own check ``spares`` on the changed layout
+     near every used cluster.
+Q5   The gate budget rests on net           minor    The edit list names every net it reads metal stage (a missing name stops it);
+     polarities that the plan did not name.          with its polarity and RTL line.        sign-off item ``equiv``
+Q6   The new flop's scan enable was not     minor    The edit list wires the scan enable of own check ``scan_shift`` on the changed layout
+     wired, and its chain neighbours were            its chain neighbours, ``NEXTHOP``
+     not named.                                      flops of chain 6.
+Q7   "Reads 1" fails if a counter can step  minor    Interface 5.3 states that a counter    bench run ``clear_on_read`` (event at the clear
+     by two in one cycle.                            counts at most one event a cycle, as   edge)
+                                                     in the RTL of every release.
+Q8   The clear edge cannot be seen at the   minor    Interface 5.3 gives the rule at the    bench run ``clear_on_read`` (sums of read values)
+     ports.                                          ports: before the setup edge, after
+                                                     the completion edge, or exactly one.
+Q9   No window is given for ``presetn``     minor    None. Writes have had the same rule    no test (listed as open)
+     falling just before the launch edge.            since release 1.1.
+Q10  A cluster that loses its AOI22 and     minor    Stated as a limit in specification     no test (text)
+     OAI22 can no longer build a                     6.1.
+     multiplexer.
+==== ====================================== ======== ====================================== ==============================================
+
+The reviewer also asked for figures that the plan did not give: the setup
+slack of the counter gate's enable through the new term, and how a pending
+carry is read. The changed layout's report of the paths through each used
+spare gives the first (run record of release 1.3), and the bench run
+``clear_on_read`` reads a counter while a carry is pending.

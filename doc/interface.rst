@@ -17,7 +17,7 @@ reassembles fragmented ones and returns 802.3 frames to the fabric. Tables,
 counters, interrupts and the memory BIST are reached over APB.
 
 This document defines everything that is visible at the ports and in the
-registers of release 1.1. The sizes, ``tuser`` bits, table entry layouts,
+registers of release 1.3. The sizes, ``tuser`` bits, table entry layouts,
 register addresses and counter numbers named here are also in the package
 ``cte_pkg``. The fields within a register are defined in this document only.
 
@@ -37,6 +37,12 @@ The map's reset values give the release 1.0 TOS. A block whose map is never
 written therefore sends the same packets in both releases, apart from the
 checksum defect. Software written for release 1.0 that writes to 0x034 or
 0x038 changes the map in release 1.1, and its packets then differ.
+
+Release 1.2 has release 1.1's function and ``ID``. Release 1.3 adds
+clear-on-read counters, selected by ``CTRL.CLEAR_ON_READ`` (5.3), and its
+``ID`` reads 0x43544503. With ``CLEAR_ON_READ`` at its reset value of 0,
+release 1.3 behaves as release 1.2 apart from the ``ID``, and bit 2 of
+``CTRL``, which releases 1.0 to 1.2 read as 0 and ignore on write.
 
 2 Ports
 =======
@@ -365,8 +371,10 @@ The registers are listed in the next table.
 ======= ================= ==== ======== =======================================
 Address Name              Type Reset    Fields
 ======= ================= ==== ======== =======================================
-0x000   ID                RO   43544502 43544501 in release 1.0
-0x004   CTRL              RW   00000002 0 ENCAP_EN, 1 DECAP_EN
+0x000   ID                RO   43544503 43544501 in release 1.0,
+                                        43544502 in releases 1.1 and 1.2
+0x004   CTRL              RW   00000002 0 ENCAP_EN, 1 DECAP_EN,
+                                        2 CLEAR_ON_READ (5.3)
 0x008   STATUS            RO   0        0 encap busy, 1 decap busy, 2 table
                                         access pending, 3 MBIST running
 0x00C   IRQ_STATUS        W1C  0        see 5.4
@@ -408,7 +416,10 @@ traffic (5.5).
 ------------
 
 Each counter is 32 bits, stops at its maximum and is cleared by any write.
-They lie at ``0x200 + 4*n`` in the order of the next table.
+With ``CTRL.CLEAR_ON_READ`` at 1, a read of a counter also clears it. They
+lie at ``0x200 + 4*n`` in the order of the next table. The words from
+0x238 to 0x23C read 0, and neither a write nor a read of them clears
+anything.
 
 === ==================== ==================================================
 n   Name                 Counts
@@ -428,6 +439,30 @@ n   Name                 Counts
 12  REASM_FLUSH          contexts freed by an MBIST start
 13  DECAP_CONVERT_BAD    frames dropped by the checks of 4.4
 === ==================== ==================================================
+
+A counter counts at most one event a ``clk`` cycle. A counter access is
+taken at one ``clk`` edge, its clear edge, while the access is carried to
+``clk`` (5.1). A write clears the counter at that edge. A read returns the
+counter's value at that edge, and with ``CLEAR_ON_READ`` at 1 clears the
+counter at the same edge. In both cases an event at the clear edge is
+counted in the cleared counter, which then reads 1, and it is not part of
+the value that a read returns. A count that is still being carried from bit
+15 to bit 16 at the clear edge is part of the value read and is cleared with
+the rest. Seen at the ports, with ``CLEAR_ON_READ`` at 1, an event counted
+before the read's setup edge is part of the value read, an event counted
+after its completion edge is left in the counter, and an event counted
+between the two is in exactly one of them.
+
+So with ``CLEAR_ON_READ`` at 1 the values returned by successive reads of a
+counter add up to the events counted between them, with no event lost or
+counted twice, as long as each read completes and the counter never reaches
+its maximum of 0xFFFFFFFF. A full counter stops and drops events until it is
+cleared, and its read returns 0xFFFFFFFF. A read that does not complete can
+still clear its counter (8.1, 8.2), and its value is then lost.
+
+With ``CLEAR_ON_READ`` at 0 a read leaves the counter as it is, as in
+release 1.2. The bit is reset to 0 by ``rst_n`` and is not affected by
+``presetn``.
 
 5.4 Interrupts
 --------------
@@ -586,8 +621,10 @@ access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
 only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
 the ``clk`` domain to leave reset. The ``pclk`` side's record of the core
 reset is cleared only by the core reset, not by ``presetn``. Registers return to their reset
-values, so ``CTRL.ENCAP_EN`` is 0, the DSCP map gives the release 1.0 TOS
-and the tables must be loaded again. After a scan shift every register holds
+values, so ``CTRL.ENCAP_EN`` and ``CTRL.CLEAR_ON_READ`` are 0, the
+counters are 0, the DSCP map gives the release 1.0 TOS and the tables must be
+loaded again. A counter read refused with ``apb_pslverr`` clears nothing
+beyond the reset itself. After a scan shift every register holds
 arbitrary values until the next ``rst_n``.
 
 8.2 APB reset
@@ -606,6 +643,12 @@ completion edge of the access before it. An access refused because the core
 was in reset (5.1) does not count as the access before it. A write takes
 effect if ``presetn`` falls after its launch edge, and has no effect if
 ``presetn`` falls before it.
+
+A counter read with ``CTRL.CLEAR_ON_READ`` at 1 follows the same rule, with
+the launch edge defined in the same way. If ``presetn`` falls after its
+launch edge, the counter is cleared at its clear edge (5.3) and the value
+read is lost. If ``presetn`` falls before the launch edge, the counter is not
+cleared.
 
 Stream traffic and the ``clk`` registers are not affected otherwise, and
 stored whole frames and reassembly contexts keep their contents. The DSCP
@@ -629,6 +672,13 @@ Requests in the same cycle                   Outcome
 ============================================ ===========================================
 counter write and counter event              the counter is cleared, then counts the
                                              event (reads 1)
+counter read with ``CLEAR_ON_READ`` at 1 and  the read returns the value without the
+an event of that counter                     event; the counter is cleared, then counts
+                                             the event (reads 1) (5.3)
+counter read with ``CLEAR_ON_READ`` at 1 and  the value read includes the carry; the
+a carry from bit 15 in progress              counter is cleared with it (5.3)
+counter read with ``CLEAR_ON_READ`` at 1 and  the read is abandoned; the counter is
+``presetn`` falling                          cleared if the launch edge came first (8.2)
 ``IRQ_STATUS`` clear and the bit's event     the bit stays set
 table write and a lookup of the same entry   the lookup that reads the macro first wins
                                              (6.3), and never sees half an entry

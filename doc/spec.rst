@@ -624,6 +624,31 @@ number and write their names to a list. The spare check
 spare flops of the placement. A spare flop that a change puts to use must be
 given a clock from its tree and a place in a chain by the same change.
 
+6.1 Spares after a change
+-------------------------
+
+A metal-only change lists the spares that it uses in ``eco/used_spares.txt``.
+A used spare is part of the design from then on. A used flop is a register
+like every other: it is clocked from the tree behind the gate of its
+register group, it is a scan flop of a ``clk`` chain (0 to 14, never the
+``pclk`` chain 15) next to a flop of its own group, and it counts in the
+flop and gating figures of section 5. A used gate is logic and its unused
+inputs may stay on the tie net. The scan shift, clock-gating, clock-sink and
+spare checks read the list, so a used flop is no longer left out, and each
+fails on a list that names an unused spare or leaves out a used one. The
+change writes the chain list with the chain one flop longer.
+
+After a change the spare check judges the spares that are still unused, by
+the rules of release 1.2 with one exception. A cluster whose spares were
+used serves the 40 um reach only while it still holds an unused flop, NAND2,
+NOR2 and INV. Every placed standard cell must lie within 40 um of every
+unused spare of some serving cluster. A change therefore takes at most one
+NAND2, one NOR2, one INV and one flop from each cluster. Where it needs more
+two-input gates it uses the AOI22 as a NAND2 with its B1 and B2 inputs left
+on the tie net, or the OAI22 as a NAND2 with A2 and B2 left on it. A cluster
+that has lost its AOI22 and OAI22 can no longer build a multiplexer, and a
+later change near it takes one from a neighbouring cluster.
+
 7 Floorplan
 ===========
 
@@ -796,6 +821,79 @@ and spare cells (section 6), within release 1.0's outline, pins and pin
 order. Software cannot tell releases 1.1 and 1.2 apart. Their layouts differ:
 R018 is release 1.1's, made by the ECO stage on release 1.0's routed
 database, and release 1.2's is named in the README.
+
+9.4 Release 1.3
+---------------
+
+Release 1.3 adds clear-on-read counters and sets the ``ID`` to 0x43544503
+(*Kowmung-CTE interface*, sections 5.3, 8.2 and 9). It is the block's first
+metal-only change. It starts from release 1.2's routed database as make
+rebuilds it, and every cell, filler and decap cell and the supply wiring
+stay exactly as they are. The sources of release 1.2, ``rtl/`` and ``tb/``,
+stay unchanged. The change is ``eco/rtl.patch`` and ``eco/tb.patch``, which
+make applies to a copy.
+
+In the RTL the change is one new register and one term. ``CTRL`` bit 2
+(``clear_on_read_q``) is written and reset with bits 0 and 1 and clocked by
+the configuration gate. The counter clear, which was a write at the access
+pipeline's first stage, becomes a write or, with the bit at 1, a read at
+that stage, and the counter gate's enable takes the same term. A read takes
+the counter's value at the same edge, so the clear loses nothing. The
+read-back of ``CTRL`` bit 2 and bit 0 of ``ID`` are added to the read
+multiplexer.
+
+A stage on the routed database applies a hand-written edit list
+(``eco/edits.tcl``). The edit list connects the inputs of used spares to
+existing nets in place of the tie net, connects their outputs to new nets,
+and moves input pins of existing cells to those new nets. Each group of
+edits names the RTL line that it implements and the existing nets that it
+reads, with their polarity. The stage finds every object by its name, adds,
+removes, moves or resizes no cell, destroys the wires of the touched nets
+only and routes them again by incremental global and detailed routing.
+Setup and hold misses are repaired with spare cells only.
+
+The new flop is clocked by the configuration gate's clock (``config_clk``)
+at the leaf net that runs through its cluster, so that the leaf buffer's
+edge stays within the 60 ps limit of section 2.4. That leaf clocks
+``NEXTHOP`` registers of the same gate, and the flop takes its place in their
+chain between two of them, with their scan enable. It is the one new sink
+of the clock tree, and the change's ``[frozen]`` table lists it as the one
+exception to the tree of release 1.2.
+
+The planned logic is given in the next table. The register and its
+read-back use cluster ``r2c2`` beside the ``NEXTHOP`` registers, the counter
+clear term uses ``r1c2`` near the access pipeline, and the ``ID`` bit uses
+``r2c1`` near the read multiplexer. Every flop has ``QN`` only, so the new
+register is read as ``!cor``.
+
+======================= ========================================= ===========================
+Function                Logic                                     Spares
+======================= ========================================= ===========================
+``CTRL`` bit 2          register ``cor`` on ``config_clk``        ``r2c2`` ``sdfh``
+next value              ``!rst & (ctrl_write ? wdata[2] : cor)``  ``r2c2`` ``aoi22``
+                                                                  (multiplexer), ``nand2``,
+                                                                  ``inv``
+read-back of bit 2      the input of the final NAND2 of           ``r2c2`` ``oai22``,
+                        ``misc_value[2]`` that has the most       ``nor2`` (as inverter)
+                        slack takes ``& !((word == CTRL) & cor)``
+counter clear term      the OR2 that gives                        ``r1c2`` ``nand2``,
+                        ``!(write_stage & in_counter)`` takes     ``oai22`` (as NAND2)
+                        ``!(stage1 & (write | cor))`` in place
+                        of ``!write_stage``, so every counter
+                        clear and the counter gate's enable
+                        follow
+``ID`` bit 0            ``misc_value[0] | (word == ID)``          ``r2c1`` ``nand2``
+======================= ========================================= ===========================
+
+A metal-only change may use M1 to M7. The spares' pins are on M1, signals
+route on M2 to M7 and clocks on M4 to M7, and the router may move the
+neighbouring wires of a touched net. M8, M9 and the vias that reach them
+carry the supply and stay as release 1.2 has them. The sign-off
+configuration of the change (``signoff/cte_metal.toml``) holds this in its
+``[frozen]`` table, together with the base layers, placement, ports, pins,
+pin order, outline and clock tree of release 1.2. Its goals are no cell
+added, removed, moved or resized, full-load power at most 26.0 mW, IR drop
+at most 2.0% per rail and hold at FF of at least 10 ps in every mode.
 
 10 Own checks
 =============

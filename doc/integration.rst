@@ -478,6 +478,27 @@ signed off, it read 384 spares, 0.50% of 77,231 cells, a worst distance of
 30.5 um (an end cap at the east core edge) and a worst move of 1.33 um from
 a cluster point.
 
+After a metal-only change the spare, clock-gating, scan shift and clock-sink
+checks read the change's list of used spares, which make passes to them as
+``CHECK_USED_SPARES``. Spares that are still unused keep the rules above,
+with the changes below:
+
+* a used spare is logic, so it is not held to the tie and open rule, and a
+  used gate may keep some inputs on the tie net;
+* every listed name is a spare of the placement that is no longer tied and
+  open, and every spare that is no longer tied and open is listed;
+* a cluster with used spares serves the 40 um reach only while it still
+  holds an unused flop, NAND2, NOR2 and INV, and the reach is measured to
+  every unused spare of a serving cluster (*Kowmung-CTE block
+  specification*, section 6.1);
+* the share counts the unused spares, and the used ones count as placed
+  cells;
+* the clock-gating, scan shift and clock-sink checks count a used flop like
+  any other, and their lists of left-out instances must equal the unused
+  spare flops;
+* the lists of the floorplan and placed timing checks were written before
+  the change and must still equal every spare flop.
+
 13 Release 1.2
 ==============
 

@@ -622,7 +622,8 @@ out exactly the instances whose names begin with ``spare_``, print their
 number and write their names to a list. The spare check
 (``scripts/check_spares.py``) fails unless each of these lists equals the
 spare flops of the placement. A spare flop that a change puts to use must be
-given a clock from its tree and a place in a chain by the same change.
+given a clock from its tree and a place in a chain by the same change, and
+is then no longer left out (section 6.1).
 
 6.1 Spares after a change
 -------------------------
@@ -919,8 +920,8 @@ Key               Check                                          Section
 ``clock_sinks``   no clock buffer or gate without a register or  5.2
                   macro below it
 ``pins``          outline, pins and pin order of release 1.0     7.1
-``spares``        spare clusters on their grid, every cell       6
-                  within 40 um of one, inputs tied, outputs
-                  open, the exclusions of other checks equal to
-                  the spares
+``spares``        spare clusters on their grid, every cell       6, 6.1
+                  within 40 um of one, unused spares tied and
+                  open, used spares listed, the exclusions of
+                  other checks equal to the unused spare flops
 ================= ============================================== =========

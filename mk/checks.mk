@@ -1,5 +1,6 @@
-# ======================================================================# checks.mk : own checks that the sign-off command does not cover
-# ======================================================================
+# =============================================================================
+# checks.mk : own checks that the sign-off command does not cover
+# =============================================================================
 # The simulator command comes from the tool include: SIM_COMMAND holds the
 # run line with {files} and {top}, SIM_NETLIST_OPTIONS the options for gate
 # netlists and SIM_ZERO_START_OPTIONS those for a start with registers at 0.
@@ -12,6 +13,8 @@ CHECK_CHAINS    ?= build/flow/place/scan_chains.txt
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 CHECK_ROUTED    ?= build/flow/final/cte.def
 CHECK_ROUTED_NETLIST ?= $(basename $(CHECK_ROUTED)).v
+CHECK_USED_SPARES ?=
+USED_SPARES      = $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)' \
                    SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
 
@@ -29,7 +32,7 @@ checks: check-clock-sinks check-pins
 
 check-gating:
 	python3 scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --platform $(CHECK_PLATFORM) \
-	  --report $(CHECKS)/clock_gating.txt --excluded $(CHECKS)/excluded_spares_gating.txt
+	  --report $(CHECKS)/clock_gating.txt --excluded $(CHECKS)/excluded_spares_gating.txt $(USED_SPARES)
 
 check-slvt:
 	python3 scripts/check_slvt.py --input $(CHECK_NETLIST) --report $(CHECKS)/slvt_share.txt
@@ -45,7 +48,7 @@ check-reset-xprop:
 check-scan-shift:
 	$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --platform $(CHECK_PLATFORM) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt \
-	  --excluded $(CHECKS)/excluded_spares_scan.txt
+	  --excluded $(CHECKS)/excluded_spares_scan.txt $(USED_SPARES)
 
 check-sram-enable:
 	$(CHECK_SIM) python3 scripts/check_sram_enable.py --design $(CHECK_DESIGN) --work $(CHECKS)/sram_enable \
@@ -78,31 +81,35 @@ check-pins:
 
 check-clock-sinks:
 	python3 scripts/check_clock_sinks.py --netlist $(CHECK_ROUTED_NETLIST) --platform $(CHECK_PLATFORM) \
-	  --report $(CHECKS)/clock_sinks.txt --excluded $(CHECKS)/excluded_spares_sinks.txt
+	  --report $(CHECKS)/clock_sinks.txt --excluded $(CHECKS)/excluded_spares_sinks.txt $(USED_SPARES)
 
 # -----------------------------------------------------------------------------
 # Spare cells of the final layout
 # -----------------------------------------------------------------------------
 
-# The floorplan, placed timing, clock-gating and scan shift checks each leave
-# out the spare flops and list them, so those runs come first. The timing
-# lists are those of the placed design.
-SPARES_DEF      ?= build/flow/final/cte.def
-SPARES_NETLIST  ?= build/flow/final/cte.v
+# The floorplan, placed timing, clock-gating, scan shift and clock-sink checks
+# each leave out the spare flops and list them, so those runs come first. The
+# floorplan and timing lists are those of the placed design, made before any
+# metal change, so they keep every spare flop. The spare check judges the
+# layout that the other checks read.
+SPARES_DEF      ?= $(CHECK_ROUTED)
+SPARES_NETLIST  ?= $(CHECK_ROUTED_NETLIST)
 SPARES_PLAN     ?= build/flow/place/spare_cells.txt
 SPARES_TIMING   := $(foreach mode,func shift mbist,build/flow/timing/timing_$(mode).txt)
-SPARES_EXCLUDED  = floorplan=build/flow/place/excluded_spares.txt \
-                   $(foreach mode,func shift mbist,timing_$(mode)=build/flow/timing/excluded_spares_$(mode).txt) \
-                   gating=$(CHECKS)/excluded_spares_gating.txt scan_shift=$(CHECKS)/excluded_spares_scan.txt \
+SPARES_PLACED    = floorplan=build/flow/place/excluded_spares.txt \
+                   $(foreach mode,func shift mbist,timing_$(mode)=build/flow/timing/excluded_spares_$(mode).txt)
+SPARES_CHECKED   = gating=$(CHECKS)/excluded_spares_gating.txt scan_shift=$(CHECKS)/excluded_spares_scan.txt \
                    clock_sinks=$(CHECKS)/excluded_spares_sinks.txt
+SPARES_EXCLUDED  = $(foreach entry,$(SPARES_PLACED),--excluded-placed $(entry)) \
+                   $(foreach entry,$(SPARES_CHECKED),--excluded $(entry))
 SPARES_CHECK     = python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
-                   --plan $(SPARES_PLAN) --settings flow/settings.tcl --platform $(CHECK_PLATFORM)
+                   --plan $(SPARES_PLAN) --settings flow/settings.tcl --platform $(CHECK_PLATFORM) $(USED_SPARES)
 
 .PHONY: check-spares
 checks: check-spares
 
 check-spares: check-floorplan check-gating check-scan-shift check-clock-sinks $(SPARES_TIMING)
-	$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) --report $(CHECKS)/spares.txt
+	$(SPARES_CHECK) $(SPARES_EXCLUDED) --report $(CHECKS)/spares.txt
 
 # -----------------------------------------------------------------------------
 # Failing runs on faulty inputs
@@ -188,20 +195,20 @@ check-failing-runs:
 	  --chains $(CHECK_CHAINS) --platform $(CHECK_PLATFORM) --work $(BAD)/scan_spare \
 	  --report $(BAD)/scan_shift_spare.txt,spare flop without its prefix in scan shift)
 	grep -q '^FAIL scan_shift: 1 scan flops outside every chain' $(BAD)/scan_shift_spare.txt
-	$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) --report $(BAD)/spares_good.txt
+	$(SPARES_CHECK) $(SPARES_EXCLUDED) --report $(BAD)/spares_good.txt
 	{ cat $(CHECKS)/excluded_spares_gating.txt; awk 'NR == 2 { print $$1 }' $(CHECK_CHAINS); } > $(BAD)/excluded_extra.txt
-	$(call expect_failure,$(SPARES_CHECK) $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	$(call expect_failure,$(SPARES_CHECK) $(SPARES_EXCLUDED) \
 	  --excluded gating_extra=$(BAD)/excluded_extra.txt --report $(BAD)/spares_excluded.txt,a functional flop left out)
 	grep -q '^problem: gating_extra left out 65 instances' $(BAD)/spares_excluded.txt
 	sed '/ spare_r0c0_nand2_1 (/s/\.A(tie_spare_r0c0_low)/.A(scan_en)/' $(SPARES_NETLIST) > $(BAD)/spare_untied.v
-	$(call expect_failure,$(SPARES_CHECK) --netlist $(BAD)/spare_untied.v $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	$(call expect_failure,$(SPARES_CHECK) --netlist $(BAD)/spare_untied.v $(SPARES_EXCLUDED) \
 	  --report $(BAD)/spares_untied.txt,spare NAND2 input on scan_en)
 	grep -q '^problem: 1 spare inputs are not on a tie cell, first spare_r0c0_nand2_1/A' $(BAD)/spares_untied.txt
 	sed -E 's/^(    - spare_r0c0_nand2_1 \S+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 60542 24840 )/' $(SPARES_DEF) > $(BAD)/spare_moved.def
-	$(call expect_failure,$(SPARES_CHECK) --def $(BAD)/spare_moved.def $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	$(call expect_failure,$(SPARES_CHECK) --def $(BAD)/spare_moved.def $(SPARES_EXCLUDED) \
 	  --report $(BAD)/spares_moved.txt,spare NAND2 moved 35 um east)
 	grep -q '^problem: spare_r0c0_nand2_1 lies .* um from its cluster point' $(BAD)/spares_moved.txt
 	sed 's/^set spare_reach .*/set spare_reach         20.0/' flow/settings.tcl > $(BAD)/settings_reach.tcl
-	$(call expect_failure,$(SPARES_CHECK) --settings $(BAD)/settings_reach.tcl $(foreach entry,$(SPARES_EXCLUDED),--excluded $(entry)) \
+	$(call expect_failure,$(SPARES_CHECK) --settings $(BAD)/settings_reach.tcl $(SPARES_EXCLUDED) \
 	  --report $(BAD)/spares_reach.txt,reach of a cluster set to 20 um)
 	grep -q '^problem: .* from the farthest cell of its nearest cluster (at most 20)' $(BAD)/spares_reach.txt

@@ -21,7 +21,8 @@ DIRECTIONS = {
 }
 
 # Spare flops have their clock pin tied low for a later metal-only change, so
-# the check leaves out every flop named with this prefix, and only those.
+# the check leaves out every flop named with this prefix, and only those. A
+# used spare flop keeps its name and is counted once the change lists it.
 SPARE_PREFIX = "spare_"
 
 GATE_CELL = re.compile(r"ICGx\w*_ASAP7_75t_\w+$")
@@ -96,17 +97,35 @@ class Tracer:
 def check(arguments):
     netlist = common.read_netlist(arguments.netlist)
     directions = common.read_lef_directions(common.platform_lefs(arguments.platform))
-    tracer = Tracer(netlist, netlist.output_pins(directions))
+    drivers = netlist.output_pins(directions)
+    tracer = Tracer(netlist, drivers)
+    used = common.used_spares_of(netlist, arguments.used_spares)
 
+    def on_tie(net):
+        driver = drivers.get(net) if isinstance(net, str) else None
+        return driver is not None and common.is_tie_cell(netlist.instances[driver[0]][0])
+
+    # Spare flops against the list of used spares
     flops = {}
     spares = []
+    used_flops = []
+    listing_problems = []
     for name, (master, pins) in netlist.instances.items():
-        if common.flop_masters(master) and name.startswith(SPARE_PREFIX):
+        if not common.flop_masters(master):
+            continue
+        if name.startswith(SPARE_PREFIX) and name not in used:
             spares.append(name)
-        elif common.flop_masters(master):
-            if "CLK" not in pins:
-                raise common.CheckError(f"flop {name} ({master}) has no CLK pin")
-            flops[name] = tracer.trace(pins["CLK"])
+            if arguments.used_spares and not on_tie(pins.get("CLK")):
+                listing_problems.append(f"spare flop {name} has a clock but is not in the list of used spares")
+            continue
+        if "CLK" not in pins:
+            raise common.CheckError(f"flop {name} ({master}) has no CLK pin")
+        if name in used:
+            used_flops.append(name)
+            if on_tie(pins["CLK"]):
+                listing_problems.append(f"used spare flop {name} still has its clock on the tie net")
+                continue
+        flops[name] = tracer.trace(pins["CLK"])
     if not flops:
         raise common.CheckError("no flops found")
     if arguments.excluded:
@@ -127,13 +146,16 @@ def check(arguments):
     roots = collections.Counter(root for root, _, _ in flops.values())
     odd = [name for name, (_, _, inversions) in flops.items() if inversions % 2]
 
-    problems = []
+    problems = listing_problems
     lines = ["Flops and gates", "---------------",
              f"netlist              {arguments.netlist}",
              f"flops                {len(flops)}",
-             f"spare flops left out {len(spares)}",
-             f"clock gates          {len(gate_paths)}",
-             f"gated flops          {len(gated)} ({100 * share:.2f}%, limit at least {100 * LIMIT:.0f}%)"]
+             f"spare flops left out {len(spares)}"]
+    if arguments.used_spares:
+        lines.append(f"used spares          {len(used)} in {arguments.used_spares}, flops counted "
+                     f"{', '.join(sorted(used_flops)) or 'none'}")
+    lines += [f"clock gates          {len(gate_paths)}",
+              f"gated flops          {len(gated)} ({100 * share:.2f}%, limit at least {100 * LIMIT:.0f}%)"]
     for root, count in sorted(roots.items()):
         lines.append(f"flops on {root:<11} {count}")
     lines.append("")
@@ -194,8 +216,10 @@ def check(arguments):
             lines.append(f"  {name}")
 
     lines = [f"problem: {problem}" for problem in problems] + ([""] if problems else []) + lines
+    used_note = f", {len(used)} spares used ({len(used_flops)} flops)" if arguments.used_spares else ""
     figure = (f"{100 * share:.2f}% of {len(flops)} flops gated (limit at least {100 * LIMIT:.0f}%), "
-              f"depth {dict(sorted(depth.items()))}, {len(spares)} spare flops left out, {len(problems)} problems")
+              f"depth {dict(sorted(depth.items()))}, {len(spares)} spare flops left out{used_note}, "
+              f"{len(problems)} problems")
     return common.finish(NAME, not problems, figure, arguments.report, lines)
 
 
@@ -205,6 +229,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
+    parser.add_argument("--used-spares", help="list of the spares that a metal change uses")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

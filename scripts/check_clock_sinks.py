@@ -166,6 +166,7 @@ class ClockTree:
 
 def check(arguments):
     netlist = common.read_netlist(arguments.netlist)
+    used = common.used_spares_of(netlist, arguments.used_spares)
     directions = common.read_lef_directions(common.platform_lefs(arguments.platform))
     tree = ClockTree(netlist, directions)
     tree.walk()
@@ -188,8 +189,11 @@ def check(arguments):
                       if name not in tree.cells
                       and (GATE_CELL.match(master) or (PASS_CELL.match(master) and name.startswith("clkbuf_"))))
     # Spare flops have their clock pin tied low until a metal change uses
-    # them, so they are left out by their fixed prefix and listed.
-    spares = sorted(name for name in registers if name.startswith(SPARE_PREFIX))
+    # them, so they are left out by their fixed prefix and listed. A used one
+    # keeps its name, and the change's list puts it back on the tree.
+    spares = sorted(name for name in registers if name.startswith(SPARE_PREFIX) and name not in used)
+    used_flops = sorted(registers & used)
+    unlisted = sorted(name for name in spares if name in tree.registers) if arguments.used_spares else []
     unclocked = sorted((registers | macros) - set(tree.registers) - set(tree.macros) - set(spares))
     if arguments.excluded:
         os.makedirs(os.path.dirname(arguments.excluded) or ".", exist_ok=True)
@@ -212,6 +216,8 @@ def check(arguments):
         problems.append(f"clock cell {name} ({netlist.instances[name][0]}) is not reached from clk or pclk")
     for name in unclocked:
         problems.append(f"clock pin of {name} ({netlist.instances[name][0]}) is not reached from clk or pclk")
+    for name in unlisted:
+        problems.append(f"spare flop {name} is on the {tree.registers[name]} tree but not in the list of used spares")
 
     lines = ["Clock trees", "-----------", f"netlist              {arguments.netlist}"]
     for root in ROOTS:
@@ -221,6 +227,9 @@ def check(arguments):
                      f"gates {kinds['gate']:5d}   registers {sum(1 for r in tree.registers.values() if r == root):6d}"
                      f"   macros {sum(1 for m in tree.macros.values() if m == root):3d}")
     lines.append(f"registers in the netlist {len(registers)}, macros {len(macros)}")
+    if arguments.used_spares:
+        lines.append(f"used spares {len(used)} in {arguments.used_spares}, flops on the tree "
+                     + (", ".join(f"{name} ({tree.registers.get(name, 'none')})" for name in used_flops) or "none"))
     other = sum(len(loads) for loads in tree.other_loads.values())
     lines.append(f"other loads of clock nets {other}")
     for parent, loads in sorted(tree.other_loads.items(), key=lambda item: str(item[0])):
@@ -240,6 +249,8 @@ def check(arguments):
     lines = [f"problem: {problem}" for problem in problems] + ([""] if problems else []) + lines
     figure = (f"{len(tree.cells)} clock cells, {len(no_load)} without load, {len(no_sink)} without a sink below, "
               f"{len(off_tree)} off the tree, {len(unclocked)} clock pins unreached, {len(spares)} spare flops left out")
+    if arguments.used_spares:
+        figure += f", {len(used)} spares used ({len(used_flops)} flops), {len(unlisted)} used flops not listed"
     return common.finish(NAME, not problems, figure, arguments.report, lines)
 
 
@@ -249,6 +260,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
+    parser.add_argument("--used-spares", help="list of the spares that a metal change uses")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

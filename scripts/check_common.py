@@ -282,6 +282,49 @@ def flop_masters(master):
     return re.match(r"(SDF|DFF|DHL|DLL|ASYNC_DFF)", master) is not None
 
 
+# -----------------------------------------------------------------------------
+# Spares used by a metal-only change
+# -----------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def read_used_spares(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing list of used spares {path}")
+    names = set()
+    with open(path) as source:
+        for number, raw in enumerate(source, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            name = line.split()[0].replace("\\", "")
+            if not SPARE_NAME.match(name):
+                raise CheckError(f"{path}:{number}: {name} is not a spare name")
+            if name in names:
+                raise CheckError(f"{path}:{number}: {name} listed twice")
+            names.add(name)
+    if not names:
+        raise CheckError(f"{path}: no spare listed")
+    return names
+
+
+# The checks of one netlist take the list only where every name is a spare
+# instance of that netlist.
+def used_spares_of(netlist, path):
+    if not path:
+        return set()
+    names = read_used_spares(path)
+    absent = sorted(names - set(netlist.instances))
+    if absent:
+        raise CheckError(f"{path}: {len(absent)} listed spares are not in {netlist.path}, first {absent[0]}")
+    return names
+
+
+def is_tie_cell(master):
+    return re.match(r"TIE(HI|LO)x\w*_ASAP7_75t_\w+$", master) is not None
+
+
 def exit_with(code):
     sys.stdout.flush()
     sys.exit(code)

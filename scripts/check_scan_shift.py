@@ -18,7 +18,9 @@ MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv"]
 SCAN_CELL = re.compile(r"SDFHx\w*_ASAP7_75t_\w+$")
 
 # Spare flops have their clock pin tied low and join no chain, so every scan
-# flop outside a chain must carry this prefix, and no chain may hold one.
+# flop outside a chain must carry this prefix, and no chain may hold one. A
+# spare flop that a metal change uses keeps its name, so the list of used
+# spares puts it back among the flops that must shift.
 SPARE_PREFIX = "spare_"
 
 
@@ -53,6 +55,7 @@ def check(arguments):
             raise common.CheckError(f"missing {path}")
     chains = read_chains(arguments.chains)
     netlist = common.read_netlist(arguments.netlist)
+    used = common.used_spares_of(netlist, arguments.used_spares)
 
     # Every SDFH drives QN only, so each flop of a chain inverts once.
     for chain in chains:
@@ -68,7 +71,8 @@ def check(arguments):
 
     # Every scan flop but the spares is in a chain
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_CELL.match(master)}
-    spares = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+    spares = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX) and name not in used)
+    used_flops = sorted(scan_flops & used)
     chained = {member for chain in chains for member in chain["members"]}
     if arguments.excluded:
         os.makedirs(os.path.dirname(arguments.excluded) or ".", exist_ok=True)
@@ -77,12 +81,25 @@ def check(arguments):
             out.writelines(name + "\n" for name in spares)
     unchained = sorted(scan_flops - chained - set(spares))
     chained_spares = sorted(chained & set(spares))
-    if unchained or chained_spares:
-        lines = [f"netlist     {arguments.netlist}", f"chain list  {arguments.chains}", ""]
+    header = [f"netlist     {arguments.netlist}", f"chain list  {arguments.chains}"]
+    used_note = ""
+    if arguments.used_spares:
+        header.append(f"used        {len(used)} spares in {arguments.used_spares}, "
+                      f"flops {', '.join(used_flops) or 'none'}")
+        used_note = f", {len(used)} spares used ({len(used_flops)} flops)"
+
+    # A used flop joins a clk chain, never the pclk one
+    off_clock = sorted(member for chain in chains if chain["clock"] != "clk"
+                       for member in chain["members"] if member in used)
+    if unchained or chained_spares or off_clock:
+        lines = header + [""]
         lines += [f"outside every chain: {name}" for name in unchained[:40]]
         lines += [f"spare in a chain: {name}" for name in chained_spares[:40]]
+        lines += [f"used spare in a chain not on clk: {name}" for name in off_clock]
         figure = (f"{len(unchained)} scan flops outside every chain, {len(chained_spares)} spare flops "
-                  f"in a chain, {len(spares)} spare flops left out, no simulation")
+                  f"in a chain, {len(spares)} spare flops left out{used_note}, no simulation")
+        if off_clock:
+            figure += f", {len(off_clock)} used flops in a chain not on clk"
         return common.finish(NAME, False, figure, arguments.report, lines)
 
     folder = arguments.work
@@ -107,13 +124,11 @@ def check(arguments):
     summary = re.search(r"^SCAN_SHIFT_RESULT chains (\d+) failed (\d+)", text, re.M)
     misses = re.findall(r"^SCAN_SHIFT_MISS (.*)$", text, re.M)
 
-    lines = [f"netlist     {arguments.netlist}",
-             f"chain list  {arguments.chains}",
-             f"spares      {len(spares)} spare flops left out",
-             f"log         {log_path}, exit {code if code is not None else 'time-out'}",
-             "mode        test_mode 1, scan_en 1, clk and pclk at 10 ns, 96 pattern bits a chain",
-             "",
-             "chain clock length inversion checked mismatches unknown"]
+    lines = header + [f"spares      {len(spares)} spare flops left out",
+                      f"log         {log_path}, exit {code if code is not None else 'time-out'}",
+                      "mode        test_mode 1, scan_en 1, clk and pclk at 10 ns, 96 pattern bits a chain",
+                      "",
+                      "chain clock length inversion checked mismatches unknown"]
     failed = 0
     for chain in chains:
         checked, mismatches, unknown = results.get(chain["index"], (0, -1, -1))
@@ -126,7 +141,8 @@ def check(arguments):
         lines.append("no result line, so the simulation did not complete")
     passed = summary is not None and code == 0 and failed == 0
     total = sum(chain["length"] for chain in chains)
-    figure = f"{CHAINS - failed} of {CHAINS} chains shift ({total} flops, {len(spares)} spare flops left out)"
+    figure = (f"{CHAINS - failed} of {CHAINS} chains shift ({total} flops, {len(spares)} spare flops "
+              f"left out{used_note})")
     if summary is None:
         figure += ", simulation did not complete"
     return common.finish(NAME, passed, figure, arguments.report, lines)
@@ -143,6 +159,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--report", required=True)
     parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
+    parser.add_argument("--used-spares", help="list of the spares that a metal change uses")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: check(arguments))
 

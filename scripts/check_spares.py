@@ -21,7 +21,11 @@ POINT_TOLERANCE = 0.6
 DRIFT_MAX = 3.0
 TIE_CELL = re.compile(r"TIE(HI|LO)x\w*_ASAP7_75t_\w+$")
 FILL_CELL = re.compile(r"(FILLER|DECAP)\w*_ASAP7_75t_\w+$")
-SPARE_NAME = re.compile(r"spare_(r\d+c\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_NAME = common.SPARE_NAME
+
+# A cluster that a change has drawn on serves the reach only while it keeps
+# one unused cell of each of these kinds.
+SERVING_KINDS = {"sdfh", "nand2", "nor2", "inv"}
 
 
 # -----------------------------------------------------------------------------
@@ -179,18 +183,26 @@ def check(arguments):
     sizes = floorplan.read_lef_sizes(arguments.platform)
     netlist = common.read_netlist(arguments.netlist)
     directions = common.read_lef_directions(common.platform_lefs(arguments.platform))
+    used = common.read_used_spares(arguments.used_spares) if arguments.used_spares else set()
     excluded = {}
-    for entry in arguments.excluded:
-        label, _, path = entry.partition("=")
-        if not path:
-            raise common.CheckError(f"--excluded {entry}: expected LABEL=FILE")
-        excluded[label] = read_excluded(label, path)
+    placed_labels = set()
+    for option, entries in (("--excluded-placed", arguments.excluded_placed), ("--excluded", arguments.excluded)):
+        for entry in entries:
+            label, _, path = entry.partition("=")
+            if not path or label in excluded:
+                raise common.CheckError(f"{option} {entry}: expected LABEL=FILE with a label of its own")
+            excluded[label] = read_excluded(label, path)
+            if option == "--excluded-placed":
+                placed_labels.add(label)
     if not excluded:
         raise common.CheckError("no list of excluded instances given")
 
     problems = []
     lines = [f"DEF          {arguments.def_path}", f"netlist      {arguments.netlist}",
-             f"plan         {arguments.plan}", ""]
+             f"plan         {arguments.plan}"]
+    if arguments.used_spares:
+        lines.append(f"used list    {arguments.used_spares}")
+    lines.append("")
     components = {component["name"]: component for component in placed["components"]}
     missing_sizes = {component["master"] for component in placed["components"]} - set(sizes)
     if missing_sizes:
@@ -267,14 +279,23 @@ def check(arguments):
     for name in sorted(set(spares) & set(planned_cells)):
         if not any(name == f"spare_{planned_cells[name][0]}_{suffix}" for suffix, _ in contents):
             problems.append(f"{name} does not follow spare_CLUSTER_KIND_NUMBER")
+    strangers = sorted(used - (set(spares) & set(planned_cells)))
+    if strangers:
+        problems.append(f"{len(strangers)} listed used spares are not spares of the placement, first {strangers[0]}")
 
     # Placement against the plan
     members = collections.defaultdict(list)
+    kinds_left = collections.defaultdict(set)
+    drawn_on = collections.Counter()
     worst_drift = (0.0, None)
     for name in sorted(set(spares) & set(planned_cells)):
         cluster = planned_cells[name][0]
         point = centre(spares[name], sizes)
-        members[cluster].append(point)
+        if name in used:
+            drawn_on[cluster] += 1
+        else:
+            members[cluster].append(point)
+            kinds_left[cluster].add(SPARE_NAME.match(name).group(2) if SPARE_NAME.match(name) else None)
         drift = math.hypot(point[0] - plan[cluster]["centre"][0], point[1] - plan[cluster]["centre"][1])
         worst_drift = max(worst_drift, (drift, name))
         width, height = sizes[spares[name]["master"]]
@@ -285,13 +306,16 @@ def check(arguments):
         problems.append(f"{worst_drift[1]} lies {worst_drift[0]:.2f} um from its cluster point "
                         f"(at most {DRIFT_MAX})")
 
-    # Reach of every standard cell
+    # Reach of every standard cell, from the unused spares of serving clusters
     reach = float(settings["spare_reach"][0])
+    serving = {cluster: points for cluster, points in members.items()
+               if points and (cluster not in drawn_on or SERVING_KINDS <= kinds_left[cluster])}
+    retired = sorted(cluster for cluster in drawn_on if cluster not in serving)
     cluster_list = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), points)
-                    for points in members.values() if points]
+                    for points in serving.values()]
     cells = [component for component in placed["components"]
              if component["master"] not in macro_masters and not FILL_CELL.match(component["master"])
-             and not component["name"].startswith(SPARE_PREFIX)]
+             and not (component["name"].startswith(SPARE_PREFIX) and component["name"] not in used)]
     worst = (0.0, None)
     for component in cells:
         x, y = centre(component, sizes)
@@ -308,10 +332,11 @@ def check(arguments):
                         f"(at most {reach:.0f})")
 
     # Share of the placed cells
-    share = len(spares) / len(cells) if cells else 0.0
+    unused_count = len(set(spares) - used)
+    share = unused_count / len(cells) if cells else 0.0
     if not SHARE_MIN <= share <= SHARE_MAX:
-        problems.append(f"{len(spares)} spares are {100 * share:.2f}% of {len(cells)} placed cells "
-                        f"(from {100 * SHARE_MIN:.1f}% to {100 * SHARE_MAX:.1f}%)")
+        problems.append(f"{unused_count} {'unused ' if used else ''}spares are {100 * share:.2f}% of "
+                        f"{len(cells)} placed cells (from {100 * SHARE_MIN:.1f}% to {100 * SHARE_MAX:.1f}%)")
 
     # Tied inputs and open outputs
     drivers = netlist.output_pins(directions)
@@ -320,39 +345,65 @@ def check(arguments):
         for pin, net in pins.items():
             if isinstance(net, str) and directions.get(master, {}).get(pin) != "OUTPUT":
                 loads[net] += 1
+    # A used spare is logic and keeps none of these rules, but it must be
+    # wired, and every wired spare must be listed.
     untied = []
     driving = []
+    idle_used = []
+    unlisted = []
     for name in sorted(planned_cells):
         if name not in netlist.instances:
             problems.append(f"{name} is not in the netlist")
             continue
         master, pins = netlist.instances[name]
+        own_untied = []
+        own_driving = []
         for pin, direction in sorted(directions.get(master, {}).items()):
             net = pins.get(pin)
             if direction == "INPUT":
                 driver = drivers.get(net) if isinstance(net, str) else None
                 if driver is None or not TIE_CELL.match(netlist.instances[driver[0]][0]) \
                         or net in netlist.ports:
-                    untied.append(f"{name}/{pin}")
+                    own_untied.append(f"{name}/{pin}")
             elif direction == "OUTPUT" and net is not None:
                 if not isinstance(net, str) or loads[net] or net in netlist.ports:
-                    driving.append(f"{name}/{pin}")
+                    own_driving.append(f"{name}/{pin}")
+        wired = bool(own_untied or own_driving)
+        if name in used:
+            if not wired:
+                idle_used.append(name)
+            continue
+        untied += own_untied
+        driving += own_driving
+        if wired and arguments.used_spares:
+            unlisted.append(name)
     if untied:
         problems.append(f"{len(untied)} spare inputs are not on a tie cell, first {untied[0]}")
     if driving:
         problems.append(f"{len(driving)} spare outputs have a load, first {driving[0]}")
+    if unlisted:
+        problems.append(f"{len(unlisted)} wired spares are not in the list of used spares, first {unlisted[0]}")
+    if idle_used:
+        problems.append(f"{len(idle_used)} listed used spares are still tied and open, first {idle_used[0]}")
 
-    # Instances that the other checks left out
+    # Instances that the other checks left out. The checks of the placed
+    # design ran before the change, so their lists hold every spare flop.
     spare_flops = {name for name, (_, master) in planned_cells.items() if common.flop_masters(master)}
+    unused_flops = spare_flops - used
     lines += ["", "Instances left out by other checks", "----------------------------------",
               "check                 left out  spare flops  missing  extra"]
     for label, names in excluded.items():
-        extra = sorted(names - spare_flops)
-        lacking = sorted(spare_flops - names)
-        lines.append(f"{label:<20} {len(names):9d} {len(spare_flops):12d} {len(lacking):8d} {len(extra):6d}")
+        expected = spare_flops if label in placed_labels else unused_flops
+        kind = "unused spare flops" if expected is not spare_flops and used else "spare flops"
+        extra = sorted(names - expected)
+        lacking = sorted(expected - names)
+        lines.append(f"{label:<20} {len(names):9d} {len(expected):12d} {len(lacking):8d} {len(extra):6d}")
         if extra or lacking:
-            problems.append(f"{label} left out {len(names)} instances, not the {len(spare_flops)} spare flops"
+            problems.append(f"{label} left out {len(names)} instances, not the {len(expected)} {kind}"
                             + (f" (extra {extra[0]})" if extra else "") + (f" (missing {lacking[0]})" if lacking else ""))
+    if used:
+        lines.append(f"lists of the placed design ({', '.join(sorted(placed_labels)) or 'none'}) are held to all "
+                     f"{len(spare_flops)} spare flops, the others to the {len(unused_flops)} unused ones")
 
     # Summary
     by_kind = collections.Counter(SPARE_NAME.match(name).group(2) for name in planned_cells
@@ -361,13 +412,25 @@ def check(arguments):
               f"clusters             {len(plan)} on a {grid_rows} x {columns} grid, pitch {pitch_x:.3f} x "
               f"{pitch_y:.3f} um, {moved} moved off macros",
               f"spare cells          {len(spares)} ({', '.join(f'{kind} {count}' for kind, count in by_kind.items())})",
-              f"placed cells         {len(cells)} without spares, filler and decap",
+              f"placed cells         {len(cells)} without {'unused ' if used else ''}spares, filler and decap",
               f"share                {100 * share:.3f}% (from {100 * SHARE_MIN:.1f}% to {100 * SHARE_MAX:.1f}%)",
               f"worst reach          {worst[0]:.2f} um at {worst[1]} (at most {reach:.0f})",
               f"worst drift          {worst_drift[0]:.2f} um at {worst_drift[1]} (at most {DRIFT_MAX})"]
+    if arguments.used_spares:
+        used_kinds = collections.Counter(SPARE_NAME.match(name).group(2) for name in used if SPARE_NAME.match(name))
+        kind_text = ", ".join(f"{kind} {count}" for kind, count in sorted(used_kinds.items()))
+        cluster_text = ", ".join(f"{cluster} {count}" for cluster, count in sorted(drawn_on.items())) or "none"
+        lines += [f"used spares          {len(used)} ({kind_text}), {unused_count} unused",
+                  f"used by cluster      {cluster_text}",
+                  f"serving clusters     {len(serving)} of {len(plan)}, retired {', '.join(retired) or 'none'}"]
     lines = [f"problem: {problem}" for problem in problems] + ([""] if problems else []) + lines
-    figure = (f"{len(spares)} spare cells in {len(plan)} clusters ({100 * share:.2f}% of {len(cells)} cells), "
-              f"worst reach {worst[0]:.1f} um, {len(excluded)} exclusion lists, {len(problems)} problems")
+    if arguments.used_spares:
+        figure = (f"{len(spares)} spare cells in {len(plan)} clusters, {len(used)} used, {unused_count} unused "
+                  f"({100 * share:.2f}% of {len(cells)} cells), {len(serving)} clusters serve, "
+                  f"worst reach {worst[0]:.1f} um, {len(excluded)} exclusion lists, {len(problems)} problems")
+    else:
+        figure = (f"{len(spares)} spare cells in {len(plan)} clusters ({100 * share:.2f}% of {len(cells)} cells), "
+                  f"worst reach {worst[0]:.1f} um, {len(excluded)} exclusion lists, {len(problems)} problems")
     return common.finish(NAME, not problems, figure, arguments.report, lines)
 
 
@@ -380,7 +443,10 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms/asap7"))
     parser.add_argument("--excluded", action="append", default=[], metavar="CHECK=FILE",
-                        help="names that another check left out")
+                        help="names that another check of this layout left out")
+    parser.add_argument("--excluded-placed", action="append", default=[], metavar="CHECK=FILE",
+                        help="names that a check of the placed design, before any change, left out")
+    parser.add_argument("--used-spares", help="list of the spares that a metal change uses")
     parser.add_argument("--report", default="build/checks/spares.txt")
     parser.add_argument("--write-list", help="write the spare cells of the DEF to this file and stop")
     arguments = parser.parse_args()

@@ -282,11 +282,14 @@ macro-views: $(MACRO_VIEWS)
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Release 1.2 first, then the metal-only change of release 1.3 on its
+# routed database.
 signoff: signoff-layout check-floorplan equiv-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
 	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
+	$(MAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
 
 clean:

@@ -1,39 +1,43 @@
 # =============================================================================
-# eco_report.tcl : extracted timing of the paths through the ECO's cells
+# eco_report.tcl : extracted timing through the used spares
 # =============================================================================
 
 source flow/settings.tcl
 source flow/session.tcl
-set out $::env(FLOW_OUT)
+set out  $::env(FLOW_OUT)
+set mode $::env(FLOW_MODE)
 set_thread_count $late_thread_count
 
 set ::clock_tree_built 1
-open_design $::env(FLOW_FINAL_DB) func
+open_design $::env(FLOW_FINAL_DB) $mode
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-read_mode_constraints func
+read_mode_constraints $mode
 
 # -----------------------------------------------------------------------------
-# Paths through copied cones and new flops
+# Worst path through each used spare
 # -----------------------------------------------------------------------------
 
-# Cells of the copied cones are named eco_<number>; repair cells eco_repair_.
-set cone_pins [get_pins -of_objects [get_cells -regexp {eco_[0-9]+}] -filter "direction == output"]
-set new_flops [get_cells -regexp {u_regs\.(dscp_map_q|settle_q).*}]
-
-report_checks -path_delay max -scene slow -through $cone_pins -group_path_count 3 -endpoint_path_count 1 \
-  -sort_by_slack -digits 1 > $out/eco_setup_through_cones.rpt
-report_checks -path_delay min -scene fast -through $cone_pins -group_path_count 1 -sort_by_slack -digits 1 \
-  > $out/eco_hold_through_cones.rpt
-report_checks -path_delay max -scene slow -from $new_flops -group_path_count 1 -sort_by_slack -digits 1 \
-  > $out/eco_setup_from_new_flops.rpt
-
-set summary [open $out/eco_timing.txt w]
-foreach {label file} {setup_through_cones eco_setup_through_cones.rpt hold_through_cones eco_hold_through_cones.rpt
-                      setup_from_new_flops eco_setup_from_new_flops.rpt} {
-  set handle [open $out/$file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} { error "no path in $file" }
-  puts $summary [format "%-22s %8.1f ps" $label $slack]
+set used_spares {}
+set file [open $::env(FLOW_USED_SPARES)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lappend used_spares [lindex $line 0]
 }
+close $file
+
+file delete $out/eco_setup_$mode.rpt $out/eco_hold_$mode.rpt
+set lines [list [format "%-24s %10s %10s" spare setup_ps hold_ps]]
+foreach name $used_spares {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set setup [lindex [find_timing_paths -path_delay max -scenes slow -through $pins] 0]
+  set hold  [lindex [find_timing_paths -path_delay min -scenes fast -through $pins] 0]
+  if {$setup eq "" || $hold eq ""} { error "no timed path through $name in mode $mode" }
+  lappend lines [format "%-24s %10.1f %10.1f" $name [get_property $setup slack] [get_property $hold slack]]
+  report_checks -path_delay max -scene slow -through $pins -fields {fanout cap slew} -digits 1 >> $out/eco_setup_$mode.rpt
+  report_checks -path_delay min -scene fast -through $pins -fields {fanout cap slew} -digits 1 >> $out/eco_hold_$mode.rpt
+}
+
+set summary [open $out/eco_timing_$mode.txt w]
+puts $summary [join $lines \n]
 close $summary

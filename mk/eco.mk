@@ -1,30 +1,31 @@
 # =============================================================================
-# eco.mk : a change made as an ECO on the routed database
+# eco.mk : a metal-only change on the routed database
 # =============================================================================
 
-# The sources of the frozen release stay as they are. The patches in eco/ are
-# applied to a copy, which is synthesized, and the ECO stage carries the
-# changed logic into the routed database. eco/design.json names the patched
-# files, eco/changed_registers.txt the changed registers, eco/new_flops.txt
-# the patterns of the new flops, and signoff/cte_eco.toml signs the result
-# off.
+# The sources of the released layout stay as they are. The patches in eco/
+# are applied to a copy of rtl/, tb/, model/ and tests/, which is tested and
+# synthesized for the proofs. The metal stage applies the hand-written edit
+# list eco/edits.tcl to the routed database, eco/used_spares.txt names the
+# spares it uses, and signoff/cte_metal.toml signs the result off.
 ECO          := build/eco
 ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_COPIED   := rtl tb model tests
 
-.PHONY: eco-source eco-synth test-eco eco-layout eco-final eco-gds eco-timing
+.PHONY: eco-source eco-synth test-eco eco-layout eco-final eco-gds eco-timing eco-equiv
 
 # -----------------------------------------------------------------------------
-# Patched copy of the RTL and the bench
+# Patched copy of the sources
 # -----------------------------------------------------------------------------
 
 $(ECO_SRC)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv)) $(sort $(shell find tb -type f)) $(ECO_PATCHES),$(ECO_PATCHES))
+	$(call content_stamp,$@,$(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')) $(ECO_PATCHES),$(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	touch $@
 
@@ -34,13 +35,13 @@ eco-source: $(ECO_SRC)/applied
 # Tests of the patched copy
 # -----------------------------------------------------------------------------
 
-# The extra benches stay those of the release's configuration.
 test-eco: eco-source
 	python3 scripts/run_tests.py --simulator $(SIM_RUN) --jobs $(THREADS) --design eco/design.json \
-	  --unit-dir $(ECO_SRC)/tb/unit --config signoff/cte_eco.toml --out $(ECO)/tests
+	  --unit-dir $(ECO_SRC)/tb/unit --config signoff/cte_metal.toml --out $(ECO)/tests \
+	  --model-tests $(ECO_SRC)/tests/test_model.py
 
 # -----------------------------------------------------------------------------
-# Synthesis of the patched RTL
+# Synthesis of the patched RTL, the reference of the proofs
 # -----------------------------------------------------------------------------
 
 $(ECO)/synth/inputs.sha: $(ECO_SRC)/applied FORCE
@@ -56,39 +57,24 @@ $(ECO)/synth/ref.v: $(ECO)/synth/inputs.sha
 eco-synth: $(ECO)/synth/cte.v
 
 # -----------------------------------------------------------------------------
-# Edits: fan-in cones of the new and changed registers
+# Metal stage on the routed database
 # -----------------------------------------------------------------------------
 
-ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
-
-$(ECO)/patch/inputs.sha: $(ECO)/synth/cte.v $(BUILD)/final/cte.odb FORCE
-	$(call content_stamp,$@,$(ECO)/synth/cte.v $(BUILD)/final/cte.v eco/changed_registers.txt scripts/eco_patch.py,)
-
-$(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
-	python3 scripts/eco_patch.py --new $(ECO)/synth/cte.v --old $(BUILD)/final/cte.v \
-	  --changed eco/changed_registers.txt $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	  --tcl $@ --report $(@D)/cones.txt
-
-# -----------------------------------------------------------------------------
-# ECO stage on the routed database
-# -----------------------------------------------------------------------------
-
-$(ECO)/layout/inputs.sha: $(ECO)/patch/edits.tcl $(BUILD)/final/cte.odb FORCE
-	$(call content_stamp,$@,$(ECO)/patch/edits.tcl $(BUILD)/final/cte.def $(BUILD)/place/scan_chains.txt \
-	  $(ALL_SDC) $(LATE_TCL) flow/eco.tcl flow/eco_settings.tcl tools/tools.mk,$(TOOL_VERSIONS))
+$(ECO)/layout/inputs.sha: $(BUILD)/final/cte.odb FORCE
+	$(call content_stamp,$@,eco/edits.tcl eco/used_spares.txt $(BUILD)/final/cte.def $(BUILD)/place/scan_chains.txt \
+	  $(ALL_SDC) $(LATE_TCL) flow/metal_eco.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(ECO)/layout/cte.odb: $(ECO)/layout/inputs.sha
 	mkdir -p $(@D)
-	SECONDS=0; $(call layout_run,flow/eco.tcl,$(@D)/eco.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/final/cte.odb \
-	  FLOW_ECO_EDITS=$(ECO)/patch/edits.tcl FLOW_CHAINS=$(BUILD)/place/scan_chains.txt); \
-	  echo "ECO $$SECONDS s" | tee $(@D)/time.txt
-	cat $(@D)/eco.txt
+	SECONDS=0; $(call layout_run,flow/metal_eco.tcl,$(@D)/metal_eco.log,FLOW_OUT=$(@D) FLOW_ROUTED_DB=$(BUILD)/final/cte.odb \
+	  FLOW_ECO_EDITS=eco/edits.tcl FLOW_USED_SPARES=eco/used_spares.txt FLOW_CHAINS=$(BUILD)/place/scan_chains.txt); \
+	  echo "metal stage $$SECONDS s" | tee $(@D)/time.txt
+	cat $(@D)/metal_eco.txt
 
 eco-layout: $(ECO)/layout/cte.odb
 
 # -----------------------------------------------------------------------------
-# Final database, routed timing and GDS of the ECO
+# Final database, routed timing and GDS of the change
 # -----------------------------------------------------------------------------
 
 $(ECO)/final/inputs.sha: $(ECO)/layout/cte.odb FORCE
@@ -111,46 +97,55 @@ $(ECO)/final/cte.gds: $(ECO)/final/cte.odb scripts/gds_merge.py
 	  $(foreach gds,$(CELL_GDS),--gds $(gds)) > $(@D)/gds.log 2>&1 \
 	  || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
 
+# Worst paths through each used spare
+$(ECO)/final/eco_timing_%.txt: $(ECO)/final/cte.odb eco/used_spares.txt flow/eco_report.tcl
+	$(call layout_run,flow/eco_report.tcl,$(@D)/eco_report_$*.log,FLOW_OUT=$(@D) FLOW_MODE=$* \
+	  FLOW_FINAL_DB=$(ECO)/final/cte.odb FLOW_USED_SPARES=eco/used_spares.txt) \
+	  || { tail -3 $(@D)/eco_report_$*.log; rm -f $@; exit 1; }
+	cat $@
+
 eco-final: $(ECO)/final/cte.odb
 eco-gds: $(ECO)/final/cte.gds
-eco-timing: $(foreach mode,$(MODES),$(ECO)/final/timing_$(mode).txt)
+eco-timing: $(foreach mode,$(MODES),$(ECO)/final/timing_$(mode).txt $(ECO)/final/eco_timing_$(mode).txt)
 
 # -----------------------------------------------------------------------------
-# Sign-off of the ECO and its own checks
+# Sign-off of the change and its own checks
 # -----------------------------------------------------------------------------
 
-ECO_NEW_FLOPS := $(shell cat eco/new_flops.txt)
-ECO_CHECKS    := CHECKS=$(ECO)/checks CHECK_DESIGN=eco/design.json CHECK_NETLIST=$(ECO)/final/cte.v \
-                 CHECK_DEF=$(ECO)/final/cte.def CHECK_CHAINS=$(ECO)/final/scan_chains.txt CHECK_ROUTED=$(ECO)/final/cte.def
+ECO_CHECKS := CHECKS=$(ECO)/checks CHECK_DESIGN=eco/design.json CHECK_NETLIST=$(ECO)/final/cte.v \
+              CHECK_DEF=$(ECO)/final/cte.def CHECK_CHAINS=$(ECO)/final/scan_chains.txt CHECK_ROUTED=$(ECO)/final/cte.def \
+              CHECK_USED_SPARES=eco/used_spares.txt
 
 .PHONY: eco-signoff eco-checks eco-handoff eco-picture
-eco-signoff: eco-gds eco-timing macro-views
+eco-signoff: eco-gds eco-timing eco-synth macro-views
 	python3 scripts/bump_sources.py --def $(ECO)/final/cte.def --check
-	python3 scripts/eco_except.py $(foreach flops,$(ECO_NEW_FLOPS),--new "$(flops)") --swept $(ECO)/layout/swept_cells.txt --check
 	status=0; \
-	signoff run signoff/cte_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks $(ECO_CHECKS) || status=1; \
+	signoff run signoff/cte_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 eco-checks: eco-final
-	$(MAKE) checks $(ECO_CHECKS)
+	$(MAKE) -k checks $(ECO_CHECKS)
 
-# Hand-off of the ECO layout through the rules of the release
+# Hand-off of the changed layout through the rules of the release
 eco-handoff: eco-gds
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
-	  SIGNOFF_OUT=build/signoff/cte-eco HANDOFF_RUN="$(HANDOFF_RUN)"
+	  SIGNOFF_OUT=build/signoff/cte-metal HANDOFF_RUN="$(HANDOFF_RUN)"
 
-# Picture of the ECO layout: copied cones and new flops red, repair cells blue
+# Picture of the changed layout with the used spares marked
 eco-picture: eco-final
-	grep -v '^eco_repair_' $(ECO)/layout/eco_cells.txt > $(ECO)/final/picture_cones.txt
-	grep '^eco_repair_' $(ECO)/layout/eco_cells.txt > $(ECO)/final/picture_repair.txt
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/final/cte.def $(ECO)/final/cte_eco_layout.png \
-	  $(ECO)/final/picture_cones.txt $(ECO)/final/picture_repair.txt
+	grep -v '^#' eco/used_spares.txt | awk 'NF { print $$1 }' > $(ECO)/final/picture_used_spares.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/final/cte.def $(ECO)/final/cte_metal_layout.png \
+	  $(ECO)/final/picture_used_spares.txt
 
-# Extracted timing of the paths through the copied cones and new flops
-$(ECO)/final/eco_timing.txt: $(ECO)/final/cte.odb flow/eco_report.tcl
-	$(call layout_run,flow/eco_report.tcl,$(@D)/eco_report.log,FLOW_OUT=$(@D) FLOW_FINAL_DB=$(ECO)/final/cte.odb) \
-	  || { tail -3 $(@D)/eco_report.log; rm -f $@; exit 1; }
-	cat $@
+# -----------------------------------------------------------------------------
+# Equivalence of the changed layout's netlist with the patched RTL
+# -----------------------------------------------------------------------------
 
-eco-timing: $(ECO)/final/eco_timing.txt
+$(ECO)/equiv.sha: $(ECO)/synth/ref.v $(ECO)/final/cte.odb FORCE
+	$(call content_stamp,$@,$(ECO)/synth/ref.v $(ECO)/final/cte.v $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ECO)/equiv/equiv.pass: $(ECO)/equiv.sha
+	$(call equiv_run,$(ECO)/equiv,$(ECO)/synth/ref.v,$(ECO)/final/cte.v,$(BUILD)/synth/hints)
+
+eco-equiv: $(ECO)/equiv/equiv.pass

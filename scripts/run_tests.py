@@ -31,6 +31,7 @@ parser.add_argument("--period-ns", default="0.909")
 parser.add_argument("--design", default="design.json", help="design description, e.g. eco/design.json")
 parser.add_argument("--unit-dir", default="tb/unit", help="folder of the unit benches")
 parser.add_argument("--config", default="signoff/cte.toml", help="sign-off configuration with the extra benches")
+parser.add_argument("--model-tests", default="tests/test_model.py", help="tests of the reference model")
 options = parser.parse_args()
 
 out = ROOT / options.out
@@ -87,7 +88,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         failed += not ok
 
 # Model tests
-result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/test_model.py"],
+result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", options.model_tests],
                         cwd=ROOT, capture_output=True, text=True)
 (out / "model.log").write_text(result.stdout + result.stderr)
 print(f"{'PASS' if result.returncode == 0 else 'FAIL'}  {'model':40s}          {(out / 'model.log').relative_to(ROOT)}")

@@ -130,7 +130,7 @@ eco-checks: eco-final
 # Hand-off of the changed layout through the rules of the release
 eco-handoff: eco-gds
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
-	  SIGNOFF_OUT=build/signoff/cte-metal HANDOFF_RUN="$(HANDOFF_RUN)"
+	  SIGNOFF_OUT=build/signoff/cte-metal HANDOFF_RUN="$(HANDOFF_RUN)" CHECK_USED_SPARES=eco/used_spares.txt
 
 # Picture of the changed layout with the used spares marked
 eco-picture: eco-final

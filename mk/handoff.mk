@@ -128,7 +128,7 @@ $(HANDOFF)/cte_pins.txt: $(HANDOFF_FINAL)/cte.odb scripts/pin_order.py
 made_by.cte_spare_cells.txt := python3 scripts/check_spares.py --write-list (spare cells of the final DEF)
 $(HANDOFF)/cte_spare_cells.txt: $(HANDOFF_FINAL)/cte.odb scripts/check_spares.py
 	mkdir -p $(@D)
-	python3 scripts/check_spares.py --def $(HANDOFF_FINAL)/cte.def --platform $(CHECK_PLATFORM) --write-list $@
+	python3 scripts/check_spares.py --def $(HANDOFF_FINAL)/cte.def --platform $(CHECK_PLATFORM) $(USED_SPARES) --write-list $@
 	$(call handoff_check,$@)
 
 # -----------------------------------------------------------------------------

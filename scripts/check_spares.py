@@ -155,17 +155,24 @@ def write_list(arguments):
     lacking = sorted(name for name in clusters if f"tie_spare_{name}" not in names)
     if lacking:
         raise common.CheckError(f"no tie cell tie_spare_{lacking[0]} in {arguments.def_path}")
+    used = common.read_used_spares(arguments.used_spares) if arguments.used_spares else set()
+    unknown = sorted(used - {component["name"] for members in clusters.values() for component in members})
+    if unknown:
+        raise common.CheckError(f"{arguments.used_spares} names {unknown[0]}, which is no spare of {arguments.def_path}")
     with open(arguments.write_list, "w") as out:
         out.write(f"# spare cells of cte from {arguments.def_path}, written by scripts/check_spares.py --write-list\n")
         out.write("# cluster centre and lower left corner of each cell in um, tie cell of the cluster\n")
+        if used:
+            out.write(f"# {len(used)} cells marked used are wired by the change listed in {arguments.used_spares}\n")
         for name in sorted(clusters, key=lambda key: [int(part) for part in re.findall(r"\d+", key)]):
             members = sorted(clusters[name], key=lambda component: component["name"])
             centres = [centre(component, sizes) for component in members]
             out.write(f"cluster {name:<6} centre {sum(x for x, _ in centres) / len(centres):9.3f} "
                       f"{sum(y for _, y in centres) / len(centres):9.3f}  tie tie_spare_{name}\n")
             for component in members:
+                state = "  used" if component["name"] in used else ""
                 out.write(f"  {component['name']:<22} {component['master']:<22} "
-                          f"{component['x']:9.3f} {component['y']:9.3f}\n")
+                          f"{component['x']:9.3f} {component['y']:9.3f}{state}\n")
     count = sum(len(members) for members in clusters.values())
     print(f"wrote {arguments.write_list}: {count} spare cells in {len(clusters)} clusters")
     return 0

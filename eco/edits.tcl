@@ -67,16 +67,17 @@ move_input  _055735_ A eco_ctrl_select
 # cte_regs.sv: counter_clear_stage = stage1_q && in_counter_q && (write_q || clear_on_read_q)
 # -----------------------------------------------------------------------------
 
-# _021841_, the complement of the counter clear term, is OR2 _053458_ of
-# !write_stage (_021840_) and !in_counter_q. Its first input takes
-# !(stage1_q && (write_q || clear_on_read_q)), and every counter clear and
-# the counter gate's enable follow. _009069_ is the QN of write_q and
-# _021885_ is stage1_q.
+# The complement of the counter clear term is OR2 _053458_ of !write_stage
+# (_021840_) and !in_counter_q, and a copy of it, OR2 remap6986, serves
+# counter 1. Both take !(stage1_q && (write_q || clear_on_read_q)) in place
+# of !write_stage, and every counter clear and the counter gate's enable
+# follow. _009069_ is the QN of write_q and _021885_ is stage1_q.
 spare_input spare_r1c2_nand2_1 A  _009069_
 spare_input spare_r1c2_nand2_1 B  eco_clear_on_read_n
 spare_input spare_r1c2_oai22_1 A1 _021885_
 spare_input spare_r1c2_oai22_1 B1 eco_counter_write_or_read
 move_input  _053458_ A eco_counter_clear_stage_n
+move_input  remap6986 B eco_counter_clear_stage_n
 
 # -----------------------------------------------------------------------------
 # cte_pkg.sv: CTE_ID_VALUE = 32'h4354_4503

@@ -42,6 +42,8 @@ R021 87c92dc GDS       +43.0    0        +12.4     0        0   56,489 core rele
 R022 8e359ff groute    +56.5    0        +13.3     1        n/a 56,489 core release_1_2
 R023 a145653 GDS       +57.5    0        +9.5      0        0   56,489 core release_1_2
 R024 2a73edd hold ECO  +57.5    0        +13.0     0        0   56,489 core release_1_2
+R025 68b945d metal ECO +57.5    0        +13.0     n/a      0   56,489 core release_1_3
+R026 b4d8609 metal ECO +49.9    0        +15.0     n/a      0   56,489 core release_1_3
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -97,4 +99,8 @@ S020 3000f34 R024   SIGNOFF PASS  none; release 1.2, clean clone, own       rele
 S021 5349d81 R024   SIGNOFF PASS  none at the release bars, record item     release_1_2
                                   passed; second clean clone, empty
                                   build, own checks all pass
+S022 1280e5f R025   SIGNOFF FAIL  cte-metal in the working build: equiv,    release_1_3
+                                  rtl and gate simulation on counter 1
+                                  (a second copy of the clear term), and
+                                  record (no row yet); own checks all pass
 ==== ======= ====== ============= ========================================= ===============

@@ -1,0 +1,141 @@
+.. ============================================================================
+.. release_1_3.rst : record of R025 and the sign-off runs of release 1.3
+.. ============================================================================
+
+==============================================
+Release 1.3: the metal-only change R025
+==============================================
+
+Release 1.3 adds clear-on-read counters and the ``ID`` 0x43544503 to
+release 1.2 as a metal-only change (*Kowmung-CTE block specification*,
+sections 6.1 and 9.4). R025 is the layout that the metal stage makes from
+R024, release 1.2's routed database, with the edit list ``eco/edits.tcl``.
+This record gives the edit list as built, the timing of the paths through
+the used spares, and the sign-off runs.
+
+1 The edit list as built
+========================
+
+The stage read R024 as make rebuilds it (its final DEF equals S020's byte
+for byte) and took 11 to 14 s on six threads. It used the nine spares in
+the next table, rewired 27 nets, nine of them new, and changed no cell. The
+router reported no violation, and every row stayed full.
+
+======================== ======================================================
+Spare                    Function
+======================== ======================================================
+``spare_r2c2_sdfh_1``    ``CTRL`` bit 2 (``clear_on_read_q``), read as its QN
+``spare_r2c2_aoi22_1``   write multiplexer of the next value
+``spare_r2c2_nand2_1``   reset term of the next value
+``spare_r2c2_inv_1``     next value
+``spare_r2c2_oai22_1``   read-back of bit 2 on the A input of ``misc_value[2]``
+``spare_r2c2_nor2_1``    inverter of the read-back term
+``spare_r1c2_nand2_1``   ``write_q || clear_on_read_q``
+``spare_r1c2_oai22_1``   ``!(stage1_q && (write_q || clear_on_read_q))``, as a
+                         NAND2
+``spare_r2c1_nand2_1``   ``misc_value[0] | (word_q == ID)``
+======================== ======================================================
+
+The nets whose pins changed are the nine new ones, the tie nets of the
+clusters ``r2c2``, ``r1c2`` and ``r2c1``, the existing nets that the spares
+now read (``_039761_``, ``_039760_``, ``net188``, ``net4325``,
+``_024113_``, ``_024125_``, ``_009069_``, ``_021885_``, ``_024105_``,
+``_024116_``, the scan enable ``net3067`` and the scan link ``_000816_``),
+the clock leaf ``clknet_leaf_10__020192_``, and the nets that lost a load
+(``_021840_``, ``_024106_``, ``_024129_``'s driver input ``_024125_`` among
+them); ``build/eco/layout/metal_eco_nets.txt`` lists all 27.
+
+A first edit list put the flop in cluster ``r2c1`` on the leaf of ``CTRL``
+bits 0 and 1, about 35 um away, and moved the 16 loads of the counter clear
+term to a new net. The review of the plan (*Kowmung-CTE design review*,
+case Q2) showed that the branch could break the clock slew limit. The
+routed report of that list also read +15.9 ps of setup in ``func``, on the
+path from ``u_regs.word_q[3]`` through the read-back to ``misc_q[2]``,
+against +49.9 ps in R024. The list as built hangs the flop on the leaf
+through its own cluster, feeds the counter term into the existing OR2
+``_053458_`` so that its loads stay where they are, and puts the read-back
+on the input of ``misc_value[2]``'s last gate that has 162 ps of slack.
+
+The sign-off trial S022 of that list (section 3) found one more copy of the
+counter clear term. Synthesis had built ``!(write_stage && in_counter_q)``
+twice, as ``_053458_`` for thirteen counters and the gate's enable and as
+``remap6986`` for counter 1 (``ENCAP_FRAMES_OUT``), and the list had moved
+only the first. The list as built moves the input of both.
+
+2 Timing through the used spares
+================================
+
+The worst setup slack at SS and hold slack at FF of any path through each
+used spare are given in the next table, on extracted wires of R025
+(``flow/eco_report.tcl``, ``build/eco/final/eco_timing_MODE.txt``).
+``mbist`` reads as ``func``. In ``shift`` most paths are the 100 MHz scan
+paths.
+
+======================== ============ ========== ============ ==========
+Spare                    func setup   func hold  shift setup  shift hold
+======================== ============ ========== ============ ==========
+``spare_r2c2_sdfh_1``    +123.5       +55.5      +9214.5      +55.5
+``spare_r2c2_aoi22_1``   +244.7       +77.9      +9335.7      +77.9
+``spare_r2c2_nand2_1``   +244.7       +77.9      +326.9       +77.9
+``spare_r2c2_inv_1``     +244.7       +77.9      +326.9       +77.9
+``spare_r2c2_oai22_1``   +139.0       +108.9     +9230.0      +108.9
+``spare_r2c2_nor2_1``    +139.0       +108.9     +9230.0      +108.9
+``spare_r1c2_nand2_1``   +123.5       +125.8     +9214.5      +125.8
+``spare_r1c2_oai22_1``   +121.4       +125.8     +9212.4      +125.8
+``spare_r2c1_nand2_1``   +114.0       +106.6     +9205.0      +106.6
+======================== ============ ========== ============ ==========
+
+The flow's routed report of R025 reads the same worst figures as R024 in
+every mode: setup +49.9 ps in ``func`` and ``mbist`` and +114.2 ps in
+``shift``, hold +15.0 ps at FF. No path needed a spare for repair.
+
+The own clock slew check reads the new sink ``spare_r2c2_sdfh_1/CLK`` at
+30.1 ps at SS, and the leaf buffer's output at 30.1 ps against 29.4 ps in
+R024. The worst pin of the tree is unchanged at 52.5 ps.
+
+.. image:: cte_layout_1_3.png
+   :width: 700
+
+The picture shows R025 with the nine used spares in red (``make
+eco-picture``).
+
+3 Sign-off trial S022 and the fix
+=================================
+
+S022 was one ``signoff run signoff/cte_metal.toml -j 8`` in the working
+build, on R025, the layout of the edit list of commit 68b945d (02:17 to
+02:58 UTC on 2026-12-27), with ``make eco-checks`` beside it. It ended:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1072 s
+         fail registers: 33 of 18788 registers' next states differ from the
+         synthesised netlist: u_regs.count_carry_q[1], u_regs.count_high_q[1][0], ...
+   FAIL  gatesim      23 of 24 items passed, 1614 s
+         fail final/test=tables,then=clear_on_read: ... BENCH FAIL [clear_on_read]
+         counter ENCAP_FRAMES_OUT reads 2, model 0
+   FAIL  rtl          5 of 6 items passed, 2202 s
+   PASS  frozen       13 of 13 items passed
+   PASS  goals        15 of 15 items passed
+   PASS  faults       8 of 8 items passed
+   ERROR record       runs/signoff.csv has no row for cte-metal
+   SIGNOFF FAIL cte-metal (not signed off): 27 passed; failed: gatesim, equiv, rtl, record
+
+Every other item passed, with release 1.2's figures: power 22.40 mW, IR
+drop 1.907%, setup +57.5 ps, hold +13.0 ps at FF in every mode, clock skew
+121.5 ps, 67,177 placed cells, and the four cell counts of ``[frozen]`` at
+0. Every own check passed, the evenly spread window at 39.8% as in release
+1.2. The 33 registers are the whole of counter 1 (``ENCAP_FRAMES_OUT``).
+A search of the netlist for nets with the function of the clear term found
+its copy ``remap6986``, which the list had left on ``!write_stage``, so
+counter 1 was cleared only by writes. The final netlist's gate simulation
+of the new run saw the same miss. The fix moves that input too (commit
+b4d8609), and the layout of the fixed list is R026.
+
+On R026 a partial run, ``signoff run signoff/cte_metal.toml -j 8 --only
+equiv,rtl,gatesim,frozen``, passed all four (03:05 to 03:16 UTC): equiv 6
+of 6 with no undecided point, rtl 7 of 7 (8 of 58,233 points rest on random
+cycles, in ``u_reasm.u_blocks.group_count``, as in release 1.2), gate
+simulation 24 of 24 and frozen 13 of 13. R026's routed report reads the
+figures of R024, and the least setup slack through a used spare is +112.6
+ps (``spare_r1c2_oai22_1``).

@@ -139,3 +139,34 @@ cycles, in ``u_reasm.u_blocks.group_count``, as in release 1.2), gate
 simulation 24 of 24 and frozen 13 of 13. R026's routed report reads the
 figures of R024, and the least setup slack through a used spare is +112.6
 ps (``spare_r1c2_oai22_1``).
+
+4 Own checks with the list of used spares
+=========================================
+
+The scan shift, clock-gating, clock-sink and spare checks read
+``eco/used_spares.txt`` after a change (*Kowmung-CTE block
+specification*, section 6.1). Each was run on R025 with the right list,
+with the list less the used flop, and with the unused flop
+``spare_r2c2_sdfh_2`` added, and on R024 without a list. The results are
+given in the next table.
+
+============ =========================== ======================== ==========================
+Check        Right list                  Used flop left out       Unused flop added
+============ =========================== ======================== ==========================
+scan_shift   pass, 16 of 16 chains,      fail, spare in a chain   fail, 1 flop outside
+             chain 6 of 1,247 flops                               every chain
+clock_gating pass, 98.30% of 18,783      fail, spare flop with a  fail, listed flop's clock
+             flops                       clock not listed         on the tie net
+clock_sinks  pass, 63 spare flops left   fail, spare flop on the  fail, 1 clock pin
+             out                         tree not listed          unreached
+spares       pass, 9 used, 375 unused,   fail, wired spare not    fail, cluster r2c2 no
+             reach 30.7 um               listed                   longer serves, reach
+                                                                  42.97 um
+============ =========================== ======================== ==========================
+
+Without a list, the four checks give release 1.2's reports on R024. A
+listed name that is not a spare, a missing list and a list with a spare
+that is still tied each fail too. Without a list on R025, the clock-gating
+and clock-sink checks still pass by leaving the used flop out; the scan and
+spare checks fail. These runs were made by hand and are not part of ``make
+check-failing-runs``.

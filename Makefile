@@ -3,6 +3,9 @@
 # =============================================================================
 
 include tools/tools.mk
+# The own checks' timer and power sessions read the platform from FLOW_HOME,
+# which make passes on when the caller's environment has none.
+export FLOW_HOME
 include mk/checks.mk
 include mk/power.mk
 include mk/reports.mk

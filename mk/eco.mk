@@ -124,11 +124,16 @@ eco-signoff: eco-gds eco-timing eco-synth macro-views
 	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
-eco-checks: eco-final
+eco-checks: eco-final eco-source
 	$(MAKE) -k checks $(ECO_CHECKS)
 
+# The four checks that read the list of used spares, each on two wrong lists
+.PHONY: eco-check-failing-runs
+eco-check-failing-runs: eco-final eco-source
+	$(MAKE) used-spares-failing-runs $(ECO_CHECKS)
+
 # Hand-off of the changed layout through the rules of the release
-eco-handoff: eco-gds
+eco-handoff: eco-gds eco-source
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_DESIGN=eco/design.json \
 	  SIGNOFF_OUT=build/signoff/cte-metal HANDOFF_RUN="$(HANDOFF_RUN)" CHECK_USED_SPARES=eco/used_spares.txt
 

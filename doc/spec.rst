@@ -147,6 +147,31 @@ chosen for at most 32 registers within 25 um, and it takes the SLVT flavour
 where its edge at SS exceeds 54 ps after the tree is built, a tenth under the
 limit, because repair leaves clock nets as they are.
 
+Sizing tree inputs in the next layout. In releases 1.2 and 1.3 (R023, R024)
+the tree-input step runs after the tree is built and balanced: it gives the
+next size to each buffer or gate whose load's input edge exceeds 54 ps at
+SS on placement wires. R023 upsized nine drivers. Their branches then reach
+their registers earlier than the builder balanced them, and sign-off's
+clock skew rose from 60.6 ps (S018) to 121.4 ps and the port skew to 96.9
+ps (S019); the larger drivers cost 0.74 mW at full load and carry the worst
+IR drop pin. A metal-only change cannot resize them, so release 1.3 keeps
+them. The next layout sizes tree inputs before the tree is balanced, as
+follows.
+
+* The builder's distance between buffers is bounded so that no tree
+  buffer drives more wire than gives 54 ps at SS into its loads, and its
+  buffer list starts at the size that this wire needs, so that the builder
+  itself inserts and counts the drive that the tree inputs need.
+* The tree-input step stays, as a check on the built tree. It must upsize
+  nothing; a driver that it would still upsize is fixed at the larger
+  size and the tree below the clock root is built again, so that the
+  builder balances with that size.
+* The layout is taken only if sign-off's clock skew stays within 10 ps of
+  that of a tree without upsizing (60.6 ps in S018), not merely within the
+  limit.
+
+This is a plan for the next layout; it has not been built or run.
+
 3 Units and data flow
 =====================
 

@@ -61,3 +61,34 @@ cte-eco,setup_slack_ns,0.050003
 cte-eco,synth_cells,54021
 cte-eco,timed_endpoints,148924
 cte-eco,wire_length_um,741509
+cte-metal,bench_cycles,27199
+cte-metal,bench_decap_beats_per_kcycle,1000
+cte-metal,bench_decap_mixed576_beats_per_kcycle,1000
+cte-metal,bench_decap_mixed_beats_per_kcycle,999
+cte-metal,bench_dscp_frames_after_completion,19
+cte-metal,bench_dscp_frames_before_setup,16
+cte-metal,bench_dscp_frames_in_window,54
+cte-metal,bench_encap_beats_per_kcycle,1000
+cte-metal,bench_encap_latency_cycles,9
+cte-metal,bench_idle_from_ns,3145
+cte-metal,bench_idle_to_ns,5872
+cte-metal,bench_partial_decap_in_beats_per_kcycle,177
+cte-metal,bench_partial_from_ns,404
+cte-metal,bench_partial_to_ns,18584
+cte-metal,bench_power_decap_in_beats_per_kcycle,710
+cte-metal,bench_power_encap_out_beats_per_kcycle,716
+cte-metal,bench_power_from_ns,15931
+cte-metal,bench_power_to_ns,19567
+cte-metal,cell_area_um2,11938.3
+cte-metal,core_area_um2,56489.3
+cte-metal,die_area_um2,60921.2
+cte-metal,excepted_endpoints,4888
+cte-metal,exceptions,10
+cte-metal,hold_slack_ns,0.012991
+cte-metal,max_delays_ns,0.909
+cte-metal,period_ns,0.909
+cte-metal,power_mw,22.4042
+cte-metal,setup_slack_ns,0.057504
+cte-metal,synth_cells,50418
+cte-metal,timed_endpoints,139559
+cte-metal,wire_length_um,722798

@@ -212,3 +212,57 @@ check-failing-runs:
 	$(call expect_failure,$(SPARES_CHECK) --settings $(BAD)/settings_reach.tcl $(SPARES_EXCLUDED) \
 	  --report $(BAD)/spares_reach.txt,reach of a cluster set to 20 um)
 	grep -q '^problem: .* from the farthest cell of its nearest cluster (at most 20)' $(BAD)/spares_reach.txt
+
+# -----------------------------------------------------------------------------
+# Failing runs of the checks that read a list of used spares
+# -----------------------------------------------------------------------------
+
+# After a metal-only change the clock-gating, scan shift, clock-sink and spare
+# checks read CHECK_USED_SPARES. Each must fail on the list without its first
+# used flop, and on the list with an unused spare flop (CHECK_UNUSED_FLOP)
+# added, for the reason named. Run after make checks with the same variables;
+# the reports go to $(BAD) and the passing reports stay as they are. The
+# spare check reads the left-out lists of the passing runs.
+CHECK_UNUSED_FLOP ?= spare_r2c2_sdfh_2
+
+# $(1) list name, $(2) pattern that each of the four reports must hold, in
+# the order gating, scan shift, clock sinks, spares
+define used_spares_fault
+	$(call expect_failure,python3 scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/clock_gating_$(1).txt --excluded $(BAD)/excluded_gating_$(1).txt \
+	  --used-spares $(BAD)/used_$(1).txt,clock gating with the used spares list $(1))
+	grep -q '$(word 1,$(2))' $(BAD)/clock_gating_$(1).txt
+	$(call expect_failure,$(CHECK_SIM) python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD)/scan_$(1) --report $(BAD)/scan_shift_$(1).txt \
+	  --excluded $(BAD)/excluded_scan_$(1).txt --used-spares $(BAD)/used_$(1).txt,scan shift with the used spares list $(1))
+	grep -q '$(word 2,$(2))' $(BAD)/scan_shift_$(1).txt
+	$(call expect_failure,python3 scripts/check_clock_sinks.py --netlist $(CHECK_ROUTED_NETLIST) --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/clock_sinks_$(1).txt --excluded $(BAD)/excluded_sinks_$(1).txt \
+	  --used-spares $(BAD)/used_$(1).txt,clock sinks with the used spares list $(1))
+	grep -q '$(word 3,$(2))' $(BAD)/clock_sinks_$(1).txt
+	$(call expect_failure,python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
+	  --plan $(SPARES_PLAN) --settings flow/settings.tcl --platform $(CHECK_PLATFORM) \
+	  --used-spares $(BAD)/used_$(1).txt $(SPARES_EXCLUDED) --report $(BAD)/spares_$(1).txt,spares with the used spares list $(1))
+	grep -q '$(word 4,$(2))' $(BAD)/spares_$(1).txt
+endef
+
+# Patterns: words of the reports, with '.' standing for a space
+WITHOUT_FLOP_REASONS := has.a.clock.but.is.not.in.the.list.of.used.spares ^spare.in.a.chain: \
+                        tree.but.not.in.the.list.of.used.spares wired.spares.are.not.in.the.list.of.used.spares
+EXTRA_FLOP_REASONS   := still.has.its.clock.on.the.tie.net ^outside.every.chain:.$(CHECK_UNUSED_FLOP) \
+                        $(CHECK_UNUSED_FLOP).*not.reached.from.clk.or.pclk listed.used.spares.are.still.tied.and.open
+
+.PHONY: used-spares-failing-runs
+used-spares-failing-runs:
+	@test -n "$(CHECK_USED_SPARES)" || { echo "used-spares-failing-runs: no CHECK_USED_SPARES given"; exit 1; }
+	@test -s $(CHECKS)/spares.txt || { echo "no spare report in $(CHECKS): run the checks with the list first"; exit 1; }
+	mkdir -p $(BAD)
+	flop=$$(awk '!/^#/ && $$1 ~ /_sdfh_/ { print $$1; exit }' $(CHECK_USED_SPARES)); \
+	  test -n "$$flop" || { echo "no used flop in $(CHECK_USED_SPARES)"; exit 1; }; \
+	  awk -v flop=$$flop '$$1 != flop' $(CHECK_USED_SPARES) > $(BAD)/used_without_flop.txt
+	! cmp -s $(CHECK_USED_SPARES) $(BAD)/used_without_flop.txt
+	! grep -q '^$(CHECK_UNUSED_FLOP)\b' $(CHECK_USED_SPARES)
+	grep -q ' $(CHECK_UNUSED_FLOP) ' $(CHECK_ROUTED_NETLIST)
+	{ cat $(CHECK_USED_SPARES); echo '$(CHECK_UNUSED_FLOP)        unused spare flop, added as a fault'; } > $(BAD)/used_extra_flop.txt
+	$(call used_spares_fault,without_flop,$(WITHOUT_FLOP_REASONS))
+	$(call used_spares_fault,extra_flop,$(EXTRA_FLOP_REASONS))

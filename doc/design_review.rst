@@ -389,3 +389,61 @@ slack of the counter gate's enable through the new term, and how a pending
 carry is read. The changed layout's report of the paths through each used
 spare gives the first (run record of release 1.3), and the bench run
 ``clear_on_read`` reads a counter while a carry is pending.
+
+9 Review of the tree-input plan
+===============================
+
+*Kowmung-CTE block specification*, section 2.4, states how the next layout
+sizes the clock tree's inputs before the tree is balanced, because the
+upsizing after balancing in R023 doubled the clock skew. The first text of
+that plan was given, with the requirements, the plan and sections 2.4 and
+5.2 of the specification, to a reviewer who had no part in it. It worked
+the edges of a BUFx12f driving level 3 gate clock pins from the SLVT SS
+Liberty tables with a lumped wire on M5 and on the placement estimate. It
+read no run record and no extracted parasitics. It reported five serious
+cases and four minor ones, given in the next table with the change made to
+the text. None of them is covered by a run, since the plan has not been
+built.
+
+==== ====================================== ======== ==============================================
+Ref  Failing case                           Severity Change to the plan
+==== ====================================== ======== ==============================================
+T1   One buffer distance cannot stand for   serious  Gate clock pins are clustered by a span that
+     the reach: a BUFx12f on M5 reaches 54           follows their count (table in 2.4); the buffer
+     ps at 43 um with 8 gate pins, 17 um             distance of 60 um stays for nets without them.
+     with 16, and never with 24.
+T2   The text named no wire model. On the   serious  Sizing and checking both use placement wires
+     placement estimate the same edge                with M5's resistance and capacitance; the first
+     comes at about half the M5 length.              run sets the margin against extracted wires.
+T3   A larger driver does not mend an edge  serious  A net still over 45 ps gets its pins clustered
+     that the wire sets (at 60 um and 8              again, and the flow stops after three builds.
+     pins, 74 ps from a BUFx12f and 69 ps
+     from a BUFx24), and the rebuild loop
+     had no end.
+T4   Raising the smallest tree buffer       serious  BUFx6f stays the smallest size; the tree's
+     costs power in the evenly spread                power and the window are reported against R021.
+     window: about 50 BUFx6f made BUFx12f
+     break the 40% limit from 39.8%.
+T5   "Within 10 ps of a tree without        serious  A ``clk`` skew of at most 70 ps and hold met at
+     upsizing" cannot be tested, since no            FF in every mode; both skews reported in every
+     such tree exists under the new                  mode at SS and FF.
+     settings, and it named no mode or
+     corner.
+T6   A larger smallest size contradicted    minor    The text keeps BUFx6f and the ``pclk`` root's
+     the buffer list of the same section.            BUFx4f.
+T7   The skew and slew bounds of the tree   minor    The skew target is checked after the tree is
+     builder are the layout tool's own               built. The bounds stay in the tool include.
+     options, and its slew bound covers
+     register clock pins only.
+T8   "Next size" was not defined, and       minor    The size steps are listed; a net whose driver
+     BUFx12f to BUFx24 share one input               grows is checked again with its parent.
+     capacitance.
+T9   Nine size steps cost about 0.03 mW,    minor    The text gives 0.74 mW as the rise between the
+     not the 0.74 mW that the text                   two runs, with 0.03 mW from the drivers by
+     ascribed to them.                               estimate and the rest not broken down.
+==== ====================================== ======== ==============================================
+
+T9 also applies to the records of release 1.2, which ascribe the rise of
+full-load power from 21.66 to 22.40 mW between S018 and S019 to the
+upsized drivers. That rise is a difference between two layouts. The
+drivers' share of it was not measured, and the README now says so.

@@ -147,30 +147,60 @@ chosen for at most 32 registers within 25 um, and it takes the SLVT flavour
 where its edge at SS exceeds 54 ps after the tree is built, a tenth under the
 limit, because repair leaves clock nets as they are.
 
-Sizing tree inputs in the next layout. In releases 1.2 and 1.3 (R023, R024)
-the tree-input step runs after the tree is built and balanced: it gives the
-next size to each buffer or gate whose load's input edge exceeds 54 ps at
-SS on placement wires. R023 upsized nine drivers. Their branches then reach
-their registers earlier than the builder balanced them, and sign-off's
-clock skew rose from 60.6 ps (S018) to 121.4 ps and the port skew to 96.9
-ps (S019); the larger drivers cost 0.74 mW at full load and carry the worst
-IR drop pin. A metal-only change cannot resize them, so release 1.3 keeps
-them. The next layout sizes tree inputs before the tree is balanced, as
-follows.
+Sizing tree inputs in the next layout. In releases 1.2 and 1.3 (R023,
+R024) the tree-input step runs after the tree is built and balanced. It
+gives the next size to the buffer or gate that drives each tree input whose
+edge exceeds 45 ps at SS on placement wires, which the flow estimates with
+the resistance and capacitance of M5 for clock nets. The sizes step through
+BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24, and ICGx1 to ICGx5. R023
+upsized nine drivers. Their branches then reach their registers earlier
+than the builder balanced them, and sign-off's clock skew rose from 60.6 ps
+(S018) to 121.4 ps and the port skew to 96.9 ps (S019). Full-load power
+rose by 0.74 mW between the two runs. About 0.03 mW of that is the nine
+larger drivers by estimate, and the rest was not broken down. The worst IR
+drop pin lies on an upsized root buffer. A metal-only change cannot resize
+cells, so release 1.3 keeps them. The next layout sizes tree inputs before
+the tree is balanced, as follows.
 
-* The builder's distance between buffers is bounded so that no tree
-  buffer drives more wire than gives 54 ps at SS into its loads, and its
-  buffer list starts at the size that this wire needs, so that the builder
-  itself inserts and counts the drive that the tree inputs need.
-* The tree-input step stays, as a check on the built tree. It must upsize
-  nothing; a driver that it would still upsize is fixed at the larger
-  size and the tree below the clock root is built again, so that the
-  builder balances with that size.
-* The layout is taken only if sign-off's clock skew stays within 10 ps of
-  that of a tree without upsizing (60.6 ps in S018), not merely within the
-  limit.
+* Sizing and the check after the tree both use placement wires with M5's
+  resistance and capacitance at SS. The first run compares those edges with
+  the own clock-slew check on extracted wires of R023, to set the margin
+  between 45 ps and the limit.
+* The reach of a driver depends on how many level 3 gate clock pins it
+  drives (2.2 fF each), so the gate clock pins are clustered by the span in
+  the next table, and the buffer distance stays at 60 um for nets without
+  gate pins.
+* The smallest tree buffer stays BUFx6f, and the ``pclk`` root keeps its RVT
+  BUFx4f delay buffers. A net whose input edge still exceeds 45 ps after the
+  tree is built gets its pins clustered again rather than a larger driver,
+  because past about 45 um the wire sets the edge. The tree is then built
+  again, and the flow stops after three builds with a net still over.
+* The tree-input step stays as a check on the built tree and must find no
+  net over. Where a driver still changes size, the net that drives it is
+  checked again, because BUFx12f to BUFx24 load their input net with 2.34
+  fF against 0.85 fF for a BUFx8.
+* A layout is taken only with a ``clk`` skew of at most 70 ps (S018 read
+  60.6 ps) and hold met at FF in every mode. Clock skew and port skew are
+  reported in every mode at SS and FF, with the count of hold buffers, the
+  clock tree's power against R021 and the evenly spread window, because a
+  larger buffer in the tree between levels 2 and 3 also switches in that
+  window.
 
-This is a plan for the next layout; it has not been built or run.
+The spans of a BUFx12f that give 54 ps at SS on M5 with the gate pins at
+the far end of the net are given in the next table. They are estimates from
+the Liberty tables and a lumped wire model. At 60 um with eight gate pins a
+BUFx12f gives about 74 ps and a BUFx24 about 69 ps.
+
+============ ============
+Gate pins    Span (um)
+============ ============
+8            43
+16           17
+24           none
+============ ============
+
+This is a plan for the next layout, reviewed as described in *Kowmung-CTE
+design review*, section 9. It has not been built or run.
 
 3 Units and data flow
 =====================

@@ -263,9 +263,11 @@ rose from 60.6 ps (S018) to 121.4 ps and the port skew to 96.9 ps, both
 within their limits, and hold fell from +12.4 to +9.5 ps on two write-data
 paths into the fragment bank ``u_bank3``, whose clock comes from a macro
 clock buffer. The flow's routed report read +11.3 ps, on a scan path. The
-upsized buffers also cost 0.74 mW at full load (22.40 against 21.66 mW) and
-put the worst IR drop, 1.91% on ``VSS``, at the root buffer
-``clkbuf_0__020700_``. The three hold goals are listed in
+full-load power rose by 0.74 mW (22.40 against 21.66 mW). This record first
+gave all of it to the upsized buffers; a later estimate puts their share at
+about 0.03 mW, and the rest was not broken down (*Kowmung-CTE design
+review*, section 9, case T9). The worst IR drop, 1.91% on ``VSS``, lies at
+the upsized root buffer ``clkbuf_0__020700_``. The three hold goals are listed in
 ``signoff/pending``. The next layout should repair hold on extracted wires
 in the flow, or size the tree inputs before the tree is balanced rather
 than after.

@@ -2,9 +2,9 @@
 .. release_1_3.rst : record of R025 and the sign-off runs of release 1.3
 .. ============================================================================
 
-==============================================
-Release 1.3: the metal-only change R025
-==============================================
+==================================================
+Release 1.3: the metal-only change R025 and R026
+==================================================
 
 Release 1.3 adds clear-on-read counters and the ``ID`` 0x43544503 to
 release 1.2 as a metal-only change (*Kowmung-CTE block specification*,
@@ -66,27 +66,31 @@ only the first. The list as built moves the input of both.
 ================================
 
 The worst setup slack at SS and hold slack at FF of any path through each
-used spare are given in the next table, on extracted wires of R025
-(``flow/eco_report.tcl``, ``build/eco/final/eco_timing_MODE.txt``).
-``mbist`` reads as ``func``. In ``shift`` most paths are the 100 MHz scan
-paths.
+used spare are given in the next table, on extracted wires of R026 as the
+release run S023 rebuilt it (``flow/eco_report.tcl``,
+``build/eco/final/eco_timing_MODE.txt``). ``mbist`` reads as ``func``. In
+``shift`` most paths are the 100 MHz scan paths. On R025 the same report
+read up to 10.1 ps more setup slack and, through the ``r1c2`` gates, 25.3
+ps more hold slack; the one difference between the two edit lists is that
+R026 also rewires counter 1's copy of the clear term. R025's least setup
+slack through a spare was +114.0 ps.
 
 ======================== ============ ========== ============ ==========
 Spare                    func setup   func hold  shift setup  shift hold
 ======================== ============ ========== ============ ==========
-``spare_r2c2_sdfh_1``    +123.5       +55.5      +9214.5      +55.5
-``spare_r2c2_aoi22_1``   +244.7       +77.9      +9335.7      +77.9
-``spare_r2c2_nand2_1``   +244.7       +77.9      +326.9       +77.9
-``spare_r2c2_inv_1``     +244.7       +77.9      +326.9       +77.9
-``spare_r2c2_oai22_1``   +139.0       +108.9     +9230.0      +108.9
-``spare_r2c2_nor2_1``    +139.0       +108.9     +9230.0      +108.9
-``spare_r1c2_nand2_1``   +123.5       +125.8     +9214.5      +125.8
-``spare_r1c2_oai22_1``   +121.4       +125.8     +9212.4      +125.8
-``spare_r2c1_nand2_1``   +114.0       +106.6     +9205.0      +106.6
+``spare_r2c2_sdfh_1``    +113.4       +55.5      +9204.4      +55.5
+``spare_r2c2_aoi22_1``   +240.3       +77.9      +9331.3      +77.9
+``spare_r2c2_nand2_1``   +240.3       +77.9      +326.7       +77.9
+``spare_r2c2_inv_1``     +240.3       +77.9      +326.7       +77.9
+``spare_r2c2_oai22_1``   +132.0       +109.4     +9223.0      +109.4
+``spare_r2c2_nor2_1``    +132.0       +109.4     +9223.0      +109.4
+``spare_r1c2_nand2_1``   +113.4       +100.5     +9204.4      +102.9
+``spare_r1c2_oai22_1``   +112.6       +100.5     +9203.6      +102.9
+``spare_r2c1_nand2_1``   +113.7       +106.6     +9204.7      +106.6
 ======================== ============ ========== ============ ==========
 
-The flow's routed report of R025 reads the same worst figures as R024 in
-every mode: setup +49.9 ps in ``func`` and ``mbist`` and +114.2 ps in
+The flow's routed reports of R025 and R026 read the same worst figures as
+R024 in every mode: setup +49.9 ps in ``func`` and ``mbist`` and +114.2 ps in
 ``shift``, hold +15.0 ps at FF. No path needed a spare for repair.
 
 The own clock slew check reads the new sink ``spare_r2c2_sdfh_1/CLK`` at
@@ -97,7 +101,8 @@ R024. The worst pin of the tree is unchanged at 52.5 ps.
    :width: 700
 
 The picture shows R025 with the nine used spares in red (``make
-eco-picture``).
+eco-picture``). R026 uses the same nine cells, and its picture is the same
+file byte for byte.
 
 3 Sign-off trial S022 and the fix
 =================================
@@ -168,5 +173,95 @@ Without a list, the four checks give release 1.2's reports on R024. A
 listed name that is not a spare, a missing list and a list with a spare
 that is still tied each fail too. Without a list on R025, the clock-gating
 and clock-sink checks still pass by leaving the used flop out; the scan and
-spare checks fail. These runs were made by hand and are not part of ``make
-check-failing-runs``.
+spare checks fail. These runs were first made by hand. ``make
+eco-check-failing-runs`` now makes the two wrong-list runs of each check and
+requires each to fail for its reason; on R026 in the working build all eight
+failed as required, with the reports below.
+
+.. code-block:: text
+
+   clock_gating without_flop: FAIL ... 8 spares used (0 flops), 1 problems
+   scan_shift   without_flop: FAIL ... 1 spare flops in a chain ..., no simulation
+   clock_sinks  without_flop: FAIL ... 1 used flops not listed
+   spares       without_flop: FAIL ... 8 used, 376 unused ..., 6 problems
+   clock_gating extra_flop:   FAIL ... 10 spares used (2 flops), 1 problems
+   scan_shift   extra_flop:   FAIL: 1 scan flops outside every chain ..., no simulation
+   clock_sinks  extra_flop:   FAIL ... 1 clock pins unreached ...
+   spares       extra_flop:   FAIL ... 31 clusters serve, worst reach 43.0 um ..., 5 problems
+
+5 Release run S023
+==================
+
+S023 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of commit 9fe66a4 with an empty ``build/`` and the locked files beside it,
+started from an emptied environment (``env -i`` with ``PATH`` and an empty
+``HOME``), 04:08 to 05:37 UTC on 2026-12-27. It rebuilt R024 from the RTL,
+signed it off, ran release 1.2's own checks, ran the metal stage on it
+(R026: 9 spares, 27 nets, 0 cells changed, 0 router violations, 9 s), and
+signed off and checked the change. The sign-off lines were:
+
+.. code-block:: text
+
+   SIGNOFF PASS cte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  frozen       13 of 13 items passed, 305 s
+         note: clock_tree: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 359 s
+   PASS  gatesim      24 of 24 items passed, 980 s
+   PASS  rtl          7 of 7 items passed, 1024 s
+         note: not a full proof: 8 of 58233 compare points rest on 20000 random cycles
+         (u_reasm.u_blocks.group_count[11], ...)
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 230 s
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cte-metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``cte`` gave S020's figures: power 22.404 mW, IR drop 1.879% / 1.907% at
+``clkbuf_0__020700_``, setup +57.5 ps, hold +13.0 ps at FF in every mode,
+clock skew 121.4 ps, 67,177 placed cells; its rows in ``signoff.csv`` are
+unchanged. ``cte-metal`` read the goals as follows.
+
+.. code-block:: text
+
+   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (each at most 0)
+   power_mw 22.404 (at most 26)          ir_drop_pct 1.907 (at most 2)
+   hold_slack_func_FF_ns 0.012991        hold_slack_shift_FF_ns 0.012991
+   hold_slack_mbist_FF_ns 0.012991 (each at least 0.01)
+   nets_rerouted 28, clock skew 121.5 ps, port skew 96.8 ps, slew 37.3 ps at TT
+
+Sign-off counts 28 rerouted nets where the stage's list of nets whose
+pins it changed has 27. A comparison of the two final DEFs' wiring in the
+working build (same R026) finds the 28th: ``_027885_``, a net of 17 pins
+that the change does not touch, whose wires the detailed router moved, as
+the plan allowed for neighbouring wires on M1 to M7. The eight faults of the change were each caught by the bench
+run ``clear_on_read`` or ``reasm``.
+
+The own checks of both configurations passed but two. The power and
+clock-slew checks start timer sessions that read the platform from
+``FLOW_HOME``, which the emptied environment lacked, so both stopped with
+``cannot run`` and failed for ``cte`` and ``cte-metal``, and make ended
+with an error. Run again in the same clone on the same databases with
+``FLOW_HOME`` set (05:37 to 05:52 UTC), both passed for both
+configurations:
+
+.. code-block:: text
+
+   PASS power: idle 6.9% of full load (limit 15%), partial 24.8% of full load
+   (limit 40%), even 39.8% of full load (limit 40%), full 19.69 mW
+   PASS clock_slew: SS worst 52.5 ps (pclk, func) of 60; FF worst 47.3 ps
+   (pclk, func) of 60; TT worst 48.5 ps (pclk, func) of 60; none over
+
+The other own checks of ``cte-metal`` in the run read:
+
+.. code-block:: text
+
+   PASS clock_gating: 98.30% of 18783 flops gated ..., 63 spare flops left out,
+   9 spares used (1 flops), 0 problems
+   PASS scan_shift: 16 of 16 chains shift (18779 flops, 63 spare flops left out,
+   9 spares used (1 flops))
+   PASS clock_sinks: 3323 clock cells, 0 without load, ..., 0 clock pins unreached,
+   63 spare flops left out, 9 spares used (1 flops), 0 used flops not listed
+   PASS spares: 384 spare cells in 32 clusters, 9 used, 375 unused (0.51% of 73239
+   cells), 32 clusters serve, worst reach 30.7 um, 7 exclusion lists, 0 problems
+
+The Makefile now exports ``FLOW_HOME`` (commit 21cabfb), so that the own
+checks run from such an environment too.

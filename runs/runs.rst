@@ -43,7 +43,7 @@ R022 8e359ff groute    +56.5    0        +13.3     1        n/a 56,489 core rele
 R023 a145653 GDS       +57.5    0        +9.5      0        0   56,489 core release_1_2
 R024 2a73edd hold ECO  +57.5    0        +13.0     0        0   56,489 core release_1_2
 R025 68b945d metal ECO +57.5    0        +13.0     n/a      0   56,489 core release_1_3
-R026 b4d8609 metal ECO +49.9    0        +15.0     n/a      0   56,489 core release_1_3
+R026 b4d8609 metal ECO +57.5    0        +13.0     n/a      0   56,489 core release_1_3
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -103,4 +103,8 @@ S022 1280e5f R025   SIGNOFF FAIL  cte-metal in the working build: equiv,    rele
                                   rtl and gate simulation on counter 1
                                   (a second copy of the clear term), and
                                   record (no row yet); own checks all pass
+S023 9fe66a4 R024,  SIGNOFF PASS  none for cte and cte-metal; release 1.3,   release_1_3
+             R026                 clean clone; own power and clock-slew
+                                  checks could not run without FLOW_HOME,
+                                  passed when run again in the clone
 ==== ======= ====== ============= ========================================= ===============

@@ -536,3 +536,63 @@ an IR drop of 1.88% on ``VDD`` and 1.91% on ``VSS``, so the block
 takes 2.35% of the 3% at 1.25 times full-load power and leaves the
 chip 0.62%. The partial load spread evenly over every cycle reads
 39.8% of full load.
+
+14 Release 1.3
+==============
+
+Release 1.3 is release 1.2's layout with a metal-only change: ``CTRL`` bit
+2, ``CLEAR_ON_READ``, and ``ID`` 0x43544503 (*Kowmung-CTE interface*,
+sections 5.2 and 5.3). Every cell keeps its place and size, and the
+outline, pins, pin order, supply grid and clock tree are release 1.2's, so
+sections 1 to 6, 8 and 13 stand. Its views are written by ``make
+eco-handoff`` into ``build/eco/handoff/`` from the layout R026 and
+sign-off S023 (*Release 1.3: the metal-only change R025 and R026*). What
+differs from section 13 is listed below.
+
+* The spare scan flop ``spare_r2c2_sdfh_1`` holds ``CTRL`` bit 2. It is
+  clocked from the ``clk`` leaf ``clknet_leaf_10__020192_`` behind the
+  configuration gate and sits in scan chain 6 between
+  ``u_regs.nexthop_q[125]`` and ``u_regs.nexthop_q[535]``. The chains are
+  given in the next table.
+* Chain 6 is one flop longer and has an odd length, so its output now
+  inverts the pattern shifted in, where in release 1.2 it did not. Scan
+  patterns must be generated again from release 1.3's netlist.
+* Nine spares are used (``eco/used_spares.txt``), and the hand-off spare
+  list marks them. 375 spares remain, and every cell lies within 30.7 um of
+  a cluster that still holds an unused flop, NAND2, NOR2 and inverter
+  (section 12).
+* Setup at SS is +57.5 ps and hold at FF +13.0 ps in every mode, clock skew
+  121.5 ps (S023).
+
+The scan chains of release 1.3 are given in the next table.
+
+========== ======== ============== =================== ====================
+Chains     Clock    Length         Input               Output
+========== ======== ============== =================== ====================
+0, 7       ``clk``  1,245          ``scan_in[0]``,     ``scan_out[0]``,
+                                   ``scan_in[7]``      ``scan_out[7]``
+6          ``clk``  1,247          ``scan_in[6]``      ``scan_out[6]``
+1 to 5,    ``clk``  1,246          ``scan_in[N]``      ``scan_out[N]``
+8 to 14
+15         ``pclk`` 90             ``scan_in[15]``     ``scan_out[15]``
+========== ======== ============== =================== ====================
+
+The power and IR drop of the three workloads are given in the next table
+(``make THREADS=6 eco-handoff`` in the clone of S023, 05:53 to 06:31 UTC).
+They equal release 1.2's to the microwatt, because the bench's workloads
+leave ``CLEAR_ON_READ`` at 0. SRAM power is an estimate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.363 mW  0.000 mW  1.363 mW  6.9%     0.74%    0.80%
+partial   4.874 mW  0.504 mW  5.378 mW  24.8%    0.79%    0.82%
+full      19.692 mW 2.428 mW  22.120 mW 100%     1.78%    1.83%
+========= ========= ========= ========= ======== ======== ========
+
+At full load sign-off reads 22.40 mW and an IR drop of 1.88% on ``VDD``
+and 1.91% on ``VSS`` (S023), and at 1.25 times full-load power the own
+analysis reads 2.23% and 2.28%, so the chip keeps 0.62% of the 3%, as in
+release 1.2. The view checks of the hand-off passed: 6 stand-alone mode
+and corner constraint files, 24 model arcs against the layout and an
+abstract of 774 pins.

@@ -265,3 +265,24 @@ The other own checks of ``cte-metal`` in the run read:
 
 The Makefile now exports ``FLOW_HOME`` (commit 21cabfb), so that the own
 checks run from such an environment too.
+
+6 Hand-off of R026
+==================
+
+``make THREADS=6 eco-handoff HANDOFF_RUN="R026, sign-off S023"`` ran in the
+clone of S023 after its checks (05:53 to 06:31 UTC). Every view check
+passed:
+
+.. code-block:: text
+
+   PASS standalone_sdc: 6 mode and corner files, every port group within the tolerance
+   PASS power: idle 6.9% of full load (limit 15%), partial 24.8% of full load
+   (limit 40%), even 39.8% of full load (limit 40%), full 19.69 mW
+   PASS handoff_power: idle 6.9%, partial 24.8% of full load; full-load IR at
+   1.25x VDD 2.23%, VSS 2.28% (limit 3%)
+   PASS timing_models: 24 arcs, all within the tolerance of the layout
+   PASS abstract: 774 pins, size and obstructions agree with the DEF and GDS
+
+The window powers (1.363, 5.378 and 22.120 mW with SRAMs) and IR drops
+equal those of release 1.2's hand-off, and the spare list marks the nine
+used cells. Each corner's timing view was written by a session of its own.

@@ -286,3 +286,33 @@ passed:
 The window powers (1.363, 5.378 and 22.120 mW with SRAMs) and IR drops
 equal those of release 1.2's hand-off, and the spare list marks the nine
 used cells. Each corner's timing view was written by a session of its own.
+
+7 Release-bar run S024
+======================
+
+S024 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a second
+clean clone, of commit d7c6c72, which holds S023's rows of
+``runs/signoff.csv`` and the Makefile that passes ``FLOW_HOME`` on. It was
+started from the same emptied environment as S023 (05:37 to 07:19 UTC). It
+rebuilt R024 and R026 and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1998 s
+         note: survivor 11 (all): rtl/cte_clock_gate.sv:12:
+         u_regs.u_config_gate.test_enable stuck at 1 at pin SE of u_gate_tunnel_read.u_icg
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS cte: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 230 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS cte-metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+The figures equal S023's: power 22.404 mW, IR drop 1.907%, setup +57.5 ps,
+hold +13.0 ps at FF, clock skew 121.4 ps (``cte``) and 121.5 ps
+(``cte-metal``), 28 nets rerouted and no cell changed. At the release bars
+the mutant score counts the design's own bench only: 29 of 30 (96.7%) in
+both configurations, with the same survivor as in releases 1.0 and 1.2.
+Every own check of both configurations passed in the run, the power and
+clock-slew checks included, so the Makefile's ``FLOW_HOME`` serves a caller
+without one.

@@ -107,4 +107,7 @@ S023 9fe66a4 R024,  SIGNOFF PASS  none for cte and cte-metal; release 1.3,   rel
              R026                 clean clone; own power and clock-slew
                                   checks could not run without FLOW_HOME,
                                   passed when run again in the clone
+S024 d7c6c72 R024,  SIGNOFF PASS  none at the release bars for cte and       release_1_3
+             R026                 cte-metal, record items 33 of 33; second
+                                  clean clone, own checks all pass
 ==== ======= ====== ============= ========================================= ===============

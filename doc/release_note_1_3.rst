@@ -149,8 +149,9 @@ The items below are open or thin in release 1.3.
   clock gates and scan links*); stitching the chains by clock gate is left
   to the next layout.
 * The evenly spread window reads 39.8% of full load against 40%.
-* The equivalence tool's own run on the changed netlist was stopped
-  unfinished; equivalence rests on sign-off's ``equiv`` and ``rtl`` items.
+* The equivalence tool's own runs on the changed netlist ended
+  inconclusive, so equivalence rests on sign-off's ``equiv`` and ``rtl``
+  items.
 * No window is given for ``presetn`` falling just before the launch edge
   of a clear-on-read read (review case Q9); it is not tested.
 * 375 spares remain; cluster ``r2c2`` has used its AOI22 and OAI22 and can

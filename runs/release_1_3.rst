@@ -316,3 +316,18 @@ both configurations, with the same survivor as in releases 1.0 and 1.2.
 Every own check of both configurations passed in the run, the power and
 clock-slew checks included, so the Makefile's ``FLOW_HOME`` serves a caller
 without one.
+
+8 Equivalence runs of the changed netlist
+=========================================
+
+The equivalence tool's own check of R026's netlist against the patched RTL
+reference gave no answer in three runs. The first, in the previous working
+build, was stopped unfinished after 12 minutes. ``make THREADS=4
+eco-equiv`` in the working build ended inconclusive after about 7 minutes
+(07:29 to 07:36 UTC), reporting that no relation between the registers was
+found and asking for the reset. A copy of the job with ``rst_n`` and
+``presetn`` held low for four cycles and a budget of 1,500 s (07:37 to
+07:59 UTC) ended inconclusive when the budget ran out at 1,326 s. None of
+these is a pass. The change's equivalence rests on sign-off's ``equiv``
+item, which proves the final netlist against the resynthesized patched
+RTL, and its ``rtl`` item (S023, S024).

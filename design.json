@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.909,
-   "target_ns": 0.909
+   "period_ns": 0.8,
+   "target_ns": 0.8
   },
   {
    "port": "pclk",
@@ -73,7 +73,7 @@
    "+test=errors",
    "+test=backpressure",
    "+test=resets",
-   "+test=tables",
+   "+test=tables +then=clear_on_read",
    "+test=mbist +fault_256x64_bit=36 +fault_256x64_from_ns=32000",
    "+test=mixed",
    "+test=random +seed=1",

@@ -43,7 +43,7 @@ REGISTERS = {
 
 # reset value and writable bits of the plain read-write registers
 PLAIN_REGISTERS = {
-    "CTRL":       (0x00000002, 0x00000003),
+    "CTRL":       (0x00000002, 0x00000007),
     "IRQ_ENABLE": (0x00000000, 0x0000007F),
     "TIMEOUT":    (0x000003E8, 0x0000FFFF),
     "TICK_DIV":   (0x0000044C, 0x0000FFFF),
@@ -58,10 +58,11 @@ PLAIN_REGISTERS = {
 }
 PLAIN_NAMES = {REGISTERS[name]: name for name in PLAIN_REGISTERS}
 
-ID_VALUE = 0x43544502
+ID_VALUE = 0x43544503
 DSCP_FIELDS = 4
 ENCAP_EN = 1 << 0
 DECAP_EN = 1 << 1
+CLEAR_ON_READ = 1 << 2
 
 IRQ_MISS, IRQ_MALFORMED, IRQ_TIMEOUT, IRQ_ERROR = 0, 1, 2, 3
 IRQ_NO_CONTEXT, IRQ_NO_BLOCK, IRQ_MBIST_DONE = 4, 5, 6
@@ -261,13 +262,22 @@ class CteModel:
 
     def apb_reset(self):
         """APB reset (presetn). The clk-domain registers and tables keep their
-        values, and the model has no access in flight to abandon."""
+        values. The model takes an access at its launch edge, so a
+        clear-on-read read abandoned after that edge has already cleared its
+        counter, and one abandoned before it is never made."""
 
     # -------------------------------------------------------------------------
     # Registers
     # -------------------------------------------------------------------------
 
-    def write_register(self, address, value):
+    def write_register(self, address, value, events=()):
+        """Write a register. The counters named in events count an event on
+        the write's clear edge, after the clear."""
+        self.register_store(address, value)
+        for name in events:
+            self.event(name)
+
+    def register_store(self, address, value):
         address &= 0xFFC
         value &= 0xFFFFFFFF
         if address in PLAIN_NAMES:
@@ -290,7 +300,19 @@ class CteModel:
         elif address == 0x300 and value & 1:
             self.mbist_start()
 
-    def read_register(self, address):
+    def read_register(self, address, events=()):
+        """Read a register. The counters named in events count an event on
+        the read's clear edge, which the value leaves out and a clear-on-read
+        does not clear."""
+        value = self.register_value(address)
+        address &= 0xFFC
+        if self.plain["CTRL"] & CLEAR_ON_READ and 0x200 <= address < 0x200 + 4 * len(COUNTER_NAMES):
+            self.counters[COUNTER_NAMES[(address - 0x200) // 4]] = 0
+        for name in events:
+            self.event(name)
+        return value
+
+    def register_value(self, address):
         address &= 0xFFC
         if address in PLAIN_NAMES:
             return self.plain[PLAIN_NAMES[address]]

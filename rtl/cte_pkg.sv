@@ -184,7 +184,7 @@ package cte_pkg;
   parameter logic [11:0] REG_MBIST_CTRL  = 12'h300;
   parameter logic [11:0] REG_MBIST_STATUS = 12'h304;
 
-  parameter logic [31:0] CTE_ID_VALUE    = 32'h4354_4502;
+  parameter logic [31:0] CTE_ID_VALUE    = 32'h4354_4503;
 
   // ---------------------------------------------------------------------------
   // Station hash: XOR fold of the destination MAC into a set index

@@ -501,7 +501,7 @@ module cte_tb_dscp;
     expect_map(MAP0_RESET, MAP1_RESET, "after a write to 0x03C");
 
     announce("ID read");
-    cte_tb.apb_expect(REG_ID, 32'h4354_4502, "ID read: release 1.1 ID");
+    cte_tb.apb_expect(REG_ID, 32'h4354_4503, "ID read: release 1.3 ID");
 
     // reset map on the wire: the release 1.0 TOS
     for (int p = 0; p < 8; p++)

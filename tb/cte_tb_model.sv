@@ -85,6 +85,7 @@ package cte_tb_model;
     logic [47:0]  nexthop[NEXTHOPS];
     int           timeout;
     int           tick_div;
+    bit           clear_on_read;
     logic [7:0][5:0] dscp_map;
     logic [6:0]   irq_status;
     longint       count[EVENTS];
@@ -139,6 +140,7 @@ package cte_tb_model;
       ttl        = 8'h40;
       timeout    = 32'h3e8;
       tick_div   = 32'h44c;
+      clear_on_read = 0;
       irq_status = '0;
       for (int p = 0; p < 8; p++)
         dscp_map[p] = 6'(8 * p);
@@ -190,6 +192,7 @@ package cte_tb_model;
         REG_TIMEOUT:    timeout        = int'(value[15:0]);
         REG_TICK_DIV:   tick_div       = int'(value[15:0]);
         REG_IRQ_STATUS: irq_status     = irq_status & ~value[6:0];
+        REG_CTRL:       clear_on_read  = value[2];
         default: begin
           if (address >= REG_NEXTHOP && address < REG_NEXTHOP + 12'h080) begin
             index = int'(address - REG_NEXTHOP) / 8;

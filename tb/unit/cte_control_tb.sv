@@ -100,6 +100,7 @@ module cte_control_tb #(
   cte_regs u_regs (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (1'b0),
     .access_request (access_request),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -161,6 +162,26 @@ module cte_control_tb #(
   always @(posedge pclk) begin
     if (u_apb.request_p && u_apb.link_reset_p) begin
       aborted_in_flight <= 1'b1;
+    end
+  end
+
+  // clk edges of the watched counter's latest event and of the latest counter
+  // access, with the carry seen at that access
+  localparam int WATCHED = EV_REASM_DONE;
+
+  int   clk_count   = 0;
+  int   event_edge  = -100;
+  int   access_edge = -100;
+  logic carry_at_access;
+
+  always @(posedge clk) begin
+    clk_count <= clk_count + 1;
+    if (u_regs.event_q[WATCHED]) begin
+      event_edge <= clk_count;
+    end
+    if (u_regs.stage1_q && u_regs.in_counter_q) begin
+      access_edge     <= clk_count;
+      carry_at_access <= u_regs.count_carry_q[WATCHED];
     end
   end
 
@@ -240,6 +261,116 @@ module cte_control_tb #(
     end
     psel    <= 1'b0;
     penable <= 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter state and events
+  // ---------------------------------------------------------------------------
+
+  // The top bench cannot count to the top half, so the counter is loaded by
+  // force between counter clock pulses.
+  logic [31:0] load_value;
+
+  task automatic load_counter(input logic [31:0] value);
+    load_value = value;
+    @(negedge clk);
+    force u_regs.count_low_q[WATCHED]   = load_value[15:0];
+    force u_regs.count_high_q[WATCHED]  = load_value[31:16];
+    force u_regs.count_carry_q[WATCHED] = 1'b0;
+    #10;
+    release u_regs.count_low_q[WATCHED];
+    release u_regs.count_high_q[WATCHED];
+    release u_regs.count_carry_q[WATCHED];
+  endtask
+
+  task automatic pulse_events(input int n, input int count);
+    repeat (count) begin
+      @(posedge clk);
+      events[n] <= 1'b1;
+      @(posedge clk);
+      events[n] <= 1'b0;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // A read of the watched counter with one event placed the given number of
+  // clk edges after the request crosses, then a second read. Returns both
+  // values, the event's edge relative to the edge at which the first read
+  // took the counter, and whether a carry was pending at that edge.
+  task automatic read_with_event(input int offset, output logic [31:0] value,
+                                 output logic [31:0] rest, output int position,
+                                 output logic pending);
+    logic error;
+    fork
+      apb_access(1'b0, REG_COUNTER + 12'(4 * WATCHED), '0, value, error);
+      begin
+        wait (u_apb.request_p);
+        repeat (offset + 1) @(negedge clk);
+        events[WATCHED] = 1'b1;
+        @(negedge clk);
+        events[WATCHED] = 1'b0;
+      end
+    join
+    position = event_edge - access_edge;
+    pending  = carry_at_access;
+    repeat (4) @(posedge clk);
+    apb_access(1'b0, REG_COUNTER + 12'(4 * WATCHED), '0, rest, error);
+  endtask
+
+  // Sweep of one event across the clear edge of a read with clear-on-read,
+  // from the given start value. An event at the clear edge or after it is
+  // left in the counter, one before it is in the value read, or dropped by a
+  // full counter.
+  task automatic clear_edge_sweep(input logic [31:0] start, input string name);
+    logic [31:0] value;
+    logic [31:0] rest;
+    logic [31:0] want;
+    int          position;
+    logic        pending;
+    bit          met;
+    bit          carried;
+    bit          need_carry;
+
+    met        = 0;
+    carried    = 0;
+    need_carry = start[15:0] == 16'hFFFF && start != 32'hFFFF_FFFF;
+
+    // The request crosses in a varying number of clk edges, so a pass can
+    // step over the clear edge. Up to four passes are made.
+    for (int step = 0; step < 8 || (step < 32 && !(met && (carried || !need_carry))); step++) begin
+      int offset;
+      offset = step % 8;
+      load_counter(start);
+      read_with_event(offset, value, rest, position, pending);
+      if (position < 0) begin
+        want = (start == 32'hFFFF_FFFF) ? start : start + 1;
+        if (value !== want || rest !== 32'd0) begin
+          $error("%s: event %0d edges before the clear edge, read %h then %h, expected %h then 0",
+                 name, -position, value, rest, want);
+          errors++;
+        end
+        if (position == -1 && pending) begin
+          carried = 1;
+        end
+      end else begin
+        if (value !== start || rest !== 32'd1) begin
+          $error("%s: event %0d edges after the clear edge, read %h then %h, expected %h then 1",
+                 name, position, value, rest, start);
+          errors++;
+        end
+        if (position == 0) begin
+          met = 1;
+        end
+      end
+    end
+    if (!met) begin
+      $error("%s: no event met the clear edge", name);
+      errors++;
+    end
+    if (need_carry && !carried) begin
+      $error("%s: no read met a pending carry", name);
+      errors++;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -382,6 +513,37 @@ module cte_control_tb #(
     check_reg(REG_TTL, 32'h0000_0077);
     check_reg(REG_ID, CTE_ID_VALUE);
 
+    // Clear-on-read
+    check_reg(REG_ID, 32'h4354_4503);
+    write_reg(REG_CTRL, 32'h0000_0006);
+    check_reg(REG_CTRL, 32'h0000_0006);
+    pulse_events(WATCHED, 3);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'd3);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'd0);
+    clear_edge_sweep(32'd41, "low count");
+    clear_edge_sweep(32'h0000_FFFF, "carry into bit 16");
+
+    // Full counter and a carry at the top, from a forced state
+    write_reg(REG_CTRL, 32'h0000_0002);
+    load_counter(32'hFFFF_FFFF);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_FFFF);
+    pulse_events(WATCHED, 2);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_FFFF);
+    load_counter(32'hFFFF_FFFD);
+    pulse_events(WATCHED, 3);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_FFFF);
+    load_counter(32'hFFFE_FFFF);
+    pulse_events(WATCHED, 1);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_0000);
+    write_reg(REG_CTRL, 32'h0000_0006);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_0000);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'd0);
+    load_counter(32'hFFFF_FFFF);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'hFFFF_FFFF);
+    check_reg(REG_COUNTER + 12'(4 * WATCHED), 32'd0);
+    clear_edge_sweep(32'hFFFF_FFFF, "full counter");
+    clear_edge_sweep(32'hFFFE_FFFF, "carry into the full top half");
+
     if (errors == 0) begin
       $display("PASS cte_control_tb");
     end else begin
@@ -391,7 +553,7 @@ module cte_control_tb #(
   end
 
   initial begin
-    #5_000_000;
+    #10_000_000;
     $error("time-out");
     $finish;
   end

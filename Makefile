@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 
 FUNC_SDC    := constraints/cte_func.sdc
-ALL_SDC     := constraints/cte_common.sdc constraints/cte_func.sdc \
+ALL_SDC     := constraints/cte_grade.sdc constraints/cte_common.sdc constraints/cte_func.sdc \
                constraints/cte_shift.sdc constraints/cte_mbist.sdc
 LAYOUT_TCL  := flow/settings.tcl flow/scan.tcl
 LATE_TCL    := $(LAYOUT_TCL) flow/session.tcl flow/clock_report.tcl
@@ -74,7 +74,7 @@ synth: $(BUILD)/synth/cte.v
 # -----------------------------------------------------------------------------
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/cte.v FORCE
-	$(call content_stamp,$@,$< $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$< $(FUNC_SDC) constraints/cte_grade.sdc constraints/cte_common.sdc $(LAYOUT_TCL) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/cte.odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(@D)
@@ -89,7 +89,7 @@ floorplan: $(BUILD)/floorplan/cte.odb
 # -----------------------------------------------------------------------------
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/cte.odb FORCE
-	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl flow/spares.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(BUILD)/floorplan/cte.def $(FUNC_SDC) constraints/cte_grade.sdc constraints/cte_common.sdc $(LAYOUT_TCL) flow/place.tcl flow/spares.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/place/cte.odb: $(BUILD)/place/inputs.sha
 	SECONDS=0; $(call layout_run,flow/place.tcl,$(@D)/place.log,FLOW_OUT=$(@D) FLOW_FLOORPLAN_DB=$(BUILD)/floorplan/cte.odb FLOW_SDC=$(FUNC_SDC)); \
@@ -229,17 +229,13 @@ include mk/handoff.mk
 # Earlier releases, rebuilt from their commits
 include mk/release.mk
 
-# An ECO on the routed database, once eco/ holds a change
-ifneq ($(wildcard eco/design.json),)
-include mk/eco.mk
-endif
 
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
-check-floorplan: $(BUILD)/place/cte.odb
-	python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
+check-floorplan: $(BUILD)/place/cte.odb $(BUILD)/timing/timing_func.txt $(BUILD)/timing/timing_mbist.txt
+	python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def --timing $(BUILD)/timing \
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/settings.tcl --platform $(FLOW_HOME)/platforms/asap7 \
 	  --report $(BUILD)/place/floorplan_check.txt --excluded $(BUILD)/place/excluded_spares.txt
@@ -261,7 +257,7 @@ $(BUILD)/equiv_final/equiv.pass: $(BUILD)/equiv_final.sha
 equiv-final: $(BUILD)/equiv_final/equiv.pass
 
 early: $(BUILD)/place/cte.odb macro-views
-	signoff run signoff/cte.toml --early $(BUILD)/place/cte.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/cte.def
 
 ci-flow: timing check-floorplan
 
@@ -272,7 +268,7 @@ ci-flow: timing check-floorplan
 # Both parts run to the end so that every miss is reported; the target fails
 # if either did.
 # Run-time copies of the SRAM Liberty without its placeholder power, which
-# sign-off reads (signoff/cte.toml, [[macro]] lib)
+# sign-off reads (signoff/cte_base.toml, [[macro]] lib)
 MACRO_VIEWS := $(BUILD)/macros/fakeram7_256x256.lib $(BUILD)/macros/fakeram_256x64.lib
 
 $(BUILD)/macros/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_power_view.py
@@ -284,15 +280,15 @@ macro-views: $(MACRO_VIEWS)
 # The bump feed points in the configuration must match the routed straps.
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG := signoff/cte_fast.toml
 
-# Release 1.2 first, then the metal-only change of release 1.3 on its
-# routed database.
+# The 1.25 GHz grade of release 1.4. Releases 1.0 to 1.3 are signed off
+# from their commits (make release-signoff).
 signoff: signoff-layout check-floorplan equiv-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \
-	signoff run signoff/cte.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
-	$(MAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	exit $$status
 
 clean:

@@ -3,7 +3,9 @@
 # =============================================================================
 
 # Times in ps, capacitances in fF. The mode file sets clk_period,
-# pclk_period, test_mode_value and tester_clocks before sourcing this file.
+# pclk_period, test_mode_value and tester_clocks before sourcing this file,
+# and cte_grade.sdc sets grade_clk_period, the func clk period of the speed
+# grade, which bounds crossings and resets in every mode.
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -116,11 +118,11 @@ set_input_delay  {*}$pclk_outside -min 0                          [get_ports sca
 
 # clk and pclk are asynchronous in func and mbist. Every crossing lands on a
 # two-flop synchronizer or on data held stable under a synchronized request,
-# so the path only has to arrive within one clk period and has no hold
+# so the path only has to arrive within one func clk period and has no hold
 # relation. In shift both come from one tester timing and are timed together.
 if {!$tester_clocks} {
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  set_max_delay $grade_clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+  set_max_delay $grade_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
@@ -130,19 +132,20 @@ if {!$tester_clocks} {
 # -----------------------------------------------------------------------------
 
 # rst_n and presetn assert asynchronously and release through cte_reset_sync,
-# so their paths are bounded like a crossing and have no hold relation. Their
+# so their paths are bounded like a crossing, by the func clk period in every
+# mode, and have no hold relation. Their
 # input delay counts from the clock edge at the pin, not from a register's
 # mean arrival, because -ignore_clock_latency keeps the arrival of a
 # -reference_pin and the bound would then start some 400 ps late.
 set_input_delay -clock clk  0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # rst_n closes the stream handshakes through an AND at each tready and output
-# tvalid port. The bound takes the ports' 360 ps output delay off one clk
-# period, so each port must close within 549 ps of rst_n falling at its pin
-# and has settled for the fabric within 909 ps.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
+# tvalid port. The bound takes the ports' 360 ps output delay off one func
+# clk period, so each port must close within 440 ps of rst_n falling at its
+# pin (at 800 ps) and has settled for the fabric within one period.
+set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
   encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
 }]

@@ -2,7 +2,8 @@
 # cte_func.sdc : functional mode constraints
 # =============================================================================
 
-set clk_period      909
+source constraints/cte_grade.sdc
+set clk_period      $grade_clk_period
 set pclk_period     5000
 set test_mode_value 0
 set tester_clocks   0

@@ -4,7 +4,8 @@
 
 # The BIST runs at the functional clk period over the same ports, so only the
 # BIST bus at the macro inputs differs from func, and that comes from RTL.
-set clk_period      909
+source constraints/cte_grade.sdc
+set clk_period      $grade_clk_period
 set pclk_period     5000
 set test_mode_value 0
 set tester_clocks   0

@@ -55,8 +55,10 @@ foreach stream {encap_in decap_out decap_in encap_out} {
 close $port_report
 
 set setup_slack [sta::worst_slack -max]
+set clk_period [get_property [get_clocks clk] period]
 set summary [open $out/timing_$mode.txt w]
-puts $summary [format "mode %s worst_setup_slack_ps %.1f gate_ps %s" $mode $setup_slack $slack_gate_ps]
+puts $summary [format "mode %s worst_setup_slack_ps %.1f gate_ps %s clk_period_ps %.1f" \
+  $mode $setup_slack $slack_gate_ps $clk_period]
 close $summary
 
 # -----------------------------------------------------------------------------
@@ -98,6 +100,12 @@ if {[llength $remaining]} {
 if {$mode in {func mbist} && $setup_slack < $slack_gate_ps} {
   puts [format "worst setup slack %.1f ps in mode %s is below the gate of %s ps" \
     $setup_slack $mode $slack_gate_ps]
+  incr problems
+}
+# The layout is built for one grade: func and mbist must run clk at its period.
+if {$mode in {func mbist} && abs($clk_period - $clk_period_ps) > 0.05} {
+  puts [format "clk period %.1f ps in mode %s is not the grade's %s ps of flow/settings.tcl" \
+    $clk_period $mode $clk_period_ps]
   incr problems
 }
 if {$problems} { exit 1 }

@@ -97,7 +97,10 @@ set pclk_chain      15
 set place_density   0.45
 set padded_masters  {AO32x1_ASAP7_75t_R}
 set port_buffer     BUFx4f_ASAP7_75t_R
-set slack_gate_ps   -45
+# Placed setup in func and mbist may miss by at most 5% of the grade's clk
+# period, which the timing step also holds the modes' clk period to.
+set clk_period_ps   800
+set slack_gate_ps   -40
 
 # -----------------------------------------------------------------------------
 # Spare cells

@@ -124,6 +124,26 @@ define expect_failure
 	if $(1); then echo "check passed on a faulty input: $(2)"; exit 1; else echo "failed as expected: $(2)"; fi
 endef
 
+# The grade's clk period: settings of the 1.1 GHz grade, and an mbist
+# timing summary whose SDC ran clk at 909 ps
+.PHONY: grade-failing-runs
+grade-failing-runs:
+	mkdir -p $(BAD)/grade_timing
+	sed 's/^set clk_period_ps .*/set clk_period_ps   909/' flow/settings.tcl > $(BAD)/settings_909.tcl
+	! cmp -s flow/settings.tcl $(BAD)/settings_909.tcl
+	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt --timing $(BUILD)/timing \
+	  --settings $(BAD)/settings_909.tcl --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/floorplan_grade_settings.txt,flow settings of the 1.1 GHz grade)
+	grep -q '^FAIL flow settings clk_period_ps 909 ' $(BAD)/floorplan_grade_settings.txt
+	cp $(BUILD)/timing/timing_func.txt $(BAD)/grade_timing/
+	sed 's/clk_period_ps [0-9.]*/clk_period_ps 909.0/' $(BUILD)/timing/timing_mbist.txt > $(BAD)/grade_timing/timing_mbist.txt
+	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt --timing $(BAD)/grade_timing \
+	  --settings flow/settings.tcl --platform $(CHECK_PLATFORM) \
+	  --report $(BAD)/floorplan_grade_mbist.txt,mbist clk at 909 ps)
+	grep -q '^FAIL clk period in mode mbist is 800 ps (909.0 ps)' $(BAD)/floorplan_grade_mbist.txt
+
 check-failing-runs:
 	python3 scripts/check_bad_inputs.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(BAD)
 	$(call expect_failure,python3 scripts/check_clock_gating.py --netlist $(BAD)/gate_removed.v \
@@ -152,9 +172,10 @@ check-failing-runs:
 	grep -q '^even window: .* above its limit' $(BAD)/power_even.txt
 	sed 's/^set utilization .*/set utilization     0.40/' flow/settings.tcl > $(BAD)/settings_low.tcl
 	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BUILD)/place/cte.def \
-	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
+	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt --timing $(BUILD)/timing \
 	  --settings $(BAD)/settings_low.tcl --platform $(CHECK_PLATFORM) \
 	  --report $(BAD)/floorplan_check.txt,utilization target set to 40%)
+	$(MAKE) --no-print-directory grade-failing-runs
 	mkdir -p $(BAD)/constraints
 	for mode in func shift mbist; do \
 	  sed 's|constraints/cte_common.sdc|$(BAD)/constraints/cte_common.sdc|' constraints/cte_$$mode.sdc \
@@ -178,7 +199,7 @@ check-failing-runs:
 	sed 's/\bspare_r0c0_sdfh_1\b/lost_r0c0_sdfh_1/g' $(BUILD)/place/cte.def > $(BAD)/spare_renamed.def
 	sed 's/\bspare_r0c0_sdfh_1\b/lost_r0c0_sdfh_1/g' $(CHECK_NETLIST) > $(BAD)/spare_renamed.v
 	grep -q lost_r0c0_sdfh_1 $(BAD)/spare_renamed.def && grep -q lost_r0c0_sdfh_1 $(BAD)/spare_renamed.v
-	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BAD)/spare_renamed.def \
+	$(call expect_failure,python3 scripts/floorplan_check.py --def $(BAD)/spare_renamed.def --timing $(BUILD)/timing \
 	  --floorplan-def $(BUILD)/floorplan/cte.def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/settings.tcl --platform $(CHECK_PLATFORM) \
 	  --report $(BAD)/floorplan_spare.txt,spare flop without its prefix in the placed DEF)

@@ -5,16 +5,19 @@
 # Each release is a commit of this repository. Its tree is exported into
 # build/releases/NAME/cte and its own make signoff runs there, so the result
 # depends on nothing in the present sources.
-RELEASES        := 1.0=da9e6f3 1.1=2870ccc
-RELEASE         ?= 1.1
+RELEASES        := 1.0=da9e6f3 1.1=2870ccc 1.3=4ce15fc
+RELEASE         ?= 1.3
 RELEASE_COMMIT   = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR      = build/releases/$(RELEASE)
 RELEASE_FLAGS   ?=
 
-# Files that were locked when releases 1.0 and 1.1 were signed off. The
-# sign-off command compares them with ../shared/lock beside the project, so
-# the export puts that release's own copies there.
+# Files that were locked when each release was signed off. The sign-off
+# command compares them with ../shared/lock beside the project, so the export
+# puts that release's own copies there. Release 1.3 (whose make signoff also
+# rebuilds and signs off release 1.2 as configuration cte) had the top bench
+# locked too, with a pending list that holds the one row '*'.
 RELEASE_LOCKED  := rtl constraints signoff/cte.limits.toml
+RELEASE_LOCKED_BENCH := $(if $(filter 1.0 1.1,$(RELEASE)),,tb/*.sv tb/checks tb/models)
 
 .PHONY: release-export release-signoff
 release-export:
@@ -25,7 +28,8 @@ release-export:
 	  rm -rf $(RELEASE_DIR); \
 	  mkdir -p $(RELEASE_DIR)/cte $(RELEASE_DIR)/shared/lock; \
 	  git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/cte; \
-	  (cd $(RELEASE_DIR)/cte && cp -r --parents $(RELEASE_LOCKED) ../shared/lock/); \
+	  (cd $(RELEASE_DIR)/cte && cp -r --parents $(RELEASE_LOCKED) $(RELEASE_LOCKED_BENCH) ../shared/lock/); \
+	  if [ -n "$(RELEASE_LOCKED_BENCH)" ]; then echo '*' > $(RELEASE_DIR)/shared/lock/tb/pending; fi; \
 	  git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/commit.txt; \
 	fi
 

@@ -23,7 +23,17 @@ SCOPE = ("power_window_tb", "bench", "dut")
 POWER_SCRIPT = "flow/power.tcl"
 SDC = "constraints/cte_func.sdc"
 MACRO_MODELS = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv"]
-CLOCK_PERIOD_NS = 0.909
+# clk period of the bench runs, from the first clock of design.json, which
+# is the grade's (0.800 ns in release 1.4); set by check() before any run
+CLOCK_PERIOD_NS = None
+
+
+def design_clock_period_ns(design_json):
+    with open(design_json) as source:
+        clocks = json.load(source)["clocks"]
+    if not clocks or clocks[0].get("port") != "clk" or not clocks[0].get("period_ns"):
+        raise common.CheckError(f"{design_json} gives no clk period as its first clock")
+    return float(clocks[0]["period_ns"])
 PORTS = ("encap_in", "encap_out", "decap_in", "decap_out")
 HANDSHAKES = tuple(f"{port}_{signal}" for port in PORTS for signal in ("tvalid", "tready"))
 
@@ -74,7 +84,8 @@ def read_window(text, prefix, run):
 
 def run_bench(arguments, files, top, folder, run, prefix, label=None, plusargs=""):
     code, text, log_path = common.run_simulator(arguments.simulator, files, top, folder, f"bench_{label or run}",
-                                                extra=f"{arguments.netlist_options} +test={run} {plusargs}".rstrip(),
+                                                extra=f"{arguments.netlist_options} +test={run} {plusargs} "
+                                                      f"+period_ns={CLOCK_PERIOD_NS}".rstrip(),
                                                 timeout=arguments.timeout)
     if code != 0 or not re.search(r"^BENCH PASS\s*$", text, re.M) or "BENCH FAIL" in text:
         raise common.CheckError(f"bench run {run} does not pass on the netlist (exit {code}, log {log_path})")
@@ -90,7 +101,7 @@ def run_dump(arguments, files, folder, run, prefix, window, label=None, plusargs
     if os.path.exists(dump):
         os.remove(dump)
     extra = (f"{arguments.netlist_options} +test={run} +window_from_ns={start} +window_to_ns={end} "
-             f"+dump_file={dump} {plusargs}").rstrip()
+             f"+dump_file={dump} {plusargs} +period_ns={CLOCK_PERIOD_NS}").rstrip()
     code, text, log_path = common.run_simulator(arguments.simulator, files, HARNESS_TOP, folder, f"dump_{label}",
                                                 extra=extra, timeout=arguments.timeout)
     opened = re.search(r"^POWER_WINDOW_START (\S+)", text, re.M)
@@ -463,7 +474,9 @@ def extracted_nets(text, def_file):
 
 
 def check(arguments):
+    global CLOCK_PERIOD_NS
     began = time.time()
+    CLOCK_PERIOD_NS = design_clock_period_ns(arguments.design)
     for path in (arguments.netlist, arguments.def_file, POWER_SCRIPT, SDC):
         if not os.path.isfile(path):
             raise common.CheckError(f"missing {path}")

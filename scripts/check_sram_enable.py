@@ -27,7 +27,7 @@ MACROS = [("u_bank0", "fakeram7_256x256"), ("u_bank1", "fakeram7_256x256"),
           ("u_station0", "fakeram_256x64"), ("u_station1", "fakeram_256x64"),
           ("u_station2", "fakeram_256x64"), ("u_station3", "fakeram_256x64"),
           ("u_tunnel0", "fakeram_256x64"), ("u_tunnel1", "fakeram_256x64")]
-FULL_ENABLE_MW = {"fakeram7_256x256": 4.0, "fakeram_256x64": 1.2}
+FULL_ENABLE_MW = {"fakeram7_256x256": 4.55, "fakeram_256x64": 1.36}
 PORTS = ("encap_in", "encap_out", "decap_in", "decap_out")
 KINDS = ("lookup", "table_read", "table_write", "line_read", "line_write", "bist")
 WRITE_KINDS = ("table_write", "line_write")
@@ -313,9 +313,9 @@ def power_lines(run):
         rows = [run["rows"][macro] for macro, owner in MACROS if owner == master]
         duty = sum(row["duty"] for row in rows) / len(rows)
         means[master] = (duty, FULL_ENABLE_MW[master] * duty)
-        lines.append(f"{master:<16} {len(rows):>10} {FULL_ENABLE_MW[master]:>7.1f} {duty:>9.4f} "
+        lines.append(f"{master:<16} {len(rows):>10} {FULL_ENABLE_MW[master]:>7.2f} {duty:>9.4f} "
                      f"{means[master][1]:>8.4f}")
-    lines += ["", "signoff/cte.toml lines:", ""]
+    lines += ["", "signoff/cte_base.toml lines:", ""]
     for master, (_, milliwatts) in means.items():
         lines.append(f"macro_mw.{master:<16} = {milliwatts:.4f}")
     return lines, means

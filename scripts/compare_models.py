@@ -18,7 +18,8 @@ CORNERS = ("slow", "fast")
 # reaches registers of different clock arrival and its table keeps the worst.
 OPTIMISTIC_PS = 2.0
 PESSIMISTIC_PS = 10.0
-CLOCK_PERIOD_PS = {"clk": 909.0, "pclk": 5000.0}
+# clk at the grade's period (release 1.4: 800 ps, as constraints/cte_grade.sdc)
+CLOCK_PERIOD_PS = {"clk": 800.0, "pclk": 5000.0}
 UNTIMED = {"clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"}
 PCLK_PORTS = r"apb_\w+(\[\d+\])?|irq|scan_in\[15\]|scan_out\[15\]"   # as in the constraints below
 
@@ -58,7 +59,7 @@ def write_wrapper(path, order, ports):
 # setup and hold of an input and the clock-to-output delays of an output read
 # straight from the slacks. Both sides carry the block's cell and net derates.
 def write_arc_constraints(path, with_macros):
-    lines = ["create_clock -name clk  -period 909  [get_ports clk]",
+    lines = [f"create_clock -name clk  -period {CLOCK_PERIOD_PS['clk']:.0f}  [get_ports clk]",
              "create_clock -name pclk -period 5000 [get_ports pclk]",
              "set_case_analysis 0 [get_ports {test_mode scan_en}]",
              "set_timing_derate -early 0.95 -cell_delay",

@@ -17,6 +17,12 @@ STREAM_PORTS = ["encap_in", "decap_out", "decap_in", "encap_out"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
+# The speed grade that this layout is built for: clk period of func and mbist
+# in ps (release 1.4, 1.25 GHz). Sign-off's period figure is the first
+# clock's alone, so this check holds both modes to it.
+GRADE_CLK_PERIOD_PS = 800.0
+GRADE_MODES = ("func", "mbist")
+
 # Spare flops have their clock pin tied low and join no chain, so the scan
 # checks leave out every instance named with this prefix, and only those.
 SPARE_PREFIX = "spare_"
@@ -163,6 +169,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--excluded", help="file that gets the names of the spare flops left out")
+    parser.add_argument("--timing", required=True, help="folder of the placed timing summaries timing_MODE.txt")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -365,6 +372,20 @@ def main():
     chained_spares = [name for name in members if name.startswith(SPARE_PREFIX)]
     report.check(not chained_spares, f"{len(chained_spares)} spare flops in a chain"
                  + (f", first {chained_spares[0]}" if chained_spares else ""))
+
+    # Speed grade: the settings and the clk period that each mode's SDC gave
+    report.check(abs(float(settings.get("clk_period_ps", "nan")) - GRADE_CLK_PERIOD_PS) < 0.05,
+                 f"flow settings clk_period_ps {settings.get('clk_period_ps')} is the grade's "
+                 f"{GRADE_CLK_PERIOD_PS:.0f} ps")
+    for mode in GRADE_MODES:
+        path = os.path.join(args.timing, f"timing_{mode}.txt")
+        found = None
+        if os.path.exists(path):
+            found = re.search(r"\bclk_period_ps (\S+)", open(path).read())
+        period = float(found.group(1)) if found else None
+        report.check(period is not None and abs(period - GRADE_CLK_PERIOD_PS) < 0.05,
+                     f"clk period in mode {mode} is {GRADE_CLK_PERIOD_PS:.0f} ps "
+                     f"({'no figure in ' + path if period is None else f'{period:.1f} ps'})")
 
     # Output
     text = "\n".join(report.lines) + f"\n{report.failures} failed\n"

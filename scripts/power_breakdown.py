@@ -17,7 +17,6 @@ import check_common as common
 import check_power
 
 NAME = "power_breakdown"
-CLOCK_PERIOD_NS = 0.909
 DIRECTIONS = ("encap", "decap", "clk", "pclk")
 ROOT_GATES = {"u_gate_encap.u_icg": "encap", "u_gate_decap.u_icg": "decap"}
 SPARE_PREFIX = "spare_"
@@ -35,7 +34,7 @@ PLACES = ("trunk, above level 1", "level 1 gates", "between level 1 and 2", "lev
 BUFFER_PLACE = {0: TRUNK, 1: BELOW1, 2: BELOW2, 3: BELOW3}
 
 # Stated SRAM power at full enable, scaled by the enable duty
-SRAM_MW = {"fakeram7_256x256": 4.0, "fakeram_256x64": 1.2}
+SRAM_MW = {"fakeram7_256x256": 4.55, "fakeram_256x64": 1.36}
 
 # lever (a): gates of at most this many sinks drive them straight
 DIRECT_SINKS = 16
@@ -442,7 +441,8 @@ def breakdown(arguments):
     lines += buffer_tables(tree, netlist, names, powers)
     lines += gate_tables(tree, netlist, names, powers, activity, clock_nets)
     lever_lines, missed = lever_estimates(tree, netlist, placement, arguments.platform, names, powers, activity,
-                                          clock_nets, flop_outputs, tables)
+                                          clock_nets, flop_outputs, tables,
+                                          check_power.design_clock_period_ns(arguments.design))
     lines += lever_lines
     figure = ", ".join(f"{name} {tables[name]['cells']:.2f} mW of cells, "
                        f"{sum(tables[name]['places'].values()):.2f} of clock" for name in names)
@@ -621,9 +621,9 @@ class Lever:
 
 
 def lever_estimates(tree, netlist, placement, platform, names, powers, activity, clock_nets, flop_outputs,
-                    tables):
+                    tables, period_ns):
     # A lever that cannot be estimated on this layout is listed with its reason.
-    window_ns = {name: activity[name]["cycles"] * CLOCK_PERIOD_NS for name in names}
+    window_ns = {name: activity[name]["cycles"] * period_ns for name in names}
     small = [gate for gate in tree.gates if tree.level[gate] == 3 and tree.sink_count[gate] <= DIRECT_SINKS
              and tree.below(gate)[0]]
     levers = []
@@ -631,7 +631,8 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
               lambda lever: lever_direct(lever, tree, placement, names, powers, activity, clock_nets, window_ns,
                                          small))]
     steps += [(label, lambda lever, kind=kind: lever_shut(lever, kind, tree, netlist, names, powers, activity,
-                                                          clock_nets, flop_outputs, tables))
+                                                          clock_nets, flop_outputs, tables,
+                                          check_power.design_clock_period_ns(arguments.design)))
               for kind, label in (("gates", "(b) decap level 1, 2 gates shut when no level 3 gate opens"),
                                   ("state", "(b) decap level 1, 2 gates shut when no register changes"))]
     steps += [(f"(c) BUFx24 roots to {cell_size(SMALL_ROOT)}",
@@ -865,6 +866,7 @@ def main():
     parser.add_argument("--window", action="append", default=[],
                         help="NAME=INSTANCE_REPORT,DUMP for each window")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design description; its first clock gives the period")
     parser.add_argument("--report", default="build/checks/power_breakdown.txt")
     arguments = parser.parse_args()
     return common.run_guarded(NAME, arguments.report, lambda: breakdown(arguments))

@@ -27,16 +27,18 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True, help="run script: FILE_LIST TOP SEED [PLUSARGS]")
 parser.add_argument("--out", default="build/tests")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--period-ns", default="0.909")
-parser.add_argument("--design", default="design.json", help="design description, e.g. eco/design.json")
+parser.add_argument("--period-ns", help="clk period of the top bench runs; default: design.json's first clock")
+parser.add_argument("--design", default="design.json", help="design description")
 parser.add_argument("--unit-dir", default="tb/unit", help="folder of the unit benches")
-parser.add_argument("--config", default="signoff/cte.toml", help="sign-off configuration with the extra benches")
+parser.add_argument("--config", default="signoff/cte_fast.toml", help="sign-off configuration with the extra benches")
 parser.add_argument("--model-tests", default="tests/test_model.py", help="tests of the reference model")
 options = parser.parse_args()
 
 out = ROOT / options.out
 out.mkdir(parents=True, exist_ok=True)
 design = json.loads((ROOT / options.design).read_text())
+if options.period_ns is None:
+    options.period_ns = str(design["clocks"][0]["period_ns"])
 
 # File lists: the RTL, the models of the kit cells and macros, then the bench
 models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))

@@ -22,3 +22,19 @@ hold-cell-report:
 	  --hold-eco-cells $(REPORT_FLOW)/hold/hold_eco_cells.txt --cts-netlist $(REPORT_FLOW)/cts/cte.v \
 	  --leaf-gates $(REPORT_FLOW)/cts/leaf_gates.txt --scan-chains $(REPORT_FLOW)/place/scan_chains.txt \
 	  --report $(REPORTS)/hold_cells.txt
+
+# Setup slack of the placed clk endpoints by unit at SS in func, against a
+# second placed database (ENDPOINTS_AGAINST, e.g. an earlier layout's)
+.PHONY: endpoint-report
+ENDPOINTS_BELOW_PS ?= 130
+ENDPOINTS_AGAINST  ?=
+endpoint-report: $(REPORT_FLOW)/place/cte.odb
+	mkdir -p $(REPORTS)/endpoints/placed $(REPORTS)/endpoints/against
+	$(call layout_run,flow/report_endpoints.tcl,$(REPORTS)/endpoints/placed/report.log,FLOW_OUT=$(REPORTS)/endpoints/placed \
+	  FLOW_MODE=func FLOW_SLACK_MAX_PS=$(ENDPOINTS_BELOW_PS) FLOW_PLACED_DB=$(REPORT_FLOW)/place/cte.odb)
+	$(if $(ENDPOINTS_AGAINST),$(call layout_run,flow/report_endpoints.tcl,$(REPORTS)/endpoints/against/report.log,\
+	  FLOW_OUT=$(REPORTS)/endpoints/against FLOW_MODE=func FLOW_SLACK_MAX_PS=$(ENDPOINTS_BELOW_PS) \
+	  FLOW_PLACED_DB=$(ENDPOINTS_AGAINST)))
+	python3 scripts/slack_by_unit.py \
+	  $(if $(ENDPOINTS_AGAINST),--endpoints against=$(REPORTS)/endpoints/against/endpoints_func.txt) \
+	  --endpoints placed=$(REPORTS)/endpoints/placed/endpoints_func.txt --report $(REPORTS)/endpoints/slack_by_unit.txt

@@ -20,6 +20,7 @@ UNIT_BENCHES = [
     "cte_encap_front_tb",
     "cte_encap_back_tb",
     "cte_control_tb",
+    "cte_apb_reset_tb",
     "cte_mbist_tb",
 ]
 

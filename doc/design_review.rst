@@ -377,8 +377,14 @@ Q7   "Reads 1" fails if a counter can step  minor    Interface 5.3 states that a
 Q8   The clear edge cannot be seen at the   minor    Interface 5.3 gives the rule at the    bench run ``clear_on_read`` (sums of read values)
      ports.                                          ports: before the setup edge, after
                                                      the completion edge, or exactly one.
-Q9   No window is given for ``presetn``     minor    None. Writes have had the same rule    no test (listed as open)
-     falling just before the launch edge.            since release 1.1.
+Q9   No window is given for ``presetn``     minor    Interface 8.2 gives a window of 1 ns   unit bench ``cte_apb_reset_tb``: ``presetn``
+     falling just before the launch edge.            on either side of the launch edge, in  swept over lone and back-to-back writes,
+                                                     which an access takes full effect or   clear-on-read reads with events arriving and
+                                                     none, and what a cut access returns    plain reads, for a master reset by ``presetn``
+                                                     and clears. Specification 3.2 derives  and one that holds its access, with the
+                                                     the window from the paths of release   request flag forced to either value in the
+                                                     1.3's layout. Weaknesses are listed    window; seen failing on three faulty copies
+                                                     below.                                 of ``cte_apb``
 Q10  A cluster that loses its AOI22 and     minor    Stated as a limit in specification     no test (text)
      OAI22 can no longer build a                     6.1.
      multiplexer.
@@ -389,6 +395,41 @@ slack of the counter gate's enable through the new term, and how a pending
 carry is read. The changed layout's report of the paths through each used
 spare gives the first (run record of release 1.3), and the bench run
 ``clear_on_read`` reads a counter while a carry is pending.
+
+Q9 is covered by a unit bench of its own, which runs with ``make test``. It
+lets ``presetn`` fall every 50 ps within 1.5 ns of the launch edge and every
+500 ps from before the setup edge to past the completion edge, with ``clk``
+at 0.800 ns, in 2,076 trials. Each offset within 1 ns runs a second time
+with the request flag forced to the value opposite to the simulation's, as a
+fall close to the edge can leave it. Each trial checks the outcome of
+interface 8.2 at the pins, that the counter's clears add up to the counts
+given, that the value lost equals the value that the cut read cleared, and
+that no access but those the master issued reaches the registers. It also
+checks that the request rises on the launch edge that the interface defines.
+It was seen to fail on three faulty copies of ``cte_apb``: address and data
+registers that do not load while ``presetn`` is low (260 errors, all in
+trials with the request flag forced), a launch that ignores the previous
+access's acknowledge and busy flags (494 errors), and a request flag that
+``presetn`` does not clear (1,967 errors, then a time-out).
+
+The rule of interface 8.2 is the one that the RTL meets, and it has three
+weaknesses that no test removes.
+
+* A clear-on-read read cut by ``presetn`` after its launch edge clears its
+  counter, and the value is lost. This holds from the launch edge to the
+  completion edge, about 25 ns, and the bench counts lost values in 97 of
+  the 111 trials with effect in each of its four clear-on-read sweeps.
+  Keeping the value would need a clear after the answer has been taken,
+  which changes release 1.3's function and the locked bench's ``presetn``
+  trial.
+* A master that drops ``apb_psel`` at the fall of ``presetn`` breaks the
+  input timing at the launch edge, and the block can then carry out a mix of
+  that access and the one before it. The interface makes the master end its
+  access at a ``pclk`` edge instead. The bench does not test that case.
+* The window rests on the path from the synchronizer's clear pin to the
+  ``cte_apb`` registers and on the ``pclk`` arrival there, which sign-off
+  does not bound. Both were read on release 1.3's layout only, and have to
+  be read again on the layout of release 1.4.
 
 9 Review of the tree-input plan
 ===============================

@@ -110,10 +110,11 @@ Reset       Minimum low time      Effect when asserted alone
                                   domain leaves reset only after the ``pclk`` side
                                   has seen the reset, so ``pclk`` must run.
 ``presetn`` 4 ``pclk`` periods    resets the ``pclk`` domain. An access in
-                                  progress is abandoned, and a write that had
-                                  reached the ``clk`` domain takes effect. Stream
-                                  traffic and the ``clk`` registers are not
-                                  affected.
+                                  progress is abandoned. It takes effect where
+                                  ``presetn`` falls more than 1 ns after its
+                                  launch edge, and has none where it falls more
+                                  than 1 ns before. Stream traffic and the
+                                  ``clk`` registers are not affected.
 both        40 ns                 resets the whole block
 =========== ===================== ================================================
 

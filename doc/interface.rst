@@ -631,24 +631,72 @@ arbitrary values until the next ``rst_n``.
 -------------
 
 ``presetn`` resets the ``pclk`` domain and must stay low for at least four
-``pclk`` periods. The domain leaves reset on the second rising ``pclk`` edge
-after ``presetn`` rises, through its synchronizer, so an access set up
-earlier is answered no sooner than the third edge. An access in progress is
-abandoned.
+``pclk`` periods. It is taken asynchronously, and the ``pclk`` registers,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` among them, take their
+reset values at the first rising ``pclk`` edge after the fall. The domain
+leaves reset on the second rising ``pclk`` edge after ``presetn`` rises,
+through its synchronizer, so an access set up earlier is answered no sooner
+than the third edge.
 
-Whether an abandoned write takes effect depends on its launch edge, the
-``pclk`` edge at which the block takes the access. The launch edge is the
-later of the write's setup edge and the second ``pclk`` edge after the
-completion edge of the access before it. An access refused because the core
-was in reset (5.1) does not count as the access before it. A write takes
-effect if ``presetn`` falls after its launch edge, and has no effect if
-``presetn`` falls before it.
+Whether an access during which ``presetn`` falls takes effect depends on its
+launch edge, the ``pclk`` edge at which the block takes the access. The
+launch edge is the later of the access's setup edge and the second ``pclk``
+edge after the completion edge of the access before it. An access refused
+because the core was in reset (5.1) does not count as the access before it.
+The completion edge of an access comes five ``pclk`` periods after its
+launch edge, or later where a synchronizer resolves late.
 
-A counter read with ``CTRL.CLEAR_ON_READ`` at 1 follows the same rule, with
-the launch edge defined in the same way. If ``presetn`` falls after its
-launch edge, the counter is cleared at its clear edge (5.3) and the value
-read is lost. If ``presetn`` falls before the launch edge, the counter is not
-cleared.
+The outcome is given in the next table for a master that is reset by
+``presetn`` and ends its access at the first ``pclk`` edge after the fall.
+Times are taken at the ``presetn`` and ``pclk`` pins of the block.
+
+====================== ================= ======================== ===========
+``presetn`` falls      Write             Counter read,            Other read
+                                         ``CLEAR_ON_READ`` 1
+====================== ================= ======================== ===========
+more than 1 ns before  no effect         counter not cleared      no effect
+the launch edge
+within 1 ns of the     full effect or    cleared or not cleared   no effect
+launch edge            none
+more than 1 ns after   takes effect      counter cleared at its   no effect
+the launch edge and                      clear edge (5.3), value
+before the completion                    lost
+edge
+after the completion   completed (5.1)   completed, value         completed
+edge                                     returned (5.3)
+====================== ================= ======================== ===========
+
+An access never takes part effect. A write changes every bit of its
+register or none, and a counter access clears the whole counter at its clear
+edge or leaves it as it is, so the counter loses and doubles no count. A
+master reset by ``presetn`` is answered only where ``presetn`` falls after
+the completion edge.
+
+The rule holds while ``apb_psel``, ``apb_penable``, ``apb_paddr``,
+``apb_pwrite`` and ``apb_pwdata`` meet their input timing at the launch
+edge. A master that drops ``apb_psel`` at the fall of ``presetn``, rather
+than at a ``pclk`` edge, breaks that timing where ``presetn`` falls in the
+half period before the launch edge. The block can then carry out the access
+with part of the address, direction and data of the access before it.
+
+A master that is not reset by ``presetn`` keeps its access on the bus, and
+the access is launched again after the domain leaves reset and answered
+then. Such a master must discard an answer whose completion edge comes less
+than 6 ns after ``presetn`` falls, and keep the access on the bus. The
+registers of ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` take the
+reset independently, so an answer raised within 1 ns of the fall can show
+``apb_pready`` at 1 with part of ``apb_prdata`` at 0. An access whose first
+launch took effect is thus carried out twice. A write is made twice, and a
+counter read with ``CLEAR_ON_READ`` at 1 returns only the counts after the
+first read's clear edge.
+
+Note that a counter read with ``CLEAR_ON_READ`` at 1 clears its counter once
+it is launched, however the access ends. Where ``presetn`` falls between the
+launch edge and the completion edge, a span of about 25 ns, the counts that
+the read cleared are never returned, and the sums of section 5.3 fall short
+by them. Software that asserts ``presetn`` itself avoids the loss by letting
+its reads complete, or by writing 0 to ``CTRL.CLEAR_ON_READ``, before the
+reset.
 
 Stream traffic and the ``clk`` registers are not affected otherwise, and
 stored whole frames and reassembly contexts keep their contents. The DSCP
@@ -678,7 +726,10 @@ an event of that counter                     event; the counter is cleared, then
 counter read with ``CLEAR_ON_READ`` at 1 and  the value read includes the carry; the
 a carry from bit 15 in progress              counter is cleared with it (5.3)
 counter read with ``CLEAR_ON_READ`` at 1 and  the read is abandoned; the counter is
-``presetn`` falling                          cleared if the launch edge came first (8.2)
+``presetn`` falling                          cleared where the launch edge came more
+                                             than 1 ns before the fall, kept where it
+                                             came more than 1 ns after it, and either
+                                             within 1 ns (8.2)
 ``IRQ_STATUS`` clear and the bit's event     the bit stays set
 table write and a lookup of the same entry   the lookup that reads the macro first wins
                                              (6.3), and never sees half an entry

@@ -286,12 +286,33 @@ The same count gives the rule for a write during which ``presetn`` falls
 (*Kowmung-CTE interface*, sections 5.5 and 8.2). The APB reset clears the
 request on the first ``pclk`` edge after the fall, so a request raised at the
 launch edge lasts one ``pclk`` period, in which the ``clk`` half samples it
-five times. The ``clk`` half takes the request at edge 3 and completes the
+at least five times. The ``clk`` half takes the request at edge 3 and completes the
 write whatever the ``pclk`` half does afterwards. Where ``presetn`` falls
 before the launch edge, the request is never raised. A frame accepted more
 than one ``clk`` period after the launch edge is accepted at edge 1 or later,
 also where edge 1 comes late because the synchronizer resolved late, so it
 stores its entry at edge 6 or later and takes the new value.
+
+The interface gives ``presetn`` a window of 1 ns on either side of the
+launch edge, in which an access takes full effect or none. Only the request
+flag (``request_p``) decides it. The registers of address, direction and data
+load at the launch edge whatever ``presetn`` does, and every other ``pclk``
+register of ``cte_apb`` takes the same value at that edge with or without
+the reset. A flag that takes either value, or resolves late, therefore gives
+a whole access or none, and passes the ``clk`` synchronizer like any request.
+The fall reaches the registers through the asynchronous clear of the reset
+synchronizer and its synchronous reset inputs. The constraints bound
+``presetn`` to the clear pins by one ``clk`` period of the grade. The timer
+does not time through a clear arc, so the rest of the path is not bounded
+by sign-off. It was read through that arc on the routed layout of release
+1.3 and its parasitics from S024, without derates
+(``scripts/preset_paths.tcl``). The fall reaches the D pins of the
+``cte_apb`` registers 202 to 442 ps after the pin at SS and 100 to 212 ps at
+FF, and ``pclk`` reaches their clock pins 419 to 462 ps and 237 to 269 ps
+after its pin. Every register of that layout thus takes the reset at an edge
+where ``presetn`` falls more than 50 ps before it, and none where it falls
+more than 270 ps after it. The 1 ns window covers this with 0.7 ns to spare,
+and has to be read again on each new layout.
 
 The queue entry also holds the next-hop MAC and the IPv4 header sum, which
 contains ``SRC_IP`` and ``TTL`` as they stood at edge 5. ``SRC_MAC``,

@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# cte_fast_resets.toml : stand-in bench, mutants and coverage of cte-fast
+# -----------------------------------------------------------------------------
+
+# The locked top bench's resets run drops rst_n 0.85 ns before a clk edge,
+# which at 0.800 ns is a negative delay, so that run cannot complete and
+# cte-fast's bench, mutants and coverage cannot be judged (signoff/pending).
+# This configuration runs the same RTL and bench with the resets run alone
+# at 0.86 ns (make stand-in-design writes the design description), only for
+# those three checks.
+name    = "cte-fast-resets"
+include = ["signoff/cte.limits.toml", "signoff/cte_base.toml"]
+design  = "build/standin/design.json"
+
+[files]
+synth = "build/flow/synth/cte.v"
+def   = "build/flow/final/cte.def"
+gds   = "build/flow/final/cte.gds"
+
+# Clock gate probes, as in cte-fast
+[[extra_bench]]
+top       = "cte_tb"
+files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/cte_tb_source.sv", "tb/cte_tb_sink.sv", "tb/cte_tb_dscp.sv", "tb/cte_tb.sv",
+             "tb/cte_tb_gate_probe.sv"]
+plusargs  = ["+test=idle"]
+timescale = "1ns/1ps"

@@ -631,8 +631,7 @@ def lever_estimates(tree, netlist, placement, platform, names, powers, activity,
               lambda lever: lever_direct(lever, tree, placement, names, powers, activity, clock_nets, window_ns,
                                          small))]
     steps += [(label, lambda lever, kind=kind: lever_shut(lever, kind, tree, netlist, names, powers, activity,
-                                                          clock_nets, flop_outputs, tables,
-                                          check_power.design_clock_period_ns(arguments.design)))
+                                                          clock_nets, flop_outputs, tables))
               for kind, label in (("gates", "(b) decap level 1, 2 gates shut when no level 3 gate opens"),
                                   ("state", "(b) decap level 1, 2 gates shut when no register changes"))]
     steps += [(f"(c) BUFx24 roots to {cell_size(SMALL_ROOT)}",

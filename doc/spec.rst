@@ -332,8 +332,10 @@ at the merge, the output skid register of the conversion unit is empty, and
 no stored whole frame is pending. The route is held in two flops of the
 ingress output register (to ``cte_reasm``, straight). They are loaded on the
 edge that loads the frame's first payload beat into that register, and again
-on every edge at which that beat is still waiting, so the first beat
-transfers on the next edge at the earliest, as it did before. The choice
+on an edge at which that beat is still waiting and the flags give another
+route, so the first beat transfers on the next edge at the earliest, as it
+did before. Up to release 1.3 they were loaded on every edge of the wait,
+with the same values. The choice
 uses only the flags in the next table, each registered in the unit that
 makes it, so it adds no logic to the key match or to the bank arbitration.
 
@@ -385,8 +387,11 @@ the readout's frame, ``pass_open`` falls, and on the next edge the ingress
 moves the waiting frame to the buffer. The straight offer is withdrawn before
 any beat of it was taken, and the merge keeps no state for an offer that it
 has not taken, so the withdrawal is harmless, and the moved frame is then the
-only pending whole frame. A frame offered to ``cte_reasm`` can likewise move
-to the straight route while its first beat waits. The route is not frozen
+only pending whole frame. ``pass_open`` follows ``reasm_valid`` one edge
+later also while the conversion unit's gate is closed, because the readout
+opens that gate one cycle before it offers a beat (section 5.5,
+``reasm_soon``). A frame offered to ``cte_reasm`` can likewise move to the
+straight route while its first beat waits. The route is not frozen
 once offered, because the frame would then wait for the whole readout, which
 is the stall that storing avoids.
 
@@ -534,7 +539,9 @@ Each level 1 and level 2 enable comes from a flop beside its gate, set by the
 unit's ``wake`` output (doc *Kowmung-CTE unit ports*, section 1). While a
 direction's root gate is closed its input holds ``tready`` at 0, and
 ``tready`` rises once the enable flop has set, so the first beat after idle
-is taken on a running clock at the cost of one cycle.
+is taken on a running clock at the cost of one cycle. From release 1.4 the
+decap unit gates also close between the beats of a frame, in every cycle in
+which nothing below them changes (section 5.5).
 
 5.2 Clock network
 -----------------
@@ -614,9 +621,11 @@ as frames at that rate separated by idle gaps of 4.2 times their own length,
 about 178 beats per 1,000 cycles on average. The bench's workload and partial
 runs print the load of their power windows and fail outside 660 to 760 and
 160 to 196 beats per 1,000 cycles. Many stations sending small frames give
-the same mean rate spread evenly over every cycle. That case keeps the decap
-gates of levels 1 and 2 open in nearly every cycle, and it is held to the
-same 40% of full load.
+the same mean rate spread evenly over every cycle. Up to release 1.3 that
+case kept the decap gates of levels 1 and 2 open in 97 to 99% of the
+cycles, and it read 39.8% of full load (S020). From release 1.4 the decap
+unit gates close in the cycles in which nothing below them changes, as
+section 5.5 gives. The case is held to the same 40% of full load.
 
 Release 1.2 must bring sign-off's full-load power to at most 26.0 mW, 13%
 below release 1.1's 30.00 mW. Sign-off adds the SRAM estimate (2.65 mW in
@@ -657,6 +666,305 @@ at least 363 ps of setup slack, and routed 454 nets again. R024 holds
 8,530 hold buffers, which take 1.25 mW at full load (S020's own power
 check), and sign-off reads +13.0 ps at FF in every mode (S020).
 
+5.5 Decap unit enables
+----------------------
+
+Up to release 1.3 the decap unit gates pass the clock in 97.0 to 98.7% of
+the cycles of the evenly spread partial load, while a register below them
+changes or a bank is enabled in 72.6% (ingress), 40.1% (reassembly) and
+18.7% (conversion) of them (*R024 power breakdown: the decap unit gates*,
+section 2). A few ``wake`` terms hold them open while a unit only
+waits for its next input: ``in_fragment`` and each completed context in
+``cte_reasm`` for the length of a fragment, ``descriptor_valid`` in the
+ingress for the length of a frame, and the whole ``wake`` of the producer
+in each consumer's enable. Release 1.4 changes these terms and the loads
+of the register groups below, and nothing else in the RTL.
+
+Timing. The enable flop of a gate samples its term on edge n+1 and the gate
+passes edge n+2 while the flop is set. A term computed in cycle n (the
+cycle that ends at edge n+1) therefore decides edge n+2, one cycle ahead,
+and the gate closes on edge n+2 when the term is 0 in cycle n. Every
+``ready`` output of a unit carries ``active``, the unit's own enable flop,
+so a unit takes a beat only on an edge that clocks it.
+
+Rule. The term of a gate must be 1 in cycle n whenever edge n+2 changes a
+register below the gate, or a macro below it is enabled in cycle n+1. Each
+unit meets this with a ``wake`` that is 1 in every cycle in which its next
+edge changes one of its registers, and in every cycle in which one of its
+output valids is 1. A change on edge n+2 that follows from a change on edge
+n+1 (a register loaded from one that has just changed, or a bank enabled by
+a flag that has just been set) is then covered by the term of cycle n,
+which the first change set. This covers chains of any length, such as the
+free map, the group counts and the free count of ``cte_reasm_blocks``. A
+register whose change nothing below the same gate follows on the next edge
+(``free_ctx``, ``free_count``, the fall of a one-cycle flag) needs no term
+of its own. A change that starts at an input is covered in one of three
+ways.
+
+* A beat offered to a closed unit is refused, because its ``ready`` carries
+  ``active``, and the valid holds the consumer's ``wake`` at 1 until the
+  beat is taken. A producer keeps its own ``wake`` at 1 while its output
+  valid is 1, so it is clocked on the edge that takes the beat.
+* A producer announces a beat one cycle ahead with a forward term
+  (``*_soon``) in the consumer's enable, so that a beat offered to a
+  sleeping consumer is usually taken without a wait.
+* A level from an ungated unit is taken at the next edge that the gate
+  passes. The timeout tick wakes ``cte_reasm`` while a context is open and
+  reaches its timers one edge later than an ungated clock would. With no
+  context open it wakes nothing, so that the gates stay closed in the idle
+  window as the locked bench's gate probes require, and ``tick_seen``
+  takes the level at the next open edge.
+  ``CTRL.DECAP_EN`` and the MBIST drain enter the ingress ``wake``
+  combinationally, and ``ready_q`` takes them on the edge at which the gate
+  opens. ``flush_request`` and ``bist.sel`` are held until they are served.
+
+The enable terms of the four decap gates are given in the next table. Each
+is ORed with the synchronized reset, and each term is sampled in cycle n for
+edge n+2.
+
+======================== ==========================================================
+Gate                     Enable term
+======================== ==========================================================
+``u_gate_decap``         the ``wake`` of the three decap units
+``u_gate_decap_ingress`` the ingress ``wake``
+``u_gate_reasm``         the reassembly ``wake``, ``frag_soon`` of the ingress
+``u_gate_decap_convert`` the conversion ``wake``, ``pass_soon`` of the ingress,
+                         ``reasm_soon`` of the reassembly
+======================== ==========================================================
+
+The terms of each unit's ``wake`` are listed in the next table. Every term
+but ``decap_in_tvalid`` is a register of the unit or a small function of
+its registers. The inputs ``frag_valid``, ``pass_valid`` and ``reasm_valid`` are
+registers of the producing unit.
+
+============================== ==================================================
+Unit                           ``wake`` terms
+============================== ==================================================
+``cte_decap_ingress``          ``decap_in_tvalid`` with ``open`` or
+                               ``in_frame_q``, beats in the beat buffer, the
+                               parse and check stage valids (``scan_valid_q``,
+                               ``sum_valid_q``, ``check1_valid_q``,
+                               ``check2_valid_q``), the hold, flush, output and
+                               skid valids, the two event flops.
+                               ``descriptor_valid`` leaves the term and stays in
+                               ``closed``.
+``cte_reasm``                  ``frag_valid``, ``finish_now``, the three
+                               decision stage valids, the tick with a context
+                               open, an expired open context, the queue's sort
+                               stages and head, the readout's busy flag, the
+                               buffer's pending write and reserved slots, the
+                               blocks' busy flag, the flush request, flush and
+                               its done pulse, ``bist.sel``, the event flops.
+                               ``in_fragment`` and the completed contexts leave
+                               the term, replaced by ``finish_now``.
+``cte_decap_convert``          unchanged: ``pass_valid``, ``reasm_valid``, the
+                               stage, flush, output and skid valids, the two
+                               event flops
+============================== ==================================================
+
+The forward terms are new outputs of the producers and are listed in the
+next table. Each is 1 in the cycle before a beat can first be offered.
+
+================ ===================== =============================================
+Term             From                  1 when
+================ ===================== =============================================
+``frag_soon``    ``cte_decap_ingress`` the hold, flush or skid register holds a beat
+                                       for the output register that is a fragment's,
+                                       or whose frame is not routed straight
+                                       (``main_straight_q`` at 0)
+``pass_soon``    ``cte_decap_ingress`` that register holds a whole frame's beat
+                                       while ``main_straight_q`` is 1
+``reasm_soon``   ``cte_reasm``         the readout is busy (reading, lines in flight,
+                                       a carry or ``reasm_valid``)
+================ ===================== =============================================
+
+The route of a frame is known in the ingress only when its first beat
+enters the output register. The first beat of a fragment after a straight
+frame, or of a straight frame after a stored one, can therefore find its
+consumer closed, and it is taken one cycle later. Both forward terms are
+parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
+``wake``, so the root gate is open on every edge that a unit gate passes.
+
+The registers and macros below each unit gate, and the cycles in which they
+change, are given in the next table.
+
+======================== ================================== ===============================
+Gate                     Registers change on                Macros
+======================== ================================== ===============================
+``u_gate_decap_ingress`` a push from ``decap_in``, the      none
+                         parse and check stages after a
+                         push, a pop from the beat buffer,
+                         the hold, skid and output moves, a
+                         route change, one edge after an
+                         event
+``u_gate_reasm``         an accepted beat and the line      ``u_bank0`` to ``u_bank3``:
+                         write after it, a decision stage,  written in the cycle after a
+                         a release or completion, a tick    line is complete, read on a
+                         with a context open, a timeout, a  grant while reading, and under
+                         queue move, a readout step, a      ``bist.sel``
+                         block taken or freed and the two
+                         edges after it, a flush, MBIST
+``u_gate_decap_convert`` a beat taken from ``pass_*`` or    none
+                         ``reasm_*``, the stage, emit and
+                         output moves, one edge after an
+                         event
+======================== ================================== ===============================
+
+First cycle after a gate closes. A gate closes on edge n+2 only when its
+term was 0 in cycle n. A beat offered in cycle n+1 on ``decap_in``,
+``frag_*``, ``pass_*`` or ``reasm_*`` meets ``ready`` at 0, stays offered,
+and its valid sets the consumer's ``wake``. The beat is therefore never
+taken on edge n+2, and it is taken on edge n+3 or later, when the unit's
+own ready allows. ``decap_out`` cannot be offering, because the conversion
+``wake`` holds ``main_valid_q``. A bank is enabled only while
+``write_pending`` is 1, which the accepted beat before it set and which sits
+in the reassembly ``wake`` (``buffer_busy``), or on a read grant, which
+needs ``reading`` in the same ``wake``, or under ``bist.sel``. No bank is
+therefore enabled in a cycle whose closing edge the reassembly gate does
+not pass.
+
+After reset. The reset is part of every enable, so each gate passes every
+edge during reset and the first edge after it, as in release 1.3 and as
+section 2.3 counts for the minimum reset length. Registers that the reset
+leaves to the first edges are loaded then, in particular the free map's counts and first free block, which load on
+``freed``, set to 1 by the reset. A beat offered in the first cycle after
+reset meets ``tready`` at 0 because ``ready_q`` is still 0, and the
+``decap_in_tvalid`` term opens the ingress for the next edge, so the beat is
+taken one cycle later and is not lost.
+
+Unregistered term (review case G4). The ingress ``wake``, and through it
+the root enable, keep ``decap_in_tvalid`` with ``open`` or ``in_frame_q``.
+``decap_in_tready`` is ``ready_q`` and the ingress enable. Built from
+registered state alone, the enable would stay 0 after the gate closes,
+``tready`` would stay 0, and no flop would record that a beat is waiting.
+The forward terms into the reassembly and conversion enables no longer
+carry ``decap_in_tvalid``, because they are ``frag_soon`` and ``pass_soon``
+rather than the whole ingress ``wake``.
+
+Register groups. The register groups of the decap units that load without
+a change of value are listed in the next table (lines of the release 1.3
+sources). Each will load only in a cycle in which its value can change,
+and holds in every cycle the value that it would hold if it loaded on every
+edge of its gate.
+
+================================= ======================== ========================== ===================================
+Register                          File, lines              Loads in release 1.3       Loads in release 1.4
+================================= ======================== ========================== ===================================
+``free_ctx``                      cte_reasm.sv, 610-616    every cycle with a free    in reset, and when the first free
+                                                           context                    context differs from it
+``timeout_ctx``                   cte_reasm.sv, 639-645    every cycle with an        in reset, and when the first
+                                                           expired open context       expired context differs from it
+``tick_seen``                     cte_reasm.sv, 701-707    every cycle                in reset, and when the tick level
+                                                                                      differs from it
+``events``                        cte_reasm.sv, 764-776    every cycle                in reset, and when an event is
+                                                                                      raised or a bit is set
+``pending_count``                 cte_reasm.sv, 945-951    every cycle                in reset, and when one whole frame
+                                                                                      enters or leaves, not both
+``free_block``, ``group_count``   cte_reasm_blocks.sv,     every cycle                in the cycle after the free map
+                                  164-166, 209-212                                    changed (``took`` or ``freed``)
+``free_count``                    cte_reasm_blocks.sv,     every cycle                one cycle later, on a new flag
+                                  209-212                                             ``counted_q`` (reset to 1)
+``next_block``                    cte_reasm_readout.sv,    every cycle                in the cycle after ``block``
+                                  94-96                                               changed, on a new flag
+                                                                                      ``block_moved_q``
+``main_reasm_q``,                 cte_decap_ingress.sv,    every cycle in which a     when the flags give another route
+``main_straight_q``               860-868                  whole frame's first beat
+                                                           waits
+================================= ======================== ========================== ===================================
+
+``free_ctx`` and ``timeout_ctx`` have no reset, so the reset is part of
+their load, or an unknown start value would never be replaced.
+``next_block`` is needed at the grant of line 7 of a block at the earliest
+seven grants after the block was entered, because every fragment starts at
+line 0 of a block of its own, and the links of a frame being read are no
+longer written.
+
+The remaining flops that load their own value are single valid flags,
+pointers and counters of up to five bits, behind no level 3 gate. They are
+listed below by file, with the lines of the release 1.3 sources.
+
+* cte_decap_ingress.sv: the port acceptance flops (125-148), the stage
+  valids (175-181, 304-310, 387-393, 451-457), the descriptor count
+  (517-531), the output valid (773-787) and the event flops (899-907).
+* cte_reasm.sv: the decision valids (328-334, 375-381, 483-489),
+  ``free_ctx_valid`` (602-608), ``timeout_valid`` (631-637) and
+  ``flush_done`` (737-758).
+* cte_reasm_blocks.sv: ``release_pending`` (72-78), ``free_valid``,
+  ``took`` and ``freed`` (170-180).
+* cte_reasm_queue.sv: the sort valids (56-62, 102-108), the counts and
+  room flags (162-176, 184-190, 215-229, 238-244).
+* cte_reasm_readout.sv: ``tag_count`` (164-178).
+* cte_frag_buffer.sv: ``write_pending`` (63-69), ``read_pending``
+  (157-163), ``slot_count`` and ``reserved`` (177-193).
+* cte_decap_convert.sv: ``stage_valid_q`` (108-114), ``main_valid_q``
+  (307-321), ``pass_open`` (350-356) and the event flops (371-379).
+* cte_sram_256x256.sv: ``compare_q`` (60-65), which has no reset.
+
+They stay as they are. Each costs its own clock pin
+in a cycle in which its unit gate is open, about 0.2 fJ, and an enable of
+its own would add a gate clock pin (2.2 fF) or a hold multiplexer. With the
+unit gates closed in quiet cycles their reloads fall with them. A load on a
+change alone would also keep the unknown start value of ``compare_q``.
+
+Checks. Each unit bench (ingress, reassembly, conversion) gets cases with a
+beat offered in the first cycle after the unit's gate has closed, on every
+input, and in the first cycle after reset, and the reassembly bench a
+fragment whose beats are six cycles apart, so that the gate closes between
+beats, with its line writes and readout checked beat for beat. In every
+cycle in which the enable flop of a bench is 0, the bench checks that no
+bank is enabled and that no stage valid, load condition of the table above
+or release, take or return of the unit is 1, apart from the tick level,
+which ``tick_seen`` and the timers take at the next open edge. Each of these checks is seen to fail once with one needed term
+removed from a ``wake`` (``hold_valid_q`` and ``main_valid_q`` of the
+ingress, ``finish_now`` and the blocks' busy flag of the reassembly,
+``main_valid_q`` of the conversion). Some terms kept from release 1.3 are
+implied by others under the rule (the event flops, and stage valids whose
+stage before is also a term), so a mutant that ties one of them to 0
+changes no output. The locked top bench runs on RTL and netlists as
+before, with the gate probes of its extra bench. The own power check and ``make
+power-breakdown`` measure the result, gate by gate as in the table of the
+R024 record.
+
+Effect. The estimate on R024's activity is given in the next table. A gate
+will pass the clock in its used cycles and, in addition, about one edge
+after each burst of changes, because a term that is 1 in the cycle of the
+last change opens one more edge. In the even window that is about one edge
+for each beat that ``cte_reasm`` takes, of the 3,560 beats that arrive in
+it (178 per 1,000 cycles), and one for each beat of a straight frame in the
+conversion. The ingress stays open nearly
+throughout, because a beat every 5.6 cycles keeps its four-stage path busy
+and each beat after a closed cycle first waits one cycle. The saving of a
+gate is taken in proportion to the cycles closed, from lever (b) of the
+breakdown.
+
+======================== ========= ======== ================ ==============
+Gate                     open      used     open, planned    saving, mW
+======================== ========= ======== ================ ==============
+``u_gate_decap``         19,749    17,001   about 19,000     0
+``u_gate_decap_ingress`` 19,392    14,086   18,000 to 19,000 0 to 0.05
+``u_gate_reasm``         19,746    7,916    11,000 to 12,500 1.25 to 1.50
+``u_gate_decap_convert`` 19,749    3,702    5,000 to 6,000   0.13 to 0.14
+======================== ========= ======== ================ ==============
+
+The even window would then draw about 6.2 to 6.6 mW of cells and full load
+about 0.1 to 0.15 mW less than 19.69 mW, which is 31 to 34% of full load
+against 39.8%. Closing every gate in every unused cycle would reach 28.3%.
+The gapped partial window falls by up to 0.4 mW to about 24%, and idle,
+where every decap gate is already closed, stays at 1.36 mW, 7.0% of the
+lower full load. These are estimates on release 1.2's layout at 1.1 GHz.
+The layout of release 1.4 has another clock tree and fewer hold buffers,
+which change both windows, and its own power check gives the figure.
+
+Software and the fabric see two effects, which the interface will state.
+``decap_in_tready`` can be 0 between the beats of a frame once the ingress
+is quiet, and a beat offered then is taken one cycle later, which the
+stream rules already allow after a period without traffic (*Kowmung-CTE
+interface*, section 2.2). ``STATUS`` bit 1 reads the decap root enable
+(section 5.2 there), which now falls to 0 between the beats of a frame, so
+a 0 in it no longer means that no frame is in flight.
+
+This is the plan of release 1.4's RTL change. It has not been built.
+
 6 Test
 ======
 
@@ -679,6 +987,24 @@ number and write their names to a list. The spare check
 spare flops of the placement. A spare flop that a change puts to use must be
 given a clock from its tree and a place in a chain by the same change, and
 is then no longer left out (section 6.1).
+
+Release 1.4 adds two flops behind the reassembly gate, ``counted_q`` in
+``cte_reasm_blocks`` and ``block_moved_q`` in ``cte_reasm_readout`` (section
+5.5). Both are scan flops with a synchronous reset and join the chains at
+placement like every other.
+
+A memory BIST start drains both directions before the test (*Kowmung-CTE
+interface*, section 7). The drain waits until the ingress reports itself
+closed and until the registered ``wake`` of the reassembly and conversion
+has been 0 for four cycles in a row. From release 1.4 that ``wake`` is 0
+between the beats of a fragment, so it no longer shows a fragment in
+progress by itself. The drain still finds every fragment finished, because
+the ingress counts as closed only with no frame in progress and its output
+register empty, so ``cte_reasm`` has taken the last beat. Whatever that
+beat still starts (a decision, the finish of a context, a queue move, a
+readout) holds the reassembly ``wake`` at 1 from the cycle of the beat on.
+A context still open and waiting for fragments holds no state that the
+drain must wait for, as in release 1.3, because the flush frees it.
 
 6.1 Spares after a change
 -------------------------
@@ -806,6 +1132,20 @@ on every clock edge, enabled or not, and 129 uW of leakage), so sign-off
 reads run-time copies of those views with every power value at zero, and the
 SRAM power is the scaled figure alone. Power and IR drop are taken over the
 workload run's full-load window.
+
+The decap enables of release 1.4 (section 5.5) keep the depth of their
+paths into the enable flops. ``finish_now`` (an AND of five flops of
+``cte_reasm``) replaces the OR over every context of a completed state, and
+``frag_soon`` and ``pass_soon`` (an AND-OR of seven flops of the ingress)
+replace the whole ingress ``wake`` in the reassembly and conversion
+enables. These two enables therefore no longer start at the
+``decap_in_tvalid`` port, whose 360 ps input delay reaches only the ingress
+and root enables, as in release 1.3. The new loads of ``free_ctx`` and
+``timeout_ctx`` end at level 3 gate enables after the priority choice over
+the contexts and a compare of four bits, and are timed against the gate's
+clock, which arrives before its registers' clock (section 5.2). The
+wake-to-flop and flop-to-gate paths of every level 1 and level 2 gate are
+recorded at placement and on the final layout of release 1.4.
 
 9 RTL freeze
 ============
@@ -950,6 +1290,41 @@ configuration of the change (``signoff/cte_metal.toml``) holds this in its
 pin order, outline and clock tree of release 1.2. Its goals are no cell
 added, removed, moved or resized, full-load power at most 26.0 mW, IR drop
 at most 2.0% per rail and hold at FF of at least 10 ps in every mode.
+
+9.5 Release 1.4
+---------------
+
+Release 1.4 is a speed grade of release 1.3 at 1.25 GHz (``clk`` 0.800 ns)
+with its function, registers and ``ID`` (0x43544503), laid out again in
+release 1.0's outline, pins, pin order and bump pattern. Placed timing at
+SS met the 0.800 ns period without a change of the pipeline, so the encap
+latency stays 9 cycles and the DSCP map-write rule of section 3.2 holds as
+it stands.
+
+The one RTL change is for power. The decap unit gates close in the cycles
+in which no register below them changes and no bank is enabled, and the
+register groups of the decap units that loaded an unchanged value load only
+when it can change (section 5.5). In the RTL the change is the following.
+
+* ``cte_decap_ingress`` drops ``descriptor_valid`` from its ``wake`` and
+  keeps it in ``closed``, reloads its route flops only for another route,
+  and gets the outputs ``frag_soon`` and ``pass_soon``.
+* ``cte_reasm`` replaces ``in_fragment`` and the completed contexts in its
+  ``wake`` by ``finish_now``, gets the output ``reasm_soon``, and loads
+  ``free_ctx``, ``timeout_ctx``, ``tick_seen``, ``events`` and
+  ``pending_count`` only on a change. ``cte_reasm_blocks`` loads
+  ``free_block``, ``group_count`` and ``free_count`` after a change of the
+  free map, with the new flag ``counted_q``. ``cte_reasm_readout`` loads
+  ``next_block`` after a change of ``block``, with the new flag
+  ``block_moved_q``.
+* The top takes ``frag_soon`` into the reassembly enable and ``pass_soon``
+  and ``reasm_soon`` into the conversion enable, in place of the ingress
+  and reassembly ``wake``.
+
+``cte_decap_convert``, the encap units, the registers, APB and MBIST, the
+SRAM wrappers and every port stay as in release 1.3. Between the beats of
+a frame the fabric can see ``decap_in_tready`` at 0, and software
+``STATUS`` bit 1 at 0, in more cycles than before (section 5.5).
 
 10 Own checks
 =============

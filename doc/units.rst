@@ -26,22 +26,31 @@ Port        Dir   Meaning
 ``wake``    out   request to clock the unit on the next edge but one. It is a
                   shallow OR of the unit's own flops and of valid or request
                   inputs, and must be 1 while any state of the unit has to
-                  change, including every output valid or event flop at 1
+                  change, including every output valid or event flop at 1.
+                  In the decap units it is 1 in every cycle whose next edge
+                  changes a register of the unit and while an output valid
+                  is 1, and 0 while the unit only waits for an input
 =========== ===== ============================================================
 
 The top computes ``enable_q <= rst | wake`` for each unit, ORed with the
 ``wake`` of each unit that feeds it directly, and the level 1
-enable as ``rst`` OR every ``wake`` of that direction. The forward terms let
-a one-cycle pulse without a ready (``frame_valid``, ``token_valid``) reach a
-unit that was asleep: the producer's ``wake`` is 1 in the cycle before the
+enable as ``rst`` OR every ``wake`` of that direction. From release 1.4 a
+decap unit is ORed instead with the ``*_soon`` output by which its producer
+announces a beat (sections 2.2 and 2.3), so that a consumer no longer runs
+whenever its producer does. The timing of the enables and the rule that the
+decap terms follow are given in *Kowmung-CTE block specification*, section
+5.5. The forward terms let a one-cycle pulse without a ready
+(``frame_valid``, ``token_valid``) reach a unit that was asleep: the producer's ``wake`` is 1 in the cycle before the
 pulse, so the consumer's clock runs on the edge that takes it. A unit that
 sends such a pulse must therefore have its ``wake`` at 1 in the cycle before
 the pulse is set. A unit takes a
 transfer only on an edge that clocks it, so each ``ready`` output of a unit is
 its registered or combinational ready ANDed with ``active``. Register groups
 are written with enables (``if (load) q <= d;``), from which synthesis infers
-the level 3 gates. Control flops (valid bits, states, counters) have a
-synchronous reset; data flops have none. There are no asynchronous resets
+the level 3 gates. In the decap units a group's load is 1 only in a cycle in
+which its value can change, so that its gate stays closed otherwise.
+Control flops (valid bits, states, counters) have a synchronous reset; data
+flops have none. There are no asynchronous resets
 outside the reset synchronizers, no latches and no initial blocks.
 
 Streams inside the block use ``*_valid``, ``*_ready``, ``*_data[127:0]``,
@@ -109,11 +118,21 @@ Signal                From             Meaning
                                        more
 ``free_blocks``       reasm            ``[7:0]``, free blocks, the free map
                                        summed in two registered stages
+``frag_soon``         decap_ingress    the hold, flush or skid register holds
+                                       a beat for the output register that is
+                                       a fragment's or whose frame is not
+                                       routed straight; ORed into the
+                                       reassembly enable
+``pass_soon``         decap_ingress    that register holds a whole frame's
+                                       beat while the frame is routed
+                                       straight; ORed into the conversion
+                                       enable
 ===================== ================ ======================================
 
 The ingress holds the route of the whole frame in its output register in
 two flops (to ``cte_reasm``, straight) and sets them on the edge that loads
-the frame's first beat, and again on every edge at which that beat waits.
+the frame's first beat, and again on an edge at which that beat waits and
+the flags give another route.
 The frame goes straight when ``pass_open`` is 1 and no whole frame is
 pending, where a whole frame that the output register is sending to
 ``cte_reasm`` in that cycle counts as pending. It is otherwise sent to
@@ -136,8 +155,10 @@ length of the whole 802.11 frame). ``reasm_meta.frag`` is 1 for a
 reassembled frame and 0 for a stored whole frame, and sets ``tuser`` bit 14
 on ``decap_out``. After a reassembled frame of ``n`` beats, whole frames
 go until their beats reach ``n``. While the readout queue holds fragments
-back, reassembled frames go first.
-``cte_frag_buffer`` is used only by ``cte_reasm``.
+back, reassembled frames go first. ``reasm_soon`` is 1 while the readout
+is busy (reading, lines in flight, a carry or ``reasm_valid``), from the
+cycle before its first beat is offered, and is ORed into the conversion
+enable. ``cte_frag_buffer`` is used only by ``cte_reasm``.
 
 2.4 Register file to units
 --------------------------

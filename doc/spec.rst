@@ -564,6 +564,16 @@ is taken on a running clock at the cost of one cycle. From release 1.4 the
 decap unit gates also close between the beats of a frame, in every cycle in
 which nothing below them changes (section 5.5).
 
+The enable flop of a level 1 or level 2 gate hangs on the tree of its
+parent clock, so it is clocked later than the gate's own clock pin, and the
+path from the flop to the gate's enable pin loses that difference while the
+path from the unit's ``wake`` to the flop gains it. Both paths share the
+insertion delay, and no change of the RTL removes it. At 0.800 ns the tree
+therefore gives each enable flop a clock arrival between its gate's and the
+registers' below it, and the flow reports the ``wake``-to-flop and
+flop-to-gate paths of every level 1 and level 2 gate at placement, with
+clock estimates, and on the final layout.
+
 5.2 Clock network
 -----------------
 

@@ -57,7 +57,8 @@ core reset (section 8.1).
 ============================ ===== ======= ========================================
 Port                         Dir   Clock   Function
 ============================ ===== ======= ========================================
-``clk``                      in            core clock, 1.1 GHz
+``clk``                      in            core clock, 1.25 GHz (1.1 GHz in
+                                           releases 1.0 to 1.3)
 ``rst_n``                    in            core reset, active low, asynchronous
 ``encap_in_tdata[127:0]``    in    clk     802.3 frames from the fabric
 ``encap_in_tkeep[15:0]``     in    clk
@@ -271,7 +272,9 @@ this build). The rules are as follows.
 * A context counts the ticks that occur after the cycle in which it was
   allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
   context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
-  tick occurs every ``TICK_DIV`` cycles. The context takes the value of
+  tick occurs every ``TICK_DIV`` cycles, which is 1.0 us at 1.1 GHz and
+  0.88 us at 1.25 GHz after reset. For a 1.0 us tick at 1.25 GHz software
+  writes 1,250 (0x4E2). The context takes the value of
   ``TIMEOUT`` when it is allocated, so a later write applies only to
   contexts allocated after it.
 * A context stops counting once the fragment that brings its stored bytes to

@@ -672,6 +672,15 @@ Static IR drop at full load must be at most 2.0% per rail, so that the block
 takes 2.5% of the 3% that block and chip share at 1.25 times full-load power
 (section 8).
 
+The bench's loads are defined per cycle, so at 1.25 GHz its full load of
+about 710 beats per 1,000 cycles carries 113.6 Gb/s each way, above the
+uplink's line rate. Power and IR drop of release 1.4 are therefore
+pessimistic by up to about 14% against an uplink at line rate, and the
+grade keeps release 1.2's budget of 26.0 mW and 2.0% on that load. SRAM
+power scales with the clock, because the energy of an access is fixed: 4.55
+mW per 256x256 and 1.36 mW per 256x64 at full enable at 1.25 GHz, against 4
+and 1.2 mW at 1.1 GHz.
+
 5.4 Hold
 --------
 

@@ -78,3 +78,50 @@ they cost.
 
 Not done in this run: the gate-enable paths of the level 1 and level 2
 gates with clock estimates, and any stage after placement.
+
+2 The locked bench at 0.800 ns
+==============================
+
+``signoff run signoff/cte_fast.toml --only lock,design,bench,mutants,coverage``
+on commit 71c6007 (output ``/var/cache/cte-14/so_func``) passed lock and
+design and failed the bench on one run of the twelve. The run ``resets``
+stopped with the message below, and coverage and mutants, which need every
+run to pass, could not run.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 231 s
+           fail run/test=resets: %Error: .../verilated_timing.cpp:76: %Error:
+           Encountered process that should've been resumed at an earlier
+           simulation time. Missed a time slot?
+
+The run's task ``core_reset`` drops ``rst_n`` a given time before a ``clk``
+edge by waiting ``period_ns - before_edge`` after the edge before it, with
+``before_edge`` taking 0.05, 0.2, 0.45, 0.7 and 0.85 ns. At 0.800 ns the last
+wait is -0.05 ns, a negative delay. The verification simulator stops on it,
+and the unit simulator reads it as a very long delay and hangs until the
+bench's watchdog at 200 us. A copy of the bench with a print after each step
+stopped in that loop, and the unchanged bench passed the run at 0.85 and
+0.909 ns in the unit simulator. The defect is in the locked bench and no
+change of the design can remove it.
+
+The run stays in the bench list at 0.800 ns as a listed miss, and
+``signoff/pending`` holds it with ``mutants`` and ``coverage``. The
+configuration ``cte-fast-resets`` runs the same RTL and bench with that run
+alone at 0.86 ns, the first period in steps of 10 ps at which every offset
+lies inside the period. Its run on commit 7f5a238 (``--only
+design,bench,mutants,coverage``, output ``/var/cache/cte-14/so_standin``)
+gave the next results.
+
+=========== ======================= =====================================
+Check       Result                  Figure
+=========== ======================= =====================================
+design      14 of 14                
+bench       16 of 16                encap and decap 1,000 beats per
+                                    kcycle, mixed 999, latency 9 cycles
+coverage    3 of 3                  lines 99.6%, branches 99.1%
+mutants     2 of 2                  29 of 30 (96.7%), control 20 of 20
+=========== ======================= =====================================
+
+Until the bench's offsets follow its period, ``cte-fast`` can end in
+``SIGNOFF OPEN`` at best and cannot pass at the release bars.

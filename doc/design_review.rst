@@ -488,3 +488,212 @@ T9 also applies to the records of release 1.2, which ascribe the rise of
 full-load power from 21.66 to 22.40 mW between S018 and S019 to the
 upsized drivers. That rise is a difference between two layouts. The
 drivers' share of it was not measured, and the README now says so.
+
+10 Review of the decap unit enables (release 1.4)
+=================================================
+
+Release 1.4 is release 1.3's function at ``clk`` 0.800 ns. Its one RTL
+change closes the decap unit gates in the cycles in which nothing below
+them changes and no bank is enabled, with enables computed a cycle ahead
+from registered state, and loads register groups only on a change of value
+(*Kowmung-CTE block specification*, sections 5.5 and 9.5). Section 5.1
+adds a plan for the clock arrival of the level 1 and level 2 enable flops.
+
+The plan was given, with the requirements, to a reviewer who had no part in
+it. It read sections 3.2, 3.3, 5, 6, 8 and 9.5 of the specification,
+*Kowmung-CTE unit ports*, sections 2, 4, 5.2, 7 and 8 of *Kowmung-CTE
+interface*, the records *R024 power breakdown: the decap unit gates* and
+*Release 1.4: the 1.25 GHz grade of release 1.3* (trial R027), the
+sign-off command's manual on timing and mutants, and release 1.3's RTL of
+the top, the decap units, the gate probes and the SRAM enable monitor. It
+worked each case cycle by cycle against that RTL as the plan changes it. It
+built and simulated nothing, so no case has been run, and every test named
+below is still to run on the new RTL. The next table gives
+three serious faults, eight minor ones and the cases that hold.
+
+==== ============================================ ======== ========================================== ==========================================
+Ref  Failing case                                 Severity Fix in the plan                            Covered by
+==== ============================================ ======== ========================================== ==========================================
+U1   Section 5.1 clocks each level 1 and level 2  serious  The six flops on port paths keep the       to be covered by sign-off's clocks check
+     enable flop between its gate's clock pin and          arrival of the port registers, within 40   (port registers against the mean) and the
+     its registers, that is early by part of the           ps of their mean. Only the four others     goal ``clock_skew_ns`` of ``cte-fast`` in
+     394 to 416 ps insertion delay below the root          (tunnel read, encap header, reassembly,    ``make signoff``, and by the placement
+     at SS (R012). Six of the ten flops sample a           conversion) may be clocked early, by an    record of both paths of every level 1 and
+     ``tvalid`` port through a ``wake`` (both              offset that 5.1 states as a number inside  level 2 gate
+     root enables, both ingress enables, station           the 70 ps skew goal. The six gates meet
+     lookup and encap fragmentation), and the two          their flop-to-gate path by placement with
+     ingress flops drive ``tready``. Sign-off              the flop at that arrival, or the flops are
+     holds the registers on port paths within 5%           listed as registers clocked apart with
+     of the period (40 ps) of their mean, and the          their reason and the offset is counted in
+     grade holds ``clk`` skew to 70 ps over the            the input budget. Scan chains keep the
+     registers' arrivals. Any offset beyond about          early flops out of links that would need
+     40 ps fails both, and the 360 ps input path           hold cells in ``shift``.
+     to these flops loses the offset as well.
+U2   ``next_block`` loads only in the cycle after serious  ``block_moved_q`` is set on every load of  to be covered by a reassembly unit bench
+     ``block`` changed. Frame A's readout ends in          ``block`` (pop, next fragment, line 7      case in which a frame's first block equals
+     block 5, which ``block`` keeps and which is           step), whatever the value. Section 5.5     the block left by the readout before and
+     returned. A fragment of frame B takes block           states that ``next_block`` follows         its link has changed, with an assertion
+     5 and then block 9, so ``link[5]`` becomes            ``link[block]``, which the writer rewrites that ``next_block`` equals ``link[block]``
+     9, while ``next_block`` still holds                   once the block is free, and that the links at every line 7 grant; locked bench runs
+     ``link[5]`` from when ``block`` became 5. B           of a frame are final from its completion,  ``workload`` and ``mixed``
+     completes with block 5 first, and its pop             before its pop.
+     loads ``block`` with the value it already
+     holds, so a flag set on a change of value
+     stays 0. At B's line 7 grant ``block`` takes
+     the stale ``next_block``. The readout sends
+     another block's lines, returns that block to
+     the free list while a context owns it, and
+     never returns block 9.
+U3   The ingress term is ``decap_in_tvalid`` with serious  As in ``cte_encap_ingress``, the ingress   to be covered by ingress unit bench cases
+     ``open`` or ``in_frame_q``, while ``tready``          ``wake`` keeps ``decap_in_tvalid`` with    with ``tvalid`` rising on an idle input
+     is the registered ``ready_q`` and                     ``ready_q``, ``open`` or ``in_frame_q``,   one cycle before ``DECAP_EN`` falls and
+     ``active``. The input is idle and closed              and is also 1 while ``ready_q`` differs    before the drain rises, checking one count
+     with ``ready_q`` at 1. In cycle n-1                   from the value it would load, so that      and the check of 5.5 that no stage valid
+     ``tvalid`` rises, so the term is 1. At edge           ``ready_q`` follows ``CTRL.DECAP_EN`` and  is 1 while the enable flop is 0; seen to
+     n the enable sets and ``CTRL.DECAP_EN``               the drain without traffic. The sentence of fail on release 1.3's term
+     falls (or the MBIST drain rises). In cycle n          5.5 that ``ready_q`` takes them on the
+     ``tready`` is 1 and the term is 0 because             edge at which the gate opens is replaced.
+     ``open`` is 0. Edge n+1 takes the beat and
+     sets ``frames_in_q``, edge n+2 is not
+     clocked, and ``frames_in_q`` stays 1 for two
+     cycles, so ``DECAP_FRAMES_IN`` counts the
+     packet twice. Release 1.3 has the same term.
+U4   ``frag_soon``, ``pass_soon`` or              minor    Section 5.5 gives the first-beat latency   to be covered by that extra bench, seen to
+     ``reasm_soon`` tied to 0 only delays a first          from ``decap_in`` to ``decap_out`` on an   fail with each forward term tied to 0, and
+     beat by one cycle. At full rate every decap           idle engine for a whole frame sent         the mutant check of ``cte-fast-resets``
+     gate stays open, and no locked run measures           straight after another, and for a
+     a decap cycle count, so no run of the top             single-fragment frame. An own extra bench
+     bench fails. Sign-off counts only top                 of ``cte-fast`` (a new file, since the top
+     benches for mutants, so such a mutant                 bench is locked) measures both at the
+     survives.                                             ports and fails above them.
+U5   The new load enables change no value. Each   minor    Only groups that synthesis gives a level 3 to be covered by the synthesis report of
+     of them stuck at 1 is release 1.3's                   gate of their own get a new load, and 5.5  level 3 gates by group and the mutant
+     function, so no test can kill it, and                 names them. ``tick_seen`` and              check of ``cte-fast-resets`` on the new
+     sign-off replaces it only by a proof that             ``pending_count`` keep release 1.3's load. RTL
+     may not finish on 52,000 cells. The enable            The others are listed as expected
+     of ``tick_seen`` is void (loading when the            survivors until a mutant run shows that
+     level differs is loading always), and                 the proof replaces them.
+     ``tick_seen`` and ``pending_count`` are
+     flags and counters of up to five bits that
+     5.5 itself leaves as they are.
+U6   Section 5.5 says that the first beat of a    minor    The sentence names those cases.            text; to be covered by locked bench runs
+     fragment after a straight frame waits.                                                           ``workload`` and ``mixed`` at 990 beats
+     ``frag_soon`` holds for every fragment beat,                                                     per 1,000 cycles
+     so that one never waits. The first beats
+     that wait are those of a straight frame
+     after a fragment or a stored frame, and of a
+     stored frame after a straight one.
+U7   The interface gives ``STATUS`` bit 1 only as minor    Interface 5.2 defines bits 0 and 1 as the  text; to be covered by locked bench run
+     decap busy, and does not say that it reads            root enables, 0 between the beats of a     ``tables`` (``STATUS`` at 0 after reset)
+     the root enable, which 5.5 cites it for.              frame and while contexts wait. Interface
+     *Kowmung-CTE unit ports* still defines                2.2 allows ``decap_in_tready`` at 0
+     ``busy`` as 1 while a frame is in flight,             between the beats of a frame. The ``busy``
+     which ``decap_busy_q`` no longer shows                row of *Kowmung-CTE unit ports* follows
+     between the beats of a fragment. Interface            section 6 of the specification.
+     2.2 allows ``tready`` at 0 only after a
+     period without traffic.
+U8   Section 5.1 names no means for the enable    minor    Section 5.1 states how the tree sets the   to be covered by the placement record of
+     flops' arrival (the tree balances every               arrival and which estimate placement uses  both paths of every level 1 and level 2
+     register) and no clock estimate for                   (for example the arrivals of R024's tree   gate
+     placement, where clocks are ideal and the             at each gate and enable flop as clock
+     flop-to-gate path shows no offset.                    latencies).
+U9   R027 placed release 1.3's RTL with +26.1 ps  minor    A placement trial of the changed RTL at    to be covered by that trial's record
+     in the ingress and +39.1 ps in the                    0.800 ns reports the new enables against
+     reassembly. The change adds the priority              their gates' clock estimates before the
+     choice and compare into the level 3 enables           layout.
+     of ``free_ctx`` and ``timeout_ctx``, and the
+     forward terms, which R027 did not time.
+U10  The estimate reads 6.2 to 6.6 mW and 31 to   minor    The text gives 6.2 to 6.5 mW and 31.5 to   to be covered by the own power check on
+     34%. The savings of the table (1.38 to 1.69           33%.                                       the new layout
+     mW) from 7.84 mW give 6.15 to 6.46 mW, 31.5
+     to 33.0% of the lower full load.
+U11  Text of the grade still carries 0.909 ns     minor    Each figure is given for the grade, or for text
+     figures: specification 2.1 bounds crossings           both grades where software sees it.
+     by 0.909 ns, specification 8 leaves 384 ps
+     of a 909 ps period on the station path (275
+     ps at 0.800 ns), and the interface gives
+     ``clk`` as 1.1 GHz and 40 ns of ``rst_n`` as
+     44 periods (50 at 0.800 ns).
+U12  A beat offered in the first cycle after a    holds    none                                       to be covered by the unit bench cases of
+     gate closes: ``decap_in`` after about five                                                       5.5; locked bench runs ``idle`` and
+     quiet cycles within a frame, ``frag_*``                                                          ``partial``
+     between beats six cycles apart, ``pass_*``
+     and ``reasm_*`` to a closed conversion gate.
+     The term was 0 in cycle n, ``ready`` is 0 in
+     cycle n+1, the valid sets the term, and the
+     beat is taken at edge n+3.
+U13  A bank write or read when the reassembly     holds    none                                       to be covered by the own check
+     gate would close. ``write_pending`` in cycle                                                     ``sram_enable`` (an enable only on a
+     n+1 comes from a beat accepted at edge n+1,                                                      clocked edge with an access) and the unit
+     whose ``frag_valid`` held the term in cycle                                                      bench check of 5.5
+     n. A read grant needs ``reading``, and
+     ``bist.sel`` rises in the settle cycles
+     before the first BIST access.
+U14  The first cycles after reset. Edge r+1       holds    none                                       to be covered by the own check
+     passes by the reset term and edge r+2 by                                                         ``reset_xprop``, gate simulation from
+     ``freed``, reset to 1, in the blocks' busy                                                       random and all-ones starts and the locked
+     flag. ``counted_q`` loads ``free_count`` at                                                      run ``resets`` at 0.86 ns in
+     r+1 and r+2 from group counts loaded in                                                          ``cte-fast-resets``
+     reset. A ``decap_in`` beat offered in cycle
+     r is taken at edge r+2. ``presetn`` reaches
+     no decap enable.
+U15  A context that expires while its fragment    holds    none                                       to be covered by locked bench runs
+     arrives slowly. The tick in cycle t with a                                                       ``reasm`` (timeout inside a piece) and
+     context open opens edge t+2, the expired                                                         ``workload``
+     open context holds the term, the release
+     hits the writer and the rest of the piece is
+     dropped. A fragment's last beat taken in the
+     cycle of ``finish_now`` behaves as in
+     release 1.3.
+U16  MBIST from idle and during traffic, and      holds    none (with the fix of U3)                  to be covered by locked bench runs
+     ``decap_out`` held. The drain waits for the                                                      ``mbist``, ``reasm`` and ``backpressure``
+     ingress ``closed``, which keeps
+     ``descriptor_valid``, and every step after
+     the last beat holds the reassembly term.
+     With ``decap_out`` held, ``main_valid_q``
+     and ``reasm_valid`` keep the gates open.
+     ``pass_open`` follows ``reasm_valid`` one
+     edge later because ``reasm_soon`` opens the
+     conversion gate a cycle ahead.
+U17  Gate probes and full rate. In the idle       holds    none                                       to be covered by the extra bench run
+     window every decap term is 0, since the                                                          ``idle`` with the gate probes and locked
+     forward terms read only hold, flush, skid                                                        bench runs ``workload`` and ``mixed`` at
+     and readout flags and a tick with no context                                                     990 beats per 1,000 cycles
+     open wakes nothing. At full rate ``tvalid``
+     and ``frag_valid`` keep the gates open, and
+     a one-cycle wait of a straight frame is
+     absorbed by the three or more header beats
+     of each packet.
+==== ============================================ ======== ========================================== ==========================================
+
+U3 is present in release 1.3's RTL, whose ingress has the same term. The
+encap ingress avoids it with ``ready_q`` in its term and a wake on a change
+of ``open``. U1 changes the fix of G2 for the flops that sample a port, and
+the six flops it names cannot be clocked early by a duplicate either,
+because any flop that samples ``tvalid`` is a port register.
+
+Faults G1 to G5 were found in the plan of the grade before it was filed for
+this review. This review did not find them. All five are serious, and they
+are listed in the next table with the fix that the plan carries and the test or run that is to
+cover each. None of these has run on release 1.4.
+
+==== ================================== ================================================== ==================================================
+Ref  Fault                              Fix in the plan                                    Covered by
+==== ================================== ================================================== ==================================================
+G1   an IR share given back to the      IR drop at most 2.0% per rail at full load, goal   to be covered by the goal ``ir_drop_pct`` of
+     block                              of ``cte-fast``, so the block keeps its share of   ``cte-fast`` in ``make signoff``
+                                        the chip's 3% at 1.25 times full load
+G2   gate-enable paths that no RTL      enable flops' clock arrival between gate and       to be covered by the placement and final records
+     change reaches                     registers, paths reported (specification 5.1); U1  of both paths of every level 1 and level 2 gate
+                                        and U8 bound it                                    and by setup in ``make signoff`` of ``cte-fast``
+G3   encap stages before edge 5 that    no encap stage is added, latency stays 9 cycles,   to be covered by locked bench runs ``dscp`` and
+     break the DSCP map rule            the locked ``dscp`` run tests the boundary         ``latency`` and the fault ``settle_removed`` in
+                                                                                           ``make signoff`` of ``cte-fast`` on the release
+                                                                                           1.4 RTL
+G4   registered-only enables that       root and ingress enables keep ``decap_in_tvalid``  to be covered by unit bench cases with a beat in
+     deadlock decap_in                  (specification 5.5); U3 adds ``ready_q`` and a     the first cycle after each gate closes and after
+                                        settle term                                        reset, and by the locked top bench
+G5   a port-skew goal on the wrong      port registers' clock arrival against the mean     to be covered by the own clock report and the
+     clock                              reported by clock, ``clk`` and ``pclk`` apart; the hold-cell report of the new layout against R024's
+                                        input-port hold cells fixed at their cause
+==== ================================== ================================================== ==================================================

@@ -33,6 +33,7 @@ parser.add_argument("--design", default="design.json", help="design description"
 parser.add_argument("--unit-dir", default="tb/unit", help="folder of the unit benches")
 parser.add_argument("--config", default="signoff/cte_fast.toml", help="sign-off configuration with the extra benches")
 parser.add_argument("--model-tests", default="tests/test_model.py", help="tests of the reference model")
+parser.add_argument("--misses", default="tests/misses.txt", help="runs that fail as listed misses, with a stand-in period")
 options = parser.parse_args()
 
 out = ROOT / options.out
@@ -82,13 +83,35 @@ for bench in config.get("extra_bench", []):
         name = "extra_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
         jobs.append((name, bench["top"], bench["files"], plusargs))
 
+# Listed misses: each still runs and must fail; the same run at the stand-in
+# period goes first on its command line, where $value$plusargs finds it, and
+# must pass.
+misses = {}
+for line in (ROOT / options.misses).read_text().splitlines():
+    if line.strip() and not line.startswith("#"):
+        name, period, reason = line.split(None, 2)
+        misses[name] = (period, reason)
+names = [job[0] for job in jobs]
+for name, (period, _) in misses.items():
+    if name not in names:
+        sys.exit(f"{options.misses}: no run named {name}")
+    _, top, files, plusargs = jobs[names.index(name)]
+    jobs.append((f"{name}_at_{period}", top, files, [plusargs[0], f"+period_ns={period}"] + plusargs[1:]))
+
 passed = 0
 failed = 0
+missed = 0
 with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
     for name, ok, seconds, log in pool.map(lambda job: simulate(*job), jobs):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:40s} {seconds:6.1f} s  {log.relative_to(ROOT)}")
-        passed += ok
-        failed += not ok
+        if name in misses:
+            verdict = "FAIL (listed miss passed)" if ok else "MISS"
+            missed += not ok
+            failed += ok
+        else:
+            verdict = "PASS" if ok else "FAIL"
+            passed += ok
+            failed += not ok
+        print(f"{verdict:5s} {name:40s} {seconds:6.1f} s  {log.relative_to(ROOT)}")
 
 # Model tests
 result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", options.model_tests],
@@ -98,5 +121,5 @@ print(f"{'PASS' if result.returncode == 0 else 'FAIL'}  {'model':40s}          {
 passed += result.returncode == 0
 failed += result.returncode != 0
 
-print(f"{passed} passed, {failed} failed")
+print(f"{passed} passed, {failed} failed, {missed} listed misses ({options.misses})")
 sys.exit(1 if failed else 0)

@@ -614,7 +614,8 @@ drain included, and a start written while it is 1 is ignored.
 --------------
 
 ``rst_n`` resets the ``clk`` domain. It must stay low for at least 40 ns,
-which is eight ``pclk`` periods and 44 ``clk`` periods. The domain is reset
+which is eight ``pclk`` periods and 50 ``clk`` periods at 1.25 GHz (44 at
+1.1 GHz). The domain is reset
 at once when ``rst_n`` falls: from then on no stream port accepts or offers a
 transfer, apart from a transfer on a ``clk`` edge less than the bounded
 reset-to-port delay after the fall. Frames in flight are lost, including

@@ -11,7 +11,8 @@ Kowmung-CTE block specification
 
 Kowmung-CTE is the CAPWAP data-tunnel engine of a wireless LAN controller.
 The controller carries four engines, one per 100GbE uplink. Each engine moves
-one 128-bit beat per cycle in each direction at 1.1 GHz, which is 140.8 Gb/s.
+one 128-bit beat per cycle in each direction at 1.1 GHz (140.8 Gb/s) in
+releases 1.0 to 1.3 and at 1.25 GHz (160 Gb/s) in release 1.4.
 The encap direction looks up the destination station, converts the 802.3
 frame to an 802.11 data frame with LLC/SNAP, prepends Ethernet, IPv4, UDP and
 CAPWAP headers and fragments to the tunnel's path MTU. The decap direction
@@ -42,15 +43,20 @@ port names.
 ========== =========== ===================================== ==================
 Clock      Period      Corners                               Uncertainty
 ========== =========== ===================================== ==================
-``clk``    0.909 ns    SS 0.63 V 100 C for setup, SS and FF  25 ps setup,
-                       for hold                              8 ps hold
+``clk``    0.800 ns    SS 0.63 V 100 C for setup, SS and FF  25 ps setup,
+           (0.909 ns   for hold                              8 ps hold
+           to 1.3)
 ``pclk``   5.0 ns      as ``clk``, asynchronous to ``clk``   as ``clk``
 both       10.0 ns     mode ``shift``, from the tester       as ``clk``
 ========== =========== ===================================== ==================
 
 Every crossing between ``clk`` and ``pclk`` passes a two-flop synchronizer
 (``cte_sync``) or is data held stable under a synchronized request. Each such
-path is bounded by ``set_max_delay`` of 0.909 ns, with hold removed.
+path is bounded by ``set_max_delay`` of one ``clk`` period of the grade in
+``func`` (0.800 ns, 0.909 ns up to release 1.3), with hold removed. The
+asynchronous resets are bounded the same way in every mode, ``shift``
+included. ``constraints/cte_grade.sdc`` sets the period, which a sign-off
+mode's ``vars`` can set to another grade's.
 
 2.2 Modes
 ---------
@@ -568,11 +574,19 @@ The enable flop of a level 1 or level 2 gate hangs on the tree of its
 parent clock, so it is clocked later than the gate's own clock pin, and the
 path from the flop to the gate's enable pin loses that difference while the
 path from the unit's ``wake`` to the flop gains it. Both paths share the
-insertion delay, and no change of the RTL removes it. At 0.800 ns the tree
-therefore gives each enable flop a clock arrival between its gate's and the
-registers' below it, and the flow reports the ``wake``-to-flop and
-flop-to-gate paths of every level 1 and level 2 gate at placement, with
-clock estimates, and on the final layout.
+insertion delay, and no change of the RTL removes it. Six of the ten
+enable flops sample a ``tvalid`` port through a ``wake`` (both root enables,
+both ingress enables, station lookup and encap fragmentation), so they are
+port registers, which sign-off holds within 40 ps of the registers' mean
+arrival. They keep that arrival, and their flop-to-gate paths are met by
+placing each flop beside its gate. The four others (tunnel read, encap
+header, reassembly and conversion) may be clocked earlier than the
+registers, by an offset that keeps the ``clk`` skew within 70 ps. The tree
+sets that offset by where the flop's clock pin joins it. Placement has
+ideal clocks, so the flow times these paths at placement with the gates' and
+flops' arrivals of the last built tree as clock latencies, and reports the
+``wake``-to-flop and flop-to-gate paths of every level 1 and level 2 gate
+there and on the final layout.
 
 5.2 Clock network
 -----------------
@@ -1161,13 +1175,14 @@ The stream ports have 360 ps input and output delay and APB 2.5 ns, counted
 from the mean clock arrival at the port registers. The station path at SS
 spends 240 ps of SRAM clock-to-output (218 ps typical view plus 10% derate),
 20 ps of wire, 150 ps of compare, 60 ps of hit select and 55 ps of setup and
-uncertainty, which leaves 384 ps of the 909 ps period. Placed timing at SS
-with scan flops, clock gates, 5% OCV and uncertainty must come within 5% of
-the period (45 ps) before the first full pass. Static IR drop is at most 3%
+uncertainty, which leaves 275 ps of the 800 ps period (384 ps of 909 ps up
+to release 1.3). Placed timing at SS with scan flops, clock gates, 5% OCV
+and uncertainty must come within 5% of the period (40 ps) before the first
+full pass. Static IR drop is at most 3%
 per rail at 1.25 times full-load power, which is 2.4% at the full-load power
-that sign-off computes. SRAM power for that analysis is 4 mW per 256x256 and
-1.2 mW per 256x64 at full enable, scaled by each macro's enable duty in the
-full-load workload. The kit's SRAM Liberty carries placeholder power (1.3 pJ
+that sign-off computes. SRAM power for that analysis is 4.55 mW per 256x256
+and 1.36 mW per 256x64 at full enable at 1.25 GHz (4 and 1.2 mW at 1.1 GHz),
+scaled by each macro's enable duty in the full-load workload. The kit's SRAM Liberty carries placeholder power (1.3 pJ
 on every clock edge, enabled or not, and 129 uW of leakage), so sign-off
 reads run-time copies of those views with every power value at zero, and the
 SRAM power is the scaled figure alone. Power and IR drop are taken over the

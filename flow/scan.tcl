@@ -128,32 +128,119 @@ proc data_source_flop {iterm} {
   return ""
 }
 
+# Walks back from a clock pin through buffers and inverters to the nearest
+# clock gate. A flop with no gate on its clock path returns "".
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return "" }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
+# Chain order
+# -----------------------------------------------------------------------------
+
+# Nearest-neighbour walk through one gate's flops, entered from the point
+# where the previous group was left. Each entry is {x y inst}.
+proc walk_group {entries x y} {
+  set order {}
+  while {[llength $entries] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $entries $best] x y inst
+    lappend order $inst
+    set entries [lreplace $entries $best $best]
+  }
+  return [list $order $x $y]
+}
+
+# The flops of one clock gate follow each other in the chain order. Groups
+# are taken in a serpentine over bands of their centres, and each group is
+# walked from the point where the previous one ended. A scan link that stays
+# under one gate shares the gate's clock, so it needs no hold buffer; a link
+# between gates sees their difference in clock arrival.
+proc gate_order {entries} {
+  set units  [[ord::get_db_block] getDbUnitsPerMicron]
+  set band   [expr {20 * $units}]
+  set groups [dict create]
+  foreach entry $entries {
+    lassign $entry gate x y inst
+    dict lappend groups $gate [list $x $y $inst]
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set x   [expr {$sum_x / [llength $members]}]
+    set row [expr {($sum_y / [llength $members]) / $band}]
+    lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+  }
+  set order {}
+  set x 0
+  set y 0
+  foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+    lassign [walk_group [dict get $groups [lindex $centre 2]] $x $y] members x y
+    lappend order {*}$members
+  }
+  return [list $order [dict size $groups]]
+}
+
 # -----------------------------------------------------------------------------
 # Chain stitching
 # -----------------------------------------------------------------------------
 
-# Flops are ordered in a serpentine over horizontal bands and cut into
-# chains of equal length. clk flops fill every chain but pclk_chain, which
-# holds the pclk flops. A chain never ends on the first stage of a
-# synchronizer, whose output may be metastable at capture.
+# clk flops fill every chain but pclk_chain, which holds the pclk flops. The
+# order of each clock is cut into chains of equal length, so a gate group
+# cut there ends one chain and starts the next without a link between gates.
+# A chain never ends on the first stage of a synchronizer, whose output may
+# be metastable at capture.
 proc stitch_scan_chains {chains pclk_chain report} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set band  [expr {20 * $units}]
 
   set flops {clk {} pclk {}}
   set root_of {}
+  set gate_of {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set root [clock_root [$inst findITerm CLK]]
+    set clock_pin [$inst findITerm CLK]
+    set root [clock_root $clock_pin]
     if {$root ni {clk pclk}} {
       error "scan flop [$inst getName] is clocked from '$root'"
     }
+    set gate [clock_gate $clock_pin]
+    if {$gate eq ""} { set gate "$root (no gate)" }
     dict set root_of [$inst getName] $root
+    dict set gate_of [$inst getName] $gate
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops $root [list $row $key $inst]
+    dict lappend flops $root [list $gate $x $y $inst]
   }
 
   set first_stages {}
@@ -171,10 +258,10 @@ proc stitch_scan_chains {chains pclk_chain report} {
   for {set i 0} {$i < $chains} {incr i} {
     if {$i != $pclk_chain} { lappend clk_ids $i }
   }
+  set group_count 0
   foreach {root ids} [list clk $clk_ids pclk [list $pclk_chain]] {
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $root]]] {
-      lindex $entry 2
-    }]
+    lassign [gate_order [dict get $flops $root]] ordered groups
+    incr group_count $groups
     set count [llength $ordered]
     set parts [llength $ids]
     for {set part 0} {$part < $parts} {incr part} {
@@ -185,6 +272,7 @@ proc stitch_scan_chains {chains pclk_chain report} {
   }
 
   set tie_nets {}
+  set gate_changes 0
   set file [open $report w]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [dict get $chain_lists $chain]
@@ -205,11 +293,15 @@ proc stitch_scan_chains {chains pclk_chain report} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
+    set previous ""
     foreach inst $members {
       set shift_in [$inst findITerm SI]
       $shift_in disconnect
       $shift_in connect $net
       set net [[$inst findITerm QN] getNet]
+      set gate [dict get $gate_of [$inst getName]]
+      if {$previous ne "" && $gate ne $previous} { incr gate_changes }
+      set previous $gate
     }
 
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -224,6 +316,7 @@ proc stitch_scan_chains {chains pclk_chain report} {
     foreach inst $members { puts $file "  [$inst getName]" }
   }
   close $file
+  puts "scan groups $group_count, links that change gate $gate_changes"
 
   # Tie cells that only drove the scan outputs go.
   foreach name [dict keys $tie_nets] {

@@ -32,6 +32,12 @@ file delete $out/congestion_first.rpt $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
 
+# The port budgets count from a register at the mean clock arrival, which is
+# chosen when the mode file is read. Read at load, before any wire estimate,
+# it fell about 3 ps early on R024's tree, so it is read again on the routes.
+read_mode_constraints func
+free_test_controls
+
 foreach corner {slow fast} {
   report_checks -path_delay max -scene $corner -format end -group_path_count 10 > $out/endpoints_first_$corner.rpt
 }
@@ -42,23 +48,16 @@ set first_hold  [sta::worst_slack -min]
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+# Left to itself the hold repair also pads ends that already meet the
+# margin. On this layout that took 849 buffers where 79 brought every end to
+# the margin, and the padding went mostly onto input ports that had 14 to
+# 20 ps. Ends are repaired to the margin and no further, and the hold ECO on
+# extracted wires takes what routing moves below it, the ports' mean arrival
+# among them.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
-
-# Input ports are timed against the mean clock arrival at their registers,
-# and routing moves that mean. In release 1.0 the flow left an APB input at
-# 12 ps of hold and sign-off read 3.0 ps at FF, against 10.4 ps for the worst
-# register path. Input ports therefore get a second repair with their minimum
-# delay shortened by port_hold_extra_ps.
-set apb_inputs    [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set stream_inputs [get_ports -filter "direction == input" {encap_in_t* decap_in_t* decap_out_tready encap_out_tready}]
-set_input_delay {*}[at_mean_arrival pclk] -min -add_delay [expr {-$port_hold_extra_ps}] $apb_inputs
-set_input_delay {*}[at_mean_arrival clk]  -min -add_delay [expr {-$port_hold_extra_ps}] $stream_inputs
-repair_timing -hold -hold_margin $hold_margin_ps
-set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_inputs
-set_input_delay {*}[at_mean_arrival clk]  -min 0 $stream_inputs
+repair_timing -hold -hold_margin $hold_margin_ps -hold_missed_only
 
 # -----------------------------------------------------------------------------
 # Hold repair in shift
@@ -75,7 +74,7 @@ read_mode_constraints shift
 estimate_parasitics -global_routing
 set shift_first_hold_slow [sta::worst_slack -min -scene slow]
 set shift_first_hold_fast [sta::worst_slack -min -scene fast]
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -hold_missed_only
 set shift_hold_slow [sta::worst_slack -min -scene slow]
 set shift_hold_fast [sta::worst_slack -min -scene fast]
 foreach corner {slow fast} {
@@ -136,5 +135,6 @@ close $summary
 
 connect_supplies
 
-write_db  $out/cte.odb
-write_def $out/cte.def
+write_db      $out/cte.odb
+write_def     $out/cte.def
+write_verilog $out/cte.v

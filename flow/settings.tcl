@@ -146,7 +146,6 @@ set leaf_gate_span     25
 set leaf_gate_sizes    {6 ICGx1_ASAP7_75t_R 12 ICGx2_ASAP7_75t_R 18 ICGx3_ASAP7_75t_R 24 ICGx4_ASAP7_75t_R 32 ICGx5_ASAP7_75t_R}
 set setup_margin_ps    10
 set hold_margin_ps     14
-set port_hold_extra_ps 12
 
 # Hold on the routed database's extracted wires (flow/hold_eco.tcl): sign-off
 # read up to 3.4 ps below the flow's extraction at the bank pins in S019, so

@@ -12,7 +12,7 @@ REPORT_POWER     ?= build/checks/power
 REPORT_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 REPORT_WINDOWS   := full idle partial even
 
-.PHONY: hold-cell-report
+.PHONY: hold-cell-report hold-cell-report-cts hold-cell-report-groute
 
 # Hold buffers of the final layout by endpoint class, clock gate pair and scan
 # link, with their power in each window of the power check
@@ -22,3 +22,11 @@ hold-cell-report:
 	  --hold-eco-cells $(REPORT_FLOW)/hold/hold_eco_cells.txt --cts-netlist $(REPORT_FLOW)/cts/cte.v \
 	  --leaf-gates $(REPORT_FLOW)/cts/leaf_gates.txt --scan-chains $(REPORT_FLOW)/place/scan_chains.txt \
 	  --report $(REPORTS)/hold_cells.txt
+
+# The same count on the netlist of the clock tree or global route stage,
+# without power, to judge a layout before it is routed
+hold-cell-report-cts hold-cell-report-groute: hold-cell-report-%:
+	python3 scripts/hold_cell_report.py --netlist $(REPORT_FLOW)/$*/cte.v --platform $(REPORT_PLATFORM) \
+	  --no-power --hold-eco-cells '' --cts-netlist $(REPORT_FLOW)/cts/cte.v \
+	  --leaf-gates $(REPORT_FLOW)/cts/leaf_gates.txt --scan-chains $(REPORT_FLOW)/place/scan_chains.txt \
+	  --report $(REPORTS)/hold_cells_$*.txt

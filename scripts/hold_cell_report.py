@@ -5,7 +5,9 @@
 
 # Measurement only: the script reads the final netlist, the power check's
 # per-instance reports and a few lists of the flow, and writes a plain-text
-# report. It changes nothing in the build.
+# report. It changes nothing in the build. With --no-power it reads the
+# netlist of an earlier stage (clock tree or global route), which has no
+# power reports and no hold ECO cells, and counts cells only.
 
 import argparse
 import collections
@@ -497,6 +499,11 @@ class Table:
 
 
 def read_windows(arguments, design):
+    if arguments.no_power:
+        if arguments.power:
+            raise common.CheckError("--power and --no-power exclude each other")
+        # every power figure reads nan, so that none can pass for a measurement
+        return [], {}, {"full": collections.defaultdict(lambda: float("nan"))}
     windows = {}
     for entry in arguments.power:
         window, _, path = entry.partition("=")
@@ -530,7 +537,12 @@ def report(arguments):
         master = design.master(name)
         if not master.startswith("BUF") or set(design.inputs[name]) != {"A"} or len(design.outputs[name]) != 1:
             raise common.CheckError(f"hold cell {name} is {master}, not a buffer with input A and one output")
-    eco_listed = read_eco_list(arguments.hold_eco_cells, design)
+    if arguments.hold_eco_cells:
+        eco_listed = read_eco_list(arguments.hold_eco_cells, design)
+    elif eco:
+        raise common.CheckError(f"{arguments.netlist} has {len(eco)} hold_eco_<n> cells and no hold ECO list was given")
+    else:
+        eco_listed = {}
     if set(eco_listed) != set(eco):
         raise common.CheckError(f"hold_eco_<n> cells of the netlist and {arguments.hold_eco_cells} differ: "
                                 f"{len(set(eco) - set(eco_listed))} only in the netlist, "
@@ -591,19 +603,21 @@ def report(arguments):
         for end in ends:
             key = (chains.end_class(end), launch_gate(chains.root[name]), capture_gate(end))
             portion[key]["cells"] += 1 / len(ends)
-            for window in names:
+            for window in names or ["full"]:
                 portion[key][window] += powers[window][name] / len(ends)
 
     lines = []
     out = lines.append
     standard = [name for name, (master, _) in design.instances.items()
                 if not PHYSICAL_CELL.match(master) and not MACRO_CELL.match(master)]
-    out("Hold cells of the final layout")
+    out("Hold cells of the layout")
     out("")
     out(f"netlist        {arguments.netlist}")
     for window in names:
         out(f"power {window:<8} {windows[window]}")
-    out(f"hold ECO list  {arguments.hold_eco_cells}")
+    if arguments.no_power:
+        out("power          not read (--no-power); every power figure below reads nan")
+    out(f"hold ECO list  {arguments.hold_eco_cells or 'none (a stage before the hold ECO)'}")
     if arguments.cts_netlist:
         out(f"stage split    {arguments.cts_netlist}")
     if arguments.leaf_gates:
@@ -933,7 +947,10 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--power", action="append", default=[],
                         help="WINDOW=FILE: per-instance power report of the power check; full is needed")
-    parser.add_argument("--hold-eco-cells", default="build/flow/hold/hold_eco_cells.txt")
+    parser.add_argument("--no-power", action="store_true",
+                        help="count cells only, for a stage netlist that has no power reports")
+    parser.add_argument("--hold-eco-cells", default="build/flow/hold/hold_eco_cells.txt",
+                        help="hold ECO list; empty for a stage before the hold ECO")
     parser.add_argument("--cts-netlist", default="",
                         help="netlist of the clock tree stage, to split hold<n> cells by stage")
     parser.add_argument("--leaf-gates", default="", help="leaf gate list of the clock tree stage")

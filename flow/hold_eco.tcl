@@ -10,12 +10,13 @@
 # 3.4 ps at the bank pins and under 1 ps at register pins (S019 against
 # R023's routed database).
 #
-# This stage reads hold on extracted wires in func and in shift, and puts one
-# buffer in front of each endpoint pin below hold_eco_margin_ps whose setup
-# slack at SS can pay for it. Old cells keep their place and size, and only
-# the nets whose pins changed are routed again. The timing repair of the
-# layout tool was tried here first: on extracted wires it added 2,296
-# buffers for 34 endpoints, nearly all on scan inputs that were not short.
+# This stage reads hold on extracted wires in func and in shift at FF and
+# SS, and puts one buffer in front of each endpoint pin below
+# hold_eco_margin_ps whose setup slack at SS can pay for it. Old cells keep
+# their place and size, and only the nets whose pins changed are routed
+# again. The timing repair of the layout tool was tried here first: on
+# extracted wires it added 2,296 buffers for 34 endpoints, nearly all on scan
+# inputs that were not short.
 
 source flow/settings.tcl
 source flow/session.tcl
@@ -66,18 +67,23 @@ read_mode_constraints func
 set first_setup_func [sta::worst_slack -max -scene slow]
 set first_hold_func  [sta::worst_slack -min -scene fast]
 
-# endpoint pin name -> {mode, hold slack at FF, setup slack at SS}
+# Both corners are read. Without padding on global routes, a crossing from
+# clk to pclk in shift read +18.3 ps at SS there and -5.4 ps on extracted
+# wires, where the clk tree came out 30 ps faster and the pclk tree 7 ps.
+# endpoint pin name -> {mode/corner, worst hold slack, setup slack at SS}
 set short [dict create]
 proc collect_short {mode} {
-  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max $::hold_eco_margin_ps] {
-    set pin   [get_property $end endpoint]
-    set name  [get_full_name $pin]
-    set hold  [get_property $end slack]
-    if {[dict exists $::short $name] && [lindex [dict get $::short $name] 1] <= $hold} continue
-    set setup_end [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
-    set setup [expr {$setup_end eq "" ? 1e9 : [get_property $setup_end slack]}]
-    dict set ::short $name [list $mode $hold $setup]
+  foreach scene {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $::hold_eco_margin_ps] {
+      set pin   [get_property $end endpoint]
+      set name  [get_full_name $pin]
+      set hold  [get_property $end slack]
+      if {[dict exists $::short $name] && [lindex [dict get $::short $name] 1] <= $hold} continue
+      set setup_end [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+      set setup [expr {$setup_end eq "" ? 1e9 : [get_property $setup_end slack]}]
+      dict set ::short $name [list $mode/$scene $hold $setup]
+    }
   }
 }
 collect_short func
@@ -88,7 +94,8 @@ unset_path_exceptions -from [get_ports scan_en]
 unset_path_exceptions -from [get_clocks clk]  -to [get_clocks pclk]
 unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
 read_mode_constraints shift
-set first_hold_shift [sta::worst_slack -min -scene fast]
+set first_hold_shift      [sta::worst_slack -min -scene fast]
+set first_hold_shift_slow [sta::worst_slack -min -scene slow]
 collect_short shift
 
 # -----------------------------------------------------------------------------
@@ -107,7 +114,7 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set list_file [open $out/hold_eco_endpoints.txt w]
-puts $list_file [format "%-60s %-5s %8s %8s %s" endpoint mode hold_ps setup_ps action]
+puts $list_file [format "%-60s %-10s %8s %8s %s" endpoint mode hold_ps setup_ps action]
 set skipped {}
 set index 0
 foreach name [lsort [dict keys $short]] {
@@ -115,7 +122,7 @@ foreach name [lsort [dict keys $short]] {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || $setup < $hold_eco_setup_floor_ps} {
     lappend skipped $name
-    puts $list_file [format "%-60s %-5s %8.1f %8.1f %s" $name $mode $hold $setup [expr {$pin eq "" ? "port, left" : "setup too short, left"}]]
+    puts $list_file [format "%-60s %-10s %8.1f %8.1f %s" $name $mode $hold $setup [expr {$pin eq "" ? "port, left" : "setup too short, left"}]]
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -125,7 +132,7 @@ foreach name [lsort [dict keys $short]] {
     -buffer_name hold_eco -net_name hold_eco_net]
   [$block findInst [get_full_name $buffer]] rename hold_eco_$index
   incr index
-  puts $list_file [format "%-60s %-5s %8.1f %8.1f %s" $name $mode $hold $setup buffered]
+  puts $list_file [format "%-60s %-10s %8.1f %8.1f %s" $name $mode $hold $setup buffered]
 }
 close $list_file
 
@@ -200,6 +207,7 @@ puts $summary [format "nets_rerouted          %d" [llength $touched]]
 puts $summary [format "first_setup_func_ps    %.1f" $first_setup_func]
 puts $summary [format "first_hold_func_ps     %.1f" $first_hold_func]
 puts $summary [format "first_hold_shift_ps    %.1f" $first_hold_shift]
+puts $summary [format "first_hold_shift_ss_ps %.1f" $first_hold_shift_slow]
 puts $summary [format "endpoints_short        %d" [dict size $short]]
 puts $summary [format "endpoints_left         %d" [llength $skipped]]
 close $summary

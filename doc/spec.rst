@@ -636,19 +636,24 @@ takes 2.5% of the 3% that block and chip share at 1.25 times full-load power
 --------
 
 Hold must be met by the flow with at least 10 ps at FF in every mode. The
-flow repairs hold on global routes to 14 ps, and the input ports once more
-with 12 ps taken off their minimum input delay, because they are timed
-against the mean clock arrival at their registers, which routing moves. In
-release 1.0 the flow's 12 ps gave 10.4 ps in sign-off on register paths and
-3.0 ps on an APB input. R021 holds 7,946 hold buffers, which take 1.04 mW at
-full load and 0.16 mW in the evenly spread window.
+flow repairs hold on global routes to 14 ps and no further, since the
+layout tool's default padding of ends that already meet the margin placed
+about ten times the buffers that the margin needs. Input ports are timed
+against the mean clock arrival at their registers, which routing moves, so
+the mode file is read again on the global routes, and the hold ECO below
+reads the ports on the extracted mean. Release 1.2's layout repaired the
+ports a second time with 12 ps taken off their minimum input delay. Of
+R024's 1,763 hold buffers on input ports, 1,080 are the need seen at the
+clock tree stage and 683 were added on global routes. R021 holds 7,946
+hold buffers, which take 1.04 mW at full load and 0.16 mW in the evenly
+spread window.
 
 Repair on global routes does not reach the goal alone. In R023 it left
 +9.3 ps, the flow's extraction of the routed database read +11.3 ps, and
 sign-off read +9.5 ps at FF on two write-data paths into a fragment bank,
 whose pins the flow's extraction read 2.9 to 3.4 ps too high. A hold ECO
 stage on the routed database (``flow/hold_eco.tcl``) therefore reads hold on
-extracted wires in ``func`` and ``shift`` and puts one buffer
+extracted wires in ``func`` and ``shift`` at FF and SS and puts one buffer
 (``BUFx2``) in front of each endpoint pin below 15 ps whose setup slack at
 SS is at least 40 ps, so that the goal keeps 1.6 ps over the largest gap
 seen. Every other cell keeps its place and size, and only the nets whose
@@ -661,8 +666,11 @@ check), and sign-off reads +13.0 ps at FF in every mode (S020).
 ======
 
 Every flop except the reset synchronizers is a scan flop (``SDFH*``). Sixteen
-chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and are stitched by
-placement. No chain mixes ``clk`` and ``pclk`` flops, and no chain ends on a
+chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` and are stitched
+after global placement by clock gate: the flops of one gate follow each
+other, walked by placement, and the ``clk`` order is cut into chains 0 to 14
+of equal length, so a link between flops changes gate only between groups.
+No chain mixes ``clk`` and ``pclk`` flops, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable. The memory BIST is RTL (``cte_mbist``). It runs March C- on all ten
 macros in parallel at the ``clk`` period and is started and read over APB.

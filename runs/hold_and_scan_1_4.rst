@@ -278,18 +278,51 @@ The hold ECO of run D started from +4.6 ps at FF and -5.4 ps at SS in
 ``shift``, buffered 113 endpoints and routed 227 nets again. Every short
 endpoint had the setup slack to take its buffer.
 
-6 Open items
+6 Order by clock arrival
+========================
+
+On run A's tree, the arrivals at FF of two flops joined by a link between
+gates differ by under 5 ps in 565 of the 635 links. In run D, 20% of those
+565 are buffered, against 0.1% of the links within a gate at the same
+difference.
+What sets their need is where their clock paths part, since only the
+common part is credited against OCV. The next table sorts run D's links
+by that point, read from the clock cells of the netlist.
+
+================================ ===== ======== =====
+Clock paths part                 Links Buffered Cells
+================================ ===== ======== =====
+below one gate (same gate)       3,070 11       11
+below a common unit gate         572   106      106
+below a common root gate only    28    15       16
+above every gate                 35    13       21
+================================ ===== ======== =====
+
+Links within a gate count here only where their two flops hang on
+different clock nets.
+
+A trial reordered the gate groups of each chain by falling mean arrival at
+FF on run A's tree, removed the 115 hold cells on scan links and ran the
+global-route stage of run B. Links between gates then took 12 hold cells,
+but the first flop of each chain was now its latest group, and the
+``scan_in`` links took 28. Hold cells at global route fell from 1,592 to
+1,484, and all standard cells only from 60,298 to 60,226, because the scan
+wire at global route grew from 59,424 to 75,895 um and the repair
+buffered the long links, which the flow session times at the ``clk``
+period (global route began at -333.9 ps of setup). The trial was not
+adopted. It also needs a chain list written after the tree for the checks
+of the final netlist.
+
+7 Open items
 ============
 
 These were not done or not checked:
 
-- Order by clock arrival. Gate groups were not reordered once the tree
-  stood. On run D, 143 hold cells sit on the 134 buffered links of the 635
-  that change gate, so that is the most such an order could save. It must
-  happen after the tree and before the tree stage's hold repair, in
-  ``flow/cts.tcl``, which this work did not change. A later run can order
-  the groups of each chain by falling arrival with the chain list and the
-  tree's arrivals.
+- Order by clock arrival. An order that keeps each chain's walk and sorts
+  only the groups under one unit gate, with the latest group away from
+  ``scan_in``, was not tried. Its gain is bounded by the 143 cells on links
+  between gates (section 2), less what the trial of section 6 lost to
+  longer scan wire. It needs the new tree.
 - The tree decides the rest of the port cells. OCV on about 270 ps of
   insertion delay takes 27 ps at every port endpoint, and the
   ``decap_in`` registers are clocked 11 ps after the mean. An earlier

@@ -11,8 +11,8 @@ to the margin and no further. Release 1.2's layout R024 held 8,530 hold
 buffers, 12.7% of its placed cells (*R024 hold buffers*): 6,002 on scan
 links that change clock gate and 1,763 on chains that start at an input
 port. The layout of this record holds 1,705, against a limit of 3,500. The
-clock tree and the power grid are those of commit 71c6007; both are being
-reworked elsewhere, and the hold count follows the tree.
+clock tree and the power grid are those of commit 71c6007. Both are being
+reworked, and the hold count follows the tree.
 
 1 Runs
 ======
@@ -159,11 +159,12 @@ bit keeps 41.6 ps on average for ``decap_in_tdata`` and 42.9 ps for
 3.3 Where the cells came from
 -----------------------------
 
-The repairs number their cells in order, so the ranges of the logs give the
-stage of each of R024's cells (``hold8141`` to ``hold12860`` in the tree
-stage; 193, 2,317, 760 and 314 cells in the four repairs of the
-global-route stage, whose counts match the log). The next table gives the
-cells on chains from input ports by the repair that placed them.
+The repairs number their cells in order, so the counts of the logs give
+the repair of each of R024's cells. The tree stage placed ``hold8141`` to
+``hold12860``. The higher numbers follow in runs of 193, 2,317, 760 and
+314 cells, which are the counts of the four repairs in the global-route
+log. The next table gives the cells on chains from input ports by the
+repair that placed them.
 
 ======================================================== ===== ===========
 Repair                                                   All   From input
@@ -180,13 +181,14 @@ all                                                      8,530 1,763
 
 Two things in the global-route stage added delay that no endpoint needed.
 The layout tool's hold repair, left to its defaults, also pads ends that
-already meet the margin (``-hold_missed_only`` turns that off). On run A's
-tree the ``func`` repair placed 849 cells with padding and 79 without, for
+already meet the margin (``-hold_missed_only`` turns that off). In a
+session of the global-route stage's commands on run A's tree, the
+``func`` repair placed 849 cells with padding and 79 without, for
 the same worst slack of +14.0 ps. The mean worst slack of the 331 input
 ports went from 17.6 ps to 30.7 ps with padding and to 19.0 ps without.
 The second port repair then aimed at 26 ps and took that mean from 30.7 to
-42.8 ps in the same trial. It was written for release 1.0, which had no
-hold ECO, after routing moved the ports' mean arrival: sign-off read
+42.8 ps in the same session. It was added after release 1.0, which had no
+hold ECO, because routing moved the ports' mean arrival and sign-off read
 3.0 ps on an APB input where the flow had left 12 ps. The hold ECO of
 ``flow/hold_eco.tcl`` now reads the port budgets from the extracted mean
 arrival and buffers every endpoint under 15 ps, so that repair only adds.
@@ -261,6 +263,21 @@ scan links, 1,314 at register D pins, 186 mixed, 20 at logic inputs and 13
 on ``scan_en``. By start they are 1,163 from input ports, 283 from
 registers and 259 from logic cells.
 
+Run D's power check (``make check-power`` on the final netlist and DEF,
+572 s) passed, with 20.74 mW of standard-cell power at full load, and the
+hold-cell report then read the power of the cells. The next table gives it
+in mW, with R024's from *R024 hold buffers*. Both come from the bench's
+windows at the grade's own clock, so R024's are at 1.1 GHz.
+
+========================== ====== ====== ======= ======
+Hold cells                 Full   Idle   Partial Even
+========================== ====== ====== ======= ======
+R024, 8,530 cells          1.2507 0.0026 0.1637  0.2123
+run D, 1,705 cells         0.5865 0.0003 0.0684  0.0947
+run D, 1,163 port cells    0.5198 0.0002 0.0674  0.0936
+run D, share of cell power 2.8%   0.0%   1.4%    1.2%
+========================== ====== ====== ======= ======
+
 Run D's routed timing is given in the next table, in ps, from ``make
 routed-timing``. The router reported no violation.
 
@@ -273,7 +290,7 @@ shift +91.8       +15.0      +19.0
 ===== =========== ========== ==========
 
 At global route run B read +29.6 ps of setup, +7.5 ps of hold after its
-last full route, and no overflow; the base run read +33.9 ps and +12.4 ps.
+last full route, and no overflow. The base run read +33.9 ps and +12.4 ps.
 The hold ECO of run D started from +4.6 ps at FF and -5.4 ps at SS in
 ``shift``, buffered 113 endpoints and routed 227 nets again. Every short
 endpoint had the setup slack to take its buffer.
@@ -330,8 +347,8 @@ These were not done or not checked:
   cut the tree-stage cells.
 - The figures rest on the clock tree of 71c6007, which is being rebuilt,
   and the count must be read again on the new tree.
-- No power was read. The power check was not part of these runs, so the
-  hold cells' power against R024's 1.25 mW is not given.
+- The remaining input-port cells take 0.52 mW of the hold cells' 0.59 mW
+  at full load, nearly all on ``decap_in_tdata`` and ``encap_in_tdata``.
 - No sign-off run was made. Hold at FF and SS is the flow's extraction.
 - The specification's sections on hold and test still describe the second
   port repair and the stitching by bands.

@@ -41,7 +41,9 @@ the stages named. The base run copied A's synthesis and floorplan and ran
 placement, tree and global route with the flow of 71c6007. The hold cells
 were counted with ``scripts/hold_cell_report.py``, which now also reads the
 netlist of the tree or global-route stage without power (``make
-hold-cell-report-cts``, ``make hold-cell-report-groute``). R024's figures
+hold-cell-report-cts``, ``make hold-cell-report-groute``). In that mode
+it stopped with a message, as it must, on run D's final netlist without
+the hold ECO list and on ``--no-power`` given with a power report. R024's figures
 are those of *R024 hold buffers* unless a line of this record gives its
 own source. Timing in sections 4 and 5 was read in laypnr sessions of the
 flow's own two-corner set-up on the databases named, with the kit's
@@ -349,6 +351,7 @@ These were not done or not checked:
   and the count must be read again on the new tree.
 - The remaining input-port cells take 0.52 mW of the hold cells' 0.59 mW
   at full load, nearly all on ``decap_in_tdata`` and ``encap_in_tdata``.
-- No sign-off run was made. Hold at FF and SS is the flow's extraction.
-- The specification's sections on hold and test still describe the second
-  port repair and the stitching by bands.
+- No sign-off run was made, not even ``signoff run --early`` on the new
+  placement. Hold at FF and SS is the flow's own extraction, which read up
+  to 3.4 ps above sign-off at the bank pins in S019.
+- The runs have no rows in the run table.

@@ -351,7 +351,10 @@ These were not done or not checked:
   and the count must be read again on the new tree.
 - The remaining input-port cells take 0.52 mW of the hold cells' 0.59 mW
   at full load, nearly all on ``decap_in_tdata`` and ``encap_in_tdata``.
-- No sign-off run was made, not even ``signoff run --early`` on the new
-  placement. Hold at FF and SS is the flow's own extraction, which read up
-  to 3.4 ps above sign-off at the bank pins in S019.
+- No sign-off run was completed. ``signoff run signoff/cte_fast.toml
+  --early build/flow/place/cte.def --out /var/cache/wt-scan-so-1`` on run
+  A's placement passed its placement item (taps) and was stopped by a
+  20-minute time limit in its timing items, on a machine loaded about
+  three times over. Hold at FF and SS is the flow's own extraction, which
+  read up to 3.4 ps above sign-off at the bank pins in S019.
 - The runs have no rows in the run table.

@@ -180,9 +180,9 @@ proc walk_group {entries x y} {
 
 # The flops of one clock gate follow each other in the chain order. Groups
 # are taken in a serpentine over bands of their centres, and each group is
-# walked from the point where the previous one ended. A scan link that stays
-# under one gate shares the gate's clock, so it needs no hold buffer; a link
-# between gates sees their difference in clock arrival.
+# walked from the point where the previous one ended. A scan link under one
+# gate shares its clock path and needs no hold buffer, while a link between
+# gates takes OCV on both clock paths below the point where they part.
 proc gate_order {entries} {
   set units  [[ord::get_db_block] getDbUnitsPerMicron]
   set band   [expr {20 * $units}]

@@ -24,6 +24,13 @@ UNIT_BENCHES = [
     "cte_mbist_tb",
 ]
 
+# Unit benches that take the bench's frame classes and model, one run per
+# plusargs entry
+MODEL_FILES = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv"]
+UNIT_RUNS = [
+    ("cte_decap_gates_tb", ["+test=gates", "+test=reset", "+test=enable", "+test=reuse"], MODEL_FILES),
+]
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True, help="run script: FILE_LIST TOP SEED [PLUSARGS]")
 parser.add_argument("--out", default="build/tests")
@@ -70,6 +77,11 @@ def simulate(name, top, files, plusargs):
 jobs = []
 for bench in UNIT_BENCHES:
     jobs.append((f"unit_{bench}", bench, [f"{options.unit_dir}/{bench}.sv"], []))
+for bench, entries, files in UNIT_RUNS:
+    for entry in entries:
+        name = f"unit_{bench}_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
+        plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
+        jobs.append((name, bench, files + [f"{options.unit_dir}/{bench}.sv"], plusargs))
 for entry in design["bench"]["plusargs"]:
     plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
     name = "bench_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
@@ -85,7 +97,7 @@ for bench in config.get("extra_bench", []):
 
 # Listed misses: each still runs and must fail; the same run at the stand-in
 # period goes first on its command line, where $value$plusargs finds it, and
-# must pass.
+# must pass. A miss of the design itself has no stand-in ("-").
 misses = {}
 for line in (ROOT / options.misses).read_text().splitlines():
     if line.strip() and not line.startswith("#"):
@@ -95,6 +107,8 @@ names = [job[0] for job in jobs]
 for name, (period, _) in misses.items():
     if name not in names:
         sys.exit(f"{options.misses}: no run named {name}")
+    if period == "-":
+        continue
     _, top, files, plusargs = jobs[names.index(name)]
     jobs.append((f"{name}_at_{period}", top, files, [plusargs[0], f"+period_ns={period}"] + plusargs[1:]))
 

@@ -70,6 +70,21 @@ plusargs  = ["+test=idle"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
+# Decap first-beat latency
+# -----------------------------------------------------------------------------
+
+# First beat out on an idle engine: a whole frame straight after another,
+# from its first beat in (14 cycles), and a frame in one fragment, from its
+# last beat in (19 cycles), the figures of release 1.3's RTL. A forward term
+# of a decap unit enable that is missing delays a first beat by a cycle,
+# which only this run measures.
+[[extra_bench]]
+top       = "cte_decap_latency_tb"
+files     = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv", "tb/extra/cte_decap_latency_tb.sv"]
+plusargs  = ["+test=latency"]
+timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
 # Faults of the readout turns and the whole-frame route
 # -----------------------------------------------------------------------------
 

@@ -648,8 +648,13 @@ module cte_decap_gates_tb;
           send_random(whole((ap + 2) % 4, random_range(15, 200)));
         end
       endcase
-      while (pending.size() > 8)
+      for (int waited_cycles = 0; pending.size() > 8; waited_cycles++) begin
         @(posedge clk);
+        if (waited_cycles == 20000) begin
+          fail("decap_in takes no beat for 20,000 cycles");
+          break;
+        end
+      end
     end
     drain(40000);
     check_counters("after the gate sweep");
@@ -670,11 +675,18 @@ module cte_decap_gates_tb;
     frame_c packets[$];
     power_on();
     for (int trial = 0; trial < 12; trial++) begin
-      // traffic in flight when rst_n falls
+      // Traffic in flight when rst_n falls. In odd trials the source pauses
+      // within a packet until the reset, so that the ingress can be asleep
+      // with a frame in progress.
       pieces(trial % 4, 300, 128, packets);
-      send(packets[0], AFTER_CYCLES, 0);
-      send(whole(1, 200), AFTER_CYCLES, 0);
-      wait_cycles(6 + trial);
+      if (trial % 2 == 0) begin
+        send(packets[0], AFTER_CYCLES, 0);
+        send(whole(1, 200), AFTER_CYCLES, 0);
+        wait_cycles(6 + trial);
+      end else begin
+        send_paused(packets[0], AFTER_CYCLES, 0, 3, AFTER_CYCLES, 100000);
+        wait_cycles(40 + trial);
+      end
       @(negedge clk);
       #0.1;
       rst_n = 1'b0;

@@ -116,8 +116,11 @@ The block frames its inputs by that length and ``tlast``, so it does not read
 ``tkeep`` on ``encap_in`` and ``decap_in``, nor ``tuser`` bits 15:12 there.
 An input ``tready`` can be 0 while ``tvalid`` is 0. After a period without
 traffic each direction needs one cycle to open its clock, so ``tready`` rises
-at the earliest on the cycle after ``tvalid`` rose. An output holds ``tvalid``
-and its data until the transfer takes place.
+at the earliest on the cycle after ``tvalid`` rose. From release 1.4 the
+decap input also closes its clock between the beats of a frame once it is
+quiet, so ``decap_in_tready`` can be 0 between the beats of a frame, and a
+beat offered then is taken one cycle later at the earliest. An output holds
+``tvalid`` and its data until the transfer takes place.
 
 3 Encap
 =======
@@ -378,8 +381,9 @@ Address Name              Type Reset    Fields
                                         43544502 in releases 1.1 and 1.2
 0x004   CTRL              RW   00000002 0 ENCAP_EN, 1 DECAP_EN,
                                         2 CLEAR_ON_READ (5.3)
-0x008   STATUS            RO   0        0 encap busy, 1 decap busy, 2 table
-                                        access pending, 3 MBIST running
+0x008   STATUS            RO   0        0 encap root clock enable, 1 decap
+                                        root clock enable, 2 table access
+                                        pending, 3 MBIST running
 0x00C   IRQ_STATUS        W1C  0        see 5.4
 0x010   IRQ_ENABLE        RW   0        one bit for each IRQ_STATUS bit
 0x014   TIMEOUT           RW   000003E8 15:0 reassembly timeout in ticks
@@ -406,6 +410,12 @@ Address Name              Type Reset    Fields
 
 Addresses 0x03C to 0x07C lie between ``DSCP_MAP1`` and ``NEXTHOP`` and are not
 used. They behave as every unlisted address (5.1).
+
+``STATUS`` bits 0 and 1 read the enables of the two root clock gates,
+which are 1 in the cycles in which a direction changes state. From release
+1.4 bit 1 is 0 between the beats of a frame and while reassembly contexts
+wait for fragments, so a 0 in it does not mean that no decap frame is in
+flight.
 
 Software must change ``SRC_MAC_LO``, ``SRC_MAC_HI``, ``SRC_IP``,
 ``UDP_PORT``, ``TTL`` and ``NEXTHOP`` only while encap is idle, with

@@ -754,9 +754,12 @@ ways.
   context open it wakes nothing, so that the gates stay closed in the idle
   window as the locked bench's gate probes require, and ``tick_seen``
   takes the level at the next open edge.
-  ``CTRL.DECAP_EN`` and the MBIST drain enter the ingress ``wake``
-  combinationally, and ``ready_q`` takes them on the edge at which the gate
-  opens. ``flush_request`` and ``bist.sel`` are held until they are served.
+  ``CTRL.DECAP_EN`` and the MBIST drain enter the ingress ``wake`` through
+  a settle term, which is 1 while ``ready_q`` differs from the value that
+  it would load with no beat pushed or popped, so ``ready_q`` follows them
+  without traffic, as in ``cte_encap_ingress``. A push or pop wakes the unit
+  by other terms. ``flush_request`` and ``bist.sel`` are held until they
+  are served.
 
 The enable terms of the four decap gates are given in the next table. Each
 is ORed with the synchronized reset, and each term is sampled in cycle n for
@@ -780,8 +783,9 @@ registers of the producing unit.
 ============================== ==================================================
 Unit                           ``wake`` terms
 ============================== ==================================================
-``cte_decap_ingress``          ``decap_in_tvalid`` with ``open`` or
-                               ``in_frame_q``, beats in the beat buffer, the
+``cte_decap_ingress``          ``decap_in_tvalid`` with ``ready_q``,
+                               ``open`` or ``in_frame_q``, the settle term of
+                               ``ready_q``, beats in the beat buffer, the
                                parse and check stage valids (``scan_valid_q``,
                                ``sum_valid_q``, ``check1_valid_q``,
                                ``check2_valid_q``), the hold, flush, output and
@@ -818,10 +822,15 @@ Term             From                  1 when
                                        a carry or ``reasm_valid``)
 ================ ===================== =============================================
 
-The route of a frame is known in the ingress only when its first beat
-enters the output register. The first beat of a fragment after a straight
-frame, or of a straight frame after a stored one, can therefore find its
-consumer closed, and it is taken one cycle later. Both forward terms are
+The route of a whole frame is known in the ingress only when its first
+beat enters the output register, so its beats are announced to the route of
+the frame before it. ``frag_soon`` holds for every beat of a fragment, and a
+fragment never waits. The first beats that can find their consumer closed,
+and are taken one cycle later, are those of a straight frame after a
+fragment or a stored frame, and of a stored frame after a straight one.
+The route flops are reset to straight, the route of the first whole frame
+after reset, because ``pass_soon`` and ``frag_soon`` read them before the
+first frame loads them. Both forward terms are
 parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
 ``wake``, so the root gate is open on every edge that a unit gate passes.
 
@@ -873,51 +882,61 @@ reset meets ``tready`` at 0 because ``ready_q`` is still 0, and the
 taken one cycle later and is not lost.
 
 Unregistered term (review case G4). The ingress ``wake``, and through it
-the root enable, keep ``decap_in_tvalid`` with ``open`` or ``in_frame_q``.
-``decap_in_tready`` is ``ready_q`` and the ingress enable. Built from
-registered state alone, the enable would stay 0 after the gate closes,
-``tready`` would stay 0, and no flop would record that a beat is waiting.
+the root enable, keep ``decap_in_tvalid`` with ``ready_q``, ``open`` or
+``in_frame_q``. ``decap_in_tready`` is ``ready_q`` and the ingress enable.
+Built from registered state alone, the enable would stay 0 after the gate
+closes, ``tready`` would stay 0, and no flop would record that a beat is
+waiting. ``ready_q`` is part of the term because ``CTRL.DECAP_EN`` can fall,
+or the drain rise, while ``ready_q`` is still 1. A beat offered then is
+taken on the next edge, and the term must open the following edge too, so
+that ``frames_in_q`` is cleared after one cycle and the packet is counted
+once (review case U3).
 The forward terms into the reassembly and conversion enables no longer
 carry ``decap_in_tvalid``, because they are ``frag_soon`` and ``pass_soon``
 rather than the whole ingress ``wake``.
 
-Register groups. The register groups of the decap units that load without
-a change of value are listed in the next table (lines of the release 1.3
-sources). Each will load only in a cycle in which its value can change,
-and holds in every cycle the value that it would hold if it loaded on every
-edge of its gate.
+Register groups. Release 1.3's decap units hold register groups that load
+without a change of value. A group is given a load on a change only where
+synthesis gives it a level 3 gate of its own, because elsewhere the load is
+a hold multiplexer in front of flops whose clock pins switch in every cycle
+in which the unit gate is open. The groups that have their own gate in a
+synthesis of the change at 0.800 ns (``make synth``) are listed in the next
+table, with the lines of the release 1.3 sources. Each loads only in a cycle
+in which its value can change, and holds in every cycle the value that it
+would hold if it loaded on every edge of its gate.
 
-================================= ======================== ========================== ===================================
-Register                          File, lines              Loads in release 1.3       Loads in release 1.4
-================================= ======================== ========================== ===================================
-``free_ctx``                      cte_reasm.sv, 610-616    every cycle with a free    in reset, and when the first free
-                                                           context                    context differs from it
-``timeout_ctx``                   cte_reasm.sv, 639-645    every cycle with an        in reset, and when the first
-                                                           expired open context       expired context differs from it
-``tick_seen``                     cte_reasm.sv, 701-707    every cycle                in reset, and when the tick level
-                                                                                      differs from it
-``events``                        cte_reasm.sv, 764-776    every cycle                in reset, and when an event is
-                                                                                      raised or a bit is set
-``pending_count``                 cte_reasm.sv, 945-951    every cycle                in reset, and when one whole frame
-                                                                                      enters or leaves, not both
-``free_block``, ``group_count``   cte_reasm_blocks.sv,     every cycle                in the cycle after the free map
-                                  164-166, 209-212                                    changed (``took`` or ``freed``)
-``free_count``                    cte_reasm_blocks.sv,     every cycle                one cycle later, on a new flag
-                                  209-212                                             ``counted_q`` (reset to 1)
-``next_block``                    cte_reasm_readout.sv,    every cycle                in the cycle after ``block``
-                                  94-96                                               changed, on a new flag
-                                                                                      ``block_moved_q``
-``main_reasm_q``,                 cte_decap_ingress.sv,    every cycle in which a     when the flags give another route
-``main_straight_q``               860-868                  whole frame's first beat
-                                                           waits
-================================= ======================== ========================== ===================================
+========================== ===================== ============ ======================================= ===========
+Register                   File, lines           Loads in 1.3 Loads in release 1.4                    Gate
+========================== ===================== ============ ======================================= ===========
+``free_block``,            cte_reasm_blocks.sv,  every cycle  in the cycle after the free map changed   one of 47
+``group_count``            164-166, 209-212                   (``took`` or ``freed``)                 flops
+``free_count``             cte_reasm_blocks.sv,  every cycle  one cycle later, on a new flag          8 flops
+                           209-212                            ``counted_q`` (reset to 1)
+``next_block``             cte_reasm_readout.sv, every cycle  in the cycle after every load of        7 flops
+                           94-96                              ``block`` (pop, next fragment, line 7
+                                                              step), whatever the value, on a new
+                                                              flag ``block_moved_q``
+========================== ===================== ============ ======================================= ===========
 
-``free_ctx`` and ``timeout_ctx`` have no reset, so the reset is part of
-their load, or an unknown start value would never be replaced.
-``next_block`` is needed at the grant of line 7 of a block at the earliest
-seven grants after the block was entered, because every fragment starts at
-line 0 of a block of its own, and the links of a frame being read are no
-longer written.
+The free map changes only on the edges that set ``took`` or ``freed``, and
+the reset and a flush set ``freed``. ``next_block`` follows ``link[block]``.
+The writer rewrites the link of a block only once the block has been
+returned, and the links of a frame are final from its completion, before
+its pop, so the load in the cycle after each load of ``block`` reads the
+final link. A flag set only on a change of value would keep a stale link
+where a frame starts in the block in which the readout before it ended
+(review case U2). ``next_block`` is needed at the grant of line 7 of a
+block at the earliest seven grants after the block was entered, because
+every fragment starts at line 0 of a block of its own.
+
+The other groups keep release 1.3's load. In the same synthesis with a
+load on a change, ``free_ctx`` and ``timeout_ctx`` (cte_reasm.sv, 610-616
+and 639-645) lost the gates of four flops that their release 1.3 enables (a
+free or an expired context exists) are given, and ``events`` (764-776) and
+the route flops ``main_reasm_q`` and ``main_straight_q``
+(cte_decap_ingress.sv, 860-868) got hold multiplexers and no gate.
+``tick_seen`` (701-707) and ``pending_count`` (945-951) are a flag and a
+counter like those below (review case U5).
 
 The remaining flops that load their own value are single valid flags,
 pointers and counters of up to five bits, behind no level 3 gate. They are
@@ -960,7 +979,11 @@ ingress, ``finish_now`` and the blocks' busy flag of the reassembly,
 ``main_valid_q`` of the conversion). Some terms kept from release 1.3 are
 implied by others under the rule (the event flops, and stage valids whose
 stage before is also a term), so a mutant that ties one of them to 0
-changes no output. The locked top bench runs on RTL and netlists as
+changes no output. Each new load of the table above, held at 1, is release
+1.3's function, which no test can tell apart. Those mutants (the load of
+``free_block`` and ``group_count``, and the flags ``counted_q`` and
+``block_moved_q`` as loads) are expected to survive, and are listed as such
+until a mutant run shows that sign-off's proof replaces them. The locked top bench runs on RTL and netlists as
 before, with the gate probes of its extra bench. The own power check and ``make
 power-breakdown`` measure the result, gate by gate as in the table of the
 R024 record.
@@ -986,22 +1009,22 @@ Gate                     open      used     open, planned    saving, mW
 ``u_gate_decap_convert`` 19,749    3,702    5,000 to 6,000   0.13 to 0.14
 ======================== ========= ======== ================ ==============
 
-The even window would then draw about 6.2 to 6.6 mW of cells and full load
-about 0.1 to 0.15 mW less than 19.69 mW, which is 31 to 34% of full load
-against 39.8%. Closing every gate in every unused cycle would reach 28.3%.
+The even window would then draw about 6.2 to 6.5 mW of cells (7.84 mW less
+the savings of 1.38 to 1.69 mW) and full load about 0.1 to 0.15 mW less than
+19.69 mW, which is 31.5 to 33% of full load against 39.8%. Closing every gate in every unused cycle would reach 28.3%.
 The gapped partial window falls by up to 0.4 mW to about 24%, and idle,
 where every decap gate is already closed, stays at 1.36 mW, 7.0% of the
 lower full load. These are estimates on release 1.2's layout at 1.1 GHz.
 The layout of release 1.4 has another clock tree and fewer hold buffers,
 which change both windows, and its own power check gives the figure.
 
-Software and the fabric see two effects, which the interface will state.
+Software and the fabric see two effects, which the interface states.
 ``decap_in_tready`` can be 0 between the beats of a frame once the ingress
-is quiet, and a beat offered then is taken one cycle later, which the
-stream rules already allow after a period without traffic (*Kowmung-CTE
+is quiet, and a beat offered then is taken one cycle later (*Kowmung-CTE
 interface*, section 2.2). ``STATUS`` bit 1 reads the decap root enable
-(section 5.2 there), which now falls to 0 between the beats of a frame, so
-a 0 in it no longer means that no frame is in flight.
+(section 5.2 there), which now falls to 0 between the beats of a frame and
+while contexts wait for fragments, so a 0 in it no longer means that no
+frame is in flight.
 
 This is the plan of release 1.4's RTL change. It has not been built.
 
@@ -1347,16 +1370,15 @@ register groups of the decap units that loaded an unchanged value load only
 when it can change (section 5.5). In the RTL the change is the following.
 
 * ``cte_decap_ingress`` drops ``descriptor_valid`` from its ``wake`` and
-  keeps it in ``closed``, reloads its route flops only for another route,
+  keeps it in ``closed``, adds ``ready_q`` to its ``decap_in_tvalid`` term
+  and a settle term for ``ready_q``, resets its route flops to straight,
   and gets the outputs ``frag_soon`` and ``pass_soon``.
 * ``cte_reasm`` replaces ``in_fragment`` and the completed contexts in its
-  ``wake`` by ``finish_now``, gets the output ``reasm_soon``, and loads
-  ``free_ctx``, ``timeout_ctx``, ``tick_seen``, ``events`` and
-  ``pending_count`` only on a change. ``cte_reasm_blocks`` loads
-  ``free_block``, ``group_count`` and ``free_count`` after a change of the
-  free map, with the new flag ``counted_q``. ``cte_reasm_readout`` loads
-  ``next_block`` after a change of ``block``, with the new flag
-  ``block_moved_q``.
+  ``wake`` by ``finish_now`` and gets the output ``reasm_soon``.
+  ``cte_reasm_blocks`` loads ``free_block`` and ``group_count`` after a
+  change of the free map, and ``free_count`` one cycle later with the new
+  flag ``counted_q``. ``cte_reasm_readout`` loads ``next_block`` after
+  every load of ``block``, with the new flag ``block_moved_q``.
 * The top takes ``frag_soon`` into the reassembly enable and ``pass_soon``
   and ``reasm_soon`` into the conversion enable, in place of the ingress
   and reassembly ``wake``.
@@ -1365,6 +1387,14 @@ when it can change (section 5.5). In the RTL the change is the following.
 SRAM wrappers and every port stay as in release 1.3. Between the beats of
 a frame the fabric can see ``decap_in_tready`` at 0, and software
 ``STATUS`` bit 1 at 0, in more cycles than before (section 5.5).
+
+Release 1.3 counts a packet twice in ``DECAP_FRAMES_IN`` where its first
+beat is offered on an idle input in the cycle before ``CTRL.DECAP_EN``
+falls or the MBIST drain rises. ``ready_q`` is still 1 in the next cycle,
+so the beat is taken, but the ingress term of release 1.3 lacks ``ready_q``
+and the edge after the acceptance is not clocked, so ``frames_in_q`` stays
+1 for two cycles. This is an erratum of release 1.3, corrected in release
+1.4 (section 5.5).
 
 10 Own checks
 =============

@@ -47,8 +47,9 @@ the pulse is set. A unit takes a
 transfer only on an edge that clocks it, so each ``ready`` output of a unit is
 its registered or combinational ready ANDed with ``active``. Register groups
 are written with enables (``if (load) q <= d;``), from which synthesis infers
-the level 3 gates. In the decap units a group's load is 1 only in a cycle in
-which its value can change, so that its gate stays closed otherwise.
+the level 3 gates. In the decap units a group that synthesis gives a level
+3 gate of its own loads only in a cycle in which its value can change, so
+that its gate stays closed otherwise.
 Control flops (valid bits, states, counters) have a synchronous reset; data
 flops have none. There are no asynchronous resets
 outside the reset synchronizers, no latches and no initial blocks.
@@ -181,9 +182,13 @@ Signal                From             Meaning
 ``drain``             mbist            finish the frame in progress, then
                                        hold ``tready`` at 0
 ``closed``            ingress units    input closed and no frame in progress
-``busy``              top              1 while a direction holds a frame in
-                                       flight or a completed frame; live
-                                       reassembly contexts do not count
+``busy``              top              registered OR of the ``wake`` of a
+                                       direction's units behind the ingress
+                                       (lookup, tunnel read, header and
+                                       fragmentation; reassembly and
+                                       conversion). From release 1.4 the
+                                       decap flag is 0 between the beats of
+                                       a fragment and while contexts wait
 ``tick``              top              timeout tick from ``cte_timeout_tick``
                                        on the ungated clock; its level changes
                                        once every ``TICK_DIV`` cycles, so a

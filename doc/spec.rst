@@ -1026,7 +1026,7 @@ interface*, section 2.2). ``STATUS`` bit 1 reads the decap root enable
 while contexts wait for fragments, so a 0 in it no longer means that no
 frame is in flight.
 
-This is the plan of release 1.4's RTL change. It has not been built.
+The RTL of release 1.4 carries this change.
 
 6 Test
 ======

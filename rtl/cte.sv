@@ -101,6 +101,9 @@ module cte
   logic reasm_wake;
   logic decap_convert_wake;
   logic config_settle;
+  logic frag_soon;
+  logic pass_soon;
+  logic reasm_soon;
 
   logic encap_enable_q;
   logic decap_enable_q;
@@ -113,7 +116,9 @@ module cte
   logic reasm_enable_q;
   logic decap_convert_enable_q;
 
-  // Enable flops on the ungated clock, each placed beside its gate
+  // Enable flops on the ungated clock, each placed beside its gate. A decap
+  // consumer is opened by the forward term of its producer, not by all of
+  // the producer's wake.
   always_ff @(posedge clk) begin
     encap_enable_q          <= rst || encap_ingress_wake || station_lookup_wake || tunnel_read_wake ||
                                encap_header_wake || encap_frag_wake || config_settle;
@@ -124,8 +129,8 @@ module cte
     encap_header_enable_q   <= rst || encap_header_wake || tunnel_read_wake || config_settle;
     encap_frag_enable_q     <= rst || encap_frag_wake || encap_header_wake || encap_ingress_wake;
     decap_ingress_enable_q  <= rst || decap_ingress_wake;
-    reasm_enable_q          <= rst || reasm_wake || decap_ingress_wake;
-    decap_convert_enable_q  <= rst || decap_convert_wake || decap_ingress_wake || reasm_wake;
+    reasm_enable_q          <= rst || reasm_wake || frag_soon;
+    decap_convert_enable_q  <= rst || decap_convert_wake || pass_soon || reasm_soon;
   end
 
   logic encap_clk;
@@ -640,6 +645,8 @@ module cte
     .frag_last       (frag_last),
     .frag_first      (frag_first),
     .frag_meta       (frag_meta),
+    .frag_soon       (frag_soon),
+    .pass_soon       (pass_soon),
     .pass_open       (pass_open),
     .whole_pending   (whole_pending),
     .whole_room      (whole_room),
@@ -677,6 +684,7 @@ module cte
     .reasm_last    (reasm_last),
     .reasm_first   (reasm_first),
     .reasm_meta    (reasm_meta),
+    .reasm_soon    (reasm_soon),
     .events        (reasm_events),
     .whole_pending (whole_pending),
     .whole_room    (whole_room),

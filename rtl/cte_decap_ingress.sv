@@ -39,6 +39,10 @@ module cte_decap_ingress
   output logic                 frag_first,
   output decap_meta_t          frag_meta,
 
+  // Beats due on the outputs next, for the consumers' enables
+  output logic                 frag_soon,
+  output logic                 pass_soon,
+
   // Route flags for whole frames, each registered in its unit
   input  logic                 pass_open,
   input  logic                 whole_pending,
@@ -764,6 +768,8 @@ module cte_decap_ingress
   logic                 out_pop;
   logic                 main_load;
   logic                 skid_load;
+  logic                 soon_frag;
+  logic                 soon_whole;
 
   assign out_space = ~skid_valid_q;
   assign out_pop   = main_valid_q & ((main_reasm_q & frag_ready) | (main_straight_q & pass_ready));
@@ -857,8 +863,13 @@ module cte_decap_ingress
   assign held_whole    = main_valid_q & main_first_q & ~main_meta_q.frag & ~out_pop;
   assign held_straight = pass_open & ~whole_pending;
 
+  // The forward terms read the route before the first frame sets it, so it
+  // is reset to straight, the route of a whole frame after reset.
   always_ff @(posedge clk) begin
-    if (main_load && load_first) begin
+    if (rst) begin
+      main_reasm_q    <= 1'b0;
+      main_straight_q <= 1'b1;
+    end else if (main_load && load_first) begin
       main_reasm_q    <= load_fragment | (~load_straight & whole_room & room_for(load_length));
       main_straight_q <= ~load_fragment & load_straight;
     end else if (held_whole) begin
@@ -866,6 +877,19 @@ module cte_decap_ingress
       main_straight_q <= held_straight;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Forward terms
+  // ---------------------------------------------------------------------------
+
+  // A whole frame's beat is announced to the side of the frame before it,
+  // since its own route is set only as it enters the output register.
+  assign soon_frag  = (hold_valid_q & hold_dest_q) | (flush_pending_q & flush_dest_q)
+                    | (skid_valid_q & skid_dest_q);
+  assign soon_whole = (hold_valid_q & ~hold_dest_q) | (flush_pending_q & ~flush_dest_q)
+                    | (skid_valid_q & ~skid_dest_q);
+  assign frag_soon  = soon_frag | (soon_whole & ~main_straight_q);
+  assign pass_soon  = soon_whole & main_straight_q;
 
   assign pass_valid = main_valid_q & main_straight_q;
   assign pass_data  = main_data_q;
@@ -895,6 +919,7 @@ module cte_decap_ingress
   logic frames_in_q;
   logic malformed_q;
   logic busy;
+  logic ready_settled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -912,12 +937,21 @@ module cte_decap_ingress
     events[EV_DECAP_MALFORMED] = malformed_q;
   end
 
+  // A descriptor waiting for its beats changes nothing until they arrive,
+  // so it keeps the input from closing but does not wake the unit.
   assign busy = (fifo_count_q != '0) | scan_valid_q | sum_valid_q | check1_valid_q | check2_valid_q
-              | descriptor_valid | hold_valid_q | flush_pending_q | main_valid_q | skid_valid_q
+              | hold_valid_q | flush_pending_q | main_valid_q | skid_valid_q
               | frames_in_q | malformed_q;
 
-  assign wake   = busy | (decap_in_tvalid & (open | in_frame_q));
-  assign closed = ~open & ~in_frame_q & ~busy;
+  // The settle term lets ready_q follow DECAP_EN and the drain with no beat
+  // offered. It compares without push and pop, which wake the unit anyway.
+  assign ready_settled = (fifo_count_q < (PTR_BITS+1)'(DEPTH))
+                       & (in_frame_q | (open & (outstanding_q < 3'(QUEUE))));
+
+  // tvalid with ready_q also wakes the unit: a beat taken on the edge at
+  // which open falls must still see frames_in_q cleared on the next edge.
+  assign wake   = busy | (decap_in_tvalid & (ready_q | open | in_frame_q)) | (ready_q != ready_settled);
+  assign closed = ~open & ~in_frame_q & ~busy & ~descriptor_valid;
 
   // Input keep is implied by the IPv4 total length. The UDP length and
   // checksum and the CAPWAP RID, W, M, K and flags are not checked.

@@ -34,6 +34,7 @@ module cte_reasm
   output logic                  reasm_last,
   output logic                  reasm_first,
   output decap_meta_t           reasm_meta,
+  output logic                  reasm_soon,
 
   output logic [EVENTS-1:0]     events,
 
@@ -962,11 +963,15 @@ module cte_reasm
   // Wake
   // ---------------------------------------------------------------------------
 
-  // An open context waiting for fragments needs the clock only for a tick,
-  // so the unit sleeps between ticks and the drain before MBIST can finish.
+  // A context waiting for fragments, or a fragment waiting for its next
+  // beat, needs the clock only for a tick or a beat, so the unit sleeps in
+  // between. finish_now covers the edge that completes a fragment.
   assign wake = frag_valid || flush_request || bist.sel
-             || (tick_event && |ctx_open) || (|timeout_select) || (|(ctx_live & ~ctx_open))
-             || in_fragment || decide_busy || queue_busy || head_valid || readout_busy
+             || (tick_event && |ctx_open) || (|timeout_select)
+             || finish_now || decide_busy || queue_busy || head_valid || readout_busy
              || buffer_busy || blocks_busy || flushing || flush_done || (|events);
+
+  // The readout announces its beats to the conversion a cycle ahead.
+  assign reasm_soon = readout_busy;
 
 endmodule

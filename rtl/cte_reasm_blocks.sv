@@ -161,8 +161,12 @@ module cte_reasm_blocks
     end
   end
 
+  // The map changes only on the edges that set took or freed, so the
+  // search result is loaded on the edge after each of them.
   always_ff @(posedge clk) begin
-    free_block <= first_free;
+    if (took || freed) begin
+      free_block <= first_free;
+    end
   end
 
   // A refill is due for two cycles after any block is taken or freed, so the
@@ -206,9 +210,23 @@ module cte_reasm_blocks
     end
   end
 
+  logic counted_q;
+
   always_ff @(posedge clk) begin
-    group_count <= group_ones;
-    free_count  <= count_sum;
+    if (rst) begin
+      counted_q <= 1'b1;
+    end else begin
+      counted_q <= took || freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (took || freed) begin
+      group_count <= group_ones;
+    end
+    if (counted_q) begin
+      free_count <= count_sum;
+    end
   end
 
   // The map changed within the last two cycles, so the count still moves.

@@ -91,8 +91,22 @@ module cte_reasm_readout
     end
   end
 
+  // The link of a block is final before its frame is popped, so it is
+  // read once, in the cycle after each load of block, even of the same value.
+  logic                    block_moved_q;
+
   always_ff @(posedge clk) begin
-    next_block <= link_next;
+    if (rst) begin
+      block_moved_q <= 1'b0;
+    end else begin
+      block_moved_q <= pop || (read_grant && (frag_end_line || line == 3'd7));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_moved_q) begin
+      next_block <= link_next;
+    end
   end
 
   // Fragments shift down as they finish, so slot 0 is always the next one.

@@ -344,6 +344,32 @@ module cte_decap_convert_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Closed-gate check
+  // ---------------------------------------------------------------------------
+
+  // In a cycle whose closing edge the gate does not pass, no register of the
+  // unit may be due to change. pass_open follows reasm_valid, a level that
+  // the top announces with reasm_soon and this bench does not, so it is left
+  // out.
+  int closed_cycles = 0;
+  int closed_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst && !enable_q) begin
+      closed_cycles++;
+      if (dut.stage_valid_q || dut.main_valid_q || dut.skid_valid_q || dut.flush_pending_q
+          || dut.frames_out_q || dut.convert_bad_q || dut.take) begin
+        closed_errors++;
+        if (closed_errors <= 5) begin
+          $display("ERROR %0t: gate closed with stage %b, main %b, skid %b, flush %b, events %b%b",
+                   $time, dut.stage_valid_q, dut.main_valid_q, dut.skid_valid_q,
+                   dut.flush_pending_q, dut.frames_out_q, dut.convert_bad_q);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
 
@@ -468,6 +494,12 @@ module cte_decap_convert_tb;
       errors++;
     end
     $display("%0d frames, %0d out, %0d bad", frames_built, frames_out, bad_seen);
+    $display("closed-gate check: %0d closed cycles, %0d with a change due", closed_cycles, closed_errors);
+    if (closed_cycles == 0) begin
+      $display("ERROR the unit gate never closed");
+      errors++;
+    end
+    errors += closed_errors;
     if (errors == 0) $display("PASS cte_decap_convert_tb");
     else $fatal(1, "FAIL cte_decap_convert_tb with %0d errors", errors);
     $finish;

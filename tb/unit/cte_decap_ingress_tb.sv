@@ -57,6 +57,8 @@ module cte_decap_ingress_tb;
   logic                 whole_room = 1'b1;
   logic [7:0]           free_blocks = 8'd128;
   logic [EVENTS-1:0]    events;
+  logic                 frag_soon;
+  logic                 pass_soon;
 
   cte_decap_ingress dut (
     .clk             (gated_clk),
@@ -86,6 +88,8 @@ module cte_decap_ingress_tb;
     .frag_last       (frag_last),
     .frag_first      (frag_first),
     .frag_meta       (frag_meta),
+    .frag_soon       (frag_soon),
+    .pass_soon       (pass_soon),
     .pass_open       (pass_open),
     .whole_pending   (whole_pending),
     .whole_room      (whole_room),
@@ -461,6 +465,33 @@ module cte_decap_ingress_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Closed-gate check
+  // ---------------------------------------------------------------------------
+
+  // In a cycle whose closing edge the gate does not pass, no register of the
+  // unit may be due to change. Input levels (tvalid, DECAP_EN, drain) are
+  // taken at the next open edge and are left out.
+  int closed_cycles = 0;
+  int closed_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst && !enable_q) begin
+      closed_cycles++;
+      if ((dut.fifo_count_q != '0) || dut.scan_valid_q || dut.sum_valid_q || dut.check1_valid_q
+          || dut.check2_valid_q || dut.hold_valid_q || dut.flush_pending_q || dut.main_valid_q
+          || dut.skid_valid_q || dut.frames_in_q || dut.malformed_q || dut.push || dut.pop) begin
+        closed_errors++;
+        if (closed_errors <= 5) begin
+          $display("ERROR %0t: gate closed with buffer %0d, stages %b%b%b%b, hold %b, flush %b, main %b, skid %b, events %b%b",
+                   $time, dut.fifo_count_q, dut.scan_valid_q, dut.sum_valid_q, dut.check1_valid_q,
+                   dut.check2_valid_q, dut.hold_valid_q, dut.flush_pending_q, dut.main_valid_q,
+                   dut.skid_valid_q, dut.frames_in_q, dut.malformed_q);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
 
@@ -604,6 +635,12 @@ module cte_decap_ingress_tb;
     end
     $display("%0d packets, %0d pass, %0d stored, %0d frag, %0d malformed", packets_built, pass_frames,
              stored_frames, frag_frames, malformed_seen);
+    $display("closed-gate check: %0d closed cycles, %0d with a change due", closed_cycles, closed_errors);
+    if (closed_cycles == 0) begin
+      $display("ERROR the unit gate never closed");
+      errors++;
+    end
+    errors += closed_errors;
     if (errors == 0) $display("PASS cte_decap_ingress_tb");
     else $fatal(1, "FAIL cte_decap_ingress_tb with %0d errors", errors);
     $finish;

@@ -52,6 +52,7 @@ module cte_reasm_tb;
   logic                  reasm_last;
   logic                  reasm_first;
   decap_meta_t           reasm_meta;
+  logic                  reasm_soon;
   logic [EVENTS-1:0]     events;
   logic                  whole_pending;
   logic                  whole_room;
@@ -89,6 +90,7 @@ module cte_reasm_tb;
     .reasm_last    (reasm_last),
     .reasm_first   (reasm_first),
     .reasm_meta    (reasm_meta),
+    .reasm_soon    (reasm_soon),
     .events        (events),
     .whole_pending (whole_pending),
     .whole_room    (whole_room),
@@ -342,6 +344,39 @@ module cte_reasm_tb;
     repeat (4) step();
     check(name, int'(free_count), free_blocks());
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Closed-gate check
+  // ---------------------------------------------------------------------------
+
+  // In a cycle whose closing edge the gate does not pass, no bank may be
+  // enabled and no register of the unit may be due to change. The tick level
+  // is taken by tick_seen and the timers at the next open edge, and the
+  // fragment input and flush request are levels that wake the unit, so they
+  // are left out.
+  int closed_cycles = 0;
+  int closed_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst && !enable_q) begin
+      closed_cycles++;
+      if ((dut.u_buffer.bank_ce != '0) || dut.stage0_valid || dut.stage1_valid || dut.stage2_valid
+          || dut.finish_now || dut.release_valid || dut.take || dut.write_valid || (|dut.timeout_select)
+          || dut.u_blocks.took || dut.u_blocks.freed || dut.u_blocks.release_pending
+          || dut.u_blocks.counted_q || dut.u_readout.block_moved_q || dut.return_valid
+          || dut.head_valid || dut.reading || dut.readout_busy || dut.queue_busy || dut.buffer_busy
+          || dut.flushing || dut.flush_done || (|dut.events)) begin
+        closed_errors++;
+        if (closed_errors <= 5) begin
+          $display("ERROR %0t: gate closed with banks %b, decision %b%b%b, finish %b, release %b, take %b, blocks %b%b%b%b, moved %b, return %b, readout %b, queue %b, buffer %b, events %b",
+                   $time, dut.u_buffer.bank_ce, dut.stage0_valid, dut.stage1_valid, dut.stage2_valid,
+                   dut.finish_now, dut.release_valid, dut.take, dut.u_blocks.took, dut.u_blocks.freed,
+                   dut.u_blocks.release_pending, dut.u_blocks.counted_q, dut.u_readout.block_moved_q,
+                   dut.return_valid, dut.readout_busy, dut.queue_busy, dut.buffer_busy, dut.events);
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Test sequence
@@ -930,6 +965,12 @@ module cte_reasm_tb;
       check("flush events with no context", event_count[EV_REASM_FLUSH] - flush_before, 0);
     end
 
+    $display("closed-gate check: %0d closed cycles, %0d with a change due", closed_cycles, closed_errors);
+    if (closed_cycles == 0) begin
+      $display("ERROR the unit gate never closed");
+      errors++;
+    end
+    errors += closed_errors;
     $display("frames delivered %0d, errors %0d", delivered, errors);
     if (errors == 0) begin
       $display("1 passed, 0 failed");

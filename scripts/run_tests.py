@@ -28,7 +28,7 @@ UNIT_BENCHES = [
 # plusargs entry
 MODEL_FILES = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv"]
 UNIT_RUNS = [
-    ("cte_decap_gates_tb", ["+test=gates", "+test=reset", "+test=enable", "+test=reuse"], MODEL_FILES),
+    ("cte_decap_gates_tb", ["+test=gates +require_unit_offers", "+test=reset", "+test=enable", "+test=reuse"], MODEL_FILES),
 ]
 
 parser = argparse.ArgumentParser()

@@ -163,6 +163,9 @@ module cte_decap_gates_tb;
   int offers_frag       = 0;
   int offers_pass       = 0;
   int offers_reasm      = 0;
+  int waits_frag        = 0;
+  int waits_pass        = 0;
+  int waits_reasm       = 0;
   int offers_after_port = 0;
   int offers_after_sync = 0;
   logic rst_before = 1'b1;
@@ -183,6 +186,12 @@ module cte_decap_gates_tb;
         offers_pass++;
       if (dut.reasm_valid === 1'b1 && first_closed(3))
         offers_reasm++;
+      if (dut.frag_valid === 1'b1 && !clocked[1])
+        waits_frag++;
+      if (dut.pass_valid === 1'b1 && !clocked[2])
+        waits_pass++;
+      if (dut.reasm_valid === 1'b1 && !clocked[2])
+        waits_reasm++;
       if (decap_in_tvalid && !rst_n_before)
         offers_after_port++;
       if (decap_in_tvalid && dut.rst === 1'b0 && rst_before === 1'b1)
@@ -605,6 +614,46 @@ module cte_decap_gates_tb;
   // Tests
   // ===========================================================================
 
+  // The route of a frame is known only when its first beat reaches the
+  // ingress output register, so a whole frame after a fragment, or one stored
+  // after a frame sent straight, can find its consumer's gate closed. A
+  // whole frame of 1 to 6 beats ahead and a gap of 0 to 20 cycles move that
+  // first beat across the cycle in which the gate closes. A frame is stored
+  // while decap_out holds the frame ahead of it. Each frame Y is completed by
+  // its last piece at the end of the trial.
+  task automatic frame_turns();
+    frame_c dot11;
+    frame_c first_piece;
+    frame_c last_piece;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int ahead = 15; ahead <= 95; ahead += 16) begin
+        for (int gap = 0; gap <= 20; gap++) begin
+          dot11 = cte_tb_stimulus::station_frame(100, 0);
+          frame_ids[0] = frame_ids[0] + 16'h1;
+          first_piece = cte_tb_stimulus::decap_piece(model, 0, dot11, 0, 8, 0, frame_ids[0]);
+          last_piece  = cte_tb_stimulus::decap_piece(model, 0, dot11, 8, dot11.size() - 8, 1,
+                                                     frame_ids[0]);
+          if (kind == 0) begin
+            send(whole(1, ahead), AFTER_CYCLES, 0);
+            send(first_piece, AFTER_CYCLES, 0);
+            send(whole(2, 40), AFTER_CYCLES, gap);
+          end else begin
+            send(first_piece, AFTER_CYCLES, 0);
+            send(whole(1, ahead), AFTER_CYCLES, gap);
+            send(whole(2, 40), AFTER_CYCLES, 0);
+            @(negedge clk iff decap_out_tvalid);
+            decap_out_tready = 1'b0;
+            wait_cycles(40);
+            @(negedge clk);
+            decap_out_tready = 1'b1;
+          end
+          send(last_piece, AFTER_CYCLES, 30);
+          drain(2000);
+        end
+      end
+    end
+  endtask
+
   // Mixed whole frames and fragments, each packet and each pause started
   // after a fixed gap or in the first cycle after a gate closes.
   task automatic test_gates();
@@ -657,6 +706,8 @@ module cte_decap_gates_tb;
       end
     end
     drain(40000);
+    frame_turns();
+    drain(40000);
     check_counters("after the gate sweep");
     $display("NOTE offers in the first closed cycle: decap_in root %0d, decap_in ingress %0d, frag %0d, pass %0d, reasm %0d",
              offers_root, offers_ingress, offers_frag, offers_pass, offers_reasm);
@@ -664,8 +715,10 @@ module cte_decap_gates_tb;
              packets_in, frames_out, close_missed);
     if (offers_root == 0 || offers_ingress == 0)
       fail("no decap_in beat was offered in the first cycle after the root or ingress gate closed");
-    if ($test$plusargs("require_unit_offers") && (offers_frag == 0 || offers_pass == 0))
-      fail("no frag or pass beat was offered in the first cycle after its consumer's gate closed");
+    $display("NOTE cycles with a beat offered to a closed consumer gate: frag %0d, pass %0d, reasm %0d",
+             waits_frag, waits_pass, waits_reasm);
+    if ($test$plusargs("require_unit_offers") && (waits_frag == 0 || waits_pass == 0))
+      fail("no frag or pass beat was offered to its consumer with the consumer's gate closed");
   endtask
 
   // A packet offered in cycle k after rst_n rises, k from 0 to 7, each reset

@@ -899,9 +899,12 @@ Register groups. Release 1.3's decap units hold register groups that load
 without a change of value. A group is given a load on a change only where
 synthesis gives it a level 3 gate of its own, because elsewhere the load is
 a hold multiplexer in front of flops whose clock pins switch in every cycle
-in which the unit gate is open. The groups that have their own gate in a
-synthesis of the change at 0.800 ns (``make synth``) are listed in the next
-table, with the lines of the release 1.3 sources. Each loads only in a cycle
+in which the unit gate is open. The change was first synthesized at 0.800 ns
+(``make synth``) with every group of release 1.3 that loads an unchanged
+value given a load on a change. The groups that had a gate of their own
+there are listed in the next table, with the lines of the release 1.3
+sources, and the synthesis of the final RTL gives each of them the same
+gate. Each loads only in a cycle
 in which its value can change, and holds in every cycle the value that it
 would hold if it loaded on every edge of its gate.
 
@@ -929,8 +932,8 @@ where a frame starts in the block in which the readout before it ended
 block at the earliest seven grants after the block was entered, because
 every fragment starts at line 0 of a block of its own.
 
-The other groups keep release 1.3's load. In the same synthesis with a
-load on a change, ``free_ctx`` and ``timeout_ctx`` (cte_reasm.sv, 610-616
+The other groups keep release 1.3's load. In the first synthesis,
+``free_ctx`` and ``timeout_ctx`` (cte_reasm.sv, 610-616
 and 639-645) lost the gates of four flops that their release 1.3 enables (a
 free or an expired context exists) are given, and ``events`` (764-776) and
 the route flops ``main_reasm_q`` and ``main_straight_q``

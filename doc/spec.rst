@@ -853,6 +853,23 @@ first frame loads them. Both forward terms are
 parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
 ``wake``, so the root gate is open on every edge that a unit gate passes.
 
+On an idle engine with ``decap_out`` ready, the decap direction keeps the
+latencies of release 1.3, which the next table gives in ``clk`` cycles. A
+forward term that is missing only delays a first beat, so these bounds are
+what catches it, and the extra bench ``cte_decap_latency_tb`` of
+``cte-fast`` measures them at the ports.
+
+============================================================== =======
+Latency                                                        At most
+============================================================== =======
+``decap_in`` beat, offered to taken                            1
+whole frame, first beat taken to first beat out                14
+reassembled frame, last fragment's last beat to first beat out 19
+============================================================== =======
+
+A whole frame's bound holds for 0 to 12 idle cycles after the frame before
+it, and a beat out is a beat on ``decap_out``.
+
 The registers and macros below each unit gate, and the cycles in which they
 change, are given in the next table.
 

@@ -697,3 +697,41 @@ G5   a port-skew goal on the wrong      port registers' clock arrival against th
      clock                              reported by clock, ``clk`` and ``pclk`` apart; the hold-cell report of the new layout against R024's
                                         input-port hold cells fixed at their cause
 ==== ================================== ================================================== ==================================================
+
+Since the review, the plan was corrected for U2, U3, U4 to U7, U10 and U11,
+and for U1 and U8 in specification 5.1, and the change was built. The tests
+named above that have run are the following, all with ``make test`` at
+``clk`` 0.800 ns.
+
+* The unit bench ``cte_decap_gates_tb``, written from the specification by
+  an engineer who did not write the RTL, runs four cases. ``gates`` offers
+  beats in the first cycle after the root and ingress gates close (87 and
+  171 such beats) and to closed consumer gates (U12, G4). ``reset`` offers
+  beats in the cycles around the release of ``rst_n`` (U14). ``enable``
+  raises ``decap_in_tvalid`` one and two cycles before ``CTRL.DECAP_EN``
+  falls or the MBIST drain rises, across four ``pclk`` phases (U3).
+  ``reuse`` starts a frame in the block that the readout before it ended in,
+  after that block's link changed (U2). On release 1.3's RTL ``enable``
+  failed with ``DECAP_FRAMES_IN`` reading 2 for one packet, as U3 says, and
+  the other three passed. On release 1.4's RTL all four pass.
+* The extra bench ``cte_decap_latency_tb`` of ``cte-fast`` bounds the decap
+  latencies of specification 5.5 (U4). It failed with each forward term tied
+  to 0 (20, 20 and 15 cycles against 19 and 14).
+* The unit benches of the ingress, reassembly and conversion check in every
+  cycle with the unit's enable flop at 0 that no bank is enabled and no stage
+  valid or event changes. Each check failed once with a needed term removed,
+  except the reassembly check without ``finish_now``, which the unit bench's
+  stimulus does not reach. A scratch copy with one frame whose short
+  fragment comes last failed in one cycle with ``REASM_DONE`` counted twice.
+* ``tests/cases/gate_faults`` holds the faulty copies that each case was
+  seen to fail on. Two stayed undetected: ``ready_q`` alone taken out of the
+  ingress term on release 1.4's RTL passes ``enable``, where the settle term
+  appears to cover it, and on release 1.3's RTL ``main_valid_q`` out of the
+  ingress wake passed, because ``descriptor_valid`` held the gate open.
+
+The stand-in configuration ``cte-fast-resets`` passed bench (16 of 16, mixed
+decap 997 beats per 1,000 cycles against 999 before), coverage (lines
+99.6%, branches 99.1%) and mutants (29 of 30, control 20 of 20) on the new
+RTL. None of the 50 mutants drawn fell on a new load or wake term, so the
+expected survivors of U5 are neither confirmed nor ruled out. U9 and G1,
+G2 and G5 rest on the layout of the grade (*Release 1.4*, run record).

@@ -20,7 +20,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $rail_strap_pitch -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.16
 # Each VDD and VSS pair of top straps is centred on a bump row or column.

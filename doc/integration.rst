@@ -125,7 +125,7 @@ both        40 ns                 resets the whole block
 
 The block has one supply, ``VDD`` and ``VSS``, 0.7 V at the typical corner.
 Its grid reaches M9, where a ``VDD`` and a ``VSS`` strap, each 1.6 um wide
-and 3.6 um apart, repeat every 25 um and run from 4.3 um to 172.3 um. M8
+and 3.6 um apart, repeat every 12.5 um and run from 4.3 um to 172.3 um. M8
 and M9 carry power only. The chip feeds the block from alternating ``VDD``
 and ``VSS`` bumps at 50 um pitch over the whole block, the first (``VDD``)
 at (25, 25) um from the block's origin, each a 16 um pad that joins the M9

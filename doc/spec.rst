@@ -788,6 +788,26 @@ pad's length (``scripts/bump_sources.py`` writes these points into the
 sign-off configuration from the routed DEF). The bumps of the top row
 overhang the die edge, so only the part of their pad over the straps is fed.
 
+The grid is given layer by layer in the next table, each pitch that of one
+VDD and VSS pair. Each M5 strap lifts every rail of its net that it crosses
+through a via stack (three V2, two V3 and two V4 cuts), so the M5 pitch sets
+how far a cell's current runs along the 0.018 um rails. At 10.8 um the rails
+and their vias carried 40% of the worst drop, at the large clock buffers. M5
+therefore repeats every 5.4 um, and M8 and M9, which carry no signals, every
+12.5 um, so that one pair stays centred under every bump.
+
+======== ============ ========== ==================================
+Layer    Width (um)   Pitch (um) Direction and connection
+======== ============ ========== ==================================
+M1, M2   0.018        0.54       rails on every row, V1 along them
+M5       0.12         5.4        vertical, stacks to each M2 rail
+M6       0.288        10.8       horizontal
+M7       0.544        21.6       vertical
+M8       1.6          12.5       horizontal, plus one pair at the
+                                 top edge of the core
+M9       1.6          12.5       vertical, fed under the bumps
+======== ============ ========== ==================================
+
 8 Budgets
 =========
 

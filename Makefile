@@ -42,7 +42,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all picture test synth floorplan place timing route hold final check-floorplan equiv equiv-final early ci-flow signoff macro-views clean FORCE
+.PHONY: all picture test synth floorplan place timing route hold final check-floorplan gate-enables gate-enables-final equiv equiv-final early ci-flow signoff macro-views clean FORCE
 all: ci-flow
 
 # -----------------------------------------------------------------------------
@@ -127,6 +127,23 @@ $(BUILD)/cts/cte.odb: $(BUILD)/cts/inputs.sha
 
 cts: $(BUILD)/cts/cte.odb
 
+# Enable paths of the direction and unit gates: at placement with the
+# settings' clock estimates, after the tree, and on the final layout
+$(BUILD)/place/gate_enables.txt: $(BUILD)/place/cte.odb flow/gate_enables.tcl $(LATE_TCL) $(ALL_SDC)
+	$(call layout_run,flow/gate_enables.tcl,$(@D)/gate_enables.log,FLOW_OUT=$@ FLOW_STAGE=place FLOW_DB=$(BUILD)/place/cte.odb)
+	cat $@
+
+$(BUILD)/cts/gate_enables.txt: $(BUILD)/cts/cte.odb flow/gate_enables.tcl $(LATE_TCL) $(ALL_SDC)
+	$(call layout_run,flow/gate_enables.tcl,$(@D)/gate_enables.log,FLOW_OUT=$@ FLOW_STAGE=tree FLOW_DB=$(BUILD)/cts/cte.odb)
+	cat $@
+
+$(BUILD)/final/gate_enables.txt: $(BUILD)/final/cte.odb flow/gate_enables.tcl $(LATE_TCL) $(ALL_SDC)
+	$(call layout_run,flow/gate_enables.tcl,$(@D)/gate_enables.log,FLOW_OUT=$@ FLOW_STAGE=final FLOW_DB=$(BUILD)/final/cte.odb)
+	cat $@
+
+gate-enables: $(BUILD)/place/gate_enables.txt $(BUILD)/cts/gate_enables.txt
+gate-enables-final: $(BUILD)/final/gate_enables.txt
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -146,14 +163,19 @@ groute: $(BUILD)/groute/cte.odb
 # -----------------------------------------------------------------------------
 
 # Detailed routing starts only from a global route whose overflow is within
-# ROUTE_OVERFLOW_LIMIT gcell edges, 0 unless given on the command line.
+# ROUTE_OVERFLOW_LIMIT gcell edges, and from a tree with at most
+# TREE_INPUTS_OVER_LIMIT tree nets over the tree-input bound; both are 0
+# unless given on the command line.
 ROUTE_OVERFLOW_LIMIT ?= 0
+TREE_INPUTS_OVER_LIMIT ?= 0
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/cte.odb FORCE
 	$(call content_stamp,$@,$(BUILD)/groute/cte.def $(LATE_TCL) flow/route.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(BUILD)/route/cte.odb: $(BUILD)/route/inputs.sha
 	@awk '$$1 == "overflow_gcells" && $$2 > $(ROUTE_OVERFLOW_LIMIT) { print "global route overflows in " $$2 " gcell edges"; bad = 1 } END { exit bad }' \
 	  $(BUILD)/groute/groute.txt
+	@awk '$$1 == "tree_inputs_over" && $$2 > $(TREE_INPUTS_OVER_LIMIT) { print $$2 " tree nets exceed the tree-input bound (cts/tree_inputs.txt)"; bad = 1 } END { exit bad }' \
+	  $(BUILD)/cts/cts.txt
 	mkdir -p $(@D)
 	SECONDS=0; $(call layout_run,flow/route.tcl,$(@D)/route.log,FLOW_OUT=$(@D) FLOW_GROUTE_DB=$(BUILD)/groute/cte.odb); \
 	  echo "detailed route $$SECONDS s" | tee $(@D)/time.txt

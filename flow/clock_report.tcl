@@ -31,9 +31,16 @@ proc clock_pin_slews {corner pins} {
   return $found
 }
 
-proc port_registers {} {
-  set inputs  [get_ports {encap_in_t* decap_in_t* encap_out_tready decap_out_tready}]
-  set outputs [get_ports {encap_out_t* decap_out_t* encap_in_tready decap_in_tready}]
+# Registers on port paths by clock: the stream ports for clk, APB and the
+# interrupt for pclk
+proc port_registers {clock_name} {
+  if {$clock_name eq "clk"} {
+    set inputs  [get_ports {encap_in_t* decap_in_t* encap_out_tready decap_out_tready}]
+    set outputs [get_ports {encap_out_t* decap_out_t* encap_in_tready decap_in_tready}]
+  } else {
+    set inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+    set outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+  }
   set names {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
                        [get_fanin -to $outputs -startpoints_only -only_cells]] {
@@ -44,70 +51,79 @@ proc port_registers {} {
 }
 
 proc report_clock_arrivals {file_name {window_ps 30.0}} {
-  set registers {}
   set gates {}
   set macros {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match fakeram* $master]} {
-      lappend macros $pin
-    } else {
-      lappend registers $pin
-    }
-  }
   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     lappend gates [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   }
-  set port_cells [port_registers]
+  set registers {}
+  foreach clock_name {clk pclk} {
+    dict set registers $clock_name {}
+    foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match fakeram* $master]} {
+        lappend macros $pin
+      } else {
+        dict lappend registers $clock_name $pin
+      }
+    }
+  }
 
+  # Register groups keep the names that earlier reports and the run records
+  # used: registers and port_regs are clk's.
   set file [open $file_name w]
-  puts $file [format "%-6s %-10s %8s %8s %8s %8s %8s" corner group count min_ps mean_ps max_ps spread_ps]
+  puts $file [format "%-6s %-14s %8s %8s %8s %8s %8s" corner group count min_ps mean_ps max_ps spread_ps]
   foreach corner {slow fast} {
-    set arrivals [clock_pin_arrivals clk $corner $registers]
-    set times [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set min  [tcl::mathfunc::min {*}$times]
-    set max  [tcl::mathfunc::max {*}$times]
-    puts $file [format "%-6s %-10s %8d %8.1f %8.1f %8.1f %8.1f" $corner registers \
-      [llength $times] $min $mean $max [expr {$max - $min}]]
+    foreach clock_name {clk pclk} {
+      set arrivals [clock_pin_arrivals $clock_name $corner [dict get $registers $clock_name]]
+      set times [dict values $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set min  [tcl::mathfunc::min {*}$times]
+      set max  [tcl::mathfunc::max {*}$times]
+      set prefix [expr {$clock_name eq "clk" ? "" : "pclk_"}]
+      puts $file [format "%-6s %-14s %8d %8.1f %8.1f %8.1f %8.1f" $corner ${prefix}registers \
+        [llength $times] $min $mean $max [expr {$max - $min}]]
 
-    set port_times {}
-    set outside {}
-    dict for {pin time} $arrivals {
-      set cell [file dirname $pin]
-      if {$cell ni $port_cells} continue
-      lappend port_times $time
-      if {abs($time - $mean) > $window_ps} { lappend outside [format "%s %.1f" $pin [expr {$time - $mean}]] }
+      # Port registers against the clock's own mean
+      set port_cells [port_registers $clock_name]
+      set port_times {}
+      set outside {}
+      dict for {pin time} $arrivals {
+        if {[file dirname $pin] ni $port_cells} continue
+        lappend port_times $time
+        if {abs($time - $mean) > $window_ps} { lappend outside [format "%s %.1f" $pin [expr {$time - $mean}]] }
+      }
+      if {[llength $port_times]} {
+        puts $file [format "%-6s %-14s %8d %8.1f %8s %8.1f %8.1f" $corner ${prefix}port_regs [llength $port_times] \
+          [expr {[tcl::mathfunc::min {*}$port_times] - $mean}] "" \
+          [expr {[tcl::mathfunc::max {*}$port_times] - $mean}] \
+          [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}]]
+      }
+      puts $file [format "%-6s %-14s %8d   outside +-%.0f ps of the mean" $corner ${prefix}port_regs [llength $outside] $window_ps]
+      foreach line [lrange $outside 0 19] { puts $file "         $line" }
     }
-    if {[llength $port_times]} {
-      puts $file [format "%-6s %-10s %8d %8.1f %8s %8.1f %8.1f" $corner port_regs [llength $port_times] \
-        [expr {[tcl::mathfunc::min {*}$port_times] - $mean}] "" \
-        [expr {[tcl::mathfunc::max {*}$port_times] - $mean}] \
-        [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}]]
-    }
-    puts $file [format "%-6s %-10s %8d   outside +-%.0f ps of the mean" $corner port_regs [llength $outside] $window_ps]
-    foreach line [lrange $outside 0 19] { puts $file "         $line" }
 
     foreach group {gates macros} {
       set group_times [dict values [clock_pin_arrivals clk $corner [set $group]]]
       if {![llength $group_times]} continue
-      puts $file [format "%-6s %-10s %8d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $group_times] \
+      puts $file [format "%-6s %-14s %8d %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $group_times] \
         [tcl::mathfunc::min {*}$group_times] \
         [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}] \
         [tcl::mathfunc::max {*}$group_times] \
         [expr {[tcl::mathfunc::max {*}$group_times] - [tcl::mathfunc::min {*}$group_times]}]]
     }
   }
+  set registers [concat {*}[dict values $registers]]
 
   # Clock pin slew
   puts $file ""
-  puts $file [format "%-6s %-10s %8s %8s" corner group count max_slew_ps]
+  puts $file [format "%-6s %-14s %8s %8s" corner group count max_slew_ps]
   foreach corner {slow fast} {
     set all_slews {}
     foreach group {registers gates macros} {
       set slews [clock_pin_slews $corner [set $group]]
       if {![dict size $slews]} continue
-      puts $file [format "%-6s %-10s %8d %8.1f" $corner $group [dict size $slews] \
+      puts $file [format "%-6s %-14s %8d %8.1f" $corner $group [dict size $slews] \
         [tcl::mathfunc::max {*}[dict values $slews]]]
       set all_slews [dict merge $all_slews $slews]
     }

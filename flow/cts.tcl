@@ -17,11 +17,15 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Gates near the root
+# Direction and unit gates beside their enable flops
 # -----------------------------------------------------------------------------
 
-# The direction gates sit just inside the core above the clk pin, so that
-# their clock arrives early and both directions share one short trunk.
+# Each gate stays where placement put it, with its enable flop beside it.
+# The direction gates are no longer pulled to the clk pin: the tree builder
+# moves them to the middle of their trees anyway, and an enable flop left at
+# the pin then took its wake paths from the far stream ports (encap_in_tvalid
+# to encap_enable_q +28.9 ps after the tree, against +118.0 ps from the
+# placed site).
 proc enable_chain {gate} {
   set chain {}
   set net [[$gate findITerm ENA] getNet]
@@ -53,17 +57,12 @@ proc place_beside {gate x y} {
   }
 }
 
-set clock_pin  [[$block findBTerm clk] getBBox]
-set root_x     [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set root_y     [expr {round($root_gate_rise * $units / $row_height) * $row_height + [[$block getCoreArea] yMin]}]
 
-foreach name {u_gate_encap.u_icg u_gate_decap.u_icg} offset {-6 2} {
-  place_beside [$block findInst $name] [expr {$root_x + $offset * $units}] $root_y
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_gate_(encap|decap)_\w+\.u_icg$} $name]} {
+  if {[regexp {^u_gate_\w+\.u_icg$} $name]} {
     lassign [$inst getLocation] x y
     place_beside $inst $x $y
   }
@@ -132,16 +131,205 @@ detailed_placement
 if {[info exists ::env(FLOW_CTS_LEAF_HOOK)]} { source $::env(FLOW_CTS_LEAF_HOOK) }
 
 # -----------------------------------------------------------------------------
+# Gate clock pins clustered by span
+# -----------------------------------------------------------------------------
+
+# A level 3 gate clock pin loads 2.2 fF, so a driver reaches fewer of them
+# than of register pins. Before the tree is built, the gate clock pins of
+# each gated clock are split into clusters whose span fits their count, each
+# with a driver of its own at its centre. The builder balances these drivers
+# like its own, so no tree input needs a larger driver after balancing.
+proc span_limit {count scale} {
+  global gate_pin_spans
+  lassign $gate_pin_spans few few_span many many_span
+  if {$count <= $few} { return [expr {$few_span * $scale}] }
+  if {$count > $many} { return -1 }
+  expr {($few_span - ($count - $few) * ($few_span - $many_span) / double($many - $few)) * $scale}
+}
+
+proc pin_box {pins} {
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+# Halves along the longer side until every part fits its span
+proc split_by_span {pins scale} {
+  lassign [pin_box $pins] x0 y0 x1 y1
+  set span [expr {$x1 - $x0 + $y1 - $y0}]
+  set limit [span_limit [llength $pins] $scale]
+  if {$limit >= 0 && $span <= $limit} { return [list $pins] }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -real -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $scale] \
+         [split_by_span [lrange $sorted $half end] $scale]
+}
+
+# Gate clock pins by the gate or port that drives their net
+proc gate_clock_pins {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set by_source {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set source [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} { set source [[$driver getInst] getName] }
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_source $source [list [$inst getName]/CLK [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+  return $by_source
+}
+
+# Before a new build, the builder's buffers and the cluster drivers go out,
+# their pins back onto the net of their gate or port.
+proc remove_tree {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|gate_cluster)} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set feed [[$inst findITerm A] getNet]
+    set net [$output getNet]
+    if {[string match gate_cluster* [$inst getName]]} { unset_dont_touch [get_cells [$inst getName]] }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# The drivers are dont_touch, because the builder would otherwise copy them
+# and share their pins out anew. It may still put buffers below them.
+proc cluster_gate_pins {scales report} {
+  global gate_pin_driver cluster_source
+  set count 0
+  dict for {source pins} [gate_clock_pins] {
+    set scale [expr {[dict exists $scales $source] ? [dict get $scales $source] : 1.0}]
+    foreach cluster [split_by_span $pins $scale] {
+      if {[llength $cluster] < 2} continue
+      lassign [pin_box $cluster] x0 y0 x1 y1
+      set driver [insert_buffer -load_pins [get_pins [lmap pin $cluster { lindex $pin 0 }]] \
+        -buffer_cell $gate_pin_driver -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -buffer_name gate_cluster -net_name gate_cluster]
+      if {[catch {$driver getName} name]} { set name [get_full_name $driver] }
+      set driver [[ord::get_db_block] findInst $name]
+      [[$driver findITerm Y] getNet] setSigType CLOCK
+      set_dont_touch [get_cells $name]
+      dict set cluster_source $name $source
+      puts $report [format "%-28s %-28s %6d %8.1f %8.1f %6.2f" $name $source [llength $cluster] \
+        [expr {$x1 - $x0 + $y1 - $y0}] [span_limit [llength $cluster] $scale] $scale]
+      incr count
+    }
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Tree inputs
+# -----------------------------------------------------------------------------
+
+# Every buffer and gate clock input of the tree at SS on placement wires,
+# which estimate clock nets with M5's resistance and capacitance. Returns
+# the drivers whose net exceeds clock_input_slew_ps, with their worst edge.
+proc slow_tree_inputs {} {
+  global clock_input_slew_ps
+  estimate_parasitics -placement
+  set inputs [concat \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] \
+    [get_pins -quiet -of_objects [get_cells -quiet {clkbuf_* gate_cluster* macro_clock* pclk_delay*}] -filter "direction == input"]]
+  set slow {}
+  dict for {pin slew} [clock_pin_slews slow $inputs] {
+    if {$slew <= $clock_input_slew_ps} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set name [expr {$driver eq "" ? "port" : [get_full_name [get_cells -of_objects $driver]]}]
+    if {![dict exists $slow $name] || [dict get $slow $name] < $slew} { dict set slow $name $slew }
+  }
+  return $slow
+}
+
+# The gates or ports whose clusters a slow tree net feeds, found by walking
+# down through the builder's buffers to the first cluster drivers or gate pins
+proc clustered_sources_below {driver_name} {
+  global cluster_source
+  set block [ord::get_db_block]
+  set found {}
+  if {$driver_name eq "port"} { return $found }
+  if {[dict exists $cluster_source $driver_name]} { return [list [dict get $cluster_source $driver_name]] }
+  set inst [$block findInst $driver_name]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $cluster_source [$load getName]]} {
+        dict set found [dict get $cluster_source [$load getName]] 1
+      } elseif {[string match clkbuf_* [$load getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# FLOW_CTS_OPTIONS adds the tool's own options, such as a skew bound.
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_tree_buffers \
-  -distance_between_buffers $tree_buffer_reach \
-  -apply_ndr root_only \
-  {*}[expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
+# A net still over after a build has the clusters below it split finer, to
+# three quarters of their span, and the tree is built again. Three builds
+# at most: a larger driver does not mend an edge that the wire sets.
+set clusters [open $out/gate_clusters.txt w]
+puts $clusters [format "%-28s %-28s %6s %8s %8s %6s" driver source pins span_um limit_um scale]
+set builds [open $out/tree_builds.txt w]
+puts $builds [format "%-6s %8s %-36s %12s %s" build clusters slow_driver slow_slew_ps cluster_sources]
+set scales {}
+set cluster_source {}
+for {set build 1} {$build <= $tree_builds} {incr build} {
+  puts $clusters "# build $build"
+  set cluster_count [cluster_gate_pins $scales $clusters]
+  detailed_placement
+
+  # FLOW_CTS_OPTIONS adds the tool's own options, such as a skew bound.
+  clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_tree_buffers \
+    -distance_between_buffers $tree_buffer_reach \
+    -apply_ndr root_only \
+    {*}[expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
+
+  set slow [dict filter [slow_tree_inputs] script {name slew} {
+    expr {$name eq "port" || ![string match ICG* [get_property [get_cells $name] ref_name]]}
+  }]
+  if {![dict size $slow]} {
+    puts $builds [format "%-6d %8d %-36s %12s" $build $cluster_count - -]
+    break
+  }
+  set finer {}
+  dict for {name slew} $slow {
+    set below [clustered_sources_below $name]
+    puts $builds [format "%-6d %8d %-36s %12.1f %s" $build $cluster_count $name $slew [join $below ,]]
+    foreach net $below { dict set finer $net 1 }
+  }
+  if {$build == $tree_builds || ![dict size $finer]} break
+  foreach source [dict keys $finer] {
+    dict set scales $source [expr {0.75 * ([dict exists $scales $source] ? [dict get $scales $source] : 1.0)}]
+  }
+  remove_tree
+}
+close $clusters
+close $builds
 
 # -----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -320,7 +508,10 @@ detailed_placement
 # clock edge to 65 ps at the typical corner and left its flops the worst hold
 # margin. Each of these gates moves to a leaf of its own gated clock whose
 # driver lies within reach, the one whose clock arrives closest to the gate's
-# present arrival, so that its flops keep their place in the balance.
+# present arrival, so that its flops keep their place in the balance. A gate
+# whose nearest such arrival differs by more than clock_gate_move_ps stays:
+# R024 hung clockgate$_312 on a leaf 100.9 ps later, and its 64 bank
+# compare registers alone set the clock skew of 121.4 ps in S023.
 # Direction and unit gates are placed by the flow and stay.
 proc gated_root {net} {
   while {[set driver [net_driver $net]] ne "" && [string match {BUF*} [[$driver getMaster] getName]]} {
@@ -343,7 +534,7 @@ proc pin_arrival {pin} {
 estimate_parasitics -placement
 set reach [expr {$clock_gate_reach * $units}]
 set moved [open $out/gate_clocks.txt w]
-puts $moved [format "%-24s %-28s %-28s %12s %12s" gate old_leaf new_leaf distance_um arrival_ps]
+puts $moved [format "%-24s %-28s %-28s %12s %12s %s" gate old_leaf new_leaf distance_um arrival_ps verdict]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
@@ -368,9 +559,14 @@ foreach inst [$block getInsts] {
     }
   }
   if {$best eq ""} continue
-  $iterm connect $best
-  puts $moved [format "%-24s %-28s %-28s %12.1f %+12.1f" [$inst getName] [$net getName] [$best getName] \
-    [expr {$best_distance / double($units)}] $best_offset]
+  set verdict moved
+  if {abs($best_offset) <= $clock_gate_move_ps} {
+    $iterm connect $best
+  } else {
+    set verdict kept
+  }
+  puts $moved [format "%-24s %-28s %-28s %12.1f %+12.1f %s" [$inst getName] [$net getName] [$best getName] \
+    [expr {$best_distance / double($units)}] $best_offset $verdict]
 }
 close $moved
 
@@ -390,17 +586,25 @@ proc faster_gate {cell} {
   return [expr {$next eq "" ? "" : "${next}_ASAP7_75t_SL"}]
 }
 
+# A gate whose net reaches a tree input over clock_input_slew_ps is a tree
+# input's driver like any buffer, and takes the same step.
 set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
   -filter "lib_pin_name == GCLK"]
 set swapped [open $out/gate_drive.txt w]
 puts $swapped [format "%-28s %-22s %-22s %12s" gate cell new_cell slow_slew_ps]
 for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
+  set slow_gates {}
   dict for {pin slew} [clock_pin_slews slow $gate_outputs] {
-    if {$slew <= $clock_gate_slew_ps} continue
-    set cell [get_cells -of_objects [get_pins $pin]]
+    if {$slew > $clock_gate_slew_ps} { dict set slow_gates [get_full_name [get_cells -of_objects [get_pins $pin]]] $slew }
+  }
+  dict for {name slew} [slow_tree_inputs] {
+    if {$name eq "port" || ![string match ICG* [get_property [get_cells $name] ref_name]]} continue
+    if {![dict exists $slow_gates $name]} { dict set slow_gates $name $slew }
+  }
+  dict for {name slew} $slow_gates {
+    set cell [get_cells $name]
     set faster [faster_gate [get_property $cell ref_name]]
-    puts $swapped [format "%-28s %-22s %-22s %12.1f" [get_full_name $cell] [get_property $cell ref_name] \
+    puts $swapped [format "%-28s %-22s %-22s %12.1f" $name [get_property $cell ref_name] \
       [expr {$faster eq "" ? "-" : $faster}] $slew]
     if {$faster ne ""} { replace_cell $cell $faster }
   }
@@ -408,46 +612,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
 close $swapped
 
 # -----------------------------------------------------------------------------
-# Clock buffer drive
+# Tree-input check
 # -----------------------------------------------------------------------------
 
-# The builder aims its slew at the registers. A buffer that drives level 3
-# gate clock pins (2.2 fF each) over a long wire leaves those inputs slower,
-# and routing added the rest: R021 read 69.8 ps at SS on a tree buffer input
-# and 65.9 ps on gate clock pins. Each tree input over clock_input_slew_ps at
-# SS on placement wires gets the next size of the buffer or gate driving it.
-proc faster_buffer {cell} {
-  set sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
-  set index [lsearch $sizes [lindex [split $cell _] 0]]
-  set next [lindex $sizes [expr {$index + 1}]]
-  if {$index < 0 || $next eq ""} { return "" }
-  return [regsub {^[^_]+} $cell $next]
+# Tree inputs were sized by the clusters before balancing, and no driver is
+# upsized now, since that would move its branch out of the balance. The
+# check runs after the gate drive step, so that a gate that changed size is
+# seen from the net that drives it.
+set slow [slow_tree_inputs]
+set checked [open $out/tree_inputs.txt w]
+puts $checked [format "%-36s %-22s %12s" driver cell slow_slew_ps]
+dict for {name slew} $slow {
+  set cell [expr {$name eq "port" ? "-" : [get_property [get_cells $name] ref_name]}]
+  puts $checked [format "%-36s %-22s %12.1f" $name $cell $slew]
 }
-
-set tree_inputs [concat \
-  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] \
-  [get_pins -of_objects [get_cells -hierarchical clkbuf_*] -filter "direction == input"]]
-set upsized [open $out/buffer_drive.txt w]
-puts $upsized [format "%-36s %-22s %-22s %12s" driver cell new_cell slow_slew_ps]
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set slow {}
-  dict for {pin slew} [clock_pin_slews slow $tree_inputs] {
-    if {$slew <= $clock_input_slew_ps} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-    if {$driver eq ""} continue
-    set name [get_full_name [get_cells -of_objects $driver]]
-    if {![dict exists $slow $name] || [dict get $slow $name] < $slew} { dict set slow $name $slew }
-  }
-  dict for {name slew} $slow {
-    set cell [get_cells $name]
-    set ref [get_property $cell ref_name]
-    set faster [expr {[string match ICG* $ref] ? [faster_gate $ref] : [faster_buffer $ref]}]
-    puts $upsized [format "%-36s %-22s %-22s %12.1f" $name $ref [expr {$faster eq "" ? "-" : $faster}] $slew]
-    if {$faster ne ""} { replace_cell $cell $faster }
-  }
-}
-close $upsized
+close $checked
+set tree_inputs_over [dict size $slow]
+set tree_input_worst [tcl::mathfunc::max 0 {*}[dict values $slow]]
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -482,6 +663,16 @@ set summary [open $out/cts.txt w]
 puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "hold_slack_ps  %.1f" [sta::worst_slack -min]]
 puts $summary [format "setup_tns_ps   %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "tree_builds    %d" $build]
+set cell_counts {clock_buffers 0 clock_gates 0 hold_buffers 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf_|gate_cluster|macro_clock|pclk_delay)} $name]} { dict incr cell_counts clock_buffers }
+  if {[string match ICG* [[$inst getMaster] getName]]} { dict incr cell_counts clock_gates }
+  if {[regexp {^hold\d+$} $name]} { dict incr cell_counts hold_buffers }
+}
+dict for {key count} $cell_counts { puts $summary [format "%-14s %d" $key $count] }
+puts $summary [format "tree_inputs_over %d %.1f" $tree_inputs_over $tree_input_worst]
 
 # Slew limits after repair, the SDC's clock-path limit among them
 foreach corner {slow fast} {

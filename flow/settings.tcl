@@ -135,12 +135,19 @@ set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffer_reach  60
 set clock_gate_reach   50
+set clock_gate_move_ps 10
 set root_gate_rise     6.0
 set pclk_delay_buffer  BUFx4f_ASAP7_75t_R
 set pclk_leg_reach     50
 set pclk_leg_buffer    BUFx16f_ASAP7_75t_SL
 set clock_gate_slew_ps 54
 set clock_input_slew_ps 45
+# Insertion delay at SS of the last built tree, by group, for the enable
+# paths at placement
+set clock_latency_estimates {level1 160 level2 260 enable_flops 440 registers 437}
+set gate_pin_driver    BUFx12f_ASAP7_75t_SL
+set gate_pin_spans     {8 43 16 17}
+set tree_builds        3
 set pclk_balance_ps    15
 set leaf_gate_span     25
 set leaf_gate_sizes    {6 ICGx1_ASAP7_75t_R 12 ICGx2_ASAP7_75t_R 18 ICGx3_ASAP7_75t_R 24 ICGx4_ASAP7_75t_R 32 ICGx5_ASAP7_75t_R}

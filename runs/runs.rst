@@ -44,6 +44,8 @@ R023 a145653 GDS       +57.5    0        +9.5      0        0   56,489 core rele
 R024 2a73edd hold ECO  +57.5    0        +13.0     0        0   56,489 core release_1_2
 R025 68b945d metal ECO +57.5    0        +13.0     n/a      0   56,489 core release_1_3
 R026 b4d8609 metal ECO +57.5    0        +13.0     n/a      0   56,489 core release_1_3
+RG1  71c6007 GDS       +38.0    0        +14.9     0        0   56,489 core grid_1_4
+RG2  1e32055 GDS       +42.2    0        +15.0     0        0   56,489 core grid_1_4
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs

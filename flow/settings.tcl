@@ -80,8 +80,9 @@ set power_layers    {M8 M9}
 # -----------------------------------------------------------------------------
 
 # M5 straps, and with them the via stacks that lift the M1 and M2 rails,
-# stand 5.4 um apart: at 10.8 um the rails carried 40% of R024's worst drop.
-# M8 and M9 carry no signals, so their pairs repeat every quarter bump pitch.
+# stand 5.4 um apart, because at 10.8 um the rails carried 40% of R024's
+# worst drop. M8 and M9 carry no signals, so their pairs repeat every
+# quarter bump pitch.
 set bump_pitch        50.0
 set rail_strap_pitch  5.4
 set top_strap_width   1.6

@@ -154,8 +154,12 @@ other runs). It ended in ``SIGNOFF PARTIAL`` with the three checks passed:
    drop/VSS pass 1.5544 % (at most 2.4), 10.9 mV at clkbuf_0__020693_ (192.024, 153.9)
    figures: power_mw=25.078
 
-SG1 had passed sign-off's ``grid`` check on RG2 (7 of 7 items). The
-figures of SG2 are compared with S023's in the next table. The drop scales
+SG1 had passed sign-off's ``grid`` check on RG2 (7 of 7 items). SG3,
+``--only routing,lvs --out /var/cache/grid-so-3`` on RG2 (11:15 to 11:25
+UTC), passed ``routing`` (6 of 6 items, no open or short) and ``lvs`` (7 of
+7 items; the kit has no LVS deck, so sign-off traced the GDS's metal and
+vias to the cells' pins). The figures of SG2 are compared with S023's in
+the next table. The drop scales
 with power, since the analysis is linear.
 
 =============================== ========================= =========================
@@ -210,9 +214,9 @@ The items below were not run or stay open.
   (9.61 mV at ``input5727``, (224.2, 172.3) um), where the top row of bumps
   overhangs the die. It is the next place to strengthen if the margin
   shrinks.
-* Only ``grid`` (in SG1), ``power``, ``ir`` and ``drc`` of sign-off ran on
-  RG2. Its timing, routing, antenna and LVS items and the own checks were
-  not run by sign-off; the flow reported no router or antenna violation.
+* Only ``grid`` (in SG1), ``power``, ``ir``, ``drc`` (SG2), ``routing``
+  and ``lvs`` (SG3) of sign-off ran on RG2. Its timing and antenna items
+  and the own checks were not run; the flow reported no antenna violation.
 * SG1 (``--only power,ir,grid,routing,drc``, ``/var/cache/grid-so-1``) was
   stopped when the shell that started it ended, after ``grid`` had passed
   and 56 of its 126 DRC windows had finished. It gave no verdict and is not counted.

@@ -24,7 +24,9 @@ remain in it. The routed layout of section 4 was made with the scripts of
 commit 0c5a52c less two comment edits and the removal of an unused
 variable. ``make cts`` at commit 0c5a52c then gave the same ``cts.txt``,
 ``clock_tree.txt``, ``tree_inputs.txt`` and ``gate_clocks.txt``, byte for
-byte, so the tree stage is repeatable and the layout is that commit's.
+byte, and at 11:46 the whole chain from the tree to the routed timing
+gave the same reports again, as did the own power check at 11:55, so the
+layout is that commit's.
 Figures named "placement wires" are the flow's estimate at SS
 with clock nets on M5, "flow extraction" is the flow's own extraction of
 the routed database, and "sign-off" is the partial run of section 5.
@@ -111,6 +113,10 @@ Time  Change                             Spread   Over       Result
 10:00 direction gates at placed site     122.9 ps 9 (59.7)   gate move
                                                              +103.7 ps
 10:03 gate move within 10 ps             44.8 ps  10 (59.7)  taken to route
+11:13 buffer distance 40 um              55.2 ps  10 (56.3)  setup -39.9 ps,
+                                                             not kept
+11:29 smaller cluster drivers            55.7 ps  13 (57.1)  section 6,
+                                                             not kept
 ===== ================================== ======== ========== ===============
 
 Every net still over after three builds is a leg of the builder's own tree
@@ -118,8 +124,9 @@ that crosses the banks (80 to 96 um, BUFx6f to BUFx12f), for example
 ``clkbuf_3_1_0_clk`` (BUFx8, 95.2 um, 59.7 ps). No cluster is over after
 the second build. A cluster split cannot shorten such a leg, and the
 builder reports that it cannot keep the buffer distance of 60 um there
-(CTS-0945, cells up to 96 um apart). A larger buffer in the builder's list
-or a lower load limit moved the legs without clearing them.
+(CTS-0945, cells up to 96 um apart). A larger buffer in the builder's list,
+a lower load limit or a buffer distance of 40 um moved the legs without
+clearing them, and the shorter distance put the tree 63 ps later.
 
 4 Routed layout
 ===============
@@ -206,8 +213,8 @@ Clock        Corner New layout     R024           Outside +-30 ps
 ``pclk``     FF     -1.6 to +1.4   not reported   none
 ============ ====== ============== ============== ==================
 
-6 Tree and hold cells
-=====================
+6 Tree cells, power and hold cells
+===================================
 
 The cells of the tree and of the hold repairs are counted by name in the
 DEF of each stage, in the next table. Hold buffers are those of the layout
@@ -226,9 +233,36 @@ hold buffers in all             10,105        8,530
 
 The hold buffers rose by 1,412 at the tree stage. They were not broken
 down by endpoint here, and the scan-link and input-port hold work of this
-release changes both repairs. The tree's power was not estimated, because
-the flow gives clock power only from the own power check on the final
-layout, which was not run.
+release changes both repairs.
+
+The own power check (``make check-power`` with ``CHECK_NETLIST`` and
+``CHECK_DEF`` on the final layout, 593 s) gives the next table. Its
+workloads are per cycle, so the new layout's figures are at 1.25 GHz and
+R024's (``/var/cache/cte-rel16/build/checks``) at 1.1 GHz, a ratio of
+1.136 in clock power for the same tree.
+
+=============================== ============= =============
+Standard-cell power, typical    New layout    R024
+=============================== ============= =============
+full load                       23.38 mW      19.69 mW
+clock group, full load          10.12 mW      8.14 mW
+clock group, evenly spread      6.11 mW       4.87 mW
+idle, share of full             6.9%          6.9%
+partial, share of full          24.9%         24.8%
+evenly spread, share of full    40.6% (fail)  39.8%
+=============================== ============= =============
+
+The clock group is 0.87 mW above R024's scaled by 1.136 at full load and
+0.58 mW above it in the evenly spread window, which now fails its limit of
+40%. The 110 cluster drivers draw 1.72 mW at full load and 1.36 mW in that
+window, as the per-instance reports show, while the builder's own buffers
+draw 7.65 and 4.29 mW (R024: 7.44 and 4.43 mW). So the clusters cost about
+what review case T4 warned of for larger tree buffers. Smaller
+drivers for small clusters (BUFx6f up to 4 pins within 20 um, BUFx8 up to
+8 pins within 30 um) were tried at 11:29: the 117 drivers drew 1.34 and
+1.07 mW, but the builder added buffers below them, the clock group rose to
+6.16 mW in the window (41.1%), the spread at the tree stage rose to
+55.7 ps and routed setup fell to +33.0 ps. That change was not kept.
 
 7 Gate enables
 ==============
@@ -276,8 +310,11 @@ wake path after the tree from +21.3 to +95.1 ps (decap) and from +28.9 to
   global route of the tree. Upsizing the legs after balancing, as in
   commit 71c6007, cleared all but three nets and left a spread of 40.9 ps
   (09:42), so it is no longer known to cost skew.
-- The own power check (tree power in the four windows) and the evenly
-  spread window were not run on the new layout.
+- The evenly spread window reads 40.6% of full load against its limit of
+  40%, and the cluster drivers draw 1.36 mW of it. It depends also on the
+  decap unit gate enables of this release. Next to try: cluster only the
+  gate pins of nets that the builder leaves over the bound, and leave the
+  rest to the builder.
 - Sign-off's ``sdc`` item fails on the scan port delays of ``func`` and
   ``mbist`` (0.16 ns, 20% of the new period, against at least 0.18 ns).
 - Global routing left one overflowed gcell, so the route used

@@ -382,7 +382,7 @@ proc leaf_feed {leaf} {
 
 set macro_buffer_width [expr {[[[ord::get_db] findMaster $macro_clock_buffer] getWidth] / double($units)}]
 set hung [open $out/macro_clocks.txt w]
-puts $hung [format "%-40s %-24s %-28s %-28s %s" macro gated_net leaf_net feed_net distance_um]
+puts $hung [format "%-40s %-24s %-28s %-28s %-11s %s" macro gated_net leaf_net feed_net distance_um buffer_at_um]
 dict for {name net_name} $macro_clocks {
   set inst  [$block findInst $name]
   set iterm [$inst findITerm clk]
@@ -404,20 +404,34 @@ dict for {name net_name} $macro_clocks {
   set feed [leaf_feed $best]
   $iterm connect $feed
 
-  # The buffer goes into the channel that the macro pins face.
+  # The buffer goes into the channel that the macro pins face. Where the
+  # feed's driver lies farther than macro_buffer_reach, it goes halfway
+  # along, so that neither wire sets the edge: in R031 bank0 and bank1 hung
+  # 65 and 45 um from their feed and their buffer inputs read 75 ps at SS.
   set macro_box [$inst getBBox]
   if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
     set buffer_x [expr {[$macro_box xMin] / double($units) - $macro_halo - $macro_buffer_width - 0.5}]
   } else {
     set buffer_x [expr {[$macro_box xMax] / double($units) + $macro_halo + 0.5}]
   }
+  set buffer_y [expr {$pin_y / double($units)}]
+  set feed_driver [net_driver $feed]
+  if {$feed_driver ne ""} {
+    lassign [$feed_driver getLocation] feed_x feed_y
+    set feed_x [expr {$feed_x / double($units)}]
+    set feed_y [expr {$feed_y / double($units)}]
+    if {abs($feed_x - $buffer_x) + abs($feed_y - $buffer_y) > $macro_buffer_reach} {
+      set buffer_x [expr {($feed_x + $buffer_x) / 2}]
+      set buffer_y [expr {($feed_y + $buffer_y) / 2}]
+    }
+  }
   insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $macro_clock_buffer \
-    -location [list $buffer_x [expr {$pin_y / double($units)}]] \
+    -location [list $buffer_x $buffer_y] \
     -buffer_name macro_clock -net_name macro_clock
   [$iterm getNet] setSigType CLOCK
 
-  puts $hung [format "%-40s %-24s %-28s %-28s %s" $name $net_name [$best getName] [$feed getName] \
-    [expr {$best_distance eq "" ? "-" : [format %.1f [expr {$best_distance / double($units)}]]}]]
+  puts $hung [format "%-40s %-24s %-28s %-28s %-11s %.1f %.1f" $name $net_name [$best getName] [$feed getName] \
+    [expr {$best_distance eq "" ? "-" : [format %.1f [expr {$best_distance / double($units)}]]}] $buffer_x $buffer_y]
 }
 close $hung
 

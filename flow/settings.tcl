@@ -138,6 +138,7 @@ set late_thread_count 6
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_buffer_reach 30
 set tree_buffer_reach  60
 set clock_gate_reach   50
 set clock_gate_move_ps 10

@@ -5,6 +5,7 @@
 import argparse
 import concurrent.futures
 import json
+import re
 import pathlib
 import subprocess
 import sys
@@ -41,6 +42,7 @@ parser.add_argument("--unit-dir", default="tb/unit", help="folder of the unit be
 parser.add_argument("--config", default="signoff/cte_fast.toml", help="sign-off configuration with the extra benches")
 parser.add_argument("--model-tests", default="tests/test_model.py", help="tests of the reference model")
 parser.add_argument("--misses", default="tests/misses.txt", help="runs that fail as listed misses, with a stand-in period")
+parser.add_argument("--only", help="run only the runs whose name matches this regular expression, without the model tests")
 options = parser.parse_args()
 
 out = ROOT / options.out
@@ -112,6 +114,11 @@ for name, (period, _) in misses.items():
     _, top, files, plusargs = jobs[names.index(name)]
     jobs.append((f"{name}_at_{period}", top, files, [plusargs[0], f"+period_ns={period}"] + plusargs[1:]))
 
+if options.only:
+    jobs = [job for job in jobs if re.search(options.only, job[0])]
+    if not jobs:
+        sys.exit(f"no run matches {options.only}")
+
 passed = 0
 failed = 0
 missed = 0
@@ -128,6 +135,9 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         print(f"{verdict:5s} {name:40s} {seconds:6.1f} s  {log.relative_to(ROOT)}")
 
 # Model tests
+if options.only:
+    print(f"{passed} passed, {failed} failed, {missed} listed misses ({options.misses})")
+    sys.exit(1 if failed else 0)
 result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", options.model_tests],
                         cwd=ROOT, capture_output=True, text=True)
 (out / "model.log").write_text(result.stdout + result.stderr)

@@ -90,7 +90,8 @@ timescale = "1ns/1ps"
 
 # The mixed run catches the first four by the throughput goal and by the
 # readout turns seen on decap_out. The fifth overtakes only a one-beat frame
-# that conversion drops, so the reasm run catches it by the ingress assertion.
+# that conversion drops, which release 1.3's reasm run caught by the ingress
+# assertion.
 [[fault]]
 patch = "tests/cases/faults/credit_stuck.patch"
 fails = "bench"
@@ -107,9 +108,14 @@ fails = "bench"
 patch = "tests/cases/faults/whole_beats_floor.patch"
 fails = "bench"
 
+# With release 1.4's decap enables the top bench's stimulus no longer brings
+# a stored one-beat frame out ahead of a straight one (S025 on R031), so the
+# ingress unit bench, whose assertion and order check see it, catches the
+# fifth.
 [[fault]]
-patch = "tests/cases/faults/pending_no_own_term.patch"
-fails = "bench"
+patch   = "tests/cases/faults/pending_no_own_term.patch"
+command = "python3 scripts/run_tests.py --simulator tools/simulate.sh --only ^unit_cte_decap_ingress_tb$ --out build/fault_tests"
+says    = "FAIL  unit_cte_decap_ingress_tb"
 
 # -----------------------------------------------------------------------------
 # Faults of the DSCP map

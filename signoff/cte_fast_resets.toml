@@ -4,10 +4,10 @@
 
 # The locked top bench's resets run drops rst_n 0.85 ns before a clk edge,
 # which at 0.800 ns is a negative delay, so that run cannot complete and
-# cte-fast's bench, mutants and coverage cannot be judged (signoff/pending).
-# This configuration runs the same RTL and bench with the resets run alone
-# at 0.86 ns (make stand-in-design writes the design description), only for
-# those three checks.
+# cte-fast's bench, mutants, coverage and the run's gate simulations cannot be
+# judged (signoff/pending). This configuration runs the same RTL, netlists and
+# bench with the resets run alone at 0.86 ns (make stand-in-design writes the
+# design description), only for those checks.
 name    = "cte-fast-resets"
 include = ["signoff/cte.limits.toml", "signoff/cte_base.toml"]
 design  = "build/standin/design.json"

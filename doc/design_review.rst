@@ -735,3 +735,326 @@ decap 997 beats per 1,000 cycles against 999 before), coverage (lines
 RTL. None of the 50 mutants drawn fell on a new load or wake term, so the
 expected survivors of U5 are neither confirmed nor ruled out. U9 and G1,
 G2 and G5 rest on the layout of the grade (*Release 1.4*, run record).
+
+11 Review of the layout of release 1.4
+======================================
+
+Release 1.4 lays out release 1.3's function again at ``clk`` 0.800 ns in
+release 1.0's outline, pins and bumps. Its physical plan clusters the level
+3 gate clock pins by span under BUFx12f drivers placed before the tree is
+built, splits the clusters of a slow net again rather than upsizing a
+driver, builds the tree at most three times, moves a register group gate
+to a nearer leaf only within 10 ps of its arrival and puts a macro clock
+buffer halfway to a far feed. It stitches the scan chains by clock gate,
+drops the second hold repair of the input ports and runs the hold ECO at
+FF and SS. The grid gains M5 straps every 5.4 um and M8 and M9 pairs every
+12.5 um, with the feed points unchanged (*Kowmung-CTE block
+specification*, sections 2.4, 5.1, 5.4, 6 and 7).
+
+The review had no part in the plan. It read the requirements, those
+sections of the specification, *Kowmung-CTE integration notes*, the records
+*Clock tree of the 1.25 GHz layout*, *Release 1.4: scan chains by clock
+gate and hold cells*, *Power grid of release 1.4: IR drop at 26 mW* and
+*Release 1.4: the 1.25 GHz grade of release 1.3*, the changes since commit
+71c6007 to the scripts of the tree, scan, global route, hold ECO and grid,
+and the constraints. It also read the flow's reports in the build folder
+/var/cache/cte-15, whose files carry the changes of commit cf15875 and
+which no run record names, and the clock reports of the clock tree record's
+layout and of R024. Nothing was built, run or simulated for this review, so
+every figure below comes from those records and reports or is an estimate
+worked from them, and every test named is still to run unless the entry
+says that it passed. The next table gives three serious faults, thirteen
+minor ones and five cases that hold.
+
+==== ============================================== ======== ======================================== ======================================
+Ref  Case                                           Severity Fix in the plan                          Covered by
+==== ============================================== ======== ======================================== ======================================
+L1   A macro clock buffer whose feed driver lies    serious  Each macro clock pin gets its BUFx12f    own check ``clock_slew`` in ``make
+     over 30 um away goes halfway to it, however             beside the pin before the tree is built, signoff`` (passes at 55.9 ps on that
+     far that is. In the build /var/cache/cte-15,            as a cluster of one pin that the builder build); to be covered by ``cts.txt``
+     bank0's feed driver                                     balances with the gate clusters. No wire with no slew violator and by the
+     ``clkbuf_leaf_25__020198_`` stands at (212.3,           longer than the channel then reaches a   macros' arrivals in the clock report
+     125.3) um, 128 um from the channel beside               macro pin, and no load is added to a
+     bank0's clock pin. The BUFx12f therefore goes           balanced net. The tree-input check reads
+     to (166.8, 106.7) um in the north band, about           the macro clock pins too, and the tree
+     65 um from the feed driver and about 65 um              stage stops on a clock-path slew
+     from the 25 fF pin that it drives. The tree             violator.
+     stage reads the bank0 and bank1 clock pins at
+     125.4 and 100.8 ps at SS on placement wires.
+     ``cts.txt`` counts two slew violators, and the
+     flow goes on. The flow's extraction of the
+     routed layout reads 60.0 ps and the own check
+     55.9 ps, where the layout of *Clock tree of
+     the 1.25 GHz layout* read 23.9 ps at the
+     macros. The two buffer inputs are hung on a
+     net that the builder had already balanced.
+     That net, which also feeds leaves 33 to 36 and
+     two gate clusters, becomes the worst tree
+     input (57.8 ps). The latest macro clock (449.0
+     ps at SS, 299.0 ps at FF) comes after every
+     register (444.4 and 286.4 ps). The 65 and 45
+     um that commit cf15875 names are distances
+     from the chosen leaf's driver, not from the
+     feed's.
+L2   ``make route`` now admits any tree with at     minor    The route stage admits only nets that    own check ``clock_slew`` in ``make
+     most 11 nets over 45 ps                                 the flow settings name, each under a     signoff``; to be covered by the route
+     (``TREE_INPUTS_OVER_LIMIT``), however far over          ceiling on placement wires, and the tree gate, seen to fail on a tree with a
+     they are. In /var/cache/cte-15 the 11 nets are          stage keeps the build with the fewest    net that the list does not name
+     not all builder legs across the banks. The              nets over. Specification 2.4 states the
+     worst (57.8 ps) is the net that L1 loads, two           admission and its reason.
+     more are leaf nets of the reassembly clock and
+     three are roots of gated clocks. The bound
+     keeps 15 ps because R024 read a ``pclk`` leg
+     14.7 ps above its placement estimate, so an
+     admitted net at 57.8 ps may read 72.5 ps, and
+     only the own check at the end of ``make
+     signoff`` would see it. The rebuild loop keeps
+     its last build, although build 1 had 7 nets
+     over (53.7 ps worst) and build 3 has 10 (56.9
+     ps) in ``tree_builds.txt``. Specification 2.4
+     still says that the flow stops after three
+     builds and that the check must find no net
+     over.
+L3   The clock skew of the plan (45.0 ps in         minor    A leaf is a net with a register or macro to be covered by the flow's clock
+     sign-off) is the spread of the registers, and           clock pin. The clock report and          report (group ``macros``) and
+     the macro clock pins are left out. In                   specification 2.4 give each macro's      sign-off's timing at the macro pins on
+     /var/cache/cte-15 the macros are clocked at             arrival against the registers of its     the final layout
+     372.5 to 449.0 ps at SS and 241.2 to 299.0 ps           gate, at SS and FF.
+     at FF, against 405.2 to 444.4 and 258.6 to
+     286.4 ps for the registers. ``clock_leaves``
+     takes any net with a ``CLK`` load as a leaf,
+     and a clock gate's clock pin is named ``CLK``.
+     Seven macros therefore hang on the feed of a
+     gate cluster, at the depth of the level 3
+     gates and not of their registers, although the
+     script's comment says that each macro is
+     clocked with the flops around it. R024 had the
+     same (macros at 338.4 to 422.1 ps).
+L4   Slew and skew at the other corners and modes.  holds    none                                     own check ``clock_slew`` and the goal
+     The tree has no clock multiplexer, and                                                           ``clock_skew_ns`` in ``make signoff``
+     ``test_mode`` switches only the reset bypass,
+     so the own check reads the same worst pin in
+     ``func``, ``shift`` and ``mbist``: 56.1, 51.1
+     and 52.2 ps at SS, FF and TT in
+     /var/cache/cte-15. The register spread is 39.2
+     ps at SS and 27.8 ps at FF there, and sign-off
+     read 45.0 and 28.9 ps on the layout of the
+     clock tree record.
+L5   A register group gate far from its driver      minor    A kept gate's clock pin is clustered     to be covered by ``gate_clocks.txt``
+     moves to a nearer leaf only within 10 ps of             alone under a driver beside it in the    and ``cts.txt`` of each build
+     its arrival. In /var/cache/cte-15 no gate lies          next build, and ``cts.txt`` counts the
+     beyond the 50 um reach, so none was moved or            kept gates.
+     kept. A gate that is kept stays on its far
+     driver, whose long branch gave 65 ps at TT in
+     release 1.1, and the tree stage counts it only
+     as one more net over the bound, which L2
+     admits. ``cts.txt`` does not count the kept
+     gates.
+L6   The repair sessions of the tree and            minor    ``free_test_controls`` takes ``scan_en`` to be covered by the tree stage's
+     global-route stages give ``scan_en`` a ``clk``          out of the crossing bound and gives it   setup report and the global-route
+     reference and drop its ``pclk`` one, so the             its ``pclk`` reference with the same     stage's ``shift`` hold on the final
+     ``func`` crossing bound of 800 ps from ``clk``          multicycle, so that both repairs see the layout
+     to ``pclk`` applies to ``scan_en`` into every           ``pclk`` SE pins as ``shift`` does.
+     ``pclk`` SE pin. In /var/cache/cte-15 the
+     worst path of the tree stage's group ``path
+     delay`` is ``scan_en`` to
+     ``u_apb.hold_wdata_p[21]/SE`` at +23.5 ps
+     against that bound, with three hold buffers on
+     it. No sign-off mode has that bound, since
+     ``scan_en`` is at 0 in ``func`` and has the 10
+     ns tester clocks in ``shift``. The hold of the
+     ``pclk`` SE pins is timed there against the
+     ``clk`` mean, and S025's -12.4 ps at SS was
+     left to the hold ECO.
+L7   The hold ECO now times ``scan_en`` in          minor    The stage times both modes at both       the flow's routed timing
+     ``shift``. In /var/cache/cte-15 it read -4.8            corners again after its buffers, writes  (``timing_shift.txt``); to be covered
+     ps at SS, buffered 113 endpoints and left               the slacks to ``hold_eco.txt`` and fails by sign-off's hold in ``shift`` at SS
+     ``shift`` at +15.8 ps at SS and +15.0 ps at FF          below 10 ps at FF or 0 at SS.            and FF on the final layout
+     by the flow's extraction. The stage puts one
+     ``BUFx2`` in front of each short pin and does
+     not time the design again, so an endpoint that
+     one buffer does not lift to the margin passes
+     the stage unseen. No sign-off run has read
+     ``shift`` since the change.
+L8   The hold ECO reads the setup slack of a short  minor    The floor is the worse of the ``func``   ``func`` setup after the ECO (+35.2 ps
+     endpoint in the session of the mode that found          and ``shift`` setup slacks of each       in /var/cache/cte-15); to be covered
+     it. An endpoint found in ``shift`` is judged            endpoint at SS.                          by sign-off's setup
+     against the 10 ns tester clocks, so a crossing
+     endpoint that ``func`` bounds by 800 ps, or a
+     register endpoint whose ``shift`` hold reads
+     below its ``func`` hold, takes its buffer
+     without the 40 ps floor of ``func``.
+L9   In ``shift`` the crossings between ``clk`` and minor    The integration notes state the relation text; sign-off's hold in ``shift``
+     ``pclk`` are timed as one tester clock. The             between the two pins that ``shift``
+     ``pclk`` delay buffers (29 RVT BUFx4f in                timing assumes and the hold left, and
+     /var/cache/cte-15) balance the two clocks at            that a pattern that pulses both clocks
+     SS only, so the ``pclk`` registers' mean lies           in one capture needs them within it, or
+     19.4 ps after ``clk``'s at SS and 26.8 ps               else captures one domain per pulse.
+     before it at FF, and ``shift`` keeps +15.8 and
+     +15.0 ps. Any skew of the chip between the
+     test clocks at the two pins adds to this, and
+     the integration notes say only that the tester
+     drives both at 100 MHz. No chain crosses
+     clocks, so shift itself is safe, and only a
+     capture that pulses both clocks is at risk.
+L10  The integration notes have no section for      serious  A release 1.4 section of the integration to be covered by ``make handoff`` on
+     release 1.4. Section 3 gives R013's ``clk`` of          notes from the final layout and its      the final layout (models against the
+     909 ps, mean latencies of 380.9 ps at SS and            sign-off run gives the period, the mean  layout, standalone constraints) and by
+     245.4 ps at FF and port registers within 9.6            latency at SS and FF, the port-register  the text
+     ps of the mean, and asks the chip to deliver            windows, the worst input hold at FF with
+     the clock that latency early. In                        the rule that inputs hold from the mean
+     /var/cache/cte-15 the registers' mean is 428.0          arrival with a minimum delay of 0, the
+     and 277.4 ps, and the port registers lie -17.6          reset bound with its figure, and the
+     to +9.5 ps from it at SS. A chip that follows           models with their comparison against the
+     the notes clocks the block about 47 ps late at          layout.
+     SS and 32 ps late at FF on ``clk``, and 44 and
+     15 ps late on ``pclk`` (registers at 447.4 and
+     250.6 ps against 403.5 and 235.5 ps). The
+     worst input port keeps only +15.1 ps of hold
+     at FF (``apb_pwdata[31]``) now that the second
+     port repair is gone (over the port endpoints
+     run D keeps +27.5 ps on average, R024 +47.7
+     ps), so input ports fail hold at the chip
+     unless its timing uses new models. The notes
+     also give 549 ps from ``rst_n`` to the
+     handshake ports, over the grade's bound of 440
+     ps (319 ps in ``shift`` in that build), and 40
+     ns of ``rst_n`` as 44 periods (50 at 0.800
+     ns).
+L11  Stitching by gate changes the content and      serious  The release 1.4 section gives each chain own check ``scan_shift`` on the final
+     order of every chain. In /var/cache/cte-15              with its length and inversion and says   netlist; to be covered by the hand-off
+     chains 0 to 13 hold 1,246 flops and chain 14            that patterns must be generated from the manifest
+     holds 1,247, where release 1.3 has chain 6 at           release 1.4 netlist. ``make handoff``
+     1,247 and chains 0 and 7 at 1,245. Every flop           copies the chain list of the placement
+     has only ``QN``, so in release 1.4 chain 14             stage (``scan_chains.txt``) into the
+     inverts and chain 6 does not. The integration           hand-off and its manifest.
+     notes give only the chains of R013, R024 and
+     release 1.3, and the hand-off (*Kowmung-CTE
+     integration notes*, section 9) holds no chain
+     list, so a test program of an earlier release
+     misreads every chain of release 1.4.
+L12  Chain balance and lockup. In /var/cache/cte-15 holds    none                                     own check ``scan_shift`` on the final
+     chains 0 to 14 hold 1,246 or 1,247 ``clk``                                                       netlist; sign-off's hold in ``shift``
+     flops and chain 15 the 90 ``pclk`` flops, so a
+     pattern takes 1,247 shift cycles as in release
+     1.3. No chain mixes clocks, so no lockup latch
+     is needed. Links between gates whose clock
+     paths part above every gate (35 in run D) take
+     hold cells in ``shift``, which ends at +15.0
+     ps at FF.
+L13  Input-port hold inside the block without the   holds    none                                     to be covered by sign-off's hold at FF
+     second port repair. The hold ECO reads the                                                       in every mode and the goal of 10 ps on
+     ports on the extracted mean, and the worst                                                       the final layout
+     input endpoint in /var/cache/cte-15 keeps
+     +15.1 ps at FF, 5.1 ps over the goal. Release
+     1.0's flow left 12 ps where sign-off read 3.0
+     ps on an APB input, and the flow's extraction
+     read up to 3.4 ps high at the bank pins in
+     S019, so the margin is known only from a
+     sign-off run.
+L14  Routing tracks and via rules. The new straps   minor    The record of the final layout lists the sign-off's ``routing`` and ``drc``
+     take 2.0% of the M5 tracks, 1.9% of M3 and              markers of each via rule and looks at a  (SG2, SG3 on R029); to be covered on
+     1.1% of M4 on R024's clock-tree database. R029          sample at a stack, and specification 7   the final layout
+     and /var/cache/cte-15 route with no overflow            states that their count grows with the
+     and no router violation, and the north-edge M5          stacks.
+     pins that line up with a strap are reached
+     through the 4.32 um margin outside the core,
+     which the grid leaves free. The stacks double
+     the markers of three stock via rules in SG2
+     (``V2.M3.AUX.2`` 3,972 to 7,608,
+     ``V4.M5.AUX.2`` 8,100 to 15,400,
+     ``V7.M8.AUX.2`` 7,576 to 11,865). Sign-off
+     does not judge these rules by count, and no
+     marker was looked at.
+L15  Current density. The kit has no current        minor    The hand-off gives the largest current   to be covered by the hand-off's power
+     limits, and the integration notes say that              per um of width on the rails, M5 and M9  report
+     current density is not analysed. The 0.018 um           from the static solution, and the notes
+     rails carry each cell's current to stacks now           keep the statement that no limit is
+     5.4 um apart, and the largest clock cells               checked.
+     stand where the worst drop lies (a 33 uA root
+     buffer in R024, 119 BUFx12f cluster drivers in
+     /var/cache/cte-15). The chip gets no figure to
+     judge against its own rules.
+L16  IR drop at 1.25 times full load. SG2 read      holds    none                                     to be covered by sign-off's ``power``
+     1.37% and 1.55% at 25.08 mW on R029, which is                                                    and ``ir``, the goals of ``cte-fast``
+     1.71% and 1.94% at 1.25 times, so the chip                                                       and the own power check on the final
+     keeps 1.29% and 1.06% of the 3%. R029 has the                                                    layout
+     tree and chains of commit 71c6007. The new
+     tree read 23.38 mW of cells in the own check,
+     and the chains by gate take about 1.1 mW of
+     hold cells off that, so full load lies near
+     25.4 mW with the SRAM estimate, by estimate,
+     under the 26.0 mW budget. The drop and the
+     evenly spread window (40.6% on the clock tree
+     layout, without the decap enables) were not
+     measured on one layout.
+L17  The top row of bumps, at 175 um on a die       minor    The integration notes state that the     text; to be covered by the IR map of
+     176.58 um tall, overhangs the die, and each of          block takes the top row as its own feed  the final layout (``make ir-map``)
+     its pads is fed only where it lies over the             over its straps and give the current
+     straps, up to 172.3 um. On R024 with the new            that it draws through each of those
+     grid the worst ``VSS`` pin moved to the north           bumps, so that the chip's analysis
+     edge (9.61 mV at ``input5727``), where the              counts it.
+     stream input buffers and output registers
+     stand. At the chip the same bumps also feed
+     whatever lies north of the block, which the
+     block's ideal feed points do not see.
+L18  Other text of the integration notes that no    minor    The release 1.4 section replaces these   text; ``make handoff`` abstract check
+     longer holds: section 2 gives 13 + 13 M9                figures from the final layout and its    (supply pins)
+     supply straps from 21.6 to 326.8 um, where              sign-off run, and says which sections of
+     pairs every 12.5 um give twice as many.                 releases 1.0 to 1.3 do not apply.
+     Sections 5.2, 5.3 and 13 give the power, IR
+     drop and chip share (0.15% and 0.62%) of
+     earlier layouts. Section 10 gives 44.4% for
+     the evenly spread load and 3.0 ps of hold.
+     Section 14 puts ``CTRL`` bit 2 in
+     ``spare_r2c2_sdfh_1``, which in release 1.4 is
+     a register of the RTL, with every spare
+     unused.
+L19  Spares after the changes. The 32 clusters      holds    none                                     to be covered by the own check
+     stand on the same grid, so every cell lies                                                       ``spares`` (reach, 3 um from the
+     within 29.7 um of a grid point. The spares                                                       cluster point) on the final layout
+     stay movable through the tree stage and are
+     legalized with its new cells (119 cluster
+     drivers, 29 ``pclk`` delay buffers put at one
+     point near (286, 10) um, L1's buffers), and
+     the hold ECO uses no spare.
+     ``CHECK_USED_SPARES`` is empty by default, as
+     a fresh layout needs. No spare check of a
+     release 1.4 layout is recorded.
+L20  Specification 5.1 lets the four enable flops   minor    Section 5.1 says that every enable flop  ``make gate-enables`` on the final
+     that sample no port (tunnel read, encap                 keeps the registers' arrival and gives   layout
+     header, reassembly, conversion) be clocked              the two paths' figures.
+     early and says that the tree sets the offset.
+     As built none is. The flops keep the
+     registers' arrival (397 to 412 ps routed,
+     *Clock tree of the 1.25 GHz layout*, section
+     7), and the tree step has no means to set an
+     offset. The paths hold (wake +68.1 ps, flop to
+     gate +225.1 ps), but the text describes a step
+     that does not exist.
+L21  Specification 2.4 still calls the tree a plan  minor    Specification 2.4 describes the tree as  text; that record
+     that has not been built or run, gives the nine          built. A record of the merged layout and
+     upsized drivers as the cause of R024's skew             its sign-off run gives those figures,
+     (the record found ``clockgate$_312`` hung               with rows in the run table.
+     100.9 ps late) and leaves out the 10 ps bound,
+     the macro buffer rule and the admitted nets.
+     The README says that none of the layout work
+     is built. S025 on R031, which decided the
+     three layout fixes of commit cf15875, has no
+     record or run-table row, and
+     /var/cache/cte-15, whose figures that commit
+     gives, is named nowhere. Each record of the
+     release rests on another's base (the tree on
+     the chains and grid of 71c6007, the chains on
+     its tree, the grid on R024's tree), so no
+     record gives the hold cells, power, window or
+     IR of the merged layout.
+==== ============================================== ======== ======================================== ======================================
+
+L1 and L2 meet in one net: the worst of the 11 admitted tree inputs is the
+feed that L1's halfway buffers load after the tree was balanced, so the
+count that the route stage admits hides the new fault. L10, L11 and L18
+are one missing section of the integration notes, split by what the chip
+does with each figure. The case that L16 holds rests on an estimate, since
+no layout yet carries the new tree, the new chains and the new grid
+together with a power and IR run.

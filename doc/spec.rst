@@ -205,8 +205,27 @@ Gate pins    Span (um)
 24           none
 ============ ============
 
-This is a plan for the next layout, reviewed as described in *Kowmung-CTE
-design review*, section 9. It has not been built or run.
+This plan was reviewed as described in *Kowmung-CTE design review*,
+section 9, and release 1.4 builds it. Its layout showed that the skew of
+R024 did not come from the nine upsized drivers. The step that moves a
+register group gate to a nearer leaf had hung ``clockgate$_312``, the gate
+of the 64 bank compare registers, on a leaf 100.9 ps later than its own,
+and without those 64 sinks S023's ``clk`` sinks span 39.3 ps. The move is
+now taken only to a leaf within 10 ps of the gate's own arrival.
+
+As built in release 1.4, the gate clock pins of each gated clock are halved
+along the longer side until every part fits its span, each part of two pins
+or more gets a BUFx12f at its centre, and a net still over 45 ps gets its
+clusters split to three quarters of their span before the next build. After
+three builds 11 nets stay over 45 ps on placement wires, at most 57.8 ps.
+They are legs that the builder runs across the banks, which clustering does
+not shorten, and the flow admits them by count. On extracted wires the own
+clock-slew check reads every tree pin within 56.1 ps at SS, under the 60
+ps limit. A macro clock buffer whose feed lies more than 30 um from the
+macro stands halfway between them. Sign-off reads 42 ps of ``clk`` skew at
+SS in every mode (*Release 1.4*, run record). A cluster driver for each
+macro pin, built with the tree, and a bound that names the admitted nets are
+open (*Kowmung-CTE design review*, section 11, cases L1 and L2).
 
 3 Units and data flow
 =====================
@@ -582,7 +601,10 @@ arrival. They keep that arrival, and their flop-to-gate paths are met by
 placing each flop beside its gate. The four others (tunnel read, encap
 header, reassembly and conversion) may be clocked earlier than the
 registers, by an offset that keeps the ``clk`` skew within 70 ps. The tree
-sets that offset by where the flop's clock pin joins it. Placement has
+sets that offset by where the flop's clock pin joins it. Release 1.4 clocks
+none of them early: on the routed layout R034 the ``wake``-to-flop paths bind
+(+68.1 ps worst) and the flop-to-gate paths keep +225.1 ps, so an earlier
+flop clock would shorten the binding path. Placement has
 ideal clocks, so the flow times these paths at placement with the gates' and
 flops' arrivals of the last built tree as clock latencies, and reports the
 ``wake``-to-flop and flop-to-gate paths of every level 1 and level 2 gate

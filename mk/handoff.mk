@@ -20,7 +20,8 @@ HANDOFF_CHECKS  := $(HANDOFF)/cte_constraints_check.txt $(HANDOFF)/cte_timing_mo
 HANDOFF_FILES   := $(HANDOFF)/cte.gds $(HANDOFF)/cte.v $(HANDOFF)/cte.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cte_$(corner).lib $(HANDOFF)/cte_$(corner).spef) \
                    $(HANDOFF_SDC) $(HANDOFF)/cte_pins.txt $(HANDOFF_POWER) $(HANDOFF_CHECKS)
-HANDOFF_FILES   += $(HANDOFF)/cte_spare_cells.txt
+HANDOFF_FILES   += $(HANDOFF)/cte_spare_cells.txt $(HANDOFF)/cte_scan_chains.txt
+HANDOFF_CHAINS  ?= $(BUILD)/place/scan_chains.txt
 
 # The reports name the layout and sign-off run that they come from, as in
 # make handoff HANDOFF_RUN="R008, sign-off S006".
@@ -124,6 +125,14 @@ $(HANDOFF)/cte_pins.txt: $(HANDOFF_FINAL)/cte.odb scripts/pin_order.py
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
+
+# Scan chains in shift order, as stitched at placement; patterns are made
+# from this list and the final netlist.
+made_by.cte_scan_chains.txt := cp $(HANDOFF_CHAINS)
+$(HANDOFF)/cte_scan_chains.txt: $(HANDOFF_CHAINS)
+	mkdir -p $(@D)
+	$(made_by.cte_scan_chains.txt) $@
+	$(call handoff_check,$@)
 
 made_by.cte_spare_cells.txt := python3 scripts/check_spares.py --write-list (spare cells of the final DEF)
 $(HANDOFF)/cte_spare_cells.txt: $(HANDOFF_FINAL)/cte.odb scripts/check_spares.py

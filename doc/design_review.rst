@@ -734,7 +734,8 @@ decap 997 beats per 1,000 cycles against 999 before), coverage (lines
 99.6%, branches 99.1%) and mutants (29 of 30, control 20 of 20) on the new
 RTL. None of the 50 mutants drawn fell on a new load or wake term, so the
 expected survivors of U5 are neither confirmed nor ruled out. U9 and G1,
-G2 and G5 rest on the layout of the grade (*Release 1.4*, run record).
+G2 and G5 rest on the layout of the grade (run record *Release 1.4: the
+1.25 GHz grade of release 1.3*).
 
 11 Review of the layout of release 1.4
 ======================================

@@ -597,3 +597,71 @@ analysis reads 2.23% and 2.28%, so the chip keeps 0.62% of the 3%, as in
 release 1.2. The view checks of the hand-off passed: 6 stand-alone mode
 and corner constraint files, 24 model arcs against the layout and an
 abstract of 774 pins.
+
+15 Release 1.4
+==============
+
+Release 1.4 is the 1.25 GHz grade of release 1.3: the same function,
+registers and ``ID``, laid out again with ``clk`` at 800 ps in the same
+outline, pins, pin order and bump pattern, so the chip takes either grade in
+the same slot. Its views are written by ``make handoff`` into
+``build/flow/handoff/`` from the layout R032 and sign-off S026 (*Release
+1.4: the 1.25 GHz grade of release 1.3*). Sections 1, 2 and 4 stand. What
+differs from sections 3, 5, 6 and 12 to 14 is listed below.
+
+The clocks of release 1.4 are given in the next table. The latency is the
+mean arrival of the clock at the block's registers, from the block's clock
+pin, in the flow's report of R032 on extracted wires. The port registers
+of ``clk`` lie from 17.6 ps before to 9.5 ps after that mean at SS, and
+from 13.5 ps before to 6.7 ps after it at FF. Those of ``pclk`` lie within
+10.7 ps. Sign-off reads 23.5 ps of port skew (S026).
+
+========== ================= ================= ================== ==================
+Clock      Period            Relation          Mean latency, SS   Mean latency, FF
+========== ================= ================= ================== ==================
+``clk``    800 ps (1.25 GHz)                   428.0 ps           277.4 ps
+``pclk``   5,000 ps          asynchronous      447.4 ps           250.6 ps
+both       10,000 ps         mode ``shift``    as above           as above
+========== ================= ================= ================== ==================
+
+* The chip's tree must deliver ``clk`` to the block pin that latency
+  earlier than to its own registers of the stream interfaces, 47 ps more at
+  SS and 32 ps more at FF than section 3 gives for release 1.0. The port budgets of
+  section 3 stand, and the scan ports get 160 ps (20% of 800 ps).
+* The block meets hold at FF with 13.4 ps in every mode (S026) on its ports
+  too, with a minimum input delay of 0 counted from the mean above. The
+  flow no longer repairs the input ports with an extra margin, so a chip
+  that clocks the block later than that latency takes the difference off
+  this hold margin.
+* Crossings and both resets are bounded by one ``clk`` period of the grade
+  (800 ps) in every mode, and ``rst_n`` reaches the two input ``tready``
+  and the two output ``tvalid`` ports within 440 ps of falling at its pin.
+* ``TICK_DIV`` resets to 1,100 cycles, which is 0.88 us at 1.25 GHz.
+  Software that wants the 1.0 us tick of releases 1.0 to 1.3 writes 1,250
+  (0x4E2). The reassembly timeout then equals that of the slower grade.
+* Between the beats of a decap frame ``decap_in_tready`` can fall to 0 for
+  a cycle, and ``STATUS`` bits 0 and 1 read the root gate enables, so they
+  can read 0 between beats and while reassembly contexts wait (*Kowmung-CTE
+  interface*, sections 2.2 and 5.2). ``DECAP_FRAMES_IN`` no longer counts a
+  packet twice where ``tvalid`` rises as ``CTRL.DECAP_EN`` falls or the
+  MBIST drain starts, which release 1.3 does.
+* The ``VDD`` and ``VSS`` straps on M9 repeat every 12.5 um, and the bumps
+  and their feed points are those of section 5.
+
+The scan chains of release 1.4 are stitched by clock gate, so every chain
+holds new flops in a new order. They are given in the next table. An
+``SDFHx1`` gives only its inverted output, so a chain of odd length inverts
+the pattern shifted in. Chain 14 inverts, where in release 1.3 chain 6 did.
+Patterns must be generated again from release 1.4's netlist and the chain
+list ``cte_scan_chains.txt`` of the hand-off.
+
+========== ======== ============== =================== ====================
+Chains     Clock    Length         Input               Output
+========== ======== ============== =================== ====================
+0 to 13    ``clk``  1,246          ``scan_in[N]``      ``scan_out[N]``
+14         ``clk``  1,247          ``scan_in[14]``     ``scan_out[14]``
+15         ``pclk`` 90             ``scan_in[15]``     ``scan_out[15]``
+========== ======== ============== =================== ====================
+
+The 384 spare cells of section 12 stand in the same 32 clusters, none used,
+and every cell lies within 30.7 um of a full cluster (S026's own check).

@@ -223,7 +223,8 @@ not shorten, and the flow admits them by count. On extracted wires the own
 clock-slew check reads every tree pin within 56.1 ps at SS, under the 60
 ps limit. A macro clock buffer whose feed lies more than 30 um from the
 macro stands halfway between them. Sign-off reads 42 ps of ``clk`` skew at
-SS in every mode (*Release 1.4*, run record). A cluster driver for each
+SS in every mode (run record *Release 1.4: the 1.25 GHz grade of release
+1.3*). A cluster driver for each
 macro pin, built with the tree, and a bound that names the admitted nets are
 open (*Kowmung-CTE design review*, section 11, cases L1 and L2).
 

@@ -125,3 +125,147 @@ mutants     2 of 2                  29 of 30 (96.7%), control 20 of 20
 
 Until the bench's offsets follow its period, ``cte-fast`` can end in
 ``SIGNOFF OPEN`` at best and cannot pass at the release bars.
+
+3 The layouts of the grade (R030 to R032)
+=========================================
+
+The grade's changes were made side by side, each on its own copy of the
+flow, and recorded apart: the decap unit enables (specification 5.5, review
+in *Kowmung-CTE design review*, section 10), scan chains stitched by clock
+gate with the hold repair changed (run record *Release 1.4: scan chains by
+clock gate and hold cells*, R033), the clock tree of specification 2.4 (run
+record *Clock tree of the 1.25 GHz layout*, R034) and the grid (run record
+*Power grid of release 1.4: IR drop at 26 mW*, R028 and R029). The layouts below put
+them together in the main flow, ``make THREADS=8`` in build
+``/var/cache/cte-14``. The whole flow from synthesis to GDS took about five
+minutes on this machine.
+
+====================== ========= ============ ============ ================
+Figure                 R030      R031         R032         R024 (S023)
+====================== ========= ============ ============ ================
+commit                 2a13cc0   d53d153      cf15875      2a73edd
+content                RTL, scan R030, tree,  R031 and     release 1.2
+                                 grid         fixes
+setup at SS, func      +36.9     +34.4        +35.2        +57.5 at 909 ps
+hold at FF, every mode +14.5     +15.0        +15.0        +13.0
+hold at SS, shift      +15.4     -9.5         +15.8        n/a
+tree nets over 45 ps   not kept  11, 94.9 ps  11, 57.8 ps  9 upsized
+hold ECO cells         160       101          119          226
+====================== ========= ============ ============ ================
+
+Times are ps, from the flow's extraction of the routed database
+(``final/timing_MODE.txt``). R030 keeps release 1.3's tree and grid, and
+its tree stage still upsized tree inputs after balancing. Every layout
+routed with no overflow and no router violation.
+
+4 Sign-off S025 on R031
+=======================
+
+S025 was ``make THREADS=8 signoff TREE_INPUTS_OVER_LIMIT=11`` on R031 at
+commit d53d153 (11:21 to 12:15 UTC). It ended in ``SIGNOFF FAIL``, with
+bench, mutants and coverage open for the locked bench's ``resets`` run, and
+five checks failed:
+
+* ``slack``: hold in ``shift`` at SS -12.4 ps, from ``scan_en`` into the
+  ``SE`` pins of ``pclk`` flops behind the APB gate (18 endpoints).
+* ``goals``: ``hold_slack_shift_FF_ns`` 9.7 ps, the same paths at FF.
+* ``gatesim``: the ``resets`` run on both netlists, as at the bench.
+* ``faults``: 20 of 21. ``pending_no_own_term`` turned no bench item from
+  pass to fail.
+* ``record``: the configuration had no row yet.
+
+The own check ``clock_slew`` also failed: 21 pins over 60 ps, the inputs of
+the clock buffers of banks 0 and 1 (75.2 ps at SS), which hung on a feed
+net whose driver stood 65 and 45 um away. Every other own check passed. The
+figures that met their goals are given in section 6 beside S026's.
+
+The causes and fixes, in commit cf15875:
+
+* The hold ECO stage reads ``func`` and then ``shift`` in one session. The
+  ``func`` file's case analysis on ``scan_en`` outlived the second read, so
+  the stage timed no ``scan_en`` path in ``shift``. The stage now takes it
+  off first, and then saw -10.0 ps at SS and buffered those pins.
+* A macro clock buffer whose feed driver lies more than 30 um away now
+  stands halfway between them. The worst tree pin then read 56.1 ps at SS
+  in the own check.
+* The top bench no longer reaches the case of ``pending_no_own_term`` on
+  the new decap enables. The ingress unit bench's assertion and order check
+  catch it (``ERROR whole frame sent straight with pass_open 1, pending 0,
+  1 stored ahead``), so the fault now runs that unit bench
+  (``scripts/run_tests.py --only``) and expects it to fail.
+* The gate simulations of the ``resets`` run are listed in
+  ``signoff/pending``, and the stand-in runs them at 0.86 ns in ``make
+  signoff``.
+
+5 Sign-off S026 on R032
+=======================
+
+S026 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` on R032 at
+commit cf15875 in build ``/var/cache/cte-14`` (12:25 to 13:23 UTC), with no
+other run on the machine. It rebuilt the layout from synthesis and ended in
+``SIGNOFF OPEN`` for ``cte-fast``: 25 checks passed, goals 13 of 13, faults
+21 of 21, and bench, coverage, mutants and gate simulation open only for the
+locked bench's ``resets`` run, as ``signoff/pending`` lists them. The record
+item wrote the configuration's first 31 figures into ``runs/signoff.csv``.
+Every own check passed, and the stand-in ``cte-fast-resets`` passed design,
+bench (16 of 16), coverage, mutants and gate simulation (24 of 24).
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 384 s
+   PASS  power        4 of 4 items passed, 1051 s
+   PASS  ir           2 of 2 items passed, 1293 s
+   PASS  clocks       24 of 24 items passed, 1688 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       21 of 21 items passed, 400 s
+   SIGNOFF OPEN cte-fast (not signed off): 25 passed; open: bench,
+   coverage, mutants, gatesim
+   PASS power: idle 6.7% of full load (limit 15%), partial 23.1% of full
+   load (limit 40%), even 31.2% of full load (limit 40%), full 22.02 mW
+   PASS clock_slew: SS worst 56.1 ps (pclk, func) of 60; none over
+
+The grade's targets are compared with release 1.3's in the next table.
+
+=============================== ================ ================ ================
+Target                          Limit            S026 on R032     S023 on R024
+                                                 (0.800 ns)       (0.909 ns)
+=============================== ================ ================ ================
+clk period, func and mbist      <= 0.800 ns      0.800 ns         0.909 ns
+setup at SS, func and mbist     no miss          +40.5 ps         +57.5 ps
+setup at SS, shift              no miss          +120.6 ps        (met)
+hold at FF, every mode          >= +10 ps        +13.4 ps         +13.0 ps
+full-load power                 <= 26.0 mW       25.10 mW         22.40 mW
+clock power                     reported         9.52 mW          8.18 mW
+SRAM power (estimate)           reported         3.02 mW          2.66 mW
+IR drop at full load            <= 2.0%          1.30%            1.91%
+clk skew at SS                  <= 70 ps         39.8 ps          121.4 ps
+port skew                       reported         23.5 ps          96.9 ps
+idle, partial (own)             15%, 40%         6.7%, 23.1%      6.9%, 24.8%
+partial spread evenly (own)     40%              31.2%            39.8%
+clock-tree slew (own)           60 ps            56.1 ps          52.5 ps
+clock gating (own)              >= 92%           98.30%           98.30%
+SLVT share (own)                <= 32%           9.74%            6.08%
+hold cells (own report)         <= 3,500         2,436            8,530
+throughput, mixed decap         >= 990           1,000, 997       1,000, 999
+encap latency                   <= 11 cycles     9                9
+placed cells                    reported         61,138           67,177 (R026)
+spare cells (own)               reach 40 um      384, 30.7 um     384, 30.7 um
+=============================== ================ ================ ================
+
+The hold cells are 2,436 (4.0% of the standard cells, 0.99 mW at full
+load): 2,155 from the clock-tree stage's repair, 168 from global route and
+113 from the hold ECO, by ``make hold-cell-report`` on R032 after S026. 231
+sit on scan links and 1,684 before register data pins. Full-load power is
+12% above release 1.3's at 14% more clock, and the clock network takes 9.52
+mW. Because the bench's loads are defined per cycle, power and IR drop are
+pessimistic by up to about 14% against an uplink at line rate
+(specification 5.3).
+
+The picture ``runs/cte_layout_1_4.png`` shows R032 by unit
+(``make picture``).
+
+Before sign-off, ``make equiv-final`` proved R032's final netlist equal to
+the RTL (exit 0, scan_en held at 0, the ten macros compared at their pins).
+Not run on R032: the own checks' failing runs (``make
+check-failing-runs``), of which only the grade's two ran, on R027's
+placement.

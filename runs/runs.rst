@@ -47,6 +47,11 @@ R026 b4d8609 metal ECO +57.5    0        +13.0     n/a      0   56,489 core rele
 R027 71c6007 placement +19.2    0        n/a       n/a      n/a 56,489 core release_1_4
 R028 71c6007 GDS       +38.0    0        +14.9     0        0   56,489 core grid_1_4
 R029 1e32055 GDS       +42.2    0        +15.0     0        0   56,489 core grid_1_4
+R030 2a13cc0 GDS       +36.9    0        +14.5     0        0   56,489 core release_1_4
+R031 d53d153 GDS       +38.8    0        +9.7      0        0   56,489 core release_1_4
+R032 cf15875 GDS       +40.5    0        +13.4     0        0   56,489 core release_1_4
+R033 2f3f99a GDS       +30.9    0        +15.0     0        0   56,489 core hold_and_scan_1_4
+R034 0c5a52c GDS       +47.7    0        +13.8     1        0   56,489 core clock_tree_1_4
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -113,4 +118,13 @@ S023 9fe66a4 R024,  SIGNOFF PASS  none for cte and cte-metal; release 1.3,   rel
 S024 d7c6c72 R024,  SIGNOFF PASS  none at the release bars for cte and       release_1_3
              R026                 cte-metal, record items 33 of 33; second
                                   clean clone, own checks all pass
+S025 d53d153 R031   SIGNOFF FAIL  cte-fast: hold in shift at SS -12.4 ps    release_1_4
+                                  and at FF 9.7 ps (goal), fault
+                                  pending_no_own_term, record; own check
+                                  clock_slew 75.2 ps; bench, mutants,
+                                  coverage open (locked resets run)
+S026 cf15875 R032   SIGNOFF OPEN  cte-fast: bench, coverage, mutants and    release_1_4
+                                  gate simulation open for the locked
+                                  resets run; 25 passed, goals 13 of 13,
+                                  faults 21 of 21, own checks all pass
 ==== ======= ====== ============= ========================================= ===============

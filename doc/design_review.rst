@@ -1059,3 +1059,17 @@ are one missing section of the integration notes, split by what the chip
 does with each figure. The case that L16 holds rests on an estimate, since
 no layout yet carries the new tree, the new chains and the new grid
 together with a power and IR run.
+
+Since the review, the following was taken in. The merged layout R032 and
+its sign-off S026 give the hold cells (2,436), power (25.10 mW), the evenly
+spread window (31.2%) and IR drop (1.30%) of the new tree, chains and grid
+together, in the run record *Release 1.4: the 1.25 GHz grade of release
+1.3*, sections 3 to 5, with rows in the run table (L16, L21). Specification
+2.4 describes the tree as built with the cause of R024's skew, and 5.1
+states that no enable flop is clocked early (L20, L21). The integration
+notes have a section for release 1.4 with the latencies, port windows, hold
+margin, reset bound and scan chains, and the hand-off carries the chain list
+(L10, L11). L1 to L9, L14, L15, L17 and L18 are open, each with the fix
+proposed above. On R032 the own clock-slew check reads bank 0's clock pin
+at 55.9 ps at SS, under the 60 ps limit, so L1 is a lack of margin and of a
+check at the tree stage rather than a miss.

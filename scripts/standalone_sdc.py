@@ -17,6 +17,7 @@ SCRIPT = "flow/handoff_timing.tcl"
 MODES = ("func", "shift", "mbist")
 CORNERS = ("slow", "fast")
 COMMON = "constraints/cte_common.sdc"
+GRADE = "constraints/cte_grade.sdc"
 TOLERANCE_PS = 0.05
 
 # group, port pattern; the first pattern that matches a port wins
@@ -127,13 +128,17 @@ def standalone_text(mode, corner, references):
         raise common.CheckError(f"{COMMON}: a reference to the sign-off installation is left unresolved")
 
     head, tail = strip_banner(mode_text).split(f"source {COMMON}\n")
+    # The grade's period is written in, as the mode file reads it.
+    if head.count(f"source {GRADE}\n") != 1:
+        raise common.CheckError(f"{mode_path} does not source {GRADE} exactly once ahead of {COMMON}")
+    head = head.replace(f"source {GRADE}\n", strip_banner(open(GRADE).read()).rstrip("\n") + "\n")
     rule = "# " + "=" * 77
     lines = [rule,
              f"# cte_{mode}_{corner}.sdc : {mode} mode of cte at the {corner} corner, standalone",
              rule,
              "",
-             f"# Written by scripts/standalone_sdc.py from constraints/cte_{mode}.sdc",
-             f"# and {COMMON}, with the port references of the routed",
+             f"# Written by scripts/standalone_sdc.py from constraints/cte_{mode}.sdc,",
+             f"# {GRADE} and {COMMON}, with the port references of the routed",
              f"# layout at the {corner} corner resolved. It needs no other file.",
              "",
              ""]

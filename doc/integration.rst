@@ -665,3 +665,25 @@ Chains     Clock    Length         Input               Output
 
 The 384 spare cells of section 12 stand in the same 32 clusters, none used,
 and every cell lies within 30.7 um of a full cluster (S026's own check).
+
+The power and IR drop of the three workloads are given in the next table
+(``make THREADS=4 handoff`` on R032 after S026). SRAM power is an estimate,
+at 4.55 and 1.36 mW per macro at full enable at 1.25 GHz. The bench's loads
+are defined per cycle, so these figures are pessimistic by up to about 14%
+against an uplink at line rate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.485 mW  0.000 mW  1.485 mW  6.7%     0.41%    0.39%
+partial   5.083 mW  0.573 mW  5.656 mW  23.1%    0.42%    0.41%
+full      22.019 mW 2.761 mW  24.780 mW 100%     1.25%    1.19%
+========= ========= ========= ========= ======== ======== ========
+
+At full load sign-off reads 25.10 mW with 3.02 mW of SRAM estimate and an
+IR drop of 1.30% on ``VDD`` and 1.26% on ``VSS`` (S026). At 1.25 times
+full-load power the own analysis reads 1.56% and 1.49%, so the block takes
+about half of the 3% and leaves the chip 1.44%. The partial load spread
+evenly over every cycle reads 31.2% of full load. The view checks of the
+hand-off passed: 6 stand-alone mode and corner constraint files, 24 model
+arcs against the layout and an abstract of 774 pins.

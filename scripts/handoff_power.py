@@ -78,8 +78,11 @@ def sram_runs(arguments):
         bench = json.load(source).get("bench", {}).get("files", [])
     models = sorted(os.path.join("tb", "models", name) for name in os.listdir(os.path.join("tb", "models"))
                     if name.endswith(".sv"))
-    settings = types.SimpleNamespace(simulator=arguments.simulator, plusargs="", work=arguments.sram_work,
-                                     timeout=arguments.timeout)
+    # The monitor's runs take the grade's clk period, as the power check's do,
+    # so that their windows fall on the same nanoseconds.
+    period = check_power.design_clock_period_ns(arguments.design)
+    settings = types.SimpleNamespace(simulator=arguments.simulator, plusargs=f"+period_ns={period}",
+                                     work=arguments.sram_work, timeout=arguments.timeout)
     os.makedirs(arguments.sram_work, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         futures = {name: pool.submit(check_sram_enable.run_bench, settings, rtl, bench, models, test, start, end, idle)

@@ -77,7 +77,11 @@ the scan chain list ``cte_scan_chains.txt``, from the layout R032.
 *Kowmung-CTE integration notes*, section 15, gives what the chip must know
 of the grade: the clock latencies, port windows and hold margin, the reset
 bound, the scan chains (chain 14 now inverts) and the power and IR drop of
-the three workloads. Scan patterns must be generated again.
+the three workloads. Scan patterns must be generated again. ``make THREADS=4
+handoff`` ran on R032 after S026 (14:15 to 14:25 UTC), and every view check
+passed: 6 stand-alone mode and corner constraint files, 24 model arcs
+against the layout and an abstract of 774 pins. At 1.25 times full-load
+power the own IR analysis reads VDD 1.56% and VSS 1.49% (limit 3%).
 
 5 Figures
 =========

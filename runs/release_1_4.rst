@@ -269,3 +269,26 @@ the RTL (exit 0, scan_en held at 0, the ten macros compared at their pins).
 Not run on R032: the own checks' failing runs (``make
 check-failing-runs``), of which only the grade's two ran, on R027's
 placement.
+
+6 Hand-off
+==========
+
+``make THREADS=4 handoff HANDOFF_RUN="R032, sign-off S026"`` wrote the views
+of R032 after S026. Two steps first stopped and were mended. The stand-alone
+constraints still sourced the new grade file, which the writer now inlines,
+and the SRAM enable monitor ran its bench at the locked harness's own clock,
+so its windows missed the power check's by up to 349 ns. Its runs now take
+the grade's period. The final DEF was rebuilt once on the way, after two
+make calls shared the build, and came out byte for byte equal (sha256
+``aca0e59d...``). Every view check passed, and the power and IR drop of the
+three workloads are given in the next table.
+
+.. code-block:: text
+
+   window   cells_mW  SRAM_mW  total_mW  of_full  VDD_%  VSS_%
+   idle        1.485   0.0000     1.485     6.7%   0.41   0.39
+   partial     5.083   0.5731     5.656    23.1%   0.42   0.41
+   full       22.019   2.7609    24.780   100.0%   1.25   1.19
+   full load at 1.25 times its power: VDD 1.56%, VSS 1.49% (limit 3% each)
+   PASS timing_models: 24 arcs, all within the tolerance of the layout
+   PASS abstract: 774 pins, size and obstructions agree with the DEF and GDS

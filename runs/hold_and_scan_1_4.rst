@@ -45,7 +45,7 @@ hold-cell-report-cts``, ``make hold-cell-report-groute``). In that mode
 it stopped with a message, as it must, on run D's final netlist without
 the hold ECO list and on ``--no-power`` given with a power report. R024's figures
 are those of *R024 hold buffers* unless a line of this record gives its
-own source. Timing in sections 4 and 5 was read in laypnr sessions of the
+own source. Timing in sections 4 and 5 was read in layout-tool sessions of the
 flow's own two-corner set-up on the databases named, with the kit's
 extraction rules on routed databases.
 

@@ -266,9 +266,11 @@ The picture ``runs/cte_layout_1_4.png`` shows R032 by unit
 
 Before sign-off, ``make equiv-final`` proved R032's final netlist equal to
 the RTL (exit 0, scan_en held at 0, the ten macros compared at their pins).
-Not run on R032: the own checks' failing runs (``make
-check-failing-runs``), of which only the grade's two ran, on R027's
-placement.
+``make THREADS=4 check-failing-runs`` on R032's final netlist after S026
+(14:27 to 14:43 UTC) saw each of the 21 faulty inputs fail its check, the
+grade's two among them. With the four decap level 1 and level 2 gates held
+open, the evenly spread window reads 40.6% of full load, against 31.2%
+with the gates as built.
 
 6 Hand-off
 ==========

@@ -294,3 +294,27 @@ three workloads are given in the next table.
    full load at 1.25 times its power: VDD 1.56%, VSS 1.49% (limit 3% each)
    PASS timing_models: 24 arcs, all within the tolerance of the layout
    PASS abstract: 774 pins, size and obstructions agree with the DEF and GDS
+
+7 Release 1.3 from its commit (S027)
+====================================
+
+``make THREADS=6 release-signoff RELEASE=1.3``, called from this checkout
+at 09:37 UTC, exported commit 4ce15fc with its locked files into
+``build/releases/1.3`` and ran that commit's own ``make signoff``. The run
+was stopped by the kernel for lack of memory at 11:13 UTC, in the sign-off
+of ``cte`` after 1,956 s, while two other sign-off runs and four flows
+shared the machine. Its files are kept as ``signoff_killed.log`` and
+``result_killed.txt``. ``make THREADS=8 release-signoff RELEASE=1.3`` was
+called again at 13:24 UTC with no other sign-off on the machine. It reused
+the export and its build and ended at 14:54 UTC (5,413 s) with ``make
+signoff`` exit 0, ``SIGNOFF PASS`` for ``cte`` (30 items) and for
+``cte-metal`` (31 items), and every own check of both passed. The figures
+equal S023's: 22.404 mW, IR drop 1.907%, setup +57.5 ps, hold +13.0 ps,
+clock skew 121.4 and 121.5 ps, cells added 0 and nets rerouted 28 for
+``cte-metal``.
+
+.. code-block:: text
+
+   release 1.3 at 4ce15fc: make signoff exit 0, 5413 s
+   SIGNOFF PASS cte: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cte-metal: 31 passed; not applicable: antenna, rebuilt, levels

@@ -127,4 +127,9 @@ S026 cf15875 R032   SIGNOFF OPEN  cte-fast: bench, coverage, mutants and    rele
                                   gate simulation open for the locked
                                   resets run; 25 passed, goals 13 of 13,
                                   faults 21 of 21, own checks all pass
+S027 4ce15fc R024,  SIGNOFF PASS  none for cte and cte-metal; release 1.3   release_1_4
+             R026                 rebuilt by make release-signoff from its
+                                  export (second call; the first was
+                                  stopped by the kernel for memory), own
+                                  checks all pass
 ==== ======= ====== ============= ========================================= ===============

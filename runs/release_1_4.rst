@@ -300,11 +300,11 @@ three workloads are given in the next table.
 
 ``make THREADS=6 release-signoff RELEASE=1.3``, called from this checkout
 at 09:37 UTC, exported commit 4ce15fc with its locked files into
-``build/releases/1.3`` and ran that commit's own ``make signoff``. The run
-was stopped by the kernel for lack of memory at 11:13 UTC, in the sign-off
-of ``cte`` after 1,956 s, while two other sign-off runs and four flows
-shared the machine. Its files are kept as ``signoff_killed.log`` and
-``result_killed.txt``. ``make THREADS=8 release-signoff RELEASE=1.3`` was
+``build/releases/1.3`` and ran that commit's own ``make signoff``. The
+kernel stopped its sign-off of ``cte`` for lack of memory at 10:21 UTC,
+after 1,956 s, and that of ``cte-metal`` at 11:18 UTC, while other sign-off
+runs and flows shared the machine, and the rest of the call was then
+stopped by hand. Its log is kept as ``signoff_killed.log``. ``make THREADS=8 release-signoff RELEASE=1.3`` was
 called again at 13:24 UTC with no other sign-off on the machine. It reused
 the export and its build and ended at 14:54 UTC (5,413 s) with ``make
 signoff`` exit 0, ``SIGNOFF PASS`` for ``cte`` (30 items) and for

@@ -2331,6 +2331,11 @@ module cte_tb;
 
   // rst_n falls the given time before a rising clk edge and stays low 40 ns
   task automatic core_reset(input real before_edge, input bit with_apb_reset);
+    if (!(before_edge > 0.0 && before_edge < period_ns)) begin
+      fail($sformatf("core_reset: offset %0.3f ns does not lie inside the clk period of %0.3f ns", before_edge, period_ns));
+      $display("BENCH FAIL [%s] reset offset", test_name);
+      $finish;
+    end
     @(posedge clk);
     #(period_ns - before_edge);
     rst_n = 1'b0;
@@ -2411,7 +2416,7 @@ module cte_tb;
   endtask
 
   task automatic test_resets();
-    real         offsets[5] = '{0.05, 0.2, 0.45, 0.7, 0.85};
+    real         offsets[5] = '{0.055, 0.22, 0.495, 0.77, 0.935};
     logic [31:0] value;
     bit          error;
     bit          aborted;
@@ -2438,7 +2443,7 @@ module cte_tb;
       while (decap_in_beats == 0 || !u_decap_source.sending)
         @(posedge clk);
       wait_cycles(40 + 13 * i);
-      core_reset(offsets[i], 0);
+      core_reset(offsets[i] * period_ns, 0);
       access_after_core_reset(i == 2 ? 2 : 0);
       wait_cycles(200);
     end

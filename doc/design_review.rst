@@ -758,9 +758,8 @@ sections of the specification, *Kowmung-CTE integration notes*, the records
 gate and hold cells*, *Power grid of release 1.4: IR drop at 26 mW* and
 *Release 1.4: the 1.25 GHz grade of release 1.3*, the changes since commit
 71c6007 to the scripts of the tree, scan, global route, hold ECO and grid,
-and the constraints. It also read the flow's reports in the build folder
-/var/cache/cte-15, whose files carry the changes of commit cf15875 and
-which no run record names, and the clock reports of the clock tree record's
+and the constraints. It also read the flow's reports of R032's build, whose files carry the
+changes of commit cf15875 and which no run record named at the time, and the clock reports of the clock tree record's
 layout and of R024. Nothing was built, run or simulated for this review, so
 every figure below comes from those records and reports or is an estimate
 worked from them, and every test named is still to run unless the entry
@@ -772,7 +771,7 @@ Ref  Case                                           Severity Fix in the plan    
 ==== ============================================== ======== ======================================== ======================================
 L1   A macro clock buffer whose feed driver lies    serious  Each macro clock pin gets its BUFx12f    own check ``clock_slew`` in ``make
      over 30 um away goes halfway to it, however             beside the pin before the tree is built, signoff`` (passes at 55.9 ps on that
-     far that is. In the build /var/cache/cte-15,            as a cluster of one pin that the builder build); to be covered by ``cts.txt``
+     far that is. In R032's build,                           as a cluster of one pin that the builder build); to be covered by ``cts.txt``
      bank0's feed driver                                     balances with the gate clusters. No wire with no slew violator and by the
      ``clkbuf_leaf_25__020198_`` stands at (212.3,           longer than the channel then reaches a   macros' arrivals in the clock report
      125.3) um, 128 um from the channel beside               macro pin, and no load is added to a
@@ -800,7 +799,7 @@ L1   A macro clock buffer whose feed driver lies    serious  Each macro clock pi
 L2   ``make route`` now admits any tree with at     minor    The route stage admits only nets that    own check ``clock_slew`` in ``make
      most 11 nets over 45 ps                                 the flow settings name, each under a     signoff``; to be covered by the route
      (``TREE_INPUTS_OVER_LIMIT``), however far over          ceiling on placement wires, and the tree gate, seen to fail on a tree with a
-     they are. In /var/cache/cte-15 the 11 nets are          stage keeps the build with the fewest    net that the list does not name
+     they are. In R032's build the 11 nets are               stage keeps the build with the fewest    net that the list does not name
      not all builder legs across the banks. The              nets over. Specification 2.4 states the
      worst (57.8 ps) is the net that L1 loads, two           admission and its reason.
      more are leaf nets of the reassembly clock and
@@ -819,7 +818,7 @@ L2   ``make route`` now admits any tree with at     minor    The route stage adm
 L3   The clock skew of the plan (45.0 ps in         minor    A leaf is a net with a register or macro to be covered by the flow's clock
      sign-off) is the spread of the registers, and           clock pin. The clock report and          report (group ``macros``) and
      the macro clock pins are left out. In                   specification 2.4 give each macro's      sign-off's timing at the macro pins on
-     /var/cache/cte-15 the macros are clocked at             arrival against the registers of its     the final layout
+     R032's build the macros are clocked at                  arrival against the registers of its     the final layout
      372.5 to 449.0 ps at SS and 241.2 to 299.0 ps           gate, at SS and FF.
      at FF, against 405.2 to 444.4 and 258.6 to
      286.4 ps for the registers. ``clock_leaves``
@@ -837,13 +836,13 @@ L4   Slew and skew at the other corners and modes.  holds    none               
      so the own check reads the same worst pin in
      ``func``, ``shift`` and ``mbist``: 56.1, 51.1
      and 52.2 ps at SS, FF and TT in
-     /var/cache/cte-15. The register spread is 39.2
+     R032's build. The register spread is 39.2
      ps at SS and 27.8 ps at FF there, and sign-off
      read 45.0 and 28.9 ps on the layout of the
      clock tree record.
 L5   A register group gate far from its driver      minor    A kept gate's clock pin is clustered     to be covered by ``gate_clocks.txt``
      moves to a nearer leaf only within 10 ps of             alone under a driver beside it in the    and ``cts.txt`` of each build
-     its arrival. In /var/cache/cte-15 no gate lies          next build, and ``cts.txt`` counts the
+     its arrival. In R032's build no gate lies               next build, and ``cts.txt`` counts the
      beyond the 50 um reach, so none was moved or            kept gates.
      kept. A gate that is kept stays on its far
      driver, whose long branch gave 65 ps at TT in
@@ -856,7 +855,7 @@ L6   The repair sessions of the tree and            minor    ``free_test_control
      reference and drop its ``pclk`` one, so the             its ``pclk`` reference with the same     stage's ``shift`` hold on the final
      ``func`` crossing bound of 800 ps from ``clk``          multicycle, so that both repairs see the layout
      to ``pclk`` applies to ``scan_en`` into every           ``pclk`` SE pins as ``shift`` does.
-     ``pclk`` SE pin. In /var/cache/cte-15 the
+     ``pclk`` SE pin. In R032's build the
      worst path of the tree stage's group ``path
      delay`` is ``scan_en`` to
      ``u_apb.hold_wdata_p[21]/SE`` at +23.5 ps
@@ -868,7 +867,7 @@ L6   The repair sessions of the tree and            minor    ``free_test_control
      ``clk`` mean, and S025's -12.4 ps at SS was
      left to the hold ECO.
 L7   The hold ECO now times ``scan_en`` in          minor    The stage times both modes at both       the flow's routed timing
-     ``shift``. In /var/cache/cte-15 it read -4.8            corners again after its buffers, writes  (``timing_shift.txt``); to be covered
+     ``shift``. In R032's build it read -4.8                 corners again after its buffers, writes  (``timing_shift.txt``); to be covered
      ps at SS, buffered 113 endpoints and left               the slacks to ``hold_eco.txt`` and fails by sign-off's hold in ``shift`` at SS
      ``shift`` at +15.8 ps at SS and +15.0 ps at FF          below 10 ps at FF or 0 at SS.            and FF on the final layout
      by the flow's extraction. The stage puts one
@@ -878,7 +877,7 @@ L7   The hold ECO now times ``scan_en`` in          minor    The stage times bot
      the stage unseen. No sign-off run has read
      ``shift`` since the change.
 L8   The hold ECO reads the setup slack of a short  minor    The floor is the worse of the ``func``   ``func`` setup after the ECO (+35.2 ps
-     endpoint in the session of the mode that found          and ``shift`` setup slacks of each       in /var/cache/cte-15); to be covered
+     endpoint in the session of the mode that found          and ``shift`` setup slacks of each       in R032's build); to be covered
      it. An endpoint found in ``shift`` is judged            endpoint at SS.                          by sign-off's setup
      against the 10 ns tester clocks, so a crossing
      endpoint that ``func`` bounds by 800 ps, or a
@@ -888,7 +887,7 @@ L8   The hold ECO reads the setup slack of a short  minor    The floor is the wo
 L9   In ``shift`` the crossings between ``clk`` and minor    The integration notes state the relation text; sign-off's hold in ``shift``
      ``pclk`` are timed as one tester clock. The             between the two pins that ``shift``
      ``pclk`` delay buffers (29 RVT BUFx4f in                timing assumes and the hold left, and
-     /var/cache/cte-15) balance the two clocks at            that a pattern that pulses both clocks
+     R032's build) balance the two clocks at                 that a pattern that pulses both clocks
      SS only, so the ``pclk`` registers' mean lies           in one capture needs them within it, or
      19.4 ps after ``clk``'s at SS and 26.8 ps               else captures one domain per pulse.
      before it at FF, and ``shift`` keeps +15.8 and
@@ -904,7 +903,7 @@ L10  The integration notes have no section for      serious  A release 1.4 secti
      245.4 ps at FF and port registers within 9.6            latency at SS and FF, the port-register  the text
      ps of the mean, and asks the chip to deliver            windows, the worst input hold at FF with
      the clock that latency early. In                        the rule that inputs hold from the mean
-     /var/cache/cte-15 the registers' mean is 428.0          arrival with a minimum delay of 0, the
+     R032's build the registers' mean is 428.0               arrival with a minimum delay of 0, the
      and 277.4 ps, and the port registers lie -17.6          reset bound with its figure, and the
      to +9.5 ps from it at SS. A chip that follows           models with their comparison against the
      the notes clocks the block about 47 ps late at          layout.
@@ -923,7 +922,7 @@ L10  The integration notes have no section for      serious  A release 1.4 secti
      ns of ``rst_n`` as 44 periods (50 at 0.800
      ns).
 L11  Stitching by gate changes the content and      serious  The release 1.4 section gives each chain own check ``scan_shift`` on the final
-     order of every chain. In /var/cache/cte-15              with its length and inversion and says   netlist; to be covered by the hand-off
+     order of every chain. In R032's build                   with its length and inversion and says   netlist; to be covered by the hand-off
      chains 0 to 13 hold 1,246 flops and chain 14            that patterns must be generated from the manifest
      holds 1,247, where release 1.3 has chain 6 at           release 1.4 netlist. ``make handoff``
      1,247 and chains 0 and 7 at 1,245. Every flop           copies the chain list of the placement
@@ -934,7 +933,7 @@ L11  Stitching by gate changes the content and      serious  The release 1.4 sec
      integration notes*, section 9) holds no chain
      list, so a test program of an earlier release
      misreads every chain of release 1.4.
-L12  Chain balance and lockup. In /var/cache/cte-15 holds    none                                     own check ``scan_shift`` on the final
+L12  Chain balance and lockup. In R032's build      holds    none                                     own check ``scan_shift`` on the final
      chains 0 to 14 hold 1,246 or 1,247 ``clk``                                                       netlist; sign-off's hold in ``shift``
      flops and chain 15 the 90 ``pclk`` flops, so a
      pattern takes 1,247 shift cycles as in release
@@ -946,7 +945,7 @@ L12  Chain balance and lockup. In /var/cache/cte-15 holds    none               
 L13  Input-port hold inside the block without the   holds    none                                     to be covered by sign-off's hold at FF
      second port repair. The hold ECO reads the                                                       in every mode and the goal of 10 ps on
      ports on the extracted mean, and the worst                                                       the final layout
-     input endpoint in /var/cache/cte-15 keeps
+     input endpoint in R032's build keeps
      +15.1 ps at FF, 5.1 ps over the goal. Release
      1.0's flow left 12 ps where sign-off read 3.0
      ps on an APB input, and the flow's extraction
@@ -956,7 +955,7 @@ L13  Input-port hold inside the block without the   holds    none               
 L14  Routing tracks and via rules. The new straps   minor    The record of the final layout lists the sign-off's ``routing`` and ``drc``
      take 2.0% of the M5 tracks, 1.9% of M3 and              markers of each via rule and looks at a  (SG2, SG3 on R029); to be covered on
      1.1% of M4 on R024's clock-tree database. R029          sample at a stack, and specification 7   the final layout
-     and /var/cache/cte-15 route with no overflow            states that their count grows with the
+     and R032's build route with no overflow                 states that their count grows with the
      and no router violation, and the north-edge M5          stacks.
      pins that line up with a strap are reached
      through the 4.32 um margin outside the core,
@@ -974,7 +973,7 @@ L15  Current density. The kit has no current        minor    The hand-off gives 
      5.4 um apart, and the largest clock cells               checked.
      stand where the worst drop lies (a 33 uA root
      buffer in R024, 119 BUFx12f cluster drivers in
-     /var/cache/cte-15). The chip gets no figure to
+     R032's build). The chip gets no figure to
      judge against its own rules.
 L16  IR drop at 1.25 times full load. SG2 read      holds    none                                     to be covered by sign-off's ``power``
      1.37% and 1.55% at 25.08 mW on R029, which is                                                    and ``ir``, the goals of ``cte-fast``
@@ -1043,7 +1042,7 @@ L21  Specification 2.4 still calls the tree a plan  minor    Specification 2.4 d
      is built. S025 on R031, which decided the
      three layout fixes of commit cf15875, has no
      record or run-table row, and
-     /var/cache/cte-15, whose figures that commit
+     R032's build, whose figures that commit
      gives, is named nowhere. Each record of the
      release rests on another's base (the tree on
      the chains and grid of 71c6007, the chains on

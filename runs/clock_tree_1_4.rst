@@ -18,8 +18,8 @@ from the nine upsized tree drivers (section 2).
 
 Every run below used commit 71c6007's sources at the clk period of
 0.800 ns, with the flow scripts of this record as they stood at the time of
-the run, and the build folder ``/var/cache/wt-cts-build/flow`` with
-``make THREADS=4``. The folder was reused, so only the last run's files
+the run, and one build folder with ``make THREADS=4``. The folder was
+reused, so only the last run's files
 remain in it. The routed layout of section 4 was made with the scripts of
 commit 0c5a52c less two comment edits and the removal of an unused
 variable. ``make cts`` at commit 0c5a52c then gave the same ``cts.txt``,
@@ -75,7 +75,7 @@ below a cluster.
 The step that moves a register group gate to a nearer leaf took the leaf
 with the closest arrival, however far it was. In R024 it hung
 ``clockgate$_312`` on ``clknet_leaf_195__020195_``, 100.9 ps later than the
-gate's own leaf (``/var/cache/cte-13/flow/cts/gate_clocks.txt``). The gate
+gate's own leaf (R024's ``flow/cts/gate_clocks.txt``). The gate
 clocks the 64 bank compare registers ``u_reasm.u_buffer.u_bank*.mismatch_q``.
 In S023's timing of ``func`` at SS these 64 sinks are the only ones above
 0.460 ns (0.509 to 0.512 ns), and without them the ``clk`` sinks span
@@ -148,9 +148,8 @@ report gives, by kind of pin at SS: buffer inputs 52.2 ps, gate inputs
 The check's edge at every tree input (buffer and gate inputs) is compared
 with the tree stage's placement wires in the next table, as the plan asks
 for setting the bound. R024 is compared the same way, its tree stage
-(``/var/cache/cte-13/flow/cts``) against its own clock-slew check in
-``/var/cache/cte-rel16/build/checks``, which reads 52.5 ps worst as S023
-reported.
+against its own clock-slew check in S023's clean-clone build, which reads
+52.5 ps worst as S023 reported.
 
 =========================== ================ ================
 Tree inputs at SS           New layout       R024
@@ -170,8 +169,7 @@ placement wires in the new layout read at most 52.2 ps in the check, and
 5 Sign-off timing
 =================
 
-``signoff run signoff/cte_fast.toml --only timing --out
-/var/cache/cts-so-2`` read the final layout of section 4 (about 55 minutes
+``signoff run signoff/cte_fast.toml --only timing`` read the final layout of section 4 (about 55 minutes
 on a loaded machine). It passed ``clocks`` (24 of 24), ``slack``,
 ``electrical``, ``constrained``, ``exceptions``, ``corners`` and
 ``parasitics``, and failed ``sdc`` on four items that this work does not
@@ -238,7 +236,7 @@ release changes both repairs.
 The own power check (``make check-power`` with ``CHECK_NETLIST`` and
 ``CHECK_DEF`` on the final layout, 593 s) gives the next table. Its
 workloads are per cycle, so the new layout's figures are at 1.25 GHz and
-R024's (``/var/cache/cte-rel16/build/checks``) at 1.1 GHz, a ratio of
+R024's (S023's clean-clone build) at 1.1 GHz, a ratio of
 1.136 in clock power for the same tree.
 
 =============================== ============= =============

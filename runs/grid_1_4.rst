@@ -140,8 +140,7 @@ hold ECO buffers                  278          293
 4 Sign-off
 ==========
 
-SG2 was ``signoff run signoff/cte_fast.toml --only power,ir,drc --out
-/var/cache/grid-so-2`` on R029 (10:42 to 11:11 UTC, on a machine shared with
+SG2 was ``signoff run signoff/cte_fast.toml --only power,ir,drc`` on R029 (10:42 to 11:11 UTC, on a machine shared with
 other runs). It ended in ``SIGNOFF PARTIAL`` with the three checks passed:
 
 .. code-block:: text
@@ -155,7 +154,7 @@ other runs). It ended in ``SIGNOFF PARTIAL`` with the three checks passed:
    figures: power_mw=25.078
 
 SG1 had passed sign-off's ``grid`` check on R029 (7 of 7 items). SG3,
-``--only routing,lvs --out /var/cache/grid-so-3`` on R029 (11:15 to 11:25
+``--only routing,lvs`` on R029 (11:15 to 11:25
 UTC), passed ``routing`` (6 of 6 items, no open or short) and ``lvs`` (7 of
 7 items; the kit has no LVS deck, so sign-off traced the GDS's metal and
 vias to the cells' pins). The figures of SG2 are compared with S023's in
@@ -217,7 +216,7 @@ The items below were not run or stay open.
 * Only ``grid`` (in SG1), ``power``, ``ir``, ``drc`` (SG2), ``routing``
   and ``lvs`` (SG3) of sign-off ran on R029. Its timing and antenna items
   and the own checks were not run; the flow reported no antenna violation.
-* SG1 (``--only power,ir,grid,routing,drc``, ``/var/cache/grid-so-1``) was
+* SG1 (``--only power,ir,grid,routing,drc``) was
   stopped when the shell that started it ended, after ``grid`` had passed
   and 56 of its 126 DRC windows had finished. It gave no verdict and is not counted.
 * The change was not put to a design review.

@@ -21,20 +21,20 @@ Every run used the 0.800 ns synthesis of commit 71c6007 (50,879 cells) and
 its floorplan, and ``make THREADS=4`` with the target named. The next table
 gives the runs. The commit is the one whose flow files the run read.
 
-==== ================================= ======= =================== =========================
-Run  Build folder                      Commit  Command             Content
-==== ================================= ======= =================== =========================
-base ``/var/cache/wt-scan-base-build`` 71c6007 ``groute``          chains in 20 um bands and
-                                                                   repair as in R024
-A    ``/var/cache/wt-scan-build``      097d202 ``place``, ``cts``, chains by clock gate,
-                                               ``groute``          repair as in R024
-B    ``/var/cache/wt-scan-build``      a87306c ``groute``          A, with repair on global
-                                                                   routes to the margin
-C    ``/var/cache/wt-scan-build``      a87306c ``routed-timing``   B, detailed route, hold
-                                                                   ECO at FF, routed timing
-D    ``/var/cache/wt-scan-build``      2f3f99a ``routed-timing``   C, with the hold ECO at
-                                                                   FF and SS
-==== ================================= ======= =================== =========================
+==== ======= =================== =========================
+Run  Commit  Command             Content
+==== ======= =================== =========================
+base 71c6007 ``groute``          chains in 20 um bands and
+                                 repair as in R024
+A    097d202 ``place``, ``cts``, chains by clock gate,
+             ``groute``          repair as in R024
+B    a87306c ``groute``          A, with repair on global
+                                 routes to the margin
+C    a87306c ``routed-timing``   B, detailed route, hold
+                                 ECO at FF, routed timing
+D    2f3f99a ``routed-timing``   C, with the hold ECO at
+                                 FF and SS
+==== ======= =================== =========================
 
 Runs A to D share one placement and one clock tree, so they differ only in
 the stages named. The base run copied A's synthesis and floorplan and ran
@@ -352,7 +352,7 @@ These were not done or not checked:
 - The remaining input-port cells take 0.52 mW of the hold cells' 0.59 mW
   at full load, nearly all on ``decap_in_tdata`` and ``encap_in_tdata``.
 - No sign-off run was completed. ``signoff run signoff/cte_fast.toml
-  --early build/flow/place/cte.def --out /var/cache/wt-scan-so-1`` on run
+  --early build/flow/place/cte.def`` on run
   A's placement passed its placement item (taps) and was stopped by a
   20-minute time limit in its timing items, on a machine loaded about
   three times over. Hold at FF and SS is the flow's own extraction, which

@@ -13,8 +13,8 @@ the sign-off, and gives figures for the next layout to plan with.
 1 Inputs and method
 ===================
 
-The build read is ``/var/cache/cte-rel13/build``, the build of S020's clean
-clone of commit 3000f34 with its own-check outputs. Its final DEF has the
+The build read is that of S020, the clean clone of commit 3000f34 with its
+own-check outputs (R024). Its final DEF has the
 same SHA-256 as the project's ``build/flow/final/cte.def`` (39521b3b...),
 and so do the final netlist, the CTS netlist, the hold ECO list and the
 full-load instance report. The files read are:
@@ -394,12 +394,12 @@ In each case it left no report behind.
 
   .. code-block:: text
 
-     python3 scripts/hold_cell_report.py --netlist /var/cache/cte-rel13/build/flow/final/cte.v \
+     python3 scripts/hold_cell_report.py --netlist build/flow/final/cte.v \
        --platform /opt/orfs/flow/platforms/asap7 \
-       --power full=/var/cache/cte-helper-hold/bad/instances_full_cut.rpt \
-       --hold-eco-cells /var/cache/cte-rel13/build/flow/hold/hold_eco_cells.txt \
-       --report /var/cache/cte-helper-hold/bad/report_truncated.txt
-     hold_cells: cannot report (/var/cache/cte-helper-hold/bad/instances_full_cut.rpt:112966: last line has no line end; the report is truncated)
+       --power full=bad/instances_full_cut.rpt \
+       --hold-eco-cells build/flow/hold/hold_eco_cells.txt \
+       --report bad/report_truncated.txt
+     hold_cells: cannot report (bad/instances_full_cut.rpt:112966: last line has no line end; the report is truncated)
 
   The same file as ``instances_full.rpt`` under ``make hold-cell-report``
   made make stop with ``Error 1``.

@@ -16,8 +16,7 @@ grade, in the order in which they were made.
 
 R027 is synthesis and placement of commit 71c6007, whose constraints set
 ``clk`` to 800 ps in ``func`` and ``mbist`` and bound crossings and resets
-by 800 ps in every mode (``make THREADS=8 place timing`` in build
-``/var/cache/cte-14``). The RTL is release 1.3's, unchanged.
+by 800 ps in every mode (``make THREADS=8 place timing``). The RTL is release 1.3's, unchanged.
 
 Synthesis took 10 s and gave 50,879 cells with 18,783 registers and
 24,027.5 um2, against 50,859 cells and 23,985.8 um2 at 0.909 ns for R024.
@@ -83,7 +82,7 @@ gates with clock estimates, and any stage after placement.
 ==============================
 
 ``signoff run signoff/cte_fast.toml --only lock,design,bench,mutants,coverage``
-on commit 71c6007 (output ``/var/cache/cte-14/so_func``) passed lock and
+on commit 71c6007 passed lock and
 design and failed the bench on one run of the twelve. The run ``resets``
 stopped with the message below, and coverage and mutants, which need every
 run to pass, could not run.
@@ -110,8 +109,7 @@ The run stays in the bench list at 0.800 ns as a listed miss, and
 configuration ``cte-fast-resets`` runs the same RTL and bench with that run
 alone at 0.86 ns, the first period in steps of 10 ps at which every offset
 lies inside the period. Its run on commit 7f5a238 (``--only
-design,bench,mutants,coverage``, output ``/var/cache/cte-14/so_standin``)
-gave the next results.
+design,bench,mutants,coverage``) gave the next results.
 
 =========== ======================= =====================================
 Check       Result                  Figure
@@ -136,8 +134,7 @@ gate with the hold repair changed (run record *Release 1.4: scan chains by
 clock gate and hold cells*, R033), the clock tree of specification 2.4 (run
 record *Clock tree of the 1.25 GHz layout*, R034) and the grid (run record
 *Power grid of release 1.4: IR drop at 26 mW*, R028 and R029). The layouts below put
-them together in the main flow, ``make THREADS=8`` in build
-``/var/cache/cte-14``. The whole flow from synthesis to GDS took about five
+them together in the main flow, ``make THREADS=8``. The whole flow from synthesis to GDS took about five
 minutes on this machine.
 
 ====================== ========= ============ ============ ================
@@ -201,7 +198,7 @@ The causes and fixes, in commit cf15875:
 =======================
 
 S026 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` on R032 at
-commit cf15875 in build ``/var/cache/cte-14`` (12:25 to 13:23 UTC), with no
+commit cf15875 (12:25 to 13:23 UTC), with no
 other run on the machine. It rebuilt the layout from synthesis and ended in
 ``SIGNOFF OPEN`` for ``cte-fast``: 25 checks passed, goals 13 of 13, faults
 21 of 21, and bench, coverage, mutants and gate simulation open only for the

@@ -306,19 +306,6 @@ macro-views: $(MACRO_VIEWS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/cte_fast.toml
 
-# The locked bench's resets run cannot complete at 0.800 ns, so bench,
-# mutants and coverage are also judged with that run alone at 0.86 ns.
-STANDIN_DESIGN := build/standin/design.json
-
-.PHONY: stand-in-design stand-in-signoff
-stand-in-design:
-	mkdir -p $(dir $(STANDIN_DESIGN))
-	python3 scripts/resets_stand_in.py --design design.json --out $(STANDIN_DESIGN)
-
-STANDIN_CHECKS ?= design,bench,mutants,coverage
-stand-in-signoff: stand-in-design macro-views
-	signoff run signoff/cte_fast_resets.toml --only $(STANDIN_CHECKS)
-
 # The 1.25 GHz grade of release 1.4. Releases 1.0 to 1.3 are signed off
 # from their commits (make release-signoff).
 signoff: signoff-layout check-floorplan equiv-final macro-views
@@ -326,7 +313,6 @@ signoff: signoff-layout check-floorplan equiv-final macro-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/cte.v CHECK_DEF=$(BUILD)/final/cte.def || status=1; \
-	$(MAKE) stand-in-signoff STANDIN_CHECKS=design,bench,mutants,coverage,gatesim || status=1; \
 	exit $$status
 
 clean:

@@ -168,6 +168,14 @@ fails = "bench"
 patch = "tests/cases/faults/launch_in_access_phase.patch"
 fails = "bench"
 
+# Reset synchronizer of one flop, so the pclk side leaves presetn an edge
+# early. Only run resets catches it: its presetn trial sets an access up on
+# the first pclk edge after presetn rises, which is then answered after one
+# edge, before the pclk side may leave reset.
+[[fault]]
+patch = "tests/cases/faults/reset_sync_one_stage.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Faults of the clear-on-read counters (release 1.3)
 # -----------------------------------------------------------------------------

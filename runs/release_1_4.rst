@@ -315,3 +315,165 @@ clock skew 121.4 and 121.5 ps, cells added 0 and nets rerouted 28 for
    release 1.3 at 4ce15fc: make signoff exit 0, 5413 s
    SIGNOFF PASS cte: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS cte-metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+8 The resets run at the grade's period (S028)
+=============================================
+
+The top bench ``tb/cte_tb.sv`` is no longer locked, so that its ``resets``
+run can follow the bench's period. Commit 7eeb1a4 makes two changes to it
+and no other. The five offsets at which ``rst_n`` falls before a ``clk``
+edge become fractions of ``period_ns`` (0.055, 0.22, 0.495, 0.77 and
+0.935). At 0.909 ns they are 0.049995, 0.19998, 0.449955, 0.69993 and
+0.849915 ns, within 0.1 ps of release 1.3's 0.05, 0.2, 0.45, 0.7 and 0.85
+ns, and every wait that they give rounds to the same picosecond at the
+bench's 1 ps precision. At 0.800 ns they are 0.044 to 0.748 ns, inside the
+period. ``core_reset`` keeps its argument in ns, since the locked DSCP
+bench calls it with 0.3 ns, and now stops the run at once, naming the
+offset and the period, when the offset does not lie strictly inside the
+period. The whole difference against release 1.3's bench (the bench of
+commit 4ce15fc with that commit's bench patch applied, which is also the
+bench of commit 321ab8d) is the next listing.
+
+.. code-block:: diff
+
+   --- release 1.3 (4ce15fc, tb/cte_tb.sv with eco/tb.patch)
+   +++ release 1.4 (tb/cte_tb.sv)
+   @@ -2331,6 +2331,11 @@
+
+      // rst_n falls the given time before a rising clk edge and stays low 40 ns
+      task automatic core_reset(input real before_edge, input bit with_apb_reset);
+   +    if (!(before_edge > 0.0 && before_edge < period_ns)) begin
+   +      fail($sformatf("core_reset: offset %0.3f ns does not lie inside the clk period of %0.3f ns", before_edge, period_ns));
+   +      $display("BENCH FAIL [%s] reset offset", test_name);
+   +      $finish;
+   +    end
+        @(posedge clk);
+        #(period_ns - before_edge);
+        rst_n = 1'b0;
+   @@ -2411,7 +2416,7 @@
+      endtask
+
+      task automatic test_resets();
+   -    real         offsets[5] = '{0.05, 0.2, 0.45, 0.7, 0.85};
+   +    real         offsets[5] = '{0.055, 0.22, 0.495, 0.77, 0.935};
+        logic [31:0] value;
+        bit          error;
+        bit          aborted;
+   @@ -2438,7 +2443,7 @@
+          while (decap_in_beats == 0 || !u_decap_source.sending)
+            @(posedge clk);
+          wait_cycles(40 + 13 * i);
+   -      core_reset(offsets[i], 0);
+   +      core_reset(offsets[i] * period_ns, 0);
+          access_after_core_reset(i == 2 ? 2 : 0);
+          wait_cycles(200);
+        end
+
+The run was made in the unit simulator (``scripts/run_tests.py --only
+'^bench_test-resets$'``) and in the verification simulator (a build of the
+RTL, the cell and macro models and the bench with ``--binary --timing``,
+run with ``+verilator+seed+1``), on the RTL of commit 7eeb1a4. Its figures
+are given in the next table.
+
+=========================== ============== ============== ============== ==============
+Run resets                  0.800 ns, unit 0.909 ns, unit 0.800 ns,      0.909 ns,
+                                                          verification   verification
+=========================== ============== ============== ============== ==============
+result                      BENCH PASS     BENCH PASS     BENCH PASS     BENCH PASS
+``clk`` cycles (figure)     31,479         28,315         31,461         28,304
+simulated time              25 us          26 us          25 us          26 us
+=========================== ============== ============== ============== ==============
+
+At 0.909 ns release 1.3's bench and the new one give the same log in each
+simulator, apart from the line number of ``$finish`` that the verification
+simulator prints, so release 1.3's runs are unchanged. The two simulators
+end the run 18 and 11 cycles apart; the cause was not looked into.
+
+Seen failing: a scratch copy of the bench whose fifth offset is a fixed
+0.85 ns (not committed) stopped at 0.800 ns in both simulators with the new
+message:
+
+.. code-block:: text
+
+   BENCH FAIL [resets] 8127.450 ns cycle 10159: core_reset: offset 0.850 ns does not lie inside the clk period of 0.800 ns
+   BENCH FAIL [resets] reset offset
+
+A fault that the run catches through its resets: ``cte-fast`` gains the
+fault ``reset_sync_one_stage`` (``tests/cases/faults/``), a reset
+synchronizer that releases through one flop instead of two. The ``pclk``
+side then leaves ``presetn`` one edge early. Of the twelve top bench runs
+at 0.800 ns in the unit simulator, only ``resets`` failed on it, in its
+``presetn`` trial, which sets an access up on the first ``pclk`` edge after
+``presetn`` rises and requires the answer to take two edges or more:
+
+.. code-block:: text
+
+   BENCH FAIL [resets] 17717.437 ns cycle 22146: access set up on the first pclk edge after presetn rises answered after 1 edge, before the pclk side leaves reset
+
+Sign-off's ``faults`` check saw the same in the verification simulator
+(``FAIL bench 15 of 16 items passed``, ``fail run/test=resets`` at
+17677.437 ns, cycle 22096). None of the 21 earlier faults fails the run
+through its resets: ``checksum_no_tos`` and ``dscp_map_reversed`` fail it
+only through its encap traffic.
+
+S028 was ``signoff run signoff/cte_fast.toml --only
+lock,design,bench,mutants,coverage,faults`` on the sources of commit
+2ba5cd7 in the working build (7.4 minutes). It ended in ``SIGNOFF PARTIAL``
+with the six checks passed: lock, design 14 of 14, bench 16 of 16 with the
+``resets`` run at 0.800 ns, coverage 3 of 3 (lines 99.6%, branches 99.1%),
+mutants 2 of 2 (30 of 30 caught and one more proved equivalent; 96.7% by
+the design's own bench alone, which binds at the release bars; control 20
+of 20) and faults 22 of 22.
+
+9 Sign-off S029 on a clean clone
+================================
+
+S029 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of commit 2ba5cd7 with no ``build/`` folder, called with an emptied
+environment (only ``PATH``, a new empty ``HOME`` and ``LANG``) and the
+locked files beside the clone, from 15:38 to 16:14 UTC with no other
+sign-off on the machine (the CI run of the same commit shared the first 12
+minutes). It rebuilt the layout from synthesis and ended in ``SIGNOFF
+PASS`` for ``cte-fast``: 29 checks passed, with bench 16 of 16 (the
+``resets`` run at 0.800 ns among them), coverage 3 of 3, mutants 2 of 2,
+gate simulation 24 of 24, goals 13 of 13 and faults 22 of 22; frozen,
+antenna, rebuilt, levels and record were not applicable, the last because
+``--record`` writes the figures rather than compare them. Make's exit was
+0, and every own check passed.
+
+The record item wrote 31 figures into ``runs/signoff.csv``, and the file
+came out equal to the committed one, whose ``cte-fast`` rows S026 wrote:
+S029's figures are S026's to the last digit. The layout is R032 again. The
+final DEF (SHA-256 ``aca0e59d...``) and netlist (``c5bb5509...``) are those
+of R032 and its hand-off byte for byte. The GDS was not: its records are
+those of R032's, and only the time stamps of the library and its 282
+cells differ (written at 15:40 against 12:27 UTC), so its checksum
+(``6f44998e...``) is not the hand-off's (``cb0c4b40...``). The GDS merge
+now writes no time stamps (``scripts/gds_merge.py``, commit after 2ba5cd7):
+two merges of R032's DEF gave the same file (``fcd2e640...``), whose
+records without time stamps equal R032's. The hand-off is therefore made
+again from the release run's layout (section 10).
+
+=============================== ================ ========================
+Figure (S029)                   Limit or goal    Value
+=============================== ================ ========================
+setup at SS: func, mbist; shift no miss          +40.5 ps; +120.6 ps
+hold at FF, every mode          >= +10 ps        +13.4 ps
+hold at SS: func, shift         >= 0             +34.2 ps, +16.3 ps
+full-load power                 <= 26.0 mW       25.10 mW (clock 9.52,
+                                                 SRAM estimate 3.02)
+IR drop at full load            <= 2.0%          1.30%
+clk skew, port skew at SS       <= 70 ps         39.8 ps, 23.5 ps
+coverage: lines, branches       >= 90%           99.6%, 99.1%
+mutants caught, control         >= 85%, >= 70%   30 of 30 (one more
+                                                 equivalent), 20 of 20;
+                                                 96.7% by the own bench
+                                                 alone
+own checks                      each passes      gating 98.30%, SLVT
+                                                 9.74%, idle 6.7%,
+                                                 partial 23.1%, even
+                                                 31.2%, clock slew 56.1
+                                                 ps, scan 16 of 16,
+                                                 spares reach 30.7 um
+placed cells, synthesis cells   reported         61,138, 50,846
+=============================== ================ ========================

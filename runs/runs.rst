@@ -132,4 +132,10 @@ S027 4ce15fc R024,  SIGNOFF PASS  none for cte and cte-metal; release 1.3   rele
                                   export (second call; the first was
                                   stopped by the kernel for memory), own
                                   checks all pass
+S028 2ba5cd7 none   SIGNOFF       cte-fast --only lock, design, bench,      release_1_4
+                    PARTIAL       mutants, coverage, faults: all six pass;
+                                  resets run at 0.800 ns, faults 22 of 22
+S029 2ba5cd7 R032   SIGNOFF PASS  none; cte-fast, clean clone, record item  release_1_4
+                                  wrote S026's figures again, DEF and
+                                  netlist equal R032's, own checks all pass
 ==== ======= ====== ============= ========================================= ===============

@@ -87,6 +87,9 @@ kept = sorted({cell.name for cell in result.each_cell() if abstract.fullmatch(ce
 for name in kept:
     print(f"cell {name} has no layout in the kit and keeps only its outline")
 
-result.write(args.out)
+# No time stamps, so that the same layout gives the same bytes in every run
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
 sys.exit(1 if errors else 0)

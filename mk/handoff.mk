@@ -26,7 +26,7 @@ HANDOFF_CHAINS  ?= $(BUILD)/place/scan_chains.txt
 # The reports name the layout and sign-off run that they come from, as in
 # make handoff HANDOFF_RUN="R008, sign-off S006".
 HANDOFF_RUN     ?= layout not named
-SIGNOFF_OUT     ?= build/signoff/cte
+SIGNOFF_OUT     ?= build/signoff/cte-fast
 
 .PHONY: handoff handoff-failing-runs
 handoff: $(HANDOFF)/handoff.txt

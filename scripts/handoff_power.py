@@ -402,6 +402,8 @@ def check(arguments):
               f"partial load spread evenly: {100 * figures['even']:.1f}% of full load (limit "
               f"{100 * LIMITS['partial']:.0f}%)"]
     signoff = signoff_figures(arguments.signoff_dir, arguments.def_file) if arguments.signoff_dir else None
+    if arguments.signoff_dir and not signoff:
+        lines += ["", f"sign-off     none compared: no report.json in {arguments.signoff_dir}"]
     if signoff:
         layout = "the same layout" if signoff["same_layout"] else "another layout"
         lines += ["",

@@ -605,16 +605,18 @@ Release 1.4 is the 1.25 GHz grade of release 1.3: the same function,
 registers and ``ID``, laid out again with ``clk`` at 800 ps in the same
 outline, pins, pin order and bump pattern, so the chip takes either grade in
 the same slot. Its views are written by ``make handoff`` into
-``build/flow/handoff/`` from the layout R032 and sign-off S026 (*Release
-1.4: the 1.25 GHz grade of release 1.3*). Sections 1, 2 and 4 stand. What
-differs from sections 3, 5, 6 and 12 to 14 is listed below.
+``build/flow/handoff/`` from the layout R032, which release 1.4's commit
+a747ce1 builds and whose sign-off runs are S029 and S030 (*Release 1.4: the
+1.25 GHz grade of release 1.3*, sections 9 and 10; S029's figures equal
+those of the earlier run S026 on the same layout). Sections 1, 2 and 4
+stand. What differs from sections 3, 5, 6 and 12 to 14 is listed below.
 
 The clocks of release 1.4 are given in the next table. The latency is the
 mean arrival of the clock at the block's registers, from the block's clock
 pin, in the flow's report of R032 on extracted wires. The port registers
 of ``clk`` lie from 17.6 ps before to 9.5 ps after that mean at SS, and
 from 13.5 ps before to 6.7 ps after it at FF. Those of ``pclk`` lie within
-10.7 ps. Sign-off reads 23.5 ps of port skew (S026).
+10.7 ps. Sign-off reads 23.5 ps of port skew (S029).
 
 ========== ================= ================= ================== ==================
 Clock      Period            Relation          Mean latency, SS   Mean latency, FF
@@ -628,7 +630,7 @@ both       10,000 ps         mode ``shift``    as above           as above
   earlier than to its own registers of the stream interfaces, 47 ps more at
   SS and 32 ps more at FF than section 3 gives for release 1.0. The port budgets of
   section 3 stand, and the scan ports get 160 ps (20% of 800 ps).
-* The block meets hold at FF with 13.4 ps in every mode (S026) on its ports
+* The block meets hold at FF with 13.4 ps in every mode (S029) on its ports
   too, with a minimum input delay of 0 counted from the mean above. The
   flow no longer repairs the input ports with an extra margin, so a chip
   that clocks the block later than that latency takes the difference off
@@ -664,10 +666,10 @@ Chains     Clock    Length         Input               Output
 ========== ======== ============== =================== ====================
 
 The 384 spare cells of section 12 stand in the same 32 clusters, none used,
-and every cell lies within 30.7 um of a full cluster (S026's own check).
+and every cell lies within 30.7 um of a full cluster (S029's own check).
 
 The power and IR drop of the three workloads are given in the next table
-(``make THREADS=4 handoff`` on R032 after S026). SRAM power is an estimate,
+(``make THREADS=4 handoff`` on R032 after S030). SRAM power is an estimate,
 at 4.55 and 1.36 mW per macro at full enable at 1.25 GHz. The bench's loads
 are defined per cycle, so these figures are pessimistic by up to about 14%
 against an uplink at line rate.
@@ -681,7 +683,7 @@ full      22.019 mW 2.761 mW  24.780 mW 100%     1.25%    1.19%
 ========= ========= ========= ========= ======== ======== ========
 
 At full load sign-off reads 25.10 mW with 3.02 mW of SRAM estimate and an
-IR drop of 1.30% on ``VDD`` and 1.26% on ``VSS`` (S026). At 1.25 times
+IR drop of 1.30% on ``VDD`` and 1.26% on ``VSS`` (S029). At 1.25 times
 full-load power the own analysis reads 1.56% and 1.49%, so the block takes
 about half of the 3% and leaves the chip 1.44%. The partial load spread
 evenly over every cycle reads 31.2% of full load. The view checks of the

@@ -15,18 +15,21 @@ with ``clk`` at 0.800 ns in release 1.0's outline, pins, pin order and bump
 pattern, so that the chip can take either grade in the same slot. The
 layout is R032, built by ``make`` from commit cf15875 and later.
 
-Release 1.4 is not signed off. Its sign-off run S026 (``make THREADS=8
-signoff SIGNOFF_FLAGS=--record``, 12:25 to 13:23 UTC on 2026-12-27) ended in
-``SIGNOFF OPEN`` for ``cte-fast``: 25 checks passed, with goals 13 of 13 and
-faults 21 of 21, and every own check passed. Bench, coverage, mutants and
-gate simulation stay open for one reason, which the design cannot remove.
-The locked top bench's run ``resets`` drops ``rst_n`` 0.85 ns before a
-``clk`` edge, a negative delay at 0.800 ns, so that run cannot complete
-(``signoff/pending``). The configuration ``cte-fast-resets`` ran the same
-checks with that run alone at 0.86 ns, and they passed: bench 16 of 16,
-coverage 99.6% of lines and 99.1% of branches, mutants 29 of 30 with
-control 20 of 20, and gate simulation 24 of 24. The release bars cannot be
-reached while the run is open.
+Release 1.4 is signed off at commit a747ce1. Its record run S029 (``make
+THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+2ba5cd7, 15:38 to 16:14 UTC on 2026-12-27) rebuilt R032 and ended in
+``SIGNOFF PASS`` for ``cte-fast``: 29 checks passed, with bench 16 of 16,
+goals 13 of 13 and faults 22 of 22, and every own check passed. Its release
+run S030 (``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of a747ce1, 16:15 to 16:51 UTC) rebuilt the same layout and ended in
+``SIGNOFF PASS`` at the release bars, with record 33 of 33 and every own
+check passed.
+
+The top bench's run ``resets`` gives its ``rst_n`` offsets as fractions of
+the bench's period, so that it runs at 0.800 ns; at 0.909 ns it is release
+1.3's run unchanged. An earlier run, S026, had ended in ``SIGNOFF OPEN``
+because the bench dropped ``rst_n`` 0.85 ns before a ``clk`` edge, a
+negative delay at 0.800 ns.
 
 2 Note for software
 ===================
@@ -78,19 +81,23 @@ the scan chain list ``cte_scan_chains.txt``, from the layout R032.
 of the grade: the clock latencies, port windows and hold margin, the reset
 bound, the scan chains (chain 14 now inverts) and the power and IR drop of
 the three workloads. Scan patterns must be generated again. ``make THREADS=4
-handoff`` ran on R032 after S026 (14:15 to 14:25 UTC), and every view check
-passed: 6 stand-alone mode and corner constraint files, 24 model arcs
-against the layout and an abstract of 774 pins. At 1.25 times full-load
-power the own IR analysis reads VDD 1.56% and VSS 1.49% (limit 3%).
+handoff`` ran on the layout of the release run S030 in its clone (16:52 to
+17:16 UTC, and its power step again at commit 20cf48c), and every view
+check passed: 6 stand-alone mode and corner constraint files, 24 model arcs
+against the layout and an abstract of 774 pins. Its files equal those of
+R032's earlier hand-off but for the GDS, now written without time stamps,
+and the run named in the power reports.
+At 1.25 times full-load power the own IR analysis reads VDD 1.56% and VSS
+1.49% (limit 3%).
 
 5 Figures
 =========
 
-The figures of S026 are given in the next table beside release 1.3's
-release run S023.
+The figures of S029 are given in the next table beside release 1.3's
+release run S023. S030 at the release bars gave the same figures.
 
 ================================ ================ ================== ==================
-Target                           Limit            Release 1.4 (S026) Release 1.3 (S023)
+Target                           Limit            Release 1.4 (S029) Release 1.3 (S023)
 ================================ ================ ================== ==================
 clk period, func and mbist       <= 0.800 ns      0.800 ns           0.909 ns
 setup at SS, every mode          no miss          +40.5 ps           +57.5 ps
@@ -103,10 +110,12 @@ idle, partial of full (own)      <= 15%, <= 40%   6.7%, 23.1%        6.9%, 24.8%
 partial spread evenly (own)      <= 40%           31.2%              39.8%
 clock-tree slew (own)            60 ps            56.1 ps at SS      52.5 ps at SS
 clock gating, SLVT (own)         92%, 32%         98.30%, 9.74%      98.30%, 6.08%
-hold cells (own report)          <= 3,500         2,436              8,530
+hold cells (own report, R032)    <= 3,500         2,436              8,530
 throughput, mixed decap          >= 990           1,000, 997         1,000, 999
 encap latency                    <= 11 cycles     9                  9
-faults of the project            each caught      21 of 21           13 and 8 of 8
+coverage, lines and branches     >= 90%           99.6%, 99.1%       99.60%
+mutants at the release bars      >= 85%           29 of 30           29 of 30
+faults of the project            each caught      22 of 22           13 and 8 of 8
 placed cells                     reported         61,138             67,177
 ================================ ================ ================== ==================
 
@@ -117,19 +126,20 @@ drop are pessimistic by up to about 14%.
 6 Open items
 ============
 
-* The locked bench's ``resets`` run cannot complete at 0.800 ns, so
-  ``cte-fast`` ends in ``SIGNOFF OPEN`` and not ``SIGNOFF PASS`` (section
-  1). The bench needs its offsets given as fractions of its period.
 * 11 clock-tree nets stay over the 45 ps bound of the tree-input step on
-  placement wires (57.8 ps worst). The own clock-slew check reads every pin
-  within 56.1 ps on extracted wires. The clock pin of bank 0 reads 60.0 ps
-  at SS in the flow's extraction and 55.9 ps in the own check, and its
-  buffer stands halfway to a feed 65 um away (*Kowmung-CTE design review*,
-  section 11, L1 and L2).
+  placement wires (57.8 ps worst), and ``make route`` admits them by count.
+  The own clock-slew check reads every pin within 56.1 ps on extracted
+  wires. The clock pin of bank 0 reads 60.0 ps at SS in the flow's
+  extraction and 55.9 ps in the own check, and its buffer stands halfway to
+  a feed 65 um away (*Kowmung-CTE design review*, section 11, L1 and L2).
 * The enable flops of the level 1 and level 2 gates are not clocked early.
-  Their ``wake`` paths bind, and they meet timing (specification 5.1).
-* The decap change's new loads held at 1 are release 1.3's function, so
-  such mutants would survive (review case U5). None was drawn in S026.
+  Their ``wake`` paths bind, and they meet timing (+68.1 ps, and +225.1 ps
+  from flop to gate; specification 5.1).
+* ``u_regs.u_config_gate.test_enable`` stuck at 1 survives at the release
+  bars, which count the design's own bench only (29 of 30), as in every
+  release; the gate probe bench catches it. The decap change's new loads
+  held at 1 are release 1.3's function, so such mutants would survive
+  (review case U5). None was drawn in S029.
 * The review of the layout (section 11 of the design review) left minor
   cases L3 to L9, L14, L15, L17, L18 and L20 open, each with its proposed
   fix.

@@ -477,3 +477,55 @@ own checks                      each passes      gating 98.30%, SLVT
                                                  spares reach 30.7 um
 placed cells, synthesis cells   reported         61,138, 50,846
 =============================== ================ ========================
+
+10 Release run S030 and the hand-off
+====================================
+
+S030 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of commit a747ce1, which holds S029's records, with no ``build/``
+folder, an emptied environment (only ``PATH``, a new empty ``HOME`` and
+``LANG``) and the locked files beside the clone, as a new user would call
+it from the README (16:15 to 16:51 UTC, no other run on the machine). It
+rebuilt the layout from synthesis and ended in ``SIGNOFF PASS`` for
+``cte-fast`` at the release bars: 30 checks passed, record 33 of 33, and
+frozen, antenna, rebuilt and levels not applicable. Make's exit was 0, and
+every own check passed with S029's figures.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 896 s
+           note: survivor 11 (all): rtl/cte_clock_gate.sv:12: u_regs.u_config_gate.test_enable stuck at 1 at pin SE of u_gate_tunnel_read.u_icg
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 208 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS cte-fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+At the release bars the mutant score counts the design's own bench alone:
+29 of 30 (96.7%, bar 85%), control 20 of 20. The survivor is the one of
+every earlier release; the gate probe bench, which the bars leave out,
+catches it. Coverage read 99.6% of lines and 99.1% of branches, and every
+figure equals S029's: setup +40.5 ps at SS, hold +13.4 ps at FF, 25.10 mW,
+IR drop 1.30%, clock skew 39.8 ps, port skew 23.5 ps.
+
+The final DEF and netlist are R032's byte for byte (``aca0e59d...``,
+``c5bb5509...``). The GDS, now written without time stamps, has the
+checksum ``fcd2e640...``, equal to the two trial merges of section 9.
+
+The hand-off was made again from this layout in S030's clone, ``make
+THREADS=4 handoff HANDOFF_RUN="R032, sign-off S030"`` (16:52 to 17:16 UTC).
+Every view check passed: 6 stand-alone mode and corner constraint files,
+24 model arcs within the tolerance of the layout, an abstract of 774 pins,
+and the window power (idle 6.7%, partial 23.1%, full 24.78 mW of cells and
+SRAM estimate, IR drop 1.25% and 1.19%, and 1.56% and 1.49% at 1.25 times
+full load). Its power report then left out the comparison with sign-off,
+because the hand-off still looked for release 1.3's sign-off folder. Commit
+20cf48c points it at ``cte-fast`` and makes the report say so when no
+sign-off report is found; the clone, brought to that commit, redid only the
+power step (17:22 to 17:26 UTC), which now reads ``sign-off
+build/signoff/cte-fast (PASS, the same layout): full load VDD 1.30%, VSS
+1.26%, 25.10 mW of which 3.02 mW SRAMs``.
+
+Against R032's hand-off after S026, every file of the manifest has the same
+size and checksum except the GDS (``fcd2e640...`` for ``cb0c4b40...``, the
+time stamps only) and the four power reports, whose lines differ only in
+the run named (S030 for S026) and the sign-off verdict (PASS for OPEN).

@@ -138,4 +138,8 @@ S028 2ba5cd7 none   SIGNOFF       cte-fast --only lock, design, bench,      rele
 S029 2ba5cd7 R032   SIGNOFF PASS  none; cte-fast, clean clone, record item  release_1_4
                                   wrote S026's figures again, DEF and
                                   netlist equal R032's, own checks all pass
+S030 a747ce1 R032   SIGNOFF PASS  none at the release bars for cte-fast,    release_1_4
+                                  record 33 of 33, mutants 29 of 30; clean
+                                  clone, emptied environment, own checks
+                                  all pass
 ==== ======= ====== ============= ========================================= ===============

@@ -432,8 +432,8 @@ S029 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of commit 2ba5cd7 with no ``build/`` folder, called with an emptied
 environment (only ``PATH``, a new empty ``HOME`` and ``LANG``) and the
 locked files beside the clone, from 15:38 to 16:14 UTC with no other
-sign-off on the machine (the CI run of the same commit shared the first 12
-minutes). It rebuilt the layout from synthesis and ended in ``SIGNOFF
+sign-off on the machine (the CI run of the same commit shared it from 15:42
+to 15:50 UTC). It rebuilt the layout from synthesis and ended in ``SIGNOFF
 PASS`` for ``cte-fast``: 29 checks passed, with bench 16 of 16 (the
 ``resets`` run at 0.800 ns among them), coverage 3 of 3, mutants 2 of 2,
 gate simulation 24 of 24, goals 13 of 13 and faults 22 of 22; frozen,

@@ -689,3 +689,41 @@ about half of the 3% and leaves the chip 1.44%. The partial load spread
 evenly over every cycle reads 31.2% of full load. The view checks of the
 hand-off passed: 6 stand-alone mode and corner constraint files, 24 model
 arcs against the layout and an abstract of 774 pins.
+
+Release 1.4 is signed off at commit a747ce1: its release run S030 gave
+``SIGNOFF PASS`` for ``cte-fast`` at the release bars, and the record run
+S029 gave the figures. Against release 1.3's release run S023, the grade
+reads, at SS unless named:
+
+============================ ======================== ========================
+Figure                       Release 1.4 (S029, S030) Release 1.3 (S023)
+============================ ======================== ========================
+``clk`` period               0.800 ns                 0.909 ns
+setup, every mode            +40.5 ps                 +57.5 ps
+hold at FF, every mode       +13.4 ps                 +13.0 ps
+full-load power              25.10 mW                 22.40 mW
+IR drop at full load         1.30% / 1.26%            1.88% / 1.91%
+``clk`` skew, port skew      39.8 ps, 23.5 ps         121.5 ps, 96.8 ps
+clock-tree slew (own check)  56.1 ps                  52.5 ps
+encap latency                9 cycles                 9 cycles
+============================ ======================== ========================
+
+What stays open, with its figures:
+
+* 11 clock-tree nets stay over the tree-input step's 45 ps bound on
+  placement wires (57.8 ps worst), admitted by count; on extracted wires
+  every tree pin reads within 56.1 ps. Bank 0's clock buffer stands halfway
+  to a feed 65 um away, and the bank's clock pin reads 60.0 ps in the
+  flow's extraction and 55.9 ps in the own check (*Kowmung-CTE design
+  review*, section 11, L1 and L2).
+* The enable flops of the level 1 and level 2 gates keep the registers'
+  arrival; their ``wake`` paths bind (+68.1 ps, and +225.1 ps from flop to
+  gate; specification 5.1).
+* The minor review cases L3 to L9, L14, L15, L17, L18 and L20 of design
+  review section 11 stand, among them the ``pclk`` and ``clk`` relation in
+  ``shift`` (L9), current density (L15) and the top bump row (L17), which
+  concern the chip.
+* At the release bars ``u_regs.u_config_gate.test_enable`` stuck at 1
+  survives the design's own bench (29 of 30 mutants), as in every release,
+  and mutants of the decap change's loads held at 1 would survive (review
+  case U5).

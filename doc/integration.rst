@@ -204,7 +204,9 @@ After both resets the tables are unknown, ``CTRL.DECAP_EN`` is 1 and
 ``CTRL.ENCAP_EN`` is 0. Bring-up runs in the order below.
 
 1. Release ``presetn`` and ``rst_n`` with both clocks running, each reset
-   held at least its minimum length.
+   held at least its minimum length, and wait nine ``pclk`` periods after
+   the later of the two rises before the first register access, since
+   accesses are refused until then (*Kowmung-CTE interface*, section 5.1).
 2. Write the controller-wide registers: ``SRC_MAC_LO``, ``SRC_MAC_HI``,
    ``SRC_IP``, ``UDP_PORT``, ``TTL`` and the 16 ``NEXTHOP`` entries.
 3. Load the station and tunnel tables through ``TABLE_DATA``,

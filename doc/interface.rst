@@ -227,14 +227,16 @@ stay 0 for some cycles while ``encap_in_tvalid`` is 1.
 Longer packets must not be sent. A packet
 is accepted only while ``CTRL.DECAP_EN`` is 1, with the same rule at frame
 ends as for encap. Each packet is checked, and one that fails any check in the
-next table is dropped whole and counted in ``DECAP_MALFORMED``.
+next table is dropped whole and counted in ``DECAP_MALFORMED``. A packet too
+short for its headers fails these checks.
 
 ======================== ===================================================
 Field                    Required
 ======================== ===================================================
 EtherType                0x0800
 IPv4 version, IHL        4, IHL 5 to 15
-IPv4 header checksum     correct over IHL words
+IPv4 header checksum     the ones' complement sum of the IHL words, checksum
+                         included, is 0xFFFF
 IPv4 protocol            17
 IPv4 flags, offset       MF 0, offset 0
 IPv4 total length        at most the frame length less 14
@@ -264,26 +266,33 @@ this build). The rules are as follows.
   length, ``offset + length``, which must be at most 4,095 bytes.
 * A context completes when its last fragment has arrived and the bytes stored
   equal the frame length. It is counted in ``REASM_DONE`` and its frame is
-  queued for output. The context is free from the next cycle.
+  queued for output. The context is free from the next cycle, so the next
+  fragment at the input can take it.
 * A fragment that overlaps a stored one, a fifth fragment, a second last
-  fragment, or one that ends past a known frame length frees the context with
-  all it holds. The fragment is dropped and ``REASM_ERROR`` counts one. A
+  fragment, one that ends past a known frame length, or a last fragment whose
+  frame length ends before a stored fragment does frees the context with all
+  it holds. The fragment is dropped and ``REASM_ERROR`` counts one. A
   fragment that ends past 4,095 bytes counts the same, and frees its context
   if it matches one.
 * A fragment that finds no free block for its first line is dropped and
-  counted in ``REASM_NO_BLOCK``, and a context that it matched is freed.
+  counted in ``REASM_NO_BLOCK``, and a context that it matched is freed. A
+  fragment that is an error and also finds no block, or that finds neither a
+  free context nor a free block, is counted in ``REASM_NO_BLOCK`` only.
 * A context counts the ticks that occur after the cycle in which it was
   allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
   context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
   tick occurs every ``TICK_DIV`` cycles, which is 1.0 us at 1.1 GHz and
   0.88 us at 1.25 GHz after reset. For a 1.0 us tick at 1.25 GHz software
-  writes 1,250 (0x4E2). The context takes the value of
-  ``TIMEOUT`` when it is allocated, so a later write applies only to
-  contexts allocated after it.
+  writes 1,250 (0x4E2). A ``TICK_DIV`` write takes effect when the tick
+  period in progress ends. The context takes the value of ``TIMEOUT`` when
+  it is allocated, so a later write applies only to contexts allocated after
+  it.
 * A context stops counting once the fragment that brings its stored bytes to
   the frame length has been matched to it, a few cycles after that
   fragment's first beat is taken. It then completes however long the
-  fragment takes. A context that times out while another of its fragments is
+  fragment takes. A fragment that waits in the ingress, behind a whole frame
+  that waits for ``decap_out`` or for a block, is matched when it leaves the
+  ingress, and a context that it opens counts its ticks from then. A context that times out while another of its fragments is
   still arriving drops the rest of that fragment and returns its blocks when
   the fragment's last beat has been taken.
 * Where a fragment matches a context in the cycle in which that context times
@@ -292,7 +301,8 @@ this build). The rules are as follows.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
   fragment starts in a block of its own. When no block is free and any
   completed frame or stored whole frame still holds a block (waiting or
-  being read out), ``decap_in_tready`` is held at 0 until a block returns.
+  being read out), the fragment waits, and ``decap_in_tready`` falls to 0
+  once the input pipeline is full, until a block returns.
   When no block is free and no such frame holds one, the context is freed,
   the rest of the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
 * Completed frames wait in a readout queue of ``REASM_CONTEXTS`` entries.
@@ -332,7 +342,9 @@ The rules are as follows.
 * With ``decap_out`` ready in every cycle, ``decap_in`` takes one beat per
   cycle for whole frames between the fragments of ``REASM_CONTEXTS``
   interleaved access points, for the workloads and context counts given in
-  the *Kowmung-CTE block specification*, section 3.4.
+  the *Kowmung-CTE block specification*, section 3.4, in either order: every
+  access point's first fragment and then every tail, or each tail followed
+  at once by the same access point's next first fragment.
 
 4.4 802.11 to 802.3
 -------------------
@@ -363,7 +375,9 @@ An access while the ``clk`` domain is in reset completes with
 the release of ``rst_n`` through its synchronizer, so the refusal lasts past
 the rise. An access set up within four ``pclk`` periods after ``rst_n`` rises
 ends with ``apb_pslverr``. One set up more than six periods after the rise is
-served. Between the two, either can happen.
+served. Between the two, either can happen. Where ``presetn`` rises with
+``rst_n`` or later, the refusal counts from the rise of ``presetn`` and ends
+between seven and nine ``pclk`` periods after it.
 
 A write that completes with ``apb_pslverr`` at 1 changes nothing. Where the
 error comes from a core reset, the registers then hold their reset values
@@ -409,13 +423,14 @@ Address Name              Type Reset    Fields
 ======= ================= ==== ======== =======================================
 
 Addresses 0x03C to 0x07C lie between ``DSCP_MAP1`` and ``NEXTHOP`` and are not
-used. They behave as every unlisted address (5.1).
+used. They behave as every unlisted address (5.1). Bits outside a register's
+fields read 0 and ignore writes.
 
 ``STATUS`` bits 0 and 1 read the enables of the two root clock gates,
 which are 1 in the cycles in which a direction changes state. From release
 1.4 bit 1 is 0 between the beats of a frame and while reassembly contexts
-wait for fragments, so a 0 in it does not mean that no decap frame is in
-flight.
+wait for fragments, apart from the cycles of each tick while a context is
+open, so a 0 in it does not mean that no decap frame is in flight.
 
 Software must change ``SRC_MAC_LO``, ``SRC_MAC_HI``, ``SRC_IP``,
 ``UDP_PORT``, ``TTL`` and ``NEXTHOP`` only while encap is idle, with
@@ -481,7 +496,8 @@ release 1.2. The bit is reset to 0 by ``rst_n`` and is not affected by
 --------------
 
 ``IRQ_STATUS`` bits are set by the events below and cleared by writing 1.
-``irq`` is 1 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+``irq`` is 1 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+and follows them within three ``pclk`` periods.
 
 === ==========================================
 Bit Set by
@@ -589,7 +605,8 @@ command written while bit 0 is 1 is ignored and completes with
 until the test has ended. The entry and address are copied when the command
 is written, so later writes to ``TABLE_ADDR`` and ``TABLE_DATA`` do not
 change a command in flight. A station read writes 0 to ``TABLE_DATA2`` and
-``TABLE_DATA3``. Command values other than 1 and 2 are ignored. The macro
+``TABLE_DATA3``. Command values other than 1 and 2 are ignored, without
+``apb_pslverr`` while bit 0 is 0. The macro
 is accessed in a cycle in which no lookup uses it,
 and a tunnel record is written to both of its macros in the same cycle, so no
 lookup sees half an entry. A frame whose first beat is accepted after bit 0
@@ -632,8 +649,11 @@ reset-to-port delay after the fall. Frames in flight are lost, including
 completed frames and stored whole frames in the fragment buffer. The
 ``pclk`` side learns of the reset through a synchronizer, completes any
 access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
-only after the ``pclk`` side has seen it. ``pclk`` must therefore run for
-the ``clk`` domain to leave reset. The ``pclk`` side's record of the core
+only after the ``pclk`` side has seen it. An access already answered can
+still complete without error on one of the first three ``pclk`` edges after
+the fall, a read with the value from before the reset. ``pclk`` must
+therefore run for the ``clk`` domain to leave reset. Otherwise ``pclk`` may
+stop while the streams run, and ``irq`` then keeps its level. The ``pclk`` side's record of the core
 reset is cleared only by the core reset, not by ``presetn``. Registers return to their reset
 values, so ``CTRL.ENCAP_EN`` and ``CTRL.CLEAR_ON_READ`` are 0, the
 counters are 0, the DSCP map gives the release 1.0 TOS and the tables must be
@@ -657,6 +677,8 @@ launch edge, the ``pclk`` edge at which the block takes the access. The
 launch edge is the later of the access's setup edge and the second ``pclk``
 edge after the completion edge of the access before it. An access refused
 because the core was in reset (5.1) does not count as the access before it.
+An access set up in the last period of the refusal after a core reset (5.1)
+is launched on the edge after its setup edge.
 The completion edge of an access comes five ``pclk`` periods after its
 launch edge, or later where a synchronizer resolves late.
 

@@ -104,7 +104,10 @@ edge. ``cte_apb`` then counts the core as in reset for four edges more
 still counts the core as in reset. That holds for every setup edge up to
 20 ns after the ``pclk`` edge that samples the clearing, so the refusals end
 between 21.8 and 27.7 ns after the rise. The margins are 1.8 ns to the four
-periods and 2.3 ns to the six.
+periods and 2.3 ns to the six. Where ``presetn`` rises with ``rst_n`` or
+later, the refusal counts from the rise of ``presetn`` and ends between seven
+and nine ``pclk`` periods after it, because the ``pclk`` side can report that
+it has seen the core reset only once its own reset has ended.
 
 2.4 Clock-path transition
 -------------------------
@@ -282,7 +285,9 @@ The payload waits in a delay line while the header is built. Every frame
 leaves longer than it came, so ``encap_in`` accepts a frame's first beat only
 when the frames ahead of it leave early enough for the new frame to meet its
 bound. The next frame's lookup overlaps the current frame's output, so
-back-to-back short frames still keep the output busy.
+back-to-back short frames still keep the output busy. The goal of 990 output
+beats per 1,000 cycles holds for back-to-back frames of every length of
+*Kowmung-CTE interface*, section 3.1, whole or fragmented.
 
 From release 1.1 the outer TOS comes from the DSCP map (*Kowmung-CTE
 interface*, section 5.5). ``cte_encap_header`` reads the map in the cycle
@@ -887,11 +892,13 @@ Latency                                                        At most
 ============================================================== =======
 ``decap_in`` beat, offered to taken                            1
 whole frame, first beat taken to first beat out                14
-reassembled frame, last fragment's last beat to first beat out 19
+reassembled frame, last fragment's last beat to first beat out 19, or 23 where the completing fragment has fewer than eight beats
 ============================================================== =======
 
 A whole frame's bound holds for 0 to 12 idle cycles after the frame before
-it, and a beat out is a beat on ``decap_out``.
+it, and is 15 where that was a packet dropped by the checks of
+*Kowmung-CTE interface*, section 4.1. The bounds hold for IHL 5 and HLEN 2.
+A beat out is a beat on ``decap_out``.
 
 The registers and macros below each unit gate, and the cycles in which they
 change, are given in the next table.

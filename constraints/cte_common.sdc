@@ -131,21 +131,32 @@ if {!$tester_clocks} {
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 
-# rst_n and presetn assert asynchronously and release through cte_reset_sync,
-# so their paths are bounded like a crossing, by the func clk period in every
-# mode, and have no hold relation. Their
-# input delay counts from the clock edge at the pin, not from a register's
-# mean arrival, because -ignore_clock_latency keeps the arrival of a
-# -reference_pin and the bound would then start some 400 ps late.
-set_input_delay -clock clk  0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# rst_n closes the stream handshakes through an AND at each tready and output
-# tvalid port. The bound takes the ports' 360 ps output delay off one func
-# clk period, so each port must close within 440 ps of rst_n falling at its
-# pin (at 800 ps) and has settled for the fabric within one period.
-set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
-  encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
-}]
+# In func and mbist rst_n and presetn assert asynchronously and release
+# through cte_reset_sync, so their paths are bounded like a crossing, by the
+# func clk period, and have no hold relation. Their input delay counts from
+# the clock edge at the pin, not from a register's mean arrival, because
+# -ignore_clock_latency keeps the arrival of a -reference_pin and the bound
+# would then start some 400 ps late. rst_n also closes the stream
+# handshakes through an AND at each tready and output tvalid port. That
+# bound takes the ports' 360 ps output delay off one func clk period, so each
+# port must close within 440 ps of rst_n falling at its pin (at 800 ps) and
+# has settled for the fabric within one period.
+#
+# In shift test_mode bypasses the synchronizers, so each pin is a tester
+# input to the synchronous resets of its domain's scan flops in the capture
+# cycles, and is timed as scan_in, setup and hold, from the mean clock
+# arrival.
+if {!$tester_clocks} {
+  set_input_delay -clock clk  0 [get_ports rst_n]
+  set_input_delay -clock pclk 0 [get_ports presetn]
+  set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+  set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
+    encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
+  }]
+} else {
+  set_input_delay {*}$clk_outside  -max [expr {0.2 * $clk_period}]  [get_ports rst_n]
+  set_input_delay {*}$clk_outside  -min 0                          [get_ports rst_n]
+  set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports presetn]
+  set_input_delay {*}$pclk_outside -min 0                          [get_ports presetn]
+}

@@ -4,7 +4,7 @@
 
 # The tester drives both clock ports at 100 MHz. scan_en is left free and is
 # timed against both clocks, so shift and capture paths are both checked.
-# Crossings and resets keep the func clk period of the grade as their bound.
+# The reset pins are tester inputs here, timed as scan_in.
 source constraints/cte_grade.sdc
 set clk_period      10000
 set pclk_period     10000

@@ -88,12 +88,13 @@ proc collect_short {mode} {
 }
 collect_short func
 
-# Shift times clk and pclk together and scan_en against both, as in the
-# global-route stage, on the same extracted wires. The func file's case
-# analysis on scan_en outlives the next read_sdc, and left every scan_en
-# path untimed here while sign-off read -12.4 ps at SS into pclk SE pins.
+# Shift times clk and pclk together and scan_en and the reset pins against
+# both, as in the global-route stage, on the same extracted wires. The func
+# file's case analysis on scan_en outlives the next read_sdc, and left every
+# scan_en path untimed here while sign-off read -12.4 ps at SS into pclk SE
+# pins.
 unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports {scan_en rst_n presetn}]
 unset_path_exceptions -from [get_clocks clk]  -to [get_clocks pclk]
 unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
 read_mode_constraints shift

@@ -11,6 +11,7 @@ package cte_pkg;
   parameter int REASM_CONTEXTS   = 13;
   parameter int REASM_CTX_BITS   = $clog2(REASM_CONTEXTS);
   parameter int REASM_MAX_FRAGS  = 4;
+  parameter int REASM_QUEUE_DEPTH = REASM_CONTEXTS + 3;
   parameter int BUFFER_BLOCKS    = 128;
   parameter int BLOCK_LINES      = 8;
   parameter int WHOLE_QUEUE_DEPTH = 16;

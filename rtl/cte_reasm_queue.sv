@@ -38,7 +38,7 @@ module cte_reasm_queue
 );
 
   localparam int FRAGS       = REASM_MAX_FRAGS;
-  localparam int DEPTH       = REASM_CONTEXTS;
+  localparam int DEPTH       = REASM_QUEUE_DEPTH;
   localparam int INDEX_BITS  = $clog2(DEPTH);
   localparam int COUNT_BITS  = $clog2(DEPTH + 1);
 
@@ -176,7 +176,9 @@ module cte_reasm_queue
   end
 
   // Room for what the sort stages hold, a frame finishing, the next fragment
-  // and one more, because the flag is a cycle late.
+  // and one more, because the flag is a cycle late. The depth is the context
+  // count plus these three, so fragments wait only while more frames are
+  // queued than there are contexts.
   logic [COUNT_BITS:0] held;
 
   assign held = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(sample_valid) + (COUNT_BITS + 1)'(sorted_valid);

@@ -262,8 +262,8 @@ module cte_reasm_queue
   // beats reach n, and the one that crosses n still goes. A turn of one frame
   // each lets short whole frames out slower than they arrive when one
   // follows every fragment. While the readout queue holds fragments back
-  // (room 0), reassembled frames go first, because that queue is the
-  // smaller of the two.
+  // (room 0), reassembled frames go first, because each one read frees an
+  // entry for them.
   logic                   frame_ready;
   logic                   whole_ready;
   logic [8:0]             credit;

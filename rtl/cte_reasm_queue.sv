@@ -38,7 +38,7 @@ module cte_reasm_queue
 );
 
   localparam int FRAGS       = REASM_MAX_FRAGS;
-  localparam int DEPTH       = REASM_CONTEXTS;
+  localparam int DEPTH       = REASM_QUEUE_DEPTH;
   localparam int INDEX_BITS  = $clog2(DEPTH);
   localparam int COUNT_BITS  = $clog2(DEPTH + 1);
 
@@ -176,7 +176,9 @@ module cte_reasm_queue
   end
 
   // Room for what the sort stages hold, a frame finishing, the next fragment
-  // and one more, because the flag is a cycle late.
+  // and one more, because the flag is a cycle late. The depth is the context
+  // count plus these three, so fragments wait only while more frames are
+  // queued than there are contexts.
   logic [COUNT_BITS:0] held;
 
   assign held = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(sample_valid) + (COUNT_BITS + 1)'(sorted_valid);
@@ -260,8 +262,8 @@ module cte_reasm_queue
   // beats reach n, and the one that crosses n still goes. A turn of one frame
   // each lets short whole frames out slower than they arrive when one
   // follows every fragment. While the readout queue holds fragments back
-  // (room 0), reassembled frames go first, because that queue is the
-  // smaller of the two.
+  // (room 0), reassembled frames go first, because each one read frees an
+  // entry for them.
   logic                   frame_ready;
   logic                   whole_ready;
   logic [8:0]             credit;

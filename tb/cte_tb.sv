@@ -3077,7 +3077,7 @@ module cte_tb;
     r      = 1;
     w      = 0;
     while (r < reasm_beats.size() || w < whole_beats.size()) begin
-      room = reasm_beats.size() - r + 3 <= REASM_CONTEXTS;
+      room = reasm_beats.size() - r + 3 <= REASM_QUEUE_DEPTH;
       if (w < whole_beats.size() && (r == reasm_beats.size() || (credit != 0 && room))) begin
         order  = {order, "W"};
         credit = credit > whole_beats[w] ? credit - whole_beats[w] : 0;
@@ -3141,7 +3141,7 @@ module cte_tb;
   // reassembled frames first, although whole frames have credit.
   task automatic readout_turns();
     readout_turn_case("weighted by beats", 300, 3, 128, 12, 16'h980);
-    readout_turn_case("full readout queue", 300, REASM_CONTEXTS - 1, 0, 2, 16'h990);
+    readout_turn_case("full readout queue", 300, REASM_QUEUE_DEPTH - 1, 0, 2, 16'h990);
   endtask
 
   // every frame sent delivered once, and no drop predicted

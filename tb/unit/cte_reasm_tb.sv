@@ -846,7 +846,7 @@ module cte_reasm_tb;
       // depth at which fragments wait.
       sink_ready = 1'b0;
       kinds.delete();
-      for (int n = 0; n < REASM_CONTEXTS - 1; n++) begin
+      for (int n = 0; n < REASM_QUEUE_DEPTH - 1; n++) begin
         make_frame(1200 + n, 200);
         expected.push_back(1200 + n);
         send_fragment(1200 + n, 0, 200, 1'b1);
@@ -862,7 +862,7 @@ module cte_reasm_tb;
       begin
         string want;
         want = "RRWW";
-        for (int n = 0; n < REASM_CONTEXTS - 3; n++) begin
+        for (int n = 0; n < REASM_QUEUE_DEPTH - 3; n++) begin
           want = {want, "R"};
         end
         check_kinds("reassembled frames first at a full readout queue", want);
@@ -873,7 +873,7 @@ module cte_reasm_tb;
       stall_cycles = 0;
       fork
         begin
-          for (int n = 0; n < REASM_CONTEXTS + 2; n++) begin
+          for (int n = 0; n < REASM_QUEUE_DEPTH + 2; n++) begin
             make_frame(1240 + n, 40);
             expected.push_back(1240 + n);
             send_fragment(1240 + n, 0, 40, 1'b1);

@@ -305,10 +305,11 @@ this build). The rules are as follows.
   once the input pipeline is full, until a block returns.
   When no block is free and no such frame holds one, the context is freed,
   the rest of the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
-* Completed frames wait in a readout queue of ``REASM_CONTEXTS`` entries.
-  While fewer than three entries are free, the first beat of every fragment
-  is held (``decap_in_tready`` at 0) until a completed frame leaves the
-  queue, so a fragment never completes a frame into a full queue.
+* Completed frames wait in a readout queue of ``REASM_CONTEXTS + 3``
+  entries (16 in this build). While fewer than three entries are free, the
+  first beat of every fragment is held (``decap_in_tready`` at 0) until a
+  completed frame leaves the queue, so a fragment never completes a frame
+  into a full queue.
 * Full rate with every context in use holds while each frame's fragments
   other than its last fit in ``128 / REASM_CONTEXTS`` blocks together (8
   blocks at 16 contexts). Three-fragment frames of up to 1,600 bytes at a

@@ -477,18 +477,30 @@ sends it with ``tuser`` bit 14 at 0.
 3.4 Readout of the two queues
 -----------------------------
 
-Completed frames wait in the readout queue of ``REASM_CONTEXTS`` entries and
-stored whole frames in the whole-frame queue of 16 entries. The readout takes
-them by beats. After a reassembled frame of ``n`` beats, whole frames go until
-their beats reach ``n``, and the whole frame that crosses ``n`` still goes,
-so a long whole frame is never held back by short reassembled ones. While the
-readout queue holds fragments back (fewer than three entries free, the flag
-that holds a fragment's first beat), reassembled frames go first, because
-that queue is the smaller one and each reassembled frame read frees an
-entry. Taking the queues one frame each let only one whole frame out per
+Completed frames wait in the readout queue of ``REASM_QUEUE_DEPTH`` entries
+(``REASM_CONTEXTS + 3``, 16 in this build) and stored whole frames in the
+whole-frame queue of 16 entries. The readout takes them by beats. After a
+reassembled frame of ``n`` beats, whole frames go until their beats reach
+``n``, and the whole frame that crosses ``n`` still goes, so a long whole
+frame is never held back by short reassembled ones. While the readout queue
+holds fragments back (fewer than three entries free, the flag that holds a
+fragment's first beat), reassembled frames go first, because each
+reassembled frame read frees an entry for the fragments that wait. Taking the queues one frame each let only one whole frame out per
 reassembled frame, which was too few with an 83-byte whole packet after every
 fragment of 1,600-byte frames cut at a 576-byte MTU (three whole frames for
 each reassembled one).
+
+The readout queue takes one completed frame from each context while the
+output still sends earlier frames. Its room flag keeps three entries spare:
+one for a context that completes after the flag is sampled, one for the
+fragment in the key pipeline, which can complete another frame, and one
+because the flag is registered. While the output starts each access point's
+frame before the same access point completes its next one, at most
+``REASM_CONTEXTS`` frames wait, so no fragment is held for the queue. More
+wait only where frames complete faster than the output starts them, and
+``decap_in`` then waits for the output. The bound counts frames, not beats,
+so many short frames completing during a long readout can still hold
+fragments back while the input could go faster.
 
 Because whole frames of at least ``n`` beats follow each reassembled frame of
 ``n`` beats, the whole-frame queue has to hold what arrives during one

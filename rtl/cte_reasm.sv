@@ -715,7 +715,7 @@ module cte_reasm
     for (int c = 0; c < CTX; c++) begin
       if (apply_select[c] && !target_ok) begin
         ctx_timer[c]   <= cfg.timeout;
-        ctx_expired[c] <= cfg.timeout == 16'd0;
+        ctx_expired[c] <= 1'b0;
       end else if (tick_event && ctx_open[c] && !ctx_expired[c]) begin
         ctx_timer[c]   <= ctx_timer[c] - 16'd1;
         ctx_expired[c] <= ctx_timer[c] == 16'd1;

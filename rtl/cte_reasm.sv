@@ -10,8 +10,9 @@ module cte_reasm
   input  logic                  active,
   output logic                  wake,
 
-  // Only cfg.timeout is used. The fragment length in frag_meta gives the
-  // valid bytes, and the beat after frag_last is always a first beat.
+  // Only cfg.timeout and cfg.tick_div are used. The fragment length in
+  // frag_meta gives the valid bytes, and the beat after frag_last is always
+  // a first beat.
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                  cfg,
   input  logic                  tick,
@@ -963,11 +964,20 @@ module cte_reasm
   // Wake
   // ---------------------------------------------------------------------------
 
+  // The gate opens two edges after the wake that asks for it, so a tick
+  // level that toggles every cycle would be read only at every other edge
+  // and lose its ticks in pairs. At TICK_DIV 1 the unit therefore stays
+  // awake while a context is open. A write of 1 reaches the register at
+  // least one cycle before the period in progress ends, which is early enough.
+  logic tick_every_cycle;
+
+  assign tick_every_cycle = cfg.tick_div == 16'd1;
+
   // A context waiting for fragments, or a fragment waiting for its next
   // beat, needs the clock only for a tick or a beat, so the unit sleeps in
   // between. finish_now covers the edge that completes a fragment.
   assign wake = frag_valid || flush_request || bist.sel
-             || (tick_event && |ctx_open) || (|timeout_select)
+             || ((tick_event || tick_every_cycle) && |ctx_open) || (|timeout_select)
              || finish_now || decide_busy || queue_busy || head_valid || readout_busy
              || buffer_busy || blocks_busy || flushing || flush_done || (|events);
 

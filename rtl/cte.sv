@@ -99,6 +99,7 @@ module cte
   logic encap_frag_wake;
   logic decap_ingress_wake;
   logic reasm_wake;
+  logic reasm_busy;
   logic decap_convert_wake;
   logic config_settle;
   logic frag_soon;
@@ -315,7 +316,10 @@ module cte
   );
 
   // Direction busy for the MBIST drain: every wake but the ingress's, which
-  // stays up while the fabric offers a frame to a closed input
+  // stays up while the fabric offers a frame to a closed input. The
+  // reassembly's flag leaves out the timeout tick, which comes every cycle
+  // at TICK_DIV 1 while a context is open, because the flush frees such a
+  // context anyway.
   logic encap_busy_q;
   logic decap_busy_q;
 
@@ -325,7 +329,7 @@ module cte
       decap_busy_q <= 1'b0;
     end else begin
       encap_busy_q <= station_lookup_wake || tunnel_read_wake || encap_header_wake || encap_frag_wake;
-      decap_busy_q <= reasm_wake || decap_convert_wake;
+      decap_busy_q <= reasm_busy || decap_convert_wake;
     end
   end
 
@@ -668,6 +672,7 @@ module cte
     .rst           (rst),
     .active        (reasm_enable_q),
     .wake          (reasm_wake),
+    .busy          (reasm_busy),
     .cfg           (cfg),
     .tick          (tick),
     .frag_valid    (frag_valid),

@@ -9,6 +9,7 @@ module cte_reasm
   input  logic                  rst,
   input  logic                  active,
   output logic                  wake,
+  output logic                  busy,
 
   // Only cfg.timeout and cfg.tick_div are used. The fragment length in
   // frag_meta gives the valid bytes, and the beat after frag_last is always
@@ -964,6 +965,13 @@ module cte_reasm
   // Wake
   // ---------------------------------------------------------------------------
 
+  // A context waiting for fragments, or a fragment waiting for its next
+  // beat, needs the clock only for a tick or a beat, so the unit sleeps in
+  // between. finish_now covers the edge that completes a fragment.
+  assign busy = frag_valid || flush_request || bist.sel || (|timeout_select)
+             || finish_now || decide_busy || queue_busy || head_valid || readout_busy
+             || buffer_busy || blocks_busy || flushing || flush_done || (|events);
+
   // The gate opens two edges after the wake that asks for it, so a tick
   // level that toggles every cycle would be read only at every other edge
   // and lose its ticks in pairs. At TICK_DIV 1 the unit therefore stays
@@ -973,13 +981,7 @@ module cte_reasm
 
   assign tick_every_cycle = cfg.tick_div == 16'd1;
 
-  // A context waiting for fragments, or a fragment waiting for its next
-  // beat, needs the clock only for a tick or a beat, so the unit sleeps in
-  // between. finish_now covers the edge that completes a fragment.
-  assign wake = frag_valid || flush_request || bist.sel
-             || ((tick_event || tick_every_cycle) && |ctx_open) || (|timeout_select)
-             || finish_now || decide_busy || queue_busy || head_valid || readout_busy
-             || buffer_busy || blocks_busy || flushing || flush_done || (|events);
+  assign wake = busy || ((tick_event || tick_every_cycle) && |ctx_open);
 
   // The readout announces its beats to the conversion a cycle ahead.
   assign reasm_soon = readout_busy;

@@ -9,9 +9,11 @@ module cte_reasm
   input  logic                  rst,
   input  logic                  active,
   output logic                  wake,
+  output logic                  busy,
 
-  // Only cfg.timeout is used. The fragment length in frag_meta gives the
-  // valid bytes, and the beat after frag_last is always a first beat.
+  // Only cfg.timeout and cfg.tick_div are used. The fragment length in
+  // frag_meta gives the valid bytes, and the beat after frag_last is always
+  // a first beat.
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                  cfg,
   input  logic                  tick,
@@ -715,7 +717,7 @@ module cte_reasm
     for (int c = 0; c < CTX; c++) begin
       if (apply_select[c] && !target_ok) begin
         ctx_timer[c]   <= cfg.timeout;
-        ctx_expired[c] <= cfg.timeout == 16'd0;
+        ctx_expired[c] <= 1'b0;
       end else if (tick_event && ctx_open[c] && !ctx_expired[c]) begin
         ctx_timer[c]   <= ctx_timer[c] - 16'd1;
         ctx_expired[c] <= ctx_timer[c] == 16'd1;
@@ -966,10 +968,20 @@ module cte_reasm
   // A context waiting for fragments, or a fragment waiting for its next
   // beat, needs the clock only for a tick or a beat, so the unit sleeps in
   // between. finish_now covers the edge that completes a fragment.
-  assign wake = frag_valid || flush_request || bist.sel
-             || (tick_event && |ctx_open) || (|timeout_select)
+  assign busy = frag_valid || flush_request || bist.sel || (|timeout_select)
              || finish_now || decide_busy || queue_busy || head_valid || readout_busy
              || buffer_busy || blocks_busy || flushing || flush_done || (|events);
+
+  // The gate opens two edges after the wake that asks for it, so a tick
+  // level that toggles every cycle would be read only at every other edge
+  // and lose its ticks in pairs. At TICK_DIV 1 the unit therefore stays
+  // awake while a context is open. A write of 1 reaches the register at
+  // least one cycle before the period in progress ends, which is early enough.
+  logic tick_every_cycle;
+
+  assign tick_every_cycle = cfg.tick_div == 16'd1;
+
+  assign wake = busy || ((tick_event || tick_every_cycle) && |ctx_open);
 
   // The readout announces its beats to the conversion a cycle ahead.
   assign reasm_soon = readout_busy;

@@ -25,6 +25,9 @@ UNIT_BENCHES = [
     "cte_mbist_tb",
 ]
 
+# REASM_CONTEXTS of the extra mixed runs
+MIXED_CONTEXTS = [12, 18]
+
 # Unit benches that take the bench's frame classes and model, one run per
 # plusargs entry
 MODEL_FILES = ["tb/cte_tb_pkg.sv", "tb/cte_tb_model.sv"]
@@ -56,9 +59,9 @@ models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models")
 rtl_and_models = design["files"] + models
 
 
-def file_list(name, bench_files):
+def file_list(name, files):
     path = out / f"{name}.f"
-    path.write_text("\n".join(rtl_and_models + bench_files) + "\n")
+    path.write_text("\n".join(files) + "\n")
     return path
 
 
@@ -78,16 +81,32 @@ def simulate(name, top, files, plusargs):
 # Runs
 jobs = []
 for bench in UNIT_BENCHES:
-    jobs.append((f"unit_{bench}", bench, [f"{options.unit_dir}/{bench}.sv"], []))
+    jobs.append((f"unit_{bench}", bench, rtl_and_models + [f"{options.unit_dir}/{bench}.sv"], []))
 for bench, entries, files in UNIT_RUNS:
     for entry in entries:
         name = f"unit_{bench}_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
         plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
-        jobs.append((name, bench, files + [f"{options.unit_dir}/{bench}.sv"], plusargs))
+        jobs.append((name, bench, rtl_and_models + files + [f"{options.unit_dir}/{bench}.sv"], plusargs))
 for entry in design["bench"]["plusargs"]:
     plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
     name = "bench_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
-    jobs.append((name, design["bench"]["top"], design["bench"]["files"], plusargs))
+    jobs.append((name, design["bench"]["top"], rtl_and_models + design["bench"]["files"], plusargs))
+
+# The mixed run at the ends of the context range of its goal, against a copy
+# of the package with another REASM_CONTEXTS in the output folder
+PACKAGE = "rtl/cte_pkg.sv"
+for contexts in MIXED_CONTEXTS:
+    text, found = re.subn(r"(parameter int REASM_CONTEXTS\s*=\s*)\d+", rf"\g<1>{contexts}",
+                          (ROOT / PACKAGE).read_text())
+    if found != 1:
+        sys.exit(f"{PACKAGE}: no single REASM_CONTEXTS parameter")
+    package = out / f"contexts_{contexts}" / "cte_pkg.sv"
+    package.parent.mkdir(exist_ok=True)
+    package.write_text(text)
+    files = [str(package) if path == PACKAGE else path for path in rtl_and_models]
+    plusargs = ["+test=mixed", f"+period_ns={options.period_ns}"]
+    jobs.append((f"bench_test-mixed_contexts-{contexts}", design["bench"]["top"],
+                 files + design["bench"]["files"], plusargs))
 
 # Extra benches of the sign-off configuration
 config = tomllib.loads((ROOT / options.config).read_text())
@@ -95,7 +114,7 @@ for bench in config.get("extra_bench", []):
     for entry in bench["plusargs"]:
         plusargs = entry.split() + [f"+period_ns={options.period_ns}"]
         name = "extra_" + "_".join(argument.lstrip("+").replace("=", "-") for argument in entry.split())
-        jobs.append((name, bench["top"], bench["files"], plusargs))
+        jobs.append((name, bench["top"], rtl_and_models + bench["files"], plusargs))
 
 # Listed misses: each still runs and must fail; the same run at the stand-in
 # period goes first on its command line, where $value$plusargs finds it, and

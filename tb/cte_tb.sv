@@ -2905,28 +2905,6 @@ module cte_tb;
     mixed_reasm_sent++;
   endtask
 
-  // Review case S2: every tunnel cuts a 1,600-byte 802.11 frame at a 576-byte
-  // MTU (536, 536 and 528 bytes), and an 83-byte whole packet follows every
-  // fragment.
-  task automatic mixed_round_mtu576(input int round);
-    frame_c pieces[$];
-    frame_c packets[$];
-    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
-      decap_packets(ap, station_frame(1582, 0), 576, 16'(round), packets);
-      if (packets.size() != 3)
-        fail($sformatf("stimulus fault: 1,600-byte frame in %0d fragments", packets.size()));
-      for (int p = 0; p < 3; p++)
-        pieces.push_back(packets[p]);
-    end
-    mixed_reasm_sent += REASM_CONTEXTS;
-    for (int p = 0; p < 3; p++) begin
-      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
-        send_decap(pieces[3 * ap + p]);
-        send_whole(short_whole(ap));
-      end
-    end
-  endtask
-
   // Review case S1: two back-to-back 83-byte whole packets meet the end of the
   // readout of a 1,518-byte 802.11 frame. The try at offset k sends them so that a lone
   // packet would leave k cycles before the frame's last beat, for k from 0 to
@@ -3060,6 +3038,131 @@ module cte_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Goal workloads, each order on its own
+  // ---------------------------------------------------------------------------
+
+  // Every access point sends rounds of one frame in pieces, each piece
+  // followed by a whole packet of its own tunnel. In order a every first
+  // piece of a round goes, then every middle piece and then every tail. In
+  // order b each tail is followed by the same access point's first piece of
+  // the next round, so a context is taken again as soon as it completes.
+  task automatic mixed_goal_case(input string name, input int dot11_bytes, input int mtu,
+                                 input int piece_count, input int first_beats,
+                                 input int whole_bytes, input bit tail_then_head,
+                                 input logic [15:0] id, output longint rate);
+    frame_c pieces[$];
+    frame_c packets[$];
+    frame_c whole;
+    int     round_beats;
+    int     round_packets;
+    int     rounds;
+    int     ap_count;
+    longint started;
+    longint span_start;
+    longint span;
+    longint limit;
+    longint pass_before;
+    longint reasm_before;
+
+    ap_count     = REASM_CONTEXTS;
+    whole        = whole_packet(0, station_frame(whole_bytes - 68, 0));
+    decap_packets(0, station_frame(dot11_bytes - 18, 0), mtu, id, packets);
+    if (whole.size() != whole_bytes || packets.size() != piece_count ||
+        packets[0].beats() != first_beats)
+      fail($sformatf("stimulus fault, %s: %0d-byte whole packet, %0d pieces, first of %0d beats",
+                     name, whole.size(), packets.size(), packets[0].beats()));
+    round_beats = 0;
+    foreach (packets[p])
+      round_beats += packets[p].beats() + whole.beats();
+    round_beats  *= ap_count;
+    round_packets = 2 * piece_count * ap_count;
+
+    // one round to settle, whole rounds of at least 6,000 beats measured, and one to spare
+    rounds = (6000 + round_beats - 1) / round_beats + 2;
+    for (int round = 0; round < rounds; round++) begin
+      for (int ap = 0; ap < ap_count; ap++) begin
+        decap_packets(ap, station_frame(dot11_bytes - 18, 0), mtu, id + 16'(round), packets);
+        foreach (packets[p])
+          pieces.push_back(packets[p]);
+      end
+    end
+
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = rounds * ap_count;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    started          = decap_in_started;
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < piece_count; p++) begin
+        for (int ap = 0; ap < ap_count; ap++) begin
+          if (tail_then_head && p == 0 && round > 0)
+            continue;
+          send_decap(pieces[(round * ap_count + ap) * piece_count + p]);
+          send_whole(whole_packet(ap, station_frame(whole_bytes - 68, 0)));
+          if (tail_then_head && p == piece_count - 1 && round + 1 < rounds) begin
+            send_decap(pieces[((round + 1) * ap_count + ap) * piece_count]);
+            send_whole(whole_packet(ap, station_frame(whole_bytes - 68, 0)));
+          end
+        end
+      end
+    end
+
+    // From the first beat of the second round's first packet to that of
+    // the last round, so the span holds whole rounds in either order
+    limit = cycle + 4 * rounds * round_beats;
+    while (decap_in_started < started + round_packets + 1 && cycle < limit)
+      @(posedge clk);
+    span_start = decap_in_first_cycle;
+    while (decap_in_started < started + (rounds - 1) * round_packets + 1 && cycle < limit)
+      @(posedge clk);
+    span = decap_in_first_cycle - span_start;
+    if (cycle >= limit || span <= 0) begin
+      fail($sformatf("mixed traffic, %s: decap_in stops", name));
+      rate = 0;
+    end else begin
+      rate = longint'((rounds - 2) * round_beats) * 10000 / span;
+    end
+    note($sformatf("mixed traffic, %s: decap_in takes %0d.%0d beats per 1,000 cycles over %0d cycles",
+                   name, rate / 10, rate % 10, span));
+    if (rate < 9900)
+      fail($sformatf("mixed traffic, %s: decap_in takes %0d.%0d beats per 1,000 cycles, goal 990",
+                     name, rate / 10, rate % 10));
+    rate = rate / 10;
+    drain(60000);
+    mixed_delivered(name, pass_before, reasm_before);
+    check_counters();
+  endtask
+
+  // 83-byte whole packets alone, back to back
+  task automatic mixed_goal_whole(output longint rate);
+    localparam int WINDOW = 6000;
+    longint pass_before;
+    longint reasm_before;
+
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int n = 0; n < (WINDOW + 600) / 6 + 16; n++)
+      send_whole(short_whole(n % 8));
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = decap_in_beats;
+    wait_cycles(WINDOW);
+    rate = (decap_in_beats - window_start_beats) * 1000 / WINDOW;
+    if (u_decap_source.pending.size() == 0)
+      fail("stimulus fault, 83-byte whole packets: traffic ran out inside the window");
+    note($sformatf("mixed traffic, 83-byte whole packets: decap_in takes %0d beats per 1,000 cycles",
+                   rate));
+    if (rate < 990)
+      fail($sformatf("mixed traffic, 83-byte whole packets: decap_in takes %0d beats per 1,000 cycles, goal 990",
+                     rate));
+    drain(20000);
+    mixed_delivered("83-byte whole packets", pass_before, reasm_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Readout turns, seen on a held decap_out
   // ---------------------------------------------------------------------------
 
@@ -3162,8 +3265,10 @@ module cte_tb;
     longint beats;
     longint pass_before;
     longint reasm_before;
+    longint rates[5];
+    longint lowest;
 
-    // Throughput. Four rounds of each kind, about 20,000 beats in 520
+    // A mixture. Four rounds of each kind, about 20,000 beats in 520
     // packets, are queued back to back with C4's first, so a packet waits at
     // the source through the whole window. The window opens 300 cycles after
     // the first beat and lasts 10,000 cycles, about two rounds of each kind at
@@ -3190,7 +3295,7 @@ module cte_tb;
     beats = decap_in_beats - window_start_beats;
     if (u_decap_source.pending.size() == 0)
       fail("mixed traffic ran out inside the throughput window");
-    figure("decap_mixed_beats_per_kcycle", beats / 10);
+    note($sformatf("mixed traffic, random mixture: decap_in takes %0d beats per 1,000 cycles", beats / 10));
     if (beats / 10 < 990)
       fail($sformatf("mixed traffic: decap_in takes %0d beats per 1,000 cycles, goal 990", beats / 10));
     note($sformatf("idle decap_out cycles before frames already received in the mixed window: largest gap %0d, total %0d",
@@ -3199,28 +3304,27 @@ module cte_tb;
     mixed_delivered("throughput", pass_before, reasm_before);
     check_counters();
 
-    // Review case S2: all tunnels at a 576-byte MTU with a short whole packet
-    // after every fragment, over 10,000 cycles
-    mixed_whole_sent = 0;
-    mixed_reasm_sent = 0;
-    pass_before      = decap_pass_matched;
-    reasm_before     = decap_reasm_matched;
-    for (int round = 0; round < 8; round++)
-      mixed_round_mtu576(200 + round);
-    while (!u_decap_source.sending)
-      @(posedge clk);
-    wait_cycles(300);
-    window_start_beats = decap_in_beats;
-    wait_cycles(10000);
-    beats = decap_in_beats - window_start_beats;
-    if (u_decap_source.pending.size() == 0)
-      fail("stimulus fault: 576-byte MTU traffic ran out inside its window");
-    figure("decap_mixed576_beats_per_kcycle", beats / 10);
-    if (beats / 10 < 990)
-      fail($sformatf("576-byte MTU traffic: decap_in takes %0d beats per 1,000 cycles, goal 990",
-                     beats / 10));
-    drain(40000);
-    mixed_delivered("576-byte MTU", pass_before, reasm_before);
+    // Goal workloads. The figure is the lowest of them.
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order a", 1480, 1500, 2, 95, 110, 0,
+                    16'h300, rates[0]);
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order b", 1480, 1500, 2, 95, 110, 1,
+                    16'h340, rates[1]);
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order a", 1600, 576, 3, 37, 83, 0,
+                    16'h380, rates[2]);
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order b", 1600, 576, 3, 37, 83, 1,
+                    16'h3c0, rates[3]);
+    mixed_goal_whole(rates[4]);
+    figure("decap_mixed_mtu1500_a_beats_per_kcycle", rates[0]);
+    figure("decap_mixed_mtu1500_b_beats_per_kcycle", rates[1]);
+    figure("decap_mixed_mtu576_a_beats_per_kcycle", rates[2]);
+    figure("decap_mixed_mtu576_b_beats_per_kcycle", rates[3]);
+    figure("decap_mixed_whole83_beats_per_kcycle", rates[4]);
+    figure("decap_mixed576_beats_per_kcycle", rates[2] < rates[3] ? rates[2] : rates[3]);
+    lowest = rates[0];
+    foreach (rates[i])
+      if (rates[i] < lowest)
+        lowest = rates[i];
+    figure("decap_mixed_beats_per_kcycle", lowest);
 
     // review case S1
     mixed_whole_sent = 0;

@@ -68,16 +68,16 @@
   "plusargs": [
    "+test=workload",
    "+test=idle +then=latency",
-   "+test=partial",
+   "+test=partial +then=backpressure",
    "+test=reasm",
    "+test=errors",
-   "+test=backpressure",
    "+test=resets",
    "+test=tables +then=clear_on_read",
    "+test=mbist +fault_256x64_bit=36 +fault_256x64_from_ns=32000",
    "+test=mixed",
    "+test=random +seed=1",
-   "+test=dscp"
+   "+test=dscp",
+   "+test=timeouts +then=encap_short"
   ],
   "timescale": "1ns/1ps"
  },

@@ -3923,6 +3923,295 @@ module cte_tb;
   endtask
 
   // ===========================================================================
+  // Run 15: reassembly timeouts and the tick divider
+  // ===========================================================================
+
+  // divider in effect, and the latest rise of irq
+  int     tick_divider = 1100;
+  longint irq_rise     = -1;
+  bit     irq_seen     = 0;
+
+  always @(posedge clk) begin
+    if (irq === 1'b1 && !irq_seen)
+      irq_rise = cycle;
+    irq_seen = (irq === 1'b1);
+  end
+
+  // A new TICK_DIV takes effect at the next tick, so the wait outlasts the
+  // period of the old divider.
+  task automatic tick_div_set(input int value);
+    reg_write(REG_TICK_DIV, value);
+    wait_cycles(tick_divider + 16);
+    tick_divider = value;
+  endtask
+
+  // Core reset after a failed case, so the next case starts clean
+  task automatic timeouts_restart();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    u_dscp.restart(test_name, seed);
+    tick_divider = 1100;
+  endtask
+
+  // first piece of a frame that never completes, taken on an idle input
+  task automatic open_context(input int ap, input logic [15:0] id, output longint first);
+    int waited = 0;
+    bypass_in.delete();
+    send_decap(decap_piece(ap, station_frame(110, 0), 0, 64, 0, id));
+    while (bypass_in.size() < 1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bypass_in.size() < 1)
+      fail("decap_in does not take a first piece on an idle engine");
+    first = cycle;
+    if (bypass_in.size() > 0)
+      first = bypass_in[0].t_first;
+    model.event_count(EV_DECAP_FRAMES_IN, -1);
+  endtask
+
+  // TIMEOUT 0 stands for 65,536 ticks. Four frames of two pieces each, sent
+  // back to back, must all be reassembled.
+  task automatic timeout_zero(output bit failed);
+    frame_c      packets[$];
+    frame_c      pieces[$];
+    longint      reasm_before;
+    logic [31:0] timeouts;
+    logic [31:0] done;
+    int          waited = 0;
+
+    reg_write(REG_TIMEOUT, 32'h0);
+    for (int ap = 0; ap < 4; ap++) begin
+      decap_packets(ap, station_frame(582, 0), 576, 16'(16'h500 + ap), packets);
+      if (packets.size() != 2)
+        fail($sformatf("stimulus fault: 600-byte frame in %0d pieces", packets.size()));
+      foreach (packets[i])
+        pieces.push_back(packets[i]);
+    end
+    reasm_before = decap_reasm_matched;
+    foreach (pieces[i])
+      send_decap(pieces[i]);
+    while (decap_reasm_matched < reasm_before + 4 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_TIMEOUT), timeouts);
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_DONE), done);
+    failed = timeouts !== 0 || done !== 4 || decap_reasm_matched - reasm_before != 4;
+    if (failed)
+      fail($sformatf("TIMEOUT 0 at TICK_DIV 1,100: REASM_TIMEOUT reads %0d and REASM_DONE %0d, %0d of 4 frames of two pieces delivered; 0 stands for 65,536 ticks, so none may time out",
+                     timeouts, done, decap_reasm_matched - reasm_before));
+    else
+      drain(5000);
+  endtask
+
+  // TIMEOUT 1 to 5 at a short divider. Every piece is sent at the same phase
+  // of the tick, so the irq of TIMEOUT n rises n - 1 periods after that of
+  // TIMEOUT 1, which comes within one period and the pipeline. The timeout
+  // of a context is seen a few cycles late or early from one piece to the
+  // next, so a quarter period is allowed.
+  task automatic timeout_small(output bit failed);
+    localparam int DIVIDER = 32;
+    int     ticks[4] = '{1, 2, 3, 5};
+    longint first;
+    longint first_phase;
+    longint age;
+    longint age_one;
+
+    failed = 0;
+    tick_div_set(DIVIDER);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    decap_bypass = 1;
+    foreach (ticks[i]) begin
+      reg_write(REG_TIMEOUT, ticks[i]);
+      reg_write(REG_IRQ_STATUS, 32'h7f);
+      while (cycle % DIVIDER != 0)
+        @(posedge clk);
+      irq_rise = -1;
+      open_context(20, 16'(16'h580 + i), first);
+      while (irq_rise < 0 && cycle < first + ticks[i] * DIVIDER + 200)
+        @(posedge clk);
+      if (i == 0)
+        first_phase = first % DIVIDER;
+      else if (first % DIVIDER != first_phase)
+        fail($sformatf("stimulus fault: piece taken at tick phase %0d, the first at %0d",
+                       first % DIVIDER, first_phase));
+      if (irq_rise < 0) begin
+        fail($sformatf("TIMEOUT %0d at TICK_DIV %0d: no timeout within %0d cycles of the first beat",
+                       ticks[i], DIVIDER, ticks[i] * DIVIDER + 200));
+        failed = 1;
+        break;
+      end
+      model.event_count(EV_REASM_TIMEOUT, 2);
+      age = irq_rise - first;
+      if (i == 0)
+        age_one = age;
+      if ((i == 0 && (age < 1 || age > DIVIDER + 24)) ||
+          age < age_one + (ticks[i] - 1) * DIVIDER - DIVIDER / 4 ||
+          age > age_one + (ticks[i] - 1) * DIVIDER + DIVIDER / 4) begin
+        fail($sformatf("TIMEOUT %0d at TICK_DIV %0d: irq rises %0d cycles after the first beat, TIMEOUT 1 took %0d, so the timeout is not on tick %0d",
+                       ticks[i], DIVIDER, age, age_one, ticks[i]));
+        failed = 1;
+      end
+    end
+    decap_bypass = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    if (!failed)
+      note($sformatf("TIMEOUT 1 at TICK_DIV %0d: irq %0d cycles after the first beat", DIVIDER, age_one));
+    expect_counter(EV_REASM_TIMEOUT, "after TIMEOUT 1 to 5");
+  endtask
+
+  // A context opened under the reset divider of 1,100 cycles, then TICK_DIV
+  // written, and more contexts opened up to 150 cycles after the write.
+  // Every one must time out once the period in progress has run out and
+  // three ticks of the new divider have followed. The bound adds 16 cycles
+  // for the counter's pipeline.
+  task automatic tick_after_open(input int divider, output bit failed);
+    longint      first;
+    longint      written;
+    longint      bound;
+    logic [31:0] value;
+
+    reg_write(REG_TIMEOUT, 32'd3);
+    decap_bypass = 1;
+    bypass_out.delete();
+    open_context(22, 16'h600, first);
+    wait_cycles(100);
+    reg_write(REG_TICK_DIV, divider);
+    written = cycle;
+    for (int k = 0; k < 6; k++) begin
+      while (cycle < written + 30 * k)
+        @(posedge clk);
+      open_context(22, 16'(16'h601 + k), first);
+    end
+    bound = 1100 + 3 * divider + 16;
+    while (cycle < written + bound)
+      @(posedge clk);
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_TIMEOUT), value);
+    decap_bypass = 0;
+    failed = value !== 7 || bypass_out.size() != 0;
+    if (failed) begin
+      fail($sformatf("TICK_DIV %0d written with a context open and six opened after it, TIMEOUT 3: REASM_TIMEOUT reads %0d of 7 %0d cycles after the write",
+                     divider, value, bound));
+    end else begin
+      repeat (7)
+        model.event_count(EV_REASM_TIMEOUT, 2);
+      tick_divider = divider;
+    end
+  endtask
+
+  // MBIST start with a live context: the drain must not wait for its
+  // timeout. March C- makes ten passes over the 256 words of the deepest
+  // macro, 2,560 accesses; at two cycles an access and with 3,000 cycles of
+  // drain the test ends within about 8,100 cycles. The bound adds the status
+  // polls.
+  task automatic mbist_live_context(input int divider, output bit failed);
+    localparam int BOUND = 9000;
+    longint      first;
+    longint      start;
+    logic [31:0] value;
+    bit          done = 0;
+
+    tick_div_set(divider);
+    reg_write(REG_TIMEOUT, 32'd20000);
+    send_decap(decap_piece(23, station_frame(300, 0), 0, 128, 0, 16'(16'h640 + divider)));
+    drain(5000);
+    if (model.contexts.size() != 1)
+      fail($sformatf("stimulus fault: %0d live contexts before MBIST", model.contexts.size()));
+    start = cycle;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    encap_enabled       = 0;
+    model.flush_pending = 1;
+    model.flush_time    = cycle;
+    while (!done && cycle < start + BOUND) begin
+      apb_read(REG_MBIST_STATUS, value);
+      done = value[1] && !value[0];
+    end
+    failed = !done;
+    if (failed) begin
+      fail($sformatf("MBIST with a live context at TICK_DIV %0d, TIMEOUT 20,000: MBIST_STATUS reads %h %0d cycles after the start, not done",
+                     divider, value, cycle - start));
+      return;
+    end
+    note($sformatf("MBIST with a live context at TICK_DIV %0d: done %0d cycles after the start",
+                   divider, cycle - start));
+    if (!value[2] || value[13:4] !== 10'h0)
+      fail($sformatf("MBIST with a live context at TICK_DIV %0d reports %h", divider, value));
+    model.flush();
+    model.irq_status[6] = 1'b1;
+    model.tables_zero();
+    expect_counter(EV_REASM_FLUSH, $sformatf("after MBIST at TICK_DIV %0d", divider));
+    expect_counter(EV_REASM_TIMEOUT, $sformatf("after MBIST at TICK_DIV %0d", divider));
+  endtask
+
+  task automatic test_timeouts();
+    int dividers[3]     = '{3, 2, 1};
+    int mbist_divider[4] = '{1100, 5, 2, 1};
+    bit failed;
+
+    // TIMEOUT 0, then 1 to 5
+    timeout_zero(failed);
+    if (failed)
+      timeouts_restart();
+    timeout_small(failed);
+
+    // a divider written while a context is open
+    foreach (dividers[i]) begin
+      timeouts_restart();
+      tick_after_open(dividers[i], failed);
+    end
+
+    // MBIST drain with a live context
+    foreach (mbist_divider[i]) begin
+      timeouts_restart();
+      mbist_live_context(mbist_divider[i], failed);
+    end
+    if (failed)
+      timeouts_restart();
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 16: short encap frames back to back
+  // ===========================================================================
+
+  // Frames to the tunnel of a 9,000-byte MTU, each sent whole. The output
+  // must stay busy, because each lookup overlaps the frame ahead.
+  task automatic test_encap_short();
+    localparam int WINDOW = 2000;
+    int     lengths[10] = '{60, 61, 62, 63, 64, 66, 68, 70, 128, 300};
+    int     packet_beats;
+    longint rate;
+
+    setup_standard();
+    foreach (lengths[i]) begin
+      packet_beats  = (lengths[i] + 68 + 15) / 16;
+      latency_worst = 0;
+      for (int n = 0; n < (WINDOW + 400) / packet_beats + 8; n++)
+        send_encap(encap_frame(whole_da, lengths[i]));
+      while (!u_encap_source.sending)
+        @(posedge clk);
+      wait_cycles(200);
+      window_start_beats = encap_out_beats;
+      wait_cycles(WINDOW);
+      rate = (encap_out_beats - window_start_beats) * 1000 / WINDOW;
+      if (u_encap_source.pending.size() == 0)
+        fail($sformatf("stimulus fault: %0d-byte frames ran out inside the window", lengths[i]));
+      drain(20000);
+      note($sformatf("%0d-byte encap frames back to back: encap_out moves %0d beats per 1,000 cycles, first beat at most %0d cycles",
+                     lengths[i], rate, latency_worst));
+      if (rate < 990)
+        fail($sformatf("%0d-byte encap frames back to back: encap_out moves %0d beats per 1,000 cycles, goal 990",
+                       lengths[i], rate));
+      if (latency_worst > 11)
+        fail($sformatf("%0d-byte encap frames back to back: first beat out %0d cycles after the first in, at most 11",
+                       lengths[i], latency_worst));
+    end
+    final_checks();
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -3942,6 +4231,8 @@ module cte_tb;
       "random":       test_random();
       "dscp":         u_dscp.test_dscp();
       "clear_on_read": test_clear_on_read();
+      "timeouts":     test_timeouts();
+      "encap_short":  test_encap_short();
       default:        fail({"unknown test ", name});
     endcase
   endtask

@@ -2905,28 +2905,6 @@ module cte_tb;
     mixed_reasm_sent++;
   endtask
 
-  // Review case S2: every tunnel cuts a 1,600-byte 802.11 frame at a 576-byte
-  // MTU (536, 536 and 528 bytes), and an 83-byte whole packet follows every
-  // fragment.
-  task automatic mixed_round_mtu576(input int round);
-    frame_c pieces[$];
-    frame_c packets[$];
-    for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
-      decap_packets(ap, station_frame(1582, 0), 576, 16'(round), packets);
-      if (packets.size() != 3)
-        fail($sformatf("stimulus fault: 1,600-byte frame in %0d fragments", packets.size()));
-      for (int p = 0; p < 3; p++)
-        pieces.push_back(packets[p]);
-    end
-    mixed_reasm_sent += REASM_CONTEXTS;
-    for (int p = 0; p < 3; p++) begin
-      for (int ap = 0; ap < REASM_CONTEXTS; ap++) begin
-        send_decap(pieces[3 * ap + p]);
-        send_whole(short_whole(ap));
-      end
-    end
-  endtask
-
   // Review case S1: two back-to-back 83-byte whole packets meet the end of the
   // readout of a 1,518-byte 802.11 frame. The try at offset k sends them so that a lone
   // packet would leave k cycles before the frame's last beat, for k from 0 to
@@ -3060,6 +3038,131 @@ module cte_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Goal workloads, each order on its own
+  // ---------------------------------------------------------------------------
+
+  // Every access point sends rounds of one frame in pieces, each piece
+  // followed by a whole packet of its own tunnel. In order a every first
+  // piece of a round goes, then every middle piece and then every tail. In
+  // order b each tail is followed by the same access point's first piece of
+  // the next round, so a context is taken again as soon as it completes.
+  task automatic mixed_goal_case(input string name, input int dot11_bytes, input int mtu,
+                                 input int piece_count, input int first_beats,
+                                 input int whole_bytes, input bit tail_then_head,
+                                 input logic [15:0] id, output longint rate);
+    frame_c pieces[$];
+    frame_c packets[$];
+    frame_c whole;
+    int     round_beats;
+    int     round_packets;
+    int     rounds;
+    int     ap_count;
+    longint started;
+    longint span_start;
+    longint span;
+    longint limit;
+    longint pass_before;
+    longint reasm_before;
+
+    ap_count     = REASM_CONTEXTS;
+    whole        = whole_packet(0, station_frame(whole_bytes - 68, 0));
+    decap_packets(0, station_frame(dot11_bytes - 18, 0), mtu, id, packets);
+    if (whole.size() != whole_bytes || packets.size() != piece_count ||
+        packets[0].beats() != first_beats)
+      fail($sformatf("stimulus fault, %s: %0d-byte whole packet, %0d pieces, first of %0d beats",
+                     name, whole.size(), packets.size(), packets[0].beats()));
+    round_beats = 0;
+    foreach (packets[p])
+      round_beats += packets[p].beats() + whole.beats();
+    round_beats  *= ap_count;
+    round_packets = 2 * piece_count * ap_count;
+
+    // one round to settle, whole rounds of at least 6,000 beats measured, and one to spare
+    rounds = (6000 + round_beats - 1) / round_beats + 2;
+    for (int round = 0; round < rounds; round++) begin
+      for (int ap = 0; ap < ap_count; ap++) begin
+        decap_packets(ap, station_frame(dot11_bytes - 18, 0), mtu, id + 16'(round), packets);
+        foreach (packets[p])
+          pieces.push_back(packets[p]);
+      end
+    end
+
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = rounds * ap_count;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    started          = decap_in_started;
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < piece_count; p++) begin
+        for (int ap = 0; ap < ap_count; ap++) begin
+          if (tail_then_head && p == 0 && round > 0)
+            continue;
+          send_decap(pieces[(round * ap_count + ap) * piece_count + p]);
+          send_whole(whole_packet(ap, station_frame(whole_bytes - 68, 0)));
+          if (tail_then_head && p == piece_count - 1 && round + 1 < rounds) begin
+            send_decap(pieces[((round + 1) * ap_count + ap) * piece_count]);
+            send_whole(whole_packet(ap, station_frame(whole_bytes - 68, 0)));
+          end
+        end
+      end
+    end
+
+    // From the first beat of the second round's first packet to that of
+    // the last round, so the span holds whole rounds in either order
+    limit = cycle + 4 * rounds * round_beats;
+    while (decap_in_started < started + round_packets + 1 && cycle < limit)
+      @(posedge clk);
+    span_start = decap_in_first_cycle;
+    while (decap_in_started < started + (rounds - 1) * round_packets + 1 && cycle < limit)
+      @(posedge clk);
+    span = decap_in_first_cycle - span_start;
+    if (cycle >= limit || span <= 0) begin
+      fail($sformatf("mixed traffic, %s: decap_in stops", name));
+      rate = 0;
+    end else begin
+      rate = longint'((rounds - 2) * round_beats) * 10000 / span;
+    end
+    note($sformatf("mixed traffic, %s: decap_in takes %0d.%0d beats per 1,000 cycles over %0d cycles",
+                   name, rate / 10, rate % 10, span));
+    if (rate < 9900)
+      fail($sformatf("mixed traffic, %s: decap_in takes %0d.%0d beats per 1,000 cycles, goal 990",
+                     name, rate / 10, rate % 10));
+    rate = rate / 10;
+    drain(60000);
+    mixed_delivered(name, pass_before, reasm_before);
+    check_counters();
+  endtask
+
+  // 83-byte whole packets alone, back to back
+  task automatic mixed_goal_whole(output longint rate);
+    localparam int WINDOW = 6000;
+    longint pass_before;
+    longint reasm_before;
+
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = 0;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    for (int n = 0; n < (WINDOW + 600) / 6 + 16; n++)
+      send_whole(short_whole(n % 8));
+    while (!u_decap_source.sending)
+      @(posedge clk);
+    wait_cycles(300);
+    window_start_beats = decap_in_beats;
+    wait_cycles(WINDOW);
+    rate = (decap_in_beats - window_start_beats) * 1000 / WINDOW;
+    if (u_decap_source.pending.size() == 0)
+      fail("stimulus fault, 83-byte whole packets: traffic ran out inside the window");
+    note($sformatf("mixed traffic, 83-byte whole packets: decap_in takes %0d beats per 1,000 cycles",
+                   rate));
+    if (rate < 990)
+      fail($sformatf("mixed traffic, 83-byte whole packets: decap_in takes %0d beats per 1,000 cycles, goal 990",
+                     rate));
+    drain(20000);
+    mixed_delivered("83-byte whole packets", pass_before, reasm_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Readout turns, seen on a held decap_out
   // ---------------------------------------------------------------------------
 
@@ -3162,8 +3265,10 @@ module cte_tb;
     longint beats;
     longint pass_before;
     longint reasm_before;
+    longint rates[5];
+    longint lowest;
 
-    // Throughput. Four rounds of each kind, about 20,000 beats in 520
+    // A mixture. Four rounds of each kind, about 20,000 beats in 520
     // packets, are queued back to back with C4's first, so a packet waits at
     // the source through the whole window. The window opens 300 cycles after
     // the first beat and lasts 10,000 cycles, about two rounds of each kind at
@@ -3190,7 +3295,7 @@ module cte_tb;
     beats = decap_in_beats - window_start_beats;
     if (u_decap_source.pending.size() == 0)
       fail("mixed traffic ran out inside the throughput window");
-    figure("decap_mixed_beats_per_kcycle", beats / 10);
+    note($sformatf("mixed traffic, random mixture: decap_in takes %0d beats per 1,000 cycles", beats / 10));
     if (beats / 10 < 990)
       fail($sformatf("mixed traffic: decap_in takes %0d beats per 1,000 cycles, goal 990", beats / 10));
     note($sformatf("idle decap_out cycles before frames already received in the mixed window: largest gap %0d, total %0d",
@@ -3199,28 +3304,27 @@ module cte_tb;
     mixed_delivered("throughput", pass_before, reasm_before);
     check_counters();
 
-    // Review case S2: all tunnels at a 576-byte MTU with a short whole packet
-    // after every fragment, over 10,000 cycles
-    mixed_whole_sent = 0;
-    mixed_reasm_sent = 0;
-    pass_before      = decap_pass_matched;
-    reasm_before     = decap_reasm_matched;
-    for (int round = 0; round < 8; round++)
-      mixed_round_mtu576(200 + round);
-    while (!u_decap_source.sending)
-      @(posedge clk);
-    wait_cycles(300);
-    window_start_beats = decap_in_beats;
-    wait_cycles(10000);
-    beats = decap_in_beats - window_start_beats;
-    if (u_decap_source.pending.size() == 0)
-      fail("stimulus fault: 576-byte MTU traffic ran out inside its window");
-    figure("decap_mixed576_beats_per_kcycle", beats / 10);
-    if (beats / 10 < 990)
-      fail($sformatf("576-byte MTU traffic: decap_in takes %0d beats per 1,000 cycles, goal 990",
-                     beats / 10));
-    drain(40000);
-    mixed_delivered("576-byte MTU", pass_before, reasm_before);
+    // Goal workloads. The figure is the lowest of them.
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order a", 1480, 1500, 2, 95, 110, 0,
+                    16'h300, rates[0]);
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order b", 1480, 1500, 2, 95, 110, 1,
+                    16'h340, rates[1]);
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order a", 1600, 576, 3, 37, 83, 0,
+                    16'h380, rates[2]);
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order b", 1600, 576, 3, 37, 83, 1,
+                    16'h3c0, rates[3]);
+    mixed_goal_whole(rates[4]);
+    figure("decap_mixed_mtu1500_a_beats_per_kcycle", rates[0]);
+    figure("decap_mixed_mtu1500_b_beats_per_kcycle", rates[1]);
+    figure("decap_mixed_mtu576_a_beats_per_kcycle", rates[2]);
+    figure("decap_mixed_mtu576_b_beats_per_kcycle", rates[3]);
+    figure("decap_mixed_whole83_beats_per_kcycle", rates[4]);
+    figure("decap_mixed576_beats_per_kcycle", rates[2] < rates[3] ? rates[2] : rates[3]);
+    lowest = rates[0];
+    foreach (rates[i])
+      if (rates[i] < lowest)
+        lowest = rates[i];
+    figure("decap_mixed_beats_per_kcycle", lowest);
 
     // review case S1
     mixed_whole_sent = 0;
@@ -3819,6 +3923,295 @@ module cte_tb;
   endtask
 
   // ===========================================================================
+  // Run 15: reassembly timeouts and the tick divider
+  // ===========================================================================
+
+  // divider in effect, and the latest rise of irq
+  int     tick_divider = 1100;
+  longint irq_rise     = -1;
+  bit     irq_seen     = 0;
+
+  always @(posedge clk) begin
+    if (irq === 1'b1 && !irq_seen)
+      irq_rise = cycle;
+    irq_seen = (irq === 1'b1);
+  end
+
+  // A new TICK_DIV takes effect at the next tick, so the wait outlasts the
+  // period of the old divider.
+  task automatic tick_div_set(input int value);
+    reg_write(REG_TICK_DIV, value);
+    wait_cycles(tick_divider + 16);
+    tick_divider = value;
+  endtask
+
+  // Core reset after a failed case, so the next case starts clean
+  task automatic timeouts_restart();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    u_dscp.restart(test_name, seed);
+    tick_divider = 1100;
+  endtask
+
+  // first piece of a frame that never completes, taken on an idle input
+  task automatic open_context(input int ap, input logic [15:0] id, output longint first);
+    int waited = 0;
+    bypass_in.delete();
+    send_decap(decap_piece(ap, station_frame(110, 0), 0, 64, 0, id));
+    while (bypass_in.size() < 1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bypass_in.size() < 1)
+      fail("decap_in does not take a first piece on an idle engine");
+    first = cycle;
+    if (bypass_in.size() > 0)
+      first = bypass_in[0].t_first;
+    model.event_count(EV_DECAP_FRAMES_IN, -1);
+  endtask
+
+  // TIMEOUT 0 stands for 65,536 ticks. Four frames of two pieces each, sent
+  // back to back, must all be reassembled.
+  task automatic timeout_zero(output bit failed);
+    frame_c      packets[$];
+    frame_c      pieces[$];
+    longint      reasm_before;
+    logic [31:0] timeouts;
+    logic [31:0] done;
+    int          waited = 0;
+
+    reg_write(REG_TIMEOUT, 32'h0);
+    for (int ap = 0; ap < 4; ap++) begin
+      decap_packets(ap, station_frame(582, 0), 576, 16'(16'h500 + ap), packets);
+      if (packets.size() != 2)
+        fail($sformatf("stimulus fault: 600-byte frame in %0d pieces", packets.size()));
+      foreach (packets[i])
+        pieces.push_back(packets[i]);
+    end
+    reasm_before = decap_reasm_matched;
+    foreach (pieces[i])
+      send_decap(pieces[i]);
+    while (decap_reasm_matched < reasm_before + 4 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_TIMEOUT), timeouts);
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_DONE), done);
+    failed = timeouts !== 0 || done !== 4 || decap_reasm_matched - reasm_before != 4;
+    if (failed)
+      fail($sformatf("TIMEOUT 0 at TICK_DIV 1,100: REASM_TIMEOUT reads %0d and REASM_DONE %0d, %0d of 4 frames of two pieces delivered; 0 stands for 65,536 ticks, so none may time out",
+                     timeouts, done, decap_reasm_matched - reasm_before));
+    else
+      drain(5000);
+  endtask
+
+  // TIMEOUT 1 to 5 at a short divider. Every piece is sent at the same phase
+  // of the tick, so the irq of TIMEOUT n rises n - 1 periods after that of
+  // TIMEOUT 1, which comes within one period and the pipeline. The timeout
+  // of a context is seen a few cycles late or early from one piece to the
+  // next, so a quarter period is allowed.
+  task automatic timeout_small(output bit failed);
+    localparam int DIVIDER = 32;
+    int     ticks[4] = '{1, 2, 3, 5};
+    longint first;
+    longint first_phase;
+    longint age;
+    longint age_one;
+
+    failed = 0;
+    tick_div_set(DIVIDER);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    decap_bypass = 1;
+    foreach (ticks[i]) begin
+      reg_write(REG_TIMEOUT, ticks[i]);
+      reg_write(REG_IRQ_STATUS, 32'h7f);
+      while (cycle % DIVIDER != 0)
+        @(posedge clk);
+      irq_rise = -1;
+      open_context(20, 16'(16'h580 + i), first);
+      while (irq_rise < 0 && cycle < first + ticks[i] * DIVIDER + 200)
+        @(posedge clk);
+      if (i == 0)
+        first_phase = first % DIVIDER;
+      else if (first % DIVIDER != first_phase)
+        fail($sformatf("stimulus fault: piece taken at tick phase %0d, the first at %0d",
+                       first % DIVIDER, first_phase));
+      if (irq_rise < 0) begin
+        fail($sformatf("TIMEOUT %0d at TICK_DIV %0d: no timeout within %0d cycles of the first beat",
+                       ticks[i], DIVIDER, ticks[i] * DIVIDER + 200));
+        failed = 1;
+        break;
+      end
+      model.event_count(EV_REASM_TIMEOUT, 2);
+      age = irq_rise - first;
+      if (i == 0)
+        age_one = age;
+      if ((i == 0 && (age < 1 || age > DIVIDER + 24)) ||
+          age < age_one + (ticks[i] - 1) * DIVIDER - DIVIDER / 4 ||
+          age > age_one + (ticks[i] - 1) * DIVIDER + DIVIDER / 4) begin
+        fail($sformatf("TIMEOUT %0d at TICK_DIV %0d: irq rises %0d cycles after the first beat, TIMEOUT 1 took %0d, so the timeout is not on tick %0d",
+                       ticks[i], DIVIDER, age, age_one, ticks[i]));
+        failed = 1;
+      end
+    end
+    decap_bypass = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    if (!failed)
+      note($sformatf("TIMEOUT 1 at TICK_DIV %0d: irq %0d cycles after the first beat", DIVIDER, age_one));
+    expect_counter(EV_REASM_TIMEOUT, "after TIMEOUT 1 to 5");
+  endtask
+
+  // A context opened under the reset divider of 1,100 cycles, then TICK_DIV
+  // written, and more contexts opened up to 150 cycles after the write.
+  // Every one must time out once the period in progress has run out and
+  // three ticks of the new divider have followed. The bound adds 16 cycles
+  // for the counter's pipeline.
+  task automatic tick_after_open(input int divider, output bit failed);
+    longint      first;
+    longint      written;
+    longint      bound;
+    logic [31:0] value;
+
+    reg_write(REG_TIMEOUT, 32'd3);
+    decap_bypass = 1;
+    bypass_out.delete();
+    open_context(22, 16'h600, first);
+    wait_cycles(100);
+    reg_write(REG_TICK_DIV, divider);
+    written = cycle;
+    for (int k = 0; k < 6; k++) begin
+      while (cycle < written + 30 * k)
+        @(posedge clk);
+      open_context(22, 16'(16'h601 + k), first);
+    end
+    bound = 1100 + 3 * divider + 16;
+    while (cycle < written + bound)
+      @(posedge clk);
+    apb_read(REG_COUNTER + 12'(4 * EV_REASM_TIMEOUT), value);
+    decap_bypass = 0;
+    failed = value !== 7 || bypass_out.size() != 0;
+    if (failed) begin
+      fail($sformatf("TICK_DIV %0d written with a context open and six opened after it, TIMEOUT 3: REASM_TIMEOUT reads %0d of 7 %0d cycles after the write",
+                     divider, value, bound));
+    end else begin
+      repeat (7)
+        model.event_count(EV_REASM_TIMEOUT, 2);
+      tick_divider = divider;
+    end
+  endtask
+
+  // MBIST start with a live context: the drain must not wait for its
+  // timeout. March C- makes ten passes over the 256 words of the deepest
+  // macro, 2,560 accesses; at two cycles an access and with 3,000 cycles of
+  // drain the test ends within about 8,100 cycles. The bound adds the status
+  // polls.
+  task automatic mbist_live_context(input int divider, output bit failed);
+    localparam int BOUND = 9000;
+    longint      first;
+    longint      start;
+    logic [31:0] value;
+    bit          done = 0;
+
+    tick_div_set(divider);
+    reg_write(REG_TIMEOUT, 32'd20000);
+    send_decap(decap_piece(23, station_frame(300, 0), 0, 128, 0, 16'(16'h640 + divider)));
+    drain(5000);
+    if (model.contexts.size() != 1)
+      fail($sformatf("stimulus fault: %0d live contexts before MBIST", model.contexts.size()));
+    start = cycle;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    encap_enabled       = 0;
+    model.flush_pending = 1;
+    model.flush_time    = cycle;
+    while (!done && cycle < start + BOUND) begin
+      apb_read(REG_MBIST_STATUS, value);
+      done = value[1] && !value[0];
+    end
+    failed = !done;
+    if (failed) begin
+      fail($sformatf("MBIST with a live context at TICK_DIV %0d, TIMEOUT 20,000: MBIST_STATUS reads %h %0d cycles after the start, not done",
+                     divider, value, cycle - start));
+      return;
+    end
+    note($sformatf("MBIST with a live context at TICK_DIV %0d: done %0d cycles after the start",
+                   divider, cycle - start));
+    if (!value[2] || value[13:4] !== 10'h0)
+      fail($sformatf("MBIST with a live context at TICK_DIV %0d reports %h", divider, value));
+    model.flush();
+    model.irq_status[6] = 1'b1;
+    model.tables_zero();
+    expect_counter(EV_REASM_FLUSH, $sformatf("after MBIST at TICK_DIV %0d", divider));
+    expect_counter(EV_REASM_TIMEOUT, $sformatf("after MBIST at TICK_DIV %0d", divider));
+  endtask
+
+  task automatic test_timeouts();
+    int dividers[3]     = '{3, 2, 1};
+    int mbist_divider[4] = '{1100, 5, 2, 1};
+    bit failed;
+
+    // TIMEOUT 0, then 1 to 5
+    timeout_zero(failed);
+    if (failed)
+      timeouts_restart();
+    timeout_small(failed);
+
+    // a divider written while a context is open
+    foreach (dividers[i]) begin
+      timeouts_restart();
+      tick_after_open(dividers[i], failed);
+    end
+
+    // MBIST drain with a live context
+    foreach (mbist_divider[i]) begin
+      timeouts_restart();
+      mbist_live_context(mbist_divider[i], failed);
+    end
+    if (failed)
+      timeouts_restart();
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run 16: short encap frames back to back
+  // ===========================================================================
+
+  // Frames to the tunnel of a 9,000-byte MTU, each sent whole. The output
+  // must stay busy, because each lookup overlaps the frame ahead.
+  task automatic test_encap_short();
+    localparam int WINDOW = 2000;
+    int     lengths[10] = '{60, 61, 62, 63, 64, 66, 68, 70, 128, 300};
+    int     packet_beats;
+    longint rate;
+
+    setup_standard();
+    foreach (lengths[i]) begin
+      packet_beats  = (lengths[i] + 68 + 15) / 16;
+      latency_worst = 0;
+      for (int n = 0; n < (WINDOW + 400) / packet_beats + 8; n++)
+        send_encap(encap_frame(whole_da, lengths[i]));
+      while (!u_encap_source.sending)
+        @(posedge clk);
+      wait_cycles(200);
+      window_start_beats = encap_out_beats;
+      wait_cycles(WINDOW);
+      rate = (encap_out_beats - window_start_beats) * 1000 / WINDOW;
+      if (u_encap_source.pending.size() == 0)
+        fail($sformatf("stimulus fault: %0d-byte frames ran out inside the window", lengths[i]));
+      drain(20000);
+      note($sformatf("%0d-byte encap frames back to back: encap_out moves %0d beats per 1,000 cycles, first beat at most %0d cycles",
+                     lengths[i], rate, latency_worst));
+      if (rate < 990)
+        fail($sformatf("%0d-byte encap frames back to back: encap_out moves %0d beats per 1,000 cycles, goal 990",
+                       lengths[i], rate));
+      if (latency_worst > 11)
+        fail($sformatf("%0d-byte encap frames back to back: first beat out %0d cycles after the first in, at most 11",
+                       lengths[i], latency_worst));
+    end
+    final_checks();
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -3838,6 +4231,8 @@ module cte_tb;
       "random":       test_random();
       "dscp":         u_dscp.test_dscp();
       "clear_on_read": test_clear_on_read();
+      "timeouts":     test_timeouts();
+      "encap_short":  test_encap_short();
       default:        fail({"unknown test ", name});
     endcase
   endtask

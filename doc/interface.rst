@@ -278,13 +278,13 @@ this build). The rules are as follows.
   counted in ``REASM_NO_BLOCK``, and a context that it matched is freed. A
   fragment that is an error and also finds no block, or that finds neither a
   free context nor a free block, is counted in ``REASM_NO_BLOCK`` only.
-* A context counts the ticks that occur after the cycle in which it was
-  allocated. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
+* A context counts every tick that occurs after the cycle in which it was
+  allocated, at every ``TICK_DIV``. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
   context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
   tick occurs every ``TICK_DIV`` cycles, which is 1.0 us at 1.1 GHz and
   0.88 us at 1.25 GHz after reset. For a 1.0 us tick at 1.25 GHz software
-  writes 1,250 (0x4E2). A ``TICK_DIV`` write takes effect when the tick
-  period in progress ends. The context takes the value of ``TIMEOUT`` when
+  writes 1,250 (0x4E2). A ``TICK_DIV`` write takes effect when the tick period in
+  progress ends. The context takes the value of ``TIMEOUT`` when
   it is allocated, so a later write applies only to contexts allocated after
   it.
 * A context stops counting once the fragment that brings its stored bytes to
@@ -431,7 +431,8 @@ fields read 0 and ignore writes.
 which are 1 in the cycles in which a direction changes state. From release
 1.4 bit 1 is 0 between the beats of a frame and while reassembly contexts
 wait for fragments, apart from the cycles of each tick while a context is
-open, so a 0 in it does not mean that no decap frame is in flight.
+open, so a 0 in it does not mean that no decap frame is in flight. While
+``TICK_DIV`` is 1 and a context is open, bit 1 reads 1 in every cycle.
 
 Software must change ``SRC_MAC_LO``, ``SRC_MAC_HI``, ``SRC_IP``,
 ``UDP_PORT``, ``TTL`` and ``NEXTHOP`` only while encap is idle, with
@@ -625,7 +626,8 @@ inputs' ``tready`` at 0 and lets both directions drain, including the
 completed frames and the stored whole frames waiting for output. These leave
 on ``decap_out`` as in normal operation, so the drain lasts as long as
 ``decap_out`` holds them back. Each live reassembly context is then freed and
-counted in ``REASM_FLUSH``. A March C- test then runs on all ten
+counted in ``REASM_FLUSH``, at every ``TICK_DIV``, without waiting for it to
+time out. A March C- test then runs on all ten
 macros in parallel at the ``clk`` rate. ``MBIST_STATUS`` shows running, then
 done with pass or the failing macros (bit 4 to 7 banks 0 to 3, bit 8 to 11
 station ways 0 to 3, bit 12 and 13 tunnel macros 0 and 1). The start clears

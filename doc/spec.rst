@@ -812,7 +812,15 @@ ways.
   reaches its timers one edge later than an ungated clock would. With no
   context open it wakes nothing, so that the gates stay closed in the idle
   window as the locked bench's gate probes require, and ``tick_seen``
-  takes the level at the next open edge.
+  takes the level at the next open edge. The gate opens two edges after the
+  term that asks for it, so a level that changes on two edges in a row
+  would be read only at every other edge and lose its changes in pairs. At
+  ``TICK_DIV`` 1 the tick does that, so ``cte_reasm`` stays awake while a
+  context is open and ``TICK_DIV`` is 1. A ``TICK_DIV`` write takes effect
+  when the period in progress ends, at least one edge after the register
+  changes, so the gate is open before the first tick of one cycle. At every
+  other ``TICK_DIV`` the next change comes two edges or more after the one
+  that woke the unit, which reads it first.
   ``CTRL.DECAP_EN`` and the MBIST drain enter the ingress ``wake`` through
   a settle term, which is 1 while ``ready_q`` differs from the value that
   it would load with no beat pushed or popped, so ``ready_q`` follows them
@@ -852,8 +860,9 @@ Unit                           ``wake`` terms
                                ``descriptor_valid`` leaves the term and stays in
                                ``closed``.
 ``cte_reasm``                  ``frag_valid``, ``finish_now``, the three
-                               decision stage valids, the tick with a context
-                               open, an expired open context, the queue's sort
+                               decision stage valids, the tick, or ``TICK_DIV``
+                               at 1, with a context open, an expired open
+                               context, the queue's sort
                                stages and head, the readout's busy flag, the
                                buffer's pending write and reserved slots, the
                                blocks' busy flag, the flush request, flush and

@@ -188,11 +188,17 @@ Signal                From             Meaning
                                        fragmentation; reassembly and
                                        conversion). From release 1.4 the
                                        decap flag is 0 between the beats of
-                                       a fragment and while contexts wait
+                                       a fragment and while contexts wait.
+                                       The reassembly's term is its
+                                       ``busy`` output, its ``wake``
+                                       without the timeout tick
 ``tick``              top              timeout tick from ``cte_timeout_tick``
                                        on the ungated clock; its level changes
-                                       once every ``TICK_DIV`` cycles, so a
-                                       sleeping unit cannot miss it
+                                       once every ``TICK_DIV`` cycles, which
+                                       a sleeping unit reads change by
+                                       change for ``TICK_DIV`` 2 or more. At
+                                       1 the reassembly stays awake while a
+                                       context is open
 ``flush_request``     mbist            free every context, held until done
 ``flush_done``        reasm            one-cycle pulse
 ``bist``              mbist            ``bist_t``, to every SRAM wrapper

@@ -297,7 +297,11 @@ this build). The rules are as follows.
   the fragment's last beat has been taken.
 * Where a fragment matches a context in the cycle in which that context times
   out, the timeout wins, and the fragment is treated as one with no matching
-  context.
+  context. On an idle engine with ``TICK_DIV`` 1, a fragment whose first
+  beat is taken fewer than ``TIMEOUT`` cycles after that of the fragment
+  that opened the context joins it, one taken ``TIMEOUT`` + 2 or more cycles
+  after finds it timed out, and at ``TIMEOUT`` and ``TIMEOUT`` + 1 either
+  can happen.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
   fragment starts in a block of its own. When no block is free and any
   completed frame or stored whole frame still holds a block (waiting or

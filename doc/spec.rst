@@ -538,26 +538,25 @@ each
 83-byte whole packets alone, all stored         6 a packet    5 a packet
 =============================================== ============= ==============
 
-The bench's mixed figures reach the goal of 990 for ``REASM_CONTEXTS`` of 12
-to 18, and this build has 13. The next table gives them from the ``mixed``
-run at commit 8ae493b with ``REASM_CONTEXTS`` changed in the package, the
-bench sending one access point per context. At 19 and 20 contexts the
-1,464-byte first fragments hold 114 to 120 of the 128 blocks, and whole
-frames wait for the free-block margin.
+The bench's ``mixed`` run sends each workload of the table above alone, in
+two orders: every access point's first fragment and then every tail (order
+a), and each tail followed by the same access point's next first fragment
+(order b), with the whole packets after every fragment. Its figure
+``decap_mixed_beats_per_kcycle`` is the lowest of these rates. The figures
+reach the goal of 990 for ``REASM_CONTEXTS`` of 12 to 18, and this build has
+13. The next table gives them from the ``mixed`` run at commit 3a5712a with
+``REASM_CONTEXTS`` changed in a copy of the package, the bench sending one
+access point per context (``make test`` runs 12, 13 and 18). At 19 and 20
+contexts the 1,464-byte first fragments of order a hold 114 to 120 of the
+128 blocks, and whole frames wait for the free-block margin.
 
-======================== ================================= ===================================
-``REASM_CONTEXTS``       ``decap_mixed_beats_per_kcycle``  ``decap_mixed576_beats_per_kcycle``
-======================== ================================= ===================================
-12                       996                               1000
-13                       999                               1000
-14                       1000                              1000
-15                       1000                              1000
-16                       1000                              1000
-17                       1000                              1000
-18                       998                               1000
-19                       989                               1000
-20                       972                               1000
-======================== ================================= ===================================
+================== ============== ============== ============== ==============
+``REASM_CONTEXTS`` 1,480 bytes, a 1,480 bytes, b 1,600 bytes, a 1,600 bytes, b
+================== ============== ============== ============== ==============
+12 to 18           1000           1000           1000           1000
+19                 986            1000           1000           1000
+20                 951            1000           1000           1000
+================== ============== ============== ============== ==============
 
 4 Memories
 ==========

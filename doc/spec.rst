@@ -54,9 +54,13 @@ Every crossing between ``clk`` and ``pclk`` passes a two-flop synchronizer
 (``cte_sync``) or is data held stable under a synchronized request. Each such
 path is bounded by ``set_max_delay`` of one ``clk`` period of the grade in
 ``func`` (0.800 ns, 0.909 ns up to release 1.3), with hold removed. The
-asynchronous resets are bounded the same way in every mode, ``shift``
-included. ``constraints/cte_grade.sdc`` sets the period, which a sign-off
-mode's ``vars`` can set to another grade's.
+asynchronous resets are bounded the same way in ``func`` and ``mbist``. In
+``shift`` ``test_mode`` bypasses both reset synchronizers, so each reset pin
+drives the synchronous resets of its domain's scan flops in the capture
+cycles, and it is timed for setup and hold as ``scan_in`` is, with an input
+delay of a fifth of the period late and 0 early from the mean clock arrival.
+``constraints/cte_grade.sdc`` sets the period, which a sign-off mode's
+``vars`` can set to another grade's.
 
 2.2 Modes
 ---------

@@ -82,13 +82,15 @@ APB and ``irq``                        ``pclk``   2,500 ps       2,500 ps
 ``scan_in[14:0]``, ``scan_out[14:0]``  ``clk``    20% of period  20% of period
 ``scan_in[15]``, ``scan_out[15]``      ``pclk``   20% of period  20% of period
 ``scan_en``                            both       20% of period
+``rst_n``, ``presetn`` in ``shift``    own clock  20% of period
 ====================================== ========== ============== ==============
 
 The crossings between ``clk`` and ``pclk`` inside the block are bounded to
-one ``clk`` period and carry no hold check. ``rst_n`` and ``presetn`` are
-bounded the same way from their pins, and ``rst_n`` reaches the two input
-``tready`` and the two output ``tvalid`` ports within 549 ps of falling at
-its pin.
+one ``clk`` period and carry no hold check. In ``func`` and ``mbist``
+``rst_n`` and ``presetn`` are bounded the same way from their pins, and
+``rst_n`` reaches the two input ``tready`` and the two output ``tvalid``
+ports within 549 ps of falling at its pin. In ``shift`` the reset pins feed
+the scan flops' synchronous resets directly and are timed as ``scan_in``.
 
 4 Resets
 ========

@@ -32,7 +32,10 @@ module cte_encap_frag
   output logic                 frame_pending,
   input  logic                 frame_valid,
   output logic                 frame_pop,
+  // verilator lint_off UNUSEDSIGNAL
+  // the frame count of the acceptance rule covers the queue's spare entry
   input  logic                 frame_spare,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                 frame_hit,
   input  logic                 frame_split,
   input  logic [47:0]          frame_outer_da,
@@ -63,7 +66,7 @@ module cte_encap_frag
 );
 
   // A first beat may be taken while at most this many output beats wait to be
-  // issued, so its own first beat is loaded into the port by edge 10.
+  // issued, so its own first beat is transferred by edge 9.
   localparam logic signed [12:0] ACCEPT_AHEAD = 13'sd8;
 
   // ---------------------------------------------------------------------------
@@ -543,25 +546,50 @@ module cte_encap_frag
   // ---------------------------------------------------------------------------
 
   // ahead_q counts beats still to issue, and each dropped input beat takes one
-  // issue slot. pending_q counts first beats whose frame has no count yet.
+  // issue slot. Every input beat adds one and a first beat five more, which
+  // bounds the output of any frame short enough to go unfragmented, and steps
+  // then brings the frame to its exact count. pending_q counts first beats
+  // whose frame has no count yet.
   logic signed [12:0] ahead_q;
   logic signed [12:0] ahead_next;
+  logic signed [12:0] steps_signed;
+  logic signed [12:0] beat_bound;
+  logic [1:0]         frames_q;
+  logic [1:0]         frames_next;
+  logic               in_frame_q;
+  logic               in_frame_next;
   logic signed [2:0]  pending_q;
   logic signed [2:0]  pending_next;
+  logic               first_take;
   logic               accept_ok_q;
 
-  assign ahead_next   = ahead_q + (steps_valid ? 13'(steps) : 13'd0) - 13'(issue | drop);
-  assign pending_next = pending_q + 3'(payload_take & payload_first) - 3'(steps_valid);
+  assign first_take   = payload_take & payload_first;
+  assign steps_signed = 13'(signed'(steps));
+  assign beat_bound   = first_take ? 13'sd6 : 13'(payload_take);
+  assign ahead_next   = ahead_q + (steps_valid ? steps_signed : 13'sd0) + beat_bound
+                      - 13'(issue | drop);
+  assign pending_next = pending_q + 3'(first_take) - 3'(steps_valid);
+  assign frames_next  = frames_q + 2'(first_take) - 2'(frame_pop);
 
+  assign in_frame_next = payload_take ? ~payload_last : in_frame_q;
+
+  // A frame's bound holds only once its last beat is in. The frame count
+  // keeps a new frame's lookup result from meeting a full queue when the
+  // output is held.
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_q     <= '0;
+      frames_q    <= '0;
+      in_frame_q  <= 1'b0;
       pending_q   <= '0;
       accept_ok_q <= 1'b1;
     end else begin
       ahead_q     <= ahead_next;
+      frames_q    <= frames_next;
+      in_frame_q  <= in_frame_next;
       pending_q   <= pending_next;
-      accept_ok_q <= (ahead_next <= ACCEPT_AHEAD) & (pending_next <= 3'sd0) & frame_spare;
+      accept_ok_q <= (ahead_next <= ACCEPT_AHEAD) & ~in_frame_next
+                   & (frames_next <= 2'd1);
     end
   end
 

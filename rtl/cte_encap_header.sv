@@ -43,7 +43,7 @@ module cte_encap_header
   output logic [12:0]       frame_whole_length,
   output logic [12:0]       frame_first_length,
 
-  // output beats of each frame, for accept_ok
+  // correction of each frame's output beat estimate, for accept_ok
   output logic              steps_valid,
   output logic [11:0]       steps
 );
@@ -200,7 +200,10 @@ module cte_encap_header
   // ---------------------------------------------------------------------------
 
   // One packet a cycle is counted. The rest is held as bytes plus 65, so a
-  // packet of 50 + n bytes takes (n + 65) / 16 beats without a carry-in.
+  // packet of 50 + n bytes takes (n + 65) / 16 beats without a carry-in. The
+  // total starts at minus the frame's input beats plus five, the estimate
+  // that cte_encap_frag added when the beats came in, so steps carries only
+  // the correction.
   logic        count_busy_q;
   logic        count_split_q;
   logic [14:0] count_rest_q;
@@ -230,7 +233,7 @@ module cte_encap_header
       count_rest_q  <= 15'(length) + (token.hit ? 15'd83 : 15'd15);
       count_bound_q <= 15'(bound);
       count_piece_q <= piece;
-      count_total_q <= 12'd0;
+      count_total_q <= 12'd0 - 12'((15'(length) + 15'd95) >> 4);
     end else if (count_busy_q) begin
       if (count_more) begin
         count_rest_q  <= count_rest_q - 15'(count_piece_q);

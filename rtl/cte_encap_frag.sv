@@ -54,7 +54,10 @@ module cte_encap_frag
   input  logic [12:0]          frame_whole_length,
   input  logic [12:0]          frame_first_length,
   input  logic                 steps_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  // a correction lies within -5 and +10, so bits 11:10 repeat the sign
   input  logic [11:0]          steps,
+  // verilator lint_on UNUSEDSIGNAL
 
   // encap_out port
   output logic [DATA_BITS-1:0] encap_out_tdata,
@@ -67,7 +70,7 @@ module cte_encap_frag
 
   // A first beat may be taken while at most this many output beats wait to be
   // issued, so its own first beat is transferred by edge 9.
-  localparam logic signed [12:0] ACCEPT_AHEAD = 13'sd8;
+  localparam logic signed [9:0] ACCEPT_AHEAD = 10'sd8;
 
   // ---------------------------------------------------------------------------
   // Payload delay
@@ -545,15 +548,21 @@ module cte_encap_frag
   // Input acceptance
   // ---------------------------------------------------------------------------
 
-  // ahead_q counts beats still to issue, and each dropped input beat takes one
-  // issue slot. Every input beat adds one and a first beat five more, which
-  // bounds the output of any frame short enough to go unfragmented, and steps
-  // then brings the frame to its exact count. pending_q counts first beats
-  // whose frame has no count yet.
-  logic signed [12:0] ahead_q;
-  logic signed [12:0] ahead_next;
-  logic signed [12:0] steps_signed;
-  logic signed [12:0] beat_bound;
+  // ahead_q and ahead_step_q together count beats still to issue, and each
+  // dropped input beat takes one issue slot. Every input beat adds one and a
+  // first beat five more, which bounds the output of any frame short enough
+  // to go unfragmented, and steps then brings the frame to its exact count.
+  // Ten bits are enough because a first beat is taken only while at most
+  // ACCEPT_AHEAD beats wait, and one frame adds at most 115 (1,600 bytes at a
+  // 576-byte MTU). pending_q counts first beats whose frame has no count yet.
+  logic signed [9:0]  ahead_q;
+  logic signed [3:0]  ahead_step_q;
+  logic signed [3:0]  ahead_step;
+  logic signed [9:0]  steps_short;
+  logic               slot_used;
+  logic [3:0]         change;
+  logic [14:0]        fits;
+  logic               room;
   logic [1:0]         frames_q;
   logic [1:0]         frames_next;
   logic               in_frame_q;
@@ -563,33 +572,48 @@ module cte_encap_frag
   logic               first_take;
   logic               accept_ok_q;
 
-  assign first_take   = payload_take & payload_first;
-  assign steps_signed = 13'(signed'(steps));
-  assign beat_bound   = first_take ? 13'sd6 : 13'(payload_take);
-  assign ahead_next   = ahead_q + (steps_valid ? steps_signed : 13'sd0) + beat_bound
-                      - 13'(issue | drop);
-  assign pending_next = pending_q + 3'(first_take) - 3'(steps_valid);
-  assign frames_next  = frames_q + 2'(first_take) - 2'(frame_pop);
-
+  assign first_take    = payload_take & payload_first;
+  assign slot_used     = issue | drop;
+  assign steps_short   = steps_valid ? 10'(signed'(steps)) : 10'sd0;
+  assign ahead_step    = (first_take ? 4'sd6 : 4'(payload_take)) - 4'(slot_used);
+  assign pending_next  = pending_q + 3'(first_take) - 3'(steps_valid);
+  assign frames_next   = frames_q + 2'(first_take) - 2'(frame_pop);
   assign in_frame_next = payload_take ? ~payload_last : in_frame_q;
 
-  // A frame's bound holds only once its last beat is in. The frame count
-  // keeps a new frame's lookup result from meeting a full queue when the
-  // output is held.
+  // The beats taken and issued in a cycle are decided late, so they reach
+  // ahead_q one edge later, and the rule compares ahead_q alone with each
+  // limit. change is the beats added in this cycle and the last, plus 2, and
+  // fits[change] says the count after this cycle is within ACCEPT_AHEAD.
+  // steps is left out of the compare to keep the path short. It counts there
+  // one cycle late, which is safe because it is never positive once the
+  // frame's last beat is in, and room also requires that last beat.
+  assign change = 4'(5'(ahead_step_q) + 5'(ahead_step) + 5'sd2);
+
+  always_comb begin
+    for (int m = 0; m < 15; m++) begin
+      fits[m] = ahead_q <= ACCEPT_AHEAD + 10'sd2 - 10'(m);
+    end
+  end
+
+  assign room = (payload_take ? payload_last : ~in_frame_q) & fits[change];
+
+  // The frame count keeps a new frame's lookup result from meeting a full
+  // queue when the output is held.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ahead_q     <= '0;
-      frames_q    <= '0;
-      in_frame_q  <= 1'b0;
-      pending_q   <= '0;
-      accept_ok_q <= 1'b1;
+      ahead_q      <= '0;
+      ahead_step_q <= '0;
+      frames_q     <= '0;
+      in_frame_q   <= 1'b0;
+      pending_q    <= '0;
+      accept_ok_q  <= 1'b1;
     end else begin
-      ahead_q     <= ahead_next;
-      frames_q    <= frames_next;
-      in_frame_q  <= in_frame_next;
-      pending_q   <= pending_next;
-      accept_ok_q <= (ahead_next <= ACCEPT_AHEAD) & ~in_frame_next
-                   & (frames_next <= 2'd1);
+      ahead_q      <= ahead_q + 10'(ahead_step_q) + steps_short;
+      ahead_step_q <= ahead_step;
+      frames_q     <= frames_next;
+      in_frame_q   <= in_frame_next;
+      pending_q    <= pending_next;
+      accept_ok_q  <= room & (frames_next <= 2'd1);
     end
   end
 
@@ -621,7 +645,7 @@ module cte_encap_frag
 
   assign wake = payload_valid | frame_valid | steps_valid | delay_busy | busy_q | more_q
               | plan_sized_q | plan_cut_q | stage_valid_q | skid_valid_q | out_valid_q
-              | frames_out_q | frags_out_q | frame_pending | (ahead_q != 13'sd0)
+              | frames_out_q | frags_out_q | frame_pending | (ahead_q != 10'sd0)
               | ~accept_ok_q;
 
 endmodule

@@ -215,7 +215,9 @@ meets no back-pressure, the first output beat is transferred at most 11 cycles
 after the edge that accepted its first input beat. To keep that bound,
 ``encap_in`` takes a frame's first beat only when the output of the frames
 ahead of it ends in time. Between frames ``encap_in_tready`` may therefore
-stay 0 for some cycles while ``encap_in_tvalid`` is 1.
+stay 0 for some cycles while ``encap_in_tvalid`` is 1. Frames that all hit,
+offered back to back while ``encap_out_tready`` is 1, keep ``encap_out``
+transferring a beat in every cycle.
 
 4 Decap
 =======

@@ -293,6 +293,40 @@ back-to-back short frames still keep the output busy. The goal of 990 output
 beats per 1,000 cycles holds for back-to-back frames of every length of
 *Kowmung-CTE interface*, section 3.1, whole or fragmented.
 
+``cte_encap_frag`` counts the output beats still to be issued. Each input
+beat adds one as it enters the delay line, and a first beat adds five more.
+A frame of ``L`` bytes arrives in ``n = ceil(L/16)`` beats and, sent whole,
+leaves in ``ceil((L + 68)/16)`` beats, which is ``n + 4`` or ``n + 5``, and a
+missed frame takes ``n`` issue slots. The estimate ``n + 5`` is therefore an
+upper bound for every frame of up to 522 bytes, which no MTU cuts.
+``cte_encap_header`` counts each frame's exact beats after edge 5 and passes
+the difference (-5 to +10), which the count takes from edge 7 on, or from
+edge 10 for a frame cut into four pieces. Only a fragmented frame gives a
+positive difference, and its last input beat arrives at edge 32 at the
+earliest. The ready flag ``accept_ok`` is registered from the state of cycle
+``t`` and loads the ingress ready register one edge later, so the first beat
+is taken at edge ``t + 3`` or later. It is 1 when three conditions hold in
+cycle ``t``:
+
+1. The count after cycle ``t`` is at most 8.
+2. The last beat of the frame ahead has entered the delay line, so that its
+   estimate is complete.
+3. At most one frame lies between the delay line's input and the end of its
+   output, so that the new frame's lookup result finds a free queue entry at
+   edge 5 also while ``encap_out`` is held.
+
+A full delay line holds 16 beats still to be issued, so under condition 1
+every beat taken before cycle ``t`` has entered it, and a frame whose count
+is still the estimate counts at least 9 beats. The newest frame ahead has
+therefore issued a beat or has its exact count. The counted beats are issued
+one a cycle from cycle ``t + 1``, so a frame taken at edge ``A`` starts its
+packet in cycle ``t + 9`` at the latest and not before ``A + 5``, and its
+first beat leaves by edge ``A + 9``. Edges 10 and 11 of the bound stay free
+for wire stages. Back-to-back 60-byte frames (4 beats in, 8 out) are taken
+every 8 cycles: a frame taken at edge 0 has a count of 8 in cycle 5, the next
+is taken at edge 8 and starts its packet in cycle 13, right after the eighth
+beat of the first.
+
 From release 1.1 the outer TOS comes from the DSCP map (*Kowmung-CTE
 interface*, section 5.5). ``cte_encap_header`` reads the map in the cycle
 after edge 4, when the frame's lookup result enters its frame queue, and

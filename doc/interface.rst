@@ -294,14 +294,16 @@ this build). The rules are as follows.
   fragment's first beat is taken. It then completes however long the
   fragment takes. A fragment that waits in the ingress, behind a whole frame
   that waits for ``decap_out`` or for a block, is matched when it leaves the
-  ingress, and a context that it opens counts its ticks from then. A context that times out while another of its fragments is
-  still arriving drops the rest of that fragment and returns its blocks when
-  the fragment's last beat has been taken.
+  ingress, and a context that it opens counts its ticks from then. A
+  context that times out while one of its fragments, the opening one
+  included, is still arriving drops the rest of that fragment and returns
+  its blocks when the fragment's last beat has been taken.
 * Where a fragment matches a context in the cycle in which that context times
   out, the timeout wins, and the fragment is treated as one with no matching
-  context. On an idle engine with ``TICK_DIV`` 1, a fragment whose first
-  beat is taken fewer than ``TIMEOUT`` cycles after that of the fragment
-  that opened the context joins it, one taken ``TIMEOUT`` + 2 or more cycles
+  context. On an idle engine with ``TICK_DIV`` 1 and both fragments of IHL 5
+  and HLEN 2, a fragment whose first beat is taken fewer than ``TIMEOUT``
+  cycles (65,536 for 0) after that of the fragment that opened the context
+  joins it, one taken ``TIMEOUT`` + 2 or more cycles
   after finds it timed out, and at ``TIMEOUT`` and ``TIMEOUT`` + 1 either
   can happen.
 * Fragments are stored in a 32 KB buffer of 128 blocks of 256 bytes. Each
@@ -312,10 +314,11 @@ this build). The rules are as follows.
   When no block is free and no such frame holds one, the context is freed,
   the rest of the fragment is dropped and ``REASM_NO_BLOCK`` counts one.
 * Completed frames wait in a readout queue of ``REASM_CONTEXTS + 3``
-  entries (16 in this build). While fewer than three entries are free, the
-  first beat of every fragment is held (``decap_in_tready`` at 0) until a
-  completed frame leaves the queue, so a fragment never completes a frame
-  into a full queue.
+  entries (16 in this build). While fewer than three entries are free, every
+  fragment waits before its first beat is stored, and ``decap_in_tready``
+  falls to 0 once the input pipeline is full, with whole frames behind it
+  waiting too, until a completed frame leaves the queue. A fragment thus
+  never completes a frame into a full queue.
 * Full rate with every context in use holds while each frame's fragments
   other than its last fit in ``128 / REASM_CONTEXTS`` blocks together (8
   blocks at 16 contexts). Three-fragment frames of up to 1,600 bytes at a
@@ -407,7 +410,8 @@ Address Name              Type Reset    Fields
                                         pending, 3 MBIST running
 0x00C   IRQ_STATUS        W1C  0        see 5.4
 0x010   IRQ_ENABLE        RW   0        one bit for each IRQ_STATUS bit
-0x014   TIMEOUT           RW   000003E8 15:0 reassembly timeout in ticks
+0x014   TIMEOUT           RW   000003E8 15:0 reassembly timeout in ticks,
+                                        0 as 65,536
 0x018   TICK_DIV          RW   0000044C 15:0 cycles per tick, 0 as 65,536
 0x020   SRC_MAC_LO        RW   0        controller MAC bits 31:0
 0x024   SRC_MAC_HI        RW   0        controller MAC bits 47:32
@@ -779,6 +783,13 @@ counter read with ``CLEAR_ON_READ`` at 1 and  the read is abandoned; the counter
 table write and a lookup of the same entry   the lookup that reads the macro first wins
                                              (6.3), and never sees half an entry
 fragment match and timeout of that context   the timeout wins (4.2)
+``TIMEOUT`` write and allocation of a        the context takes the value from before
+context                                      the write (4.2)
+``TICK_DIV`` write and the end of a tick     the next period takes the value from
+period                                       before the write (4.2)
+MBIST flush start and timeout of a context   the timeout frees the context and counts
+                                             it in ``REASM_TIMEOUT``; the flush counts
+                                             it not again (7)
 reassembled and whole frame both ready for   order free; reassembled frames keep their
 ``decap_out``                                completion order and whole frames their
                                              arrival order (4.2, 4.3)

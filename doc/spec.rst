@@ -532,11 +532,13 @@ The readout queue takes one completed frame from each context while the
 output still sends earlier frames. Its room flag keeps three entries spare:
 one for a context that completes after the flag is sampled, one for the
 fragment in the key pipeline, which can complete another frame, and one
-because the flag is registered. While the output starts each access point's
-frame before the same access point completes its next one, at most
-``REASM_CONTEXTS`` frames wait, so no fragment is held for the queue. More
-wait only where frames complete faster than the output starts them, and
-``decap_in`` then waits for the output. The bound counts frames, not beats,
+because the flag is registered. While the output starts each completed
+frame before ``REASM_CONTEXTS`` more complete, at most ``REASM_CONTEXTS``
+frames wait, so no fragment is held for the queue. With one access point a
+context, as in the workloads below, that holds while the output starts each
+access point's frame before the same access point completes its next one.
+More wait only where frames complete faster than the output starts them,
+and ``decap_in`` then waits for the output. The bound counts frames, not beats,
 so many short frames completing during a long readout can still hold
 fragments back while the input could go faster.
 
@@ -576,11 +578,13 @@ each
 83-byte whole packets alone, all stored         6 a packet    5 a packet
 =============================================== ============= ==============
 
-The bench's ``mixed`` run sends each workload of the table above alone, in
-two orders: every access point's first fragment and then every tail (order
+The bench's ``mixed`` run sends each fragmented workload of the table above
+alone, in two orders: every access point's first fragment and then every tail (order
 a), and each tail followed by the same access point's next first fragment
-(order b), with the whole packets after every fragment. Its figure
-``decap_mixed_beats_per_kcycle`` is the lowest of these rates. The figures
+(order b), with the whole packets after every fragment, and the 83-byte
+whole packets alone (``decap_mixed_whole83_beats_per_kcycle``, 1,000 at every
+context count below). Its figure ``decap_mixed_beats_per_kcycle`` is the
+lowest of these rates. The figures
 reach the goal of 990 for ``REASM_CONTEXTS`` of 12 to 18, and this build has
 13. The next table gives them from the ``mixed`` run at commit 3a5712a with
 ``REASM_CONTEXTS`` changed in a copy of the package, the bench sending one
@@ -853,7 +857,10 @@ ways.
   term that asks for it, so a level that changes on two edges in a row
   would be read only at every other edge and lose its changes in pairs. At
   ``TICK_DIV`` 1 the tick does that, so ``cte_reasm`` stays awake while a
-  context is open and ``TICK_DIV`` is 1. A ``TICK_DIV`` write takes effect
+  context is open and the ``TICK_DIV`` register reads 1. The term comes from
+  the register's output, not from a flop of ``cte_reasm`` or the divider's
+  running period, since either would open the gate one edge late after a
+  write of 1. A ``TICK_DIV`` write takes effect
   when the period in progress ends, at least one edge after the register
   changes, so the gate is open before the first tick of one cycle. At every
   other ``TICK_DIV`` the next change comes two edges or more after the one
@@ -1188,16 +1195,23 @@ placement like every other.
 
 A memory BIST start drains both directions before the test (*Kowmung-CTE
 interface*, section 7). The drain waits until the ingress reports itself
-closed and until the registered ``wake`` of the reassembly and conversion
-has been 0 for four cycles in a row. From release 1.4 that ``wake`` is 0
-between the beats of a fragment, so it no longer shows a fragment in
-progress by itself. The drain still finds every fragment finished, because
-the ingress counts as closed only with no frame in progress and its output
-register empty, so ``cte_reasm`` has taken the last beat. Whatever that
-beat still starts (a decision, the finish of a context, a queue move, a
-readout) holds the reassembly ``wake`` at 1 from the cycle of the beat on.
-A context still open and waiting for fragments holds no state that the
-drain must wait for, as in release 1.3, because the flush frees it.
+closed and until the registered OR of the reassembly's ``busy`` and the
+conversion's ``wake`` has been 0 for four cycles in a row. ``busy`` is the
+reassembly ``wake`` without its tick term (the tick, or ``TICK_DIV`` at 1,
+with a context open), and keeps an expired open context. The tick term
+alone would never leave four quiet cycles at ``TICK_DIV`` 5 or less with a
+context open. From release 1.4 ``busy`` is 0 between the beats of a
+fragment, so it no longer shows a fragment in progress by itself. The drain
+still finds every fragment finished, because the ingress counts as closed
+only with no frame in progress and its output register empty, so
+``cte_reasm`` has taken the last beat. Whatever that beat still starts (a
+decision, the finish of a context, a queue move, a readout) holds ``busy``
+at 1 from the cycle of the beat on. A context still open and waiting for
+fragments holds no state that the drain must wait for, because the flush
+frees it. A context that times out in the cycle in which the flush starts
+is freed by the timeout and counted in ``REASM_TIMEOUT``, and the flush
+passes it over. During the flush no timeout is taken, so each context is
+counted once.
 
 6.1 Spares after a change
 -------------------------

@@ -788,8 +788,8 @@ context                                      the write (4.2)
 ``TICK_DIV`` write and the end of a tick     the next period takes the value from
 period                                       before the write (4.2)
 MBIST flush start and timeout of a context   the timeout frees the context and counts
-                                             it in ``REASM_TIMEOUT``; the flush counts
-                                             it not again (7)
+                                             it in ``REASM_TIMEOUT``, and the flush
+                                             does not count it again (7)
 reassembled and whole frame both ready for   order free; reassembled frames keep their
 ``decap_out``                                completion order and whole frames their
                                              arrival order (4.2, 4.3)

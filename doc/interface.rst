@@ -212,7 +212,9 @@ carrying F and L.
 
 Packets leave in the order of their frames. For a frame that is sent whole and
 meets no back-pressure, the first output beat is transferred at most 11 cycles
-after the edge that accepted its first input beat. To keep that bound,
+after the edge that accepted its first input beat. A frame meets no
+back-pressure where ``encap_out_tready`` is 1 in the three cycles before that
+edge and in every cycle up to its first output beat. To keep that bound,
 ``encap_in`` takes a frame's first beat only when the output of the frames
 ahead of it ends in time. Between frames ``encap_in_tready`` may therefore
 stay 0 for some cycles while ``encap_in_tvalid`` is 1. Frames that all hit,

@@ -282,7 +282,8 @@ Edge   Step
 5      IPv4 checksum complete, first header beat formed
 6, 7   byte packer
 8      first beat transferred on ``encap_out``
-9-11   reserve for wire stages across the die
+9      first beat of a frame that follows another back to back
+10, 11 reserve for wire stages across the die
 ====== ==========================================================
 
 The payload waits in a delay line while the header is built. Every frame
@@ -311,9 +312,10 @@ cycle ``t``:
 1. The count after cycle ``t`` is at most 8.
 2. The last beat of the frame ahead has entered the delay line, so that its
    estimate is complete.
-3. At most one frame lies between the delay line's input and the end of its
-   output, so that the new frame's lookup result finds a free queue entry at
-   edge 5 also while ``encap_out`` is held.
+3. At most one frame has beats or issue slots still to be issued, so that
+   the new frame's lookup result finds a free entry of the header unit's
+   frame queue of two entries at edge 5 also while ``encap_out`` is held. An
+   entry is freed in the cycle of its frame's last issue slot.
 
 A full delay line holds 16 beats still to be issued, so under condition 1
 every beat taken before cycle ``t`` has entered it, and a frame whose count
@@ -321,8 +323,10 @@ is still the estimate counts at least 9 beats. The newest frame ahead has
 therefore issued a beat or has its exact count. The counted beats are issued
 one a cycle from cycle ``t + 1``, so a frame taken at edge ``A`` starts its
 packet in cycle ``t + 9`` at the latest and not before ``A + 5``, and its
-first beat leaves by edge ``A + 9``. Edges 10 and 11 of the bound stay free
-for wire stages. Back-to-back 60-byte frames (4 beats in, 8 out) are taken
+first beat leaves by edge ``A + 9``, provided that ``encap_out_tready`` is 1
+from cycle ``t + 1``, because the three beats issued before cycle ``t + 1``
+and not yet transferred are not in the count. Edges 10 and 11 of the bound
+stay free for wire stages. Back-to-back 60-byte frames (4 beats in, 8 out) are taken
 every 8 cycles: a frame taken at edge 0 has a count of 8 in cycle 5, the next
 is taken at edge 8 and starts its packet in cycle 13, right after the eighth
 beat of the first.

@@ -89,7 +89,9 @@ Signal                From             Meaning
 
 Tokens arrive in frame order and at most one per 4 cycles. The header and
 fragmentation units must load the ``encap_out`` port register with the first
-beat by edge 10, so that it transfers by edge 11, and should aim for edge 7.
+beat of a lone frame by edge 7, and of a frame that follows another back to
+back by edge 8, so that it transfers by edge 9 and edges 10 and 11 stay free
+for wire stages (*Kowmung-CTE block specification*, section 3.2).
 
 2.2 Decap ingress to reassembly and conversion
 ----------------------------------------------

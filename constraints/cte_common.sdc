@@ -5,7 +5,7 @@
 # Times in ps, capacitances in fF. The mode file sets clk_period,
 # pclk_period, test_mode_value and tester_clocks before sourcing this file,
 # and cte_grade.sdc sets grade_clk_period, the func clk period of the speed
-# grade, which bounds crossings and resets in every mode.
+# grade, which bounds crossings and resets in func and mbist.
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -137,10 +137,9 @@ if {!$tester_clocks} {
 # the clock edge at the pin, not from a register's mean arrival, because
 # -ignore_clock_latency keeps the arrival of a -reference_pin and the bound
 # would then start some 400 ps late. rst_n also closes the stream
-# handshakes through an AND at each tready and output tvalid port. That
-# bound takes the ports' 360 ps output delay off one func clk period, so each
-# port must close within 440 ps of rst_n falling at its pin (at 800 ps) and
-# has settled for the fabric within one period.
+# handshakes through an AND at each tready and output tvalid port, but that
+# path runs through the synchronizer's clear arc, which the timer does not
+# follow, so the own check reset_ports holds it to 440 ps.
 #
 # In shift test_mode bypasses the synchronizers, so each pin is a tester
 # input to the synchronous resets of its domain's scan flops in the capture
@@ -151,12 +150,15 @@ if {!$tester_clocks} {
   set_input_delay -clock pclk 0 [get_ports presetn]
   set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
   set_false_path -hold -from [get_ports {rst_n presetn}]
-  set_max_delay $grade_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
-    encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
-  }]
 } else {
   set_input_delay {*}$clk_outside  -max [expr {0.2 * $clk_period}]  [get_ports rst_n]
   set_input_delay {*}$clk_outside  -min 0                          [get_ports rst_n]
   set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports presetn]
   set_input_delay {*}$pclk_outside -min 0                          [get_ports presetn]
+
+  # With the bypass selecting the pins, no timed path leaves a synchronizer
+  # (own check reset_ports), so the removal check at its clear pins guards
+  # nothing in shift. A hold buffer there would only slow the func closure
+  # of the handshake ports, which runs through the same pins.
+  set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_pins {u_reset_sync.*/RESETN u_preset_sync.*/RESETN}]
 }

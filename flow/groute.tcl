@@ -63,9 +63,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -hold_missed_only
 # Hold repair in shift
 # -----------------------------------------------------------------------------
 
-# Shift times clk and pclk together and scan_en and the reset pins against
-# both, so the crossings, the scan enable and the resets get their own hold
-# repair. The func session's crossing and reset bounds and scan_en
+# Shift times clk and pclk together, scan_en against both and each reset pin
+# against its own clock, so the crossings, the scan enable and the resets get
+# their own hold repair. The func session's crossing and reset bounds and scan_en
 # multicycles are taken out first, because reading another mode file adds to
 # the constraints and would keep them.
 unset_path_exceptions -from [get_ports {scan_en rst_n presetn}]

@@ -88,8 +88,8 @@ proc collect_short {mode} {
 }
 collect_short func
 
-# Shift times clk and pclk together and scan_en and the reset pins against
-# both, as in the global-route stage, on the same extracted wires. The func
+# Shift times clk and pclk together, scan_en against both and each reset pin
+# against its own clock, as in the global-route stage, on the same extracted wires. The func
 # file's case analysis on scan_en outlives the next read_sdc, and left every
 # scan_en path untimed here while sign-off read -12.4 ps at SS into pclk SE
 # pins.

@@ -19,10 +19,10 @@ CHECK_SIM        = SIM_COMMAND='$(SIM_COMMAND)' SIM_NETLIST_OPTIONS='$(SIM_NETLI
                    SIM_ZERO_START_OPTIONS='$(SIM_ZERO_START_OPTIONS)'
 
 .PHONY: checks check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable \
-        check-power check-clock-slew check-failing-runs
+        check-power check-clock-slew check-reset-ports check-failing-runs
 
 checks: check-gating check-slvt check-reset-xprop check-scan-shift check-sram-enable check-power \
-        check-clock-slew
+        check-clock-slew check-reset-ports
 .PHONY: check-clock-sinks check-pins
 checks: check-clock-sinks check-pins
 
@@ -69,6 +69,16 @@ check-power:
 check-clock-slew:
 	python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --jobs $(THREADS) \
 	  --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
+
+# -----------------------------------------------------------------------------
+# Reset paths through the synchronizers
+# -----------------------------------------------------------------------------
+
+# rst_n to the handshake ports through the clear arc in func, and no timed
+# path out of a synchronizer in shift
+check-reset-ports:
+	python3 scripts/check_reset_ports.py --def $(CHECK_ROUTED) --work $(CHECKS)/reset_ports \
+	  --report $(CHECKS)/reset_ports.txt
 
 # -----------------------------------------------------------------------------
 # Outline and pins, clock cells that drive no register or macro
@@ -185,6 +195,14 @@ check-failing-runs:
 	$(call expect_failure,python3 scripts/check_clock_slew.py --def $(CHECK_ROUTED) --constraints $(BAD)/constraints \
 	  --jobs $(THREADS) --work $(BAD)/clock_slew --report $(BAD)/clock_slew.txt,clock-path limit set to 40 ps)
 	grep -q '^FAIL clock_slew: .* pins over$$' $(BAD)/clock_slew.txt
+	$(call expect_failure,python3 scripts/check_reset_ports.py --def $(CHECK_ROUTED) --grade-period-ps 600 \
+	  --work $(BAD)/reset_ports_fast --report $(BAD)/reset_ports_fast.txt,port bound of a 600 ps grade)
+	grep -q '^FAIL reset_ports: .* port paths over 240.0 ps' $(BAD)/reset_ports_fast.txt
+	sed 's/^set test_mode_value 1/set test_mode_value 0/' constraints/cte_shift.sdc > $(BAD)/constraints/cte_shift.sdc
+	! cmp -s constraints/cte_shift.sdc $(BAD)/constraints/cte_shift.sdc
+	$(call expect_failure,python3 scripts/check_reset_ports.py --def $(CHECK_ROUTED) --constraints $(BAD)/constraints \
+	  --work $(BAD)/reset_ports_bypass --report $(BAD)/reset_ports_bypass.txt,shift with test_mode at 0)
+	grep -q '^FAIL reset_ports: .* timed paths leave a synchronizer in shift' $(BAD)/reset_ports_bypass.txt
 	python3 scripts/cut_clock_leaf.py --netlist $(CHECK_ROUTED_NETLIST) --out $(BAD)/clock_leaf_cut.v \
 	  --name $(BAD)/clock_leaf_cut.txt
 	$(call expect_failure,python3 scripts/check_clock_sinks.py --netlist $(BAD)/clock_leaf_cut.v \

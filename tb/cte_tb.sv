@@ -1317,7 +1317,67 @@ module cte_tb;
     figure("encap_latency_cycles", latency_worst);
     if (latency_worst > 11)
       fail($sformatf("encap latency %0d cycles, limit 11", latency_worst));
+    latency_short_mixed();
     final_checks();
+  endtask
+
+  // Back-to-back sequences of 60- to 68-byte frames mixed with other
+  // lengths, whole and fragmented. The count of a frame of 6 or 7 input beats
+  // is still its estimate when its last beat enters, and where the frame
+  // leaves in n + 5 beats (93 to 96 and 109 to 112 bytes) only the full
+  // estimate keeps the frame behind it within the bound.
+  task automatic latency_short_mixed();
+    localparam int SEQUENCES = 40;
+    int whole_frames = 0;
+    int length;
+
+    latency_worst   = 0;
+    latency_samples = 0;
+
+    // a short frame, one of 69 to 128 bytes and a short frame, each group
+    // behind a fragmented frame, a long whole one or none
+    for (int middle = 69; middle <= 128; middle++) begin
+      case (middle % 3)
+        0: send_encap(encap_frame(fragment_da, random_range(560, 1600)));
+        1: begin
+          send_encap(encap_frame(whole_da, random_range(523, 1600)));
+          whole_frames++;
+        end
+        default: ;
+      endcase
+      send_encap(encap_frame(whole_da, 60 + middle % 9));
+      send_encap(encap_frame(whole_da, middle));
+      send_encap(encap_frame(whole_da, 60 + (middle + 4) % 9));
+      whole_frames += 3;
+      drain(10000);
+    end
+
+    // random sequences of eight
+    for (int s = 0; s < SEQUENCES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        case (random_range(0, 9))
+          0, 1, 2, 3, 4: length = random_range(60, 68);
+          5, 6:          length = random_range(69, 522);
+          7, 8:          length = 0;
+          default:       length = random_range(523, 1600);
+        endcase
+        if (length == 0) begin
+          send_encap(encap_frame(fragment_da, random_range(560, 1600)));
+        end else begin
+          send_encap(encap_frame(whole_da, length));
+          whole_frames++;
+        end
+      end
+      drain(10000);
+    end
+
+    if (latency_samples != whole_frames)
+      fail($sformatf("short frames mixed: %0d latency samples, expected %0d",
+                     latency_samples, whole_frames));
+    note($sformatf("short frames mixed: %0d whole frames, first beat at most %0d cycles",
+                   whole_frames, latency_worst));
+    if (latency_worst > 11)
+      fail($sformatf("short frames mixed: encap latency %0d cycles, limit 11", latency_worst));
   endtask
 
   // ===========================================================================

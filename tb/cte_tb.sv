@@ -2382,7 +2382,35 @@ module cte_tb;
     u_decap_source.gap_percent = 0;
     u_decap_source.frame_gap   = 0;
     whole_stream_recovery();
+    short_behind_held_fragments();
     final_checks();
+  endtask
+
+  // Fragmented frames held on encap_out with short frames queued behind
+  // them, one in four a station miss. A missed frame counts only its input
+  // beats, so while the output is held the count alone would let a third
+  // frame reach the two-entry frame queue. Every packet must leave intact
+  // and in order once encap_out_tready returns.
+  task automatic short_behind_held_fragments();
+    logic [47:0] short_da[4];
+    int          hold;
+    short_da = '{whole_da, miss_mac[0], whole_da, fragment_da};
+    u_encap_source.gap_percent = 0;
+    u_encap_source.frame_gap   = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      hold = 20 + 15 * (trial % 8);
+      u_encap_sink.stop = 1;
+      send_encap(encap_frame(fragment_da, random_range(560, 1600)));
+      if (trial % 3 == 1)
+        send_encap(encap_frame(fragment_da, random_range(560, 1600)));
+      for (int i = 0; i < 6; i++)
+        send_encap(encap_frame(short_da[(trial + i) % 4], random_range(60, 68)));
+      wait_cycles(hold);
+      u_encap_sink.ready_percent = (trial % 2) ? 100 : random_range(20, 90);
+      u_encap_sink.stop = 0;
+      drain(20000);
+    end
+    u_encap_sink.ready_percent = 100;
   endtask
 
   // ===========================================================================

@@ -118,6 +118,30 @@ command = "python3 scripts/run_tests.py --simulator tools/simulate.sh --only ^un
 says    = "FAIL  unit_cte_decap_ingress_tb"
 
 # -----------------------------------------------------------------------------
+# Faults of the reassembly timer, the MBIST drain and the readout queue
+# -----------------------------------------------------------------------------
+
+# The first three fail run timeouts: TIMEOUT 0 times every context out, a
+# TICK_DIV of 1 written with a context open loses its ticks, and the drain
+# never ends at TICK_DIV 5, 2 and 1 with a live context. The fourth fails the
+# mixed run, whose order a of the 1,480-byte workload falls below the goal.
+[[fault]]
+patch = "tests/cases/faults/timeout_zero_expires.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tick_every_cycle_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/drain_busy_with_tick.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/queue_depth_contexts.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Faults of the DSCP map
 # -----------------------------------------------------------------------------
 

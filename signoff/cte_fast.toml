@@ -142,6 +142,28 @@ patch = "tests/cases/faults/queue_depth_contexts.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
+# Faults of the encap acceptance rule
+# -----------------------------------------------------------------------------
+
+# With an estimate of n beats the frame behind a 110-byte frame leaves its
+# first beat 13 cycles after its first beat in, which the latency run's mixed
+# sequences catch. Without the last-beat condition the latency and
+# encap_short runs see up to 13 cycles. Without the frame count the missed
+# frames behind held fragments in the backpressure run overflow the frame
+# queue and corrupt the packets after them.
+[[fault]]
+patch = "tests/cases/faults/encap_estimate_without_five.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/encap_accept_without_last_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/encap_accept_without_frame_count.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Faults of the DSCP map
 # -----------------------------------------------------------------------------
 

@@ -58,7 +58,9 @@ asynchronous resets are bounded the same way in ``func`` and ``mbist``. In
 ``shift`` ``test_mode`` bypasses both reset synchronizers, so each reset pin
 drives the synchronous resets of its domain's scan flops in the capture
 cycles, and it is timed for setup and hold as ``scan_in`` is, with an input
-delay of a fifth of the period late and 0 early from the mean clock arrival.
+delay of a fifth of the period late and 0 early from the mean clock arrival,
+up to the synchronizers' clear pins, whose flops drive nothing timed there
+(section 2.3).
 ``constraints/cte_grade.sdc`` sets the period, which a sign-off mode's
 ``vars`` can set to another grade's.
 
@@ -87,7 +89,14 @@ The synchronized reset is part of every clock-gate enable, so that flops
 behind closed gates are reset. The two ``tready`` outputs and the two output
 ``tvalid`` ports are their boundary flops ANDed with the asynchronously
 asserted reset, so no port accepts or offers a transfer once ``rst_n`` has
-fallen. That path is bounded by ``set_max_delay``.
+fallen. The path runs through the clear arc of the ``clk`` synchronizer,
+which the timer does not follow, so the own check ``reset_ports`` measures
+it on the routed layout at SS and FF and holds each port to 440 ps after
+the fall at the pin (one ``clk`` period of the grade less the port's 360 ps
+output delay). In repair the flow times the bypass path in its place. The
+same check shows that in ``shift`` no timed path leaves a synchronizer, so
+the removal check at their clear pins is taken out of ``shift`` and draws no
+hold buffer onto that path.
 
 The minimum ``rst_n`` length is set by the ``pclk`` side, which must see the
 core reset through its synchronizer before the ``clk`` side may leave reset.

@@ -59,7 +59,7 @@ asynchronous resets are bounded the same way in ``func`` and ``mbist``. In
 drives the synchronous resets of its domain's scan flops in the capture
 cycles, and it is timed for setup and hold as ``scan_in`` is, with an input
 delay of a fifth of the period late and 0 early from the mean clock arrival,
-up to the synchronizers' clear pins, whose flops drive nothing timed there
+except at the synchronizers' clear pins, whose flops drive nothing timed there
 (section 2.3).
 ``constraints/cte_grade.sdc`` sets the period, which a sign-off mode's
 ``vars`` can set to another grade's.

@@ -1072,3 +1072,111 @@ margin, reset bound and scan chains, and the hand-off carries the chain list
 proposed above. On R032 the own clock-slew check reads bank 0's clock pin
 at 55.9 ps at SS, under the 60 ps limit, so L1 is a lack of margin and of a
 check at the tree stage rather than a miss.
+
+12 Review of the repairs of release 1.5
+=======================================
+
+Release 1.5 repairs release 1.4 in five places and lays it out once more
+(*Kowmung-CTE block specification*, section 9.6). ``TIMEOUT`` 0 counts
+65,536 ticks. Every tick is counted at every ``TICK_DIV``, because the
+reassembly stays awake while a context is open and ``TICK_DIV`` is 1. The
+MBIST drain waits for the reassembly's ``busy`` flag, its ``wake`` without
+the tick. The readout queue has ``REASM_CONTEXTS + 3`` entries. The encap
+acceptance counts an estimate of each frame's output beats until the header
+unit's exact count arrives. In ``shift`` the reset pins are timed as tester
+inputs.
+
+The changed plan was given with the requirements to two reviewers who had
+no part in it, one for the reassembly changes and one for the encap
+acceptance and the reset timing. They read the changed sections of the
+specification, *Kowmung-CTE interface* and *Kowmung-CTE unit ports*, and
+the constraints and flow scripts that changed, as they stood at commit
+eeaf564. They built and simulated nothing, apart from a small model of the
+stated tick rules outside the repository, so each figure below is worked
+from the documents unless the entry names a run. The next table gives the
+three serious faults and fourteen minor ones, with what was done.
+
+==== ============================================== ======== ======================================== ======================================
+Ref  Case                                           Severity Fix                                      Covered by
+==== ============================================== ======== ======================================== ======================================
+K1   Specification 6 still let the drain wait for   serious  Specification 6 names ``busy`` (the      run ``timeouts then encap_short``
+     the reassembly ``wake``, whose tick term                reassembly ``wake`` without the tick     (MBIST with a live context at
+     breaks every run of four quiet cycles at                term, with an expired context kept), and ``TICK_DIV`` 5, 2 and 1), and the
+     ``TICK_DIV`` 5 or less with a context open.             unit ports say the same.                 fault ``drain_busy_with_tick``
+     At ``TIMEOUT`` 0 and ``TICK_DIV`` 5 the drain
+     would last 327,680 cycles.
+K2   A flush start and a context's timeout in one   minor    The outcome is stated (specification 6,  not covered: no run sweeps the start
+     cycle have no stated outcome.                           interface 9): the timeout frees and      across a timeout
+                                                             counts the context, no timeout is taken
+                                                             during the flush, and each context is
+                                                             counted once, as the RTL does.
+K3   The join window of interface 4.2 at            minor    Stated for IHL 5 and HLEN 2 on both      not covered by a run
+     ``TICK_DIV`` 1 moves by the difference in the           fragments, with ``TIMEOUT`` 0 read as
+     first payload beat of fragments with other              65,536.
+     header lengths (up to 9 cycles).
+K4   The plan did not say where the ``TICK_DIV`` 1  minor    Specification 5.5 takes the term from    run ``timeouts then encap_short``
+     term comes from. A flop in the unit or the              the register's output and says why.      (``TICK_DIV`` 1 written with a context
+     divider's running period opens the gate one                                                      open, six contexts opened after it);
+     edge late after a write of 1 and loses a pair                                                    fault ``tick_every_cycle_removed``
+     of ticks (326 and 1,096 of 3,000 random
+     sequences in the model).
+K5   Interface 4.2 held a fragment's first beat at  minor    The fragment waits before its first beat unit bench of ``cte_reasm``
+     ``decap_in`` at a full readout queue, where             is stored, and ``decap_in_tready`` falls (full-queue cases)
+     the F bit is not yet known.                             once the input pipeline is full.
+K6   "At most ``REASM_CONTEXTS`` frames wait" fails minor    Specification 3.4 states the condition   not covered by a run
+     with more access points than contexts (16               on completed frames and keeps the
+     two-fragment frames during a long readout).             access-point form for the workloads.
+K7   The release history did not list the           minor    Specification 9.6 lists the changes.     text
+     changes.
+K8   The register map gave no "0 as 65,536" for     minor    Added.                                   run ``timeouts then encap_short``
+     ``TIMEOUT``.                                                                                     (``TIMEOUT`` 0)
+K9   ``TIMEOUT`` and ``TICK_DIV`` writes meeting an minor    Two rows of interface 9: the value from  not covered by a run
+     allocation or a period's end had no outcome.            before the write holds.
+K10  The three spare queue entries are argued       minor    None in the text. The queue's assertion  unit bench of ``cte_reasm`` and every
+     without a cycle table.                                  that it is never loaded when full runs   top bench run (assertion)
+                                                             in every simulation.
+K11  The whole-packet workload has no order, and a  minor    Specification 3.4 names its figure, and  text
+     timeout during the opening fragment was not             interface 4.2 includes the opening
+     named.                                                  fragment.
+E1   With ``encap_out`` held in the cycles before   serious  Interface 3.5 defines no back-pressure   not covered: the latency run has no
+     a first beat is taken, the three beats in               as ``encap_out_tready`` at 1 in the      back-pressure, and no run holds the
+     flight are not in the count, and back-to-back           three cycles before the accepting edge   output just before an acceptance
+     64-byte frames reach 12 cycles of latency.              and up to the first output beat.
+     The count of release 1.4 had the same gap.
+E2   The bound from ``rst_n`` to the handshake      serious  The own check ``reset_ports`` measures   own check ``reset_ports`` in ``make
+     ports was checked in no mode: in ``func`` the           the path through the clear arc in        signoff``; the working sign-off on
+     path runs through the synchronizer's clear              ``func`` at SS and FF against 440 ps,    R036 failed ``exceptions`` on the
+     arc, which the timer does not follow, and               the unmatched bound leaves the           unmatched bound
+     ``shift`` no longer bounded the bypass. On              constraints for the flow's session, and
+     R036 the check then written found 482.5 ps,             the shift removal check at the
+     with a 52.9 ps hold buffer that the new                 synchronizers' clear pins is taken out
+     shift removal check had put on the path.                (E6).
+E3   Condition 3 of the encap acceptance could be   minor    "At most one frame has beats or issue    fault
+     read as ending at the last transfer, which              slots still to be issued", with the      ``encap_accept_without_frame_count``
+     would halve the rate of 60-byte frames.                 queue of two entries freed at the last   in run ``partial then backpressure``
+                                                             issue slot.
+E4   The edge table kept edges 9 to 11 for wire     minor    Edge 9 is the first beat of a frame      run ``idle then latency``
+     stages, but back-to-back frames leave at edge           after another, and edges 10 and 11 stay  (``encap_latency_cycles`` 9)
+     9.                                                      free. The unit ports say the same.
+E5   Comments still said "every mode" for the       minor    Reworded.                                text
+     reset bounds.
+E6   The shift removal check at the synchronizers'  minor    A hold false path in ``shift`` from the  own check ``reset_ports`` (no timed
+     clear pins guards nothing and draws hold                reset pins to those pins, proved by the  path leaves a synchronizer in
+     buffers onto the ``func`` port path, and the            check that no timed path leaves a        ``shift``), seen to fail with
+     reset pins had no shift port budget in the              synchronizer in ``shift``, and a         ``test_mode`` at 0; sign-off ``sdc``
+     sign-off configuration.                                 ``timing.port`` entry.
+==== ============================================== ======== ======================================== ======================================
+
+The cases that held include ``TICK_DIV`` changes from 1 to 2 and back with
+the writes landing while the gates are closed, ``TICK_DIV`` 0 and 65,535,
+``TIMEOUT`` 0, 1 and 65,535, an allocation in the cycle of a ``TICK_DIV``
+write, idle and partial gating at the reset ``TICK_DIV``, MBIST with
+``decap_out`` held or a frame half in, a reset in the middle, one queue
+entry for each completed frame whatever its shape, order a at 12 to 18
+contexts, and, for the encap count, the output beats of every frame length
+from 60 to 1,600 bytes at MTUs from 576 to 9,000 (a difference of -5 to +10
+from the estimate), back-to-back frames of 60, 61, 64, 65, 76, 77, 522,
+1,518 and 1,600 bytes, a fragmented frame followed by short frames, misses,
+input gaps and the release of back-pressure. Setup and hold from the reset
+pins in ``shift`` fit the 10 ns period, and the repair steps remove
+``func``'s exceptions from the reset pins before they read ``shift``.

@@ -1574,6 +1574,42 @@ and the edge after the acceptance is not clocked, so ``frames_in_q`` stays
 1 for two cycles. This is an erratum of release 1.3, corrected in release
 1.4 (section 5.5).
 
+9.6 Release 1.5
+---------------
+
+Release 1.5 is release 1.4 with five repairs, laid out again in the same
+outline, pins and bumps with ``clk`` at 0.800 ns. Its registers, ``ID``
+(0x43544503) and ports are release 1.4's. The changes are given in the next
+table.
+
+=============================== ============================================ =========
+Change                          Cause in release 1.4                         Section
+=============================== ============================================ =========
+a context's expired flag loads  ``TIMEOUT`` 0 freed every context in the     3.3
+0 at allocation                 cycle it was allocated
+``cte_reasm`` stays awake while ``TICK_DIV`` 1 toggled the tick level on     5.5
+a context is open and           every edge, and a unit clocked on every
+``TICK_DIV`` is 1               other edge read no change, so an open
+                                context never timed out
+the MBIST drain waits for the   the tick term broke every run of four quiet  6
+reassembly's ``busy`` output,   cycles at ``TICK_DIV`` 5 or less, and the
+its ``wake`` without the tick   drain waited for the contexts to time out
+readout queue of                fragments waited for a queue full of frames  3.4
+``REASM_CONTEXTS + 3`` entries  completed by a burst of tails, while blocks
+                                were free (948.5 beats per 1,000 cycles)
+encap acceptance counts an      a frame's first beat waited for the beat     3.2
+estimate of each frame's        count of the frame ahead, so back-to-back
+output beats until its exact    60-byte frames left one idle cycle in nine
+count arrives                   (889 beats per 1,000 cycles)
+reset pins timed in ``shift``   a hold false path from both pins applied in  2.1, 2.3
+as tester inputs, and the own   every mode, and the bound to the handshake
+check ``reset_ports``           ports was checked only through the bypass
+=============================== ============================================ =========
+
+The encap latency stays 9 cycles, and every other rule of release 1.4
+holds. The repairs take the synthesized netlist from 50,846 to 51,171
+cells, most of them for the three queue entries.
+
 10 Own checks
 =============
 
@@ -1597,6 +1633,9 @@ Key               Check                                          Section
                   TT and FF in every mode, on extracted wires
 ``clock_sinks``   no clock buffer or gate without a register or  5.2
                   macro below it
+``reset_ports``   ``rst_n`` to the handshake ports through the   2.3
+                  clear arc within 440 ps at SS and FF, and no
+                  timed path out of a synchronizer in ``shift``
 ``pins``          outline, pins and pin order of release 1.0     7.1
 ``spares``        spare clusters on their grid, every cell       6, 6.1
                   within 40 um of one, unused spares tied and

@@ -38,15 +38,16 @@ proc read_mode_constraints {mode} {
 # with ten clk periods for setup, so that its tree is buffered and the shift
 # paths get hold repair; it changes only at the 10 ns shift pace, and its pclk
 # delay goes because the crossing bound would hold it to one clk period.
-# test_mode is freed so that the reset bypass stands in for the clear arc of
-# the synchronizer, which the timer does not follow: the bypass path from
-# rst_n to the handshake ports gets the 440 ps that the own check reset_ports
-# holds the clear-arc path to.
+# test_mode is freed so that the reset bypass of shift is repaired too. The
+# timer follows the synchronizers' clear arcs here, which it does not do by
+# default, so that repair sees the func path from rst_n to the handshake
+# ports that the own check reset_ports holds to 440 ps.
 proc free_test_controls {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold  9  -from [get_ports scan_en]
+  set ::sta_preset_clear_arcs_enabled 1
   set_max_delay $::grade_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {
     encap_in_tready decap_in_tready encap_out_tvalid decap_out_tvalid
   }]

@@ -9,7 +9,6 @@ import concurrent.futures
 import os
 import re
 import shlex
-import subprocess
 import sys
 
 import check_common as common
@@ -72,18 +71,7 @@ def run_session(arguments, step, extra_env, log_name, threads):
     environment = dict(os.environ, FLOW_OUT=arguments.work, FLOW_STEP=step, FLOW_DEF=arguments.def_file,
                        FLOW_SDC_DIR=arguments.constraints, FLOW_THREADS=str(threads), **extra_env)
     command = shlex.split(arguments.openroad) + ["-no_init", "-exit", SLEW_SCRIPT]
-    log_path = os.path.join(arguments.work, log_name)
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            raise common.CheckError(f"timer session {log_name} timed out (log {log_path})")
-    with open(log_path, errors="replace") as log:
-        text = log.read()
-    if result.returncode != 0 or re.search(r"^\[ERROR|^Error:", text, re.M):
-        raise common.CheckError(f"timer session {log_name} failed, exit {result.returncode} (log {log_path})")
-    return text
+    return common.timer_session(command, environment, os.path.join(arguments.work, log_name), arguments.timeout)
 
 
 def measure(arguments, corner, mode):

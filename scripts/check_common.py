@@ -4,6 +4,7 @@
 
 import os
 import re
+import subprocess
 import sys
 import traceback
 
@@ -38,6 +39,25 @@ def run_guarded(name, report_path, body):
     except Exception as error:
         detail = traceback.format_exc().rstrip().splitlines()
         return finish(name, False, f"crashed ({type(error).__name__}: {error})", report_path, detail)
+
+
+# -----------------------------------------------------------------------------
+# Timer sessions
+# -----------------------------------------------------------------------------
+
+def timer_session(command, environment, log_path, timeout):
+    # An error line fails the session even where the timer exits 0.
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"timer session timed out (log {log_path})")
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    if result.returncode != 0 or re.search(r"^\[ERROR|^Error:", text, re.M):
+        raise CheckError(f"timer session failed, exit {result.returncode} (log {log_path})")
+    return text
 
 
 # -----------------------------------------------------------------------------

@@ -5,9 +5,7 @@
 
 import argparse
 import os
-import re
 import shlex
-import subprocess
 import sys
 
 import check_common as common
@@ -29,17 +27,7 @@ def session(arguments, script, log_name, extra):
     environment = dict(os.environ, FLOW_OUT=arguments.work, FLOW_DEF=arguments.def_file,
                        FLOW_SDC_DIR=arguments.constraints, FLOW_THREADS="1", **extra)
     command = shlex.split(arguments.openroad) + ["-no_init", "-exit", script]
-    log_path = os.path.join(arguments.work, log_name)
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            raise common.CheckError(f"timer session {log_path} timed out")
-    with open(log_path, errors="replace") as log:
-        text = log.read()
-    if result.returncode != 0 or re.search(r"^\[ERROR|^Error:", text, re.M):
-        raise common.CheckError(f"timer session failed, exit {result.returncode} (log {log_path})")
+    common.timer_session(command, environment, os.path.join(arguments.work, log_name), arguments.timeout)
 
 
 def read_result(path, mode):

@@ -283,14 +283,14 @@ this build). The rules are as follows.
   fragment that is an error and also finds no block, or that finds neither a
   free context nor a free block, is counted in ``REASM_NO_BLOCK`` only.
 * A context counts every tick that occurs after the cycle in which it was
-  allocated, at every ``TICK_DIV``. When the count reaches ``TIMEOUT`` (0 stands for 65,536) the
-  context is freed with all it holds and counted in ``REASM_TIMEOUT``. A
-  tick occurs every ``TICK_DIV`` cycles, which is 1.0 us at 1.1 GHz and
-  0.88 us at 1.25 GHz after reset. For a 1.0 us tick at 1.25 GHz software
-  writes 1,250 (0x4E2). A ``TICK_DIV`` write takes effect when the tick period in
-  progress ends. The context takes the value of ``TIMEOUT`` when
-  it is allocated, so a later write applies only to contexts allocated after
-  it.
+  allocated, at every ``TICK_DIV``. When the count reaches ``TIMEOUT`` (0
+  stands for 65,536) the context is freed with all it holds and counted in
+  ``REASM_TIMEOUT``. A tick occurs every ``TICK_DIV`` cycles, which is 1.0 us
+  at 1.1 GHz and 0.88 us at 1.25 GHz after reset. For a 1.0 us tick at 1.25
+  GHz software writes 1,250 (0x4E2). A ``TICK_DIV`` write takes effect when
+  the tick period in progress ends. The context takes the value of ``TIMEOUT``
+  when it is allocated, so a later write applies only to contexts allocated
+  after it.
 * A context stops counting once the fragment that brings its stored bytes to
   the frame length has been matched to it, a few cycles after that
   fragment's first beat is taken. It then completes however long the
@@ -656,25 +656,24 @@ drain included, and a start written while it is 1 is ignored.
 --------------
 
 ``rst_n`` resets the ``clk`` domain. It must stay low for at least 40 ns,
-which is eight ``pclk`` periods and 50 ``clk`` periods at 1.25 GHz (44 at
-1.1 GHz). The domain is reset
-at once when ``rst_n`` falls: from then on no stream port accepts or offers a
-transfer, apart from a transfer on a ``clk`` edge less than the bounded
-reset-to-port delay after the fall. Frames in flight are lost, including
-completed frames and stored whole frames in the fragment buffer. The
-``pclk`` side learns of the reset through a synchronizer, completes any
-access in flight with ``apb_pslverr``, and the ``clk`` domain leaves reset
-only after the ``pclk`` side has seen it. An access already answered can
-still complete without error on one of the first three ``pclk`` edges after
-the fall, a read with the value from before the reset. ``pclk`` must
-therefore run for the ``clk`` domain to leave reset. Otherwise ``pclk`` may
-stop while the streams run, and ``irq`` then keeps its level. The ``pclk`` side's record of the core
-reset is cleared only by the core reset, not by ``presetn``. Registers return to their reset
-values, so ``CTRL.ENCAP_EN`` and ``CTRL.CLEAR_ON_READ`` are 0, the
-counters are 0, the DSCP map gives the release 1.0 TOS and the tables must be
-loaded again. A counter read refused with ``apb_pslverr`` clears nothing
-beyond the reset itself. After a scan shift every register holds
-arbitrary values until the next ``rst_n``.
+which is eight ``pclk`` periods and 50 ``clk`` periods at 1.25 GHz (44 at 1.1
+GHz). The domain is reset at once when ``rst_n`` falls: from then on no stream
+port accepts or offers a transfer, apart from a transfer on a ``clk`` edge
+less than the bounded reset-to-port delay after the fall. Frames in flight are
+lost, including completed frames and stored whole frames in the fragment
+buffer. The ``pclk`` side learns of the reset through a synchronizer,
+completes any access in flight with ``apb_pslverr``, and the ``clk`` domain
+leaves reset only after the ``pclk`` side has seen it. An access already
+answered can still complete without error on one of the first three ``pclk``
+edges after the fall, a read with the value from before the reset. ``pclk``
+must therefore run for the ``clk`` domain to leave reset. Otherwise ``pclk``
+may stop while the streams run, and ``irq`` then keeps its level. The ``pclk``
+side's record of the core reset is cleared only by the core reset, not by
+``presetn``. Registers return to their reset values, so ``CTRL.ENCAP_EN`` and
+``CTRL.CLEAR_ON_READ`` are 0, the counters are 0, the DSCP map gives the
+release 1.0 TOS and the tables must be loaded again. A counter read refused
+with ``apb_pslverr`` clears nothing beyond the reset itself. After a scan
+shift every register holds arbitrary values until the next ``rst_n``.
 
 8.2 APB reset
 -------------

@@ -306,8 +306,8 @@ macro-views: $(MACRO_VIEWS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/cte_fast.toml
 
-# The 1.25 GHz grade of release 1.4. Releases 1.0 to 1.3 are signed off
-# from their commits (make release-signoff).
+# Release 1.5 at the 1.25 GHz grade. Releases 1.0 to 1.3 are signed off
+# from their commits (make release-signoff), and release 1.4 from a747ce1.
 signoff: signoff-layout check-floorplan equiv-final macro-views
 	python3 scripts/bump_sources.py --def $(BUILD)/final/cte.def --check
 	status=0; \

@@ -731,3 +731,97 @@ What stays open, with its figures:
   survives the design's own bench (29 of 30 mutants), as in every release,
   and mutants of the decap change's loads held at 1 would survive (review
   case U5).
+
+16 Release 1.5
+==============
+
+Release 1.5 is release 1.4 with five repairs of its function and the reset
+pins timed in ``shift``, laid out again as R039 in the same outline, pins,
+pin order and bump pattern with ``clk`` at 800 ps (*Kowmung-CTE release
+1.5*). Its views are written by ``make handoff`` from R039, which commit
+238a122 and later build. Sections 1, 2, 4 and 15 stand, apart from what is
+listed below.
+
+The clocks of release 1.5 are given in the next table, from the flow's
+report of R039 on extracted wires, as in section 15. The port registers of
+``clk`` lie from 17.6 ps before to 10.4 ps after the mean at SS, and from
+11.3 ps before to 6.0 ps after it at FF. Those of ``pclk`` lie within 1.6
+ps. Sign-off reads 26.4 ps of port skew (S032).
+
+========== ================= ================= ================== ==================
+Clock      Period            Relation          Mean latency, SS   Mean latency, FF
+========== ================= ================= ================== ==================
+``clk``    800 ps (1.25 GHz)                   415.4 ps           266.2 ps
+``pclk``   5,000 ps          asynchronous      435.4 ps           237.9 ps
+both       10,000 ps         mode ``shift``    as above           as above
+========== ================= ================= ================== ==================
+
+* The block meets hold at FF with 13.5 ps in every mode (S032), with a
+  minimum input delay of 0 counted from the mean above.
+* In ``shift`` ``rst_n`` and ``presetn`` are tester inputs timed as
+  ``scan_in``, with a fifth of the period late and 0 early from the mean
+  clock arrival (section 3), so the tester must hold them as it holds the
+  scan inputs. In ``func`` and ``mbist`` both resets and every crossing
+  are bounded by one ``clk`` period of the grade, and ``rst_n`` closes the
+  two input ``tready`` and the two output ``tvalid`` ports within 357.2 ps
+  of falling at its pin at SS (own check ``reset_ports`` on R039).
+* After both resets are released, accesses are refused for up to nine
+  ``pclk`` periods from the later rise (section 6, step 1).
+* ``TIMEOUT`` 0 now gives 65,536 ticks, a ``TICK_DIV`` of 1 is counted, and
+  an MBIST start frees live contexts at every ``TICK_DIV``. While
+  ``TICK_DIV`` is 1 and a context is open, the reassembly gate stays open
+  and ``STATUS`` bit 1 reads 1.
+* The readout queue holds ``REASM_CONTEXTS + 3`` completed frames (16), so
+  ``decap_in_tready`` no longer falls where the access points take turns
+  and blocks are free.
+* ``encap_in_tready`` now stays 1 between back-to-back frames of 60 bytes,
+  and the first-beat latency stays 9 cycles. The 11-cycle bound assumes
+  ``encap_out_tready`` at 1 in the three cycles before a frame's first
+  beat is taken (*Kowmung-CTE interface*, section 3.5).
+
+The scan chains are stitched again, so patterns must be generated again
+from release 1.5's netlist and the chain list of the hand-off. An
+``SDFHx1`` gives only its inverted output, so a chain of odd length inverts
+the pattern shifted in. The chains are given in the next table.
+
+=========================== ======== ============== =============== ===============
+Chains                      Clock    Length         Input           Output
+=========================== ======== ============== =============== ===============
+0, 3, 6, 9, 12              ``clk``  1,262          ``scan_in[N]``  ``scan_out[N]``
+1, 2, 4, 5, 7, 8, 10, 11,   ``clk``  1,263, so the  ``scan_in[N]``  ``scan_out[N]``
+13, 14                               chain inverts
+15                          ``pclk`` 90             ``scan_in[15]`` ``scan_out[15]``
+=========================== ======== ============== =============== ===============
+
+The 384 spare cells stand in the same 32 clusters, none used, and every
+cell lies within 31.1 um of a full cluster (S032's own check).
+
+The power and IR drop of the three workloads are given in the next table
+(``make THREADS=4 handoff`` on R039 after S032). SRAM power is an estimate,
+as in section 15, and the bench's per-cycle loads make the figures
+pessimistic by up to about 14% against an uplink at line rate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.744 mW  0.000 mW  1.744 mW  7.7%     0.41%    0.42%
+partial   5.450 mW  0.573 mW  6.023 mW  24.1%    0.45%    0.48%
+full      22.599 mW 2.761 mW  25.360 mW 100%     1.16%    1.42%
+========= ========= ========= ========= ======== ======== ========
+
+At full load sign-off reads 25.68 mW with 3.02 mW of SRAM estimate and an
+IR drop of 1.22% on ``VDD`` and 1.51% on ``VSS`` (S032). At 1.25 times
+full-load power the own analysis reads 1.45% and 1.78%, so the block leaves
+the chip 1.22% of the 3%. The partial load spread evenly over every cycle
+reads 32.3% of full load. The view checks of the hand-off passed: 6
+stand-alone mode and corner constraint files, 24 model arcs against the
+layout and an abstract of 774 pins.
+
+Release 1.5 is signed off at commit 30e5c9c: its release run S033 gave
+``SIGNOFF PASS`` for ``cte-fast`` at the release bars, and the record run
+S032 gave the figures. Against release 1.4's S029 it reads setup +37.2 ps
+(+40.5), hold at FF +13.5 ps (+13.4), full-load power 25.68 mW (25.10),
+``clk`` skew 40.1 ps (39.8) and port skew 26.4 ps (23.5), at SS unless
+named. What stays open is release 1.4's list of section 15 and the review
+cases of *Kowmung-CTE design review*, section 12, that no run covers (K2,
+K3, K6, K9, K10 and E1).

@@ -1607,7 +1607,7 @@ check ``reset_ports``           ports was checked only through the bypass
 =============================== ============================================ =========
 
 The encap latency stays 9 cycles, and every other rule of release 1.4
-holds. The repairs take the synthesized netlist from 50,846 to 51,171
+holds. The repairs take the synthesized netlist from 50,846 to 51,275
 cells, most of them for the three queue entries.
 
 10 Own checks

@@ -87,8 +87,8 @@ The latency run now sends short frames mixed with every length from 69 to
 holds ``encap_out`` with short frames, some of them misses, behind
 fragmented frames. Both faults are among the seven new planted faults.
 
-The synthesized netlist grows from 50,846 cells (S029) to 51,171, most of
-it for the three queue entries. A synthesis of the reassembly change alone
+The synthesized netlist grows from 50,846 cells (S029) to 51,275 (S032),
+most of it for the three queue entries. A synthesis of the reassembly change alone
 showed the worst path into the decap root and reassembly enable flops 40
 ps shorter of slack, because the new ``busy`` output shares the ``wake``'s
 OR tree. On the routed layouts the enable paths meet timing (R036, R039).
@@ -238,3 +238,58 @@ exceptions, since hold is now timed on them in ``shift``. Power rose by
 mW), with 385 more placed cells. No workload of the bench runs at
 ``TICK_DIV`` 1, so the new wake term is not the cause; the power breakdown
 was not run, and the rise is not explained further.
+
+6 Release run S033
+==================
+
+S033 was ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of commit 30e5c9c, which holds S032's rows of ``runs/signoff.csv``,
+with an emptied environment and the locked files beside the clone. The
+sign-off command ran from 02:15 to 03:00 UTC, beside the hand-off in
+S032's clone. It rebuilt R039 and ended in ``SIGNOFF PASS`` for
+``cte-fast`` at the release bars: 30 checks passed, with record 38 of 38
+and faults 29 of 29. At the release bars the mutant score counts the
+design's own bench only, and 29 of 30 mutants are killed:
+
+::
+
+  note: survivor 11 (all): rtl/cte_clock_gate.sv:12: u_regs.u_config_gate.test_enable stuck at 1 at pin SE of u_gate_tunnel_read.u_icg
+
+as in every release; the gate probe bench catches it. The own checks that followed passed, with S032's figures, and make's exit was 0 at 03:14 UTC. The final DEF (``659a3856...``) and GDS (``024307c8...``) equal S032's and the hand-off's byte for byte.
+
+7 Hand-off
+==========
+
+``make THREADS=4 handoff HANDOFF_RUN="R039, sign-off S032"`` ran in S032's
+clone from 02:15 to 02:59 UTC and exited 0. Every view check passed:
+
+::
+
+  PASS standalone_sdc: 6 mode and corner files, every port group within the tolerance
+  PASS timing_models: 24 arcs, all within the tolerance of the layout
+  PASS abstract: 774 pins, size and obstructions agree with the DEF and GDS
+  PASS handoff_power: idle 7.7%, partial 24.1% of full load; full-load IR at 1.25x VDD 1.45%, VSS 1.78% (limit 3%)
+
+The own power analysis of the hand-off reads 25.36 mW at full load (22.60
+mW of cells and 2.76 mW of SRAM estimate), against sign-off's 25.68 mW.
+
+8 CI and what stays open
+========================
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of commit
+3ade14e, which holds every input of the build, in 454 s (03:01 to 03:09 UTC,
+beside S033): tests 29 passed, sign-off lock, design, bench, mutants and
+coverage passed (190 s), the flow through placement and its floorplan check
+(42 s), equivalence (34 s) and early sign-off (183 s).
+
+The review's cases K2, K3, K6, K9, K10 and E1 (*Kowmung-CTE design
+review*, section 12) are stated in the documents but run by no test. The
+unit bench of ``cte_reasm`` fails at 18 contexts, as it did before the
+repairs (18 frames not delivered, 56 of 128 blocks left, seen with a copy
+of the package outside the tree); the top bench's mixed run passes at 18.
+The planted fault of the readout queue is caught at 12 and 13 contexts,
+where order a falls to 944.4 and 948.5, and not at 18, where the old depth
+still reaches 990.3. ``cte_encap_frag`` keeps its input ``frame_spare``,
+which the acceptance rule no longer reads, because the encap unit bench
+connects it; synthesis leaves no cell for it. The power rise of 0.58 mW
+over S029 was not broken down.

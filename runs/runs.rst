@@ -52,6 +52,11 @@ R031 d53d153 GDS       +38.8    0        +9.7      0        0   56,489 core rele
 R032 cf15875 GDS       +40.5    0        +13.4     0        0   56,489 core release_1_4
 R033 2f3f99a GDS       +30.9    0        +15.0     0        0   56,489 core hold_and_scan_1_4
 R034 0c5a52c GDS       +47.7    0        +13.8     1        0   56,489 core clock_tree_1_4
+R035 454f5fe GDS       +35.6    0        +15.0     0        0   56,489 core release_1_5
+R036 eeaf564 GDS       +27.3    0        +15.0     0        0   56,489 core release_1_5
+R037 9c96a83 GDS       +26.3    0        +14.9     0        0   56,489 core release_1_5
+R038 none    groute    +32.6    0        +11.8     3        n/a 56,489 core release_1_5
+R039 238a122 GDS       +30.6    0        +14.4     0        0   56,489 core release_1_5
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -140,6 +145,16 @@ S029 2ba5cd7 R032   SIGNOFF PASS  none; cte-fast, clean clone, record item  rele
                                   netlist equal R032's, own checks all pass
 S030 a747ce1 R032   SIGNOFF PASS  none at the release bars for cte-fast,    release_1_4
                                   record 33 of 33, mutants 29 of 30; clean
+                                  clone, emptied environment, own checks
+                                  all pass
+S031 eeaf564 R036   SIGNOFF FAIL  exceptions (bound to the handshake ports  release_1_5
+                                  matches no path), sdc (no shift budget of
+                                  the reset pins), record (new figures)
+S032 238a122 R039   SIGNOFF PASS  none; cte-fast, clean clone, record item  release_1_5
+                                  wrote 36 figures, DEF equals the working
+                                  build's R039, own checks all pass
+S033 30e5c9c R039   SIGNOFF PASS  none at the release bars for cte-fast,    release_1_5
+                                  record 38 of 38, mutants 29 of 30; clean
                                   clone, emptied environment, own checks
                                   all pass
 ==== ======= ====== ============= ========================================= ===============

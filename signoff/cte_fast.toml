@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
-# cte_fast.toml : sign-off configuration of the 1.25 GHz grade (release 1.4)
+# cte_fast.toml : sign-off configuration of the 1.25 GHz grade
 # -----------------------------------------------------------------------------
 
-# Release 1.3's function laid out again at clk 0.800 ns in release 1.0's
-# outline, pins and bumps. The locked limits stay the ceiling of every grade
+# Release 1.5, laid out at clk 0.800 ns in release 1.0's outline, pins and
+# bumps, as release 1.4 was. The locked limits stay the ceiling of every grade
 # (clk 0.909 ns); the goals below are this grade's own targets
 # (Kowmung-CTE block specification, section 1.4).
 name    = "cte-fast"

@@ -19,11 +19,13 @@ Release 1.5 is signed off at commit 30e5c9c. Its record run S032 (``make
 THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
 238a122, 01:10 to 02:15 UTC on 2026-12-28) rebuilt R039 and ended in
 ``SIGNOFF PASS`` for ``cte-fast``: 29 checks passed, with bench 16 of 16,
-goals 13 of 13 and faults 29 of 29, and every own check passed. Its release run S033 (``make THREADS=8 signoff SIGNOFF_FLAGS=--release``
-in a clean clone of 30e5c9c, 02:15 to 03:00 UTC for the sign-off command)
-rebuilt the same layout and ended in ``SIGNOFF PASS`` at the release bars,
-with record 38 of 38 and mutants 29 of 30 (``u_regs.u_config_gate.test_enable``
-stuck at 1 survives, as in every release). Every own check passed, and its final DEF and GDS equal S032's and the hand-off's.
+goals 13 of 13 and faults 29 of 29, and every own check passed. Its release
+run S033 (``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of 30e5c9c, 02:15 to 03:00 UTC for the sign-off command) rebuilt the
+same layout and ended in ``SIGNOFF PASS`` at the release bars, with record
+38 of 38 and mutants 29 of 30 (``u_regs.u_config_gate.test_enable`` stuck at
+1 survives, as in every release). Every own check passed, and its final DEF
+and GDS equal S032's and the hand-off's.
 
 2 Note for software
 ===================

@@ -280,7 +280,9 @@ mW of cells and 2.76 mW of SRAM estimate), against sign-off's 25.68 mW.
 3ade14e, which holds every input of the build, in 454 s (03:01 to 03:09 UTC,
 beside S033): tests 29 passed, sign-off lock, design, bench, mutants and
 coverage passed (190 s), the flow through placement and its floorplan check
-(42 s), equivalence (34 s) and early sign-off (183 s).
+(42 s), equivalence (34 s) and early sign-off (183 s). A second run on a
+clean clone of d21e53f, which changes only documents and comments after
+3ade14e, passed in 426 s (03:16 to 03:24 UTC).
 
 The review's cases K2, K3, K6, K9, K10 and E1 (*Kowmung-CTE design
 review*, section 12) are stated in the documents but run by no test. The

@@ -388,9 +388,9 @@ An access while the ``clk`` domain is in reset completes with
 the release of ``rst_n`` through its synchronizer, so the refusal lasts past
 the rise. An access set up within four ``pclk`` periods after ``rst_n`` rises
 ends with ``apb_pslverr``. One set up more than six periods after the rise is
-served. Between the two, either can happen. Where ``presetn`` rises with
-``rst_n`` or later, the refusal counts from the rise of ``presetn`` and ends
-between seven and nine ``pclk`` periods after it.
+served. Between the two, either can happen. Where ``presetn`` is also low
+while ``rst_n`` is low, the refusal ends at the later of that end and seven
+to nine ``pclk`` periods after ``presetn`` rises.
 
 A write that completes with ``apb_pslverr`` at 1 changes nothing. Where the
 error comes from a core reset, the registers then hold their reset values

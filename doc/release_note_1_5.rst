@@ -42,10 +42,11 @@ and GDS equal S032's and the hand-off's.
   in ``REASM_FLUSH`` at every ``TICK_DIV``. In release 1.4, at
   ``TICK_DIV`` 5 or less, the drain waited until the contexts timed out
   and counted them in ``REASM_TIMEOUT``.
-* After both resets are released together, register accesses are refused
-  with ``apb_pslverr`` for up to nine ``pclk`` periods from the later rise
-  (interface 5.1). Bring-up waits that long (*Kowmung-CTE integration
-  notes*, section 6). This is release 1.4's behaviour, now stated.
+* After a reset of both domains, register accesses are refused with
+  ``apb_pslverr`` for up to nine ``pclk`` periods from the later rise, also
+  where ``presetn`` rises first (interface 5.1). Bring-up waits that long
+  (*Kowmung-CTE integration notes*, section 6). This is release 1.4's
+  behaviour, now stated.
 * Everything else that software sees is release 1.4's.
 
 3 Changes from release 1.4
@@ -76,8 +77,8 @@ tester inputs; own check         the closure of the handshake ports bounded
 
 The documents also state what release 1.4 did and had left open: the
 refusal after both resets, the launch of an access in the last period of
-a refusal, an answer completed at a core reset, the decap latency after a
-dropped packet and for a short completing fragment, short packets, unused
+a refusal, an answer completed at a core reset, the decap latencies of
+whole and reassembled frames, short packets, unused
 register bits, the ``irq`` delay, other ``TABLE_CMD`` values and the
 orders of the mixed workloads (interface sections 4, 5, 6, 8 and 9;
 specification 2.3 and 5.5).

@@ -117,10 +117,10 @@ edge. ``cte_apb`` then counts the core as in reset for four edges more
 still counts the core as in reset. That holds for every setup edge up to
 20 ns after the ``pclk`` edge that samples the clearing, so the refusals end
 between 21.8 and 27.7 ns after the rise. The margins are 1.8 ns to the four
-periods and 2.3 ns to the six. Where ``presetn`` rises with ``rst_n`` or
-later, the refusal counts from the rise of ``presetn`` and ends between seven
-and nine ``pclk`` periods after it, because the ``pclk`` side can report that
-it has seen the core reset only once its own reset has ended.
+periods and 2.3 ns to the six. Where ``presetn`` is also low while
+``rst_n`` is low, the refusal ends at the later of the end above and seven
+to nine ``pclk`` periods after ``presetn`` rises, because the ``pclk`` side
+can report that it has seen the core reset only once its own reset has ended.
 
 2.4 Clock-path transition
 -------------------------
@@ -959,24 +959,33 @@ first frame loads them. Both forward terms are
 parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
 ``wake``, so the root gate is open on every edge that a unit gate passes.
 
-On an idle engine with ``decap_out`` ready, the decap direction keeps the
-latencies of release 1.3, which the next table gives in ``clk`` cycles. A
+On an idle engine with ``decap_out`` ready, the decap direction has the
+latencies of the next table, in ``clk`` cycles. They are release 1.3's but
+for the cycle that a whole frame after a fragment waits for its consumer. A
 forward term that is missing only delays a first beat, so these bounds are
 what catches it, and the extra bench ``cte_decap_latency_tb`` of
-``cte-fast`` measures them at the ports.
+``cte-fast`` measures a whole frame after another and frames of one fragment
+at the ports.
 
 ============================================================== =======
 Latency                                                        At most
 ============================================================== =======
 ``decap_in`` beat, offered to taken                            1
-whole frame, first beat taken to first beat out                14
-reassembled frame, last fragment's last beat to first beat out 19, or 23 where the completing fragment has fewer than eight beats
+whole frame, first beat taken to first beat out                14, or 15 after a fragment
+reassembled frame, last fragment's last beat to first beat out 22, or 24 where the completing fragment has fewer than eight beats
 ============================================================== =======
 
-A whole frame's bound holds for 0 to 12 idle cycles after the frame before
-it, and is 15 where that was a packet dropped by the checks of
-*Kowmung-CTE interface*, section 4.1. The bounds hold for IHL 5 and HLEN 2.
-A beat out is a beat on ``decap_out``.
+A whole frame's bound holds for 0 to 12 idle cycles after the packet before
+it, on an engine idle before that packet. That packet adds up to one cycle
+where its IHL is 9 to 12 and two where it is 13 to 15, whatever its HLEN, and
+with no idle cycle between, one more where it was itself a whole frame after
+a fragment. A frame is after a fragment where the last packet before it that
+passed the checks of *Kowmung-CTE interface*, section 4.1, was a fragment or
+a whole frame stored in the buffer (section 3.3), however long before. A
+whole frame that comes while a reassembled frame is read out can leave after
+that frame. Behind a longer run of packets with few idle cycles, the added
+cycles can add up in the ingress beat buffer, and the bounds do not hold. The
+bounds hold for IHL 5 and HLEN 2. A beat out is a beat on ``decap_out``.
 
 The registers and macros below each unit gate, and the cycles in which they
 change, are given in the next table.

@@ -158,3 +158,28 @@ S033 30e5c9c R039   SIGNOFF PASS  none at the release bars for cte-fast,    rele
                                   clone, emptied environment, own checks
                                   all pass
 ==== ======= ====== ============= ========================================= ===============
+
+3 Probe runs
+============
+
+The probe runs are listed in the next table. A probe is a simulation of the
+RTL kept in ``runs/probes/`` that measures what no test bounds; make and CI
+do not run it, and it passes or fails nothing.
+
+==== ======= ================================= ======================================= ========================
+Run  Commit  Probe                             Worst                                   Record
+==== ======= ================================= ======================================= ========================
+P001 2d49168 47,872 whole frames after one     14, or 15 after a fragment; one or two  latency_and_refusal_1_5
+             packet, 0 to 16 idle cycles       more after IHL 9 to 15
+P002 2d49168 104 whole frames after one        14, or 15 after a fragment              latency_and_refusal_1_5
+             packet, 12 to 60 idle cycles
+P003 2d49168 70,000 runs of 2 to 20 packets    19 (no bound derived)                   latency_and_refusal_1_5
+             and 8 patterns
+P004 2d49168 266,919 reassembled frames,       22, or 24 with a completing fragment    latency_and_refusal_1_5
+             random pieces                     of fewer than eight beats
+P005 2d49168 68,306 reassembled frames, every  22 and 24                               latency_and_refusal_1_5
+             order of set sizes
+P006 2d49168 P001 and P005 on release 1.4's    1.4 equal; 1.3 one cycle less after a   latency_and_refusal_1_5
+             and release 1.3's RTL             fragment
+P007 2d49168 33,600 reads after both resets    none against interface 5.1              latency_and_refusal_1_5
+==== ======= ================================= ======================================= ========================

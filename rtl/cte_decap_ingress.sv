@@ -882,14 +882,16 @@ module cte_decap_ingress
   // Forward terms
   // ---------------------------------------------------------------------------
 
-  // A whole frame's beat is announced to the side of the frame before it,
-  // since its own route is set only as it enters the output register.
+  // A whole frame's first beat takes the route that load_straight gives in
+  // the cycle it loads, and its later beats keep main_straight_q. Its beats
+  // are announced to each side that either can name, so that the consumer is
+  // open on the edge after the load.
   assign soon_frag  = (hold_valid_q & hold_dest_q) | (flush_pending_q & flush_dest_q)
                     | (skid_valid_q & skid_dest_q);
   assign soon_whole = (hold_valid_q & ~hold_dest_q) | (flush_pending_q & ~flush_dest_q)
                     | (skid_valid_q & ~skid_dest_q);
-  assign frag_soon  = soon_frag | (soon_whole & ~main_straight_q);
-  assign pass_soon  = soon_whole & main_straight_q;
+  assign frag_soon  = soon_frag | (soon_whole & ~(main_straight_q & load_straight));
+  assign pass_soon  = soon_whole & (main_straight_q | load_straight);
 
   assign pass_valid = main_valid_q & main_straight_q;
   assign pass_data  = main_data_q;

@@ -118,6 +118,18 @@ command = "python3 scripts/run_tests.py --simulator tools/simulate.sh --only ^un
 says    = "FAIL  unit_cte_decap_ingress_tb"
 
 # -----------------------------------------------------------------------------
+# Fault of the decap forward terms
+# -----------------------------------------------------------------------------
+
+# Release 1.5's forward terms, which announce a whole frame's beats to the
+# route of the frame before. The mixed run's pairs of a fragment and a whole
+# packet then fall to 933 beats per 1,000 cycles, and their whole frames leave
+# up to 19 cycles after their first beat.
+[[fault]]
+patch = "tests/cases/faults/forward_terms_route_before.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Faults of the reassembly timer, the MBIST drain and the readout queue
 # -----------------------------------------------------------------------------
 

@@ -264,6 +264,12 @@ module cte_tb;
   bit            kinds_record = 0;
   string         kinds_seen   = "";
 
+  // packet edges on decap_in and whole-frame first beats on decap_out
+  bit            pairs_record = 0;
+  longint        pairs_in_first[$];
+  longint        pairs_in_last[$];
+  longint        pairs_out_first[$];
+
   function automatic void check_model();
     if (model.bench_errors != model_errors_seen) begin
       model_errors_seen = model.bench_errors;
@@ -419,12 +425,16 @@ module cte_tb;
         decap_in_frame.t_first = cycle;
         decap_in_started++;
         decap_in_first_cycle = cycle;
+        if (pairs_record)
+          pairs_in_first.push_back(cycle);
         if (!decap_enabled)
           fail("decap_in accepted a packet while CTRL.DECAP_EN is 0");
       end
       collect(decap_in_frame, decap_in_tdata, decap_in_tkeep);
       if (decap_in_tlast) begin
         decap_in_last_cycle = cycle;
+        if (pairs_record)
+          pairs_in_last.push_back(cycle);
         if (decap_bypass) begin
           bypass_in.push_back(decap_in_frame);
         end else begin
@@ -507,6 +517,8 @@ module cte_tb;
         decap_out_first_cycle   = cycle;
         if (kinds_record)
           kinds_seen = {kinds_seen, decap_out_tuser[USER_REASM_BIT] ? "R" : "W"};
+        if (pairs_record && !decap_out_tuser[USER_REASM_BIT])
+          pairs_out_first.push_back(cycle);
         if (gap_window && gap_last_end >= 0)
           frame_gap(decap_out_tuser[USER_REASM_BIT]);
       end
@@ -3129,13 +3141,26 @@ module cte_tb;
   // Goal workloads, each order on its own
   // ---------------------------------------------------------------------------
 
+  // pieces cut at the MTU, or two pieces split after the given byte
+  function automatic void goal_pieces(input int ap, input frame_c dot11, input int mtu,
+                                      input int split, input logic [15:0] id,
+                                      output frame_c packets[$]);
+    if (split == 0) begin
+      decap_packets(ap, dot11, mtu, id, packets);
+    end else begin
+      packets.delete();
+      packets.push_back(decap_piece(ap, dot11, 0, split, 0, id));
+      packets.push_back(decap_piece(ap, dot11, split, dot11.size() - split, 1, id));
+    end
+  endfunction
+
   // Every access point sends rounds of one frame in pieces, each piece
   // followed by a whole packet of its own tunnel. In order a every first
   // piece of a round goes, then every middle piece and then every tail. In
   // order b each tail is followed by the same access point's first piece of
   // the next round, so a context is taken again as soon as it completes.
   task automatic mixed_goal_case(input string name, input int dot11_bytes, input int mtu,
-                                 input int piece_count, input int first_beats,
+                                 input int split, input int piece_count, input int first_beats,
                                  input int whole_bytes, input bit tail_then_head,
                                  input logic [15:0] id, output longint rate);
     frame_c pieces[$];
@@ -3154,7 +3179,7 @@ module cte_tb;
 
     ap_count     = REASM_CONTEXTS;
     whole        = whole_packet(0, station_frame(whole_bytes - 68, 0));
-    decap_packets(0, station_frame(dot11_bytes - 18, 0), mtu, id, packets);
+    goal_pieces(0, station_frame(dot11_bytes - 18, 0), mtu, split, id, packets);
     if (whole.size() != whole_bytes || packets.size() != piece_count ||
         packets[0].beats() != first_beats)
       fail($sformatf("stimulus fault, %s: %0d-byte whole packet, %0d pieces, first of %0d beats",
@@ -3169,7 +3194,7 @@ module cte_tb;
     rounds = (6000 + round_beats - 1) / round_beats + 2;
     for (int round = 0; round < rounds; round++) begin
       for (int ap = 0; ap < ap_count; ap++) begin
-        decap_packets(ap, station_frame(dot11_bytes - 18, 0), mtu, id + 16'(round), packets);
+        goal_pieces(ap, station_frame(dot11_bytes - 18, 0), mtu, split, id + 16'(round), packets);
         foreach (packets[p])
           pieces.push_back(packets[p]);
       end
@@ -3248,6 +3273,109 @@ module cte_tb;
                      rate));
     drain(20000);
     mixed_delivered("83-byte whole packets", pass_before, reasm_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fragments and whole packets in pairs
+  // ---------------------------------------------------------------------------
+
+  // Twelve pairs on an idle engine, each an 8-byte first piece of a new key
+  // (58 bytes, 4 beats) and a 150-byte whole packet (10 beats), back to back.
+  // The rate is taken from the first beat of pair 5 to the last beat of pair
+  // 12, because the ingress beat buffer can hide a lost cycle in the first
+  // pairs. Every whole frame follows a fragment and must leave within 14
+  // cycles. The tails are sent afterwards, so no context stays open.
+  task automatic mixed_pairs(input logic [15:0] id, output longint rate);
+    localparam int PAIRS      = 12;
+    localparam int PAIR_BEATS = 14;
+    localparam int SKIPPED    = 4;
+    frame_c dot11[PAIRS];
+    frame_c piece;
+    frame_c whole;
+    longint pass_before;
+    longint reasm_before;
+    longint limit;
+    longint first;
+    longint last;
+    longint span;
+    int     latency;
+    int     worst;
+    string  latencies;
+
+    drain(10000);
+    if (model.contexts.size() != 0)
+      fail($sformatf("stimulus fault, pairs: %0d contexts open before the first pair",
+                     model.contexts.size()));
+    mixed_whole_sent = 0;
+    mixed_reasm_sent = PAIRS;
+    pass_before      = decap_pass_matched;
+    reasm_before     = decap_reasm_matched;
+    pairs_in_first.delete();
+    pairs_in_last.delete();
+    pairs_out_first.delete();
+    pairs_record = 1;
+    for (int n = 0; n < PAIRS; n++) begin
+      dot11[n] = station_frame(36, 0);
+      piece    = decap_piece(n, dot11[n], 0, 8, 0, id + 16'(n));
+      whole    = whole_packet(n, station_frame(82, 0));
+      if (piece.beats() + whole.beats() != PAIR_BEATS || whole.size() != 150)
+        fail($sformatf("stimulus fault, pairs: %0d-byte piece and %0d-byte whole packet",
+                       piece.size(), whole.size()));
+      send_decap(piece);
+      send_whole(whole);
+    end
+
+    limit = cycle + 4 * PAIRS * PAIR_BEATS + 200;
+    while (pairs_out_first.size() < PAIRS && cycle < limit)
+      @(posedge clk);
+    pairs_record = 0;
+
+    // rate over the last pairs
+    rate = 0;
+    if (pairs_in_first.size() != 2 * PAIRS || pairs_in_last.size() != 2 * PAIRS) begin
+      fail($sformatf("mixed traffic, pairs: decap_in takes %0d of %0d packets",
+                     pairs_in_last.size(), 2 * PAIRS));
+    end else begin
+      first = pairs_in_first[2 * SKIPPED];
+      last  = pairs_in_last[2 * PAIRS - 1];
+      span  = last - first + 1;
+      rate  = longint'((PAIRS - SKIPPED) * PAIR_BEATS) * 10000 / span;
+      note($sformatf({"mixed traffic, pairs: decap_in takes %0d.%0d beats per 1,000 cycles ",
+                      "over pairs %0d to %0d (%0d beats in %0d cycles), all pairs in %0d cycles"},
+                     rate / 10, rate % 10, SKIPPED + 1, PAIRS, (PAIRS - SKIPPED) * PAIR_BEATS,
+                     span, last - pairs_in_first[0] + 1));
+      if (rate < 9900)
+        fail($sformatf("mixed traffic, pairs: decap_in takes %0d.%0d beats per 1,000 cycles, goal 990",
+                       rate / 10, rate % 10));
+    end
+    rate = rate / 10;
+
+    // first-beat latency of each whole frame
+    worst     = 0;
+    latencies = "";
+    foreach (pairs_out_first[n]) begin
+      if (2 * n + 1 < pairs_in_first.size()) begin
+        latency   = int'(pairs_out_first[n] - pairs_in_first[2 * n + 1]);
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        if (latency > worst)
+          worst = latency;
+        if (latency > 14)
+          fail($sformatf("mixed traffic, pairs: whole frame %0d leaves %0d cycles after its first beat, limit 14",
+                         n + 1, latency));
+      end
+    end
+    note($sformatf("mixed traffic, pairs: whole-frame latencies%s", latencies));
+    if (pairs_out_first.size() != PAIRS)
+      fail($sformatf("mixed traffic, pairs: %0d of %0d whole frames leave decap_out",
+                     pairs_out_first.size(), PAIRS));
+    figure("decap_mixed_pairs_latency_cycles", worst);
+
+    // tails, so every context completes
+    for (int n = 0; n < PAIRS; n++)
+      send_decap(decap_piece(n, dot11[n], 8, dot11[n].size() - 8, 1, id + 16'(n)));
+    drain(10000);
+    mixed_delivered("pairs", pass_before, reasm_before);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3353,7 +3481,7 @@ module cte_tb;
     longint beats;
     longint pass_before;
     longint reasm_before;
-    longint rates[5];
+    longint rates[9];
     longint lowest;
 
     // A mixture. Four rounds of each kind, about 20,000 beats in 520
@@ -3393,20 +3521,37 @@ module cte_tb;
     check_counters();
 
     // Goal workloads. The figure is the lowest of them.
-    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order a", 1480, 1500, 2, 95, 110, 0,
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order a", 1480, 1500, 0, 2, 95, 110, 0,
                     16'h300, rates[0]);
-    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order b", 1480, 1500, 2, 95, 110, 1,
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, order b", 1480, 1500, 0, 2, 95, 110, 1,
                     16'h340, rates[1]);
-    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order a", 1600, 576, 3, 37, 83, 0,
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order a", 1600, 576, 0, 3, 37, 83, 0,
                     16'h380, rates[2]);
-    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order b", 1600, 576, 3, 37, 83, 1,
+    mixed_goal_case("1,600-byte frames at a 576-byte MTU, order b", 1600, 576, 0, 3, 37, 83, 1,
                     16'h3c0, rates[3]);
+
+    // Whole packets behind fragments
+    mixed_pairs(16'h500, rates[5]);
+    mixed_goal_case("54-byte frames in pieces of 8 and 46 bytes, order a", 54, 0, 8, 2, 4, 150, 0,
+                    16'h600, rates[6]);
+    mixed_goal_case("54-byte frames in pieces of 8 and 46 bytes, order b", 54, 0, 8, 2, 4, 150, 1,
+                    16'h640, rates[7]);
+    mixed_goal_case("1,480-byte frames at a 1,500-byte MTU, 130-byte whole packets, order b", 1480,
+                    1500, 0, 2, 95, 130, 1, 16'h700, rates[8]);
+
+    // Whole packets alone go last, so that the sweep below times a lone
+    // packet sent straight rather than one behind a stored frame.
     mixed_goal_whole(rates[4]);
+
     figure("decap_mixed_mtu1500_a_beats_per_kcycle", rates[0]);
     figure("decap_mixed_mtu1500_b_beats_per_kcycle", rates[1]);
     figure("decap_mixed_mtu576_a_beats_per_kcycle", rates[2]);
     figure("decap_mixed_mtu576_b_beats_per_kcycle", rates[3]);
     figure("decap_mixed_whole83_beats_per_kcycle", rates[4]);
+    figure("decap_mixed_pairs_beats_per_kcycle", rates[5]);
+    figure("decap_mixed_split8_a_beats_per_kcycle", rates[6]);
+    figure("decap_mixed_split8_b_beats_per_kcycle", rates[7]);
+    figure("decap_mixed_mtu1500_b_whole130_beats_per_kcycle", rates[8]);
     figure("decap_mixed576_beats_per_kcycle", rates[2] < rates[3] ? rates[2] : rates[3]);
     lowest = rates[0];
     foreach (rates[i])

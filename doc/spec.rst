@@ -596,8 +596,18 @@ alone, in two orders: every access point's first fragment and then every tail (o
 a), and each tail followed by the same access point's next first fragment
 (order b), with the whole packets after every fragment, and the 83-byte
 whole packets alone (``decap_mixed_whole83_beats_per_kcycle``, 1,000 at every
-context count below). Its figure ``decap_mixed_beats_per_kcycle`` is the
-lowest of these rates. The figures
+context count below). Three more workloads put a whole packet right behind
+every fragment with no idle cycle. Twelve pairs of an 8-byte first fragment
+of a new key and a 150-byte whole packet are sent to an idle engine, and the
+rate is taken over the last eight pairs, since the ingress beat buffer can
+hide a lost cycle in the first ones
+(``decap_mixed_pairs_beats_per_kcycle``). Each of these whole frames must
+leave within 14 cycles of its first beat
+(``decap_mixed_pairs_latency_cycles``). 54-byte frames in pieces of 8 and 46
+bytes are sent with a 150-byte whole packet after each piece, in both
+orders, and the 1,480-byte workload with 130-byte whole packets in order b.
+Its figure ``decap_mixed_beats_per_kcycle`` is the lowest of these rates,
+and each of them is 1,000 at 12, 13 and 18 contexts. The figures
 reach the goal of 990 for ``REASM_CONTEXTS`` of 12 to 18, and this build has
 13. The next table gives them from the ``mixed`` run at commit 3a5712a with
 ``REASM_CONTEXTS`` changed in a copy of the package, the bench sending one
@@ -939,20 +949,25 @@ Term             From                  1 when
 ================ ===================== =============================================
 ``frag_soon``    ``cte_decap_ingress`` the hold, flush or skid register holds a beat
                                        for the output register that is a fragment's,
-                                       or whose frame is not routed straight
-                                       (``main_straight_q`` at 0)
+                                       or a whole frame's unless ``main_straight_q``
+                                       and ``load_straight`` are both 1
 ``pass_soon``    ``cte_decap_ingress`` that register holds a whole frame's beat
-                                       while ``main_straight_q`` is 1
+                                       while ``main_straight_q`` or
+                                       ``load_straight`` is 1
 ``reasm_soon``   ``cte_reasm``         the readout is busy (reading, lines in flight,
                                        a carry or ``reasm_valid``)
 ================ ===================== =============================================
 
-The route of a whole frame is known in the ingress only when its first
-beat enters the output register, so its beats are announced to the route of
-the frame before it. ``frag_soon`` holds for every beat of a fragment, and a
-fragment never waits. The first beats that can find their consumer closed,
-and are taken one cycle later, are those of a straight frame after a
-fragment or a stored frame, and of a stored frame after a straight one.
+A whole frame's first beat takes the route that ``load_straight`` gives in
+the cycle in which it enters the output register (``pass_open`` with no
+stored whole frame pending or in the output register), and its later beats
+keep that route in ``main_straight_q``. Both are known in the cycle before a
+beat can be offered, so each beat is announced to its own consumer, and to
+both where the two signals differ. ``frag_soon`` holds for every beat of a
+fragment, and a fragment never waits. A first beat held in the output
+register has its route set again in each cycle that it waits, and where that
+changes its route with no later beat of its frame in the hold, flush or skid
+register, it can find the new consumer closed and is taken one cycle later.
 The route flops are reset to straight, the route of the first whole frame
 after reset, because ``pass_soon`` and ``frag_soon`` read them before the
 first frame loads them. Both forward terms are
@@ -960,8 +975,7 @@ parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
 ``wake``, so the root gate is open on every edge that a unit gate passes.
 
 On an idle engine with ``decap_out`` ready, the decap direction has the
-latencies of the next table, in ``clk`` cycles. They are release 1.3's but
-for the cycle that a whole frame after a fragment waits for its consumer. A
+latencies of the next table, in ``clk`` cycles. They are release 1.3's. A
 forward term that is missing only delays a first beat, so these bounds are
 what catches it, and the extra bench ``cte_decap_latency_tb`` of
 ``cte-fast`` measures a whole frame after another and frames of one fragment
@@ -971,21 +985,20 @@ at the ports.
 Latency                                                        At most
 ============================================================== =======
 ``decap_in`` beat, offered to taken                            1
-whole frame, first beat taken to first beat out                14, or 15 after a fragment
+whole frame, first beat taken to first beat out                14
 reassembled frame, last fragment's last beat to first beat out 22, or 24 where the completing fragment has fewer than eight beats
 ============================================================== =======
 
 A whole frame's bound holds for 0 to 12 idle cycles after the packet before
 it, on an engine idle before that packet. That packet adds up to one cycle
-where its IHL is 9 to 12 and two where it is 13 to 15, whatever its HLEN, and
-with no idle cycle between, one more where it was itself a whole frame after
-a fragment. A frame is after a fragment where the last packet before it that
-passed the checks of *Kowmung-CTE interface*, section 4.1, was a fragment or
-a whole frame stored in the buffer (section 3.3), however long before. A
-whole frame that comes while a reassembled frame is read out can leave after
-that frame. Behind a longer run of packets with few idle cycles, the added
-cycles can add up in the ingress beat buffer, and the bounds do not hold. The
-bounds hold for IHL 5 and HLEN 2. A beat out is a beat on ``decap_out``.
+where its IHL is 9 to 12 and two where it is 13 to 15, whatever its HLEN and
+whatever kind of packet it is. A whole frame that comes while a reassembled
+frame is read out can leave after that frame. Behind a longer run of packets
+with few idle cycles no bound is derived. Runs of 2 to 20 packets of every
+kind, IHL and HLEN with up to 14 idle cycles between them gave no whole frame
+more than 16 cycles, the bound after one packet of IHL 13 to 15 (run record
+*Release 1.6: whole frames behind fragments*). The bounds hold for IHL 5 and
+HLEN 2. A beat out is a beat on ``decap_out``.
 
 The registers and macros below each unit gate, and the cycles in which they
 change, are given in the next table.

@@ -123,11 +123,14 @@ Signal                From             Meaning
                                        summed in two registered stages
 ``frag_soon``         decap_ingress    the hold, flush or skid register holds
                                        a beat for the output register that is
-                                       a fragment's or whose frame is not
-                                       routed straight; ORed into the
-                                       reassembly enable
+                                       a fragment's, or a whole frame's
+                                       unless both the held route and the
+                                       route of a first beat loaded now are
+                                       straight; ORed into the reassembly
+                                       enable
 ``pass_soon``         decap_ingress    that register holds a whole frame's
-                                       beat while the frame is routed
+                                       beat while the held route or the
+                                       route of a first beat loaded now is
                                        straight; ORed into the conversion
                                        enable
 ===================== ================ ======================================

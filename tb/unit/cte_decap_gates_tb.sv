@@ -614,13 +614,12 @@ module cte_decap_gates_tb;
   // Tests
   // ===========================================================================
 
-  // The route of a frame is known only when its first beat reaches the
-  // ingress output register, so a whole frame after a fragment, or one stored
-  // after a frame sent straight, can find its consumer's gate closed. A
-  // whole frame of 1 to 6 beats ahead and a gap of 0 to 20 cycles move that
-  // first beat across the cycle in which the gate closes. A frame is stored
-  // while decap_out holds the frame ahead of it. Each frame Y is completed by
-  // its last piece at the end of the trial.
+  // A whole frame after a fragment, or one stored after a frame sent
+  // straight, goes to another consumer than the frame ahead of it. A whole
+  // frame of 1 to 6 beats ahead and a gap of 0 to 20 cycles move its first
+  // beat across the cycle in which that consumer's gate closes. A frame is
+  // stored while decap_out holds the frame ahead of it. Each frame Y is
+  // completed by its last piece at the end of the trial.
   task automatic frame_turns();
     frame_c dot11;
     frame_c first_piece;
@@ -654,12 +653,89 @@ module cte_decap_gates_tb;
     end
   endtask
 
+  // A first beat that loads straight and is held behind a full conversion
+  // turns to the buffer when pass_open falls. The source pauses after that
+  // beat, so no beat behind it announces it to the reassembly unit.
+  // decap_out takes beats in bursts of 2 or 3 cycles between holds, so that
+  // the conversion skid fills in the cycle after the beat loads.
+  task automatic straight_turns();
+    for (int length = 150; length <= 198; length += 16) begin
+      for (int burst = 2; burst <= 3; burst++) begin
+        for (int held = 3; held <= 5; held++) begin
+          send(whole(1, length), AFTER_CYCLES, 0);
+          send_paused(whole(2, 100), AFTER_CYCLES, 0, 5, AFTER_CYCLES, 36);
+          @(negedge clk iff decap_out_tvalid);
+          repeat (12) begin
+            decap_out_tready = 1'b0;
+            repeat (held) @(negedge clk);
+            decap_out_tready = 1'b1;
+            repeat (burst) @(negedge clk);
+          end
+          drain(2000);
+        end
+      end
+    end
+  endtask
+
+  // A whole frame that finds too few free blocks while a reassembled frame
+  // is read out waits unrouted in the ingress output register. The
+  // reassembled frame has FromDS set, so the conversion drops it and is
+  // empty when pass_open rises, and the waiting beat turns straight with no
+  // beat behind it to announce it. Open contexts hold 126 of the 128 blocks
+  // until the end.
+  task automatic stored_turns();
+    frame_c dot11;
+    frame_c tails[$];
+    int     ap;
+    int     size;
+
+    // fill: seven frames with two pieces of 1,992 bytes, one piece of 1,992
+    // and one of 1,536
+    for (int i = 0; i < 9; i++) begin
+      ap = i % 4;
+      frame_ids[ap] = frame_ids[ap] + 16'h1;
+      if (i < 7) begin
+        dot11 = cte_tb_stimulus::station_frame(4026, 0);
+        send(cte_tb_stimulus::decap_piece(model, ap, dot11, 0, 1992, 0, frame_ids[ap]),
+             AFTER_CYCLES, 0);
+        send(cte_tb_stimulus::decap_piece(model, ap, dot11, 1992, 1992, 0, frame_ids[ap]),
+             AFTER_CYCLES, 0);
+        size = 3984;
+      end else begin
+        size = (i == 7) ? 1992 : 1536;
+        dot11 = cte_tb_stimulus::station_frame(size + 40, 0);
+        send(cte_tb_stimulus::decap_piece(model, ap, dot11, 0, size, 0, frame_ids[ap]),
+             AFTER_CYCLES, 0);
+      end
+      tails.push_back(cte_tb_stimulus::decap_piece(model, ap, dot11, size, dot11.size() - size,
+                                                   1, frame_ids[ap]));
+    end
+    drain(20000);
+
+    // a dropped single-piece frame, then a whole frame after 0 to 20 cycles
+    for (int gap = 0; gap <= 20; gap++) begin
+      dot11 = cte_tb_stimulus::station_frame(130, 0);
+      dot11.data[1] = 8'h02;
+      frame_ids[3] = frame_ids[3] + 16'h1;
+      send(cte_tb_stimulus::decap_piece(model, 3, dot11, 0, dot11.size(), 1, frame_ids[3]),
+           AFTER_CYCLES, 0);
+      send_paused(whole(2, 100), AFTER_CYCLES, gap, 5, AFTER_CYCLES, 36);
+      drain(2000);
+    end
+
+    foreach (tails[i])
+      send(tails[i], AFTER_CYCLES, 0);
+    drain(40000);
+  endtask
+
   // Mixed whole frames and fragments, each packet and each pause started
   // after a fixed gap or in the first cycle after a gate closes.
   task automatic test_gates();
     frame_c packets[$];
     frame_c other[$];
     int     ap;
+    int     waits_before_frag;
+    int     waits_before_pass;
     power_on();
     for (int round = 0; round < 160; round++) begin
       ap = random_range(0, 3);
@@ -708,6 +784,16 @@ module cte_decap_gates_tb;
     drain(40000);
     frame_turns();
     drain(40000);
+    waits_before_frag = waits_frag;
+    waits_before_pass = waits_pass;
+    straight_turns();
+    $display("NOTE straight first beats turned to the buffer: frag %0d, pass %0d",
+             waits_frag - waits_before_frag, waits_pass - waits_before_pass);
+    waits_before_frag = waits_frag;
+    waits_before_pass = waits_pass;
+    stored_turns();
+    $display("NOTE unrouted first beats turned straight: frag %0d, pass %0d",
+             waits_frag - waits_before_frag, waits_pass - waits_before_pass);
     check_counters("after the gate sweep");
     $display("NOTE offers in the first closed cycle: decap_in root %0d, decap_in ingress %0d, frag %0d, pass %0d, reasm %0d",
              offers_root, offers_ingress, offers_frag, offers_pass, offers_reasm);

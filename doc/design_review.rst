@@ -1180,3 +1180,64 @@ from the estimate), back-to-back frames of 60, 61, 64, 65, 76, 77, 522,
 input gaps and the release of back-pressure. Setup and hold from the reset
 pins in ``shift`` fit the 10 ns period, and the repair steps remove
 ``func``'s exceptions from the reset pins before they read ``shift``.
+
+13 Review of the forward terms of release 1.6
+=============================================
+
+Release 1.6 changes the two forward terms of the decap ingress so that a
+whole frame's beats are announced to the route that its first beat takes as
+it loads, read from ``load_straight``, as well as to the route held in the
+route flops (*Kowmung-CTE block specification*, sections 5.5 and 9.7). The
+changed plan was given with the requirements to two reviewers who had no
+part in it, one for function and lost cycles, one for gating, power and
+enable timing. They read the specification, *Kowmung-CTE unit ports* and
+*Kowmung-CTE interface* as they stood at commit 8eb390d, and built and
+simulated nothing, so each case below is worked from the documents unless
+the entry names a run. Both found the new terms a superset of release 1.5's,
+so no beat or register change can be lost. The next table gives the eight
+minor faults (F1 to F8), with what was done. No serious fault was found.
+
+==== ============================================== ======== ======================================== ======================================
+Ref  Case                                           Severity Fix                                      Covered by
+==== ============================================== ======== ======================================== ======================================
+F1   ``decap_out`` held, a fragment and then a      minor    No change of RTL, since a turn needs     unit bench ``cte_decap_gates_tb``, run
+     whole frame routed to the buffer. The frame's           ``pass_open`` to change while the beat   ``gates``: 10 cycles of a straight
+     first beat waits while the fragment's                   waits, and the text now admits the case  beat offered to a closed conversion
+     decision stages run, the hold ends, and it              (specification 5.5).                     gate
+     turns straight with its second beat in hold.
+     ``load_straight`` counts the frame itself as
+     stored, so ``pass_soon`` is 0 and the beat is
+     taken one cycle late, a case that the text
+     did not admit.
+F2   A straight whole frame after a fragment opens  minor    None. No power window holds              own power check of S034
+     the reassembly for a cycle, and a straight              ``decap_out``, and the estimate is at
+     frame held behind a held ``decap_out`` keeps            most 0.06 mW (0.3 points) in the evenly
+     it open for the hold. In the evenly spread              spread window.
+     window at most 356 needless edges, about 0.06
+     mW.
+F3   Section 8 still gave the terms as flops of the minor    Text corrected. The wake paths into the  ``make gate-enables-final`` on R040,
+     ingress alone, while they now read                      conversion and reassembly enable flops   sign-off setup of S034
+     ``pass_open`` and ``whole_pending`` of other            keep 129.0 and 178.7 ps at SS on R040,
+     units.                                                  and neither starts in the new part.
+F4   Section 3.4 held the pairs to 14 cycles while  minor    The 14 cycles are stated as the pairs'   bench run ``mixed``
+     section 5.5 derives no bound behind runs.               requirement, the bound after one
+                                                             fragment.
+F5   A forward term missing only for a frame's      minor    Not taken. Listed as open in the README. none
+     later beats delays each of them by a cycle,
+     which no latency or rate figure sees where the
+     beats come apart.
+F6   A whole frame a few cycles behind a one-piece  minor    The sentence now names runs of           probe P008
+     1,518-byte frame leaves after its readout,              fragments that complete no frame.
+     against "runs of every kind gave no whole
+     frame more than 16 cycles".
+F7   No release carried the change, and the new     minor    Specification 9.7, release note 1.6,     text
+     figures of section 3.4 named no run.                    and the run named.
+F8   The reason given for the route flops' reset    minor    Reworded.                                text
+     value no longer held.
+==== ============================================== ======== ======================================== ======================================
+
+The cases that held include the twelve pairs cycle by cycle, the other two
+new workloads, every transition between whole frames, fragments and stored
+frames, a turn from straight to the buffer with a later beat in hold, the
+race with the start of a readout, inputs that change while their units
+sleep, the idle and full-load windows, reset, and the latency table's rows.

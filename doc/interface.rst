@@ -17,8 +17,8 @@ reassembles fragmented ones and returns 802.3 frames to the fabric. Tables,
 counters, interrupts and the memory BIST are reached over APB.
 
 This document defines everything that is visible at the ports and in the
-registers of release 1.5, which has release 1.3's registers and ``ID``.
-*Kowmung-CTE release 1.5* gives where release 1.4 differs. The sizes, ``tuser`` bits, table entry layouts,
+registers of release 1.6, which has release 1.3's registers and ``ID``.
+*Kowmung-CTE release 1.6* gives where release 1.5 differs. The sizes, ``tuser`` bits, table entry layouts,
 register addresses and counter numbers named here are also in the package
 ``cte_pkg``. The fields within a register are defined in this document only.
 

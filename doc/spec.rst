@@ -603,11 +603,14 @@ rate is taken over the last eight pairs, since the ingress beat buffer can
 hide a lost cycle in the first ones
 (``decap_mixed_pairs_beats_per_kcycle``). Each of these whole frames must
 leave within 14 cycles of its first beat
-(``decap_mixed_pairs_latency_cycles``). 54-byte frames in pieces of 8 and 46
+(``decap_mixed_pairs_latency_cycles``), the bound after one fragment, which
+the pairs keep since every packet has IHL 5 and no fragment completes a
+frame until the pairs have been sent. 54-byte frames in pieces of 8 and 46
 bytes are sent with a 150-byte whole packet after each piece, in both
 orders, and the 1,480-byte workload with 130-byte whole packets in order b.
-Its figure ``decap_mixed_beats_per_kcycle`` is the lowest of these rates,
-and each of them is 1,000 at 12, 13 and 18 contexts. The figures
+Its figure ``decap_mixed_beats_per_kcycle`` is the lowest of these rates.
+Each of the three reads 1,000 at 12, 13 and 18 contexts in ``make test`` at
+commit f97b544, and release 1.5 gave 933 to 983 (section 9.7). The figures
 reach the goal of 990 for ``REASM_CONTEXTS`` of 12 to 18, and this build has
 13. The next table gives them from the ``mixed`` run at commit 3a5712a with
 ``REASM_CONTEXTS`` changed in a copy of the package, the bench sending one
@@ -965,13 +968,19 @@ keep that route in ``main_straight_q``. Both are known in the cycle before a
 beat can be offered, so each beat is announced to its own consumer, and to
 both where the two signals differ. ``frag_soon`` holds for every beat of a
 fragment, and a fragment never waits. A first beat held in the output
-register has its route set again in each cycle that it waits, and where that
-changes its route with no later beat of its frame in the hold, flush or skid
-register, it can find the new consumer closed and is taken one cycle later.
-The route flops are reset to straight, the route of the first whole frame
-after reset, because ``pass_soon`` and ``frag_soon`` read them before the
-first frame loads them. Both forward terms are
-parts of the ingress ``wake`` and ``reasm_soon`` is part of the reassembly
+register has its route set again in each cycle that it waits, from
+``pass_open`` and ``whole_pending`` without the frame itself. The terms do
+not read that choice, so such a beat can find its new consumer closed and
+is taken one cycle later: one turned straight, or one turned to the buffer
+with no later beat of its frame in the hold, flush or skid register. A turn
+needs ``pass_open`` to change while the beat waits, at the end of a hold of
+``decap_out`` or of a readout, and after a readout the conversion unit is
+still open for the readout's last beats.
+The route flops are reset to straight. ``pass_soon`` and ``frag_soon`` read
+them before the first frame loads them, and where ``load_straight`` differs
+both consumers are opened. Both forward terms
+are 1 only while the hold, flush or skid register holds a beat, which keeps
+the ingress ``wake`` at 1, and ``reasm_soon`` is part of the reassembly
 ``wake``, so the root gate is open on every edge that a unit gate passes.
 
 On an idle engine with ``decap_out`` ready, the decap direction has the
@@ -994,10 +1003,11 @@ it, on an engine idle before that packet. That packet adds up to one cycle
 where its IHL is 9 to 12 and two where it is 13 to 15, whatever its HLEN and
 whatever kind of packet it is. A whole frame that comes while a reassembled
 frame is read out can leave after that frame. Behind a longer run of packets
-with few idle cycles no bound is derived. Runs of 2 to 20 packets of every
-kind, IHL and HLEN with up to 14 idle cycles between them gave no whole frame
-more than 16 cycles, the bound after one packet of IHL 13 to 15 (run record
-*Release 1.6: whole frames behind fragments*). The bounds hold for IHL 5 and
+with few idle cycles no bound is derived. Runs of 2 to 20 whole, malformed
+and convert-bad packets and fragments that complete no frame, of every IHL
+and HLEN, with up to 14 idle cycles between them, gave no whole frame of IHL
+5 and HLEN 2 more than 16 cycles, the bound after one packet of IHL 13 to 15
+(run record *Release 1.6: whole frames behind fragments*, probe P008). The bounds hold for IHL 5 and
 HLEN 2. A beat out is a beat on ``decap_out``.
 
 The registers and macros below each unit gate, and the cycles in which they
@@ -1399,16 +1409,20 @@ workload run's full-load window.
 The decap enables of release 1.4 (section 5.5) keep the depth of their
 paths into the enable flops. ``finish_now`` (an AND of five flops of
 ``cte_reasm``) replaces the OR over every context of a completed state, and
-``frag_soon`` and ``pass_soon`` (an AND-OR of seven flops of the ingress)
-replace the whole ingress ``wake`` in the reassembly and conversion
-enables. These two enables therefore no longer start at the
+``frag_soon`` and ``pass_soon`` (an AND-OR of seven flops of the ingress,
+and from release 1.6 also ``pass_open`` of the conversion unit and the
+``whole_pending`` compare of ``cte_reasm``) replace the whole ingress
+``wake`` in the reassembly and conversion enables. These two enables therefore no longer start at the
 ``decap_in_tvalid`` port, whose 360 ps input delay reaches only the ingress
 and root enables, as in release 1.3. The new loads of ``free_ctx`` and
 ``timeout_ctx`` end at level 3 gate enables after the priority choice over
 the contexts and a compare of four bits, and are timed against the gate's
 clock, which arrives before its registers' clock (section 5.2). The
 wake-to-flop and flop-to-gate paths of every level 1 and level 2 gate are
-recorded at placement and on the final layout of release 1.4.
+recorded at placement and on the final layout of release 1.4. On release
+1.6's layout R040 the wake paths into the conversion and reassembly enable
+flops keep 129.0 and 178.7 ps at SS in ``func``, and neither starts in the
+new part of the terms (``make gate-enables-final``).
 
 9 RTL freeze
 ============
@@ -1631,6 +1645,29 @@ check ``reset_ports``           ports was checked only through the bypass
 The encap latency stays 9 cycles, and every other rule of release 1.4
 holds. The repairs take the synthesized netlist from 50,846 to 51,275
 cells, most of them for the three queue entries.
+
+9.7 Release 1.6
+---------------
+
+Release 1.6 is release 1.5 with one repair of the decap unit enables, laid
+out again in the same outline, pins and bumps with ``clk`` at 0.800 ns. Its
+registers, ``ID`` (0x43544503) and ports are release 1.5's. The change is
+given in the next table.
+
+=============================== ============================================ =========
+Change                          Cause in release 1.5                         Section
+=============================== ============================================ =========
+``frag_soon`` and ``pass_soon`` a whole frame's beats were announced to the  5.5
+read ``load_straight`` as well  route of the frame before, so a whole frame
+as the route flops              right behind a fragment or a stored frame
+                                found the conversion unit closed and
+                                ``decap_in`` lost a cycle (933 beats per
+                                1,000 cycles for pairs of a first fragment
+                                and a 150-byte whole packet)
+=============================== ============================================ =========
+
+The decap latencies are release 1.3's again, and every other rule of
+release 1.5 holds.
 
 10 Own checks
 =============

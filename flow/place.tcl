@@ -122,6 +122,34 @@ insert_buffer -net [get_nets -of_objects [get_ports test_mode]] -buffer_cell $po
 source flow/spares.tcl
 
 # -----------------------------------------------------------------------------
+# Port buffers kept
+# -----------------------------------------------------------------------------
+
+# Repair after the tree once took the buffer off presetn and left the port on
+# the synchronizer flops and the bypass gate, and repair at placement once
+# replaced the one on decap_in_tvalid by an inverter and an AND gate. Every
+# buffer that an input port drives is therefore kept from repair, before and
+# after the repair below, and placement fails where an input meets logic.
+proc keep_port_buffers {block} {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+      } else {
+        lappend bare [$bterm getName]
+      }
+    }
+  }
+  if {[llength $bare]} { error "inputs that meet logic with no buffer: [lsort -unique $bare]" }
+}
+keep_port_buffers $block
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
@@ -130,24 +158,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Port buffers kept
-# -----------------------------------------------------------------------------
-
-# Repair after the tree once took the buffer off presetn and left the port on
-# the synchronizer flops and the bypass gate, so every buffer that an input
-# port drives is kept from later repair.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
+keep_port_buffers $block
 
 # Every supply pin, of repair buffers too, must sit on VDD or VSS.
 global_connect

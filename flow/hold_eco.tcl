@@ -12,8 +12,8 @@
 #
 # This stage reads hold on extracted wires in func and in shift at FF and
 # SS, and puts one buffer in front of each endpoint pin below
-# hold_eco_margin_ps, or hold_eco_macro_margin_ps at a macro pin, whose setup
-# slack at SS can pay for it. Old cells keep
+# hold_eco_margin_ps, or hold_eco_wide_margin_ps at a macro pin or on a path
+# from another clock, whose setup slack at SS can pay for it. Old cells keep
 # their place and size, and only the nets whose pins changed are routed
 # again. The timing repair of the layout tool was tried here first: on
 # extracted wires it added 2,296 buffers for 34 endpoints, nearly all on scan
@@ -74,17 +74,17 @@ set first_hold_func  [sta::worst_slack -min -scene fast]
 # endpoint pin name -> {mode/corner, worst hold slack, setup slack at SS}
 set short [dict create]
 proc collect_short {mode} {
-  set widest [expr {max($::hold_eco_margin_ps, $::hold_eco_macro_margin_ps)}]
+  set widest [expr {max($::hold_eco_margin_ps, $::hold_eco_wide_margin_ps)}]
   foreach scene {fast slow} {
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
                    -endpoint_path_count 1 -slack_max $widest] {
       set pin   [get_property $end endpoint]
       set name  [get_full_name $pin]
       set hold  [get_property $end slack]
-      set macro 0
+      set wide [expr {[get_name [get_property $end startpoint_clock]] ne [get_name [get_property $end endpoint_clock]]}]
       set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
-      if {$cell ne ""} { set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock] }
-      if {$hold >= ($macro ? $::hold_eco_macro_margin_ps : $::hold_eco_margin_ps)} continue
+      if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { set wide 1 }
+      if {$hold >= ($wide ? $::hold_eco_wide_margin_ps : $::hold_eco_margin_ps)} continue
       if {[dict exists $::short $name] && [lindex [dict get $::short $name] 1] <= $hold} continue
       set setup_end [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
       set setup [expr {$setup_end eq "" ? 1e9 : [get_property $setup_end slack]}]
@@ -212,7 +212,7 @@ write_verilog $out/cte.v
 
 set summary [open $out/hold_eco.txt w]
 puts $summary [format "margin_ps              %.1f" $hold_eco_margin_ps]
-puts $summary [format "macro_margin_ps        %.1f" $hold_eco_macro_margin_ps]
+puts $summary [format "wide_margin_ps         %.1f" $hold_eco_wide_margin_ps]
 puts $summary [format "cells_added            %d" [llength $added]]
 puts $summary [format "nets_rerouted          %d" [llength $touched]]
 puts $summary [format "first_setup_func_ps    %.1f" $first_setup_func]

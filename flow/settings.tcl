@@ -168,11 +168,12 @@ set hold_eco_margin_ps     15
 set hold_eco_setup_floor_ps 40
 set hold_eco_buffer        BUFx2_ASAP7_75t_R
 
-# S035 read 9.3 ps below the flow's extraction at the write-data pins of bank
-# 1 (9.6 against 18.9 ps), where the bank's clock pin arrived 6.2 ps later and
-# the data 3.4 ps earlier than the flow had them, so macro pins get a wider
-# margin.
-set hold_eco_macro_margin_ps 25
+# Sign-off's clock arrivals run later than the flow's extraction beyond the
+# point that launch and capture share. S035 read 9.3 ps below the flow at the
+# write-data pins of bank 1 (9.6 against 18.9 ps), and on R042 sign-off read
+# 5.6 ps below it on a pclk to clk path in shift, which shares no clock path.
+# Macro pins and paths from another clock get the wider margin.
+set hold_eco_wide_margin_ps 25
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -67,8 +67,13 @@ cte-fast,bench_decap_mixed576_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_mtu1500_a_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_mtu1500_b_beats_per_kcycle,1000
+cte-fast,bench_decap_mixed_mtu1500_b_whole130_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_mtu576_a_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_mtu576_b_beats_per_kcycle,1000
+cte-fast,bench_decap_mixed_pairs_beats_per_kcycle,1000
+cte-fast,bench_decap_mixed_pairs_latency_cycles,14
+cte-fast,bench_decap_mixed_split8_a_beats_per_kcycle,1000
+cte-fast,bench_decap_mixed_split8_b_beats_per_kcycle,1000
 cte-fast,bench_decap_mixed_whole83_beats_per_kcycle,1000
 cte-fast,bench_dscp_frames_after_completion,17
 cte-fast,bench_dscp_frames_before_setup,16
@@ -84,19 +89,19 @@ cte-fast,bench_power_decap_in_beats_per_kcycle,710
 cte-fast,bench_power_encap_out_beats_per_kcycle,713
 cte-fast,bench_power_from_ns,14376
 cte-fast,bench_power_to_ns,17576
-cte-fast,cell_area_um2,11611.6
+cte-fast,cell_area_um2,11640.6
 cte-fast,core_area_um2,56489.3
 cte-fast,die_area_um2,60921.2
 cte-fast,excepted_endpoints,356
 cte-fast,exceptions,10
-cte-fast,hold_slack_ns,0.013526
+cte-fast,hold_slack_ns,0.013864
 cte-fast,max_delays_ns,0.8
 cte-fast,period_ns,0.8
-cte-fast,power_mw,25.6768
-cte-fast,setup_slack_ns,0.037243
-cte-fast,synth_cells,51275
+cte-fast,power_mw,25.7428
+cte-fast,setup_slack_ns,0.057202
+cte-fast,synth_cells,51244
 cte-fast,timed_endpoints,141352
-cte-fast,wire_length_um,670370
+cte-fast,wire_length_um,674426
 cte-metal,bench_cycles,27199
 cte-metal,bench_decap_beats_per_kcycle,1000
 cte-metal,bench_decap_mixed576_beats_per_kcycle,1000

@@ -57,6 +57,10 @@ R036 eeaf564 GDS       +27.3    0        +15.0     0        0   56,489 core rele
 R037 9c96a83 GDS       +26.3    0        +14.9     0        0   56,489 core release_1_5
 R038 none    groute    +32.6    0        +11.8     3        n/a 56,489 core release_1_5
 R039 238a122 GDS       +30.6    0        +14.4     0        0   56,489 core release_1_5
+R040 8eb390d GDS       +22.3    0        +12.9     0        0   56,489 core release_1_6
+R041 d7d4db2 GDS       +48.6    0        +12.8     0        0   56,489 core release_1_6
+R042 a95b712 GDS       +48.6    0        +15.0     0        0   56,489 core release_1_6
+R043 3c6b4dc GDS       +48.6    0        +15.0     0        0   56,489 core release_1_6
 ==== ======= ========= ======== ======== ========= ======== === =========== =======================
 
 2 Sign-off runs
@@ -157,6 +161,23 @@ S033 30e5c9c R039   SIGNOFF PASS  none at the release bars for cte-fast,    rele
                                   record 38 of 38, mutants 29 of 30; clean
                                   clone, emptied environment, own checks
                                   all pass
+S034 8eb390d R040   SIGNOFF FAIL  electrical: port_buffers, decap_in_tvalid release_1_6
+                                  meets logic with no buffer (the placement
+                                  repair took it off); 28 passed
+S035 d7d4db2 R041   SIGNOFF FAIL  goals: hold at FF +9.6 ps in every mode   release_1_6
+                                  (goal 10 ps), at two write-data pins of
+                                  bank 1; 28 passed
+S037 a95b712 R042   stopped       hold at FF in shift +9.9 ps (pclk to clk) release_1_6
+                                  in its reports; 19 passed, goals not yet
+                                  judged
+S039 3c6b4dc R043   SIGNOFF FAIL  faults could not run: no space left on    release_1_6
+                                  the disk to copy the project; 28 passed,
+                                  goals 13 of 13; record wrote 41 figures;
+                                  own checks all pass
+S040 2f800ba R043   SIGNOFF PASS  none at the release bars for cte-fast,    release_1_6
+                                  record 43 of 43, faults 30 of 30, mutants
+                                  29 of 30; clean clone, emptied
+                                  environment, own checks all pass
 ==== ======= ====== ============= ========================================= ===============
 
 3 Probe runs
@@ -182,4 +203,9 @@ P005 2d49168 68,306 reassembled frames, every  22 and 24                        
 P006 2d49168 P001 and P005 on release 1.4's    1.4 equal; 1.3 one cycle less after a   latency_and_refusal_1_5
              and release 1.3's RTL             fragment
 P007 2d49168 33,600 reads after both resets    none against interface 5.1              latency_and_refusal_1_5
+P008 f97b544 P001 to P005 and P007 on the      whole frame 14 after a fragment, IHL    release_1_6
+             repaired RTL                      rule as before; runs of packets 16;
+                                               reassembled 22 and 24
+P009 f97b544 P001 and P005 on release 1.3's    equal to P008                           release_1_6
+             RTL
 ==== ======= ================================= ======================================= ========================

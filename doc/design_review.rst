@@ -1209,15 +1209,15 @@ F1   ``decap_out`` held, a fragment and then a      minor    No change of RTL, s
      stored, so ``pass_soon`` is 0 and the beat is
      taken one cycle late, a case that the text
      did not admit.
-F2   A straight whole frame after a fragment opens  minor    None. No power window holds              own power check of S034
+F2   A straight whole frame after a fragment opens  minor    None. No power window holds              own power check of S039
      the reassembly for a cycle, and a straight              ``decap_out``, and the estimate is at
      frame held behind a held ``decap_out`` keeps            most 0.06 mW (0.3 points) in the evenly
      it open for the hold. In the evenly spread              spread window.
      window at most 356 needless edges, about 0.06
      mW.
-F3   Section 8 still gave the terms as flops of the minor    Text corrected. The wake paths into the  ``make gate-enables-final`` on R040,
-     ingress alone, while they now read                      conversion and reassembly enable flops   sign-off setup of S034
-     ``pass_open`` and ``whole_pending`` of other            keep 129.0 and 178.7 ps at SS on R040,
+F3   Section 8 still gave the terms as flops of the minor    Text corrected. The wake paths into the  ``make gate-enables-final`` on R042,
+     ingress alone, while they now read                      conversion and reassembly enable flops   sign-off setup of S039
+     ``pass_open`` and ``whole_pending`` of other            keep 127.6 and 146.1 ps at SS on R042,
      units.                                                  and neither starts in the new part.
 F4   Section 3.4 held the pairs to 14 cycles while  minor    The 14 cycles are stated as the pairs'   bench run ``mixed``
      section 5.5 derives no bound behind runs.               requirement, the bound after one

@@ -825,3 +825,62 @@ S032 gave the figures. Against release 1.4's S029 it reads setup +37.2 ps
 named. What stays open is release 1.4's list of section 15 and the review
 cases of *Kowmung-CTE design review*, section 12, that no run covers (K2,
 K3, K6, K9, K10 and E1).
+
+17 Release 1.6
+==============
+
+Release 1.6 is release 1.5 with one repair of the decap unit enables, laid
+out again as R043 in the same outline, pins, pin order and bump pattern
+with ``clk`` at 800 ps (*Kowmung-CTE release 1.6*). Its views are written
+by ``make handoff`` from R043, which commit 3c6b4dc and later build.
+Section 16 stands, apart from what is listed below.
+
+The clocks of release 1.6 are given in the next table, from the flow's
+report of R043 on extracted wires, as in section 15. The port registers of
+``clk`` lie from 29.3 ps before to 13.2 ps after the mean at SS, and from
+20.4 ps before to 14.1 ps after it at FF. Those of ``pclk`` lie within 5.6
+ps. Sign-off reads 36.8 ps of port skew and 66.5 ps of ``clk`` skew (S039).
+
+========== ================= ================= ================== ==================
+Clock      Period            Relation          Mean latency, SS   Mean latency, FF
+========== ================= ================= ================== ==================
+``clk``    800 ps (1.25 GHz)                   424.6 ps           272.3 ps
+``pclk``   5,000 ps          asynchronous      469.7 ps           250.8 ps
+both       10,000 ps         mode ``shift``    as above           as above
+========== ================= ================= ================== ==================
+
+* The block meets hold at FF with 13.9 ps in every mode (S039), with a
+  minimum input delay of 0 counted from the mean above.
+* ``decap_in`` takes one beat per cycle also where whole packets come right
+  behind fragments, and a whole frame leaves 14 cycles after its first
+  beat, also behind a fragment. Releases 1.4 and 1.5 lost a cycle there.
+* ``rst_n`` closes the two input ``tready`` and the two output ``tvalid``
+  ports within 362.3 ps of falling at its pin at SS (own check
+  ``reset_ports`` on R043).
+
+The scan chains are stitched again from release 1.6's netlist, with the
+lengths of section 16, so patterns must be generated again from the chain
+list of the hand-off. The 384 spare cells stand in the same 32 clusters,
+none used.
+
+The power and IR drop of the three workloads are given in the next table
+(``make THREADS=4 handoff`` on R043 in the working build, whose final DEF
+equals S039's). SRAM power is an estimate, as in section 15, and the
+bench's per-cycle loads make the figures pessimistic by up to about 14%
+against an uplink at line rate.
+
+========= ========= ========= ========= ======== ======== ========
+Workload  Cells     SRAMs     Total     Of full  IR VDD   IR VSS
+========= ========= ========= ========= ======== ======== ========
+idle      1.612 mW  0.000 mW  1.612 mW  7.1%     0.42%    0.42%
+partial   5.398 mW  0.573 mW  5.971 mW  23.8%    0.46%    0.45%
+full      22.651 mW 2.761 mW  25.412 mW 100%     1.10%    1.25%
+========= ========= ========= ========= ======== ======== ========
+
+At full load sign-off reads 25.74 mW with 3.03 mW of SRAM estimate and an
+IR drop of 1.19% on ``VDD`` and 1.34% on ``VSS`` (S039). At 1.25 times
+full-load power the own analysis reads 1.38% and 1.57%, so the block leaves
+the chip 1.43% of the 3%. The partial load spread evenly over every cycle
+reads 32.2% of full load. The view checks of the hand-off passed: 6
+stand-alone mode and corner constraint files, 24 model arcs against the
+layout and an abstract of 774 pins.

@@ -832,6 +832,18 @@ at least 363 ps of setup slack, and routed 454 nets again. R024 holds
 8,530 hold buffers, which take 1.25 mW at full load (S020's own power
 check), and sign-off reads +13.0 ps at FF in every mode (S020).
 
+Release 1.6's layouts showed wider gaps where launch and capture share
+little of the clock tree, since sign-off's clock arrivals run later than
+the flow's beyond the shared part. On R041 sign-off read +9.6 ps at FF on
+two write-data pins of bank 1, which the flow's extraction read at +18.9
+ps, because the bank's clock pin arrived 6.2 ps later and the data 3.4 ps
+earlier there (S035). On R042 it read +9.9 ps in ``shift`` on a path from
+``pclk`` to ``clk``, which shares no clock path, against +15.5 ps in the
+flow, with the ``clk`` pin 8.7 ps later. From release 1.6 the stage buffers
+a macro pin or an endpoint reached from another clock below 25 ps, and any
+other endpoint below 15 ps, so that such a pin keeps 5.7 ps over the goal
+at the widest gap seen.
+
 5.5 Decap unit enables
 ----------------------
 
@@ -1420,8 +1432,8 @@ the contexts and a compare of four bits, and are timed against the gate's
 clock, which arrives before its registers' clock (section 5.2). The
 wake-to-flop and flop-to-gate paths of every level 1 and level 2 gate are
 recorded at placement and on the final layout of release 1.4. On release
-1.6's layout R040 the wake paths into the conversion and reassembly enable
-flops keep 129.0 and 178.7 ps at SS in ``func``, and neither starts in the
+1.6's layout R042 the wake paths into the conversion and reassembly enable
+flops keep 127.6 and 146.1 ps at SS in ``func``, and neither starts in the
 new part of the terms (``make gate-enables-final``).
 
 9 RTL freeze
